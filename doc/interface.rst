@@ -1,0 +1,185 @@
+Display bridge interface
+========================
+
+This manual describes what is seen at the ports and registers of the
+bridge. The link word, the host row format and the datapath arithmetic are
+given in the Display bridge specification.
+
+Ports
+-----
+
+Differential pairs are listed by their true (P) side. The complement pin of
+each pair is fixed by the package and given in the pin plan.
+
+================= ===== ========== ============================================
+Port              Dir   Standard   Function
+================= ===== ========== ============================================
+osc_clk           in    LVCMOS33   25 MHz board oscillator
+reset_n           in    LVCMOS33   board reset, active low, asynchronous
+spi_sck           in    LVCMOS33   SPI clock, up to 25 MHz
+spi_cs_n          in    LVCMOS33   SPI chip select, active low
+spi_mosi          in    LVCMOS33   SPI data in
+spi_miso          out   LVCMOS33   SPI data out, high impedance while
+                                   spi_cs_n is high
+host_vsync_l      out   LVCMOS33   left panel frame start, one line long
+host_vsync_r      out   LVCMOS33   right panel frame start, one line long
+rx_l_clk_p        in    LVDS25     left host forwarded clock, 69.696 MHz
+rx_l_data_p[7:0]  in    LVDS25     left host data, 7 bits per clock
+rx_r_clk_p        in    LVDS25     right host forwarded clock
+rx_r_data_p[7:0]  in    LVDS25     right host data
+tx_l_clk_p        out   LVDS25     left panel clock, pattern 1100011
+tx_l_data_p[7:0]  out   LVDS25     left panel data
+tx_r_clk_p        out   LVDS25     right panel clock
+tx_r_data_p[7:0]  out   LVDS25     right panel data
+panel_l_reset_n   out   LVCMOS33   left panel reset, low while pix_clk is in
+                                   reset
+panel_r_reset_n   out   LVCMOS33   right panel reset
+led[3:0]          out   LVCMOS33   left up, right up, left receiver up,
+                                   right receiver up
+================= ===== ========== ============================================
+
+SPI protocol
+------------
+
+The target uses SPI mode 0. MOSI is sampled on the rising edge of spi_sck
+and MISO changes after the falling edge. Every byte is sent most
+significant bit first. A transfer starts with spi_cs_n falling and consists
+of:
+
+========= =====================================================================
+Byte      Contents
+========= =====================================================================
+0         bit 7: 1 for a read, 0 for a write. Bits 6:0: address 14:8.
+          MISO returns the status byte.
+1         address 7:0. MISO returns 0.
+2         read only: dummy byte. MISO returns 0.
+then      data words of four bytes, most significant byte first
+========= =====================================================================
+
+The status byte has bit 7 set while pix_clk is in reset (not ready), bit 1
+set while the right eye shows video and bit 0 set while the left eye shows
+video.
+
+A write transfer writes each complete data word, the first to the given
+address and each following one to the next address. A word cut short by
+spi_cs_n rising is discarded. A read transfer returns the word at the
+address, then the following addresses, as long as spi_cs_n stays low.
+Raising spi_cs_n clears the target's bit counter and shift register at
+once, so every transfer starts clean.
+
+The write of a word takes place in pix_clk between 2 and 4 pix_clk cycles
+after the rising spi_sck edge of its last bit. A read of a word samples the
+register between 2 and 4 pix_clk cycles after the rising edge of the last
+address bit (first word) or of the last bit of the previous word.
+
+While pix_clk is in reset the target ignores writes and returns zero data.
+A write or read request that reaches pix_clk while it is in reset is
+dropped and never performed later.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Unused bits read as zero,
+unmapped addresses read as zero and ignore writes.
+
+Global registers:
+
+======= ================= ==== ========== =========================================
+Address Name              Acc  Reset      Contents
+======= ================= ==== ========== =========================================
+0x0000  ID                RO   0x42524447 identification
+0x0001  STATUS            RO   0          1:0 left state, 3:2 right state
+                                          (0 down, 1 armed, 2 up), 8 left receiver
+                                          up, 9 right receiver up
+0x0002  CONTROL           RW   0x3        0 left enable, 1 right enable
+0x0010  H_TOTAL           RW   720        clocks per panel line
+0x0011  H_ACTIVE          RW   640        active clocks per line
+0x0012  H_SYNC_START      RW   660
+0x0013  H_SYNC_END        RW   680
+0x0014  V_TOTAL           RW   1100       nominal lines per panel frame
+0x0015  V_ACTIVE          RW   1024       active lines
+0x0016  V_SYNC_START      RW   1080
+0x0017  V_SYNC_END        RW   1084
+0x0018  HOST_ROWS         RW   1088       active rows per host frame
+0x0019  WATCHDOG_ROW      RW   900        pix_clk cycles
+0x001A  WATCHDOG_FRAME    RW   9540       pix_clk cycles
+======= ================= ==== ========== =========================================
+
+Timing registers act at once and should be changed only while both eyes
+are disabled. A disabled eye is held down (black) and its receiver is held
+in hunt.
+
+Eye registers, at 0x0100 for the left eye and 0x0200 for the right eye:
+
+====== ================= ==== =========== =========================================
+Offset Name              Acc  Reset       Contents
+====== ================= ==== =========== =========================================
+0x00   POSE_START_W      RW   0x40000000  frame-start quaternion, s1.30, shadow
+0x01   POSE_START_X      RW   0
+0x02   POSE_START_Y      RW   0
+0x03   POSE_START_Z      RW   0
+0x04   POSE_END_W        RW   0x40000000  frame-end quaternion, s1.30, shadow
+0x05   POSE_END_X        RW   0
+0x06   POSE_END_Y        RW   0
+0x07   POSE_END_Z        RW   0
+0x08   POSE_COMMIT       WO               15:0 tag; commits the shadow
+0x09   POSE_STATUS       RO   0           15:0 tag of the pose last taken,
+                                          16 a committed pose is pending
+0x0A   POSE_FRAME        RO   0           frame number that took the last pose
+0x0B   FRAME_COUNT       RO   0           frame starts since reset
+0x0C   RENDER_W          RO   0           last render quaternion from the host
+0x0D   RENDER_X          RO   0
+0x0E   RENDER_Y          RO   0
+0x0F   RENDER_Z          RO   0
+0x10   FOCAL_X           RW   0x280000    u12.12, 640.0
+0x11   FOCAL_Y           RW   0x1D5296    u12.12, 469.16
+0x12   PANEL_CX          RW   0x27F800    u12.12, 639.5
+0x13   PANEL_CY          RW   0x1FF800    u12.12, 511.5
+0x14   SOURCE_CX         RW   0x29F800    u12.12, 671.5
+0x15   SOURCE_CY         RW   0x21F800    u12.12, 543.5
+0x16   ROW_TIME_STEP     RW   0x4000      u0.24, 1/1024
+0x17   LEAD              RW   50          lines
+0x18   DESKEW_LOW        RW   0           7-bit input delay taps, lane k in
+                                          bits 8k+6:8k, lanes 0 to 3
+0x19   DESKEW_HIGH       RW   0           lanes 4 to 7
+0x20   COLOR_00          RW   0x400       s3.10 in 13:0, row-major 3x3 matrix
+...    ...
+0x28   COLOR_22          RW   0x400
+0x30   STRIP_CLAMPS      RC   0           counters: read, write clears
+0x31   IMAGE_CLAMPS      RC   0
+0x32   CRC_ERRORS        RC   0
+0x33   SEQUENCE_ERRORS   RC   0
+0x34   ALIGN_LOSSES      RC   0
+0x35   WATCHDOG_TRIPS    RC   0
+0x36   SCHEDULE_MISSES   RC   0
+0x37   LINK_DOWNS        RC   0           entries into the down state
+0x38   FRAMES_SHOWN      RC   0           frames whose row 0 started in up
+0x39   RECEIVER_DOWNS    RC   0           falls of receiver up
+====== ================= ==== =========== =========================================
+
+COLOR_01 to COLOR_21 reset to 0. The gamma tables are write-only at
+0x1000 + 0x1000*eye + 0x400*channel + index (eye 0 left, 1 right; channel
+0 red, 1 green, 2 blue; index 0 to 1023), data in bits 7:0.
+
+The frame parameters (FOCAL_X to ROW_TIME_STEP and the color matrix) are
+copied to the eye's active buffer at its frame start and act from the next
+row 0. LEAD and DESKEW act at once.
+
+Where requests meet
+-------------------
+
+================================ ==============================================
+Case                             Outcome
+================================ ==============================================
+commit and frame-start copy in   the copy takes the pose being committed
+the same pix_clk cycle
+shadow write after a commit      the committed pose is unchanged
+counter read and increment in    the read returns the value before the
+the same cycle                   increment
+counter clear and increment in   the counter becomes 0 and the increment is
+the same cycle                   lost
+gamma write during active video  held and written at the next cycle in which
+                                 the eye is outside its active pixels
+request while pix_clk is in      dropped, reads return zero, status bit 7 set
+reset
+================================ ==============================================

@@ -1,0 +1,64 @@
+package bridge_pkg;
+
+  // strip geometry
+  localparam int COLS = 1344;
+  localparam int COL_WORDS = COLS / 4;
+  localparam int STRIP_SLOTS = 36;
+  localparam int BANK_WORDS = 3072;
+  localparam int ROW_WORDS_PER_BANK = 168;
+
+  // host link word
+  localparam int BIT_DE = 49;
+  localparam int BIT_HS = 50;
+  localparam int BIT_VS = 51;
+  localparam int BIT_HDR = 52;
+
+  typedef struct packed {
+    logic signed [31:0] w;
+    logic signed [31:0] x;
+    logic signed [31:0] y;
+    logic signed [31:0] z;
+  } quat_t;
+
+  // frame parameters of one eye, copied to the active buffer at frame start
+  typedef struct packed {
+    quat_t start_pose;
+    quat_t end_pose;
+    quat_t render_pose;
+    logic [23:0] focal_x;
+    logic [23:0] focal_y;
+    logic [23:0] panel_cx;
+    logic [23:0] panel_cy;
+    logic [23:0] source_cx;
+    logic [23:0] source_cy;
+    logic [23:0] row_time_step;
+    logic signed [8:0][13:0] color;
+  } eye_params_t;
+
+  // live registers shared by both eyes
+  typedef struct packed {
+    logic [11:0] h_total;
+    logic [11:0] h_active;
+    logic [11:0] h_sync_start;
+    logic [11:0] h_sync_end;
+    logic [11:0] v_total;
+    logic [11:0] v_active;
+    logic [11:0] v_sync_start;
+    logic [11:0] v_sync_end;
+    logic [11:0] host_rows;
+    logic [15:0] watchdog_row;
+    logic [15:0] watchdog_frame;
+  } timing_regs_t;
+
+  // row-parameter record from row setup
+  typedef struct packed {
+    logic [10:0] row;
+    logic signed [35:0] x0;
+    logic signed [35:0] y0;
+    logic signed [35:0] w0;
+    logic signed [35:0] dx;
+    logic signed [35:0] dy;
+    logic signed [35:0] dw;
+  } row_record_t;
+
+endpackage

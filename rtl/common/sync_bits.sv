@@ -1,0 +1,20 @@
+module sync_bits #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // no reset: a domain reset must not disturb a crossing
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta = '0;
+  (* async_reg = "true" *) logic [WIDTH-1:0] stable = '0;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule
