@@ -1,0 +1,10 @@
+#!/bin/sh
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out="$root/build/model"
+mkdir -p "$out"
+
+g++ -std=c++17 -O2 -Wall -Wextra -Werror -I"$root/model" \
+  "$root/model/bridge_model.cpp" "$root/tests/model/test_model.cpp" -o "$out/test_model"
+"$out/test_model"
