@@ -4,7 +4,9 @@ module reset_sync (
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [1:0] chain = 2'b11;
+  (* async_reg = "true" *) logic [1:0] chain;
+
+  initial chain = 2'b11;
 
   always_ff @(posedge clk or posedge arst) begin
     if (arst) chain <= 2'b11;

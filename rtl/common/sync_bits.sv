@@ -7,8 +7,13 @@ module sync_bits #(
 );
 
   // no reset: a domain reset must not disturb a crossing
-  (* async_reg = "true" *) logic [WIDTH-1:0] meta = '0;
-  (* async_reg = "true" *) logic [WIDTH-1:0] stable = '0;
+  (* async_reg = "true" *) logic [WIDTH-1:0] meta;
+  (* async_reg = "true" *) logic [WIDTH-1:0] stable;
+
+  initial begin
+    meta = '0;
+    stable = '0;
+  end
 
   always_ff @(posedge clk) begin
     meta <= d;

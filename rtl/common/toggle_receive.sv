@@ -6,7 +6,9 @@ module toggle_receive (
 );
 
   logic synced;
-  logic last_seen = 1'b0;
+  logic last_seen;
+
+  initial last_seen = 1'b0;
 
   sync_bits #(.WIDTH(1)) sync (.clk(clk), .d(toggle), .q(synced));
 
