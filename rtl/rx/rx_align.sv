@@ -1,0 +1,110 @@
+module rx_align
+  import bridge_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        hold,
+  input  logic [55:0] lane_bits,
+  output logic [55:0] word,
+  output logic        word_valid,
+  output logic        row_start,
+  output logic        locked,
+  output logic        align_lost_toggle
+);
+
+  localparam logic [6:0] SYNC_LANE = 7'b1111000;
+  localparam logic [55:0] SYNC_WORD = {8{SYNC_LANE}};
+
+  // Rotations 0 to 14 over the last three words let each lane find the sync
+  // word in the clock in which the last lane completes it, whether a lane
+  // leads or lags the others.
+  localparam int ROTATIONS = 15;
+
+  logic [4:0][55:0] history;
+  logic [7:0]       lane_found;
+  logic             all_found;
+  logic             all_found_last;
+  logic [55:0]      aligned;
+  logic             acquire;
+  logic             lose;
+  logic             candidate;
+  logic             previous_idle;
+
+  initial begin
+    history = '0;
+    all_found = 1'b0;
+    all_found_last = 1'b0;
+    previous_idle = 1'b1;
+    word = '0;
+    word_valid = 1'b0;
+    locked = 1'b0;
+    align_lost_toggle = 1'b0;
+  end
+
+  function automatic logic [3:0] lowest(input logic [ROTATIONS-1:0] found);
+    logic [3:0] index = '0;
+    for (int r = ROTATIONS - 1; r >= 0; r--)
+      if (found[r]) index = 4'(r);
+    return index;
+  endfunction
+
+  always_ff @(posedge clk) history <= {history[3:0], lane_bits};
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lanes
+    logic [20:0]          search_window;
+    logic [20:0]          select_window;
+    logic [ROTATIONS-1:0] match;
+    logic [3:0]           lowest_match;
+    logic [3:0]           rotation;
+
+    initial begin
+      match = '0;
+      lowest_match = '0;
+      rotation = '0;
+    end
+
+    assign search_window = {history[0][7*lane +: 7], history[1][7*lane +: 7], history[2][7*lane +: 7]};
+    assign select_window = {history[2][7*lane +: 7], history[3][7*lane +: 7], history[4][7*lane +: 7]};
+
+    // sync pattern search
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < ROTATIONS; r++) match[r] <= search_window[r +: 7] == SYNC_LANE;
+      lowest_match <= lowest(match);
+    end
+
+    assign lane_found[lane] = match != '0;
+
+    // lane rotation
+    assign aligned[7*lane +: 7] = 7'(select_window >> (locked ? rotation : lowest_match));
+
+    always_ff @(posedge clk)
+      if (acquire) rotation <= lowest_match;
+  end
+
+  always_ff @(posedge clk) begin
+    all_found <= &lane_found;
+    all_found_last <= all_found;
+  end
+
+  // lock state
+  assign acquire = !locked && all_found && !all_found_last && !hold && !rst;
+
+  always_ff @(posedge clk) begin
+    word <= aligned;
+    word_valid <= !rst && !hold && ((locked && !lose) || acquire);
+
+    if (rst || hold || lose) locked <= 1'b0;
+    else if (acquire) locked <= 1'b1;
+  end
+
+  // row start check
+  assign candidate = word_valid && word[BIT_HDR] && previous_idle;
+  assign row_start = candidate && word == SYNC_WORD;
+  assign lose = candidate && word != SYNC_WORD && !rst;
+
+  always_ff @(posedge clk) begin
+    previous_idle <= !word_valid || (!word[BIT_HDR] && !word[BIT_DE]);
+    if (lose) align_lost_toggle <= !align_lost_toggle;
+  end
+
+endmodule
