@@ -21,8 +21,8 @@ spi_cs_n          in    LVCMOS33   SPI chip select, active low
 spi_mosi          in    LVCMOS33   SPI data in
 spi_miso          out   LVCMOS33   SPI data out, high impedance while
                                    spi_cs_n is high
-host_vsync_l      out   LVCMOS33   left panel frame start, one line long
-host_vsync_r      out   LVCMOS33   right panel frame start, one line long
+host_vsync_l      out   LVCMOS33   left panel vertical sync, as sent to the panel
+host_vsync_r      out   LVCMOS33   right panel vertical sync
 rx_l_clk_p        in    LVDS25     left host forwarded clock, 69.696 MHz
 rx_l_data_p[7:0]  in    LVDS25     left host data, 7 bits per clock
 rx_r_clk_p        in    LVDS25     right host forwarded clock
@@ -70,7 +70,9 @@ once, so every transfer starts clean.
 The write of a word takes place in pix_clk between 2 and 4 pix_clk cycles
 after the rising spi_sck edge of its last bit. A read of a word samples the
 register between 2 and 4 pix_clk cycles after the rising edge of the last
-address bit (first word) or of the last bit of the previous word.
+address bit (first word) or of the first bit of the previous word, so a
+burst read also samples the register after its last word. Reads have no
+side effects.
 
 While pix_clk is in reset the target ignores writes and returns zero data.
 A write or read request that reaches pix_clk while it is in reset is

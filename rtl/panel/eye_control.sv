@@ -1,0 +1,316 @@
+module eye_control
+  import bridge_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  timing_regs_t timing,
+  input  logic [11:0] lead,
+  input  logic enable,
+  input  logic [11:0] row_count_gray,
+  input  logic [127:0] mailbox_quat,
+  input  logic [11:0] mailbox_c0,
+  input  logic mailbox_toggle,
+  input  logic link_up,
+  input  logic crc_error_toggle,
+  input  logic sequence_error_toggle,
+  input  logic align_lost_toggle,
+  output logic rx_enable,
+  output logic row_load,
+  output logic [10:0] row_index,
+  output logic [11:0] row_n,
+  output logic active,
+  output logic de,
+  output logic hs,
+  output logic vs,
+  output logic setup_req,
+  output logic [10:0] setup_row,
+  output logic frame_start,
+  output quat_t render_pose,
+  output logic video,
+  output logic [1:0] state,
+  output logic receiver_up,
+  input  logic flag_valid,
+  input  logic strip_flag_0,
+  input  logic strip_flag_1,
+  input  logic image_flag_0,
+  input  logic image_flag_1,
+  input  logic [9:0] counter_clear,
+  output logic [9:0][31:0] counters
+);
+
+  // cycles from row_load to the first active cycle
+  localparam int LATENCY = 1;
+
+  localparam logic [1:0] DOWN = 2'd0;
+  localparam logic [1:0] ARMED = 2'd1;
+  localparam logic [1:0] UP = 2'd2;
+
+  localparam int STRIP_CLAMPS = 0;
+  localparam int IMAGE_CLAMPS = 1;
+  localparam int CRC_ERRORS = 2;
+  localparam int SEQUENCE_ERRORS = 3;
+  localparam int ALIGN_LOSSES = 4;
+  localparam int WATCHDOG_TRIPS = 5;
+  localparam int SCHEDULE_MISSES = 6;
+  localparam int LINK_DOWNS = 7;
+  localparam int FRAMES_SHOWN = 8;
+  localparam int RECEIVER_DOWNS = 9;
+
+  function automatic logic [11:0] gray_to_binary(input logic [11:0] gray);
+    logic [11:0] binary;
+    binary[11] = gray[11];
+    for (int i = 10; i >= 0; i--) binary[i] = binary[i + 1] ^ gray[i];
+    return binary;
+  endfunction
+
+  // receiver crossings
+  logic [11:0] count_gray;
+  logic mailbox_event;
+  logic crc_event;
+  logic sequence_event;
+  logic align_event;
+
+  sync_bits #(.WIDTH(12)) count_sync (.clk(clk), .d(row_count_gray), .q(count_gray));
+  sync_bits #(.WIDTH(1)) link_sync (.clk(clk), .d(link_up), .q(receiver_up));
+
+  toggle_receive mailbox_receive (.clk(clk), .rst(rst), .toggle(mailbox_toggle), .pulse(mailbox_event));
+  toggle_receive crc_receive (.clk(clk), .rst(rst), .toggle(crc_error_toggle), .pulse(crc_event));
+  toggle_receive sequence_receive (.clk(clk), .rst(rst), .toggle(sequence_error_toggle), .pulse(sequence_event));
+  toggle_receive align_receive (.clk(clk), .rst(rst), .toggle(align_lost_toggle), .pulse(align_event));
+
+  // these follow the synchronizers and are never reset, so a reset
+  // cannot fake a row or a fall of receiver up
+  logic [11:0] row_count;
+  logic [11:0] row_count_last;
+  logic receiver_up_last;
+
+  initial begin
+    row_count = '0;
+    row_count_last = '0;
+    receiver_up_last = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    row_count <= gray_to_binary(count_gray);
+    row_count_last <= row_count;
+    receiver_up_last <= receiver_up;
+  end
+
+  // event E and mailbox
+  logic event_accept;
+  logic [11:0] frame_c0;
+
+  assign event_accept = mailbox_event && enable && receiver_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_c0 <= '0;
+      render_pose <= '0;
+    end else if (event_accept) begin
+      frame_c0 <= mailbox_c0;
+      render_pose.w <= mailbox_quat[31:0];
+      render_pose.x <= mailbox_quat[63:32];
+      render_pose.y <= mailbox_quat[95:64];
+      render_pose.z <= mailbox_quat[127:96];
+    end
+  end
+
+  // rows of the current host frame
+  logic [11:0] rows_done;
+  logic frame_rows_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_done <= '0;
+      frame_rows_done <= 1'b0;
+    end else begin
+      rows_done <= row_count - frame_c0;
+      frame_rows_done <= rows_done >= timing.host_rows;
+    end
+  end
+
+  // row watchdog
+  logic [15:0] idle_cycles;
+  logic [15:0] watchdog_limit;
+  logic watchdog_trip;
+
+  assign watchdog_limit = frame_rows_done ? timing.watchdog_frame : timing.watchdog_row;
+  assign watchdog_trip = state != DOWN && idle_cycles >= watchdog_limit;
+
+  always_ff @(posedge clk) begin
+    if (rst || state == DOWN || event_accept || row_count != row_count_last) idle_cycles <= '0;
+    else if (idle_cycles != '1) idle_cycles <= idle_cycles + 16'd1;
+  end
+
+  // derived timing limits
+  logic [11:0] h_last;
+  logic [11:0] v_last;
+  logic [11:0] load_line;
+  logic [11:0] frame_start_line;
+
+  always_ff @(posedge clk) begin
+    h_last <= timing.h_total - 12'd1;
+    v_last <= timing.v_total - 12'd1;
+    load_line <= timing.v_total - lead + 12'd1;
+    frame_start_line <= timing.v_total - 12'd2;
+  end
+
+  // line and clock counters
+  logic [11:0] h_count;
+  logic [11:0] line_count;
+  logic load_pending;
+  logic line_end;
+  logic [11:0] next_line;
+
+  assign line_end = h_count >= h_last;
+
+  always_comb begin
+    if (load_pending || event_accept) next_line = load_line;
+    else if (line_count >= v_last) next_line = '0;
+    else next_line = line_count + 12'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      h_count <= '0;
+      line_count <= '0;
+      load_pending <= 1'b0;
+    end else if (line_end) begin
+      h_count <= '0;
+      line_count <= next_line;
+      load_pending <= 1'b0;
+    end else begin
+      h_count <= h_count + 12'd1;
+      if (event_accept) load_pending <= 1'b1;
+    end
+  end
+
+  // line decode
+  logic line_active;
+  logic line_first;
+  logic [13:0] rows_needed;
+
+  assign line_active = line_count < timing.v_active;
+  assign line_first = h_count == '0;
+
+  // n < v + LEAD - 1, compared as n + 1 < v + LEAD to stay unsigned
+  assign rows_needed = {2'b00, line_count} + {2'b00, lead};
+
+  logic schedule_short;
+  logic [LATENCY:0][4:0] flags;
+  logic [LATENCY:0][10:0] setup_rows;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_load <= 1'b0;
+      row_index <= '0;
+      row_n <= '0;
+      schedule_short <= 1'b0;
+      flags <= '0;
+      setup_rows <= '0;
+    end else begin
+      row_load <= line_first && line_active;
+      if (line_first && line_active) begin
+        row_index <= line_count[10:0];
+        row_n <= rows_done;
+        schedule_short <= {2'b00, rows_done} + 14'd1 < rows_needed;
+      end
+
+      flags[0][0] <= h_count < timing.h_active && line_active;
+      flags[0][1] <= h_count >= timing.h_sync_start && h_count < timing.h_sync_end;
+      flags[0][2] <= line_count >= timing.v_sync_start && line_count < timing.v_sync_end;
+      flags[0][3] <= line_first && line_count == frame_start_line;
+      flags[0][4] <= line_first && (line_count == v_last || line_count + 12'd1 < timing.v_active);
+      setup_rows[0] <= line_count == v_last ? 11'd0 : line_count[10:0] + 11'd1;
+
+      for (int i = 1; i <= LATENCY; i++) begin
+        flags[i] <= flags[i - 1];
+        setup_rows[i] <= setup_rows[i - 1];
+      end
+    end
+  end
+
+  assign active = flags[LATENCY][0];
+  assign de = flags[LATENCY][0];
+  assign hs = flags[LATENCY][1];
+  assign vs = flags[LATENCY][2];
+  assign frame_start = flags[LATENCY][3];
+  assign setup_req = flags[LATENCY][4];
+  assign setup_row = setup_rows[LATENCY];
+
+  // eye state
+  logic event_fault;
+  logic schedule_fault;
+  logic fault;
+  logic first_row;
+  logic [1:0] next_state;
+
+  // In ARMED only row 0 is checked, because a row loaded just after E
+  // would compare the new frame's n against an old row and drop the relock.
+  assign first_row = row_load && row_index == '0;
+  assign event_fault = crc_event || sequence_event || align_event;
+  assign schedule_fault = row_load && schedule_short && (state == UP || (state == ARMED && row_index == '0));
+  assign fault = !receiver_up || event_fault || watchdog_trip || schedule_fault;
+
+  always_comb begin
+    next_state = state;
+    case (state)
+      DOWN: if (event_accept) next_state = ARMED;
+      ARMED: begin
+        if (fault) next_state = DOWN;
+        else if (first_row) next_state = UP;
+      end
+      UP: if (fault) next_state = DOWN;
+      default: next_state = DOWN;
+    endcase
+    if (!enable) next_state = DOWN;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= DOWN;
+      video <= 1'b0;
+      rx_enable <= 1'b0;
+    end else begin
+      state <= next_state;
+      video <= next_state == UP;
+      rx_enable <= enable;
+    end
+  end
+
+  // counters
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [1:0] step);
+    logic [32:0] sum;
+    sum = {1'b0, value} + {31'd0, step};
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
+  logic [9:0][1:0] increment;
+  logic [9:0][31:0] counters_next;
+
+  always_comb begin
+    increment = '0;
+    if (video && flag_valid) begin
+      increment[STRIP_CLAMPS] = 2'(strip_flag_0) + 2'(strip_flag_1);
+      increment[IMAGE_CLAMPS] = 2'(image_flag_0) + 2'(image_flag_1);
+    end
+    increment[CRC_ERRORS] = 2'(crc_event);
+    increment[SEQUENCE_ERRORS] = 2'(sequence_event);
+    increment[ALIGN_LOSSES] = 2'(align_event);
+    increment[WATCHDOG_TRIPS] = 2'(watchdog_trip);
+    increment[SCHEDULE_MISSES] = 2'(schedule_fault);
+    increment[LINK_DOWNS] = 2'(state != DOWN && next_state == DOWN);
+    increment[FRAMES_SHOWN] = 2'(first_row && next_state == UP);
+    increment[RECEIVER_DOWNS] = 2'(receiver_up_last && !receiver_up);
+
+    for (int i = 0; i < 10; i++) counters_next[i] = saturating_add(counters[i], increment[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 10; i++) begin
+      if (rst || counter_clear[i]) counters[i] <= '0;
+      else counters[i] <= counters_next[i];
+    end
+  end
+
+endmodule

@@ -1,0 +1,483 @@
+module control_regs
+  import bridge_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic spi_sck,
+  input  logic spi_cs_n,
+  input  logic spi_mosi,
+  output logic spi_miso,
+  output logic spi_miso_oe,
+  output timing_regs_t timing,
+  output logic [1:0] enable,
+  output logic [11:0] lead_left,
+  output logic [11:0] lead_right,
+  output logic [55:0] deskew_left,
+  output logic [55:0] deskew_right,
+  input  logic frame_start_left,
+  input  logic frame_start_right,
+  input  quat_t render_pose_left,
+  input  quat_t render_pose_right,
+  output eye_params_t params_left,
+  output eye_params_t params_right,
+  input  logic [1:0] state_left,
+  input  logic [1:0] state_right,
+  input  logic link_up_left,
+  input  logic link_up_right,
+  input  logic [9:0][31:0] counters_left,
+  input  logic [9:0][31:0] counters_right,
+  output logic [9:0] counter_clear_left,
+  output logic [9:0] counter_clear_right,
+  output logic gamma_we_left,
+  output logic gamma_we_right,
+  output logic [1:0] gamma_channel,
+  output logic [9:0] gamma_index,
+  output logic [7:0] gamma_data
+);
+
+  localparam logic [31:0] IDENTIFIER = 32'h4252_4447;
+  localparam logic [31:0] UNIT_W = 32'h4000_0000;
+
+  localparam logic [1:0] COMMAND = 2'd0;
+  localparam logic [1:0] ADDRESS = 2'd1;
+  localparam logic [1:0] DUMMY = 2'd2;
+  localparam logic [1:0] DATA = 2'd3;
+
+  localparam logic [1:0] UP = 2'd2;
+
+  // FOCAL_X at index 0 to ROW_TIME_STEP at index 6
+  localparam logic [167:0] FRAME_VALUES_RESET = {24'h004000, 24'h21F800, 24'h29F800, 24'h1FF800,
+                                                 24'h27F800, 24'h1D5296, 24'h280000};
+  localparam logic [125:0] COLOR_RESET = {14'h400, 42'd0, 14'h400, 42'd0, 14'h400};
+
+  // shared with the SPI side
+  logic [31:0] read_data;
+  logic [1:0] video_status;
+
+  // transfer fields and request mailbox, kept between transfers
+  logic read_transfer;
+  logic [14:0] address;
+  logic request_toggle;
+  logic request_write;
+  logic [14:0] request_address;
+  logic [31:0] request_data;
+
+  initial begin
+    read_transfer = 1'b0;
+    address = '0;
+    request_toggle = 1'b0;
+    request_write = 1'b0;
+    request_address = '0;
+    request_data = '0;
+  end
+
+  // SPI bit counter and shift registers
+  logic [1:0] phase;
+  logic [4:0] bit_count;
+  logic [30:0] shift_in;
+  logic [31:0] out_shift;
+  logic [31:0] word_in;
+  logic last_bit;
+
+  // chip select may be high from configuration without an edge
+  initial begin
+    phase = COMMAND;
+    bit_count = '0;
+    shift_in = '0;
+    out_shift = '0;
+  end
+
+  assign word_in = {shift_in, spi_mosi};
+  assign last_bit = phase == DATA ? bit_count == 5'd31 : bit_count == 5'd7;
+
+  // read_data and video_status are taken without a synchronizer. The
+  // holding register changes 2 to 5 pix_clk cycles after a read request,
+  // which is at least 8 spi_sck periods before its load and one period
+  // after the load before it. Reads give zero in reset even without pix_clk.
+  always_ff @(posedge spi_sck or posedge spi_cs_n) begin
+    if (spi_cs_n) begin
+      phase <= COMMAND;
+      bit_count <= '0;
+      shift_in <= '0;
+      out_shift <= '0;
+    end else begin
+      shift_in <= word_in[30:0];
+      bit_count <= last_bit ? 5'd0 : bit_count + 5'd1;
+      out_shift <= {out_shift[30:0], 1'b0};
+
+      case (phase)
+        COMMAND: begin
+          if (bit_count == 5'd0) out_shift <= {5'd0, video_status, 25'd0};
+          if (last_bit) phase <= ADDRESS;
+        end
+        ADDRESS: if (last_bit) phase <= read_transfer ? DUMMY : DATA;
+        DUMMY: begin
+          if (last_bit) begin
+            phase <= DATA;
+            out_shift <= rst ? '0 : read_data;
+          end
+        end
+        DATA: if (last_bit && read_transfer) out_shift <= rst ? '0 : read_data;
+        default: ;
+      endcase
+    end
+  end
+
+  always_ff @(posedge spi_sck) begin
+    if (phase == COMMAND && last_bit) begin
+      read_transfer <= word_in[7];
+      address[14:8] <= word_in[6:0];
+    end
+
+    if (phase == ADDRESS && last_bit) begin
+      address[7:0] <= word_in[7:0];
+      if (read_transfer) begin
+        request_write <= 1'b0;
+        request_address <= {address[14:8], word_in[7:0]};
+        request_toggle <= !request_toggle;
+      end
+    end
+
+    // Each following word is read at the first bit of the word before,
+    // one edge after the holding register was loaded, so the load never
+    // meets a change of the holding register.
+    if (phase == DATA && read_transfer && bit_count == 5'd0) begin
+      request_write <= 1'b0;
+      request_address <= address + 15'd1;
+      request_toggle <= !request_toggle;
+    end
+
+    if (phase == DATA && last_bit) begin
+      address <= address + 15'd1;
+      if (!read_transfer) begin
+        request_write <= 1'b1;
+        request_address <= address;
+        request_data <= word_in;
+        request_toggle <= !request_toggle;
+      end
+    end
+  end
+
+  // miso changes on the falling edge as SPI mode 0 requires
+  logic miso_bit;
+  logic miso_started;
+
+  initial begin
+    miso_bit = 1'b0;
+    miso_started = 1'b0;
+  end
+
+  always_ff @(negedge spi_sck or posedge spi_cs_n) begin
+    if (spi_cs_n) begin
+      miso_bit <= 1'b0;
+      miso_started <= 1'b0;
+    end else begin
+      miso_bit <= out_shift[31];
+      miso_started <= 1'b1;
+    end
+  end
+
+  // the not-ready bit leads before the first falling edge
+  assign spi_miso = miso_started ? miso_bit : rst;
+  assign spi_miso_oe = !spi_cs_n;
+
+  // request crossing. The mailbox stays still for at least 9 spi_sck
+  // periods after each toggle, so pix_clk reads it without a synchronizer.
+  logic request_pulse;
+  logic write_strobe;
+  logic read_strobe;
+
+  toggle_receive request_receive (.clk(clk), .rst(rst), .toggle(request_toggle), .pulse(request_pulse));
+
+  assign write_strobe = request_pulse && request_write;
+  assign read_strobe = request_pulse && !request_write;
+
+  // address decode
+  logic global_space;
+  logic [1:0] eye_space;
+  logic [1:0] gamma_space;
+  logic [5:0] offset;
+
+  assign global_space = request_address[14:5] == '0;
+  assign offset = request_address[5:0];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      eye_space[e] = request_address[14:8] == 7'(e + 1) && request_address[7:6] == 2'd0;
+      gamma_space[e] = request_address[14:12] == 3'(e + 1) && request_address[11:10] != 2'd3;
+    end
+  end
+
+  // global registers
+  logic [1:0] control;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control <= 2'b11;
+      timing.h_total <= 12'd720;
+      timing.h_active <= 12'd640;
+      timing.h_sync_start <= 12'd660;
+      timing.h_sync_end <= 12'd680;
+      timing.v_total <= 12'd1100;
+      timing.v_active <= 12'd1024;
+      timing.v_sync_start <= 12'd1080;
+      timing.v_sync_end <= 12'd1084;
+      timing.host_rows <= 12'd1088;
+      timing.watchdog_row <= 16'd900;
+      timing.watchdog_frame <= 16'd9540;
+    end else if (write_strobe && global_space) begin
+      case (request_address[4:0])
+        5'h02: control <= request_data[1:0];
+        5'h10: timing.h_total <= request_data[11:0];
+        5'h11: timing.h_active <= request_data[11:0];
+        5'h12: timing.h_sync_start <= request_data[11:0];
+        5'h13: timing.h_sync_end <= request_data[11:0];
+        5'h14: timing.v_total <= request_data[11:0];
+        5'h15: timing.v_active <= request_data[11:0];
+        5'h16: timing.v_sync_start <= request_data[11:0];
+        5'h17: timing.v_sync_end <= request_data[11:0];
+        5'h18: timing.host_rows <= request_data[11:0];
+        5'h19: timing.watchdog_row <= request_data[15:0];
+        5'h1A: timing.watchdog_frame <= request_data[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  assign enable = control;
+
+  // eye registers, index 0 left and 1 right
+  wire [1:0] frame_start = {frame_start_right, frame_start_left};
+  wire [1:0][127:0] render_words = {render_pose_right, render_pose_left};
+  wire [1:0][319:0] counter_words = {counters_right, counters_left};
+  wire [1:0][31:0] eye_word;
+
+  for (genvar e = 0; e < 2; e++) begin : eye
+
+    // pose words in register order, w x y z of the start then of the end
+    logic [7:0][31:0] shadow;
+    logic [7:0][31:0] committed;
+    logic [15:0] committed_tag;
+    logic [15:0] taken_tag;
+    logic pending;
+    logic [31:0] pose_frame;
+    logic [31:0] frame_count;
+    logic [6:0][23:0] frame_values;
+    logic [11:0] lead;
+    logic [7:0][6:0] deskew;
+    logic [8:0][13:0] color;
+    quat_t active_start;
+    quat_t active_end;
+    quat_t active_render;
+    logic [6:0][23:0] active_values;
+    logic [8:0][13:0] active_color;
+    logic write;
+    logic commit;
+    logic copy;
+    logic [3:0][31:0] render;
+    logic [9:0][31:0] counters;
+    logic [9:0] clears;
+    logic [31:0] word;
+    eye_params_t params;
+
+    assign write = write_strobe && eye_space[e];
+    assign commit = write && offset == 6'h08;
+    assign render = render_words[e];
+    assign counters = counter_words[e];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        shadow <= '0;
+        shadow[0] <= UNIT_W;
+        shadow[4] <= UNIT_W;
+        committed <= '0;
+        committed[0] <= UNIT_W;
+        committed[4] <= UNIT_W;
+        committed_tag <= '0;
+        taken_tag <= '0;
+        pending <= 1'b0;
+        pose_frame <= '0;
+        frame_count <= '0;
+        frame_values <= FRAME_VALUES_RESET;
+        lead <= 12'd50;
+        deskew <= '0;
+        color <= COLOR_RESET;
+        active_start <= {UNIT_W, 96'd0};
+        active_end <= {UNIT_W, 96'd0};
+        active_render <= '0;
+        active_values <= FRAME_VALUES_RESET;
+        active_color <= COLOR_RESET;
+        copy <= 1'b0;
+      end else begin
+        copy <= frame_start[e];
+
+        // register writes
+        if (write) begin
+          case (offset)
+            6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07:
+              shadow[offset[2:0]] <= request_data;
+            6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16:
+              frame_values[offset[2:0]] <= request_data[23:0];
+            6'h17: lead <= request_data[11:0];
+            6'h18: deskew[3:0] <= {request_data[30:24], request_data[22:16],
+                                   request_data[14:8], request_data[6:0]};
+            6'h19: deskew[7:4] <= {request_data[30:24], request_data[22:16],
+                                   request_data[14:8], request_data[6:0]};
+            6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
+              color[offset[3:0]] <= request_data[13:0];
+            default: ;
+          endcase
+        end
+
+        // The copy runs one cycle after frame start and reads the committed
+        // buffer, which by then holds a commit from the frame-start cycle.
+        // This equals a copy at frame start with a bypass from the shadow
+        // and saves a 256-bit multiplexer.
+        if (copy) begin
+          frame_count <= frame_count + 32'd1;
+          active_render <= render;
+          active_values <= frame_values;
+          active_color <= color;
+          if (pending) begin
+            active_start <= {committed[0], committed[1], committed[2], committed[3]};
+            active_end <= {committed[4], committed[5], committed[6], committed[7]};
+            taken_tag <= committed_tag;
+            pose_frame <= frame_count + 32'd1;
+            pending <= 1'b0;
+          end
+        end
+
+        if (commit) begin
+          committed <= shadow;
+          committed_tag <= request_data[15:0];
+          pending <= 1'b1;
+        end
+      end
+    end
+
+    // counter clears
+    always_comb begin
+      for (int i = 0; i < 10; i++) clears[i] = write && offset == 6'(6'h30 + i);
+    end
+
+    // read selection
+    always_comb begin
+      case (offset)
+        6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07:
+          word = shadow[offset[2:0]];
+        6'h09: word = {15'd0, pending, taken_tag};
+        6'h0A: word = pose_frame;
+        6'h0B: word = frame_count;
+        6'h0C: word = render[3];
+        6'h0D: word = render[2];
+        6'h0E: word = render[1];
+        6'h0F: word = render[0];
+        6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16:
+          word = {8'd0, frame_values[offset[2:0]]};
+        6'h17: word = {20'd0, lead};
+        6'h18: word = {1'b0, deskew[3], 1'b0, deskew[2], 1'b0, deskew[1], 1'b0, deskew[0]};
+        6'h19: word = {1'b0, deskew[7], 1'b0, deskew[6], 1'b0, deskew[5], 1'b0, deskew[4]};
+        6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
+          word = {18'd0, color[offset[3:0]]};
+        6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39:
+          word = counters[offset[3:0]];
+        default: word = '0;
+      endcase
+    end
+
+    assign eye_word[e] = word;
+
+    // same order as eye_params_t
+    assign params = {active_start, active_end, active_render,
+                     active_values[0], active_values[1], active_values[2], active_values[3],
+                     active_values[4], active_values[5], active_values[6], active_color};
+
+  end
+
+  assign params_left = eye[0].params;
+  assign params_right = eye[1].params;
+  assign lead_left = eye[0].lead;
+  assign lead_right = eye[1].lead;
+  assign deskew_left = eye[0].deskew;
+  assign deskew_right = eye[1].deskew;
+  assign counter_clear_left = eye[0].clears;
+  assign counter_clear_right = eye[1].clears;
+
+  // gamma writes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gamma_we_left <= 1'b0;
+      gamma_we_right <= 1'b0;
+      gamma_channel <= '0;
+      gamma_index <= '0;
+      gamma_data <= '0;
+    end else begin
+      gamma_we_left <= write_strobe && gamma_space[0];
+      gamma_we_right <= write_strobe && gamma_space[1];
+      if (write_strobe && gamma_space != 2'b00) begin
+        gamma_channel <= request_address[11:10];
+        gamma_index <= request_address[9:0];
+        gamma_data <= request_data[7:0];
+      end
+    end
+  end
+
+  // global read selection
+  logic [31:0] global_word;
+
+  always_comb begin
+    case (request_address[4:0])
+      5'h00: global_word = IDENTIFIER;
+      5'h01: global_word = {22'd0, link_up_right, link_up_left, 4'd0, state_right, state_left};
+      5'h02: global_word = {30'd0, control};
+      5'h10: global_word = {20'd0, timing.h_total};
+      5'h11: global_word = {20'd0, timing.h_active};
+      5'h12: global_word = {20'd0, timing.h_sync_start};
+      5'h13: global_word = {20'd0, timing.h_sync_end};
+      5'h14: global_word = {20'd0, timing.v_total};
+      5'h15: global_word = {20'd0, timing.v_active};
+      5'h16: global_word = {20'd0, timing.v_sync_start};
+      5'h17: global_word = {20'd0, timing.v_sync_end};
+      5'h18: global_word = {20'd0, timing.host_rows};
+      5'h19: global_word = {16'd0, timing.watchdog_row};
+      5'h1A: global_word = {16'd0, timing.watchdog_frame};
+      default: global_word = '0;
+    endcase
+  end
+
+  // read pipeline into the holding register
+  logic read_pending;
+  logic [1:0] read_source;
+  logic [31:0] read_global;
+  logic [1:0][31:0] read_eye;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+      read_source <= '0;
+      read_global <= '0;
+      read_eye <= '0;
+      read_data <= '0;
+      video_status <= '0;
+    end else begin
+      read_pending <= read_strobe;
+      if (read_strobe) begin
+        read_global <= global_word;
+        read_eye <= eye_word;
+        read_source <= global_space ? 2'd1 : eye_space[0] ? 2'd2 : eye_space[1] ? 2'd3 : 2'd0;
+      end
+
+      if (read_pending) begin
+        case (read_source)
+          2'd1: read_data <= read_global;
+          2'd2: read_data <= read_eye[0];
+          2'd3: read_data <= read_eye[1];
+          default: read_data <= '0;
+        endcase
+      end
+
+      video_status <= {state_right == UP, state_left == UP};
+    end
+  end
+
+endmodule

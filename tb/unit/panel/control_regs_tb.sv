@@ -1,0 +1,493 @@
+`timescale 1ns / 1ps
+
+module control_regs_tb;
+  import bridge_pkg::*;
+
+  string bad;
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%0t ERROR %s", $time, message);
+    if (errors == 20) $fatal(1, "control_regs_tb stopped after %0d errors", errors);
+  endtask
+
+  // 71.28 MHz pix_clk, SPI at 25 MHz unless told otherwise
+  real pix_half = 7.0146;
+  real sck_half = 20.0;
+  logic clk = 1'b0;
+
+  always #(pix_half) clk = !clk;
+
+  logic rst = 1'b1;
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic spi_miso;
+  logic spi_miso_oe;
+  timing_regs_t timing;
+  logic [1:0] enable;
+  logic [11:0] lead_left;
+  logic [11:0] lead_right;
+  logic [55:0] deskew_left;
+  logic [55:0] deskew_right;
+  logic frame_start_left;
+  logic frame_start_right = 1'b0;
+  quat_t render_pose_left = '{32'h11, 32'h12, 32'h13, 32'h14};
+  quat_t render_pose_right = '{32'h21, 32'h22, 32'h23, 32'h24};
+  eye_params_t params_left;
+  eye_params_t params_right;
+  logic [1:0] state_left = 2'd0;
+  logic [1:0] state_right = 2'd0;
+  logic link_up_left = 1'b0;
+  logic link_up_right = 1'b1;
+  logic [9:0][31:0] counters_left;
+  logic [9:0][31:0] counters_right;
+  logic [9:0] counter_clear_left;
+  logic [9:0] counter_clear_right;
+  logic gamma_we_left;
+  logic gamma_we_right;
+  logic [1:0] gamma_channel;
+  logic [9:0] gamma_index;
+  logic [7:0] gamma_data;
+
+  control_regs dut (.*);
+
+  // counter 0 of the left eye counts pix_clk cycles, so a read shows its sample cycle
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      counters_left[i] = i == 0 ? 32'(cycle) : 32'h0100_0000 + 32'(i);
+      counters_right[i] = 32'h0200_0000 + 32'(i);
+    end
+  end
+
+  // frame start, by hand or placed around a commit
+  logic frame_start_manual = 1'b0;
+  int copy_offset = 99;
+  logic commit_next;
+  logic commit_last = 1'b0;
+
+  assign commit_next = dut.request_receive.sync.meta != dut.request_receive.sync.stable
+                       && dut.request_write && dut.request_address == 15'h0108;
+
+  always @(posedge clk) commit_last <= dut.eye[0].commit;
+
+  assign frame_start_left = frame_start_manual
+                            || (copy_offset == -1 && commit_next)
+                            || (copy_offset == 0 && dut.eye[0].commit)
+                            || (copy_offset == 1 && commit_last);
+
+  // request timing: every request must take place 2 to 4 pix_clk cycles after its edge
+  realtime request_edges[$];
+  logic check_requests = 1'b1;
+  longint read_sample_cycles[$];
+  int requests_checked = 0;
+  real request_low = 99.0;
+  real request_high = 0.0;
+
+  always @(posedge clk) begin
+    if (dut.read_strobe) read_sample_cycles.push_back(cycle);
+    if (dut.request_pulse && check_requests) begin
+      if (request_edges.size() == 0) fail("request without an SPI edge");
+      else begin
+        real delay;
+        delay = ($realtime - request_edges.pop_front()) / (2.0 * pix_half);
+        requests_checked++;
+        if (delay < request_low) request_low = delay;
+        if (delay > request_high) request_high = delay;
+        if (delay <= 2.0 || delay > 4.0) fail($sformatf("request %0.2f cycles after its edge", delay));
+      end
+    end
+  end
+
+  // holding register stability around every load by spi_sck
+  realtime data_change = 0;
+  realtime data_load = -1000;
+  real margin_before = 1.0e9;
+  real margin_after = 1.0e9;
+  logic [31:0] data_seen = '0;
+
+  always @(posedge clk) begin
+    #0.01;
+    if (dut.read_data !== data_seen) begin
+      data_seen = dut.read_data;
+      data_change = $realtime;
+      if ($realtime - data_load < margin_after) margin_after = $realtime - data_load;
+    end
+  end
+
+  always @(posedge spi_sck) begin
+    if (!spi_cs_n && dut.last_bit && (dut.phase == 2'd2 || (dut.phase == 2'd3 && dut.read_transfer))) begin
+      data_load = $realtime;
+      if ($realtime - data_change < margin_before) margin_before = $realtime - data_change;
+    end
+  end
+
+  // four-state: no unknown output once reset has been seen, by
+  // reduction because $isunknown misreads wide concatenations in Icarus
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && (^({spi_miso_oe, timing, enable, lead_left, lead_right, deskew_left,
+                                       deskew_right, params_left, params_right, counter_clear_left,
+                                       counter_clear_right, gamma_we_left, gamma_we_right, gamma_channel,
+                                       gamma_index, gamma_data}) === 1'bx))
+      fail("unknown output after reset");
+  end
+
+  always @(posedge spi_sck) begin
+    if (!spi_cs_n && (^(spi_miso) === 1'bx)) fail("unknown miso");
+  end
+
+  // SPI controller
+  logic [7:0] status_byte;
+  logic [31:0] read_words[$];
+  int cut_after = -1;
+
+  task automatic spi_bit(input logic value, output logic sampled, input logic request);
+    spi_mosi = value;
+    #(sck_half);
+    sampled = spi_miso;
+    spi_sck = 1'b1;
+    if (request) request_edges.push_back($realtime);
+    #(sck_half);
+    spi_sck = 1'b0;
+  endtask
+
+  // word lists are packed, first word leftmost
+  function automatic logic [31:0] word_of(input logic [1023:0] words, input int count, input int index);
+    return words[(count - 1 - index) * 32 +: 32];
+  endfunction
+
+  task automatic spi_transfer(input logic read, input logic [14:0] address,
+                              input logic [1023:0] words, input int count);
+    logic [7:0] header[3];
+    logic sampled;
+    int bit_number;
+    logic [31:0] word;
+    if (bad == "mosi" && !read) address[0] = !address[0];
+    header[0] = {read, address[14:8]};
+    header[1] = address[7:0];
+    header[2] = 8'h00;
+    read_words = {};
+    bit_number = 0;
+
+    spi_cs_n = 1'b0;
+    #(1);
+    if (!spi_miso_oe) fail("miso not driven in a transfer");
+    #(sck_half - 1);
+    for (int b = 0; b < (read ? 3 : 2); b++) begin
+      for (int i = 7; i >= 0; i--) begin
+        spi_bit(header[b][i], sampled, read && bit_number == 15);
+        if (b == 0) status_byte[i] = sampled;
+        else if (sampled !== 1'b0) fail("miso not zero in a header byte");
+        bit_number++;
+      end
+    end
+    for (int w = 0; w < count; w++) begin
+      word = read ? 32'd0 : word_of(words, count, w);
+      for (int i = 31; i >= 0; i--) begin
+        if (cut_after == bit_number) begin
+          #(sck_half);
+          spi_cs_n = 1'b1;
+          #(4 * sck_half);
+          return;
+        end
+        spi_bit(word[i], sampled, read ? i == 31 : i == 0);
+        word[i] = sampled;
+        bit_number++;
+      end
+      if (read) read_words.push_back(word);
+    end
+    #(sck_half);
+    spi_cs_n = 1'b1;
+    #(1);
+    if (spi_miso_oe) fail("miso driven outside a transfer");
+    #(4 * sck_half);
+  endtask
+
+  task automatic write_words(input logic [14:0] address, input logic [1023:0] words, input int count);
+    spi_transfer(1'b0, address, words, count);
+  endtask
+
+  task automatic write_word(input logic [14:0] address, input logic [31:0] value);
+    write_words(address, {992'd0, value}, 1);
+  endtask
+
+  task automatic read_check(input logic [14:0] address, input logic [1023:0] expected, input int count,
+                            input string what);
+    spi_transfer(1'b1, address, '0, count);
+    for (int i = 0; i < count; i++) begin
+      if (read_words[i] !== word_of(expected, count, i))
+        fail($sformatf("%s: 0x%04x reads 0x%08x, expected 0x%08x", what, address + 15'(i), read_words[i],
+                       word_of(expected, count, i)));
+    end
+  endtask
+
+  function automatic logic [31:0] read_value(input int index);
+    return read_words[index];
+  endfunction
+
+  task automatic settle();
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic frame_start_pulse();
+    @(negedge clk);
+    frame_start_manual = 1'b1;
+    @(negedge clk);
+    frame_start_manual = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // start w x y z, then end w x y z
+  logic [255:0] pose_a = {32'h4000_0001, 32'h0000_1002, 32'h0000_1003, 32'h0000_1004,
+                          32'h4000_0005, 32'h0000_1006, 32'h0000_1007, 32'h0000_1008};
+  logic [255:0] pose_b = {32'h3FFF_0011, 32'hFFFF_2012, 32'h0000_2013, 32'hFFFF_2014,
+                          32'h3FFF_0015, 32'h0000_2016, 32'hFFFF_2017, 32'h0000_2018};
+
+  task automatic expect_active(input logic [255:0] pose, input string what);
+    if (params_left.start_pose !== pose[255:128] || params_left.end_pose !== pose[127:0])
+      fail($sformatf("%s: active pose differs", what));
+  endtask
+
+  int gamma_strobes = 0;
+  int clear_strobes = 0;
+  logic [9:0] clears_seen = '0;
+
+  always @(posedge clk) begin
+    if (gamma_we_left || gamma_we_right) gamma_strobes++;
+    if (counter_clear_left != 0 || counter_clear_right != 0) begin
+      clear_strobes++;
+      clears_seen = counter_clear_left | counter_clear_right;
+    end
+  end
+
+
+  initial begin
+    if (!$value$plusargs("bad=%s", bad)) bad = "";
+    if ($value$plusargs("sck_half=%f", sck_half)) $display("SPI half period %0.2f ns", sck_half);
+
+    // not ready while pix_clk is in reset
+    repeat (4) @(posedge clk);
+    read_check(15'h0000, {32'd0}, 1, "read in reset");
+    if (status_byte !== 8'h80) fail($sformatf("status byte 0x%02x in reset", status_byte));
+    write_word(15'h0002, 32'h0);
+    request_edges = {};
+    rst = 1'b0;
+    settle();
+    if (enable !== 2'b11) fail("write in reset was taken");
+
+    // identification, status and reset values
+    state_left = 2'd2;
+    link_up_left = 1'b1;
+    settle();
+    read_check(15'h0000, {32'h4252_4447, 32'h0000_0302, 32'h3}, 3, "global");
+    if (status_byte !== 8'h01) fail($sformatf("status byte 0x%02x with the left eye up", status_byte));
+    state_left = 2'd0;
+    state_right = 2'd2;
+    settle();
+    read_check(15'h0001, {32'h0000_0308}, 1, "status right up");
+    if (status_byte !== 8'h02) fail($sformatf("status byte 0x%02x with the right eye up", status_byte));
+    state_right = 2'd1;
+    read_check(15'h0010, {32'd720, 32'd640, 32'd660, 32'd680, 32'd1100, 32'd1024, 32'd1080,
+                          32'd1084, 32'd1088, 32'd900, 32'd9540, 32'd0}, 12, "timing reset");
+    read_check(15'h0100, {32'h4000_0000, 32'd0, 32'd0, 32'd0, 32'h4000_0000, 32'd0, 32'd0, 32'd0,
+                          32'd0, 32'd0, 32'd0, 32'd0, 32'h11, 32'h12, 32'h13, 32'h14, 32'h28_0000,
+                          32'h1D_5296, 32'h27_F800, 32'h1F_F800, 32'h29_F800, 32'h21_F800, 32'h4000,
+                          32'd50, 32'd0, 32'd0}, 26, "left eye reset");
+    read_check(15'h0220, {32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0}, 10,
+               "right color reset");
+    read_check(15'h0230, {32'h0200_0000, 32'h0200_0001, 32'h0200_0002, 32'h0200_0003, 32'h0200_0004,
+                          32'h0200_0005, 32'h0200_0006, 32'h0200_0007, 32'h0200_0008, 32'h0200_0009}, 10,
+               "right counters");
+    read_check(15'h0003, {32'd0}, 1, "unmapped global");
+    read_check(15'h0150, {32'd0, 32'd0}, 2, "unmapped eye");
+    read_check(15'h3000, {32'd0}, 1, "unmapped high");
+    read_check(15'h7FFF, {32'd0}, 1, "top address");
+
+    // timing registers and control
+    write_words(15'h0010, {32'd100, 32'd80, 32'd84, 32'd88, 32'd40, 32'd24, 32'd34, 32'd37, 32'd34,
+                          32'd60, 32'd348}, 11);
+    write_word(15'h0002, 32'hFFFF_FFFE);
+    settle();
+    if (timing.h_total != 100 || timing.v_total != 40 || timing.watchdog_frame != 348 || timing.host_rows != 34)
+      fail("timing registers not written");
+    if (enable !== 2'b10) fail("control not written");
+    read_check(15'h0010, {32'd100, 32'd80, 32'd84, 32'd88, 32'd40, 32'd24, 32'd34, 32'd37, 32'd34,
+                          32'd60, 32'd348}, 11, "timing readback");
+    read_check(15'h0002, {32'd2}, 1, "control readback");
+    write_word(15'h0002, 32'h3);
+
+    // eye registers
+    write_words(15'h0210, {32'hFF12_3456, 32'h00AB_CDEF, 32'd1, 32'd2, 32'd3, 32'd4, 32'd5,
+                 32'hFFFF_F033, 32'h8182_8384, 32'h0405_0607}, 10);
+    write_words(15'h0220, {32'hFFFF_3FFF, 32'd1, 32'd2, 32'd3, 32'd4, 32'd5, 32'd6, 32'd7, 32'd8}, 9);
+    settle();
+    read_check(15'h0210, {32'h12_3456, 32'hAB_CDEF, 32'd1, 32'd2, 32'd3, 32'd4, 32'd5, 32'h033,
+                          32'h0102_0304, 32'h0405_0607}, 10, "right eye readback");
+    read_check(15'h0220, {32'h3FFF, 32'd1, 32'd2, 32'd3, 32'd4, 32'd5, 32'd6, 32'd7, 32'd8}, 9,
+               "right color readback");
+    if (lead_right != 12'h033 || lead_left != 12'd50) fail("lead outputs");
+    if (deskew_right != {7'h4, 7'h5, 7'h6, 7'h7, 7'h1, 7'h2, 7'h3, 7'h4}) fail("deskew repacking");
+    if (params_right.focal_x != 24'h28_0000) fail("frame parameter acted before frame start");
+    @(negedge clk);
+    frame_start_right = 1'b1;
+    @(negedge clk);
+    frame_start_right = 1'b0;
+    @(negedge clk);
+    if (params_right.focal_x != 24'h12_3456 || params_right.row_time_step != 24'h5
+        || params_right.color[0] != 14'h3FFF || params_right.color[8] != 14'd8
+        || params_right.render_pose.w != 32'h21)
+      fail("right frame parameters not copied at frame start");
+
+    // pose buffers: commit, shadow write after commit, frame start copy
+    write_words(15'h0100, pose_a, 8);
+    write_word(15'h0108, 32'h0000_1234);
+    settle();
+    read_check(15'h0109, {32'h0001_0000, 32'd0, 32'd0}, 3, "pending after commit");
+    write_words(15'h0100, pose_b, 8);
+    frame_start_pulse();
+    expect_active(pose_a, "commit then shadow write");
+    read_check(15'h0109, {32'h0000_1234, 32'd1, 32'd1}, 3, "status after copy");
+    read_check(15'h0100, pose_b, 8, "shadow kept");
+    frame_start_pulse();
+    expect_active(pose_a, "copy without a commit");
+    read_check(15'h0109, {32'h0000_1234, 32'd1, 32'd2}, 3, "status after an empty copy");
+
+    // commit one cycle after the copy: the copy keeps the old pose
+    write_words(15'h0100, pose_b, 8);
+    copy_offset = -1;
+    write_word(15'h0108, 32'h2001);
+    settle();
+    copy_offset = 99;
+    expect_active(pose_a, "commit one cycle after the copy");
+    read_check(15'h0109, {32'h0001_1234}, 1, "commit one cycle after the copy");
+    frame_start_pulse();
+    expect_active(pose_b, "commit one cycle after the copy, next frame");
+    read_check(15'h0109, {32'h0000_2001}, 1, "commit one cycle after the copy, next frame");
+
+    // commit in the copy cycle
+    write_words(15'h0100, pose_a, 8);
+    copy_offset = 0;
+    write_word(15'h0108, 32'h2002);
+    settle();
+    copy_offset = 99;
+    expect_active(pose_a, "commit in the copy cycle");
+    read_check(15'h0109, {32'h0000_2002}, 1, "commit in the copy cycle");
+
+    // commit one cycle before the copy
+    write_words(15'h0100, pose_b, 8);
+    copy_offset = 1;
+    write_word(15'h0108, 32'h2003);
+    settle();
+    copy_offset = 99;
+    expect_active(pose_b, "commit one cycle before the copy");
+    read_check(15'h0109, {32'h0000_2003}, 1, "commit one cycle before the copy");
+    read_check(15'h010A, {32'd6, 32'd6}, 2, "pose frame and frame count");
+
+    // counters: read, clear
+    read_check(15'h0131, {32'h0100_0001, 32'h0100_0002}, 2, "left counters");
+    clear_strobes = 0;
+    write_word(15'h0135, 32'h0);
+    settle();
+    if (clear_strobes != 1 || clears_seen != 10'b00_0010_0000) fail("counter clear strobe");
+
+    // the first word is the counter value in the cycle of its read request
+    read_sample_cycles = {};
+    spi_transfer(1'b1, 15'h0130, '0, 1);
+    if (longint'(read_value(0)) != read_sample_cycles[0]) fail("read value not from the request cycle");
+
+    // gamma writes
+    gamma_strobes = 0;
+    write_word(15'h1805, 32'h0000_00A5);
+    settle();
+    if (gamma_strobes != 1 || gamma_channel != 2'd2 || gamma_index != 10'd5 || gamma_data != 8'hA5)
+      fail("left gamma write");
+    write_word(15'h2BFF, 32'h0000_005A);
+    write_word(15'h1C00, 32'h0000_0011);
+    settle();
+    if (gamma_strobes != 2 || gamma_channel != 2'd2 || gamma_index != 10'h3FF || gamma_data != 8'h5A)
+      fail("right gamma write or unmapped channel");
+    read_check(15'h1805, {32'd0}, 1, "gamma is write-only");
+
+    // a word cut short is discarded
+    cut_after = 16 + 32 + 20;
+    write_words(15'h0011, {32'd77, 32'd78}, 2);
+    cut_after = -1;
+    settle();
+    read_check(15'h0011, {32'd77, 32'd84}, 2, "cut word");
+
+    // reset of pix_clk alone in a burst write: words 0 and 1 are taken and
+    // then cleared, words 2 to 4 arrive in reset, word 5 is taken
+    check_requests = 1'b0;
+    fork
+      write_words(15'h0012, {32'd1, 32'd2, 32'd3, 32'd4, 32'd5, 32'd6}, 6);
+      begin
+        #(192 * sck_half);
+        rst = 1'b1;
+        #(192 * sck_half);
+        rst = 1'b0;
+      end
+    join
+    settle();
+    request_edges = {};
+    check_requests = 1'b1;
+    read_check(15'h0010, {32'd720, 32'd640, 32'd660, 32'd680, 32'd1100, 32'd1024, 32'd1080, 32'd6,
+                          32'd1088}, 9, "reset in a burst");
+
+    // a request arriving in reset is dropped, one in the first cycle after is taken
+    rst = 1'b1;
+    write_word(15'h0002, 32'h1);
+    request_edges = {};
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+    settle();
+    if (enable !== 2'b11) fail("write in reset replayed");
+    @(negedge clk);
+    rst = 1'b1;
+    fork
+      write_word(15'h0002, 32'h2);
+      begin
+        @(posedge clk);
+        // the loop sees the values before each edge, so the pulse is in
+        // the cycle after the next negative edge
+        while (dut.request_receive.sync.meta == dut.request_receive.sync.stable) @(posedge clk);
+        @(negedge clk);
+        rst = 1'b0;
+      end
+    join
+    settle();
+    if (enable !== 2'b10) fail("write in the first cycle after reset lost");
+    read_check(15'h0002, {32'd2}, 1, "first access after reset");
+    write_word(15'h0002, 32'h3);
+
+    // long transfers at a slow clock
+    sck_half = 500.0;
+    read_check(15'h0000, {32'h4252_4447, 32'h0000_0304}, 2, "slow read");
+    sck_half = 20.0;
+
+    settle();
+    if (request_edges.size() != 0) fail($sformatf("%0d requests never arrived", request_edges.size()));
+    $display("%0d requests, %0.2f to %0.2f pix_clk cycles after their edges", requests_checked,
+             request_low, request_high);
+    $display("holding register stable %0.1f ns before and %0.1f ns after every load", margin_before,
+             margin_after);
+    if (margin_before < 4.0 * pix_half || margin_after < 4.0 * pix_half) fail("holding register margin");
+    if (errors != 0) $fatal(1, "control_regs_tb FAILED with %0d errors", errors);
+    $display("control_regs_tb PASSED");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $fatal(1, "control_regs_tb timed out");
+  end
+
+endmodule
