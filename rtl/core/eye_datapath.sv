@@ -1,0 +1,264 @@
+module eye_datapath #(
+  parameter bit CROSSING = 1'b0
+) (
+  input  logic                     pix_clk,
+  input  logic                     pix_rst,
+  input  logic                     tx_clk,
+  input  logic                     tx_rst,
+  input  logic                     rx_clk,
+  input  logic                     rx_rst,
+  input  logic [55:0]              rx_bits,
+  output logic [7:0]               delay_loadn,
+  output logic [7:0]               delay_move,
+  output logic [7:0]               delay_direction,
+  input  logic [7:0]               delay_cflag,
+  input  bridge_pkg::timing_regs_t timing,
+  input  logic                     enable,
+  input  logic [11:0]              lead,
+  input  logic [55:0]              deskew,
+  input  bridge_pkg::eye_params_t  params,
+  output logic                     frame_start,
+  output bridge_pkg::quat_t        render_pose,
+  output logic [1:0]               state,
+  output logic                     link_up,
+  output logic [9:0][31:0]         counters,
+  input  logic [9:0]               counter_clear,
+  input  logic                     gamma_we,
+  input  logic [1:0]               gamma_channel,
+  input  logic [9:0]               gamma_index,
+  input  logic [7:0]               gamma_data,
+  output logic                     setup_req,
+  output logic [10:0]              setup_row,
+  input  logic                     record_valid,
+  input  bridge_pkg::row_record_t  record,
+  output logic                     video,
+  output logic                     vsync,
+  output logic [55:0]              tx_bits,
+  output logic [6:0]               tx_clock_bits
+);
+
+  import bridge_pkg::*;
+
+  // unit latencies in pix_clk cycles
+  localparam int REPROJ_LATENCY = 12;
+  localparam int STRIP_LATENCY = 15;
+  localparam int COLOR_LATENCY = 7;
+  localparam int PIPE_LATENCY = REPROJ_LATENCY + STRIP_LATENCY + COLOR_LATENCY;
+
+  // receiver
+  logic rx_enable;
+  logic wr_en, wr_row_parity, wr_word_parity;
+  logic [11:0] wr_addr;
+  logic [31:0] wr_red, wr_green, wr_blue;
+  logic [11:0] row_count_gray;
+  logic [127:0] mailbox_quat;
+  logic [11:0] mailbox_c0;
+  logic mailbox_toggle, rx_link_up;
+  logic crc_error_toggle, sequence_error_toggle, align_lost_toggle;
+
+  rx_link receiver (
+    .clk(rx_clk),
+    .rst(rx_rst),
+    .lane_bits(rx_bits),
+    .delay_loadn,
+    .delay_move,
+    .delay_direction,
+    .delay_cflag,
+    .deskew_taps(deskew),
+    .host_rows(timing.host_rows),
+    .rx_enable,
+    .wr_en,
+    .wr_row_parity,
+    .wr_word_parity,
+    .wr_addr,
+    .wr_red,
+    .wr_green,
+    .wr_blue,
+    .row_count_gray,
+    .mailbox_quat,
+    .mailbox_c0,
+    .mailbox_toggle,
+    .link_up(rx_link_up),
+    .crc_error_toggle,
+    .sequence_error_toggle,
+    .align_lost_toggle
+  );
+
+  // panel timing and link monitor
+  logic row_load, active, de, hs, vs;
+  logic [10:0] row_index;
+  logic [11:0] row_n;
+  logic flag_valid;
+  logic strip_flag_0, strip_flag_1, image_flag_0, image_flag_1;
+
+  eye_control control (
+    .clk(pix_clk),
+    .rst(pix_rst),
+    .timing,
+    .lead,
+    .enable,
+    .row_count_gray,
+    .mailbox_quat,
+    .mailbox_c0,
+    .mailbox_toggle,
+    .link_up(rx_link_up),
+    .crc_error_toggle,
+    .sequence_error_toggle,
+    .align_lost_toggle,
+    .rx_enable,
+    .row_load,
+    .row_index,
+    .row_n,
+    .active,
+    .de,
+    .hs,
+    .vs,
+    .setup_req,
+    .setup_row,
+    .frame_start,
+    .render_pose,
+    .video,
+    .state,
+    .flag_valid,
+    .strip_flag_0,
+    .strip_flag_1,
+    .image_flag_0,
+    .image_flag_1,
+    .counter_clear,
+    .counters,
+    .receiver_up(link_up)
+  );
+
+  // next row record
+  row_record_t next_record;
+
+  always_ff @(posedge pix_clk) begin
+    if (record_valid) next_record <= record;
+  end
+
+  // reprojection
+  logic sample_valid_0, sample_valid_1;
+  logic signed [19:0] x6_0, y6_0, x6_1, y6_1;
+
+  reproj_lane #(.LANE(0)) lane_0 (
+    .clk(pix_clk),
+    .rst(pix_rst),
+    .row_load,
+    .record(next_record),
+    .active,
+    .source_cx(params.source_cx),
+    .source_cy(params.source_cy),
+    .sample_valid(sample_valid_0),
+    .x6(x6_0),
+    .y6(y6_0)
+  );
+
+  reproj_lane #(.LANE(1)) lane_1 (
+    .clk(pix_clk),
+    .rst(pix_rst),
+    .row_load,
+    .record(next_record),
+    .active,
+    .source_cx(params.source_cx),
+    .source_cy(params.source_cy),
+    .sample_valid(sample_valid_1),
+    .x6(x6_1),
+    .y6(y6_1)
+  );
+
+  // strip and filter
+  logic pixel_valid;
+  logic [23:0] rgb_0, rgb_1;
+
+  strip_eye strip (
+    .wr_clk(rx_clk),
+    .wr_en,
+    .wr_row_parity,
+    .wr_word_parity,
+    .wr_addr,
+    .wr_red,
+    .wr_green,
+    .wr_blue,
+    .clk(pix_clk),
+    .rst(pix_rst),
+    .host_rows(timing.host_rows),
+    .row_n,
+    .sample_valid(sample_valid_0),
+    .x6_0,
+    .y6_0,
+    .x6_1,
+    .y6_1,
+    .pixel_valid,
+    .rgb_0,
+    .rgb_1,
+    .strip_flag_0,
+    .strip_flag_1,
+    .image_flag_0,
+    .image_flag_1
+  );
+
+  assign flag_valid = pixel_valid;
+
+  // color and gamma
+  logic out_valid;
+  logic [23:0] out_0, out_1;
+
+  color_gamma_eye color_stage (
+    .clk(pix_clk),
+    .rst(pix_rst),
+    .color(params.color),
+    .in_valid(pixel_valid),
+    .in_0(rgb_0),
+    .in_1(rgb_1),
+    .gamma_we,
+    .gamma_channel,
+    .gamma_index,
+    .gamma_data,
+    .out_valid,
+    .out_0,
+    .out_1
+  );
+
+  // syncs follow the pixels
+  logic [PIPE_LATENCY:0] de_line, hs_line, vs_line;
+
+  always_ff @(posedge pix_clk) begin
+    de_line <= {de_line[PIPE_LATENCY-1:0], de};
+    hs_line <= {hs_line[PIPE_LATENCY-1:0], hs};
+    vs_line <= {vs_line[PIPE_LATENCY-1:0], vs};
+  end
+
+  // black is applied at the output, so a fault blanks pixels already in flight
+  logic [23:0] panel_0, panel_1;
+
+  assign panel_0 = video ? out_0 : 24'd0;
+  assign panel_1 = video ? out_1 : 24'd0;
+  assign vsync = vs_line[PIPE_LATENCY-1];
+
+  tx_path #(.CROSSING(CROSSING)) transmitter (
+    .pix_clk,
+    .pix_rst,
+    .de(de_line[PIPE_LATENCY-1]),
+    .hs(hs_line[PIPE_LATENCY-1]),
+    .vs(vs_line[PIPE_LATENCY-1]),
+    .pixel_0(panel_0),
+    .pixel_1(panel_1),
+    .tx_clk,
+    .tx_rst,
+    .tx_bits,
+    .tx_clock_bits
+  );
+
+`ifndef SYNTHESIS
+  // the lane pipelines and the sync delay line must agree
+  always_ff @(posedge pix_clk) begin
+    if (!pix_rst) begin
+      assert (out_valid == de_line[PIPE_LATENCY-1])
+        else $error("pixel pipeline and sync delay disagree");
+      assert (sample_valid_0 == sample_valid_1)
+        else $error("lane latencies differ");
+    end
+  end
+`endif
+
+endmodule

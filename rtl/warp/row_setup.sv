@@ -1,0 +1,353 @@
+module row_setup
+  import row_setup_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  // the color matrix and source center belong to other units
+  // verilator lint_off UNUSEDSIGNAL
+  input  bridge_pkg::eye_params_t params_left,
+  input  bridge_pkg::eye_params_t params_right,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic                    frame_start_left,
+  input  logic                    frame_start_right,
+  input  logic                    req_valid_left,
+  input  logic                    req_valid_right,
+  input  logic [10:0]             req_row_left,
+  input  logic [10:0]             req_row_right,
+  output logic                    record_valid_left,
+  output logic                    record_valid_right,
+  output bridge_pkg::row_record_t record_left,
+  output bridge_pkg::row_record_t record_right
+);
+
+  // reciprocals, also run once after reset
+  logic recip_start_left, recip_start_right;
+  logic recip_busy_left_x, recip_busy_left_y, recip_busy_right_x, recip_busy_right_y;
+  logic [35:0] inverse_left_x, inverse_left_y, inverse_right_x, inverse_right_y;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recip_start_left <= 1'b1;
+      recip_start_right <= 1'b1;
+    end else begin
+      recip_start_left <= frame_start_left;
+      recip_start_right <= frame_start_right;
+    end
+  end
+
+  focal_reciprocal recip_left_x (
+    .clk, .rst, .start(recip_start_left), .focal(params_left.focal_x),
+    .busy(recip_busy_left_x), .reciprocal(inverse_left_x)
+  );
+  focal_reciprocal recip_left_y (
+    .clk, .rst, .start(recip_start_left), .focal(params_left.focal_y),
+    .busy(recip_busy_left_y), .reciprocal(inverse_left_y)
+  );
+  focal_reciprocal recip_right_x (
+    .clk, .rst, .start(recip_start_right), .focal(params_right.focal_x),
+    .busy(recip_busy_right_x), .reciprocal(inverse_right_x)
+  );
+  focal_reciprocal recip_right_y (
+    .clk, .rst, .start(recip_start_right), .focal(params_right.focal_y),
+    .busy(recip_busy_right_y), .reciprocal(inverse_right_y)
+  );
+
+  // pending requests
+  logic pending_left, pending_right;
+  logic [10:0] pending_row_left, pending_row_right;
+  logic ready_left, ready_right;
+  logic grant_left, grant_right;
+  logic running;
+  logic last_right;
+
+  assign ready_left = pending_left && !frame_start_left && !recip_start_left
+                      && !recip_busy_left_x && !recip_busy_left_y;
+  assign ready_right = pending_right && !frame_start_right && !recip_start_right
+                       && !recip_busy_right_x && !recip_busy_right_y;
+  assign grant_left = !running && ready_left && (!ready_right || last_right);
+  assign grant_right = !running && ready_right && !grant_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_left <= 1'b0;
+      pending_right <= 1'b0;
+    end else begin
+      if (req_valid_left) pending_left <= 1'b1;
+      else if (grant_left) pending_left <= 1'b0;
+      if (req_valid_right) pending_right <= 1'b1;
+      else if (grant_right) pending_right <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid_left) pending_row_left <= req_row_left;
+    if (req_valid_right) pending_row_right <= req_row_right;
+  end
+
+  // sequencer
+  logic [6:0] step;
+  logic eye;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      step <= '0;
+      eye <= 1'b0;
+      last_right <= 1'b0;
+    end else if (grant_left || grant_right) begin
+      running <= 1'b1;
+      step <= '0;
+      eye <= grant_right;
+      last_right <= grant_right;
+    end else if (running) begin
+      // one empty step at the end keeps the copy below stable until the last
+      // operands have been read
+      step <= step + 7'd1;
+      if (step == 7'(PROGRAM_LENGTH)) running <= 1'b0;
+    end
+  end
+
+  // The parameters of the granted eye are copied for the whole sequence, so a
+  // frame start during a row of that eye cannot mix two frames.
+  bridge_pkg::quat_t start_pose, end_pose, render_pose;
+  logic [23:0] focal_x, focal_y, panel_cx, panel_cy, row_time_step;
+  logic [35:0] inverse_x, inverse_y;
+  logic [10:0] row;
+
+  always_ff @(posedge clk) begin
+    if (grant_left || grant_right) begin
+      start_pose <= grant_right ? params_right.start_pose : params_left.start_pose;
+      end_pose <= grant_right ? params_right.end_pose : params_left.end_pose;
+      render_pose <= grant_right ? params_right.render_pose : params_left.render_pose;
+      focal_x <= grant_right ? params_right.focal_x : params_left.focal_x;
+      focal_y <= grant_right ? params_right.focal_y : params_left.focal_y;
+      panel_cx <= grant_right ? params_right.panel_cx : params_left.panel_cx;
+      panel_cy <= grant_right ? params_right.panel_cy : params_left.panel_cy;
+      row_time_step <= grant_right ? params_right.row_time_step : params_left.row_time_step;
+      inverse_x <= grant_right ? inverse_right_x : inverse_left_x;
+      inverse_y <= grant_right ? inverse_right_y : inverse_left_y;
+      row <= grant_right ? pending_row_right : pending_row_left;
+    end
+  end
+
+  // pipeline control
+  typedef struct packed {
+    logic valid;
+    logic first;
+    logic last;
+    logic subtract;
+    register_t dest;
+    logic [4:0] shift;
+    logic eye;
+    logic [10:0] row;
+  } stage_t;
+
+  typedef struct packed {
+    logic valid;
+    register_t dest;
+    logic [4:0] shift;
+    logic eye;
+    logic [10:0] row;
+  } write_t;
+
+  micro_op_t fetched, op;
+  logic fetched_eye, op_eye;
+  logic [10:0] fetched_row, op_row;
+  stage_t operand_stage, partial_stage, product_stage;
+  write_t sum_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched <= '0;
+      op <= '0;
+      operand_stage.valid <= 1'b0;
+      partial_stage.valid <= 1'b0;
+      product_stage.valid <= 1'b0;
+      sum_stage.valid <= 1'b0;
+    end else begin
+      fetched <= running ? row_program(step) : '0;
+      op <= fetched;
+      operand_stage <= {op.valid, op.first, op.last, op.subtract, op.dest, op.shift, op_eye,
+                        op_row};
+      partial_stage <= operand_stage;
+      product_stage <= partial_stage;
+      sum_stage <= {product_stage.valid && product_stage.last, product_stage.dest,
+                    product_stage.shift, product_stage.eye, product_stage.row};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetched_eye <= eye;
+    fetched_row <= row;
+    op_eye <= fetched_eye;
+    op_row <= fetched_row;
+  end
+
+  // named results
+  logic signed [35:0] result [RESULT_COUNT];
+
+  function automatic logic signed [35:0] stored(register_t name);
+    return result[int'(name) - FIRST_RESULT];
+  endfunction
+
+  // operands
+  function automatic logic signed [35:0] quat(logic signed [31:0] value);
+    return 36'(value);
+  endfunction
+
+  function automatic logic signed [35:0] unsigned_word(logic [23:0] value);
+    return {12'd0, value};
+  endfunction
+
+  logic signed [35:0] operand_a, operand_b;
+
+  always_ff @(posedge clk) begin
+    case (op.a)
+      REG_ROW:      operand_a <= {25'd0, op_row};
+      REG_ONE:      operand_a <= 36'sd1;
+      REG_FOCAL_X:  operand_a <= unsigned_word(focal_x);
+      REG_FOCAL_Y:  operand_a <= unsigned_word(focal_y);
+      REG_CENTER_X: operand_a <= unsigned_word(panel_cx);
+      REG_CENTER_Y: operand_a <= unsigned_word(panel_cy);
+      REG_START_W:  operand_a <= quat(start_pose.w);
+      REG_START_X:  operand_a <= quat(start_pose.x);
+      REG_START_Y:  operand_a <= quat(start_pose.y);
+      REG_START_Z:  operand_a <= quat(start_pose.z);
+      REG_END_W:    operand_a <= quat(end_pose.w);
+      REG_END_X:    operand_a <= quat(end_pose.x);
+      REG_END_Y:    operand_a <= quat(end_pose.y);
+      REG_END_Z:    operand_a <= quat(end_pose.z);
+      REG_RENDER_W: operand_a <= quat(render_pose.w);
+      REG_RENDER_X: operand_a <= quat(render_pose.x);
+      REG_RENDER_Y: operand_a <= quat(render_pose.y);
+      REG_RENDER_Z: operand_a <= quat(render_pose.z);
+      REG_DW:       operand_a <= stored(REG_DW);
+      REG_DX:       operand_a <= stored(REG_DX);
+      REG_DY:       operand_a <= stored(REG_DY);
+      REG_DZ:       operand_a <= stored(REG_DZ);
+      REG_M00:      operand_a <= stored(REG_M00);
+      REG_M01:      operand_a <= stored(REG_M01);
+      REG_M02:      operand_a <= stored(REG_M02);
+      REG_M10:      operand_a <= stored(REG_M10);
+      REG_M11:      operand_a <= stored(REG_M11);
+      REG_M12:      operand_a <= stored(REG_M12);
+      REG_M20:      operand_a <= stored(REG_M20);
+      REG_M21:      operand_a <= stored(REG_M21);
+      REG_M22:      operand_a <= stored(REG_M22);
+      REG_K01:      operand_a <= stored(REG_K01);
+      REG_K10:      operand_a <= stored(REG_K10);
+      REG_K20:      operand_a <= stored(REG_K20);
+      REG_K21:      operand_a <= stored(REG_K21);
+      default:      operand_a <= '0;
+    endcase
+
+    case (op.b)
+      REG_ONE:       operand_b <= 36'sd1;
+      REG_4096:      operand_b <= 36'sd4096;
+      REG_2P22:      operand_b <= 36'sd1 <<< 22;
+      REG_2P24:      operand_b <= 36'sd1 <<< 24;
+      REG_TIME_STEP: operand_b <= unsigned_word(row_time_step);
+      REG_FOCAL_X:   operand_b <= unsigned_word(focal_x);
+      REG_FOCAL_Y:   operand_b <= unsigned_word(focal_y);
+      REG_INVERSE_X: operand_b <= inverse_x;
+      REG_INVERSE_Y: operand_b <= inverse_y;
+      REG_T:         operand_b <= stored(REG_T);
+      REG_S:         operand_b <= stored(REG_S);
+      REG_QW:        operand_b <= stored(REG_QW);
+      REG_QX:        operand_b <= stored(REG_QX);
+      REG_QY:        operand_b <= stored(REG_QY);
+      REG_QZ:        operand_b <= stored(REG_QZ);
+      REG_DW:        operand_b <= stored(REG_DW);
+      REG_DX:        operand_b <= stored(REG_DX);
+      REG_DY:        operand_b <= stored(REG_DY);
+      REG_DZ:        operand_b <= stored(REG_DZ);
+      REG_RXY:       operand_b <= stored(REG_RXY);
+      REG_RYX:       operand_b <= stored(REG_RYX);
+      REG_DU:        operand_b <= stored(REG_DU);
+      REG_DV:        operand_b <= stored(REG_DV);
+      default:       operand_b <= '0;
+    endcase
+  end
+
+  // 36x36 product in four 18x18 multipliers
+  logic signed [35:0] partial_high, partial_cross_a, partial_cross_b;
+  logic [35:0] partial_low;
+  logic [65:0] product;
+
+  always_ff @(posedge clk) begin
+    partial_high <= $signed(operand_a[35:18]) * $signed(operand_b[35:18]);
+    partial_cross_a <= $signed(operand_a[35:18]) * $signed({1'b0, operand_b[17:0]});
+    partial_cross_b <= $signed({1'b0, operand_a[17:0]}) * $signed(operand_b[35:18]);
+    partial_low <= operand_a[17:0] * operand_b[17:0];
+  end
+
+  always_ff @(posedge clk) begin
+    product <= (66'(partial_high) << 36) + (66'(partial_cross_a) << 18)
+               + (66'(partial_cross_b) << 18) + 66'(partial_low);
+  end
+
+  // Every named result is bits s+35:s of the exact sum, so the sum is kept
+  // modulo 2^66.
+  logic [65:0] sum;
+
+  always_ff @(posedge clk) begin
+    if (product_stage.valid) begin
+      if (product_stage.first) sum <= product_stage.subtract ? -product : product;
+      else sum <= product_stage.subtract ? sum - product : sum + product;
+    end
+  end
+
+  logic signed [35:0] shifted;
+
+  always_comb begin
+    case (sum_stage.shift)
+      5'd18:   shifted = sum[53:18];
+      5'd19:   shifted = sum[54:19];
+      5'd20:   shifted = sum[55:20];
+      5'd24:   shifted = sum[59:24];
+      5'd26:   shifted = sum[61:26];
+      5'd29:   shifted = sum[64:29];
+      5'd30:   shifted = sum[65:30];
+      default: shifted = sum[35:0];
+    endcase
+  end
+
+  // write-back
+  logic write;
+  assign write = sum_stage.valid;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < RESULT_COUNT; index++)
+      if (write && int'(sum_stage.dest) == FIRST_RESULT + index) result[index] <= shifted;
+  end
+
+  // record
+  logic finish;
+  bridge_pkg::row_record_t record;
+
+  assign finish = write && sum_stage.dest == REG_W0;
+  always_comb begin
+    record.row = sum_stage.row;
+    record.x0 = stored(REG_X0);
+    record.y0 = stored(REG_Y0);
+    record.w0 = shifted;
+    record.dx = stored(REG_M00) <<< 1;
+    record.dy = stored(REG_K10) <<< 1;
+    record.dw = stored(REG_K20) >>> 1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid_left <= 1'b0;
+      record_valid_right <= 1'b0;
+      record_left <= '0;
+      record_right <= '0;
+    end else begin
+      record_valid_left <= finish && !sum_stage.eye;
+      record_valid_right <= finish && sum_stage.eye;
+      if (finish && !sum_stage.eye) record_left <= record;
+      if (finish && sum_stage.eye) record_right <= record;
+    end
+  end
+
+endmodule

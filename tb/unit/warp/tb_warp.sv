@@ -1,0 +1,591 @@
+module tb_warp;
+
+  import bridge_pkg::*;
+  import row_setup_pkg::*;
+  import warp_model_pkg::*;
+
+  localparam int RESULT_DELAY = 5;
+  localparam int ANSWER_BOUND = 360;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  int cycle = 0;
+  int errors = 0;
+
+  always #5 clk = ~clk;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // devices
+  eye_params_t params_left, params_right;
+  logic frame_start_left = 1'b0, frame_start_right = 1'b0;
+  logic req_valid_left = 1'b0, req_valid_right = 1'b0;
+  logic [10:0] req_row_left = '0, req_row_right = '0;
+  logic record_valid_left, record_valid_right;
+  row_record_t record_left, record_right;
+
+  row_setup setup (
+    .clk, .rst, .params_left, .params_right, .frame_start_left, .frame_start_right,
+    .req_valid_left, .req_valid_right, .req_row_left, .req_row_right,
+    .record_valid_left, .record_valid_right, .record_left, .record_right
+  );
+
+  logic row_load = 1'b0;
+  logic active = 1'b0;
+  row_record_t lane_record = '0;
+  logic [23:0] source_cx = 24'h29F800, source_cy = 24'h21F800;
+  logic sample_valid_0, sample_valid_1;
+  logic signed [19:0] x6_0, y6_0, x6_1, y6_1;
+
+  reproj_lane #(.LANE(0)) lane_0 (
+    .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy,
+    .sample_valid(sample_valid_0), .x6(x6_0), .y6(y6_0)
+  );
+
+  reproj_lane #(.LANE(1)) lane_1 (
+    .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy,
+    .sample_valid(sample_valid_1), .x6(x6_1), .y6(y6_1)
+  );
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("FAIL at cycle %0d: %s", cycle, message);
+  endfunction
+
+`ifdef REFERENCE_MODEL
+  import "DPI-C" function void reference_row(
+    input int start_w, input int start_x, input int start_y, input int start_z,
+    input int end_w, input int end_x, input int end_y, input int end_z,
+    input int render_w, input int render_x, input int render_y, input int render_z,
+    input int focal_x, input int focal_y, input int panel_cx, input int panel_cy,
+    input int row_time_step, input int row,
+    output longint x0, output longint y0, output longint w0,
+    output longint dx, output longint dy, output longint dw);
+  import "DPI-C" function void reference_sample(
+    input longint x0, input longint y0, input longint w0,
+    input longint dx, input longint dy, input longint dw,
+    input int lane, input int k, input int source_cx, input int source_cy,
+    output int x6, output int y6);
+
+  int reference_checks = 0;
+
+  function automatic row_record_t reference_record(eye_params_t params, logic [10:0] row);
+    longint x0, y0, w0, dx, dy, dw;
+    row_record_t record;
+    reference_row(params.start_pose.w, params.start_pose.x, params.start_pose.y,
+                  params.start_pose.z, params.end_pose.w, params.end_pose.x,
+                  params.end_pose.y, params.end_pose.z, params.render_pose.w,
+                  params.render_pose.x, params.render_pose.y, params.render_pose.z,
+                  int'(params.focal_x), int'(params.focal_y), int'(params.panel_cx),
+                  int'(params.panel_cy), int'(params.row_time_step), int'(row),
+                  x0, y0, w0, dx, dy, dw);
+    record.row = row;
+    record.x0 = x0[35:0];
+    record.y0 = y0[35:0];
+    record.w0 = w0[35:0];
+    record.dx = dx[35:0];
+    record.dy = dy[35:0];
+    record.dw = dw[35:0];
+    return record;
+  endfunction
+`endif
+
+  // expected results
+  function automatic row_record_t expected_record(eye_params_t params, logic [10:0] row);
+    row_record_t record;
+    record = setup_row(params, reciprocal(params.focal_x), reciprocal(params.focal_y), row);
+`ifdef REFERENCE_MODEL
+    if (reference_record(params, row) != record)
+      fail($sformatf("own model and reference model differ for row %0d", row));
+    reference_checks++;
+`endif
+    return record;
+  endfunction
+
+  function automatic logic [39:0] expected_sample(row_record_t record, int lane, int k);
+    logic [39:0] sample;
+    sample = reproject(record, lane, k, source_cx, source_cy);
+`ifdef REFERENCE_MODEL
+    begin
+      int x6, y6;
+      reference_sample(64'(record.x0), 64'(record.y0), 64'(record.w0), 64'(record.dx),
+                       64'(record.dy), 64'(record.dw), lane, k, int'(source_cx),
+                       int'(source_cy), x6, y6);
+      if ({x6[19:0], y6[19:0]} != sample)
+        fail($sformatf("own model and reference model differ for lane %0d cycle %0d", lane, k));
+      reference_checks++;
+    end
+`endif
+    return sample;
+  endfunction
+
+  // stimulus values
+  function automatic quat_t rotation(real max_degrees);
+    real angle, ax, ay, az, norm, half;
+    quat_t q;
+    ax = real'($urandom % 2001) - 1000.0;
+    ay = real'($urandom % 2001) - 1000.0;
+    az = real'($urandom % 2001) - 1000.0;
+    norm = $sqrt(ax * ax + ay * ay + az * az) + 1.0e-9;
+    angle = max_degrees * (real'($urandom % 2001) - 1000.0) / 1000.0;
+    half = angle * 3.14159265358979 / 360.0;
+    q.w = $rtoi($cos(half) * 1073741824.0);
+    q.x = $rtoi($sin(half) * ax / norm * 1073741824.0);
+    q.y = $rtoi($sin(half) * ay / norm * 1073741824.0);
+    q.z = $rtoi($sin(half) * az / norm * 1073741824.0);
+    return q;
+  endfunction
+
+  function automatic quat_t raw_quat();
+    quat_t q;
+    q = {$urandom, $urandom, $urandom, $urandom};
+    return q;
+  endfunction
+
+  function automatic logic [23:0] near(logic [23:0] center, logic [23:0] spread);
+    return center - spread + 24'($urandom % (2 * {8'd0, spread} + 1));
+  endfunction
+
+  function automatic eye_params_t random_params(int kind);
+    eye_params_t params;
+    params = '0;
+    params.color = '0;
+    params.source_cx = 24'h29F800;
+    params.source_cy = 24'h21F800;
+    case (kind)
+      0: begin
+        params.start_pose = rotation(40.0);
+        params.end_pose = rotation(40.0);
+        params.render_pose = rotation(40.0);
+        params.focal_x = near(24'h280000, 24'h40000);
+        params.focal_y = near(24'h1D5296, 24'h40000);
+        params.panel_cx = near(24'h27F800, 24'h10000);
+        params.panel_cy = near(24'h1FF800, 24'h10000);
+        params.row_time_step = near(24'h4000, 24'h2000);
+      end
+      1: begin
+        params.start_pose = raw_quat();
+        params.end_pose = raw_quat();
+        params.render_pose = raw_quat();
+        params.focal_x = 24'($urandom);
+        params.focal_y = 24'($urandom);
+        params.panel_cx = 24'($urandom);
+        params.panel_cy = 24'($urandom);
+        params.row_time_step = 24'($urandom);
+      end
+      default: begin
+        params.start_pose = rotation(10.0);
+        params.end_pose = rotation(10.0);
+        params.render_pose = rotation(10.0);
+        case ($urandom % 5)
+          0: params.focal_x = 24'd0;
+          1: params.focal_x = 24'd8192;
+          2: params.focal_x = 24'd8193;
+          3: params.focal_x = 24'hFFFFFF;
+          default: params.focal_x = 24'(1 + $urandom % 9000);
+        endcase
+        params.focal_y = 24'(8190 + $urandom % 5);
+        params.panel_cx = 24'($urandom);
+        params.panel_cy = 24'($urandom);
+        params.row_time_step = 24'($urandom);
+      end
+    endcase
+    return params;
+  endfunction
+
+  // micro-program schedule
+  task automatic check_program();
+    int written [64];
+    int writes [64];
+    int final_step;
+    micro_op_t op;
+    register_t operand;
+    logic open;
+    for (int index = 0; index < 64; index++) begin
+      written[index] = -1000;
+      writes[index] = 0;
+    end
+    open = 1'b0;
+    final_step = -1;
+    for (int step = 0; step < PROGRAM_LENGTH; step++) begin
+      op = row_program(7'(step));
+      if (!op.valid) fail($sformatf("program step %0d is empty", step));
+      if (op.first == open) fail($sformatf("program step %0d breaks a sum", step));
+      operand = op.a;
+      if (int'(operand) >= FIRST_RESULT && step - written[int'(operand)] < RESULT_DELAY)
+        fail($sformatf("program step %0d reads %s too early", step, operand.name()));
+      operand = op.b;
+      if (int'(operand) >= FIRST_RESULT && step - written[int'(operand)] < RESULT_DELAY)
+        fail($sformatf("program step %0d reads %s too early", step, operand.name()));
+      open = !op.last;
+      if (op.last) begin
+        written[int'(op.dest)] = step;
+        writes[int'(op.dest)]++;
+        if (op.dest == REG_W0) final_step = step;
+      end
+    end
+    if (open) fail("program ends inside a sum");
+    if (final_step != PROGRAM_LENGTH - 1) fail("W0 is not the last result");
+    for (int index = FIRST_RESULT; index < FIRST_RESULT + RESULT_COUNT + 1; index++)
+      if (writes[index] != 1) fail($sformatf("result %0d is written %0d times", index, writes[index]));
+
+    // the record reads these as W0 is written back, four cycles after its last step
+    if (final_step + 4 - written[int'(REG_X0)] < RESULT_DELAY) fail("X0 read too early");
+    if (final_step + 4 - written[int'(REG_Y0)] < RESULT_DELAY) fail("Y0 read too early");
+    if (final_step + 4 - written[int'(REG_M00)] < RESULT_DELAY) fail("M00 read too early");
+    if (final_step + 4 - written[int'(REG_K10)] < RESULT_DELAY) fail("K10 read too early");
+    if (final_step + 4 - written[int'(REG_K20)] < RESULT_DELAY) fail("K20 read too early");
+  endtask
+
+  // row setup scoreboard
+  logic [$bits(row_record_t)-1:0] expect_left [$], expect_right [$];
+  int asked_left [$], asked_right [$];
+  int answered = 0;
+  int worst_latency = 0;
+  int best_latency = 1000;
+  int both_in_one_cycle = 0;
+
+  function automatic string describe(row_record_t record);
+    return $sformatf("row %0d x0 %h y0 %h w0 %h dx %h dy %h dw %h", record.row, record.x0,
+                     record.y0, record.w0, record.dx, record.dy, record.dw);
+  endfunction
+
+  row_record_t expected_left, expected_right;
+  int asked;
+
+  function automatic logic unknown(logic [255:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst && unknown(256'({record_valid_left, record_valid_right, sample_valid_0,
+                               sample_valid_1})))
+      fail("unknown valid output");
+    if ((record_valid_left && unknown(256'(record_left)))
+        || (record_valid_right && unknown(256'(record_right)))
+        || (sample_valid_0 && unknown(256'({x6_0, y6_0})))
+        || (sample_valid_1 && unknown(256'({x6_1, y6_1}))))
+      fail("unknown value in a valid output");
+    if (req_valid_left && req_valid_right) both_in_one_cycle++;
+    if (record_valid_left) begin
+      if (expect_left.size() == 0) fail("left record without a request");
+      else begin
+        expected_left = expect_left.pop_front();
+        asked = asked_left.pop_front();
+        if (record_left != expected_left)
+          fail($sformatf("left record\n  got      %s\n  expected %s", describe(record_left),
+                         describe(expected_left)));
+        if (cycle - asked > worst_latency) worst_latency = cycle - asked;
+        if (cycle - asked < best_latency) best_latency = cycle - asked;
+        if (cycle - asked > ANSWER_BOUND) fail($sformatf("left answer took %0d", cycle - asked));
+        answered++;
+      end
+    end
+    if (record_valid_right) begin
+      if (expect_right.size() == 0) fail("right record without a request");
+      else begin
+        expected_right = expect_right.pop_front();
+        asked = asked_right.pop_front();
+        if (record_right != expected_right)
+          fail($sformatf("right record\n  got      %s\n  expected %s", describe(record_right),
+                         describe(expected_right)));
+        if (cycle - asked > worst_latency) worst_latency = cycle - asked;
+        if (cycle - asked < best_latency) best_latency = cycle - asked;
+        if (cycle - asked > ANSWER_BOUND) fail($sformatf("right answer took %0d", cycle - asked));
+        answered++;
+      end
+    end
+    if (expect_left.size() > 0 && cycle - asked_left[0] > ANSWER_BOUND)
+      fail("left request not answered");
+    if (expect_right.size() > 0 && cycle - asked_right[0] > ANSWER_BOUND)
+      fail("right request not answered");
+  end
+
+  task automatic request(int eye, logic [10:0] row);
+    if (eye == 0) begin
+      req_valid_left = 1'b1;
+      req_row_left = row;
+      expect_left.push_back(expected_record(params_left, row));
+      asked_left.push_back(cycle);
+    end else begin
+      req_valid_right = 1'b1;
+      req_row_right = row;
+      expect_right.push_back(expected_record(params_right, row));
+      asked_right.push_back(cycle);
+    end
+  endtask
+
+  task automatic end_pulses(int eye);
+    if (eye == 0) begin
+      req_valid_left = 1'b0;
+      frame_start_left = 1'b0;
+    end else begin
+      req_valid_right = 1'b0;
+      frame_start_right = 1'b0;
+    end
+  endtask
+
+  // The parameters change in the cycle after the frame start, and a request
+  // in the frame-start cycle is answered with the new ones.
+  task automatic frame_start(logic [1:0] eyes, int kind, logic with_request, logic [10:0] row);
+    eye_params_t params [2];
+    for (int eye = 0; eye < 2; eye++) begin
+      params[eye] = random_params(kind);
+      if (eyes[eye] && with_request) begin
+        if (eye == 0) asked_left.push_back(cycle);
+        else asked_right.push_back(cycle);
+      end
+    end
+    if (eyes[0]) begin
+      frame_start_left = 1'b1;
+      req_valid_left = with_request;
+      req_row_left = row;
+    end
+    if (eyes[1]) begin
+      frame_start_right = 1'b1;
+      req_valid_right = with_request;
+      req_row_right = row;
+    end
+    @(negedge clk);
+    if (eyes[0]) end_pulses(0);
+    if (eyes[1]) end_pulses(1);
+    if (eyes[0]) params_left = params[0];
+    if (eyes[1]) params_right = params[1];
+    if (eyes[0] && with_request) expect_left.push_back(expected_record(params_left, row));
+    if (eyes[1] && with_request) expect_right.push_back(expected_record(params_right, row));
+  endtask
+
+  task automatic check_reciprocals(int eye);
+    eye_params_t params;
+    logic [35:0] inverse_x, inverse_y;
+    params = eye == 0 ? params_left : params_right;
+    inverse_x = eye == 0 ? setup.inverse_left_x : setup.inverse_right_x;
+    inverse_y = eye == 0 ? setup.inverse_left_y : setup.inverse_right_y;
+    if (inverse_x != reciprocal(params.focal_x))
+      fail($sformatf("IFX %h for FX %h", inverse_x, params.focal_x));
+    if (inverse_y != reciprocal(params.focal_y))
+      fail($sformatf("IFY %h for FY %h", inverse_y, params.focal_y));
+  endtask
+
+  task automatic run_eye(int eye, int lines);
+    int length, choice, kind, delay;
+    logic [10:0] row;
+    for (int line = 0; line < lines; line++) begin
+      length = 360 + int'($urandom % 400);
+      choice = int'($urandom % 20);
+      kind = int'($urandom % 3);
+      row = 11'($urandom);
+      if (choice < 15) begin
+        request(eye, row);
+        @(negedge clk);
+        end_pulses(eye);
+        length -= 1;
+      end else if (choice < 17) begin
+        frame_start(eye == 0 ? 2'b01 : 2'b10, kind, 1'b0, row);
+        length -= 1;
+        repeat (40) @(negedge clk);
+        check_reciprocals(eye);
+        length -= 40;
+      end else if (choice < 19) begin
+        frame_start(eye == 0 ? 2'b01 : 2'b10, kind, 1'b1, row);
+        length -= 1;
+      end else begin
+        frame_start(eye == 0 ? 2'b01 : 2'b10, kind, 1'b0, row);
+        delay = int'($urandom % 40);
+        repeat (delay) @(negedge clk);
+        request(eye, row);
+        @(negedge clk);
+        end_pulses(eye);
+        length -= delay + 2;
+      end
+      repeat (length) @(negedge clk);
+    end
+  endtask
+
+  // lanes
+  localparam int HISTORY = 32;
+
+  logic [HISTORY-1:0] active_history = '0;
+  logic [39:0] expect_lane_0 [$], expect_lane_1 [$];
+  logic [39:0] expected_0, expected_1;
+  int samples = 0;
+
+  always @(posedge clk) begin
+    active_history <= {active_history[HISTORY-2:0], active};
+    if (!rst && sample_valid_0 != active_history[lane_0.REPROJ_LATENCY - 1])
+      fail("lane 0 sample_valid is not active delayed by REPROJ_LATENCY");
+    if (!rst && sample_valid_1 != active_history[lane_1.REPROJ_LATENCY - 1])
+      fail("lane 1 sample_valid is not active delayed by REPROJ_LATENCY");
+    if (sample_valid_0) begin
+      expected_0 = expect_lane_0.pop_front();
+      if ({x6_0, y6_0} != expected_0)
+        fail($sformatf("lane 0 got x6 %0d y6 %0d, expected x6 %0d y6 %0d", x6_0, y6_0,
+                       $signed(expected_0[39:20]), $signed(expected_0[19:0])));
+      samples++;
+    end
+    if (sample_valid_1) begin
+      expected_1 = expect_lane_1.pop_front();
+      if ({x6_1, y6_1} != expected_1)
+        fail($sformatf("lane 1 got x6 %0d y6 %0d, expected x6 %0d y6 %0d", x6_1, y6_1,
+                       $signed(expected_1[39:20]), $signed(expected_1[19:0])));
+      samples++;
+    end
+  end
+
+  task automatic pixel(row_record_t record, int k);
+    active = 1'b1;
+    expect_lane_0.push_back(expected_sample(record, 0, k));
+    expect_lane_1.push_back(expected_sample(record, 1, k));
+  endtask
+
+  function automatic row_record_t random_record();
+    row_record_t record;
+    record.row = 11'($urandom);
+    record.x0 = {4'($urandom), 32'($urandom)};
+    record.y0 = {4'($urandom), 32'($urandom)};
+    record.w0 = {4'($urandom), 32'($urandom)};
+    record.dx = {4'($urandom), 32'($urandom)};
+    record.dy = {4'($urandom), 32'($urandom)};
+    record.dw = {4'($urandom), 32'($urandom)};
+    return record;
+  endfunction
+
+  // The last pixel of each row is held back so that the next row_load can
+  // fall on it, which is the shortest blanking the lanes accept.
+  task automatic run_lanes(int rows);
+    row_record_t record, previous;
+    eye_params_t params;
+    int length, previous_length, choice;
+    logic gaps;
+    previous = '0;
+    previous_length = 0;
+    for (int index = 0; index <= rows; index++) begin
+      choice = int'($urandom % 10);
+      params = random_params(choice < 7 ? 0 : 2);
+      if (choice < 8)
+        record = setup_row(params, reciprocal(params.focal_x), reciprocal(params.focal_y),
+                           11'($urandom % 1100));
+      else record = random_record();
+      length = index < 4 ? 640 : 8 + int'($urandom % 200);
+      gaps = $urandom % 4 == 0;
+
+      if (previous_length > 0 && $urandom % 3 != 0) begin
+        pixel(previous, previous_length - 1);
+        @(negedge clk);
+        active = 1'b0;
+        repeat ($urandom % 4) @(negedge clk);
+        previous_length = 0;
+      end
+      if (index == rows) break;
+
+      row_load = 1'b1;
+      lane_record = record;
+      if (previous_length > 0) pixel(previous, previous_length - 1);
+      @(negedge clk);
+      row_load = 1'b0;
+      lane_record = '0;
+      active = 1'b0;
+
+      for (int k = 0; k < length - 1; k++) begin
+        while (gaps && $urandom % 5 == 0) begin
+          active = 1'b0;
+          @(negedge clk);
+        end
+        pixel(record, k);
+        @(negedge clk);
+        active = 1'b0;
+      end
+      previous = record;
+      previous_length = length;
+    end
+    active = 1'b0;
+    repeat (40) @(negedge clk);
+  endtask
+
+  // test sequence
+  event start_random;
+  int finished = 0;
+  int lines = 60;
+  logic [23:0] edge_focal [8] = '{24'd0, 24'd1, 24'd8191, 24'd8192, 24'd8193, 24'd4097,
+                                  24'h280000, 24'hFFFFFF};
+
+  initial begin
+    @(start_random);
+    run_eye(0, lines);
+    finished++;
+  end
+
+  initial begin
+    @(start_random);
+    run_eye(1, lines);
+    finished++;
+  end
+
+  initial begin
+    @(start_random);
+    run_lanes(lines);
+    finished++;
+  end
+
+  initial begin
+    params_left = random_params(0);
+    params_right = random_params(0);
+    if ($value$plusargs("lines=%d", lines)) $display("lines %0d", lines);
+    source_cx = near(24'h29F800, 24'h20000);
+    source_cy = near(24'h21F800, 24'h20000);
+
+    check_program();
+    for (int index = 0; index < 768; index++)
+      if (32'(lane_0.recip[index]) != 32'(recip_entry(index)))
+        fail($sformatf("RECIP[%0d] is %0d", index, lane_0.recip[index]));
+
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+    if (record_valid_left !== 1'b0 || record_valid_right !== 1'b0 || sample_valid_0 !== 1'b0
+        || sample_valid_1 !== 1'b0)
+      fail("valid outputs unknown after reset");
+    repeat (40) @(negedge clk);
+    check_reciprocals(0);
+    check_reciprocals(1);
+
+    // both eyes in one cycle, then both after a frame start of both
+    request(0, 11'd0);
+    request(1, 11'd1023);
+    @(negedge clk);
+    end_pulses(0);
+    end_pulses(1);
+    repeat (400) @(negedge clk);
+    frame_start(2'b11, 0, 1'b1, 11'd5);
+    repeat (400) @(negedge clk);
+
+    // focal lengths around the reciprocal limit
+    foreach (edge_focal[index]) begin
+      frame_start(2'b11, 0, 1'b1, 11'(index));
+      params_left.focal_x = edge_focal[index];
+      params_left.focal_y = edge_focal[7 - index];
+      params_right.focal_x = edge_focal[7 - index];
+      params_right.focal_y = edge_focal[index];
+      expect_left[expect_left.size() - 1] = expected_record(params_left, 11'(index));
+      expect_right[expect_right.size() - 1] = expected_record(params_right, 11'(index));
+      repeat (400) @(negedge clk);
+      check_reciprocals(0);
+      check_reciprocals(1);
+    end
+
+    -> start_random;
+    wait (finished == 3);
+    repeat (400) @(negedge clk);
+
+    if (expect_left.size() + expect_right.size() != 0) fail("requests left unanswered");
+    if (expect_lane_0.size() + expect_lane_1.size() != 0) fail("samples left over");
+    $display("row records %0d, latency %0d to %0d cycles, both eyes in one cycle %0d times",
+             answered, best_latency, worst_latency, both_in_one_cycle);
+    $display("lane samples %0d", samples);
+`ifdef REFERENCE_MODEL
+    $display("reference model comparisons %0d", reference_checks);
+`endif
+    if (errors == 0) $display("PASS");
+    else $display("FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,141 @@
+package warp_model_pkg;
+
+  typedef logic signed [127:0] wide_t;
+
+  localparam logic [35:0] RECIP_LIMIT = (36'd1 << 35) - 36'd1;
+
+  function automatic wide_t signed_value(logic signed [63:0] value);
+    return wide_t'(value);
+  endfunction
+
+  function automatic wide_t unsigned_value(logic [63:0] value);
+    return wide_t'({1'b0, value});
+  endfunction
+
+  function automatic wide_t wrap36(wide_t value);
+    logic signed [35:0] word;
+    word = value[35:0];
+    return wide_t'(word);
+  endfunction
+
+  function automatic wide_t wrap44(wide_t value);
+    logic signed [43:0] word;
+    word = value[43:0];
+    return wide_t'(word);
+  endfunction
+
+  function automatic logic [35:0] reciprocal(logic [23:0] focal);
+    logic [63:0] quotient;
+    if (focal == 24'd0) return RECIP_LIMIT;
+    quotient = (64'd1 << 48) / {40'd0, focal};
+    return quotient > {28'd0, RECIP_LIMIT} ? RECIP_LIMIT : quotient[35:0];
+  endfunction
+
+  // row setup, written out as in the specification
+  function automatic bridge_pkg::row_record_t setup_row(bridge_pkg::eye_params_t params,
+                                                        logic [35:0] ifx_word,
+                                                        logic [35:0] ify_word,
+                                                        logic [10:0] v_word);
+    wide_t v, fx, fy, pcx, pcy, ts, ifx, ify;
+    wide_t q0 [4], q1 [4], qr [4], q [4], d [4];
+    wide_t t, m00, m01, m02, m10, m11, m12, m20, m21, m22;
+    wide_t rxy, ryx, k01, k10, k20, k21, du, dv;
+    bridge_pkg::row_record_t record;
+
+    v = unsigned_value(64'(v_word));
+    fx = unsigned_value(64'(params.focal_x));
+    fy = unsigned_value(64'(params.focal_y));
+    pcx = unsigned_value(64'(params.panel_cx));
+    pcy = unsigned_value(64'(params.panel_cy));
+    ts = unsigned_value(64'(params.row_time_step));
+    ifx = unsigned_value(64'(ifx_word));
+    ify = unsigned_value(64'(ify_word));
+    q0[0] = signed_value(64'(params.start_pose.w));
+    q0[1] = signed_value(64'(params.start_pose.x));
+    q0[2] = signed_value(64'(params.start_pose.y));
+    q0[3] = signed_value(64'(params.start_pose.z));
+    q1[0] = signed_value(64'(params.end_pose.w));
+    q1[1] = signed_value(64'(params.end_pose.x));
+    q1[2] = signed_value(64'(params.end_pose.y));
+    q1[3] = signed_value(64'(params.end_pose.z));
+    qr[0] = signed_value(64'(params.render_pose.w));
+    qr[1] = signed_value(64'(params.render_pose.x));
+    qr[2] = signed_value(64'(params.render_pose.y));
+    qr[3] = signed_value(64'(params.render_pose.z));
+
+    t = wrap36(v * ts);
+    for (int c = 0; c < 4; c++) q[c] = wrap36(q0[c] + (((q1[c] - q0[c]) * t) >>> 24));
+    d[0] = wrap36((qr[0] * q[0] + qr[1] * q[1] + qr[2] * q[2] + qr[3] * q[3]) >>> 30);
+    d[1] = wrap36((qr[0] * q[1] - qr[1] * q[0] - qr[2] * q[3] + qr[3] * q[2]) >>> 30);
+    d[2] = wrap36((qr[0] * q[2] + qr[1] * q[3] - qr[2] * q[0] - qr[3] * q[1]) >>> 30);
+    d[3] = wrap36((qr[0] * q[3] - qr[1] * q[2] + qr[2] * q[1] - qr[3] * q[0]) >>> 30);
+    m00 = wrap36((d[0] * d[0] + d[1] * d[1] - d[2] * d[2] - d[3] * d[3]) >>> 30);
+    m01 = wrap36((d[1] * d[2] - d[0] * d[3]) >>> 29);
+    m02 = wrap36((d[1] * d[3] + d[0] * d[2]) >>> 29);
+    m10 = wrap36((d[1] * d[2] + d[0] * d[3]) >>> 29);
+    m11 = wrap36((d[0] * d[0] - d[1] * d[1] + d[2] * d[2] - d[3] * d[3]) >>> 30);
+    m12 = wrap36((d[2] * d[3] - d[0] * d[1]) >>> 29);
+    m20 = wrap36((d[1] * d[3] - d[0] * d[2]) >>> 29);
+    m21 = wrap36((d[2] * d[3] + d[0] * d[1]) >>> 29);
+    m22 = wrap36((d[0] * d[0] - d[1] * d[1] - d[2] * d[2] + d[3] * d[3]) >>> 30);
+    rxy = wrap36((fx * ify) >>> 18);
+    ryx = wrap36((fy * ifx) >>> 18);
+    k01 = wrap36((rxy * m01) >>> 30);
+    k10 = wrap36((ryx * m10) >>> 30);
+    k20 = wrap36((m20 * ifx) >>> 26);
+    k21 = wrap36((m21 * ify) >>> 26);
+    du = wrap36(-pcx);
+    dv = wrap36((v <<< 12) - pcy);
+
+    record.row = v_word;
+    record.x0 = 36'(wrap36((m00 * du + k01 * dv + m02 * fx) >>> 19));
+    record.y0 = 36'(wrap36((k10 * du + m11 * dv + m12 * fy) >>> 19));
+    record.w0 = 36'(wrap36((k20 * du + k21 * dv + (m22 <<< 22)) >>> 20));
+    record.dx = 36'(wrap36(m00 <<< 1));
+    record.dy = 36'(wrap36(k10 <<< 1));
+    record.dw = 36'(wrap36(k20 >>> 1));
+    return record;
+  endfunction
+
+  function automatic wide_t recip_entry(wide_t index);
+    wide_t divisor;
+    divisor = 2 * index + 513;
+    return ((wide_t'(1) <<< 26) + divisor / 2) / divisor;
+  endfunction
+
+  // reprojection of cycle k of a row, written out as in the specification
+  function automatic logic [39:0] reproject(bridge_pkg::row_record_t record, int lane, int k,
+                                            logic [23:0] source_cx, logic [23:0] source_cy);
+    wide_t x_start, y_start, w_start, half;
+    wide_t xa, ya, wa, wc, index, y0, wt, e, r, xt, yt, x8, y8;
+    logic [19:0] x6, y6;
+
+    x_start = signed_value(64'(record.x0)) <<< 7;
+    y_start = signed_value(64'(record.y0)) <<< 7;
+    w_start = signed_value(64'(record.w0)) <<< 6;
+    half = lane == 0 ? 0 : 1;
+    xa = wrap44(x_start + half * (signed_value(64'(record.dx)) >>> 1)
+                + wide_t'(k) * signed_value(64'(record.dx)));
+    ya = wrap44(y_start + half * (signed_value(64'(record.dy)) >>> 1)
+                + wide_t'(k) * signed_value(64'(record.dy)));
+    wa = wrap44(w_start + half * (signed_value(64'(record.dw)) >>> 1)
+                + wide_t'(k) * signed_value(64'(record.dw)));
+
+    wc = wa;
+    if (wc < (wide_t'(1) <<< 37)) wc = wide_t'(1) <<< 37;
+    if (wc > (wide_t'(1) <<< 39) - 1) wc = (wide_t'(1) <<< 39) - 1;
+    index = (wc >>> 29) - 256;
+    y0 = recip_entry(index);
+    wt = wc >>> 14;
+    e = ((wide_t'(1) <<< 41) - wt * y0) >>> 16;
+    r = (y0 * e) >>> 16;
+    xt = xa >>> 18;
+    yt = ya >>> 18;
+    x8 = ((xt * r) >>> 28) + (unsigned_value(64'(source_cx)) >>> 4);
+    y8 = ((yt * r) >>> 28) + (unsigned_value(64'(source_cy)) >>> 4);
+    x6 = 20'((x8 + 2) >>> 2);
+    y6 = 20'((y8 + 2) >>> 2);
+    return {x6, y6};
+  endfunction
+
+endpackage
