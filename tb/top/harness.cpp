@@ -1,0 +1,1427 @@
+#include "harness.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <limits>
+#include <sstream>
+
+namespace tb {
+
+namespace {
+
+int errors = 0;
+int printed_errors = 0;
+constexpr int printed_error_limit = 60;
+constexpr Time forever = std::numeric_limits<Time>::max() / 4;
+constexpr double pi = 3.14159265358979323846;
+
+void print_time(Time now) { std::printf("%10.3f us  ", double(now) / microsecond); }
+
+}  // namespace
+
+const char* eye_name(int eye) { return eye == 0 ? "left" : "right"; }
+
+void report_error(Time now, const char* format, ...) {
+  ++errors;
+  if (++printed_errors > printed_error_limit) return;
+  print_time(now);
+  std::printf("ERROR ");
+  va_list arguments;
+  va_start(arguments, format);
+  std::vprintf(format, arguments);
+  va_end(arguments);
+  std::printf("\n");
+  std::fflush(stdout);
+}
+
+void report_note(Time now, const char* format, ...) {
+  print_time(now);
+  va_list arguments;
+  va_start(arguments, format);
+  std::vprintf(format, arguments);
+  va_end(arguments);
+  std::printf("\n");
+  std::fflush(stdout);
+}
+
+int error_count() { return errors; }
+
+std::vector<std::string> split_words(const std::string& line) {
+  std::vector<std::string> words;
+  std::istringstream stream(line.substr(0, line.find('#')));
+  std::string word;
+  while (stream >> word) words.push_back(word);
+  return words;
+}
+
+Harness& Harness::get() {
+  static Harness harness;
+  return harness;
+}
+
+// case file
+
+namespace {
+
+bool parse_number(const std::string& text, double& value) {
+  char* end = nullptr;
+  if (text.rfind("0x", 0) == 0 || text.rfind("-0x", 0) == 0) value = double(std::strtoll(text.c_str(), &end, 16));
+  else value = std::strtod(text.c_str(), &end);
+  return end && *end == '\0' && !text.empty();
+}
+
+bool parse_time(const std::string& number, const std::string& unit, Time& value) {
+  double amount = 0;
+  if (!parse_number(number, amount)) return false;
+  const std::map<std::string, double> units{{"ps", 1}, {"ns", 1e3}, {"us", 1e6}, {"ms", 1e9}};
+  auto found = units.find(unit);
+  if (found == units.end()) return false;
+  value = Time(std::llround(amount * found->second));
+  return true;
+}
+
+int parse_eye(const std::string& text) {
+  if (text == "left") return 0;
+  if (text == "right") return 1;
+  return -1;
+}
+
+bridge::QuatD turn(double pitch, double yaw, double roll, double seconds) {
+  const double x = pitch * pi / 180, y = yaw * pi / 180, z = roll * pi / 180;
+  const double speed = std::sqrt(x * x + y * y + z * z);
+  if (speed == 0) return bridge::QuatD();
+  const double half = speed * seconds / 2;
+  const double s = std::sin(half) / speed;
+  return {std::cos(half), x * s, y * s, z * s};
+}
+
+// quaternion forms: identity, axis X Y Z DEGREES, raw W X Y Z, turn PITCH YAW ROLL MS
+bool parse_quat(const std::vector<std::string>& words, size_t& at, bridge::Quat& out) {
+  if (at >= words.size()) return false;
+  const std::string form = words[at++];
+  std::vector<double> values;
+  const size_t count = form == "identity" ? 0 : 4;
+  for (size_t index = 0; index < count; ++index) {
+    double value = 0;
+    if (at >= words.size() || !parse_number(words[at++], value)) return false;
+    values.push_back(value);
+  }
+  if (form == "identity") {
+    out = bridge::Quat();
+  } else if (form == "raw") {
+    out = {int32_t(int64_t(values[0])), int32_t(int64_t(values[1])), int32_t(int64_t(values[2])),
+           int32_t(int64_t(values[3]))};
+  } else if (form == "axis") {
+    const double norm = std::sqrt(values[0] * values[0] + values[1] * values[1] + values[2] * values[2]);
+    if (norm == 0) return false;
+    const double half = values[3] * pi / 360;
+    out = bridge::quantize({std::cos(half), values[0] / norm * std::sin(half), values[1] / norm * std::sin(half),
+                            values[2] / norm * std::sin(half)});
+  } else if (form == "turn") {
+    out = bridge::quantize(turn(values[0], values[1], values[2], values[3] * 1e-3));
+  } else {
+    return false;
+  }
+  return true;
+}
+
+}  // namespace
+
+bool Harness::load_case(const std::string& path) {
+  std::ifstream file(path);
+  if (!file) {
+    report_error(0, "cannot open case file %s", path.c_str());
+    return false;
+  }
+  case_name_ = path.substr(path.find_last_of('/') + 1);
+  std::string text;
+  int line_number = 0;
+  bool good = true;
+  while (std::getline(file, text)) {
+    ++line_number;
+    const std::vector<std::string> words = split_words(text);
+    if (words.empty()) continue;
+    if (!parse_line(words, line_number)) {
+      report_error(0, "%s line %d: cannot use \"%s\"", case_name_.c_str(), line_number, text.c_str());
+      good = false;
+    }
+  }
+  if (steps_.empty() || steps_.back().words[0] != "end") {
+    report_error(0, "%s: the script must finish with end", case_name_.c_str());
+    good = false;
+  }
+  return good;
+}
+
+// settings act at once, every other line becomes a script step
+bool Harness::parse_line(const std::vector<std::string>& all_words, int line_number) {
+  // a step marked dut runs against the bridge only, the loopback emulator has no answer for it
+  const bool dut_only = all_words[0] == "dut";
+  if (dut_only && all_words.size() < 2) return false;
+  const std::vector<std::string> words(all_words.begin() + (dut_only ? 1 : 0), all_words.end());
+  if (dut_only && loopback) return words[0] == "read";
+  const std::string& verb = words[0];
+  const size_t size = words.size();
+
+  if (verb == "host" && size >= 3 && words[2] == "rows") {
+    const int eye = parse_eye(words[1]);
+    if (eye < 0) return false;
+    int rows = 88, lines = 96;
+    DriftSettings drift;
+    uint32_t seed = 1;
+    for (size_t at = 2; at + 1 < size; at += 2) {
+      double value = 0;
+      if (!parse_number(words[at + 1], value)) return false;
+      if (words[at] == "rows") rows = int(value);
+      else if (words[at] == "lines") lines = int(value);
+      else if (words[at] == "drift") drift.base_ppm = value;
+      else if (words[at] == "swing") drift.swing_ppm = value;
+      else if (words[at] == "period") drift.period_ms = value;
+      else if (words[at] == "phase") drift.phase = value;
+      else if (words[at] == "seed") seed = uint32_t(value);
+      else return false;
+    }
+    if (rows < 2 || rows > 2047 || lines <= rows || drift.period_ms <= 0) return false;
+    hosts[eye]->configure(rows, lines, drift, seed);
+    return true;
+  }
+  if (verb == "limit" && size == 3) return parse_time(words[1], words[2], limit_);
+  if (verb == "spi" && size == 3 && words[2] == "MHz") {
+    double rate = 0;
+    if (!parse_number(words[1], rate) || rate <= 0 || rate > 25) return false;
+    spi_half_ = Time(std::llround(1e6 / rate / 2));
+    return true;
+  }
+  if (verb == "relax_lead" && size == 2) {
+    const int eye = parse_eye(words[1]);
+    if (eye < 0) return false;
+    panels[eye]->relax_lead = true;
+    return true;
+  }
+  if (verb == "expect_strip" && size == 3) {
+    const int eye = parse_eye(words[1]);
+    if (eye < 0 || (words[2] != "zero" && words[2] != "nonzero")) return false;
+    expect_strip_[eye] = words[2] == "zero" ? 1 : 2;
+    return true;
+  }
+  if (verb == "expect_video" && size == 3) {
+    const int eye = parse_eye(words[1]);
+    double frames = 0;
+    if (eye < 0 || !parse_number(words[2], frames)) return false;
+    expect_video_[eye] = int(frames);
+    return true;
+  }
+  if (verb == "flip" && size == 10) {
+    const int eye = parse_eye(words[1]);
+    double frame = 0, row = 0, column = 0, value = 0;
+    if (eye < 0 || words[2] != "frame" || words[4] != "row" || words[6] != "column" || words[8] != "xor") return false;
+    if (!parse_number(words[3], frame) || !parse_number(words[5], row) || !parse_number(words[7], column) ||
+        !parse_number(words[9], value))
+      return false;
+    flips[{eye, int(frame), int(row), int(column)}] = uint32_t(value);
+    return true;
+  }
+  if (verb == "emulate" && size == 4 && words[1] == "fault_delay" && words[3] == "lines") {
+    double lines = 0;
+    if (!parse_number(words[2], lines)) return false;
+    emulated_fault_delay = lines;
+    return true;
+  }
+  if (verb == "tamper" && size == 10) {
+    Tamper tamper;
+    tamper.eye = parse_eye(words[1]);
+    double frame = 0, line = 0, clock = 0, value = 0;
+    if (tamper.eye < 0 || words[2] != "frame" || words[4] != "line" || words[6] != "clock") return false;
+    if (!parse_number(words[3], frame) || !parse_number(words[5], line) || !parse_number(words[7], clock) ||
+        words[8] != "xor" || !parse_number(words[9], value))
+      return false;
+    tamper.frame = int(frame);
+    tamper.line = int(line);
+    tamper.clock = int(clock);
+    tamper.mask = uint64_t(value);
+    tampers_.push_back(tamper);
+    return true;
+  }
+
+  // script steps, checked for form here so that a bad case fails before it runs
+  static const std::map<std::string, std::pair<size_t, size_t>> forms{
+      {"reset", {4, 4}},     {"wait", {2, 6}},         {"wait_ready", {1, 1}},  {"write", {3, 1100}},
+      {"read", {4, 40}},     {"gamma", {5, 5}},        {"color", {11, 11}},     {"pose", {4, 20}},
+      {"commit", {3, 3}},    {"commit_at", {4, 4}},    {"limit_pose", {9, 9}},  {"link", {3, 5}},
+      {"clock", {3, 5}},     {"rows", {3, 3}},         {"crc_error", {6, 6}},   {"late_row", {8, 8}},
+      {"render", {3, 8}},    {"ignore", {2, 2}},       {"care", {2, 2}},        {"check", {1, 1}},
+      {"clear_counters", {1, 1}}, {"counters", {1, 1}}, {"end", {1, 1}},        {"start", {4, 4}},
+      {"note", {2, 40}},     {"align", {3, 3}}};
+  auto form = forms.find(verb);
+  if (form == forms.end() || size < form->second.first || size > form->second.second) return false;
+
+  // the forms that name an eye
+  static const char* eye_verbs[] = {"gamma",     "color",    "pose",      "commit",   "commit_at", "limit_pose",
+                                    "link",      "clock",    "rows",      "crc_error", "late_row", "render", "start", "align"};
+  for (const char* name : eye_verbs)
+    if (verb == name && parse_eye(words[1]) < 0) return false;
+  if (verb == "pose") {
+    size_t at = 2;
+    bridge::Quat quat;
+    if (words[at++] != "start" || !parse_quat(words, at, quat)) return false;
+    if (at >= size || words[at++] != "end" || !parse_quat(words, at, quat)) return false;
+    if (at != size && !(at + 2 == size && words[at] == "commit")) return false;
+  }
+  if (verb == "render") {
+    size_t at = 2;
+    bridge::Quat quat;
+    if (!parse_quat(words, at, quat) || at != size) return false;
+  }
+  if (verb == "write" || verb == "read") {
+    uint32_t address = 0;
+    if (!reg::lookup(words[1], address)) return false;
+  }
+  if (verb == "reset") {
+    static const std::map<std::string, int> domains{
+        {"pix", domain_pix}, {"rx_left", domain_rx_left}, {"rx_right", domain_rx_right},
+        {"tx_right", domain_tx_right}, {"board", domain_board}};
+    Time length = 0;
+    if (!domains.count(words[1]) || !parse_time(words[2], words[3], length)) return false;
+  }
+  steps_.push_back({words, line_number});
+  return true;
+}
+
+// start and DPI entry
+
+int Harness::start(bool loopback_mode, const std::string& case_path) {
+  loopback = loopback_mode;
+  for (int eye = 0; eye < eyes; ++eye) {
+    hosts[eye] = std::make_unique<HostLink>(eye);
+    panels[eye] = std::make_unique<PanelChecker>(eye);
+    emulators[eye] = std::make_unique<Emulator>(eye);
+    branches[eye].assign(1, PoseBranch());
+    branches[eye][0].id = next_branch_++;
+    for (auto& table : gamma[eye])
+      for (int index = 0; index < 1024; ++index) table[index] = uint8_t(index / 4);
+    stub_gamma[eye] = gamma[eye];
+    if (loopback) hosts[eye]->keep_words();
+  }
+  if (!load_case(case_path)) return 1;
+  report_note(0, "case %s, %s, %zu steps, time limit %.1f ms", case_name_.c_str(),
+              loopback ? "loopback harness" : "bridge_top", steps_.size(), double(limit_) / millisecond);
+  return 0;
+}
+
+double Harness::line_time() const {
+  return double(mirror.current(reg::h_total)) * 1e12 / panel_clock_hz;
+}
+
+int Harness::lead(int eye) const { return int(mirror.current(reg::eye_base(eye) + reg::lead)); }
+
+void Harness::render_expected(int eye, const FrameParams& candidate, const HostFrame& host, int v, int n, Time when,
+                              bridge::RenderResult& result) const {
+  bridge::EyeFrameParams params = candidate.params;
+  params.gamma = gamma[eye];
+  const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
+  const int host_rows = int(mirror.at(reg::host_rows, when));
+  const int active = int(mirror.at(reg::h_active, when));
+  result = bridge::render_row(params, reciprocals, *host.source, v, n, host_rows, active);
+}
+
+void Harness::apply_flips(int eye, int frame, int row, std::vector<uint32_t>& pixels) {
+  for (auto& [key, value] : flips) {
+    const auto& [flip_eye, flip_frame, flip_row, flip_column] = key;
+    if (flip_eye != eye || flip_frame != frame || flip_row != row) continue;
+    if (flip_column < 0 || flip_column >= int(pixels.size())) continue;
+    pixels[flip_column] ^= value;
+    flips_applied_.insert(key);
+  }
+}
+
+// frame start copy and the pose branches
+
+bridge::EyeFrameParams Harness::params_at(int eye, Time when) {
+  const uint32_t base = reg::eye_base(eye);
+  bool unsure = false;
+  auto value = [&](uint32_t offset) {
+    bool ambiguous = false;
+    const uint32_t result = mirror.at(base + offset, when, &ambiguous);
+    unsure = unsure || ambiguous;
+    return result;
+  };
+  bridge::EyeFrameParams params;
+  params.focal_x = value(reg::focal_x);
+  params.focal_y = value(reg::focal_y);
+  params.panel_cx = value(reg::panel_cx);
+  params.panel_cy = value(reg::panel_cy);
+  params.source_cx = value(reg::source_cx);
+  params.source_cy = value(reg::source_cy);
+  params.row_time_step = value(reg::row_time_step);
+  for (int index = 0; index < 9; ++index) params.color[index] = bridge::color_from_register(value(reg::color + index));
+  if (unsure && ambiguous_reported_++ < 4)
+    report_error(when, "%s frame parameters written across a frame start, the case cannot tell which apply",
+                 eye_name(eye));
+  return params;
+}
+
+// the strobe is high in the copy cycle, and the copy takes effect on the edge that ends it
+void Harness::frame_start(int eye, Time strobe) {
+  panels[eye]->frame_start(strobe);
+  const int count = int(frame_candidates[eye].size());
+  const Time now = strobe + pix_period;
+
+  // commits that may have landed by this copy
+  std::vector<PoseBranch> next;
+  for (size_t index = 0; index < commits.size(); ++index) {
+    CommitRecord& commit = commits[index];
+    if (commit.eye != eye || commit.processed || commit.early > now) continue;
+    commit.processed = true;
+    const bool surely = commit.late <= now;
+    std::vector<PoseBranch> split;
+    for (PoseBranch branch : branches[eye]) {
+      PoseBranch later = branch;
+      branch.committed_start = commit.start;
+      branch.committed_end = commit.end;
+      branch.committed_tag = commit.tag;
+      branch.committed_index = int(index);
+      branch.pending = true;
+      split.push_back(branch);
+      if (!surely) {
+        later.id = next_branch_++;
+        later.deferred.push_back(int(index));
+        split.push_back(later);
+      }
+    }
+    branches[eye] = split;
+  }
+
+  // the copy itself, then commits that land just after it
+  for (PoseBranch& branch : branches[eye]) {
+    if (branch.pending) {
+      branch.active_start = branch.committed_start;
+      branch.active_end = branch.committed_end;
+      branch.active_tag = branch.committed_tag;
+      branch.pending = false;
+      if (branch.committed_index >= 0) branch.taken_at[branch.committed_index] = count;
+    }
+    for (int index : branch.deferred) {
+      const CommitRecord& commit = commits[index];
+      branch.committed_start = commit.start;
+      branch.committed_end = commit.end;
+      branch.committed_tag = commit.tag;
+      branch.committed_index = index;
+      branch.pending = true;
+    }
+    branch.deferred.clear();
+  }
+
+  const bridge::EyeFrameParams params = params_at(eye, now);
+  std::vector<FrameParams> candidates;
+  for (const PoseBranch& branch : branches[eye]) {
+    FrameParams candidate;
+    candidate.params = params;
+    candidate.params.start = branch.active_start;
+    candidate.params.end = branch.active_end;
+    candidate.tag = branch.active_tag;
+    candidate.branch = branch.id;
+    candidates.push_back(candidate);
+  }
+  frame_candidates[eye].push_back(candidates);
+  if (branches[eye].size() > 1)
+    report_note(now, "%s frame start %d: %zu pose candidates", eye_name(eye), count, branches[eye].size());
+
+}
+
+void Harness::kill_branch(int eye, int id) {
+  auto& list = branches[eye];
+  if (list.size() <= 1) return;
+  list.erase(std::remove_if(list.begin(), list.end(), [id](const PoseBranch& branch) { return branch.id == id; }),
+             list.end());
+}
+
+// SPI
+
+void Harness::queue_transfer(bool read, uint32_t address, const std::vector<uint32_t>& values, int words) {
+  transfer_ = Transfer();
+  transfer_.read = read;
+  transfer_.address = address;
+  transfer_.mosi.push_back(uint8_t((read ? 0x80 : 0) | ((address >> 8) & 0x7F)));
+  transfer_.mosi.push_back(uint8_t(address & 0xFF));
+  if (read) {
+    transfer_.mosi.push_back(0);
+    transfer_.mosi.resize(3 + 4 * size_t(words), 0);
+  } else {
+    for (uint32_t value : values)
+      for (int shift = 24; shift >= 0; shift -= 8) transfer_.mosi.push_back(uint8_t(value >> shift));
+  }
+  transfer_.miso.assign(transfer_.mosi.size(), 0);
+  transfer_.rises.assign(transfer_.mosi.size(), 0);
+  transfer_active_ = true;
+}
+
+int Harness::spi_mosi(int index) {
+  return index >= 0 && index < int(transfer_.mosi.size()) ? transfer_.mosi[index] : 0;
+}
+
+// a write word is entered at its last rising sck edge, before any pix_clk edge can take it
+void Harness::spi_miso(int index, int value, Time last_rise) {
+  if (index < 0 || index >= int(transfer_.miso.size())) return;
+  transfer_.miso[index] = uint8_t(value);
+  transfer_.rises[index] = last_rise;
+  if (transfer_.read || index < 2 || (index - 2) % 4 != 3) return;
+  const int word = (index - 2) / 4;
+  uint32_t data = 0;
+  for (int byte = 0; byte < 4; ++byte) data = (data << 8) | transfer_.mosi[2 + 4 * word + byte];
+  land_write(transfer_.address + uint32_t(word), data, last_rise);
+}
+
+bool Harness::pix_reset_overlaps(Time early, Time late, bool& inside) const {
+  inside = false;
+  for (const auto& [start, end] : pix_resets_) {
+    const Time finish = end + 4 * pix_period;
+    if (late < start || early > finish) continue;
+    inside = early >= start && late <= finish;
+    return true;
+  }
+  return false;
+}
+
+void Harness::land_write(uint32_t address, uint32_t value, Time last_rise) {
+  // the interface puts the write 2 to 4 pix_clk cycles after the last rising sck edge
+  RegisterWrite write{address, value, last_rise + 2 * pix_period, last_rise + 4 * pix_period};
+  bool inside = false;
+  if (pix_reset_overlaps(write.early, write.late, inside)) {
+    if (!inside) report_error(last_rise, "write to %s lands at a pix_clk reset edge", reg::name_of(address).c_str());
+    report_note(last_rise, "write to %s dropped, pix_clk in reset", reg::name_of(address).c_str());
+    return;
+  }
+  const uint32_t before = mirror.current(address);
+  mirror.write(write);
+
+  if (reg::is_gamma(address)) {
+    const int eye = int((address - 0x1000) >> 12);
+    const int channel = int((address >> 10) & 3);
+    gamma[eye][channel][address & 0x3FF] = uint8_t(value);
+    return;
+  }
+  if (address >= reg::h_total && address <= reg::watchdog_frame) timing_settle_ = std::max(timing_settle_, write.late);
+  if (address == reg::control) {
+    for (int eye = 0; eye < eyes; ++eye) {
+      const bool was = (before >> eye) & 1, now = (value >> eye) & 1;
+      if (was && !now) {
+        hosts[eye]->disturbances().push_back({"disabled", write.early, write.late, forever, forever});
+        open_disable_[eye] = int(hosts[eye]->disturbances().size()) - 1;
+      } else if (!was && now && open_disable_[eye] >= 0) {
+        Disturbance& disturbance = hosts[eye]->disturbances()[open_disable_[eye]];
+        disturbance.hard_end = write.early;
+        disturbance.clear = write.late + Time(2 * line_time());
+        open_disable_[eye] = -1;
+      }
+    }
+  }
+  if (address >= 0x100 && address < 0x300) {
+    const int eye = int(address >> 8) - 1;
+    const uint32_t offset = address & 0xFF;
+    if (offset == reg::pose_commit) {
+      CommitRecord commit;
+      commit.eye = eye;
+      commit.tag = uint16_t(value);
+      commit.last_rise = last_rise;
+      commit.early = write.early;
+      commit.late = write.late;
+      const uint32_t base = reg::eye_base(eye);
+      auto quat = [&](uint32_t at) {
+        return bridge::Quat{int32_t(mirror.current(base + at)), int32_t(mirror.current(base + at + 1)),
+                            int32_t(mirror.current(base + at + 2)), int32_t(mirror.current(base + at + 3))};
+      };
+      commit.start = quat(reg::pose_start);
+      commit.end = quat(reg::pose_end);
+      if (pending_sweep_.active) {
+        commit.swept = true;
+        commit.predicted_copy = pending_sweep_.predicted;
+        pending_sweep_.active = false;
+      }
+      commits.push_back(commit);
+    }
+    if (offset == reg::strip_clamps) {
+      panels[eye]->strip_low = panels[eye]->strip_high = 0;
+    }
+    if (offset == reg::image_clamps) {
+      panels[eye]->image_low = panels[eye]->image_high = 0;
+    }
+    if (offset == reg::strip_clamps + 8) {
+      panels[eye]->frames_shown_low = panels[eye]->frames_shown_high = 0;
+    }
+  }
+}
+
+void Harness::finish_transfer() {
+  transfer_active_ = false;
+  const Transfer& transfer = transfer_;
+  const Time first_rise = transfer.rises.empty() ? 0 : transfer.rises[0];
+  const uint8_t status = transfer.miso.empty() ? 0 : transfer.miso[0];
+  last_status_ = status;
+
+  bool in_reset = false;
+  for (const auto& [start, end] : pix_resets_)
+    if (first_rise >= start && first_rise <= end) in_reset = true;
+  if (!in_reset && (status & 0x80) && ready_seen_)
+    report_error(first_rise, "status byte 0x%02X reports not ready outside a pix_clk reset", status);
+  if (in_reset && !(status & 0x80) && !loopback)
+    report_error(first_rise, "status byte 0x%02X does not report not ready in a pix_clk reset", status);
+  if (transfer.miso.size() > 1 && transfer.miso[1] != 0)
+    report_error(first_rise, "second MISO byte 0x%02X, expected 0", transfer.miso[1]);
+
+  if (!transfer.read) return;
+
+  const int words = int((transfer.mosi.size() - 3) / 4);
+  read_values_.clear();
+  for (int word = 0; word < words; ++word) {
+    uint32_t value = 0;
+    for (int byte = 0; byte < 4; ++byte) value = (value << 8) | transfer.miso[3 + 4 * word + byte];
+    read_values_.push_back(value);
+  }
+  if (transfer.miso.size() > 2 && transfer.miso[2] != 0)
+    report_error(first_rise, "dummy byte returned 0x%02X, expected 0", transfer.miso[2]);
+}
+
+// script
+
+namespace {
+
+bool number_at(const std::vector<std::string>& words, size_t at, double& value) {
+  return at < words.size() && parse_number(words[at], value);
+}
+
+}  // namespace
+
+Time Harness::wait_target(const std::vector<std::string>& words, Time now, bool& ready) {
+  ready = false;
+  const int eye = parse_eye(words[1]);
+  PanelChecker& panel = *panels[eye];
+  if (words[2] == "blank") {
+    if (wait_frame_ < 0) wait_frame_ = std::max(panel.frames_seen() - 1, 0);
+    if (panel.last_active_frame() >= wait_frame_ && panel.last_active_end() >= 0) {
+      ready = true;
+      return now;
+    }
+    return now + microsecond;
+  }
+  if (words[2] == "vsync") {
+    if (wait_frame_ < 0) wait_frame_ = panel.vsync_count();
+    if (panel.vsync_count() > wait_frame_) {
+      ready = true;
+      return now;
+    }
+    return now + 200 * nanosecond;
+  }
+  // frame N or +K, optional line L
+  if (wait_frame_ < 0) {
+    double number = 0;
+    if (words[3][0] == '+') {
+      parse_number(words[3].substr(1), number);
+      wait_frame_ = std::max(panel.frames_seen() - 1, 0) + int(number);
+    } else {
+      parse_number(words[3], number);
+      wait_frame_ = int(number);
+    }
+  }
+  const Time row0 = panel.row0_time(wait_frame_);
+  if (row0 < 0) return now + 2 * microsecond;
+  double line = 0;
+  if (words.size() == 6 && words[4] == "line") parse_number(words[5], line);
+  const Time target = row0 + Time(line * line_time());
+  ready = target <= now;
+  return target;
+}
+
+int Harness::command(Time now, int64_t& first, int64_t& second) {
+  if (transfer_active_) finish_transfer();
+  if (now > limit_) {
+    report_error(now, "time limit reached in step at line %d", step_ < steps_.size() ? steps_[step_].line : 0);
+    return command_finish;
+  }
+
+  while (step_ < steps_.size()) {
+    const Step& step = steps_[step_];
+    const std::vector<std::string>& words = step.words;
+    const std::string& verb = words[0];
+    const int eye = words.size() > 1 ? parse_eye(words[1]) : -1;
+    int code = -1;
+    bool done = true;
+
+    if (verb == "end") {
+      return command_finish;
+    } else if (verb == "note") {
+      std::string text;
+      for (size_t index = 1; index < words.size(); ++index) text += (index > 1 ? " " : "") + words[index];
+      report_note(now, "%s", text.c_str());
+    } else if (verb == "check") {
+      check_from_ = now;
+      report_note(now, "checking starts");
+    } else if (verb == "ignore" || verb == "care") {
+      for (int index = 0; index < eyes; ++index) {
+        if (words[1] != "both" && parse_eye(words[1]) != index) continue;
+        if (verb == "ignore") ignore_from_[index] = now;
+        else if (ignore_from_[index] >= 0) {
+          panels[index]->dont_care(ignore_from_[index], now);
+          report_note(now, "%s panel not checked for %.1f us", eye_name(index),
+                      double(now - ignore_from_[index]) / microsecond);
+          ignore_from_[index] = -1;
+        }
+      }
+    } else if (verb == "wait" && words.size() == 2 && words[1] == "released") {
+      // until the last reset has been released
+      const Time end = last_reset_end_;
+      if (end > now) {
+        first = end - now;
+        return command_wait;
+      }
+    } else if (verb == "align") {
+      // until CYCLES pix_clk cycles before the frame start predicted from the last vsync
+      double cycles = 0;
+      number_at(words, 2, cycles);
+      const PanelChecker& panel = *panels[eye];
+      if (panel.last_vsync_rise() < 0 || panel.vsync_to_frame_start() <= 0) {
+        report_error(now, "line %d: align needs a vsync and a frame start seen before it", step.line);
+        return command_finish;
+      }
+      const Time target = panel.last_vsync_rise() + panel.vsync_to_frame_start() - Time(cycles * double(pix_period));
+      if (phase_ == 0) {
+        if (target <= now) {
+          report_error(now, "line %d: align is %.1f us late", step.line, double(now - target) / microsecond);
+          return command_finish;
+        }
+        phase_ = 1;
+        first = target - now;
+        return command_wait;
+      }
+    } else if (verb == "wait" && words.size() == 3 && eye < 0) {
+      Time length = 0;
+      parse_time(words[1], words[2], length);
+      if (phase_ == 0) {
+        phase_ = 1;
+        first = length;
+        return command_wait;
+      }
+    } else if (verb == "wait") {
+      bool ready = false;
+      const Time target = wait_target(words, now, ready);
+      if (!ready) {
+        first = std::max<Time>(target - now, 1);
+        return command_wait;
+      }
+      wait_frame_ = -1;
+    } else if (verb == "wait_ready") {
+      // poll until the status byte leaves not ready and ID reads back
+      if (phase_ % 2 == 1) {
+        const bool ready = !(last_status_ & 0x80) && read_values_.size() == 1 &&
+                           read_values_[0] == reg::reset_value(reg::id);
+        if (!ready && phase_ > 400) {
+          report_error(now, "bridge never became ready, status 0x%02X", last_status_);
+          return command_finish;
+        }
+        if (!ready) {
+          ++phase_;
+          first = 10 * microsecond;
+          return command_wait;
+        }
+        ready_seen_ = true;
+        report_note(now, "bridge ready");
+      } else {
+        queue_transfer(true, reg::id, {}, 1);
+        ++phase_;
+        first = int64_t(transfer_.mosi.size());
+        second = spi_half_;
+        return command_spi;
+      }
+    } else if (verb == "write" || verb == "read" || verb == "gamma" || verb == "color" || verb == "pose" ||
+               verb == "commit" || verb == "clear_counters") {
+      code = spi_step(words, now, done);
+    } else if (verb == "commit_at") {
+      code = commit_at_step(words, now, done, first);
+      if (code == command_wait) return code;
+    } else if (verb == "limit_pose") {
+      code = limit_pose_step(words, now, done);
+    } else if (verb == "counters") {
+      code = counters_step(now, done, first);
+      if (code == command_wait) return code;
+    } else if (verb == "reset") {
+      code = reset_step(words, now, first, second);
+      ++step_;
+      phase_ = 0;
+      return code;
+    } else if (verb == "start") {
+      double line = 0;
+      number_at(words, 3, line);
+      hosts[eye]->start(now, int(line));
+      report_note(now, "%s host starts at line %d", eye_name(eye), int(line));
+    } else if (verb == "link" || verb == "clock") {
+      double line = 0;
+      const bool on = words[2] == "on";
+      if (on && !(words.size() == 5 && words[3] == "line" && number_at(words, 4, line))) {
+        report_error(now, "line %d: %s on needs a restart line", step.line, verb.c_str());
+        return command_finish;
+      }
+      if (verb == "link") on ? hosts[eye]->link_on(now, int(line)) : hosts[eye]->link_off(now);
+      else on ? hosts[eye]->clock_on(now, int(line)) : hosts[eye]->clock_off(now);
+      report_note(now, "%s host %s %s", eye_name(eye), verb == "link" ? "link" : "forwarded clock", on ? "restored" : "stopped");
+    } else if (verb == "rows") {
+      words[2] == "on" ? hosts[eye]->rows_on(now) : hosts[eye]->rows_off(now);
+      report_note(now, "%s host rows %s", eye_name(eye), words[2].c_str());
+    } else if (verb == "crc_error") {
+      double frame = 0, row = 0;
+      number_at(words, 3, frame);
+      number_at(words, 5, row);
+      hosts[eye]->corrupt_crc(int(frame), int(row));
+    } else if (verb == "late_row") {
+      double frame = 0, row = 0, lines = 0;
+      number_at(words, 3, frame);
+      number_at(words, 5, row);
+      number_at(words, 7, lines);
+      hosts[eye]->delay_row(int(frame), int(row), int(lines));
+    } else if (verb == "render") {
+      size_t at = 2;
+      bridge::Quat quat;
+      parse_quat(words, at, quat);
+      hosts[eye]->set_render(quat);
+    } else {
+      report_error(now, "line %d: step %s not handled", step.line, verb.c_str());
+      return command_finish;
+    }
+
+    if (code >= 0 && code != command_wait) {
+      if (code == command_spi) {
+        first = int64_t(transfer_.mosi.size());
+        second = spi_half_;
+      }
+      if (done) {
+        ++step_;
+        phase_ = 0;
+      }
+      return code;
+    }
+    if (done) {
+      ++step_;
+      phase_ = 0;
+    }
+  }
+  return command_finish;
+}
+
+int Harness::reset_step(const std::vector<std::string>& words, Time now, int64_t& first, int64_t& second) {
+  static const std::map<std::string, int> domains{{"pix", domain_pix},
+                                                  {"rx_left", domain_rx_left},
+                                                  {"rx_right", domain_rx_right},
+                                                  {"tx_right", domain_tx_right},
+                                                  {"board", domain_board}};
+  const int domain = domains.at(words[1]);
+  Time length = 0;
+  parse_time(words[2], words[3], length);
+  const Time end = now + length;
+  last_reset_end_ = end;
+  report_note(now, "%s reset for %.3f us", words[1].c_str(), double(length) / microsecond);
+
+  if (domain == domain_pix || domain == domain_board) {
+    pix_resets_.push_back({now, end});
+    mirror.reset(now);
+    for (int eye = 0; eye < eyes; ++eye) {
+      hosts[eye]->disturbances().push_back({"pix_clk reset", now, now, end + Time(2 * line_time()), end});
+      branches[eye].assign(1, PoseBranch());
+      branches[eye][0].id = next_branch_++;
+      open_disable_[eye] = -1;
+      panels[eye]->strip_low = panels[eye]->strip_high = 0;
+      panels[eye]->image_low = panels[eye]->image_high = 0;
+      panels[eye]->frames_shown_low = panels[eye]->frames_shown_high = 0;
+    }
+    for (CommitRecord& commit : commits) commit.processed = true;
+    timing_settle_ = std::max(timing_settle_, end + 8 * pix_period);
+  }
+  if (domain == domain_rx_left || domain == domain_rx_right) hosts[domain - domain_rx_left]->receiver_reset(now, end);
+  if (domain == domain_tx_right) panels[1]->dont_care(now, end + Time(2 * line_time()));
+  if (domain == domain_board) ready_seen_ = false;
+
+  first = domain;
+  second = length;
+  return command_reset;
+}
+
+int Harness::spi_step(const std::vector<std::string>& words, Time now, bool& done) {
+  const std::string& verb = words[0];
+  const int eye = words.size() > 1 ? parse_eye(words[1]) : -1;
+  done = true;
+
+  if (verb == "write") {
+    uint32_t address = 0;
+    reg::lookup(words[1], address);
+    std::vector<uint32_t> values;
+    for (size_t index = 2; index < words.size(); ++index) {
+      double value = 0;
+      parse_number(words[index], value);
+      values.push_back(uint32_t(int64_t(value)));
+    }
+    queue_transfer(false, address, values, 0);
+    return command_spi;
+  }
+
+  if (verb == "read") {
+    uint32_t address = 0;
+    reg::lookup(words[1], address);
+    // read NAME expect ... or read NAME count N expect ...
+    size_t at = 2;
+    int count = 1;
+    if (words[at] == "count") {
+      double value = 0;
+      number_at(words, at + 1, value);
+      count = int(value);
+      at += 2;
+    }
+    if (phase_ == 0) {
+      queue_transfer(true, address, {}, count);
+      phase_ = 1;
+      done = false;
+      return command_spi;
+    }
+    check_read(words, at, address, count, now);
+    return -1;
+  }
+
+  if (verb == "gamma") {
+    // gamma EYE CHANNEL power EXPONENT, CHANNEL red, green, blue or all
+    static const std::map<std::string, int> channels{{"red", 0}, {"green", 1}, {"blue", 2}, {"all", 3}};
+    auto channel = channels.find(words[2]);
+    double exponent = 1;
+    if (channel == channels.end() || words[3] != "power" || !parse_number(words[4], exponent)) {
+      report_error(now, "gamma needs a channel and a power");
+      return -1;
+    }
+    const int first_channel = channel->second == 3 ? 0 : channel->second;
+    const int last_channel = channel->second == 3 ? 2 : channel->second;
+    const int current = first_channel + phase_;
+    std::vector<uint32_t> table(1024);
+    for (int index = 0; index < 1024; ++index) {
+      // a slight per-channel offset keeps the three tables apart
+      const double level = std::pow(index / 1023.0, exponent * (1 + 0.07 * current)) * 255;
+      table[index] = uint32_t(std::min(255L, std::lround(level)));
+    }
+    queue_transfer(false, reg::gamma(eye, current, 0), table, 0);
+    if (current < last_channel) {
+      ++phase_;
+      done = false;
+    }
+    return command_spi;
+  }
+
+  if (verb == "color") {
+    std::vector<uint32_t> values;
+    for (size_t index = 2; index < 11; ++index) {
+      double value = 0;
+      parse_number(words[index], value);
+      values.push_back(uint32_t(std::lround(value * 1024)) & 0x3FFF);
+    }
+    queue_transfer(false, reg::eye_base(eye) + reg::color, values, 0);
+    return command_spi;
+  }
+
+  if (verb == "pose") {
+    size_t at = 3;
+    bridge::Quat start, end;
+    parse_quat(words, at, start);
+    ++at;
+    parse_quat(words, at, end);
+    const bool commit = at + 2 == words.size();
+    if (phase_ == 0) {
+      queue_transfer(false, reg::eye_base(eye) + reg::pose_start,
+                     {uint32_t(start.w), uint32_t(start.x), uint32_t(start.y), uint32_t(start.z), uint32_t(end.w),
+                      uint32_t(end.x), uint32_t(end.y), uint32_t(end.z)},
+                     0);
+      if (commit) {
+        phase_ = 1;
+        done = false;
+      }
+      return command_spi;
+    }
+    double tag = 0;
+    number_at(words, at + 1, tag);
+    queue_transfer(false, reg::eye_base(eye) + reg::pose_commit, {uint32_t(tag)}, 0);
+    return command_spi;
+  }
+
+  if (verb == "commit") {
+    double tag = 0;
+    number_at(words, 2, tag);
+    queue_transfer(false, reg::eye_base(eye) + reg::pose_commit, {uint32_t(tag)}, 0);
+    return command_spi;
+  }
+
+  // clear_counters: every counter of both eyes
+  if (phase_ < eyes) {
+    queue_transfer(false, reg::eye_base(phase_) + reg::strip_clamps, std::vector<uint32_t>(10, 0), 0);
+    ++phase_;
+    done = phase_ == eyes;
+    return command_spi;
+  }
+  return -1;
+}
+
+void Harness::check_read(const std::vector<std::string>& words, size_t at, uint32_t address, int count, Time now) {
+  if (at >= words.size() || words[at] != "expect") {
+    report_error(now, "read of %s has no expectation", reg::name_of(address).c_str());
+    return;
+  }
+  ++at;
+  for (int word = 0; word < count; ++word) {
+    const uint32_t where = address + uint32_t(word);
+    const uint32_t actual = word < int(read_values_.size()) ? read_values_[word] : 0xDEADBEEF;
+    // one expectation per word, the last one standing for the rest
+    const std::string form = words[std::min(at, words.size() - 1)];
+    ++at;
+    uint32_t expected = 0;
+    if (form == "reset") {
+      expected = reg::reset_value(where);
+    } else if (form == "written") {
+      expected = mirror.current(where);
+    } else if (form == "zero") {
+      expected = 0;
+    } else if (form == "any") {
+      report_note(now, "read %s = 0x%08X", reg::name_of(where).c_str(), actual);
+      continue;
+    } else {
+      double value = 0;
+      if (!parse_number(form, value)) {
+        report_error(now, "cannot read expectation %s", form.c_str());
+        return;
+      }
+      expected = uint32_t(int64_t(value));
+    }
+    if (actual != expected)
+      report_error(now, "read %s = 0x%08X, expected 0x%08X", reg::name_of(where).c_str(), actual, expected);
+    else
+      report_note(now, "read %s = 0x%08X", reg::name_of(where).c_str(), actual);
+  }
+}
+
+int Harness::counters_step(Time now, bool& done, int64_t& first) {
+  // per eye: wait for its vertical blanking, then read both clamp counters
+  done = false;
+  const int eye = phase_ / 2;
+  if (eye >= eyes) {
+    done = true;
+    return -1;
+  }
+  if (phase_ % 2 == 0) {
+    const std::vector<std::string> words{"wait", eye_name(eye), "blank"};
+    bool ready = false;
+    const Time target = wait_target(words, now, ready);
+    if (!ready) {
+      first = std::max<Time>(target - now, 1);
+      return command_wait;
+    }
+    wait_frame_ = -1;
+    queue_transfer(true, reg::eye_base(eye) + reg::strip_clamps, {}, 9);
+    ++phase_;
+    return command_spi;
+  }
+
+  const PanelChecker& panel = *panels[eye];
+  const int64_t strip = read_values_.size() > 0 ? read_values_[0] : -1;
+  const int64_t image = read_values_.size() > 1 ? read_values_[1] : -1;
+  const int64_t shown = read_values_.size() > 8 ? read_values_[8] : -1;
+  auto judge = [&](const char* name, int64_t value, int64_t low, int64_t high) {
+    if (value < low || value > high)
+      report_error(now, "%s %s = %lld, model %lld to %lld over the rows shown", eye_name(eye), name, (long long)value,
+                   (long long)low, (long long)high);
+    else
+      report_note(now, "%s %s = %lld, model %lld to %lld", eye_name(eye), name, (long long)value, (long long)low,
+                  (long long)high);
+  };
+  judge("STRIP_CLAMPS", strip, panel.strip_low, panel.strip_high);
+  judge("IMAGE_CLAMPS", image, panel.image_low, panel.image_high);
+  judge("FRAMES_SHOWN", shown, panel.frames_shown_low, panel.frames_shown_high);
+  for (int index = 2; index < 8 && index < int(read_values_.size()); ++index)
+    report_note(now, "read %s = %u", reg::name_of(reg::eye_base(eye) + reg::strip_clamps + uint32_t(index)).c_str(),
+                read_values_[index]);
+  counters_read_[eye] = true;
+  ++phase_;
+  if (phase_ / 2 >= eyes) done = true;
+  return -1;
+}
+
+int Harness::commit_at_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first) {
+  // commit_at EYE CYCLES TAG: the commit's last sck edge CYCLES pix_clk cycles before the predicted copy
+  const int eye = parse_eye(words[1]);
+  double cycles = 0, tag = 0;
+  number_at(words, 2, cycles);
+  number_at(words, 3, tag);
+  const PanelChecker& panel = *panels[eye];
+  done = false;
+
+  if (phase_ == 0) {
+    // the copy follows vsync by a fixed time within a locked frame
+    const Time vsync = panel.last_vsync_rise();
+    const Time lag = panel.vsync_to_frame_start();
+    if (vsync < 0 || lag <= 0) {
+      report_error(now, "commit_at needs a vsync and a frame start seen before it");
+      done = true;
+      return -1;
+    }
+    pix_period = Time(std::llround(panel.word_period()));
+    const Time copy = vsync + lag;
+    const Time rise = copy - Time(cycles * double(pix_period)) - pix_period / 2;
+    const Time start = rise - 95 * spi_half_;
+    if (start <= now) {
+      report_error(now, "commit_at is %.1f us too late to meet the frame start", double(now - start) / microsecond);
+      done = true;
+      return -1;
+    }
+    pending_sweep_ = {true, copy};
+    report_note(now, "%s commit tag %d timed %.0f cycles before the frame start strobe predicted at %.3f us",
+                eye_name(eye), int(tag), cycles, double(copy) / microsecond);
+    phase_ = 1;
+    first = start - now;
+    return command_wait;
+  }
+  queue_transfer(false, reg::eye_base(eye) + reg::pose_commit, {uint32_t(tag)}, 0);
+  done = true;
+  return command_spi;
+}
+
+int Harness::limit_pose_step(const std::vector<std::string>& words, Time now, bool& done) {
+  // limit_pose EYE rank K scale S at start|end tag T
+  const int eye = parse_eye(words[1]);
+  double rank = 0, scale = 1, tag = 0;
+  if (words[2] != "rank" || !number_at(words, 3, rank) || words[4] != "scale" || !number_at(words, 5, scale) ||
+      (words[6] != "start" && words[6] != "end") || words[7] != "tag" || !number_at(words, 8, tag)) {
+    report_error(now, "limit_pose EYE rank K scale S start|end tag T");
+    done = true;
+    return -1;
+  }
+  done = phase_ == 1;
+  if (phase_ == 0) {
+    const LimitPose pose = limit_pose(eye, int(rank), scale, words[6] == "end", now);
+    queue_transfer(false, reg::eye_base(eye) + reg::pose_start,
+                   {uint32_t(pose.start.w), uint32_t(pose.start.x), uint32_t(pose.start.y), uint32_t(pose.start.z),
+                    uint32_t(pose.end.w), uint32_t(pose.end.x), uint32_t(pose.end.y), uint32_t(pose.end.z)},
+                   0);
+    phase_ = 1;
+    return command_spi;
+  }
+  queue_transfer(false, reg::eye_base(eye) + reg::pose_commit, {uint32_t(tag)}, 0);
+  return command_spi;
+}
+
+// the model's worst-case trajectories, ranked by their margin in the strip window at the rows shown
+LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time now) {
+  const double line = host_line_words / host_clock_hz;
+  const double mid_scan = 512 * line;
+  const int v_active = int(mirror.current(reg::v_active));
+  const int step = int(mirror.current(reg::eye_base(eye) + reg::row_time_step));
+  const int lead_lines = lead(eye);
+  const double span = step > 0 ? double(1 << 24) / step : 1024;
+  const double first_row = at_end ? 1024 - span : 0;
+
+  struct Candidate {
+    LimitPose pose;
+    int margin = 0;
+    std::string label;
+  };
+  std::vector<Candidate> list;
+  const double limit_rates[3] = {40 * scale, 80 * scale, 30 * scale};
+  for (int signs = 0; signs < 8; ++signs)
+    for (double error : {-2e-3, 0.0, 2e-3}) {
+      const double pitch = signs & 1 ? -limit_rates[0] : limit_rates[0];
+      const double yaw = signs & 2 ? -limit_rates[1] : limit_rates[1];
+      const double roll = signs & 4 ? -limit_rates[2] : limit_rates[2];
+      auto pose = [&](double rows) { return bridge::quantize(turn(pitch, yaw, roll, rows * line - mid_scan + error)); };
+      Candidate candidate;
+      candidate.pose.start = pose(first_row);
+      candidate.pose.end = pose(first_row + span);
+
+      bridge::EyeFrameParams params = params_at(eye, now);
+      params.start = candidate.pose.start;
+      params.end = candidate.pose.end;
+      const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
+      int margin = 1 << 20;
+      for (int v = 0; v < v_active; ++v) {
+        const bridge::RowRecord record = bridge::row_setup(params, reciprocals, v);
+        const int n = v + lead_lines;
+        for (int k = 0; k < 640; k = k == 637 ? 639 : k + 7)
+          for (int lane = 0; lane < 2; ++lane) {
+            const bridge::Position position = bridge::reproject(record, lane, k, params.source_cx, params.source_cy);
+            const int row = position.y6 >> 6;
+            margin = std::min({margin, row - (n - bridge::window_rows), (n - 2) - row});
+          }
+      }
+      candidate.margin = margin;
+      char text[96];
+      std::snprintf(text, sizeof text, "rates %+.0f %+.0f %+.0f deg/s, error %+.0f ms", pitch, yaw, roll, error * 1e3);
+      candidate.label = text;
+      list.push_back(candidate);
+    }
+  std::stable_sort(list.begin(), list.end(),
+                   [](const Candidate& a, const Candidate& b) { return a.margin < b.margin; });
+  const Candidate& chosen = list[std::min<size_t>(size_t(rank), list.size() - 1)];
+  report_note(now, "%s limit pose rank %d, %s, %s rows, window margin %d rows", eye_name(eye), rank,
+              chosen.label.c_str(), at_end ? "last" : "first", chosen.margin);
+  return chosen.pose;
+}
+
+// DUT and loopback events
+
+void Harness::row_load(int eye, Time now, int index, int n) { panels[eye]->row_load(now, index, n); }
+
+void Harness::pin(int number, Time now, int value) {
+  if (number >= pin_reset) return;
+  if (number == pin_panel_reset_left || number == pin_panel_reset_right) {
+    const int eye = number - pin_panel_reset_left;
+    panel_reset_changes_[eye].push_back({now, value});
+  }
+  if (number == pin_vsync_left || number == pin_vsync_right) {
+    const int eye = number - pin_vsync_left;
+    if (value) {
+      vsync_rise_[eye] = now;
+    } else if (vsync_rise_[eye] > 0 && !in_startup(now)) {
+      // the pin carries the panel's own vertical sync
+      const double width = double(now - vsync_rise_[eye]) / double(pix_period);
+      const double expected = double(mirror.at(reg::h_total, now)) *
+                              double(int(mirror.at(reg::v_sync_end, now)) - int(mirror.at(reg::v_sync_start, now)));
+      bool quiet = true;
+      for (const auto& [start, end] : pix_resets_)
+        if (now >= start && vsync_rise_[eye] <= end + 8 * pix_period) quiet = false;
+      if (quiet && std::fabs(width - expected) > 1.5)
+        report_error(now, "host_vsync_%c pulse %.1f pix_clk cycles, expected %.0f", eye ? 'r' : 'l', width, expected);
+    }
+  }
+}
+
+void Harness::check_pins(Time now) {
+  // the panel reset output follows the pix_clk reset and nothing else
+  if (loopback) return;
+  for (int eye = 0; eye < eyes; ++eye) {
+    for (const auto& [when, value] : panel_reset_changes_[eye]) {
+      if (when < check_from_) continue;
+      bool explained = false;
+      for (const auto& [start, end] : pix_resets_) {
+        if (!value && when >= start && when <= start + 4 * pix_period) explained = true;
+        if (value && when >= end && when <= end + 8 * pix_period) explained = true;
+      }
+      if (!explained)
+        report_error(when, "panel_%c_reset_n went %s outside a pix_clk reset", eye ? 'r' : 'l', value ? "high" : "low");
+    }
+    for (const auto& [start, end] : pix_resets_) {
+      if (start < check_from_) continue;
+      bool fell = false;
+      for (const auto& [when, value] : panel_reset_changes_[eye])
+        if (!value && when >= start && when <= start + 4 * pix_period) fell = true;
+      if (!fell) report_error(start, "panel_%c_reset_n did not go low in the pix_clk reset", eye ? 'r' : 'l');
+    }
+  }
+  (void)now;
+}
+
+void Harness::link_word(int link, Time now, uint64_t& word, int& mode, double& period) {
+  if (link == link_host_left || link == link_host_right) {
+    hosts[link]->next_word(now, word, mode, period);
+    return;
+  }
+  emulators[link - link_emulated_left]->next_word(now, word, mode, period);
+}
+
+void Harness::link_decoded(int link, Time now, uint64_t word, int clock_slots, Time period, bool valid) {
+  if (link < eyes) {
+    panels[link]->word(now, word, clock_slots, period, valid);
+    return;
+  }
+
+  // loopback: the host words must come back exactly
+  const int eye = link - eyes;
+  std::deque<TimedWord>& sent = hosts[eye]->recent_words();
+  if (!valid) {
+    row_checks_[eye].active = false;
+    return;
+  }
+  if (clock_slots != clock_slots_expected) {
+    report_error(now, "%s host echo: clock pattern 0x%02X", eye_name(eye), clock_slots);
+    return;
+  }
+  // the word ends two bit times after the edge that completes it
+  const double bit = double(period) / 7;
+  const Time start = now + Time(2 * bit) - period;
+  while (!sent.empty() && double(sent.front().start) < double(start) - 3 * bit) sent.pop_front();
+  if (sent.empty() || std::fabs(double(sent.front().start - start)) > 3 * bit) {
+    report_error(now, "%s host echo: no word sent near %.3f us", eye_name(eye), double(start) / microsecond);
+    return;
+  }
+  const uint64_t expected = sent.front().word & ((uint64_t{1} << 56) - 1);
+  sent.pop_front();
+  ++echo_words_[eye];
+  if (word != expected && echo_errors_[eye]++ < 8)
+    report_error(now, "%s host echo: word 0x%014llX, sent 0x%014llX", eye_name(eye), (unsigned long long)word,
+                 (unsigned long long)expected);
+  if (!in_startup(now)) check_row_builder(eye, word, now);
+}
+
+// the model's row builder against the link format, rebuilt here from the specification
+void Harness::check_row_builder(int eye, uint64_t word, Time now) {
+  RowCheck& check = row_checks_[eye];
+  const bool header = (word >> bridge::bit_hdr) & 1;
+  const bool de = (word >> bit_de) & 1;
+  if (word == bridge::sync_word()) {
+    check = RowCheck();
+    check.active = true;
+    check.crc = 0xFFFFFFFFu;
+    return;
+  }
+  if (!check.active) return;
+  if (!header && !de) {
+    report_error(now, "%s row %d ends without its CRC word", eye_name(eye), check.index);
+    check.active = false;
+    return;
+  }
+  const uint64_t payload = word & ((uint64_t{1} << 48) - 1);
+  if (header && check.words == 4 + 672) {
+    const bool planted = uint32_t(payload) == (~check.crc ^ 1u) && hosts[eye]->planted_crc(check.index);
+    if ((uint32_t(payload) != ~check.crc && !planted) || (payload >> 32) != 0)
+      report_error(now, "%s row %d CRC word 0x%012llX, specification gives 0x%08X", eye_name(eye), check.index,
+                   (unsigned long long)payload, ~check.crc);
+    ++rows_verified_[eye];
+    check.active = false;
+    return;
+  }
+  if (check.words == 0) check.index = int(payload & 0x7FF);
+  if ((check.words < 4 && !header) || (check.words >= 4 && !de) || (word >> 53) != 0 || ((word >> 48) & 1))
+    report_error(now, "%s row %d word %d flags 0x%02llX", eye_name(eye), check.index, check.words + 1,
+                 (unsigned long long)(word >> 48));
+  for (int byte = 0; byte < 6; ++byte) {
+    check.crc ^= uint32_t((payload >> (8 * byte)) & 0xFF);
+    for (int bit = 0; bit < 8; ++bit) check.crc = (check.crc >> 1) ^ ((check.crc & 1) ? 0xEDB88320u : 0);
+  }
+  ++check.words;
+}
+
+int Harness::finish(Time now) {
+  if (transfer_active_) finish_transfer();
+  for (int eye = 0; eye < eyes; ++eye) panels[eye]->close_frame();
+  check_pins(now);
+
+  for (const auto& [key, value] : flips)
+    if (!flips_applied_.count(key))
+      report_error(now, "planted error at %s frame %d row %d column %d was never compared", eye_name(std::get<0>(key)),
+                   std::get<1>(key), std::get<2>(key), std::get<3>(key));
+
+  // timed commits against the interface window
+  for (size_t index = 0; index < commits.size(); ++index) {
+    const CommitRecord& commit = commits[index];
+    if (!commit.swept) continue;
+    if (branches[commit.eye].size() != 1) {
+      report_error(now, "%s: %zu pose histories still fit the pixels", eye_name(commit.eye),
+                   branches[commit.eye].size());
+      continue;
+    }
+    const PanelChecker& panel = *panels[commit.eye];
+    int predicted = -1;
+    for (int count = 0; count < panel.frame_starts(); ++count)
+      if (std::llabs(panel.frame_start_time(count) - commit.predicted_copy) <= pix_period / 2) predicted = count;
+    if (predicted < 0) {
+      report_error(now, "%s commit tag %u: no frame start where one was predicted", eye_name(commit.eye), commit.tag);
+      continue;
+    }
+    // a commit not taken by its copy may be overwritten by the next one before it steers a frame
+    const PoseBranch& branch = branches[commit.eye][0];
+    auto taken = branch.taken_at.find(int(index));
+    const bool at_copy = taken != branch.taken_at.end() && taken->second == predicted;
+    const Time copy = panel.frame_start_time(predicted) + pix_period;
+    const double before = double(copy - commit.last_rise) / double(pix_period);
+    report_note(now, "%s commit tag %u: last sck edge %.1f pix_clk cycles before the copy edge, %s",
+                eye_name(commit.eye), commit.tag, before, at_copy ? "taken by that copy" : "left for a later copy");
+    if (commit.late <= copy && !at_copy)
+      report_error(now, "%s commit tag %u reached pix_clk before the copy but was not taken", eye_name(commit.eye),
+                   commit.tag);
+    if (commit.early > copy && at_copy)
+      report_error(now, "%s commit tag %u was taken before it could reach pix_clk", eye_name(commit.eye), commit.tag);
+  }
+
+  for (int eye = 0; eye < eyes; ++eye) {
+    PanelChecker& panel = *panels[eye];
+    report_note(now,
+                "%s panel: %d frames, %lld with video, %lld video or black, rows %lld exact, %lld partly black, "
+                "%lld black, %lld not checked, %lld wrong, %lld words",
+                eye_name(eye), panel.frames_seen(), (long long)panel.video_frames, (long long)panel.maybe_frames,
+                (long long)panel.rows_exact,
+                (long long)panel.rows_mixed, (long long)panel.rows_black, (long long)panel.rows_skipped,
+                (long long)panel.rows_failed, (long long)panel.words_decoded);
+    if (panel.video_frames < expect_video_[eye] || (expect_video_[eye] > 0 && panel.rows_exact == 0))
+      report_error(now, "%s panel showed %lld video frames, the case needs %d", eye_name(eye),
+                   (long long)panel.video_frames, expect_video_[eye]);
+    if (expect_strip_[eye] == 1 && panel.strip_high != 0)
+      report_error(now, "%s: the model clamps %lld samples where the case expects none", eye_name(eye),
+                   (long long)panel.strip_high);
+    if (expect_strip_[eye] == 2 && panel.strip_low == 0)
+      report_error(now, "%s: the model clamps no samples where the case expects some", eye_name(eye));
+    if (expect_strip_[eye] && !counters_read_[eye])
+      report_error(now, "%s: clamp counters were never read", eye_name(eye));
+    if (loopback) {
+      report_note(now, "%s host echo: %lld words compared, %lld rows checked against the link format",
+                  eye_name(eye), (long long)echo_words_[eye], (long long)rows_verified_[eye]);
+      if (echo_words_[eye] < 1000 || rows_verified_[eye] == 0)
+        report_error(now, "%s host echo compared too little", eye_name(eye));
+    }
+  }
+
+  const int total = error_count();
+  std::printf("%s: %s, %d errors, %.3f ms simulated\n", case_name_.c_str(), total ? "FAIL" : "PASS", total,
+              double(now) / millisecond);
+  std::fflush(stdout);
+  return total;
+}
+
+}  // namespace tb
+
+// DPI
+
+extern "C" {
+
+int tb_start(int loopback, const char* case_path) {
+  return tb::Harness::get().start(loopback != 0, case_path ? case_path : "");
+}
+
+int tb_command(long long now, long long* first, long long* second) {
+  int64_t a = 0, b = 0;
+  const int code = tb::Harness::get().command(now, a, b);
+  *first = a;
+  *second = b;
+  return code;
+}
+
+int tb_spi_mosi(int index) { return tb::Harness::get().spi_mosi(index); }
+
+void tb_spi_miso(int index, int value, long long last_rise) { tb::Harness::get().spi_miso(index, value, last_rise); }
+
+void tb_row_load(int eye, long long now, int index, int count) {
+  tb::Harness::get().row_load(eye, now, index, count);
+}
+
+void tb_frame_start(int eye, long long now) { tb::Harness::get().frame_start(eye, now); }
+
+void tb_pin(int pin, long long now, int value) { tb::Harness::get().pin(pin, now, value); }
+
+int tb_finish(long long now) { return tb::Harness::get().finish(now); }
+
+void tb_link_word(int link, long long now, long long* word, int* mode, double* period) {
+  uint64_t value = 0;
+  tb::Harness::get().link_word(link, now, value, *mode, *period);
+  *word = (long long)value;
+}
+
+void tb_link_decoded(int link, long long now, long long word, int clock_slots, long long period, int valid) {
+  tb::Harness::get().link_decoded(link, now, uint64_t(word), clock_slots, period, valid != 0);
+}
+
+int tb_stub_status() { return tb::Harness::get().stub_status(); }
+
+int tb_stub_read(int address, long long now) { return int(tb::Harness::get().stub_read(uint32_t(address), now)); }
+
+void tb_stub_write(int address, int data, long long now) {
+  tb::Harness::get().stub_write(uint32_t(address), uint32_t(data), now);
+}
+}

@@ -1,0 +1,588 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <limits>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "bridge_model.h"
+
+namespace tb {
+
+using Time = int64_t;  // picoseconds
+
+constexpr Time nanosecond = 1000;
+constexpr Time microsecond = 1000 * nanosecond;
+constexpr Time millisecond = 1000 * microsecond;
+
+constexpr double host_clock_hz = 69.696e6;
+constexpr double panel_clock_hz = 71.28e6;
+constexpr int host_line_words = 704;
+constexpr int panel_columns = 1280;
+constexpr int eyes = 2;
+
+// command codes and pins, shared with the SystemVerilog testbench
+enum Command { command_wait = 0, command_spi = 1, command_reset = 2, command_finish = 3 };
+
+enum Pin {
+  pin_panel_reset_left = 0,
+  pin_panel_reset_right = 1,
+  pin_vsync_left = 2,
+  pin_vsync_right = 3,
+  pin_led = 4,
+  pin_reset = 8
+};
+
+enum Domain { domain_pix = 0, domain_rx_left = 1, domain_rx_right = 2, domain_tx_right = 3, domain_board = 4 };
+
+// link mode bits of the serializer
+constexpr int clock_running = 1;
+constexpr int clock_level = 2;
+constexpr int data_on = 4;
+
+// link numbers of the serializers and decoders
+constexpr int link_host_left = 0;
+constexpr int link_host_right = 1;
+constexpr int link_emulated_left = 2;
+constexpr int link_emulated_right = 3;
+
+// word bits
+constexpr int bit_de = bridge::bit_de;
+constexpr int bit_hs = bridge::bit_hs;
+constexpr int bit_vs = bridge::bit_vs;
+constexpr uint64_t reserved_bits = (uint64_t{1} << 48) | (uint64_t{0xF} << 52);
+constexpr int clock_slots_expected = 0x63;  // 1100011, slot 0 in bit 0
+
+const char* eye_name(int eye);
+
+// reporting
+void report_error(Time now, const char* format, ...) __attribute__((format(printf, 2, 3)));
+void report_note(Time now, const char* format, ...) __attribute__((format(printf, 2, 3)));
+int error_count();
+
+// register map
+namespace reg {
+constexpr uint32_t id = 0x0000;
+constexpr uint32_t status = 0x0001;
+constexpr uint32_t control = 0x0002;
+constexpr uint32_t h_total = 0x0010;
+constexpr uint32_t h_active = 0x0011;
+constexpr uint32_t h_sync_start = 0x0012;
+constexpr uint32_t h_sync_end = 0x0013;
+constexpr uint32_t v_total = 0x0014;
+constexpr uint32_t v_active = 0x0015;
+constexpr uint32_t v_sync_start = 0x0016;
+constexpr uint32_t v_sync_end = 0x0017;
+constexpr uint32_t host_rows = 0x0018;
+constexpr uint32_t watchdog_row = 0x0019;
+constexpr uint32_t watchdog_frame = 0x001A;
+
+constexpr uint32_t eye_base(int eye) { return 0x100 * uint32_t(eye + 1); }
+constexpr uint32_t pose_start = 0x00;
+constexpr uint32_t pose_end = 0x04;
+constexpr uint32_t pose_commit = 0x08;
+constexpr uint32_t pose_status = 0x09;
+constexpr uint32_t pose_frame = 0x0A;
+constexpr uint32_t frame_count = 0x0B;
+constexpr uint32_t render = 0x0C;
+constexpr uint32_t focal_x = 0x10;
+constexpr uint32_t focal_y = 0x11;
+constexpr uint32_t panel_cx = 0x12;
+constexpr uint32_t panel_cy = 0x13;
+constexpr uint32_t source_cx = 0x14;
+constexpr uint32_t source_cy = 0x15;
+constexpr uint32_t row_time_step = 0x16;
+constexpr uint32_t lead = 0x17;
+constexpr uint32_t deskew_low = 0x18;
+constexpr uint32_t deskew_high = 0x19;
+constexpr uint32_t color = 0x20;
+constexpr uint32_t strip_clamps = 0x30;
+constexpr uint32_t image_clamps = 0x31;
+constexpr uint32_t crc_errors = 0x32;
+constexpr uint32_t counters_end = 0x3A;
+
+constexpr uint32_t gamma(int eye, int channel, int index) {
+  return 0x1000 + 0x1000 * uint32_t(eye) + 0x400 * uint32_t(channel) + uint32_t(index);
+}
+
+bool lookup(const std::string& name, uint32_t& address);
+std::string name_of(uint32_t address);
+uint32_t reset_value(uint32_t address);
+bool is_counter(uint32_t address);
+bool is_gamma(uint32_t address);
+bool is_mapped(uint32_t address);
+uint32_t read_mask(uint32_t address);
+}  // namespace reg
+
+// a register write with the window in which it reaches pix_clk
+struct RegisterWrite {
+  uint32_t address = 0;
+  uint32_t value = 0;
+  Time early = 0;
+  Time late = 0;
+};
+
+// the registers as the testbench wrote them, with their history
+class RegisterMirror {
+ public:
+  RegisterMirror();
+  void write(const RegisterWrite& write);
+  void reset(Time when);
+  uint32_t current(uint32_t address) const;
+  // value in force at a time, ambiguous when a write may land either side
+  uint32_t at(uint32_t address, Time when, bool* ambiguous = nullptr) const;
+  Time last_change(uint32_t address) const;
+
+ private:
+  std::map<uint32_t, uint32_t> values_;
+  std::map<uint32_t, std::vector<RegisterWrite>> history_;
+  std::vector<Time> resets_;
+};
+
+// a period in which the eye may react, after which it must be black
+struct Disturbance {
+  std::string what;
+  Time start = 0;      // earliest reaction
+  Time loss = 0;       // black is required two panel lines later
+  Time clear = 0;      // a row 0 after this is taken for sure
+  Time hard_end = -1;  // a row 0 before this is never taken, start when negative
+};
+
+// one host row as it went over the wire
+struct SentRow {
+  int frame = 0;
+  int row = 0;
+  Time start = 0;
+  Time end = 0;
+  bool corrupt = false;
+};
+
+struct HostFrame {
+  int number = 0;
+  bool frame_bit = false;
+  bridge::Quat render;
+  std::shared_ptr<bridge::SourceFrame> source;
+  Time row0_start = -1;
+  Time row0_end = -1;
+  bool row0_good = false;
+};
+
+struct DriftSettings {
+  double base_ppm = 0;
+  double swing_ppm = 0;
+  double period_ms = 1;
+  double phase = 0;
+};
+
+struct TimedWord {
+  Time start = 0;
+  uint64_t word = 0;
+};
+
+// host link generator of one eye
+class HostLink {
+ public:
+  explicit HostLink(int eye);
+
+  void configure(int rows, int lines, const DriftSettings& drift, uint32_t seed);
+  void start(Time now, int line);
+  void link_off(Time now);
+  void link_on(Time now, int line);
+  void clock_off(Time now);
+  void clock_on(Time now, int line);
+  void rows_off(Time now);
+  void rows_on(Time now);
+  void receiver_reset(Time start, Time end);
+  void set_render(const bridge::Quat& render) { render_ = render; }
+  void corrupt_crc(int frame, int row) { crc_errors_[{frame, row}] = true; }
+  void delay_row(int frame, int row, int lines) { late_rows_[{frame, row}] = lines; }
+  void keep_words() { keep_words_ = true; }
+  bool planted_crc(int row) const {
+    for (const auto& [key, flag] : crc_errors_)
+      if (key.second == row) return true;
+    return false;
+  }
+
+  // next word of the serializer
+  void next_word(Time now, uint64_t& word, int& mode, double& period);
+
+  double period_at(Time now) const;
+  double line_time() const;
+  const HostFrame* frame(int number) const;
+  const HostFrame* latest_row0_before(Time when) const;
+  int rows_complete(int frame, Time when) const;
+  Time row_end(int frame, int row) const;
+  std::vector<Disturbance>& disturbances() { return disturbances_; }
+  const std::vector<Disturbance>& disturbances() const { return disturbances_; }
+  int rows() const { return rows_; }
+  int lines() const { return lines_; }
+  int frame_number() const { return frame_number_; }
+  bool started() const { return started_; }
+  std::deque<TimedWord>& recent_words() { return recent_words_; }
+
+ private:
+  void begin_line(Time now);
+  void begin_frame();
+  void record_row(const SentRow& row);
+  std::shared_ptr<bridge::SourceFrame> make_source(int number) const;
+
+  int eye_;
+  int rows_ = 88;
+  int lines_ = 96;
+  DriftSettings drift_;
+  uint32_t seed_ = 1;
+  bridge::Quat render_;
+
+  bool started_ = false;
+  bool begun_ = false;
+  int restart_line_ = -1;
+  bool clock_ = true;
+  bool clock_high_ = false;
+  bool data_ = true;
+  bool rows_enabled_ = true;
+
+  int frame_number_ = 0;
+  int line_ = 0;
+  int inserted_ = 0;
+  int word_ = 0;
+  int line_row_ = -1;
+  bool line_vsync_ = false;
+  std::vector<uint64_t> row_words_;
+  SentRow current_row_;
+  bool row_open_ = false;
+
+  int open_outage_ = -1;
+  int rows_gap_ = -1;
+  int late_open_ = -1;
+
+  std::map<std::pair<int, int>, bool> crc_errors_;
+  std::map<std::pair<int, int>, int> late_rows_;
+  std::map<int, HostFrame> frames_;
+  std::deque<SentRow> sent_;
+  std::vector<Disturbance> disturbances_;
+  std::deque<TimedWord> recent_words_;
+  bool keep_words_ = false;
+};
+
+// frame parameters of one eye as copied at a frame start, one per pose history
+struct FrameParams {
+  bridge::EyeFrameParams params;
+  uint16_t tag = 0;
+  int branch = 0;
+};
+
+// one possible history of the pose buffers, split where a commit may land either side of a copy
+struct PoseBranch {
+  int id = 0;
+  bridge::Quat active_start, active_end;
+  bridge::Quat committed_start, committed_end;
+  uint16_t active_tag = 0;
+  uint16_t committed_tag = 0;
+  int committed_index = -1;
+  bool pending = false;
+  std::vector<int> deferred;
+  std::map<int, int> taken_at;  // commit index to frame-start count
+};
+
+struct CommitRecord {
+  int eye = 0;
+  uint16_t tag = 0;
+  Time last_rise = 0;
+  Time early = 0;
+  Time late = 0;
+  bool processed = false;
+  bool swept = false;
+  Time predicted_copy = -1;
+  bridge::Quat start, end;
+};
+
+struct RowProbe {
+  Time when = 0;
+  int index = 0;
+  int n = 0;
+};
+
+enum FrameMode { mode_black = 0, mode_maybe = 1, mode_video = 2 };
+
+struct PanelFrame {
+  int index = -1;
+  Time row0 = 0;
+  int mode = mode_black;
+  int host_frame = -1;
+  std::vector<FrameParams> candidates;
+  std::vector<bool> alive;
+  bool black_seen = false;
+  Time black_time = -1;
+  Time transition_end = -1;
+};
+
+// decoded panel stream of one eye and its checks
+class PanelChecker {
+ public:
+  explicit PanelChecker(int eye);
+  void word(Time now, uint64_t word, int clock_slots, Time period, bool valid);
+  void row_load(Time now, int index, int n);
+  void frame_start(Time now);
+  void resync(Time now, const char* reason);
+  void dont_care(Time start, Time end) { dont_care_.push_back({start, end}); }
+  void close_frame();
+
+  int frames_seen() const { return frame_count_; }
+  Time row0_time(int frame) const;
+  Time last_active_end() const { return last_active_end_; }
+  int last_active_frame() const { return last_active_frame_; }
+  Time last_vsync_rise() const { return last_vsync_rise_; }
+  int vsync_count() const { return vsync_count_; }
+  Time vsync_to_frame_start() const { return vsync_lag_; }
+  double word_period() const { return period_; }
+  Time frame_start_time(int count) const;
+  int frame_starts() const { return int(frame_starts_.size()); }
+
+  int64_t strip_low = 0, strip_high = 0, image_low = 0, image_high = 0;
+  int64_t frames_shown_low = 0, frames_shown_high = 0;
+  int64_t video_frames = 0, maybe_frames = 0;
+  int64_t rows_exact = 0, rows_black = 0, rows_mixed = 0, rows_skipped = 0, rows_failed = 0;
+  int64_t words_decoded = 0;
+  bool relax_lead = false;
+
+ private:
+  void load_timing(Time now);
+  void new_frame(Time now, int64_t index, int h_total, int v_total);
+  void check_row(int v, Time first, const std::vector<uint32_t>& pixels);
+  void add_high_counts(int v, Time first);
+  void row_load_count(Time now, int index, int n);
+  int classify(Time when, Time* transition) const;
+  int row0_mode(const HostFrame& frame) const;
+  const RowProbe* probe_for(int v, Time first) const;
+  bool in_dont_care(Time when) const;
+  void error(Time now, const char* text, long long value, long long expected);
+  void timing_error(Time now, const char* text, long long value, long long expected);
+
+  int eye_;
+  double period_ = 1e12 / panel_clock_hz;
+  std::array<int, 8> timing_{};
+  int errors_ = 0;
+
+  bool previous_de_ = false, previous_hs_ = false, previous_vs_ = false;
+  bool line_locked_ = false;
+  bool frame_locked_ = false;
+  int64_t word_index_ = 0;
+  int64_t last_hs_index_ = -1;
+  int64_t vs_rise_index_ = -1;
+  int64_t last_row0_index_ = -1;
+  int rows_since_vs_ = 0;
+
+  bool in_row_ = false;
+  Time row_first_ = 0;
+  int row_words_ = 0;
+  std::vector<uint32_t> row_pixels_;
+
+  int frame_count_ = 0;
+  std::vector<Time> row0_times_;
+  PanelFrame frame_;
+  bool last_frame_video_ = false;
+  Time last_active_end_ = -1;
+  int last_active_frame_ = -1;
+  Time last_vsync_rise_ = -1;
+  Time vsync_lag_ = -1;
+  int vsync_count_ = 0;
+
+  bool ignoring_ = false;  // from an unchecked window to the next vertical sync
+  PanelFrame held_;
+  int held_row_ = -1;
+
+  std::deque<RowProbe> probes_;
+  std::vector<Time> frame_starts_;
+  std::vector<std::pair<Time, Time>> dont_care_;
+};
+
+// pin-level stand-in of the bridge for the loopback harness
+class Emulator {
+ public:
+  explicit Emulator(int eye);
+  void next_word(Time now, uint64_t& word, int& mode, double& period);
+  int state() const { return state_; }
+
+ private:
+  void begin_line(Time now);
+  void fault(Time now, const char* reason);
+  uint32_t reg(uint32_t address) const;
+
+  int eye_;
+  int h_ = 0;
+  int line_ = 0;
+  int frame_ = 0;
+  int state_ = 0;
+  int mailbox_frame_ = -1;
+  bool load_pending_ = false;
+  bool video_row_ = false;
+  std::vector<uint32_t> pixels_;
+  std::vector<bool> handled_;
+};
+
+struct LimitPose {
+  bridge::Quat start, end;
+};
+
+struct Tamper {
+  int eye = 0;
+  int frame = 0;
+  int line = 0;
+  int clock = 0;
+  uint64_t mask = 0;
+};
+
+struct RowCheck {
+  bool active = false;
+  int words = 0;
+  int index = 0;
+  uint32_t crc = 0;
+};
+
+struct EmulatedPose {
+  bridge::Quat active_start, active_end, committed_start, committed_end;
+  uint16_t committed_tag = 0;
+  uint16_t taken_tag = 0;
+  bool pending = false;
+};
+
+// the case, its script and every unit above
+class Harness {
+ public:
+  static Harness& get();
+
+  int start(bool loopback, const std::string& case_path);
+  int command(Time now, int64_t& first, int64_t& second);
+  int spi_mosi(int index);
+  void spi_miso(int index, int value, Time last_rise);
+  void link_word(int link, Time now, uint64_t& word, int& mode, double& period);
+  void link_decoded(int link, Time now, uint64_t word, int clock_slots, Time period, bool valid);
+  void row_load(int eye, Time now, int index, int n);
+  void frame_start(int eye, Time now);
+  void pin(int pin, Time now, int value);
+  int finish(Time now);
+
+  // state shared with the checkers
+  bool loopback = false;
+  RegisterMirror mirror;
+  std::array<std::unique_ptr<HostLink>, eyes> hosts;
+  std::array<std::unique_ptr<PanelChecker>, eyes> panels;
+  std::array<std::unique_ptr<Emulator>, eyes> emulators;
+  std::array<std::vector<PoseBranch>, eyes> branches;
+  std::array<std::vector<std::vector<FrameParams>>, eyes> frame_candidates;
+  std::array<std::array<std::array<uint8_t, 1024>, 3>, eyes> gamma;
+  std::vector<CommitRecord> commits;
+  std::map<std::tuple<int, int, int, int>, uint32_t> flips;  // eye, frame, row, column
+  Time pix_period = Time(1e12 / panel_clock_hz);
+
+  double line_time() const;
+  int lead(int eye) const;
+  bool in_startup(Time now) const { return now < check_from_; }
+  Time timing_settled() const { return timing_settle_; }
+  void render_expected(int eye, const FrameParams& candidate, const HostFrame& host, int v, int n, Time when,
+                       bridge::RenderResult& result) const;
+  void apply_flips(int eye, int frame, int row, std::vector<uint32_t>& pixels);
+  void kill_branch(int eye, int id);
+
+  // loopback register target and emulated bridge
+  double emulated_fault_delay = 0;  // lines, to show that a slow blanking fails
+  int stub_status();
+  uint32_t stub_read(uint32_t address, Time now);
+  void stub_write(uint32_t address, uint32_t value, Time now);
+  void stub_land(Time now);
+  uint32_t stub_register(uint32_t address) const;
+  void stub_count(int eye, int which, int64_t amount) { stub_counters[eye][which] += amount; }
+  void emulated_frame_start(int eye, Time now);
+  FrameParams emulated_params(int eye) const { return emulated_params_[eye]; }
+  void render_emulated(int eye, const FrameParams& params, const HostFrame& host, int v, int n,
+                       bridge::RenderResult& result) const;
+  void emulator_tamper(int eye, int frame, int line, int clock, uint64_t& word) const;
+
+ private:
+  Harness() = default;
+  bool load_case(const std::string& path);
+  bool parse_line(const std::vector<std::string>& words, int line_number);
+  Time wait_target(const std::vector<std::string>& words, Time now, bool& ready);
+  int reset_step(const std::vector<std::string>& words, Time now, int64_t& first, int64_t& second);
+  int spi_step(const std::vector<std::string>& words, Time now, bool& done);
+  int counters_step(Time now, bool& done, int64_t& first);
+  int commit_at_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first);
+  int limit_pose_step(const std::vector<std::string>& words, Time now, bool& done);
+  LimitPose limit_pose(int eye, int rank, double scale, bool at_end, Time now);
+  void check_read(const std::vector<std::string>& words, size_t at, uint32_t address, int count, Time now);
+  void queue_transfer(bool read, uint32_t address, const std::vector<uint32_t>& values, int words);
+  void finish_transfer();
+  void land_write(uint32_t address, uint32_t value, Time last_rise);
+  bool pix_reset_overlaps(Time early, Time late, bool& inside) const;
+  bridge::EyeFrameParams params_at(int eye, Time when);
+  void check_pins(Time now);
+  void check_row_builder(int eye, uint64_t word, Time now);
+
+  struct Step {
+    std::vector<std::string> words;
+    int line = 0;
+  };
+  std::vector<Step> steps_;
+  size_t step_ = 0;
+  int phase_ = 0;
+  std::string case_name_;
+  Time limit_ = 20 * millisecond;
+  Time spi_half_ = 20 * nanosecond;
+  Time check_from_ = std::numeric_limits<Time>::max();
+  Time timing_settle_ = 0;
+  Time last_reset_end_ = 0;
+
+  struct Transfer {
+    bool read = false;
+    uint32_t address = 0;
+    std::vector<uint8_t> mosi;
+    std::vector<uint8_t> miso;
+    std::vector<Time> rises;
+  };
+  Transfer transfer_;
+  bool transfer_active_ = false;
+  std::vector<uint32_t> read_values_;
+  uint8_t last_status_ = 0;
+  bool ready_seen_ = false;
+
+  struct Sweep {
+    bool active = false;
+    Time predicted = -1;
+  };
+  Sweep pending_sweep_;
+  int wait_frame_ = -1;
+  int next_branch_ = 0;
+  int ambiguous_reported_ = 0;
+
+  std::array<Time, eyes> ignore_from_{-1, -1};
+  std::array<int, eyes> open_disable_{-1, -1};
+  std::array<int, eyes> expect_strip_{};
+  std::array<int, eyes> expect_video_{1, 1};
+  std::array<bool, eyes> counters_read_{};
+  std::array<Time, eyes> vsync_rise_{};
+  std::array<std::vector<std::pair<Time, int>>, eyes> panel_reset_changes_;
+  std::vector<std::pair<Time, Time>> pix_resets_;
+  std::set<std::tuple<int, int, int, int>> flips_applied_;
+  std::vector<Tamper> tampers_;
+
+  std::array<int64_t, eyes> echo_words_{};
+  std::array<int64_t, eyes> echo_errors_{};
+  std::array<int64_t, eyes> rows_verified_{};
+  std::array<RowCheck, eyes> row_checks_{};
+
+  std::map<uint32_t, uint32_t> stub_registers_;
+  std::deque<RegisterWrite> stub_pending_;
+  std::array<std::array<int64_t, 10>, eyes> stub_counters{};
+  std::array<std::array<std::array<uint8_t, 1024>, 3>, eyes> stub_gamma;
+  std::array<EmulatedPose, eyes> stub_pose_{};
+  std::array<FrameParams, eyes> emulated_params_{};
+};
+
+std::vector<std::string> split_words(const std::string& line);
+
+}  // namespace tb

@@ -1,0 +1,469 @@
+#include <algorithm>
+#include <cmath>
+
+#include "harness.h"
+
+namespace tb {
+
+namespace {
+
+enum PixelClass { exact = 0, either = 1, black = 2 };
+
+constexpr int report_limit = 12;
+
+}  // namespace
+
+PanelChecker::PanelChecker(int eye) : eye_(eye) {}
+
+void PanelChecker::load_timing(Time now) {
+  Harness& harness = Harness::get();
+  bool unsure = false;
+  const uint32_t addresses[] = {reg::h_total,  reg::h_active,     reg::h_sync_start, reg::h_sync_end,
+                                reg::v_total,  reg::v_active,     reg::v_sync_start, reg::v_sync_end};
+  std::array<int, 8> values{};
+  for (int index = 0; index < 8; ++index) {
+    bool ambiguous = false;
+    values[index] = int(harness.mirror.at(addresses[index], now, &ambiguous));
+    unsure = unsure || ambiguous;
+  }
+  if (unsure || values != timing_) {
+    timing_ = values;
+    resync(now, nullptr);
+  }
+}
+
+void PanelChecker::resync(Time, const char*) {
+  line_locked_ = false;
+  frame_locked_ = false;
+  in_row_ = false;
+  close_frame();
+}
+
+bool PanelChecker::in_dont_care(Time when) const {
+  for (const auto& [start, end] : dont_care_)
+    if (when >= start && when <= end) return true;
+  return false;
+}
+
+void PanelChecker::error(Time now, const char* text, long long value, long long expected) {
+  ++errors_;
+  if (errors_ <= report_limit)
+    report_error(now, "%s panel: %s (%lld, expected %lld)", eye_name(eye_), text, value, expected);
+}
+
+// a broken line or frame is reported once, then the checks wait for the next vertical sync
+void PanelChecker::timing_error(Time now, const char* text, long long value, long long expected) {
+  error(now, text, value, expected);
+  resync(now, nullptr);
+}
+
+void PanelChecker::word(Time now, uint64_t word, int clock_slots, Time period, bool valid) {
+  Harness& harness = Harness::get();
+  const bool ignored = in_dont_care(now) || harness.in_startup(now);
+  if (ignored && !ignoring_) {
+    if (frame_.index >= 0 && frame_.mode != mode_black) {
+      held_ = frame_;
+      held_row_ = rows_since_vs_ - 1;
+      ignoring_ = true;
+      for (const RowProbe& probe : probes_)
+        if (probe.when + Time(2 * harness.line_time()) >= frame_.row0 && probe.index > held_row_)
+          row_load_count(probe.when, probe.index, probe.n);
+    }
+    ignoring_ = true;
+  }
+
+  if (!valid) {
+    if (!ignored && words_decoded > 0) error(now, "panel clock interrupted", 0, 1);
+    resync(now, nullptr);
+    return;
+  }
+  ++words_decoded;
+  period_ = double(period);
+
+  if (ignored) {
+    resync(now, nullptr);
+    previous_de_ = (word >> bit_de) & 1;
+    previous_hs_ = (word >> bit_hs) & 1;
+    previous_vs_ = (word >> bit_vs) & 1;
+    ++word_index_;
+    return;
+  }
+
+  if (clock_slots != clock_slots_expected) error(now, "clock pair pattern", clock_slots, clock_slots_expected);
+  if (word & reserved_bits) error(now, "reserved bits set", (long long)(word >> 48), 0);
+  const double nominal = 1e12 / panel_clock_hz;
+  if (std::fabs(double(period) - nominal) > nominal * 2e-4) error(now, "panel clock period ps", period, Time(nominal));
+
+  if (now <= harness.timing_settled() || timing_[0] == 0) load_timing(now);
+  const int h_total = timing_[0], h_active = timing_[1], h_sync_start = timing_[2], h_sync_end = timing_[3];
+  const int v_total = timing_[4], v_active = timing_[5], v_sync_start = timing_[6], v_sync_end = timing_[7];
+
+  const bool de = (word >> bit_de) & 1;
+  const bool hs = (word >> bit_hs) & 1;
+  const bool vs = (word >> bit_vs) & 1;
+  const int64_t index = word_index_++;
+
+  // horizontal timing
+  if (hs && !previous_hs_) {
+    if (frame_locked_ && index - last_hs_index_ != h_total)
+      timing_error(now, "line length", index - last_hs_index_, h_total);
+    line_locked_ = true;
+    last_hs_index_ = index;
+  }
+  if (!hs && previous_hs_ && frame_locked_ && index - last_hs_index_ != h_sync_end - h_sync_start)
+    timing_error(now, "hsync width", index - last_hs_index_, h_sync_end - h_sync_start);
+  const int h = line_locked_ ? int((index - last_hs_index_ + h_sync_start) % h_total) : -1;
+
+  // vertical timing
+  if (vs && !previous_vs_) {
+    if (frame_locked_ && h != 0) timing_error(now, "vsync rise at clock", h, 0);
+    if (frame_locked_ && rows_since_vs_ != v_active && (frame_.mode == mode_video || rows_since_vs_ > v_active))
+      timing_error(now, "active rows in frame", rows_since_vs_, v_active);
+    close_frame();
+    frame_locked_ = line_locked_ && h == 0;
+    ignoring_ = false;
+    held_ = PanelFrame();
+    vs_rise_index_ = index;
+    rows_since_vs_ = 0;
+    last_vsync_rise_ = now;
+    ++vsync_count_;
+  }
+  if (!vs && previous_vs_ && frame_locked_ && index - vs_rise_index_ != int64_t(v_sync_end - v_sync_start) * h_total)
+    timing_error(now, "vsync length in clocks", index - vs_rise_index_, int64_t(v_sync_end - v_sync_start) * h_total);
+
+  // active pixels
+  if (de && !previous_de_) {
+    if (frame_locked_ && h != 0) timing_error(now, "data enable rise at clock", h, 0);
+    in_row_ = true;
+    row_first_ = now;
+    row_words_ = 0;
+    row_pixels_.clear();
+    if (frame_locked_ && rows_since_vs_ == 0) {
+      const int64_t distance = index - vs_rise_index_;
+      if (distance != int64_t(v_total - v_sync_start) * h_total)
+        timing_error(now, "vsync to row 0 in clocks", distance, int64_t(v_total - v_sync_start) * h_total);
+      else
+        new_frame(now, index, h_total, v_total);
+    }
+  }
+  if (in_row_) {
+    if (de) {
+      if (row_words_ < h_active) {
+        row_pixels_.push_back(uint32_t(word & 0xFFFFFF));
+        row_pixels_.push_back(uint32_t((word >> 24) & 0xFFFFFF));
+      }
+      if (++row_words_ > h_active && frame_locked_) {
+        timing_error(now, "data enable longer than H_ACTIVE", row_words_, h_active);
+        in_row_ = false;
+      }
+    } else {
+      if (frame_locked_ && row_words_ != h_active) timing_error(now, "data enable length", row_words_, h_active);
+      in_row_ = false;
+      if (frame_locked_) {
+        if (rows_since_vs_ < v_active) check_row(rows_since_vs_, row_first_, row_pixels_);
+        ++rows_since_vs_;
+        if (rows_since_vs_ == v_active) {
+          last_active_end_ = now;
+          last_active_frame_ = frame_.index;
+        }
+      } else {
+        ++rows_skipped;
+      }
+    }
+  }
+
+  previous_de_ = de;
+  previous_hs_ = hs;
+  previous_vs_ = vs;
+}
+
+void PanelChecker::row_load(Time now, int index, int n) {
+  probes_.push_back({now, index, n});
+  while (probes_.size() > 96) probes_.pop_front();
+
+  row_load_count(now, index, n);
+}
+
+// rows lost to an unchecked window may still have been counted by the clamp counters
+void PanelChecker::row_load_count(Time now, int index, int n) {
+  if (!ignoring_ || held_.mode == mode_black || held_.candidates.empty() || index <= held_row_) return;
+  held_row_ = index;
+  Harness& harness = Harness::get();
+  const HostFrame* host = harness.hosts[eye_]->frame(held_.host_frame);
+  if (!host) return;
+  bridge::RenderResult render;
+  harness.render_expected(eye_, held_.candidates[0], *host, index, n, now, render);
+  strip_high += render.strip_clamps;
+  image_high += render.image_clamps;
+}
+
+void PanelChecker::frame_start(Time now) {
+  frame_starts_.push_back(now);
+  if (last_vsync_rise_ >= 0 && now > last_vsync_rise_ && double(now - last_vsync_rise_) < 40 * Harness::get().line_time())
+    vsync_lag_ = now - last_vsync_rise_;
+}
+
+Time PanelChecker::row0_time(int frame) const {
+  return frame >= 0 && frame < int(row0_times_.size()) ? row0_times_[frame] : -1;
+}
+
+Time PanelChecker::frame_start_time(int count) const {
+  return count >= 0 && count < int(frame_starts_.size()) ? frame_starts_[count] : -1;
+}
+
+// a row 0 overlapping a hard outage is never taken, one near a recovery may be
+int PanelChecker::row0_mode(const HostFrame& frame) const {
+  if (frame.row0_end < 0) return mode_black;
+  const Harness& harness = Harness::get();
+  const Time settle = Time(harness.line_time());
+  int mode = mode_video;
+  for (const Disturbance& disturbance : harness.hosts[eye_]->disturbances()) {
+    if (disturbance.start > frame.row0_end) continue;
+    const Time hard_end = disturbance.hard_end < 0 ? disturbance.start : disturbance.hard_end;
+    if (hard_end >= frame.row0_start) return mode_black;
+    if (disturbance.clear >= frame.row0_start - settle) mode = mode_maybe;
+  }
+  return mode;
+}
+
+const RowProbe* PanelChecker::probe_for(int v, Time first) const {
+  const double line = Harness::get().line_time();
+  const RowProbe* probe = nullptr;
+  for (const RowProbe& candidate : probes_)
+    if (candidate.index == v && candidate.when <= first && double(first - candidate.when) < 3 * line) probe = &candidate;
+  return probe;
+}
+
+void PanelChecker::new_frame(Time now, int64_t index, int h_total, int v_total) {
+  Harness& harness = Harness::get();
+  const double line = harness.line_time();
+  const int lead = harness.lead(eye_);
+  const bool previous_video = last_frame_video_;
+  const int64_t previous_index = last_row0_index_;
+
+  close_frame();
+  frame_ = PanelFrame();
+  frame_.index = frame_count_++;
+  frame_.row0 = now;
+  row0_times_.push_back(now);
+  last_row0_index_ = index;
+
+  // the host frame whose row 0 set this frame's lock
+  const HostFrame* host = harness.hosts[eye_]->latest_row0_before(now - Time((lead - 1.5) * line));
+  if (host && double(now - host->row0_end) <= (lead + 1.5) * line) {
+    frame_.host_frame = host->number;
+    frame_.mode = row0_mode(*host);
+  }
+
+  // lines since the previous row 0, one line either way while locked
+  if (previous_index >= 0) {
+    const int64_t lines = (index - previous_index) / h_total;
+    if (previous_video && frame_.mode == mode_video && std::abs(int(lines) - v_total) > 1)
+      error(now, "locked frame length in lines", lines, v_total);
+  }
+
+  static const char* modes[] = {"black", "video or black", "video"};
+  if (frame_.host_frame >= 0)
+    report_note(now, "%s frame %d: %s, host frame %d, row 0 %.2f lines after host row 0", eye_name(eye_), frame_.index,
+                modes[frame_.mode], frame_.host_frame, double(now - host->row0_end) / line);
+  else
+    report_note(now, "%s frame %d: black, no host row 0 in the lock band", eye_name(eye_), frame_.index);
+  if (frame_.mode == mode_black) return;
+  if (frame_.mode == mode_video) ++video_frames;
+  else ++maybe_frames;
+
+  int count = -1;
+  for (int start = 0; start < int(frame_starts_.size()); ++start)
+    if (frame_starts_[start] <= now) count = start;
+  if (count < 0 || count >= int(harness.frame_candidates[eye_].size())) {
+    error(now, "no frame start before row 0", count, 0);
+    frame_.mode = mode_black;
+    return;
+  }
+  frame_.candidates = harness.frame_candidates[eye_][count];
+  for (FrameParams& candidate : frame_.candidates) candidate.params.render = host->render;
+  frame_.alive.assign(frame_.candidates.size(), true);
+}
+
+void PanelChecker::close_frame() {
+  if (frame_.index < 0) return;
+  Harness& harness = Harness::get();
+  for (size_t index = 0; index < frame_.candidates.size(); ++index)
+    if (!frame_.alive[index]) harness.kill_branch(eye_, frame_.candidates[index].branch);
+  last_frame_video_ = frame_.mode == mode_video && !frame_.black_seen;
+  frame_.index = -1;
+}
+
+int PanelChecker::classify(Time when, Time* transition) const {
+  if (frame_.mode == mode_black) return black;
+  const Harness& harness = Harness::get();
+  const HostFrame* host = harness.hosts[eye_]->frame(frame_.host_frame);
+  const double line = harness.line_time();
+  int result = frame_.mode == mode_video ? exact : either;
+  for (const Disturbance& disturbance : harness.hosts[eye_]->disturbances()) {
+    if (!host || disturbance.start <= host->row0_end || disturbance.start > when) continue;
+    if (double(when) > double(disturbance.loss) + 2 * line) return black;
+    result = either;
+    if (transition) *transition = std::max(*transition, disturbance.loss + Time(2 * line));
+  }
+  return result;
+}
+
+void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pixels) {
+  Harness& harness = Harness::get();
+  const int cycles = int(pixels.size() / 2);
+  const double line = harness.line_time();
+
+  std::vector<uint8_t> classes(cycles);
+  bool compare = false, all_exact = true;
+  Time transition = -1;
+  for (int cycle = 0; cycle < cycles; ++cycle) {
+    classes[cycle] = uint8_t(classify(first + Time(cycle * period_), &transition));
+    compare = compare || classes[cycle] != black;
+    all_exact = all_exact && classes[cycle] == exact;
+  }
+  if (transition >= 0) frame_.transition_end = std::max(frame_.transition_end, transition);
+
+  if (!compare) {
+    int wrong = 0, column = -1;
+    for (int index = 0; index < int(pixels.size()); ++index)
+      if (pixels[index] != 0 && wrong++ == 0) column = index;
+    if (wrong) {
+      error(first, "row not black, row", v, 0);
+      if (errors_ <= report_limit)
+        report_note(first, "%s row %d: %d pixels not black, first at column %d (0x%06X)", eye_name(eye_), v, wrong,
+                    column, pixels[column]);
+    }
+    ++rows_black;
+
+    // the clamp stage leads the output, so it may count a little past a fault
+    if (frame_.mode != mode_black && double(first - frame_.transition_end) < 1.5 * line) add_high_counts(v, first);
+    return;
+  }
+
+  // n of the row, from the row start probe
+  const RowProbe* probe = probe_for(v, first);
+  if (!probe) {
+    error(first, "no row start probe for row", v, 0);
+    return;
+  }
+  const int n = probe->n;
+  const int lead = harness.lead(eye_);
+  const HostLink& hostlink = *harness.hosts[eye_];
+  const HostFrame* host = hostlink.frame(frame_.host_frame);
+  if (!host) {
+    error(first, "host frame no longer held", frame_.host_frame, 0);
+    return;
+  }
+  if (all_exact && !relax_lead && (n < v + lead - 1 || n > v + lead + 1)) error(first, "row n outside lock band", n, v + lead);
+  const int sent = hostlink.rows_complete(host->number, probe->when);
+  if (all_exact && (n > sent || n < sent - 1)) error(first, "row n against rows sent", n, sent);
+
+  // compare against every pose candidate still alive
+  struct Outcome {
+    int mismatches = 0;
+    int column = -1;
+    uint32_t expected = 0, actual = 0;
+    bool black_seen = false;
+    bool video_all = false;
+    Time black_time = -1;
+    bridge::RenderResult render;
+  };
+  std::vector<Outcome> outcomes(frame_.candidates.size());
+  int best = -1;
+  for (size_t index = 0; index < frame_.candidates.size(); ++index) {
+    if (!frame_.alive[index]) continue;
+    Outcome& outcome = outcomes[index];
+    harness.render_expected(eye_, frame_.candidates[index], *host, v, n, first, outcome.render);
+    std::vector<uint32_t>& expected = outcome.render.pixels;
+    if (int(expected.size()) != int(pixels.size())) {
+      error(first, "model row width", int(expected.size()), int(pixels.size()));
+      return;
+    }
+    harness.apply_flips(eye_, frame_.index, v, expected);
+    bool black_seen = frame_.black_seen;
+    outcome.video_all = true;
+    for (int column = 0; column < int(pixels.size()); ++column) {
+      const int cls = classes[column / 2];
+      const uint32_t actual = pixels[column];
+      if (actual != expected[column] || cls == black) outcome.video_all = false;
+      bool good;
+      if (cls == black) good = actual == 0;
+      else if (cls == exact) good = actual == expected[column];
+      else if (black_seen) good = actual == 0;
+      else {
+        good = actual == expected[column] || actual == 0;
+        if (actual == 0 && expected[column] != 0) {
+          black_seen = true;
+          outcome.black_time = first + Time((column / 2) * period_);
+        }
+      }
+      if (!good && outcome.mismatches++ == 0) {
+        outcome.column = column;
+        outcome.expected = expected[column];
+        outcome.actual = actual;
+      }
+    }
+    outcome.black_seen = black_seen;
+    if (outcome.mismatches == 0 && best < 0) best = int(index);
+  }
+
+  if (best >= 0) {
+    for (size_t index = 0; index < outcomes.size(); ++index)
+      if (frame_.alive[index] && outcomes[index].mismatches) frame_.alive[index] = false;
+  } else {
+    for (size_t index = 0; index < outcomes.size(); ++index)
+      if (frame_.alive[index]) {
+        best = int(index);
+        break;
+      }
+    const Outcome& outcome = outcomes[best];
+    ++errors_;
+    ++rows_failed;
+    if (errors_ <= report_limit)
+      report_error(first,
+                   "%s pixel mismatch frame %d row %d column %d: 0x%06X, expected 0x%06X, %d of %d pixels wrong, "
+                   "n %d, host frame %d, pose tag %u",
+                   eye_name(eye_), frame_.index, v, outcome.column, outcome.actual, outcome.expected,
+                   outcome.mismatches, int(pixels.size()), n, host->number, frame_.candidates[best].tag);
+  }
+
+  const Outcome& chosen = outcomes[best];
+  if (chosen.black_seen && !frame_.black_seen) {
+    frame_.black_seen = true;
+    frame_.black_time = chosen.black_time;
+    report_note(chosen.black_time, "%s panel black from frame %d row %d", eye_name(eye_), frame_.index, v);
+  }
+
+  // a frame whose row 0 went out as video started in the up state
+  if (v == 0 && chosen.mismatches == 0) {
+    if (chosen.video_all) ++frames_shown_low;
+    if (chosen.video_all || !all_exact) ++frames_shown_high;
+  }
+
+  // a row shown whole was counted whole, the clamp stage being ahead of the output
+  if (chosen.mismatches == 0 && chosen.video_all) {
+    strip_low += chosen.render.strip_clamps;
+    image_low += chosen.render.image_clamps;
+  }
+  if (all_exact && chosen.mismatches == 0) ++rows_exact;
+  else if (chosen.mismatches == 0) ++rows_mixed;
+  strip_high += chosen.render.strip_clamps;
+  image_high += chosen.render.image_clamps;
+}
+
+void PanelChecker::add_high_counts(int v, Time first) {
+  Harness& harness = Harness::get();
+  const HostFrame* host = harness.hosts[eye_]->frame(frame_.host_frame);
+  if (!host || frame_.candidates.empty()) return;
+  const RowProbe* probe = probe_for(v, first);
+  if (!probe) return;
+  bridge::RenderResult render;
+  size_t index = 0;
+  while (index + 1 < frame_.alive.size() && !frame_.alive[index]) ++index;
+  harness.render_expected(eye_, frame_.candidates[index], *host, v, probe->n, first, render);
+  strip_high += render.strip_clamps;
+  image_high += render.image_clamps;
+}
+
+}  // namespace tb

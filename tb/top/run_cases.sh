@@ -1,0 +1,96 @@
+#!/bin/bash
+# Usage: run_cases.sh SIMULATOR CASE_LIST LOG_DIRECTORY
+# JOBS sets the cases run at once (3), CASE_TIMEOUT the seconds allowed for each (900).
+set -u
+
+simulator=$1
+list=$2
+logs=$3
+jobs=${JOBS:-3}
+limit=${CASE_TIMEOUT:-900}
+cases=$(dirname "$list")
+
+mkdir -p "$logs"
+rm -f "$logs"/*.log "$logs"/*.rc "$logs"/*.seconds
+
+# case lines: name, expected verdict, and for a planted failure its error count and message
+names=()
+verdicts=()
+counts=()
+messages=()
+while read -r name verdict count message; do
+  [[ -z "$name" || "$name" == \#* ]] && continue
+  names+=("$name")
+  verdicts+=("$verdict")
+  counts+=("${count:-0}")
+  messages+=("${message:-}")
+done < "$list"
+
+run_one() {
+  local name=$1
+  local start end status
+  start=$(date +%s.%N)
+  if [[ -x "$simulator" && -f "$cases/$name.case" ]]; then
+    timeout "$limit" "$simulator" "+case=$cases/$name.case" > "$logs/$name.log" 2>&1
+    status=$?
+  else
+    echo "cannot run: simulator or case file missing" > "$logs/$name.log"
+    status=127
+  fi
+  end=$(date +%s.%N)
+  echo "$status" > "$logs/$name.rc"
+  echo "$end - $start" | bc > "$logs/$name.seconds"
+}
+export -f run_one
+export simulator cases logs limit
+
+printf '%s\n' "${names[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one {}'
+
+passed=0
+failed=0
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  verdict=${verdicts[$index]}
+  log="$logs/$name.log"
+  status=$(cat "$logs/$name.rc" 2>/dev/null || echo 127)
+  seconds=$(printf '%.0f' "$(cat "$logs/$name.seconds" 2>/dev/null || echo 0)")
+  summary=$(grep -E "^$name\.case: (PASS|FAIL), [0-9]+ errors" "$log" 2>/dev/null | tail -1)
+  errors=$(echo "$summary" | sed -nE 's/.*, ([0-9]+) errors.*/\1/p')
+  simulated=$(echo "$summary" | sed -nE 's/.*errors, ([0-9.]+) ms simulated/\1/p')
+
+  result=FAIL
+  reason=""
+  if [[ $status -eq 124 ]]; then
+    reason="timed out after $limit s"
+  elif [[ -z "$summary" ]]; then
+    reason="no summary, exit status $status"
+  elif [[ $verdict == pass ]]; then
+    if [[ $status -eq 0 && $errors -eq 0 ]]; then result=PASS; else reason="$errors errors"; fi
+  elif [[ $verdict == fail ]]; then
+    # a planted error must fail the case, alone and for its own reason
+    if [[ $status -ne 0 && $status -lt 124 && $errors -eq ${counts[$index]} ]] &&
+       grep -qF -- "${messages[$index]}" "$log"; then
+      result=PASS
+      reason="fails as planted, verdict inverted"
+    else
+      reason="expected exactly ${counts[$index]} error(s) with \"${messages[$index]}\", got $errors, exit status $status"
+    fi
+  else
+    reason="unknown verdict $verdict in the list"
+  fi
+
+  if [[ $result == PASS ]]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  printf '%-4s %-28s %8s ms simulated %6s s  %s\n' "$result" "$name" "${simulated:-?}" "$seconds" "$reason"
+done
+
+# every case file must be on a list
+for file in "$cases"/*.case; do
+  name=$(basename "$file" .case)
+  if ! grep -qE "^$name([[:space:]]|$)" "$cases"/*.list; then
+    printf '%-4s %-28s %8s    not on any case list\n' FAIL "$name" ""
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
