@@ -141,9 +141,9 @@ Offset Name              Acc  Reset       Contents
 0x15   SOURCE_CY         RW   0x21F800    u12.12, 543.5
 0x16   ROW_TIME_STEP     RW   0x4000      u0.24, 1/1024
 0x17   LEAD              RW   50          lines
-0x18   DESKEW_LOW        RW   0           7-bit input delay taps, lane k in
+0x18   DESKEW_LOW        RW   0x29292929  7-bit input delay taps, lane k in
                                           bits 8k+6:8k, lanes 0 to 3
-0x19   DESKEW_HIGH       RW   0           lanes 4 to 7
+0x19   DESKEW_HIGH       RW   0x29292929  lanes 4 to 7
 0x20   COLOR_00          RW   0x400       s3.10 in 13:0, row-major 3x3 matrix
 ...    ...
 0x28   COLOR_22          RW   0x400
@@ -162,6 +162,10 @@ Offset Name              Acc  Reset       Contents
 COLOR_01 to COLOR_21 reset to 0. The gamma tables are write-only at
 0x1000 + 0x1000*eye + 0x400*channel + index (eye 0 left, 1 right; channel
 0 red, 1 green, 2 blue; index 0 to 1023), data in bits 7:0.
+
+The input delay resets to 41 taps of 25 ps on every lane, half a bit at
+487.9 Mb/s, which centers the sampling edge for a host that sends its clock
+aligned with the data edges. A board with other skews sets its own taps.
 
 The frame parameters (FOCAL_X to ROW_TIME_STEP and the color matrix) are
 copied to the eye's active buffer at its frame start and act from the next

@@ -300,7 +300,7 @@ module control_regs
         frame_count <= '0;
         frame_values <= FRAME_VALUES_RESET;
         lead <= 12'd50;
-        deskew <= '0;
+        deskew <= {8{7'd41}};
         color <= COLOR_RESET;
         active_start <= {UNIT_W, 96'd0};
         active_end <= {UNIT_W, 96'd0};

@@ -222,6 +222,12 @@ module rx_link
         end else if (index_expected) begin
           row_slot <= expected_slot;
           row_accepted <= 1'b1;
+        end else if (index == '0) begin
+          // an unexpected row 0 is still reported, but it starts a frame, so
+          // the eye relocks on it instead of a frame later
+          row_slot <= '0;
+          row_accepted <= 1'b1;
+          hunt <= 1'b1;
         end else begin
           in_row <= 1'b0;
           hunt <= 1'b1;
