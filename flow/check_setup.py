@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import filecmp
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+DEVICE = "--85k --package CABGA756 --speed 8"
+
+# clock constraints that the specification's clock table fixes, in MHz
+CLOCKS = {
+    "osc_clk": 25.0,
+    "rx_l_clk_p": 69.696,
+    "rx_r_clk_p": 69.696,
+    "rx_l_clk": 69.696,
+    "rx_r_clk": 69.696,
+    "rx_l_eclk": 243.936,
+    "rx_r_eclk": 243.936,
+    "tx_eclk": 249.4863,
+    "pix_clk": 71.2818,
+    "spi_sck": 25.0,
+}
+
+
+def main():
+    problems = []
+
+    # the committed constraints are exactly what the pin plan generator writes
+    with tempfile.TemporaryDirectory() as scratch:
+        lpf = os.path.join(scratch, "bridge.lpf")
+        rst = os.path.join(scratch, "pin_plan.rst")
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "pinplan.py"),
+                                 "--lpf", lpf, "--rst", rst], cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            problems.append("pinplan.py failed: " + result.stderr.strip())
+        else:
+            if not filecmp.cmp(lpf, os.path.join(ROOT, "constraints", "bridge.lpf"), shallow=False):
+                problems.append("constraints/bridge.lpf differs from the generator's output")
+            if not filecmp.cmp(rst, os.path.join(ROOT, "doc", "pin_plan.rst"), shallow=False):
+                problems.append("doc/pin_plan.rst differs from the generator's output")
+
+    # clock frequencies
+    with open(os.path.join(ROOT, "constraints", "bridge.lpf")) as handle:
+        text = handle.read()
+    found = {name: float(value) for _, name, value in
+             re.findall(r'FREQUENCY (PORT|NET) "([^"]+)" ([0-9.]+) MHZ', text)}
+    for name, wanted in CLOCKS.items():
+        if name not in found:
+            problems.append("no FREQUENCY constraint for %s" % name)
+        elif abs(found[name] - wanted) > 0.0001 * wanted:
+            problems.append("%s constrained to %g MHz, specification %g MHz" % (name, found[name], wanted))
+
+    # device flags of the flow
+    with open(os.path.join(ROOT, "Makefile")) as handle:
+        makefile = handle.read()
+    match = re.search(r"^DEVICE := (.*)$", makefile, re.M)
+    if not match:
+        problems.append("Makefile has no DEVICE setting")
+    elif match.group(1).strip() != DEVICE:
+        problems.append("Makefile DEVICE is '%s', expected '%s'" % (match.group(1).strip(), DEVICE))
+
+    for problem in problems:
+        print("check_setup: " + problem)
+    print("check_setup: %s" % ("failed" if problems else "constraints and device settings agree"))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
