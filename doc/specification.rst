@@ -289,8 +289,81 @@ number of rows of the current frame complete, with C the synchronized count.
 
 At the start of output row v the panel side samples n once and uses it for
 the whole row. The row in progress and the row that it overwrites are never
-in the window, which is rows n - 34 to n - 1. This holds while the strip
-reads of a row end less than 76 pix_clk cycles before the end of the line.
+in the window, which is rows n - 34 to n - 1. The writer can start to
+overwrite row n - 34 no sooner than one host line after the snapshot, less
+the synchronizer delay and the drift, which is at least 716 pix_clk cycles.
+The last strip read of a row comes about 660 cycles after its snapshot.
+
+Strip residency
+---------------
+
+Output row v needs the source rows under its pixels. With the reset
+intrinsics it sits over source row v + 32, and head rotation moves its
+samples up and down. The worst case is at the panel corners, where pitch,
+yaw (through the keystone of the projection) and roll add. Over the 7.17 ms
+between the render pose and the last or first row at the limit rates (half
+the 10.34 ms active scan plus 2 ms of prediction error), the exact rotation
+of the corners gives these excursions about v + 32:
+
+=========================== =================== ===================
+Rotation                    Release             Upgrade
+=========================== =================== ===================
+pitch 40 degrees/s alone    5.17 rows           5.17 rows
+yaw 80 degrees/s alone      5.20 rows           5.20 rows
+roll 30 degrees/s alone     1.76 rows           1.76 rows
+all three, worst sign       -12.22 to +12.20    -13.52 to +13.50
+rows read (bilinear pairs)  v + 19 to v + 45    v + 18 to v + 46
+=========================== =================== ===================
+
+The upgrade adds the lateral chromatic offset of red and blue, up to 2
+pixels at the corners. The figures come from the model's analysis over
+every sign combination and prediction errors of -2, 0 and +2 ms (run record
+Model accuracy and strip residency).
+
+At the start of row v the window is rows n - 34 to n - 1, and the frame
+lock keeps n between v + LEAD - 1 and v + LEAD + 1. Rows up to v + b are in
+the window when v + LEAD - 2 >= v + b, and rows from v + a when
+v + LEAD + 1 - 34 <= v + a. Hence b + 2 <= LEAD <= a + 33:
+
+========= ===================== ================ =============================
+Build     Rows read             LEAD range       Margin at LEAD 50, in rows
+========= ===================== ================ =============================
+Release   v + 19 to v + 45      47 to 52         2.78 below, 3.80 above
+Upgrade   v + 18 to v + 46      48 to 51         1.50 below, 2.53 above
+========= ===================== ================ =============================
+
+LEAD resets to 50, inside both ranges. The plan gave 49 to 52. The
+difference comes from the window and lock rules above, which count the
+synchronizer delay and the drift of a frame inside the lock band of three
+rows. Beyond the limits, samples clamp and are counted. They start at 1.22
+times the limit rates for the release and 1.12 times for the upgrade, and
+none clamp at yaw 95 degrees/s with the other two rates at their limits.
+
+Position error budget
+---------------------
+
+The bar is 1/16 pixel (0.0625) between the position that the bridge samples
+and a double-precision reference that interpolates the poses spherically
+and divides exactly.
+
+================================================ ============ ============
+Contribution                                     Release      Upgrade
+================================================ ============ ============
+rounding of x6 and y6 to 1/64 pixel, each axis    0.0078       0.0078
+lane 1 clamped into lane 0's row pair            0.0156       0.0156
+pose interpolation, row setup, accumulators and  0.0064       0.0064
+reciprocal, before the rounding
+red and blue scaled after the divide             none         0.032
+worst measured total                             0.0197       0.0457
+================================================ ============ ============
+
+The measured totals come from every pixel of every row over the same
+trajectories. The linear interpolation of the raw quaternion components
+assumes that the host sends frame poses with a non-negative dot product,
+which it can always do by negating one of them. The upgrade's figure uses
+a chromatic scale applied to the source position after the divide. Scaling
+it by the reciprocal that the divide already forms removes almost all of
+the 0.032 pixel term at one multiplier per plane and lane.
 
 Panel timing and frame lock
 ---------------------------
@@ -345,9 +418,15 @@ Faults, each counted:
 * row watchdog: the count has not changed for WATCHDOG_ROW pix_clk cycles
   (reset 900, 1.25 lines) while n < ROWS, or for WATCHDOG_FRAME cycles
   (reset 9540, 13.25 lines) while n >= ROWS;
-* schedule: at the start of row v, n < v + LEAD - 1.
+* schedule: at the start of row v, n < v + LEAD - 1, or n > v + LEAD + 1,
+  which only a stale C0 gives. In ARMED only row 0 is checked.
 
-A fault in ARMED also returns to DOWN. The output is black from the first
+A fault in ARMED also returns to DOWN. A mailbox taken in the same cycle as
+a fault still arms the eye, so a row 0 that arrives just late enough to trip
+the watchdog is shown. The watchdog restarts when the mailbox is taken.
+LEAD must be at least 3, and V_ACTIVE + LEAD + 1 < HOST_ROWS, because the
+next frame's row 0 overwrites slot 0 while the last output rows of a frame
+may still read rows near the end of the host frame. The output is black from the first
 pixel leaving the pipeline after the fault. A sample above the newest row is
 clamped and counted and never causes a fault.
 
@@ -377,11 +456,106 @@ tx_r_clk             71.282 MHz   right transmitter gearbox
 spi_sck              <= 25 MHz    SPI shift register
 ==================== ============ ==============================================
 
+The panel line time must equal the host line time, so the transmit edge
+clock must be 3.5 x 71.28 = 249.48 MHz from the 25 MHz oscillator. An ECP5
+PLL needs its phase detector between 10 and 400 MHz and its VCO between 400
+and 800 MHz, so one PLL fed at 25 MHz can divide its input by 1 or 2 only and
+reaches 250.000 MHz at best (+2,084 ppm). That would move the panel 2.3
+lines against the host within every 1100-line frame, while the frame lock
+corrects only once per frame and the lead window allows a fraction of a
+line of drift between corrections. A cascade of two PLLs with both phase detectors at
+or above 10 MHz gives 249.486 MHz:
+
+========= ========= ======== ========= ========== ============= ==============
+PLL       Input     Input    Detector  VCO        Feedback      Output
+                    divider                       divider
+========= ========= ======== ========= ========== ============= ==============
+PLL_LR    25 MHz    1        25 MHz    775 MHz    31            /73: 10.6164 MHz
+PLL_LL    10.6164   1        10.6164   498.97 MHz 47            /2: 249.486 MHz
+PLL_UL    69.696    2        34.848    487.87 MHz 7 (CLKOP)     /2: 243.936 MHz
+PLL_UR    69.696    2        34.848    487.87 MHz 7 (CLKOP)     /2: 243.936 MHz
+========= ========= ======== ========= ========== ============= ==============
+
+pix_clk is then 71.2818 MHz, 25 ppm above nominal, and the panel line is
+0.03 lines per frame shorter than the host line, which the frame lock
+absorbs with the host oscillator's own drift. A cascade with the first
+detector at 5 MHz (25 x 126/125 = 31.5 MHz, then x 99/5) is exact but runs
+both detectors below the 10 MHz minimum, so it is not used. The design uses
+all four PLLs, one more than the three that the requirements mention. The
+panel timing is the external figure, so it is kept and the PLL count
+follows from it.
+
 Each domain has its own reset, asserted asynchronously and released on its
 own clock. Toggle flops, their synchronizers and the last-seen copies of a
 crossing are not cleared by a domain reset, and a receiving side's last-seen
 copy follows its synchronizer while its domain is in reset. A request that
 arrives while the receiving domain is in reset is dropped.
+
+============ =============================== ================================== ===============================
+Domain       Asserted by                     Effect                             Kept
+============ =============================== ================================== ===============================
+pix_clk      reset_n low, PLL_LR or PLL_LL   registers to reset values, pose    strip and gamma contents, the
+             unlocked                        buffers to identity, both eyes     gamma write queue, toggles and
+                                             down and black, panel timing from  last-seen copies, the right
+                                             line 0, counters zero, row setup   crossing's write pointer
+                                             idle, panel_*_reset_n low, SPI
+                                             writes dropped, not-ready set
+rx_l, rx_r   reset_n low, the eye's receive  parser back to hunt, link_up low,  Gray row count, mailbox and
+             PLL unlocked                    no rows accepted and no strip      its toggle, error toggles
+                                             writes, input delays reloaded
+                                             (258 cycles) and realigned
+tx_r_clk     reset_n low, PLL_LR or PLL_LL   the right crossing's reader        the crossing's write pointer
+             unlocked                        restarts four words behind the
+                                             write pointer and sends zero
+                                             words meanwhile
+spi_sck      no reset                        spi_cs_n high clears the bit       nothing else is kept on spi_sck
+                                             counter and shift register
+osc_clk      reset_n low                     PLL_LR held in reset               none
+============ =============================== ================================== ===============================
+
+No port accepts a transfer while the logic behind it is in reset. The SPI
+target drops requests while pix_clk is in reset and reports not-ready, the
+receiver accepts no rows and writes nothing while its domain is in reset,
+and a right panel word is not taken from the crossing while tx_r_clk is in
+reset.
+
+Clock crossings
+---------------
+
+Every signal that crosses between clocks is listed here. The bound is the
+largest routed delay from the launching flop to the first flop of the
+receiving side that the crossing tolerates, and the release checks each one
+against the routed design.
+
+========== ======== ================================ ================================= ===========
+From       To       Signals                          Method                            Bound
+========== ======== ================================ ================================= ===========
+rx         pix      strip samples                    dual-clock EBR; a row is read     none, by
+                                                     only after the count shows it     protocol
+                                                     complete, at least 8 rx cycles
+                                                     after its last write
+rx         pix      row_count_gray (12)              Gray code, two flops (sync_bits)  14.0 ns
+rx         pix      mailbox quaternion and C0 (140)  held from row 0 to the next row   28.0 ns
+                                                     0, sampled on the toggle
+rx         pix      mailbox, error toggles, link_up  two flops, toggle_receive         14.0 ns
+pix        rx       rx_enable, HOST_ROWS, DESKEW     two flops; quasi-static, DESKEW   14.3 ns
+                                                     taken after 16 stable cycles
+spi_sck    pix      write and read requests with     toggle and mailbox held for at    28.0 ns
+                    address and data (48)            least 32 spi_sck periods
+pix        spi_sck  read holding register (32)       loaded 3 to 5 pix_clk cycles      40.0 ns
+                                                     after a request, shifted one
+                                                     spi_sck period before the next
+pix        spi_sck  status byte (8)                  sampled at the start of a         40.0 ns
+                                                     transfer, not synchronized
+pix        tx_r     right panel words (52)           dual-clock FIFO of 16 words,      14.0 ns
+                                                     Gray pointers, two flops
+osc, PLLs  every    resets                           asynchronous assert, two-flop     none
+                                                     release (reset_sync)
+========== ======== ================================ ================================= ===========
+
+The status byte is sampled without a synchronizer. Each of its bits is a
+level that changes rarely, and a sample taken while one changes returns
+either value.
 
 Unit interfaces
 ---------------

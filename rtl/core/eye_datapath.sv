@@ -16,7 +16,9 @@ module eye_datapath #(
   input  logic                     enable,
   input  logic [11:0]              lead,
   input  logic [55:0]              deskew,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  bridge_pkg::eye_params_t  params,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                     frame_start,
   output bridge_pkg::quat_t        render_pose,
   output logic [1:0]               state,
@@ -86,7 +88,10 @@ module eye_datapath #(
 
   // panel timing and link monitor
   logic row_load, active, de, hs, vs;
+  // row_index is read by the testbench only
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] row_index;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] row_n;
   logic flag_valid;
   logic strip_flag_0, strip_flag_1, image_flag_0, image_flag_1;

@@ -196,7 +196,7 @@ module eye_control
   // n < v + LEAD - 1, compared as n + 1 < v + LEAD to stay unsigned
   assign rows_needed = {2'b00, line_count} + {2'b00, lead};
 
-  logic schedule_short;
+  logic schedule_short, schedule_long;
   logic [LATENCY:0][4:0] flags;
   logic [LATENCY:0][10:0] setup_rows;
 
@@ -206,6 +206,7 @@ module eye_control
       row_index <= '0;
       row_n <= '0;
       schedule_short <= 1'b0;
+      schedule_long <= 1'b0;
       flags <= '0;
       setup_rows <= '0;
     end else begin
@@ -214,6 +215,7 @@ module eye_control
         row_index <= line_count[10:0];
         row_n <= rows_done;
         schedule_short <= {2'b00, rows_done} + 14'd1 < rows_needed;
+        schedule_long <= {2'b00, rows_done} > rows_needed + 14'd1;
       end
 
       flags[0][0] <= h_count < timing.h_active && line_active;
@@ -249,18 +251,23 @@ module eye_control
   // would compare the new frame's n against an old row and drop the relock.
   assign first_row = row_load && row_index == '0;
   assign event_fault = crc_event || sequence_event || align_event;
-  assign schedule_fault = row_load && schedule_short && (state == UP || (state == ARMED && row_index == '0));
+  // n above v + LEAD + 1 means a stale C0, whose rows would lie past the
+  // old frame's last row
+  assign schedule_fault = row_load && (schedule_short || schedule_long)
+                          && (state == UP || (state == ARMED && row_index == '0));
   assign fault = !receiver_up || event_fault || watchdog_trip || schedule_fault;
 
   always_comb begin
     next_state = state;
     case (state)
       DOWN: if (event_accept) next_state = ARMED;
+      // a mailbox taken in a fault cycle still arms the next frame, or a
+      // late row 0 that trips the watchdog would lose that frame
       ARMED: begin
-        if (fault) next_state = DOWN;
+        if (fault) next_state = event_accept ? ARMED : DOWN;
         else if (first_row) next_state = UP;
       end
-      UP: if (fault) next_state = DOWN;
+      UP: if (fault) next_state = event_accept ? ARMED : DOWN;
       default: next_state = DOWN;
     endcase
     if (!enable) next_state = DOWN;
@@ -299,7 +306,7 @@ module eye_control
     increment[ALIGN_LOSSES] = 2'(align_event);
     increment[WATCHDOG_TRIPS] = 2'(watchdog_trip);
     increment[SCHEDULE_MISSES] = 2'(schedule_fault);
-    increment[LINK_DOWNS] = 2'(state != DOWN && next_state == DOWN);
+    increment[LINK_DOWNS] = 2'(state != DOWN && (next_state == DOWN || fault));
     increment[FRAMES_SHOWN] = 2'(first_row && next_state == UP);
     increment[RECEIVER_DOWNS] = 2'(receiver_up_last && !receiver_up);
 
