@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -165,45 +166,49 @@ def copy_tree(tree):
     os.symlink(os.path.join(tree, "..", "build"), os.path.join(tree, "build"))
 
 
+def run_one(row, base, timeout):
+    tree = os.path.join(base, "mutant_%s" % row["id"], "tree")
+    os.makedirs(os.path.join(base, "mutant_%s" % row["id"], "build"), exist_ok=True)
+    copy_tree(tree)
+    problem = apply(row, tree)
+    if problem:
+        return False, "mutant %s: could not be planted: %s" % (row["id"], problem)
+    log = os.path.join(base, "mutant_%s" % row["id"], "check.log")
+    start = time.time()
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(["make", "-C", tree, row["check"]], stdout=handle,
+                                    stderr=subprocess.STDOUT, timeout=timeout)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = None
+    seconds = time.time() - start
+    where = "mutant %s (%s, %s)" % (row["id"], row["operator"], row["file"])
+    if code is None:
+        return False, "%s: check timed out after %.0f s" % (where, seconds)
+    if code != 0:
+        return True, "%s: caught by %s in %.0f s" % (where, row["check"], seconds)
+    return False, "%s: survived %s" % (where, row["check"])
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("mutation table is empty")
     selected = [row for row in rows if not args.ids or row["id"] in args.ids]
     base = os.path.join(ROOT, "build", "mutation")
-    caught = 0
-    failed = 0
+    runnable = []
     for row in selected:
         if row["note"].startswith("equivalent"):
             print("mutant %s: listed as equivalent, not run" % row["id"])
-            continue
-        tree = os.path.join(base, "mutant_%s" % row["id"], "tree")
-        os.makedirs(os.path.join(base, "mutant_%s" % row["id"], "build"), exist_ok=True)
-        copy_tree(tree)
-        problem = apply(row, tree)
-        if problem:
-            print("mutant %s: could not be planted: %s" % (row["id"], problem))
-            failed += 1
-            continue
-        log = os.path.join(base, "mutant_%s" % row["id"], "check.log")
-        start = time.time()
-        with open(log, "w") as handle:
-            try:
-                result = subprocess.run(["make", "-C", tree, row["check"]], stdout=handle,
-                                        stderr=subprocess.STDOUT, timeout=args.timeout)
-                code = result.returncode
-            except subprocess.TimeoutExpired:
-                code = None
-        seconds = time.time() - start
-        if code is None:
-            print("mutant %s (%s, %s): check timed out after %.0f s" % (row["id"], row["operator"], row["file"], seconds))
-            failed += 1
-        elif code != 0:
-            print("mutant %s (%s, %s): caught by %s in %.0f s" % (row["id"], row["operator"], row["file"], row["check"], seconds))
-            caught += 1
         else:
-            print("mutant %s (%s, %s): survived %s" % (row["id"], row["operator"], row["file"], row["check"]))
-            failed += 1
+            runnable.append(row)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
+        results = list(pool.map(lambda row: run_one(row, base, args.timeout), runnable))
+    for _, line in results:
+        print(line)
+    caught = sum(1 for ok, _ in results if ok)
+    failed = len(results) - caught
     print("%d passed, %d failed" % (caught, failed))
     return 0 if failed == 0 and caught >= 3 else 1
 
@@ -217,7 +222,8 @@ def main():
     draw_parser.add_argument("--check", required=True)
     draw_parser.add_argument("files", nargs="+")
     run_parser = sub.add_parser("run")
-    run_parser.add_argument("--timeout", type=int, default=1800)
+    run_parser.add_argument("--timeout", type=int, default=2400)
+    run_parser.add_argument("--parallel", type=int, default=3)
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":

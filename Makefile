@@ -1,0 +1,180 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+BUILD := build/flow
+DEVICE := --85k --package CABGA756 --speed 8
+LPF := constraints/bridge.lpf
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+YOSYS_VERSION := $(shell yosys -V)
+NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
+
+PACKAGES := rtl/common/bridge_pkg.sv $(sort $(filter-out rtl/common/bridge_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))
+RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*/*.sv)))
+
+SEED ?= 1
+OTHER_SEEDS := 2 3 4
+PNR_FLAGS := --placer static
+
+.PHONY: all lint synth pack pnr pnr-seeds bit placement ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
+
+all: lint synth pack
+
+# stamps hold a hash of the inputs and settings, and are rewritten only when it
+# changes, so each stage reruns on content and not on dates
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# lint
+# flops carry an initial value beside their reset for the four-state runs,
+# which PROCASSINIT reports everywhere
+lint:
+	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --timescale 1ns/1ps -y sim/cells \
+		--top-module bridge_top $(RTL)
+
+# synthesis
+$(BUILD)/bridge_top.json.sha256: SETTINGS = $(YOSYS_VERSION) synth_ecp5 -nowidelut
+$(BUILD)/bridge_top.json.sha256: $(RTL) $(CELLS_BB) FORCE
+	$(stamp)
+
+$(BUILD)/bridge_top.json: $(BUILD)/bridge_top.json.sha256
+	TMPDIR=/tmp yosys -q -l $(BUILD)/synth.log -p "read_slang -v $(CELLS_BB) $(RTL) --top bridge_top; \
+		synth_ecp5 -nowidelut -top bridge_top -json $@; tee -q -o $(BUILD)/utilization.txt stat"
+
+synth: $(BUILD)/bridge_top.json
+	@grep -E '^ +[0-9]+ +(cells|[A-Z][A-Z0-9_]+)$$' $(BUILD)/utilization.txt
+
+# packing
+$(BUILD)/packed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) pack
+$(BUILD)/packed.json.sha256: $(BUILD)/bridge_top.json $(LPF) FORCE
+	$(stamp)
+
+$(BUILD)/packed.json: $(BUILD)/packed.json.sha256
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/bridge_top.json --lpf $(LPF) --pack-only --write $@ \
+		--log $(BUILD)/pack.log > /dev/null 2>&1
+
+pack: $(BUILD)/packed.json
+	@sed -n '/^Info: Device utilisation:/,/^$$/p' $(BUILD)/pack.log
+
+# place and route, one directory per seed. nextpnr exits non-zero on a timing
+# failure but still writes its report, which timing_summary.py judges
+$(BUILD)/seed%/routed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) $(PNR_FLAGS) seed $*
+$(BUILD)/seed%/routed.json.sha256: $(BUILD)/bridge_top.json $(LPF) FORCE
+	$(stamp)
+
+$(BUILD)/seed%/routed.json: $(BUILD)/seed%/routed.json.sha256
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/bridge_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $* \
+		--write $@ --textcfg $(@D)/bridge_top.config --report $(@D)/report.json --log $(@D)/pnr.log \
+		> /dev/null 2>&1 || echo "nextpnr seed $* exited with $$?"
+
+pnr: $(BUILD)/seed$(SEED)/routed.json
+	python3 flow/timing_summary.py $(BUILD)/seed$(SEED) | tee $(BUILD)/seed$(SEED)/summary.txt
+
+pnr-seeds: $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/seed$(seed)/routed.json)
+	python3 flow/timing_summary.py $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/seed$(seed)) \
+		| tee $(BUILD)/seeds.txt
+
+placement: $(BUILD)/seed$(SEED)/routed.json
+	python3 flow/placement_png.py $< $(BUILD)/seed$(SEED)/placement.png
+
+# bitstream, only from a run that meets timing
+$(BUILD)/bridge_top.bit.sha256: SETTINGS = ecppack seed $(SEED)
+$(BUILD)/bridge_top.bit.sha256: $(BUILD)/seed$(SEED)/routed.json FORCE
+	$(stamp)
+
+$(BUILD)/bridge_top.bit: $(BUILD)/bridge_top.bit.sha256
+	python3 flow/timing_summary.py $(BUILD)/seed$(SEED) > /dev/null
+	ecppack --input $(BUILD)/seed$(SEED)/bridge_top.config --bit $@
+
+bit: $(BUILD)/bridge_top.bit
+
+# out-of-context timing of one unit: make ooc UNIT=module FREQ=MHz FILES="files"
+OOC_DIR ?= $(BUILD)/ooc
+
+$(OOC_DIR)/%/synth.json.sha256: SETTINGS = $(YOSYS_VERSION) synth_ecp5 -nowidelut $(FILES)
+$(OOC_DIR)/%/synth.json.sha256: $(FILES) FORCE
+	$(stamp)
+
+$(OOC_DIR)/%/synth.json: $(OOC_DIR)/%/synth.json.sha256
+	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "read_slang -v $(CELLS_BB) $(FILES) --top $*; \
+		synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(@D)/utilization.txt stat"
+
+$(OOC_DIR)/%/routed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) ooc $(FREQ)
+$(OOC_DIR)/%/routed.json.sha256: $(OOC_DIR)/%/synth.json FORCE
+	$(stamp)
+
+$(OOC_DIR)/%/routed.json: $(OOC_DIR)/%/routed.json.sha256
+	nextpnr-ecp5 $(DEVICE) --json $(@D)/synth.json --out-of-context --freq $(FREQ) --placer static --seed 1 \
+		--write $@ --report $(@D)/report.json --log $(@D)/pnr.log > /dev/null 2>&1 \
+		|| echo "nextpnr $* exited with $$?"
+
+ooc: $(if $(and $(UNIT),$(FREQ),$(FILES)),$(OOC_DIR)/$(UNIT)/routed.json,FORCE)
+	@test -n "$(UNIT)" -a -n "$(FREQ)" -a -n "$(FILES)" || { echo "usage: make ooc UNIT=module FREQ=MHz FILES='files'"; exit 1; }
+	@grep -E '^ +[0-9]+ +(cells|[A-Z][A-Z0-9_]+)$$' $(OOC_DIR)/$(UNIT)/utilization.txt
+	python3 flow/timing_summary.py $(OOC_DIR)/$(UNIT) | tee $(OOC_DIR)/$(UNIT)/summary.txt
+
+# pin plan
+pinplan:
+	python3 flow/pinplan.py
+
+pinplan-check:
+	mkdir -p $(BUILD)
+	python3 flow/pinplan.py --lpf $(BUILD)/bridge.lpf --rst $(BUILD)/pin_plan.rst
+	cmp $(BUILD)/bridge.lpf $(LPF)
+	cmp $(BUILD)/pin_plan.rst doc/pin_plan.rst
+
+# verification hooks
+model:
+	$(MAKE) -C formal model
+
+model-tests:
+	tests/model/run.sh
+
+sim:
+	$(MAKE) -C tb/top
+
+top-smoke:
+	$(MAKE) -C tb/unit/top
+
+clean:
+	rm -rf $(BUILD)
+
+# release checks, outside CI
+.PHONY: fourstate gate-smoke coverage
+
+fourstate:
+	tb/fourstate/run.sh
+
+gate-smoke:
+	tb/gate/run.sh
+
+coverage:
+	tb/coverage/run.sh
+
+# continuous integration
+.PHONY: ci check-setup sim-cases mutation mutant-sim
+
+CI_JOBS ?= 6
+
+ci:
+	flow/ci.sh
+
+check-setup:
+	python3 flow/check_setup.py
+
+sim-cases:
+	$(MAKE) -C tb/top all JOBS=$(CI_JOBS)
+	$(MAKE) -C tb/top cases JOBS=$(CI_JOBS)
+
+mutation:
+	python3 flow/mutation.py run
+
+# the check that judges a planted RTL fault, run inside the mutant's tree
+mutant-sim:
+	$(MAKE) -C tb/top all JOBS=4
+	$(MAKE) -C tb/top cases JOBS=4
