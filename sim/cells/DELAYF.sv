@@ -1,0 +1,37 @@
+`timescale 1ns / 1ps
+
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off UNUSEDPARAM */
+module DELAYF #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,           // pad input
+  input  logic LOADN,       // low loads DEL_VALUE into the tap count
+  input  logic MOVE,        // rising edge moves the tap count one step, the count holds at 0 and 127
+  input  logic DIRECTION,   // 0 adds a tap on MOVE, 1 removes one
+  output logic Z,           // A delayed by the tap count x 25 ps, transport delay
+  output logic CFLAG        // high while the tap count is at the end that DIRECTION moves toward (127 for 0, 0 for 1)
+);
+
+  int   taps = DEL_VALUE;
+  logic delayed = 1'b0;
+
+  always @(negedge LOADN or posedge MOVE) begin
+    if (!LOADN) taps = DEL_VALUE;
+    else if (!DIRECTION && taps < 127) taps = taps + 1;
+    else if (DIRECTION && taps > 0) taps = taps - 1;
+  end
+
+  /* verilator lint_off ZERODLY */
+  always @(A) delayed <= #(taps * 0.025) A;
+  /* verilator lint_on ZERODLY */
+
+  assign Z = delayed;
+  assign CFLAG = DIRECTION ? taps == 0 : taps == 127;
+
+endmodule
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on BLKSEQ */
