@@ -452,9 +452,16 @@ rx_l_eclk, rx_r_eclk 243.936 MHz  receive gearing, PLL_UL and PLL_UR
 rx_l_clk, rx_r_clk   69.696 MHz   receiver, strip write ports
 tx_eclk              249.486 MHz  transmit gearing, PLL_LL fed by PLL_LR
 pix_clk              71.282 MHz   every panel-side unit, row setup, registers
-tx_r_clk             71.282 MHz   right transmitter gearbox
+tx_r_clk             71.282 MHz   right transmitter gearbox, same net as pix_clk
 spi_sck              <= 25 MHz    SPI shift register
 ==================== ============ ==============================================
+
+The transmit edge clock reaches banks 6 and 3 through ECLKBRIDGECS. The
+plan gives the right side its own CLKDIVF for tx_r_clk, but the place and
+route tool places one divider per edge-clock net and passes only one
+bridged net, so a single CLKDIVF makes pix_clk and tx_r_clk is the same
+net. The right eye's crossing FIFO and its reset are kept, so a later tool
+or a second divider needs no logic change.
 
 The panel line time must equal the host line time, so the transmit edge
 clock must be 3.5 x 71.28 = 249.48 MHz from the 25 MHz oscillator. An ECP5
@@ -588,3 +595,38 @@ Row setup request and result (pix_clk): ``req_valid``, ``req_eye``,
 ``result_eye``, ``result_row`` and the six 36-bit words, registered into the
 eye's next-row buffer. Each request is answered within 360 cycles even when
 both eyes ask at once.
+
+Upgrade headroom
+----------------
+
+The field upgrade samples red and blue at positions scaled radially about
+each lens center, up to 2 pixels at the corners. It must close on the same
+pins, clocks, strip size and floorplan, keep full rotation coverage and grow
+no unit by more than a tenth. The strip residency above already includes
+its offsets, and its position error is within the bar.
+
+The expected growth of each unit is estimated from the release's
+out-of-context sizes (LUTs as placed, carry cells included):
+
+================================ ============== ================================== ==========
+Unit                             Release        Upgrade change                     Growth
+================================ ============== ================================== ==========
+host link receiver, per eye      1,904          none                               none
+strip buffer, reader and filter, 3,840          rows, columns, clamps and bank     about 23%
+per eye                                         addresses for red and blue apart
+                                                from green
+row setup, shared                3,479          two more record words per row      about 2%
+                                                (the chromatic scale per plane)
+reprojection lane                743 to 904     red and blue positions: four       about 20%,
+                                                products and adders per lane       4 DSPs
+color matrix and gamma, per eye  752            none                               none
+panel control and transmitter    about 800      none                               none
+register bus                     2,600          lens centers and scales per eye    about 3%
+================================ ============== ================================== ==========
+
+The strip reader and the reprojection lanes would grow by more than a
+tenth, because this release reads the three planes at one position per lane
+and computes one position per lane. The room that the upgrade needs in
+these two units is therefore not left, and the README lists it as a known
+issue. The row-parameter record, the residency margin and the timing slack
+are left as planned.

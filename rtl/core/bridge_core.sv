@@ -95,8 +95,13 @@ module bridge_core (
   logic setup_start_left, setup_start_right;
 
   always_ff @(posedge pix_clk) begin
-    setup_start_left <= frame_start_left;
-    setup_start_right <= frame_start_right;
+    if (pix_rst) begin
+      setup_start_left <= 1'b0;
+      setup_start_right <= 1'b0;
+    end else begin
+      setup_start_left <= frame_start_left;
+      setup_start_right <= frame_start_right;
+    end
   end
 
   row_setup setup (
@@ -196,9 +201,15 @@ module bridge_core (
 
   // sideband
   always_ff @(posedge pix_clk) begin
-    host_vsync_l <= vsync_left;
-    host_vsync_r <= vsync_right;
-    led <= {link_up_right, link_up_left, video_right, video_left};
+    if (pix_rst) begin
+      host_vsync_l <= 1'b0;
+      host_vsync_r <= 1'b0;
+      led <= '0;
+    end else begin
+      host_vsync_l <= vsync_left;
+      host_vsync_r <= vsync_right;
+      led <= {link_up_right, link_up_left, video_right, video_left};
+    end
   end
 
 endmodule

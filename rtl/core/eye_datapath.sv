@@ -138,7 +138,8 @@ module eye_datapath #(
   row_record_t next_record;
 
   always_ff @(posedge pix_clk) begin
-    if (record_valid) next_record <= record;
+    if (pix_rst) next_record <= '0;
+    else if (record_valid) next_record <= record;
   end
 
   // reprojection
@@ -228,9 +229,15 @@ module eye_datapath #(
   logic [PIPE_LATENCY:0] de_line, hs_line, vs_line;
 
   always_ff @(posedge pix_clk) begin
-    de_line <= {de_line[PIPE_LATENCY-1:0], de};
-    hs_line <= {hs_line[PIPE_LATENCY-1:0], hs};
-    vs_line <= {vs_line[PIPE_LATENCY-1:0], vs};
+    if (pix_rst) begin
+      de_line <= '0;
+      hs_line <= '0;
+      vs_line <= '0;
+    end else begin
+      de_line <= {de_line[PIPE_LATENCY-1:0], de};
+      hs_line <= {hs_line[PIPE_LATENCY-1:0], hs};
+      vs_line <= {vs_line[PIPE_LATENCY-1:0], vs};
+    end
   end
 
   // black is applied at the output, so a fault blanks pixels already in flight
