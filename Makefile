@@ -157,7 +157,7 @@ coverage:
 	tb/coverage/run.sh
 
 # continuous integration
-.PHONY: ci check-setup sim-cases mutation mutant-sim
+.PHONY: ci check-setup sim-cases mutation mutant-build mutant-sim
 
 CI_JOBS ?= 6
 
@@ -174,7 +174,10 @@ sim-cases:
 mutation:
 	python3 flow/mutation.py run
 
-# the check that judges a planted RTL fault, run inside the mutant's tree
-mutant-sim:
+# the build and the check that judge a planted RTL fault, run inside the
+# mutant's tree; a mutant that does not build is not counted as caught
+mutant-build:
 	$(MAKE) -C tb/top all JOBS=4
+
+mutant-sim:
 	$(MAKE) -C tb/top cases JOBS=4

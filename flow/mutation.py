@@ -12,6 +12,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "flow", "mutation_table.tsv")
+# checks that need a build first, so that a build failure is not taken for a catch
+BUILD_STEPS = {"mutant-sim": "mutant-build"}
 COLUMNS = ["id", "file", "occurrence", "operator", "before", "after", "check", "note", "line"]
 
 # fixed operator list: name, pattern, replacement, kinds of file it applies to
@@ -175,6 +177,16 @@ def run_one(row, base, timeout):
         return False, "mutant %s: could not be planted: %s" % (row["id"], problem)
     log = os.path.join(base, "mutant_%s" % row["id"], "check.log")
     start = time.time()
+    where = "mutant %s (%s, %s)" % (row["id"], row["operator"], row["file"])
+    if row["check"] in BUILD_STEPS:
+        with open(log + ".build", "w") as handle:
+            try:
+                built = subprocess.run(["make", "-C", tree, BUILD_STEPS[row["check"]]], stdout=handle,
+                                       stderr=subprocess.STDOUT, timeout=timeout).returncode
+            except subprocess.TimeoutExpired:
+                built = None
+        if built != 0:
+            return False, "%s: does not build, see %s.build" % (where, log)
     with open(log, "w") as handle:
         try:
             result = subprocess.run(["make", "-C", tree, row["check"]], stdout=handle,
@@ -183,7 +195,6 @@ def run_one(row, base, timeout):
         except subprocess.TimeoutExpired:
             code = None
     seconds = time.time() - start
-    where = "mutant %s (%s, %s)" % (row["id"], row["operator"], row["file"])
     if code is None:
         return False, "%s: check timed out after %.0f s" % (where, seconds)
     if code != 0:

@@ -29,10 +29,12 @@ all: $(BRIDGE)
 loopback: $(LOOPBACK)
 
 $(BRIDGE): $(TB_SOURCES) $(RTL_SOURCES) $(CPP_SOURCES) $(CPP_HEADERS)
+	mkdir -p $(BUILD)/bridge
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BUILD)/bridge -o tb_bridge \
 	  $(RTL_SOURCES) $(TB_SOURCES) $(CPP_SOURCES)
 
 $(LOOPBACK): $(TB_SOURCES) $(HERE)/spi_register_stub.sv $(CPP_SOURCES) $(CPP_HEADERS)
+	mkdir -p $(BUILD)/loopback
 	$(VERILATOR) $(VERILATOR_FLAGS) --no-sched-zero-delay -DLOOPBACK --Mdir $(BUILD)/loopback -o tb_bridge \
 	  $(HERE)/spi_register_stub.sv $(TB_SOURCES) $(CPP_SOURCES)
 
