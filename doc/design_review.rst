@@ -2,46 +2,135 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and
-again later by reading the plan and the requirements alone. Each row gives a
-failing case that the review showed, its severity, the fix, and the test or
-run that covers it. A case is open until its test exists and passes.
+again later by reading the plan and the requirements alone. Each row gives
+a failing case that the review showed, its severity, the fix, and the test
+or run that covers it, with its result on the commit that the README names.
+The last rows come from checking the design itself.
 
-========================================= ======== ============================================ ===================================== ========
-Failing case                              Severity Fix                                          Covered by                            Status
-========================================= ======== ============================================ ===================================== ========
-Relock by stretching only: a link that    serious  while black the panel may end its frame at   testbench cases relock_early,         open
-returns at panel line 100 waits a whole            the next line boundary and jump to the       relock_middle, relock_late
-frame, so host frame N is never shown              blanking line LEAD - 1 lines before row 0
-A frame-start copy between the two        serious  commit register per eye, one-edge copy of    testbench cases commit_before_copy,   open
-quaternion writes interpolates a new               the last committed pose, cut-off in SPI      commit_in_copy, commit_after_copy,
-start and an old end pose, about 1                 clocks, status of the frame that took it     pose_without_commit
-degree wrong for a frame
-A reset released on spi_sck eats the      serious  no reset reaches spi_sck, chip select clears testbench cases reset_pix_alone,       open
-first two clocks of every transfer                 the bit counter and shift register, not      reset_rx_alone, reset_tx_alone, each
-after it                                           ready bit while pix_clk is in reset          with a first SPI access checked
-A one-sided reset clears a last-seen      serious  toggles, synchronizers and last-seen copies  the same reset cases after an odd     open
-copy and replays the last SPI access or            survive a domain reset, the last-seen copy   number of SPI accesses and a CRC
-a CRC error event                                  follows its synchronizer during reset        error
-Late-row rule blanks the eye for          serious  link down only when row v + LEAD - 2 is not  model analysis beyond the limits;     open
-samples that should clamp, and the lead            complete as row v starts, samples above the  testbench case beyond_limit
-was sized for the release only                     newest row clamp and count, lead sized for
-                                                   the upgrade
-Gray(1087) to Gray(0) flips three bits    serious  free-running 12-bit Gray count never reset   Murphi model of the row protocol;     open
-and the frame bit at every frame wrap              at frame start, C0 in the mailbox            testbench case nominal over several
-                                                                                                frame wraps with drifting clocks
-One gamma EBR per lane cannot make three  serious  three gamma EBRs per eye, one per channel,   full-rate testbench; EBR count of     open
-lookups per cycle                                  port A for lane 0 and port B for lane 1      the place-and-route run
-A host that stops sending rows is not     serious  row watchdog in pix_clk, 1.25 lines within a testbench cases rows_stopped and      open
-blanked within two lines                           frame, 13.25 lines after the last row        clock_stopped
-Excursion and drift figures understated   minor    exact corner excursion and 2.3 lines per     model analysis figures quoted in the  open
-(12 rows, 2.1 lines)                               frame, derived in the specification          specification
-95 MHz is not a third above 71.28 MHz     minor    pix_clk units timed alone at 96 MHz,         out-of-context runs of every unit     open
-                                                   receiver units at 93 MHz
-A second pose update overwrites the       serious  three pose buffers per eye: shadow,          testbench case second_pose_half_      open
-committed pose before frame start copies           committed and active, with a bypass for a    written
-it, so a pose written in time does not             commit in the copy cycle
-steer row 0
-Both panel-clock PLL phase detectors run  serious  cascade 25 MHz x 31 / 73 = 10.616 MHz, then  specification PLL table; place and    open
-at about 5 MHz, half the device minimum            x 47 / 2 = 249.486 MHz (+25 ppm), detectors  route run accepts the PLL settings
-                                                   at 25 and 10.6 MHz
-========================================= ======== ============================================ ===================================== ========
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 24 8
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - Relock by stretching only: a link that returns at panel line 100
+       waits a whole frame, so host frame N is never shown.
+     - serious
+     - While black the panel may end its frame at the next line boundary
+       and jump to the blanking line LEAD - 1 lines before row 0.
+     - testbench case link_pull_phases (returns at an early, a middle and
+       a late panel phase)
+     - passes
+   * - A frame-start copy between the two quaternion writes interpolates a
+       new start and an old end pose, about 1 degree wrong for a frame.
+     - serious
+     - Commit register per eye, one-edge copy of the last committed pose,
+       cut-off in SPI clocks, status of the frame that took it.
+     - testbench case pose_commit_timing (commits 6 to 0 cycles before the
+       copy, a pose written without a commit)
+     - passes
+   * - A reset released on spi_sck eats the first two clocks of every
+       transfer after it.
+     - serious
+     - No reset reaches spi_sck, chip select clears the bit counter and
+       shift register, not-ready bit while pix_clk is in reset.
+     - testbench cases reset_pix, reset_receivers and reset_tx_right, each
+       with a first SPI access checked for exact address and data
+     - passes
+   * - A one-sided reset clears a last-seen copy and replays the last SPI
+       access or a CRC error event.
+     - serious
+     - Toggles, synchronizers and last-seen copies survive a domain reset,
+       and the last-seen copy follows its synchronizer during reset.
+     - the same reset cases, after an odd number of SPI accesses; Murphi
+       row protocol model with one-sided resets
+     - passes
+   * - The late-row rule blanks the eye for samples that should clamp, and
+       the lead was sized for the release only.
+     - serious
+     - Link down only when row v + LEAD - 2 is not complete as row v
+       starts; samples above the newest row clamp and count; LEAD sized
+       for the upgrade (48 to 51), reset 50.
+     - model analysis (run record Model accuracy and strip residency);
+       testbench cases beyond_limit and late_row
+     - passes
+   * - Gray(1087) to Gray(0) flips three bits and the frame bit at every
+       frame wrap.
+     - serious
+     - Free-running 12-bit Gray count never reset at frame start, C0 in
+       the mailbox.
+     - Murphi models (Gray count crossing bit by bit); testbench cases
+       nominal_drift and count_wrap (48 frames, long list)
+     - passes
+   * - One gamma EBR per lane cannot make three lookups per cycle.
+     - serious
+     - Three gamma EBRs per eye, one per channel, port A for lane 0 and
+       port B for lane 1.
+     - testbench cases nominal_drift and color_gamma at the full pixel
+       rate; 155 EBRs after packing
+     - passes
+   * - A host that stops sending rows is not blanked within two lines.
+     - serious
+     - Row watchdog in pix_clk, 1.25 lines within a frame, 13.25 lines
+       after the last row.
+     - testbench case rows_and_clock_stopped (rows stopped with the clock
+       running, then the clock stopped)
+     - passes
+   * - The excursion and drift figures were understated (12 rows, 2.1
+       lines).
+     - minor
+     - Exact corner excursion and 2.3 lines per frame, derived in the
+       specification.
+     - model analysis, quoted in the specification
+     - passes
+   * - 95 MHz is not a third above 71.28 MHz.
+     - minor
+     - pix_clk units are timed alone at 96 MHz, receiver units at 93 MHz.
+     - out-of-context runs of every unit (run record Out-of-context unit
+       timing)
+     - passes
+   * - A second pose update overwrites the committed pose before frame
+       start copies it, so a pose written in time does not steer row 0.
+     - serious
+     - Three pose buffers per eye (shadow, committed, active), with a
+       bypass for a commit in the copy cycle.
+     - testbench case pose_commit_timing, right eye (a second pose in
+       flight at the copy)
+     - passes
+   * - Both panel-clock PLL phase detectors run at about 5 MHz, half the
+       device minimum.
+     - serious
+     - Cascade 25 MHz x 31 / 73 = 10.616 MHz, then x 47 / 2 = 249.486 MHz
+       (+25 ppm), detectors at 25 and 10.6 MHz.
+     - specification PLL table; the settings pack, place and pass ecppack
+     - passes
+   * - After rows stop, a row 0 of the next frame is an index out of
+       sequence, so the receiver hunts again and the eye relocks a frame
+       late.
+     - serious
+     - An unexpected row 0 is reported as a sequence error and starts a
+       frame.
+     - testbench case rows_and_clock_stopped
+     - passes
+   * - A mailbox taken in the same cycle as a watchdog fault is lost, so a
+       row 0 late by the watchdog margin loses its frame.
+     - serious
+     - The mailbox arms the eye even in a fault cycle.
+     - Murphi row protocol model and its variant with the rule broken
+     - passes
+   * - A stale C0 at output row 0 passes the schedule check and reads
+       rows past the old frame's last row.
+     - minor
+     - The schedule check also fails n > v + LEAD + 1.
+     - Murphi row protocol model and its variant with the rule broken
+     - passes
+   * - At the frame wrap the next frame's row 0 overwrites slot 0 while
+       the last output rows may still read the old frame's last rows.
+     - minor
+     - Register rule V_ACTIVE + LEAD + 1 < HOST_ROWS (1075 < 1088 at
+       reset).
+     - Murphi row protocol model; every testbench case keeps the rule
+     - passes
