@@ -189,3 +189,63 @@ gamma write during active video  held and written at the next cycle in which
 request while pix_clk is in      dropped, reads return zero, status bit 7 set
 reset
 ================================ ==============================================
+
+Interface timing budgets
+------------------------
+
+Figures marked (assumed) are not given by this design and must be
+confirmed against the board and the connected devices. The internal delays
+come from the place-and-route estimate of the run record First full place
+and route and are replaced by routed figures once the design routes.
+
+Host link input, per data pair, at 487.87 Mb/s (bit time 2.050 ns):
+
+============================================== ============
+Item                                           Budget
+============================================== ============
+host serializer skew, pair to pair (assumed)   +/- 0.25 ns
+board skew between pairs (assumed)             +/- 0.05 ns
+receive PLL jitter and phase error (assumed)   0.15 ns
+input delay step, half of 25 ps                0.013 ns
+IDDR71B sampling window (assumed)              0.50 ns
+total                                          1.26 ns
+margin left in the bit time                    0.79 ns
+============================================== ============
+
+The input delay of each pair (DESKEW) places the sampling edge in the
+middle of that pair's eye, so the pair-to-pair skew is removed down to the
+tap step where the taps are trained on the board.
+
+Panel link output, per pair, at 498.97 Mb/s (bit time 2.004 ns):
+
+============================================== ============
+Item                                           Budget
+============================================== ============
+ODDR71B output skew, pair to pair (assumed)    +/- 0.20 ns
+board skew between pairs (assumed)             +/- 0.05 ns
+transmit PLL cascade jitter (assumed)          0.20 ns
+panel receiver skew margin needed (assumed)    0.40 ns
+total                                          1.10 ns
+margin left in the bit time                    0.90 ns
+============================================== ============
+
+SPI at 25 MHz (period 40 ns). MOSI and spi_cs_n are sampled on the rising
+edge of spi_sck and MISO is launched on the falling edge:
+
+======================================================== ============
+Item                                                     Budget
+======================================================== ============
+MISO: falling spi_sck to MISO at the pin, estimate       4.3 ns plus
+                                                         buffers
+input and output buffers and clock input (assumed)       6.0 ns
+board delay both ways (assumed)                          2.0 ns
+controller setup time (assumed)                          5.0 ns
+total against the half period of 20 ns                   17.3 ns
+MOSI: pin to first flop, estimate                        6.9 ns
+MOSI setup window needed from the controller (assumed)   8.0 ns
+======================================================== ============
+
+At 25 MHz the MISO path leaves 2.7 ns of the half period, so a controller
+with more than 7.7 ns of setup time must read MISO at a lower clock.
+osc_clk, reset_n and the sideband outputs have no timing relation to
+another device beyond their synchronizers.

@@ -33,6 +33,10 @@ module tx_path
     words[0][BIT_VS] = vs;
   end
 
+  // the gearing takes its first word on the first edge of the reset, so the
+  // word registers start at zero rather than unknown
+  initial words[LATENCY:1] = '0;
+
   always_ff @(posedge pix_clk) begin
     for (int i = 1; i <= LATENCY; i++) begin
       if (pix_rst) words[i] <= '0;
@@ -85,6 +89,7 @@ module tx_path
     initial begin
       write_seen = '0;
       write_seen_last = '0;
+      tx_bits = '0;
     end
 
     always_ff @(posedge tx_clk) begin

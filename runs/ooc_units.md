@@ -32,9 +32,9 @@ setup slack.
 
 tx_path was not timed by this command: with no combinational path in its
 pix_clk-only configuration the static placer did not finish, and the run
-was stopped. Its crossing configuration was timed during its bring-up
-with the heap placer at 245 MHz on the transmit side, which is not a
-reproducible record and is listed as such in the README.
+was stopped. Its crossing configuration reached 245 MHz on the transmit
+side in a bring-up run outside this record, so tx_path has no reproducible
+out-of-context figure, and the README lists that.
 
 The unit table's estimates are larger than these counts for the strip
 (6,000 LUTs per eye estimated) and the reprojection lanes (2,800 per lane),
