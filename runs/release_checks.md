@@ -1,0 +1,59 @@
+# Four-state run, gate-level smoke and coverage
+
+These three release checks run outside CI. Each was run once on the commit
+named in its section, and each was also shown to fail on a planted fault.
+
+## Four-state run
+
+`make fourstate` simulates bridge_top with the cell models in Icarus 13,
+idle sync-word host links on both eyes, a reset, the PLL lock and every
+domain reset release, then checks every output on every edge of nine clocks
+for 40 us, with SPI reads and writes in between (ID reads 0x42524447, LEAD
+reads 50, written words read back).
+
+The first run found unknowns on host_vsync_l, host_vsync_r and, after those
+were reset, on tx_l_data_p[0] and tx_r_data_p[0] 0.3 ns after pix_clk left
+reset. The transmit word registers had no start value, and the gearing takes
+its first word on the first edge of the synchronous reset. They now start at
+zero (commit 11d0455), and the run passes:
+
+```
+5717.708 ns: every domain out of reset, checking outputs
+PASS: no unknown output in 40.0 us after reset
+pass  four-state run, 35 s
+pass  planted x on led[1] rejected
+```
+
+The run covers idle links only, samples the ports at clock edges, and does
+not check spi_miso in the time step in which spi_cs_n changes.
+
+## Gate-level smoke
+
+`make gate-smoke` synthesizes bridge_top (yosys read_slang, synth_ecp5
+-nowidelut), writes the netlist and builds the top-level testbench against
+it, with yosys's installed ECP5 cell models, the project's sim/cells models
+and project models of DP16KD, MULT18X18D and the tristate buffer (the
+installed library has only an empty DP16KD and no MULT18X18D). The models
+were checked against their own netlist on a small design at every EBR width
+for 100,000 cycles. On commit ba0d003:
+
+| Item | Figure |
+|---|---|
+| netlist cells | 42,512 (16,099 LUT4, 22,599 FF, 155 DP16KD, 120 MULT18X18D) |
+| nominal_drift on the netlist | passes, 216 exact rows per eye, 8.79 ms simulated in 467 to 536 s |
+| flipped_pixel on the netlist | fails as planted |
+| whole target from clean | 31 min, of which the testbench build is 19 min |
+
+Verilator is two-state and zero-delay, so the netlist run shows neither
+unknowns nor timing. The domain-reset cases cannot run on the netlist,
+because synthesis turns the reset request nets into constants.
+
+## Line coverage
+
+`make coverage` builds the testbench with Verilator line coverage and runs
+the CI cases. On commit ba0d003 all 13 cases ended with their expected
+verdicts and the RTL under rtl/ reached 97.6% of its lines (1142 of 1170),
+against the bar of 90%. The lowest files are strip_eye (91.0%), rx_link
+(95.7%), eye_control and control_regs (98.3%). The uncovered lines include
+the left-edge column clamp, lane 1's column window clamp and the broken-row
+path of the receiver. A planted bar of 50% coverage as input is rejected.
