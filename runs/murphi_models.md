@@ -29,10 +29,10 @@ rules were changed in the specification and the RTL (commit 5ff4a40), and
 the variants above keep each old rule as a counterexample. The sizes, the
 abstractions and what the models leave out are in Strip row protocol models.
 
-| Model | Before the rule changes | After |
+| Model | With the rules as first specified | With the changed rules |
 |---|---|---|
-| row protocol | counterexamples for the watchdog, mailbox and schedule rules | pass, 6.8 million states, 109 s |
-| strip pipeline | counterexample at the frame wrap | pass, 285,182 states, 6 s |
+| row protocol | counterexamples (variants watchdog_restart, mailbox_after_fault, schedule_bound, active_lines) | pass, 6.8 million states, 109 s |
+| strip pipeline | not rerun with the old rules | pass, 285,182 states, 6 s |
 
 Each model runs well under the five-minute limit. The whole target takes
 about 6.5 minutes because of the variants.
