@@ -82,6 +82,19 @@ bytes, least significant byte first. The sync word is not covered.
 Rows of a frame carry indexes 0 to 1087 in order and the same frame bit. The
 frame bit toggles from one frame to the next.
 
+Pins and banks
+--------------
+
+Each eye's links use its own side of the device in 2.5 V banks: the left
+host link in bank 7 with its forwarded clock on the upper-left PLL's input
+pair, the left panel link in bank 6, and the right links in banks 2 and 3.
+The oscillator, SPI, reset and host sideband are in banks 0 and 1 at the top
+and the panel sideband and status outputs in bank 4 at the bottom, all at
+3.3 V. IDDR71B and ODDR71B sit on A or C pads, and the panel links use the
+true LVDS outputs of A/B pairs. The Pin and bank plan lists every port with
+its pin, bank, pad and I/O standard. It and the constraint file are
+generated together from the Trellis package database by flow/pinplan.py.
+
 Fixed-point notation
 --------------------
 
@@ -420,6 +433,29 @@ Faults, each counted:
   (reset 9540, 13.25 lines) while n >= ROWS;
 * schedule: at the start of row v, n < v + LEAD - 1, or n > v + LEAD + 1,
   which only a stale C0 gives. In ARMED only row 0 is checked.
+
+Each cause is detected within these times of the loss, and the output is
+black from the next pixel that leaves the pipeline, so every one meets the
+limit of two lines (1440 pix_clk cycles):
+
+================================= ===============================================
+Cause                             Detected
+================================= ===============================================
+receive PLL unlocked              PLL lock detector, then 2 rx and 3 pix_clk
+                                  cycles through the reset and the synchronizer
+lost alignment                    at the next row's sync word, at most one line
+                                  while rows arrive, plus 8 rx and 3 pix_clk
+                                  cycles; in the host's vertical blanking the
+                                  panel is blank too
+CRC error                         at the row's CRC word, plus 8 rx and 3 pix_clk
+                                  cycles
+row index out of sequence         at the row's index word, plus 8 rx and 3
+                                  pix_clk cycles
+rows stopped, clock running       row watchdog, 1.25 lines after the last row
+forwarded clock stopped           PLL unlock, or the row watchdog at 1.25 lines
+late row                          schedule check at the start of the row that
+                                  needs it
+================================= ===============================================
 
 A fault in ARMED also returns to DOWN. A mailbox taken in the same cycle as
 a fault still arms the eye, so a row 0 that arrives just late enough to trip

@@ -207,7 +207,8 @@ void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
 
 void HostLink::record_row(const SentRow& row) {
   sent_.push_back(row);
-  while (sent_.size() > 600) sent_.pop_front();
+  // two full-size frames, so rows_complete sees every row of the current one
+  while (sent_.size() > 2400) sent_.pop_front();
 
   if (row.corrupt) disturbances_.push_back({"CRC error", row.start, row.end, row.end});
   if (late_open_ >= 0) {

@@ -48,21 +48,35 @@ product and may be a link to a cache folder.
 
 ## Status
 
-Figures below come from commit 290c5a2 unless a run record names another.
+Figures below come from the run records in runs/, each of which names its
+commit; the CI figures from commit ce4ab78 on a clean clone.
 
 Met:
 
+- CI passes on a clean clone in about 7.5 minutes: lint, 80 model unit
+  tests, the setup check, 13 testbench cases, synthesis and packing, and 5
+  of 5 planted faults caught (3 in the RTL, 1 in the constraints, 1 in the
+  device settings).
 - The RTL matches the reference model bit for bit on short frames in all 13
   CI cases, on both eyes at the full pixel rate with drifting host clocks,
-  including rotation at the coverage limits, a link pulled at three panel
-  phases, a late row, a CRC error, stopped rows and a stopped clock, a reset
-  of each domain alone and pose commits around the frame-start copy.
+  including rotation at the coverage limits, samples beyond them, a link
+  pulled at three panel phases, a late row, a CRC error, stopped rows and a
+  stopped clock, a reset of each domain alone and pose commits around the
+  frame-start copy (runs/release_checks.md names the cases' coverage).
 - The model keeps every sample within 0.0197 pixel of double precision for
   the release and 0.0457 for the upgrade (bar 1/16), with no clamped sample
-  at the limits for LEAD 47 to 52 (release) and 48 to 51 (upgrade).
-- Both Murphi models pass, and nine single-rule variants each fail.
-- Every unit meets its out-of-context clock (96 MHz on pix_clk, 93 MHz on
-  the receiver clock).
+  at the limits for LEAD 47 to 52 (release) and 48 to 51 (upgrade)
+  (runs/model_analysis.md).
+- Both Murphi models pass, each under two minutes, and nine variants with
+  one rule broken each fail (runs/murphi_models.md).
+- Every unit meets its out-of-context clock, 96 MHz on pix_clk and 93 MHz
+  on the receiver clock, except tx_path, which has no record
+  (runs/ooc_units.md).
+- Line coverage of the RTL under the CI cases is 97.6% (bar 90%), the
+  nominal case passes on the synthesized netlist, and the four-state run
+  shows no unknown output after reset (runs/release_checks.md).
+- Every port has its pin and I/O standard (doc/pin_plan.rst), and all four
+  PLLs run their phase detectors at 10 MHz or more.
 
 ## Known issues
 
