@@ -171,6 +171,26 @@ The frame parameters (FOCAL_X to ROW_TIME_STEP and the color matrix) are
 copied to the eye's active buffer at its frame start and act from the next
 row 0. LEAD and DESKEW act at once.
 
+Pose timing
+-----------
+
+The host writes the frame-start and frame-end quaternions of an eye to its
+shadow registers and then writes POSE_COMMIT with a tag. The commit copies
+the whole shadow to the committed buffer, so later shadow writes never
+change it. At the eye's frame start, the start of panel line V_TOTAL - 2,
+the last committed pose is copied to the active buffer and steers the whole
+next frame from row 0.
+
+A commit whose last rising spi_sck edge comes at least 4 pix_clk cycles
+(56 ns, less than two spi_sck periods at 25 MHz) before the frame start is
+taken by that frame. One whose last edge comes less than 2 cycles before it,
+or after it, is taken by the following frame. Between the two, either frame
+may take it, and POSE_STATUS and POSE_FRAME say which. The frame start comes
+V_TOTAL - 2 - V_SYNC_END lines after the fall of host_vsync (14 lines, about
+141 us, at the reset timing) while the eye is locked. From the frame start
+the first pixel of row 0 leaves the bridge two lines and 35 pix_clk cycles
+later, within the limit of three lines.
+
 Where requests meet
 -------------------
 

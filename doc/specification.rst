@@ -95,6 +95,31 @@ true LVDS outputs of A/B pairs. The Pin and bank plan lists every port with
 its pin, bank, pad and I/O standard. It and the constraint file are
 generated together from the Trellis package database by flow/pinplan.py.
 
+Receiver
+--------
+
+Each receiver aligns its eight data pairs in logic. For every pair it keeps
+the last three 7-bit words and finds the rotations (0 to 14 slots) under
+which the pair shows the sync pattern 1111000. It locks on the first clock
+in which all eight pairs show it, each at its lowest matching rotation, so
+the pairs may differ by more than a bit of skew. While locked, the first
+HDR word after an idle word must be the sync word, or alignment is lost and
+the search starts again. link_up is high while locked.
+
+After a receiver reset, an error, a loss of alignment or while rx_enable is
+low, the receiver hunts. It accepts only a row with index 0 and ignores
+other rows without an error. After a completed row it expects the next
+index with the same frame bit, or index 0 with the other frame bit after
+row HOST_ROWS - 1. Any other index is a sequence error. An unexpected row 0
+is still reported but starts a frame, so an eye whose rows stopped relocks
+on the next frame. A row whose words come in the wrong order (the CRC word
+early or late, a data word missing) counts as a CRC error. Rows that are
+not accepted are not written to the strip.
+
+Every receiver reset also reloads the input delays. Each DELAYF is reset to
+tap 0 and stepped to its DESKEW value, which takes 258 receiver cycles, and
+the link locks again at the next sync word after that.
+
 Fixed-point notation
 --------------------
 
