@@ -16,7 +16,9 @@ RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*/*.sv)))
 
 SEED ?= 1
 OTHER_SEEDS := 2 3 4
-PNR_FLAGS := --placer static
+# the static placer packed the strip and DSP rows so densely that router1 had
+# 99k arcs left after 86 minutes; the analytical placer's result routes
+PNR_FLAGS := --placer heap
 
 .PHONY: all lint synth pack pnr pnr-seeds bit placement ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
 

@@ -62,7 +62,9 @@ Met:
   including rotation at the coverage limits, samples beyond them, a link
   pulled at three panel phases, a late row, a CRC error, stopped rows and a
   stopped clock, a reset of each domain alone and pose commits around the
-  frame-start copy (runs/release_checks.md names the cases' coverage).
+  frame-start copy.
+- Full-size frames: five frames per eye at the reset timing, every row exact,
+  at 90.0 Hz with two pixels per clock on each eye (runs/full_frame.md).
 - The model keeps every sample within 0.0197 pixel of double precision for
   the release and 0.0457 for the upgrade (bar 1/16), with no clamped sample
   at the limits for LEAD 47 to 52 (release) and 48 to 51 (upgrade)
@@ -80,25 +82,42 @@ Met:
 
 ## Known issues
 
-1. Place and route of the whole design has not met timing. See the run
-   record of the first full place and route.
+1. Place and route of the whole design does not yet meet timing on every
+   clock, and the committed flow settings have not been run on four seeds.
+   See the run record First full place and route for the figures, the cause
+   and what was changed.
 2. The upgrade's headroom is not built in: the release reads all three
    planes at one position per lane, so per-plane read addresses would grow
-   the strip reader, and the chromatic scale would grow each reprojection
-   lane, by more than a tenth. The specification lists the estimates.
+   the strip reader by about 23%, and the chromatic scale would grow each
+   reprojection lane by about 20%, both above the tenth that the
+   requirements allow (specification, Upgrade headroom).
 3. The input delays are set by register (reset half a bit). There is no
    automatic per-lane eye search.
-4. Release checks not yet run: full-length Verilator runs at the stated
-   rates, four seeds of place and route, coverage, gate-level smoke,
-   four-state run of the top level, bitstream, and the routed delays of the
-   clock crossings against their bounds.
-5. Short frames cover only the top panel rows, because PANEL_CY is unsigned.
-   The bottom corners are covered by the sign symmetry of the trajectories.
-6. The clamp counters are gated by the eye state without the datapath
+4. tx_path has no reproducible out-of-context timing record: the static
+   placer does not finish on its pix_clk-only configuration.
+5. The bitstream is not built, because no routed run meets timing.
+6. The bit order of IDDR71B and ODDR71B (D0 and Q0 as the first bit on the
+   wire) rests on the tool's pin mapping and one public measurement, not on
+   the vendor's text, and the DELAYF control polarity is not confirmed from
+   documentation. The behavioral models follow the same assumption, so
+   simulation cannot catch an error in it.
+7. Short frames cover only the top panel rows, because PANEL_CY is unsigned.
+   The bottom corners are covered at full size by full_frame and by the
+   sign symmetry of the trajectories.
+8. The clamp counters are gated by the eye state without the datapath
    latency, so at a state change they can be off by up to 34 samples.
-7. The testbench does not check the led outputs, the tristate of spi_miso,
+9. The testbench does not check the led outputs, the tristate of spi_miso,
    POSE_FRAME, FRAME_COUNT, or the sequence, alignment, watchdog and
-   schedule counters (they are printed only).
-8. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
-   drift in the row protocol model, no faults in the strip pipeline model),
-   and the two-line black limit is checked by the testbench only.
+   schedule counters (they are printed only). The gate-level run cannot
+   reset single domains, because synthesis turns the reset request nets
+   into constants.
+10. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
+    drift in the row protocol model, no faults in the strip pipeline model),
+    and the two-line black limit is checked by the testbench only.
+11. The interface timing budgets use assumed device and board figures,
+    marked as such in the interface manual, and placement estimates for the
+    internal delays.
+12. The requirements mention three PLLs; the design uses four, because the
+    panel clock needs a two-PLL cascade (specification, Clock domains and
+    reset). tx_r_clk is the pix_clk net, because the tool places one divider
+    per bridged edge clock.
