@@ -300,3 +300,13 @@ Restarted frame                     Row with a wrong index followed at once by r
 One-sided pix_clk reset             pix_clk reset alone after an odd number of frames: no mailbox is
                                     taken again after the reset.
 =================================== ===============================================================
+
+These are the top-level testbench cases watchdog_restart,
+mailbox_after_fault, schedule_upper_bound, frame_wrap, read_end,
+restarted_frame and reset_pix_odd_frames, in that order, all on the CI
+list. The testbench's synchronizers have a fixed delay, so watchdog_restart
+and read_end run the crossing at its usual delay and not at the extra cycle
+that a metastable bit can add. schedule_upper_bound delays rows by whole
+lines, so the new mailbox arrives a few hundred cycles into the line of
+output row 0 rather than in its first cycle. frame_wrap runs at the largest
+legal setting, V_ACTIVE + LEAD + 1 = HOST_ROWS - 1.

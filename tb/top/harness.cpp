@@ -173,6 +173,7 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     int rows = 88, lines = 96;
     DriftSettings drift;
     uint32_t seed = 1;
+    int hold = 0;
     for (size_t at = 2; at + 1 < size; at += 2) {
       double value = 0;
       if (!parse_number(words[at + 1], value)) return false;
@@ -183,10 +184,12 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       else if (words[at] == "period") drift.period_ms = value;
       else if (words[at] == "phase") drift.phase = value;
       else if (words[at] == "seed") seed = uint32_t(value);
+      else if (words[at] == "hold") hold = int(value);
       else return false;
     }
-    if (rows < 2 || rows > 2047 || lines <= rows || drift.period_ms <= 0) return false;
+    if (rows < 2 || rows > 2047 || lines < rows || drift.period_ms <= 0) return false;
     hosts[eye]->configure(rows, lines, drift, seed);
+    hosts[eye]->hold_words(hold);
     return true;
   }
   if (verb == "limit" && size == 3) return parse_time(words[1], words[2], limit_);
@@ -213,6 +216,39 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     double frames = 0;
     if (eye < 0 || !parse_number(words[2], frames)) return false;
     expect_video_[eye] = int(frames);
+    return true;
+  }
+  if (verb == "expect_shown" && size == 4 && words[2] == "host") {
+    const int eye = parse_eye(words[1]);
+    double frame = 0;
+    if (eye < 0 || !parse_number(words[3], frame)) return false;
+    expect_shown_[eye].push_back(int(frame));
+    return true;
+  }
+  if (verb == "expect_mailbox" && size >= 3) {
+    // expect_mailbox EYE STATE [fault KIND] [count_after K]
+    static const std::map<std::string, int> states{{"any", -1}, {"down", 0}, {"armed", 1}, {"up", 2}};
+    static const std::map<std::string, int> faults{
+        {"none", 0}, {"receiver", 1}, {"event", 2}, {"watchdog", 4}, {"schedule", 8}};
+    MailboxExpect expect;
+    expect.eye = parse_eye(words[1]);
+    if (expect.eye < 0 || !states.count(words[2])) return false;
+    expect.state = states.at(words[2]);
+    for (size_t at = 3; at < size; at += 2) {
+      if (at + 1 >= size) return false;
+      double value = 0;
+      if (words[at] == "fault" && faults.count(words[at + 1])) expect.fault = faults.at(words[at + 1]);
+      else if (words[at] == "count_after" && parse_number(words[at + 1], value)) expect.count_after = int(value);
+      else return false;
+    }
+    mailbox_expects_.push_back(expect);
+    return true;
+  }
+  if (verb == "expect_snapshot" && size == 4 && words[2] == "count_after") {
+    const int eye = parse_eye(words[1]);
+    double cycles = 0;
+    if (eye < 0 || !parse_number(words[3], cycles)) return false;
+    snapshot_expects_.push_back({eye, int(cycles)});
     return true;
   }
   if (verb == "flip" && size == 10) {
@@ -253,6 +289,7 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       {"read", {4, 40}},     {"gamma", {5, 5}},        {"color", {11, 11}},     {"pose", {4, 20}},
       {"commit", {3, 3}},    {"commit_at", {4, 4}},    {"limit_pose", {9, 9}},  {"link", {3, 5}},
       {"clock", {3, 5}},     {"rows", {3, 3}},         {"crc_error", {6, 6}},   {"late_row", {8, 8}},
+      {"wrong_index", {8, 8}}, {"restart", {6, 6}},
       {"render", {3, 8}},    {"ignore", {2, 2}},       {"care", {2, 2}},        {"check", {1, 1}},
       {"clear_counters", {1, 1}}, {"counters", {1, 1}}, {"end", {1, 1}},        {"start", {4, 4}},
       {"note", {2, 40}},     {"align", {3, 3}}};
@@ -261,7 +298,8 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
 
   // the forms that name an eye
   static const char* eye_verbs[] = {"gamma",     "color",    "pose",      "commit",   "commit_at", "limit_pose",
-                                    "link",      "clock",    "rows",      "crc_error", "late_row", "render", "start", "align"};
+                                    "link",      "clock",    "rows",      "crc_error", "late_row", "render", "start", "align",
+                                    "wrong_index", "restart"};
   for (const char* name : eye_verbs)
     if (verb == name && parse_eye(words[1]) < 0) return false;
   if (verb == "pose") {
@@ -780,6 +818,17 @@ int Harness::command(Time now, int64_t& first, int64_t& second) {
       number_at(words, 5, row);
       number_at(words, 7, lines);
       hosts[eye]->delay_row(int(frame), int(row), int(lines));
+    } else if (verb == "wrong_index") {
+      double frame = 0, row = 0, index = 0;
+      number_at(words, 3, frame);
+      number_at(words, 5, row);
+      number_at(words, 7, index);
+      hosts[eye]->send_index(int(frame), int(row), int(index));
+    } else if (verb == "restart") {
+      double frame = 0, row = 0;
+      number_at(words, 3, frame);
+      number_at(words, 5, row);
+      hosts[eye]->restart_after(int(frame), int(row));
     } else if (verb == "render") {
       size_t at = 2;
       bridge::Quat quat;
@@ -1168,7 +1217,49 @@ LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time
 
 // DUT and loopback events
 
-void Harness::row_load(int eye, Time now, int index, int n) { panels[eye]->row_load(now, index, n); }
+void Harness::row_load(int eye, Time now, int index, int n) {
+  panels[eye]->row_load(now, index, n);
+  last_snapshot_[eye] = now;
+
+  // a count seen on this very edge was paired with the previous snapshot, it belongs to this one
+  auto& [when, gap] = last_gap_[eye];
+  if (gap > 0 && std::llabs(when - now) <= pix_period / 2) {
+    if (--snapshot_gaps_[eye][gap] == 0) snapshot_gaps_[eye].erase(gap);
+    ++snapshot_gaps_[eye][1];
+    gap = 0;
+  }
+}
+
+void Harness::mailbox_taken(int eye, Time now, int state, int faults, int toggle, int idle) {
+  static const char* states[] = {"down", "armed", "up", "invalid"};
+  std::string causes;
+  static const char* names[] = {"receiver not up", "receiver event", "watchdog", "schedule"};
+  for (int bit = 0; bit < 4; ++bit)
+    if (faults & (1 << bit)) causes += std::string(causes.empty() ? "" : ", ") + names[bit];
+  report_note(now, "%s mailbox taken in state %s, toggle %d, watchdog idle %d cycles, fault %s", eye_name(eye),
+              states[state & 3], toggle, idle, causes.empty() ? "none" : causes.c_str());
+  mailboxes_[eye].push_back({now, state, faults, toggle, idle, -1});
+
+  // every mailbox belongs to a host row 0 that has just completed, never to an earlier one
+  const HostFrame* host = hosts[eye]->latest_row0_before(now);
+  if (!host || double(now - host->row0_end) > 0.25 * line_time())
+    report_error(now, "%s mailbox taken with no host row 0 completed in the quarter line before it", eye_name(eye));
+}
+
+void Harness::count_seen(int eye, Time now) {
+  // the snapshot register takes the count one cycle after the probe sees it
+  last_gap_[eye] = {now, 0};
+  if (last_snapshot_[eye] >= 0 && double(now - last_snapshot_[eye]) < line_time() + double(pix_period)) {
+    const int gap = int(std::llround(double(now - last_snapshot_[eye]) / double(pix_period))) + 1;
+    ++snapshot_gaps_[eye][gap];
+    last_gap_[eye] = {now, gap};
+  }
+  for (MailboxProbe& mailbox : mailboxes_[eye]) {
+    if (mailbox.count_after >= 0) continue;
+    mailbox.count_after = int(std::llround(double(now - mailbox.when) / double(pix_period)));
+    report_note(now, "%s count seen %d pix_clk cycles after the mailbox", eye_name(eye), mailbox.count_after);
+  }
+}
 
 void Harness::pin(int number, Time now, int value) {
   if (number >= pin_reset) return;
@@ -1353,6 +1444,9 @@ int Harness::finish(Time now) {
     if (panel.video_frames < expect_video_[eye] || (expect_video_[eye] > 0 && panel.rows_exact == 0))
       report_error(now, "%s panel showed %lld video frames, the case needs %d", eye_name(eye),
                    (long long)panel.video_frames, expect_video_[eye]);
+    for (int frame : expect_shown_[eye])
+      if (!panel.shown_hosts.count(frame))
+        report_error(now, "%s panel never showed host frame %d from its row 0", eye_name(eye), frame);
     if (expect_strip_[eye] == 1 && panel.strip_high != 0)
       report_error(now, "%s: the model clamps %lld samples where the case expects none", eye_name(eye),
                    (long long)panel.strip_high);
@@ -1367,6 +1461,37 @@ int Harness::finish(Time now) {
         report_error(now, "%s host echo compared too little", eye_name(eye));
     }
   }
+
+  static const char* state_names[] = {"down", "armed", "up"};
+  for (const MailboxExpect& expect : mailbox_expects_) {
+    bool found = false;
+    for (const MailboxProbe& mailbox : mailboxes_[expect.eye]) {
+      if (expect.state >= 0 && mailbox.state != expect.state) continue;
+      if (expect.fault == 0 && mailbox.faults != 0) continue;
+      if (expect.fault > 0 && !(mailbox.faults & expect.fault)) continue;
+      if (expect.count_after >= 0 && mailbox.count_after != expect.count_after) continue;
+      found = true;
+    }
+    if (!found)
+      report_error(now, "%s: no mailbox taken in state %s with fault mask %d and the count seen %d cycles later",
+                   eye_name(expect.eye), expect.state < 0 ? "any" : state_names[expect.state], expect.fault,
+                   expect.count_after);
+  }
+
+  for (int eye = 0; eye < eyes; ++eye) {
+    if (snapshot_gaps_[eye].empty()) continue;
+    std::string closest;
+    int listed = 0;
+    for (const auto& [cycles, rows] : snapshot_gaps_[eye]) {
+      if (listed++ == 8) break;
+      closest += " " + std::to_string(cycles) + " (" + std::to_string(rows) + ")";
+    }
+    report_note(now, "%s: cycles from a row snapshot to the count it missed, closest (rows):%s", eye_name(eye),
+                closest.c_str());
+  }
+  for (const auto& [eye, cycles] : snapshot_expects_)
+    if (!snapshot_gaps_[eye].count(cycles))
+      report_error(now, "%s: no row snapshot missed a count by exactly %d pix_clk cycles", eye_name(eye), cycles);
 
   const int total = error_count();
   std::printf("%s: %s, %d errors, %.3f ms simulated\n", case_name_.c_str(), total ? "FAIL" : "PASS", total,
@@ -1402,6 +1527,12 @@ void tb_row_load(int eye, long long now, int index, int count) {
 }
 
 void tb_frame_start(int eye, long long now) { tb::Harness::get().frame_start(eye, now); }
+
+void tb_mailbox(int eye, long long now, int state, int faults, int toggle, int idle) {
+  tb::Harness::get().mailbox_taken(eye, now, state, faults, toggle, idle);
+}
+
+void tb_count(int eye, long long now) { tb::Harness::get().count_seen(eye, now); }
 
 void tb_pin(int pin, long long now, int value) { tb::Harness::get().pin(pin, now, value); }
 

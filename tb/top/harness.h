@@ -160,6 +160,7 @@ struct SentRow {
   Time start = 0;
   Time end = 0;
   bool corrupt = false;
+  bool out_of_sequence = false;
 };
 
 struct HostFrame {
@@ -201,6 +202,9 @@ class HostLink {
   void set_render(const bridge::Quat& render) { render_ = render; }
   void corrupt_crc(int frame, int row) { crc_errors_[{frame, row}] = true; }
   void delay_row(int frame, int row, int lines) { late_rows_[{frame, row}] = lines; }
+  void send_index(int frame, int row, int index) { sent_indexes_[{frame, row}] = index; }
+  void restart_after(int frame, int row) { restarts_[{frame, row}] = true; }
+  void hold_words(int words) { hold_words_ = words; }
   void keep_words() { keep_words_ = true; }
   bool planted_crc(int row) const {
     for (const auto& [key, flag] : crc_errors_)
@@ -259,9 +263,15 @@ class HostLink {
   int open_outage_ = -1;
   int rows_gap_ = -1;
   int late_open_ = -1;
+  bool restart_pending_ = false;
+  bool restart_cuts_frame_ = false;
+  int hold_words_ = 0;
+  bool line_out_of_sequence_ = false;
 
   std::map<std::pair<int, int>, bool> crc_errors_;
   std::map<std::pair<int, int>, int> late_rows_;
+  std::map<std::pair<int, int>, int> sent_indexes_;
+  std::map<std::pair<int, int>, bool> restarts_;
   std::map<int, HostFrame> frames_;
   std::deque<SentRow> sent_;
   std::vector<Disturbance> disturbances_;
@@ -349,6 +359,7 @@ class PanelChecker {
   int64_t rows_exact = 0, rows_black = 0, rows_mixed = 0, rows_skipped = 0, rows_failed = 0;
   int64_t words_decoded = 0;
   bool relax_lead = false;
+  std::set<int> shown_hosts;  // host frames whose row 0 went out as video
 
  private:
   void load_timing(Time now);
@@ -464,6 +475,8 @@ class Harness {
   void link_decoded(int link, Time now, uint64_t word, int clock_slots, Time period, bool valid);
   void row_load(int eye, Time now, int index, int n);
   void frame_start(int eye, Time now);
+  void mailbox_taken(int eye, Time now, int state, int faults, int toggle, int idle);
+  void count_seen(int eye, Time now);
   void pin(int pin, Time now, int value);
   int finish(Time now);
 
@@ -563,6 +576,31 @@ class Harness {
   std::array<int, eyes> open_disable_{-1, -1};
   std::array<int, eyes> expect_strip_{};
   std::array<int, eyes> expect_video_{1, 1};
+  std::array<std::vector<int>, eyes> expect_shown_;
+
+  // mailboxes taken by the eye, from the probe, and the conditions a case requires of one
+  struct MailboxProbe {
+    Time when = 0;
+    int state = 0;
+    int faults = 0;
+    int toggle = 0;
+    int idle = 0;
+    int count_after = -1;
+  };
+  struct MailboxExpect {
+    int eye = 0;
+    int state = -1;
+    int fault = -1;
+    int count_after = -1;
+  };
+  std::array<std::vector<MailboxProbe>, eyes> mailboxes_;
+
+  // cycles from each row snapshot of n to the next count change reaching the snapshot register
+  std::array<Time, eyes> last_snapshot_{-1, -1};
+  std::array<std::pair<Time, int>, eyes> last_gap_{};
+  std::array<std::map<int, int>, eyes> snapshot_gaps_;
+  std::vector<std::pair<int, int>> snapshot_expects_;
+  std::vector<MailboxExpect> mailbox_expects_;
   std::array<bool, eyes> counters_read_{};
   std::array<Time, eyes> vsync_rise_{};
   std::array<std::vector<std::pair<Time, int>>, eyes> panel_reset_changes_;

@@ -113,7 +113,15 @@ void HostLink::begin_frame() {
 void HostLink::begin_line(Time now) {
   line_row_ = -1;
   line_vsync_ = false;
+  line_out_of_sequence_ = false;
 
+  if (restart_pending_) {
+    restart_pending_ = false;
+    restart_line_ = 0;
+    // a restart is a new frame for sure, only the frame it cuts short is lost
+    if (restart_cuts_frame_)
+      disturbances_.push_back({"frame restarted", now - 1, now, now - Time(2 * line_time()), now - 1});
+  }
   if (restart_line_ >= 0) {
     // a new host frame, entered part way through
     if (begun_) ++frame_number_;
@@ -154,13 +162,34 @@ void HostLink::begin_line(Time now) {
   }
 
   const HostFrame& frame = frames_.at(frame_number_);
-  row_words_ = bridge::host_row_words(*frame.source, row, frame.frame_bit, frame.render);
+  int index = row;
+  auto misplaced = sent_indexes_.find({frame_number_, row});
+  if (misplaced != sent_indexes_.end()) {
+    // another row of the same frame in this row's place, its header and CRC intact
+    index = misplaced->second;
+    line_out_of_sequence_ = true;
+    disturbances_.push_back({"row index out of sequence", now, now, now - Time(line_time()), -1});
+  }
+  row_words_ = bridge::host_row_words(*frame.source, index, frame.frame_bit, frame.render);
   if (crc_errors_.count({frame_number_, row})) row_words_.back() ^= 1;
   line_row_ = row;
+  if (restarts_.count({frame_number_, row})) {
+    restart_pending_ = true;
+    restart_cuts_frame_ = row < rows_ - 1;
+  }
 }
 
 void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
   period = period_at(now);
+
+  // idle words before the first line, to set the host's phase against the panel
+  if (hold_words_ > 0 && started_ && !begun_) {
+    --hold_words_;
+    word = 0;
+    mode = clock_running | data_on;
+    if (keep_words_) recent_words_.push_back({now, 0});
+    return;
+  }
   if (word_ == 0) begin_line(now);
 
   const int count = int(row_words_.size());
@@ -179,6 +208,7 @@ void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
       current_row_.row = line_row_;
       current_row_.start = now;
       current_row_.corrupt = crc_errors_.count({frame_number_, line_row_}) != 0;
+      current_row_.out_of_sequence = line_out_of_sequence_;
       row_open_ = true;
     }
     if (!(clock_ && data_)) row_open_ = false;
@@ -239,7 +269,7 @@ int HostLink::rows_complete(int frame, Time when) const {
   int count = 0;
   for (const SentRow& row : sent_) {
     if (row.frame != frame || row.end > when) continue;
-    if (row.row != count || row.corrupt) break;
+    if (row.row != count || row.corrupt || row.out_of_sequence) break;
     ++count;
   }
   return count;

@@ -117,7 +117,9 @@ void PanelChecker::word(Time now, uint64_t word, int clock_slots, Time period, b
   // vertical timing
   if (vs && !previous_vs_) {
     if (frame_locked_ && h != 0) timing_error(now, "vsync rise at clock", h, 0);
-    if (frame_locked_ && rows_since_vs_ != v_active && (frame_.mode == mode_video || rows_since_vs_ > v_active))
+    // a frame that has gone black may be cut short by a relock
+    if (frame_locked_ && rows_since_vs_ != v_active &&
+        ((frame_.mode == mode_video && !frame_.black_seen) || rows_since_vs_ > v_active))
       timing_error(now, "active rows in frame", rows_since_vs_, v_active);
     close_frame();
     frame_locked_ = line_locked_ && h == 0;
@@ -437,7 +439,10 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
 
   // a frame whose row 0 went out as video started in the up state
   if (v == 0 && chosen.mismatches == 0) {
-    if (chosen.video_all) ++frames_shown_low;
+    if (chosen.video_all) {
+      ++frames_shown_low;
+      shown_hosts.insert(host->number);
+    }
     if (chosen.video_all || !all_exact) ++frames_shown_high;
   }
 

@@ -1,7 +1,10 @@
 `timescale 1ps / 1ps
 
+// the netlist build binds only the row and frame probes, so the mailbox
+// and count probes are left out when it sets the probe paths
 `ifndef PROBE_LEFT
 `define PROBE_LEFT dut.core.eye_left.control
+`define PROBE_EVENTS
 `endif
 `ifndef PROBE_RIGHT
 `define PROBE_RIGHT dut.core.eye_right.control
@@ -15,6 +18,9 @@ module tb_bridge;
   import "DPI-C" function void tb_spi_miso(input int index, input int value, input longint last_rise);
   import "DPI-C" function void tb_row_load(input int eye, input longint now, input int index, input int count);
   import "DPI-C" function void tb_frame_start(input int eye, input longint now);
+  import "DPI-C" function void tb_mailbox(input int eye, input longint now, input int state, input int faults,
+                                          input int toggle, input int idle);
+  import "DPI-C" function void tb_count(input int eye, input longint now);
   import "DPI-C" function void tb_pin(input int pin, input longint now, input int value);
   import "DPI-C" function int tb_finish(input longint now);
 
@@ -139,6 +145,27 @@ module tb_bridge;
 
   always @(posedge `PROBE_LEFT.frame_start) tb_frame_start(0, $time);
   always @(posedge `PROBE_RIGHT.frame_start) tb_frame_start(1, $time);
+
+`ifdef PROBE_EVENTS
+  // mailbox and count probes, taken on the pix_clk edge that ends the cycle
+  always @(posedge `PROBE_LEFT.clk) begin
+    if (`PROBE_LEFT.event_accept)
+      tb_mailbox(0, $time, int'(`PROBE_LEFT.state),
+                 int'({`PROBE_LEFT.schedule_fault, `PROBE_LEFT.watchdog_trip, `PROBE_LEFT.event_fault,
+                       !`PROBE_LEFT.receiver_up}),
+                 int'(`PROBE_LEFT.mailbox_receive.synced), int'(`PROBE_LEFT.idle_cycles));
+    if (`PROBE_LEFT.row_count != `PROBE_LEFT.row_count_last) tb_count(0, $time);
+  end
+
+  always @(posedge `PROBE_RIGHT.clk) begin
+    if (`PROBE_RIGHT.event_accept)
+      tb_mailbox(1, $time, int'(`PROBE_RIGHT.state),
+                 int'({`PROBE_RIGHT.schedule_fault, `PROBE_RIGHT.watchdog_trip, `PROBE_RIGHT.event_fault,
+                       !`PROBE_RIGHT.receiver_up}),
+                 int'(`PROBE_RIGHT.mailbox_receive.synced), int'(`PROBE_RIGHT.idle_cycles));
+    if (`PROBE_RIGHT.row_count != `PROBE_RIGHT.row_count_last) tb_count(1, $time);
+  end
+`endif
 `endif
 
   // panel links
