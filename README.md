@@ -49,31 +49,31 @@ product and may be a link to a cache folder.
 ## Status
 
 Figures below come from the run records in runs/, each of which names its
-commit; the CI figures from commit ce4ab78 on a clean clone.
+commit, and the CI figures from a clean clone of commit 4f110f6.
 
 Met:
 
-- CI passes on a clean clone in about 7.5 minutes: lint, 80 model unit
-  tests, the setup check, 13 testbench cases, synthesis and packing, and 5
-  of 5 planted faults caught (3 in the RTL, 1 in the constraints, 1 in the
-  device settings).
-- The RTL matches the reference model bit for bit on short frames in all 13
+- CI passes on a clean clone: lint, 80 model unit tests, the setup check,
+  20 testbench cases, synthesis and packing, and 5 of 5 planted faults
+  caught (3 in the RTL, 1 in the constraints, 1 in the device settings).
+- The RTL matches the reference model bit for bit on short frames in all 20
   CI cases, on both eyes at the full pixel rate with drifting host clocks,
   including rotation at the coverage limits, samples beyond them, a link
   pulled at three panel phases, a late row, a CRC error, stopped rows and a
-  stopped clock, a reset of each domain alone and pose commits around the
-  frame-start copy.
-- Full-size frames: five frames per eye at the reset timing, every row exact,
-  at 90.0 Hz with two pixels per clock on each eye (runs/full_frame.md).
+  stopped clock, a reset of each domain alone, pose commits around the
+  frame-start copy, and one case for each counterexample of the Murphi
+  models.
+- Full-size frames: five frames per eye at the reset timing, every row
+  exact, at 90.0 Hz with two pixels per clock on each eye
+  (runs/full_frame.md).
 - The model keeps every sample within 0.0197 pixel of double precision for
   the release and 0.0457 for the upgrade (bar 1/16), with no clamped sample
   at the limits for LEAD 47 to 52 (release) and 48 to 51 (upgrade)
   (runs/model_analysis.md).
 - Both Murphi models pass, each under two minutes, and nine variants with
   one rule broken each fail (runs/murphi_models.md).
-- Every unit meets its out-of-context clock, 96 MHz on pix_clk and 93 MHz
-  on the receiver clock, except tx_path, which has no record
-  (runs/ooc_units.md).
+- Every unit but tx_path meets its out-of-context clock, 96 MHz on pix_clk
+  and 93 MHz on the receiver clock (runs/ooc_units.md).
 - Line coverage of the RTL under the CI cases is 97.6% (bar 90%), the
   nominal case passes on the synthesized netlist, and the four-state run
   shows no unknown output after reset (runs/release_checks.md).
