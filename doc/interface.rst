@@ -215,8 +215,8 @@ Interface timing budgets
 
 Figures marked (assumed) are not given by this design and must be
 confirmed against the board and the connected devices. The internal delays
-come from the place-and-route estimate of the run record First full place
-and route and are replaced by routed figures once the design routes.
+come from the place-and-route estimate of the run record Full place and
+route and are replaced by routed figures in a later revision.
 
 Host link input, per data pair, at 487.87 Mb/s (bit time 2.050 ns):
 
