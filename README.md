@@ -74,7 +74,7 @@ Met:
   one rule broken each fail (run record Murphi models of the strip row protocol).
 - Every unit but tx_path meets its out-of-context clock, 96 MHz on pix_clk
   and 93 MHz on the receiver clock (run record Out-of-context unit timing).
-- Line coverage of the RTL under the CI cases is 97.6% (bar 90%), the
+- Line coverage of the RTL under the 20 CI cases is 97.9% (bar 90%), the
   nominal case passes on the synthesized netlist, and the four-state run
   shows no unknown output after reset (run record Four-state run, gate-level smoke and coverage).
 - Every port has its pin and I/O standard (Pin and bank plan), and all four

@@ -51,9 +51,21 @@ because synthesis turns the reset request nets into constants.
 ## Line coverage
 
 `make coverage` builds the testbench with Verilator line coverage and runs
-the CI cases. On commit ba0d003 all 13 cases ended with their expected
-verdicts and the RTL under rtl/ reached 97.6% of its lines (1142 of 1170),
-against the bar of 90%. The lowest files are strip_eye (91.0%), rx_link
-(95.7%), eye_control and control_regs (98.3%). The uncovered lines include
-the left-edge column clamp, lane 1's column window clamp and the broken-row
-path of the receiver. A planted bar of 50% coverage as input is rejected.
+the CI cases. The first run, on commit ba0d003 with 13 cases, reached 97.6%
+of the lines under rtl/ (1142 of 1170). On commit 9c7528d, with the 20 CI
+cases, every case ended with its expected verdict in 466 s and coverage
+reached 97.9% (1147 of 1172), against the bar of 90%:
+
+| File | Lines | Covered |
+|---|---|---|
+| rtl/strip/strip_eye.sv | 167 | 91.0% |
+| rtl/rx/rx_link.sv | 141 | 97.9% |
+| rtl/panel/eye_control.sv | 121 | 98.3% |
+| rtl/regs/control_regs.sv | 229 | 98.3% |
+| rtl/warp/row_setup.sv | 181 | 99.4% |
+| every other file | | 100% |
+
+The uncovered lines include the left-edge column clamp, lane 1's column
+window clamp and the broken-row path of the receiver. The target also fails
+when a case deviates from its expected verdict, and its coverage check
+rejects a planted figure below the bar.
