@@ -82,10 +82,14 @@ Met:
 
 ## Known issues
 
-1. Place and route of the whole design does not yet meet timing on every
-   clock, and the committed flow settings have not been run on four seeds.
-   See the run record Full place and route for the figures, the cause and
-   what was changed.
+1. Place and route does not close on the committed flow: none of four seeds
+   of the current netlist finished routing in the time of the run, although
+   their placement estimates met every clock but pix_clk on seed 3. An
+   earlier netlist routed on one placement and met every clock (pix_clk
+   96.3 MHz against 71.29, no hold violation, every crossing within its
+   bound). Routability is marginal because of the density around the EBR
+   and DSP rows (run record Full place and route, with the changes planned
+   for the next run).
 2. The upgrade's headroom is not built in: the release reads all three
    planes at one position per lane, so per-plane read addresses would grow
    the strip reader by about 23%, and the chromatic scale would grow each
@@ -95,7 +99,8 @@ Met:
    automatic per-lane eye search.
 4. tx_path has no reproducible out-of-context timing record: the static
    placer does not finish on its pix_clk-only configuration.
-5. The bitstream is not built, because no routed run meets timing.
+5. The bitstream of the current design is not built, because no run of the
+   committed flow has routed.
 6. The bit order of IDDR71B and ODDR71B (D0 and Q0 as the first bit on the
    wire) rests on the tool's pin mapping and one public measurement, not on
    the vendor's text, and the DELAYF control polarity is not confirmed from
