@@ -215,8 +215,7 @@ Interface timing budgets
 
 Figures marked (assumed) are not given by this design and must be
 confirmed against the board and the connected devices. The internal delays
-come from the place-and-route estimate of the run record Full place and
-route and are replaced by routed figures in a later revision.
+are the routed figures of run 4 in the run record Full place and route.
 
 Host link input, per data pair, at 487.87 Mb/s (bit time 2.050 ns):
 
@@ -255,17 +254,17 @@ edge of spi_sck and MISO is launched on the falling edge:
 ======================================================== ============
 Item                                                     Budget
 ======================================================== ============
-MISO: falling spi_sck to MISO at the pin, estimate       4.3 ns plus
+MISO: falling spi_sck to MISO at the pin, routed         4.05 ns plus
                                                          buffers
 input and output buffers and clock input (assumed)       6.0 ns
 board delay both ways (assumed)                          2.0 ns
 controller setup time (assumed)                          5.0 ns
-total against the half period of 20 ns                   17.3 ns
-MOSI: pin to first flop, estimate                        6.9 ns
+total against the half period of 20 ns                   17.05 ns
+MOSI: pin to first flop, routed                          6.46 ns
 MOSI setup window needed from the controller (assumed)   8.0 ns
 ======================================================== ============
 
-At 25 MHz the MISO path leaves 2.7 ns of the half period, so a controller
-with more than 7.7 ns of setup time must read MISO at a lower clock.
+At 25 MHz the MISO path leaves 2.95 ns of the half period, so a controller
+with more than 7.95 ns of setup time must read MISO at a lower clock.
 osc_clk, reset_n and the sideband outputs have no timing relation to
 another device beyond their synchronizers.

@@ -120,8 +120,8 @@ Met:
     drift in the row protocol model, no faults in the strip pipeline model),
     and the two-line black limit is checked by the testbench only.
 11. The interface timing budgets use assumed device and board figures,
-    marked as such in the interface manual, and placement estimates for the
-    internal delays.
+    marked as such in the interface manual, and the internal delays of the
+    earlier netlist's routed run.
 12. The requirements mention three PLLs; the design uses four, because the
     panel clock needs a two-PLL cascade (specification, Clock domains and
     reset). tx_r_clk is the pix_clk net, because the tool places one divider
