@@ -183,3 +183,16 @@ mutant-build:
 
 mutant-sim:
 	$(MAKE) -C tb/top cases JOBS=4
+
+# every full-size run of a release, from a clean checkout
+.PHONY: release
+
+release:
+	$(MAKE) model
+	model/analysis.sh
+	$(MAKE) -C tb/top long_cases
+	$(MAKE) pnr-seeds
+	$(MAKE) bit
+	$(MAKE) coverage
+	$(MAKE) gate-smoke
+	$(MAKE) fourstate

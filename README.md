@@ -40,7 +40,8 @@ device settings against their generator and the specification, runs the CI
 testbench cases, synthesizes and packs the whole design, and runs the
 mutation check. It prints one verdict per stage and `ci: N passed, N failed`.
 
-Targets outside CI: `make model` (Murphi, needs rumur), `make pnr` and
+`make release` runs every full-size check of a release in turn. Its parts
+are also targets of their own: `make model` (Murphi, needs rumur), `make pnr` and
 `make pnr-seeds` (place and route on the committed seed and three others),
 `make bit`, `make fourstate`, `make gate-smoke`, `make coverage`,
 `make -C tb/top long_cases` and `model/analysis.sh`. `build/` holds every
