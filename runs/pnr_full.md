@@ -46,14 +46,15 @@ critical pix_clk path of run 4 was the schedule compare of eye_control
 `make pnr-seeds` runs the committed flow (analytical placer, router1) on
 the committed seed 1 and on seeds 2, 3 and 4 side by side, on the netlist of
 commit cf1e611 (the RTL of 4f110f6 is the same). Each seed placed with these
-estimates, and none had finished routing when this record was written:
+estimates. None had finished routing when the runs were stopped, and the
+counts of unrouted arcs had not fallen over the last ten minutes:
 
-| Seed | pix_clk after placement | rx_l_clk | rx_r_clk | Routing at the time of writing |
+| Seed | pix_clk after placement | rx_l_clk | rx_r_clk | Routing when stopped |
 |---|---|---|---|---|
-| 1 (committed) | 73.37 MHz | 110.90 MHz | 112.45 MHz | 85,373 arcs of 116,401 left after 1907 s |
-| 2 | 72.51 MHz | 99.80 MHz | 115.70 MHz | 98,417 arcs of 116,401 left after 1977 s |
-| 3 | 69.88 MHz (fails) | 106.33 MHz | 107.75 MHz | 91,105 arcs of 116,401 left after 2020 s |
-| 4 | 72.18 MHz | 89.26 MHz | 89.49 MHz | 83,763 arcs of 116,401 left after 1973 s |
+| 1 (committed) | 73.37 MHz | 110.90 MHz | 112.45 MHz | 85,744 arcs of 116,401 left after 2594 s |
+| 2 | 72.51 MHz | 99.80 MHz | 115.70 MHz | 98,349 arcs of 116,401 left after 2262 s |
+| 3 | 69.88 MHz (fails) | 106.33 MHz | 107.75 MHz | 91,154 arcs of 116,401 left after 2464 s |
+| 4 | 72.18 MHz | 89.26 MHz | 89.49 MHz | 83,642 arcs of 116,401 left after 2497 s |
 
 The number of unrouted arcs falls as slowly as in run 1, so routability
 of this design under this tool is marginal: run 4 routed on one placement
