@@ -328,22 +328,15 @@ module strip_eye
   for (genvar plane = 0; plane < PLANES; plane++) begin : planes
     for (genvar row_parity = 0; row_parity < 2; row_parity++) begin : rows
       for (genvar word_parity = 0; word_parity < 2; word_parity++) begin : words
-        logic [31:0] storage [BANK_WORDS];
-        logic [31:0] read_word, read_held;
-
-        initial for (int index = 0; index < BANK_WORDS; index++) storage[index] = '0;
-
-        always_ff @(posedge wr_clk) begin
-          if (write_enable && write_bank == {1'(row_parity), 1'(word_parity)})
-            storage[write_address] <= write_data[plane];
-        end
-
-        always_ff @(posedge clk) begin
-          read_word <= storage[read_address[row_parity][word_parity]];
-          read_held <= read_word;
-        end
-
-        assign bank_data[plane][row_parity][word_parity] = read_held;
+        strip_bank bank (
+          .wr_clk,
+          .wr_en(write_enable && write_bank == {1'(row_parity), 1'(word_parity)}),
+          .wr_addr(write_address),
+          .wr_data(write_data[plane]),
+          .rd_clk(clk),
+          .rd_addr(read_address[row_parity][word_parity]),
+          .rd_data(bank_data[plane][row_parity][word_parity])
+        );
       end
     end
   end
