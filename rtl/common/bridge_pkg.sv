@@ -61,4 +61,20 @@ package bridge_pkg;
     logic signed [35:0] dw;
   } row_record_t;
 
+  // receiver eye search, pix_clk side controls
+  typedef struct packed {
+    logic use_deskew;    // taps from DESKEW_LOW and DESKEW_HIGH, no sweep
+    logic sweep_toggle;  // changes once for every sweep request
+  } eye_search_control_t;
+
+  // receiver eye search results, rx clock domain, stable between changes of update_toggle
+  typedef struct packed {
+    logic [7:0][6:0] taps;
+    logic [7:0][6:0] widths;
+    logic [7:0]      found;
+    logic [1:0]      phase;
+    logic [7:0]      sweeps;
+    logic            update_toggle;
+  } eye_search_status_t;
+
 endpackage
