@@ -20,6 +20,23 @@ package bridge_pkg;
     logic signed [31:0] z;
   } quat_t;
 
+  // plane offsets against green, 1/64 pixel, saturated to +/-128 across and +/-80 down
+  typedef struct packed {
+    logic signed [8:0] red_x;
+    logic signed [8:0] red_y;
+    logic signed [8:0] blue_x;
+    logic signed [8:0] blue_y;
+  } plane_offsets_t;
+
+  // sample position of one plane, s14.6
+  typedef struct packed {
+    logic signed [20:0] x;
+    logic signed [20:0] y;
+  } position_t;
+
+  // index 0 red, 1 green, 2 blue
+  typedef position_t [2:0] plane_positions_t;
+
   // frame parameters of one eye, copied to the active buffer at frame start
   typedef struct packed {
     quat_t start_pose;
@@ -33,6 +50,7 @@ package bridge_pkg;
     logic [23:0] source_cy;
     logic [23:0] row_time_step;
     logic signed [8:0][13:0] color;
+    plane_offsets_t offsets;
   } eye_params_t;
 
   // live registers shared by both eyes

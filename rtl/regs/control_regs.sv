@@ -390,7 +390,7 @@ module control_regs
     // same order as eye_params_t
     assign params = {active_start, active_end, active_render,
                      active_values[0], active_values[1], active_values[2], active_values[3],
-                     active_values[4], active_values[5], active_values[6], active_color};
+                     active_values[4], active_values[5], active_values[6], active_color, 36'd0};
 
   end
 
