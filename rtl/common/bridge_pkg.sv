@@ -77,6 +77,7 @@ package bridge_pkg;
     logic signed [35:0] dx;
     logic signed [35:0] dy;
     logic signed [35:0] dw;
+    logic signed [7:0][15:0] spare;
   } row_record_t;
 
   // receiver eye search, pix_clk side controls

@@ -334,6 +334,7 @@ module row_setup
     record.dx = stored(REG_M00) <<< 1;
     record.dy = stored(REG_K10) <<< 1;
     record.dw = stored(REG_K20) >>> 1;
+    record.spare = '0;
   end
 
   always_ff @(posedge clk) begin
