@@ -7,6 +7,7 @@
 #include <cstdlib>
 #include <limits>
 #include <string>
+#include <thread>
 #include <vector>
 
 using namespace bridge;
@@ -90,6 +91,24 @@ std::vector<Trajectory> trajectories(const Rates& limit, const std::vector<QuatD
   return out;
 }
 
+// static plane offsets, 1/64 pixel; each plane meets every axis direction at its limit
+struct OffsetSet {
+  const char* name;
+  PlaneOffsets offsets;
+};
+
+const std::vector<OffsetSet> offset_sets{
+    {"no static offsets", {0, 0, 0, 0}},
+    {"red +2.0 x, blue -2.0 x", {offset_limit_x, 0, -offset_limit_x, 0}},
+    {"red -2.0 x, blue +2.0 x", {-offset_limit_x, 0, offset_limit_x, 0}},
+    {"red +1.25 y, blue -1.25 y", {0, offset_limit_y, 0, -offset_limit_y}},
+    {"red -1.25 y, blue +1.25 y", {0, -offset_limit_y, 0, offset_limit_y}},
+};
+
+// outside the register range, to show why the vertical limit is 1.25 pixels
+const OffsetSet vertical_two{"red +2.0 y, blue -2.0 y, unsaturated", {0, 128, 0, -128}};
+const char* const vertical_free_name = "chromatic only, vertical sum unsaturated";
+
 constexpr int histogram_offset = 256;
 constexpr int histogram_size = 768;
 
@@ -97,13 +116,17 @@ struct Worst {
   double value = 0;
   std::string where;
 
-  void take(double candidate, const char* plane, const Trajectory& t, int v, int u) {
+  void take(double candidate, const char* plane, const char* set, const Trajectory& t, int v, int u) {
     if (candidate <= value) return;
     value = candidate;
-    char text[160];
-    std::snprintf(text, sizeof text, "%s plane, rates %+.0f %+.0f %+.0f, error %+.0f ms, row %d, column %d", plane,
-                  t.rates.pitch, t.rates.yaw, t.rates.roll, t.prediction_error * 1e3, v, u);
+    char text[240];
+    std::snprintf(text, sizeof text, "%s plane, %s, rates %+.0f %+.0f %+.0f, error %+.0f ms, row %d, column %d", plane,
+                  set, t.rates.pitch, t.rates.yaw, t.rates.roll, t.prediction_error * 1e3, v, u);
     where = text;
+  }
+
+  void merge(const Worst& other) {
+    if (other.value > value) *this = other;
   }
 };
 
@@ -112,11 +135,9 @@ struct Stats {
   Worst error;
   Worst error_x;
   Worst error_y;
-  Worst lane0_error;
   Worst unrounded;
   Worst sharing;
-  Worst chroma_scaling;
-  Worst chroma_weighted;
+  Worst offset_line;
   int64_t sharing_clamps = 0;
   double ideal_low = std::numeric_limits<double>::infinity();
   double ideal_high = -std::numeric_limits<double>::infinity();
@@ -126,7 +147,33 @@ struct Stats {
   std::vector<int64_t> column_histogram = std::vector<int64_t>(histogram_size, 0);
   int64_t column_clamps = 0;
   int64_t image_clamps = 0;
-  int64_t direct_clamps[3] = {0, 0, 0};  // n = v + lead - 1, v + lead, v + lead + 1
+  int64_t lane_clamps[3] = {0, 0, 0};   // lane samples, n = v + lead - 1, v + lead, v + lead + 1
+  int64_t plane_clamps[3] = {0, 0, 0};  // plane samples, the same three
+
+  void merge(const Stats& other) {
+    samples += other.samples;
+    error.merge(other.error);
+    error_x.merge(other.error_x);
+    error_y.merge(other.error_y);
+    unrounded.merge(other.unrounded);
+    sharing.merge(other.sharing);
+    offset_line.merge(other.offset_line);
+    sharing_clamps += other.sharing_clamps;
+    ideal_low = std::min(ideal_low, other.ideal_low);
+    ideal_high = std::max(ideal_high, other.ideal_high);
+    fixed_low = std::min(fixed_low, other.fixed_low);
+    fixed_high = std::max(fixed_high, other.fixed_high);
+    for (int index = 0; index < histogram_size; ++index) {
+      histogram[index] += other.histogram[index];
+      column_histogram[index] += other.column_histogram[index];
+    }
+    column_clamps += other.column_clamps;
+    image_clamps += other.image_clamps;
+    for (int side = 0; side < 3; ++side) {
+      lane_clamps[side] += other.lane_clamps[side];
+      plane_clamps[side] += other.plane_clamps[side];
+    }
+  }
 };
 
 int image_row(int y6) {
@@ -145,104 +192,208 @@ int lane1_fraction(int x6) {
   return (x6 >> 6) >= source_columns - 1 ? 64 : (x6 & 63);
 }
 
-// one plane of one cycle: both lanes against their ideal positions
-void account(Stats& stats, const char* plane, const Trajectory& t, int v, int k, const Position& lane0,
-             const Position& lane1, const PointD& ideal0, const PointD& ideal1, int lead) {
+using Planes = std::array<Position, 3>;
+using Ideals = std::array<PointD, 3>;
+
+const char* const plane_names[3] = {"red", "green", "blue"};
+
+// one lane sample pair with its three planes, against their ideal positions
+void account(Stats& stats, const char* set, const Trajectory& t, int v, int k, const Planes& lane0, const Planes& lane1,
+             const Ideals& ideal0, const Ideals& ideal1, int lead) {
   stats.samples += 2;
+  const PlaneSamples samples = edge_handle_planes(lane0, lane1, v + lead, host_rows);
 
-  // positions used at the nominal n
-  const LanePair pair = edge_handle(lane0, lane1, v + lead, host_rows);
-  const double x0 = (64.0 * pair.lane0.xi + pair.lane0.fx) / 64;
-  const double y0 = (64.0 * pair.lane0.yi + pair.lane0.fy) / 64;
-  const double x1 = (64.0 * pair.lane1.xi + pair.lane1.fx) / 64;
-  const double y1 = (64.0 * pair.lane1.yi + pair.lane1.fy) / 64;
-  stats.error.take(std::hypot(x0 - ideal0.x, y0 - ideal0.y), plane, t, v, 2 * k);
-  stats.error.take(std::hypot(x1 - ideal1.x, y1 - ideal1.y), plane, t, v, 2 * k + 1);
-  stats.error_x.take(std::max(std::fabs(x0 - ideal0.x), std::fabs(x1 - ideal1.x)), plane, t, v, 2 * k);
-  stats.error_y.take(std::max(std::fabs(y0 - ideal0.y), std::fabs(y1 - ideal1.y)), plane, t, v, 2 * k);
-  stats.lane0_error.take(std::hypot(x0 - ideal0.x, y0 - ideal0.y), plane, t, v, 2 * k);
-  stats.unrounded.take(std::hypot(lane0.x8 / 256.0 - ideal0.x, lane0.y8 / 256.0 - ideal0.y), plane, t, v, 2 * k);
-  stats.unrounded.take(std::hypot(lane1.x8 / 256.0 - ideal1.x, lane1.y8 / 256.0 - ideal1.y), plane, t, v, 2 * k + 1);
-  const double share = std::fabs(y1 - lane1.y6 / 64.0);
-  stats.sharing.take(share, plane, t, v, 2 * k + 1);
-  stats.sharing_clamps += share > 0;
-  const bool column_clamp = pair.lane1.xi != lane1_column(lane1.x6) || pair.lane1.fx != lane1_fraction(lane1.x6);
-  stats.column_clamps += column_clamp;
-  stats.image_clamps += pair.lane0.image_flag + pair.lane1.image_flag;
+  for (int plane = 0; plane < 3; ++plane) {
+    const char* name = plane_names[plane];
+    const LanePair& pair = samples.planes[plane];
+    const Position& p0 = lane0[plane];
+    const Position& p1 = lane1[plane];
+    const PointD& q0 = ideal0[plane];
+    const PointD& q1 = ideal1[plane];
 
-  // rows read, relative to v + 32
-  for (const PointD& ideal : {ideal0, ideal1}) {
-    stats.ideal_low = std::min(stats.ideal_low, ideal.y - v - 32);
-    stats.ideal_high = std::max(stats.ideal_high, ideal.y - v - 32);
+    // positions used at the nominal n
+    const double x0 = (64.0 * pair.lane0.xi + pair.lane0.fx) / 64;
+    const double y0 = (64.0 * pair.lane0.yi + pair.lane0.fy) / 64;
+    const double x1 = (64.0 * pair.lane1.xi + pair.lane1.fx) / 64;
+    const double y1 = (64.0 * pair.lane1.yi + pair.lane1.fy) / 64;
+    stats.error.take(std::hypot(x0 - q0.x, y0 - q0.y), name, set, t, v, 2 * k);
+    stats.error.take(std::hypot(x1 - q1.x, y1 - q1.y), name, set, t, v, 2 * k + 1);
+    stats.error_x.take(std::max(std::fabs(x0 - q0.x), std::fabs(x1 - q1.x)), name, set, t, v, 2 * k);
+    stats.error_y.take(std::max(std::fabs(y0 - q0.y), std::fabs(y1 - q1.y)), name, set, t, v, 2 * k);
+    stats.unrounded.take(std::hypot(p0.x8 / 256.0 - q0.x, p0.y8 / 256.0 - q0.y), name, set, t, v, 2 * k);
+    stats.unrounded.take(std::hypot(p1.x8 / 256.0 - q1.x, p1.y8 / 256.0 - q1.y), name, set, t, v, 2 * k + 1);
+    const double share = std::fabs(y1 - p1.y6 / 64.0);
+    stats.sharing.take(share, name, set, t, v, 2 * k + 1);
+    stats.sharing_clamps += share > 0;
+    const bool column_clamp = pair.lane1.xi != lane1_column(p1.x6) || pair.lane1.fx != lane1_fraction(p1.x6);
+    stats.column_clamps += column_clamp;
+
+    // rows read, relative to v + 32
+    for (const PointD& q : {q0, q1}) {
+      stats.ideal_low = std::min(stats.ideal_low, q.y - v - 32);
+      stats.ideal_high = std::max(stats.ideal_high, q.y - v - 32);
+    }
+    stats.fixed_low = std::min(stats.fixed_low, p0.y6 / 64.0 - v - 32);
+    stats.fixed_high = std::max(stats.fixed_high, p0.y6 / 64.0 - v - 32);
+    ++stats.histogram[image_row(p0.y6) - v + histogram_offset];
+    stats.column_histogram[image_row(p0.y6) - v + histogram_offset] += column_clamp;
   }
-  stats.fixed_low = std::min(stats.fixed_low, lane0.y6 / 64.0 - v - 32);
-  stats.fixed_high = std::max(stats.fixed_high, lane0.y6 / 64.0 - v - 32);
-  ++stats.histogram[image_row(lane0.y6) - v + histogram_offset];
-  stats.column_histogram[image_row(lane0.y6) - v + histogram_offset] += column_clamp;
+  stats.image_clamps += samples.image_flag[0] + samples.image_flag[1];
 
-  // strip flags over the lock band
-  stats.direct_clamps[1] += pair.lane0.strip_flag + pair.lane1.strip_flag;
-  for (int side : {0, 2}) {
-    const LanePair other = edge_handle(lane0, lane1, v + lead - 1 + side, host_rows);
-    stats.direct_clamps[side] += other.lane0.strip_flag + other.lane1.strip_flag;
+  // strip flags over the lock band, once per lane sample and per plane
+  for (int side = 0; side < 3; ++side) {
+    const PlaneSamples band = side == 1 ? samples : edge_handle_planes(lane0, lane1, v + lead - 1 + side, host_rows);
+    stats.lane_clamps[side] += band.strip_flag[0] + band.strip_flag[1];
+    for (const LanePair& pair : band.planes) stats.plane_clamps[side] += pair.lane0.strip_flag + pair.lane1.strip_flag;
   }
 }
 
+// release and upgrade, one entry per offset set
 struct Result {
-  Stats release;
-  Stats upgrade;
+  std::vector<Stats> release = std::vector<Stats>(offset_sets.size());
+  std::vector<Stats> upgrade = std::vector<Stats>(offset_sets.size());
+  Stats vertical_two;
+  Stats vertical_free;
+
+  void merge(const Result& other) {
+    for (size_t index = 0; index < offset_sets.size(); ++index) {
+      release[index].merge(other.release[index]);
+      upgrade[index].merge(other.upgrade[index]);
+    }
+    vertical_two.merge(other.vertical_two);
+    vertical_free.merge(other.vertical_free);
+  }
 };
 
-void run(Result& result, const std::vector<Trajectory>& list, int lead) {
-  for (const Trajectory& trajectory : list) {
-    const Frame frame = make_frame(trajectory);
-    const EyeFrameParams& params = frame.params;
-    const double ideal_scale = chroma_scale / 1048576.0;
-    for (int v = 0; v < panel_rows; ++v) {
-      const RowSetupDetail detail = row_setup_detail(params, frame.reciprocals, v);
-      const Position center = lens_center(detail, params);
-      const IdealRow row = ideal_row(frame.ideal, v);
-      IdealRow center_row = row;
-      center_row.v = frame.ideal.pcy;
-      const PointD ideal_center = ideal_point(frame.ideal, center_row, frame.ideal.pcx);
-      for (int k = 0; k < active_cycles; ++k) {
-        const Position green0 = reproject(detail.record, 0, k, params.source_cx, params.source_cy);
-        const Position green1 = reproject(detail.record, 1, k, params.source_cx, params.source_cy);
-        const PointD ideal0 = ideal_point(frame.ideal, row, 2 * k);
-        const PointD ideal1 = ideal_point(frame.ideal, row, 2 * k + 1);
-        account(result.release, "green", trajectory, v, k, green0, green1, ideal0, ideal1, lead);
-        account(result.upgrade, "green", trajectory, v, k, green0, green1, ideal0, ideal1, lead);
+PointD shifted(const PointD& point, double x, double y) { return {point.x + x, point.y + y}; }
 
-        // red outwards, blue inwards
-        for (int sign : {1, -1}) {
-          const char* plane = sign > 0 ? "red" : "blue";
-          const Position plane0 = chroma_position(green0, center, sign * chroma_scale);
-          const Position plane1 = chroma_position(green1, center, sign * chroma_scale);
-          const PointD shifted0 = ideal_point(frame.ideal, row, 2 * k, sign * ideal_scale);
-          const PointD shifted1 = ideal_point(frame.ideal, row, 2 * k + 1, sign * ideal_scale);
-          account(result.upgrade, plane, trajectory, v, k, plane0, plane1, shifted0, shifted1, lead);
+double saturate(double value, int limit) { return std::min(std::max(value, -limit / 64.0), limit / 64.0); }
 
-          // scaling in the source about the lens center against scaling on the panel
-          const double scale = sign * ideal_scale;
-          const PointD scaled{ideal0.x + scale * (ideal0.x - ideal_center.x), ideal0.y + scale * (ideal0.y - ideal_center.y)};
-          result.upgrade.chroma_scaling.take(std::hypot(scaled.x - shifted0.x, scaled.y - shifted0.y), plane, trajectory,
-                                             v, 2 * k);
+void run_trajectory(Result& result, const Trajectory& trajectory, int lead, bool with_checks) {
+  const Frame frame = make_frame(trajectory);
+  const EyeFrameParams& params = frame.params;
+  const double ideal_scale = chroma_scale / 1048576.0;
+  ChromaOptions chroma;
+  chroma.enabled = true;
+  chroma.red_scale = chroma_scale;
+  chroma.blue_scale = -chroma_scale;
 
-          // the same with the scale weighted by Wc / W
-          const double ru = (2 * k - frame.ideal.pcx) / frame.ideal.fx;
-          const double rv = (v - frame.ideal.pcy) / frame.ideal.fy;
-          const double weight = row.m[8] / (row.m[6] * ru + row.m[7] * rv + row.m[8]);
-          const PointD weighted{ideal0.x + weight * scale * (ideal0.x - ideal_center.x),
-                                ideal0.y + weight * scale * (ideal0.y - ideal_center.y)};
-          result.upgrade.chroma_weighted.take(std::hypot(weighted.x - shifted0.x, weighted.y - shifted0.y), plane,
-                                              trajectory, v, 2 * k);
+  for (int v = 0; v < panel_rows; ++v) {
+    const RowSetupDetail detail = row_setup_detail(params, frame.reciprocals, v);
+    const RowRecord& record = detail.record;
+    RowRecord upgrade_record = record;
+    upgrade_record.spare = chroma_row_setup(detail, params, chroma).spare;
+    const IdealRow row = ideal_row(frame.ideal, v);
+
+    for (int k = 0; k < active_cycles; ++k) {
+      std::array<Position, 2> green;
+      std::array<PointD, 2> ideal;
+      std::array<std::array<PointD, 2>, 2> exact;  // chromatic offset, lane then red or blue
+      for (int lane = 0; lane < 2; ++lane) {
+        green[lane] = reproject(record, lane, k, params.source_cx, params.source_cy);
+        ideal[lane] = ideal_point(frame.ideal, row, 2 * k + lane);
+        for (int plane = 0; plane < 2; ++plane) {
+          const PointD scaled = ideal_point(frame.ideal, row, 2 * k + lane, plane ? -ideal_scale : ideal_scale);
+          exact[lane][plane] = {scaled.x - ideal[lane].x, scaled.y - ideal[lane].y};
         }
+      }
+
+      for (size_t set = 0; set < offset_sets.size(); ++set) {
+        const PlaneOffsets& fixed = offset_sets[set].offsets;
+        const char* name = offset_sets[set].name;
+        const std::array<int, 4> base{fixed.red_x, fixed.red_y, fixed.blue_x, fixed.blue_y};
+
+        // release: green plus the static offset
+        std::array<Planes, 2> planes;
+        std::array<Ideals, 2> ideals;
+        for (int lane = 0; lane < 2; ++lane) {
+          planes[lane] = plane_positions(green[lane], lane_offsets(record, fixed, lane, k));
+          ideals[lane] = {shifted(ideal[lane], base[0] / 64.0, base[1] / 64.0), ideal[lane],
+                          shifted(ideal[lane], base[2] / 64.0, base[3] / 64.0)};
+        }
+        account(result.release[set], name, trajectory, v, k, planes[0], planes[1], ideals[0], ideals[1], lead);
+
+        // upgrade: the exact offset alone, or plus the static one and saturated like the lanes' sum
+        for (int lane = 0; lane < 2; ++lane) {
+          planes[lane] = plane_positions(green[lane], lane_offsets(upgrade_record, fixed, lane, k));
+          for (int plane = 0; plane < 2; ++plane) {
+            const PointD& offset = exact[lane][plane];
+            ideals[lane][2 * plane] =
+                set == 0 ? shifted(ideal[lane], offset.x, offset.y)
+                         : shifted(ideal[lane], saturate(offset.x + base[2 * plane] / 64.0, offset_limit_x),
+                                   saturate(offset.y + base[2 * plane + 1] / 64.0, offset_limit_y));
+          }
+        }
+        Stats& stats = result.upgrade[set];
+        account(stats, name, trajectory, v, k, planes[0], planes[1], ideals[0], ideals[1], lead);
+
+        // the lanes' offset line before its rounding, against the exact offset
+        if (set == 0)
+          for (int lane = 0; lane < 2; ++lane) {
+            const std::array<int32_t, 4> accumulators = offset_accumulators(upgrade_record, lane, k);
+            for (int plane = 0; plane < 2; ++plane) {
+              const PointD& offset = exact[lane][plane];
+              stats.offset_line.take(std::hypot(accumulators[2 * plane] / 1048576.0 - offset.x,
+                                                accumulators[2 * plane + 1] / 1048576.0 - offset.y),
+                                     plane ? "blue" : "red", name, trajectory, v, 2 * k + lane);
+            }
+          }
+      }
+
+      if (with_checks) {
+        // chromatic offsets with the vertical sum left unsaturated
+        std::array<Planes, 2> free_planes;
+        std::array<Ideals, 2> free_ideals;
+        for (int lane = 0; lane < 2; ++lane) {
+          const std::array<int32_t, 4> accumulators = offset_accumulators(upgrade_record, lane, k);
+          std::array<int, 4> sum{};
+          for (int index = 0; index < 4; ++index) {
+            const int rounded = (accumulators[index] + (1 << 13)) >> 14;
+            sum[index] = index & 1 ? rounded : std::min(std::max(rounded, -offset_limit_x), offset_limit_x);
+          }
+          free_planes[lane] = plane_positions(green[lane], {sum[0], sum[1], sum[2], sum[3]});
+          free_ideals[lane] = {shifted(ideal[lane], exact[lane][0].x, exact[lane][0].y), ideal[lane],
+                               shifted(ideal[lane], exact[lane][1].x, exact[lane][1].y)};
+        }
+        account(result.vertical_free, vertical_free_name, trajectory, v, k, free_planes[0], free_planes[1],
+                free_ideals[0], free_ideals[1], lead);
+
+        const PlaneOffsets& raw = vertical_two.offsets;
+        std::array<Planes, 2> planes;
+        std::array<Ideals, 2> ideals;
+        for (int lane = 0; lane < 2; ++lane) {
+          planes[lane] = plane_positions(green[lane], raw);
+          ideals[lane] = {shifted(ideal[lane], 0, raw.red_y / 64.0), ideal[lane], shifted(ideal[lane], 0, raw.blue_y / 64.0)};
+        }
+        account(result.vertical_two, vertical_two.name, trajectory, v, k, planes[0], planes[1], ideals[0], ideals[1],
+                lead);
       }
     }
   }
 }
 
-// strip flags over the lock band for a lead, from the row histogram
+// trajectories split over threads, each with its own result
+Result run(const std::vector<Trajectory>& list, int lead, bool with_checks, int jobs) {
+  std::vector<Result> partial(jobs);
+  std::vector<std::thread> workers;
+  for (int job = 0; job < jobs; ++job)
+    workers.emplace_back([&, job] {
+      for (size_t index = job; index < list.size(); index += jobs)
+        run_trajectory(partial[job], list[index], lead, with_checks);
+    });
+  for (std::thread& worker : workers) worker.join();
+  Result total;
+  for (const Result& part : partial) total.merge(part);
+  return total;
+}
+
+Stats combined(const std::vector<Stats>& list, size_t first = 0) {
+  Stats total;
+  for (size_t index = first; index < list.size(); ++index) total.merge(list[index]);
+  return total;
+}
+
+// strip flags of plane samples over the lock band for a lead, from the row histogram
 int64_t clamps_for_lead(const Stats& stats, int lead) {
   int64_t total = 0;
   for (int n = lead - 1; n <= lead + 1; ++n)
@@ -256,20 +407,46 @@ int64_t clamps_for_lead(const Stats& stats, int lead) {
   return total;
 }
 
+struct LeadRange {
+  int low = -1;
+  int high = -1;
+};
+
+LeadRange lead_range(const Stats& stats) {
+  LeadRange range;
+  for (int candidate = window_rows; candidate < 100; ++candidate)
+    if (clamps_for_lead(stats, candidate) == 0) {
+      if (range.low < 0) range.low = candidate;
+      range.high = candidate;
+    }
+  return range;
+}
+
+std::string range_text(const LeadRange& range) {
+  if (range.low < 0) return "none";
+  return std::to_string(range.low) + " to " + std::to_string(range.high);
+}
+
+// rows of the lead's window left below and above the fixed-point rows read
+std::pair<double, double> margins(const Stats& stats, int lead) {
+  return {32 + stats.fixed_low - (lead + 1 - window_rows), (lead - 1 - 1) - (32 + stats.fixed_high)};
+}
+
+int64_t sum3(const int64_t (&values)[3]) { return values[0] + values[1] + values[2]; }
+
 bool report(const char* name, const Stats& stats, int lead) {
   bool pass = true;
   std::printf("%s\n", name);
-  std::printf("  samples                 %lld\n", static_cast<long long>(stats.samples));
+  std::printf("  lane samples            %lld\n", static_cast<long long>(stats.samples));
   std::printf("  worst position error    %.4f px (x %.4f, y %.4f), bar %.4f: %s\n", stats.error.value,
               stats.error_x.value, stats.error_y.value, position_bar, stats.error.value <= position_bar ? "met" : "MISSED");
   std::printf("    at %s\n", stats.error.where.c_str());
-  std::printf("  worst lane 0 error      %.4f px\n", stats.lane0_error.value);
   std::printf("  worst error of x8, y8   %.4f px\n", stats.unrounded.value);
-  std::printf("  lane 1 row sharing      %.4f px worst, %lld samples moved\n", stats.sharing.value,
+  if (stats.offset_line.value > 0)
+    std::printf("  offset line, unrounded  %.4f px from the exact offset\n    at %s\n", stats.offset_line.value,
+                stats.offset_line.where.c_str());
+  std::printf("  lane 1 row sharing      %.4f px worst, %lld plane samples moved\n", stats.sharing.value,
               static_cast<long long>(stats.sharing_clamps));
-  if (stats.chroma_scaling.value > 0)
-    std::printf("  source-side chroma scale %.4f px from panel-side scaling, %.4f px weighted by Wc / W, in double\n",
-                stats.chroma_scaling.value, stats.chroma_weighted.value);
   pass = pass && stats.error.value <= position_bar;
 
   // excursion and required rows
@@ -280,44 +457,42 @@ bool report(const char* name, const Stats& stats, int lead) {
   std::printf("  rows read               v + %d to v + %d\n", first, last);
 
   // window at the given lead over the lock band
-  const int64_t direct = stats.direct_clamps[0] + stats.direct_clamps[1] + stats.direct_clamps[2];
-  const double below = 32 + stats.fixed_low - (lead + 1 - window_rows);
-  const double above = (lead - 1 - 1) - (32 + stats.fixed_high);
+  const auto [below, above] = margins(stats, lead);
   std::printf("  lead %d, n = v + %d to v + %d: %lld strip clamps (%lld, %lld, %lld), %lld image clamps\n", lead,
-              lead - 1, lead + 1, static_cast<long long>(direct), static_cast<long long>(stats.direct_clamps[0]),
-              static_cast<long long>(stats.direct_clamps[1]), static_cast<long long>(stats.direct_clamps[2]),
-              static_cast<long long>(stats.image_clamps));
+              lead - 1, lead + 1, static_cast<long long>(sum3(stats.lane_clamps)),
+              static_cast<long long>(stats.lane_clamps[0]), static_cast<long long>(stats.lane_clamps[1]),
+              static_cast<long long>(stats.lane_clamps[2]), static_cast<long long>(stats.image_clamps));
   std::printf("  window margin           %.2f rows below, %.2f rows above\n", below, above);
-  std::printf("  lane 1 column clamps    %lld\n", static_cast<long long>(stats.column_clamps));
+  std::printf("  lane 1 column clamps    %lld plane samples\n", static_cast<long long>(stats.column_clamps));
+  pass = pass && sum3(stats.lane_clamps) == 0 && stats.image_clamps == 0;
 
-  pass = pass && direct == 0 && stats.image_clamps == 0;
-
-  if (clamps_for_lead(stats, lead) != direct) {
-    std::printf("  ERROR row histogram gives %lld clamps\n", static_cast<long long>(clamps_for_lead(stats, lead)));
+  if (clamps_for_lead(stats, lead) != sum3(stats.plane_clamps)) {
+    std::printf("  ERROR row histogram gives %lld plane clamps, direct count %lld\n",
+                static_cast<long long>(clamps_for_lead(stats, lead)), static_cast<long long>(sum3(stats.plane_clamps)));
     pass = false;
   }
-
-  int low = -1, high = -1;
-  for (int candidate = window_rows; candidate < 100; ++candidate)
-    if (clamps_for_lead(stats, candidate) == 0) {
-      if (low < 0) low = candidate;
-      high = candidate;
-    }
-  if (low < 0)
-    std::printf("  lead without clamps     none\n");
-  else
-    std::printf("  lead without clamps     %d to %d\n", low, high);
+  std::printf("  lead without clamps     %s\n", range_text(lead_range(stats)).c_str());
   return pass;
 }
 
+// one line per offset set
+void report_sets(const std::vector<Stats>& list, int lead) {
+  for (size_t set = 0; set < list.size(); ++set) {
+    const Stats& stats = list[set];
+    const auto [below, above] = margins(stats, lead);
+    std::printf("  %-27s error %.4f px, rows %+.2f to %+.2f, lead without clamps %s, margin %.2f below, %.2f above\n",
+                offset_sets[set].name, stats.error.value, stats.ideal_low, stats.ideal_high,
+                range_text(lead_range(stats)).c_str(), below, above);
+  }
+}
+
 void report_beyond(const char* name, const Stats& stats, int lead) {
-  const int64_t direct = stats.direct_clamps[0] + stats.direct_clamps[1] + stats.direct_clamps[2];
-  std::printf("  %-9s rows %+.2f to %+.2f, lead %d: %lld of %lld samples clamped (n = v + %d, v + %d, v + %d: %lld, "
-              "%lld, %lld)\n",
-              name, stats.ideal_low, stats.ideal_high, lead, static_cast<long long>(direct),
+  std::printf("  %-28s rows %+.2f to %+.2f, lead %d: %lld of %lld lane samples clamped (n = v + %d, v + %d, v + %d: "
+              "%lld, %lld, %lld)\n",
+              name, stats.ideal_low, stats.ideal_high, lead, static_cast<long long>(sum3(stats.lane_clamps)),
               static_cast<long long>(3 * stats.samples), lead - 1, lead, lead + 1,
-              static_cast<long long>(stats.direct_clamps[0]), static_cast<long long>(stats.direct_clamps[1]),
-              static_cast<long long>(stats.direct_clamps[2]));
+              static_cast<long long>(stats.lane_clamps[0]), static_cast<long long>(stats.lane_clamps[1]),
+              static_cast<long long>(stats.lane_clamps[2]));
 }
 
 // double-precision corner excursion for one axis at a time
@@ -337,8 +512,9 @@ void axis_breakdown(const Rates& limit) {
   }
 }
 
-// rate scale at which the double-precision corner rows first leave the window of a lead
-double clamp_onset(const Rates& limit, double chroma, int lead) {
+// rate scale at which the double-precision corner rows first leave the window of a lead,
+// with the chromatic scale and a vertical offset of either sign in rows
+double clamp_onset(const Rates& limit, double chroma, double vertical, int lead) {
   const double lowest = lead + 1 - window_rows - 32;
   const double highest = lead - 1 - 1 - 32;
   auto fits = [&](double scale) {
@@ -348,15 +524,15 @@ double clamp_onset(const Rates& limit, double chroma, int lead) {
       for (int v : {0, 1, panel_rows - 2, panel_rows - 1}) {
         const IdealRow row = ideal_row(frame.ideal, v);
         for (int u : {0, 1, 2 * active_cycles - 2, 2 * active_cycles - 1})
-          for (double scale_sign : {-1.0, 1.0}) {
-            const double y = ideal_point(frame.ideal, row, u, scale_sign * chroma).y - v - 32;
-            if (y < lowest || y >= highest) return false;
+          for (double sign : {-1.0, 1.0}) {
+            const double y = ideal_point(frame.ideal, row, u, sign * chroma).y - v - 32;
+            if (y - vertical < lowest || y + vertical >= highest) return false;
           }
       }
     }
     return true;
   };
-  double low = 1.0, high = 4.0;
+  double low = 0.5, high = 4.0;
   for (int step = 0; step < 30; ++step) {
     const double middle = (low + high) / 2;
     (fits(middle) ? low : high) = middle;
@@ -368,12 +544,15 @@ double clamp_onset(const Rates& limit, double chroma, int lead) {
 
 int main(int argc, char** argv) {
   int lead = reset_lead;
+  int jobs = 1;
   for (int i = 1; i < argc; ++i) {
     const std::string option = argv[i];
     if (option == "--lead" && i + 1 < argc) {
       lead = std::atoi(argv[++i]);
+    } else if (option == "--jobs" && i + 1 < argc) {
+      jobs = std::max(1, std::atoi(argv[++i]));
     } else {
-      std::fprintf(stderr, "usage: %s [--lead lines]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--lead lines] [--jobs threads]\n", argv[0]);
       return 2;
     }
   }
@@ -383,14 +562,24 @@ int main(int argc, char** argv) {
   const std::vector<QuatD> bases{QuatD(), axis_angle(0.3, -0.8, 0.5, 0.7)};
   std::printf("limit rates: pitch %.0f, yaw %.0f, roll %.0f degrees/s, prediction error -2, 0, +2 ms\n", limit.pitch,
               limit.yaw, limit.roll);
-  std::printf("line time %.4f us, rows 0 to %d, chroma scale %d / 2^20\n", line_time * 1e6, panel_rows - 1,
-              chroma_scale);
+  std::printf("line time %.4f us, rows 0 to %d, chroma scale %d / 2^20, offset limits %d and %d / 64 px, %d threads\n",
+              line_time * 1e6, panel_rows - 1, chroma_scale, offset_limit_x, offset_limit_y, jobs);
   axis_breakdown(limit);
 
-  Result at_limit;
-  run(at_limit, trajectories(limit, bases), lead);
-  const bool release_pass = report("release at the limits", at_limit.release, lead);
-  const bool upgrade_pass = report("upgrade at the limits", at_limit.upgrade, lead);
+  const Result at_limit = run(trajectories(limit, bases), lead, true, jobs);
+  const bool release_pass = report("release at the limits", combined(at_limit.release), lead);
+  report_sets(at_limit.release, lead);
+  const bool upgrade_pass = report("upgrade at the limits", combined(at_limit.upgrade), lead);
+  report_sets(at_limit.upgrade, lead);
+
+  // offsets beyond the vertical limit
+  for (const auto& [name, check] : {std::pair{vertical_two.name, &at_limit.vertical_two},
+                                    std::pair{vertical_free_name, &at_limit.vertical_free}})
+    std::printf("check: %s\n  error %.4f px (x %.4f, y %.4f), rows %+.2f to %+.2f, lead without clamps %s, "
+                "margin %.2f below, %.2f above, %lld strip clamps at lead %d\n",
+                name, check->error.value, check->error_x.value, check->error_y.value, check->ideal_low,
+                check->ideal_high, range_text(lead_range(*check)).c_str(), margins(*check, lead).first,
+                margins(*check, lead).second, static_cast<long long>(sum3(check->lane_clamps)), lead);
 
   // beyond the coverage limits
   std::printf("beyond the limits\n");
@@ -398,15 +587,20 @@ int main(int argc, char** argv) {
                                                           {"1.2 x limit rates", {48, 96, 36}},
                                                           {"1.5 x limit rates", {60, 120, 45}}};
   for (const auto& [name, rates] : beyond) {
-    Result result;
-    run(result, trajectories(rates, {QuatD()}), lead);
+    const Result result = run(trajectories(rates, {QuatD()}), lead, false, jobs);
     std::printf(" %s\n", name);
-    report_beyond("release", result.release, lead);
-    report_beyond("upgrade", result.upgrade, lead);
+    report_beyond("release, no offsets", result.release[0], lead);
+    report_beyond("release, static offsets", combined(result.release, 1), lead);
+    report_beyond("upgrade, chromatic only", result.upgrade[0], lead);
+    report_beyond("upgrade, chromatic and static", combined(result.upgrade, 1), lead);
   }
 
-  std::printf(" clamps start at %.3f x limit rates (release), %.3f x (upgrade), from the double corner rows\n",
-              clamp_onset(limit, 0.0, lead), clamp_onset(limit, chroma_scale / 1048576.0, lead));
+  const double ideal_scale = chroma_scale / 1048576.0;
+  const double vertical = offset_limit_y / 64.0;
+  std::printf(" clamps start at %.3f x limit rates (release, no offsets), %.3f x (vertical offsets at the limit), "
+              "%.3f x (chromatic only), from the double corner rows\n",
+              clamp_onset(limit, 0.0, 0.0, lead), clamp_onset(limit, 0.0, vertical, lead),
+              clamp_onset(limit, ideal_scale, 0.0, lead));
 
   const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
   std::printf("run time %.0f s\n", seconds);

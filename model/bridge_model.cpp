@@ -146,23 +146,122 @@ Position reproject(const RowRecord& record, int lane, int k, uint32_t source_cx,
   return divide(lane_accumulators(record, lane, k), source_cx, source_cy);
 }
 
-Position lens_center(const RowSetupDetail& detail, const EyeFrameParams& params) {
-  const wide fx = params.focal_x & 0xFFFFFF;
-  const wide fy = params.focal_y & 0xFFFFFF;
-  Accumulators center;
-  center.xa = wrap44(wide{wrap36(floor_shift(detail.m[2] * fx, 19))} << 7);
-  center.ya = wrap44(wide{wrap36(floor_shift(detail.m[5] * fy, 19))} << 7);
-  center.wa = wrap44(wide{wrap36(wide{detail.m[8]} << 2)} << 6);
-  return divide(center, params.source_cx, params.source_cy);
+PlaneOffsets plane_offsets(uint32_t plane_red, uint32_t plane_blue) {
+  auto field = [](uint32_t word, int shift, int limit) {
+    const int64_t value = wrap((word >> shift) & 0x1FF, 9);
+    return static_cast<int>(clamp64(value, -limit, limit));
+  };
+  PlaneOffsets out;
+  out.red_x = field(plane_red, 0, offset_limit_x);
+  out.red_y = field(plane_red, 16, offset_limit_y);
+  out.blue_x = field(plane_blue, 0, offset_limit_x);
+  out.blue_y = field(plane_blue, 16, offset_limit_y);
+  return out;
 }
 
-Position chroma_position(const Position& position, const Position& center, int32_t scale) {
-  Position out;
-  out.x8 = position.x8 + ((int64_t{scale} * (position.x8 - center.x8)) >> 20);
-  out.y8 = position.y8 + ((int64_t{scale} * (position.y8 - center.y8)) >> 20);
-  out.x6 = static_cast<int32_t>(wrap((out.x8 + 2) >> 2, 20));
-  out.y6 = static_cast<int32_t>(wrap((out.y8 + 2) >> 2, 20));
+PlaneOffsets plane_offsets(const EyeFrameParams& params) { return plane_offsets(params.plane_red, params.plane_blue); }
+
+uint32_t plane_word(int x, int y) { return (uint32_t(x) & 0x1FF) | ((uint32_t(y) & 0x1FF) << 16); }
+
+ChromaDetail chroma_row_setup(const RowSetupDetail& detail, const EyeFrameParams& params, const ChromaOptions& chroma) {
+  ChromaDetail out;
+  const wide fx = params.focal_x & 0xFFFFFF;
+  const wide fy = params.focal_y & 0xFFFFFF;
+  const wide pcx = params.panel_cx & 0xFFFFFF;
+  const wide pcy = params.panel_cy & 0xFFFFFF;
+  const wide lcx = chroma.lens_cx & 0xFFFFFF;
+  const wide lcy = chroma.lens_cy & 0xFFFFFF;
+  const auto& m = detail.m;
+  const wide k01 = detail.k01, k10 = detail.k10, k20 = detail.k20, k21 = detail.k21;
+
+  // lens center and its image under the row's rotation
+  out.dlx = wrap36(lcx - pcx);
+  out.dly = wrap36(lcy - pcy);
+  out.b = wrap36((wide{detail.record.row} << 12) - lcy);
+  out.xc = wrap36(floor_shift(m[0] * wide{out.dlx} + k01 * out.dly + m[2] * fx, 20));
+  out.yc = wrap36(floor_shift(k10 * out.dlx + m[4] * wide{out.dly} + m[5] * fy, 20));
+  out.wc = wrap36(floor_shift(k20 * out.dlx + k21 * out.dly + (wide{m[8]} << 22), 20));
+
+  // numerator of the offset, linear in the panel vector from the lens center
+  const wide wc = out.wc, xc = out.xc, yc = out.yc;
+  out.px = wrap36(floor_shift(wc * m[0] - xc * k20, 30));
+  out.qx = wrap36(floor_shift(wc * k01 - xc * k21, 30));
+  out.py = wrap36(floor_shift(wc * k10 - yc * k20, 30));
+  out.qy = wrap36(floor_shift(wc * m[4] - yc * k21, 30));
+
+  // offsets for unit scale at the two columns, 1 / W^2 by two Newton steps from 1
+  const wide one = wide{1} << 30;
+  for (int i = 0; i < 2; ++i) {
+    out.a[i] = wrap36((wide{chroma_columns[i]} << 12) - lcx);
+    const wide a = out.a[i], b = out.b;
+    out.w[i] = wrap36(floor_shift((wc << 20) + k20 * a + k21 * b, 22));
+    out.p[i] = wrap36(floor_shift(wide{out.w[i]} * out.w[i], 30));
+    out.r[i] = wrap36(2 * one - out.p[i]);
+    out.e[i] = wrap36(floor_shift(wide{out.p[i]} * out.r[i], 30));
+    out.s[i] = wrap36(floor_shift(wide{out.r[i]} * (2 * one) - wide{out.r[i]} * out.e[i], 30));
+    out.nx[i] = wrap36(floor_shift(wide{out.px} * a + wide{out.qx} * b, 24));
+    out.ny[i] = wrap36(floor_shift(wide{out.py} * a + wide{out.qy} * b, 24));
+    out.gx[i] = wrap36(floor_shift(wide{out.nx[i]} * out.s[i], 30));
+    out.gy[i] = wrap36(floor_shift(wide{out.ny[i]} * out.s[i], 30));
+  }
+
+  // line through the two points: start at column 0 (2^-20), step per cycle (2^-32)
+  const int span = chroma_columns[1] - chroma_columns[0];
+  const wide step_factor = ((wide{1} << 38) + span) / (2 * span);  // 2^36 / cycles
+  const wide near_factor = ((wide{chroma_columns[1]} << 25) + span) / (2 * span);
+  const wide far_factor = ((wide{chroma_columns[0]} << 25) + span) / (2 * span);
+  out.start_x = wrap36(floor_shift(wide{out.gx[0]} * near_factor - wide{out.gx[1]} * far_factor, 24));
+  out.start_y = wrap36(floor_shift(wide{out.gy[0]} * near_factor - wide{out.gy[1]} * far_factor, 24));
+  out.step_x = wrap36(floor_shift(wide{out.gx[1]} * step_factor - wide{out.gx[0]} * step_factor, 24));
+  out.step_y = wrap36(floor_shift(wide{out.gy[1]} * step_factor - wide{out.gy[0]} * step_factor, 24));
+
+  // per plane, rounded and saturated to 16 bits
+  auto spare = [](wide product) {
+    const wide value = floor_shift(product + (wide{1} << 31), 32);
+    return static_cast<int32_t>(clamp64(static_cast<int64_t>(value), -32768, 32767));
+  };
+  const std::array<wide, 2> scales{wrap(chroma.red_scale & 0xFFFF, 16), wrap(chroma.blue_scale & 0xFFFF, 16)};
+  for (int plane = 0; plane < 2; ++plane) {
+    out.spare[2 * plane] = spare(scales[plane] * out.start_x);
+    out.spare[2 * plane + 1] = spare(scales[plane] * out.start_y);
+    out.spare[4 + 2 * plane] = spare(scales[plane] * out.step_x);
+    out.spare[4 + 2 * plane + 1] = spare(scales[plane] * out.step_y);
+  }
   return out;
+}
+
+std::array<int32_t, 4> offset_accumulators(const RowRecord& record, int lane, int k) {
+  std::array<int32_t, 4> out{};
+  for (int index = 0; index < 4; ++index) {
+    const wide start = wide{record.spare[index]} << 12;
+    const wide step = record.spare[4 + index];
+    out[index] = static_cast<int32_t>(wrap(start + (lane ? floor_shift(step, 1) : 0) + wide{k} * step, 28));
+  }
+  return out;
+}
+
+PlaneOffsets lane_offsets(const RowRecord& record, const PlaneOffsets& fixed, int lane, int k) {
+  const std::array<int32_t, 4> accumulators = offset_accumulators(record, lane, k);
+  const std::array<int, 4> base{fixed.red_x, fixed.red_y, fixed.blue_x, fixed.blue_y};
+  std::array<int, 4> sum{};
+  for (int index = 0; index < 4; ++index) {
+    const int limit = index & 1 ? offset_limit_y : offset_limit_x;
+    const int64_t rounded = (int64_t{accumulators[index]} + (1 << 13)) >> 14;
+    sum[index] = static_cast<int>(clamp64(base[index] + rounded, -limit, limit));
+  }
+  return {sum[0], sum[1], sum[2], sum[3]};
+}
+
+std::array<Position, 3> plane_positions(const Position& green, const PlaneOffsets& offsets) {
+  auto shifted = [&green](int x, int y) {
+    Position out = green;
+    out.x6 = green.x6 + x;
+    out.y6 = green.y6 + y;
+    out.x8 = green.x8 + 4 * x;
+    out.y8 = green.y8 + 4 * y;
+    return out;
+  };
+  return {shifted(offsets.red_x, offsets.red_y), green, shifted(offsets.blue_x, offsets.blue_y)};
 }
 
 namespace {
@@ -224,6 +323,19 @@ LanePair edge_handle(const Position& lane0, const Position& lane1, int n, int ro
     b.strip_flag = true;
   }
   b.strip_flag = b.strip_flag || a.strip_flag;
+  return out;
+}
+
+PlaneSamples edge_handle_planes(const std::array<Position, 3>& lane0, const std::array<Position, 3>& lane1, int n,
+                                int rows) {
+  PlaneSamples out;
+  for (int plane = 0; plane < 3; ++plane) {
+    const LanePair& pair = out.planes[plane] = edge_handle(lane0[plane], lane1[plane], n, rows);
+    out.strip_flag[0] = out.strip_flag[0] || pair.lane0.strip_flag;
+    out.strip_flag[1] = out.strip_flag[1] || pair.lane1.strip_flag;
+    out.image_flag[0] = out.image_flag[0] || pair.lane0.image_flag;
+    out.image_flag[1] = out.image_flag[1] || pair.lane1.image_flag;
+  }
   return out;
 }
 
@@ -293,44 +405,33 @@ RenderResult render_row(const EyeFrameParams& params, const Reciprocals& recipro
                         int n, int host_rows, int active_cycles, bool video, const ChromaOptions& chroma) {
   RenderResult result;
   result.pixels.assign(size_t(2) * active_cycles, 0);
+  result.flags.assign(size_t(2) * active_cycles, 0);
   if (!video) return result;
 
   const RowSetupDetail detail = row_setup_detail(params, reciprocals, v);
-  const RowRecord& record = detail.record;
-  const Position center = chroma.enabled ? lens_center(detail, params) : Position();
-  const std::array<int32_t, 3> scales{chroma.red_scale, 0, chroma.blue_scale};
+  RowRecord record = detail.record;
+  if (chroma.enabled) record.spare = chroma_row_setup(detail, params, chroma).spare;
+  const PlaneOffsets fixed = plane_offsets(params);
 
   for (int k = 0; k < active_cycles; ++k) {
-    std::array<Position, 2> lane;
-    for (int index = 0; index < 2; ++index) lane[index] = reproject(record, index, k, params.source_cx, params.source_cy);
-
-    std::array<std::array<int, 3>, 2> filtered{};
-    if (!chroma.enabled) {
-      const LanePair pair = edge_handle(lane[0], lane[1], n, host_rows);
-      const std::array<const Sample*, 2> samples{&pair.lane0, &pair.lane1};
-      for (int index = 0; index < 2; ++index) {
-        for (int channel = 0; channel < 3; ++channel)
-          filtered[index][channel] = filter_channel(source, *samples[index], 16 - 8 * channel);
-        result.strip_clamps += samples[index]->strip_flag;
-        result.image_clamps += samples[index]->image_flag;
-      }
-    } else {
-      // each plane has its own position, window and flags
-      for (int channel = 0; channel < 3; ++channel) {
-        const Position plane0 = scales[channel] ? chroma_position(lane[0], center, scales[channel]) : lane[0];
-        const Position plane1 = scales[channel] ? chroma_position(lane[1], center, scales[channel]) : lane[1];
-        const LanePair pair = edge_handle(plane0, plane1, n, host_rows);
-        const std::array<const Sample*, 2> samples{&pair.lane0, &pair.lane1};
-        for (int index = 0; index < 2; ++index) {
-          filtered[index][channel] = filter_channel(source, *samples[index], 16 - 8 * channel);
-          result.strip_clamps += samples[index]->strip_flag;
-          result.image_clamps += samples[index]->image_flag;
-        }
-      }
+    std::array<std::array<Position, 3>, 2> lane;
+    for (int index = 0; index < 2; ++index) {
+      const Position green = reproject(record, index, k, params.source_cx, params.source_cy);
+      lane[index] = plane_positions(green, lane_offsets(record, fixed, index, k));
     }
+    const PlaneSamples samples = edge_handle_planes(lane[0], lane[1], n, host_rows);
 
-    for (int index = 0; index < 2; ++index)
-      result.pixels[2 * k + index] = color_gamma(params, filtered[index][0], filtered[index][1], filtered[index][2]);
+    for (int index = 0; index < 2; ++index) {
+      std::array<int, 3> filtered{};
+      for (int channel = 0; channel < 3; ++channel) {
+        const LanePair& pair = samples.planes[channel];
+        filtered[channel] = filter_channel(source, index ? pair.lane1 : pair.lane0, 16 - 8 * channel);
+      }
+      result.pixels[2 * k + index] = color_gamma(params, filtered[0], filtered[1], filtered[2]);
+      result.flags[2 * k + index] = (samples.strip_flag[index] ? flag_strip : 0) | (samples.image_flag[index] ? flag_image : 0);
+      result.strip_clamps += samples.strip_flag[index];
+      result.image_clamps += samples.image_flag[index];
+    }
   }
   return result;
 }
@@ -462,6 +563,8 @@ IdealFrame ideal_frame(const EyeFrameParams& params) {
   out.scx = (params.source_cx & 0xFFFFFF) / 4096.0;
   out.scy = (params.source_cy & 0xFFFFFF) / 4096.0;
   out.row_time_step = (params.row_time_step & 0xFFFFFF) / 16777216.0;
+  out.lcx = out.pcx;
+  out.lcy = out.pcy;
   return out;
 }
 
@@ -477,8 +580,8 @@ IdealRow ideal_row(const IdealFrame& frame, double v) {
 }
 
 PointD ideal_point(const IdealFrame& frame, const IdealRow& row, double u, double chroma_scale) {
-  const double ru = (1.0 + chroma_scale) * (u - frame.pcx) / frame.fx;
-  const double rv = (1.0 + chroma_scale) * (row.v - frame.pcy) / frame.fy;
+  const double ru = (frame.lcx + (1.0 + chroma_scale) * (u - frame.lcx) - frame.pcx) / frame.fx;
+  const double rv = (frame.lcy + (1.0 + chroma_scale) * (row.v - frame.lcy) - frame.pcy) / frame.fy;
   const auto& m = row.m;
   const double sx = m[0] * ru + m[1] * rv + m[2];
   const double sy = m[3] * ru + m[4] * rv + m[5];

@@ -41,12 +41,32 @@ struct EyeFrameParams {
   uint32_t row_time_step = 0x4000;
   std::array<int32_t, 9> color{1024, 0, 0, 0, 1024, 0, 0, 0, 1024};
   std::array<std::array<uint8_t, 1024>, 3> gamma;
+  uint32_t plane_red = 0;  // PLANE_RED and PLANE_BLUE register words
+  uint32_t plane_blue = 0;
 
   EyeFrameParams();
 };
 
 // COLOR_ij register value (s3.10 in bits 13:0) to a signed coefficient
 int32_t color_from_register(uint32_t value);
+
+// plane offsets against green, 1/64 pixel
+constexpr int offset_limit_x = 128;
+constexpr int offset_limit_y = 80;
+
+struct PlaneOffsets {
+  int red_x = 0;
+  int red_y = 0;
+  int blue_x = 0;
+  int blue_y = 0;
+};
+
+// the saturated offsets taken at frame start
+PlaneOffsets plane_offsets(const EyeFrameParams& params);
+PlaneOffsets plane_offsets(uint32_t plane_red, uint32_t plane_blue);
+
+// a register word from two offsets, each kept to its 9 bits
+uint32_t plane_word(int x, int y);
 
 struct Reciprocals {
   int64_t ifx = 0;
@@ -64,6 +84,7 @@ struct RowRecord {
   int64_t dx = 0;
   int64_t dy = 0;
   int64_t dw = 0;
+  std::array<int32_t, 8> spare{};  // upgrade plane offsets, zero in the release
 };
 
 // every named row-setup result, for stage-by-stage comparison
@@ -107,10 +128,58 @@ struct Position {
 Position divide(const Accumulators& accumulators, uint32_t source_cx, uint32_t source_cy);
 Position reproject(const RowRecord& record, int lane, int k, uint32_t source_cx, uint32_t source_cy);
 
-// chromatic upgrade: the source image of the panel principal point for the
-// row, and a plane position scaled about it by scale (s0.20)
-Position lens_center(const RowSetupDetail& detail, const EyeFrameParams& params);
-Position chroma_position(const Position& position, const Position& center, int32_t scale);
+// lateral chromatic upgrade: 16-bit scales in 2^-20 about the lens center (u12.12, panel)
+struct ChromaOptions {
+  bool enabled = false;
+  int32_t red_scale = 0;
+  int32_t blue_scale = 0;
+  uint32_t lens_cx = 0x27F800;
+  uint32_t lens_cy = 0x1FF800;
+};
+
+// upgrade row setup: the named results and the eight spare values
+struct ChromaDetail {
+  int64_t dlx = 0;
+  int64_t dly = 0;
+  int64_t b = 0;
+  int64_t xc = 0;
+  int64_t yc = 0;
+  int64_t wc = 0;
+  int64_t px = 0;
+  int64_t qx = 0;
+  int64_t py = 0;
+  int64_t qy = 0;
+  std::array<int64_t, 2> a{};
+  std::array<int64_t, 2> w{};
+  std::array<int64_t, 2> p{};
+  std::array<int64_t, 2> r{};
+  std::array<int64_t, 2> e{};
+  std::array<int64_t, 2> s{};
+  std::array<int64_t, 2> nx{};
+  std::array<int64_t, 2> ny{};
+  std::array<int64_t, 2> gx{};
+  std::array<int64_t, 2> gy{};
+  int64_t start_x = 0;
+  int64_t start_y = 0;
+  int64_t step_x = 0;
+  int64_t step_y = 0;
+  std::array<int32_t, 8> spare{};
+};
+
+// columns at which the offsets are evaluated, the minimax points of a line
+constexpr int chroma_columns[2] = {188, 1092};
+
+ChromaDetail chroma_row_setup(const RowSetupDetail& detail, const EyeFrameParams& params,
+                              const ChromaOptions& chroma);
+
+// offset accumulators of one lane, 28-bit words in 2^-20 pixel
+std::array<int32_t, 4> offset_accumulators(const RowRecord& record, int lane, int k);
+
+// offsets used by a lane sample: static offset plus the rounded accumulator, saturated
+PlaneOffsets lane_offsets(const RowRecord& record, const PlaneOffsets& fixed, int lane, int k);
+
+// red, green and blue positions of a lane sample, 21 bits
+std::array<Position, 3> plane_positions(const Position& green, const PlaneOffsets& offsets);
 
 // edge handling and strip window
 struct Sample {
@@ -128,6 +197,16 @@ struct LanePair {
 };
 
 LanePair edge_handle(const Position& lane0, const Position& lane1, int n, int rows);
+
+// every plane through the edge handling, flags combined per lane sample
+struct PlaneSamples {
+  std::array<LanePair, 3> planes;  // red, green, blue
+  std::array<bool, 2> strip_flag{};
+  std::array<bool, 2> image_flag{};
+};
+
+PlaneSamples edge_handle_planes(const std::array<Position, 3>& lane0, const std::array<Position, 3>& lane1, int n,
+                                int rows);
 
 // bilinear filter, one channel
 int bilinear(int p00, int p01, int p10, int p11, int fx, int fy);
@@ -162,18 +241,15 @@ class Strip : public PixelSource {
   std::vector<uint8_t> rgb_;
 };
 
-// lateral chromatic upgrade: red and blue scales, s0.20
-struct ChromaOptions {
-  bool enabled = false;
-  int32_t red_scale = 0;
-  int32_t blue_scale = 0;
-};
-
 struct RenderResult {
   std::vector<uint32_t> pixels;  // 0xRRGGBB, panel columns 0 to 2*active_cycles - 1
+  std::vector<uint8_t> flags;    // per panel column: bit 0 strip, bit 1 image
   int64_t strip_clamps = 0;
   int64_t image_clamps = 0;
 };
+
+constexpr uint8_t flag_strip = 1;
+constexpr uint8_t flag_image = 2;
 
 RenderResult render_row(const EyeFrameParams& params, const Reciprocals& reciprocals,
                         const PixelSource& source, int v, int n, int host_rows,
@@ -224,6 +300,8 @@ struct IdealFrame {
   double scx = 671.5;
   double scy = 543.5;
   double row_time_step = 1.0 / 1024.0;
+  double lcx = 639.5;  // lens center on the panel
+  double lcy = 511.5;
 };
 
 struct PointD {
@@ -246,7 +324,7 @@ struct IdealRow {
 IdealRow ideal_row(const IdealFrame& frame, double v);
 
 // ideal source position of panel pixel (u, v), with the panel position
-// scaled by 1 + chroma_scale about the principal point
+// scaled by 1 + chroma_scale about the lens center
 PointD ideal_point(const IdealFrame& frame, const IdealRow& row, double u, double chroma_scale = 0.0);
 PointD ideal_position(const IdealFrame& frame, double u, double v, double chroma_scale = 0.0);
 

@@ -1,5 +1,6 @@
 #include "bridge_model.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstring>
@@ -271,18 +272,252 @@ void test_render() {
   const RenderResult from_frame = render_row(params, reciprocals, frame, 10, 60, rows);
   check(compare_row(from_frame.pixels.data(), from_strip.pixels.data(), 1280).count == 0, "strip equals frame");
 
-  // chroma switch: zero scales match the release, real scales move red outwards
+  // flags follow the counts, and black sends no flags
+  int flagged = 0;
+  for (uint8_t flag : late.flags) flagged += flag == flag_strip;
+  check(late.flags.size() == 1280 && flagged == 1280, "late window flags every column once");
+  bool no_flags = black.flags.size() == 1280;
+  for (uint8_t flag : black.flags) no_flags = no_flags && flag == 0;
+  check(no_flags, "black row has no flags");
+}
+
+// the single-position design: one edge handling for all three planes
+RenderResult single_position_row(const EyeFrameParams& params, const Reciprocals& reciprocals,
+                                 const PixelSource& source, int v, int n, int rows) {
+  RenderResult result;
+  const RowRecord record = row_setup(params, reciprocals, v);
+  for (int k = 0; k < 640; ++k) {
+    const LanePair pair = edge_handle(reproject(record, 0, k, params.source_cx, params.source_cy),
+                                      reproject(record, 1, k, params.source_cx, params.source_cy), n, rows);
+    for (const Sample* sample : {&pair.lane0, &pair.lane1}) {
+      std::array<int, 3> filtered{};
+      for (int channel = 0; channel < 3; ++channel) {
+        auto value = [&](int row, int column) { return int((source.pixel(row, column) >> (16 - 8 * channel)) & 0xFF); };
+        filtered[channel] = bilinear(value(sample->yi, sample->xi), value(sample->yi, sample->xi + 1),
+                                     value(sample->yi + 1, sample->xi), value(sample->yi + 1, sample->xi + 1),
+                                     sample->fx, sample->fy);
+      }
+      result.pixels.push_back(color_gamma(params, filtered[0], filtered[1], filtered[2]));
+      result.strip_clamps += sample->strip_flag;
+      result.image_clamps += sample->image_flag;
+    }
+  }
+  return result;
+}
+
+EyeFrameParams rotated_params() {
+  EyeFrameParams params;
+  const QuatD base = axis_angle(0.3, -0.8, 0.5, 0.7);
+  params.start = quantize(multiply(base, axis_angle(0.4, 0.8, 0.3, -0.006)));
+  params.end = quantize(multiply(base, axis_angle(0.4, 0.8, 0.3, 0.006)));
+  params.render = quantize(base);
+  return params;
+}
+
+void test_register_saturation() {
+  bool exact = true;
+  for (int raw = 0; raw < 512; ++raw) {
+    const int value = raw >= 256 ? raw - 512 : raw;
+    const int across = std::min(std::max(value, -128), 128);
+    const int down = std::min(std::max(value, -80), 80);
+    const PlaneOffsets red = plane_offsets(uint32_t(raw) | (uint32_t(raw) << 16), 0);
+    const PlaneOffsets blue = plane_offsets(0, uint32_t(raw) | (uint32_t(raw) << 16));
+    exact = exact && red.red_x == across && red.red_y == down && red.blue_x == 0 && red.blue_y == 0;
+    exact = exact && blue.blue_x == across && blue.blue_y == down && blue.red_x == 0 && blue.red_y == 0;
+  }
+  check(exact, "every 9-bit field saturated to +/-128 across and +/-80 down");
+
+  const PlaneOffsets ignored = plane_offsets(0xFE00FE00u | 0x00050003u, 0x7E007E00u);
+  check(ignored.red_x == 3 && ignored.red_y == 5 && ignored.blue_x == 0 && ignored.blue_y == 0,
+        "bits outside the fields are ignored");
+  check(plane_word(-1, -80) == 0x01B001FFu && plane_word(128, 80) == 0x00500080u, "register word from offsets");
+
+  EyeFrameParams params;
+  params.plane_red = plane_word(200, -100);
+  params.plane_blue = plane_word(-129, 79);
+  const PlaneOffsets taken = plane_offsets(params);
+  check(taken.red_x == 128 && taken.red_y == -80 && taken.blue_x == -128 && taken.blue_y == 79,
+        "frame parameters give the saturated offsets");
+}
+
+void test_zero_offsets() {
+  const int rows = 1088;
+  SourceFrame frame = pattern_frame(rows);
+  const EyeFrameParams params = rotated_params();
+  const Reciprocals reciprocals = frame_reciprocals(params.focal_x, params.focal_y);
+  bool same = true;
+  int64_t clamps = 0;
+  for (int v : {0, 300, 1023})
+    for (int n : {v + 50, v + 33, v + 66}) {
+      const RenderResult planes = render_row(params, reciprocals, frame, v, n, rows);
+      const RenderResult single = single_position_row(params, reciprocals, frame, v, n, rows);
+      same = same && planes.pixels == single.pixels && planes.strip_clamps == single.strip_clamps &&
+             planes.image_clamps == single.image_clamps;
+      clamps += planes.strip_clamps;
+    }
+  check(same && clamps > 0, "zero offsets give the single-position output and counts");
+}
+
+void test_plane_offsets() {
+  const int rows = 88;
+  const SourceFrame frame = pattern_frame(rows);
+  EyeFrameParams params;
+  const Reciprocals reciprocals = frame_reciprocals(params.focal_x, params.focal_y);
+
+  // both signs at the limits: red (+2, +1.25), blue (-2, -1.25)
+  params.plane_red = plane_word(128, 80);
+  params.plane_blue = plane_word(-128, -80);
+  const int v = 10;
+  const RenderResult result = render_row(params, reciprocals, frame, v, v + 50, rows);
+  auto channel = [](int row, int column, int shift) { return int((pattern(row, column) >> shift) & 0xFF); };
+  bool exact = result.strip_clamps == 0 && result.image_clamps == 0;
+  for (int u = 0; u < 1280; ++u) {
+    const int x = u + 32;
+    const int y = v + 32;
+    const int red = bilinear(channel(y + 1, x + 2, 16), channel(y + 1, x + 3, 16), channel(y + 2, x + 2, 16),
+                             channel(y + 2, x + 3, 16), 0, 16);
+    const int blue = bilinear(channel(y - 2, x - 2, 0), channel(y - 2, x - 1, 0), channel(y - 1, x - 2, 0),
+                              channel(y - 1, x - 1, 0), 0, 48);
+    const uint32_t expected = (uint32_t(red) << 16) | (uint32_t(channel(y, x, 8)) << 8) | uint32_t(blue);
+    exact = exact && result.pixels[u] == expected;
+  }
+  check(exact, "offsets of both signs at the limits sample each plane at its own position");
+
+  // only red leaves the window above, only blue below, both: one count per lane sample
+  auto counts = [&](int red_y, int blue_y, int n) {
+    EyeFrameParams shifted = params;
+    shifted.plane_red = plane_word(0, red_y);
+    shifted.plane_blue = plane_word(0, blue_y);
+    return render_row(shifted, reciprocals, frame, v, n, rows);
+  };
+  const RenderResult fit = counts(0, 0, v + 34);
+  check(fit.strip_clamps == 0 && counts(0, 0, v + 66).strip_clamps == 0, "green alone fits the window at n = v + 34 and v + 66");
+  const RenderResult red_high = counts(64, 0, v + 34);
+  check(red_high.strip_clamps == 1280 && red_high.image_clamps == 0, "red above the window counts every lane sample");
+  const RenderResult blue_low = counts(0, -64, v + 66);
+  check(blue_low.strip_clamps == 1280, "blue below the window counts every lane sample");
+  const RenderResult both = counts(64, 64, v + 34);
+  check(both.strip_clamps == 1280, "two planes clamped count once per lane sample");
+  bool flags = true;
+  for (int u = 0; u < 1280; ++u) flags = flags && both.flags[u] == flag_strip;
+  check(flags, "flags mark each clamped column once");
+
+  // an image clamp on red alone, at the left edge
+  EyeFrameParams edge = params;
+  edge.source_cx = edge.panel_cx + 0x1000;
+  edge.plane_red = plane_word(-128, 0);
+  edge.plane_blue = plane_word(-128, 0);
+  const RenderResult left = render_row(edge, reciprocals, frame, v, v + 50, rows);
+  check(left.image_clamps == 1 && left.strip_clamps == 0 && left.flags[0] == flag_image && left.flags[1] == 0,
+        "red and blue left of the image count one image clamp");
+}
+
+RowRecord spare_record(std::array<int32_t, 8> spare) {
+  RowRecord record;
+  record.spare = spare;
+  return record;
+}
+
+void test_accumulators() {
+  // start in 2^-8 pixel, rounded to 1/64 with halves upwards
+  auto offset = [](int32_t start, int lane, int k, int32_t step = 0) {
+    return lane_offsets(spare_record({start, 0, 0, 0, step, 0, 0, 0}), PlaneOffsets(), lane, k).red_x;
+  };
+  check(offset(1, 0, 0) == 0 && offset(2, 0, 0) == 1 && offset(5, 0, 0) == 1 && offset(6, 0, 0) == 2,
+        "start rounded to 1/64, halves up");
+  check(offset(-2, 0, 0) == 0 && offset(-3, 0, 0) == -1 && offset(-6, 0, 0) == -1 && offset(-7, 0, 0) == -2,
+        "negative start rounded to 1/64, halves up");
+  check(offset(0, 0, 1, 4096) == 0 && offset(0, 0, 2, 4096) == 1 && offset(0, 0, 6, 4096) == 2,
+        "step of 1/256 pixel accumulates");
+  check(offset(1, 0, 0, 8192) == 0 && offset(1, 1, 0, 8192) == 1, "lane 1 starts half a step ahead");
+
+  const RowRecord odd = spare_record({0, 0, 0, 0, 3, -3, 0, 0});
+  const std::array<int32_t, 4> lane1 = offset_accumulators(odd, 1, 0);
+  check(lane1[0] == 1 && lane1[1] == -2, "half step is an arithmetic shift");
+  const std::array<int32_t, 4> wrapped = offset_accumulators(spare_record({32767, 0, 0, 0, 32767, 0, 0, 0}), 0, 1);
+  check(wrapped[0] == 32767 * 4096 + 32767 - (1 << 28), "accumulator wraps at 28 bits");
+  const std::array<int32_t, 4> fourth = offset_accumulators(spare_record({0, 0, -5, 7, 0, 0, 100, -100}), 1, 9);
+  check(fourth[2] == -5 * 4096 + 50 + 900 && fourth[3] == 7 * 4096 - 50 - 900, "blue accumulators");
+
+  // static offset plus the rounded accumulator, saturated
+  const RowRecord record = spare_record({20, -20, -8, 8, 0, 0, 0, 0});
+  const PlaneOffsets sum = lane_offsets(record, {120, -78, -126, 79}, 0, 0);
+  check(sum.red_x == 125 && sum.red_y == -80 && sum.blue_x == -128 && sum.blue_y == 80,
+        "sum saturated to +/-128 across and +/-80 down");
+  const PlaneOffsets plain = lane_offsets(RowRecord(), {-128, 80, 3, -7}, 1, 639);
+  check(plain.red_x == -128 && plain.red_y == 80 && plain.blue_x == 3 && plain.blue_y == -7,
+        "zero spare values give the static offsets");
+
+  // 21-bit positions without wrap
+  Position green;
+  green.x6 = (1 << 19) - 1;
+  green.y6 = -(1 << 19);
+  const std::array<Position, 3> planes = plane_positions(green, {128, -80, -128, 80});
+  check(planes[0].x6 == (1 << 19) + 127 && planes[0].y6 == -(1 << 19) - 80 && planes[1].x6 == green.x6 &&
+            planes[2].x6 == (1 << 19) - 129 && planes[2].y6 == -(1 << 19) + 80,
+        "plane positions at 21 bits");
+}
+
+void test_chroma_row_setup() {
+  EyeFrameParams params;
+  const Reciprocals reciprocals = frame_reciprocals(params.focal_x, params.focal_y);
   ChromaOptions chroma;
   chroma.enabled = true;
-  const RenderResult neutral = render_row(params, reciprocals, frame, 10, 60, rows, 640, true, chroma);
-  check(compare_row(from_frame.pixels.data(), neutral.pixels.data(), 1280).count == 0, "chroma with zero scales");
-  const RowSetupDetail detail = row_setup_detail(params, reciprocals, 0);
-  const Position center = lens_center(detail, params);
-  check(center.x6 == 671 * 64 + 32 && center.y6 == 543 * 64 + 32, "lens center at source principal point");
-  const Position corner = reproject(detail.record, 0, 0, params.source_cx, params.source_cy);
-  const Position red = chroma_position(corner, center, 2561);
-  const double shift = std::hypot((red.x6 - corner.x6) / 64.0, (red.y6 - corner.y6) / 64.0);
-  check(std::fabs(shift - 2.0) < 0.03, "red corner offset of 2 pixels");
+  chroma.red_scale = 2561;
+  chroma.blue_scale = -2561;
+
+  // identity: the offset is the scale times the panel vector from the lens center
+  const ChromaDetail top = chroma_row_setup(row_setup_detail(params, reciprocals, 0), params, chroma);
+  check(top.spare == std::array<int32_t, 8>{-400, -320, 400, 320, 5122, 0, -5122, 0}, "identity spare values, row 0");
+  chroma.lens_cx = 0x200000;
+  chroma.lens_cy = 0x100000;
+  const ChromaDetail moved = chroma_row_setup(row_setup_detail(params, reciprocals, 1023), params, chroma);
+  const double scale = 2561.0 / 1048576;
+  check(std::abs(moved.spare[0] - std::lround(-512 * scale * 256)) <= 1 &&
+            std::abs(moved.spare[1] - std::lround((1023 - 256) * scale * 256)) <= 1 && moved.spare[4] == 5122,
+        "identity spare values about a moved lens center");
+  chroma.red_scale = 32767;
+  chroma.blue_scale = 0x18000;
+  const ChromaDetail large = chroma_row_setup(row_setup_detail(params, reciprocals, 0), params, chroma);
+  check(large.spare[4] == 32767 && large.spare[6] == -32768, "steps saturate at 16 bits, scales taken at 16 bits");
+  chroma.blue_scale = -2561;
+
+  // rotated: the lanes' offsets against the exact scaled and reprojected position
+  params = rotated_params();
+  chroma.red_scale = 2561;
+  chroma.lens_cx = 0x27F800;
+  chroma.lens_cy = 0x1FF800;
+  const IdealFrame ideal = ideal_frame(params);
+  double worst = 0;
+  for (int v : {0, 511, 1023}) {
+    const RowSetupDetail detail = row_setup_detail(params, reciprocals, v);
+    RowRecord record = detail.record;
+    record.spare = chroma_row_setup(detail, params, chroma).spare;
+    const IdealRow row = ideal_row(ideal, v);
+    for (int k = 0; k < 640; k += 7)
+      for (int lane = 0; lane < 2; ++lane) {
+        const std::array<int32_t, 4> accumulators = offset_accumulators(record, lane, k);
+        const int u = 2 * k + lane;
+        for (int plane = 0; plane < 2; ++plane) {
+          const double s = plane ? -scale : scale;
+          const PointD exact = ideal_point(ideal, row, u, s);
+          const PointD green = ideal_point(ideal, row, u);
+          worst = std::max(worst, std::hypot(accumulators[2 * plane] / 1048576.0 - (exact.x - green.x),
+                                             accumulators[2 * plane + 1] / 1048576.0 - (exact.y - green.y)));
+        }
+      }
+  }
+  check(worst < 0.01, "rotated offset line within 0.01 pixel of the exact offset");
+
+  // upgrade with zero scales is the release
+  const SourceFrame frame = pattern_frame(1088);
+  ChromaOptions neutral;
+  neutral.enabled = true;
+  params.plane_red = plane_word(-37, 51);
+  params.plane_blue = plane_word(90, -12);
+  const RenderResult with = render_row(params, reciprocals, frame, 500, 550, 1088, 640, true, neutral);
+  const RenderResult without = render_row(params, reciprocals, frame, 500, 550, 1088);
+  check(with.pixels == without.pixels && with.flags == without.flags, "upgrade with zero scales equals the release");
 }
 
 void test_deliberate_mismatch() {
@@ -308,6 +543,11 @@ int main() {
   test_edges();
   test_filter_and_color();
   test_render();
+  test_register_saturation();
+  test_zero_offsets();
+  test_plane_offsets();
+  test_accumulators();
+  test_chroma_row_setup();
   test_deliberate_mismatch();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;

@@ -2,62 +2,81 @@
 
 The analysis runs the fixed-point model and the double-precision reference over worst-case pose trajectories at full size (1280x1024 panel, 1344x1088 source, fx 640, fy 469.16, principal points at reset). Each trajectory turns at a constant rate with one of the eight sign combinations of pitch 40, yaw 80 and roll 30 degrees/s. The render pose is the prediction for mid-scan, and the true pose differs from it by the rates times a prediction error of -2, 0 or +2 ms. The frame-start and frame-end poses are the true poses at the start of row 0 and at row 1024, and row v is scanned at v line times of 10.101 us. The 24 trajectories are run about two base orientations (identity and 0.7 rad about (0.3, -0.8, 0.5)), and every pixel of every row is evaluated, so the corners are included.
 
-The position error is taken after the edge handling at n = v + LEAD, so it contains the lane 1 row sharing. Strip clamps are counted for n = v + LEAD - 1, v + LEAD and v + LEAD + 1, the lock band of the Display bridge specification (Panel timing and frame lock). The upgrade scales the red and blue positions by +2561 and -2561 in units of 2^-20 about the source image of the panel principal point, after the divide, which moves the panel corners by 2 pixels. The reference scales the panel position about the principal point instead, which is the lens model.
+Every plane now has its own position. Each trajectory is run with five sets of static plane offsets: none, and red and blue at opposite limits along one axis ((+2.0, 0) with (-2.0, 0), the reverse, (0, +1.25) with (0, -1.25), and the reverse), so each plane meets every axis limit with both signs. The upgrade runs the same sets on top of chromatic scales of +2561 (red) and -2561 (blue) in 2^-20 about the lens center at the panel principal point, through the row setup arithmetic of the Display bridge specification (Upgrade headroom) and the lanes' 28-bit offset accumulators. Its reference is the panel position scaled about the lens center and reprojected with the row's rotation, plus the static offset, with the sum saturated to the offset limits where a static offset is set. Without static offsets the reference is the exact scaled position, unsaturated.
+
+The position error is taken per plane after the edge handling at n = v + LEAD, so it contains the lane 1 row sharing. Strip clamps are counted once per lane sample when any plane clamps, for n = v + LEAD - 1, v + LEAD and v + LEAD + 1, the lock band of the Display bridge specification (Panel timing and frame lock). Two checks outside the register range run alongside: a vertical static offset of 2.0 pixels, and the chromatic offsets with the vertical sum left unsaturated.
 
 ```
-model/analysis.sh    # model at commit 5dd4a35
+model/analysis.sh --jobs 4
+model/analysis.sh --jobs 4 --lead 52
 ```
 
-Key lines of the run (single core, 109 s):
+Key lines of the first run (4 threads, 234 s):
 
 ```
 release at the limits
-  worst position error    0.0197 px (x 0.0086, y 0.0186), bar 0.0625: met
+  worst position error    0.0201 px (x 0.0086, y 0.0187), bar 0.0625: met
   worst error of x8, y8   0.0064 px
-  lane 1 row sharing      0.0156 px worst, 33310 samples moved
-  row excursion, double   -12.22 to +12.20 rows about v + 32
-  rows read               v + 19 to v + 45
-  lead 50, n = v + 49 to v + 51: 0 strip clamps (0, 0, 0), 0 image clamps
-  window margin           2.78 rows below, 3.80 rows above
-  lead without clamps     47 to 52
-upgrade at the limits
-  worst position error    0.0457 px (x 0.0369, y 0.0343), bar 0.0625: met
-  source-side chroma scale 0.0321 px from panel-side scaling, 0.0001 px weighted by Wc / W, in double
-  row excursion, double   -13.52 to +13.50 rows about v + 32
+  lane 1 row sharing      0.0156 px worst, 495890 plane samples moved
   rows read               v + 18 to v + 46
-  window margin           1.50 rows below, 2.53 rows above
+  lead 50, n = v + 49 to v + 51: 0 strip clamps (0, 0, 0), 0 image clamps
   lead without clamps     48 to 51
- clamps start at 1.223 x limit rates (release), 1.119 x (upgrade), from the double corner rows
+  no static offsets           error 0.0197 px, rows -12.22 to +12.20, lead without clamps 47 to 52, margin 2.78 below, 3.80 above
+  red +2.0 x, blue -2.0 x     error 0.0197 px, rows -12.22 to +12.20, lead without clamps 47 to 52, margin 2.78 below, 3.80 above
+  red +1.25 y, blue -1.25 y   error 0.0201 px, rows -13.47 to +13.45, lead without clamps 48 to 51, margin 1.53 below, 2.55 above
+upgrade at the limits
+  worst position error    0.0587 px (x 0.0327, y 0.0532), bar 0.0625: met
+    at red plane, no static offsets, rates -40 +80 +30, error +2 ms, row 1023, column 1278
+  offset line, unrounded  0.0179 px from the exact offset
+  lane 1 row sharing      0.0312 px worst, 492899 plane samples moved
+  row excursion, double   -13.52 to +13.50 rows about v + 32
+  row excursion, fixed    -13.47 to +13.45 rows about v + 32
+  lead 50, n = v + 49 to v + 51: 0 strip clamps (0, 0, 0), 0 image clamps
+  lead without clamps     48 to 51
+  red +2.0 x, blue -2.0 x     error 0.0377 px, rows -13.47 to +13.45, lead without clamps 48 to 51, margin 1.53 below, 2.55 above
+check: red +2.0 y, blue -2.0 y, unsaturated
+  error 0.0197 px (x 0.0086, y 0.0186), rows -14.22 to +14.20, lead without clamps 49 to 50, margin 0.78 below, 1.80 above
+check: chromatic only, vertical sum unsaturated
+  error 0.0377 px (x 0.0327, y 0.0266), rows -13.52 to +13.50, lead without clamps 48 to 51, margin 1.48 below, 2.50 above
 bars at the limits: release met, upgrade met
 ```
 
 ## Results
 
-| Figure | Release | Upgrade |
-|---|---|---|
-| Worst position error | 0.0197 px | 0.0457 px |
-| Error before the final rounding (x8, y8) | 0.0064 px | 0.0423 px |
-| Lane 1 row sharing, worst | 0.0156 px | 0.0156 px |
-| Row excursion about v + 32 (double) | -12.22 to +12.20 | -13.52 to +13.50 |
-| Rows read | v + 19 to v + 45 | v + 18 to v + 46 |
-| Strip clamps at LEAD 50 | 0 | 0 |
-| Window margin at LEAD 50, below and above | 2.78, 3.80 rows | 1.50, 2.53 rows |
-| LEAD without clamps | 47 to 52 | 48 to 51 |
-| Clamped samples, yaw 95 degrees/s | 0 | 0 |
-| Clamped samples, 1.2 x rates | 0 | 1,858 of 283,115,520 |
-| Clamped samples, 1.5 x rates | 48,586 of 94,371,840 | 183,800 of 283,115,520 |
-| First clamps | 1.223 x rates | 1.119 x rates |
+| Figure | Before, release | Before, upgrade | Release | Upgrade |
+|---|---|---|---|---|
+| Sampling | one position per lane | red and blue scaled after the divide | per plane, static offsets | per plane, offset line from the row setup |
+| Worst position error | 0.0197 px | 0.0457 px | 0.0201 px | 0.0587 px |
+| Error before the final rounding | 0.0064 px | 0.0423 px | 0.0064 px | 0.0533 px |
+| Offset line against the exact offset | | | | 0.0179 px |
+| Lane 1 row sharing, worst | 0.0156 px | 0.0156 px | 0.0156 px | 0.0312 px |
+| Row excursion about v + 32 (double) | -12.22 to +12.20 | -13.52 to +13.50 | -13.47 to +13.45 | -13.52 to +13.50 |
+| Rows read | v + 19 to v + 45 | v + 18 to v + 46 | v + 18 to v + 46 | v + 18 to v + 46 |
+| Strip and image clamps at LEAD 50 | 0 | 0 | 0 | 0 |
+| Window margin at LEAD 50, below and above | 2.78, 3.80 rows | 1.50, 2.53 rows | 1.53, 2.55 rows | 1.53, 2.55 rows |
+| LEAD without clamps | 47 to 52 | 48 to 51 | 48 to 51 | 48 to 51 |
+| First clamps, double corner rows | 1.223 x rates | 1.119 x rates | 1.123 x rates | 1.119 x rates |
 
-The single-axis corner excursions are 5.17 rows for pitch, 5.20 for yaw and 1.76 for roll.
+The release with static offsets keeps green's accuracy, because an offset is a whole number of 1/64 pixel and each plane goes through its own edge handling. A vertical offset of 1.25 pixels moves the rows read by one at each end and narrows the LEAD range from 47 to 52 to 48 to 51. A vertical offset of 2.0 pixels leaves only LEAD 49 and 50, which is why the registers saturate the vertical field at 80/64.
 
-The release arithmetic meets 1/16 pixel with a third of the bar used. The final rounding to 2^-6 gives up to 1/128 pixel on each axis, and the lane 1 row sharing moved the vertical position by no more than 1/64 pixel in this run. Everything ahead of the rounding (pose interpolation, row setup, the 44-bit accumulators and the reciprocal) stays within 0.0064 pixel.
+The upgrade's worst error sits at the bottom-right panel corner. There the exact vertical offset of red is 1.30 rows, the lanes saturate it at 1.25, and the 0.05 pixel difference takes the worst error to 0.0587, within the bar by 0.004 pixel. With the vertical sum unsaturated the worst error is 0.0377 pixel and the LEAD range is still 48 to 51 (margins 1.48 and 2.50 rows). The offset line from the two minimax columns is within 0.0179 pixel of the exact offset, at the end of a row. Lane 1 can sit a further 1/64 pixel from lane 0's row pair, because the two lanes round their offsets apart.
 
-The upgrade also meets the bar, but 0.032 pixel of its 0.046 comes from scaling red and blue after the divide. The exact offset on the panel maps to k * (Wc / W) * (x - xc) in the source, where Wc is the W of the principal point and W that of the pixel. Multiplying the scale by Wc times the reciprocal r that the divide already forms brings that term to 0.0001 pixel in double precision, at one multiplier per plane and lane.
+The before columns are the previous run of this record, whose upgrade scaled red and blue about the source image of the panel principal point after the divide, at the release's single position per lane.
 
-The zero-clamp range of LEAD is 47 to 52 for the release and 48 to 51 for the upgrade, and the reset LEAD of 50 lies inside both with at least 1.5 rows to spare. No sample clamps at yaw 95 degrees/s, so a testbench case that must show clamped samples needs more than 1.223 times the limit rates at full size, or a smaller LEAD.
+## Beyond the limits
+
+| Rates | Release, no offsets | Release, static offsets | Upgrade, chromatic only | Upgrade, chromatic and static |
+|---|---|---|---|---|
+| yaw 95 degrees/s | 0 | 0 | 0 | 0 |
+| 1.2 x limit rates | 0 | 3,780 of 377,487,360 | 1,814 of 94,371,840 | 5,518 of 377,487,360 |
+| 1.5 x limit rates | 48,586 of 94,371,840 | 355,572 of 377,487,360 | 123,092 of 94,371,840 | 426,790 of 377,487,360 |
+
+Clamped lane samples at LEAD 50 over the lock band, about the identity base orientation. The static-offset columns add the four sets with offsets.
 
 ## Checks
 
-The analysis returns a non-zero status when a bar at the limits is missed. It was run once with `--lead 53`, which raises the bottom of the window 1.5 rows above the upgrade's lowest sample. It reported 264 release and 17,720 upgrade strip clamps and exited with status 1. The clamp counts for other leads come from a histogram of rows read, and the program reports an error and fails if the histogram disagrees with the direct count at the run's own LEAD.
+The analysis returns a non-zero status when a bar at the limits is missed. The run with `--lead 52`, a LEAD that holds without offsets but not with vertical offsets at their limit, reported 2,312 release and 4,552 upgrade strip clamps (all at n = v + 53), printed `bars at the limits: release MISSED, upgrade MISSED` and exited with status 1. The clamp counts for other leads come from a histogram of the rows read by each plane sample, and the program reports an error and fails if the histogram disagrees with the direct count of plane clamps at the run's own LEAD. It did not in either run.
 
-The trajectories use a constant angular velocity, so slerp of the frame poses gives the true pose of every row exactly. Measured head motion with angular acceleration was not run. The upgrade's fixed-point arithmetic is the model's own scheme, since the specification does not define it yet.
+The model's unit tests (`tests/model/run.sh`) pass with 106 checks. With the clamp counting changed to add one for every plane instead of one per lane sample, run.sh failed four checks and exited with status 1 (late window clamps every sample, zero offsets give the single-position output and counts, two planes clamped count once per lane sample, red and blue left of the image count one image clamp), and passed again once the model was put back.
+
+The trajectories use a constant angular velocity, so slerp of the frame poses gives the true pose of every row exactly. Measured head motion with angular acceleration was not run, and neither was a lens center away from the panel principal point at full size (the unit tests cover one at the identity pose). The upgrade's row setup is checked against the double-precision reference only through the model. No RTL of it exists.
