@@ -15,8 +15,15 @@ module DELAYF #(
   output logic CFLAG        // high while the tap count is at the end that DIRECTION moves toward (127 for 0, 0 for 1)
 );
 
-  int   taps = DEL_VALUE;
-  logic delayed = 1'b0;
+  localparam int FLIGHTS = 4;
+
+  int      taps = DEL_VALUE;
+  logic    delayed = 1'b0;
+  int      edges = 0;
+  logic    edge_value = 1'b0;
+  realtime edge_time = 0.0;
+  realtime newest = 0.0;
+  event    launch;
 
   always @(negedge LOADN or posedge MOVE) begin
     if (!LOADN) taps = DEL_VALUE;
@@ -24,9 +31,36 @@ module DELAYF #(
     else if (DIRECTION && taps > 0) taps = taps - 1;
   end
 
-  /* verilator lint_off ZERODLY */
-  always @(A) delayed <= #(taps * 0.025) A;
-  /* verilator lint_on ZERODLY */
+  // The delay can be longer than a bit, so every edge is carried by one of
+  // four processes in turn, which holds for edges at least 0.8 ns apart. An
+  // edge that a shortened delay lets a later one overtake is dropped.
+  always begin
+    @(A);
+    edge_value = A;
+    edge_time = $realtime;
+    edges = edges + 1;
+    ->launch;
+  end
+
+  for (genvar flight = 0; flight < FLIGHTS; flight++) begin : flights
+    logic    value = 1'b0;
+    realtime launched = 0.0;
+
+    /* verilator lint_off ZERODLY */
+    always begin
+      @(launch);
+      if (edges % FLIGHTS == flight) begin
+        value = edge_value;
+        launched = edge_time;
+        #(taps * 0.025);
+        if (launched >= newest) begin
+          newest = launched;
+          delayed = value;
+        end
+      end
+    end
+    /* verilator lint_on ZERODLY */
+  end
 
   assign Z = delayed;
   assign CFLAG = DIRECTION ? taps == 0 : taps == 127;

@@ -4,7 +4,9 @@
 /* verilator lint_off PROCASSINIT */
 /* verilator lint_off UNUSEDPARAM */
 module IDDR71B #(
-  parameter GSR = "ENABLED"
+  parameter GSR = "ENABLED",
+  parameter real WINDOW = 0.1,   // ns; a D change less than this before an ECLK edge, or up to this after it, gives a random bit
+  parameter int SEED = 1         // start of the random bits, nonzero
 ) (
   input  logic D,         // serial data, sampled at every ECLK edge
   input  logic SCLK,      // CLKDIVF "3.5" output divided from the same ECLK
@@ -20,19 +22,42 @@ module IDDR71B #(
   output logic Q0
 );
 
-  logic [6:0] samples = '0;
-  logic [6:0] complete = '0;
-  logic [6:0] word = '0;
-  logic       sclk_last = 1'b0;
+  logic [6:0]  samples = '0;
+  logic [6:0]  complete = '0;
+  logic [6:0]  word = '0;
+  logic        sclk_last = 1'b0;
+  realtime     changed = -1.0e9;
+  realtime     sampled = -1.0e9;
+  logic [31:0] noise = 32'(SEED);
 
-  always @(ECLK or posedge RST) begin
+  // The setup and hold window of +/-100 ps is an assumed figure, not a
+  // device one, and lies inside the 0.5 ns that the interface budget allows
+  // for sampling. A D change inside it gives a random bit. A change after
+  // the edge replaces the newest sample, which is still the newest because
+  // the window is shorter than half an ECLK period.
+  function automatic logic random_bit();
+    noise = noise ^ (noise << 13);
+    noise = noise ^ (noise >> 17);
+    noise = noise ^ (noise << 5);
+    return noise[0];
+  endfunction
+
+  always begin
+    @(D);
+    changed = $realtime;
+    if (changed - sampled <= WINDOW && !RST) samples[6] = random_bit();
+  end
+
+  always begin
+    @(ECLK or posedge RST);
     if (RST) begin
       samples = '0;
       complete = '0;
       sclk_last = 1'b0;
     end else if (ECLK === 1'b0 || ECLK === 1'b1) begin
       if (SCLK && !sclk_last) complete = samples;
-      samples = {D, samples[6:1]};
+      sampled = $realtime;
+      samples = {sampled - changed < WINDOW ? random_bit() : D, samples[6:1]};
       sclk_last = SCLK;
     end
   end

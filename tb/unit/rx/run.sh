@@ -2,54 +2,91 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/rx/unit
+out=$root/build/rx-bench
+cores=3
+cd "$root"
 mkdir -p "$out"
+rm -f "$out"/*.result
 
-build() {
-  local rtl=$1 dir=$2
-  verilator --binary --timing -Wall -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
-    -j 4 --top-module tb_rx_link -Mdir "$dir" \
-    "$root/rtl/common/bridge_pkg.sv" "$root/rtl/common/sync_bits.sv" \
-    "$rtl/rx_deskew.sv" "$rtl/rx_align.sv" "$rtl/rx_link.sv" \
-    "$root/tb/unit/rx/tb_rx_link.sv" > "$dir.log" 2>&1
+common="rtl/common/bridge_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_receive.sv rtl/common/reset_sync.sv"
+warnings="-Wall -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-ZERODLY"
+
+# $1 rtl folder, $2 build folder
+build_link() {
+  verilator --binary --timing $warnings -j 1 --top-module tb_rx_link -Mdir "$2" \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+    $common "$1"/*.sv tb/unit/rx/tb_rx_link.sv > "$2.log" 2>&1
 }
 
-build "$root/rtl/rx" "$out/bench"
-for delays in 0 1 2 3; do
-  "$out/bench/Vtb_rx_link" +delays=$delays > "$out/bench_$delays.log" 2>&1 || {
-    tail -n 30 "$out/bench_$delays.log"
-    echo "bench failed with delays $delays"
-    exit 1
-  }
-  grep -q '^PASS$' "$out/bench_$delays.log"
-  echo "delays $delays: $(grep 'rows completed' "$out/bench_$delays.log")"
-done
+build_search() {
+  verilator --binary --timing --timescale 1ns/1ps $warnings -j 1 --top-module tb_rx_search -Mdir "$2" \
+    -y sim/cells -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+    $common "$1"/*.sv tb/unit/rx/tb_rx_search.sv > "$2.log" 2>&1
+}
+
+build_icarus() {
+  iverilog -g2012 -s tb_rx_link -o "$2" $common "$1"/*.sv tb/unit/rx/tb_rx_link.sv
+}
+
+# copy of the receiver with one fault planted: $1 file, $2 pattern, $3 replacement, $4 folder
+plant() {
+  rm -rf "$4"
+  cp -r rtl/rx "$4"
+  sed -i "s/$2/$3/" "$4/$1"
+  ! cmp -s "rtl/rx/$1" "$4/$1"
+}
+
+# every job leaves one line in its result file, ok or FAIL
+result() {
+  echo "$2" > "$out/$1.result"
+}
+
+job_search() {
+  build_search rtl/rx "$out/search" || { result search "FAIL: search bench build, see $out/search.log"; return; }
+  if timeout 600 "$out/search/Vtb_rx_search" > "$out/search.run.log" 2>&1 && grep -q '^PASS$' "$out/search.run.log"; then
+    result search "ok search: $(grep 'rows sent' "$out/search.run.log")"
+  else
+    result search "FAIL: search bench, see $out/search.run.log
+$(grep '^check .*: \(FAIL\|not run\)' "$out/search.run.log" || tail -n 5 "$out/search.run.log")"
+  fi
+}
+
+job_link() {
+  build_link rtl/rx "$out/link" || { result link "FAIL: bench build, see $out/link.log"; return; }
+  local lines=""
+  for delays in 0 1 2 3; do
+    if ! "$out/link/Vtb_rx_link" +delays=$delays > "$out/link_$delays.log" 2>&1 || ! grep -q '^PASS$' "$out/link_$delays.log"; then
+      result link "FAIL: bench with delays $delays, see $out/link_$delays.log"
+      return
+    fi
+    lines="$lines
+ok delays $delays: $(grep 'rows completed' "$out/link_$delays.log")"
+  done
+  result link "${lines#?}"
+}
 
 # four-state run, and a register left without an initial value
-iverilog -g2012 -s tb_rx_link -o "$out/icarus.vvp" \
-  "$root/rtl/common/bridge_pkg.sv" "$root/rtl/common/sync_bits.sv" \
-  "$root/rtl/rx/rx_deskew.sv" "$root/rtl/rx/rx_align.sv" "$root/rtl/rx/rx_link.sv" \
-  "$root/tb/unit/rx/tb_rx_link.sv"
-vvp -n "$out/icarus.vvp" +delays=2 > "$out/icarus.log" 2>&1 || { tail -n 30 "$out/icarus.log"; exit 1; }
-grep -q '^PASS$' "$out/icarus.log"
-echo "four-state: $(grep 'rows completed' "$out/icarus.log")"
+job_fourstate() {
+  build_icarus rtl/rx "$out/icarus.vvp" > "$out/icarus.build.log" 2>&1 || { result fourstate "FAIL: Icarus build"; return; }
+  if timeout 600 vvp -n "$out/icarus.vvp" +delays=2 > "$out/icarus.log" 2>&1 && grep -q '^PASS$' "$out/icarus.log"; then
+    result fourstate "ok four-state: $(grep 'rows completed' "$out/icarus.log")"
+  else
+    result fourstate "FAIL: four-state run, see $out/icarus.log"
+  fi
+}
 
-rm -rf "$out/unknown.rtl"
-cp -r "$root/rtl/rx" "$out/unknown.rtl"
-sed -i '/^    mailbox_toggle = /d' "$out/unknown.rtl/rx_link.sv"
-cmp -s "$root/rtl/rx/rx_link.sv" "$out/unknown.rtl/rx_link.sv" && { echo "unknown fault did not apply"; exit 1; }
-iverilog -g2012 -s tb_rx_link -o "$out/unknown.vvp" \
-  "$root/rtl/common/bridge_pkg.sv" "$root/rtl/common/sync_bits.sv" \
-  "$out/unknown.rtl/rx_deskew.sv" "$out/unknown.rtl/rx_align.sv" "$out/unknown.rtl/rx_link.sv" \
-  "$root/tb/unit/rx/tb_rx_link.sv"
-if vvp -n "$out/unknown.vvp" > "$out/unknown.log" 2>&1; then
-  echo "missing initial value was not caught"
-  exit 1
-fi
-grep -m 1 '^error' "$out/unknown.log" | sed 's/^/unknown: /'
+job_unknown() {
+  plant rx_link.sv '^    mailbox_toggle = .*$' '' "$out/unknown.rtl" || { result unknown "FAIL: unknown fault did not apply"; return; }
+  build_icarus "$out/unknown.rtl" "$out/unknown.vvp" > "$out/unknown.build.log" 2>&1 || { result unknown "FAIL: Icarus build"; return; }
+  if timeout 600 vvp -n "$out/unknown.vvp" +stop_on_error > "$out/unknown.log" 2>&1; then
+    result unknown "FAIL: missing initial value was not caught"
+  else
+    result unknown "ok unknown: $(grep -m 1 '^error' "$out/unknown.log")"
+  fi
+}
 
-# each planted fault must make the bench fail
-faults=(
+# faults in the alignment, parsing and delay loading, caught by the bench in Icarus
+link_faults=(
   "rx_link.sv|if (column_word\[0\]) bank_address|if (!column_word[0]) bank_address"
   "rx_link.sv|32'hedb88320|32'hedb88321"
   "rx_link.sv|expected_frame <= !row_frame;|expected_frame <= row_frame;"
@@ -59,23 +96,57 @@ faults=(
   "rx_align.sv|assign lose = candidate \&\& word != SYNC_WORD|assign lose = candidate \&\& word[55:21] != SYNC_WORD[55:21]"
 )
 
-caught=0
-for index in "${!faults[@]}"; do
-  IFS='|' read -r file pattern replacement <<< "${faults[$index]}"
-  dir=$out/fault_$index
-  rm -rf "$dir.rtl"
-  cp -r "$root/rtl/rx" "$dir.rtl"
-  sed -i "s/$pattern/$replacement/" "$dir.rtl/$file"
-  if cmp -s "$root/rtl/rx/$file" "$dir.rtl/$file"; then
-    echo "fault $index did not apply to $file"
-    exit 1
+job_link_fault() {
+  local index=$1 file pattern replacement
+  IFS='|' read -r file pattern replacement <<< "${link_faults[$index]}"
+  local name=link_fault_$index dir=$out/link_fault_$index
+  plant "$file" "$pattern" "$replacement" "$dir.rtl" || { result $name "FAIL: fault $index did not apply to $file"; return; }
+  build_icarus "$dir.rtl" "$dir.vvp" > "$dir.build.log" 2>&1 || { result $name "FAIL: fault $index does not build"; return; }
+  if timeout 600 vvp -n "$dir.vvp" +delays=0 +stop_on_error > "$dir.log" 2>&1; then
+    result $name "FAIL: fault $index in $file was not caught"
+  else
+    result $name "ok fault $index: $(grep -m 1 '^error' "$dir.log")"
   fi
-  build "$dir.rtl" "$dir"
-  if "$dir/Vtb_rx_link" +delays=0 > "$dir.run.log" 2>&1; then
-    echo "fault $index in $file was not caught"
-    exit 1
+}
+
+# a fault in the eye search, the kept tap a quarter into the window
+search_faults=(
+  "rx_eye_search.sv|kept_tap <= best_start + ((best_width - 7'd1) >> 1);|kept_tap <= best_start + ((best_width - 7'd1) >> 2);"
+)
+
+job_search_fault() {
+  local index=$1 file pattern replacement
+  IFS='|' read -r file pattern replacement <<< "${search_faults[$index]}"
+  local name=search_fault_$index dir=$out/search_fault_$index
+  plant "$file" "$pattern" "$replacement" "$dir.rtl" || { result $name "FAIL: search fault $index did not apply to $file"; return; }
+  build_search "$dir.rtl" "$dir" || { result $name "FAIL: search fault $index does not build"; return; }
+  if timeout 600 "$dir/Vtb_rx_search" +stop_on_error > "$dir.run.log" 2>&1; then
+    result $name "FAIL: search fault $index in $file was not caught"
+  else
+    result $name "ok search fault $index: $(grep -m 1 '^error' "$dir.run.log")"
   fi
-  grep -m 1 '^error' "$dir.run.log" | sed "s/^/fault $index: /"
-  caught=$((caught + 1))
+}
+
+# longest jobs first, at most $cores at once
+start=$(date +%s)
+jobs_list=(job_search "job_search_fault 0" job_fourstate job_link "job_link_fault 4")
+for index in 0 1 2 3 5 6; do jobs_list+=("job_link_fault $index"); done
+jobs_list+=(job_unknown)
+for job in "${jobs_list[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge $cores ]; do wait -n || true; done
+  $job &
 done
-echo "$caught of ${#faults[@]} planted faults caught"
+wait
+
+failed=0
+for name in search link fourstate unknown link_fault_{0..6} search_fault_0; do
+  if [ ! -f "$out/$name.result" ]; then
+    echo "FAIL: $name left no result"
+    failed=1
+  else
+    cat "$out/$name.result"
+    grep -q '^FAIL' "$out/$name.result" && failed=1
+  fi
+done
+echo "$(( $(date +%s) - start )) s"
+exit $failed

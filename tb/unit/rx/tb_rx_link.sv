@@ -47,6 +47,10 @@ module tb_rx_link;
   logic         sequence_error_toggle;
   logic         align_lost_toggle;
 
+  // DESKEW override throughout, so the taps are the bench's own
+  bridge_pkg::eye_search_control_t search_control = 2'b10;
+  bridge_pkg::eye_search_status_t  search_status;
+
   rx_link dut (.*);
 
   always #7.1 clk = !clk;
@@ -377,9 +381,12 @@ module tb_rx_link;
     return binary;
   endfunction
 
+  logic stop_on_error = 1'b0;
+
   task automatic fail(input string message, input int cycle);
     errors++;
     if (errors <= 20) $display("error at cycle %0d: %s", cycle, message);
+    if (stop_on_error) $fatal(1, "stopped at the first error");
   endtask
 
   // drive and check on the falling edge
@@ -404,6 +411,8 @@ module tb_rx_link;
       $display("bench crc is not CRC-32");
       $fatal(1);
     end
+
+    stop_on_error = $test$plusargs("stop_on_error");
 
     // mixed, none, some lanes a word ahead, all more than a word late
     if (!$value$plusargs("delays=%d", delay_set)) delay_set = 0;
@@ -529,6 +538,8 @@ module tb_rx_link;
     if (write_next != write_total) fail($sformatf("%0d of %0d writes seen", write_next, write_total), cycle);
     if (event_next != event_total) fail("events left", cycle);
     if (loads != 8) fail($sformatf("only %0d delay loads", loads), cycle);
+    if (search_status.phase != 2'd3 || search_status.sweeps != 8'd0)
+      fail($sformatf("search phase %0d after %0d sweeps in override", search_status.phase, search_status.sweeps), cycle);
 
     $display("%0d writes, %0d rows completed, %0d loads, %0d checks", write_next, expected_count, loads, check_next);
     if (errors == 0) begin
