@@ -42,10 +42,10 @@ module rx_align
   end
 
   function automatic logic [3:0] lowest(input logic [ROTATIONS-1:0] found);
-    logic [3:0] index = '0;
+    logic [3:0] lowest_index = '0;
     for (int r = ROTATIONS - 1; r >= 0; r--)
-      if (found[r]) index = 4'(r);
-    return index;
+      if (found[r]) lowest_index = 4'(r);
+    return lowest_index;
   endfunction
 
   always_ff @(posedge clk) history <= {history[3:0], lane_bits};

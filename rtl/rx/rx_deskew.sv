@@ -2,9 +2,12 @@ module rx_deskew (
   input  logic        clk,
   input  logic        rst,
   input  logic [55:0] deskew_taps,
+  input  logic        use_deskew,
+  input  logic [55:0] search_taps,
   output logic [7:0]  delay_loadn,
   output logic [7:0]  delay_move,
-  output logic        busy
+  output logic        busy,
+  output logic        ready
 );
 
   localparam int SETTLE_CYCLES = 16;
@@ -19,6 +22,8 @@ module rx_deskew (
   logic [55:0]   taps_seen;
   logic [4:0]    settle_count;
   logic          settled;
+  logic [55:0]   target;
+  logic          target_valid;
   logic [55:0]   taps_applied;
   logic          reload_pending;
   deskew_state_t state;
@@ -50,6 +55,10 @@ module rx_deskew (
     else if (!settled) settle_count <= settle_count + 5'd1;
   end
 
+  // DESKEW in override, otherwise the search's taps
+  assign target = use_deskew ? taps_seen : search_taps;
+  assign target_valid = !use_deskew || settled;
+
   // load then step every lane
   // MOVE is high on odd counts only, so every pulse is one clock high and
   // one low, and LOADN is back high a clock before the first pulse.
@@ -64,8 +73,8 @@ module rx_deskew (
       case (state)
         IDLE: begin
           step_count <= '0;
-          if (settled && (reload_pending || taps_seen != taps_applied)) begin
-            taps_applied <= taps_seen;
+          if (target_valid && (reload_pending || target != taps_applied)) begin
+            taps_applied <= target;
             reload_pending <= 1'b0;
             state <= LOAD;
           end
@@ -91,5 +100,6 @@ module rx_deskew (
   end
 
   assign busy = state != IDLE;
+  assign ready = state == IDLE && !reload_pending && target_valid && target == taps_applied;
 
 endmodule

@@ -28,7 +28,9 @@ module rx_link
   output logic         link_up,
   output logic         crc_error_toggle,
   output logic         sequence_error_toggle,
-  output logic         align_lost_toggle
+  output logic         align_lost_toggle,
+  input  eye_search_control_t search_control,
+  output eye_search_status_t  search_status
 );
 
   // Latencies in clocks from the lane_bits sample that completes a word.
@@ -44,6 +46,11 @@ module rx_link
   localparam int POSITION_CRC = POSITION_DATA + 2 * COL_WORDS;
 
   logic        deskew_busy;
+  logic        taps_ready;
+  logic        use_deskew;
+  logic        sweep_request;
+  logic        sweeping;
+  logic [55:0] search_taps;
   logic [55:0] word;
   logic        word_valid;
   logic        row_start;
@@ -148,25 +155,52 @@ module rx_link
   // crossings from pix_clk
   sync_bits #(.WIDTH(1)) enable_synchronizer (.clk(clk), .d(rx_enable), .q(enabled));
   sync_bits #(.WIDTH(12)) rows_synchronizer (.clk(clk), .d(host_rows), .q(host_rows_sync));
+  sync_bits #(.WIDTH(1)) override_synchronizer (.clk(clk), .d(search_control.use_deskew), .q(use_deskew));
+
+  toggle_receive sweep_receive (
+    .clk(clk),
+    .rst(rst),
+    .toggle(search_control.sweep_toggle),
+    .pulse(sweep_request)
+  );
 
   always_ff @(posedge clk) host_last <= host_rows_sync - 12'd1;
 
-  // deskew and alignment
+  // input delays, eye search and alignment
   rx_deskew deskew (
     .clk(clk),
     .rst(rst),
     .deskew_taps(deskew_taps),
+    .use_deskew(use_deskew),
+    .search_taps(search_taps),
     .delay_loadn(delay_loadn),
     .delay_move(delay_move),
-    .busy(deskew_busy)
+    .busy(deskew_busy),
+    .ready(taps_ready)
   );
 
   assign delay_direction = '0;
 
+  rx_eye_search search (
+    .clk(clk),
+    .rst(rst),
+    .lane_bits(lane_bits),
+    .enabled(enabled),
+    .use_deskew(use_deskew),
+    .sweep_request(sweep_request),
+    .host_rows(host_rows_sync),
+    .row_aligned(row_start),
+    .taps_ready(taps_ready),
+    .taps(search_taps),
+    .sweeping(sweeping),
+    .status(search_status)
+  );
+
+  // the aligner waits while any tap set is loading or settling
   rx_align align (
     .clk(clk),
     .rst(rst),
-    .hold(deskew_busy),
+    .hold(deskew_busy || !taps_ready || sweeping),
     .lane_bits(lane_bits),
     .word(word),
     .word_valid(word_valid),
