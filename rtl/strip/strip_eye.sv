@@ -14,10 +14,8 @@ module strip_eye
   input  logic [11:0]        host_rows,
   input  logic [11:0]        row_n,
   input  logic               sample_valid,
-  input  logic signed [19:0] x6_0,
-  input  logic signed [19:0] y6_0,
-  input  logic signed [19:0] x6_1,
-  input  logic signed [19:0] y6_1,
+  input  plane_positions_t   positions_0,
+  input  plane_positions_t   positions_1,
   output logic               pixel_valid,
   output logic [23:0]        rgb_0,
   output logic [23:0]        rgb_1,
@@ -55,27 +53,22 @@ module strip_eye
   end
 
   // sample register
-  logic signed [19:0] sample_x_0;
-  logic signed [19:0] sample_y_0;
-  logic signed [19:0] sample_x_1;
-  logic signed [19:0] sample_y_1;
+  plane_positions_t   sample_0, sample_1;
   logic [11:0]        sample_n;
   logic signed [13:0] rows_minus_1;
   logic signed [13:0] rows_minus_2;
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
-      sample_x_0 <= x6_0;
-      sample_y_0 <= y6_0;
-      sample_x_1 <= x6_1;
-      sample_y_1 <= y6_1;
+      sample_0 <= positions_0;
+      sample_1 <= positions_1;
       sample_n <= row_n;
     end
     rows_minus_1 <= $signed({2'b00, host_rows}) - 14'sd1;
     rows_minus_2 <= $signed({2'b00, host_rows}) - 14'sd2;
   end
 
-  // image clamp
+  // clamp results
   typedef struct packed {
     logic        clamped;
     logic [6:0]  fraction;
@@ -88,7 +81,7 @@ module strip_eye
     logic signed [13:0] index;
   } row_clamp_t;
 
-  function automatic column_clamp_t clamp_column(input logic signed [19:0] position);
+  function automatic column_clamp_t clamp_column(input logic signed [20:0] position);
     column_clamp_t result;
     result.clamped = 1'b0;
     result.fraction = {1'b0, position[5:0]};
@@ -97,7 +90,7 @@ module strip_eye
       result.clamped = 1'b1;
       result.fraction = 7'd0;
       result.index = '0;
-    end else if ($signed(position[19:6]) >= 14'(COLS - 1)) begin
+    end else if ($signed(position[20:6]) >= 15'(COLS - 1)) begin
       result.clamped = 1'b1;
       result.fraction = 7'd64;
       result.index = 11'(COLS - 2);
@@ -105,7 +98,7 @@ module strip_eye
     return result;
   endfunction
 
-  function automatic row_clamp_t clamp_row(input logic signed [19:0] position,
+  function automatic row_clamp_t clamp_row(input logic signed [20:0] position,
                                            input logic signed [13:0] last,
                                            input logic signed [13:0] second);
     row_clamp_t result;
@@ -116,7 +109,7 @@ module strip_eye
       result.clamped = 1'b1;
       result.fraction = 7'd0;
       result.index = '0;
-    end else if ($signed(position[19:6]) >= last) begin
+    end else if ($signed(position[20:6]) >= 15'(last)) begin
       result.clamped = 1'b1;
       result.fraction = 7'd64;
       result.index = second;
@@ -124,176 +117,14 @@ module strip_eye
     return result;
   endfunction
 
-  column_clamp_t column_0_next, column_1_next;
-  row_clamp_t    row_0_next;
-  logic          row_1_outside;
-
-  assign column_0_next = clamp_column(sample_x_0);
-  assign column_1_next = clamp_column(sample_x_1);
-  assign row_0_next = clamp_row(sample_y_0, rows_minus_1, rows_minus_2);
-  assign row_1_outside = sample_y_1 < 0 || $signed(sample_y_1[19:6]) >= rows_minus_1;
-
-  logic [10:0]        image_column_0, image_column_1;
-  logic [6:0]         image_fraction_x_0, image_fraction_x_1;
-  logic [6:0]         image_fraction_y_0;
-  logic signed [13:0] image_row;
-  logic               image_clamped_0, image_clamped_1;
+  // row window, shared by the planes
   logic signed [13:0] window_low, window_high;
-  logic signed [19:0] image_y_1;
 
   always_ff @(posedge clk) begin
-    image_column_0 <= column_0_next.index;
-    image_column_1 <= column_1_next.index;
-    image_fraction_x_0 <= column_0_next.fraction;
-    image_fraction_x_1 <= column_1_next.fraction;
-    image_fraction_y_0 <= row_0_next.fraction;
-    image_row <= row_0_next.index;
-    image_clamped_0 <= column_0_next.clamped | row_0_next.clamped;
-    image_clamped_1 <= column_1_next.clamped | row_1_outside;
     window_low <= $signed({2'b00, sample_n}) - 14'sd34;
     window_high <= $signed({2'b00, sample_n}) - 14'sd2;
-    image_y_1 <= sample_y_1;
   end
 
-  // row window and lane 1 column window
-  logic [8:0]         word_base_next;
-  logic [10:0]        column_base;
-  logic signed [13:0] window_row_signed;
-  logic [6:0]         window_fraction_y_0_next, window_fraction_x_1_next;
-  logic [2:0]         offset_1_next;
-  logic               row_clamped, column_clamped;
-
-  assign word_base_next = image_column_0[10:2];
-  assign column_base = {word_base_next, 2'b00};
-
-  always_comb begin
-    window_row_signed = image_row;
-    window_fraction_y_0_next = image_fraction_y_0;
-    row_clamped = 1'b0;
-    if (image_row < window_low) begin
-      window_row_signed = window_low;
-      window_fraction_y_0_next = 7'd0;
-      row_clamped = 1'b1;
-    end else if (image_row > window_high) begin
-      window_row_signed = window_high;
-      window_fraction_y_0_next = 7'd64;
-      row_clamped = 1'b1;
-    end
-    if (window_row_signed < 0) window_row_signed = '0;
-
-    offset_1_next = 3'(image_column_1 - column_base);
-    window_fraction_x_1_next = image_fraction_x_1;
-    column_clamped = 1'b0;
-    if (image_column_1 < column_base) begin
-      offset_1_next = 3'd0;
-      window_fraction_x_1_next = 7'd0;
-      column_clamped = 1'b1;
-    end else if (image_column_1 > column_base + 11'd6) begin
-      offset_1_next = 3'd6;
-      window_fraction_x_1_next = 7'd64;
-      column_clamped = 1'b1;
-    end
-  end
-
-  logic [11:0]        window_row;
-  logic [8:0]         word_base;
-  logic [1:0]         window_offset_0;
-  logic [2:0]         window_offset_1;
-  logic [6:0]         window_fraction_x_0, window_fraction_x_1;
-  logic [6:0]         window_fraction_y_0;
-  logic               window_strip_0, window_strip_1;
-  logic               window_image_0, window_image_1;
-  logic signed [19:0] window_y_1;
-
-  always_ff @(posedge clk) begin
-    window_row <= window_row_signed[11:0];
-    word_base <= word_base_next;
-    window_offset_0 <= image_column_0[1:0];
-    window_offset_1 <= offset_1_next;
-    window_fraction_x_0 <= image_fraction_x_0;
-    window_fraction_x_1 <= window_fraction_x_1_next;
-    window_fraction_y_0 <= window_fraction_y_0_next;
-    window_strip_0 <= row_clamped;
-    window_strip_1 <= row_clamped | column_clamped;
-    window_image_0 <= image_clamped_0;
-    window_image_1 <= image_clamped_1;
-    window_y_1 <= image_y_1;
-  end
-
-  // lane 1 vertical fraction
-  logic signed [21:0] lane_1_rise;
-  logic [6:0]         fraction_y_1_next;
-
-  assign lane_1_rise = 22'(window_y_1) - $signed({4'b0000, window_row, 6'b000000});
-
-  assign fraction_y_1_next = lane_1_rise < 0 ? 7'd0 : lane_1_rise > 22'sd64 ? 7'd64 : lane_1_rise[6:0];
-
-  // pipeline side data
-  typedef struct packed {
-    logic [6:0] fraction_x_0;
-    logic [6:0] fraction_x_1;
-    logic [6:0] fraction_y_0;
-    logic [6:0] fraction_y_1;
-    logic [1:0] offset_0;
-    logic [2:0] offset_1;
-    logic       row_parity;
-    logic       word_parity;
-    logic       strip_0;
-    logic       strip_1;
-    logic       image_0;
-    logic       image_1;
-  } side_t;
-
-  side_t entry;
-  side_t [STRIP_LATENCY-1:4] side;
-
-  assign entry.fraction_x_0 = window_fraction_x_0;
-  assign entry.fraction_x_1 = window_fraction_x_1;
-  assign entry.fraction_y_0 = window_fraction_y_0;
-  assign entry.fraction_y_1 = fraction_y_1_next;
-  assign entry.offset_0 = window_offset_0;
-  assign entry.offset_1 = window_offset_1;
-  assign entry.row_parity = window_row[0];
-  assign entry.word_parity = word_base[0];
-  assign entry.strip_0 = window_strip_0;
-  assign entry.strip_1 = window_strip_1;
-  assign entry.image_0 = window_image_0;
-  assign entry.image_1 = window_image_1;
-
-  always_ff @(posedge clk) begin
-    side[4] <= entry;
-    for (int stage = 5; stage < STRIP_LATENCY; stage++) side[stage] <= side[stage - 1];
-  end
-
-  // The slot is 4 * ((yi >> 2) mod 9) + (yi & 3). The mod 9 is taken by digit sums,
-  // because 64 is 1 and 8 is -1 modulo 9.
-  logic [6:0] slot_sum;
-  logic [1:0] slot_low;
-  logic [7:0] word_half_even, word_half_odd;
-
-  always_ff @(posedge clk) begin
-    slot_sum <= 7'(window_row[11:8]) + 7'(window_row[7:2]);
-    slot_low <= window_row[1:0];
-    word_half_even <= 8'((10'(word_base) + 10'd1) >> 1);
-    word_half_odd <= word_base[8:1];
-  end
-
-  logic signed [4:0] residue_difference;
-
-  assign residue_difference = $signed({2'b00, slot_sum[2:0]}) - $signed({1'b0, slot_sum[6:3]});
-
-  logic [3:0] slot_residue;
-  logic [1:0] residue_low;
-  logic [7:0] residue_word_even, residue_word_odd;
-
-  always_ff @(posedge clk) begin
-    slot_residue <= 4'(residue_difference < 0 ? residue_difference + 5'sd9 : residue_difference);
-    residue_low <= slot_low;
-    residue_word_even <= word_half_even;
-    residue_word_odd <= word_half_odd;
-  end
-
-  // read addresses
   // The parity 0 bank holds row yi + 1 when yi is odd, so its slot wraps from 35 to 0.
   logic [11:0] row_base_table [2][64];
 
@@ -304,28 +135,199 @@ module strip_eye
     end
   end
 
-  logic [1:0][11:0] row_base;
-  logic [1:0][7:0]  word_half;
+  // side data of one plane, carried along the read and filter stages
+  typedef struct packed {
+    logic [6:0]      fraction_x_0;
+    logic [6:0]      fraction_x_1;
+    logic [6:0]      fraction_y_0;
+    logic [6:0]      fraction_y_1;
+    logic            row_parity;
+    logic [5:0]      select_0;
+    logic [5:0]      select_1;
+  } side_t;
 
-  assign row_base[0] = row_base_table[0][{slot_residue, residue_low}];
-  assign row_base[1] = row_base_table[1][{slot_residue, residue_low}];
-  assign word_half[0] = residue_word_even;
-  assign word_half[1] = residue_word_odd;
+  // bank word and byte of column 4*wb + offset
+  function automatic logic [2:0] column_select(input logic word_parity, input logic [2:0] offset);
+    return {word_parity ^ offset[2], offset[1:0]};
+  endfunction
 
-  logic [11:0] read_address [2][2];
-
-  always_ff @(posedge clk) begin
-    for (int row_parity = 0; row_parity < 2; row_parity++) begin
-      for (int word_parity = 0; word_parity < 2; word_parity++) begin
-        read_address[row_parity][word_parity] <= row_base[row_parity] + 12'(word_half[word_parity]);
-      end
-    end
-  end
-
-  // strip banks
-  logic [31:0] bank_data [PLANES][2][2];
+  logic [PLANES-1:0] plane_image_0, plane_image_1;
+  logic [PLANES-1:0] plane_strip_0, plane_strip_1;
+  logic [PLANES-1:0][LANES-1:0][7:0] plane_filtered;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : planes
+
+    // image clamp
+    column_clamp_t column_0_next, column_1_next;
+    row_clamp_t    row_0_next;
+    logic          row_1_outside;
+
+    assign column_0_next = clamp_column(sample_0[plane].x);
+    assign column_1_next = clamp_column(sample_1[plane].x);
+    assign row_0_next = clamp_row(sample_0[plane].y, rows_minus_1, rows_minus_2);
+    assign row_1_outside = sample_1[plane].y < 0 || $signed(sample_1[plane].y[20:6]) >= 15'(rows_minus_1);
+
+    logic [10:0]        image_column_0, image_column_1;
+    logic [6:0]         image_fraction_x_0, image_fraction_x_1;
+    logic [6:0]         image_fraction_y_0;
+    logic signed [13:0] image_row;
+    logic               image_clamped_0, image_clamped_1;
+    logic signed [20:0] image_y_1;
+
+    always_ff @(posedge clk) begin
+      image_column_0 <= column_0_next.index;
+      image_column_1 <= column_1_next.index;
+      image_fraction_x_0 <= column_0_next.fraction;
+      image_fraction_x_1 <= column_1_next.fraction;
+      image_fraction_y_0 <= row_0_next.fraction;
+      image_row <= row_0_next.index;
+      image_clamped_0 <= column_0_next.clamped | row_0_next.clamped;
+      image_clamped_1 <= column_1_next.clamped | row_1_outside;
+      image_y_1 <= sample_1[plane].y;
+    end
+
+    assign plane_image_0[plane] = image_clamped_0;
+    assign plane_image_1[plane] = image_clamped_1;
+
+    // row window and lane 1 column window
+    logic [8:0]         word_base_next;
+    logic [10:0]        column_base;
+    logic signed [13:0] window_row_signed;
+    logic [6:0]         window_fraction_y_0_next, window_fraction_x_1_next;
+    logic [2:0]         offset_1_next;
+    logic               row_clamped, column_clamped;
+
+    assign word_base_next = image_column_0[10:2];
+    assign column_base = {word_base_next, 2'b00};
+
+    always_comb begin
+      window_row_signed = image_row;
+      window_fraction_y_0_next = image_fraction_y_0;
+      row_clamped = 1'b0;
+      if (image_row < window_low) begin
+        window_row_signed = window_low;
+        window_fraction_y_0_next = 7'd0;
+        row_clamped = 1'b1;
+      end else if (image_row > window_high) begin
+        window_row_signed = window_high;
+        window_fraction_y_0_next = 7'd64;
+        row_clamped = 1'b1;
+      end
+      if (window_row_signed < 0) window_row_signed = '0;
+
+      offset_1_next = 3'(image_column_1 - column_base);
+      window_fraction_x_1_next = image_fraction_x_1;
+      column_clamped = 1'b0;
+      if (image_column_1 < column_base) begin
+        offset_1_next = 3'd0;
+        window_fraction_x_1_next = 7'd0;
+        column_clamped = 1'b1;
+      end else if (image_column_1 > column_base + 11'd6) begin
+        offset_1_next = 3'd6;
+        window_fraction_x_1_next = 7'd64;
+        column_clamped = 1'b1;
+      end
+    end
+
+    assign plane_strip_0[plane] = row_clamped;
+    assign plane_strip_1[plane] = row_clamped | column_clamped;
+
+    logic [11:0]        window_row;
+    logic [8:0]         word_base;
+    logic [1:0]         window_offset_0;
+    logic [2:0]         window_offset_1;
+    logic [6:0]         window_fraction_x_0, window_fraction_x_1;
+    logic [6:0]         window_fraction_y_0;
+    logic signed [20:0] window_y_1;
+
+    always_ff @(posedge clk) begin
+      window_row <= window_row_signed[11:0];
+      word_base <= word_base_next;
+      window_offset_0 <= image_column_0[1:0];
+      window_offset_1 <= offset_1_next;
+      window_fraction_x_0 <= image_fraction_x_0;
+      window_fraction_x_1 <= window_fraction_x_1_next;
+      window_fraction_y_0 <= window_fraction_y_0_next;
+      window_y_1 <= image_y_1;
+    end
+
+    // lane 1 vertical fraction
+    logic signed [21:0] lane_1_rise;
+    logic [6:0]         fraction_y_1_next;
+
+    assign lane_1_rise = 22'(window_y_1) - $signed({4'b0000, window_row, 6'b000000});
+
+    assign fraction_y_1_next = lane_1_rise < 0 ? 7'd0 : lane_1_rise > 22'sd64 ? 7'd64 : lane_1_rise[6:0];
+
+    // side pipeline, with the crossbar selects worked out ahead of the banks
+    side_t entry;
+    side_t [STRIP_LATENCY-2:4] side;
+
+    assign entry.fraction_x_0 = window_fraction_x_0;
+    assign entry.fraction_x_1 = window_fraction_x_1;
+    assign entry.fraction_y_0 = window_fraction_y_0;
+    assign entry.fraction_y_1 = fraction_y_1_next;
+    assign entry.row_parity = window_row[0];
+    assign entry.select_0 = {column_select(word_base[0], {1'b0, window_offset_0} + 3'd1),
+                             column_select(word_base[0], {1'b0, window_offset_0})};
+    assign entry.select_1 = {column_select(word_base[0], window_offset_1 + 3'd1),
+                             column_select(word_base[0], window_offset_1)};
+
+    always_ff @(posedge clk) begin
+      side[4] <= entry;
+      for (int stage = 5; stage < STRIP_LATENCY - 1; stage++) side[stage] <= side[stage - 1];
+    end
+
+    // The slot is 4 * ((yi >> 2) mod 9) + (yi & 3). The mod 9 is taken by digit sums,
+    // because 64 is 1 and 8 is -1 modulo 9.
+    logic [6:0] slot_sum;
+    logic [1:0] slot_low;
+    logic [7:0] word_half_even, word_half_odd;
+
+    always_ff @(posedge clk) begin
+      slot_sum <= 7'(window_row[11:8]) + 7'(window_row[7:2]);
+      slot_low <= window_row[1:0];
+      word_half_even <= 8'((10'(word_base) + 10'd1) >> 1);
+      word_half_odd <= word_base[8:1];
+    end
+
+    logic signed [4:0] residue_difference;
+
+    assign residue_difference = $signed({2'b00, slot_sum[2:0]}) - $signed({1'b0, slot_sum[6:3]});
+
+    logic [3:0] slot_residue;
+    logic [1:0] residue_low;
+    logic [7:0] residue_word_even, residue_word_odd;
+
+    always_ff @(posedge clk) begin
+      slot_residue <= 4'(residue_difference < 0 ? residue_difference + 5'sd9 : residue_difference);
+      residue_low <= slot_low;
+      residue_word_even <= word_half_even;
+      residue_word_odd <= word_half_odd;
+    end
+
+    // read addresses, registered at the bank inputs
+    logic [1:0][11:0] row_base;
+    logic [1:0][7:0]  word_half;
+
+    assign row_base[0] = row_base_table[0][{slot_residue, residue_low}];
+    assign row_base[1] = row_base_table[1][{slot_residue, residue_low}];
+    assign word_half[0] = residue_word_even;
+    assign word_half[1] = residue_word_odd;
+
+    logic [11:0] read_address [2][2];
+
+    always_ff @(posedge clk) begin
+      for (int row_parity = 0; row_parity < 2; row_parity++) begin
+        for (int word_parity = 0; word_parity < 2; word_parity++) begin
+          read_address[row_parity][word_parity] <= row_base[row_parity] + 12'(word_half[word_parity]);
+        end
+      end
+    end
+
+    // banks
+    logic [31:0] bank_data [2][2];
+
     for (genvar row_parity = 0; row_parity < 2; row_parity++) begin : rows
       for (genvar word_parity = 0; word_parity < 2; word_parity++) begin : words
         strip_bank bank (
@@ -335,90 +337,100 @@ module strip_eye
           .wr_data(write_data[plane]),
           .rd_clk(clk),
           .rd_addr(read_address[row_parity][word_parity]),
-          .rd_data(bank_data[plane][row_parity][word_parity])
+          .rd_data(bank_data[row_parity][word_parity])
         );
       end
     end
-  end
 
-  // crossbar
-  logic       crossbar_row_parity, crossbar_word_parity;
-  logic [7:0] columns [PLANES][2][8];
+    // crossbar: each patch byte is one 8-way choice with registered selects,
+    // and the rows are put in order after the register
+    logic [2:0] select [LANES][2];
+    logic       patch_row_parity;
+    logic [7:0] patch [LANES][2][2];
 
-  assign crossbar_row_parity = side[8].row_parity;
-  assign crossbar_word_parity = side[8].word_parity;
+    assign select[0][0] = side[8].select_0[2:0];
+    assign select[0][1] = side[8].select_0[5:3];
+    assign select[1][0] = side[8].select_1[2:0];
+    assign select[1][1] = side[8].select_1[5:3];
+    assign patch_row_parity = side[9].row_parity;
 
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      for (int row = 0; row < 2; row++) begin
-        for (int column = 0; column < 8; column++) begin
-          columns[plane][row][column] = bank_data[plane][crossbar_row_parity ^ 1'(row)]
-            [crossbar_word_parity ^ 1'(column / 4)][8 * (column % 4) +: 8];
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          for (int column = 0; column < 2; column++) begin
+            patch[lane][parity][column] <= bank_data[parity][select[lane][column][2]]
+                                           [8 * select[lane][column][1:0] +: 8];
+          end
         end
       end
     end
-  end
 
-  logic [7:0] patch [LANES][PLANES][2][2];
+    // horizontal lerp
+    logic signed [8:0]  step [LANES][2];
+    logic [7:0]         base [LANES][2];
+    logic signed [15:0] product [LANES][2];
+    logic [7:0]         product_base [LANES][2];
+    logic signed [14:0] blend [LANES][2];
 
-  always_ff @(posedge clk) begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      for (int row = 0; row < 2; row++) begin
-        patch[0][plane][row][0] <= columns[plane][row][3'(side[8].offset_0)];
-        patch[0][plane][row][1] <= columns[plane][row][3'(side[8].offset_0) + 3'd1];
-        patch[1][plane][row][0] <= columns[plane][row][side[8].offset_1];
-        patch[1][plane][row][1] <= columns[plane][row][side[8].offset_1 + 3'd1];
-      end
-    end
-  end
-
-  // horizontal lerp
-  logic signed [8:0]  step [LANES][PLANES][2];
-  logic [7:0]         base [LANES][PLANES][2];
-  logic signed [15:0] product [LANES][PLANES][2];
-  logic [7:0]         product_base [LANES][PLANES][2];
-  logic signed [14:0] blend [LANES][PLANES][2];
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int plane = 0; plane < PLANES; plane++) begin
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int row = 0; row < 2; row++) begin
-          step[lane][plane][row] <= $signed({1'b0, patch[lane][plane][row][1]})
-                                  - $signed({1'b0, patch[lane][plane][row][0]});
-          base[lane][plane][row] <= patch[lane][plane][row][0];
+          step[lane][row] <= $signed({1'b0, patch[lane][patch_row_parity ^ 1'(row)][1]})
+                           - $signed({1'b0, patch[lane][patch_row_parity ^ 1'(row)][0]});
+          base[lane][row] <= patch[lane][patch_row_parity ^ 1'(row)][0];
 
-          product[lane][plane][row] <= 16'(step[lane][plane][row]
+          product[lane][row] <= 16'(step[lane][row]
             * $signed({1'b0, lane == 0 ? side[10].fraction_x_0 : side[10].fraction_x_1}));
-          product_base[lane][plane][row] <= base[lane][plane][row];
+          product_base[lane][row] <= base[lane][row];
 
-          blend[lane][plane][row] <= $signed({1'b0, product_base[lane][plane][row], 6'b000000})
-                                   + 15'(product[lane][plane][row]);
+          blend[lane][row] <= $signed({1'b0, product_base[lane][row], 6'b000000})
+                            + 15'(product[lane][row]);
         end
       end
     end
-  end
 
-  // vertical lerp
-  logic signed [15:0] rise [LANES][PLANES];
-  logic signed [14:0] rise_top [LANES][PLANES];
-  logic signed [21:0] rise_product [LANES][PLANES];
-  logic signed [14:0] product_top [LANES][PLANES];
-  logic [7:0]         filtered [LANES][PLANES];
+    // vertical lerp
+    logic signed [15:0] rise [LANES];
+    logic signed [14:0] rise_top [LANES];
+    logic signed [21:0] rise_product [LANES];
+    logic signed [14:0] product_top [LANES];
+    logic [7:0]         filtered [LANES];
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int plane = 0; plane < PLANES; plane++) begin
-        rise[lane][plane] <= 16'(blend[lane][plane][1]) - 16'(blend[lane][plane][0]);
-        rise_top[lane][plane] <= blend[lane][plane][0];
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rise[lane] <= 16'(blend[lane][1]) - 16'(blend[lane][0]);
+        rise_top[lane] <= blend[lane][0];
 
-        rise_product[lane][plane] <= 22'(rise[lane][plane]
+        rise_product[lane] <= 22'(rise[lane]
           * $signed({1'b0, lane == 0 ? side[13].fraction_y_0 : side[13].fraction_y_1}));
-        product_top[lane][plane] <= rise_top[lane][plane];
+        product_top[lane] <= rise_top[lane];
 
-        filtered[lane][plane] <= 8'(((22'(product_top[lane][plane]) <<< 6)
-          + rise_product[lane][plane] + 22'sd2048) >>> 12);
+        filtered[lane] <= 8'(((22'(product_top[lane]) <<< 6) + rise_product[lane] + 22'sd2048) >>> 12);
       end
     end
+
+    assign plane_filtered[plane][0] = filtered[0];
+    assign plane_filtered[plane][1] = filtered[1];
+  end
+
+  // flags, one per lane for all three planes
+  typedef struct packed {
+    logic strip_0;
+    logic strip_1;
+    logic image_0;
+    logic image_1;
+  } flags_t;
+
+  flags_t window_flags;
+  flags_t [STRIP_LATENCY-1:4] flags;
+
+  always_ff @(posedge clk) begin
+    window_flags.strip_0 <= |plane_strip_0;
+    window_flags.strip_1 <= |plane_strip_1;
+    window_flags.image_0 <= |plane_image_0;
+    window_flags.image_1 <= |plane_image_1;
+    flags[4] <= window_flags;
+    for (int stage = 5; stage < STRIP_LATENCY; stage++) flags[stage] <= flags[stage - 1];
   end
 
   // side data has no reset, so the flags are gated by valid
@@ -426,10 +438,10 @@ module strip_eye
   logic image_0_out, image_1_out;
 
   always_ff @(posedge clk) begin
-    strip_0_out <= valid[STRIP_LATENCY-1] && side[STRIP_LATENCY-1].strip_0;
-    strip_1_out <= valid[STRIP_LATENCY-1] && side[STRIP_LATENCY-1].strip_1;
-    image_0_out <= valid[STRIP_LATENCY-1] && side[STRIP_LATENCY-1].image_0;
-    image_1_out <= valid[STRIP_LATENCY-1] && side[STRIP_LATENCY-1].image_1;
+    strip_0_out <= valid[STRIP_LATENCY-1] && flags[STRIP_LATENCY-1].strip_0;
+    strip_1_out <= valid[STRIP_LATENCY-1] && flags[STRIP_LATENCY-1].strip_1;
+    image_0_out <= valid[STRIP_LATENCY-1] && flags[STRIP_LATENCY-1].image_0;
+    image_1_out <= valid[STRIP_LATENCY-1] && flags[STRIP_LATENCY-1].image_1;
   end
 
   assign pixel_valid = valid[STRIP_LATENCY];
@@ -437,7 +449,7 @@ module strip_eye
   assign strip_flag_1 = strip_1_out;
   assign image_flag_0 = image_0_out;
   assign image_flag_1 = image_1_out;
-  assign rgb_0 = {filtered[0][0], filtered[0][1], filtered[0][2]};
-  assign rgb_1 = {filtered[1][0], filtered[1][1], filtered[1][2]};
+  assign rgb_0 = {plane_filtered[0][0], plane_filtered[1][0], plane_filtered[2][0]};
+  assign rgb_1 = {plane_filtered[0][1], plane_filtered[1][1], plane_filtered[2][1]};
 
 endmodule

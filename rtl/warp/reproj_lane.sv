@@ -14,20 +14,22 @@ module reproj_lane #(
   input  logic [23:0]             source_cx,
   input  logic [23:0]             source_cy,
   // verilator lint_on UNUSEDSIGNAL
+  input  bridge_pkg::plane_offsets_t offsets,
   output logic                    sample_valid,
-  output logic signed [19:0]      x6,
-  output logic signed [19:0]      y6
+  output bridge_pkg::plane_positions_t positions
 );
 
   localparam int REPROJ_LATENCY = 12;
 
   // X and Y are needed only once the reciprocal is ready, so their
-  // accumulators run this many cycles behind the W accumulator.
+  // accumulators run this many cycles behind the W accumulator. The plane
+  // offsets run one cycle later still, and take two more to round and saturate.
   localparam int XY_DELAY = 8;
+  localparam int OFFSET_DELAY = 9;
 
   // control delays
   logic [REPROJ_LATENCY-1:0] active_history;
-  logic [XY_DELAY-1:0] load_history;
+  logic [OFFSET_DELAY-1:0] load_history;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -35,7 +37,7 @@ module reproj_lane #(
       load_history <= '0;
     end else begin
       active_history <= {active_history[REPROJ_LATENCY-2:0], active};
-      load_history <= {load_history[XY_DELAY-2:0], row_load};
+      load_history <= {load_history[OFFSET_DELAY-2:0], row_load};
     end
   end
 
@@ -103,6 +105,61 @@ module reproj_lane #(
     .step(extend(held_dy)),
     .value(y_value)
   );
+
+  // plane offset accumulators, red x, red y, blue x, blue y, in 2^-20 pixel
+  logic signed [7:0][15:0] held_spare;
+
+  always_ff @(posedge clk) begin
+    if (rst) held_spare <= '0;
+    else if (row_load) held_spare <= record.spare;
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : plane_offset
+    localparam logic signed [14:0] LIMIT = index % 2 == 0 ? 15'sd128 : 15'sd80;
+
+    logic signed [8:0]  fixed;
+    logic signed [15:0] start, step;
+
+    always_comb begin
+      case (index)
+        0: fixed = offsets.red_x;
+        1: fixed = offsets.red_y;
+        2: fixed = offsets.blue_x;
+        default: fixed = offsets.blue_y;
+      endcase
+    end
+
+    assign start = $signed(held_spare[index]);
+    assign step = $signed(held_spare[index + 4]);
+
+    logic signed [27:0] sum;
+    logic signed [15:0] held_step;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sum <= '0;
+        held_step <= '0;
+      end else if (load_history[OFFSET_DELAY-1]) begin
+        sum <= (28'(start) <<< 12) + (LANE == 0 ? 28'sd0 : 28'(step >>> 1));
+        held_step <= step;
+      end else if (active_history[OFFSET_DELAY-1]) begin
+        sum <= sum + 28'(held_step);
+      end
+    end
+
+    // the rounding constant and the static offset share one adder
+    logic signed [14:0] rounding, rounded;
+    logic signed [8:0]  used;
+
+    assign rounding = 15'((29'(sum) + {15'(fixed), 14'h2000}) >> 14);
+
+    always_ff @(posedge clk) begin
+      rounded <= rounding;
+      if (rounded > LIMIT) used <= 9'(LIMIT);
+      else if (rounded < -LIMIT) used <= 9'(-LIMIT);
+      else used <= rounded[8:0];
+    end
+  end
 
   // W clamp to [2^37, 2^39 - 1], kept as Wc >>> 14
   logic [24:0] clamped_w;
@@ -192,10 +249,19 @@ module reproj_lane #(
                + 50'(y_low_low)) >> 28) + 22'(source_cy[23:4]);
   end
 
-  // round to 2^-6
+  // round to 2^-6, then red and blue at green plus their offsets
+  logic signed [19:0] x6, y6;
+
+  assign x6 = 20'((x8 + 22'd2) >> 2);
+  assign y6 = 20'((y8 + 22'd2) >> 2);
+
   always_ff @(posedge clk) begin
-    x6 <= 20'((x8 + 22'd2) >> 2);
-    y6 <= 20'((y8 + 22'd2) >> 2);
+    positions[0].x <= 21'(x6) + 21'(plane_offset[0].used);
+    positions[0].y <= 21'(y6) + 21'(plane_offset[1].used);
+    positions[1].x <= 21'(x6);
+    positions[1].y <= 21'(y6);
+    positions[2].x <= 21'(x6) + 21'(plane_offset[2].used);
+    positions[2].y <= 21'(y6) + 21'(plane_offset[3].used);
   end
 
 endmodule

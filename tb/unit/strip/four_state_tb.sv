@@ -11,7 +11,7 @@ module four_state_tb;
   logic               wr_en;
   logic               sample_valid;
   logic [11:0]        row_n;
-  logic signed [19:0] x6_0, y6_0, x6_1, y6_1;
+  bridge_pkg::plane_positions_t positions_0, positions_1;
   logic               gamma_we;
 
   logic        pixel_valid;
@@ -34,10 +34,8 @@ module four_state_tb;
     .host_rows(12'd1088),
     .row_n,
     .sample_valid,
-    .x6_0,
-    .y6_0,
-    .x6_1,
-    .y6_1,
+    .positions_0,
+    .positions_1,
     .pixel_valid,
     .rgb_0,
     .rgb_1,
@@ -103,10 +101,10 @@ module four_state_tb;
     #1 sample_valid = 1'b1;
     row_n = 12'd100;
     for (int i = 0; i < 20; i++) begin
-      x6_0 = 20'(64 * i + 5);
-      y6_0 = 20'(64 * 80 + i);
-      x6_1 = 20'(64 * i + 40);
-      y6_1 = 20'(64 * 80 + i);
+      positions_0 = {21'(64 * i + 105), 21'(64 * 80 + i - 70), 21'(64 * i + 5), 21'(64 * 80 + i),
+                     21'(64 * i - 95), 21'(64 * 80 + i + 70)};
+      positions_1 = {21'(64 * i + 140), 21'(64 * 80 + i - 70), 21'(64 * i + 40), 21'(64 * 80 + i),
+                     21'(64 * i - 60), 21'(64 * 80 + i + 70)};
       @(posedge clk);
       #1;
     end

@@ -3,24 +3,24 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 bench=$root/tb/unit/strip
-work=$root/build/strip/unit
+work=${STRIP_WORK:-$root/build/strip/unit}
 mkdir -p "$work"
 cd "$root"
 
 package=rtl/common/bridge_pkg.sv
 lint="$bench/lint.vlt"
 
-verilator --lint-only -Wall "$lint" $package rtl/strip/strip_eye.sv --top-module strip_eye
+verilator --lint-only -Wall "$lint" $package rtl/strip/strip_bank.sv rtl/strip/strip_eye.sv --top-module strip_eye
 verilator --lint-only -Wall "$lint" rtl/strip/color_gamma_eye.sv --top-module color_gamma_eye
 
 # build_verilator <rtl dir> <top> <output dir>
 build_verilator() {
-  verilator --cc --exe --build -O2 -Wall -Wno-fatal "$lint" $package "$1/$2.sv" "$bench/$2_tb.cpp" \
-    --top-module "$2" -Mdir "$3" -CFLAGS "-O2 -std=c++17" -j 4 > "$3.log" 2>&1
+  verilator --cc --exe --build -O2 -Wall -Wno-fatal "$lint" $package "$1/strip_bank.sv" "$1/$2.sv" "$bench/$2_tb.cpp" \
+    --top-module "$2" -Mdir "$3" -CFLAGS "-O2 -std=c++17" -j 3 > "$3.log" 2>&1
 }
 
 build_icarus() {
-  iverilog -g2012 -o "$2" $package "$1/strip_eye.sv" "$1/color_gamma_eye.sv" "$bench/four_state_tb.sv"
+  iverilog -g2012 -o "$2" $package "$1/strip_bank.sv" "$1/strip_eye.sv" "$1/color_gamma_eye.sv" "$bench/four_state_tb.sv"
 }
 
 # expect <PASS|FAIL> <name> <command...>; a run that prints neither verdict fails
@@ -64,6 +64,10 @@ expect FAIL window_high "$work/window_high/Vstrip_eye"
 mutant slot_wrap strip_eye.sv "s/(((slot + 1) \/ 2) % (STRIP_SLOTS \/ 2))/((slot + 1) \/ 2)/"
 build_verilator "$work/slot_wrap.rtl" strip_eye "$work/slot_wrap"
 expect FAIL slot_wrap "$work/slot_wrap/Vstrip_eye"
+
+mutant plane_flags strip_eye.sv "s/window_flags.strip_1 <= |plane_strip_1;/window_flags.strip_1 <= plane_strip_1[1];/"
+build_verilator "$work/plane_flags.rtl" strip_eye "$work/plane_flags"
+expect FAIL plane_flags "$work/plane_flags/Vstrip_eye"
 
 mutant gamma_slot color_gamma_eye.sv "s/assign queue_pop = !valid\[4\]/assign queue_pop = !valid[3]/"
 build_verilator "$work/gamma_slot.rtl" color_gamma_eye "$work/gamma_slot"

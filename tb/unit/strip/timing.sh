@@ -2,7 +2,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-work=$root/build/strip
+work=${STRIP_WORK:-$root/build/strip}
 mkdir -p "$work"
 cd "$root"
 export TMPDIR=/tmp
@@ -10,7 +10,7 @@ export TMPDIR=/tmp
 # ooc <module> <expected DP16KD> <expected MULT18X18D> <clocks>
 ooc() {
   yosys -q -l "$work/$1_yosys.log" \
-    -p "read_slang rtl/common/bridge_pkg.sv rtl/strip/$1.sv --top $1; synth_ecp5 -nowidelut -top $1 -json $work/$1.json"
+    -p "read_slang rtl/common/bridge_pkg.sv rtl/strip/strip_bank.sv rtl/strip/$1.sv --top $1; synth_ecp5 -nowidelut -top $1 -json $work/$1.json"
   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$work/$1.json" --out-of-context --freq 96 \
     --placer static --seed 1 --report "$work/$1_report.json" --log "$work/$1_pnr.log" > /dev/null 2>&1 ||
     { echo "$1: nextpnr failed, see $work/$1_pnr.log"; exit 1; }

@@ -20,12 +20,14 @@ lint:
 	verilator --lint-only -Wall lint.vlt $(PACKAGE) $(LANE) --top-module reproj_lane -GLANE=1
 
 range:
+	mkdir -p $(BUILD)
 	verilator --binary --top-module tb_recip_range -Mdir $(BUILD)/range -o range \
 	  $(PACKAGE) $(ROOT)/tb/unit/warp/warp_model_pkg.sv tb_recip_range.sv
 	$(BUILD)/range/range | tee $(BUILD)/range.log
 	grep -q '^PASS' $(BUILD)/range.log
 
 bench:
+	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_warp \
 	  -Mdir $(BUILD)/bench -o bench -CFLAGS "-O1 -I$(ROOT)/model" +define+REFERENCE_MODEL \
 	  lint.vlt $(PACKAGE) $(SETUP) $(LANE) $(BENCH) reference_dpi.cpp $(ROOT)/model/bridge_model.cpp

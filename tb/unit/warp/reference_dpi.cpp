@@ -56,3 +56,23 @@ extern "C" void reference_sample(long long x0, long long y0, long long w0, long 
   *x6 = position.x6;
   *y6 = position.y6;
 }
+
+extern "C" void reference_planes(const int* spare, int lane, int k, int red_x, int red_y, int blue_x,
+                                 int blue_y, int green_x6, int green_y6, int* positions) {
+  bridge::RowRecord record;
+  for (int index = 0; index < 8; ++index) record.spare[index] = spare[index];
+  bridge::PlaneOffsets fixed;
+  fixed.red_x = red_x;
+  fixed.red_y = red_y;
+  fixed.blue_x = blue_x;
+  fixed.blue_y = blue_y;
+  bridge::Position green;
+  green.x6 = green_x6;
+  green.y6 = green_y6;
+  const std::array<bridge::Position, 3> planes =
+      bridge::plane_positions(green, bridge::lane_offsets(record, fixed, lane, k));
+  for (int plane = 0; plane < 3; ++plane) {
+    positions[2 * plane] = planes[plane].x6;
+    positions[2 * plane + 1] = planes[plane].y6;
+  }
+}

@@ -33,17 +33,18 @@ module tb_warp;
   logic active = 1'b0;
   row_record_t lane_record = '0;
   logic [23:0] source_cx = 24'h29F800, source_cy = 24'h21F800;
+  plane_offsets_t offsets = '0;
   logic sample_valid_0, sample_valid_1;
-  logic signed [19:0] x6_0, y6_0, x6_1, y6_1;
+  plane_positions_t positions_0, positions_1;
 
   reproj_lane #(.LANE(0)) lane_0 (
-    .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy,
-    .sample_valid(sample_valid_0), .x6(x6_0), .y6(y6_0)
+    .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy, .offsets,
+    .sample_valid(sample_valid_0), .positions(positions_0)
   );
 
   reproj_lane #(.LANE(1)) lane_1 (
-    .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy,
-    .sample_valid(sample_valid_1), .x6(x6_1), .y6(y6_1)
+    .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy, .offsets,
+    .sample_valid(sample_valid_1), .positions(positions_1)
   );
 
   function automatic void fail(string message);
@@ -65,6 +66,10 @@ module tb_warp;
     input longint dx, input longint dy, input longint dw,
     input int lane, input int k, input int source_cx, input int source_cy,
     output int x6, output int y6);
+  import "DPI-C" function void reference_planes(
+    input int spare [8], input int lane, input int k,
+    input int red_x, input int red_y, input int blue_x, input int blue_y,
+    input int green_x6, input int green_y6, output int positions [6]);
 
   int reference_checks = 0;
 
@@ -85,6 +90,7 @@ module tb_warp;
     record.dx = dx[35:0];
     record.dy = dy[35:0];
     record.dw = dw[35:0];
+    record.spare = '0;
     return record;
   endfunction
 `endif
@@ -101,9 +107,11 @@ module tb_warp;
     return record;
   endfunction
 
-  function automatic logic [39:0] expected_sample(row_record_t record, int lane, int k);
+  function automatic plane_positions_t expected_sample(row_record_t record, int lane, int k);
     logic [39:0] sample;
+    plane_positions_t positions;
     sample = reproject(record, lane, k, source_cx, source_cy);
+    positions = plane_positions(record, lane, k, offsets, sample);
 `ifdef REFERENCE_MODEL
     begin
       int x6, y6;
@@ -114,8 +122,21 @@ module tb_warp;
         fail($sformatf("own model and reference model differ for lane %0d cycle %0d", lane, k));
       reference_checks++;
     end
+    begin
+      int spare [8];
+      int planes [6];
+      for (int index = 0; index < 8; index++) spare[index] = int'($signed(record.spare[index]));
+      reference_planes(spare, lane, k, int'(offsets.red_x), int'(offsets.red_y), int'(offsets.blue_x),
+                       int'(offsets.blue_y), int'($signed(sample[39:20])), int'($signed(sample[19:0])),
+                       planes);
+      for (int plane = 0; plane < 3; plane++)
+        if (planes[2 * plane] != int'(positions[plane].x) || planes[2 * plane + 1] != int'(positions[plane].y))
+          fail($sformatf("own model and reference model differ in plane %0d, lane %0d cycle %0d", plane,
+                         lane, k));
+      reference_checks++;
+    end
 `endif
-    return sample;
+    return positions;
   endfunction
 
   // stimulus values
@@ -262,8 +283,8 @@ module tb_warp;
       fail("unknown valid output");
     if ((record_valid_left && unknown(256'(record_left)))
         || (record_valid_right && unknown(256'(record_right)))
-        || (sample_valid_0 && unknown(256'({x6_0, y6_0})))
-        || (sample_valid_1 && unknown(256'({x6_1, y6_1}))))
+        || (sample_valid_0 && unknown(256'(positions_0)))
+        || (sample_valid_1 && unknown(256'(positions_1))))
       fail("unknown value in a valid output");
     if (req_valid_left && req_valid_right) both_in_one_cycle++;
     if (record_valid_left) begin
@@ -405,9 +426,30 @@ module tb_warp;
   localparam int HISTORY = 32;
 
   logic [HISTORY-1:0] active_history = '0;
-  logic [39:0] expect_lane_0 [$], expect_lane_1 [$];
-  logic [39:0] expected_0, expected_1;
+  plane_positions_t expect_lane_0 [$], expect_lane_1 [$];
+  plane_positions_t expected_0, expected_1;
   int samples = 0;
+  int offset_samples = 0;
+  int saturated [4];
+
+  function automatic string describe_positions(plane_positions_t positions);
+    return $sformatf("red %0d,%0d green %0d,%0d blue %0d,%0d", positions[0].x, positions[0].y,
+                     positions[1].x, positions[1].y, positions[2].x, positions[2].y);
+  endfunction
+
+  // coverage of the offset path: nonzero offsets, and each limit reached
+  function automatic void count_offsets(plane_positions_t positions);
+    logic signed [21:0] red_x, red_y, blue_x, blue_y;
+    red_x = 22'(positions[0].x) - 22'(positions[1].x);
+    red_y = 22'(positions[0].y) - 22'(positions[1].y);
+    blue_x = 22'(positions[2].x) - 22'(positions[1].x);
+    blue_y = 22'(positions[2].y) - 22'(positions[1].y);
+    if (red_x != 0 || red_y != 0 || blue_x != 0 || blue_y != 0) offset_samples++;
+    if (red_x == 128 || blue_x == 128) saturated[0]++;
+    if (red_x == -128 || blue_x == -128) saturated[1]++;
+    if (red_y == 80 || blue_y == 80) saturated[2]++;
+    if (red_y == -80 || blue_y == -80) saturated[3]++;
+  endfunction
 
   always @(posedge clk) begin
     active_history <= {active_history[HISTORY-2:0], active};
@@ -417,16 +459,18 @@ module tb_warp;
       fail("lane 1 sample_valid is not active delayed by REPROJ_LATENCY");
     if (sample_valid_0) begin
       expected_0 = expect_lane_0.pop_front();
-      if ({x6_0, y6_0} != expected_0)
-        fail($sformatf("lane 0 got x6 %0d y6 %0d, expected x6 %0d y6 %0d", x6_0, y6_0,
-                       $signed(expected_0[39:20]), $signed(expected_0[19:0])));
+      if (positions_0 != expected_0)
+        fail($sformatf("lane 0 got %s, expected %s", describe_positions(positions_0),
+                       describe_positions(expected_0)));
+      count_offsets(positions_0);
       samples++;
     end
     if (sample_valid_1) begin
       expected_1 = expect_lane_1.pop_front();
-      if ({x6_1, y6_1} != expected_1)
-        fail($sformatf("lane 1 got x6 %0d y6 %0d, expected x6 %0d y6 %0d", x6_1, y6_1,
-                       $signed(expected_1[39:20]), $signed(expected_1[19:0])));
+      if (positions_1 != expected_1)
+        fail($sformatf("lane 1 got %s, expected %s", describe_positions(positions_1),
+                       describe_positions(expected_1)));
+      count_offsets(positions_1);
       samples++;
     end
   end
@@ -446,7 +490,42 @@ module tb_warp;
     record.dx = {4'($urandom), 32'($urandom)};
     record.dy = {4'($urandom), 32'($urandom)};
     record.dw = {4'($urandom), 32'($urandom)};
+    record.spare = {$urandom, $urandom, $urandom, $urandom};
     return record;
+  endfunction
+
+  // offset start values in 2^-8 pixel and steps in 2^-20 pixel, from zero
+  // over a lens-sized ramp to the extremes of the record, which wrap
+  function automatic logic [127:0] random_spare();
+    logic [127:0] spare;
+    int choice;
+    choice = int'($urandom % 4);
+    spare = '0;
+    for (int index = 0; index < 4; index++) begin
+      case (choice)
+        0: ;
+        1: begin
+          spare[16 * index +: 16] = 16'(int'($urandom % 1025) - 512);
+          spare[16 * (index + 4) +: 16] = 16'(int'($urandom % 6555) - 3277);
+        end
+        2: begin
+          spare[16 * index +: 16] = $urandom % 2 == 0 ? 16'h7FFF : 16'h8000;
+          spare[16 * (index + 4) +: 16] = $urandom % 2 == 0 ? 16'h7FFF : 16'h8000;
+        end
+        default: spare = {$urandom, $urandom, $urandom, $urandom};
+      endcase
+    end
+    return spare;
+  endfunction
+
+  // static offsets as the register bus gives them, saturated, limits included
+  function automatic logic signed [8:0] random_static(int limit);
+    case ($urandom % 5)
+      0: return 9'(limit);
+      1: return 9'(-limit);
+      2: return '0;
+      default: return 9'(int'($urandom % (2 * limit + 1)) - limit);
+    endcase
   endfunction
 
   // The last pixel of each row is held back so that the next row_load can
@@ -465,8 +544,25 @@ module tb_warp;
         record = setup_row(params, reciprocal(params.focal_x), reciprocal(params.focal_y),
                            11'($urandom % 1100));
       else record = random_record();
+      if (choice < 8 && index >= 2) record.spare = random_spare();
       length = index < 4 ? 640 : 8 + int'($urandom % 200);
       gaps = $urandom % 4 == 0;
+
+      // The static offsets are frame parameters and change only while the
+      // lanes are idle, so the held-back pixel goes out first.
+      if (index >= 1 && $urandom % 4 == 0) begin
+        if (previous_length > 0) begin
+          pixel(previous, previous_length - 1);
+          @(negedge clk);
+          active = 1'b0;
+          previous_length = 0;
+        end
+        repeat (16) @(negedge clk);
+        offsets.red_x = random_static(128);
+        offsets.red_y = random_static(80);
+        offsets.blue_x = random_static(128);
+        offsets.blue_y = random_static(80);
+      end
 
       if (previous_length > 0 && $urandom % 3 != 0) begin
         pixel(previous, previous_length - 1);
@@ -579,7 +675,11 @@ module tb_warp;
     if (expect_lane_0.size() + expect_lane_1.size() != 0) fail("samples left over");
     $display("row records %0d, latency %0d to %0d cycles, both eyes in one cycle %0d times",
              answered, best_latency, worst_latency, both_in_one_cycle);
-    $display("lane samples %0d", samples);
+    $display("lane samples %0d, with a plane offset %0d, at +128 %0d, -128 %0d, +80 %0d, -80 %0d",
+             samples, offset_samples, saturated[0], saturated[1], saturated[2], saturated[3]);
+    if (offset_samples == 0 || saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0
+        || saturated[3] == 0)
+      fail("offset limits not reached");
 `ifdef REFERENCE_MODEL
     $display("reference model comparisons %0d", reference_checks);
 `endif

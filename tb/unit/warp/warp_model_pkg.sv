@@ -94,6 +94,7 @@ package warp_model_pkg;
     record.dx = 36'(wrap36(m00 <<< 1));
     record.dy = 36'(wrap36(k10 <<< 1));
     record.dw = 36'(wrap36(k20 >>> 1));
+    record.spare = '0;
     return record;
   endfunction
 
@@ -136,6 +137,39 @@ package warp_model_pkg;
     x6 = 20'((x8 + 2) >>> 2);
     y6 = 20'((y8 + 2) >>> 2);
     return {x6, y6};
+  endfunction
+
+  // plane offset of cycle k: the static offset plus the row's ramp rounded to
+  // 1/64 pixel, saturated, then added to green's position at 21 bits
+  function automatic wide_t plane_offset(bridge_pkg::row_record_t record, int lane, int k,
+                                         logic signed [8:0] fixed, int index, wide_t limit);
+    wide_t start, step, ramp, offset;
+    logic [127:0] spare;
+    spare = record.spare;
+    start = signed_value(64'($signed(spare[16 * index +: 16])));
+    step = signed_value(64'($signed(spare[16 * (index + 4) +: 16])));
+    ramp = (start <<< 12) + (lane == 0 ? 0 : step >>> 1) + wide_t'(k) * step;
+    ramp = wide_t'($signed(ramp[27:0]));
+    offset = signed_value(64'(fixed)) + ((ramp + 8192) >>> 14);
+    if (offset > limit) offset = limit;
+    if (offset < -limit) offset = -limit;
+    return offset;
+  endfunction
+
+  function automatic bridge_pkg::plane_positions_t plane_positions(
+      bridge_pkg::row_record_t record, int lane, int k, bridge_pkg::plane_offsets_t offsets,
+      logic [39:0] green);
+    bridge_pkg::plane_positions_t positions;
+    wide_t x6, y6;
+    x6 = signed_value(64'($signed(green[39:20])));
+    y6 = signed_value(64'($signed(green[19:0])));
+    positions[1].x = 21'(x6);
+    positions[1].y = 21'(y6);
+    positions[0].x = 21'(x6 + plane_offset(record, lane, k, offsets.red_x, 0, 128));
+    positions[0].y = 21'(y6 + plane_offset(record, lane, k, offsets.red_y, 1, 80));
+    positions[2].x = 21'(x6 + plane_offset(record, lane, k, offsets.blue_x, 2, 128));
+    positions[2].y = 21'(y6 + plane_offset(record, lane, k, offsets.blue_y, 3, 80));
+    return positions;
   endfunction
 
 endpackage
