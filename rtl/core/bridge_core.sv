@@ -38,6 +38,8 @@ module bridge_core (
   logic [1:0] enable;
   logic [11:0] lead_left, lead_right;
   logic [55:0] deskew_left, deskew_right;
+  eye_search_control_t search_control_left, search_control_right;
+  eye_search_status_t search_status_left, search_status_right;
   eye_params_t params_left, params_right;
   logic frame_start_left, frame_start_right;
   quat_t render_pose_left, render_pose_right;
@@ -64,6 +66,10 @@ module bridge_core (
     .lead_right,
     .deskew_left,
     .deskew_right,
+    .search_control_left,
+    .search_control_right,
+    .search_status_left,
+    .search_status_right,
     .frame_start_left,
     .frame_start_right,
     .render_pose_left,
@@ -141,6 +147,8 @@ module bridge_core (
     .enable(enable[0]),
     .lead(lead_left),
     .deskew(deskew_left),
+    .search_control(search_control_left),
+    .search_status(search_status_left),
     .params(params_left),
     .frame_start(frame_start_left),
     .render_pose(render_pose_left),
@@ -178,6 +186,8 @@ module bridge_core (
     .enable(enable[1]),
     .lead(lead_right),
     .deskew(deskew_right),
+    .search_control(search_control_right),
+    .search_status(search_status_right),
     .params(params_right),
     .frame_start(frame_start_right),
     .render_pose(render_pose_right),

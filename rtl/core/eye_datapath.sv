@@ -16,6 +16,8 @@ module eye_datapath #(
   input  logic                     enable,
   input  logic [11:0]              lead,
   input  logic [55:0]              deskew,
+  input  bridge_pkg::eye_search_control_t search_control,
+  output bridge_pkg::eye_search_status_t  search_status,
   /* verilator lint_off UNUSEDSIGNAL */
   input  bridge_pkg::eye_params_t  params,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -83,7 +85,9 @@ module eye_datapath #(
     .link_up(rx_link_up),
     .crc_error_toggle,
     .sequence_error_toggle,
-    .align_lost_toggle
+    .align_lost_toggle,
+    .search_control,
+    .search_status
   );
 
   // panel timing and link monitor
@@ -95,6 +99,7 @@ module eye_datapath #(
   logic [11:0] row_n;
   logic flag_valid;
   logic strip_flag_0, strip_flag_1, image_flag_0, image_flag_1;
+  logic [3:0] pixel_flags;
 
   eye_control control (
     .clk(pix_clk),
@@ -125,10 +130,10 @@ module eye_datapath #(
     .video,
     .state,
     .flag_valid,
-    .strip_flag_0,
-    .strip_flag_1,
-    .image_flag_0,
-    .image_flag_1,
+    .strip_flag_0(pixel_flags[0]),
+    .strip_flag_1(pixel_flags[1]),
+    .image_flag_0(pixel_flags[2]),
+    .image_flag_1(pixel_flags[3]),
     .counter_clear,
     .counters,
     .receiver_up(link_up)
@@ -144,7 +149,7 @@ module eye_datapath #(
 
   // reprojection
   logic sample_valid_0, sample_valid_1;
-  logic signed [19:0] x6_0, y6_0, x6_1, y6_1;
+  plane_positions_t positions_0, positions_1;
 
   reproj_lane #(.LANE(0)) lane_0 (
     .clk(pix_clk),
@@ -154,9 +159,9 @@ module eye_datapath #(
     .active,
     .source_cx(params.source_cx),
     .source_cy(params.source_cy),
+    .offsets(params.offsets),
     .sample_valid(sample_valid_0),
-    .x6(x6_0),
-    .y6(y6_0)
+    .positions(positions_0)
   );
 
   reproj_lane #(.LANE(1)) lane_1 (
@@ -167,9 +172,9 @@ module eye_datapath #(
     .active,
     .source_cx(params.source_cx),
     .source_cy(params.source_cy),
+    .offsets(params.offsets),
     .sample_valid(sample_valid_1),
-    .x6(x6_1),
-    .y6(y6_1)
+    .positions(positions_1)
   );
 
   // strip and filter
@@ -190,10 +195,8 @@ module eye_datapath #(
     .host_rows(timing.host_rows),
     .row_n,
     .sample_valid(sample_valid_0),
-    .x6_0,
-    .y6_0,
-    .x6_1,
-    .y6_1,
+    .positions_0,
+    .positions_1,
     .pixel_valid,
     .rgb_0,
     .rgb_1,
@@ -202,8 +205,6 @@ module eye_datapath #(
     .image_flag_0,
     .image_flag_1
   );
-
-  assign flag_valid = pixel_valid;
 
   // color and gamma
   logic out_valid;
@@ -224,6 +225,19 @@ module eye_datapath #(
     .out_0,
     .out_1
   );
+
+  // The clamp flags travel with their pixel through the color stage, so
+  // a sample is counted exactly when its pixel leaves as video.
+  logic [COLOR_LATENCY:1][4:0] flag_line;
+
+  always_ff @(posedge pix_clk) begin
+    if (pix_rst) flag_line <= '0;
+    else flag_line <= {flag_line[COLOR_LATENCY-1:1],
+                       {pixel_valid, image_flag_1, image_flag_0, strip_flag_1, strip_flag_0}};
+  end
+
+  assign flag_valid = flag_line[COLOR_LATENCY][4];
+  assign pixel_flags = flag_line[COLOR_LATENCY][3:0];
 
   // syncs follow the pixels
   logic [PIPE_LATENCY:0] de_line, hs_line, vs_line;
@@ -269,6 +283,8 @@ module eye_datapath #(
         else $error("pixel pipeline and sync delay disagree");
       assert (sample_valid_0 == sample_valid_1)
         else $error("lane latencies differ");
+      assert (flag_valid == out_valid)
+        else $error("clamp flags and pixels disagree");
     end
   end
 `endif

@@ -131,11 +131,11 @@ module eye_control
 
   // row watchdog
   logic [15:0] idle_cycles;
-  logic [15:0] watchdog_limit;
   logic watchdog_trip;
 
-  assign watchdog_limit = frame_rows_done ? timing.watchdog_frame : timing.watchdog_row;
-  assign watchdog_trip = state != DOWN && idle_cycles >= watchdog_limit;
+  // both limits are compared and the result selected, to keep the mux out of the carry chain
+  assign watchdog_trip = state != DOWN && (frame_rows_done ? idle_cycles >= timing.watchdog_frame
+                                                           : idle_cycles >= timing.watchdog_row);
 
   always_ff @(posedge clk) begin
     if (rst || state == DOWN || event_accept || row_count != row_count_last) idle_cycles <= '0;
@@ -160,13 +160,17 @@ module eye_control
   logic [11:0] line_count;
   logic load_pending;
   logic line_end;
+  logic line_load;
+  logic line_wrap;
   logic [11:0] next_line;
 
   assign line_end = h_count >= h_last;
+  assign line_load = load_pending || event_accept;
+  assign line_wrap = line_count >= v_last;
 
   always_comb begin
-    if (load_pending || event_accept) next_line = load_line;
-    else if (line_count >= v_last) next_line = '0;
+    if (line_load) next_line = load_line;
+    else if (line_wrap) next_line = '0;
     else next_line = line_count + 12'd1;
   end
 
@@ -185,16 +189,58 @@ module eye_control
     end
   end
 
+  // Schedule limits. The check at the start of line v is n < v + LEAD - 1
+  // or n > v + LEAD + 1. Both limits are formed for each line that can
+  // follow and taken at the line end, so the row start only compares
+  // registers. LEAD and V_TOTAL reach them one or two cycles later.
+  logic [13:0] needed_low;
+  logic [13:0] needed_high;
+  logic [13:0] next_low, next_high;
+  logic [13:0] wrap_low, wrap_high;
+  logic [13:0] load_low, load_high;
+
+  function automatic logic [13:0] low_limit(input logic [13:0] needed);
+    return needed == '0 ? '0 : needed - 14'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    next_low <= {2'b00, line_count} + {2'b00, lead};
+    next_high <= {2'b00, line_count} + {2'b00, lead} + 14'd2;
+    wrap_low <= low_limit({2'b00, lead});
+    wrap_high <= {2'b00, lead} + 14'd1;
+    load_low <= low_limit({2'b00, load_line} + {2'b00, lead});
+    load_high <= {2'b00, load_line} + {2'b00, lead} + 14'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      needed_low <= low_limit({2'b00, lead});
+      needed_high <= {2'b00, lead} + 14'd1;
+    end else if (line_end) begin
+      needed_low <= line_load ? load_low : line_wrap ? wrap_low : next_low;
+      needed_high <= line_load ? load_high : line_wrap ? wrap_high : next_high;
+    end
+  end
+
   // line decode
   logic line_active;
   logic line_first;
-  logic [13:0] rows_needed;
 
   assign line_active = line_count < timing.v_active;
   assign line_first = h_count == '0;
 
-  // n < v + LEAD - 1, compared as n + 1 < v + LEAD to stay unsigned
-  assign rows_needed = {2'b00, line_count} + {2'b00, lead};
+`ifndef SYNTHESIS
+  // the limits follow the line counter while LEAD and V_TOTAL hold still
+  logic [2:0][23:0] limit_inputs;
+
+  always_ff @(posedge clk) begin
+    limit_inputs <= {limit_inputs[1:0], lead, timing.v_total};
+    if (!rst && line_first && limit_inputs == {3{lead, timing.v_total}})
+      assert (needed_low == low_limit({2'b00, line_count} + {2'b00, lead})
+              && needed_high == {2'b00, line_count} + {2'b00, lead} + 14'd1)
+        else $error("schedule limits do not match line %0d", line_count);
+  end
+`endif
 
   logic schedule_short, schedule_long;
   logic [LATENCY:0][4:0] flags;
@@ -214,8 +260,8 @@ module eye_control
       if (line_first && line_active) begin
         row_index <= line_count[10:0];
         row_n <= rows_done;
-        schedule_short <= {2'b00, rows_done} + 14'd1 < rows_needed;
-        schedule_long <= {2'b00, rows_done} > rows_needed + 14'd1;
+        schedule_short <= {2'b00, rows_done} < needed_low;
+        schedule_long <= {2'b00, rows_done} > needed_high;
       end
 
       flags[0][0] <= h_count < timing.h_active && line_active;
@@ -292,25 +338,29 @@ module eye_control
     return sum[32] ? '1 : sum[31:0];
   endfunction
 
-  logic [9:0][1:0] increment;
+  logic [1:0][1:0] clamp_step;
+  logic [9:2] event_seen;
   logic [9:0][31:0] counters_next;
 
   always_comb begin
-    increment = '0;
+    clamp_step = '0;
     if (video && flag_valid) begin
-      increment[STRIP_CLAMPS] = 2'(strip_flag_0) + 2'(strip_flag_1);
-      increment[IMAGE_CLAMPS] = 2'(image_flag_0) + 2'(image_flag_1);
+      clamp_step[STRIP_CLAMPS] = 2'(strip_flag_0) + 2'(strip_flag_1);
+      clamp_step[IMAGE_CLAMPS] = 2'(image_flag_0) + 2'(image_flag_1);
     end
-    increment[CRC_ERRORS] = 2'(crc_event);
-    increment[SEQUENCE_ERRORS] = 2'(sequence_event);
-    increment[ALIGN_LOSSES] = 2'(align_event);
-    increment[WATCHDOG_TRIPS] = 2'(watchdog_trip);
-    increment[SCHEDULE_MISSES] = 2'(schedule_fault);
-    increment[LINK_DOWNS] = 2'(state != DOWN && (next_state == DOWN || fault));
-    increment[FRAMES_SHOWN] = 2'(first_row && next_state == UP);
-    increment[RECEIVER_DOWNS] = 2'(receiver_up_last && !receiver_up);
+    event_seen[CRC_ERRORS] = crc_event;
+    event_seen[SEQUENCE_ERRORS] = sequence_event;
+    event_seen[ALIGN_LOSSES] = align_event;
+    event_seen[WATCHDOG_TRIPS] = watchdog_trip;
+    event_seen[SCHEDULE_MISSES] = schedule_fault;
+    event_seen[LINK_DOWNS] = state != DOWN && (next_state == DOWN || fault);
+    event_seen[FRAMES_SHOWN] = first_row && next_state == UP;
+    event_seen[RECEIVER_DOWNS] = receiver_up_last && !receiver_up;
 
-    for (int i = 0; i < 10; i++) counters_next[i] = saturating_add(counters[i], increment[i]);
+    // The events depend on the state and the faults and arrive late, so
+    // they select a finished sum instead of entering the carry chain.
+    for (int i = 0; i < 2; i++) counters_next[i] = saturating_add(counters[i], clamp_step[i]);
+    for (int i = 2; i < 10; i++) counters_next[i] = event_seen[i] ? saturating_add(counters[i], 2'd1) : counters[i];
   end
 
   always_ff @(posedge clk) begin

@@ -14,6 +14,10 @@ module control_regs
   output logic [11:0] lead_right,
   output logic [55:0] deskew_left,
   output logic [55:0] deskew_right,
+  output eye_search_control_t search_control_left,
+  output eye_search_control_t search_control_right,
+  input  eye_search_status_t search_status_left,
+  input  eye_search_status_t search_status_right,
   input  logic frame_start_left,
   input  logic frame_start_right,
   input  quat_t render_pose_left,
@@ -49,6 +53,16 @@ module control_regs
   localparam logic [167:0] FRAME_VALUES_RESET = {24'h004000, 24'h21F800, 24'h29F800, 24'h1FF800,
                                                  24'h27F800, 24'h1D5296, 24'h280000};
   localparam logic [125:0] COLOR_RESET = {14'h400, 42'd0, 14'h400, 42'd0, 14'h400};
+
+  // plane offset limits in 1/64 pixel
+  localparam logic signed [8:0] HORIZONTAL_LIMIT = 9'sd128;
+  localparam logic signed [8:0] VERTICAL_LIMIT = 9'sd80;
+
+  function automatic logic signed [8:0] saturate(input logic signed [8:0] value, input logic signed [8:0] limit);
+    if (value > limit) return limit;
+    if (value < -limit) return -limit;
+    return value;
+  endfunction
 
   // shared with the SPI side
   logic [31:0] read_data;
@@ -250,7 +264,9 @@ module control_regs
   wire [1:0] frame_start = {frame_start_right, frame_start_left};
   wire [1:0][127:0] render_words = {render_pose_right, render_pose_left};
   wire [1:0][319:0] counter_words = {counters_right, counters_left};
+  wire eye_search_status_t [1:0] search_status = {search_status_right, search_status_left};
   wire [1:0][31:0] eye_word;
+  eye_search_control_t [1:0] search_control;
 
   for (genvar e = 0; e < 2; e++) begin : eye
 
@@ -266,11 +282,15 @@ module control_regs
     logic [11:0] lead;
     logic [7:0][6:0] deskew;
     logic [8:0][13:0] color;
+    logic [1:0][17:0] plane;
+    logic use_deskew;
+    logic sweep_toggle;
     quat_t active_start;
     quat_t active_end;
     quat_t active_render;
     logic [6:0][23:0] active_values;
     logic [8:0][13:0] active_color;
+    plane_offsets_t active_offsets;
     logic write;
     logic commit;
     logic copy;
@@ -302,11 +322,14 @@ module control_regs
         lead <= 12'd50;
         deskew <= {8{7'd41}};
         color <= COLOR_RESET;
+        plane <= '0;
+        use_deskew <= 1'b0;
         active_start <= {UNIT_W, 96'd0};
         active_end <= {UNIT_W, 96'd0};
         active_render <= '0;
         active_values <= FRAME_VALUES_RESET;
         active_color <= COLOR_RESET;
+        active_offsets <= '0;
         copy <= 1'b0;
       end else begin
         copy <= frame_start[e];
@@ -323,6 +346,8 @@ module control_regs
                                    request_data[14:8], request_data[6:0]};
             6'h19: deskew[7:4] <= {request_data[30:24], request_data[22:16],
                                    request_data[14:8], request_data[6:0]};
+            6'h1A, 6'h1B: plane[offset[0]] <= {request_data[24:16], request_data[8:0]};
+            6'h1C: use_deskew <= request_data[0];
             6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
               color[offset[3:0]] <= request_data[13:0];
             default: ;
@@ -338,6 +363,8 @@ module control_regs
           active_render <= render;
           active_values <= frame_values;
           active_color <= color;
+          active_offsets <= {saturate(plane[0][8:0], HORIZONTAL_LIMIT), saturate(plane[0][17:9], VERTICAL_LIMIT),
+                             saturate(plane[1][8:0], HORIZONTAL_LIMIT), saturate(plane[1][17:9], VERTICAL_LIMIT)};
           if (pending) begin
             active_start <= {committed[0], committed[1], committed[2], committed[3]};
             active_end <= {committed[4], committed[5], committed[6], committed[7]};
@@ -352,6 +379,49 @@ module control_regs
           committed_tag <= request_data[15:0];
           pending <= 1'b1;
         end
+      end
+    end
+
+    // A sweep request is a toggle, kept through a pix_clk reset like the
+    // other toggle crossings. A request in a write that sets the override
+    // is dropped here, because the receiver would never run it.
+    initial sweep_toggle = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (write && offset == 6'h1C && request_data[1] && !request_data[0])
+        sweep_toggle <= !sweep_toggle;
+    end
+
+    assign search_control[e] = {use_deskew, sweep_toggle};
+
+    // Eye search status mailbox. The copy is never reset and is taken in
+    // reset too, so the registers always show the receiver's last report.
+    logic [7:0][6:0] taps;
+    logic [7:0][6:0] widths;
+    logic [7:0] found;
+    logic [1:0] search_phase;
+    logic [7:0] sweeps;
+    logic status_update;
+
+    // configuration values of the receiver's status
+    initial begin
+      taps = {8{7'd41}};
+      widths = '0;
+      found = '0;
+      search_phase = '0;
+      sweeps = '0;
+    end
+
+    toggle_receive status_receive (.clk(clk), .rst(1'b0), .toggle(search_status[e].update_toggle),
+                                   .pulse(status_update));
+
+    always_ff @(posedge clk) begin
+      if (status_update) begin
+        taps <= search_status[e].taps;
+        widths <= search_status[e].widths;
+        found <= search_status[e].found;
+        search_phase <= search_status[e].phase;
+        sweeps <= search_status[e].sweeps;
       end
     end
 
@@ -377,8 +447,16 @@ module control_regs
         6'h17: word = {20'd0, lead};
         6'h18: word = {1'b0, deskew[3], 1'b0, deskew[2], 1'b0, deskew[1], 1'b0, deskew[0]};
         6'h19: word = {1'b0, deskew[7], 1'b0, deskew[6], 1'b0, deskew[5], 1'b0, deskew[4]};
+        6'h1A: word = {7'd0, plane[0][17:9], 7'd0, plane[0][8:0]};
+        6'h1B: word = {7'd0, plane[1][17:9], 7'd0, plane[1][8:0]};
+        6'h1C: word = {31'd0, use_deskew};
+        6'h1D: word = {8'd0, found, sweeps, 6'd0, search_phase};
+        6'h1E: word = {1'b0, taps[3], 1'b0, taps[2], 1'b0, taps[1], 1'b0, taps[0]};
+        6'h1F: word = {1'b0, taps[7], 1'b0, taps[6], 1'b0, taps[5], 1'b0, taps[4]};
         6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
           word = {18'd0, color[offset[3:0]]};
+        6'h29: word = {1'b0, widths[3], 1'b0, widths[2], 1'b0, widths[1], 1'b0, widths[0]};
+        6'h2A: word = {1'b0, widths[7], 1'b0, widths[6], 1'b0, widths[5], 1'b0, widths[4]};
         6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39:
           word = counters[offset[3:0]];
         default: word = '0;
@@ -390,7 +468,7 @@ module control_regs
     // same order as eye_params_t
     assign params = {active_start, active_end, active_render,
                      active_values[0], active_values[1], active_values[2], active_values[3],
-                     active_values[4], active_values[5], active_values[6], active_color, 36'd0};
+                     active_values[4], active_values[5], active_values[6], active_color, active_offsets};
 
   end
 
@@ -400,6 +478,8 @@ module control_regs
   assign lead_right = eye[1].lead;
   assign deskew_left = eye[0].deskew;
   assign deskew_right = eye[1].deskew;
+  assign search_control_left = search_control[0];
+  assign search_control_right = search_control[1];
   assign counter_clear_left = eye[0].clears;
   assign counter_clear_right = eye[1].clears;
 

@@ -31,6 +31,10 @@ module control_regs_tb;
   logic [11:0] lead_right;
   logic [55:0] deskew_left;
   logic [55:0] deskew_right;
+  eye_search_control_t search_control_left;
+  eye_search_control_t search_control_right;
+  eye_search_status_t search_status_left = '0;
+  eye_search_status_t search_status_right = '0;
   logic frame_start_left;
   logic frame_start_right = 1'b0;
   quat_t render_pose_left = '{32'h11, 32'h12, 32'h13, 32'h14};
@@ -65,21 +69,92 @@ module control_regs_tb;
     end
   end
 
-  // frame start, by hand or placed around a commit
+  // frame start, by hand or placed around a write to copy_address
   logic frame_start_manual = 1'b0;
   int copy_offset = 99;
-  logic commit_next;
-  logic commit_last = 1'b0;
+  logic [14:0] copy_address = 15'h0108;
+  logic write_next;
+  logic write_now;
+  logic write_last = 1'b0;
 
-  assign commit_next = dut.request_receive.sync.meta != dut.request_receive.sync.stable
-                       && dut.request_write && dut.request_address == 15'h0108;
+  assign write_next = dut.request_receive.sync.meta != dut.request_receive.sync.stable
+                      && dut.request_write && dut.request_address == copy_address;
+  assign write_now = dut.write_strobe && dut.request_address == copy_address;
 
-  always @(posedge clk) commit_last <= dut.eye[0].commit;
+  always @(posedge clk) write_last <= write_now;
 
   assign frame_start_left = frame_start_manual
-                            || (copy_offset == -1 && commit_next)
-                            || (copy_offset == 0 && dut.eye[0].commit)
-                            || (copy_offset == 1 && commit_last);
+                            || (copy_offset == -1 && write_next)
+                            || (copy_offset == 0 && write_now)
+                            || (copy_offset == 1 && write_last);
+
+  function automatic plane_offsets_t offsets_of(input int red_x, input int red_y, input int blue_x, input int blue_y);
+    plane_offsets_t value;
+    value.red_x = 9'(red_x);
+    value.red_y = 9'(red_y);
+    value.blue_x = 9'(blue_x);
+    value.blue_y = 9'(blue_y);
+    return value;
+  endfunction
+
+  // receiver side of the eye search status, on its own clock
+  real rx_half = 7.1740;
+  logic rx_clk = 1'b0;
+
+  always #(rx_half) rx_clk = !rx_clk;
+
+  task automatic report_status(input int eye, input eye_search_status_t value);
+    @(posedge rx_clk);
+    #0.5;
+    if (eye == 0) begin
+      value.update_toggle = bad == "status" ? search_status_left.update_toggle : !search_status_left.update_toggle;
+      search_status_left = value;
+    end else begin
+      value.update_toggle = bad == "status" ? search_status_right.update_toggle : !search_status_right.update_toggle;
+      search_status_right = value;
+    end
+  endtask
+
+  function automatic eye_search_status_t status_value(input int seed);
+    eye_search_status_t value;
+    logic [55:0] taps;
+    logic [55:0] widths;
+    for (int k = 0; k < 8; k++) begin
+      taps[7 * k +: 7] = 7'(seed * 13 + k * 17 + 1);
+      widths[7 * k +: 7] = 7'(seed * 5 + k * 3 + 9);
+    end
+    value.taps = taps;
+    value.widths = widths;
+    value.found = 8'(seed * 37 + 5);
+    value.phase = 2'(seed);
+    value.sweeps = 8'(seed * 29 + 3);
+    value.update_toggle = 1'b0;
+    return value;
+  endfunction
+
+  // EYE_STATUS, TAPS_LOW, TAPS_HIGH, then WIDTHS_LOW, WIDTHS_HIGH
+  function automatic logic [159:0] status_words(input eye_search_status_t value);
+    logic [159:0] words;
+    logic [55:0] taps;
+    logic [55:0] widths;
+    taps = value.taps;
+    widths = value.widths;
+    words[159:128] = {8'd0, value.found, value.sweeps, 6'd0, value.phase};
+    for (int k = 0; k < 4; k++) begin
+      words[96 + 8 * k +: 8] = {1'b0, taps[7 * k +: 7]};
+      words[64 + 8 * k +: 8] = {1'b0, taps[28 + 7 * k +: 7]};
+      words[32 + 8 * k +: 8] = {1'b0, widths[7 * k +: 7]};
+      words[8 * k +: 8] = {1'b0, widths[28 + 7 * k +: 7]};
+    end
+    return words;
+  endfunction
+
+  task automatic status_check(input int eye, input eye_search_status_t value, input string what);
+    logic [159:0] words;
+    words = status_words(value);
+    read_check(15'(eye == 0 ? 16'h011D : 16'h021D), {words[159:64]}, 3, what);
+    read_check(15'(eye == 0 ? 16'h0129 : 16'h0229), {words[63:0]}, 2, what);
+  endtask
 
   // request timing: every request must take place 2 to 4 pix_clk cycles after its edge
   realtime request_edges[$];
@@ -134,7 +209,7 @@ module control_regs_tb;
   always @(posedge clk) begin
     if (rst) reset_seen <= 1'b1;
     else if (reset_seen && (^({spi_miso_oe, timing, enable, lead_left, lead_right, deskew_left,
-                                       deskew_right, params_left, params_right, counter_clear_left,
+                                       deskew_right, search_control_left, search_control_right, params_left, params_right, counter_clear_left,
                                        counter_clear_right, gamma_we_left, gamma_we_right, gamma_channel,
                                        gamma_index, gamma_data}) === 1'bx))
       fail("unknown output after reset");
@@ -300,7 +375,11 @@ module control_regs_tb;
     read_check(15'h0100, {32'h4000_0000, 32'd0, 32'd0, 32'd0, 32'h4000_0000, 32'd0, 32'd0, 32'd0,
                           32'd0, 32'd0, 32'd0, 32'd0, 32'h11, 32'h12, 32'h13, 32'h14, 32'h28_0000,
                           32'h1D_5296, 32'h27_F800, 32'h1F_F800, 32'h29_F800, 32'h21_F800, 32'h4000,
-                          32'd50, 32'h2929_2929, 32'h2929_2929}, 26, "left eye reset");
+                          32'd50, 32'h2929_2929, 32'h2929_2929, 32'd0, 32'd0, 32'd0, 32'd0,
+                          32'h2929_2929, 32'h2929_2929}, 32, "left eye reset");
+    read_check(15'h0229, {32'd0, 32'd0, 32'd0}, 3, "right widths reset");
+    if (search_control_left !== '0 || search_control_right !== '0) fail("eye search controls after reset");
+    if (params_left.offsets !== '0 || params_right.offsets !== '0) fail("plane offsets after reset");
     read_check(15'h0220, {32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0}, 10,
                "right color reset");
     read_check(15'h0230, {32'h0200_0000, 32'h0200_0001, 32'h0200_0002, 32'h0200_0003, 32'h0200_0004,
@@ -391,6 +470,73 @@ module control_regs_tb;
     read_check(15'h0109, {32'h0000_2003}, 1, "commit one cycle before the copy");
     read_check(15'h010A, {32'd6, 32'd6}, 2, "pose frame and frame count");
 
+    // plane offsets: read back as written, saturated at the frame-start copy
+    write_words(15'h011A, {32'hFF9C_FEC8, 32'h004F_017F}, 2);
+    settle();
+    read_check(15'h011A, {32'h019C_00C8, 32'h004F_017F}, 2, "plane offsets readback");
+    if (params_left.offsets !== '0) fail("plane offsets acted before frame start");
+    frame_start_pulse();
+    if (params_left.offsets !== offsets_of(128, -80, -128, 79))
+      fail($sformatf("plane offsets 0x%09x after the copy", params_left.offsets));
+    write_words(15'h011A, {32'h01B0_0180, 32'h0050_0080}, 2);
+    settle();
+    frame_start_pulse();
+    if (params_left.offsets !== offsets_of(-128, -80, 128, 80))
+      fail($sformatf("plane offsets 0x%09x at the limits", params_left.offsets));
+    write_words(15'h011A, {32'h0100_00FF, 32'h01AF_0181}, 2);
+    settle();
+    frame_start_pulse();
+    if (params_left.offsets !== offsets_of(128, -80, -127, -80))
+      fail($sformatf("plane offsets 0x%09x at the extremes", params_left.offsets));
+    if (params_right.offsets !== '0) fail("left plane offsets reached the right eye");
+
+    // a plane offset write in the copy cycle is taken, one a cycle later is not
+    copy_address = 15'h011A;
+    copy_offset = 0;
+    write_word(15'h011A, 32'h0002_0001);
+    settle();
+    if (params_left.offsets.red_x !== 9'sd1 || params_left.offsets.red_y !== 9'sd2)
+      fail("plane offset write in the copy cycle not taken");
+    copy_offset = -1;
+    write_word(15'h011A, 32'h0004_0003);
+    settle();
+    if (params_left.offsets.red_x !== 9'sd1) fail("plane offset write after the copy taken early");
+    copy_offset = 1;
+    write_word(15'h011A, 32'h0006_0005);
+    settle();
+    if (params_left.offsets.red_x !== 9'sd5 || params_left.offsets.red_y !== 9'sd6)
+      fail("plane offset write before the copy not taken");
+    copy_offset = 99;
+    copy_address = 15'h0108;
+
+    // eye control: override level and sweep request toggle
+    write_word(15'h011C, 32'h1);
+    settle();
+    if (search_control_left !== 2'b10) fail("override not set");
+    read_check(15'h011C, {32'h1}, 1, "override readback");
+    write_word(15'h011C, 32'h3);
+    settle();
+    if (search_control_left !== 2'b10) fail("sweep requested with the override");
+    write_word(15'h011C, 32'h2);
+    settle();
+    if (search_control_left !== 2'b01) fail("sweep request not passed");
+    read_check(15'h011C, {32'h0}, 1, "sweep request reads as zero");
+    write_word(15'h021C, 32'hFFFF_FFFE);
+    write_word(15'h021C, 32'h2);
+    settle();
+    if (search_control_right !== 2'b00) fail("two right sweep requests");
+    if (search_control_left.sweep_toggle !== 1'b1) fail("right request reached the left eye");
+
+    // eye search status mailbox
+    report_status(0, status_value(1));
+    report_status(1, status_value(2));
+    settle();
+    status_check(0, status_value(1), "left eye status");
+    status_check(1, status_value(2), "right eye status");
+    report_status(0, status_value(3));
+    settle();
+    status_check(0, status_value(3), "left eye status update");
+
     // counters: read, clear
     read_check(15'h0131, {32'h0100_0001, 32'h0100_0002}, 2, "left counters");
     clear_strobes = 0;
@@ -422,6 +568,25 @@ module control_regs_tb;
     cut_after = -1;
     settle();
     read_check(15'h0011, {32'd77, 32'd84}, 2, "cut word");
+
+    // pix_clk reset alone: the sweep toggle and the status are kept, and a
+    // report during reset is taken
+    write_word(15'h011C, 32'h1);
+    settle();
+    @(negedge clk);
+    rst = 1'b1;
+    report_status(0, status_value(6));
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+    settle();
+    if (search_control_left !== 2'b01) fail("sweep toggle after a reset");
+    status_check(0, status_value(6), "status reported in reset");
+    status_check(1, status_value(2), "status kept through reset");
+    read_check(15'h011A, {32'd0, 32'd0, 32'd0}, 3, "plane offsets and override after a reset");
+    write_word(15'h011C, 32'h2);
+    settle();
+    if (search_control_left.sweep_toggle !== 1'b0) fail("sweep request after a reset");
 
     // reset of pix_clk alone in a burst write: words 0 and 1 are taken and
     // then cleared, words 2 to 4 arrive in reset, word 5 is taken

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/panel/unit
+out=${UNIT_BUILD:-$root/build/panel/unit}
 mkdir -p "$out"
 cd "$root"
 
@@ -24,13 +24,14 @@ for unit in eye_control control_regs tx_path; do
 done
 verilator --lint-only --quiet -Wall tb/unit/panel/lint.vlt $common rtl/panel/tx_path.sv --top-module tx_path -GCROSSING=1
 
-# build
+# build, from scratch so that a failed build never leaves an old binary behind
 for unit in eye_control control_regs tx_path; do
+  rm -rf "$out/$unit" "$out/$unit.vvp"
   verilator --binary --quiet --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 \
     --top-module ${unit}_tb -Mdir "$out/$unit" $common ${sources[$unit]} tb/unit/panel/${unit}_tb.sv \
-    > "$out/${unit}_build.log" 2>&1
+    > "$out/${unit}_build.log" 2>&1 || { echo "FAIL  $unit Verilator build (see $out/${unit}_build.log)"; exit 1; }
   iverilog -g2012 -o "$out/$unit.vvp" -s ${unit}_tb $common ${sources[$unit]} tb/unit/panel/${unit}_tb.sv \
-    2> "$out/${unit}_icarus_build.log"
+    2> "$out/${unit}_icarus_build.log" || { echo "FAIL  $unit Icarus build (see $out/${unit}_icarus_build.log)"; exit 1; }
 done
 
 expect_pass() {
@@ -76,6 +77,7 @@ expect_fail eye_control_bad_lead "$out/eye_control/Veye_control_tb" +bad=lead
 expect_fail eye_control_bad_watchdog "$out/eye_control/Veye_control_tb" +bad=watchdog
 expect_fail eye_control_bad_unknown vvp -n "$out/eye_control.vvp" +bad=unknown
 expect_fail control_regs_bad_mosi "$out/control_regs/Vcontrol_regs_tb" +bad=mosi
+expect_fail control_regs_bad_status "$out/control_regs/Vcontrol_regs_tb" +bad=status
 expect_fail tx_path_bad_drift "$out/tx_path/Vtx_path_tb" +bad=drift
 
 exit $failed
