@@ -144,9 +144,23 @@ Offset Name              Acc  Reset       Contents
 0x18   DESKEW_LOW        RW   0x29292929  7-bit input delay taps, lane k in
                                           bits 8k+6:8k, lanes 0 to 3
 0x19   DESKEW_HIGH       RW   0x29292929  lanes 4 to 7
+0x1A   PLANE_RED         RW   0           red against green, 1/64 pixel, two's
+                                          complement: 8:0 horizontal, 24:16
+                                          vertical
+0x1B   PLANE_BLUE        RW   0           blue against green, same layout
+0x1C   EYE_CONTROL       RW   0           0 override: DESKEW taps, no sweep,
+                                          1 write 1 to request a sweep (reads 0)
+0x1D   EYE_STATUS        RO   0           1:0 phase, 15:8 sweeps completed
+                                          (wrapping), 16 + k pair k found
+0x1E   TAPS_LOW          RO   0x29292929  kept taps, pair k in bits 8k+6:8k,
+                                          pairs 0 to 3
+0x1F   TAPS_HIGH         RO   0x29292929  pairs 4 to 7
 0x20   COLOR_00          RW   0x400       s3.10 in 13:0, row-major 3x3 matrix
 ...    ...
 0x28   COLOR_22          RW   0x400
+0x29   WIDTHS_LOW        RO   0           window width in taps, pair k in bits
+                                          8k+6:8k, pairs 0 to 3
+0x2A   WIDTHS_HIGH       RO   0           pairs 4 to 7
 0x30   STRIP_CLAMPS      RC   0           counters: read, write clears
 0x31   IMAGE_CLAMPS      RC   0
 0x32   CRC_ERRORS        RC   0
@@ -167,9 +181,105 @@ The input delay resets to 41 taps of 25 ps on every lane, half a bit at
 487.9 Mb/s, which centers the sampling edge for a host that sends its clock
 aligned with the data edges. A board with other skews sets its own taps.
 
-The frame parameters (FOCAL_X to ROW_TIME_STEP and the color matrix) are
-copied to the eye's active buffer at its frame start and act from the next
-row 0. LEAD and DESKEW act at once.
+The frame parameters (FOCAL_X to ROW_TIME_STEP, PLANE_RED, PLANE_BLUE and
+the color matrix) are copied to the eye's active buffer at its frame start
+and act from the next row 0. LEAD and DESKEW act at once. At the copy each
+plane offset is saturated to -128 to +128 horizontally (2 pixels) and -80
+to +80 vertically (1.25 pixels), which is the range that the strip
+residency allows. A read returns the offsets as written.
+
+A reset of pix_clk alone does not change EYE_STATUS, TAPS or WIDTHS, and
+from configuration until the receiver's first report they read the reset
+values in the table.
+
+STRIP_CLAMPS and IMAGE_CLAMPS count lane samples. A sample adds one when
+any of its three planes is clamped, and it is counted in the cycle in which
+its pixel leaves the bridge, only if that pixel is sent as video. Pixels
+sent black (an eye that is down or armed, or blanked after a fault) add
+nothing.
+
+Receiver eye search
+-------------------
+
+Each eye's receiver sets the input delay of its eight data pairs itself.
+After a board reset, after CONTROL enables the eye, and on request, it
+sweeps every pair's delay over taps 0 to 127, one tap on the sync word of
+each of 128 host rows, and sets each pair to the middle of its eye. The sweep, its rules
+and its timing are given in the Display bridge specification, section
+Receiver. While a sweep runs the eye's receiver is down (STATUS bit 8 or 9
+low) and the panel is black.
+
+================ ======= =================================================
+Register         Offset  Behaviour
+================ ======= =================================================
+EYE_CONTROL      0x1C    bit 0 set: the DESKEW taps are loaded within about
+                         5 us and no sweep runs. A sweep in progress is
+                         ended. Bit 0 cleared: the kept taps are loaded and
+                         no sweep starts. Writing 1 to bit 1 requests a
+                         sweep, and bit 1 reads as 0
+EYE_STATUS       0x1D    bits 1:0 phase: 0 trained or idle, 1 sweeping, 2
+                         the last sweep left some pair without a bounded
+                         window (placed from one edge or not), 3 override.
+                         Bits 15:8 count completed
+                         sweeps and wrap. Bit 16 + k is set when pair k had
+                         a bounded window in the last completed sweep
+TAPS_LOW,        0x1E,   kept taps, which the receiver loads after every
+TAPS_HIGH        0x1F    receiver reset while the override is off. They
+                         change only when a sweep completes. 41 on every
+                         pair from configuration until the first sweep
+WIDTHS_LOW,      0x29,   per pair, in the last completed sweep: the width
+WIDTHS_HIGH      0x2A    in taps of its bounded window, the length of the
+                         passing run it was placed in from one edge, or 0
+                         when it kept its tap
+DESKEW_LOW,      0x18,   override taps, used only while EYE_CONTROL bit 0
+DESKEW_HIGH      0x19    is set. A write then acts once the value has been
+                         stable for 16 receiver cycles, as before
+================ ======= =================================================
+
+EYE_STATUS, TAPS and WIDTHS are copies of the receiver's status, taken a
+few pix_clk cycles after each change, so their fields always belong to one
+state of the receiver. TAPS, WIDTHS, the found bits and the sweep count
+change together when a sweep completes. A host that requests a sweep reads
+EYE_STATUS until the count has advanced and the phase is 0 or 2, then reads
+TAPS and WIDTHS.
+
+A sweep needs host rows. Without them it stays in phase 1 and completes
+once rows arrive. A pair is found only when a whole eye lies inside the
+delay range. A pair that is not found but shows a single bit edge is set
+half a bit from that edge, and any other pair keeps its previous tap
+(specification, section Receiver). The found bit and the width of a pair
+tell the three outcomes apart:
+
+========= ========= ==================================================
+Found bit Width     Outcome of the last completed sweep
+========= ========= ==================================================
+1         16 to 127 bounded window, tap at its middle
+0         16 to 127 placed half a bit from one measured edge
+0         0         tap kept from before the sweep
+========= ========= ==================================================
+
+Phase 2 reports both cases with the found bit clear. When the kept taps
+give no aligned row for a whole host frame (HOST_ROWS lines), the receiver
+sweeps again by itself.
+
+================================ ==============================================
+Case                             Outcome
+================================ ==============================================
+sweep request while a sweep      a second sweep follows the running one
+runs
+sweep request while the          ignored, the sweep count does not advance
+override is set
+sweep request while the          dropped, the sweep count does not advance
+receiver is in reset
+CONTROL enable raised while the  the sweep starts when the reset ends
+receiver is in reset
+override set during a sweep      the sweep ends unfinished, the DESKEW taps are
+                                 loaded, TAPS and the sweep count are unchanged
+receiver reset during a sweep    the kept taps are loaded and the sweep starts
+                                 again when the reset ends
+receive PLL relock (cable        the kept taps are loaded, no sweep runs, and
+returns with the same skew)      the eye shows the next host frame
+================================ ==============================================
 
 Pose timing
 -----------
@@ -208,6 +318,16 @@ gamma write during active video  held and written at the next cycle in which
                                  the eye is outside its active pixels
 request while pix_clk is in      dropped, reads return zero, status bit 7 set
 reset
+frame parameter write and        the copy takes the written value, as for a
+frame-start copy in the same     commit
+pix_clk cycle
+EYE_CONTROL write with bits 0    override set, sweep request dropped
+and 1 set
+eye status change between the    each word shows one receiver state, and the
+words of a burst read            words of one burst can show two. TAPS and
+                                 WIDTHS read between two reads of EYE_STATUS
+                                 with the same sweep count and phase 0 or 2
+                                 belong to that sweep
 ================================ ==============================================
 
 Interface timing budgets

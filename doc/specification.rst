@@ -116,9 +116,214 @@ on the next frame. A row whose words come in the wrong order (the CRC word
 early or late, a data word missing) counts as a CRC error. Rows that are
 not accepted are not written to the strip.
 
-Every receiver reset also reloads the input delays. Each DELAYF is reset to
-tap 0 and stepped to its DESKEW value, which takes 258 receiver cycles, and
-the link locks again at the next sync word after that.
+Input delays
+~~~~~~~~~~~~
+
+Each data pair passes through a DELAYF of 128 taps of 25 ps before its
+IDDR71B, so a bit of 2.050 ns spans about 82 taps. The receiver finds the
+tap of every pair itself by an eye search and holds the result in the kept
+taps. When the override is selected (``use_deskew``, EYE_CONTROL bit 0) the
+DESKEW taps are used instead and no sweep runs.
+
+A tap set is applied by a load: every DELAYF is reset to tap 0 and then
+stepped up to its tap, which takes 258 receiver cycles, and the aligner is
+held meanwhile. A load follows every change of the selected taps and every
+receiver reset, so a reset always returns the delays to the kept taps, or
+to the DESKEW taps in override. DESKEW is taken once it has been stable for
+16 receiver cycles. The link locks at the first sync word after the load.
+
+Eye search
+~~~~~~~~~~
+
+A sweep tests one tap per host row on the sync word of the row, with all
+eight pairs at the same tap. The sync word is the only word with an edge on
+every pair, because idle words are zero on pairs 0 to 6, and every pair
+shows 1111000 in it.
+
+The sweep starts with a line phase search on pair 7, the only pair on which
+the sync word can be told from every other word by itself: only the sync
+word has four ones in a row there, and the word after it is the I word. The
+receiver looks on pair 7 for the 15 bits 0000 0001111 0001 in wire order
+(the end of an idle word, the sync word and the start of the I word) at
+every bit offset. Pair 7 is set in turn to taps 0, 32, 64 and 96, the other
+pairs to tap 0, and each setting is loaded and then watched for 720 cycles,
+so at least one of them lies 25 taps or more from a bit edge. The clock of
+the first match fixes the line phase, and a host line is taken as 704
+receiver cycles from then on.
+
+All pairs are then loaded with tap 0. Every following line tests the
+current tap and then loads the next one, up to tap 127. In each line every
+pair is read in a window of seven words (49 bits), placed so that the first
+bit of pair 7's sync word as seen in the phase search falls on one of
+bits 18 to 24 of the window. A sync word is therefore seen on any pair that
+is within 18 bit slots of pair 7, which covers the 14 slots that the
+aligner accepts and the 2 slots that the sweep moves a pair. Each window is
+read in wire order, and on each pair:
+
+* the tap passes when the earliest run of four ones in the window follows
+  at least three zeros inside the window. The window slot of the first of
+  these ones is the position of the tap;
+* otherwise the tap fails.
+
+A line in which pairs 0 to 6 read only zeros in their windows carries no
+row (vertical blanking). It tests no tap, and the tap is tested in the next
+line. The two middle ones of the sync word have no edge next to them, so a
+row is recognized at every tap. When no row is seen for HOST_ROWS lines the
+sweep starts again with the line phase search.
+
+A window is a run of consecutive taps that pass at the same position. A tap
+that fails, or that passes at another position, ends the run. When the
+delay crosses a bit edge, the neighbouring bit's pattern appears one slot
+away, and the aligner would accept it under another rotation. The sweep
+counts such a tap as failing, so a run ends at every bit edge, whether the
+sampler there returns a broken word or a shifted one. A window counts only
+when it has a failing tap on both sides and is at least 16 taps (0.4 ns)
+wide. A run that starts at tap 0 or still passes at tap 127 therefore does
+not count, and neither does the short run at the old position that a
+sampler returning the neighbouring bit on both sides of an edge leaves
+inside the edge. Each pair takes the widest window that counts (the first
+of equal ones), and its kept tap becomes start + floor((width - 1) / 2).
+Such a pair is found. A pair without a window that counts is placed from a
+single bit edge or keeps its tap, as given under Pairs without a window.
+
+A window that counts holds a whole eye within taps 0 to 127. With a failing
+region of one tap at each edge and a bit of 82 taps, a pair is found when
+one of its eye centers lies between taps 41 and 86. Centers repeat every 82
+taps, so 46 of the 82 phases of a pair against the receive clock are found,
+and more when the failing region at each edge is wider. A host that sends
+its clock aligned with the data edges puts the centers near tap 41, at the
+lower end of this range, so many of its pairs see only one bit edge inside
+the range. Those pairs are placed half a bit from that edge.
+
+While a sweep runs the aligner is held, link_up is low and no row is
+accepted. Once the host sends rows, a sweep takes:
+
+================================ ======================== ===============
+Step                             Receiver cycles          Full size
+================================ ======================== ===============
+line phase search                at most 4 x 990          5.6 lines
+taps 0 to 127                    128 host rows            1.293 ms
+host blanking lines inside       blanking of the frame    12 lines
+placement and final load of the  33 + 258                 0.4 lines
+kept taps
+total                                                     146 lines,
+                                                          1.48 ms
+================================ ======================== ===============
+
+A sweep starts on any of these events, while rx_enable is high and the
+override is off:
+
+* a rise of rx_enable. reset_n holds rx_enable low, so this covers the end
+  of a board reset too. The last-seen copy of rx_enable is not cleared by a
+  receiver reset, so a receiver reset alone never looks like an enable. A
+  rise that comes while the receiver is in reset is kept, and the sweep
+  starts when the reset ends;
+* a change of ``sweep_toggle`` (a write of 1 to EYE_CONTROL bit 1). A
+  request that reaches the receiver while it is in reset is dropped, like
+  every other toggle crossing;
+* a whole host frame without an aligned row on the kept taps, measured as
+  HOST_ROWS times 704 receiver cycles (10.99 ms at full size) since the end
+  of the last receiver reset, sweep or aligned row. An aligned row is a sync
+  word found in place while the aligner is locked, whatever its CRC.
+
+A receiver reset during a sweep ends it, the kept taps are loaded, and the
+sweep starts again from the line phase search when the reset ends. A fall
+of rx_enable or a set override ends a sweep without a repeat, and while
+either lasts no event starts one. Clearing the override loads the kept
+taps and starts no sweep.
+
+Pairs without a window
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pair that is not found is placed half a bit from the bit edge that the
+sweep measured on it, when there is exactly one. A long run is a run of at
+least 16 taps that pass at one position, whether it counts as a window or
+not. Every long run that neither starts at tap 0 nor reaches tap 127 counts
+as a window, so a pair that is not found has at most two long runs. The
+pair has a measured edge when it has two long runs at different positions,
+a lower run from tap 0 to tap a and an upper run from tap b to tap 127.
+Its band is taps a + 1 to b - 1. The band can hold failing taps and short
+runs at either position, and it is empty when the position changes from one
+tap to the next. Every other pair that is not found keeps its kept tap from
+before the sweep, which includes a pair on which every tap passes at one
+position and a pair on which no tap passes.
+
+The bit width P, in taps, is the mean period of the pairs found in the same
+sweep. The period of a found pair whose window starts at tap s and is w taps
+wide is the window plus the band on one side of it:
+
+* when a long run follows the window, the first tap of the next one minus
+  s (the window and the band above it). The run that still passes at
+  tap 127 counts;
+* otherwise, when a long run precedes the window, s + w - 1 minus the last
+  tap of the nearest one (the window and the band below it);
+* otherwise the pair gives no period.
+
+With n periods that sum to S, P = floor((S + floor(n / 2)) / n), the mean
+rounded to the nearest tap with halves rounded up. P is 82 when n is 0.
+
+The pair is set on the side of its longer run, the lower one when both are
+equally long (a + 1 and 128 - b taps). On that side it takes the middle of
+a window of v taps next to its band, by the rule for a found pair, and the
+result is limited to the chosen run:
+
+.. code-block:: text
+
+   v     = P - (b - a - 1)
+   lower: tap = clamp(a - v + 1 + floor((v - 1) / 2), 0, a)
+   upper: tap = clamp(b + floor((v - 1) / 2), b, 127)
+
+floor rounds toward minus infinity. As an example, a pair whose eye center
+lies at tap 38, with a bit of 82 taps and a band of taps 75 to 83 (a = 74,
+b = 84), gets v = 73 from P = 82. Its lower run is the longer, and its tap
+is 2 + 36 = 38. A pair placed from one edge keeps its found bit clear, its
+width is the length of its chosen run (16 taps or more), and its tap becomes
+its kept tap as for a found pair.
+
+The mean and the placement take 33 receiver cycles after the result of
+tap 127, and the status changes at their end.
+
+Kept taps and reload
+~~~~~~~~~~~~~~~~~~~~
+
+The kept taps, the sweep results and the status are held in flops that no
+reset clears. They are set at configuration (every kept tap 41, half a bit)
+and changed only by a completed sweep. After every receiver reset, a PLL
+unlock included, the kept taps are loaded again once the receive PLL has
+relocked, so a cable that is pulled and returns with the same skew locks at
+the next sync word and the eye shows the next host frame, even when it
+returns late in a host frame (at host row 1000, for example). A cable that
+returns with another skew can fail to align for a host frame, then sweeps,
+and is shown from the first host frame after the sweep.
+
+Status
+~~~~~~
+
+The receiver reports the search in ``search_status`` (eye_search_status_t)
+on its own clock:
+
+=============== ===== ========================================================
+Field           Bits  Contents
+=============== ===== ========================================================
+taps            8x7   kept taps, pair k in taps[k]
+widths          8x7   in the last completed sweep, the width in taps of a
+                      found pair's window, the length of the chosen run of a
+                      pair placed from one edge, and 0 for a pair that kept
+                      its tap
+found           8     bit k set when pair k had a window that counts in the
+                      last completed sweep
+phase           2     3 override, else 1 while a sweep runs, else 2 when the
+                      last completed sweep left a pair without a window that
+                      counts (placed from one edge or not), else 0
+sweeps          8     completed sweeps, wrapping
+update_toggle   1     changes with every change of another field
+=============== ===== ========================================================
+
+taps, widths, found and sweeps change together, in the cycle in which a
+sweep completes. Every field is held stable from a change of update_toggle
+to the next, and update_toggle changes at most once in 16 receiver cycles,
+so the pix_clk side can copy the record as a mailbox. No field is cleared
+by a receiver reset.
 
 Fixed-point notation
 --------------------
@@ -233,12 +438,43 @@ SCY are the source principal point (u12.12). x6 and y6 are kept as 20-bit
 signed numbers (s13.6). W below 0.5 only occurs far outside the field of
 view, and the clamp keeps the result defined.
 
+(x6, y6) is the position of green. Red and blue are sampled at green's
+position plus a plane offset in 1/64 pixel. Each lane holds one more
+accumulator for each offset (red x, red y, blue x, blue y), loaded and
+advanced like XA, YA and WA. S is the offset's start value, spare[j] of the
+record (2^-8 pixel), and T its step per cycle, spare[j + 4] (2^-20 pixel),
+both signed 16-bit words that the release row setup sets to zero:
+
+======= ======== ===================== ===================================
+Name    Width    Units                 Lane 0 start, lane 1 start
+======= ======== ===================== ===================================
+OA_j    28       2^-20                 S << 12, (S << 12) + (T >>> 1)
+======= ======== ===================== ===================================
+
+With P_j the eye's saturated static offset (PLANE_RED and PLANE_BLUE), each
+sample uses:
+
+.. code-block:: text
+
+   o_j   = P_j + ((OA_j + 2^13) >>> 14)                  1/64 pixel
+   o_j   = clamp(o_j, -128, 128)                         red x, blue x
+   o_j   = clamp(o_j, -80, 80)                           red y, blue y
+   red   = (x6 + o_0, y6 + o_1)                          s14.6, 21 bits
+   blue  = (x6 + o_2, y6 + o_3)
+
+The sums are taken at 21 bits and never wrap. With every spare value zero
+the offsets are the static ones. A lane presents the red, green and blue
+positions 12 cycles after its active cycle, and each plane then goes
+through the edge handling below on its own.
+
 Edge handling and strip window
 ------------------------------
 
-COLS = 1344, ROWS is the register HOST_ROWS (1088). n is the number of rows
-of the current host frame complete at the start of the output row (see
-Strip buffer). Lane 0 with (x6, y6):
+Each of the three planes goes through these steps with its own position,
+so red and blue get their own rows, columns, fractions and flags. COLS =
+1344, ROWS is the register HOST_ROWS (1088). n is the number of rows of the
+current host frame complete at the start of the output row (see Strip
+buffer). Lane 0 with the plane's position (x6, y6), 21 bits:
 
 .. code-block:: text
 
@@ -254,26 +490,36 @@ Strip buffer). Lane 0 with (x6, y6):
    if yi < 0:               yi = 0
 
 Lane 1 clamps its own x6 to the image in the same way. Its rows are lane 0's
-final yi and yi + 1, and its vertical fraction is
+final yi and yi + 1 of the same plane, and its vertical fraction is
 clamp(y6_1 - 64*yi, 0, 64). Its image flag follows the same tests on its
-own x6 and y6. The read window covers columns 4*wb to 4*wb + 7 with
-wb = xi_0 >>> 2, so lane 1 is clamped into it:
+own x6 and y6. The plane's read window covers columns 4*wb to 4*wb + 7 with
+wb = xi_0 >>> 2 of that plane, so lane 1 is clamped into it:
 
 .. code-block:: text
 
    if xi_1 < 4*wb:          xi_1 = 4*wb,     fx_1 = 0,  strip flag
    elif xi_1 > 4*wb + 6:    xi_1 = 4*wb + 6, fx_1 = 64, strip flag
 
-Lane 1's strip flag is also set whenever lane 0's row window clamp fired.
-The eye's strip clamp counter adds the number of strip flags and its image
-clamp counter the number of image flags in every active cycle in which the
-eye shows video.
+Lane 1's strip flag is also set whenever lane 0's row window clamp of the
+same plane fired.
+
+A lane sample has one strip flag, set when the strip flag of any of its
+three planes is set, and one image flag formed in the same way. The eye's
+STRIP_CLAMPS counter adds one for every lane sample whose strip flag is set,
+and IMAGE_CLAMPS one for every lane sample whose image flag is set, never
+three. The flags are delayed to the output cycle of the pixel that the
+sample produces and gated by the same select that sends that pixel as video
+or black, so a sample is counted exactly when its pixel is sent as video,
+across changes of the eye state too. With all plane offsets zero the three
+planes clamp together, and the output and both counters are those of a
+single position per lane.
 
 Bilinear filter
 ---------------
 
-For each channel, with p00 and p01 from row yi (columns xi and xi + 1) and
-p10, p11 from row yi + 1:
+Each channel is filtered at its own plane's position, with that plane's
+indices and fractions, from that plane's four banks. With p00 and p01 from
+row yi (columns xi and xi + 1) and p10, p11 from row yi + 1:
 
 .. code-block:: text
 
@@ -310,10 +556,39 @@ w = c >>> 2 (0 to 335) of row r is in bank (r & 1, w & 1) of each plane at
 address (s >>> 1) * 168 + (w >>> 1). Byte b of the word (bits 8b+7:8b) is
 column 4w + b.
 
-For an output cycle the reader reads rows yi and yi + 1 and words wb and
-wb + 1 from all four banks of every plane, so all twelve banks are read once
-per cycle. Lane 0 takes columns xi_0 and xi_0 + 1 and lane 1 columns xi_1
-and xi_1 + 1 from the eight columns read in each row.
+Every plane is read at its own position. For an output cycle the reader
+reads rows yi and yi + 1 and words wb and wb + 1 of each plane's own edge
+handling from that plane's four banks, each bank at its own address, so all
+twelve banks are read once per cycle. Lane 0 takes columns xi_0 and
+xi_0 + 1 and lane 1 columns xi_1 and xi_1 + 1 of the same plane from the
+eight columns read in each row.
+
+The read path takes 15 pix_clk cycles from the positions to the filtered
+pixel, and every plane runs through it alone:
+
+===== ===============================================================
+Cycle Work
+===== ===============================================================
+1     positions and n registered
+2     image clamp of both lanes
+3     row window clamp, lane 1 column window
+4     lane 1 vertical fraction, crossbar selects, slot digit sum
+5     slot modulo 9
+6     bank addresses registered
+7, 8  bank read, the second register outside the EBR
+9     crossbar: each of a lane's four bytes is chosen from the eight
+      bytes of the two banks of one row parity
+10    rows put in order, horizontal differences
+11    horizontal products
+12    horizontal lerps
+13    vertical differences
+14    vertical products
+15    vertical lerps, flags
+===== ===============================================================
+
+The crossbar selects (bank word parity and byte) are worked out in cycle 4
+and travel with the sample, so the multiplexers after the banks have only
+registered selects and eight inputs.
 
 The receiver keeps a free-running 12-bit count of completed rows. A row is
 complete when its CRC word has been checked good and its index was the
@@ -341,67 +616,97 @@ samples up and down. The worst case is at the panel corners, where pitch,
 yaw (through the keystone of the projection) and roll add. Over the 7.17 ms
 between the render pose and the last or first row at the limit rates (half
 the 10.34 ms active scan plus 2 ms of prediction error), the exact rotation
-of the corners gives these excursions about v + 32:
+of the corners moves green by 5.17 rows for pitch alone, 5.20 for yaw alone
+and 1.76 for roll alone, and by -12.22 to +12.20 rows with all three at the
+worst signs.
 
-=========================== =================== ===================
-Rotation                    Release             Upgrade
-=========================== =================== ===================
-pitch 40 degrees/s alone    5.17 rows           5.17 rows
-yaw 80 degrees/s alone      5.20 rows           5.20 rows
-roll 30 degrees/s alone     1.76 rows           1.76 rows
-all three, worst sign       -12.22 to +12.20    -13.52 to +13.50
-rows read (bilinear pairs)  v + 19 to v + 45    v + 18 to v + 46
-=========================== =================== ===================
+Red and blue add the vertical part of their plane offsets. The static
+offsets reach 1.25 pixels vertically and 2 pixels horizontally, and a
+horizontal offset moves no row. The upgrade's chromatic offset of 2 pixels
+at a panel corner has a vertical part of 1.25 pixels on the panel, which
+the keystone stretches to 1.30 rows in the source at the limit rates. The
+lanes saturate the sum of the static and chromatic offsets to the same
+limits, so no plane reaches more than 1.25 rows beyond green. The
+excursions about v + 32 are:
 
-The upgrade adds the lateral chromatic offset of red and blue, up to 2
-pixels at the corners. The figures come from the model's analysis over
-every sign combination and prediction errors of -2, 0 and +2 ms (run record
-Model accuracy and strip residency).
+==================================================== ================== ==================
+Planes and offsets                                   Excursion, rows    Rows read
+==================================================== ================== ==================
+green, or any plane with horizontal offsets only     -12.22 to +12.20   v + 19 to v + 45
+release, vertical static offsets of +/-1.25 pixels   -13.47 to +13.45   v + 18 to v + 46
+upgrade, chromatic offsets alone (exact positions)   -13.52 to +13.50   v + 18 to v + 46
+upgrade, chromatic and static offsets, saturated     -13.47 to +13.45   v + 18 to v + 46
+==================================================== ================== ==================
+
+The figures come from the model's analysis over every sign combination of
+the three rates, prediction errors of -2, 0 and +2 ms, and static offsets
+at their limits along each axis with both signs on red and on blue (run
+record Model accuracy and strip residency).
 
 At the start of row v the window is rows n - 34 to n - 1, and the frame
 lock keeps n between v + LEAD - 1 and v + LEAD + 1. Rows up to v + b are in
 the window when v + LEAD - 2 >= v + b, and rows from v + a when
 v + LEAD + 1 - 34 <= v + a. Hence b + 2 <= LEAD <= a + 33:
 
-========= ===================== ================ =============================
-Build     Rows read             LEAD range       Margin at LEAD 50, in rows
-========= ===================== ================ =============================
-Release   v + 19 to v + 45      47 to 52         2.78 below, 3.80 above
-Upgrade   v + 18 to v + 46      48 to 51         1.50 below, 2.53 above
-========= ===================== ================ =============================
+=========================================== ================ ============= ==========================
+Case                                        Rows read        LEAD range    Margin at LEAD 50, rows
+=========================================== ================ ============= ==========================
+no vertical offsets                         v + 19 to v + 45 47 to 52      2.78 below, 3.80 above
+release and upgrade, offsets at the limits  v + 18 to v + 46 48 to 51      1.53 below, 2.55 above
+vertical offset of 2 pixels (not allowed)   v + 17 to v + 47 49 to 50      0.78 below, 1.80 above
+=========================================== ================ ============= ==========================
 
-LEAD resets to 50, inside both ranges. The plan gave 49 to 52. The
-difference comes from the window and lock rules above, which count the
-synchronizer delay and the drift of a frame inside the lock band of three
-rows. Beyond the limits, samples clamp and are counted. They start at 1.22
-times the limit rates for the release and 1.12 times for the upgrade, and
-none clamp at yaw 95 degrees/s with the other two rates at their limits.
+The range that holds for every offset the registers allow, in the release
+and in the upgrade, is LEAD 48 to 51, and LEAD resets to 50. A vertical
+offset of 2 pixels would leave only 49 and 50, so the vertical part of
+every plane offset (static, chromatic or their sum) is limited to 1.25
+pixels. The margins are taken from the fixed-point rows read, in which the
+upgrade's saturated sum keeps the release's figures.
+
+Beyond the limits, samples clamp and are counted. Without vertical offsets
+they start at 1.22 times the limit rates, with vertical offsets at the
+limit at 1.12 times, and with the exact chromatic offsets alone at 1.12
+times. None clamp at yaw 95 degrees/s with the other two rates at their
+limits, offsets included.
 
 Position error budget
 ---------------------
 
-The bar is 1/16 pixel (0.0625) between the position that the bridge samples
-and a double-precision reference that interpolates the poses spherically
-and divides exactly.
+The bar is 1/16 pixel (0.0625) between the position at which the bridge
+samples a plane and a double-precision reference that interpolates the
+poses spherically and divides exactly. The reference for red and blue is
+green's reference plus the static offset in the release. In the upgrade it
+is the panel position scaled radially about the lens center and then
+reprojected with the row's rotation, plus the static offset, with the sum
+saturated to the offset limits wherever a static offset is set.
 
 ================================================ ============ ============
-Contribution                                     Release      Upgrade
+Contribution, pixels                             Release      Upgrade
 ================================================ ============ ============
-rounding of x6 and y6 to 1/64 pixel, each axis    0.0078       0.0078
-lane 1 clamped into lane 0's row pair            0.0156       0.0156
+rounding of x6 and y6 to 1/64, each axis         0.0078       0.0078
+rounding of the offset to 1/64, each axis        none         0.0078
+lane 1 clamped into lane 0's row pair            0.0156       0.0312
 pose interpolation, row setup, accumulators and  0.0064       0.0064
 reciprocal, before the rounding
-red and blue scaled after the divide             none         0.032
-worst measured total                             0.0197       0.0457
+offset line along the row, before the rounding   none         0.0179
+vertical sum saturated at 1.25 rows              none         0.050
+worst measured total                             0.0201       0.0587
 ================================================ ============ ============
 
-The measured totals come from every pixel of every row over the same
-trajectories. The linear interpolation of the raw quaternion components
-assumes that the host sends frame poses with a non-negative dot product,
-which it can always do by negating one of them. The upgrade's figure uses
-a chromatic scale applied to the source position after the divide. Scaling
-it by the reciprocal that the divide already forms removes almost all of
-the 0.032 pixel term at one multiplier per plane and lane.
+The measured totals come from every pixel of every row over the
+trajectories of Strip residency, with every set of static offsets. A static
+offset is a whole number of 1/64 pixel, so the release places red and blue
+exactly as accurately as green. In the upgrade the two lanes round their
+offsets apart, so lane 1 can sit one more 1/64 step from lane 0's row pair.
+The offset line is the largest difference between the lanes' accumulated
+offset and the exact offset, found at the ends of rows. The saturation term
+appears only at the panel corners, where the exact vertical offset reaches
+1.30 rows. Without it the upgrade's worst error is 0.0377 pixel, and with
+it the bar is met with 0.004 pixel to spare.
+
+The linear interpolation of the raw quaternion components assumes that the
+host sends frame poses with a non-negative dot product, which it can always
+do by negating one of them.
 
 Panel timing and frame lock
 ---------------------------
@@ -505,24 +810,53 @@ later write to the shadow never changes a committed pose.
 Clock domains and reset
 -----------------------
 
-==================== ============ ==============================================
-Clock                Frequency    Use
-==================== ============ ==============================================
-osc_clk              25 MHz       reset sequencing, PLL reference
-rx_l_eclk, rx_r_eclk 243.936 MHz  receive gearing, PLL_UL and PLL_UR
-rx_l_clk, rx_r_clk   69.696 MHz   receiver, strip write ports
-tx_eclk              249.486 MHz  transmit gearing, PLL_LL fed by PLL_LR
-pix_clk              71.282 MHz   every panel-side unit, row setup, registers
-tx_r_clk             71.282 MHz   right transmitter gearbox, same net as pix_clk
-spi_sck              <= 25 MHz    SPI shift register
-==================== ============ ==============================================
+==================== ============ ========= ============ =========================================
+Clock                Nominal      Tolerance Constrained  Use
+==================== ============ ========= ============ =========================================
+osc_clk              25 MHz       50 ppm    25.0013 MHz  reset sequencing, PLL reference
+cascade_clk          10.6164 MHz  50 ppm    10.6170 MHz  PLL_LR output, PLL_LL reference
+tx_eclk              249.4863 MHz 50 ppm    249.4988 MHz transmit gearing, PLL_LL fed by PLL_LR
+pix_clk              71.2818 MHz  50 ppm    71.2854 MHz  every panel-side unit, row setup, registers
+tx_r_clk             71.2818 MHz  50 ppm    pix_clk      right transmitter gearbox, same net as pix_clk
+rx_l_eclk, rx_r_eclk 243.936 MHz  300 ppm   244.0092 MHz receive gearing, PLL_UL and PLL_UR
+rx_l_clk, rx_r_clk   69.696 MHz   300 ppm   69.7170 MHz  receiver, strip write ports
+spi_sck              <= 25 MHz    none      25.0000 MHz  SPI shift register
+==================== ============ ========= ============ =========================================
 
-The transmit edge clock reaches banks 6 and 3 through ECLKBRIDGECS. The
-plan gives the right side its own CLKDIVF for tx_r_clk, but the place and
-route tool places one divider per edge-clock net and passes only one
-bridged net, so a single CLKDIVF makes pix_clk and tx_r_clk is the same
-net. The right eye's crossing FIFO and its reset are kept, so a later tool
-or a second divider needs no logic change.
+The board oscillator is specified to +/-50 ppm and the host oscillator to
++/-300 ppm (the testbench drifts the host clocks by up to about 270 ppm).
+Every clock is constrained at the fastest rate that its oscillator allows,
+the nominal rate times (1 + tolerance), rounded up in the fourth decimal
+place of a MHz, and every clock of the panel side follows the board
+oscillator through the PLLs and dividers. spi_sck is bounded by the SPI
+controller's highest rate, which carries no tolerance.
+
+The transmit edge clock leaves PLL_LL through the edge clock bridge
+(ECLKBRIDGECS and BRGECLKSYNC1 on the left edge), which drives ECLK1 of
+banks 6 and 3. The routing graph reaches CLKDIV1 on both edges from that
+bridged clock, so a divider on each side, as planned, is possible in the
+device. The place and route tool cannot build it: its packer gives every
+CLKDIVF on an edge clock net the first divider site that the net reaches
+without checking that the site is free, so a second divider on the bridged
+clock lands on the site of the first and packing stops with "failed to
+route bank 3 ECLK1 to X126/Y46/CLKDIV1.CLKI". One CLKDIVF therefore makes
+pix_clk, and tx_r_clk is the same net. The packer places that divider on
+the right edge (CLKDIV1 at X126/Y46, fed from bank 3 ECLK1), so the right
+transmitter takes its slow clock from a divider of the edge clock it
+receives, and the left transmitter takes pix_clk from the right edge
+through the primary clock network.
+
+The gearing needs the slow clock of every ODDR71B to come from a CLKDIVF on
+its own edge clock, started with it by the ECLKSYNCB stop and divider reset
+sequence, so that each word is taken on a fixed edge clock cycle. The
+routed insertion delays that would check the left side cannot be taken
+from this tool: its timing model gives 0 ps from a DCCA to every clocked
+pin and from an edge clock buffer to every gearing cell, and fixed figures
+for the hops before them (150 ps from CLKDIVF to DCCA, 200 ps from
+ECLKSYNCB to an edge clock buffer). The phase between pix_clk and the bank 6
+edge clock at the left ODDR71B cells is therefore not checked. The right
+eye's crossing FIFO and its reset are kept, so a second divider needs no
+logic change.
 
 The panel line time must equal the host line time, so the transmit edge
 clock must be 3.5 x 71.28 = 249.48 MHz from the 25 MHz oscillator. An ECP5
@@ -600,8 +934,8 @@ From       To       Signals                          Method                     
 ========== ======== ================================ ================================= ===========
 rx         pix      strip samples                    dual-clock EBR; a row is read     none, by
                                                      only after the count shows it     protocol
-                                                     complete, at least 8 rx cycles
-                                                     after its last write
+                                                     complete, at least 7 rx cycles
+                                                     after its last EBR write
 rx         pix      row_count_gray (12)              Gray code, two flops (sync_bits)  14.0 ns
 rx         pix      mailbox quaternion and C0 (140)  held from row 0 to the next row   28.0 ns
                                                      0, sampled on the toggle
@@ -624,6 +958,38 @@ osc, PLLs  every    resets                           asynchronous assert, two-fl
 The status byte is sampled without a synchronizer. Each of its bits is a
 level that changes rarely, and a sample taken while one changes returns
 either value.
+
+Floorplan
+---------
+
+Each eye is held in its own half of the device, beside its links: the left
+eye (receiver on bank 7, strip, lanes, color stage and transmitter on bank 6)
+in columns 1 to 66 of the place and route grid, and the right eye (banks 2
+and 3) in columns 60 to 125. Each eye's part of the register bus (its
+register file and pose buffers) goes with the eye. The register bus core
+and the row setup are held in columns 40 to 86 and rows 1 to 45, in the
+middle of the top edge near the SPI pins. The regions are set by
+flow/floorplan.py before placement, and the placer is free inside them.
+
+The EBRs lie in four rows (grid rows 22, 46, 70 and 82) and the multipliers
+in three (rows 10, 34 and 58), 52 sites to a row. Each strip bank of 3072
+words of 32 bits is eight EBRs of 4096 x 4 bits. The same bank in six EBRs
+of 1024 x 18 bits needs a three-way multiplexer on every read bit, and its
+EBR outputs alone made 2,304 of the design's fabric connections, so the
+two extra EBRs per bank are spent to avoid it.
+
+========== ======= ============================== ========= ========== =======
+Resource   Device  Per eye                        Left half Right half Shared
+                                                  (x <= 62) (x >= 64)
+========== ======= ============================== ========= ========== =======
+EBR        208     101 (96 strip, 3 gamma,        108       100        1
+                   2 reciprocal)
+Multiplier 156     58                             81        75         4
+========== ======= ============================== ========= ========== =======
+
+The right half holds 100 EBRs against the 101 of an eye, so the two regions
+overlap in columns 60 to 66, which hold 12 EBRs. The design uses 203 of the
+208 EBRs and 120 of the 156 multipliers.
 
 Unit interfaces
 ---------------
@@ -663,31 +1029,143 @@ Upgrade headroom
 The field upgrade samples red and blue at positions scaled radially about
 each lens center, up to 2 pixels at the corners. It must close on the same
 pins, clocks, strip size and floorplan, keep full rotation coverage and grow
-no unit by more than a tenth. The strip residency above already includes
-its offsets, and its position error is within the bar.
+no unit by more than a tenth. The release already samples every plane at
+its own position and already holds the offset accumulators in every lane
+(Reprojection), so the upgrade changes only the row setup, which computes
+the eight spare values of every row record, and the register bus, which
+holds the lens centers and scales.
 
-The expected growth of each unit is estimated from the release's
-out-of-context sizes (LUTs as placed, carry cells included):
+Upgrade arithmetic
+~~~~~~~~~~~~~~~~~~
 
-================================ ============== ================================== ==========
-Unit                             Release        Upgrade change                     Growth
-================================ ============== ================================== ==========
-host link receiver, per eye      1,904          none                               none
-strip buffer, reader and filter, 3,840          rows, columns, clamps and bank     about 23%
-per eye                                         addresses for red and blue apart
-                                                from green
-row setup, shared                3,479          two more record words per row      about 2%
-                                                (the chromatic scale per plane)
-reprojection lane                743 to 904     red and blue positions: four       about 20%,
-                                                products and adders per lane       4 DSPs
-color matrix and gamma, per eye  752            none                               none
-panel control and transmitter    about 800      none                               none
-register bus                     2,600          lens centers and scales per eye    about 3%
-================================ ============== ================================== ==========
+Scaling a panel position about the lens center by 1 + k moves the
+homogeneous source coordinates X, Y and W of the row by k times their
+difference from those of the lens center (Xc, Yc, Wc). The exact offset in
+the source is therefore
 
-The strip reader and the reprojection lanes would grow by more than a
-tenth, because this release reads the three planes at one position per lane
-and computes one position per lane. The room that the upgrade needs in
-these two units is therefore not left, and the README lists it as a known
-issue. The row-parameter record, the residency margin and the timing slack
-are left as planned.
+.. code-block:: text
+
+   dx = k * (X*Wc - Xc*W) / (W * W'),   W' = W + k*(W - Wc)
+
+and dy likewise with Y. Both numerators are linear along the row. The row
+setup takes W' as W, which changes the offset by less than 10^-4 of itself
+at the limits, forms 1/W^2 by two Newton steps from 1, and evaluates the
+offset for a unit scale at columns 188 and 1092. A line through a parabola
+over columns 0 to 1279 has its smallest largest error when it passes
+through these two columns. The line through the two values gives the start
+value at column 0 and the step per cycle, and each plane's scale multiplies
+them.
+
+The static offsets are not folded into the start values. The lanes add
+them as in the release, so the lanes' static inputs need no change. A fold
+would give the same sums, since a static offset is a whole multiple of 2^14
+in the accumulator's units.
+
+Upgrade inputs per eye, frame parameters copied at frame start like FOCAL_X:
+
+============ ================= ===============================================
+Name         Format            Meaning
+============ ================= ===============================================
+LCX, LCY     u12.12            lens center on the panel, reset 639.5 and 511.5
+RS, BS       16 bits, 2^-20    red and blue scale, signed, 2561 gives 2 pixels
+                               at the corners of the reset geometry
+============ ================= ===============================================
+
+For row v, with the named results of Row setup, every result below is a
+36-bit word:
+
+.. code-block:: text
+
+   dlx = LCX - PCX                                       s12.12
+   dly = LCY - PCY
+   b   = (v << 12) - LCY
+   Xc  = (m00*dlx + k01*dly + m02*FX) >>> 20             2^-22 units
+   Yc  = (k10*dlx + m11*dly + m12*FY) >>> 20
+   Wc  = (k20*dlx + k21*dly + (m22 << 22)) >>> 20        2^-32 units
+   Px  = (Wc*m00 - Xc*k20) >>> 30                        2^-32 units
+   Qx  = (Wc*k01 - Xc*k21) >>> 30
+   Py  = (Wc*k10 - Yc*k20) >>> 30
+   Qy  = (Wc*m11 - Yc*k21) >>> 30
+   for i = 1, 2 with U1 = 188, U2 = 1092:
+     ai  = (Ui << 12) - LCX                              s12.12
+     Wi  = ((Wc << 20) + k20*ai + k21*b) >>> 22          2^-30 units
+     Pi  = (Wi*Wi) >>> 30
+     Ri  = 2^31 - Pi
+     Ei  = (Pi*Ri) >>> 30
+     Si  = ((Ri << 31) - Ri*Ei) >>> 30                   1/W^2, 2^-30 units
+     NXi = (Px*ai + Qx*b) >>> 24                         2^-20 pixel
+     NYi = (Py*ai + Qy*b) >>> 24
+     GXi = (NXi*Si) >>> 30                               offset for k = 1
+     GYi = (NYi*Si) >>> 30
+   AX  = (GX1*KN - GX2*KF) >>> 24                        2^-20 pixel, column 0
+   AY  = (GY1*KN - GY2*KF) >>> 24
+   BX  = (GX2*KS - GX1*KS) >>> 24                        2^-32 pixel per cycle
+   BY  = (GY2*KS - GY1*KS) >>> 24
+   spare[0] = sat16((RS*AX + 2^31) >>> 32)               red x start, 2^-8
+   spare[1] = sat16((RS*AY + 2^31) >>> 32)               red y start
+   spare[2] = sat16((BS*AX + 2^31) >>> 32)               blue x start
+   spare[3] = sat16((BS*AY + 2^31) >>> 32)               blue y start
+   spare[4] = sat16((RS*BX + 2^31) >>> 32)               red x step, 2^-20
+   spare[5] = sat16((RS*BY + 2^31) >>> 32)               red y step
+   spare[6] = sat16((BS*BX + 2^31) >>> 32)               blue x step
+   spare[7] = sat16((BS*BY + 2^31) >>> 32)               blue y step
+
+KS = 152034241 (2^37 / 904), KN = 20266283 (2^24 * 1092 / 904) and
+KF = 3489067 (2^24 * 188 / 904), each rounded to the nearest integer.
+sat16 clamps to -32768 .. 32767. The lanes then accumulate and add the
+offsets as Reprojection states, unchanged. The model's function
+chroma_row_setup is the bit-exact reference.
+
+The arithmetic takes 81 steps of the shared 36x36 multiply-accumulate per
+row and eye: 59 products of data, 14 steps that form differences as
+products by one, and 8 rounding terms. It uses no other multiplier. A list
+schedule that keeps every read five steps behind its write
+(model/upgrade_schedule.py) places them after the release program's 69
+steps with 2 idle steps, so a row takes 152 steps. Both eyes then take about
+2 x (152 + 8) = 320 cycles, within the 360 cycles in which a request is
+answered and the 720-cycle line. At most 13 of these values are held at a
+time, while 18 of the release's named results (t, s, the four q, the four
+d, m01, m10, m20, m21, rxy, ryx, du and dv) are no longer read after the
+release program, so the upgrade's values fit in their registers.
+
+Expected growth
+~~~~~~~~~~~~~~~
+
+The growth of a unit is its added logic over its release size from the
+out-of-context run (run record Out-of-context unit timing), in LUTs,
+flip-flops, EBRs and multipliers. No unit adds an EBR or a multiplier.
+
+================================ ================================================ ==============================
+Unit                             Added by the upgrade                             Flip-flops and LUTs added
+================================ ================================================ ==============================
+host link receiver, per eye      nothing                                          none
+strip buffer and filter, per eye nothing, every plane has its own position and    none
+                                 flags in the release
+reprojection lane                nothing, the offset accumulators, rounding,      none
+                                 saturation and 21-bit adders are in the release
+color matrix and gamma, per eye  nothing                                          none
+panel control and transmitter    nothing                                          none
+row setup, shared                83 program steps (69 to 152), a step counter     FF: 2 x 8 x 16 + 80 + 1
+                                 of 8 bits, register numbers of 7 bits, the       LUT: ROM(152 x w') -
+                                 spare fields of both record registers, a copy    ROM(69 x w) + 36 x m x c +
+                                 of the granted eye's LCX, LCY, RS, BS, up to     36 x 3 x c + 22 + 16 + 80
+                                 m = 4 + 7 + 2 x 13 new operand inputs (frame
+                                 inputs, constants, held values), shifts 22, 24
+                                 and 32 on the result, a 16-bit saturation
+register bus                     LCX, LCY, RS, BS per eye in the register file    FF: 2 x 2 x 80 = 320
+                                 and the active buffer, 8 addresses               LUT: 8 read inputs of 32 bits
+                                                                                  and 8 write decodes
+================================ ================================================ ==============================
+
+In the row setup, w and w' are the micro-op widths of the release and the
+upgrade (w' = w + 3 with register numbers of 7 bits), ROM(n x w) is the LUT
+count of the program as a table, c is the LUT count of one input of one
+bit of the release's operand multiplexers, 22 LUTs detect the overflow of
+the 16-bit saturation and 16 select its result, and 80 LUTs select the
+granted eye's new parameters. The 2 x 8 x 16 record flops appear although
+the record already carries the spare fields, because the release drives
+them with zero and synthesis removes them. The lanes and the strip reader
+see the record at their ports in their out-of-context runs, so their
+offset logic is counted in the release sizes. In the full netlist the zero
+spare values let synthesis remove that logic as well, so the full design
+grows by it with the upgrade while no unit's out-of-context size changes.
