@@ -52,8 +52,7 @@ void Emulator::begin_line(Time now) {
   bridge::RenderResult result;
   harness.render_emulated(eye_, params, *frame, line_, n, result);
   pixels_ = result.pixels;
-  harness.stub_count(eye_, 0, result.strip_clamps);
-  harness.stub_count(eye_, 1, result.image_clamps);
+  flags_ = result.flags;
   video_row_ = true;
 }
 
@@ -95,8 +94,15 @@ void Emulator::next_word(Time now, uint64_t& word, int& mode, double& period) {
   const bool hs = h_ >= int(reg(reg::h_sync_start)) && h_ < int(reg(reg::h_sync_end));
   const bool vs = line_ >= int(reg(reg::v_sync_start)) && line_ < int(reg(reg::v_sync_end));
   word = (uint64_t(de) << bit_de) | (uint64_t(hs) << bit_hs) | (uint64_t(vs) << bit_vs);
-  if (de && video_row_ && state_ == state_up && 2 * h_ + 1 < int(pixels_.size()))
+  if (de && video_row_ && state_ == state_up && 2 * h_ + 1 < int(pixels_.size())) {
     word |= uint64_t(pixels_[2 * h_]) | (uint64_t(pixels_[2 * h_ + 1]) << 24);
+
+    // the clamp counters count the lane samples of the pixels sent as video
+    for (int column = 2 * h_; column < 2 * h_ + 2 && column < int(flags_.size()); ++column) {
+      harness.stub_count(eye_, 0, flags_[column] & bridge::flag_strip ? 1 : 0);
+      harness.stub_count(eye_, 1, flags_[column] & bridge::flag_image ? 1 : 0);
+    }
+  }
   harness.emulator_tamper(eye_, frame_, line_, h_, word);
 
   if (++h_ >= h_total) {

@@ -261,6 +261,32 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     flips[{eye, int(frame), int(row), int(column)}] = uint32_t(value);
     return true;
   }
+  if (verb == "plant" && size >= 2) {
+    // plant led BIT, plant miso, plant counter EYE NAME, plant frame_count|pose_frame|taps EYE
+    double value = 0;
+    if (words[1] == "led" && size == 3 && parse_number(words[2], value) && value >= 0 && value < 4) {
+      plants.led_bit = int(value);
+      return true;
+    }
+    if (words[1] == "miso" && size == 2) {
+      plants.miso = true;
+      return true;
+    }
+    const int eye = size >= 3 ? parse_eye(words[2]) : -1;
+    if (eye < 0) return false;
+    if (words[1] == "counter" && size == 4) {
+      uint32_t address = 0;
+      if (!reg::lookup(std::string(eye_name(eye)) + "." + words[3], address) || !reg::is_counter(address)) return false;
+      plants.counters.insert({eye, address});
+      return true;
+    }
+    if (size != 3) return false;
+    if (words[1] == "frame_count") plants.frame_count[eye] = true;
+    else if (words[1] == "pose_frame") plants.pose_frame[eye] = true;
+    else if (words[1] == "taps") plants.taps[eye] = true;
+    else return false;
+    return true;
+  }
   if (verb == "emulate" && size == 4 && words[1] == "fault_delay" && words[3] == "lines") {
     double lines = 0;
     if (!parse_number(words[2], lines)) return false;
@@ -292,14 +318,14 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       {"wrong_index", {8, 8}}, {"restart", {6, 6}},
       {"render", {3, 8}},    {"ignore", {2, 2}},       {"care", {2, 2}},        {"check", {1, 1}},
       {"clear_counters", {1, 1}}, {"counters", {1, 1}}, {"end", {1, 1}},        {"start", {4, 4}},
-      {"note", {2, 40}},     {"align", {3, 3}}};
+      {"note", {2, 40}},     {"align", {3, 3}},        {"skew", {12, 12}},      {"sync_error", {6, 6}}};
   auto form = forms.find(verb);
   if (form == forms.end() || size < form->second.first || size > form->second.second) return false;
 
   // the forms that name an eye
   static const char* eye_verbs[] = {"gamma",     "color",    "pose",      "commit",   "commit_at", "limit_pose",
                                     "link",      "clock",    "rows",      "crc_error", "late_row", "render", "start", "align",
-                                    "wrong_index", "restart"};
+                                    "wrong_index", "restart", "skew", "sync_error"};
   for (const char* name : eye_verbs)
     if (verb == name && parse_eye(words[1]) < 0) return false;
   if (verb == "pose") {
@@ -313,6 +339,17 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     size_t at = 2;
     bridge::Quat quat;
     if (!parse_quat(words, at, quat) || at != size) return false;
+  }
+  if (verb == "skew") {
+    // skew EYE D0 .. D7 clock C, in picoseconds
+    for (size_t at = 2; at < size; ++at) {
+      double value = 0;
+      if (at == 10) {
+        if (words[at] != "clock") return false;
+        continue;
+      }
+      if (!parse_number(words[at], value) || value < 0 || value > 8000) return false;
+    }
   }
   if (verb == "write" || verb == "read") {
     uint32_t address = 0;
@@ -396,6 +433,8 @@ bridge::EyeFrameParams Harness::params_at(int eye, Time when) {
   params.source_cy = value(reg::source_cy);
   params.row_time_step = value(reg::row_time_step);
   for (int index = 0; index < 9; ++index) params.color[index] = bridge::color_from_register(value(reg::color + index));
+  params.plane_red = value(reg::plane_red);
+  params.plane_blue = value(reg::plane_blue);
   if (unsure && ambiguous_reported_++ < 4)
     report_error(when, "%s frame parameters written across a frame start, the case cannot tell which apply",
                  eye_name(eye));
@@ -549,11 +588,16 @@ void Harness::land_write(uint32_t address, uint32_t value, Time last_rise) {
       if (was && !now) {
         hosts[eye]->disturbances().push_back({"disabled", write.early, write.late, forever, forever});
         open_disable_[eye] = int(hosts[eye]->disturbances().size()) - 1;
-      } else if (!was && now && open_disable_[eye] >= 0) {
-        Disturbance& disturbance = hosts[eye]->disturbances()[open_disable_[eye]];
-        disturbance.hard_end = write.early;
-        disturbance.clear = write.late + Time(2 * line_time());
-        open_disable_[eye] = -1;
+        hosts[eye]->cancel_sweep(write.early);
+      } else if (!was && now) {
+        if (open_disable_[eye] >= 0) {
+          Disturbance& disturbance = hosts[eye]->disturbances()[open_disable_[eye]];
+          disturbance.hard_end = write.early;
+          disturbance.clear = write.late + Time(2 * line_time());
+          open_disable_[eye] = -1;
+        }
+        // an enable starts a sweep unless the DESKEW taps are in use
+        if (!(mirror.current(reg::eye_base(eye) + reg::eye_control) & 1)) hosts[eye]->sweep(write.late, false);
       }
     }
   }
@@ -581,6 +625,10 @@ void Harness::land_write(uint32_t address, uint32_t value, Time last_rise) {
       }
       commits.push_back(commit);
     }
+    if (offset == reg::eye_control && (value & 2) && !(value & 1) && ((mirror.current(reg::control) >> eye) & 1))
+      hosts[eye]->sweep(write.late, true);
+    if (offset == reg::eye_control && (value & 1)) hosts[eye]->cancel_sweep(write.early);
+    if (reg::is_counter(address)) counter_cleared_[eye][offset - reg::strip_clamps] = write.early;
     if (offset == reg::strip_clamps) {
       panels[eye]->strip_low = panels[eye]->strip_high = 0;
     }
@@ -613,6 +661,7 @@ void Harness::finish_transfer() {
   if (!transfer.read) return;
 
   const int words = int((transfer.mosi.size() - 3) / 4);
+  if (words >= 3) transfer_sample_ = transfer.rises[7] - 14 * spi_half_ + 3 * pix_period;
   read_values_.clear();
   for (int word = 0; word < words; ++word) {
     uint32_t value = 0;
@@ -807,6 +856,21 @@ int Harness::command(Time now, int64_t& first, int64_t& second) {
     } else if (verb == "rows") {
       words[2] == "on" ? hosts[eye]->rows_on(now) : hosts[eye]->rows_off(now);
       report_note(now, "%s host rows %s", eye_name(eye), words[2].c_str());
+    } else if (verb == "skew") {
+      std::array<int, 9> skew{};
+      for (int pair = 0; pair < 9; ++pair) {
+        double value = 0;
+        number_at(words, pair < 8 ? 2 + pair : 11, value);
+        skew[pair] = int(value);
+      }
+      hosts[eye]->set_skew(skew);
+      report_note(now, "%s host pair delays %d %d %d %d %d %d %d %d ps, clock %d ps", eye_name(eye), skew[0], skew[1],
+                  skew[2], skew[3], skew[4], skew[5], skew[6], skew[7], skew[8]);
+    } else if (verb == "sync_error") {
+      double frame = 0, row = 0;
+      number_at(words, 3, frame);
+      number_at(words, 5, row);
+      hosts[eye]->corrupt_sync(int(frame), int(row));
     } else if (verb == "crc_error") {
       double frame = 0, row = 0;
       number_at(words, 3, frame);
@@ -882,6 +946,10 @@ int Harness::reset_step(const std::vector<std::string>& words, Time now, int64_t
       panels[eye]->strip_low = panels[eye]->strip_high = 0;
       panels[eye]->image_low = panels[eye]->image_high = 0;
       panels[eye]->frames_shown_low = panels[eye]->frames_shown_high = 0;
+      counter_cleared_[eye].fill(now);
+      // CONTROL comes out of reset enabled and EYE_CONTROL without the override
+      hosts[eye]->cancel_sweep(now);
+      hosts[eye]->sweep(end, true);
     }
     for (CommitRecord& commit : commits) commit.processed = true;
     timing_settle_ = std::max(timing_settle_, end + 8 * pix_period);
@@ -1019,6 +1087,48 @@ void Harness::check_read(const std::vector<std::string>& words, size_t at, uint3
     return;
   }
   ++at;
+
+  // taps D or widths D: every pair within D taps of the window the eye search should find
+  if (at + 1 < words.size() && (words[at] == "taps" || words[at] == "widths")) {
+    double distance = 0;
+    const bool taps = words[at] == "taps";
+    if (!parse_number(words[at + 1], distance)) {
+      report_error(now, "cannot read expectation %s %s", words[at].c_str(), words[at + 1].c_str());
+      return;
+    }
+    const int eye = int(address >> 8) - 1;
+    const uint32_t low = reg::eye_base(eye) + (taps ? reg::taps_low : reg::widths_low);
+    for (int word = 0; word < count; ++word) {
+      const uint32_t where = address + uint32_t(word);
+      const uint32_t actual = word < int(read_values_.size()) ? read_values_[word] : 0xDEADBEEF;
+      if (eye < 0 || eye >= eyes || (where != low && where != low + 1)) {
+        report_error(now, "read %s cannot be judged as %s", reg::name_of(where).c_str(), words[at].c_str());
+        continue;
+      }
+      std::string fields;
+      bool good = true;
+      for (int field = 0; field < 4; ++field) {
+        const int pair = 4 * int(where - low) + field;
+        int centre = 0, width = 0;
+        expected_window(eye, pair, centre, width);
+        if (taps && pair == 0 && plants.taps[eye]) centre += int(distance) + 2;
+        const int expected = taps ? centre : width;
+        const int value = int((actual >> (8 * field)) & 0x7F);
+        good = good && expected >= 0 && std::abs(value - expected) <= int(distance);
+        char text[48];
+        std::snprintf(text, sizeof text, " pair %d %d (%d)", pair, value, expected);
+        fields += text;
+      }
+      if (good)
+        report_note(now, "read %s = 0x%08X, within %d taps:%s", reg::name_of(where).c_str(), actual, int(distance),
+                    fields.c_str());
+      else
+        report_error(now, "read %s = 0x%08X, not within %d taps of the expected window:%s",
+                     reg::name_of(where).c_str(), actual, int(distance), fields.c_str());
+    }
+    return;
+  }
+
   for (int word = 0; word < count; ++word) {
     const uint32_t where = address + uint32_t(word);
     const uint32_t actual = word < int(read_values_.size()) ? read_values_[word] : 0xDEADBEEF;
@@ -1051,14 +1161,14 @@ void Harness::check_read(const std::vector<std::string>& words, size_t at, uint3
 }
 
 int Harness::counters_step(Time now, bool& done, int64_t& first) {
-  // per eye: wait for its vertical blanking, then read both clamp counters
+  // per eye: wait for its vertical blanking, read the counters, then the frame registers
   done = false;
-  const int eye = phase_ / 2;
+  const int eye = phase_ / 4;
   if (eye >= eyes) {
     done = true;
     return -1;
   }
-  if (phase_ % 2 == 0) {
+  if (phase_ % 4 == 0) {
     const std::vector<std::string> words{"wait", eye_name(eye), "blank"};
     bool ready = false;
     const Time target = wait_target(words, now, ready);
@@ -1067,32 +1177,40 @@ int Harness::counters_step(Time now, bool& done, int64_t& first) {
       return command_wait;
     }
     wait_frame_ = -1;
-    queue_transfer(true, reg::eye_base(eye) + reg::strip_clamps, {}, 9);
+    queue_transfer(true, reg::eye_base(eye) + reg::strip_clamps, {}, counter_count);
     ++phase_;
     return command_spi;
   }
-
-  const PanelChecker& panel = *panels[eye];
-  const int64_t strip = read_values_.size() > 0 ? read_values_[0] : -1;
-  const int64_t image = read_values_.size() > 1 ? read_values_[1] : -1;
-  const int64_t shown = read_values_.size() > 8 ? read_values_[8] : -1;
-  auto judge = [&](const char* name, int64_t value, int64_t low, int64_t high) {
-    if (value < low || value > high)
-      report_error(now, "%s %s = %lld, model %lld to %lld over the rows shown", eye_name(eye), name, (long long)value,
-                   (long long)low, (long long)high);
-    else
-      report_note(now, "%s %s = %lld, model %lld to %lld", eye_name(eye), name, (long long)value, (long long)low,
-                  (long long)high);
-  };
-  judge("STRIP_CLAMPS", strip, panel.strip_low, panel.strip_high);
-  judge("IMAGE_CLAMPS", image, panel.image_low, panel.image_high);
-  judge("FRAMES_SHOWN", shown, panel.frames_shown_low, panel.frames_shown_high);
-  for (int index = 2; index < 8 && index < int(read_values_.size()); ++index)
-    report_note(now, "read %s = %u", reg::name_of(reg::eye_base(eye) + reg::strip_clamps + uint32_t(index)).c_str(),
-                read_values_[index]);
-  counters_read_[eye] = true;
+  if (phase_ % 4 == 1) {
+    if (!loopback) judge_counters(eye, now);
+    else {
+      // the loopback target keeps only the clamp and frame counts
+      const PanelChecker& panel = *panels[eye];
+      const int64_t values[3] = {read_values_.size() > 0 ? int64_t(read_values_[0]) : -1,
+                                 read_values_.size() > 1 ? int64_t(read_values_[1]) : -1,
+                                 read_values_.size() > 8 ? int64_t(read_values_[8]) : -1};
+      const int64_t lows[3] = {panel.strip_low, panel.image_low, panel.frames_shown_low};
+      const int64_t highs[3] = {panel.strip_high, panel.image_high, panel.frames_shown_high};
+      static const char* names[3] = {"STRIP_CLAMPS", "IMAGE_CLAMPS", "FRAMES_SHOWN"};
+      for (int index = 0; index < 3; ++index)
+        if (values[index] < lows[index] || values[index] > highs[index])
+          report_error(now, "%s %s = %lld, model %lld to %lld over the rows shown", eye_name(eye), names[index],
+                       (long long)values[index], (long long)lows[index], (long long)highs[index]);
+    }
+    counters_read_[eye] = true;
+    ++phase_;
+    if (loopback) {
+      phase_ += 2;
+      if (phase_ / 4 >= eyes) done = true;
+      return -1;
+    }
+    queue_transfer(true, reg::eye_base(eye) + reg::pose_status, {}, 3);
+    ++phase_;
+    return command_spi;
+  }
+  judge_frame_registers(eye, now);
   ++phase_;
-  if (phase_ / 2 >= eyes) done = true;
+  if (phase_ / 4 >= eyes) done = true;
   return -1;
 }
 
@@ -1190,6 +1308,9 @@ LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time
       params.start = candidate.pose.start;
       params.end = candidate.pose.end;
       const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
+      const bridge::PlaneOffsets offsets = bridge::plane_offsets(params);
+      const int low_offset = std::min({0, offsets.red_y, offsets.blue_y});
+      const int high_offset = std::max({0, offsets.red_y, offsets.blue_y});
       int margin = 1 << 20;
       for (int v = 0; v < v_active; ++v) {
         const bridge::RowRecord record = bridge::row_setup(params, reciprocals, v);
@@ -1197,8 +1318,9 @@ LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time
         for (int k = 0; k < 640; k = k == 637 ? 639 : k + 7)
           for (int lane = 0; lane < 2; ++lane) {
             const bridge::Position position = bridge::reproject(record, lane, k, params.source_cx, params.source_cy);
-            const int row = position.y6 >> 6;
-            margin = std::min({margin, row - (n - bridge::window_rows), (n - 2) - row});
+            const int low_row = (position.y6 + low_offset) >> 6;
+            const int high_row = (position.y6 + high_offset) >> 6;
+            margin = std::min({margin, low_row - (n - bridge::window_rows), (n - 2) - high_row});
           }
       }
       candidate.margin = margin;
@@ -1219,6 +1341,7 @@ LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time
 
 void Harness::row_load(int eye, Time now, int index, int n) {
   panels[eye]->row_load(now, index, n);
+  row_history_[eye].push_back({now, index, n});
   last_snapshot_[eye] = now;
 
   // a count seen on this very edge was paired with the previous snapshot, it belongs to this one
@@ -1247,6 +1370,7 @@ void Harness::mailbox_taken(int eye, Time now, int state, int faults, int toggle
 }
 
 void Harness::count_seen(int eye, Time now) {
+  count_history_[eye].push_back(now);
   // the snapshot register takes the count one cycle after the probe sees it
   last_gap_[eye] = {now, 0};
   if (last_snapshot_[eye] >= 0 && double(now - last_snapshot_[eye]) < line_time() + double(pix_period)) {
@@ -1263,6 +1387,17 @@ void Harness::count_seen(int eye, Time now) {
 
 void Harness::pin(int number, Time now, int value) {
   if (number >= pin_reset) return;
+  if (number == pin_led) {
+    led_changes_.push_back({now, value});
+    return;
+  }
+  if (number == pin_miso_float) {
+    // the pin must follow the testbench's weak driver both ways while chip select is high
+    ++miso_checks_;
+    if (bool(value) == plants.miso && miso_failures_++ == 0)
+      miso_first_failure_ = now;
+    return;
+  }
   if (number == pin_panel_reset_left || number == pin_panel_reset_right) {
     const int eye = number - pin_panel_reset_left;
     panel_reset_changes_[eye].push_back({now, value});
@@ -1394,6 +1529,13 @@ int Harness::finish(Time now) {
   if (transfer_active_) finish_transfer();
   for (int eye = 0; eye < eyes; ++eye) panels[eye]->close_frame();
   check_pins(now);
+  check_leds(now);
+  report_note(now, "spi_miso released while spi_cs_n is high: %d of %d checks", miso_checks_ - miso_failures_,
+              miso_checks_);
+  if (miso_failures_)
+    report_error(miso_first_failure_, "spi_miso %s while spi_cs_n is high in %d of %d checks",
+                 plants.miso ? "released (the case expects it driven)" : "driven", miso_failures_, miso_checks_);
+  if (miso_checks_ == 0) report_error(now, "spi_miso was never checked");
 
   for (const auto& [key, value] : flips)
     if (!flips_applied_.count(key))
@@ -1538,11 +1680,15 @@ void tb_pin(int pin, long long now, int value) { tb::Harness::get().pin(pin, now
 
 int tb_finish(long long now) { return tb::Harness::get().finish(now); }
 
-void tb_link_word(int link, long long now, long long* word, int* mode, double* period) {
+void tb_link_word(int link, long long now, long long* word, int* mode, double* period, int* skew_version) {
   uint64_t value = 0;
-  tb::Harness::get().link_word(link, now, value, *mode, *period);
+  tb::Harness& harness = tb::Harness::get();
+  harness.link_word(link, now, value, *mode, *period);
   *word = (long long)value;
+  *skew_version = link < tb::eyes ? harness.hosts[link]->skew_version() : 0;
 }
+
+int tb_link_skew(int link, int pair) { return link < tb::eyes ? tb::Harness::get().hosts[link]->skew(pair) : 0; }
 
 void tb_link_decoded(int link, long long now, long long word, int clock_slots, long long period, int valid) {
   tb::Harness::get().link_decoded(link, now, uint64_t(word), clock_slots, period, valid != 0);

@@ -35,6 +35,7 @@ enum Pin {
   pin_vsync_left = 2,
   pin_vsync_right = 3,
   pin_led = 4,
+  pin_miso_float = 5,
   pin_reset = 8
 };
 
@@ -57,6 +58,15 @@ constexpr int bit_hs = bridge::bit_hs;
 constexpr int bit_vs = bridge::bit_vs;
 constexpr uint64_t reserved_bits = (uint64_t{1} << 48) | (uint64_t{0xF} << 52);
 constexpr int clock_slots_expected = 0x63;  // 1100011, slot 0 in bit 0
+
+// eye search: one row to find the line phase and one per tap, then up to
+// four lines more while the phase is searched at other taps of pair 7
+constexpr int sweep_rows = 129;
+constexpr int sweep_extra_rows = 6;
+constexpr int delay_taps = 128;
+constexpr double delay_step_ps = 25.0;
+constexpr double sampling_window_ps = 100.0;  // IDDR71B model, either side of the edge
+constexpr int counter_count = 10;
 
 const char* eye_name(int eye);
 
@@ -100,11 +110,27 @@ constexpr uint32_t row_time_step = 0x16;
 constexpr uint32_t lead = 0x17;
 constexpr uint32_t deskew_low = 0x18;
 constexpr uint32_t deskew_high = 0x19;
+constexpr uint32_t plane_red = 0x1A;
+constexpr uint32_t plane_blue = 0x1B;
+constexpr uint32_t eye_control = 0x1C;
+constexpr uint32_t eye_status = 0x1D;
+constexpr uint32_t taps_low = 0x1E;
+constexpr uint32_t taps_high = 0x1F;
 constexpr uint32_t color = 0x20;
+constexpr uint32_t widths_low = 0x29;
+constexpr uint32_t widths_high = 0x2A;
 constexpr uint32_t strip_clamps = 0x30;
 constexpr uint32_t image_clamps = 0x31;
 constexpr uint32_t crc_errors = 0x32;
+constexpr uint32_t sequence_errors = 0x33;
+constexpr uint32_t align_losses = 0x34;
+constexpr uint32_t watchdog_trips = 0x35;
+constexpr uint32_t schedule_misses = 0x36;
+constexpr uint32_t link_downs = 0x37;
+constexpr uint32_t frames_shown = 0x38;
+constexpr uint32_t receiver_downs = 0x39;
 constexpr uint32_t counters_end = 0x3A;
+
 
 constexpr uint32_t gamma(int eye, int channel, int index) {
   return 0x1000 + 0x1000 * uint32_t(eye) + 0x400 * uint32_t(channel) + uint32_t(index);
@@ -161,6 +187,27 @@ struct SentRow {
   Time end = 0;
   bool corrupt = false;
   bool out_of_sequence = false;
+  bool sync_broken = false;
+  int index = 0;
+};
+
+// one increment that the host's rows imply for a counter, sure or possible
+struct CounterEvent {
+  Time when = 0;
+  int counter = 0;  // offset from STRIP_CLAMPS
+  bool sure = true;
+};
+
+// the receiver's row checks as the host sent the rows, for the error counters
+struct ReceiverLedger {
+  bool hunting = true;
+  bool unsure = false;  // a row 0 close to a recovery may or may not have been taken
+  bool aligned = false;
+  int expected_row = 0;
+  bool expected_frame_bit = false;
+  Time recovered = 0;
+  std::vector<CounterEvent> events;
+  void add(Time when, uint32_t counter, bool sure) { events.push_back({when, int(counter - reg::strip_clamps), sure}); }
 };
 
 struct HostFrame {
@@ -201,6 +248,16 @@ class HostLink {
   void receiver_reset(Time start, Time end);
   void set_render(const bridge::Quat& render) { render_ = render; }
   void corrupt_crc(int frame, int row) { crc_errors_[{frame, row}] = true; }
+  void corrupt_sync(int frame, int row) { sync_errors_[{frame, row}] = true; }
+  void set_skew(const std::array<int, 9>& skew) {
+    skew_ = skew;
+    ++skew_version_;
+  }
+  int skew(int pair) const { return pair >= 0 && pair < 9 ? skew_[pair] : 0; }
+  int skew_version() const { return skew_version_; }
+  void sweep(Time now, bool was_aligned);
+  void cancel_sweep(Time now);
+  bool sweeping() const { return sweep_open_ >= 0; }
   void delay_row(int frame, int row, int lines) { late_rows_[{frame, row}] = lines; }
   void send_index(int frame, int row, int index) { sent_indexes_[{frame, row}] = index; }
   void restart_after(int frame, int row) { restarts_[{frame, row}] = true; }
@@ -225,9 +282,11 @@ class HostLink {
   const std::vector<Disturbance>& disturbances() const { return disturbances_; }
   int rows() const { return rows_; }
   int lines() const { return lines_; }
+  const DriftSettings& drift() const { return drift_; }
   int frame_number() const { return frame_number_; }
   bool started() const { return started_; }
   std::deque<TimedWord>& recent_words() { return recent_words_; }
+  ReceiverLedger& ledger() { return ledger_; }
 
  private:
   void begin_line(Time now);
@@ -268,7 +327,18 @@ class HostLink {
   int hold_words_ = 0;
   bool line_out_of_sequence_ = false;
 
+  void receive_row(const SentRow& row);
+  void receiver_lost(Time now);
+
   std::map<std::pair<int, int>, bool> crc_errors_;
+  std::map<std::pair<int, int>, bool> sync_errors_;
+  std::array<int, 9> skew_{};
+  int skew_version_ = 0;
+  int sweep_open_ = -1;
+  int sweep_rows_left_ = 0;
+  bool line_sync_broken_ = false;
+  Time line_start_ = 0;
+  ReceiverLedger ledger_;
   std::map<std::pair<int, int>, int> late_rows_;
   std::map<std::pair<int, int>, int> sent_indexes_;
   std::map<std::pair<int, int>, bool> restarts_;
@@ -365,7 +435,6 @@ class PanelChecker {
   void load_timing(Time now);
   void new_frame(Time now, int64_t index, int h_total, int v_total);
   void check_row(int v, Time first, const std::vector<uint32_t>& pixels);
-  void add_high_counts(int v, Time first);
   void row_load_count(Time now, int index, int n);
   int classify(Time when, Time* transition) const;
   int row0_mode(const HostFrame& frame) const;
@@ -433,6 +502,7 @@ class Emulator {
   bool load_pending_ = false;
   bool video_row_ = false;
   std::vector<uint32_t> pixels_;
+  std::vector<uint8_t> flags_;
   std::vector<bool> handled_;
 };
 
@@ -499,8 +569,20 @@ class Harness {
   Time timing_settled() const { return timing_settle_; }
   void render_expected(int eye, const FrameParams& candidate, const HostFrame& host, int v, int n, Time when,
                        bridge::RenderResult& result) const;
+  void led_expect(int bit, Time start, Time end, bool value, const char* reason);
+  // the window of passing taps that the eye search should pick for a pair
+  void expected_window(int eye, int pair, int& centre, int& width) const;
   void apply_flips(int eye, int frame, int row, std::vector<uint32_t>& pixels);
   void kill_branch(int eye, int id);
+
+  // planted errors in the checks, each of which must then fail once
+  struct Plants {
+    int led_bit = -1;
+    bool miso = false;
+    std::set<std::pair<int, uint32_t>> counters;
+    std::array<bool, eyes> frame_count{}, pose_frame{}, taps{};
+  };
+  Plants plants;
 
   // loopback register target and emulated bridge
   double emulated_fault_delay = 0;  // lines, to show that a slow blanking fails
@@ -534,6 +616,12 @@ class Harness {
   bool pix_reset_overlaps(Time early, Time late, bool& inside) const;
   bridge::EyeFrameParams params_at(int eye, Time when);
   void check_pins(Time now);
+  void check_leds(Time now);
+  void judge_counters(int eye, Time now);
+  void judge_frame_registers(int eye, Time now);
+  void expected_faults(int eye, std::array<int64_t, counter_count>& low, std::array<int64_t, counter_count>& high,
+                       bool& judged);
+  Time last_pix_reset(Time when) const;
   void check_row_builder(int eye, uint64_t word, Time now);
 
   struct Step {
@@ -560,6 +648,7 @@ class Harness {
   Transfer transfer_;
   bool transfer_active_ = false;
   std::vector<uint32_t> read_values_;
+  Time transfer_sample_ = 0;  // when the third word of the last read was sampled
   uint8_t last_status_ = 0;
   bool ready_seen_ = false;
 
@@ -602,6 +691,22 @@ class Harness {
   std::vector<std::pair<int, int>> snapshot_expects_;
   std::vector<MailboxExpect> mailbox_expects_;
   std::array<bool, eyes> counters_read_{};
+
+  // histories for the counter and pin checks
+  std::array<std::vector<RowProbe>, eyes> row_history_;
+  std::array<std::vector<Time>, eyes> count_history_;
+  std::array<std::array<Time, counter_count>, eyes> counter_cleared_{};
+  std::vector<std::pair<Time, int>> led_changes_;
+  struct LedExpect {
+    int bit = 0;
+    Time start = 0, end = 0;
+    bool value = false;
+    std::string reason;
+  };
+  std::vector<LedExpect> led_expects_;
+  int miso_checks_ = 0;
+  int miso_failures_ = 0;
+  Time miso_first_failure_ = 0;
   std::array<Time, eyes> vsync_rise_{};
   std::array<std::vector<std::pair<Time, int>>, eyes> panel_reset_changes_;
   std::vector<std::pair<Time, Time>> pix_resets_;

@@ -54,7 +54,35 @@ void HostLink::start(Time now, int line) {
   disturbances_.push_back({"host start", 0, 0, now + Time(3 * line_time()), now});
 }
 
+// a receiver that was aligned falls, and hunts once it is back
+void HostLink::receiver_lost(Time now) {
+  if (ledger_.aligned) ledger_.add(now, reg::receiver_downs, true);
+  ledger_.aligned = false;
+  ledger_.hunting = true;
+  ledger_.recovered = open_end;
+}
+
+// The eye search takes the sync words of sweep_rows rows, after finding the
+// line phase in up to four lines, before the kept taps are loaded.
+void HostLink::sweep(Time now, bool was_aligned) {
+  if (sweep_open_ >= 0) return;
+  if (was_aligned && ledger_.aligned) ledger_.add(now, reg::receiver_downs, true);
+  ledger_.aligned = false;
+  ledger_.hunting = true;
+  disturbances_.push_back({"eye search", now, now, open_end, open_end});
+  sweep_open_ = int(disturbances_.size()) - 1;
+  sweep_rows_left_ = sweep_rows + sweep_extra_rows;
+}
+
+void HostLink::cancel_sweep(Time now) {
+  if (sweep_open_ < 0) return;
+  disturbances_[sweep_open_].hard_end = now;
+  disturbances_[sweep_open_].clear = now;
+  sweep_open_ = -1;
+}
+
 void HostLink::link_off(Time now) {
+  receiver_lost(now);
   clock_ = false;
   clock_high_ = false;
   data_ = false;
@@ -66,6 +94,7 @@ void HostLink::link_on(Time now, int line) {
   clock_ = true;
   data_ = true;
   restart_line_ = line;
+  ledger_.recovered = now;
   if (open_outage_ >= 0) {
     disturbances_[open_outage_].clear = now + Time(3 * line_time());
     disturbances_[open_outage_].hard_end = now;
@@ -74,6 +103,7 @@ void HostLink::link_on(Time now, int line) {
 }
 
 void HostLink::clock_off(Time now) {
+  receiver_lost(now);
   clock_ = false;
   clock_high_ = true;
   disturbances_.push_back({"forwarded clock stopped", now, now, open_end, open_end});
@@ -97,6 +127,8 @@ void HostLink::rows_on(Time now) {
 }
 
 void HostLink::receiver_reset(Time start, Time end) {
+  receiver_lost(start);
+  ledger_.recovered = end;
   disturbances_.push_back({"receiver reset", start, start, end + Time(3 * line_time()), end});
 }
 
@@ -114,6 +146,8 @@ void HostLink::begin_line(Time now) {
   line_row_ = -1;
   line_vsync_ = false;
   line_out_of_sequence_ = false;
+  line_sync_broken_ = false;
+  line_start_ = now;
 
   if (restart_pending_) {
     restart_pending_ = false;
@@ -172,7 +206,26 @@ void HostLink::begin_line(Time now) {
   }
   row_words_ = bridge::host_row_words(*frame.source, index, frame.frame_bit, frame.render);
   if (crc_errors_.count({frame_number_, row})) row_words_.back() ^= 1;
+  if (sync_errors_.count({frame_number_, row})) {
+    // slot 0 of pair 2, so the header flag on pair 7 still marks the word
+    row_words_.front() ^= uint64_t{1} << 14;
+    line_sync_broken_ = true;
+    const double period = period_at(now);
+    disturbances_.push_back({"sync word broken", now, now + Time(period), now + Time(line_time()),
+                             now + Time(bridge::row_payload_words * period)});
+  }
   line_row_ = row;
+
+  // rows seen by a sweep in progress
+  if (sweep_open_ >= 0 && clock_ && data_) {
+    --sweep_rows_left_;
+    if (sweep_rows_left_ == sweep_extra_rows) disturbances_[sweep_open_].hard_end = now;
+    if (sweep_rows_left_ <= 0) {
+      disturbances_[sweep_open_].clear = now + Time(3 * line_time());
+      ledger_.recovered = now;
+      sweep_open_ = -1;
+    }
+  }
   if (restarts_.count({frame_number_, row})) {
     restart_pending_ = true;
     restart_cuts_frame_ = row < rows_ - 1;
@@ -209,6 +262,8 @@ void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
       current_row_.start = now;
       current_row_.corrupt = crc_errors_.count({frame_number_, line_row_}) != 0;
       current_row_.out_of_sequence = line_out_of_sequence_;
+      current_row_.sync_broken = line_sync_broken_;
+      current_row_.index = int(row_words_[1] & 0x7FF);
       row_open_ = true;
     }
     if (!(clock_ && data_)) row_open_ = false;
@@ -235,7 +290,63 @@ void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
   }
 }
 
+// The receiver's row checks (Display bridge specification, Receiver): in hunt
+// only an intact row 0 is taken, otherwise every row must be the next one.
+void HostLink::receive_row(const SentRow& row) {
+  ReceiverLedger& ledger = ledger_;
+  const Harness& harness = Harness::get();
+  const bool enabled = (harness.mirror.at(reg::control, row.start) >> eye_) & 1;
+  if (!enabled || sweep_open_ >= 0 || ledger.recovered == open_end) {
+    ledger.hunting = true;
+    return;
+  }
+
+  // the input delays reload and the link aligns at a sync word after a recovery
+  const double since = double(row.start - ledger.recovered);
+  if (since < 0) return;
+  if (since < 6e6) {
+    ledger.unsure = ledger.unsure || row.index == 0;
+    ledger.hunting = true;
+    return;
+  }
+  if (row.sync_broken) {
+    if (ledger.aligned) {
+      ledger.add(row.start, reg::align_losses, true);
+      ledger.add(row.start, reg::receiver_downs, true);
+    }
+    ledger.aligned = false;
+    ledger.hunting = true;
+    return;
+  }
+  ledger.aligned = true;
+
+  const bool frame_bit = (row.frame & 1) != 0;
+  const bool expected = row.index == ledger.expected_row && frame_bit == ledger.expected_frame_bit;
+  if (ledger.hunting && row.index != 0) return;
+  if (!ledger.hunting && !expected) {
+    ledger.add(row.start, reg::sequence_errors, !ledger.unsure);
+    if (row.index != 0) {
+      ledger.hunting = true;
+      return;
+    }
+  }
+  if (row.corrupt) {
+    ledger.add(row.end, reg::crc_errors, !ledger.unsure);
+    ledger.hunting = true;
+    return;
+  }
+  ledger.hunting = false;
+  ledger.unsure = false;
+  ledger.expected_row = row.index + 1;
+  ledger.expected_frame_bit = frame_bit;
+  if (ledger.expected_row >= int(harness.mirror.at(reg::host_rows, row.start))) {
+    ledger.expected_row = 0;
+    ledger.expected_frame_bit = !frame_bit;
+  }
+}
+
 void HostLink::record_row(const SentRow& row) {
+  receive_row(row);
   sent_.push_back(row);
   // two full-size frames, so rows_complete sees every row of the current one
   while (sent_.size() > 2400) sent_.pop_front();
@@ -249,7 +360,7 @@ void HostLink::record_row(const SentRow& row) {
   if (row.row == 0) {
     HostFrame& frame = frames_.at(row.frame);
     frame.row0_start = row.start;
-    frame.row0_end = row.corrupt ? -1 : row.end;
+    frame.row0_end = row.corrupt || row.sync_broken ? -1 : row.end;
   }
 }
 
@@ -269,7 +380,7 @@ int HostLink::rows_complete(int frame, Time when) const {
   int count = 0;
   for (const SentRow& row : sent_) {
     if (row.frame != frame || row.end > when) continue;
-    if (row.row != count || row.corrupt || row.out_of_sequence) break;
+    if (row.row != count || row.corrupt || row.out_of_sequence || row.sync_broken) break;
     ++count;
   }
   return count;

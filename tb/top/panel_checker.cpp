@@ -257,10 +257,15 @@ void PanelChecker::new_frame(Time now, int64_t index, int h_total, int v_total) 
     frame_.mode = row0_mode(*host);
   }
 
-  // lines since the previous row 0, one line either way while locked
+  // lines since the previous row 0, one line either way while locked, unless
+  // a fault after the previous row 0 has made the eye relock
   if (previous_index >= 0) {
     const int64_t lines = (index - previous_index) / h_total;
-    if (previous_video && frame_.mode == mode_video && std::abs(int(lines) - v_total) > 1)
+    const Time previous_row0 = row0_times_.size() >= 2 ? row0_times_[row0_times_.size() - 2] : -1;
+    bool relocked = false;
+    for (const Disturbance& disturbance : harness.hosts[eye_]->disturbances())
+      if (disturbance.start > previous_row0 && disturbance.start < now) relocked = true;
+    if (previous_video && frame_.mode == mode_video && !relocked && std::abs(int(lines) - v_total) > 1)
       error(now, "locked frame length in lines", lines, v_total);
   }
 
@@ -337,9 +342,8 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
                     column, pixels[column]);
     }
     ++rows_black;
-
-    // the clamp stage leads the output, so it may count a little past a fault
-    if (frame_.mode != mode_black && double(first - frame_.transition_end) < 1.5 * line) add_high_counts(v, first);
+    if (frame_.mode == mode_black)
+      harness.led_expect(eye_, first, first + Time(cycles * period_), false, "black frame");
     return;
   }
 
@@ -446,29 +450,44 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
     if (chosen.video_all || !all_exact) ++frames_shown_high;
   }
 
-  // a row shown whole was counted whole, the clamp stage being ahead of the output
-  if (chosen.mismatches == 0 && chosen.video_all) {
-    strip_low += chosen.render.strip_clamps;
-    image_low += chosen.render.image_clamps;
+  // The clamp counters count the lane samples of the pixels sent as video.
+  // Video turns black at most once in a row, and a cycle whose expected
+  // pixels are both black could be either.
+  if (chosen.mismatches == 0) {
+    const std::vector<uint32_t>& expected = chosen.render.pixels;
+    int video_end = 0, black_start = cycles;
+    for (int cycle = 0; cycle < cycles; ++cycle) {
+      bool video = false, blank = classes[cycle] == black;
+      for (int column = 2 * cycle; column < 2 * cycle + 2; ++column) {
+        video = video || (pixels[column] != 0 && pixels[column] == expected[column]);
+        blank = blank || (pixels[column] == 0 && expected[column] != 0);
+      }
+      if (video) video_end = cycle + 1;
+      if (blank && black_start == cycles) black_start = cycle;
+    }
+    for (int column = 0; column < 2 * black_start; ++column) {
+      const uint8_t flags = chosen.render.flags[column];
+      strip_high += flags & bridge::flag_strip ? 1 : 0;
+      image_high += flags & bridge::flag_image ? 1 : 0;
+      if (column < 2 * video_end) {
+        strip_low += flags & bridge::flag_strip ? 1 : 0;
+        image_low += flags & bridge::flag_image ? 1 : 0;
+      }
+    }
+  } else {
+    strip_high += chosen.render.strip_clamps;
+    image_high += chosen.render.image_clamps;
   }
+  // the eye is up and its receiver too while a row goes out as video, the
+  // state leading the pixels by the pipeline
+  if (all_exact && chosen.mismatches == 0 && chosen.video_all) {
+    const Time end = first + Time((cycles - 100) * period_);
+    harness.led_expect(eye_, first, end, true, "video row");
+    harness.led_expect(2 + eye_, first, end, true, "video row");
+  }
+
   if (all_exact && chosen.mismatches == 0) ++rows_exact;
   else if (chosen.mismatches == 0) ++rows_mixed;
-  strip_high += chosen.render.strip_clamps;
-  image_high += chosen.render.image_clamps;
-}
-
-void PanelChecker::add_high_counts(int v, Time first) {
-  Harness& harness = Harness::get();
-  const HostFrame* host = harness.hosts[eye_]->frame(frame_.host_frame);
-  if (!host || frame_.candidates.empty()) return;
-  const RowProbe* probe = probe_for(v, first);
-  if (!probe) return;
-  bridge::RenderResult render;
-  size_t index = 0;
-  while (index + 1 < frame_.alive.size() && !frame_.alive[index]) ++index;
-  harness.render_expected(eye_, frame_.candidates[index], *host, v, probe->n, first, render);
-  strip_high += render.strip_clamps;
-  image_high += render.image_clamps;
 }
 
 }  // namespace tb

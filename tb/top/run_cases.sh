@@ -68,8 +68,14 @@ for index in "${!names[@]}"; do
     if [[ $status -eq 0 && $errors -eq 0 ]]; then result=PASS; else reason="$errors errors"; fi
   elif [[ $verdict == fail ]]; then
     # a planted error must fail the case, alone and for its own reason
-    if [[ $status -ne 0 && $status -lt 124 && $errors -eq ${counts[$index]} ]] &&
-       grep -qF -- "${messages[$index]}" "$log"; then
+    # several messages are separated by " | ", and each must be in the log
+    found=1
+    IFS='|' read -ra wanted <<< "${messages[$index]}"
+    for message in "${wanted[@]}"; do
+      message=$(echo "$message" | sed -E 's/^ +| +$//g')
+      grep -qF -- "$message" "$log" || found=0
+    done
+    if [[ $status -ne 0 && $status -lt 124 && $errors -eq ${counts[$index]} && $found -eq 1 ]]; then
       result=PASS
       reason="fails as planted, verdict inverted"
     else

@@ -4,12 +4,17 @@ module spi_register_stub (
   input  logic spi_sck,
   input  logic spi_cs_n,
   input  logic spi_mosi,
-  output logic spi_miso
+  output wire  spi_miso
 );
 
   import "DPI-C" function int tb_stub_status();
   import "DPI-C" function int tb_stub_read(input int address, input longint now);
   import "DPI-C" function void tb_stub_write(input int address, input int data, input longint now);
+
+  // released while chip select is high, like the target's pin
+  logic miso_bit;
+
+  assign spi_miso = spi_cs_n ? 1'bz : miso_bit;
 
   initial begin
     int bit_count;
@@ -19,7 +24,7 @@ module spi_register_stub (
     logic [31:0] data_in;
     logic [31:0] data_out;
 
-    spi_miso = 1'b0;
+    miso_bit = 1'b0;
     read = 1'b0;
     address = '0;
     data_in = '0;
@@ -29,7 +34,7 @@ module spi_register_stub (
       @(negedge spi_cs_n);
       bit_count = 0;
       status = 8'(tb_stub_status());
-      spi_miso = status[7];
+      miso_bit = status[7];
 
       while (!spi_cs_n) begin
         @(posedge spi_sck or posedge spi_cs_n);
@@ -58,9 +63,9 @@ module spi_register_stub (
         // shift out after the falling edge
         @(negedge spi_sck or posedge spi_cs_n);
         if (spi_cs_n) break;
-        if (bit_count < 8) spi_miso = status[7 - bit_count];
-        else if (bit_count < 24 || !read) spi_miso = 1'b0;
-        else spi_miso = data_out[31 - (bit_count - 24) % 32];
+        if (bit_count < 8) miso_bit = status[7 - bit_count];
+        else if (bit_count < 24 || !read) miso_bit = 1'b0;
+        else miso_bit = data_out[31 - (bit_count - 24) % 32];
       end
     end
   end

@@ -108,6 +108,8 @@ void Harness::emulated_frame_start(int eye, Time) {
   params.params.row_time_step = stub_register(base + reg::row_time_step);
   for (int index = 0; index < 9; ++index)
     params.params.color[index] = bridge::color_from_register(stub_register(base + reg::color + index));
+  params.params.plane_red = stub_register(base + reg::plane_red);
+  params.params.plane_blue = stub_register(base + reg::plane_blue);
   params.tag = pose.taken_tag;
 }
 

@@ -34,6 +34,7 @@ module tb_bridge;
   localparam int PIN_VSYNC_LEFT = 2;
   localparam int PIN_VSYNC_RIGHT = 3;
   localparam int PIN_LED = 4;
+  localparam int PIN_MISO_FLOAT = 5;
   localparam int PIN_RESET = 8;
 
 `ifndef LOOPBACK
@@ -63,6 +64,11 @@ module tb_bridge;
   logic spi_cs_n = 1'b1;
   logic spi_mosi = 1'b0;
   wire spi_miso;
+
+  // A weak driver shows whether anything else drives spi_miso: while the
+  // target releases the pin, the net follows both levels of this driver.
+  logic miso_pull = 1'b0;
+  assign (weak0, weak1) spi_miso = miso_pull;
 
   logic rx_l_clk_p;
   logic [7:0] rx_l_data_p;
@@ -179,11 +185,27 @@ module tb_bridge;
   always @(host_vsync_r) tb_pin(PIN_VSYNC_RIGHT, $time, int'(host_vsync_r));
   always @(led) tb_pin(PIN_LED, $time, int'(led));
 
+  // spi_miso must float while spi_cs_n is high
+  task automatic check_miso_released();
+    logic low;
+    logic high;
+
+    miso_pull = 1'b0;
+    #1;
+    low = spi_miso;
+    miso_pull = 1'b1;
+    #1;
+    high = spi_miso;
+    miso_pull = 1'b0;
+    tb_pin(PIN_MISO_FLOAT, $time, int'(low === 1'b0 && high === 1'b1));
+  endtask
+
   // SPI controller, mode 0
   task automatic spi_transfer(input int count, input longint half_period);
     logic [7:0] mosi_byte;
     logic [7:0] miso_byte;
 
+    check_miso_released();
     spi_cs_n = 1'b0;
     miso_byte = '0;
     for (int index = 0; index < count; index++) begin
@@ -201,7 +223,9 @@ module tb_bridge;
     #(half_period);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    #(2 * half_period);
+    #(half_period);
+    check_miso_released();
+    #(half_period - 2);
   endtask
 
   // single-domain resets through the request nets of the top
