@@ -16,9 +16,11 @@ RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*/*.sv)))
 
 SEED ?= 1
 OTHER_SEEDS := 2 3 4
-# the static placer packed the strip and DSP rows so densely that router1 had
-# 99k arcs left after 86 minutes; the analytical placer's result routes
-PNR_FLAGS := --placer heap
+# analytical placer with each eye held in its own half (flow/floorplan.py),
+# and router1: router2 stalled near 2,000 to 7,000 overused wires and then
+# diverged on every placement tried
+FLOORPLAN := flow/floorplan.py
+PNR_FLAGS := --placer heap --pre-place $(FLOORPLAN)
 
 .PHONY: all lint synth pack pnr pnr-seeds bit placement ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
 
@@ -66,23 +68,28 @@ pack: $(BUILD)/packed.json
 # place and route, one directory per seed. nextpnr exits non-zero on a timing
 # failure but still writes its report, which timing_summary.py judges
 $(BUILD)/seed%/routed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) $(PNR_FLAGS) seed $*
-$(BUILD)/seed%/routed.json.sha256: $(BUILD)/bridge_top.json $(LPF) FORCE
+$(BUILD)/seed%/routed.json.sha256: $(BUILD)/bridge_top.json $(LPF) $(FLOORPLAN) FORCE
 	$(stamp)
 
 $(BUILD)/seed%/routed.json: $(BUILD)/seed%/routed.json.sha256
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/bridge_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $* \
-		--write $@ --textcfg $(@D)/bridge_top.config --report $(@D)/report.json --log $(@D)/pnr.log \
-		> /dev/null 2>&1 || echo "nextpnr seed $* exited with $$?"
+		--write $@ --textcfg $(@D)/bridge_top.config --report $(@D)/report.json --detailed-timing-report \
+		--sdf $(@D)/routed.sdf --log $(@D)/pnr.log > /dev/null 2>&1 || echo "nextpnr seed $* exited with $$?"
 
 pnr: $(BUILD)/seed$(SEED)/routed.json
 	python3 flow/timing_summary.py $(BUILD)/seed$(SEED) | tee $(BUILD)/seed$(SEED)/summary.txt
+	python3 flow/check_crossings.py $(BUILD)/seed$(SEED)/pnr.log | tee $(BUILD)/seed$(SEED)/crossings.txt
 
-pnr-seeds: $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/seed$(seed)/routed.json)
-	python3 flow/timing_summary.py $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/seed$(seed)) \
-		| tee $(BUILD)/seeds.txt
+# the four seeds run side by side, one nextpnr each
+SEED_RUNS := $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/seed$(seed)/routed.json)
+
+pnr-seeds: $(BUILD)/bridge_top.json
+	$(MAKE) -j4 $(SEED_RUNS)
+	python3 flow/timing_summary.py $(dir $(SEED_RUNS)) | tee $(BUILD)/seeds.txt
+	for run in $(dir $(SEED_RUNS)); do python3 flow/check_crossings.py $$run/pnr.log || exit 1; done
 
 placement: $(BUILD)/seed$(SEED)/routed.json
-	python3 flow/placement_png.py $< $(BUILD)/seed$(SEED)/placement.png
+	python3 flow/placement_png.py --scale 2 $< runs/placement.png
 
 # bitstream, only from a run that meets timing
 $(BUILD)/bridge_top.bit.sha256: SETTINGS = ecppack seed $(SEED)
@@ -98,25 +105,31 @@ bit: $(BUILD)/bridge_top.bit
 # out-of-context timing of one unit: make ooc UNIT=module FREQ=MHz FILES="files"
 OOC_DIR ?= $(BUILD)/ooc
 
-$(OOC_DIR)/%/synth.json.sha256: SETTINGS = $(YOSYS_VERSION) synth_ecp5 -nowidelut $(FILES)
+# PARAMS overrides top-level parameters, for example PARAMS="CROSSING=1"
+OOC_PARAMETERS = $(foreach parameter,$(PARAMS),-G $(parameter))
+
+$(OOC_DIR)/%/synth.json.sha256: SETTINGS = $(YOSYS_VERSION) synth_ecp5 -nowidelut $(FILES) $(PARAMS)
 $(OOC_DIR)/%/synth.json.sha256: $(FILES) FORCE
 	$(stamp)
 
 $(OOC_DIR)/%/synth.json: $(OOC_DIR)/%/synth.json.sha256
-	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "read_slang -v $(CELLS_BB) $(FILES) --top $*; \
+	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "read_slang -v $(CELLS_BB) $(OOC_PARAMETERS) $(FILES) --top $*; \
 		synth_ecp5 -nowidelut -top $* -json $@; tee -q -o $(@D)/utilization.txt stat"
 
-$(OOC_DIR)/%/routed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) ooc $(FREQ)
+# The static placer never finishes on a unit whose flops connect only to its
+# ports (tx_path), because its spreading has no net to pull on, so units are
+# placed with the analytical placer like the whole design.
+$(OOC_DIR)/%/routed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) ooc heap $(FREQ)
 $(OOC_DIR)/%/routed.json.sha256: $(OOC_DIR)/%/synth.json FORCE
 	$(stamp)
 
 $(OOC_DIR)/%/routed.json: $(OOC_DIR)/%/routed.json.sha256
-	nextpnr-ecp5 $(DEVICE) --json $(@D)/synth.json --out-of-context --freq $(FREQ) --placer static --seed 1 \
-		--write $@ --report $(@D)/report.json --log $(@D)/pnr.log > /dev/null 2>&1 \
-		|| echo "nextpnr $* exited with $$?"
+	nextpnr-ecp5 $(DEVICE) --json $(@D)/synth.json --out-of-context --freq $(FREQ) --placer heap --seed 1 \
+		--write $@ --report $(@D)/report.json --detailed-timing-report --sdf $(@D)/routed.sdf \
+		--log $(@D)/pnr.log > /dev/null 2>&1 || echo "nextpnr $* exited with $$?"
 
 ooc: $(if $(and $(UNIT),$(FREQ),$(FILES)),$(OOC_DIR)/$(UNIT)/routed.json,FORCE)
-	@test -n "$(UNIT)" -a -n "$(FREQ)" -a -n "$(FILES)" || { echo "usage: make ooc UNIT=module FREQ=MHz FILES='files'"; exit 1; }
+	@test -n "$(UNIT)" -a -n "$(FREQ)" -a -n "$(FILES)" || { echo "usage: make ooc UNIT=module FREQ=MHz FILES='files' [PARAMS='name=value']"; exit 1; }
 	@grep -E '^ +[0-9]+ +(cells|[A-Z][A-Z0-9_]+)$$' $(OOC_DIR)/$(UNIT)/utilization.txt
 	python3 flow/timing_summary.py $(OOC_DIR)/$(UNIT) | tee $(OOC_DIR)/$(UNIT)/summary.txt
 
@@ -182,7 +195,7 @@ mutant-build:
 	$(MAKE) -C tb/top all JOBS=4
 
 mutant-sim:
-	$(MAKE) -C tb/top cases JOBS=4
+	STOP_ON_FAIL=1 $(MAKE) -C tb/top cases JOBS=4
 
 # every full-size run of a release, from a clean checkout
 .PHONY: release

@@ -1,6 +1,8 @@
 #!/bin/bash
 # Usage: run_cases.sh SIMULATOR CASE_LIST LOG_DIRECTORY
 # JOBS sets the cases run at once (3), CASE_TIMEOUT the seconds allowed for each (900).
+# STOP_ON_FAIL=1 starts no further case once a case listed as pass has failed, and
+# reports the cases not started as failures (used to judge planted faults).
 set -u
 
 simulator=$1
@@ -11,7 +13,7 @@ limit=${CASE_TIMEOUT:-900}
 cases=$(dirname "$list")
 
 mkdir -p "$logs"
-rm -f "$logs"/*.log "$logs"/*.rc "$logs"/*.seconds
+rm -f "$logs"/*.log "$logs"/*.rc "$logs"/*.seconds "$logs"/stopped
 
 # case lines: name, expected verdict, and for a planted failure its error count and message
 names=()
@@ -27,10 +29,13 @@ while read -r name verdict count message; do
 done < "$list"
 
 run_one() {
-  local name=$1
+  local name=$1 verdict=$2
   local start end status
   start=$(date +%s.%N)
-  if [[ -x "$simulator" && -f "$cases/$name.case" ]]; then
+  if [[ -e "$logs/stopped" ]]; then
+    echo "not started: an earlier case failed" > "$logs/$name.log"
+    status=125
+  elif [[ -x "$simulator" && -f "$cases/$name.case" ]]; then
     timeout "$limit" "$simulator" "+case=$cases/$name.case" > "$logs/$name.log" 2>&1
     status=$?
   else
@@ -40,11 +45,18 @@ run_one() {
   end=$(date +%s.%N)
   echo "$status" > "$logs/$name.rc"
   echo "$end - $start" | bc > "$logs/$name.seconds"
+  if [[ $stop_on_fail == 1 && $verdict == pass && $status -ne 0 ]]; then
+    touch "$logs/stopped"
+  fi
+  return 0
 }
 export -f run_one
-export simulator cases logs limit
+stop_on_fail=${STOP_ON_FAIL:-0}
+export simulator cases logs limit stop_on_fail
 
-printf '%s\n' "${names[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one {}'
+for index in "${!names[@]}"; do
+  echo "${names[$index]} ${verdicts[$index]}"
+done | xargs -P "$jobs" -L 1 bash -c 'run_one "$0" "$1"'
 
 passed=0
 failed=0
