@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/rx-bench
+out=$root/build/${1:-rx-bench}
 cores=3
 cd "$root"
 mkdir -p "$out"
@@ -109,9 +109,11 @@ job_link_fault() {
   fi
 }
 
-# a fault in the eye search, the kept tap a quarter into the window
+# faults in the eye search: the kept tap a quarter into the window, and a
+# pair without a window set half a bit from its edge on the side of the shorter run
 search_faults=(
   "rx_eye_search.sv|kept_tap <= best_start + ((best_width - 7'd1) >> 1);|kept_tap <= best_start + ((best_width - 7'd1) >> 2);"
+  "rx_eye_search.sv|) >= 8'd127;|) < 8'd127;"
 )
 
 job_search_fault() {
@@ -129,7 +131,7 @@ job_search_fault() {
 
 # longest jobs first, at most $cores at once
 start=$(date +%s)
-jobs_list=(job_search "job_search_fault 0" job_fourstate job_link "job_link_fault 4")
+jobs_list=(job_search "job_search_fault 1" "job_search_fault 0" job_fourstate job_link "job_link_fault 4")
 for index in 0 1 2 3 5 6; do jobs_list+=("job_link_fault $index"); done
 jobs_list+=(job_unknown)
 for job in "${jobs_list[@]}"; do
@@ -139,7 +141,7 @@ done
 wait
 
 failed=0
-for name in search link fourstate unknown link_fault_{0..6} search_fault_0; do
+for name in search link fourstate unknown link_fault_{0..6} search_fault_{0..1}; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL: $name left no result"
     failed=1

@@ -31,14 +31,18 @@ module tb_rx_search;
     CHECK_MISSING_FRAME,
     CHECK_OVERRIDE,
     CHECK_OVERRIDE_CLEAR,
-    CHECK_NO_WINDOW,
+    CHECK_ONE_EDGE,
+    CHECK_KEPT,
+    CHECK_EDGE_ALIGNED,
+    CHECK_EXACT,
     CHECK_STATUS,
     CHECK_HELD,
     CHECK_COUNT
   } check_t;
 
   string check_name [CHECK_COUNT] = '{"power_up_sweep", "rows_after_sweep", "reload_after_reset", "sweep_request",
-                                      "sweep_after_missing_frame", "override", "override_cleared", "no_bounded_window",
+                                      "sweep_after_missing_frame", "override", "override_cleared", "one_edge_placement",
+                                      "kept_without_edge", "edge_aligned_host", "taps_from_tap_results",
                                       "status_mailbox", "link_held_while_sweeping"};
   int    check_errors [CHECK_COUNT];
   int    check_runs [CHECK_COUNT];
@@ -50,6 +54,7 @@ module tb_rx_search;
   real        ppm_base = 300.0;
   real        ppm_swing = 150.0;
   real        swing_ns = 3.0e6;
+  logic [8:0] dead = '0;
 
   // words on their way to the pins, written 30 ns before they start there
   localparam int RING = 64;
@@ -73,7 +78,7 @@ module tb_rx_search;
         wait (words_made > word);
         for (int slot = 0; slot < 7; slot++) begin
           if (pair == 8) level = ring_clock[word % RING] && CLOCK_SLOTS[slot];
-          else level = ring_word[word % RING][7 * pair + slot];
+          else level = ring_word[word % RING][7 * pair + slot] && !dead[pair];
           if (level != pins[pair]) begin
             change = ring_time[word % RING] + slot * ring_period[word % RING] / 7.0 + skew[pair];
             if (change > $realtime) #(change - $realtime);
@@ -258,20 +263,167 @@ module tb_rx_search;
     return phase / TAP_NS;
   endfunction
 
-  // the center of the window that the sweep must find, -1 when no window
-  // is certain to be bounded and -2 when none can be
-  function automatic real center_of(input int pair);
-    real bit_taps = BIT_NS / TAP_NS;
-    real margin = WINDOW_NS / TAP_NS + JITTER_TAPS;
-    real first = edge_tap(pair) - bit_taps;
-    real result = -2.0;
+  localparam real BIT_TAPS = BIT_NS / TAP_NS;
+  localparam real REGION_TAPS = WINDOW_NS / TAP_NS + JITTER_TAPS;
+
+  // the center of a window that is bounded for certain, or with maybe set,
+  // of the one window that can be bounded, -1 when there is none
+  function automatic real window_center(input int pair, input bit maybe);
+    real low;
     for (int k = 0; k < 3; k++) begin
-      real low = first + k * bit_taps;
-      real high = low + bit_taps;
-      if (low - margin >= 1.0 && high + margin <= 126.0) return low + bit_taps / 2.0;
-      if (low + margin > 0.0 && high - margin < 127.0) result = -1.0;
+      low = edge_tap(pair) + real'(k - 1) * BIT_TAPS;
+      if (low - REGION_TAPS >= 1.0 && low + BIT_TAPS + REGION_TAPS <= 126.0) return low + BIT_TAPS / 2.0;
+      if (maybe && low + REGION_TAPS > 0.0 && low + BIT_TAPS - REGION_TAPS < 127.0) return low + BIT_TAPS / 2.0;
     end
-    return result;
+    return -1.0;
+  endfunction
+
+  // Placement from one edge
+  // A pair without a window has a lower run from tap 0 to a and an upper
+  // run from b to 127 around an edge e, with a in (e - REGION - 1,
+  // e + REGION) and b in (e - REGION, e + REGION + 1), so the middle of the
+  // band is within REGION + 0.5 of e. A found pair's period, window plus
+  // one band, then lies within 2 REGION + 1 of the bit, and the rounded
+  // mean P within 2 REGION + 1.5. The placed tap is (a + b) / 2 - P / 2
+  // below the edge or (a + b) / 2 + P / 2 above it, less 0 or 0.5 of
+  // rounding, so it lies within 2 REGION + 1.75 taps of the eye center on
+  // its side. The bench also checks the tap against the placement rule for
+  // every a or b and P that the edges allow.
+  localparam real PLACE_TAPS = 2.0 * REGION_TAPS + 1.75;
+
+  // the one edge between two long runs, -1 when there is none for certain
+  function automatic real measured_edge(input int pair);
+    real edge_at;
+    for (int k = 0; k < 2; k++) begin
+      edge_at = edge_tap(pair) + real'(k) * BIT_TAPS;
+      if (edge_at >= 15.0 + REGION_TAPS && edge_at <= 112.0 - REGION_TAPS) return edge_at;
+    end
+    return -1.0;
+  endfunction
+
+  function automatic int above(input real x);
+    return int'($floor(x)) + 1;
+  endfunction
+
+  function automatic int below(input real x);
+    return int'($ceil(x)) - 1;
+  endfunction
+
+  // sides an edge allows: bit 0 below it, bit 1 above it
+  function automatic logic [1:0] sides_of(input real edge_at);
+    int lower_shortest = above(edge_at - REGION_TAPS - 1.0) + 1;
+    int lower_longest = below(edge_at + REGION_TAPS) + 1;
+    int upper_shortest = 128 - below(edge_at + REGION_TAPS + 1.0);
+    int upper_longest = 128 - above(edge_at - REGION_TAPS);
+    if (lower_shortest >= upper_longest) return 2'b01;
+    if (lower_longest < upper_shortest) return 2'b10;
+    return 2'b11;
+  endfunction
+
+  function automatic int placed_tap(input int lower_end, input int upper_start, input int period);
+    int band = upper_start - lower_end - 1;
+    int v = period - band;
+    int tap;
+    if (lower_end + 1 >= 128 - upper_start) begin
+      tap = lower_end - v + 1 + ((v - 1) >>> 1);
+      if (tap < 0) tap = 0;
+      if (tap > lower_end) tap = lower_end;
+    end else begin
+      tap = upper_start + ((v - 1) >>> 1);
+      if (tap < upper_start) tap = upper_start;
+      if (tap > 127) tap = 127;
+    end
+    return tap;
+  endfunction
+
+  // every bit width P that the found pairs of the last sweep can give
+  function automatic logic [255:0] bit_widths();
+    logic [255:0] possible = '0;
+    logic [7:0]   some = '0;
+    logic [7:0]   none = '0;
+    int           shortest [8];
+    int           longest [8];
+
+    for (int pair = 0; pair < 8; pair++) begin
+      int   width;
+      int   start;
+      int   last;
+      real  edge_low;
+      real  edge_high;
+      int   next_first_low;
+      int   next_first_high;
+      int   next_end_low;
+      int   next_end_high;
+      int   prior_last_low;
+      int   prior_last_high;
+      int   prior_start_low;
+      int   prior_start_high;
+      logic follow_can;
+      logic follow_must;
+      logic precede_can;
+      logic precede_must;
+
+      width = int'(search_status.widths[pair]);
+      start = int'(search_status.taps[pair]) - (width - 1) / 2;
+      last = start + width - 1;
+      edge_low = edge_tap(pair) + BIT_TAPS * $floor((real'(start) - edge_tap(pair)) / BIT_TAPS + 0.5);
+      edge_high = edge_low + BIT_TAPS;
+      next_first_low = above(edge_high - REGION_TAPS);
+      next_first_high = below(edge_high + REGION_TAPS + 1.0);
+      next_end_low = above(edge_high + BIT_TAPS - REGION_TAPS - 1.0);
+      next_end_high = below(edge_high + BIT_TAPS + REGION_TAPS);
+      prior_last_low = above(edge_low - REGION_TAPS - 1.0);
+      prior_last_high = below(edge_low + REGION_TAPS);
+      prior_start_low = above(edge_low - BIT_TAPS - REGION_TAPS);
+      prior_start_high = below(edge_low - BIT_TAPS + REGION_TAPS + 1.0);
+
+      shortest[pair] = 0;
+      longest[pair] = 0;
+      if (!search_status.found[pair]) continue;
+      if (next_end_low > 127) next_end_low = 127;
+      if (next_end_high > 127) next_end_high = 127;
+      if (prior_start_low < 0) prior_start_low = 0;
+      if (prior_start_high < 0) prior_start_high = 0;
+      follow_can = next_end_high - next_first_low + 1 >= 16;
+      follow_must = next_end_low - next_first_high + 1 >= 16;
+      precede_can = prior_last_high - prior_start_low + 1 >= 16;
+      precede_must = prior_last_low - prior_start_high + 1 >= 16;
+
+      shortest[pair] = 1000;
+      longest[pair] = -1000;
+      if (follow_can) begin
+        some[pair] = 1'b1;
+        shortest[pair] = next_first_low - start;
+        longest[pair] = next_first_high - start;
+      end
+      if (!follow_must && precede_can) begin
+        some[pair] = 1'b1;
+        if (last - prior_last_high < shortest[pair]) shortest[pair] = last - prior_last_high;
+        if (last - prior_last_low > longest[pair]) longest[pair] = last - prior_last_low;
+      end
+      none[pair] = !follow_must && !precede_must;
+    end
+
+    for (int mask = 0; mask < 256; mask++) begin
+      int   count = 0;
+      int   sum_low = 0;
+      int   sum_high = 0;
+      logic allowed = 1'b1;
+      for (int pair = 0; pair < 8; pair++) begin
+        if (mask[pair]) begin
+          allowed &= some[pair];
+          count++;
+          sum_low += shortest[pair];
+          sum_high += longest[pair];
+        end else if (search_status.found[pair]) begin
+          allowed &= none[pair];
+        end
+      end
+      if (!allowed) continue;
+      if (count == 0) possible[82] = 1'b1;
+      else for (int sum = sum_low; sum <= sum_high; sum++) possible[(sum + count / 2) / count] = 1'b1;
+    end
+    return possible;
   endfunction
 
   function automatic real host_period(input realtime now);
@@ -419,6 +571,125 @@ module tb_rx_search;
     end
   end
 
+  // Tap results
+  // The sync word of every row is read on each pair from the words around
+  // it and filed under the pair's tap while a sweep runs, so the last row
+  // at a tap is the one that the sweep tested. The reading point is set
+  // half a word from the clock edges at the first row of each sweep, which
+  // keeps the positions of one sweep comparable.
+  localparam int HISTORY_WORDS = 12;
+
+  logic [HISTORY_WORDS*7-1:0] history [8];
+  int                         tap_result [8][128];
+  int                         observed = 0;
+  real                        observe_ns = 8.0 * WORD_NS;
+  logic                       observing = 1'b0;
+  logic                       observe_placed = 1'b0;
+
+  // position of the earliest run of four ones after three zeros, -1 when it fails
+  function automatic int sync_position(input logic [HISTORY_WORDS*7-1:0] bits);
+    int zeros = 0;
+    for (int i = 0; i + 3 < HISTORY_WORDS * 7; i++) begin
+      if (bits[i +: 4] == 4'b1111) return zeros >= 3 ? i : -1;
+      zeros = bits[i] ? 0 : zeros + 1;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    real  slack;
+    logic same;
+
+    for (int pair = 0; pair < 8; pair++) history[pair] = {lane_bits[7 * pair +: 7], history[pair][HISTORY_WORDS*7-1:7]};
+
+    if (search_status.phase == 2'd1 && !observing) begin
+      for (int pair = 0; pair < 8; pair++)
+        for (int tap = 0; tap < 128; tap++) tap_result[pair][tap] = -2;
+      observe_placed = 1'b0;
+    end
+    observing = search_status.phase == 2'd1;
+
+    while (observed < row_total && row_start[observed] + observe_ns <= $realtime) begin
+      if (observing && !observe_placed) begin
+        slack = $realtime - row_start[observed] - observe_ns;
+        observe_ns += slack - WORD_NS / 2.0;
+        observe_placed = 1'b1;
+      end
+      same = 1'b1;
+      for (int pair = 1; pair < 8; pair++) same &= delay_taps[pair] == delay_taps[0];
+      if (observing && same)
+        for (int pair = 0; pair < 8; pair++) tap_result[pair][delay_taps[pair]] = sync_position(history[pair]);
+      observed++;
+    end
+  end
+
+  // the status that the rules of the sweep give for the tap results
+  task automatic expected_status(input logic [7:0][6:0] taps_before, output logic [7:0][6:0] taps,
+                                 output logic [7:0][6:0] widths, output logic [7:0] found, output int period);
+    int long_first [8][8];
+    int long_last [8][8];
+    int long_position [8][8];
+    int long_count [8];
+    int best [8];
+    int first;
+    int sum = 0;
+    int periods = 0;
+    int start;
+    int width;
+
+    for (int pair = 0; pair < 8; pair++) begin
+      long_count[pair] = 0;
+      best[pair] = -1;
+      first = 0;
+      for (int tap = 1; tap <= 128; tap++) begin
+        if (tap == 128 || tap_result[pair][tap] != tap_result[pair][first] || tap_result[pair][first] < 0) begin
+          if (tap_result[pair][first] >= 0 && tap - first >= 16 && long_count[pair] < 8) begin
+            long_first[pair][long_count[pair]] = first;
+            long_last[pair][long_count[pair]] = tap - 1;
+            long_position[pair][long_count[pair]] = tap_result[pair][first];
+            long_count[pair]++;
+          end
+          first = tap;
+        end
+      end
+
+      // widest window, the first of equal ones, and its period
+      for (int k = 0; k < long_count[pair]; k++)
+        if (long_first[pair][k] != 0 && long_last[pair][k] != 127 && (best[pair] < 0 ||
+            long_last[pair][k] - long_first[pair][k] > long_last[pair][best[pair]] - long_first[pair][best[pair]]))
+          best[pair] = k;
+      if (best[pair] >= 0) begin
+        start = long_first[pair][best[pair]];
+        width = long_last[pair][best[pair]] - start + 1;
+        if (best[pair] + 1 < long_count[pair]) begin
+          sum += long_first[pair][best[pair] + 1] - start;
+          periods++;
+        end else if (best[pair] > 0) begin
+          sum += start + width - 1 - long_last[pair][best[pair] - 1];
+          periods++;
+        end
+      end
+    end
+    period = periods == 0 ? 82 : (sum + periods / 2) / periods;
+
+    for (int pair = 0; pair < 8; pair++) begin
+      found[pair] = best[pair] >= 0;
+      taps[pair] = taps_before[pair];
+      widths[pair] = '0;
+      if (found[pair]) begin
+        start = long_first[pair][best[pair]];
+        width = long_last[pair][best[pair]] - start + 1;
+        taps[pair] = 7'(start + (width - 1) / 2);
+        widths[pair] = 7'(width);
+      end else if (long_count[pair] == 2 && long_first[pair][0] == 0 && long_last[pair][1] == 127 &&
+                   long_position[pair][0] != long_position[pair][1]) begin
+        taps[pair] = 7'(placed_tap(long_last[pair][0], long_first[pair][1], period));
+        widths[pair] = 7'(long_last[pair][0] + 1 >= 128 - long_first[pair][1] ? long_last[pair][0] + 1 :
+                          128 - long_first[pair][1]);
+      end
+    end
+  endtask
+
   // status record: a field changes only with update_toggle, at most once in 16 cycles
   eye_search_status_t status_last;
   int                 status_age = 100;
@@ -454,28 +725,79 @@ module tb_rx_search;
     #(100.0);
   endtask
 
-  // the status after a sweep, against the centers of the current skews
-  task automatic check_sweep(input check_t check, input logic [7:0][6:0] taps_before);
-    logic [7:0] expect_found = '0;
-    real        center;
-    real        half_bit = BIT_NS / TAP_NS / 2.0;
-    real        region = WINDOW_NS / TAP_NS + JITTER_TAPS;
-    int         tap;
-    int         width;
-    int         first;
-    int         last;
+  // a pair's tap results as runs: position from first to last tap, x for a failing tap
+  task automatic print_results(input int pair);
+    string line = "";
+    int    first = 0;
+    for (int tap = 1; tap <= 128; tap++)
+      if (tap == 128 || tap_result[pair][tap] != tap_result[pair][first]) begin
+        if (tap_result[pair][first] < 0) line = {line, $sformatf(" %0d-%0d:x", first, tap - 1)};
+        else line = {line, $sformatf(" %0d-%0d:%0d", first, tap - 1, tap_result[pair][first])};
+        first = tap;
+      end
+    $display("    pair %0d tap results%s", pair, line);
+  endtask
+
+  // pairs that the scenario expects to keep their taps
+  logic [7:0] kept_pairs = '0;
+
+  // the status after a sweep, against the edges of the current skews
+  task automatic check_sweep(input check_t check, input check_t edge_check, input logic [7:0][6:0] taps_before);
+    logic [255:0] periods = bit_widths();
+    real          center;
+    real          maybe_center;
+    real          edge_at;
+    real          distance;
+    real          half_bit = BIT_TAPS / 2.0;
+    real          region = REGION_TAPS;
+    logic [1:0]   sides;
+    logic         lower;
+    logic         matched;
+    logic         edge_seen = 1'b0;
+    logic         kept_seen = 1'b0;
+    string        expected;
+    logic [7:0][6:0] expect_taps;
+    logic [7:0][6:0] expect_widths;
+    logic [7:0]   expect_found;
+    int           bit_width;
+    int           unobserved = 0;
+    int           tap;
+    int           width;
+    int           first;
+    int           last;
 
     for (int pair = 0; pair < 8; pair++) begin
-      center = center_of(pair);
-      if (center == -1.0) fail(check, $sformatf("bench skew of pair %0d gives an uncertain window", pair));
-      expect_found[pair] = center >= 0.0;
+      center = window_center(pair, 1'b0);
+      maybe_center = window_center(pair, 1'b1);
+      edge_at = measured_edge(pair);
       tap = int'(search_status.taps[pair]);
       width = int'(search_status.widths[pair]);
-      $display("  pair %0d: edge at tap %5.1f, center %6.1f, kept tap %3d, width %3d, found %0d", pair,
-               edge_tap(pair), center, tap, width, search_status.found[pair]);
+      if (kept_pairs[pair]) expected = $sformatf("tap kept at %0d", taps_before[pair]);
+      else if (center >= 0.0) expected = $sformatf("window centered at %0.1f", center);
+      else if (edge_at < 0.0) expected = "uncertain";
+      else if (maybe_center >= 0.0)
+        expected = $sformatf("window centered at %0.1f or one edge at %0.1f", maybe_center, edge_at);
+      else expected = $sformatf("one edge at %0.1f", edge_at);
+      $display("  pair %0d: %s, kept tap %3d, width %3d, found %0d", pair, expected, tap, width,
+               search_status.found[pair]);
+
+      if (kept_pairs[pair]) begin
+        kept_seen = 1'b1;
+        if (search_status.found[pair]) fail(CHECK_KEPT, $sformatf("pair %0d reported found at tap %0d", pair, tap));
+        if (search_status.taps[pair] != taps_before[pair])
+          fail(CHECK_KEPT, $sformatf("pair %0d tap changed from %0d to %0d", pair, taps_before[pair], tap));
+        if (width != 0) fail(CHECK_KEPT, $sformatf("pair %0d width %0d", pair, width));
+        continue;
+      end
+
+      if (center < 0.0 && edge_at < 0.0) begin
+        fail(check, $sformatf("bench skew of pair %0d gives an uncertain window", pair));
+        continue;
+      end
 
       // the window's ends, each next to a failing region
-      if (expect_found[pair]) begin
+      if (center >= 0.0 || (maybe_center >= 0.0 && search_status.found[pair])) begin
+        if (center < 0.0) center = maybe_center;
         first = tap - (width - 1) / 2;
         last = first + width - 1;
         if (!search_status.found[pair]) fail(check, $sformatf("pair %0d not found", pair));
@@ -484,16 +806,76 @@ module tb_rx_search;
         if (real'(first) < center - half_bit - region || real'(first) > center - half_bit + region + 1.0 ||
             real'(last) < center + half_bit - region - 1.0 || real'(last) > center + half_bit + region)
           fail(check, $sformatf("pair %0d window %0d to %0d does not end at the failing taps", pair, first, last));
-      end else begin
-        if (search_status.found[pair]) fail(check, $sformatf("pair %0d reported found at tap %0d", pair, tap));
-        if (search_status.taps[pair] != taps_before[pair])
-          fail(check, $sformatf("pair %0d tap changed from %0d to %0d", pair, taps_before[pair], tap));
-        if (width != 0) fail(check, $sformatf("pair %0d width %0d", pair, width));
+        continue;
       end
+
+      // placed half a bit from its edge, on the side of the longer run
+      edge_seen = 1'b1;
+      if (search_status.found[pair]) begin
+        fail(edge_check, $sformatf("pair %0d reported found at tap %0d", pair, tap));
+        continue;
+      end
+      lower = real'(tap) < edge_at;
+      center = lower ? edge_at - half_bit : edge_at + half_bit;
+      distance = real'(tap) - center;
+      sides = sides_of(edge_at);
+      if (!sides[lower ? 0 : 1])
+        fail(edge_check, $sformatf("pair %0d placed %s its edge at %0.1f, on the side of the shorter run", pair,
+                                   lower ? "below" : "above", edge_at));
+      if (distance > PLACE_TAPS || distance < -PLACE_TAPS)
+        fail(edge_check, $sformatf("pair %0d tap %0d is %0.1f taps from its eye center %0.1f, more than %0.2f",
+                                   pair, tap, distance, center, PLACE_TAPS));
+      if (width < 16) fail(edge_check, $sformatf("pair %0d width %0d is not a long run", pair, width));
+
+      // the run it was placed in, and the rule for every band and P that the edges allow
+      matched = 1'b0;
+      if (lower) begin
+        last = width - 1;
+        if (last < above(edge_at - region - 1.0) || last > below(edge_at + region) || tap > last)
+          fail(edge_check, $sformatf("pair %0d run 0 to %0d does not end at its edge at %0.1f", pair, last, edge_at));
+        for (int upper = above(edge_at - region); upper <= below(edge_at + region + 1.0); upper++)
+          for (int period = 0; period < 256; period++)
+            if (upper > last && last + 1 >= 128 - upper && periods[period] && placed_tap(last, upper, period) == tap)
+              matched = 1'b1;
+      end else begin
+        first = 128 - width;
+        if (first < above(edge_at - region) || first > below(edge_at + region + 1.0) || tap < first)
+          fail(edge_check, $sformatf("pair %0d run %0d to 127 does not start at its edge at %0.1f", pair, first,
+                                     edge_at));
+        for (int lower_end = above(edge_at - region - 1.0); lower_end <= below(edge_at + region); lower_end++)
+          for (int period = 0; period < 256; period++)
+            if (lower_end < first && lower_end + 1 < 128 - first && periods[period] &&
+                placed_tap(lower_end, first, period) == tap)
+              matched = 1'b1;
+      end
+      if (!matched)
+        fail(edge_check, $sformatf("pair %0d tap %0d with width %0d does not follow from its edge at %0.1f", pair, tap,
+                                   width, edge_at));
     end
-    if (search_status.phase != (expect_found == '1 ? 2'd0 : 2'd2))
+
+    if (search_status.phase != (search_status.found == '1 ? 2'd0 : 2'd2))
       fail(check, $sformatf("phase %0d after the sweep", search_status.phase));
+
+    // exactly what the tap results give
+    for (int pair = 0; pair < 8; pair++)
+      for (int result_tap = 0; result_tap < 128; result_tap++)
+        if (tap_result[pair][result_tap] == -2) unobserved++;
+    if (unobserved != 0) fail(CHECK_EXACT, $sformatf("%0d tap results not observed", unobserved));
+    expected_status(taps_before, expect_taps, expect_widths, expect_found, bit_width);
+    $display("  bit width from the tap results %0d taps", bit_width);
+    for (int pair = 0; pair < 8; pair++)
+      if (search_status.taps[pair] != expect_taps[pair] || search_status.widths[pair] != expect_widths[pair] ||
+          search_status.found[pair] != expect_found[pair]) begin
+        fail(CHECK_EXACT, $sformatf("pair %0d tap %0d width %0d found %0d, expected %0d, %0d, %0d with P %0d", pair,
+                                    search_status.taps[pair], search_status.widths[pair], search_status.found[pair],
+                                    expect_taps[pair], expect_widths[pair], expect_found[pair], bit_width));
+        print_results(pair);
+      end
+    check_runs[CHECK_EXACT]++;
+
     check_runs[check]++;
+    if (edge_seen) check_runs[edge_check]++;
+    if (kept_seen) check_runs[CHECK_KEPT]++;
     stop_if_failed();
   endtask
 
@@ -520,7 +902,16 @@ module tb_rx_search;
     stop_if_failed();
   endtask
 
+  // a pair whose arrival follows its delay, as if the delay did not move
+  int frozen_pair = -1;
+  int bits_now [8];
+
+  always @(posedge clk)
+    if (frozen_pair >= 0)
+      skew[frozen_pair] = skew[8] + BIT_NS / 2.0 + BIT_NS * bits_now[frozen_pair] - TAP_NS * delay_taps[frozen_pair];
+
   task automatic set_centers(input real centers [8], input int bits [8]);
+    bits_now = bits;
     for (int pair = 0; pair < 8; pair++)
       skew[pair] = skew[8] + BIT_NS / 2.0 - TAP_NS * centers[pair] + BIT_NS * bits[pair];
   endtask
@@ -541,10 +932,10 @@ module tb_rx_search;
       check_runs[i] = 0;
     end
 
-    // pair 0 centered between two taps, pair 1 near the top of the found
-    // range and pair 2 near its bottom, some pairs a bit or two late
+    // a host that sends its clock on the data edges, eye centers near tap
+    // 41, some pairs a bit or two late
     skew[8] = 3.35;
-    centers = '{63.5, 80.0, 46.5, 55.2, 70.7, 59.9, 76.3, 50.8};
+    centers = '{41.0, 36.0, 43.5, 35.5, 36.5, 44.8, 39.3, 42.0};
     bits = '{0, 1, 0, 1, 0, 0, 2, 0};
     set_centers(centers, bits);
 
@@ -555,7 +946,7 @@ module tb_rx_search;
     rx_enable = 1'b1;
     $display("power-up sweep");
     wait_sweeps(CHECK_POWER_UP, 1);
-    check_sweep(CHECK_POWER_UP, {8{7'd41}});
+    check_sweep(CHECK_POWER_UP, CHECK_EDGE_ALIGNED, {8{7'd41}});
     check_frames(CHECK_ROWS, 1, search_status.taps);
 
     // cable pulled late in a frame, back with the same skew
@@ -587,17 +978,21 @@ module tb_rx_search;
 
     search_control.use_deskew = 1'b0;
     check_frames(CHECK_OVERRIDE_CLEAR, 1, taps_before);
-    if (search_status.phase != 2'd0) fail(CHECK_OVERRIDE_CLEAR, $sformatf("phase %0d", search_status.phase));
+    if (search_status.phase != (search_status.found == '1 ? 2'd0 : 2'd2))
+      fail(CHECK_OVERRIDE_CLEAR, $sformatf("phase %0d with found bits %b", search_status.phase, search_status.found));
     if (sweep_seen || search_status.sweeps != 8'd1)
       fail(CHECK_OVERRIDE_CLEAR, "sweep after the override was cleared");
 
-    // rows stop for more than a frame and return with other skews
+    // rows stop for more than a frame and return with other skews, pair 0
+    // centered between two taps, pair 1 near the top of the found range,
+    // pair 2 near its bottom, and pair 5 placed from one edge with the bit
+    // taken from the found pairs
     $display("sweep after a frame without aligned rows");
     @(frame_begin);
     last_row = $realtime + (FRAME_ROWS - 1) * LINE_NS;
     pause_lines = FRAME_ROWS + 6;
     wait_lines(FRAME_ROWS + 2);
-    centers = '{52.0, 68.5, 74.9, 48.3, 61.0, 79.2, 57.7, 65.4};
+    centers = '{63.5, 80.0, 46.5, 48.3, 70.7, 28.0, 57.7, 65.4};
     bits = '{1, 0, 0, 0, 1, 0, 1, 0};
     set_centers(centers, bits);
     while (search_status.phase != 2'd1 && $realtime < last_row + (FRAME_ROWS + 2) * LINE_NS) #(100.0);
@@ -605,24 +1000,32 @@ module tb_rx_search;
     else if ($realtime < last_row + (FRAME_ROWS - 1) * LINE_NS)
       fail(CHECK_MISSING_FRAME, "sweep before a frame without rows had passed");
     wait_sweeps(CHECK_MISSING_FRAME, 2);
-    check_sweep(CHECK_MISSING_FRAME, taps_before);
+    check_sweep(CHECK_MISSING_FRAME, CHECK_ONE_EDGE, taps_before);
     check_frames(CHECK_MISSING_FRAME, 1, search_status.taps);
 
-    // pair 5's eyes centered at taps 20 and 102, so neither is bounded,
-    // while its kept tap still samples inside the second one
-    $display("sweep request, one pair without a bounded window");
+    // No pair has a bounded window, so the bit is taken as 82 taps. Pairs
+    // 0 and 4 have eye centers near taps 20 and 105, where either run can
+    // be the longer. Pairs 5 and 7 must be set above their edge and pairs 1
+    // and 2 below it, whatever the failing taps do. Pair 3 is dead, and
+    // pair 6 behaves as a delay that does not move, so that every tap
+    // passes at one position. Both keep their taps.
+    $display("sweep request, pairs placed from one edge and pairs without an edge");
     taps_before = search_status.taps;
     @(frame_begin);
     wait_lines(FRAME_ROWS + 0.5);
-    centers[5] = 20.0;
+    centers = '{20.0, 30.0, 108.5, 48.3, 105.0, 17.5, 57.7, 95.0};
     set_centers(centers, bits);
+    kept_pairs = 8'b0100_1000;
+    dead[3] = 1'b1;
+    frozen_pair = 6;
     sweep_seen = 1'b0;
     search_control.sweep_toggle = !search_control.sweep_toggle;
     wait_sweeps(CHECK_REQUEST, 3);
+    dead = '0;
     if (!sweep_seen) fail(CHECK_REQUEST, "phase 1 not seen");
     check_runs[CHECK_REQUEST]++;
-    check_sweep(CHECK_NO_WINDOW, taps_before);
-    check_frames(CHECK_NO_WINDOW, 1, search_status.taps);
+    check_sweep(CHECK_REQUEST, CHECK_ONE_EDGE, taps_before);
+    check_frames(CHECK_ONE_EDGE, 1, search_status.taps);
 
     check_runs[CHECK_STATUS]++;
     check_runs[CHECK_HELD]++;
