@@ -17,7 +17,7 @@ RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*/*.sv)))
 SEED ?= 1
 OTHER_SEEDS := 2 3 4
 # analytical placer with each eye held in its own half (flow/floorplan.py),
-# and router1: router2 stalled near 2,000 to 7,000 overused wires and then
+# and router1: router2 stalled at 2,300 to 7,300 overused wires and then
 # diverged on every placement tried
 FLOORPLAN := flow/floorplan.py
 PNR_FLAGS := --placer heap --pre-place $(FLOORPLAN)

@@ -9,17 +9,19 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEVICE = "--85k --package CABGA756 --speed 8"
 
-# clock constraints that the specification's clock table fixes, in MHz
+# clock constraints that the specification's clock table fixes, in MHz: the
+# fastest rates, oscillator tolerance included
 CLOCKS = {
-    "osc_clk": 25.0,
-    "rx_l_clk_p": 69.696,
-    "rx_r_clk_p": 69.696,
-    "rx_l_clk": 69.696,
-    "rx_r_clk": 69.696,
-    "rx_l_eclk": 243.936,
-    "rx_r_eclk": 243.936,
-    "tx_eclk": 249.4863,
-    "pix_clk": 71.2818,
+    "osc_clk": 25.0013,
+    "cascade_clk": 10.6170,
+    "rx_l_clk_p": 69.7170,
+    "rx_r_clk_p": 69.7170,
+    "rx_l_clk": 69.7170,
+    "rx_r_clk": 69.7170,
+    "rx_l_eclk": 244.0092,
+    "rx_r_eclk": 244.0092,
+    "tx_eclk": 249.4988,
+    "pix_clk": 71.2854,
     "spi_sck": 25.0,
 }
 

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -178,25 +179,34 @@ class Planner:
             self.claim(name, "out", "LVCMOS33", pad, False, "DRIVE=8 SLEWRATE=SLOW", group, function)
 
 
-# frequencies follow the PLL and divider settings in rtl/top/bridge_top.sv
+# frequencies follow the PLL and divider settings in rtl/top/bridge_top.sv. Each
+# clock is constrained at its fastest rate, the nominal rate raised by its
+# oscillator's tolerance and rounded up in the fourth decimal
 OSCILLATOR = 25.0
 HOST = 69.696
+BOARD_TOLERANCE = 50e-6
+HOST_TOLERANCE = 300e-6
 CASCADE = OSCILLATOR * 31 / 73
 TX_EDGE = CASCADE * 47 / 2
 PANEL = TX_EDGE / 3.5
 RX_EDGE = HOST * 3.5
 
+
+def fastest(nominal, tolerance):
+    return math.ceil(nominal * (1 + tolerance) * 1e4 - 1e-6) / 1e4
+
+
 CLOCKS = [
-    ("PORT", "osc_clk", OSCILLATOR, "board oscillator, PLL_LR reference"),
-    ("NET", "cascade_clk", CASCADE, "PLL_LR CLKOP, PLL_LL reference"),
-    ("NET", "tx_eclk", TX_EDGE, "PLL_LL CLKOP, transmit edge clock"),
-    ("NET", "pix_clk", PANEL, "CLKDIVF on the bridged edge clock, panel side and tx_r_clk"),
-    ("PORT", "rx_l_clk_p", HOST, "left forwarded host clock, PLL_UL reference"),
-    ("NET", "rx_l_eclk", RX_EDGE, "PLL_UL CLKOP, left receive edge clock"),
-    ("NET", "rx_l_clk", HOST, "left receive CLKDIVF"),
-    ("PORT", "rx_r_clk_p", HOST, "right forwarded host clock, PLL_UR reference"),
-    ("NET", "rx_r_eclk", RX_EDGE, "PLL_UR CLKOP, right receive edge clock"),
-    ("NET", "rx_r_clk", HOST, "right receive CLKDIVF"),
+    ("PORT", "osc_clk", fastest(OSCILLATOR, BOARD_TOLERANCE), "board oscillator, PLL_LR reference"),
+    ("NET", "cascade_clk", fastest(CASCADE, BOARD_TOLERANCE), "PLL_LR CLKOP, PLL_LL reference"),
+    ("NET", "tx_eclk", fastest(TX_EDGE, BOARD_TOLERANCE), "PLL_LL CLKOP, transmit edge clock"),
+    ("NET", "pix_clk", fastest(PANEL, BOARD_TOLERANCE), "CLKDIVF on the bridged edge clock, panel side and tx_r_clk"),
+    ("PORT", "rx_l_clk_p", fastest(HOST, HOST_TOLERANCE), "left forwarded host clock, PLL_UL reference"),
+    ("NET", "rx_l_eclk", fastest(RX_EDGE, HOST_TOLERANCE), "PLL_UL CLKOP, left receive edge clock"),
+    ("NET", "rx_l_clk", fastest(HOST, HOST_TOLERANCE), "left receive CLKDIVF"),
+    ("PORT", "rx_r_clk_p", fastest(HOST, HOST_TOLERANCE), "right forwarded host clock, PLL_UR reference"),
+    ("NET", "rx_r_eclk", fastest(RX_EDGE, HOST_TOLERANCE), "PLL_UR CLKOP, right receive edge clock"),
+    ("NET", "rx_r_clk", fastest(HOST, HOST_TOLERANCE), "right receive CLKDIVF"),
     ("PORT", "spi_sck", 25.0, "SPI clock, highest rate"),
 ]
 
@@ -334,8 +344,10 @@ def write_rst(planner, path):
         "Clock constraints",
         "-----------------",
         "",
-        "Every clock carries a FREQUENCY constraint at its nominal rate. The derived clocks follow the PLL and",
-        "divider settings in the top level, and nextpnr derives the same figures from the port constraints.",
+        "Every clock carries a FREQUENCY constraint at its fastest rate, the nominal rate raised by the",
+        "oscillator tolerance (50 ppm for the board oscillator, 300 ppm for the host) and rounded up. The",
+        "derived clocks follow the PLL and divider settings in the top level, and nextpnr derives the same",
+        "figures from the port constraints.",
         "tx_r_clk is the same net as pix_clk, because one divider on the bridged transmit edge clock serves",
         "both panel links.",
         "",

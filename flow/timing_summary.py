@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 timing, hold and utilization from its report JSON and log.
+"""Summarize nextpnr-ecp5 timing, hold and utilization from its report JSON, SDF and log.
 
-Each RUN is a directory holding report.json and pnr.log. With several runs, the
-first is the committed seed: the exit status is 0 only when it passes and at
-least one of the others passes too.
+Each RUN is a directory holding pnr.log, report.json (written with
+--detailed-timing-report) and routed.sdf. With several runs, the first is the
+committed seed: the exit status is 0 only when it passes and at least one of
+the others passes too.
 """
 
 import argparse
@@ -33,6 +34,9 @@ LUT_TOTAL = re.compile(r"^Info:\s+Total LUT4s:\s+(?P<used>[0-9]+)/\s*(?P<availab
 DEVICE_HEADER = "Info: Device utilisation:"
 DEVICE_LINE = re.compile(r"^Info:\s+(?P<type>[A-Z0-9_]+):\s+(?P<used>[0-9]+)/\s*(?P<available>[0-9]+)\s+[0-9]+%$")
 OVERRIDE = re.compile(r"^Warning:\s+Overriding derived constraint")
+SDF_INSTANCE = re.compile(r"^\s*\(INSTANCE\s*(?P<name>\S*)\)\s*$")
+SDF_HOLD = re.compile(r"^\s*\(SETUPHOLD \((?:posedge|negedge) (?P<port>\S+)\) \((?:posedge|negedge) \S+\) "
+                      r"\((?P<setup>[-0-9:]+)\) \((?P<hold>[-0-9:]+)\)\)\s*$")
 
 
 class SummaryError(Exception):
@@ -46,6 +50,7 @@ class Run:
     cross: list = field(default_factory=list)
     hold_count: int = 0
     hold_clocks: set = field(default_factory=set)
+    hold_slack: dict = field(default_factory=dict)
     utilization: dict = field(default_factory=dict)
     errors: list = field(default_factory=list)
     warnings: list = field(default_factory=list)
@@ -53,7 +58,8 @@ class Run:
     @property
     def passed(self):
         return (not self.errors and not self.warnings and self.hold_count == 0
-                and all(clock["status"] == "PASS" for clock in self.clocks.values()))
+                and all(clock["status"] == "PASS" for clock in self.clocks.values())
+                and all(slack >= 0.0 for slack in self.hold_slack.values()))
 
 
 def read_path(lines, index, where):
@@ -177,21 +183,79 @@ def parse_report(run, path):
             raise SummaryError(f"{path}: utilization of {kind} differs from the log")
 
 
+def parse_sdf(path):
+    """Hold values by (instance, port), in ns, as nextpnr's timing checks use them."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise SummaryError(f"cannot read {path}: {error}")
+    holds = {}
+    instance = None
+    for number, line in enumerate(lines, 1):
+        match = SDF_INSTANCE.match(line)
+        if match:
+            instance = match["name"].replace("\\", "")
+            continue
+        if "SETUPHOLD" in line:
+            match = SDF_HOLD.match(line)
+            if not match or instance is None:
+                raise SummaryError(f"{path}: unparsed line {number}: {line!r}")
+            hold = max(int(value) for value in match["hold"].split(":")) / 1000.0
+            key = (instance, match["port"])
+            holds[key] = min(hold, holds.get(key, hold))
+    if not holds:
+        raise SummaryError(f"{path}: no timing checks")
+    return holds
+
+
+def parse_hold(run, report_path, sdf_path):
+    """Worst hold slack of each clock over its own register-to-register paths.
+
+    nextpnr takes the hold slack of an endpoint as its shortest arrival plus the
+    cell's hold value, and prints it only when it is negative. The same sum is
+    formed here from the arrivals of the detailed report and the SDF's values.
+    """
+    report = json.loads(Path(report_path).read_text())
+    if "detailed_net_timings" not in report:
+        raise SummaryError(f"{report_path}: no detailed_net_timings section (run with --detailed-timing-report)")
+    holds = parse_sdf(sdf_path)
+    missing = set()
+    for net in report["detailed_net_timings"]:
+        launch = net["event"]
+        for endpoint in net["endpoints"]:
+            if endpoint["event"] != launch or launch == "<async>":
+                continue
+            key = (endpoint["cell"], endpoint["port"])
+            if key not in holds:
+                missing.add(key)
+                continue
+            clock = launch.split(" ", 1)[1]
+            slack = min(endpoint["delay"]) + holds[key]
+            run.hold_slack[clock] = min(slack, run.hold_slack.get(clock, slack))
+    if missing:
+        example = ", ".join(f"{cell}.{port}" for cell, port in sorted(missing)[:3])
+        raise SummaryError(f"{sdf_path}: {len(missing)} clocked endpoints have no hold value, e.g. {example}")
+    for clock in run.clocks:
+        if clock not in run.hold_slack:
+            raise SummaryError(f"{report_path}: no register-to-register arrival for {clock}")
+
+
 def summarize(directory):
     run = Run(str(directory))
     parse_log(run, Path(directory) / "pnr.log")
     parse_report(run, Path(directory) / "report.json")
+    parse_hold(run, Path(directory) / "report.json", Path(directory) / "routed.sdf")
     return run
 
 
 def show(run):
     print(f"run {run.name}")
-    print(f"  {'clock':40} {'constraint':>10} {'achieved':>10} {'setup slack':>12}  hold")
+    print(f"  {'clock':40} {'constraint':>12} {'achieved':>10} {'setup slack':>12} {'hold slack':>11}")
     for clock, figures in sorted(run.clocks.items()):
         slack = 1000.0 / figures["constraint"] - 1000.0 / figures["achieved"]
-        hold = "violated" if any(clock in entry for entry in run.hold_clocks) else "no violation"
-        print(f"  {clock:40} {figures['constraint']:8.3f} MHz {figures['achieved']:6.2f} MHz {slack:9.3f} ns  {hold}")
-    print(f"  hold: {run.hold_count} violation(s) reported; nextpnr prints hold only when it is violated")
+        print(f"  {clock:40} {figures['constraint']:8.4f} MHz {figures['achieved']:6.2f} MHz {slack:9.3f} ns "
+              f"{run.hold_slack[clock]:8.3f} ns")
+    print(f"  hold: {run.hold_count} violation(s) in the log, worst slack {min(run.hold_slack.values()):.3f} ns")
     used = ", ".join(f"{kind} {used}/{available}" for kind, (used, available) in run.utilization.items())
     print(f"  utilization: {used}")
     print("  cross-domain paths:")
@@ -217,13 +281,14 @@ def main():
         if run is not None:
             show(run)
     if len(runs) > 1:
-        print(f"{'run':40} result   worst setup slack")
+        print(f"{'run':40} result   worst setup slack  worst hold slack")
         for directory, run in zip(args.runs, runs):
             if run is None:
                 print(f"{directory:40} unreadable")
                 continue
             worst = min(1000.0 / clock["constraint"] - 1000.0 / clock["achieved"] for clock in run.clocks.values())
-            print(f"{directory:40} {'PASS' if run.passed else 'FAIL':8} {worst:8.3f} ns")
+            hold = min(run.hold_slack.values())
+            print(f"{directory:40} {'PASS' if run.passed else 'FAIL':8} {worst:8.3f} ns {hold:12.3f} ns")
     passes = [run is not None and run.passed for run in runs]
     if len(runs) == 1:
         return 0 if passes[0] else 1

@@ -10,20 +10,47 @@ module strip_bank
   output logic [31:0] rd_data
 );
 
-  logic [31:0] storage [BANK_WORDS];
-  logic [31:0] read_word, read_held;
+  localparam int SLICE_WORDS = 2 ** $clog2(BANK_WORDS);
+  localparam int SLICE_BITS = 4;
+  localparam int SLICES = 32 / SLICE_BITS;
 
-  initial for (int index = 0; index < BANK_WORDS; index++) storage[index] = '0;
+  // Write port register, loaded by this bank's own enable so that synthesis
+  // keeps a copy for each bank position and an address bit drives 24 EBRs
+  // rather than all 96 of the strip. Writes land one wr_clk later.
+  logic        write_pending;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+
+  initial write_pending = 1'b0;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_en) storage[wr_addr] <= wr_data;
+    write_pending <= wr_en;
+    if (wr_en) begin
+      write_address <= wr_addr;
+      write_data <= wr_data;
+    end
   end
 
-  // two read stages, the second one outside the EBR
-  always_ff @(posedge rd_clk) begin
-    read_word <= storage[rd_addr];
-    read_held <= read_word;
+  logic [31:0] read_word, read_held;
+
+  // Each slice is one EBR as 4096 x 4, so a read needs no depth mux behind the
+  // EBR outputs. The words above BANK_WORDS are never addressed.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : slices
+    logic [SLICE_BITS-1:0] storage [SLICE_WORDS];
+
+    initial for (int index = 0; index < BANK_WORDS; index++) storage[index] = '0;
+
+    always_ff @(posedge wr_clk) begin
+      if (write_pending) storage[write_address] <= write_data[SLICE_BITS * slice +: SLICE_BITS];
+    end
+
+    always_ff @(posedge rd_clk) begin
+      read_word[SLICE_BITS * slice +: SLICE_BITS] <= storage[rd_addr];
+    end
   end
+
+  // second read stage, next to the EBR outputs
+  always_ff @(posedge rd_clk) read_held <= read_word;
 
   assign rd_data = read_held;
 

@@ -266,6 +266,11 @@ module bridge_top (
     .rst(rx_r_rst)
   );
 
+  // pix_rst reaches some 6,000 flops, so it is carried on a global clock line
+  logic pix_rst_global;
+
+  DCCA pix_reset_buffer (.CLKI(pix_rst), .CE(1'b1), .CLKO(pix_rst_global));
+
   assign panel_l_reset_n = !pix_rst;
   assign panel_r_reset_n = !pix_rst;
 
@@ -379,7 +384,7 @@ module bridge_top (
 
   bridge_core core (
     .pix_clk,
-    .pix_rst,
+    .pix_rst(pix_rst_global),
     .tx_r_clk,
     .tx_r_rst,
     .rx_l_clk,

@@ -88,5 +88,13 @@ of run 4, against the bounds of the specification, Clock crossings:
 check_crossings: every crossing within its bound
 ```
 
-placement.png is the placement of run 4 (left eye blue, right eye green,
-register bus orange, row setup yellow).
+The placement picture of run 4 was replaced by that of the closure runs
+(run record Routing closure of the full design).
+
+## Cause found
+
+The router's own congestion reports later located the failure in the
+strip banks' read multiplexers and write address fanout, in the register
+bus and row setup between the eyes, and in a placement packed into the
+upper two thirds of the device. The fixes and the runs that followed are
+in the run record Routing closure of the full design.
