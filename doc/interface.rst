@@ -177,9 +177,11 @@ COLOR_01 to COLOR_21 reset to 0. The gamma tables are write-only at
 0x1000 + 0x1000*eye + 0x400*channel + index (eye 0 left, 1 right; channel
 0 red, 1 green, 2 blue; index 0 to 1023), data in bits 7:0.
 
-The input delay resets to 41 taps of 25 ps on every lane, half a bit at
-487.9 Mb/s, which centers the sampling edge for a host that sends its clock
-aligned with the data edges. A board with other skews sets its own taps.
+Each receiver sets its input delays by the eye search (Receiver eye search
+below). DESKEW_LOW and DESKEW_HIGH hold the taps used while EYE_CONTROL bit 0
+is set. Their reset value of 41 taps of 25 ps, half a bit at 487.9 Mb/s,
+centers the sampling edge for a host that sends its clock aligned with the
+data edges, and the kept taps of the search start from the same value.
 
 The frame parameters (FOCAL_X to ROW_TIME_STEP, PLANE_RED, PLANE_BLUE and
 the color matrix) are copied to the eye's active buffer at its frame start

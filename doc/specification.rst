@@ -548,8 +548,11 @@ Strip buffer
 
 Each eye's strip is planar. Each of the red, green and blue planes has four
 banks, selected by row parity and by the parity of a word of four
-consecutive columns. Each bank is 3072 words of 32 bits in six EBRs, with its
-write port on the receiver's clock and its read port on pix_clk.
+consecutive columns. Each bank is 3072 words of 32 bits in eight EBRs of
+4096 x 4 bits, with its write port on the receiver's clock and its read port
+on pix_clk. The bank registers its write port, so a write reaches the EBRs
+one receiver cycle after the receiver issues it, and every EBR output drives
+one flop with no multiplexer behind it (Floorplan).
 
 A source row r (0 to ROWS - 1) goes to slot s = r mod 36. Column word
 w = c >>> 2 (0 to 335) of row r is in bank (r & 1, w & 1) of each plane at
@@ -899,13 +902,16 @@ Domain       Asserted by                     Effect                             
 pix_clk      reset_n low, PLL_LR or PLL_LL   registers to reset values, pose    strip and gamma contents, the
              unlocked                        buffers to identity, both eyes     gamma write queue, toggles and
                                              down and black, panel timing from  last-seen copies, the right
-                                             line 0, counters zero, row setup   crossing's write pointer
-                                             idle, panel_*_reset_n low, SPI
-                                             writes dropped, not-ready set
+                                             line 0, counters zero, row setup   crossing's write pointer, the
+                                             idle, panel_*_reset_n low, SPI     sweep request toggle, the eye
+                                             writes dropped, not-ready set      search status copy and its
+                                                                                synchronizer
 rx_l, rx_r   reset_n low, the eye's receive  parser back to hunt, link_up low,  Gray row count, mailbox and
-             PLL unlocked                    no rows accepted and no strip      its toggle, error toggles
-                                             writes, input delays reloaded
-                                             (258 cycles) and realigned
+             PLL unlocked                    no rows accepted and no strip      its toggle, error toggles, the
+                                             writes, input delays reloaded to   kept taps, the eye search
+                                             the kept taps (258 cycles) and     status and its toggle, the
+                                             realigned                          last-seen copies of rx_enable
+                                                                                and of the sweep request
 tx_r_clk     reset_n low, PLL_LR or PLL_LL   the right crossing's reader        the crossing's write pointer
              unlocked                        restarts four words behind the
                                              write pointer and sends zero
@@ -942,6 +948,12 @@ rx         pix      mailbox quaternion and C0 (140)  held from row 0 to the next
 rx         pix      mailbox, error toggles, link_up  two flops, toggle_receive         14.0 ns
 pix        rx       rx_enable, HOST_ROWS, DESKEW     two flops; quasi-static, DESKEW   14.3 ns
                                                      taken after 16 stable cycles
+pix        rx       EYE_CONTROL use_deskew and       two flops (level), toggle_receive 14.3 ns
+                    sweep request toggle (2)         (request)
+rx         pix      eye search status (130)          held at least 16 rx cycles from   28.0 ns
+                                                     each change of its toggle,
+                                                     copied on the synchronized
+                                                     toggle
 spi_sck    pix      write and read requests with     toggle and mailbox held for at    28.0 ns
                     address and data (48)            least 32 spi_sck periods
 pix        spi_sck  read holding register (32)       loaded 3 to 5 pix_clk cycles      40.0 ns
