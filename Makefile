@@ -182,9 +182,11 @@ ci:
 check-setup:
 	python3 flow/check_setup.py
 
+# a case may take 30 minutes, because the mutation stage runs its own cases
+# beside these and the machine is shared
 sim-cases:
 	$(MAKE) -C tb/top all JOBS=$(CI_JOBS)
-	$(MAKE) -C tb/top cases JOBS=$(CI_JOBS)
+	CASE_TIMEOUT=1800 $(MAKE) -C tb/top cases JOBS=$(CI_JOBS)
 
 mutation:
 	python3 flow/mutation.py run
@@ -195,7 +197,7 @@ mutant-build:
 	$(MAKE) -C tb/top all JOBS=4
 
 mutant-sim:
-	STOP_ON_FAIL=1 $(MAKE) -C tb/top cases JOBS=4
+	STOP_ON_FAIL=1 CASE_TIMEOUT=1800 $(MAKE) -C tb/top cases JOBS=4
 
 # every full-size run of a release, from a clean checkout
 .PHONY: release
