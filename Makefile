@@ -199,15 +199,28 @@ mutant-build:
 mutant-sim:
 	STOP_ON_FAIL=1 CASE_TIMEOUT=1800 $(MAKE) -C tb/top cases JOBS=4
 
-# every full-size run of a release, from a clean checkout
-.PHONY: release
+# every full-size run of a release, from a clean checkout: the CI stages, the
+# unit benches, the models and their analysis, full-size frames, place and
+# route on four seeds with the crossing check, the bitstream, coverage, the
+# gate-level smoke test and the four-state run; each part stops the release
+# on a failure
+.PHONY: release unit-benches
+
+unit-benches:
+	tb/unit/rx/run.sh
+	tb/unit/strip/run.sh
+	tb/unit/panel/run.sh
+	$(MAKE) -C tb/unit/warp
 
 release:
+	$(MAKE) ci
+	$(MAKE) unit-benches
 	$(MAKE) model
-	model/analysis.sh
+	model/analysis.sh --jobs 4
 	$(MAKE) -C tb/top long_cases
 	$(MAKE) pnr-seeds
 	$(MAKE) bit
+	$(MAKE) placement
 	$(MAKE) coverage
 	$(MAKE) gate-smoke
 	$(MAKE) fourstate
