@@ -1138,46 +1138,129 @@ steps with 2 idle steps, so a row takes 152 steps. Both eyes then take about
 answered and the 720-cycle line. At most 13 of these values are held at a
 time, while 18 of the release's named results (t, s, the four q, the four
 d, m01, m10, m20, m21, rxy, ryx, du and dv) are no longer read after the
-release program, so the upgrade's values fit in their registers.
+release program. Each held value goes to a freed register that already
+feeds the multiplier input on which the value is read: the four d registers
+feed both inputs, m01, m10, m20 and m21 only the first, and the other ten
+only the second. A first-fit allocation over the schedule places every
+value this way, W0 in t and the eight spare values in the registers of
+their last steps, so no held value adds an operand input.
+
+The record takes its spare fields straight from these result registers, and
+the eye's next-row buffer latches them on record_valid. The next row's first
+result is written at least three cycles after that, so the row setup does
+not register the spare values a second time.
 
 Expected growth
 ~~~~~~~~~~~~~~~
 
-The growth of a unit is its added logic over its release size from the
-out-of-context run (run record Out-of-context unit timing), in LUTs,
-flip-flops, EBRs and multipliers. No unit adds an EBR or a multiplier.
+The growth of a unit is the logic that the upgrade adds to it, taken
+against the unit's release size from its out-of-context run (run record
+Out-of-context unit timing). LUTs are counted after packing, carry cells
+included. The limit is a tenth of each of LUTs, flip-flops, EBRs and
+multipliers.
 
-================================ ================================================ ==============================
-Unit                             Added by the upgrade                             Flip-flops and LUTs added
-================================ ================================================ ==============================
-host link receiver, per eye      nothing                                          none
-strip buffer and filter, per eye nothing, every plane has its own position and    none
-                                 flags in the release
-reprojection lane                nothing, the offset accumulators, rounding,      none
-                                 saturation and 21-bit adders are in the release
-color matrix and gamma, per eye  nothing                                          none
-panel control and transmitter    nothing                                          none
-row setup, shared                83 program steps (69 to 152), a step counter     FF: 2 x 8 x 16 + 80 + 1
-                                 of 8 bits, register numbers of 7 bits, the       LUT: ROM(152 x w') -
-                                 spare fields of both record registers, a copy    ROM(69 x w) + 36 x m x c +
-                                 of the granted eye's LCX, LCY, RS, BS, up to     36 x 3 x c + 22 + 16 + 80
-                                 m = 4 + 7 + 2 x 13 new operand inputs (frame
-                                 inputs, constants, held values), shifts 22, 24
-                                 and 32 on the result, a 16-bit saturation
-register bus                     LCX, LCY, RS, BS per eye in the register file    FF: 2 x 2 x 80 = 320
-                                 and the active buffer, 8 addresses               LUT: 8 read inputs of 32 bits
-                                                                                  and 8 write decodes
-================================ ================================================ ==============================
+================================ ===== ===== === ===== ===================== ======================
+Unit                             LUT4  FF    EBR Mult. Added                 Growth
+================================ ===== ===== === ===== ===================== ======================
+host link receiver, per eye      4,009 2,941 0   0     nothing               none
+strip buffer and filter, per eye 3,157 4,214 96  18    nothing               none
+row setup, shared                3,383 3,016 1   4     lens parameters,      LUT 7.1% derived and
+                                                       operands, shifts,     11.8% to 12.6% in
+                                                       saturation            sketches, FF 3.4%
+reprojection lane                1,099 1,562 1   11    nothing               none
+color matrix and gamma, per eye  646   1,114 3   18    nothing               none
+panel control, per eye           1,288 795   0   0     nothing               none
+transmitter, right eye           112   130   0   0     nothing               none
+register bus                     3,218 4,137 0   0     four registers per    LUT 6.3%, FF 7.7%
+                                                       eye
+================================ ===== ===== === ===== ===================== ======================
 
-In the row setup, w and w' are the micro-op widths of the release and the
-upgrade (w' = w + 3 with register numbers of 7 bits), ROM(n x w) is the LUT
-count of the program as a table, c is the LUT count of one input of one
-bit of the release's operand multiplexers, 22 LUTs detect the overflow of
-the 16-bit saturation and 16 select its result, and 80 LUTs select the
-granted eye's new parameters. The 2 x 8 x 16 record flops appear although
-the record already carries the spare fields, because the release drives
-them with zero and synthesis removes them. The lanes and the strip reader
-see the record at their ports in their out-of-context runs, so their
-offset logic is counted in the release sizes. In the full netlist the zero
-spare values let synthesis remove that logic as well, so the full design
-grows by it with the upgrade while no unit's out-of-context size changes.
+The left transmitter (tx_path without the crossing) is 51 flops and no LUT.
+
+The receivers, the strip buffers with their readers and filters, the
+reprojection lanes, the color stages, the panel control and the
+transmitters add nothing. Every plane already has its own position, rows,
+columns, fractions and flags, and every lane already holds the four offset
+accumulators with their rounding, saturation and 21-bit adders. The lanes
+see the spare values at their ports in their out-of-context runs, so this
+logic is part of their release sizes. In the full netlist the zero spare
+values let synthesis remove it, so the full design grows by it with the
+upgrade although no unit's out-of-context size changes.
+
+No unit adds an EBR or a multiplier. The row setup's one EBR holds its
+program, and the 152 micro-ops of the upgrade, 33 bits wide, still fit its
+512 words of 36 bits. The arithmetic runs on the release's four multipliers.
+
+Register bus growth
+^^^^^^^^^^^^^^^^^^^
+
+Each eye gets LENS_CX and LENS_CY (u12.12) and RED_SCALE and BLUE_SCALE (16
+bits) as frame parameters. Each has its register and an active copy taken
+at frame start, and reads back at one of four new addresses per eye.
+
+.. code-block:: text
+
+   FF   = 2 eyes x 2 copies x (24 + 24 + 16 + 16)        = 320     7.7% of 4,137
+   LUT  = 160 read inputs + 8 write decodes x 4         ~ 190     5.9% of 3,218
+
+The estimate counts one LUT for each new input of the read multiplexers and
+four for each address decode. The active copies load on the frame-start
+enable and need no LUT. A sketch
+of the register bus with these registers added packed to 3,422 LUT4 and
+4,457 flip-flops, 204 (6.3%) and 320 (7.7%) above the release, and met 96
+MHz with 4.94 ns of slack.
+
+Row setup growth
+^^^^^^^^^^^^^^^^
+
+The row setup adds the 83 program steps, a copy of the granted eye's four
+new parameters, eleven operand inputs (LENS_CX, LENS_CY, RED_SCALE and
+BLUE_SCALE and the constants 188 x 2^12, 1092 x 2^12, 2^20 and 2^31 on the
+first input, KN, KF and KS on the second), the shifts by 22 and 32 on the
+result and the 16-bit saturation. Register numbers grow to 7 bits and the
+shift field to 6 bits, and two flags mark a saturated result and the last
+step of the record.
+
+.. code-block:: text
+
+   FF   = 80 (parameter copy) + 1 (step counter of 8 bits)
+          + 6 (micro-op register) + 4 x 4 (four pipeline stages)     = 103     3.4% of 3,016
+   LUT  = 80 (parameter select) + (120 + 10 + 42) / 2 (operand inputs)
+          + 72 / 2 (shifts) + 22 + 16 (saturation)                 ~ 240     7.1% of 3,383
+
+In the LUT formula, LENS_CX and LENS_CY give 24 multiplexer inputs each
+and the sign-extended scales 36 each (120), the constants' one bits give 10
+inputs on the first side and 42 on the second, and each input costs about
+half a LUT, as in the release's operand multiplexers. The program adds no
+LUT because it sits in the EBR. If the two record registers held the spare
+fields as well, they would add 2 x 8 x 16 = 256 flip-flops, 359 in all
+(11.9%), over the tenth.
+
+The LUT estimate was checked by synthesizing and placing sketches of the
+upgrade's row setup. A sketch has the upgrade's micro-op format, its 152
+steps with the register allocation above, the new operand inputs, shifts,
+saturation and parameter copy, but its arithmetic was not checked against
+the model. All runs are out of context at 96 MHz:
+
+============================================== ===== ===== ========== ======== =======
+Row setup                                      LUT4  FF    Achieved   LUT      FF
+                                                                      growth   growth
+============================================== ===== ===== ========== ======== =======
+release                                        3,383 3,016 145.16 MHz
+sketch, spare values from the result registers 3,809 3,112 138.93 MHz 12.6%    3.2%
+same, new register numbers after W0            3,782 3,113 132.89 MHz 11.8%    3.2%
+sketch, spare values registered again          3,789 3,368 128.83 MHz 12.0%    11.7%
+same, saturation by comparison after the shift 3,664 3,368 88.67 MHz  8.3%     11.7%
+============================================== ===== ===== ========== ======== =======
+
+The row setup is therefore not shown to stay within a tenth in LUTs. The
+formula gives 7.1%, but every sketch that meets 96 MHz grows by 11.8% to
+12.6%. The saturation must read the overflow from bits 65 to 47 of the sum,
+because a comparison after the shift multiplexer missed 96 MHz. Leaving
+parts out of the first sketch saved 176 LUT4 for the saturation, 279 for
+the operand inputs with the parameter copy and 88 for the two shifts, before
+packing (these savings overlap). The row setup must therefore be reduced
+before the upgrade is built. Bounding RED_SCALE and BLUE_SCALE so that no spare value can leave 16 bits
+would remove the saturation, and scaling the intermediate values so that
+the release's shifts serve would remove the two new shifts. Both change the
+model's chroma_row_setup.

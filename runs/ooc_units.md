@@ -1,42 +1,117 @@
 # Out-of-context unit timing
 
 Each unit was synthesized alone (yosys read_slang, synth_ecp5 -nowidelut) and
-placed and routed alone with nextpnr-ecp5 --out-of-context, the static placer
-and seed 1, at a third above its clock: 96 MHz for pix_clk units and 93 MHz
-for the receiver. The RTL is that of commit 6610ebf. Command, one per unit:
+placed and routed alone with nextpnr-ecp5 --out-of-context, the analytical
+placer and seed 1, at a third above its clock: 96 MHz for pix_clk units and
+93 MHz for the receiver. The RTL is that of commit 6d8a9da, run from a clean
+export of the commit. Four units ran at a time, each with the command below
+and its own name, clock and files:
 
 ```
-make ooc UNIT=strip_eye FREQ=96 FILES="rtl/common/bridge_pkg.sv rtl/strip/strip_eye.sv"
+make ooc OOC_DIR=build/ooc-record/head UNIT=rx_link FREQ=93 FILES="rtl/common/bridge_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_receive.sv rtl/rx/rx_align.sv rtl/rx/rx_deskew.sv rtl/rx/rx_eye_search.sv rtl/rx/rx_link.sv"
+make ooc OOC_DIR=build/ooc-record/head/crossing UNIT=tx_path FREQ=96 PARAMS="CROSSING=1" FILES="rtl/common/bridge_pkg.sv rtl/common/sync_bits.sv rtl/panel/tx_path.sv"
 ```
 
-The file lists are the unit's own files and the shared primitives it uses.
-The timing summary is flow/timing_summary.py's, which fails on a missing
-report section. LUT4 counts are nextpnr's after packing, carry cells
-included.
+| Unit | Files after rtl/common/bridge_pkg.sv |
+|---|---|
+| rx_link | common/sync_bits, common/toggle_receive, rx/rx_align, rx/rx_deskew, rx/rx_eye_search, rx/rx_link |
+| strip_eye | strip/strip_bank, strip/strip_eye |
+| row_setup | warp/row_setup_pkg, warp/focal_reciprocal, warp/row_setup |
+| reproj_lane | warp/split_accumulator, warp/reproj_lane (LANE = 0, the default) |
+| color_gamma_eye | strip/color_gamma_eye |
+| eye_control | common/sync_bits, common/toggle_receive, panel/eye_control |
+| control_regs | common/sync_bits, common/toggle_receive, regs/control_regs |
+| tx_path | common/sync_bits, panel/tx_path, with CROSSING=1 and with the default |
 
-| Unit | Clock | Target | Achieved | Setup slack | LUT4 | FF | EBR | DSP |
-|---|---|---|---|---|---|---|---|---|
-| rx_link | clk | 93 MHz | 118.55 MHz | 2.317 ns | 1,853 | 1,431 | 0 | 0 |
-| strip_eye | clk | 96 MHz | 139.63 MHz | 3.255 ns | 3,598 | 2,503 | 72 | 18 |
-| strip_eye | wr_clk | 96 MHz | 184.74 MHz | 5.004 ns | | | | |
-| row_setup | clk | 96 MHz | 140.81 MHz | 3.315 ns | 3,409 | 3,016 | 1 | 4 |
-| reproj_lane (lane 0) | clk | 96 MHz | 157.65 MHz | 4.074 ns | 661 | 1,077 | 1 | 11 |
-| color_gamma_eye | clk | 96 MHz | 156.74 MHz | 4.037 ns | 646 | 1,114 | 3 | 18 |
-| eye_control | clk | 96 MHz | 112.02 MHz | 1.490 ns | 1,138 | 687 | 0 | 0 |
-| control_regs | clk | 96 MHz | 191.46 MHz | 5.194 ns | 2,686 | 3,723 | 0 | 0 |
-| control_regs | spi_sck | 96 MHz | 207.77 MHz | 5.604 ns | | | | |
+The figures are flow/timing_summary.py's, which fails on a missing report
+section and forms each clock's worst hold slack from the detailed report and
+the SDF. LUT4 counts are nextpnr's after packing, carry cells included.
 
-No hold violation was reported in any run (this nextpnr prints hold only
-when it is violated). Every unit meets its target with at least 1.5 ns of
-setup slack.
+| Unit | Clock | Target | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP |
+|---|---|---|---|---|---|---|---|---|---|
+| rx_link | clk | 93 MHz | 100.60 MHz | 0.812 ns | 0.745 ns | 4,009 | 2,941 | 0 | 0 |
+| strip_eye | clk | 96 MHz | 132.59 MHz | 2.875 ns | 0.763 ns | 3,157 | 4,214 | 96 | 18 |
+| strip_eye | wr_clk | 96 MHz | 268.24 MHz | 6.689 ns | 0.418 ns | | | | |
+| row_setup | clk | 96 MHz | 145.16 MHz | 3.528 ns | 0.811 ns | 3,383 | 3,016 | 1 | 4 |
+| reproj_lane (lane 0) | clk | 96 MHz | 156.84 MHz | 4.041 ns | 0.870 ns | 1,099 | 1,562 | 1 | 11 |
+| color_gamma_eye | clk | 96 MHz | 171.50 MHz | 4.586 ns | 0.871 ns | 646 | 1,114 | 3 | 18 |
+| eye_control | clk | 96 MHz | 143.82 MHz | 3.464 ns | 0.870 ns | 1,288 | 795 | 0 | 0 |
+| control_regs | clk | 96 MHz | 197.82 MHz | 5.362 ns | 0.748 ns | 3,218 | 4,137 | 0 | 0 |
+| control_regs | spi_sck | 96 MHz | 198.37 MHz | 5.376 ns | 0.870 ns | | | | |
+| tx_path, CROSSING=1 | pix_clk | 96 MHz | 641.03 MHz | 8.857 ns | 0.979 ns | 112 | 130 | 0 | 0 |
+| tx_path, CROSSING=1 | tx_clk | 96 MHz | 262.05 MHz | 6.601 ns | 0.870 ns | | | | |
+| tx_path, default | pix_clk | 96 MHz | not timed | | | 0 | 51 | 0 | 0 |
 
-tx_path was not timed by this command: with no combinational path in its
-pix_clk-only configuration the static placer did not finish, and the run
-was stopped. Its crossing configuration reached 245 MHz on the transmit
-side in a bring-up run outside this record, so tx_path has no reproducible
-out-of-context figure, and the README lists that.
+Every timed unit meets its target, hold included, and no run printed a hold
+violation. nextpnr takes one --freq for every clock of a unit, so the strip's
+write clock, which is the receiver's, was timed at 96 MHz instead of 93.
 
-The unit table's estimates are larger than these counts for the strip
-(6,000 LUTs per eye estimated) and the reprojection lanes (2,800 per lane),
-and the reprojection lanes use 11 DSPs each against 6 estimated, because the
-specified products are 26 by 26 and 26 by 18 bits. Nothing was padded or cut to match the estimates.
+The receiver has the least margin, 0.812 ns. Its critical path runs from the
+eye search state to the clock enable of the aligner's lock flop, 1.84 ns of
+logic and 8.10 ns of routing, so the time goes into the fan-out of the search
+state and not into logic depth. The strip's clk path runs from a plane's
+image row clamp to the window flags, 2.73 ns of logic and 4.82 ns of
+routing.
+
+tx_path in its default configuration was not timed. Its 51 flops take the
+link word from the input ports and drive the output ports with no logic
+between them, so there is no register-to-register path. nextpnr reports
+"No Fmax available; no interior timing paths found in design.", and
+timing_summary.py stops with "no critical path reports after routing", which
+fails the run. Its paths are timed only in the full design. The crossing
+configuration is timed on both clocks.
+
+Against the previous record of this table (commit 6610ebf, static placer),
+the receiver has grown by the eye search, the strip's flops by the
+per-plane reads and the lanes by the per-plane positions and offset
+accumulators. The strip has fewer LUTs because its eight-EBR banks need no
+read multiplexer:
+
+| Unit | LUT4 before | LUT4 now | FF before | FF now | MHz before | MHz now |
+|---|---|---|---|---|---|---|
+| rx_link | 1,853 | 4,009 | 1,431 | 2,941 | 118.55 | 100.60 |
+| strip_eye | 3,598 | 3,157 | 2,503 | 4,214 | 139.63 | 132.59 |
+| row_setup | 3,409 | 3,383 | 3,016 | 3,016 | 140.81 | 145.16 |
+| reproj_lane | 661 | 1,099 | 1,077 | 1,562 | 157.65 | 156.84 |
+| color_gamma_eye | 646 | 646 | 1,114 | 1,114 | 156.74 | 171.50 |
+| eye_control | 1,138 | 1,288 | 687 | 795 | 112.02 | 143.82 |
+| control_regs | 2,686 | 3,218 | 3,723 | 4,137 | 191.46 | 197.82 |
+
+The same commands were also run on commit c858842, before the strip banks
+moved to eight EBRs. Every unit but strip_eye gave the same figures. strip_eye
+then had 3,940 LUT4, 3,802 flops, 72 EBRs and 18 DSPs and reached 110.69 MHz
+on clk (1.382 ns), limited by the 4.26 ns clock-to-output of an unregistered
+EBR read port.
+
+## Upgrade sketches
+
+The specification's growth table (Upgrade headroom) takes the release sizes
+above. The row setup and the register bus are the only units that the
+upgrade changes, and their added logic was checked by synthesizing and
+placing sketches of them with the same command and settings. A sketch is the
+release module with the upgrade's structure added: for the row setup the
+152-step program with the allocation of held values to freed registers,
+7-bit register numbers, the new operand inputs, the shifts by 22 and 32, the
+16-bit saturation and the copy of the granted eye's lens parameters; for the
+register bus four registers per eye with active copies and read-back. The
+sketch whose record takes the spare values from the result registers leaves
+the record's spare flops out, because that wiring needs no logic. The
+sketches' arithmetic was not simulated, and they are not kept in the
+repository.
+
+| Sketch | LUT4 | FF | Achieved | LUT growth | FF growth |
+|---|---|---|---|---|---|
+| row setup, spare values from the result registers | 3,809 | 3,112 | 138.93 MHz | 12.6% | 3.2% |
+| same, new register numbers after W0 | 3,782 | 3,113 | 132.89 MHz | 11.8% | 3.2% |
+| row setup, spare values registered again in the record | 3,789 | 3,368 | 128.83 MHz | 12.0% | 11.7% |
+| same, saturation by comparison after the shift | 3,664 | 3,368 | 88.67 MHz | 8.3% | 11.7% |
+| register bus | 3,422 | 4,457 | 182.48 MHz | 6.3% | 7.7% |
+
+No sketch of the row setup that meets 96 MHz stays within a tenth in LUTs.
+The comparison variant is smaller but misses 96 MHz through a carry chain
+behind the shift multiplexer. Registering the spare values again in both
+record registers adds 256 flops and takes the flops over a tenth too.
+Synthesis alone, with parts left out of the first sketch, gave 176 LUT4 for
+the saturation, 279 for the operand inputs with the parameter copy and 88 for
+the two shifts, and these overlap. The row setup's growth is open until its
+structure is reduced.
