@@ -107,6 +107,56 @@ The last rows come from checking the design itself.
        (+25 ppm), detectors at 25 and 10.6 MHz.
      - specification PLL table; the settings pack, place and pass ecppack
      - passes
+   * - A static blue offset of (0, -2.0) pixels at the upward limit
+       trajectory needs rows v + 17 to v + 47, so only LEAD 49 to 50 is
+       clamp-free and blue clamps at LEAD 51.
+     - serious
+     - The vertical part of every plane offset is limited to 1.25 pixels
+       (horizontal 2 pixels), static, chromatic or their sum, and the
+       register fields saturate to it.
+     - model analysis with offsets of both signs at their limits (run
+       record Model accuracy and strip residency), testbench cases
+       plane_offsets_limit and bottom_rows
+     - passes
+   * - An eye sweep after every receive PLL relock takes 128 host rows, so
+       a host clock that returns after about host row 960 misses row 0 and
+       the eye stays black a whole frame.
+     - serious
+     - Trained taps live in flops that the receiver-domain reset does not
+       clear and are reloaded after relock; a sweep runs only after
+       reset_n, an enable, a request or a host frame without an aligned
+       row.
+     - testbench case clock_return_late (host clock stopped and back
+       at host line 999 with the same skew)
+     - passes
+   * - Idle words are constant on pairs 0 to 6, so a sweep on idle words
+       passes every tap and sets each pair to tap 64, and a pair centred at
+       tap 23 never comes up.
+     - serious
+     - The sweep tests taps on the sync word only and accepts a window
+       only with a failing tap on both sides. The delay range of 1.56 bits
+       holds such a window for about half of all skews, so a pair without
+       one is set half a bit from its one measured edge.
+     - receiver eye-search bench (each pair with its own skew, one between
+       two taps, centres from tap 17.5 to 108.5, an edge-aligned host) and
+       testbench case eye_search_sweep
+     - passes
+   * - With per-plane flags, a cycle that clamps all three planes would
+       add 6 to STRIP_CLAMPS instead of 2.
+     - minor
+     - A lane sample is counted once when any of its planes clamps.
+     - model tests, and the clamp counters checked exactly against the
+       model in the testbench cases beyond_limit and plane_offsets_limit
+     - passes
+   * - The budgets gave 108 multipliers and 163 EBRs while the first
+       full-size netlist used 120 and 155.
+     - minor
+     - The budget carries the measured counts (203 EBRs and 120
+       multipliers after the strip banks moved to 4096 x 4), and the
+       upgrade's tenth is taken against the release's out-of-context sizes.
+     - growth table of the specification (Upgrade headroom), from the
+       out-of-context runs
+     - RESULT15
    * - After rows stop, a row 0 of the next frame is an index out of
        sequence, so the receiver hunts again and the eye relocks a frame
        late.

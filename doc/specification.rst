@@ -1078,9 +1078,11 @@ Upgrade inputs per eye, frame parameters copied at frame start like FOCAL_X:
 ============ ================= ===============================================
 Name         Format            Meaning
 ============ ================= ===============================================
-LCX, LCY     u12.12            lens center on the panel, reset 639.5 and 511.5
-RS, BS       16 bits, 2^-20    red and blue scale, signed, 2561 gives 2 pixels
-                               at the corners of the reset geometry
+LCX, LCY     u12.12            lens center on the panel, reset 639.5 and 511.5,
+                               any value of the field
+RS, BS       14 bits, 2^-20    red and blue scale, signed, -8192 to 8191, 2561
+                               gives 2 pixels at the corners of the reset
+                               geometry
 ============ ================= ===============================================
 
 For row v, with the named results of Row setup, every result below is a
@@ -1100,8 +1102,8 @@ For row v, with the named results of Row setup, every result below is a
    Qy  = (Wc*m11 - Yc*k21) >>> 30
    for i = 1, 2 with U1 = 188, U2 = 1092:
      ai  = (Ui << 12) - LCX                              s12.12
-     Wi  = ((Wc << 20) + k20*ai + k21*b) >>> 22          2^-30 units
-     Pi  = (Wi*Wi) >>> 30
+     Wi  = ((Wc << 20) + k20*ai + k21*b) >>> 24          2^-28 units
+     Pi  = (Wi*Wi) >>> 26                                2^-30 units
      Ri  = 2^31 - Pi
      Ei  = (Pi*Ri) >>> 30
      Si  = ((Ri << 31) - Ri*Ei) >>> 30                   1/W^2, 2^-30 units
@@ -1109,24 +1111,77 @@ For row v, with the named results of Row setup, every result below is a
      NYi = (Py*ai + Qy*b) >>> 24
      GXi = (NXi*Si) >>> 30                               offset for k = 1
      GYi = (NYi*Si) >>> 30
-   AX  = (GX1*KN - GX2*KF) >>> 24                        2^-20 pixel, column 0
-   AY  = (GY1*KN - GY2*KF) >>> 24
-   BX  = (GX2*KS - GX1*KS) >>> 24                        2^-32 pixel per cycle
-   BY  = (GY2*KS - GY1*KS) >>> 24
-   spare[0] = sat16((RS*AX + 2^31) >>> 32)               red x start, 2^-8
-   spare[1] = sat16((RS*AY + 2^31) >>> 32)               red y start
-   spare[2] = sat16((BS*AX + 2^31) >>> 32)               blue x start
-   spare[3] = sat16((BS*AY + 2^31) >>> 32)               blue y start
-   spare[4] = sat16((RS*BX + 2^31) >>> 32)               red x step, 2^-20
-   spare[5] = sat16((RS*BY + 2^31) >>> 32)               red y step
-   spare[6] = sat16((BS*BX + 2^31) >>> 32)               blue x step
-   spare[7] = sat16((BS*BY + 2^31) >>> 32)               blue y step
+   AX  = (GX1*KN - GX2*KF) >>> 26                        2^-18 pixel, column 0
+   AY  = (GY1*KN - GY2*KF) >>> 26
+   BX  = (GX2*KS - GX1*KS) >>> 26                        2^-30 pixel per cycle
+   BY  = (GY2*KS - GY1*KS) >>> 26
+   spare[0] = (RS*AX + 2^29) >>> 30                      red x start, 2^-8
+   spare[1] = (RS*AY + 2^29) >>> 30                      red y start
+   spare[2] = (BS*AX + 2^29) >>> 30                      blue x start
+   spare[3] = (BS*AY + 2^29) >>> 30                      blue y start
+   spare[4] = (RS*BX + 2^29) >>> 30                      red x step, 2^-20
+   spare[5] = (RS*BY + 2^29) >>> 30                      red y step
+   spare[6] = (BS*BX + 2^29) >>> 30                      blue x step
+   spare[7] = (BS*BY + 2^29) >>> 30                      blue y step
 
 KS = 152034241 (2^37 / 904), KN = 20266283 (2^24 * 1092 / 904) and
-KF = 3489067 (2^24 * 188 / 904), each rounded to the nearest integer.
-sat16 clamps to -32768 .. 32767. The lanes then accumulate and add the
-offsets as Reprojection states, unchanged. The model's function
-chroma_row_setup is the bit-exact reference.
+KF = 3489067 (2^24 * 188 / 904), each rounded to the nearest integer. Every
+shift is one that the release program already uses, because W1 and W2 are
+kept in 2^-28 and the line's start and step for a unit scale in 2^-18 and
+2^-30. Their rounding is far below the last bit of a spare value, and the
+figures of Position error budget are unchanged by it. Each spare field
+takes bits 15:0 of its result, with no saturation, because no spare value
+can leave 16 bits (Scale range below). The lanes then accumulate and add
+the offsets as Reprojection states, unchanged. The model's function chroma_row_setup is the bit-exact
+reference, and it counts any spare value that leaves 16 bits.
+
+Scale range
+~~~~~~~~~~~
+
+For a unit scale the offset at panel position p is J(p) (p - c), where c is
+the lens center and J the derivative of the reprojection at p, which is
+exact apart from taking W' as W. The source and the panel share their focal
+lengths, so J is the identity when the row has not turned. Within the
+coverage limits the row turns by at most 0.68 degree from the render pose
+(94.3 degrees/s over 7.17 ms), which changes W by less than 2% across the
+panel. The start is the offset at column 0 and the step is twice its
+slope along the row, so for a scale s in 2^-20:
+
+.. code-block:: text
+
+   start = s * J * (0 - LCX, v - LCY) / 4096              2^-8 pixel
+   step  = 2 * s * (J + dJ/du * (p - c))                  2^-20 pixel per cycle
+
+Taking 1.04 for the largest element of J together with its slope term (2%
+for 1/W and as much again for its change along the row), a scale of at
+most 8192 in size and a lens center on the panel keep the start below
+2 x 1279 x 1.04 = 2,660 and the step below 2 x 8192 x 1.04 = 17,040. A
+lens center anywhere in its 24-bit field takes the start to about
+2 x 4096 and adds to the slope the change of J along the row times the
+distance to the center. The model's unit tests sweep every row of the 48
+trajectories of Strip residency with both scales at -8192 and at 8191 and
+the lens center at the reset position, at the four panel corners and at
+the corners of the field:
+
+============================= =========== =========== ============ =======
+Spare value                   Panel,      Sweep,      Sweep, all   16-bit
+                              derived     panel       centers      limit
+============================= =========== =========== ============ =======
+start, 2^-8 pixel             2,660       2,637       8,493        32,767
+step, 2^-20 pixel per cycle   17,040      16,994      19,002       32,767
+============================= =========== =========== ============ =======
+
+No spare value leaves 16 bits, the step keeping a factor of 1.72. RS and BS
+are therefore 14-bit fields, which holds them to -8192 to 8191 without a
+clamp, and LCX and LCY may take any value. The range is 3.2 times the scale
+that gives 2 pixels at the corners about the reset lens center, and the
+lanes saturate every offset to 2 by 1.25 pixels in any case. The lanes'
+28-bit accumulators cannot wrap either, because the largest start and 640
+of the largest steps reach 8,493 x 2^12 + 640 x 19,002 = 4.7 x 10^7, below
+2^27. Beyond coverage a step can leave 16 bits and wrap (a row turned 17
+degrees from the render pose does at the largest scales), and its offset is
+then wrong but still saturated by the lanes, while the samples of such a
+row are already clamped and counted.
 
 The arithmetic takes 81 steps of the shared 36x36 multiply-accumulate per
 row and eye: 59 products of data, 14 steps that form differences as
@@ -1164,15 +1219,18 @@ Unit                             LUT4  FF    EBR Mult. Added                 Gro
 ================================ ===== ===== === ===== ===================== ======================
 host link receiver, per eye      4,009 2,941 0   0     nothing               none
 strip buffer and filter, per eye 3,157 4,214 96  18    nothing               none
-row setup, shared                3,383 3,016 1   4     lens parameters,      LUT 7.1% derived and
-                                                       operands, shifts,     11.8% to 12.6% in
-                                                       saturation            sketches, FF 3.4%
+row setup, shared                3,383 3,016 1   4     lens parameters,      LUT 4.8% derived,
+                                                       operands              6.6% to 8.8% on
+                                                                             sketches, FF 3.0%
+                                                                             derived, 2.9% to
+                                                                             3.0% on sketches
 reprojection lane                1,099 1,562 1   11    nothing               none
 color matrix and gamma, per eye  646   1,114 3   18    nothing               none
 panel control, per eye           1,288 795   0   0     nothing               none
 transmitter, right eye           112   130   0   0     nothing               none
-register bus                     3,218 4,137 0   0     four registers per    LUT 6.3%, FF 7.7%
-                                                       eye
+register bus                     3,218 4,137 0   0     four registers per    LUT 5.7% derived and
+                                                       eye                   6.3% on a sketch,
+                                                                             FF 7.3% derived
 ================================ ===== ===== === ===== ===================== ======================
 
 The left transmitter (tx_path without the crossing) is 51 flops and no LUT.
@@ -1188,79 +1246,87 @@ values let synthesis remove it, so the full design grows by it with the
 upgrade although no unit's out-of-context size changes.
 
 No unit adds an EBR or a multiplier. The row setup's one EBR holds its
-program, and the 152 micro-ops of the upgrade, 33 bits wide, still fit its
+program, and the 152 micro-ops of the upgrade, 31 bits wide, still fit its
 512 words of 36 bits. The arithmetic runs on the release's four multipliers.
 
 Register bus growth
 ^^^^^^^^^^^^^^^^^^^
 
-Each eye gets LENS_CX and LENS_CY (u12.12) and RED_SCALE and BLUE_SCALE (16
-bits) as frame parameters. Each has its register and an active copy taken
-at frame start, and reads back at one of four new addresses per eye.
+Each eye gets LENS_CX and LENS_CY (u12.12) and RED_SCALE and BLUE_SCALE (14
+bits, signed) as frame parameters. Each has its register and an active copy
+taken at frame start, and reads back at one of four new addresses per eye.
 
 .. code-block:: text
 
-   FF   = 2 eyes x 2 copies x (24 + 24 + 16 + 16)        = 320     7.7% of 4,137
-   LUT  = 160 read inputs + 8 write decodes x 4         ~ 190     5.9% of 3,218
+   FF   = 2 eyes x 2 copies x (24 + 24 + 14 + 14)        = 304     7.3% of 4,137
+   LUT  = 152 read inputs + 8 write decodes x 4         ~ 184     5.7% of 3,218
 
 The estimate counts one LUT for each new input of the read multiplexers and
 four for each address decode. The active copies load on the frame-start
-enable and need no LUT. A sketch
-of the register bus with these registers added packed to 3,422 LUT4 and
-4,457 flip-flops, 204 (6.3%) and 320 (7.7%) above the release, and met 96
-MHz with 4.94 ns of slack.
+enable and need no LUT. A sketch of the register bus with these registers
+added at 16 bits for the scales packed to 3,422 LUT4 and 4,457 flip-flops,
+204 (6.3%) and 320 (7.7%) above the release, and met 96 MHz with 4.94 ns of
+slack. The 14-bit scales take 16 of those flip-flops away.
 
 Row setup growth
 ^^^^^^^^^^^^^^^^
 
 The row setup adds the 83 program steps, a copy of the granted eye's four
-new parameters, eleven operand inputs (LENS_CX, LENS_CY, RED_SCALE and
-BLUE_SCALE and the constants 188 x 2^12, 1092 x 2^12, 2^20 and 2^31 on the
-first input, KN, KF and KS on the second), the shifts by 22 and 32 on the
-result and the 16-bit saturation. Register numbers grow to 7 bits and the
-shift field to 6 bits, and two flags mark a saturated result and the last
+new parameters and twelve operand inputs (LENS_CX, LENS_CY, RED_SCALE and
+BLUE_SCALE and the constants 188 x 2^12, 1092 x 2^12, 2^20, 2^29 and 2^31
+on the first input, KN, KF and KS on the second). It adds no shift and no
+saturation. Register numbers grow to 7 bits, and one flag marks the last
 step of the record.
 
 .. code-block:: text
 
-   FF   = 80 (parameter copy) + 1 (step counter of 8 bits)
-          + 6 (micro-op register) + 4 x 4 (four pipeline stages)     = 103     3.4% of 3,016
-   LUT  = 80 (parameter select) + (120 + 10 + 42) / 2 (operand inputs)
-          + 72 / 2 (shifts) + 22 + 16 (saturation)                 ~ 240     7.1% of 3,383
+   FF   = 76 (parameter copy) + 1 (step counter of 8 bits)
+          + 4 (micro-op register) + 4 x 2 (four pipeline stages)     = 89      3.0% of 3,016
+   LUT  = 76 (parameter select) + (120 + 11 + 42) / 2 (operand inputs) ~ 163     4.8% of 3,383
 
 In the LUT formula, LENS_CX and LENS_CY give 24 multiplexer inputs each
-and the sign-extended scales 36 each (120), the constants' one bits give 10
+and the sign-extended scales 36 each (120), the constants' one bits give 11
 inputs on the first side and 42 on the second, and each input costs about
 half a LUT, as in the release's operand multiplexers. The program adds no
 LUT because it sits in the EBR. If the two record registers held the spare
-fields as well, they would add 2 x 8 x 16 = 256 flip-flops, 359 in all
-(11.9%), over the tenth.
+fields as well, they would add 2 x 8 x 16 = 256 flip-flops, 345 in all
+(11.4%), over the tenth.
 
-The LUT estimate was checked by synthesizing and placing sketches of the
-upgrade's row setup. A sketch has the upgrade's micro-op format, its 152
-steps with the register allocation above, the new operand inputs, shifts,
-saturation and parameter copy, but its arithmetic was not checked against
-the model. All runs are out of context at 96 MHz:
+The estimate was checked by synthesizing and placing sketches of the
+upgrade's row setup. A sketch is the release module with the upgrade's
+micro-op format, its 152 steps with the register allocation above, the new
+operand inputs and the parameter copy, and its record takes the spare
+values from the result registers. The sketches size the structure only.
+Their arithmetic was not simulated against the model. All runs are out of
+context at 96 MHz, and the release was run again beside the second series
+with the same figures as its own record:
 
-============================================== ===== ===== ========== ======== =======
-Row setup                                      LUT4  FF    Achieved   LUT      FF
-                                                                      growth   growth
-============================================== ===== ===== ========== ======== =======
-release                                        3,383 3,016 145.16 MHz
-sketch, spare values from the result registers 3,809 3,112 138.93 MHz 12.6%    3.2%
-same, new register numbers after W0            3,782 3,113 132.89 MHz 11.8%    3.2%
-sketch, spare values registered again          3,789 3,368 128.83 MHz 12.0%    11.7%
-same, saturation by comparison after the shift 3,664 3,368 88.67 MHz  8.3%     11.7%
-============================================== ===== ===== ========== ======== =======
+================================================= ===== ===== ========== ======== =======
+Row setup                                         LUT4  FF    Achieved   LUT      FF
+                                                                         growth   growth
+================================================= ===== ===== ========== ======== =======
+release                                           3,383 3,016 145.16 MHz
+with saturation and shifts by 22 and 32
+spare values from the result registers            3,809 3,112 138.93 MHz 12.6%    3.2%
+same, new register numbers after W0               3,782 3,113 132.89 MHz 11.8%    3.2%
+spare values registered again                     3,789 3,368 128.83 MHz 12.0%    11.7%
+same, saturation by comparison after the shift    3,664 3,368 88.67 MHz  8.3%     11.7%
+as specified, release shifts, no saturation
+16-bit scale inputs                               3,607 3,107 135.21 MHz 6.6%     3.0%
+same, new register numbers after W0               3,681 3,103 142.78 MHz 8.8%     2.9%
+14-bit scale inputs                               3,624 3,103 140.85 MHz 7.1%     2.9%
+================================================= ===== ===== ========== ======== =======
 
-The row setup is therefore not shown to stay within a tenth in LUTs. The
-formula gives 7.1%, but every sketch that meets 96 MHz grows by 11.8% to
-12.6%. The saturation must read the overflow from bits 65 to 47 of the sum,
-because a comparison after the shift multiplexer missed 96 MHz. Leaving
-parts out of the first sketch saved 176 LUT4 for the saturation, 279 for
-the operand inputs with the parameter copy and 88 for the two shifts, before
-packing (these savings overlap). The row setup must therefore be reduced
-before the upgrade is built. Bounding RED_SCALE and BLUE_SCALE so that no spare value can leave 16 bits
-would remove the saturation, and scaling the intermediate values so that
-the release's shifts serve would remove the two new shifts. Both change the
-model's chroma_row_setup.
+The first series had the saturation and the shifts by 22 and 32, and every
+sketch of it that met 96 MHz grew by 11.8% to 12.6% in LUTs. With the
+scales held to 14 bits no spare value can leave 16 bits (Scale range), so
+the saturation is gone, and with the rescaled intermediate values the
+release's shifts serve. Every sketch of the second series then stays
+within a tenth, by 8.8% at most in LUTs and 3.0% in flip-flops, and meets
+96 MHz with at least 3.0 ns of slack. The three sketches differ only in
+register numbering and scale width, so their spread of 74 LUT4 is that of
+synthesis and packing. The sketches grow by 60 to 135 LUT4 more than the
+formula counts, which is the widening of the register numbers and of the
+step counter throughout the sequencer. The margin to the tenth is 40 LUT4
+in the worst sketch, so the row setup has little room left for any logic
+that the upgrade's RTL adds beyond this structure.

@@ -254,8 +254,10 @@ struct Result {
   std::vector<Stats> upgrade = std::vector<Stats>(offset_sets.size());
   Stats vertical_two;
   Stats vertical_free;
+  int64_t spare_overflows = 0;
 
   void merge(const Result& other) {
+    spare_overflows += other.spare_overflows;
     for (size_t index = 0; index < offset_sets.size(); ++index) {
       release[index].merge(other.release[index]);
       upgrade[index].merge(other.upgrade[index]);
@@ -282,7 +284,9 @@ void run_trajectory(Result& result, const Trajectory& trajectory, int lead, bool
     const RowSetupDetail detail = row_setup_detail(params, frame.reciprocals, v);
     const RowRecord& record = detail.record;
     RowRecord upgrade_record = record;
-    upgrade_record.spare = chroma_row_setup(detail, params, chroma).spare;
+    const ChromaDetail chroma_detail = chroma_row_setup(detail, params, chroma);
+    upgrade_record.spare = chroma_detail.spare;
+    result.spare_overflows += chroma_detail.overflows;
     const IdealRow row = ideal_row(frame.ideal, v);
 
     for (int k = 0; k < active_cycles; ++k) {
@@ -569,8 +573,10 @@ int main(int argc, char** argv) {
   const Result at_limit = run(trajectories(limit, bases), lead, true, jobs);
   const bool release_pass = report("release at the limits", combined(at_limit.release), lead);
   report_sets(at_limit.release, lead);
-  const bool upgrade_pass = report("upgrade at the limits", combined(at_limit.upgrade), lead);
+  bool upgrade_pass = report("upgrade at the limits", combined(at_limit.upgrade), lead);
   report_sets(at_limit.upgrade, lead);
+  std::printf("  spare values beyond 16 bits %lld\n", static_cast<long long>(at_limit.spare_overflows));
+  upgrade_pass = upgrade_pass && at_limit.spare_overflows == 0;
 
   // offsets beyond the vertical limit
   for (const auto& [name, check] : {std::pair{vertical_two.name, &at_limit.vertical_two},

@@ -194,8 +194,8 @@ ChromaDetail chroma_row_setup(const RowSetupDetail& detail, const EyeFrameParams
   for (int i = 0; i < 2; ++i) {
     out.a[i] = wrap36((wide{chroma_columns[i]} << 12) - lcx);
     const wide a = out.a[i], b = out.b;
-    out.w[i] = wrap36(floor_shift((wc << 20) + k20 * a + k21 * b, 22));
-    out.p[i] = wrap36(floor_shift(wide{out.w[i]} * out.w[i], 30));
+    out.w[i] = wrap36(floor_shift((wc << 20) + k20 * a + k21 * b, 24));
+    out.p[i] = wrap36(floor_shift(wide{out.w[i]} * out.w[i], 26));
     out.r[i] = wrap36(2 * one - out.p[i]);
     out.e[i] = wrap36(floor_shift(wide{out.p[i]} * out.r[i], 30));
     out.s[i] = wrap36(floor_shift(wide{out.r[i]} * (2 * one) - wide{out.r[i]} * out.e[i], 30));
@@ -205,22 +205,25 @@ ChromaDetail chroma_row_setup(const RowSetupDetail& detail, const EyeFrameParams
     out.gy[i] = wrap36(floor_shift(wide{out.ny[i]} * out.s[i], 30));
   }
 
-  // line through the two points: start at column 0 (2^-20), step per cycle (2^-32)
+  // line through the two points: start at column 0 (2^-18), step per cycle (2^-30)
   const int span = chroma_columns[1] - chroma_columns[0];
   const wide step_factor = ((wide{1} << 38) + span) / (2 * span);  // 2^36 / cycles
   const wide near_factor = ((wide{chroma_columns[1]} << 25) + span) / (2 * span);
   const wide far_factor = ((wide{chroma_columns[0]} << 25) + span) / (2 * span);
-  out.start_x = wrap36(floor_shift(wide{out.gx[0]} * near_factor - wide{out.gx[1]} * far_factor, 24));
-  out.start_y = wrap36(floor_shift(wide{out.gy[0]} * near_factor - wide{out.gy[1]} * far_factor, 24));
-  out.step_x = wrap36(floor_shift(wide{out.gx[1]} * step_factor - wide{out.gx[0]} * step_factor, 24));
-  out.step_y = wrap36(floor_shift(wide{out.gy[1]} * step_factor - wide{out.gy[0]} * step_factor, 24));
+  out.start_x = wrap36(floor_shift(wide{out.gx[0]} * near_factor - wide{out.gx[1]} * far_factor, 26));
+  out.start_y = wrap36(floor_shift(wide{out.gy[0]} * near_factor - wide{out.gy[1]} * far_factor, 26));
+  out.step_x = wrap36(floor_shift(wide{out.gx[1]} * step_factor - wide{out.gx[0]} * step_factor, 26));
+  out.step_y = wrap36(floor_shift(wide{out.gy[1]} * step_factor - wide{out.gy[0]} * step_factor, 26));
 
-  // per plane, rounded and saturated to 16 bits
-  auto spare = [](wide product) {
-    const wide value = floor_shift(product + (wide{1} << 31), 32);
-    return static_cast<int32_t>(clamp64(static_cast<int64_t>(value), -32768, 32767));
+  // The record keeps the low 16 bits of each rounded value, as the row setup does. Within the
+  // coverage limits no value leaves 16 bits, and any that does is counted here.
+  auto spare = [&out](wide product) {
+    const int64_t value = static_cast<int64_t>(floor_shift(product + (wide{1} << 29), 30));
+    const int32_t kept = static_cast<int32_t>(wrap(value, 16));
+    out.overflows += kept != value;
+    return kept;
   };
-  const std::array<wide, 2> scales{wrap(chroma.red_scale & 0xFFFF, 16), wrap(chroma.blue_scale & 0xFFFF, 16)};
+  const std::array<wide, 2> scales{wrap(chroma.red_scale & 0x3FFF, 14), wrap(chroma.blue_scale & 0x3FFF, 14)};
   for (int plane = 0; plane < 2; ++plane) {
     out.spare[2 * plane] = spare(scales[plane] * out.start_x);
     out.spare[2 * plane + 1] = spare(scales[plane] * out.start_y);

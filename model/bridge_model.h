@@ -128,7 +128,7 @@ struct Position {
 Position divide(const Accumulators& accumulators, uint32_t source_cx, uint32_t source_cy);
 Position reproject(const RowRecord& record, int lane, int k, uint32_t source_cx, uint32_t source_cy);
 
-// lateral chromatic upgrade: 16-bit scales in 2^-20 about the lens center (u12.12, panel)
+// lateral chromatic upgrade: 14-bit scales in 2^-20 about the lens center (u12.12, panel)
 struct ChromaOptions {
   bool enabled = false;
   int32_t red_scale = 0;
@@ -164,6 +164,7 @@ struct ChromaDetail {
   int64_t step_x = 0;
   int64_t step_y = 0;
   std::array<int32_t, 8> spare{};
+  int overflows = 0;  // spare values that left 16 bits and wrapped
 };
 
 // columns at which the offsets are evaluated, the minimax points of a line

@@ -476,11 +476,13 @@ void test_chroma_row_setup() {
   check(std::abs(moved.spare[0] - std::lround(-512 * scale * 256)) <= 1 &&
             std::abs(moved.spare[1] - std::lround((1023 - 256) * scale * 256)) <= 1 && moved.spare[4] == 5122,
         "identity spare values about a moved lens center");
-  chroma.red_scale = 32767;
-  chroma.blue_scale = 0x18000;
-  const ChromaDetail large = chroma_row_setup(row_setup_detail(params, reciprocals, 0), params, chroma);
-  check(large.spare[4] == 32767 && large.spare[6] == -32768, "steps saturate at 16 bits, scales taken at 16 bits");
+  chroma.red_scale = 0x4005;
+  chroma.blue_scale = 0x3FFF;
+  const ChromaDetail narrow = chroma_row_setup(row_setup_detail(params, reciprocals, 0), params, chroma);
+  check(narrow.spare[4] == 10 && narrow.spare[6] == -2, "scales taken at 14 bits");
+  chroma.red_scale = 2561;
   chroma.blue_scale = -2561;
+  check(top.overflows == 0 && moved.overflows == 0, "no overflow at the 2-pixel scale");
 
   // rotated: the lanes' offsets against the exact scaled and reprojected position
   params = rotated_params();
@@ -520,6 +522,95 @@ void test_chroma_row_setup() {
   check(with.pixels == without.pixels && with.flags == without.flags, "upgrade with zero scales equals the release");
 }
 
+// the limit trajectories of the residency analysis
+constexpr double line_time = 704.0 / 69.696e6;
+
+QuatD turn(double pitch, double yaw, double roll, double seconds) {
+  const double pi = 3.14159265358979323846;
+  const double x = pitch * pi / 180, y = yaw * pi / 180, z = roll * pi / 180;
+  const double speed = std::sqrt(x * x + y * y + z * z);
+  const double half = speed * seconds / 2;
+  const double s = std::sin(half) / speed;
+  return {std::cos(half), x * s, y * s, z * s};
+}
+
+std::vector<EyeFrameParams> limit_frames(double scale_rates) {
+  std::vector<EyeFrameParams> out;
+  for (const QuatD& base : {QuatD(), axis_angle(0.3, -0.8, 0.5, 0.7)})
+    for (int signs = 0; signs < 8; ++signs)
+      for (double error : {-2e-3, 0.0, 2e-3}) {
+        const double pitch = (signs & 1 ? -40 : 40) * scale_rates;
+        const double yaw = (signs & 2 ? -80 : 80) * scale_rates;
+        const double roll = (signs & 4 ? -30 : 30) * scale_rates;
+        auto pose = [&](double time) {
+          return multiply(base, turn(pitch, yaw, roll, time - 512 * line_time + error));
+        };
+        EyeFrameParams params;
+        params.start = quantize(pose(0));
+        params.end = quantize(pose(1024 * line_time));
+        params.render = quantize(base);
+        out.push_back(params);
+      }
+  return out;
+}
+
+struct SpareSweep {
+  int64_t overflows = 0;
+  int largest_start = 0;
+  int largest_step = 0;
+};
+
+// every row of every frame, both scale limits on each plane, lens centers at reset and at the
+// corners of the panel and of their fields
+SpareSweep sweep_spare(const std::vector<EyeFrameParams>& frames) {
+  SpareSweep out;
+  const uint32_t right = 1279 << 12, bottom = 1023 << 12, field = 0xFFFFFF;
+  const std::array<std::pair<uint32_t, uint32_t>, 9> centers{{{0x27F800, 0x1FF800},
+                                                              {0, 0},
+                                                              {right, 0},
+                                                              {0, bottom},
+                                                              {right, bottom},
+                                                              {field, 0},
+                                                              {0, field},
+                                                              {field, field},
+                                                              {right, field}}};
+  for (const EyeFrameParams& params : frames) {
+    const Reciprocals reciprocals = frame_reciprocals(params.focal_x, params.focal_y);
+    for (const auto& [x, y] : centers)
+      for (int sign : {1, -1}) {
+        ChromaOptions chroma;
+        chroma.enabled = true;
+        chroma.red_scale = sign > 0 ? 8191 : -8192;
+        chroma.blue_scale = sign > 0 ? -8192 : 8191;
+        chroma.lens_cx = x;
+        chroma.lens_cy = y;
+        for (int v = 0; v < 1024; ++v) {
+          const ChromaDetail detail = chroma_row_setup(row_setup_detail(params, reciprocals, v), params, chroma);
+          out.overflows += detail.overflows;
+          for (int index = 0; index < 4; ++index) {
+            out.largest_start = std::max(out.largest_start, std::abs(detail.spare[index]));
+            out.largest_step = std::max(out.largest_step, std::abs(detail.spare[4 + index]));
+          }
+        }
+      }
+  }
+  return out;
+}
+
+void test_spare_range() {
+  const SpareSweep limit = sweep_spare(limit_frames(1.0));
+  std::printf("spare values at the limit rates and scales: largest start %d, largest step %d\n", limit.largest_start,
+              limit.largest_step);
+  check(limit.overflows == 0, "no spare value leaves 16 bits within the coverage limits");
+  check(limit.largest_step > 16384 && limit.largest_start > 8192, "sweep reaches the large spare values");
+
+  // far beyond coverage the steps leave 16 bits, wrap and are counted
+  EyeFrameParams turned;
+  turned.start = turned.end = quantize(axis_angle(0.4, 0.8, 0.3, 0.3));
+  const SpareSweep beyond = sweep_spare({turned});
+  check(beyond.overflows > 0, "a 17 degree turn from the render pose overflows and is counted");
+}
+
 void test_deliberate_mismatch() {
   const SourceFrame frame = pattern_frame(88);
   const EyeFrameParams params;
@@ -548,6 +639,7 @@ int main() {
   test_plane_offsets();
   test_accumulators();
   test_chroma_row_setup();
+  test_spare_range();
   test_deliberate_mismatch();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;

@@ -80,3 +80,22 @@ The analysis returns a non-zero status when a bar at the limits is missed. The r
 The model's unit tests (`tests/model/run.sh`) pass with 106 checks. With the clamp counting changed to add one for every plane instead of one per lane sample, run.sh failed four checks and exited with status 1 (late window clamps every sample, zero offsets give the single-position output and counts, two planes clamped count once per lane sample, red and blue left of the image count one image clamp), and passed again once the model was put back.
 
 The trajectories use a constant angular velocity, so slerp of the frame poses gives the true pose of every row exactly. Measured head motion with angular acceleration was not run, and neither was a lens center away from the panel principal point at full size (the unit tests cover one at the identity pose). The upgrade's row setup is checked against the double-precision reference only through the model. No RTL of it exists.
+
+## Spare values without saturation
+
+The row setup of the upgrade no longer saturates the eight spare values. RED_SCALE and BLUE_SCALE are 14-bit fields (-8192 to 8191 in 2^-20), and within that range no spare value can leave 16 bits (Display bridge specification, Upgrade headroom). The intermediate values were rescaled at the same time, so that the row setup needs only the release's shifts: W1 and W2 are kept in 2^-28 (shift 24, then 26 for their squares), the line's start and step for a unit scale in 2^-18 and 2^-30 (shift 26), and each spare value is (scale x value + 2^29) >>> 30. chroma_row_setup keeps bits 15:0 of every spare value and counts each one that leaves 16 bits, and the analysis now fails when that count is not zero.
+
+The analysis was run again on the changed model (`model/analysis.sh --jobs 3`, 293 s, and once more with `--jobs 2`, 455 s, after the scales were narrowed to 14 bits). Both runs repeat every figure of the first run above, and print one new line:
+
+```
+upgrade at the limits
+  worst position error    0.0587 px (x 0.0327, y 0.0532), bar 0.0625: met
+  offset line, unrounded  0.0179 px from the exact offset
+  lead without clamps     48 to 51
+  spare values beyond 16 bits 0
+bars at the limits: release met, upgrade met
+```
+
+A unit test sweeps every row of the 48 limit trajectories with both scales at -8192 and at 8191 and the lens center at its reset position, at the four panel corners and at the corners of its u12.12 field. It finds no overflow, with the largest start at 8,493 (2^-8 pixel) and the largest step at 19,002 (2^-20 pixel per cycle) against 32,767. With the lens center on the panel the largest values are 2,637 and 16,994. A row turned 17 degrees from the render pose, far beyond coverage, makes steps overflow, and the test checks that they are counted. With the record fields narrowed to 15 bits in a copy of the model, the sweep's check failed as it should (largest step held to 16,384, two checks failed), and the test passes on the model as committed. `tests/model/run.sh` passes with 110 checks.
+
+The sweep covers the limit trajectories and one large turn. Lens centers away from the reset position were not run through the full accuracy analysis, so the 1/16 pixel bar is shown for the reset lens center only.
