@@ -336,26 +336,48 @@ Interface timing budgets
 ------------------------
 
 Figures marked (assumed) are not given by this design and must be
-confirmed against the board and the connected devices. The internal delays
-are the routed figures of run 4 in the run record Full place and route.
+confirmed against the board and the connected devices. The routed figures
+are nextpnr's worst arrival times on the committed seed of the full design
+(run record Strip residency against the routed design), from the launching
+clock edge or the pad buffer to the last cell inside the device. The tool
+times the fabric up to the gearing cells and the pad buffers, but not the
+pads, the input delays, the gearing or the clock networks, so those are
+device figures.
 
-Host link input, per data pair, at 487.87 Mb/s (bit time 2.050 ns):
+Host link input, per data pair, at 487.87 Mb/s (bit time 2.050 ns). The eye
+search sets every pair on its own eye, so the static skew of a pair against
+the forwarded clock is trained out whatever its size. Whole bits of skew
+are taken by the word alignment. What is left in the bit is the sampling
+window, the jitter, the drift after the sweep and the placement error:
 
-============================================== ============
-Item                                           Budget
-============================================== ============
-host serializer skew, pair to pair (assumed)   +/- 0.25 ns
-board skew between pairs (assumed)             +/- 0.05 ns
-receive PLL jitter and phase error (assumed)   0.15 ns
-input delay step, half of 25 ps                0.013 ns
-IDDR71B sampling window (assumed)              0.50 ns
-total                                          1.26 ns
-margin left in the bit time                    0.79 ns
-============================================== ============
+==================================================== ==============
+Item                                                 Budget
+==================================================== ==============
+host serializer skew, pair to pair (assumed)         trained out
+board skew between pairs (assumed)                   trained out
+IDDR71B sampling window (assumed)                    0.50 ns
+receive PLL jitter and phase error (assumed)         0.15 ns
+skew drift after the sweep, pair to pair (assumed)   +/- 0.10 ns
+placement of a found pair, half a tap                +/- 0.013 ns
+placement from one edge, one tap (assumed symmetric) +/- 0.025 ns
+total, pair set from one edge                        0.90 ns
+margin left in the bit time                          1.15 ns
+IDDR71B word to first flop, routed (rx_l, rx_r)      1.91, 2.51 ns
+==================================================== ==============
 
-The input delay of each pair (DESKEW) places the sampling edge in the
-middle of that pair's eye, so the pair-to-pair skew is removed down to the
-tap step where the taps are trained on the board.
+The delay range is 127 steps of 25 ps, 3.175 ns or 1.55 bits, so a bit
+edge of every pair lies inside it at any phase. With a failing band of one
+tap at each edge and a bit of 82 taps, a pair whose edge lies at taps 0 to
+45 has a whole eye inside the range and is found. A pair whose edge lies at
+taps 46 to 81 has passing runs of at least 46 taps on both sides of it, so
+it is set half a bit from that edge by the rule of the Display bridge
+specification, section Receiver, Pairs without a window. Both runs stay at
+16 taps or more for a failing band up to 58 taps wide, so every phase is
+covered by one of the two rules. The placement from one edge takes half of
+the mean period of the found pairs, rounded to a tap, and is off by the
+asymmetry of the failing band. The word path into the fabric is timed by
+the receiver clock constraint, which it meets with 5.46 ns of slack on the
+slower eye.
 
 Panel link output, per pair, at 498.97 Mb/s (bit time 2.004 ns):
 
@@ -368,25 +390,50 @@ transmit PLL cascade jitter (assumed)          0.20 ns
 panel receiver skew margin needed (assumed)    0.40 ns
 total                                          1.10 ns
 margin left in the bit time                    0.90 ns
+last flop to ODDR71B, routed (tx_l, tx_r)      2.04, 3.01 ns
 ============================================== ============
 
+The words reach the ODDR71B cells on pix_clk, within its constraint with
+3.70 ns of slack. The phase of pix_clk against the bank 6 edge clock at the
+left ODDR71B cells is not in the tool's model (specification, Clock domains
+and reset).
+
 SPI at 25 MHz (period 40 ns). MOSI and spi_cs_n are sampled on the rising
-edge of spi_sck and MISO is launched on the falling edge:
+edge of spi_sck and MISO is launched on the falling edge, so each direction
+has the half period of 20 ns:
 
 ======================================================== ============
 Item                                                     Budget
 ======================================================== ============
-MISO: falling spi_sck to MISO at the pin, routed         4.05 ns plus
-                                                         buffers
+MISO: falling spi_sck to the spi_miso pad buffer, routed 3.66 ns
 input and output buffers and clock input (assumed)       6.0 ns
 board delay both ways (assumed)                          2.0 ns
 controller setup time (assumed)                          5.0 ns
-total against the half period of 20 ns                   17.05 ns
-MOSI: pin to first flop, routed                          6.46 ns
-MOSI setup window needed from the controller (assumed)   8.0 ns
+MISO total against the half period                       16.66 ns
+MOSI: spi_mosi pad buffer to first flop, routed          3.15 ns
+spi_cs_n pad buffer to the spi_sck flops, routed         3.28 ns
+input buffer less the spi_sck clock input (assumed)      1.0 ns
+setup needed at the pins, worst of the two               4.28 ns
+controller clock-to-out and board delay (assumed)        6.0 ns
+MOSI setup given in the half period                      14.0 ns
 ======================================================== ============
 
-At 25 MHz the MISO path leaves 2.95 ns of the half period, so a controller
-with more than 7.95 ns of setup time must read MISO at a lower clock.
-osc_clk, reset_n and the sideband outputs have no timing relation to
-another device beyond their synchronizers.
+At 25 MHz the MISO path leaves 3.34 ns of the half period, so a controller
+with more than 8.34 ns of setup time must read MISO at a lower clock. MOSI
+has 9.72 ns to spare.
+
+The sideband outputs are launched on pix_clk:
+
+================================= ======================================
+Output                            Flop to pad buffer, routed
+================================= ======================================
+host_vsync_l, host_vsync_r        2.88, 1.39 ns
+led[3:0]                          2.10 to 4.32 ns
+panel_l_reset_n, panel_r_reset_n  4.76, 4.99 ns
+================================= ======================================
+
+host_vsync follows the panel's VS at line resolution, and the leds and the
+panel resets are levels, so no device samples them against a clock. With
+an output buffer and board delay of 6 ns (assumed) every one is settled
+within one pix_clk cycle of its flop. osc_clk and reset_n have no timing
+relation to another device beyond their synchronizers.

@@ -5,11 +5,18 @@ set -uo pipefail
 export LC_ALL=C
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/release/gate
+cd "$root"
+out=${OUT:-build/release/gate}
+[[ $out == /* ]] || out=$root/$out
 case_name=${CASE:-nominal_drift}
 limit=${CASE_TIMEOUT:-1200}
-cd "$root"
 mkdir -p "$out"
+
+# MEASURE=1 binds the residency probes into the netlist and runs the case
+# alone. NETLIST names a synthesized JSON netlist to use instead of a fresh
+# synthesis, so that the figures belong to the netlist that was routed.
+measure=${MEASURE:-0}
+netlist_json=${NETLIST:-}
 
 for tool in yosys yosys-config verilator make timeout; do
   command -v $tool > /dev/null || { echo "FAIL: $tool not found"; exit 1; }
@@ -47,8 +54,22 @@ design=$(ls rtl/*/*.sv | grep -v '_pkg\.sv$')
 # synthesis, as in the synth target of the top-level Makefile, skipped while
 # its inputs and the tool are unchanged
 stamp=$({ sha256sum $packages $design "$library/cells_bb.v"; yosys -V; } | sha256sum | cut -d' ' -f1)
+if [[ -n $netlist_json ]]; then
+  [[ -f $netlist_json ]] || { echo "FAIL: $netlist_json not found"; exit 1; }
+  stamp=$({ sha256sum "$netlist_json"; yosys -V; } | sha256sum | cut -d' ' -f1)
+fi
 if [[ -f $out/bridge_top_netlist.v && -f $out/netlist.sha256 && $(cat "$out/netlist.sha256") == "$stamp" ]]; then
   echo "netlist up to date"
+elif [[ -n $netlist_json ]]; then
+  rm -f "$out/netlist.sha256"
+  if ! yosys -q -l "$out/convert.log" -p "read_json $netlist_json; write_verilog -noattr $out/bridge_top_netlist.v" \
+      > /dev/null 2>&1; then
+    tail -5 "$out/convert.log"
+    echo "FAIL: netlist conversion"
+    exit 1
+  fi
+  echo "$stamp" > "$out/netlist.sha256"
+  echo "netlist from $netlist_json"
 else
   rm -f "$out/netlist.sha256"
   start=$(date +%s)
@@ -70,6 +91,9 @@ fi
 start=$(date +%s)
 netlist_sources="$(echo "$root"/tb/gate/cells/*.sv) $out/bridge_top_netlist.v $(echo "$root"/sim/cells/*.sv) \
   $library/cells_sim.v $root/tb/gate/gate_probes.sv"
+if [[ $measure == 1 ]]; then
+  netlist_sources="$netlist_sources $root/tb/gate/measure.sv $root/tb/gate/measure_gate.sv"
+fi
 if ! make -C tb/top BUILD="$out" JOBS="${JOBS:-3}" RTL_SOURCES="$netlist_sources" \
     VERILATOR="verilator -Wno-MODDUP +incdir+$library +define+PROBE_LEFT=dut.left_probe +define+PROBE_RIGHT=dut.right_probe" \
     all > "$out/build.log" 2>&1; then
@@ -78,6 +102,15 @@ if ! make -C tb/top BUILD="$out" JOBS="${JOBS:-3}" RTL_SOURCES="$netlist_sources
   exit 1
 fi
 echo "netlist testbench build $(( $(date +%s) - start )) s"
+
+if [[ $measure == 1 ]]; then
+  rm -rf "$out/cases"
+  mkdir -p "$out/cases"
+  cp "tests/cases/$case_name.case" "$out/cases/"
+  printf '%s pass\n' "$case_name" > "$out/cases/measure.list"
+  JOBS=1 CASE_TIMEOUT=$limit tb/top/run_cases.sh "$out/bridge/tb_bridge" "$out/cases/measure.list" "$out/logs" || exit 1
+  exec python3 flow/residency_check.py "$out/logs/$case_name.log"
+fi
 
 # The case runs beside the planted pixel error of the CI list, which must fail
 # as planted on the netlist too. The case runner looks for case files beside

@@ -1,0 +1,170 @@
+# Strip residency against the routed design
+
+The strip residency and the row protocol rest on a few cycle counts: the
+last strip read of an output row after its snapshot of n, the earliest
+write into the slot of row n - 34, the delay from the last write of a row
+to the count that shows it, and the lock band of n. They were measured on
+the netlist that the committed flow places and routes (build/flow/bridge_top.json,
+synthesized from the RTL of commit 1137729, which is also the RTL of commit
+c68a980), and the crossing and port delays were taken from the routed run of
+the committed seed on the same netlist.
+
+## Method
+
+`tb/gate/run.sh` has a measurement mode. With `MEASURE=1` it binds the
+probe module of `tb/gate/measure.sv` into the netlist (`measure_gate.sv`),
+runs one case alone and judges the log with `flow/residency_check.py`.
+`NETLIST` names a synthesized JSON netlist to convert instead of a fresh
+synthesis, and `OUT` the build folder:
+
+```
+MEASURE=1 NETLIST=build/flow/bridge_top.json OUT=build/residency/gate JOBS=2 tb/gate/run.sh
+```
+
+The probes read the netlist's own flops, which keep their hierarchical
+names: `control.row_load`, `row_index`, `row_n`, `frame_c0`, `state`,
+`rows_done` and the synchronizer output `control.count_gray` of each eye,
+`receiver.row_count_gray`, `strip.valid[6]` (the cycle in which the bank
+read addresses are valid) and each bank's `write_pending` and
+`write_address` (the registered write port). Every signal is sampled on
+the falling clock edge. A write lands on the rx edge that ends a
+`write_pending` cycle and a read on the pix_clk edge that ends a
+`valid[6]` cycle. The same module is bound into the RTL build with
+`measure_rtl.sv`. The case is nominal_drift: both eyes locked over eight
+short frames (24 active rows, LEAD 50, 88 host rows), host clocks drifting
+by 420 +/- 120 and -310 +/- 90 ppm.
+
+The case passes on the RTL. On the netlist every row of both eyes is exact
+(216 per eye), but the case fails with 6 errors, because the testbench
+cannot judge WATCHDOG_TRIPS, SCHEDULE_MISSES and LINK_DOWNS without the
+mailbox and count probes, which tb/gate/gate_probes.sv does not bind. The
+run then stops before the probe's final summary, so the netlist figures
+below come from a second run of the same binary on a copy of the case
+without its `counters` step, which passes. The probe now also prints its
+summary at every frame start.
+
+## Results
+
+Figures are per eye (left, right) where they differ. Cycle counts are in
+pix_clk cycles unless marked rx.
+
+| Figure | Specification | RTL | Netlist |
+|---|---|---|---|
+| snapshot to last strip read | about 660 | 659, every row | 659, every row |
+| snapshot to first read | | 20 | 20 |
+| last EBR write to count register | | 1.00 rx | 1.00 rx |
+| last EBR write to synchronizer output | | 2.02 to 3.02 | 2.02 to 3.02 |
+| count register to snapshot register (rows_done) | | 3.00 to 4.00 | 3.00 to 4.00 |
+| count register to first write of the second row after it | | 736.9 rx | 736.9 rx |
+| snapshot to first write into row n - 34, seen | at least 716 | 800.2, 1064.9 | 804.2, 1064.9 |
+| n - v - LEAD at row starts | -1 to +1 | 0 at every row (215 per eye) | 0 at every row (196, 192) |
+
+The seen overwrite depends on the phase between the host and panel lines,
+which the drift of this case moves by about a third of a line, so the
+worst phase was not reached. It is built from the measured parts instead.
+A snapshot can miss a count change that reached the count register up to
+4.00 cycles before it (one more for a metastable synchronizer bit), and the
+second row after that change writes row n - 34's slot 736.9 rx cycles after
+it. With the host 300 ppm fast and the board 50 ppm slow:
+
+```
+736.9 x 71.2818 x (1 - 50e-6) / (69.696 x (1 + 300e-6)) - (4.00 + 1) = 748.4 cycles
+```
+
+| Worst-phase figure | Specification | Measured | Margin |
+|---|---|---|---|
+| snapshot to first write into row n - 34 | at least 716 | 748.4 | 32.4 |
+| last read after its snapshot | before that write | 659 | 89.4 to the write, 57 to 716 |
+| last EBR write to the first read of the row | at least 7 rx (Clock crossings) | 25.5 rx | 18.5 rx |
+
+The last figure is 1 rx cycle to the count register, the shortest chain
+of 3.00 cycles to the snapshot register, one cycle to the next row start
+and 20 cycles to the row's first read. The checker judges every figure
+on the netlist log (left eye shown, the right eye passes the same checks):
+
+```
+pass  left   snapshot to last read, pix_clk                      659 to 659                about 660, below the earliest overwrite
+pass  left   snapshot to first write into row n - 34, pix_clk    804.24                    >= 716
+pass  left   last read to that write, pix_clk                    145.24                    > 0
+pass  left   worst-phase first write into row n - 34, pix_clk    748.40                    >= 716 and > 659
+pass  left   worst-phase last EBR write to first read, rx        25.54                     >= 7
+pass  left   last EBR write to first read of the row, rx         460.87                    >= 7
+pass  left   last EBR write to synchronized count, pix_clk       2.03                      > 0
+pass  left   n - v - LEAD at row starts                          0:196                     -1 to 1
+PASS: every residency figure within the specification's
+```
+
+## Routed delays
+
+`make pnr-seeds` was running on the same netlist. Seeds 1 (committed), 2
+and 4 finished routing after 56 to 66 minutes and pass flow/timing_summary.py
+and flow/check_crossings.py (pix_clk 96.80, 97.18 and 96.52 MHz, worst hold
+slack 0.596 ns or more). Seed 3 had 21,468 arcs left after 3,216 s when this
+record was written. flow/timing_summary.py on seed 1:
+
+```
+  $glbnet$osc_clk$TRELLIS_IO_IN             25.0019 MHz 199.16 MHz    34.976 ns    0.871 ns
+  $glbnet$pix_clk                           71.2860 MHz  96.80 MHz     3.697 ns    0.596 ns
+  $glbnet$rx_l_clk                          69.7204 MHz 118.99 MHz     5.939 ns    0.600 ns
+  $glbnet$rx_r_clk                          69.7204 MHz 112.57 MHz     5.460 ns    0.596 ns
+  $glbnet$spi_sck$TRELLIS_IO_IN             25.0000 MHz 148.92 MHz    33.285 ns    0.870 ns
+  result: PASS
+```
+
+flow/check_crossings.py passes on seed 1 (worst per clock pair: rx_l to pix
+1.72 ns, rx_r to pix 2.33 ns, pix to rx_l 2.52 ns, spi_sck to pix 9.75 ns).
+`flow/residency_check.py --routed` takes the worst arrival at the first flop
+of every crossing from the detailed timing report, clock-to-out and routing,
+with no setup on the M input:
+
+| Crossing | Bound | Left | Right |
+|---|---|---|---|
+| row_count_gray to count_sync.meta | 14.0 ns | 1.13 ns | 1.32 ns |
+| mailbox quaternion to render_pose | 28.0 ns | 1.72 ns | 1.69 ns |
+| mailbox C0 to frame_c0 | 28.0 ns | 1.18 ns | 2.33 ns |
+| mailbox toggle to mailbox_receive | 14.0 ns | 1.10 ns | 1.13 ns |
+| error toggles, link_up | 14.0 ns | 1.13 to 1.59 ns | 1.13 to 1.37 ns |
+| eye search status copy | 28.0 ns | 1.15 to 1.60 ns | 1.42 to 1.95 ns |
+| rx_enable, HOST_ROWS, DESKEW, override, sweep toggle | 14.3 ns | 1.01 to 2.52 ns | 1.12 to 1.86 ns |
+
+A routed delay of the Gray count over a pix_clk period would add a cycle to
+the chain above, so the 1.13 and 1.32 ns leave the worst-phase figures as
+they are. The port delays of the same report are in the Display bridge
+interface, section Interface timing budgets.
+
+Both checks were shown to fail on bad input: the log check on a copy of
+the RTL log with one row at n - v - LEAD = 2 and the second-row figure
+lowered to 700 rx cycles, and the routed check on a copy of the seed 1
+report with the left Gray count at 14.5 ns (`OVER`, exit 1).
+
+## Figures that disagree with the documents
+
+- The closure record (Routing closure of the full design, Fixes) says that
+  the bank write register leaves at least 7 receiver cycles between the
+  last write of a row and the count that shows it complete. The netlist
+  changes the count register 1 rx cycle after the last write lands, and the
+  synchronizer shows it 2 to 3 cycles later. The protocol is safe because a
+  row is first read at least 25.5 rx cycles after its last write, which is
+  the reading that the specification's Clock crossings table supports.
+- The row protocol derivation (Strip row protocol models, Strip pipeline
+  model) takes a crossing delay of d = 3 cycles. The snapshot copies
+  rows_done, which is two synchronizer flops, the Gray decode and the
+  subtraction behind the count, so a snapshot can miss a count change made
+  up to 4 cycles earlier (5 with metastability), which is d = 5 or 6. The
+  receiver's offsets also differ by one: the second row's first write lands
+  736.9 rx cycles after the count change, not 736. The bound becomes 748.4
+  against the 749.7 derived there, so its conclusion stands.
+
+## Not checked
+
+- The lock band was seen at its centre only (n - v - LEAD = 0 at every row
+  start), so its edges at -1 and +1 were not reached in this case.
+- make gate-smoke fails on the current testbench for the same reason as the
+  first netlist run (6 errors on the three state counters), independent of
+  the measurement mode. Binding the mailbox and count probes in
+  tb/gate/gate_probes.sv needs a netlist build of 32 minutes and was not
+  done in this run.
+- The metastable extra cycle is added by arithmetic. Verilator has no
+  metastability, and the netlist run is zero-delay.
+- Seed 3 had not finished routing, and no bitstream was packed from seed 1
+  in this run. The figures here come from seed 1 alone.
