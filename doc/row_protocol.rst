@@ -142,7 +142,12 @@ word (f = 6) and d = 3 pix_clk cycles, the bound is
 736 x 71.28 / 69.696 - 3 = 749.7, so the last strip read of a row must come
 no later than 749 pix_clk cycles after n is sampled, 29 cycles into the next
 line. Every extra cycle of count latency in the receiver takes one cycle off
-this bound.
+this bound. On the routed netlist the snapshot copies a register behind the
+two synchronizer flops, the Gray decode and the subtraction, so d is 5 (6
+with a metastable bit), the measured offsets give 736.9 receiver cycles,
+and the bound at host +300 ppm and board -50 ppm is 748.4 cycles against a
+measured last read at 659 (run record Strip residency against the routed
+design).
 
 Results
 -------

@@ -940,8 +940,9 @@ From       To       Signals                          Method                     
 ========== ======== ================================ ================================= ===========
 rx         pix      strip samples                    dual-clock EBR; a row is read     none, by
                                                      only after the count shows it     protocol
-                                                     complete, at least 7 rx cycles
-                                                     after its last EBR write
+                                                     complete; the count changes one
+                                                     rx cycle after the row's last
+                                                     EBR write
 rx         pix      row_count_gray (12)              Gray code, two flops (sync_bits)  14.0 ns
 rx         pix      mailbox quaternion and C0 (140)  held from row 0 to the next row   28.0 ns
                                                      0, sampled on the toggle

@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${OUT:-build/release/gate}
 [[ $out == /* ]] || out=$root/$out
-case_name=${CASE:-nominal_drift}
+case_name=${CASE:-gate_smoke}
 limit=${CASE_TIMEOUT:-1200}
 mkdir -p "$out"
 

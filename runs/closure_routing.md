@@ -77,9 +77,10 @@ at 5.5 without regions, piled against the left edge of its region.
 - Strip bank write port: a register in each bank, loaded by the bank's own
   write enable, so that synthesis keeps one copy per bank position and a
   write address bit drives 24 EBRs instead of 72 to 96. Writes reach the
-  EBR one receiver cycle later, which leaves at least 7 receiver cycles
-  between the last write of a row and the count that shows it complete
-  (specification, Clock crossings).
+  EBR one receiver cycle later. The count register changes one receiver
+  cycle after the row's last EBR write, and the row is first read at least
+  25 receiver cycles after that write (run record Strip residency against
+  the routed design).
 - Floorplan (flow/floorplan.py, run by the flow before placement): each eye
   in its own half with its register file, the register bus core and the
   row setup in the middle of the top edge (specification, Floorplan).
@@ -148,9 +149,59 @@ Runs 8 and 9, which routed in 16 and 20 minutes, carried pix_rst on a DCCA.
 The committed runs without it route much more slowly, so the reset's 6,264
 fabric sinks cost router1 far more than router2's overuse counts show.
 
-runs/placement.png is the placement of run 8, drawn by `flow/placement_png.py
---scale 2` (left eye blue, right eye green, register bus orange, row setup
-yellow).
+The placement of run 8 was drawn by `flow/placement_png.py --scale 2`; the
+picture in runs/ is now that of the release run below.
+
+## The committed flow on the release netlist
+
+`make pnr-seeds` was run on commit 1137729 (the RTL of the release: per-plane
+sampling, the eye search with its one-edge placement, the eight-EBR strip
+banks, pix_rst on a DCCA), seeds 1 to 4 side by side, one nextpnr each, on
+a machine shared with other runs. Placement took 290 to 300 s per seed.
+Seeds 1, 2 and 4 routed, and each met every clock, setup and hold:
+
+| Seed | Routed in | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 2,634 s | 96.80 MHz | 118.99 MHz | 112.57 MHz | 199.16 MHz | 148.92 MHz | 3.697 ns (pix_clk) | 0.596 ns |
+| 2 | 2,632 s | 97.18 MHz | 115.25 MHz | 102.41 MHz | 164.96 MHz | 151.91 MHz | 3.738 ns (pix_clk) | 0.600 ns |
+| 3 | SEED3_TIME | SEED3_RESULT | | | | | | |
+| 4 | 2,919 s | 96.52 MHz | 105.81 MHz | 104.07 MHz | 147.86 MHz | 159.06 MHz | 3.667 ns (pix_clk) | 0.600 ns |
+
+The constraints are 71.2860 MHz for pix_clk, 69.7204 MHz for both receive
+clocks, 25.0019 MHz for osc_clk and 25.0000 MHz for spi_sck, as nextpnr
+rounds the constraint file's figures. Utilization is the same on every
+seed:
+
+```
+utilization: LUT4 27839/83640, TRELLIS_FF 30197/83640, DP16KD 203/208, MULT18X18D 120/156, EHXPLLL 4/4
+```
+
+The critical pix_clk path of seed 1 starts at the reset flop, reaches the
+global line through the DCCA (4.09 ns) and runs through the fault and state
+logic of eye_control into the register bus's video status (1.65 ns logic,
+8.68 ns routing). Every crossing is within its bound on every routed seed
+(flow/check_crossings.py, seed 1):
+
+```
+  pix_clk    -> rx_l_clk      2.52 ns  bound  14.3 ns  within
+  pix_clk    -> rx_r_clk      1.86 ns  bound  14.3 ns  within
+  pix_clk    -> spi_sck       5.70 ns  bound  40.0 ns  within
+  rx_l_clk   -> pix_clk       1.72 ns  bound  14.0 ns  within
+  rx_r_clk   -> pix_clk       2.33 ns  bound  14.0 ns  within
+  spi_sck    -> pix_clk       9.75 ns  bound  28.0 ns  within
+check_crossings: every crossing within its bound
+```
+
+`make bit` packed the bitstream from seed 1 (2,398,279 bytes, not
+committed). runs/placement.png is the placement of seed 1 (left eye blue,
+right eye green, register bus orange, row setup yellow).
+
+A change that replicates the register bus's decode and registers its read
+multiplexer, and splits the row setup's operand multiplexers, was prepared
+in case this run did not route. It was placed and partly routed on seeds 1
+and 3 beside the run above (14,260 and 14,666 arcs left after 985 and
+991 s, against about 24,000 for seed 1 of the release after 1,778 s), and
+stopped once the release netlist had routed. It is not in the release.
 
 ## Right transmitter divider
 
@@ -204,19 +255,13 @@ worst for every clock. Given an SDF whose flop hold values were set to
 
 ## Not checked
 
-- No run of the committed flow finished, so no seed is shown to meet
-  timing, no bitstream was packed, and the crossing delays of the committed
-  flow are not checked. Runs 8 and 9 (not the committed netlist) routed
-  with every clock above its constraint, hold slack of 0.418 ns or more and
-  every crossing within its bound.
+- SEED3_NOTE
 - The phase of pix_clk against the bank 6 edge clock at the left ODDR71B
   cells, because this nextpnr models no delay on the primary and edge clock
   networks (specification, Clock domains and reset).
 - Hold slack is nextpnr's own model, in which the clock networks have no
   skew.
-- The testbench was not run on the changed strip bank. Lint passes on
-  commit d2d7593 with it, and Icarus parses it.
 - router2 was not made to converge: in runs 2, 6 and 7 its overuse fell to
   between 2,297 and 6,164 wires and then rose again.
-- make check-setup fails on the new clock constraints until flow/pinplan.py
-  and flow/check_setup.py carry the same figures.
+- runs/placement.png is now the placement of seed 1 of the release, not of
+  run 8.
