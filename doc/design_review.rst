@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and
-again later by reading the plan and the requirements alone. Each row gives
+again later by reading the plan and the requirements alone. Its change for
+per-plane sampling, the eye search and the closure measures was reviewed in
+the same way against the specification as built. Each row gives
 a failing case that the review showed, its severity, the fix, and the test
 or run that covers it, with its result on the commit that the README names.
 The last rows come from checking the design itself.
@@ -105,7 +107,8 @@ The last rows come from checking the design itself.
      - serious
      - Cascade 25 MHz x 31 / 73 = 10.616 MHz, then x 47 / 2 = 249.486 MHz
        (+25 ppm), detectors at 25 and 10.6 MHz.
-     - specification PLL table; the settings pack, place and pass ecppack
+     - specification PLL table; the routed seeds and the bitstream of the
+       release (run record Routing closure of the full design)
      - passes
    * - A static blue offset of (0, -2.0) pixels at the upward limit
        trajectory needs rows v + 17 to v + 47, so only LEAD 49 to 50 is
@@ -156,7 +159,9 @@ The last rows come from checking the design itself.
        upgrade's tenth is taken against the release's out-of-context sizes.
      - growth table of the specification (Upgrade headroom), from the
        out-of-context runs
-     - RESULT15
+     - met: no unit grows by more than
+       a tenth (row setup 6.6% to 8.8% in
+       LUTs on sketches)
    * - After rows stop, a row 0 of the next frame is an index out of
        sequence, so the receiver hunts again and the eye relocks a frame
        late.
