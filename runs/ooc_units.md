@@ -107,11 +107,29 @@ repository.
 | same, saturation by comparison after the shift | 3,664 | 3,368 | 88.67 MHz | 8.3% | 11.7% |
 | register bus | 3,422 | 4,457 | 182.48 MHz | 6.3% | 7.7% |
 
-No sketch of the row setup that meets 96 MHz stays within a tenth in LUTs.
-The comparison variant is smaller but misses 96 MHz through a carry chain
-behind the shift multiplexer. Registering the spare values again in both
-record registers adds 256 flops and takes the flops over a tenth too.
+No sketch of this first series that meets 96 MHz stays within a tenth in
+LUTs. The comparison variant is smaller but misses 96 MHz through a carry
+chain behind the shift multiplexer. Registering the spare values again in
+both record registers adds 256 flops and takes the flops over a tenth too.
 Synthesis alone, with parts left out of the first sketch, gave 176 LUT4 for
 the saturation, 279 for the operand inputs with the parameter copy and 88 for
-the two shifts, and these overlap. The row setup's growth is open until its
-structure is reduced.
+the two shifts, and these overlap.
+
+The upgrade's arithmetic was then changed so that the row setup needs
+neither the saturation nor the shifts by 22 and 32: RED_SCALE and
+BLUE_SCALE are 14-bit fields, in whose range no spare value leaves 16 bits,
+and the line's start and step are kept at scales that the existing shifts
+serve (specification, Upgrade headroom, and run record Model accuracy and
+strip residency, Spare values without saturation). A second series of
+sketches was synthesized and placed with the same command, beside a control
+run of the release row setup:
+
+| Row setup sketch | LUT4 | FF | Achieved | LUT growth | FF growth |
+|---|---|---|---|---|---|
+| release, control run | 3,383 | 3,016 | 145.16 MHz | | |
+| spare values from the result registers, 16-bit scales | 3,607 | 3,107 | 135.21 MHz | 6.6% | 3.0% |
+| same, new register numbers after W0 | 3,681 | 3,103 | 142.78 MHz | 8.8% | 2.9% |
+| 14-bit scales | 3,624 | 3,103 | 140.85 MHz | 7.1% | 2.9% |
+
+Every sketch of the second series meets 96 MHz and stays within a tenth, the
+worst by 40 LUT4. Their arithmetic was not simulated either.
