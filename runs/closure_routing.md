@@ -5,7 +5,8 @@ in the router's own reports, and record the fixes that followed. They were
 made with nextpnr-ecp5 0.11.1 and yosys 0.69 on netlists synthesized by the
 flow's own synthesis command. Runs 1 to 9 use the netlist of commit 405ac82
 with the strip bank changed as stated. Run 10 uses commit d2d7593 (the
-receiver's eye search added) with the committed strip bank of this record.
+receiver's eye search added) with the committed strip bank of this record,
+and the release run at the end uses commit 1137729.
 Each run placed with the analytical placer at seed 1 unless stated. Run 1
 used the nominal clock constraints, the later runs the constraints with
 oscillator tolerance (specification, Clock domains and reset).
@@ -158,13 +159,15 @@ picture in runs/ is now that of the release run below.
 sampling, the eye search with its one-edge placement, the eight-EBR strip
 banks, pix_rst on a DCCA), seeds 1 to 4 side by side, one nextpnr each, on
 a machine shared with other runs. Placement took 290 to 300 s per seed.
-Seeds 1, 2 and 4 routed, and each met every clock, setup and hold:
+Every seed routed and met every clock, setup and hold. Seed 3 took more than
+twice as long in the router, with about 8,000 arcs left for 20 minutes
+before it finished:
 
 | Seed | Routed in | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
 |---|---|---|---|---|---|---|---|---|
 | 1 (committed) | 2,634 s | 96.80 MHz | 118.99 MHz | 112.57 MHz | 199.16 MHz | 148.92 MHz | 3.697 ns (pix_clk) | 0.596 ns |
 | 2 | 2,632 s | 97.18 MHz | 115.25 MHz | 102.41 MHz | 164.96 MHz | 151.91 MHz | 3.738 ns (pix_clk) | 0.600 ns |
-| 3 | SEED3_TIME | SEED3_RESULT | | | | | | |
+| 3 | 5,724 s | 98.63 MHz | 106.12 MHz | 110.11 MHz | 170.77 MHz | 137.68 MHz | 3.889 ns (pix_clk) | 0.499 ns |
 | 4 | 2,919 s | 96.52 MHz | 105.81 MHz | 104.07 MHz | 147.86 MHz | 159.06 MHz | 3.667 ns (pix_clk) | 0.600 ns |
 
 The constraints are 71.2860 MHz for pix_clk, 69.7204 MHz for both receive
@@ -180,7 +183,17 @@ The critical pix_clk path of seed 1 starts at the reset flop, reaches the
 global line through the DCCA (4.09 ns) and runs through the fault and state
 logic of eye_control into the register bus's video status (1.65 ns logic,
 8.68 ns routing). Every crossing is within its bound on every routed seed
-(flow/check_crossings.py, seed 1):
+(flow/check_crossings.py, seed 1), and `make pnr-seeds` closes with:
+
+```
+run                                      result   worst setup slack  worst hold slack
+build/flow/seed1/                        PASS        3.697 ns        0.596 ns
+build/flow/seed2/                        PASS        3.738 ns        0.600 ns
+build/flow/seed3/                        PASS        3.889 ns        0.499 ns
+build/flow/seed4/                        PASS        3.667 ns        0.600 ns
+```
+
+Crossings of seed 1:
 
 ```
   pix_clk    -> rx_l_clk      2.52 ns  bound  14.3 ns  within
@@ -255,7 +268,6 @@ worst for every clock. Given an SDF whose flop hold values were set to
 
 ## Not checked
 
-- SEED3_NOTE
 - The phase of pix_clk against the bank 6 edge clock at the left ODDR71B
   cells, because this nextpnr models no delay on the primary and edge clock
   networks (specification, Clock domains and reset).
@@ -263,5 +275,3 @@ worst for every clock. Given an SDF whose flop hold values were set to
   skew.
 - router2 was not made to converge: in runs 2, 6 and 7 its overuse fell to
   between 2,297 and 6,164 wires and then rose again.
-- runs/placement.png is now the placement of seed 1 of the release, not of
-  run 8.
