@@ -36,3 +36,8 @@ abstractions and what the models leave out are in Strip row protocol models.
 
 Each model runs well under the five-minute limit. The whole target takes
 about 6.5 minutes because of the variants.
+
+`make model` was run again with the release RTL in the tree (the models do
+not depend on it): row_protocol passed with 6,802,392 states in 115 s,
+strip_pipeline with 285,182 states in 5 s, and all nine variants failed as
+intended, in 6 minutes 11 seconds for the whole target on a shared machine.
