@@ -53,21 +53,22 @@ product and may be a link to a cache folder.
 This is release 1.0. The figures below come from the run records in runs/,
 each of which names its commit. The RTL of the release is that of commit
 1137729, and no later commit changes it. The CI figures come from a clean
-clone of commit CI_COMMIT.
+clone of commit 8c0c1d6.
 
 Met:
 
 - CI passes on a clean clone: lint, 110 model unit tests, the setup check,
   26 testbench cases (two of them planted failures that must fail exactly
   as planted), synthesis and packing, and 5 of 5 planted faults caught (3 in
-  the RTL, 1 in the constraints, 1 in the device settings), in CI_TIME.
+  the RTL, 1 in the constraints, 1 in the device settings), in 18 minutes
+  on a machine that was also running the gate-level build.
 - Place and route of the committed flow (analytical placer with the
   floorplan of flow/floorplan.py, router1, no allow-fail or
   allow-unconstrained option, every clock constrained at its fastest with
-  oscillator tolerance) routes on the committed seed 1 and on seeds 2 and 4,
-  and each meets every clock, setup and hold: pix_clk 96.80 MHz against
-  71.29 MHz on seed 1, worst setup slack 3.667 ns and worst hold slack
-  0.596 ns over the three seeds. SEED3_README The design uses 27,839 LUT4,
+  oscillator tolerance) routes on the committed seed 1 and on seeds 2, 3
+  and 4, and each meets every clock, setup and hold: pix_clk 96.80 MHz
+  against 71.29 MHz on seed 1, worst setup slack 3.667 ns and worst hold
+  slack 0.499 ns over the four seeds. The design uses 27,839 LUT4,
   30,197 flops, 203 of 208 EBRs, 120 of 156 multipliers and all four PLLs.
   Every clock crossing is within its bound in the routed delays, and the
   bitstream packs (run record Routing closure of the full design).
@@ -91,15 +92,20 @@ Met:
   their limits, and finds no clamped sample at the limits for LEAD 48 to 51
   (run record Model accuracy and strip residency).
 - Every unit meets its out-of-context clock, 96 MHz on pix_clk and 93 MHz on
-  the receiver clock, hold included, and the upgrade grows no unit by more
-  than a tenth in LUTs, flops, EBRs or multipliers (run record Out-of-context
-  unit timing, specification section Upgrade headroom).
+  the receiver clock, hold included (tx_path in its crossing configuration,
+  because its direct configuration has no path between two of its own
+  flops), and the upgrade grows no unit by more than a tenth in LUTs, flops,
+  EBRs or multipliers (run record Out-of-context unit timing, specification
+  section Upgrade headroom).
 - The receivers find each pair's sampling point themselves, and the trained
   taps survive a receive-domain reset (receiver bench, testbench cases
   eye_search_sweep and clock_return_late).
 - Both Murphi models pass and their variants with one rule broken each fail
   (run record Murphi models of the strip row protocol).
-- COVERAGE_README
+- Line coverage of the RTL under the 26 CI cases is 97.7% (bar 90%), the
+  smoke case passes on the synthesized netlist with every row exact, and
+  the four-state run shows no unknown output after reset (run record
+  Four-state run, gate-level smoke and coverage).
 - The cycle counts that the strip residency and the row protocol rely on,
   measured on the routed netlist, meet the specification's figures: the
   last strip read of a row 659 cycles after its snapshot against the
@@ -131,14 +137,13 @@ Met:
    models no delay on the primary and edge clock networks, so the phase of
    pix_clk against the left edge clock at the ODDR71B cells is not checked
    (run record Routing closure of the full design).
-3. SEED3_ISSUE
-4. The bit order of IDDR71B and ODDR71B (D0 and Q0 as the first bit on the
+3. The bit order of IDDR71B and ODDR71B (D0 and Q0 as the first bit on the
    wire) rests on the tool's pin mapping and one public measurement, not on
    the vendor's text, and the DELAYF control polarity is not confirmed from
    documentation. The behavioral models follow the same assumption, so
    simulation cannot catch an error in it. The IDDR71B model's setup and
    hold window of 100 ps either side of the sampling edge is assumed.
-5. The upgrade exists only in the model and in structural sketches of the
+4. The upgrade exists only in the model and in structural sketches of the
    row setup. Its growth figures for the row setup (6.6% to 8.8% in LUTs)
    and the register bus (derived, 5.7%) come from sketches whose arithmetic
    was not simulated, and the worst sketch is 40 LUT4 under the tenth. Its
@@ -150,26 +155,31 @@ Met:
    netlist (about 440 LUT4 per lane out of context), so the upgrade's full
    netlist will be larger than the release's by about 1,750 LUT4 although
    no unit grows by more than a tenth against its out-of-context size.
-6. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
+5. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
    drift in the row protocol model, no faults in the strip pipeline model),
    and the two-line black limit is checked by the testbench only.
-7. The interface timing budgets use assumed device and board figures,
+6. The interface timing budgets use assumed device and board figures,
    marked as such in the interface manual.
-8. The requirements mention three PLLs; the design uses four, because the
+7. The requirements mention three PLLs; the design uses four, because the
    panel clock needs a two-PLL cascade (specification, Clock domains and
    reset).
-9. The gate-level run cannot reset single domains, because synthesis turns
-   the reset request nets into constants, and its netlist has no mailbox or
-   row count probes, so the watchdog, schedule and link-down counters can be
-   judged only in a case without faults.
-10. Short frames cannot reach the bottom panel rows, because output line v
+8. The gate-level run cannot reset single domains, because synthesis turns
+   the reset request nets into constants, and its netlist build binds no
+   mailbox or row count probes, which the testbench needs to judge the
+   watchdog, schedule and link-down counters. Its smoke case (gate_smoke)
+   is therefore nominal_drift without the final counter check.
+9. Short frames cannot reach the bottom panel rows, because output line v
     carries row v and PANEL_CY cannot move the panel. The bottom rows and
     corners are covered by the CI case bottom_rows, which runs one
     full-geometry frame, and by full_frame.
-11. In clock_return_late the host clock returns at host line 999, not at
-    row 1000, because the receiver needs about 5 us to relock and reload its
-    taps and row 1000's sync word is the last one before the next row 0.
-12. Hold slack is nextpnr's own model, in which the clock networks have no
+10. In clock_return_late the host frame has 1001 rows and the host clock
+    returns at host line 999, so that row 1000, the last row before the
+    next row 0, is the first whole row after the return. The receiver needs
+    about 5 us after the clock returns to relock and reload its taps.
+11. Hold slack is nextpnr's own model, in which the clock networks have no
     skew. router2 does not converge on this design, so the flow routes with
     router1.
-13. CI_ISSUE
+12. `make release` was not run as one command from a clean checkout for this
+    release, because its parts take about four hours in sequence. Each part
+    was run on the release RTL, CI from a clean clone, the long cases from a
+    clone and the rest from the working tree, as the run records say.

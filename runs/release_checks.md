@@ -69,3 +69,58 @@ The uncovered lines include the left-edge column clamp, lane 1's column
 window clamp and the broken-row path of the receiver. The target also fails
 when a case deviates from its expected verdict, and its coverage check
 rejects a planted figure below the bar.
+
+## Release run
+
+The three checks were run again on the release RTL (commit 1137729, run from
+the working tree of commit c68a980 and later, whose RTL is the same), beside
+place and route on a shared machine.
+
+`make fourstate` passes:
+
+```
+PASS: no unknown output in 40.0 us after reset
+pass  four-state run, 26 s (log build/release/fourstate/nominal.log)
+pass  planted x on led[1] rejected
+```
+
+`make coverage` ran the 26 CI cases, each with its expected verdict, and
+reached 97.7% of the lines under rtl/ (1486 of 1521) against the bar of
+90%, in 33 minutes:
+
+| File | Lines | Covered |
+|---|---|---|
+| rtl/strip/strip_eye.sv | 152 | 90.1% |
+| rtl/rx/rx_eye_search.sv | 263 | 96.6% |
+| rtl/rx/rx_link.sv | 141 | 97.9% |
+| rtl/regs/control_regs.sv | 265 | 98.5% |
+| rtl/panel/eye_control.sv | 140 | 98.6% |
+| rtl/warp/reproj_lane.sv | 91 | 98.9% |
+| rtl/warp/row_setup.sv | 182 | 99.5% |
+| every other file | | 100% |
+
+The 35 uncovered lines include the image clamps at the left and top edges
+and lane 1's column window clamp in the strip reader, the eye search's
+restart when the line phase moves and part of its run bookkeeping, and the
+receiver's broken-row path (build/release/coverage/uncovered.txt lists
+them).
+
+`make gate-smoke` runs the case gate_smoke, which is nominal_drift without
+its final counter check: the netlist build binds only the row and frame
+probes, and the testbench judges the watchdog, schedule and link-down
+counters from the mailbox and count probes, so nominal_drift itself fails
+on the netlist with six "cannot be judged" errors while every row is exact.
+The netlist was synthesized from the release RTL with the flow's synthesis
+command by a first run that failed on nominal_drift's counter check, and
+reused ("netlist up to date"); the testbench build took 21 minutes:
+
+```
+PASS: 100000 cycles, RTL and netlist agree
+PASS gate_smoke                      8.550 ms simulated    707 s
+PASS flipped_pixel                   3.603 ms simulated    288 s  fails as planted, verdict inverted
+2 passed, 0 failed
+```
+
+Every row of the nine frames per eye is exact (196 and 192 rows), and the
+planted pixel error fails on the netlist as planted. The whole target took
+33 minutes.
