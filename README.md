@@ -53,15 +53,14 @@ product and may be a link to a cache folder.
 This is release 1.0. The figures below come from the run records in runs/,
 each of which names its commit. The RTL of the release is that of commit
 1137729, and no later commit changes it. The CI figures come from a clean
-clone of commit 8c0c1d6.
+clone of commit 9abf84b.
 
 Met:
 
 - CI passes on a clean clone: lint, 110 model unit tests, the setup check,
   26 testbench cases (two of them planted failures that must fail exactly
   as planted), synthesis and packing, and 5 of 5 planted faults caught (3 in
-  the RTL, 1 in the constraints, 1 in the device settings), in 18 minutes
-  on a machine that was also running the gate-level build.
+  the RTL, 1 in the constraints, 1 in the device settings), in 21 minutes.
 - Place and route of the committed flow (analytical placer with the
   floorplan of flow/floorplan.py, router1, no allow-fail or
   allow-unconstrained option, every clock constrained at its fastest with
@@ -183,3 +182,7 @@ Met:
     release, because its parts take about four hours in sequence. Each part
     was run on the release RTL, CI from a clean clone, the long cases from a
     clone and the rest from the working tree, as the run records say.
+13. CI takes 21 minutes on a clean clone with the machine otherwise idle,
+    over its aim of twenty: the case stage (26 cases, six at a time, with
+    the testbench build) takes 21 minutes beside the mutation stage (9
+    minutes) and synthesis with packing (12 minutes).
