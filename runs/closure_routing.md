@@ -90,8 +90,11 @@ at 5.5 without regions, piled against the left edge of its region.
 
 The register bus and the row setup are still the densest part of the
 routing, and their fanout is in RTL outside the strip. pix_rst on a DCCA
-(runs 7 to 9 and 12) is not in the committed top level, because the RTL
-simulation, the lint and the gate-level cell models have no DCCA model.
+was first tried in runs 7 to 9 and 12 as a change outside the committed
+top level, because the RTL simulation, the lint and the gate-level cell
+models had no DCCA model then. Since commit 1137729 the top level places
+pix_rst on a DCCA (bridge_top.sv, instance pix_reset_buffer), and
+sim/cells/DCCA.sv models it for simulation and lint.
 
 ## Runs
 
