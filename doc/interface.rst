@@ -161,6 +161,13 @@ Offset Name              Acc  Reset       Contents
 0x29   WIDTHS_LOW        RO   0           window width in taps, pair k in bits
                                           8k+6:8k, pairs 0 to 3
 0x2A   WIDTHS_HIGH       RO   0           pairs 4 to 7
+0x2B   LENS_CX           RW   0x27F800    lens center on the panel, u12.12 in
+                                          23:0, 639.5
+0x2C   LENS_CY           RW   0x1FF800    u12.12 in 23:0, 511.5
+0x2D   RED_SCALE         RW   0           radial scale of red about the lens
+                                          center, two's complement in 13:0,
+                                          2^-20 per unit
+0x2E   BLUE_SCALE        RW   0           radial scale of blue, same format
 0x30   STRIP_CLAMPS      RC   0           counters: read, write clears
 0x31   IMAGE_CLAMPS      RC   0
 0x32   CRC_ERRORS        RC   0
@@ -183,12 +190,27 @@ is set. Their reset value of 41 taps of 25 ps, half a bit at 487.9 Mb/s,
 centers the sampling edge for a host that sends its clock aligned with the
 data edges, and the kept taps of the search start from the same value.
 
-The frame parameters (FOCAL_X to ROW_TIME_STEP, PLANE_RED, PLANE_BLUE and
-the color matrix) are copied to the eye's active buffer at its frame start
-and act from the next row 0. LEAD and DESKEW act at once. At the copy each
-plane offset is saturated to -128 to +128 horizontally (2 pixels) and -80
-to +80 vertically (1.25 pixels), which is the range that the strip
-residency allows. A read returns the offsets as written.
+The frame parameters (FOCAL_X to ROW_TIME_STEP, PLANE_RED, PLANE_BLUE, the
+color matrix and LENS_CX to BLUE_SCALE) are copied to the eye's active
+buffer at its frame start and act from the next row 0. A write reaches the
+copy under the same cut-off as a pose commit (Pose timing). LEAD and DESKEW
+act at once. At the copy each plane offset is saturated to -128 to +128
+horizontally (2 pixels) and -80 to +80 vertically (1.25 pixels), which is
+the range that the strip residency allows. A read returns the offsets as
+written. A reset of pix_clk returns the frame parameters and the active
+buffer to their reset values.
+
+LENS_CX, LENS_CY, RED_SCALE and BLUE_SCALE set the lateral chromatic
+correction. Red and blue are sampled at positions scaled radially about the
+lens center by 1 + RED_SCALE x 2^-20 and 1 + BLUE_SCALE x 2^-20, in
+addition to the plane offsets (Display bridge specification, section
+Upgrade arithmetic). A scale of 2561 moves its plane by 2 pixels at the panel
+corners with the reset geometry and lens center. The scales range from
+-8192 to 8191 without a clamp, and the lens center may take any value of
+its field. With both scales at zero, their reset value, every spare value
+of the row record is zero and the output is bit for bit that of the bridge
+without the correction. A read returns bits 23:0 of a lens center and bits
+13:0 of a scale as written, and the bits above read as zero.
 
 A reset of pix_clk alone does not change EYE_STATUS, TAPS or WIDTHS, and
 from configuration until the receiver's first report they read the reset
@@ -321,8 +343,11 @@ gamma write during active video  held and written at the next cycle in which
 request while pix_clk is in      dropped, reads return zero, status bit 7 set
 reset
 frame parameter write and        the copy takes the written value, as for a
-frame-start copy in the same     commit
-pix_clk cycle
+frame-start copy in the same     commit. This includes LENS_CX, LENS_CY,
+pix_clk cycle                    RED_SCALE and BLUE_SCALE
+frame parameter write one        the copy keeps the previous value, and the
+pix_clk cycle after the frame    write acts from the following frame
+start
 EYE_CONTROL write with bits 0    override set, sweep request dropped
 and 1 set
 eye status change between the    each word shows one receiver state, and the

@@ -51,6 +51,10 @@ package bridge_pkg;
     logic [23:0] row_time_step;
     logic signed [8:0][13:0] color;
     plane_offsets_t offsets;
+    logic [23:0] lens_cx;
+    logic [23:0] lens_cy;
+    logic signed [13:0] red_scale;
+    logic signed [13:0] blue_scale;
   } eye_params_t;
 
   // live registers shared by both eyes

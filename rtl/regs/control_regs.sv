@@ -53,6 +53,8 @@ module control_regs
   localparam logic [167:0] FRAME_VALUES_RESET = {24'h004000, 24'h21F800, 24'h29F800, 24'h1FF800,
                                                  24'h27F800, 24'h1D5296, 24'h280000};
   localparam logic [125:0] COLOR_RESET = {14'h400, 42'd0, 14'h400, 42'd0, 14'h400};
+  localparam logic [23:0] LENS_CX_RESET = 24'h27F800;
+  localparam logic [23:0] LENS_CY_RESET = 24'h1FF800;
 
   // plane offset limits in 1/64 pixel
   localparam logic signed [8:0] HORIZONTAL_LIMIT = 9'sd128;
@@ -283,6 +285,10 @@ module control_regs
     logic [7:0][6:0] deskew;
     logic [8:0][13:0] color;
     logic [1:0][17:0] plane;
+    logic [23:0] lens_cx;
+    logic [23:0] lens_cy;
+    logic [13:0] red_scale;
+    logic [13:0] blue_scale;
     logic use_deskew;
     logic sweep_toggle;
     quat_t active_start;
@@ -291,6 +297,10 @@ module control_regs
     logic [6:0][23:0] active_values;
     logic [8:0][13:0] active_color;
     plane_offsets_t active_offsets;
+    logic [23:0] active_lens_cx;
+    logic [23:0] active_lens_cy;
+    logic [13:0] active_red_scale;
+    logic [13:0] active_blue_scale;
     logic write;
     logic commit;
     logic copy;
@@ -323,6 +333,10 @@ module control_regs
         deskew <= {8{7'd41}};
         color <= COLOR_RESET;
         plane <= '0;
+        lens_cx <= LENS_CX_RESET;
+        lens_cy <= LENS_CY_RESET;
+        red_scale <= '0;
+        blue_scale <= '0;
         use_deskew <= 1'b0;
         active_start <= {UNIT_W, 96'd0};
         active_end <= {UNIT_W, 96'd0};
@@ -330,6 +344,10 @@ module control_regs
         active_values <= FRAME_VALUES_RESET;
         active_color <= COLOR_RESET;
         active_offsets <= '0;
+        active_lens_cx <= LENS_CX_RESET;
+        active_lens_cy <= LENS_CY_RESET;
+        active_red_scale <= '0;
+        active_blue_scale <= '0;
         copy <= 1'b0;
       end else begin
         copy <= frame_start[e];
@@ -350,6 +368,10 @@ module control_regs
             6'h1C: use_deskew <= request_data[0];
             6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
               color[offset[3:0]] <= request_data[13:0];
+            6'h2B: lens_cx <= request_data[23:0];
+            6'h2C: lens_cy <= request_data[23:0];
+            6'h2D: red_scale <= request_data[13:0];
+            6'h2E: blue_scale <= request_data[13:0];
             default: ;
           endcase
         end
@@ -365,6 +387,10 @@ module control_regs
           active_color <= color;
           active_offsets <= {saturate(plane[0][8:0], HORIZONTAL_LIMIT), saturate(plane[0][17:9], VERTICAL_LIMIT),
                              saturate(plane[1][8:0], HORIZONTAL_LIMIT), saturate(plane[1][17:9], VERTICAL_LIMIT)};
+          active_lens_cx <= lens_cx;
+          active_lens_cy <= lens_cy;
+          active_red_scale <= red_scale;
+          active_blue_scale <= blue_scale;
           if (pending) begin
             active_start <= {committed[0], committed[1], committed[2], committed[3]};
             active_end <= {committed[4], committed[5], committed[6], committed[7]};
@@ -457,6 +483,10 @@ module control_regs
           word = {18'd0, color[offset[3:0]]};
         6'h29: word = {1'b0, widths[3], 1'b0, widths[2], 1'b0, widths[1], 1'b0, widths[0]};
         6'h2A: word = {1'b0, widths[7], 1'b0, widths[6], 1'b0, widths[5], 1'b0, widths[4]};
+        6'h2B: word = {8'd0, lens_cx};
+        6'h2C: word = {8'd0, lens_cy};
+        6'h2D: word = {18'd0, red_scale};
+        6'h2E: word = {18'd0, blue_scale};
         6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39:
           word = counters[offset[3:0]];
         default: word = '0;
@@ -468,7 +498,8 @@ module control_regs
     // same order as eye_params_t
     assign params = {active_start, active_end, active_render,
                      active_values[0], active_values[1], active_values[2], active_values[3],
-                     active_values[4], active_values[5], active_values[6], active_color, active_offsets};
+                     active_values[4], active_values[5], active_values[6], active_color, active_offsets,
+                     active_lens_cx, active_lens_cy, active_red_scale, active_blue_scale};
 
   end
 

@@ -85,7 +85,7 @@ module row_setup
   end
 
   // sequencer
-  logic [6:0] step;
+  logic [7:0] step;
   logic eye;
 
   always_ff @(posedge clk) begin
@@ -102,8 +102,8 @@ module row_setup
     end else if (running) begin
       // one empty step at the end keeps the copy below stable until the last
       // operands have been read
-      step <= step + 7'd1;
-      if (step == 7'(PROGRAM_LENGTH)) running <= 1'b0;
+      step <= step + 8'd1;
+      if (step == 8'(PROGRAM_LENGTH)) running <= 1'b0;
     end
   end
 
@@ -112,6 +112,8 @@ module row_setup
   bridge_pkg::quat_t start_pose, end_pose, render_pose;
   logic [23:0] focal_x, focal_y, panel_cx, panel_cy, row_time_step;
   logic [35:0] inverse_x, inverse_y;
+  logic [23:0] lens_x, lens_y;
+  logic signed [13:0] red_scale, blue_scale;
   logic [10:0] row;
 
   always_ff @(posedge clk) begin
@@ -126,6 +128,10 @@ module row_setup
       row_time_step <= grant_right ? params_right.row_time_step : params_left.row_time_step;
       inverse_x <= grant_right ? inverse_right_x : inverse_left_x;
       inverse_y <= grant_right ? inverse_right_y : inverse_left_y;
+      lens_x <= grant_right ? params_right.lens_cx : params_left.lens_cx;
+      lens_y <= grant_right ? params_right.lens_cy : params_left.lens_cy;
+      red_scale <= grant_right ? params_right.red_scale : params_left.red_scale;
+      blue_scale <= grant_right ? params_right.blue_scale : params_left.blue_scale;
       row <= grant_right ? pending_row_right : pending_row_left;
     end
   end
@@ -138,6 +144,7 @@ module row_setup
     logic subtract;
     register_t dest;
     logic [4:0] shift;
+    logic record;
     logic eye;
     logic [10:0] row;
   } stage_t;
@@ -146,6 +153,7 @@ module row_setup
     logic valid;
     register_t dest;
     logic [4:0] shift;
+    logic record;
     logic eye;
     logic [10:0] row;
   } write_t;
@@ -167,12 +175,13 @@ module row_setup
     end else begin
       fetched <= running ? row_program(step) : '0;
       op <= fetched;
-      operand_stage <= {op.valid, op.first, op.last, op.subtract, op.dest, op.shift, op_eye,
-                        op_row};
+      operand_stage <= {op.valid, op.first, op.last, op.subtract, op.dest, op.shift, op.record,
+                        op_eye, op_row};
       partial_stage <= operand_stage;
       product_stage <= partial_stage;
       sum_stage <= {product_stage.valid && product_stage.last, product_stage.dest,
-                    product_stage.shift, product_stage.eye, product_stage.row};
+                    product_stage.shift, product_stage.record, product_stage.eye,
+                    product_stage.row};
     end
   end
 
@@ -221,6 +230,15 @@ module row_setup
       REG_RENDER_X: operand_a <= quat(render_pose.x);
       REG_RENDER_Y: operand_a <= quat(render_pose.y);
       REG_RENDER_Z: operand_a <= quat(render_pose.z);
+      REG_LENS_X:   operand_a <= unsigned_word(lens_x);
+      REG_LENS_Y:   operand_a <= unsigned_word(lens_y);
+      REG_RED_SCALE: operand_a <= 36'(red_scale);
+      REG_BLUE_SCALE: operand_a <= 36'(blue_scale);
+      REG_U1:       operand_a <= 36'sd188 <<< 12;
+      REG_U2:       operand_a <= 36'sd1092 <<< 12;
+      REG_2P20:     operand_a <= 36'sd1 <<< 20;
+      REG_2P29:     operand_a <= 36'sd1 <<< 29;
+      REG_2P31:     operand_a <= 36'sd1 <<< 31;
       REG_DW:       operand_a <= stored(REG_DW);
       REG_DX:       operand_a <= stored(REG_DX);
       REG_DY:       operand_a <= stored(REG_DY);
@@ -246,6 +264,9 @@ module row_setup
       REG_4096:      operand_b <= 36'sd4096;
       REG_2P22:      operand_b <= 36'sd1 <<< 22;
       REG_2P24:      operand_b <= 36'sd1 <<< 24;
+      REG_KN:        operand_b <= 36'sd20266283;
+      REG_KF:        operand_b <= 36'sd3489067;
+      REG_KS:        operand_b <= 36'sd152034241;
       REG_TIME_STEP: operand_b <= unsigned_word(row_time_step);
       REG_FOCAL_X:   operand_b <= unsigned_word(focal_x);
       REG_FOCAL_Y:   operand_b <= unsigned_word(focal_y);
@@ -323,14 +344,21 @@ module row_setup
 
   // record
   logic finish;
-  bridge_pkg::row_record_t record;
+  bridge_pkg::row_record_t record, held_left, held_right;
+  logic signed [7:0][15:0] spare;
 
-  assign finish = write && sum_stage.dest == REG_W0;
+  // The spare values come straight from their result registers and are valid
+  // only in the record_valid cycle, when the next-row buffer latches them. A
+  // second register for them would cost 256 flops.
+  always_comb
+    for (int index = 0; index < 8; index++) spare[index] = 16'(stored(spare_register(index)));
+
+  assign finish = write && sum_stage.record;
   always_comb begin
     record.row = sum_stage.row;
     record.x0 = stored(REG_X0);
     record.y0 = stored(REG_Y0);
-    record.w0 = shifted;
+    record.w0 = stored(W0_HOLD);
     record.dx = stored(REG_M00) <<< 1;
     record.dy = stored(REG_K10) <<< 1;
     record.dw = stored(REG_K20) >>> 1;
@@ -341,14 +369,21 @@ module row_setup
     if (rst) begin
       record_valid_left <= 1'b0;
       record_valid_right <= 1'b0;
-      record_left <= '0;
-      record_right <= '0;
+      held_left <= '0;
+      held_right <= '0;
     end else begin
       record_valid_left <= finish && !sum_stage.eye;
       record_valid_right <= finish && sum_stage.eye;
-      if (finish && !sum_stage.eye) record_left <= record;
-      if (finish && sum_stage.eye) record_right <= record;
+      if (finish && !sum_stage.eye) held_left <= record;
+      if (finish && sum_stage.eye) held_right <= record;
     end
+  end
+
+  always_comb begin
+    record_left = held_left;
+    record_left.spare = spare;
+    record_right = held_right;
+    record_right.spare = spare;
   end
 
 endmodule

@@ -21,6 +21,9 @@ constexpr double pi = 3.14159265358979323846;
 
 void print_time(Time now) { std::printf("%10.3f us  ", double(now) / microsecond); }
 
+// left rows that must start in the same pix_clk cycle as the same right row
+int together_expected = 0;
+
 }  // namespace
 
 const char* eye_name(int eye) { return eye == 0 ? "left" : "right"; }
@@ -209,6 +212,12 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     const int eye = parse_eye(words[1]);
     if (eye < 0 || (words[2] != "zero" && words[2] != "nonzero")) return false;
     expect_strip_[eye] = words[2] == "zero" ? 1 : 2;
+    return true;
+  }
+  if (verb == "expect_together" && size == 2) {
+    double rows = 0;
+    if (!parse_number(words[1], rows) || rows < 1) return false;
+    together_expected = int(rows);
     return true;
   }
   if (verb == "expect_video" && size == 3) {
@@ -400,7 +409,7 @@ void Harness::render_expected(int eye, const FrameParams& candidate, const HostF
   const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
   const int host_rows = int(mirror.at(reg::host_rows, when));
   const int active = int(mirror.at(reg::h_active, when));
-  result = bridge::render_row(params, reciprocals, *host.source, v, n, host_rows, active);
+  result = bridge::render_row(params, reciprocals, *host.source, v, n, host_rows, active, true, candidate.chroma);
 }
 
 void Harness::apply_flips(int eye, int frame, int row, std::vector<uint32_t>& pixels) {
@@ -415,7 +424,7 @@ void Harness::apply_flips(int eye, int frame, int row, std::vector<uint32_t>& pi
 
 // frame start copy and the pose branches
 
-bridge::EyeFrameParams Harness::params_at(int eye, Time when) {
+bridge::EyeFrameParams Harness::params_at(int eye, Time when, bridge::ChromaOptions* chroma) {
   const uint32_t base = reg::eye_base(eye);
   bool unsure = false;
   auto value = [&](uint32_t offset) {
@@ -435,6 +444,13 @@ bridge::EyeFrameParams Harness::params_at(int eye, Time when) {
   for (int index = 0; index < 9; ++index) params.color[index] = bridge::color_from_register(value(reg::color + index));
   params.plane_red = value(reg::plane_red);
   params.plane_blue = value(reg::plane_blue);
+  if (chroma) {
+    chroma->enabled = true;
+    chroma->lens_cx = value(reg::lens_cx);
+    chroma->lens_cy = value(reg::lens_cy);
+    chroma->red_scale = int32_t(value(reg::red_scale));
+    chroma->blue_scale = int32_t(value(reg::blue_scale));
+  }
   if (unsure && ambiguous_reported_++ < 4)
     report_error(when, "%s frame parameters written across a frame start, the case cannot tell which apply",
                  eye_name(eye));
@@ -492,11 +508,13 @@ void Harness::frame_start(int eye, Time strobe) {
     branch.deferred.clear();
   }
 
-  const bridge::EyeFrameParams params = params_at(eye, now);
+  bridge::ChromaOptions chroma;
+  const bridge::EyeFrameParams params = params_at(eye, now, &chroma);
   std::vector<FrameParams> candidates;
   for (const PoseBranch& branch : branches[eye]) {
     FrameParams candidate;
     candidate.params = params;
+    candidate.chroma = chroma;
     candidate.params.start = branch.active_start;
     candidate.params.end = branch.active_end;
     candidate.tag = branch.active_tag;
@@ -1602,6 +1620,25 @@ int Harness::finish(Time now) {
       if (echo_words_[eye] < 1000 || rows_verified_[eye] == 0)
         report_error(now, "%s host echo compared too little", eye_name(eye));
     }
+  }
+
+  // rows started together on both eyes
+  if (together_expected > 0) {
+    const std::vector<RowProbe>& right = row_history_[1];
+    int rows = 0, together = 0;
+    size_t next = 0;
+    for (const RowProbe& row : row_history_[0]) {
+      if (row.when < check_from_) continue;
+      ++rows;
+      while (next < right.size() && right[next].when < row.when - pix_period / 2) ++next;
+      if (next < right.size() && std::llabs(right[next].when - row.when) <= pix_period / 2 &&
+          right[next].index == row.index)
+        ++together;
+    }
+    report_note(now, "%d of %d left rows started in the same pix_clk cycle as the same right row", together, rows);
+    if (together < together_expected)
+      report_error(now, "%d left rows started together with the right eye, the case needs %d", together,
+                   together_expected);
   }
 
   static const char* state_names[] = {"down", "armed", "up"};

@@ -119,6 +119,10 @@ constexpr uint32_t taps_high = 0x1F;
 constexpr uint32_t color = 0x20;
 constexpr uint32_t widths_low = 0x29;
 constexpr uint32_t widths_high = 0x2A;
+constexpr uint32_t lens_cx = 0x2B;
+constexpr uint32_t lens_cy = 0x2C;
+constexpr uint32_t red_scale = 0x2D;
+constexpr uint32_t blue_scale = 0x2E;
 constexpr uint32_t strip_clamps = 0x30;
 constexpr uint32_t image_clamps = 0x31;
 constexpr uint32_t crc_errors = 0x32;
@@ -352,6 +356,7 @@ class HostLink {
 // frame parameters of one eye as copied at a frame start, one per pose history
 struct FrameParams {
   bridge::EyeFrameParams params;
+  bridge::ChromaOptions chroma;
   uint16_t tag = 0;
   int branch = 0;
 };
@@ -614,7 +619,7 @@ class Harness {
   void finish_transfer();
   void land_write(uint32_t address, uint32_t value, Time last_rise);
   bool pix_reset_overlaps(Time early, Time late, bool& inside) const;
-  bridge::EyeFrameParams params_at(int eye, Time when);
+  bridge::EyeFrameParams params_at(int eye, Time when, bridge::ChromaOptions* chroma = nullptr);
   void check_pins(Time now);
   void check_leds(Time now);
   void judge_counters(int eye, Time now);

@@ -110,6 +110,11 @@ void Harness::emulated_frame_start(int eye, Time) {
     params.params.color[index] = bridge::color_from_register(stub_register(base + reg::color + index));
   params.params.plane_red = stub_register(base + reg::plane_red);
   params.params.plane_blue = stub_register(base + reg::plane_blue);
+  params.chroma.enabled = true;
+  params.chroma.lens_cx = stub_register(base + reg::lens_cx);
+  params.chroma.lens_cy = stub_register(base + reg::lens_cy);
+  params.chroma.red_scale = int32_t(stub_register(base + reg::red_scale));
+  params.chroma.blue_scale = int32_t(stub_register(base + reg::blue_scale));
   params.tag = pose.taken_tag;
 }
 
@@ -119,7 +124,7 @@ void Harness::render_emulated(int eye, const FrameParams& candidate, const HostF
   params.gamma = stub_gamma[eye];
   const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
   result = bridge::render_row(params, reciprocals, *host.source, v, n, int(stub_register(reg::host_rows)),
-                              int(stub_register(reg::h_active)));
+                              int(stub_register(reg::h_active)), true, candidate.chroma);
 }
 
 // planted faults in the emulated output, to show that the checks catch them

@@ -36,7 +36,7 @@ module control_regs_tb;
   eye_search_status_t search_status_left = '0;
   eye_search_status_t search_status_right = '0;
   logic frame_start_left;
-  logic frame_start_right = 1'b0;
+  logic frame_start_right;
   quat_t render_pose_left = '{32'h11, 32'h12, 32'h13, 32'h14};
   quat_t render_pose_right = '{32'h21, 32'h22, 32'h23, 32'h24};
   eye_params_t params_left;
@@ -71,6 +71,7 @@ module control_regs_tb;
 
   // frame start, by hand or placed around a write to copy_address
   logic frame_start_manual = 1'b0;
+  logic frame_start_right_manual = 1'b0;
   int copy_offset = 99;
   logic [14:0] copy_address = 15'h0108;
   logic write_next;
@@ -83,10 +84,12 @@ module control_regs_tb;
 
   always @(posedge clk) write_last <= write_now;
 
-  assign frame_start_left = frame_start_manual
-                            || (copy_offset == -1 && write_next)
-                            || (copy_offset == 0 && write_now)
-                            || (copy_offset == 1 && write_last);
+  logic copy_hit;
+
+  assign copy_hit = (copy_offset == -1 && write_next) || (copy_offset == 0 && write_now)
+                    || (copy_offset == 1 && write_last);
+  assign frame_start_left = frame_start_manual || (copy_hit && !copy_address[9]);
+  assign frame_start_right = frame_start_right_manual || (copy_hit && copy_address[9]);
 
   function automatic plane_offsets_t offsets_of(input int red_x, input int red_y, input int blue_x, input int blue_y);
     plane_offsets_t value;
@@ -312,12 +315,61 @@ module control_regs_tb;
     repeat (8) @(posedge clk);
   endtask
 
-  task automatic frame_start_pulse();
+  task automatic eye_frame_start(input int eye);
     @(negedge clk);
-    frame_start_manual = 1'b1;
+    if (eye == 0) frame_start_manual = 1'b1;
+    else frame_start_right_manual = 1'b1;
     @(negedge clk);
     frame_start_manual = 1'b0;
+    frame_start_right_manual = 1'b0;
     @(negedge clk);
+  endtask
+
+  task automatic frame_start_pulse();
+    eye_frame_start(0);
+  endtask
+
+  // LENS_CX, LENS_CY, RED_SCALE, BLUE_SCALE as they reach the row setup
+  typedef logic [75:0] chroma_t;
+
+  localparam chroma_t CHROMA_RESET = {24'h27_F800, 24'h1F_F800, 14'd0, 14'd0};
+
+  function automatic chroma_t chroma_of(input int eye);
+    eye_params_t params;
+    params = eye == 0 ? params_left : params_right;
+    return {params.lens_cx, params.lens_cy, params.red_scale, params.blue_scale};
+  endfunction
+
+  // LENS_CX for register 0, BLUE_SCALE for register 3
+  function automatic logic [23:0] chroma_field(input int eye, input int register);
+    chroma_t value;
+    value = chroma_of(eye);
+    return register == 0 ? value[75:52] : 24'(value[13:0]);
+  endfunction
+
+  function automatic logic [127:0] chroma_words(input chroma_t value);
+    return {8'd0, value[75:52], 8'd0, value[51:28], 18'd0, value[27:14], 18'd0, value[13:0]};
+  endfunction
+
+  function automatic logic [14:0] eye_base(input int eye);
+    return eye == 0 ? 15'h0100 : 15'h0200;
+  endfunction
+
+  task automatic chroma_check(input int eye, input chroma_t expected, input string what);
+    if (chroma_of(eye) !== expected)
+      fail($sformatf("%s: %s eye lens and scales 0x%019x, expected 0x%019x", what, eye == 0 ? "left" : "right",
+                     chroma_of(eye), expected));
+  endtask
+
+  // release pix_clk reset so that the next request pulse falls in the first
+  // cycle out of reset, which the loop sees one edge before the pulse
+  task automatic release_at_request();
+    @(posedge clk);
+    while (dut.request_receive.sync.meta == dut.request_receive.sync.stable) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+    #0.01;
+    if (dut.request_pulse !== 1'b1) fail("request not in the first cycle after reset");
   endtask
 
   // start w x y z, then end w x y z
@@ -377,7 +429,11 @@ module control_regs_tb;
                           32'h1D_5296, 32'h27_F800, 32'h1F_F800, 32'h29_F800, 32'h21_F800, 32'h4000,
                           32'd50, 32'h2929_2929, 32'h2929_2929, 32'd0, 32'd0, 32'd0, 32'd0,
                           32'h2929_2929, 32'h2929_2929}, 32, "left eye reset");
-    read_check(15'h0229, {32'd0, 32'd0, 32'd0}, 3, "right widths reset");
+    read_check(15'h0229, {32'd0, 32'd0, 32'h27_F800}, 3, "right widths and lens center reset");
+    for (int e = 0; e < 2; e++) begin
+      read_check(eye_base(e) + 15'h2B, chroma_words(CHROMA_RESET), 4, "lens and scales reset");
+      chroma_check(e, CHROMA_RESET, "after reset");
+    end
     if (search_control_left !== '0 || search_control_right !== '0) fail("eye search controls after reset");
     if (params_left.offsets !== '0 || params_right.offsets !== '0) fail("plane offsets after reset");
     read_check(15'h0220, {32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0}, 10,
@@ -415,11 +471,7 @@ module control_regs_tb;
     if (lead_right != 12'h033 || lead_left != 12'd50) fail("lead outputs");
     if (deskew_right != {7'h4, 7'h5, 7'h6, 7'h7, 7'h1, 7'h2, 7'h3, 7'h4}) fail("deskew repacking");
     if (params_right.focal_x != 24'h28_0000) fail("frame parameter acted before frame start");
-    @(negedge clk);
-    frame_start_right = 1'b1;
-    @(negedge clk);
-    frame_start_right = 1'b0;
-    @(negedge clk);
+    eye_frame_start(1);
     if (params_right.focal_x != 24'h12_3456 || params_right.row_time_step != 24'h5
         || params_right.color[0] != 14'h3FFF || params_right.color[8] != 14'd8
         || params_right.render_pose.w != 32'h21)
@@ -506,6 +558,70 @@ module control_regs_tb;
     settle();
     if (params_left.offsets.red_x !== 9'sd5 || params_left.offsets.red_y !== 9'sd6)
       fail("plane offset write before the copy not taken");
+    copy_offset = 99;
+    copy_address = 15'h0108;
+
+    // lens centers and scales: upper bits dropped, no effect before the
+    // frame start, taken on the copy edge together with FOCAL_X
+    for (int e = 0; e < 2; e++) begin
+      chroma_t value;
+      chroma_t other;
+      logic [23:0] focal;
+      value = e == 0 ? {24'h12_3456, 24'hFE_DCBA, 14'h2A01, 14'h1FFF} : {24'hFF_FFFF, 24'h00_0000, 14'h2000, 14'h3FFF};
+      other = chroma_of(1 - e);
+      focal = e == 0 ? params_left.focal_x : params_right.focal_x;
+      write_words(eye_base(e) + 15'h2B, e == 0 ? {32'hFF12_3456, 32'hA5FE_DCBA, 32'h1234_6A01, 32'h8000_1FFF}
+                                                : {32'h00FF_FFFF, 32'h0100_0000, 32'h0000_2000, 32'hFFFF_FFFF}, 4);
+      write_word(eye_base(e) + 15'h10, 32'h28_0001);
+      settle();
+      read_check(eye_base(e) + 15'h2B, chroma_words(value), 4, "lens and scales readback");
+      chroma_check(e, CHROMA_RESET, "before the frame start");
+
+      @(negedge clk);
+      if (e == 0) frame_start_manual = 1'b1;
+      else frame_start_right_manual = 1'b1;
+      @(negedge clk);
+      frame_start_manual = 1'b0;
+      frame_start_right_manual = 1'b0;
+      chroma_check(e, CHROMA_RESET, "on the frame-start edge");
+      if ((e == 0 ? params_left.focal_x : params_right.focal_x) !== focal) fail("FOCAL_X on the frame-start edge");
+      @(negedge clk);
+      chroma_check(e, value, "on the copy edge");
+      if ((e == 0 ? params_left.focal_x : params_right.focal_x) !== 24'h28_0001) fail("FOCAL_X on the copy edge");
+      chroma_check(1 - e, other, "other eye at the copy");
+      settle();
+      chroma_check(e, value, "after the copy");
+    end
+    if (params_left.red_scale !== -14'sd5631 || params_right.red_scale !== -14'sd8192
+        || params_left.blue_scale !== 14'sd8191 || params_right.blue_scale !== -14'sd1)
+      fail("scale signs");
+
+    // a lens or scale write in the copy cycle is taken, one a cycle later is not
+    for (int e = 0; e < 2; e++) begin
+      for (int r = 0; r < 2; r++) begin
+        logic [14:0] address;
+        logic [13:0] first;
+        address = eye_base(e) + (r == 0 ? 15'h2B : 15'h2E);
+        copy_address = address;
+        first = 14'(16'h1100 + 16'(e * 16 + r * 4));
+        copy_offset = bad == "copy" ? -1 : 0;
+        write_word(address, 32'(first));
+        settle();
+        if (chroma_field(e, 3 * r) !== 24'(first))
+          fail($sformatf("0x%04x write in the copy cycle not taken", address));
+        copy_offset = -1;
+        write_word(address, 32'(first + 14'd1));
+        settle();
+        if (chroma_field(e, 3 * r) !== 24'(first))
+          fail($sformatf("0x%04x write after the copy taken early", address));
+        read_check(address, {32'(first + 14'd1)}, 1, "write after the copy");
+        copy_offset = 1;
+        write_word(address, 32'(first + 14'd2));
+        settle();
+        if (chroma_field(e, 3 * r) !== 24'(first + 14'd2))
+          fail($sformatf("0x%04x write before the copy not taken", address));
+      end
+    end
     copy_offset = 99;
     copy_address = 15'h0108;
 
@@ -632,6 +748,58 @@ module control_regs_tb;
     if (enable !== 2'b10) fail("write in the first cycle after reset lost");
     read_check(15'h0002, {32'd2}, 1, "first access after reset");
     write_word(15'h0002, 32'h3);
+
+    // pix_clk reset in a burst to the lens and scale registers of each eye:
+    // word 0 is taken and then cleared, word 1 arrives in reset, words 2 and
+    // 3 are taken. Every active copy returns to its reset value.
+    for (int e = 0; e < 2; e++) begin
+      chroma_t value;
+      value = {24'h45_6789, 24'h0A_BCDE, 14'h0A01, 14'h35FF};
+      write_words(eye_base(e) + 15'h2B, chroma_words(value), 4);
+      eye_frame_start(e);
+      chroma_check(e, value, "before the reset in a burst");
+      check_requests = 1'b0;
+      fork
+        write_words(eye_base(e) + 15'h2B, {32'h11_1111, 32'h22_2222, 32'h1333, 32'h0444}, 4);
+        begin
+          #(120 * sck_half);
+          rst = 1'b1;
+          #(80 * sck_half);
+          rst = 1'b0;
+        end
+      join
+      settle();
+      request_edges = {};
+      check_requests = 1'b1;
+      read_check(eye_base(e) + 15'h2B, {32'h27_F800, 32'h1F_F800, 32'h1333, 32'h0444}, 4, "reset in a burst");
+      read_check(eye_base(1 - e) + 15'h2B, chroma_words(CHROMA_RESET), 4, "other eye after a reset in a burst");
+      chroma_check(0, CHROMA_RESET, "active copy after a reset");
+      chroma_check(1, CHROMA_RESET, "active copy after a reset");
+      eye_frame_start(e);
+      chroma_check(e, {24'h27_F800, 24'h1F_F800, 14'h1333, 14'h0444}, "copy after the reset");
+      chroma_check(1 - e, CHROMA_RESET, "other eye after the reset");
+
+      // a read, then a write, in the first cycle after a reset
+      @(negedge clk);
+      rst = 1'b1;
+      fork
+        read_check(eye_base(e) + 15'h2B, chroma_words(CHROMA_RESET), 4, "read in the first cycle after a reset");
+        release_at_request();
+      join
+      settle();
+      @(negedge clk);
+      rst = 1'b1;
+      fork
+        write_word(eye_base(e) + 15'h2C, 32'h00C0_FFEE);
+        release_at_request();
+      join
+      settle();
+      read_check(eye_base(e) + 15'h2B, {32'h27_F800, 32'hC0_FFEE, 32'd0, 32'd0}, 4,
+                 "write in the first cycle after a reset");
+      chroma_check(e, CHROMA_RESET, "active copy after a first-cycle write");
+      eye_frame_start(e);
+      chroma_check(e, {24'h27_F800, 24'hC0_FFEE, 14'd0, 14'd0}, "copy of a first-cycle write");
+    end
 
     // long transfers at a slow clock
     sck_half = 500.0;

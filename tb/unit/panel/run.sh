@@ -78,6 +78,7 @@ expect_fail eye_control_bad_watchdog "$out/eye_control/Veye_control_tb" +bad=wat
 expect_fail eye_control_bad_unknown vvp -n "$out/eye_control.vvp" +bad=unknown
 expect_fail control_regs_bad_mosi "$out/control_regs/Vcontrol_regs_tb" +bad=mosi
 expect_fail control_regs_bad_status "$out/control_regs/Vcontrol_regs_tb" +bad=status
+expect_fail control_regs_bad_copy "$out/control_regs/Vcontrol_regs_tb" +bad=copy
 expect_fail tx_path_bad_drift "$out/tx_path/Vtx_path_tb" +bad=drift
 
 exit $failed

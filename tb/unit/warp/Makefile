@@ -9,15 +9,19 @@ LANE := $(ROOT)/rtl/warp/split_accumulator.sv $(ROOT)/rtl/warp/reproj_lane.sv
 BENCH := $(ROOT)/tb/unit/warp/warp_model_pkg.sv $(ROOT)/tb/unit/warp/tb_warp.sv
 SEED ?= 1
 LINES ?= 400
+JOBS ?= 3
 
-.PHONY: all lint bench four-state range synth timing clean
+.PHONY: all lint program bench four-state range synth timing clean
 
-all: lint range bench four-state
+all: lint program range bench four-state
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(PACKAGE) $(SETUP) --top-module row_setup
 	verilator --lint-only -Wall lint.vlt $(PACKAGE) $(LANE) --top-module reproj_lane -GLANE=0
 	verilator --lint-only -Wall lint.vlt $(PACKAGE) $(LANE) --top-module reproj_lane -GLANE=1
+
+program:
+	python3 $(ROOT)/model/upgrade_schedule.py --check
 
 range:
 	mkdir -p $(BUILD)
@@ -28,7 +32,7 @@ range:
 
 bench:
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_warp \
+	verilator --binary -j $(JOBS) --timing --timescale 1ns/1ps -Wno-fatal --top-module tb_warp \
 	  -Mdir $(BUILD)/bench -o bench -CFLAGS "-O1 -I$(ROOT)/model" +define+REFERENCE_MODEL \
 	  lint.vlt $(PACKAGE) $(SETUP) $(LANE) $(BENCH) reference_dpi.cpp $(ROOT)/model/bridge_model.cpp
 	$(BUILD)/bench/bench +lines=$(LINES) +verilator+seed+$(SEED) | tee $(BUILD)/bench.log
@@ -36,8 +40,10 @@ bench:
 
 four-state:
 	mkdir -p $(BUILD)
+	rm -f $(BUILD)/four_state.vvp
 	iverilog -g2012 -o $(BUILD)/four_state.vvp $(PACKAGE) $(SETUP) $(LANE) $(BENCH) 2>&1 \
 	  | grep -v 'sorry: constant selects' || true
+	test -f $(BUILD)/four_state.vvp
 	vvp -n $(BUILD)/four_state.vvp +lines=20 | tee $(BUILD)/four_state.log
 	grep -q '^PASS' $(BUILD)/four_state.log
 

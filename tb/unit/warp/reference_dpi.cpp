@@ -18,9 +18,10 @@ bridge::Quat quat(int w, int x, int y, int z) {
 extern "C" void reference_row(int start_w, int start_x, int start_y, int start_z, int end_w,
                               int end_x, int end_y, int end_z, int render_w, int render_x,
                               int render_y, int render_z, int focal_x, int focal_y, int panel_cx,
-                              int panel_cy, int row_time_step, int row, long long* x0,
+                              int panel_cy, int row_time_step, int lens_cx, int lens_cy,
+                              int red_scale, int blue_scale, int row, long long* x0,
                               long long* y0, long long* w0, long long* dx, long long* dy,
-                              long long* dw) {
+                              long long* dw, int* spare, int* overflows) {
   bridge::EyeFrameParams params;
   params.start = quat(start_w, start_x, start_y, start_z);
   params.end = quat(end_w, end_x, end_y, end_z);
@@ -31,7 +32,17 @@ extern "C" void reference_row(int start_w, int start_x, int start_y, int start_z
   params.panel_cy = static_cast<uint32_t>(panel_cy);
   params.row_time_step = static_cast<uint32_t>(row_time_step);
   const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
-  const bridge::RowRecord record = bridge::row_setup(params, reciprocals, row);
+  const bridge::RowSetupDetail detail = bridge::row_setup_detail(params, reciprocals, row);
+  const bridge::RowRecord& record = detail.record;
+  bridge::ChromaOptions chroma;
+  chroma.enabled = true;
+  chroma.red_scale = red_scale;
+  chroma.blue_scale = blue_scale;
+  chroma.lens_cx = static_cast<uint32_t>(lens_cx);
+  chroma.lens_cy = static_cast<uint32_t>(lens_cy);
+  const bridge::ChromaDetail upgrade = bridge::chroma_row_setup(detail, params, chroma);
+  for (int index = 0; index < 8; ++index) spare[index] = upgrade.spare[index];
+  *overflows = upgrade.overflows;
   *x0 = record.x0;
   *y0 = record.y0;
   *w0 = record.w0;

@@ -58,9 +58,11 @@ module tb_warp;
     input int end_w, input int end_x, input int end_y, input int end_z,
     input int render_w, input int render_x, input int render_y, input int render_z,
     input int focal_x, input int focal_y, input int panel_cx, input int panel_cy,
-    input int row_time_step, input int row,
+    input int row_time_step, input int lens_cx, input int lens_cy,
+    input int red_scale, input int blue_scale, input int row,
     output longint x0, output longint y0, output longint w0,
-    output longint dx, output longint dy, output longint dw);
+    output longint dx, output longint dy, output longint dw,
+    output int spare [8], output int overflows);
   import "DPI-C" function void reference_sample(
     input longint x0, input longint y0, input longint w0,
     input longint dx, input longint dy, input longint dw,
@@ -72,17 +74,21 @@ module tb_warp;
     input int green_x6, input int green_y6, output int positions [6]);
 
   int reference_checks = 0;
+  int model_overflows = 0;
 
   function automatic row_record_t reference_record(eye_params_t params, logic [10:0] row);
     longint x0, y0, w0, dx, dy, dw;
+    int spare [8];
+    int overflows;
     row_record_t record;
     reference_row(params.start_pose.w, params.start_pose.x, params.start_pose.y,
                   params.start_pose.z, params.end_pose.w, params.end_pose.x,
                   params.end_pose.y, params.end_pose.z, params.render_pose.w,
                   params.render_pose.x, params.render_pose.y, params.render_pose.z,
                   int'(params.focal_x), int'(params.focal_y), int'(params.panel_cx),
-                  int'(params.panel_cy), int'(params.row_time_step), int'(row),
-                  x0, y0, w0, dx, dy, dw);
+                  int'(params.panel_cy), int'(params.row_time_step), int'(params.lens_cx),
+                  int'(params.lens_cy), int'(params.red_scale), int'(params.blue_scale), int'(row),
+                  x0, y0, w0, dx, dy, dw, spare, overflows);
     record.row = row;
     record.x0 = x0[35:0];
     record.y0 = y0[35:0];
@@ -90,15 +96,23 @@ module tb_warp;
     record.dx = dx[35:0];
     record.dy = dy[35:0];
     record.dw = dw[35:0];
-    record.spare = '0;
+    for (int index = 0; index < 8; index++) record.spare[index] = spare[index][15:0];
+    model_overflows += overflows;
     return record;
   endfunction
 `endif
 
   // expected results
+  int release_records = 0;
+  int upgrade_records = 0;
+
   function automatic row_record_t expected_record(eye_params_t params, logic [10:0] row);
     row_record_t record;
     record = setup_row(params, reciprocal(params.focal_x), reciprocal(params.focal_y), row);
+    if (params.red_scale == 0 && params.blue_scale == 0) begin
+      if (record.spare != '0) fail($sformatf("spare values with both scales zero, row %0d", row));
+      release_records++;
+    end else if (record.spare != '0) upgrade_records++;
 `ifdef REFERENCE_MODEL
     if (reference_record(params, row) != record)
       fail($sformatf("own model and reference model differ for row %0d", row));
@@ -166,6 +180,54 @@ module tb_warp;
     return center - spread + 24'($urandom % (2 * {8'd0, spread} + 1));
   endfunction
 
+  // lens centers: reset, panel corners, field corners, anywhere, near the reset
+  int lens_kinds [5];
+  int scale_kinds [6];
+
+  function automatic logic [47:0] random_lens();
+    int kind;
+    logic [23:0] x, y;
+    kind = int'($urandom % 5);
+    lens_kinds[kind]++;
+    case (kind)
+      0: begin
+        x = 24'h27F800;
+        y = 24'h1FF800;
+      end
+      1: begin
+        x = $urandom % 2 == 0 ? 24'h000000 : 24'h4FF000;
+        y = $urandom % 2 == 0 ? 24'h000000 : 24'h3FF000;
+      end
+      2: begin
+        x = $urandom % 2 == 0 ? 24'h000000 : 24'hFFFFFF;
+        y = $urandom % 2 == 0 ? 24'h000000 : 24'hFFFFFF;
+      end
+      3: begin
+        x = 24'($urandom);
+        y = 24'($urandom);
+      end
+      default: begin
+        x = near(24'h27F800, 24'h40000);
+        y = near(24'h1FF800, 24'h40000);
+      end
+    endcase
+    return {x, y};
+  endfunction
+
+  // scales: zero, +/-2561 (2 pixels at the corners), both ends of the field, anything
+  function automatic logic signed [13:0] random_scale();
+    int kind;
+    kind = int'($urandom % 6);
+    scale_kinds[kind]++;
+    case (kind)
+      0: return 14'sd0;
+      1: return $urandom % 2 == 0 ? 14'sd2561 : -14'sd2561;
+      2: return -14'sd8192;
+      3: return 14'sd8191;
+      default: return 14'($urandom);
+    endcase
+  endfunction
+
   function automatic eye_params_t random_params(int kind);
     eye_params_t params;
     params = '0;
@@ -182,6 +244,11 @@ module tb_warp;
         params.panel_cx = near(24'h27F800, 24'h10000);
         params.panel_cy = near(24'h1FF800, 24'h10000);
         params.row_time_step = near(24'h4000, 24'h2000);
+        {params.lens_cx, params.lens_cy} = random_lens();
+        if ($urandom % 5 != 0) begin
+          params.red_scale = random_scale();
+          params.blue_scale = random_scale();
+        end
       end
       1: begin
         params.start_pose = raw_quat();
@@ -192,6 +259,10 @@ module tb_warp;
         params.panel_cx = 24'($urandom);
         params.panel_cy = 24'($urandom);
         params.row_time_step = 24'($urandom);
+        params.lens_cx = 24'($urandom);
+        params.lens_cy = 24'($urandom);
+        params.red_scale = 14'($urandom);
+        params.blue_scale = 14'($urandom);
       end
       default: begin
         params.start_pose = rotation(10.0);
@@ -208,6 +279,9 @@ module tb_warp;
         params.panel_cx = 24'($urandom);
         params.panel_cy = 24'($urandom);
         params.row_time_step = 24'($urandom);
+        {params.lens_cx, params.lens_cy} = random_lens();
+        params.red_scale = random_scale();
+        params.blue_scale = random_scale();
       end
     endcase
     return params;
@@ -215,21 +289,21 @@ module tb_warp;
 
   // micro-program schedule
   task automatic check_program();
-    int written [64];
-    int writes [64];
-    int final_step;
+    int written [128];
+    int records;
     micro_op_t op;
     register_t operand;
+    register_t held [14];
     logic open;
-    for (int index = 0; index < 64; index++) begin
-      written[index] = -1000;
-      writes[index] = 0;
-    end
+    for (int index = 0; index < 128; index++) written[index] = -1000;
     open = 1'b0;
-    final_step = -1;
+    records = 0;
     for (int step = 0; step < PROGRAM_LENGTH; step++) begin
-      op = row_program(7'(step));
-      if (!op.valid) fail($sformatf("program step %0d is empty", step));
+      op = row_program(8'(step));
+      if (!op.valid) begin
+        if (open) fail($sformatf("program step %0d is empty inside a sum", step));
+        continue;
+      end
       if (op.first == open) fail($sformatf("program step %0d breaks a sum", step));
       operand = op.a;
       if (int'(operand) >= FIRST_RESULT && step - written[int'(operand)] < RESULT_DELAY)
@@ -237,24 +311,33 @@ module tb_warp;
       operand = op.b;
       if (int'(operand) >= FIRST_RESULT && step - written[int'(operand)] < RESULT_DELAY)
         fail($sformatf("program step %0d reads %s too early", step, operand.name()));
+      if (op.last && (int'(op.dest) < FIRST_RESULT || int'(op.dest) >= FIRST_RESULT + RESULT_COUNT))
+        fail($sformatf("program step %0d writes no result register", step));
       open = !op.last;
-      if (op.last) begin
-        written[int'(op.dest)] = step;
-        writes[int'(op.dest)]++;
-        if (op.dest == REG_W0) final_step = step;
+      if (op.last) written[int'(op.dest)] = step;
+      if (op.record) begin
+        records++;
+        if (step != PROGRAM_LENGTH - 1) fail($sformatf("record flag on step %0d", step));
       end
     end
     if (open) fail("program ends inside a sum");
-    if (final_step != PROGRAM_LENGTH - 1) fail("W0 is not the last result");
-    for (int index = FIRST_RESULT; index < FIRST_RESULT + RESULT_COUNT + 1; index++)
-      if (writes[index] != 1) fail($sformatf("result %0d is written %0d times", index, writes[index]));
+    if (records != 1) fail("the record flag is not on exactly one step");
 
-    // the record reads these as W0 is written back, four cycles after its last step
-    if (final_step + 4 - written[int'(REG_X0)] < RESULT_DELAY) fail("X0 read too early");
-    if (final_step + 4 - written[int'(REG_Y0)] < RESULT_DELAY) fail("Y0 read too early");
-    if (final_step + 4 - written[int'(REG_M00)] < RESULT_DELAY) fail("M00 read too early");
-    if (final_step + 4 - written[int'(REG_K10)] < RESULT_DELAY) fail("K10 read too early");
-    if (final_step + 4 - written[int'(REG_K20)] < RESULT_DELAY) fail("K20 read too early");
+    // the record reads these four cycles after its last step, the spare values five
+    held[0] = REG_X0;
+    held[1] = REG_Y0;
+    held[2] = REG_M00;
+    held[3] = REG_K10;
+    held[4] = REG_K20;
+    held[5] = W0_HOLD;
+    for (int index = 0; index < 8; index++) held[6 + index] = spare_register(index);
+    for (int index = 0; index < 14; index++) begin
+      operand = held[index];
+      if (PROGRAM_LENGTH - 1 + (index < 6 ? 4 : 5) - written[int'(operand)] < RESULT_DELAY)
+        fail($sformatf("record reads %s too early", operand.name()));
+      for (int other = 0; other < index; other++)
+        if (held[other] == operand) fail($sformatf("record values share %s", operand.name()));
+    end
   endtask
 
   // row setup scoreboard
@@ -262,12 +345,13 @@ module tb_warp;
   int asked_left [$], asked_right [$];
   int answered = 0;
   int worst_latency = 0;
+  int section_worst = 0;
   int best_latency = 1000;
   int both_in_one_cycle = 0;
 
   function automatic string describe(row_record_t record);
-    return $sformatf("row %0d x0 %h y0 %h w0 %h dx %h dy %h dw %h", record.row, record.x0,
-                     record.y0, record.w0, record.dx, record.dy, record.dw);
+    return $sformatf("row %0d x0 %h y0 %h w0 %h dx %h dy %h dw %h spare %h", record.row, record.x0,
+                     record.y0, record.w0, record.dx, record.dy, record.dw, record.spare);
   endfunction
 
   row_record_t expected_left, expected_right;
@@ -296,6 +380,7 @@ module tb_warp;
           fail($sformatf("left record\n  got      %s\n  expected %s", describe(record_left),
                          describe(expected_left)));
         if (cycle - asked > worst_latency) worst_latency = cycle - asked;
+        if (cycle - asked > section_worst) section_worst = cycle - asked;
         if (cycle - asked < best_latency) best_latency = cycle - asked;
         if (cycle - asked > ANSWER_BOUND) fail($sformatf("left answer took %0d", cycle - asked));
         answered++;
@@ -310,6 +395,7 @@ module tb_warp;
           fail($sformatf("right record\n  got      %s\n  expected %s", describe(record_right),
                          describe(expected_right)));
         if (cycle - asked > worst_latency) worst_latency = cycle - asked;
+        if (cycle - asked > section_worst) section_worst = cycle - asked;
         if (cycle - asked < best_latency) best_latency = cycle - asked;
         if (cycle - asked > ANSWER_BOUND) fail($sformatf("right answer took %0d", cycle - asked));
         answered++;
@@ -320,6 +406,16 @@ module tb_warp;
     if (expect_right.size() > 0 && cycle - asked_right[0] > ANSWER_BOUND)
       fail("right request not answered");
   end
+
+  logic trace = 1'b0;
+
+  always @(posedge clk)
+    if (trace && (record_valid_left || record_valid_right || req_valid_left || req_valid_right
+                  || frame_start_left || frame_start_right))
+      $display("cycle %0d: request %b%b rows %0d %0d, frame start %b%b, record %b%b rows %0d %0d",
+               cycle, req_valid_left, req_valid_right, req_row_left, req_row_right,
+               frame_start_left, frame_start_right, record_valid_left, record_valid_right,
+               record_left.row, record_right.row);
 
   task automatic request(int eye, logic [10:0] row);
     if (eye == 0) begin
@@ -529,7 +625,9 @@ module tb_warp;
   endfunction
 
   // The last pixel of each row is held back so that the next row_load can
-  // fall on it, which is the shortest blanking the lanes accept.
+  // fall on it, which is the shortest blanking the lanes accept. Row loads
+  // stay at least nine cycles apart, because a lane reads its held spare
+  // values nine cycles after the load (rows are 640 cycles in the design).
   task automatic run_lanes(int rows);
     row_record_t record, previous;
     eye_params_t params;
@@ -545,7 +643,7 @@ module tb_warp;
                            11'($urandom % 1100));
       else record = random_record();
       if (choice < 8 && index >= 2) record.spare = random_spare();
-      length = index < 4 ? 640 : 8 + int'($urandom % 200);
+      length = index < 4 ? 640 : 9 + int'($urandom % 200);
       gaps = $urandom % 4 == 0;
 
       // The static offsets are frame parameters and change only while the
@@ -599,6 +697,8 @@ module tb_warp;
 
   // test sequence
   event start_random;
+  int worst_both = 0;
+  int worst_frame = 0;
   int finished = 0;
   int lines = 60;
   logic [23:0] edge_focal [8] = '{24'd0, 24'd1, 24'd8191, 24'd8192, 24'd8193, 24'd4097,
@@ -626,6 +726,7 @@ module tb_warp;
     params_left = random_params(0);
     params_right = random_params(0);
     if ($value$plusargs("lines=%d", lines)) $display("lines %0d", lines);
+    trace = $test$plusargs("trace");
     source_cx = near(24'h29F800, 24'h20000);
     source_cy = near(24'h21F800, 24'h20000);
 
@@ -667,6 +768,55 @@ module tb_warp;
       check_reciprocals(1);
     end
 
+    // the second eye asking at every phase of the first eye's row
+    section_worst = 0;
+    for (int phase = 0; phase <= PROGRAM_LENGTH + 12; phase++) begin
+      if (phase % 16 == 0) begin
+        frame_start(2'b11, phase % 32 == 0 ? 0 : 2, 1'b0, 11'd0);
+        repeat (40) @(negedge clk);
+      end
+      request(phase % 2, 11'($urandom));
+      if (phase == 0) request(1, 11'($urandom));
+      @(negedge clk);
+      end_pulses(0);
+      end_pulses(1);
+      if (phase > 0) begin
+        repeat (phase - 1) @(negedge clk);
+        request(1 - phase % 2, 11'($urandom));
+        @(negedge clk);
+        end_pulses(1 - phase % 2);
+      end
+      repeat (400) @(negedge clk);
+    end
+    worst_both = section_worst;
+
+    // frame starts during a row, of its own eye, the other eye or both
+    for (int offset = 2; offset <= PROGRAM_LENGTH + 12; offset++) begin
+      request(offset % 2, 11'($urandom));
+      @(negedge clk);
+      end_pulses(offset % 2);
+      repeat (offset - 1) @(negedge clk);
+      case (offset % 3)
+        0: frame_start(2'b11, 0, 1'b0, 11'd0);
+        1: frame_start(2'b01, 0, 1'b0, 11'd0);
+        default: frame_start(2'b10, 0, 1'b0, 11'd0);
+      endcase
+      repeat (400) @(negedge clk);
+    end
+
+    // a request in its own frame-start cycle, the other eye asking while the
+    // reciprocals run
+    section_worst = 0;
+    for (int delay = 0; delay < 96; delay++) begin
+      frame_start(delay < 48 ? 2'b01 : 2'b10, 0, 1'b1, 11'($urandom));
+      repeat (delay % 48) @(negedge clk);
+      request(delay < 48 ? 1 : 0, 11'($urandom));
+      @(negedge clk);
+      end_pulses(delay < 48 ? 1 : 0);
+      repeat (400) @(negedge clk);
+    end
+    worst_frame = section_worst;
+
     -> start_random;
     wait (finished == 3);
     repeat (400) @(negedge clk);
@@ -675,13 +825,22 @@ module tb_warp;
     if (expect_lane_0.size() + expect_lane_1.size() != 0) fail("samples left over");
     $display("row records %0d, latency %0d to %0d cycles, both eyes in one cycle %0d times",
              answered, best_latency, worst_latency, both_in_one_cycle);
+    $display("worst answer %0d cycles with the second eye asking in every phase, %0d with a request in its own frame-start cycle",
+             worst_both, worst_frame);
+    $display("records with both scales zero %0d, with a nonzero spare value %0d",
+             release_records, upgrade_records);
+    $display("lens centers reset %0d, panel corners %0d, field corners %0d, random %0d, near reset %0d",
+             lens_kinds[0], lens_kinds[1], lens_kinds[2], lens_kinds[3], lens_kinds[4]);
+    $display("scales 0 %0d, +/-2561 %0d, -8192 %0d, 8191 %0d, random %0d", scale_kinds[0],
+             scale_kinds[1], scale_kinds[2], scale_kinds[3], scale_kinds[4] + scale_kinds[5]);
     $display("lane samples %0d, with a plane offset %0d, at +128 %0d, -128 %0d, +80 %0d, -80 %0d",
              samples, offset_samples, saturated[0], saturated[1], saturated[2], saturated[3]);
     if (offset_samples == 0 || saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0
         || saturated[3] == 0)
       fail("offset limits not reached");
 `ifdef REFERENCE_MODEL
-    $display("reference model comparisons %0d", reference_checks);
+    $display("reference model comparisons %0d, spare values that left 16 bits in the model %0d",
+             reference_checks, model_overflows);
 `endif
     if (errors == 0) $display("PASS");
     else $display("FAIL: %0d errors", errors);

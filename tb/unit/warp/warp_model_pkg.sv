@@ -40,6 +40,10 @@ package warp_model_pkg;
     wide_t q0 [4], q1 [4], qr [4], q [4], d [4];
     wide_t t, m00, m01, m02, m10, m11, m12, m20, m21, m22;
     wide_t rxy, ryx, k01, k10, k20, k21, du, dv;
+    wide_t lcx, lcy, dlx, dly, b, xc, yc, wc, px, qx, py, qy;
+    wide_t a, w, p, r, e, s, nx, ny, gx [2], gy [2];
+    wide_t line [4], scale [2];
+    logic [127:0] spare;
     bridge_pkg::row_record_t record;
 
     v = unsigned_value(64'(v_word));
@@ -94,7 +98,47 @@ package warp_model_pkg;
     record.dx = 36'(wrap36(m00 <<< 1));
     record.dy = 36'(wrap36(k10 <<< 1));
     record.dw = 36'(wrap36(k20 >>> 1));
-    record.spare = '0;
+
+    // lens center under the row's rotation
+    lcx = unsigned_value(64'(params.lens_cx));
+    lcy = unsigned_value(64'(params.lens_cy));
+    dlx = wrap36(lcx - pcx);
+    dly = wrap36(lcy - pcy);
+    b = wrap36((v <<< 12) - lcy);
+    xc = wrap36((m00 * dlx + k01 * dly + m02 * fx) >>> 20);
+    yc = wrap36((k10 * dlx + m11 * dly + m12 * fy) >>> 20);
+    wc = wrap36((k20 * dlx + k21 * dly + (m22 <<< 22)) >>> 20);
+    px = wrap36((wc * m00 - xc * k20) >>> 30);
+    qx = wrap36((wc * k01 - xc * k21) >>> 30);
+    py = wrap36((wc * k10 - yc * k20) >>> 30);
+    qy = wrap36((wc * m11 - yc * k21) >>> 30);
+
+    // unit-scale offsets at columns 188 and 1092
+    for (int point = 0; point < 2; point++) begin
+      a = wrap36((wide_t'(point == 0 ? 188 : 1092) <<< 12) - lcx);
+      w = wrap36(((wc <<< 20) + k20 * a + k21 * b) >>> 24);
+      p = wrap36((w * w) >>> 26);
+      r = wrap36((wide_t'(1) <<< 31) - p);
+      e = wrap36((p * r) >>> 30);
+      s = wrap36(((r <<< 31) - r * e) >>> 30);
+      nx = wrap36((px * a + qx * b) >>> 24);
+      ny = wrap36((py * a + qy * b) >>> 24);
+      gx[point] = wrap36((nx * s) >>> 30);
+      gy[point] = wrap36((ny * s) >>> 30);
+    end
+
+    // start at column 0 and step per cycle, then each plane's scale
+    line[0] = wrap36((gx[0] * 20266283 - gx[1] * 3489067) >>> 26);
+    line[1] = wrap36((gy[0] * 20266283 - gy[1] * 3489067) >>> 26);
+    line[2] = wrap36((gx[1] * 152034241 - gx[0] * 152034241) >>> 26);
+    line[3] = wrap36((gy[1] * 152034241 - gy[0] * 152034241) >>> 26);
+    scale[0] = signed_value(64'(params.red_scale));
+    scale[1] = signed_value(64'(params.blue_scale));
+    for (int plane = 0; plane < 2; plane++)
+      for (int value = 0; value < 4; value++)
+        spare[16 * ((value & 2) * 2 + plane * 2 + (value & 1)) +: 16] =
+            16'((scale[plane] * line[value] + (wide_t'(1) <<< 29)) >>> 30);
+    record.spare = spare;
     return record;
   endfunction
 
