@@ -157,7 +157,7 @@ The last rows come from checking the design itself.
      - The budget carries the measured counts (203 EBRs and 120
        multipliers after the strip banks moved to 4096 x 4), and the
        upgrade's tenth is taken against the release's out-of-context sizes.
-     - growth table of the specification (Upgrade headroom), from the
+     - growth table of the specification (Chromatic upgrade), from the
        out-of-context runs
      - met: no unit grows by more than
        a tenth (row setup 6.6% to 8.8% in

@@ -339,7 +339,8 @@ Row setup
 
 Row setup runs once per output row and eye. It takes the eye's active
 parameters (copied at frame start) and the row index v and produces six
-36-bit words for the two lanes of that eye.
+36-bit words and eight 16-bit spare values (Upgrade arithmetic) for the two
+lanes of that eye.
 
 Inputs, all integers:
 
@@ -466,6 +467,10 @@ The sums are taken at 21 bits and never wrap. With every spare value zero
 the offsets are the static ones. A lane presents the red, green and blue
 positions 12 cycles after its active cycle, and each plane then goes
 through the edge handling below on its own.
+
+A lane holds the record's spare values from its row load and loads the
+offset accumulators from them nine cycles later, so two row loads must be
+at least nine cycles apart. Rows load once per line (720 cycles).
 
 Edge handling and strip window
 ------------------------------
@@ -704,8 +709,10 @@ offsets apart, so lane 1 can sit one more 1/64 step from lane 0's row pair.
 The offset line is the largest difference between the lanes' accumulated
 offset and the exact offset, found at the ends of rows. The saturation term
 appears only at the panel corners, where the exact vertical offset reaches
-1.30 rows. Without it the upgrade's worst error is 0.0377 pixel, and with
-it the bar is met with 0.004 pixel to spare.
+1.30 rows. Without it the upgrade's worst error is 0.0377 pixel. With it
+the bar is met with 0.004 pixel to spare at the reset lens center and
+scale, and with 0.0014 pixel at the corners of the lens center and scale
+range (Chromatic upgrade).
 
 The linear interpolation of the raw quaternion components assumes that the
 host sends frame poses with a non-negative dot product, which it can always
@@ -1032,21 +1039,24 @@ Receiver to pix_clk: ``row_count_gray`` (12, registered Gray count),
 
 Row setup request and result (pix_clk): ``req_valid``, ``req_eye``,
 ``req_row`` (11) from each eye's panel timing, and ``result_valid``,
-``result_eye``, ``result_row`` and the six 36-bit words, registered into the
-eye's next-row buffer. Each request is answered within 360 cycles even when
-both eyes ask at once.
+``result_eye``, ``result_row``, the six 36-bit words and the eight spare
+values, registered into the eye's next-row buffer on ``result_valid``. The
+spare values are valid only in that cycle. Each request is answered within
+360 cycles even when both eyes ask at once.
 
-Upgrade headroom
-----------------
+Chromatic upgrade
+-----------------
 
 The field upgrade samples red and blue at positions scaled radially about
-each lens center, up to 2 pixels at the corners. It must close on the same
-pins, clocks, strip size and floorplan, keep full rotation coverage and grow
-no unit by more than a tenth. The release already samples every plane at
-its own position and already holds the offset accumulators in every lane
-(Reprojection), so the upgrade changes only the row setup, which computes
-the eight spare values of every row record, and the register bus, which
-holds the lens centers and scales.
+each lens center, up to 2 pixels at the corners. It closes on the same
+pins, clocks, strip size and floorplan as the first release, keeps full
+rotation coverage and grows no unit by more than a tenth. The first release
+already sampled every plane at its own position and held the offset
+accumulators in every lane (Reprojection), so the upgrade changes only the
+row setup, which computes the eight spare values of every row record, and
+the register bus, which holds the lens centers and scales. With both scales
+at zero (their reset value) every spare value is zero, and the output and
+counters are those of the first release.
 
 Upgrade arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -1174,7 +1184,9 @@ step, 2^-20 pixel per cycle   17,040      16,994      19,002       32,767
 
 No spare value leaves 16 bits, the step keeping a factor of 1.72. RS and BS
 are therefore 14-bit fields, which holds them to -8192 to 8191 without a
-clamp, and LCX and LCY may take any value. The range is 3.2 times the scale
+clamp, and LCX and LCY may take any value without an overflow. Only the
+lens centers and scales of Lens center and scale range meet the position
+bar. The field is 3.2 times the scale
 that gives 2 pixels at the corners about the reset lens center, and the
 lanes saturate every offset to 2 by 1.25 pixels in any case. The lanes'
 28-bit accumulators cannot wrap either, because the largest start and 640
@@ -1189,9 +1201,14 @@ row and eye: 59 products of data, 14 steps that form differences as
 products by one, and 8 rounding terms. It uses no other multiplier. A list
 schedule that keeps every read five steps behind its write
 (model/upgrade_schedule.py) places them after the release program's 69
-steps with 2 idle steps, so a row takes 152 steps. Both eyes then take about
-2 x (152 + 8) = 320 cycles, within the 360 cycles in which a request is
-answered and the 720-cycle line. At most 13 of these values are held at a
+steps with 2 idle steps (125 and 127), so a row takes 152 steps. Both eyes
+then take about 2 x (152 + 8) = 320 cycles, within the 360 cycles in which a
+request is answered and the 720-cycle line. The warp bench measures at most
+314 cycles from a request to its record with the other eye asking in any
+phase, and 350 cycles for a request in its own frame-start cycle, which the
+panel timing never issues. Steps 69 to 151 of the program are emitted by
+``model/upgrade_schedule.py --emit``, and ``make -C tb/unit/warp program``
+checks the package against the schedule and replays the allocation. At most 13 of these values are held at a
 time, while 18 of the release's named results (t, s, the four q, the four
 d, m01, m10, m20, m21, rxy, ryx, du and dv) are no longer read after the
 release program. Each held value goes to a freed register that already
@@ -1199,52 +1216,181 @@ feeds the multiplier input on which the value is read: the four d registers
 feed both inputs, m01, m10, m20 and m21 only the first, and the other ten
 only the second. A first-fit allocation over the schedule places every
 value this way, W0 in t and the eight spare values in the registers of
-their last steps, so no held value adds an operand input.
+their last steps (red x, red y, blue x and blue y starts in m20, m10, qy and
+qw, the steps in m01, qz, qx and s), so no held value adds an operand input.
+Register numbers grow to 7 bits, and REG_W0 is no longer a register of its
+own.
 
 The record takes its spare fields straight from these result registers, and
 the eye's next-row buffer latches them on record_valid. The next row's first
 result is written at least three cycles after that, so the row setup does
 not register the spare values a second time.
 
-Expected growth
-~~~~~~~~~~~~~~~
+Lens center and scale range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes saturate the sum of the static and chromatic offsets of every plane
+to 128/64 pixel across and 80/64 pixel down (Reprojection), so the rows read
+stay those of Strip residency for every lens center and scale, and LEAD 48 to
+51 holds without a clamp at the coverage limits. The lens centers and scales
+are limited by the position bar instead. Where the exact offset goes beyond a
+saturation limit, the sample falls short of the exact position by the excess.
+A lens center away from the principal point turns more of the corner offset
+into the vertical axis, where the limit is 1.25 rows, so the range is stated
+per axis.
+
+For each plane scale S (RS or BS, in 2^-20) the distances from the eye's lens
+center to the farthest panel column and row, in pixels, are
+
+.. code-block:: text
+
+   DX = max(LCX, 1279 - LCX)
+   DY = max(LCY, 1023 - LCY)
+
+and every sample meets the 1/16 pixel bar at the coverage limits when
+
+.. code-block:: text
+
+   |S| * DX <= 1.90 * 2^20 = 1,992,294
+   |S| * DY <= 1.25 * 2^20 = 1,310,720
+
+This limits the panel offset to 1.90 pixels at the farthest column and to 1.25
+pixels at the farthest row. With LCX and LCY taken as their u12.12 register
+values, the products are limited to 8,160,437,862 and 5,368,709,120. The
+reset geometry (S = 2561 about the principal point) gives 1.5619 and 1.2493
+pixels and lies inside the range. The limits hold for the reset focal lengths
+and principal points.
+
+For a unit scale the offset at panel pixel p is J(p) (p - c) (Scale range).
+Over the panel at the 48 trajectories of Strip residency (every eighth row
+and column and the eight rows and columns at each edge, where the extremes
+lie) the derivative J of the reprojection has these extremes:
+
+================ ====================
+Element          Range
+================ ====================
+dx/du            0.9751 to 1.0262
+dy/dv            0.9795 to 1.0214
+dx/dv            within +/-0.0123
+dy/du            within +/-0.0111
+================ ====================
+
+A panel offset of at most HX across and HY down therefore gives an exact
+offset of at most 1.0262 HX + 0.0123 HY across and 1.0214 HY + 0.0111 HX
+down. With HX = 1.90 and HY = 1.25 these are 1.9652 pixels and 1.2979 rows.
+The horizontal offset stays 0.035 pixel inside its limit, so no sample is
+saturated on both axes, and the vertical offset exceeds its limit by at most
+0.048 row. A saturated offset is exactly 80/64, so that sample carries green's
+own error (0.0078 pixel of rounding and 0.0064 before it) plus the excess,
+0.062 pixel down. The horizontal error of the same sample adds to it, so the
+bar at the corners of the range rests on the model's measurement below.
+Horizontal saturation would start at HX = 1.934.
+
+For a given scale the lens center may therefore lie within a rectangle about
+the panel center (639.5, 511.5) that reaches 1.90 x 2^20 / abs(S) - 639.5
+columns and 1.25 x 2^20 / abs(S) - 511.5 rows to either side:
+
+========= ========== ======= ==============================
+abs(S)    Columns    Rows    Note
+========= ========== ======= ==============================
+2562      138.1      0.1     largest scale in the range
+2561      138.4      0.3     2 pixels at the corners
+2304      225.2      57.4
+2048      333.3      128.5
+1536      657.6      341.8
+1281      915.8      511.7   any lens center on the panel
+========= ========== ======= ==============================
+
+A lens center 20 rows above or below the principal point allows scales up to
+2466, which give 1.96 pixels at the farthest corner, so a vertical
+decentering costs part of the 2 pixels at the corners. As an example, the reset scale with the
+lens center 18.5 rows below the principal point (LCY = 530) puts 1.294 pixels
+down at the bottom row, and the worst error at the top and bottom rows of the
+limit trajectories is 0.0995 pixel.
+
+The model's analysis runs every pixel of every row of the 48 limit
+trajectories with red at +S and blue at -S, so each plane meets both signs,
+at the four corners of the rectangle for the largest scale, for 2048 and for
+1281. Each corner is run without static offsets, against the exact scaled
+and reprojected position, and with static offsets at their limits along
+each axis with both signs, against the saturated sum. At 1281 the rectangle
+reaches past the panel and the corners are clipped to the registers' lower
+bound of zero.
+
+=========== ==================== ============= ============== =============
+S           Lens center          Worst error,  Worst error,   Clamps at
+                                 chromatic     static offsets LEAD 48 to 51
+                                 only          at limits
+=========== ==================== ============= ============== =============
+2562        (501.368, 511.400)   0.0611        0.0371         0
+2562        (777.632, 511.400)   0.0611        0.0374         0
+2562        (501.368, 511.600)   0.0611        0.0375         0
+2562        (777.632, 511.600)   0.0607        0.0370         0
+2048        (306.200, 383.000)   0.0588        0.0361         0
+2048        (972.800, 383.000)   0.0595        0.0339         0
+2048        (306.200, 640.000)   0.0592        0.0361         0
+2048        (972.800, 640.000)   0.0592        0.0336         0
+1281        (0, 0)               0.0532        0.0344         0
+1281        (1555.265, 0)        0.0574        0.0315         0
+1281        (0, 1023.200)        0.0571        0.0324         0
+1281        (1555.265, 1023.200) 0.0570        0.0313         0
+=========== ==================== ============= ============== =============
+
+The largest exact offsets at the corners are 1.9653 pixels across and 1.2979
+rows down, as derived, and no spare value leaves 16 bits. The
+worst error in the range is 0.0611 pixel, 0.0014 pixel inside the bar. LEAD
+47 and 52 clamp at every corner, as with the static offsets alone.
+
+Outside the range the lanes still saturate each offset to +/-128 across and
++/-80 down in 1/64 pixel. The rows read do not grow, so at the coverage limits
+no sample leaves the strip for LEAD 48 to 51, but the saturated samples miss
+the bar by the excess. Saturation is not counted. Samples beyond the strip,
+which occur beyond the coverage limits or outside LEAD 48 to 51, are clamped
+into the window. STRIP_CLAMPS adds one per lane sample sent as video when the
+row window clamp of any of its planes or lane 1's column window clamp fires.
+It does not count the saturation of an offset, lane 1's vertical fraction
+held to lane 0's row pair, image clamps (which IMAGE_CLAMPS counts) or
+samples of pixels sent black.
+
+Growth
+~~~~~~
 
 The growth of a unit is the logic that the upgrade adds to it, taken
-against the unit's release size from its out-of-context run (run record
-Out-of-context unit timing). LUTs are counted after packing, carry cells
-included. The limit is a tenth of each of LUTs, flip-flops, EBRs and
-multipliers.
+against the unit's size in the first release from its out-of-context run
+(run record Out-of-context unit timing, RTL of commit 1137729). LUTs are
+counted after packing, carry cells included. The limit is a tenth of each
+of LUTs, flip-flops, EBRs and multipliers. The two changed units were run
+again out of context on the upgrade's RTL (same record, section Upgrade
+RTL).
 
 ================================ ===== ===== === ===== ===================== ======================
 Unit                             LUT4  FF    EBR Mult. Added                 Growth
 ================================ ===== ===== === ===== ===================== ======================
 host link receiver, per eye      4,009 2,941 0   0     nothing               none
 strip buffer and filter, per eye 3,157 4,214 96  18    nothing               none
-row setup, shared                3,383 3,016 1   4     lens parameters,      LUT 4.8% derived,
-                                                       operands              6.6% to 8.8% on
-                                                                             sketches, FF 3.0%
-                                                                             derived, 2.9% to
-                                                                             3.0% on sketches
+row setup, shared                3,383 3,016 1   4     lens parameters,      3,657 LUT4 (8.1%),
+                                                       operands, program     3,103 FF (2.9%),
+                                                                             measured
 reprojection lane                1,099 1,562 1   11    nothing               none
 color matrix and gamma, per eye  646   1,114 3   18    nothing               none
 panel control, per eye           1,288 795   0   0     nothing               none
 transmitter, right eye           112   130   0   0     nothing               none
-register bus                     3,218 4,137 0   0     four registers per    LUT 5.7% derived and
-                                                       eye                   6.3% on a sketch,
-                                                                             FF 7.3% derived
+register bus                     3,218 4,137 0   0     four registers per    3,410 LUT4 (6.0%),
+                                                       eye                   4,441 FF (7.3%),
+                                                                             measured
 ================================ ===== ===== === ===== ===================== ======================
 
 The left transmitter (tx_path without the crossing) is 51 flops and no LUT.
 
 The receivers, the strip buffers with their readers and filters, the
 reprojection lanes, the color stages, the panel control and the
-transmitters add nothing. Every plane already has its own position, rows,
+transmitters add nothing, and their RTL is that of the first release. Every plane already has its own position, rows,
 columns, fractions and flags, and every lane already holds the four offset
 accumulators with their rounding, saturation and 21-bit adders. The lanes
 see the spare values at their ports in their out-of-context runs, so this
-logic is part of their release sizes. In the full netlist the zero spare
-values let synthesis remove it, so the full design grows by it with the
-upgrade although no unit's out-of-context size changes.
+logic is part of their release sizes. In the first release's full netlist
+the zero spare values let synthesis remove it, so the full design grows by
+it with the upgrade although no lane's out-of-context size changes.
 
 No unit adds an EBR or a multiplier. The row setup's one EBR holds its
 program, and the 152 micro-ops of the upgrade, 31 bits wide, still fit its
@@ -1268,6 +1414,12 @@ enable and need no LUT. A sketch of the register bus with these registers
 added at 16 bits for the scales packed to 3,422 LUT4 and 4,457 flip-flops,
 204 (6.3%) and 320 (7.7%) above the release, and met 96 MHz with 4.94 ns of
 slack. The 14-bit scales take 16 of those flip-flops away.
+
+The register bus of the upgrade packs to 3,410 LUT4 and 4,441 flip-flops,
+192 (6.0%) and 304 (7.3%) above the release, with no EBR or multiplier. It
+meets 96 MHz on clk with 5.460 ns of setup slack (201.73 MHz) and on spi_sck
+with 5.143 ns (189.61 MHz), and hold with 0.745 and 0.870 ns. The flip-flops
+are exactly the derived count, and the LUTs are 8 above the estimate.
 
 Row setup growth
 ^^^^^^^^^^^^^^^^
@@ -1306,7 +1458,7 @@ with the same figures as its own record:
 Row setup                                         LUT4  FF    Achieved   LUT      FF
                                                                          growth   growth
 ================================================= ===== ===== ========== ======== =======
-release                                           3,383 3,016 145.16 MHz
+first release                                     3,383 3,016 145.16 MHz
 with saturation and shifts by 22 and 32
 spare values from the result registers            3,809 3,112 138.93 MHz 12.6%    3.2%
 same, new register numbers after W0               3,782 3,113 132.89 MHz 11.8%    3.2%
@@ -1316,6 +1468,9 @@ as specified, release shifts, no saturation
 16-bit scale inputs                               3,607 3,107 135.21 MHz 6.6%     3.0%
 same, new register numbers after W0               3,681 3,103 142.78 MHz 8.8%     2.9%
 14-bit scale inputs                               3,624 3,103 140.85 MHz 7.1%     2.9%
+upgrade RTL, simulated against the model
+W0 held in dw                                     3,594 3,103 138.27 MHz 6.2%     2.9%
+W0 held in t                                      3,657 3,103 150.01 MHz 8.1%     2.9%
 ================================================= ===== ===== ========== ======== =======
 
 The first series had the saturation and the shifts by 22 and 32, and every
@@ -1331,3 +1486,10 @@ formula counts, which is the widening of the register numbers and of the
 step counter throughout the sequencer. The margin to the tenth is 40 LUT4
 in the worst sketch, so the row setup has little room left for any logic
 that the upgrade's RTL adds beyond this structure.
+
+The upgrade's RTL keeps W0 in t, as the allocation above does. It matches
+the model bit for bit in the warp bench, meets 96 MHz with 3.750 ns of
+setup and 0.630 ns of hold slack, and stays 64 LUT4 under the tenth (limit
+3,721). Holding W0 in dw instead packed 63 LUT4 smaller but reached only
+138.27 MHz, so the register allocation alone moves the size by about the
+whole margin.

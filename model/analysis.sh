@@ -2,7 +2,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/model"
+out="${MODEL_OUT:-$root/build/model}"
 mkdir -p "$out"
 
 g++ -std=c++17 -O2 -pthread -Wall -Wextra -Werror -I"$root/model" \

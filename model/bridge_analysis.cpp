@@ -255,9 +255,13 @@ struct Result {
   Stats vertical_two;
   Stats vertical_free;
   int64_t spare_overflows = 0;
+  double exact_x = 0;  // largest exact chromatic offset, pixels
+  double exact_y = 0;
 
   void merge(const Result& other) {
     spare_overflows += other.spare_overflows;
+    exact_x = std::max(exact_x, other.exact_x);
+    exact_y = std::max(exact_y, other.exact_y);
     for (size_t index = 0; index < offset_sets.size(); ++index) {
       release[index].merge(other.release[index]);
       upgrade[index].merge(other.upgrade[index]);
@@ -271,14 +275,21 @@ PointD shifted(const PointD& point, double x, double y) { return {point.x + x, p
 
 double saturate(double value, int limit) { return std::min(std::max(value, -limit / 64.0), limit / 64.0); }
 
-void run_trajectory(Result& result, const Trajectory& trajectory, int lead, bool with_checks) {
-  const Frame frame = make_frame(trajectory);
-  const EyeFrameParams& params = frame.params;
-  const double ideal_scale = chroma_scale / 1048576.0;
+ChromaOptions reset_chroma() {
   ChromaOptions chroma;
   chroma.enabled = true;
   chroma.red_scale = chroma_scale;
   chroma.blue_scale = -chroma_scale;
+  return chroma;
+}
+
+void run_trajectory(Result& result, const Trajectory& trajectory, int lead, const ChromaOptions& chroma,
+                    bool with_release, bool with_checks) {
+  Frame frame = make_frame(trajectory);
+  frame.ideal.lcx = chroma.lens_cx / 4096.0;
+  frame.ideal.lcy = chroma.lens_cy / 4096.0;
+  const EyeFrameParams& params = frame.params;
+  const std::array<double, 2> ideal_scales{chroma.red_scale / 1048576.0, chroma.blue_scale / 1048576.0};
 
   for (int v = 0; v < panel_rows; ++v) {
     const RowSetupDetail detail = row_setup_detail(params, frame.reciprocals, v);
@@ -297,8 +308,10 @@ void run_trajectory(Result& result, const Trajectory& trajectory, int lead, bool
         green[lane] = reproject(record, lane, k, params.source_cx, params.source_cy);
         ideal[lane] = ideal_point(frame.ideal, row, 2 * k + lane);
         for (int plane = 0; plane < 2; ++plane) {
-          const PointD scaled = ideal_point(frame.ideal, row, 2 * k + lane, plane ? -ideal_scale : ideal_scale);
+          const PointD scaled = ideal_point(frame.ideal, row, 2 * k + lane, ideal_scales[plane]);
           exact[lane][plane] = {scaled.x - ideal[lane].x, scaled.y - ideal[lane].y};
+          result.exact_x = std::max(result.exact_x, std::fabs(exact[lane][plane].x));
+          result.exact_y = std::max(result.exact_y, std::fabs(exact[lane][plane].y));
         }
       }
 
@@ -315,7 +328,8 @@ void run_trajectory(Result& result, const Trajectory& trajectory, int lead, bool
           ideals[lane] = {shifted(ideal[lane], base[0] / 64.0, base[1] / 64.0), ideal[lane],
                           shifted(ideal[lane], base[2] / 64.0, base[3] / 64.0)};
         }
-        account(result.release[set], name, trajectory, v, k, planes[0], planes[1], ideals[0], ideals[1], lead);
+        if (with_release)
+          account(result.release[set], name, trajectory, v, k, planes[0], planes[1], ideals[0], ideals[1], lead);
 
         // upgrade: the exact offset alone, or plus the static one and saturated like the lanes' sum
         for (int lane = 0; lane < 2; ++lane) {
@@ -377,13 +391,14 @@ void run_trajectory(Result& result, const Trajectory& trajectory, int lead, bool
 }
 
 // trajectories split over threads, each with its own result
-Result run(const std::vector<Trajectory>& list, int lead, bool with_checks, int jobs) {
+Result run(const std::vector<Trajectory>& list, int lead, bool with_checks, int jobs,
+           const ChromaOptions& chroma = reset_chroma(), bool with_release = true) {
   std::vector<Result> partial(jobs);
   std::vector<std::thread> workers;
   for (int job = 0; job < jobs; ++job)
     workers.emplace_back([&, job] {
       for (size_t index = job; index < list.size(); index += jobs)
-        run_trajectory(partial[job], list[index], lead, with_checks);
+        run_trajectory(partial[job], list[index], lead, chroma, with_release, with_checks);
     });
   for (std::thread& worker : workers) worker.join();
   Result total;
@@ -544,22 +559,210 @@ double clamp_onset(const Rates& limit, double chroma, double vertical, int lead)
   return low;
 }
 
+// lens centers and scales that keep every sample within the bar: for each plane scale, the panel
+// offset at the farthest row and at the farthest column from the lens center, pixels
+struct LensRange {
+  double horizontal = 1.90;
+  double vertical = 1.25;
+};
+
+// LEAD range of the specification with every offset at its limit
+constexpr int lead_low = 48;
+constexpr int lead_high = 51;
+
+constexpr int last_column = 2 * active_cycles - 1;
+constexpr int last_row = panel_rows - 1;
+constexpr double product_unit = 4294967296.0;  // 2^20 for the scale times 2^12 for u12.12
+
+// largest distance from the lens center to a panel pixel along one axis, u12.12
+int64_t farthest(uint32_t center, int last) {
+  return std::max<int64_t>(center, (int64_t{last} << 12) - int64_t{center});
+}
+
+double panel_offset(int scale, uint32_t center, int last) {
+  return std::abs(scale) * farthest(center, last) / product_unit;
+}
+
+bool in_range(const LensRange& range, int scale, uint32_t lens_cx, uint32_t lens_cy) {
+  return std::abs(scale) * farthest(lens_cx, last_column) <= range.horizontal * product_unit &&
+         std::abs(scale) * farthest(lens_cy, last_row) <= range.vertical * product_unit;
+}
+
+// largest scale for which a lens center exists, and the largest for which any center on the panel holds
+int largest_scale(const LensRange& range) {
+  return static_cast<int>(std::min(std::floor(2 * range.horizontal * 1048576.0 / last_column),
+                                   std::floor(2 * range.vertical * 1048576.0 / last_row)));
+}
+
+int whole_panel_scale(const LensRange& range) {
+  return static_cast<int>(std::min(std::floor(range.horizontal * 1048576.0 / last_column),
+                                   std::floor(range.vertical * 1048576.0 / last_row)));
+}
+
+struct Corner {
+  int scale;
+  uint32_t lens_cx;
+  uint32_t lens_cy;
+};
+
+// lens centers at the corners of the rectangle that a scale allows, within the u12.12 fields
+std::vector<Corner> range_corners(const LensRange& range, int scale) {
+  auto span = [scale](double limit, int last) {
+    const int64_t reach = static_cast<int64_t>(std::floor(limit * product_unit / scale));
+    return std::pair<uint32_t, uint32_t>{static_cast<uint32_t>(std::max<int64_t>(0, (int64_t{last} << 12) - reach)),
+                                         static_cast<uint32_t>(std::min<int64_t>(0xFFFFFF, reach))};
+  };
+  const auto [left, right] = span(range.horizontal, last_column);
+  const auto [top, bottom] = span(range.vertical, last_row);
+  return {{scale, left, top}, {scale, right, top}, {scale, left, bottom}, {scale, right, bottom}};
+}
+
+// extremes of the reprojection's derivative over the panel at the limit trajectories
+struct Slopes {
+  double across_low = 1, across_high = 1;  // dx/du
+  double down_low = 1, down_high = 1;      // dy/dv
+  double x_by_v = 0, y_by_u = 0;           // |dx/dv|, |dy/du|
+};
+
+Slopes reprojection_slopes(const std::vector<Trajectory>& list) {
+  Slopes out;
+  const double h = 1e-3;
+  std::vector<int> rows, columns;
+  for (int v = 0; v <= last_row; v += v < 8 || v > last_row - 8 ? 1 : 8) rows.push_back(v);
+  for (int u = 0; u <= last_column; u += u < 8 || u > last_column - 8 ? 1 : 8) columns.push_back(u);
+  for (const Trajectory& t : list) {
+    const Frame frame = make_frame(t);
+    for (int v : rows) {
+      const IdealRow row = ideal_row(frame.ideal, v);
+      IdealRow above = row, below = row;
+      above.v = v - h;
+      below.v = v + h;
+      for (int u : columns) {
+        const PointD right = ideal_point(frame.ideal, row, u + h), left = ideal_point(frame.ideal, row, u - h);
+        const PointD lower = ideal_point(frame.ideal, below, u), upper = ideal_point(frame.ideal, above, u);
+        const double across = (right.x - left.x) / (2 * h), down = (lower.y - upper.y) / (2 * h);
+        out.across_low = std::min(out.across_low, across);
+        out.across_high = std::max(out.across_high, across);
+        out.down_low = std::min(out.down_low, down);
+        out.down_high = std::max(out.down_high, down);
+        out.x_by_v = std::max(out.x_by_v, std::fabs(lower.x - upper.x) / (2 * h));
+        out.y_by_u = std::max(out.y_by_u, std::fabs(right.y - left.y) / (2 * h));
+      }
+    }
+  }
+  return out;
+}
+
+// every limit trajectory at one corner of the range, with every set of static offsets
+bool report_corner(const Corner& corner, const std::vector<Trajectory>& list, int lead, int jobs) {
+  ChromaOptions chroma;
+  chroma.enabled = true;
+  chroma.red_scale = corner.scale;
+  chroma.blue_scale = -corner.scale;
+  chroma.lens_cx = corner.lens_cx;
+  chroma.lens_cy = corner.lens_cy;
+  const auto begin = std::chrono::steady_clock::now();
+  const Result result = run(list, lead, false, jobs, chroma, false);
+  const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+
+  const Stats& alone = result.upgrade[0];
+  const Stats with_static = combined(result.upgrade, 1);
+  std::printf(" red %+d, blue %+d, lens center (%.3f, %.3f), 0x%06X 0x%06X: panel offset %.4f x %.4f px, "
+              "exact %.4f x %.4f px, %.0f s\n",
+              corner.scale, -corner.scale, corner.lens_cx / 4096.0, corner.lens_cy / 4096.0, corner.lens_cx,
+              corner.lens_cy, panel_offset(corner.scale, corner.lens_cx, last_column),
+              panel_offset(corner.scale, corner.lens_cy, last_row), result.exact_x, result.exact_y, seconds);
+  std::printf("  chromatic only          error %.4f px (x %.4f, y %.4f), offset line %.4f px\n    at %s\n",
+              alone.error.value, alone.error_x.value, alone.error_y.value, alone.offset_line.value,
+              alone.error.where.c_str());
+  std::printf("  static offsets at limits error %.4f px (x %.4f, y %.4f), rows %+.2f to %+.2f (fixed)\n",
+              with_static.error.value, with_static.error_x.value, with_static.error_y.value, with_static.fixed_low,
+              with_static.fixed_high);
+
+  bool pass = result.spare_overflows == 0;
+  std::printf("  plane clamps per LEAD  ");
+  Stats all = with_static;
+  all.merge(alone);
+  for (int candidate = lead_low - 1; candidate <= lead_high + 1; ++candidate)
+    std::printf(" %d: %lld", candidate, static_cast<long long>(clamps_for_lead(all, candidate)));
+  std::printf("\n  lane clamps at LEAD %d  %lld, image clamps %lld, spare values beyond 16 bits %lld\n", lead,
+              static_cast<long long>(sum3(all.lane_clamps)), static_cast<long long>(all.image_clamps),
+              static_cast<long long>(result.spare_overflows));
+
+  for (size_t set = 0; set < offset_sets.size(); ++set) {
+    const Stats& stats = result.upgrade[set];
+    const bool accurate = stats.error.value <= position_bar;
+    bool resident = stats.image_clamps == 0;
+    for (int candidate = lead_low; candidate <= lead_high; ++candidate)
+      resident = resident && clamps_for_lead(stats, candidate) == 0;
+    const bool consistent = clamps_for_lead(stats, lead) == sum3(stats.plane_clamps);
+    if (!accurate || !resident || !consistent)
+      std::printf("  FAIL %s: error %.4f px, %s within LEAD %d to %d, %s\n", offset_sets[set].name,
+                  stats.error.value, resident ? "no clamps" : "clamps", lead_low, lead_high,
+                  consistent ? "histogram agrees" : "histogram disagrees with the direct count");
+    pass = pass && accurate && resident && consistent;
+  }
+  std::printf("  corner %s\n", pass ? "met" : "MISSED");
+  return pass;
+}
+
+bool report_range(const LensRange& range, const Rates& limit, const std::vector<QuatD>& bases, int lead, int jobs) {
+  const std::vector<Trajectory> list = trajectories(limit, bases);
+  const Slopes slopes = reprojection_slopes(list);
+  const double across = range.horizontal * slopes.across_high + range.vertical * slopes.x_by_v;
+  const double down = range.vertical * slopes.down_high + range.horizontal * slopes.y_by_u;
+  const int largest = largest_scale(range);
+  const int anywhere = whole_panel_scale(range);
+  std::printf("lens center and scale range: |scale| x farthest column %.4f px, x farthest row %.4f px\n",
+              range.horizontal, range.vertical);
+  std::printf("  reprojection slopes     dx/du %.4f to %.4f, dy/dv %.4f to %.4f, |dx/dv| %.4f, |dy/du| %.4f\n",
+              slopes.across_low, slopes.across_high, slopes.down_low, slopes.down_high, slopes.x_by_v, slopes.y_by_u);
+  std::printf("  exact offset bound      %.4f px across (limit %.2f), %.4f rows down (limit %.2f)\n", across,
+              offset_limit_x / 64.0, down, offset_limit_y / 64.0);
+  std::printf("  largest scale %d, any lens center on the panel up to %d\n", largest, anywhere);
+
+  bool pass = true;
+  for (int scale : {largest, 2048, anywhere})
+    for (const Corner& corner : range_corners(range, scale)) {
+      if (!in_range(range, corner.scale, corner.lens_cx, corner.lens_cy)) {
+        std::printf("  ERROR corner outside its own range\n");
+        pass = false;
+      }
+      pass = report_corner(corner, list, lead, jobs) && pass;
+    }
+  std::printf("lens range %s\n", pass ? "met" : "MISSED");
+  return pass;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   int lead = reset_lead;
   int jobs = 1;
+  LensRange range;
+  bool range_only = false;
   for (int i = 1; i < argc; ++i) {
     const std::string option = argv[i];
     if (option == "--lead" && i + 1 < argc) {
       lead = std::atoi(argv[++i]);
     } else if (option == "--jobs" && i + 1 < argc) {
       jobs = std::max(1, std::atoi(argv[++i]));
+    } else if (option == "--range" && i + 2 < argc) {
+      range.horizontal = std::atof(argv[++i]);
+      range.vertical = std::atof(argv[++i]);
+    } else if (option == "--range-only") {
+      range_only = true;
     } else {
-      std::fprintf(stderr, "usage: %s [--lead lines] [--jobs threads]\n", argv[0]);
+      std::fprintf(stderr, "usage: %s [--lead lines] [--jobs threads] [--range across down] [--range-only]\n",
+                   argv[0]);
       return 2;
     }
   }
+  if (!(range.horizontal > 0 && range.vertical > 0)) {
+    std::fprintf(stderr, "range limits must be positive pixels\n");
+    return 2;
+  }
+  std::setvbuf(stdout, nullptr, _IOLBF, 0);
   const auto begin = std::chrono::steady_clock::now();
 
   const Rates limit{40, 80, 30};
@@ -568,49 +771,56 @@ int main(int argc, char** argv) {
               limit.yaw, limit.roll);
   std::printf("line time %.4f us, rows 0 to %d, chroma scale %d / 2^20, offset limits %d and %d / 64 px, %d threads\n",
               line_time * 1e6, panel_rows - 1, chroma_scale, offset_limit_x, offset_limit_y, jobs);
-  axis_breakdown(limit);
+  bool release_pass = true;
+  bool upgrade_pass = true;
+  if (!range_only) {
+    axis_breakdown(limit);
 
-  const Result at_limit = run(trajectories(limit, bases), lead, true, jobs);
-  const bool release_pass = report("release at the limits", combined(at_limit.release), lead);
-  report_sets(at_limit.release, lead);
-  bool upgrade_pass = report("upgrade at the limits", combined(at_limit.upgrade), lead);
-  report_sets(at_limit.upgrade, lead);
-  std::printf("  spare values beyond 16 bits %lld\n", static_cast<long long>(at_limit.spare_overflows));
-  upgrade_pass = upgrade_pass && at_limit.spare_overflows == 0;
+    const Result at_limit = run(trajectories(limit, bases), lead, true, jobs);
+    release_pass = report("release at the limits", combined(at_limit.release), lead);
+    report_sets(at_limit.release, lead);
+    upgrade_pass = report("upgrade at the limits", combined(at_limit.upgrade), lead);
+    report_sets(at_limit.upgrade, lead);
+    std::printf("  spare values beyond 16 bits %lld\n", static_cast<long long>(at_limit.spare_overflows));
+    upgrade_pass = upgrade_pass && at_limit.spare_overflows == 0;
 
-  // offsets beyond the vertical limit
-  for (const auto& [name, check] : {std::pair{vertical_two.name, &at_limit.vertical_two},
-                                    std::pair{vertical_free_name, &at_limit.vertical_free}})
-    std::printf("check: %s\n  error %.4f px (x %.4f, y %.4f), rows %+.2f to %+.2f, lead without clamps %s, "
-                "margin %.2f below, %.2f above, %lld strip clamps at lead %d\n",
-                name, check->error.value, check->error_x.value, check->error_y.value, check->ideal_low,
-                check->ideal_high, range_text(lead_range(*check)).c_str(), margins(*check, lead).first,
-                margins(*check, lead).second, static_cast<long long>(sum3(check->lane_clamps)), lead);
+    // offsets beyond the vertical limit
+    for (const auto& [name, check] : {std::pair{vertical_two.name, &at_limit.vertical_two},
+                                      std::pair{vertical_free_name, &at_limit.vertical_free}})
+      std::printf("check: %s\n  error %.4f px (x %.4f, y %.4f), rows %+.2f to %+.2f, lead without clamps %s, "
+                  "margin %.2f below, %.2f above, %lld strip clamps at lead %d\n",
+                  name, check->error.value, check->error_x.value, check->error_y.value, check->ideal_low,
+                  check->ideal_high, range_text(lead_range(*check)).c_str(), margins(*check, lead).first,
+                  margins(*check, lead).second, static_cast<long long>(sum3(check->lane_clamps)), lead);
 
-  // beyond the coverage limits
-  std::printf("beyond the limits\n");
-  const std::vector<std::pair<const char*, Rates>> beyond{{"yaw 95 degrees/s", {40, 95, 30}},
-                                                          {"1.2 x limit rates", {48, 96, 36}},
-                                                          {"1.5 x limit rates", {60, 120, 45}}};
-  for (const auto& [name, rates] : beyond) {
-    const Result result = run(trajectories(rates, {QuatD()}), lead, false, jobs);
-    std::printf(" %s\n", name);
-    report_beyond("release, no offsets", result.release[0], lead);
-    report_beyond("release, static offsets", combined(result.release, 1), lead);
-    report_beyond("upgrade, chromatic only", result.upgrade[0], lead);
-    report_beyond("upgrade, chromatic and static", combined(result.upgrade, 1), lead);
+    // beyond the coverage limits
+    std::printf("beyond the limits\n");
+    const std::vector<std::pair<const char*, Rates>> beyond{{"yaw 95 degrees/s", {40, 95, 30}},
+                                                            {"1.2 x limit rates", {48, 96, 36}},
+                                                            {"1.5 x limit rates", {60, 120, 45}}};
+    for (const auto& [name, rates] : beyond) {
+      const Result result = run(trajectories(rates, {QuatD()}), lead, false, jobs);
+      std::printf(" %s\n", name);
+      report_beyond("release, no offsets", result.release[0], lead);
+      report_beyond("release, static offsets", combined(result.release, 1), lead);
+      report_beyond("upgrade, chromatic only", result.upgrade[0], lead);
+      report_beyond("upgrade, chromatic and static", combined(result.upgrade, 1), lead);
+    }
+
+    const double ideal_scale = chroma_scale / 1048576.0;
+    const double vertical = offset_limit_y / 64.0;
+    std::printf(" clamps start at %.3f x limit rates (release, no offsets), %.3f x (vertical offsets at the limit), "
+                "%.3f x (chromatic only), from the double corner rows\n",
+                clamp_onset(limit, 0.0, 0.0, lead), clamp_onset(limit, 0.0, vertical, lead),
+                clamp_onset(limit, ideal_scale, 0.0, lead));
   }
 
-  const double ideal_scale = chroma_scale / 1048576.0;
-  const double vertical = offset_limit_y / 64.0;
-  std::printf(" clamps start at %.3f x limit rates (release, no offsets), %.3f x (vertical offsets at the limit), "
-              "%.3f x (chromatic only), from the double corner rows\n",
-              clamp_onset(limit, 0.0, 0.0, lead), clamp_onset(limit, 0.0, vertical, lead),
-              clamp_onset(limit, ideal_scale, 0.0, lead));
+  const bool range_pass = report_range(range, limit, bases, lead, jobs);
 
   const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
   std::printf("run time %.0f s\n", seconds);
-  std::printf("bars at the limits: release %s, upgrade %s\n", release_pass ? "met" : "MISSED",
-              upgrade_pass ? "met" : "MISSED");
-  return release_pass && upgrade_pass ? 0 : 1;
+  std::printf("bars at the limits: release %s, upgrade %s, lens range %s\n",
+              range_only ? "not run" : release_pass ? "met" : "MISSED",
+              range_only ? "not run" : upgrade_pass ? "met" : "MISSED", range_pass ? "met" : "MISSED");
+  return release_pass && upgrade_pass && range_pass ? 0 : 1;
 }

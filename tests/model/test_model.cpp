@@ -611,6 +611,68 @@ void test_spare_range() {
   check(beyond.overflows > 0, "a 17 degree turn from the render pose overflows and is counted");
 }
 
+// worst error of red and blue against the exact scaled and reprojected position, over the top and
+// bottom rows of every frame, where the chromatic offsets are largest
+double chroma_edge_rows_error(const std::vector<EyeFrameParams>& frames, int scale, uint32_t lens_cx,
+                              uint32_t lens_cy) {
+  ChromaOptions chroma;
+  chroma.enabled = true;
+  chroma.red_scale = scale;
+  chroma.blue_scale = -scale;
+  chroma.lens_cx = lens_cx;
+  chroma.lens_cy = lens_cy;
+  double worst = 0;
+  for (const EyeFrameParams& params : frames) {
+    const Reciprocals reciprocals = frame_reciprocals(params.focal_x, params.focal_y);
+    IdealFrame ideal = ideal_frame(params);
+    ideal.lcx = lens_cx / 4096.0;
+    ideal.lcy = lens_cy / 4096.0;
+    for (int v : {0, 1, 1022, 1023}) {
+      const RowSetupDetail detail = row_setup_detail(params, reciprocals, v);
+      RowRecord record = detail.record;
+      record.spare = chroma_row_setup(detail, params, chroma).spare;
+      const IdealRow row = ideal_row(ideal, v);
+      for (int k = 0; k < 640; ++k) {
+        std::array<std::array<Position, 3>, 2> lanes;
+        for (int lane = 0; lane < 2; ++lane)
+          lanes[lane] = plane_positions(reproject(record, lane, k, params.source_cx, params.source_cy),
+                                        lane_offsets(record, PlaneOffsets(), lane, k));
+        const PlaneSamples samples = edge_handle_planes(lanes[0], lanes[1], v + 50, 1088);
+        for (int plane : {0, 2})
+          for (int lane = 0; lane < 2; ++lane) {
+            const Sample& sample = lane ? samples.planes[plane].lane1 : samples.planes[plane].lane0;
+            const PointD exact = ideal_point(ideal, row, 2 * k + lane, (plane ? -scale : scale) / 1048576.0);
+            worst = std::max(worst, std::hypot(sample.xi + sample.fx / 64.0 - exact.x,
+                                               sample.yi + sample.fy / 64.0 - exact.y));
+          }
+      }
+    }
+  }
+  return worst;
+}
+
+void test_lens_range() {
+  const std::vector<EyeFrameParams> frames = limit_frames(1.0);
+
+  // corners of the range, 1.90 px across and 1.25 px down at the farthest pixel from the lens center
+  const double largest = std::max(chroma_edge_rows_error(frames, 2562, 0x1F55E2, 0x1FF666),
+                                  chroma_edge_rows_error(frames, 2562, 0x309A1E, 0x1FF99A));
+  const double middle = std::max(chroma_edge_rows_error(frames, 2048, 0x132334, 0x280000),
+                                 chroma_edge_rows_error(frames, 2048, 0x3CCCCC, 0x17F000));
+  const double anywhere = std::max(chroma_edge_rows_error(frames, 1281, 0x61343D, 0x3FF335),
+                                   chroma_edge_rows_error(frames, 1281, 0, 0));
+  std::printf("lens range corners, worst error at the top and bottom rows: scale 2562 %.4f, 2048 %.4f, 1281 %.4f\n",
+              largest, middle, anywhere);
+  check(largest <= 1.0 / 16, "range corners at scale 2562 within 1/16 pixel");
+  check(middle <= 1.0 / 16, "range corners at scale 2048 within 1/16 pixel");
+  check(anywhere <= 1.0 / 16, "range corners at scale 1281 within 1/16 pixel");
+
+  // the reset scale with the lens center 18.5 rows low puts 1.294 px down at the bottom row
+  const double low = chroma_edge_rows_error(frames, 2561, 0x27F800, 0x212000);
+  std::printf("lens center 18.5 rows below the principal point at scale 2561: worst error %.4f\n", low);
+  check(low > 1.0 / 16, "a lens center outside the range at the reset scale misses 1/16 pixel");
+}
+
 void test_deliberate_mismatch() {
   const SourceFrame frame = pattern_frame(88);
   const EyeFrameParams params;
@@ -640,6 +702,7 @@ int main() {
   test_accumulators();
   test_chroma_row_setup();
   test_spare_range();
+  test_lens_range();
   test_deliberate_mismatch();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;

@@ -85,7 +85,7 @@ EBR read port.
 
 ## Upgrade sketches
 
-The specification's growth table (Upgrade headroom) takes the release sizes
+The specification's growth table (Chromatic upgrade) takes the release sizes
 above. The row setup and the register bus are the only units that the
 upgrade changes, and their added logic was checked by synthesizing and
 placing sketches of them with the same command and settings. A sketch is the
@@ -119,7 +119,7 @@ The upgrade's arithmetic was then changed so that the row setup needs
 neither the saturation nor the shifts by 22 and 32: RED_SCALE and
 BLUE_SCALE are 14-bit fields, in whose range no spare value leaves 16 bits,
 and the line's start and step are kept at scales that the existing shifts
-serve (specification, Upgrade headroom, and run record Model accuracy and
+serve (specification, Chromatic upgrade, and run record Model accuracy and
 strip residency, Spare values without saturation). A second series of
 sketches was synthesized and placed with the same command, beside a control
 run of the release row setup:
@@ -133,3 +133,30 @@ run of the release row setup:
 
 Every sketch of the second series meets 96 MHz and stays within a tenth, the
 worst by 40 LUT4. Their arithmetic was not simulated either.
+
+## Upgrade RTL
+
+The upgrade's row setup and register bus were run out of context on commit
+9ee2855, from a clean clone, with the release's commands, files and
+settings and the folder build/ooc-record/9ee2855. Their arithmetic matches
+the model's chroma_row_setup bit for bit in the warp bench, and the
+top-level cases chroma_* pass on the same commit. The baselines are the
+release sizes in the first table, which are not measured again. The other
+units do not change with the upgrade, and bridge_pkg only gains the four
+frame parameters, so their release runs stand.
+
+| Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP | LUT growth | FF growth |
+|---|---|---|---|---|---|---|---|---|---|---|
+| row_setup | clk | 150.01 MHz | 3.750 ns | 0.630 ns | 3,657 | 3,103 | 1 | 4 | 8.1% | 2.9% |
+| control_regs | clk | 201.73 MHz | 5.460 ns | 0.745 ns | 3,410 | 4,441 | 0 | 0 | 6.0% | 7.3% |
+| control_regs | spi_sck | 189.61 MHz | 5.143 ns | 0.870 ns | | | | | | |
+
+Both units stay within a tenth in every resource, the row setup by 64 LUT4
+(limit 3,721) and the register bus by 129 LUT4 (limit 3,539) and 109 flops
+(limit 4,550), and both meet 96 MHz with setup and hold. An earlier run of
+the row setup, with W0 held in register dw instead of t, packed to 3,594
+LUT4 and reached 138.27 MHz, so register allocation alone moves the row
+setup by about 60 LUT4. The register bus's flops are exactly the derived
+count of the specification (Register bus growth), and its spi_sck figure
+dropped from 198.37 to 189.61 MHz on SPI-side paths that the upgrade does
+not touch.
