@@ -102,7 +102,7 @@ The sweep covers the limit trajectories and one large turn. Lens centers away fr
 
 ## Lens center and scale range
 
-Working tree on 6356067 plus the lens range check in the analysis and its unit tests.
+The analysis and its unit tests are those of commit 45ee4c2, run from its working tree before the commit with the same files.
 
 The accuracy runs above put the lens center at the panel principal point only. A lens center away from it turns more of the corner offset into the vertical axis, where the lanes saturate every offset at 80/64 pixel. The saturation keeps the rows read at v + 18 to v + 46 whatever the registers hold, so the strip never limits the lens centers and scales at the coverage limits. The position bar does, because a saturated sample falls short of the exact position by the excess. The range is stated per plane scale S and axis, with DX and DY the distances from the lens center to the farthest panel column and row: |S| x DX <= 1.90 x 2^20 and |S| x DY <= 1.25 x 2^20 (Display bridge specification, Chromatic upgrade). It holds the reset scale 2561 at the principal point, but at that scale the lens center may move only 0.3 row vertically. Scales up to 1281 allow any lens center on the panel.
 
