@@ -1,6 +1,6 @@
 #!/bin/bash
-# Gate-level smoke test: the top-level testbench and its shortest nominal case
-# on the synthesized netlist.
+# Gate-level smoke test: the top-level testbench and the cases of
+# tests/cases/gate.list on the synthesized netlist.
 set -uo pipefail
 export LC_ALL=C
 
@@ -8,8 +8,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${OUT:-build/release/gate}
 [[ $out == /* ]] || out=$root/$out
-case_name=${CASE:-gate_smoke}
-limit=${CASE_TIMEOUT:-1200}
+# CASE runs one case in place of the list
+case_list=tests/cases/gate.list
+case_names=${CASE:-$(awk '!/^#/ && NF {print $1}' "$case_list")}
+limit=${CASE_TIMEOUT:-1800}
 mkdir -p "$out"
 
 # MEASURE=1 binds the residency probes into the netlist and runs the case
@@ -23,7 +25,8 @@ for tool in yosys yosys-config verilator make timeout; do
 done
 
 library=$(yosys-config --datdir)/ecp5
-for file in "$library/cells_sim.v" "$library/cells_bb.v" "tests/cases/$case_name.case"; do
+[[ -n $case_names ]] || { echo "FAIL: no case in $case_list"; exit 1; }
+for file in "$library/cells_sim.v" "$library/cells_bb.v" $(printf 'tests/cases/%s.case ' $case_names); do
   [[ -f $file ]] || { echo "FAIL: $file not found"; exit 1; }
 done
 
@@ -104,6 +107,7 @@ fi
 echo "netlist testbench build $(( $(date +%s) - start )) s"
 
 if [[ $measure == 1 ]]; then
+  case_name=${CASE:-gate_smoke}
   rm -rf "$out/cases"
   mkdir -p "$out/cases"
   cp "tests/cases/$case_name.case" "$out/cases/"
@@ -112,13 +116,24 @@ if [[ $measure == 1 ]]; then
   exec python3 flow/residency_check.py "$out/logs/$case_name.log"
 fi
 
-# The case runs beside the planted pixel error of the CI list, which must fail
+# The cases run beside the planted pixel error of the CI list, which must fail
 # as planted on the netlist too. The case runner looks for case files beside
-# its list.
+# its list. Without the mailbox and count probes the counters step cannot
+# judge the eye-state counters, so the gate cases read every counter against
+# values fixed by their own faults.
 planted=$(grep -E "^flipped_pixel[[:space:]]+fail" tests/cases/cases.list)
 [[ -n $planted ]] || { echo "FAIL: no planted case in tests/cases/cases.list"; exit 1; }
 rm -rf "$out/cases"
 mkdir -p "$out/cases"
-cp "tests/cases/$case_name.case" tests/cases/flipped_pixel.case "$out/cases/"
-printf '%s pass\n%s\n' "$case_name" "$planted" > "$out/cases/smoke.list"
-JOBS=2 CASE_TIMEOUT=$limit tb/top/run_cases.sh "$out/bridge/tb_bridge" "$out/cases/smoke.list" "$out/logs"
+for name in $case_names flipped_pixel; do
+  cp "tests/cases/$name.case" "$out/cases/"
+done
+{
+  printf '%s pass\n' $case_names
+  echo "$planted"
+} > "$out/cases/smoke.list"
+start=$(date +%s)
+JOBS=${CASE_JOBS:-3} CASE_TIMEOUT=$limit tb/top/run_cases.sh "$out/bridge/tb_bridge" "$out/cases/smoke.list" "$out/logs"
+status=$?
+echo "cases $(( $(date +%s) - start )) s"
+exit $status
