@@ -34,12 +34,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# lint
+# lint, and the generated steps of the row program against their schedule
 # flops carry an initial value beside their reset for the four-state runs,
 # which PROCASSINIT reports everywhere
 lint:
 	verilator --lint-only -Wall -Wno-PROCASSINIT --timing --timescale 1ns/1ps -y sim/cells \
 		--top-module bridge_top $(RTL)
+	python3 model/upgrade_schedule.py --check
 
 # synthesis
 $(BUILD)/bridge_top.json.sha256: SETTINGS = $(YOSYS_VERSION) synth_ecp5 -nowidelut
@@ -184,8 +185,9 @@ ci:
 check-setup:
 	python3 flow/check_setup.py
 
-# a case may take 30 minutes, because the mutation stage runs its own cases
-# beside these and the machine is shared
+# flow/ci.sh sets CI_JOBS to the cores left beside synthesis, and its core pool
+# (SLOTS) keeps the case and mutation stages together within them. A case may
+# take 30 minutes, because a machine shared with other work slows it down.
 sim-cases:
 	$(MAKE) -C tb/top all JOBS=$(CI_JOBS)
 	CASE_TIMEOUT=1800 $(MAKE) -C tb/top cases JOBS=$(CI_JOBS)
@@ -194,19 +196,23 @@ mutation:
 	python3 flow/mutation.py run
 
 # the build and the check that judge a planted RTL fault, run inside the
-# mutant's tree; a mutant that does not build is not counted as caught
+# mutant's tree; a mutant that does not build is not counted as caught. The
+# check runs every case until one listed as pass fails, the short ones first.
+MUTANT_BUILD_JOBS ?= 4
+
 mutant-build:
-	$(MAKE) -C tb/top all JOBS=4
+	$(MAKE) -C tb/top all JOBS=$(MUTANT_BUILD_JOBS)
 
 mutant-sim:
-	STOP_ON_FAIL=1 CASE_TIMEOUT=1800 $(MAKE) -C tb/top cases JOBS=4
+	STOP_ON_FAIL=1 ORDER=short CASE_TIMEOUT=1800 $(MAKE) -C tb/top cases JOBS=3
 
 # every full-size run of a release, from a clean checkout: the CI stages, the
 # unit benches, the models and their analysis, full-size frames, place and
 # route on four seeds with the crossing check, the bitstream, coverage, the
 # gate-level smoke test and the four-state run; each part stops the release
-# on a failure
-.PHONY: release unit-benches
+# on a failure. After CI the simulations run beside place and route, which
+# takes four cores, and make prints each side's output when that side ends.
+.PHONY: release release-checks release-layout unit-benches
 
 unit-benches:
 	tb/unit/rx/run.sh
@@ -216,13 +222,18 @@ unit-benches:
 
 release:
 	$(MAKE) ci
+	$(MAKE) -j2 --output-sync=recurse release-checks release-layout
+
+release-checks:
 	$(MAKE) unit-benches
 	$(MAKE) model
 	model/analysis.sh --jobs 4
 	$(MAKE) -C tb/top long_cases
-	$(MAKE) pnr-seeds
-	$(MAKE) bit
-	$(MAKE) placement
 	$(MAKE) coverage
 	$(MAKE) gate-smoke
 	$(MAKE) fourstate
+
+release-layout:
+	$(MAKE) pnr-seeds
+	$(MAKE) bit
+	$(MAKE) placement

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# runs the CI stages, three of them side by side, and prints one verdict each
+# runs the CI stages side by side and prints one verdict each
 set -u
 cd "$(dirname "$0")/.."
 logs=build/ci
@@ -17,14 +17,26 @@ stage() {
 
 : > "$logs/times.txt"
 
-# quick checks first, so a broken tree stops early
-stage lint make lint
-stage model-tests make model-tests
-stage check-setup make check-setup
+# core pool
+# Synthesis keeps one core. Every simulation of the case and mutation stages
+# holds one lock file of the pool while it runs, so the two stages together
+# never run more simulations than there are cores left.
+cores=${CI_CORES:-$(nproc)}
+simulations=$((cores > 1 ? cores - 1 : 1))
+export SLOTS=$PWD/$logs/slots
+rm -rf "$SLOTS"
+mkdir -p "$SLOTS"
+for ((slot = 1; slot <= simulations; slot++)); do
+  : > "$SLOTS/$slot"
+done
 
-# long stages side by side
-stage cases make sim-cases &
+# synthesis and packing are the longest chain, so they start first
 stage synth-pack make synth pack &
+
+stage lint make lint &
+stage model-tests make model-tests &
+stage check-setup make check-setup &
+stage cases make sim-cases CI_JOBS=$simulations &
 stage mutation make mutation &
 wait
 

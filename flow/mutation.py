@@ -14,6 +14,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "flow", "mutation_table.tsv")
 # checks that need a build first, so that a build failure is not taken for a catch
 BUILD_STEPS = {"mutant-sim": "mutant-build"}
+# a case list run catches a mutant only through a case that ran and failed or
+# timed out, never through a case that could not run or was stopped
+CASE_RESULT = re.compile(r"^FAIL (\S+) .*?(\d+ errors$|expected exactly .*|timed out after \d+ s$|"
+                         r"no summary, exit status (\d+)$)")
 COLUMNS = ["id", "file", "occurrence", "operator", "before", "after", "check", "note", "line"]
 
 # fixed operator list: name, pattern, replacement, kinds of file it applies to
@@ -197,9 +201,27 @@ def run_one(row, base, timeout):
     seconds = time.time() - start
     if code is None:
         return False, "%s: check timed out after %.0f s" % (where, seconds)
+    if code != 0 and row["check"] in BUILD_STEPS:
+        failing = failing_cases(log)
+        if not failing:
+            return False, "%s: %s failed without a failing case, see %s" % (where, row["check"], log)
+        return True, "%s: caught by %s (%s) in %.0f s" % (where, row["check"], ", ".join(failing), seconds)
     if code != 0:
         return True, "%s: caught by %s in %.0f s" % (where, row["check"], seconds)
     return False, "%s: survived %s" % (where, row["check"])
+
+
+def failing_cases(log):
+    found = []
+    with open(log) as handle:
+        for line in handle:
+            match = CASE_RESULT.match(line.rstrip("\n"))
+            if not match:
+                continue
+            status = match.group(3)
+            if status is None or int(status) not in (124, 125, 126, 127):
+                found.append(match.group(1))
+    return found
 
 
 def run(args):
@@ -214,6 +236,8 @@ def run(args):
             print("mutant %s: listed as equivalent, not run" % row["id"])
         else:
             runnable.append(row)
+    # planted RTL faults take longest, so they start first
+    runnable.sort(key=lambda row: row["check"] not in BUILD_STEPS)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
         results = list(pool.map(lambda row: run_one(row, base, args.timeout), runnable))
     for _, line in results:
@@ -233,7 +257,7 @@ def main():
     draw_parser.add_argument("--check", required=True)
     draw_parser.add_argument("files", nargs="+")
     run_parser = sub.add_parser("run")
-    run_parser.add_argument("--timeout", type=int, default=2400)
+    run_parser.add_argument("--timeout", type=int, default=3600)
     run_parser.add_argument("--parallel", type=int, default=3)
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
