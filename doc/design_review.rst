@@ -7,7 +7,9 @@ per-plane sampling, the eye search and the closure measures was reviewed in
 the same way against the specification as built. Each row gives
 a failing case that the review showed, its severity, the fix, and the test
 or run that covers it, with its result on the commit that the README names.
-The last rows come from checking the design itself.
+The rows after the frame-wrap rule come from checking the design itself,
+and the last ones from reading the first release against the requirements
+and from building the chromatic upgrade.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +162,9 @@ The last rows come from checking the design itself.
      - growth table of the specification (Chromatic upgrade), from the
        out-of-context runs
      - met: no unit grows by more than
-       a tenth (row setup 6.6% to 8.8% in
-       LUTs on sketches)
+       a tenth (row setup 8.1% and
+       register bus 6.0% in LUTs on the
+       upgrade's RTL)
    * - After rows stop, a row 0 of the next frame is an index out of
        sequence, so the receiver hunts again and the eye relocks a frame
        late.
@@ -189,3 +192,56 @@ The last rows come from checking the design itself.
        reset).
      - Murphi row protocol model; every testbench case keeps the rule
      - passes
+   * - A lens center 18.5 rows below the principal point at the scale that
+       gives 2 pixels at the corners puts 1.294 rows of vertical offset at
+       the bottom row. The lanes saturate it to 1.25, and the sample misses
+       the 1/16 pixel bar (0.0995 pixel).
+     - serious
+     - The specification states the lens center and scale range per axis
+       (scale times the distance to the farthest column within 1.90 pixels,
+       to the farthest row within 1.25 pixels) and what the lanes do
+       outside it (saturate, count nothing).
+     - model analysis, twelve corners of the range with worst-case
+       trajectories and static offsets at their limits; model unit test of
+       the 18.5-row case
+     - met within the range (worst
+       0.0611 pixel, no clamp at LEAD 48
+       to 51); outside it the bar is
+       missed (known issue)
+   * - Row loads eight cycles apart give a lane the next row's spare values,
+       because the lane reads them nine cycles after its load.
+     - minor
+     - Row loads must be at least nine cycles apart (Reprojection). The
+       panel control loads once per 720-cycle line.
+     - warp bench with rows of at least nine cycles, seeds 1 to 10
+     - passes
+   * - The receiver bench did not cover a receive-domain reset, an enable
+       fall, a DESKEW override, a sweep request or rows that stop during a
+       sweep, nor the first access after each, and the full-size sweep time
+       was stated but not measured.
+     - minor
+     - Bench cases for each, with the outcome from the interface manual.
+     - receiver bench (tb_rx_search)
+     - RX_RESULT
+   * - The gate-level smoke judged no counter, because the netlist build
+       binds no mailbox or count probes.
+     - minor
+     - The gate cases read every counter over SPI against values that
+       their own host faults fix: gate_smoke (all zero but FRAMES_SHOWN)
+       and gate_faults (each counter non-zero on one eye).
+     - gate-level run of gate_smoke and gate_faults, with a planted
+       expected value that must fail
+     - GATE_RESULT
+   * - CI took 21 minutes against its aim of twenty.
+     - minor
+     - Synthesis starts first, a core pool keeps the case and mutation
+       simulations within the other cores, and planted faults are judged
+       by their quickest case first. No case or planted fault was dropped.
+     - CI on a clean clone
+     - CI_RESULT
+   * - The routing closure record said that pix_rst on a DCCA was not in
+       the committed top level, while the release RTL has it.
+     - minor
+     - The record was corrected.
+     - reading of the record against bridge_top.sv
+     - corrected

@@ -241,7 +241,8 @@ EYE_CONTROL      0x1C    bit 0 set: the DESKEW taps are loaded within about
                          ended. Bit 0 cleared: the kept taps are loaded and
                          no sweep starts. Writing 1 to bit 1 requests a
                          sweep, and bit 1 reads as 0
-EYE_STATUS       0x1D    bits 1:0 phase: 0 trained or idle, 1 sweeping, 2
+EYE_STATUS       0x1D    bits 1:0 phase: 0 trained or idle, 1 sweeping or
+                         about to sweep, 2
                          the last sweep left some pair without a bounded
                          window (placed from one edge or not), 3 override.
                          Bits 15:8 count completed
@@ -265,7 +266,10 @@ few pix_clk cycles after each change, so their fields always belong to one
 state of the receiver. TAPS, WIDTHS, the found bits and the sweep count
 change together when a sweep completes. A host that requests a sweep reads
 EYE_STATUS until the count has advanced and the phase is 0 or 2, then reads
-TAPS and WIDTHS.
+TAPS and WIDTHS. A request that arrives during a sweep adds a second one,
+and the phase stays 1 from the request until the second sweep completes,
+so this procedure returns the results of the sweep that followed the
+request.
 
 A sweep needs host rows. Without them it stays in phase 1 and completes
 once rows arrive. A pair is found only when a whole eye lies inside the
@@ -289,18 +293,47 @@ sweeps again by itself.
 ================================ ==============================================
 Case                             Outcome
 ================================ ==============================================
-sweep request while a sweep      a second sweep follows the running one
-runs
+sweep request while a sweep      a second sweep follows the running one, the
+runs                             count advances twice and the phase stays 1
+                                 until the second completes
 sweep request while the          ignored, the sweep count does not advance
 override is set
 sweep request while the          dropped, the sweep count does not advance
 receiver is in reset
+sweep request in the first       taken, and because the reset ended a sweep,
+receiver cycle after a reset     a second sweep follows the restarted one
+that ended a sweep
 CONTROL enable raised while the  the sweep starts when the reset ends
 receiver is in reset
+CONTROL enable cleared during a  the sweep ends unfinished, the kept taps are
+sweep                            loaded, TAPS and the sweep count are
+                                 unchanged and the phase returns to that of
+                                 the last completed sweep. No row is accepted
+                                 and no sweep starts until the enable is set
+                                 again, which starts a sweep
 override set during a sweep      the sweep ends unfinished, the DESKEW taps are
-                                 loaded, TAPS and the sweep count are unchanged
+                                 loaded within about 5 us, TAPS and the sweep
+                                 count are unchanged, and the eye shows the
+                                 first host frame whose row 0 follows the load
+DESKEW written during a sweep    no effect on the sweep. The value is used
+without the override             once the override is set
+DESKEW written in override       loaded once stable for 16 receiver cycles,
+                                 and the eye shows the first host frame whose
+                                 row 0 follows the load
+EYE_CONTROL write that clears    the kept taps are loaded. The two bits cross
+bit 0 and sets bit 1 while the   to the receiver on separate synchronizers,
+override is set                  so the request starts a sweep when it
+                                 arrives with or after the cleared override
+                                 and is ignored when it arrives a cycle
+                                 before it. The order is free, and a host that
+                                 needs the sweep sets bit 1 in a later write
 receiver reset during a sweep    the kept taps are loaded and the sweep starts
-                                 again when the reset ends
+                                 again when the reset ends. The phase stays 1
+                                 and the count advances once
+host rows stop during a sweep    the sweep waits at its tap. After HOST_ROWS
+                                 lines without a row it starts again from the
+                                 line phase search. In both cases it stays in
+                                 phase 1 and completes once rows return
 receive PLL relock (cable        the kept taps are loaded, no sweep runs, and
 returns with the same skew)      the eye shows the next host frame
 ================================ ==============================================
@@ -350,6 +383,8 @@ pix_clk cycle after the frame    write acts from the following frame
 start
 EYE_CONTROL write with bits 0    override set, sweep request dropped
 and 1 set
+EYE_CONTROL write that clears    override cleared. The sweep request may be
+bit 0 and sets bit 1             taken or ignored (Receiver eye search)
 eye status change between the    each word shows one receiver state, and the
 words of a burst read            words of one burst can show two. TAPS and
                                  WIDTHS read between two reads of EYE_STATUS

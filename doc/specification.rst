@@ -210,6 +210,15 @@ total                                                     146 lines,
                                                           1.48 ms
 ================================ ======================== ===============
 
+The receiver bench measures full-size sweeps with a nominal host clock,
+from the first cycle of the sweep to the end of the final load. A sweep
+started at host row 1000, which crosses the 12 blanking lines, took
+1.445 ms (143.0 lines), and a requested sweep inside a frame took
+1.323 ms (131.0 lines). In both the line phase search matched at the
+second setting of pair 7 (1,769 cycles), where the table allows all four
+(3,960 cycles, 2.4 lines more), and the placement took 33 cycles and the
+final load 259 cycles.
+
 A sweep starts on any of these events, while rx_enable is high and the
 override is off:
 
@@ -226,11 +235,24 @@ override is off:
   of the last receiver reset, sweep or aligned row. An aligned row is a sync
   word found in place while the aligner is locked, whatever its CRC.
 
-A receiver reset during a sweep ends it, the kept taps are loaded, and the
-sweep starts again from the line phase search when the reset ends. A fall
-of rx_enable or a set override ends a sweep without a repeat, and while
-either lasts no event starts one. Clearing the override loads the kept
-taps and starts no sweep.
+A receiver reset during a sweep ends it. The kept taps are loaded when the
+reset ends, and the sweep then starts again from the line phase search. A
+sweep request that reaches the receiver in the last cycle of its reset is
+dropped, and one that reaches it in the first cycle after the reset is
+taken, so a second sweep follows the restarted one. A fall of rx_enable or
+a set override ends a sweep without a repeat, and while either lasts no
+event starts one. The kept taps are loaded at once after a fall of
+rx_enable, and no row is accepted until the sweep that its next rise
+starts has completed. A DESKEW write without the override has no effect
+on a running sweep. Clearing the override loads the kept taps and starts
+no sweep.
+
+Rows that stop during a sweep leave it at its current tap, because a line
+without a row tests no tap. When rows return within HOST_ROWS lines the
+sweep goes on from that tap. When no row is seen for HOST_ROWS lines it
+starts again from the line phase search, stays in phase 1 and completes
+once rows return. The first row accepted after a sweep, or after a load in
+override, is the first row 0 whose sync word follows the load.
 
 Pairs without a window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -312,9 +334,10 @@ widths          8x7   in the last completed sweep, the width in taps of a
                       its tap
 found           8     bit k set when pair k had a window that counts in the
                       last completed sweep
-phase           2     3 override, else 1 while a sweep runs, else 2 when the
-                      last completed sweep left a pair without a window that
-                      counts (placed from one edge or not), else 0
+phase           2     3 override, else 1 while a sweep runs or is due to
+                      start, else 2 when the last completed sweep left a pair
+                      without a window that counts (placed from one edge or
+                      not), else 0
 sweeps          8     completed sweeps, wrapping
 update_toggle   1     changes with every change of another field
 =============== ===== ========================================================
@@ -324,6 +347,13 @@ sweep completes. Every field is held stable from a change of update_toggle
 to the next, and update_toggle changes at most once in 16 receiver cycles,
 so the pix_clk side can copy the record as a mailbox. No field is cleared
 by a receiver reset.
+
+A sweep is due to start during a receiver reset that ended one or in
+which rx_enable rose, and after a request or a missing frame until its
+first cycle. The phase therefore stays 1 through a reset that interrupts
+a sweep and between a sweep and the one that a request made during it
+adds, while the sweep count and the kept taps change as each sweep
+completes. The phase can show 1 one receiver cycle before link_up falls.
 
 Fixed-point notation
 --------------------

@@ -569,8 +569,10 @@ module rx_eye_search (
     next_status.found = found;
     next_status.sweeps = sweeps;
     next_status.update_toggle = status.update_toggle;
+    // A sweep that waits for the end of a reset or follows the running one
+    // reads as running, so the count never advances with phase 0 or 2 before it.
     if (use_deskew) next_status.phase = 2'd3;
-    else if (state != IDLE) next_status.phase = 2'd1;
+    else if (state != IDLE || pending) next_status.phase = 2'd1;
     else if (failed) next_status.phase = 2'd2;
     else next_status.phase = 2'd0;
 

@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/${1:-rx-bench}
-cores=3
+cores=${JOBS:-3}
 cd "$root"
 mkdir -p "$out"
 rm -f "$out"/*.result
@@ -41,14 +41,27 @@ result() {
   echo "$2" > "$out/$1.result"
 }
 
-job_search() {
-  build_search rtl/rx "$out/search" || { result search "FAIL: search bench build, see $out/search.log"; return; }
-  if timeout 600 "$out/search/Vtb_rx_search" > "$out/search.run.log" 2>&1 && grep -q '^PASS$' "$out/search.run.log"; then
-    result search "ok search: $(grep 'rows sent' "$out/search.run.log")"
+# $1 result name, $2 log, then the bench's arguments
+run_search() {
+  local name=$1 log=$2
+  shift 2
+  if timeout 900 "$out/search/Vtb_rx_search" "$@" > "$log" 2>&1 && grep -q '^PASS$' "$log"; then
+    result $name "ok $name: $(grep 'rows sent' "$log")$(grep 'sweep time' "$log" | sed 's/^ */\n  /')"
   else
-    result search "FAIL: search bench, see $out/search.run.log
-$(grep '^check .*: \(FAIL\|not run\)' "$out/search.run.log" || tail -n 5 "$out/search.run.log")"
+    result $name "FAIL: $name bench, see $log
+$(grep '^check .*: \(FAIL\|not run\)' "$log" || tail -n 5 "$log")"
   fi
+}
+
+# one build for the release scenario, the mode changes and the full-size sweep time
+job_search() {
+  build_search rtl/rx "$out/search" || {
+    for name in search search_modes search_timing; do result $name "FAIL: search bench build, see $out/search.log"; done
+    return
+  }
+  run_search search "$out/search.run.log"
+  run_search search_modes "$out/search_modes.run.log" +scenario=modes
+  run_search search_timing "$out/search_timing.run.log" +scenario=timing +frame_rows=1088 +blank_lines=12
 }
 
 job_link() {
@@ -141,7 +154,7 @@ done
 wait
 
 failed=0
-for name in search link fourstate unknown link_fault_{0..6} search_fault_{0..1}; do
+for name in search search_modes search_timing link fourstate unknown link_fault_{0..6} search_fault_{0..1}; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL: $name left no result"
     failed=1

@@ -7,15 +7,16 @@ module tb_rx_search;
 
   localparam int LINE_WORDS = 704;
   localparam int ROW_WORDS = 678;
-  localparam int FRAME_ROWS = 16;
-  localparam int BLANK_LINES = 2;
-  localparam int MAX_ROWS = 1200;
+  localparam int MAX_ROWS = 4000;
   localparam real WORD_NS = 1000.0 / 69.696;
   localparam real BIT_NS = WORD_NS / 7.0;
   localparam real TAP_NS = 0.025;
   localparam real WINDOW_NS = 0.1;
   localparam real LINE_NS = LINE_WORDS * WORD_NS;
-  localparam real SWEEP_TIMEOUT_NS = 180.0 * LINE_NS;
+
+  // host frame, short unless +frame_rows and +blank_lines say otherwise
+  int frame_rows = 16;
+  int blank_lines = 2;
 
   // drift and rounding move a sampling edge by a few ps, which is this in taps
   localparam real JITTER_TAPS = 0.2;
@@ -37,15 +38,35 @@ module tb_rx_search;
     CHECK_EXACT,
     CHECK_STATUS,
     CHECK_HELD,
+    CHECK_RESET_SWEEP,
+    CHECK_RESET_REQUEST,
+    CHECK_RESET_PORTS,
+    CHECK_ENABLE_FALL,
+    CHECK_OVERRIDE_SWEEP,
+    CHECK_OVERRIDE_REQUEST,
+    CHECK_SECOND_SWEEP,
+    CHECK_ROWS_PAUSE,
+    CHECK_ROWS_LOST,
+    CHECK_FIRST_ROW,
+    CHECK_PIX_STATUS,
+    CHECK_SWEEP_TIME,
     CHECK_COUNT
   } check_t;
 
   string check_name [CHECK_COUNT] = '{"power_up_sweep", "rows_after_sweep", "reload_after_reset", "sweep_request",
                                       "sweep_after_missing_frame", "override", "override_cleared", "one_edge_placement",
                                       "kept_without_edge", "edge_aligned_host", "taps_from_tap_results",
-                                      "status_mailbox", "link_held_while_sweeping"};
+                                      "status_mailbox", "link_held_while_sweeping", "reset_during_sweep",
+                                      "request_after_reset", "no_transfer_in_reset", "enable_fall_during_sweep",
+                                      "override_during_sweep", "request_clearing_override", "request_during_sweep",
+                                      "rows_pause_in_sweep", "rows_lost_in_sweep", "first_row_after",
+                                      "pix_status_copy", "full_size_sweep_time"};
   int    check_errors [CHECK_COUNT];
   int    check_runs [CHECK_COUNT];
+
+  // scenario of the run (+scenario=release, modes or timing), and the checks that it must run
+  string      scenario = "release";
+  logic [CHECK_COUNT-1:0] scenario_checks;
 
   // board: data pairs 0 to 7, forwarded clock 8
   real        skew [9];
@@ -171,7 +192,7 @@ module tb_rx_search;
 
   // pix_clk side controls, changed far apart from each other
   logic [55:0]         deskew_taps = {8{7'd41}};
-  logic [11:0]         host_rows = 12'(FRAME_ROWS);
+  logic [11:0]         host_rows = 12'(frame_rows);
   logic                rx_enable = 1'b0;
   eye_search_control_t search_control = '0;
   eye_search_status_t  search_status;
@@ -215,8 +236,9 @@ module tb_rx_search;
 
   task automatic report();
     for (int i = 0; i < CHECK_COUNT; i++)
-      $display("check %s: %s", check_name[i], check_runs[i] == 0 ? "not run" :
-               check_errors[i] == 0 ? "pass" : $sformatf("FAIL, %0d errors", check_errors[i]));
+      if (scenario_checks[i])
+        $display("check %s: %s", check_name[i], check_runs[i] == 0 ? "not run" :
+                 check_errors[i] == 0 ? "pass" : $sformatf("FAIL, %0d errors", check_errors[i]));
   endtask
 
   // with +stop_on_error the run ends after the first step that failed
@@ -432,26 +454,58 @@ module tb_rx_search;
   endfunction
 
   // host link
+  // pause_lines adds blanking before the next frame, stop_lines idle lines
+  // before the next row of the current frame, and the first frame starts
+  // at line start_line.
   int   pause_lines = 0;
+  int   stop_lines = 0;
+  int   start_line = 0;
   logic host_frame = 1'b0;
   int   frames_sent = 0;
   event frame_begin;
+
+  real edge_time = 20.0;
+
+  task automatic send_word(input logic [55:0] word);
+    real period = host_period(edge_time);
+    ring_word[words_made % RING] = pulled ? '0 : word;
+    ring_clock[words_made % RING] = !pulled;
+    ring_time[words_made % RING] = edge_time + RING_LEAD_NS;
+    ring_period[words_made % RING] = period;
+    words_made++;
+    edge_time += period;
+    #(edge_time - $realtime);
+  endtask
+
+  task automatic send_idle_line();
+    logic [55:0] word;
+    for (int offset = 0; offset < LINE_WORDS; offset++) begin
+      word = '0;
+      word[BIT_HS] = offset >= 690;
+      send_word(word);
+    end
+  endtask
 
   initial begin
     logic [55:0]  words [ROW_WORDS];
     logic [31:0]  crc;
     logic [127:0] quat;
     logic [55:0]  word;
-    static real   edge_time = 20.0;
-    real          period;
     int           lines;
 
     #(edge_time);
     forever begin
-      lines = FRAME_ROWS + BLANK_LINES;
-      for (int line = -pause_lines; line < lines; line++) begin
-        if (line == 0) pause_lines = 0;
-        if (line >= 0 && line < FRAME_ROWS) begin
+      lines = frame_rows + blank_lines;
+      for (int line = start_line - pause_lines; line < lines; line++) begin
+        if (line == start_line) begin
+          pause_lines = 0;
+          start_line = 0;
+        end
+        while (stop_lines > 0 && line >= 0 && line < frame_rows) begin
+          send_idle_line();
+          stop_lines--;
+        end
+        if (line >= 0 && line < frame_rows) begin
           quat = '0;
           if (line == 0) quat = {32'h0123_4567 ^ {31'd0, host_frame}, 32'h89ab_cdef, 32'(row_total) * 32'h0101_0101,
                                  32'h4000_0000 - 32'(frames_sent)};
@@ -479,23 +533,15 @@ module tb_rx_search;
         end
 
         for (int offset = 0; offset < LINE_WORDS; offset++) begin
-          if (line >= 0 && line < FRAME_ROWS && offset < ROW_WORDS) begin
+          if (line >= 0 && line < frame_rows && offset < ROW_WORDS) begin
             word = words[offset];
           end else begin
             word = '0;
             word[BIT_HS] = offset >= 690;
-            word[BIT_VS] = line < 0 || line >= FRAME_ROWS;
+            word[BIT_VS] = line < 0 || line >= frame_rows;
           end
-          if (line >= 0 && line < FRAME_ROWS && offset == ROW_WORDS) row_end[row_total - 1] = edge_time + RING_LEAD_NS;
-
-          period = host_period(edge_time);
-          ring_word[words_made % RING] = pulled ? '0 : word;
-          ring_clock[words_made % RING] = !pulled;
-          ring_time[words_made % RING] = edge_time + RING_LEAD_NS;
-          ring_period[words_made % RING] = period;
-          words_made++;
-          edge_time += period;
-          #(edge_time - $realtime);
+          if (line >= 0 && line < frame_rows && offset == ROW_WORDS) row_end[row_total - 1] = edge_time + RING_LEAD_NS;
+          send_word(word);
         end
       end
       host_frame = !host_frame;
@@ -521,6 +567,22 @@ module tb_rx_search;
     return binary;
   endfunction
 
+  // The first row taken after a sweep or a load must be the first row 0
+  // that starts after first_row_after.
+  logic    first_row_due = 1'b0;
+  realtime first_row_after = 0.0;
+  int      writes = 0;
+
+  task automatic first_row(input int entry);
+    first_row_due = 1'b0;
+    if (row_index[entry] != 0 || row_start[entry] < first_row_after)
+      fail(CHECK_FIRST_ROW, $sformatf("first row taken is row %0d at %0.1f ns, expected a row 0 after %0.1f ns",
+                                      row_index[entry], row_start[entry], first_row_after));
+    for (int earlier = entry - 1; earlier >= 0 && row_start[earlier] >= first_row_after; earlier--)
+      if (row_index[earlier] == 0)
+        fail(CHECK_FIRST_ROW, $sformatf("row 0 at %0.1f ns was not taken", row_start[earlier]));
+  endtask
+
   always @(posedge clk) begin
     int entry;
     int slot;
@@ -528,6 +590,7 @@ module tb_rx_search;
     logic [23:0] p [4];
 
     if (wr_en) begin
+      writes++;
       entry = row_at($realtime);
       if (entry < 0) begin
         fail(CHECK_ROWS, "write before any row");
@@ -560,6 +623,7 @@ module tb_rx_search;
         last_complete = entry;
         if (row_bad[entry] || row_written[entry] != '1)
           fail(CHECK_ROWS, $sformatf("row %0d completed with wrong or missing words", row_index[entry]));
+        if (first_row_due) first_row(entry);
       end
     end
 
@@ -698,6 +762,8 @@ module tb_rx_search;
   initial status_last = '0;
 
   always @(posedge clk) begin
+    logic [1:0] phase_before;
+    phase_before = status_last.phase;
     if (search_status.update_toggle != status_last.update_toggle) begin
       if (status_age < 16) fail(CHECK_STATUS, $sformatf("update_toggle changed after %0d cycles", status_age));
       status_age = 0;
@@ -707,10 +773,171 @@ module tb_rx_search;
     if (status_age < 1000) status_age++;
     status_last = search_status;
 
+    // A sweep that is due to start shows one cycle before the aligner is held.
     if (search_status.phase == 2'd1) begin
       sweep_seen = 1'b1;
-      if (link_up) fail(CHECK_HELD, "link_up while sweeping");
+      if (link_up && phase_before == 2'd1) fail(CHECK_HELD, "link_up while sweeping");
     end
+  end
+
+  // pix_clk copy of the status, taken as the register bus takes it
+  localparam real PIX_NS = 1000.0 / 71.2818;
+
+  logic               pix_clk = 1'b0;
+  logic               pix_update;
+  eye_search_status_t pix_status;
+
+  initial pix_status = {{8{7'd41}}, 56'd0, 8'd0, 2'd0, 8'd0, 1'b0};
+
+  always #(PIX_NS / 2.0) pix_clk = !pix_clk;
+
+  toggle_receive pix_status_receive (
+    .clk(pix_clk),
+    .rst(1'b0),
+    .toggle(search_status.update_toggle),
+    .pulse(pix_update)
+  );
+
+  // While pix_watch is set, every copy taken before the count reaches
+  // pix_final must show phase 1.
+  logic   pix_watch = 1'b0;
+  int     pix_final = 0;
+  check_t pix_check = CHECK_PIX_STATUS;
+
+  always @(posedge pix_clk) begin
+    if (pix_update) begin
+      if (search_status.update_toggle != pix_status_receive.synced)
+        fail(CHECK_PIX_STATUS, "status changed again before the pix_clk copy");
+      pix_status = search_status;
+      if (pix_watch) begin
+        if (int'(pix_status.sweeps) == pix_final) pix_watch = 1'b0;
+        else if (pix_status.phase != 2'd1)
+          fail(pix_check, $sformatf("EYE_STATUS phase %0d with %0d sweeps before sweep %0d completed", pix_status.phase,
+                                    pix_status.sweeps, pix_final));
+      end
+    end
+  end
+
+  task automatic watch_phase(input check_t check, input int final_sweeps);
+    pix_check = check;
+    pix_final = final_sweeps;
+    pix_watch = 1'b1;
+  endtask
+
+  // EYE_STATUS and TAPS as the pix_clk side reads them
+  task automatic read_status(input check_t check, input string when, input logic [1:0] phase, input int sweeps,
+                             input logic [7:0][6:0] taps);
+    if (pix_status.phase != phase || int'(pix_status.sweeps) != sweeps || pix_status.taps != taps)
+      fail(check, $sformatf("%s: phase %0d, %0d sweeps, taps %h, expected %0d, %0d, %h", when, pix_status.phase,
+                            pix_status.sweeps, pix_status.taps, phase, sweeps, taps));
+    check_runs[CHECK_PIX_STATUS]++;
+  endtask
+
+  // completed delay loads, with the taps they left
+  int          loads_done = 0;
+  logic [55:0] load_taps [256];
+  realtime     load_time [256];
+  logic        busy_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (busy_last && !dut.deskew.busy) begin
+      for (int lane = 0; lane < 8; lane++) load_taps[loads_done % 256][7 * lane +: 7] = 7'(delay_taps[lane]);
+      load_time[loads_done % 256] = $realtime;
+      loads_done++;
+    end
+    busy_last = dut.deskew.busy;
+  end
+
+  // the next load after loads_done reached first_load, within lines
+  task automatic next_load(input check_t check, input string when, input int first_load, input logic [55:0] taps,
+                           input real lines);
+    realtime deadline = $realtime + lines * LINE_NS;
+    while (loads_done <= first_load && $realtime < deadline) #(20.0);
+    if (loads_done <= first_load) fail(check, $sformatf("%s: no load completed", when));
+    else if (load_taps[first_load % 256] != taps)
+      fail(check, $sformatf("%s: loaded taps %h, expected %h", when, load_taps[first_load % 256], taps));
+  endtask
+
+  // Nothing is taken while the receiver is in reset. A row that completed
+  // just before the reset may still advance the count in its first cycles.
+  int          reset_cycles = 0;
+  logic [11:0] count_in_reset = '0;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      reset_cycles++;
+      if (wr_en) fail(CHECK_RESET_PORTS, "strip write in reset");
+      if (dut.sweep_request) fail(CHECK_RESET_PORTS, "sweep request taken in reset");
+      if (reset_cycles == 3) count_in_reset = row_count_gray;
+      if (reset_cycles > 3 && row_count_gray != count_in_reset) fail(CHECK_RESET_PORTS, "row count changed in reset");
+      if (reset_cycles > 3 && link_up) fail(CHECK_RESET_PORTS, "link_up in reset");
+    end else begin
+      reset_cycles = 0;
+    end
+  end
+
+  // The cycle in which a sweep request reached the search, with the reset
+  // and override levels in the cycle before it, in it and after it.
+  logic [2:0] arrival_reset = '0;
+  logic [2:0] arrival_override = '0;
+  int         arrivals = 0;
+  logic       arrival_open = 1'b0;
+  logic       reset_before = 1'b0;
+  logic       override_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (arrival_open) begin
+      arrival_reset[0] = rst;
+      arrival_override[0] = dut.use_deskew;
+      arrival_open = 1'b0;
+    end
+    if (dut.sweep_receive.synced != dut.sweep_receive.last_seen) begin
+      arrival_reset[2:1] = {reset_before, rst};
+      arrival_override[2:1] = {override_before, dut.use_deskew};
+      arrivals++;
+      arrival_open = 1'b1;
+    end
+    reset_before = rst;
+    override_before = dut.use_deskew;
+  end
+
+  // search states: 0 idle, 1 line phase search, 2 taps, 3 placement
+  realtime sweep_began = 0.0;
+  realtime taps_began = 0.0;
+  realtime finish_began = 0.0;
+  realtime sweep_ended = 0.0;
+  int      acquire_entries = 0;
+  int      state_last = 0;
+  int      cycles = 0;
+  int      began_cycle = 0;
+  int      taps_cycle = 0;
+  int      finish_cycle = 0;
+  int      ended_cycle = 0;
+
+  always @(negedge clk) begin
+    int state_now;
+    state_now = int'(dut.search.state);
+    cycles++;
+    if (state_now != state_last) begin
+      if (state_last == 0) begin
+        sweep_began = $realtime;
+        began_cycle = cycles;
+      end
+      if (state_now == 1) acquire_entries++;
+      if (state_now == 2) begin
+        taps_began = $realtime;
+        taps_cycle = cycles;
+      end
+      if (state_now == 3) begin
+        finish_began = $realtime;
+        finish_cycle = cycles;
+      end
+      if (state_now == 0) begin
+        sweep_ended = $realtime;
+        ended_cycle = cycles;
+      end
+    end
+    state_last = state_now;
   end
 
   // scenario steps
@@ -718,8 +945,8 @@ module tb_rx_search;
     #(lines * LINE_NS);
   endtask
 
-  task automatic wait_sweeps(input check_t check, input int sweeps);
-    realtime deadline = $realtime + SWEEP_TIMEOUT_NS;
+  task automatic wait_sweeps(input check_t check, input int sweeps, input real lines = 180.0);
+    realtime deadline = $realtime + lines * LINE_NS;
     while (int'(search_status.sweeps) != sweeps && $realtime < deadline) #(100.0);
     if (int'(search_status.sweeps) != sweeps) fail(check, $sformatf("sweep %0d did not complete", sweeps));
     #(100.0);
@@ -737,6 +964,9 @@ module tb_rx_search;
       end
     $display("    pair %0d tap results%s", pair, line);
   endtask
+
+  // set while a second sweep is due after the one being checked
+  logic sweep_follows = 1'b0;
 
   // pairs that the scenario expects to keep their taps
   logic [7:0] kept_pairs = '0;
@@ -853,7 +1083,7 @@ module tb_rx_search;
                                    width, edge_at));
     end
 
-    if (search_status.phase != (search_status.found == '1 ? 2'd0 : 2'd2))
+    if (search_status.phase != (sweep_follows ? 2'd1 : search_status.found == '1 ? 2'd0 : 2'd2))
       fail(check, $sformatf("phase %0d after the sweep", search_status.phase));
 
     // exactly what the tap results give
@@ -892,10 +1122,10 @@ module tb_rx_search;
     for (int lane = 0; lane < 8; lane++)
       if (delay_taps[lane] != int'(taps[7 * lane +: 7]))
         fail(check, $sformatf("pair %0d delay at tap %0d, expected %0d", lane, delay_taps[lane], taps[7 * lane +: 7]));
-    wait_lines(real'(frames * (FRAME_ROWS + BLANK_LINES)) - 2.5);
-    for (int entry = first; entry < row_total && entry < first + frames * FRAME_ROWS; entry++)
+    wait_lines(real'(frames * (frame_rows + blank_lines)) - 2.5);
+    for (int entry = first; entry < row_total && entry < first + frames * frame_rows; entry++)
       if (!row_done[entry] || row_bad[entry]) missing++;
-    if (missing != 0) fail(check, $sformatf("%0d of %0d rows not received exactly", missing, frames * FRAME_ROWS));
+    if (missing != 0) fail(check, $sformatf("%0d of %0d rows not received exactly", missing, frames * frame_rows));
     if ({crc_error_toggle, sequence_error_toggle, align_lost_toggle} != toggles) fail(check, "receiver error event");
     if (!link_up) fail(check, "link down");
     check_runs[check]++;
@@ -916,21 +1146,12 @@ module tb_rx_search;
       skew[pair] = skew[8] + BIT_NS / 2.0 - TAP_NS * centers[pair] + BIT_NS * bits[pair];
   endtask
 
-  initial begin
+  task automatic run_release();
     logic [7:0][6:0] taps_before;
     logic [55:0]     override_taps;
     realtime         last_row;
     real             centers [8];
     int              bits [8];
-
-    if (~crc_bytes(crc_bytes('1, 48'h3635_3433_3231, 6), 48'h0000_0039_3837, 3) != 32'hcbf43926) begin
-      $display("bench crc is not CRC-32");
-      $fatal(1);
-    end
-    for (int i = 0; i < CHECK_COUNT; i++) begin
-      check_errors[i] = 0;
-      check_runs[i] = 0;
-    end
 
     // a host that sends its clock on the data edges, eye centers near tap
     // 41, some pairs a bit or two late
@@ -953,7 +1174,7 @@ module tb_rx_search;
     $display("reload after a receiver reset");
     taps_before = search_status.taps;
     @(frame_begin);
-    wait_lines(FRAME_ROWS - 2.6);
+    wait_lines(frame_rows - 2.6);
     sweep_seen = 1'b0;
     pulled = 1'b1;
     #(3000.0);
@@ -989,15 +1210,15 @@ module tb_rx_search;
     // taken from the found pairs
     $display("sweep after a frame without aligned rows");
     @(frame_begin);
-    last_row = $realtime + (FRAME_ROWS - 1) * LINE_NS;
-    pause_lines = FRAME_ROWS + 6;
-    wait_lines(FRAME_ROWS + 2);
+    last_row = $realtime + (frame_rows - 1) * LINE_NS;
+    pause_lines = frame_rows + 6;
+    wait_lines(frame_rows + 2);
     centers = '{63.5, 80.0, 46.5, 48.3, 70.7, 28.0, 57.7, 65.4};
     bits = '{1, 0, 0, 0, 1, 0, 1, 0};
     set_centers(centers, bits);
-    while (search_status.phase != 2'd1 && $realtime < last_row + (FRAME_ROWS + 2) * LINE_NS) #(100.0);
+    while (search_status.phase != 2'd1 && $realtime < last_row + (frame_rows + 2) * LINE_NS) #(100.0);
     if (search_status.phase != 2'd1) fail(CHECK_MISSING_FRAME, "no sweep after a frame without rows");
-    else if ($realtime < last_row + (FRAME_ROWS - 1) * LINE_NS)
+    else if ($realtime < last_row + (frame_rows - 1) * LINE_NS)
       fail(CHECK_MISSING_FRAME, "sweep before a frame without rows had passed");
     wait_sweeps(CHECK_MISSING_FRAME, 2);
     check_sweep(CHECK_MISSING_FRAME, CHECK_ONE_EDGE, taps_before);
@@ -1012,7 +1233,7 @@ module tb_rx_search;
     $display("sweep request, pairs placed from one edge and pairs without an edge");
     taps_before = search_status.taps;
     @(frame_begin);
-    wait_lines(FRAME_ROWS + 0.5);
+    wait_lines(frame_rows + 0.5);
     centers = '{20.0, 30.0, 108.5, 48.3, 105.0, 17.5, 57.7, 95.0};
     set_centers(centers, bits);
     kept_pairs = 8'b0100_1000;
@@ -1026,16 +1247,401 @@ module tb_rx_search;
     check_runs[CHECK_REQUEST]++;
     check_sweep(CHECK_REQUEST, CHECK_ONE_EDGE, taps_before);
     check_frames(CHECK_ONE_EDGE, 1, search_status.taps);
+  endtask
+
+  task automatic request_sweep();
+    search_control.sweep_toggle = !search_control.sweep_toggle;
+  endtask
+
+  // wait until the running sweep has loaded tap, then into the pixels of the
+  // next row, where no delay load is under way
+  task automatic wait_tap(input check_t check, input int tap);
+    realtime deadline = $realtime + 180.0 * LINE_NS;
+    int      entry;
+    while (!(int'(dut.search.state) == 2 && int'(dut.search.tap) >= tap) && $realtime < deadline) #(100.0);
+    if (!(int'(dut.search.state) == 2 && int'(dut.search.tap) >= tap))
+      fail(check, $sformatf("sweep did not reach tap %0d", tap));
+    entry = row_total;
+    wait (row_total > entry);
+    #(450.0 * WORD_NS);
+  endtask
+
+  // End a receiver reset so that a sweep request reaches the search in the
+  // last reset cycle, or in the first cycle after it with request_after
+  // set. The request and the reset release each pass two flops.
+  task automatic end_reset(input bit request_after);
+    @(posedge clk);
+    #(1.0);
+    if (!request_after) begin
+      request_sweep();
+      @(posedge clk);
+      #(1.0);
+      reset_n = 1'b1;
+    end else begin
+      reset_n = 1'b1;
+      request_sweep();
+    end
+    #(20.0 * WORD_NS);
+  endtask
+
+  task automatic expect_first_row(input realtime after);
+    first_row_due = 1'b1;
+    first_row_after = after;
+  endtask
+
+  task automatic first_row_taken(input check_t check);
+    if (first_row_due) fail(check, "no row taken after the step");
+    first_row_due = 1'b0;
+    check_runs[CHECK_FIRST_ROW]++;
+  endtask
+
+  // the sweep that has just completed, the first status read, then the rows of the next frame
+  task automatic after_sweep(input check_t check, input logic [7:0][6:0] taps_before, input int sweeps,
+                             input logic [1:0] phase);
+    check_sweep(check, check, taps_before);
+    expect_first_row($realtime);
+    #(1000.0);
+    read_status(check, "after the sweep", phase, sweeps, search_status.taps);
+    check_frames(check, 1, search_status.taps);
+    first_row_taken(check);
+  endtask
+
+  task automatic run_modes();
+    logic [7:0][6:0] kept;
+    logic [7:0][6:0] kept_next;
+    logic [55:0]     deskew_first;
+    logic [55:0]     deskew_second;
+    real             centers [8];
+    int              bits [8];
+    int              sweeps;
+    int              loads;
+    int              acquires;
+    int              requests;
+    int              rows_before;
+    int              writes_before;
+    realtime         stopped;
+    realtime         deadline;
+
+    // every pair has a window that counts, so a completed sweep leaves phase 0
+    skew[8] = 3.35;
+    centers = '{63.5, 80.0, 46.5, 48.3, 70.7, 55.0, 57.7, 65.4};
+    bits = '{1, 0, 0, 0, 1, 0, 1, 0};
+    set_centers(centers, bits);
+
+    #(3000.0);
+    reset_n = 1'b1;
+    #(2000.0);
+    rx_enable = 1'b1;
+    $display("power-up sweep");
+    wait_sweeps(CHECK_POWER_UP, 1);
+    check_sweep(CHECK_POWER_UP, CHECK_POWER_UP, {8{7'd41}});
+    check_frames(CHECK_ROWS, 1, search_status.taps);
+
+    // The reset comes in the pixels of a row at tap 40. The sweep starts
+    // again from the line phase search, after a load of the kept taps, and
+    // a request that arrives in the last reset cycle is dropped.
+    $display("receiver reset during a sweep, request in the last reset cycle");
+    kept = search_status.taps;
+    sweeps = 1;
+    request_sweep();
+    wait_tap(CHECK_RESET_SWEEP, 40);
+    watch_phase(CHECK_RESET_SWEEP, sweeps + 1);
+    acquires = acquire_entries;
+    loads = loads_done;
+    reset_n = 1'b0;
+    #(1000.0);
+    read_status(CHECK_RESET_SWEEP, "in reset", 2'd1, sweeps, kept);
+    end_reset(1'b0);
+    if (arrival_reset != 3'b110)
+      fail(CHECK_RESET_SWEEP, $sformatf("request reached the search with reset %b, not in the last reset cycle",
+                                        arrival_reset));
+    #(1000.0);
+    read_status(CHECK_RESET_SWEEP, "after the reset", 2'd1, sweeps, kept);
+    next_load(CHECK_RESET_SWEEP, "first load after the reset", loads, kept, 1.0);
+    wait_sweeps(CHECK_RESET_SWEEP, sweeps + 1);
+    if (acquire_entries != acquires + 1)
+      fail(CHECK_RESET_SWEEP, $sformatf("%0d line phase searches after the reset, expected 1", acquire_entries - acquires));
+    after_sweep(CHECK_RESET_SWEEP, kept, sweeps + 1, 2'd0);
+    if (int'(search_status.sweeps) != sweeps + 1) fail(CHECK_RESET_SWEEP, "request in reset was not dropped");
+    check_runs[CHECK_RESET_PORTS]++;
+
+    // a request in the first cycle after the reset is taken, so a second sweep follows
+    $display("receiver reset during a sweep, request in the first cycle after it");
+    kept = search_status.taps;
+    sweeps = 2;
+    request_sweep();
+    wait_tap(CHECK_RESET_REQUEST, 70);
+    watch_phase(CHECK_RESET_REQUEST, sweeps + 2);
+    loads = loads_done;
+    reset_n = 1'b0;
+    #(1000.0);
+    end_reset(1'b1);
+    if (arrival_reset != 3'b100)
+      fail(CHECK_RESET_REQUEST, $sformatf("request reached the search with reset %b, not in the first cycle after it",
+                                          arrival_reset));
+    next_load(CHECK_RESET_REQUEST, "first load after the reset", loads, kept, 1.0);
+    wait_sweeps(CHECK_RESET_REQUEST, sweeps + 1);
+    sweep_follows = 1'b1;
+    check_sweep(CHECK_RESET_REQUEST, CHECK_RESET_REQUEST, kept);
+    sweep_follows = 1'b0;
+    kept_next = search_status.taps;
+    #(1000.0);
+    read_status(CHECK_RESET_REQUEST, "between the two sweeps", 2'd1, sweeps + 1, kept_next);
+    wait_sweeps(CHECK_RESET_REQUEST, sweeps + 2);
+    after_sweep(CHECK_RESET_REQUEST, kept_next, sweeps + 2, 2'd0);
+    check_runs[CHECK_RESET_PORTS]++;
+
+    // The sweep ends without a repeat and the kept taps are loaded. No row
+    // is taken and no sweep starts while the enable is low, and its rise
+    // starts a sweep.
+    $display("enable fall during a sweep");
+    kept = search_status.taps;
+    sweeps = 4;
+    request_sweep();
+    wait_tap(CHECK_ENABLE_FALL, 60);
+    loads = loads_done;
+    acquires = acquire_entries;
+    rx_enable = 1'b0;
+    next_load(CHECK_ENABLE_FALL, "first load after the enable fell", loads, kept, 1.0);
+    #(1000.0);
+    read_status(CHECK_ENABLE_FALL, "after the enable fell", 2'd0, sweeps, kept);
+    rows_before = int'(count);
+    writes_before = writes;
+    wait_lines(2.0 * (frame_rows + blank_lines));
+    if (int'(count) != rows_before || writes != writes_before)
+      fail(CHECK_ENABLE_FALL, $sformatf("%0d rows and %0d writes while disabled", int'(count) - rows_before,
+                                        writes - writes_before));
+    if (acquire_entries != acquires || dut.sweeping) fail(CHECK_ENABLE_FALL, "sweep while disabled");
+    read_status(CHECK_ENABLE_FALL, "two host frames disabled", 2'd0, sweeps, kept);
+    rx_enable = 1'b1;
+    #(1000.0);
+    read_status(CHECK_ENABLE_FALL, "after the enable rose", 2'd1, sweeps, kept);
+    watch_phase(CHECK_ENABLE_FALL, sweeps + 1);
+    wait_sweeps(CHECK_ENABLE_FALL, sweeps + 1);
+    after_sweep(CHECK_ENABLE_FALL, kept, sweeps + 1, 2'd0);
+
+    // DESKEW written during a sweep leaves it alone. The override then
+    // ends the sweep and loads DESKEW, and a DESKEW write in override is
+    // loaded in turn. One write then clears the override and requests a
+    // sweep, and the request reaches the search with the cleared override.
+    $display("override during a sweep");
+    kept = search_status.taps;
+    sweeps = 5;
+    for (int pair = 0; pair < 8; pair++) begin
+      deskew_first[7 * pair +: 7] = kept[pair] + 7'(pair % 4) - 7'd2;
+      deskew_second[7 * pair +: 7] = kept[pair] + 7'(pair % 3) - 7'd1;
+    end
+    request_sweep();
+    wait_tap(CHECK_OVERRIDE_SWEEP, 50);
+    deskew_taps = deskew_first;
+    #(2000.0);
+    if (int'(dut.search.state) != 2) fail(CHECK_OVERRIDE_SWEEP, "DESKEW write ended the sweep");
+    for (int lane = 1; lane < 8; lane++)
+      if (delay_taps[lane] != delay_taps[0]) fail(CHECK_OVERRIDE_SWEEP, "DESKEW write moved a delay during the sweep");
+    loads = loads_done;
+    search_control.use_deskew = 1'b1;
+    next_load(CHECK_OVERRIDE_SWEEP, "first load in override", loads, deskew_first, 0.5);
+    expect_first_row(load_time[loads % 256]);
+    #(1000.0);
+    read_status(CHECK_OVERRIDE_SWEEP, "in override", 2'd3, sweeps, kept);
+    check_frames(CHECK_OVERRIDE_SWEEP, 1, deskew_first);
+    first_row_taken(CHECK_OVERRIDE_SWEEP);
+
+    loads = loads_done;
+    deskew_taps = deskew_second;
+    next_load(CHECK_OVERRIDE_SWEEP, "DESKEW written in override", loads, deskew_second, 0.5);
+    expect_first_row(load_time[loads % 256]);
+    check_frames(CHECK_OVERRIDE_SWEEP, 1, deskew_second);
+    first_row_taken(CHECK_OVERRIDE_SWEEP);
+    read_status(CHECK_OVERRIDE_SWEEP, "after a DESKEW write in override", 2'd3, sweeps, kept);
+
+    $display("override cleared with a sweep request in the same write");
+    loads = loads_done;
+    search_control.use_deskew = 1'b0;
+    request_sweep();
+    #(20.0 * WORD_NS);
+    if (arrival_override != 3'b100)
+      fail(CHECK_OVERRIDE_REQUEST, $sformatf("request reached the search with override %b, not in its first cycle off",
+                                             arrival_override));
+    next_load(CHECK_OVERRIDE_REQUEST, "first load after the override", loads, kept, 0.5);
+    watch_phase(CHECK_OVERRIDE_REQUEST, sweeps + 1);
+    wait_sweeps(CHECK_OVERRIDE_REQUEST, sweeps + 1);
+    after_sweep(CHECK_OVERRIDE_REQUEST, kept, sweeps + 1, 2'd0);
+
+    // a second request during a sweep: EYE_STATUS stays in phase 1 until the second sweep completes
+    $display("sweep request during a sweep");
+    kept = search_status.taps;
+    sweeps = 6;
+    request_sweep();
+    wait_tap(CHECK_SECOND_SWEEP, 30);
+    requests = arrivals;
+    request_sweep();
+    #(20.0 * WORD_NS);
+    if (arrivals != requests + 1 || arrival_reset != '0 || arrival_override != '0)
+      fail(CHECK_SECOND_SWEEP, "second request did not reach the search");
+    watch_phase(CHECK_SECOND_SWEEP, sweeps + 2);
+    wait_sweeps(CHECK_SECOND_SWEEP, sweeps + 1);
+    sweep_follows = 1'b1;
+    check_sweep(CHECK_SECOND_SWEEP, CHECK_SECOND_SWEEP, kept);
+    sweep_follows = 1'b0;
+    kept_next = search_status.taps;
+    #(1000.0);
+    read_status(CHECK_SECOND_SWEEP, "between the two sweeps", 2'd1, sweeps + 1, kept_next);
+    wait_sweeps(CHECK_SECOND_SWEEP, sweeps + 2);
+    after_sweep(CHECK_SECOND_SWEEP, kept_next, sweeps + 2, 2'd0);
+
+    // rows stop for fewer lines than a host frame: the idle lines test no tap and the sweep goes on
+    $display("rows stop for six lines during a sweep");
+    kept = search_status.taps;
+    sweeps = 8;
+    request_sweep();
+    wait_tap(CHECK_ROWS_PAUSE, 40);
+    acquires = acquire_entries;
+    watch_phase(CHECK_ROWS_PAUSE, sweeps + 1);
+    stop_lines = 6;
+    wait_sweeps(CHECK_ROWS_PAUSE, sweeps + 1);
+    if (acquire_entries != acquires) fail(CHECK_ROWS_PAUSE, "sweep restarted after a pause shorter than a host frame");
+    after_sweep(CHECK_ROWS_PAUSE, kept, sweeps + 1, 2'd0);
+
+    // Rows stop for more than a host frame. After HOST_ROWS lines without a
+    // row the sweep starts again from the line phase search, stays in
+    // phase 1 and completes once rows return.
+    $display("rows stop for more than a host frame during a sweep");
+    kept = search_status.taps;
+    sweeps = 9;
+    request_sweep();
+    wait_tap(CHECK_ROWS_LOST, 40);
+    acquires = acquire_entries;
+    watch_phase(CHECK_ROWS_LOST, sweeps + 1);
+    stop_lines = frame_rows + 8;
+    stopped = $realtime;
+    deadline = stopped + (frame_rows + 4) * LINE_NS;
+    while (acquire_entries == acquires && $realtime < deadline) #(100.0);
+    if (acquire_entries == acquires) fail(CHECK_ROWS_LOST, "no line phase search while rows were stopped");
+    else if ($realtime < stopped + (frame_rows - 1) * LINE_NS || $realtime > stopped + (frame_rows + 2) * LINE_NS)
+      fail(CHECK_ROWS_LOST, $sformatf("line phase search %0.2f lines after the rows stopped, expected about %0d",
+                                      ($realtime - stopped) / LINE_NS, frame_rows));
+    #(1000.0);
+    read_status(CHECK_ROWS_LOST, "while rows are stopped", 2'd1, sweeps, kept);
+    wait_sweeps(CHECK_ROWS_LOST, sweeps + 1, 220.0);
+    after_sweep(CHECK_ROWS_LOST, kept, sweeps + 1, 2'd0);
+  endtask
+
+  // A full-size sweep at the nominal host clock, once across the host's
+  // vertical blanking from the power-up enable at host row 1000, and once
+  // inside a frame on request.
+  localparam real STATED_SWEEP_MS = 1.48;
+
+  task automatic measure_sweep(input string name);
+    int      loads = loads_done;
+    realtime load_end;
+    real     total_ms;
+    int      search_cycles;
+    int      placement_cycles;
+    real     tap_lines;
+
+    while (int'(dut.search.state) != 0) #(100.0);
+    next_load(CHECK_SWEEP_TIME, "final load", loads, search_status.taps, 1.0);
+    load_end = load_time[loads % 256];
+    total_ms = (load_end - sweep_began) * 1.0e-6;
+    search_cycles = taps_cycle - began_cycle;
+    placement_cycles = ended_cycle - finish_cycle;
+    tap_lines = (finish_began - taps_began) / LINE_NS;
+    $display("  %s: line phase search %0d cycles, taps %0.2f lines, placement %0d cycles, final load %0d cycles",
+             name, search_cycles, tap_lines, placement_cycles, int'((load_end - sweep_ended) / WORD_NS + 0.5));
+    $display("  %s: sweep time %0.4f ms, %0.1f lines, stated %0.2f ms", name, total_ms,
+             (load_end - sweep_began) / LINE_NS, STATED_SWEEP_MS);
+    if (search_cycles > 4 * 990) fail(CHECK_SWEEP_TIME, $sformatf("line phase search %0d cycles", search_cycles));
+    if (placement_cycles != 33) fail(CHECK_SWEEP_TIME, $sformatf("placement %0d cycles", placement_cycles));
+    if (total_ms > STATED_SWEEP_MS) fail(CHECK_SWEEP_TIME, $sformatf("%s sweep took %0.4f ms", name, total_ms));
+    check_runs[CHECK_SWEEP_TIME]++;
+  endtask
+
+  task automatic run_timing();
+    real centers [8];
+    int  bits [8];
+
+    ppm_base = 0.0;
+    ppm_swing = 0.0;
+    start_line = frame_rows - 88;
+    skew[8] = 3.35;
+    centers = '{41.0, 36.0, 43.5, 35.5, 36.5, 44.8, 39.3, 42.0};
+    bits = '{0, 1, 0, 1, 0, 0, 2, 0};
+    set_centers(centers, bits);
+
+    #(3000.0);
+    reset_n = 1'b1;
+    #(2000.0);
+    rx_enable = 1'b1;
+    $display("power-up sweep from host row %0d of %0d", frame_rows - 88, frame_rows);
+    wait_sweeps(CHECK_POWER_UP, 1);
+    check_sweep(CHECK_POWER_UP, CHECK_POWER_UP, {8{7'd41}});
+    measure_sweep("across the blanking");
+    read_status(CHECK_POWER_UP, "after the sweep", search_status.found == '1 ? 2'd0 : 2'd2, 1, search_status.taps);
+
+    $display("requested sweep inside a frame");
+    request_sweep();
+    wait_sweeps(CHECK_POWER_UP, 2);
+    measure_sweep("inside a frame");
+  endtask
+
+  initial begin
+    int not_run;
+
+    if (~crc_bytes(crc_bytes('1, 48'h3635_3433_3231, 6), 48'h0000_0039_3837, 3) != 32'hcbf43926) begin
+      $display("bench crc is not CRC-32");
+      $fatal(1);
+    end
+    for (int i = 0; i < CHECK_COUNT; i++) begin
+      check_errors[i] = 0;
+      check_runs[i] = 0;
+    end
+
+    void'($value$plusargs("scenario=%s", scenario));
+    void'($value$plusargs("frame_rows=%d", frame_rows));
+    void'($value$plusargs("blank_lines=%d", blank_lines));
+    host_rows = 12'(frame_rows);
+    if (scenario == "release") begin
+      scenario_checks = (1 << (CHECK_HELD + 1)) - 1;
+      run_release();
+    end else if (scenario == "modes") begin
+      scenario_checks = '1;
+      scenario_checks[CHECK_KEPT] = 1'b0;
+      scenario_checks[CHECK_MISSING_FRAME] = 1'b0;
+      scenario_checks[CHECK_OVERRIDE] = 1'b0;
+      scenario_checks[CHECK_OVERRIDE_CLEAR] = 1'b0;
+      scenario_checks[CHECK_ONE_EDGE] = 1'b0;
+      scenario_checks[CHECK_EDGE_ALIGNED] = 1'b0;
+      scenario_checks[CHECK_RELOAD] = 1'b0;
+      scenario_checks[CHECK_REQUEST] = 1'b0;
+      scenario_checks[CHECK_SWEEP_TIME] = 1'b0;
+      run_modes();
+    end else if (scenario == "timing") begin
+      scenario_checks = '0;
+      scenario_checks[CHECK_SWEEP_TIME] = 1'b1;
+      scenario_checks[CHECK_POWER_UP] = 1'b1;
+      scenario_checks[CHECK_EXACT] = 1'b1;
+      scenario_checks[CHECK_STATUS] = 1'b1;
+      scenario_checks[CHECK_HELD] = 1'b1;
+      scenario_checks[CHECK_PIX_STATUS] = 1'b1;
+      run_timing();
+    end else begin
+      $display("unknown scenario %s", scenario);
+      $fatal(1);
+    end
 
     check_runs[CHECK_STATUS]++;
     check_runs[CHECK_HELD]++;
     $display("%0d rows sent, %0d completed, %0d sweeps", row_total, count, search_status.sweeps);
     report();
-    if (errors == 0) begin
+    not_run = 0;
+    for (int i = 0; i < CHECK_COUNT; i++)
+      if (scenario_checks[i] && check_runs[i] == 0) not_run++;
+    if (errors == 0 && not_run == 0) begin
       $display("PASS");
       $finish;
     end else begin
-      $display("FAIL, %0d errors", errors);
+      $display("FAIL, %0d errors, %0d checks not run", errors, not_run);
       $fatal(1);
     end
   end
