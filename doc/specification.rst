@@ -1396,7 +1396,8 @@ RTL).
 ================================ ===== ===== === ===== ===================== ======================
 Unit                             LUT4  FF    EBR Mult. Added                 Growth
 ================================ ===== ===== === ===== ===================== ======================
-host link receiver, per eye      4,009 2,941 0   0     nothing               none
+host link receiver, per eye      4,009 2,941 0   0     status phase term     4,023 LUT4 (0.3%),
+                                                                             measured
 strip buffer and filter, per eye 3,157 4,214 96  18    nothing               none
 row setup, shared                3,383 3,016 1   4     lens parameters,      3,657 LUT4 (8.1%),
                                                        operands, program     3,103 FF (2.9%),
@@ -1412,9 +1413,11 @@ register bus                     3,218 4,137 0   0     four registers per    3,4
 
 The left transmitter (tx_path without the crossing) is 51 flops and no LUT.
 
-The receivers, the strip buffers with their readers and filters, the
-reprojection lanes, the color stages, the panel control and the
-transmitters add nothing, and their RTL is that of the first release. Every plane already has its own position, rows,
+The strip buffers with their readers and filters, the reprojection lanes,
+the color stages, the panel control and the transmitters add nothing, and
+their RTL is that of the first release. The receiver adds nothing for the
+upgrade, but its eye search status changed with this release (a sweep that
+is due to start reads as running), which adds 14 LUT4. Every plane already has its own position, rows,
 columns, fractions and flags, and every lane already holds the four offset
 accumulators with their rounding, saturation and 21-bit adders. The lanes
 see the spare values at their ports in their out-of-context runs, so this

@@ -7,6 +7,8 @@ LEAD_BAND = (-1, 1)            # n - v - LEAD at a row start
 OVERWRITE_MIN = 716.0          # pix_clk cycles, snapshot to the first write into row n - 34
 LAST_READ_ABOUT = 660          # pix_clk cycles, snapshot to the last strip read
 FIRST_READ_MIN = 7.0           # rx cycles, last EBR write of a row to its first read
+ANSWER_MAX = 360               # pix_clk cycles, row setup request to its record
+LOAD_SLACK_MIN = 1             # pix_clk cycles, record to the row_load that takes it
 HOST_TOLERANCE = 300e-6
 BOARD_TOLERANCE = 50e-6
 PIX_MHZ = 71.2818
@@ -27,6 +29,12 @@ FIELDS = {
     "lock": r"n-v-LEAD((?: -?\d+:\d+)*)",
 }
 DERIVED = ("first_read",)
+SETUP_FIELDS = {
+    "summary": r"requests (\d+) records (\d+) loads (\d+) shared (\d+) errors (\d+)",
+    "request_to_record": r"min (\d+) max (\d+) shared_max (\d+) worst_row (-?\d+)",
+    "record_to_row_load": r"min (\d+) max (\d+)",
+    "request_to_row_load": r"min (\d+) max (\d+)",
+}
 
 
 ROW = re.compile(r"residency: (\w+) row \d+ first_read (\d+) last_read (\d+)$")
@@ -37,6 +45,15 @@ def parse(path):
     first_reads = {}
     with open(path, errors="replace") as log:
         for line in log:
+            if line.startswith("row_setup: "):
+                words = line.split(maxsplit=3)
+                if len(words) < 4 or words[1] not in EYES or words[2] not in SETUP_FIELDS:
+                    continue
+                match = re.fullmatch(SETUP_FIELDS[words[2]], words[3].strip())
+                if not match:
+                    sys.exit(f"FAIL: unparsed line: {line.strip()}")
+                figures[(words[1], "setup " + words[2])] = match.groups()
+                continue
             if not line.startswith("residency: "):
                 continue
             row = ROW.match(line.strip())
@@ -223,12 +240,36 @@ def main():
         judge(eye, "n - v - LEAD at row starts", " ".join(f"{k}:{v}" for k, v in sorted(lock.items())),
               f"{LEAD_BAND[0]} to {LEAD_BAND[1]}", bool(lock) and not outside)
 
+        # row setup
+        missing = [field for field in SETUP_FIELDS if (eye, "setup " + field) not in figures]
+        if missing:
+            failures.append(f"{eye}: no row setup figure for {', '.join(missing)}")
+            continue
+        requests, records, loads, shared, errors = (int(value) for value in figures[(eye, "setup summary")])
+        answer_min, answer_max, shared_max, worst_row = (int(value) for value in figures[(eye, "setup request_to_record")])
+        slack_min, slack_max = (int(value) for value in figures[(eye, "setup record_to_row_load")])
+        window_min, window_max = (int(value) for value in figures[(eye, "setup request_to_row_load")])
+        if requests == 0 or records == 0 or window_min == 0:
+            failures.append(f"{eye}: no row setup measured")
+            continue
+
+        # the run may end between a request and its record
+        judge(eye, "row setup requests, records, errors", f"{requests}, {records}, {errors}",
+              "every request answered once", errors == 0 and requests - 1 <= records <= requests)
+        judge(eye, "row setup request to record, pix_clk", f"{answer_min} to {answer_max} (row {worst_row})",
+              f"<= {ANSWER_MAX}", answer_max <= ANSWER_MAX)
+        judge(eye, "same as above, both eyes asking at once", f"{shared_max} ({shared} requests)",
+              f"<= {ANSWER_MAX}", shared_max <= ANSWER_MAX)
+        judge(eye, "record to the row_load that takes it, pix_clk", f"{slack_min} to {slack_max}",
+              f">= {LOAD_SLACK_MIN}", slack_min >= LOAD_SLACK_MIN)
+        rows.append((eye, "request to row_load, pix_clk", f"{window_min} to {window_max}", "", "info"))
+
     for row in rows:
         print(f"{row[4]:4}  {row[0]:5}  {row[1]:50}  {row[2]:24}  {row[3]}")
     if failures:
         print("FAIL: " + "; ".join(failures))
         sys.exit(1)
-    print("PASS: every residency figure within the specification's")
+    print("PASS: every residency and row setup figure within the specification's")
 
 
 if __name__ == "__main__":

@@ -281,3 +281,115 @@ module residency_probe #(
   final summary();
 
 endmodule
+
+// Each row setup request of an eye is paired with the eye's next
+// record_valid and its next row_load, which must carry the requested row.
+module row_setup_probe #(
+  parameter string EYE = "left"
+) (
+  input logic        pix_clk,
+  input logic        req_valid,
+  input logic [10:0] req_row,
+  input logic        other_req_valid,
+  input logic        record_valid,
+  input logic        row_load,
+  input logic [10:0] row_index
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  longint cycle = 0;
+
+  always @(posedge pix_clk) cycle++;
+
+  // open request
+  bit     asked = 0, answered = 0, shared = 0;
+  int     asked_row = 0;
+  longint asked_cycle = 0, answer_cycle = 0;
+
+  // results
+  int     requests = 0, records = 0, loads = 0, shared_requests = 0, errors = 0;
+  longint answer_min = 0, answer_max = 0, shared_max = 0;
+  longint slack_min = 0, slack_max = 0;
+  longint window_min = 0, window_max = 0;
+  int     worst_row = -1;
+  bit     summary_due = 0;
+
+  task automatic fault(input string text);
+    errors++;
+    if (errors <= 10) $display("row_setup: %s error %s at cycle %0d", EYE, text, cycle);
+  endtask
+
+  always @(negedge pix_clk) begin
+    if (cycle > 0) begin
+
+      // answer
+      if (record_valid === 1'b1) begin
+        records++;
+        if (!asked || answered) fault("record without a request");
+        else begin
+          longint span;
+          span = cycle - asked_cycle;
+          answered = 1;
+          answer_cycle = cycle;
+          if (answer_min == 0 || span < answer_min) answer_min = span;
+          if (span > answer_max) begin
+            answer_max = span;
+            worst_row = asked_row;
+          end
+          if (shared && span > shared_max) shared_max = span;
+        end
+      end
+
+      // The lanes take the next-row buffer on the edge that ends the row_load
+      // cycle, and the buffer takes a record on the edge that ends its valid
+      // cycle, so the record must come at least one cycle before row_load.
+      if (row_load === 1'b1) begin
+        loads++;
+        if (summary_due && int'(row_index) == 0) summary();
+        summary_due = 1;
+        if (asked) begin
+          if (!answered) fault($sformatf("row %0d loaded before its record", asked_row));
+          else begin
+            longint slack, window;
+            slack = cycle - answer_cycle;
+            window = cycle - asked_cycle;
+            if (int'(row_index) != asked_row) fault($sformatf("row %0d loaded for request %0d", row_index, asked_row));
+            if (slack_min == 0 || slack < slack_min) slack_min = slack;
+            if (slack > slack_max) slack_max = slack;
+            if (window_min == 0 || window < window_min) window_min = window;
+            if (window > window_max) window_max = window;
+            $display("row_setup: %s row %0d answer %0d slack %0d shared %0d", EYE, asked_row,
+                     answer_cycle - asked_cycle, slack, shared);
+          end
+          asked = 0;
+        end
+      end
+
+      // request
+      if (req_valid === 1'b1) begin
+        if (asked && !answered) fault($sformatf("request %0d before the answer to %0d", req_row, asked_row));
+        requests++;
+        asked = 1;
+        answered = 0;
+        asked_row = int'(req_row);
+        asked_cycle = cycle;
+        shared = other_req_valid === 1'b1;
+        if (shared) shared_requests++;
+      end
+    end
+  end
+
+  task automatic summary();
+    $display("row_setup: %s summary requests %0d records %0d loads %0d shared %0d errors %0d",
+             EYE, requests, records, loads, shared_requests, errors);
+    $display("row_setup: %s request_to_record min %0d max %0d shared_max %0d worst_row %0d",
+             EYE, answer_min, answer_max, shared_max, worst_row);
+    $display("row_setup: %s record_to_row_load min %0d max %0d", EYE, slack_min, slack_max);
+    $display("row_setup: %s request_to_row_load min %0d max %0d", EYE, window_min, window_max);
+  endtask
+
+  final summary();
+
+endmodule

@@ -32,3 +32,23 @@ bind bridge_top residency_probe #(.EYE("right")) right_residency (
   .write_pending({\core.eye_right.strip.planes[0].rows[1].words[1].bank.write_pending , \core.eye_right.strip.planes[0].rows[1].words[0].bank.write_pending , \core.eye_right.strip.planes[0].rows[0].words[1].bank.write_pending , \core.eye_right.strip.planes[0].rows[0].words[0].bank.write_pending }),
   .write_address({\core.eye_right.strip.planes[0].rows[1].words[1].bank.write_address , \core.eye_right.strip.planes[0].rows[1].words[0].bank.write_address , \core.eye_right.strip.planes[0].rows[0].words[1].bank.write_address , \core.eye_right.strip.planes[0].rows[0].words[0].bank.write_address })
 );
+
+bind bridge_top row_setup_probe #(.EYE("left")) left_row_setup (
+  .pix_clk(pix_clk),
+  .req_valid(\core.eye_left.control.setup_req ),
+  .req_row(\core.eye_left.control.setup_row ),
+  .other_req_valid(\core.eye_right.control.setup_req ),
+  .record_valid(\core.setup.record_valid_left ),
+  .row_load(\core.eye_left.control.row_load ),
+  .row_index(\core.eye_left.control.row_index )
+);
+
+bind bridge_top row_setup_probe #(.EYE("right")) right_row_setup (
+  .pix_clk(pix_clk),
+  .req_valid(\core.eye_right.control.setup_req ),
+  .req_row(\core.eye_right.control.setup_row ),
+  .other_req_valid(\core.eye_left.control.setup_req ),
+  .record_valid(\core.setup.record_valid_right ),
+  .row_load(\core.eye_right.control.row_load ),
+  .row_index(\core.eye_right.control.row_index )
+);

@@ -219,6 +219,58 @@ and 3 beside the run above (14,260 and 14,666 arcs left after 985 and
 991 s, against about 24,000 for seed 1 of the release after 1,778 s), and
 stopped once the release netlist had routed. It is not in the release.
 
+## The upgrade netlist
+
+The chromatic upgrade (commit 9ee2855) adds the row setup's program and
+lens parameters and the register bus's four registers per eye, and it
+brings back the lanes' offset accumulators, which synthesis had removed
+from the first release's netlist while their spare inputs were zero.
+`make pnr-seeds` was run on a clean clone of that commit with the same
+pins, constraint file, strip and floorplan, seeds 1 to 4 side by side on a
+machine shared with other runs. Synthesis gave 19,179 LUT4 and 5,117 carry
+cells (18,421 before) and 31,918 flops (30,197 before).
+
+Seeds 1, 2 and 4 routed and met every clock, setup and hold, and every
+crossing was within its bound on each of them. Seed 3 had 30,317 arcs left
+after 4,751 s in the router, where the others had finished, and it was
+stopped to free its core for the release run. It would have reached the
+flow's two-hour limit.
+
+| Seed | Placed in | Routed in | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 737 s | 4,854 s | 88.79 MHz | 101.57 MHz | 107.40 MHz | 159.82 MHz | 159.08 MHz | 2.765 ns (pix_clk) | 0.418 ns |
+| 2 | 873 s | 4,058 s | 94.56 MHz | 104.45 MHz | 99.60 MHz | 156.10 MHz | 141.08 MHz | 3.453 ns (pix_clk) | 0.463 ns |
+| 3 | 551 s | stopped at 4,751 s | | | | | | | |
+| 4 | 531 s | 4,776 s | 95.79 MHz | 115.17 MHz | 104.18 MHz | 166.53 MHz | 168.21 MHz | 3.588 ns (pix_clk) | 0.463 ns |
+
+```
+utilization: LUT4 29551/83640, TRELLIS_FF 31918/83640, DP16KD 203/208, MULT18X18D 120/156, EHXPLLL 4/4
+```
+
+Against the first release (commit 1137729, section above) the upgrade
+netlist has 1,712 LUT4 and 1,721 flops more, about the lanes' offset
+accumulators (1,750 LUT4 expected) and the row setup and register bus
+growth, and the same EBRs and multipliers. The router took 68 to 81
+minutes per seed where the first release took 44 to 95, and the placer
+took about twice as long on a loaded machine. The critical pix_clk path of
+seed 1 again starts at the reset flop and its DCCA (3.81 ns) and ends at a
+write enable of the left eye's color registers in the register bus, with
+1.12 ns of logic and 10.15 ns of routing, so the upgrade's logic is not on
+it.
+
+| Figure | First release, seeds 1 to 4 | Upgrade, seeds 1, 2, 4 |
+|---|---|---|
+| LUT4 | 27,839 | 29,551 |
+| flops | 30,197 | 31,918 |
+| DP16KD, MULT18X18D, PLL | 203, 120, 4 | 203, 120, 4 |
+| pix_clk | 96.52 to 98.63 MHz | 88.79 to 95.79 MHz |
+| worst setup slack | 3.667 ns | 2.765 ns |
+| worst hold slack | 0.499 ns | 0.418 ns |
+| router time | 2,632 to 5,724 s | 4,058 to 4,854 s |
+
+The release run of the upgrade, on a clean checkout of the release commit,
+is recorded in run record Release 2.0.
+
 ## Right transmitter divider
 
 A small design with the top level's clocking and a flop stand-in for the

@@ -151,7 +151,20 @@ frame parameters, so their release runs stand.
 | control_regs | clk | 201.73 MHz | 5.460 ns | 0.745 ns | 3,410 | 4,441 | 0 | 0 | 6.0% | 7.3% |
 | control_regs | spi_sck | 189.61 MHz | 5.143 ns | 0.870 ns | | | | | | |
 
-Both units stay within a tenth in every resource, the row setup by 64 LUT4
+The receiver changed by one term of its status phase (a sweep that is due
+to start reads as running). It was run at 93 MHz with the release's command
+on the RTL of commit 4d19ea8, folder build/ooc-record/rxfix:
+
+| Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP | LUT growth | FF growth |
+|---|---|---|---|---|---|---|---|---|---|---|
+| rx_link | clk | 108.53 MHz | 1.539 ns | 0.596 ns | 4,023 | 2,941 | 0 | 0 | 0.3% | 0 |
+
+The receiver is not part of the upgrade, and the change is a fix of the
+status that the eye search reports, but it is counted against the same
+baseline. It gained 14 LUT4, and its placement reached 108.53 MHz against
+the release's 100.60 MHz.
+
+Both units of the upgrade stay within a tenth in every resource, the row setup by 64 LUT4
 (limit 3,721) and the register bus by 129 LUT4 (limit 3,539) and 109 flops
 (limit 4,550), and both meet 96 MHz with setup and hold. An earlier run of
 the row setup, with W0 held in register dw instead of t, packed to 3,594

@@ -168,3 +168,159 @@ report with the left Gray count at 14.5 ns (`OVER`, exit 1).
   metastability, and the netlist run is zero-delay.
 - Seed 3 had not finished routing, and no bitstream was packed from seed 1
   in this run. The figures here come from seed 1 alone.
+
+## Chromatic upgrade
+
+The upgrade keeps the strip, the receiver and the panel timing of the
+release and lengthens the row setup program from 69 to 152 steps. Its
+figures were measured on the netlist that the flow places and routes for the
+upgrade (build/flow/bridge_top.json of a checkout of commit 9ee2855, whose
+RTL the later commits leave unchanged) and on the RTL of the same commit.
+Besides the release's figures, the probes now time the row setup of each
+eye against its deadline.
+
+### Method
+
+The measurement case gate_measure_chroma runs the upgrade at its largest
+scales on both eyes (RED_SCALE 8191 and BLUE_SCALE -8192 on one eye, the
+reverse on the other, swapped after two frames) with lens centers off the
+principal point that move every frame, and with the poses of the coverage
+limits (ranks 0 to 3, as in coverage_limit). Both hosts run with the same
+drift (120 +/- 30 ppm) and start on the same line, so both panels lock to
+the same line. Both eyes then ask for every row in the same pix_clk cycle,
+which is the row setup's longest schedule. Every row of both eyes must
+match the model, STATUS must read 0x30A and neither eye may count a
+schedule miss.
+
+The row setup probe (`row_setup_probe` in `tb/gate/measure.sv`) pairs each
+request pulse of an eye with the eye's next record_valid and its next
+row_load, and checks that the row loaded is the row requested. In the
+netlist it reads `control.setup_req` and `control.setup_row` of each eye,
+`setup.record_valid_left` and `setup.record_valid_right` and the
+`control.row_load` and `row_index` already used for the residency. The
+next-row buffer takes a record on the edge that ends its record_valid
+cycle, and the lanes take the buffer on the edge that ends the row_load
+cycle, so a record must arrive at least one cycle before the row_load that
+uses it. The row field of the next-row buffer cannot be probed in the
+netlist, because synthesis removes the flops that no lane reads.
+
+```
+MEASURE=1 NETLIST=build/flow/bridge_top.json OUT=build/residency-up CASE=gate_measure_chroma JOBS=2 tb/gate/run.sh
+```
+
+The RTL build binds `measure_rtl.sv` through the testbench's own Makefile,
+with the design sources of its RTL_SOURCES followed by
+`tb/gate/measure.sv tb/gate/measure_rtl.sv`, and runs the same case with
+`tb/top/run_cases.sh` and `flow/residency_check.py`. The netlist testbench
+took 2,385 s to build and the case 444 s (4.90 ms simulated), against 126 s
+and 91 s on the RTL.
+
+### Results
+
+The case passes on the RTL and on the netlist with every row exact (five
+video frames per eye), and both logs give exactly the same figures. Cycle
+counts are in pix_clk cycles unless marked rx.
+
+| Figure | Specification | RTL | Netlist |
+|---|---|---|---|
+| row setup request to record, left (served second) | at most 360 | 314 at every row, 347 after reset | 314, 347 after reset |
+| row setup request to record, right (served first) | at most 360 | 160 at every row, 193 after reset | 160, 193 after reset |
+| requests with the other eye asking in the same cycle | | 143 of 143 per eye | 143 of 143 per eye |
+| record to the row_load that takes it | at least 1 | 372 (left), 526 (right) | 372, 526 |
+| request to row_load | | 719 | 719 |
+| snapshot to last strip read | about 660 | 659, every row | 659, every row |
+| snapshot to first read | | 20 | 20 |
+| last EBR write to count register | | 1.00 rx | 1.00 rx |
+| last EBR write to synchronizer output | | 2.02 to 3.02 | 2.02 to 3.02 |
+| count register to snapshot register (rows_done) | | 3.00 to 4.00 | 3.00 to 4.00 |
+| count register to first write of the second row after it | | 736.87 rx | 736.87 rx |
+| snapshot to first write into row n - 34, seen | at least 716 | 1015.7 to 1042.3 | 1015.7 to 1042.3 |
+| n - v - LEAD at row starts | -1 to +1 | 0 at every row (119 per eye) | 0 at every row (119 per eye) |
+
+When both eyes ask in the same cycle, the arbiter grants the right eye
+first, because the left eye had the last grant of the line before. The left
+record therefore comes 154 cycles after the right one, 314 cycles after the
+request, which is close to the 320 cycles that the specification estimates
+(Display bridge specification, section Scale range). The first request
+after a pix_clk reset takes 33 cycles more on both eyes, because it waits
+for the focal reciprocals that the reset starts, which leaves 13 cycles to
+the 360-cycle bound. The reciprocals of a frame start finish long before the row 0
+request, which comes a line later. The worst-phase residency figures are
+the release's, since the receiver and the strip are unchanged:
+
+```
+pass  left   worst-phase first write into row n - 34, pix_clk    748.37                    >= 716 and > 659
+pass  left   worst-phase last EBR write to first read, rx        25.54                     >= 7
+pass  left   row setup requests, records, errors                 143, 143, 0               every request answered once
+pass  left   row setup request to record, pix_clk                314 to 347 (row 1)        <= 360
+pass  left   same as above, both eyes asking at once             347 (143 requests)        <= 360
+pass  left   record to the row_load that takes it, pix_clk       372 to 405                >= 1
+info  left   request to row_load, pix_clk                        719 to 719
+pass  right  row setup request to record, pix_clk                160 to 193 (row 1)        <= 360
+pass  right  record to the row_load that takes it, pix_clk       526 to 559                >= 1
+PASS: every residency and row setup figure within the specification's
+```
+
+| Worst-case figure | Bound | Release netlist | Upgrade netlist | Margin |
+|---|---|---|---|---|
+| request to record, both eyes at once | 360 | not measured | 347 (314 when locked) | 13 (46) |
+| record before its row_load | 1 | not measured | 372 | 371 |
+| snapshot to first write into row n - 34, worst phase | 716 | 748.4 | 748.4 | 32.4 |
+| last EBR write to the first read of the row, worst phase | 7 rx | 25.5 rx | 25.5 rx | 18.5 rx |
+
+The release case nominal_drift was also run on the upgrade RTL with the new
+probe (scales at zero). It passes with the release's residency figures
+(800.2 cycles seen and 748.4 in the worst phase to the first overwrite) and
+the same worst row setup figures. 203 of its 239 requests per eye meet the
+other eye's request in the same cycle, because both timing generators share
+pix_clk and H_TOTAL and so start every line together.
+
+The check was shown to fail on a copy of the RTL log with the left eye's
+worst answer raised to 361 cycles and the right eye's record placed in its
+row_load cycle (three `FAIL` lines, exit 1). The release's logs now fail
+too, because they have no row setup figures.
+
+### Routed delays
+
+Seed 1 of the upgrade netlist had routed when this record was written, and
+flow/timing_summary.py and flow/check_crossings.py pass on it. pix_clk
+reaches 88.79 MHz, against 96.80 MHz on seed 1 of the release netlist:
+
+```
+  $glbnet$pix_clk                           71.2860 MHz  88.79 MHz     2.765 ns    0.463 ns
+  $glbnet$rx_l_clk                          69.7204 MHz 101.57 MHz     4.498 ns    0.418 ns
+  $glbnet$rx_r_clk                          69.7204 MHz 107.40 MHz     5.032 ns    0.600 ns
+  result: PASS
+```
+
+`flow/residency_check.py --routed` on the detailed report of seed 1:
+
+| Crossing | Bound | Left | Right |
+|---|---|---|---|
+| row_count_gray to count_sync.meta | 14.0 ns | 1.41 ns | 1.14 ns |
+| mailbox quaternion to render_pose | 28.0 ns | 1.54 ns | 1.19 ns |
+| mailbox C0 to frame_c0 | 28.0 ns | 1.38 ns | 1.34 ns |
+| mailbox toggle to mailbox_receive | 14.0 ns | 1.40 ns | 0.91 ns |
+| error toggles, link_up | 14.0 ns | 0.97 to 1.74 ns | 0.76 to 1.19 ns |
+| eye search status copy | 28.0 ns | 0.91 to 1.77 ns | 0.96 to 1.33 ns |
+| rx_enable, HOST_ROWS, DESKEW, override, sweep toggle | 14.3 ns | 0.94 to 1.87 ns | 0.92 to 1.62 ns |
+
+The Gray count arrives well within a pix_clk period, so the worst-phase
+figures above stand. The row setup request, the record and row_load are
+all on pix_clk, so their timing is covered by the clock's own setup slack.
+
+### Not checked
+
+- The requests always met in the same cycle, and the right eye was always
+  served first. Other phases between the eyes were not reached at gate
+  level. The warp bench covers them on the RTL (Display bridge
+  specification, section Scale range).
+- The lock band was again seen at its centre only, and the worst phase of
+  the overwrite is again built by arithmetic from the measured parts.
+- The case runs short frames. Their lines have the full 720 clocks, so the
+  row setup deadline is that of full-size frames, but no full-size frame
+  was run at gate level.
+- The spare values were not probed. The pixel comparison against the model
+  covers them.
+- Seeds 2 and 4 had also routed but were not checked here, and seed 3 was
+  still routing. No bitstream was packed.
