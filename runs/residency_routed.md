@@ -174,8 +174,10 @@ report with the left Gray count at 14.5 ns (`OVER`, exit 1).
 The upgrade keeps the strip, the receiver and the panel timing of the
 release and lengthens the row setup program from 69 to 152 steps. Its
 figures were measured on the netlist that the flow places and routes for the
-upgrade (build/flow/bridge_top.json of a checkout of commit 9ee2855, whose
-RTL the later commits leave unchanged) and on the RTL of the same commit.
+upgrade (build/flow/bridge_top.json of a checkout of commit 9ee2855) and on
+the RTL of the same commit. The release commit 4d19ea8 differs from it only
+in the phase that the receiver's eye search reports, which none of these
+figures depends on.
 Besides the release's figures, the probes now time the row setup of each
 eye against its deadline.
 
@@ -241,7 +243,7 @@ When both eyes ask in the same cycle, the arbiter grants the right eye
 first, because the left eye had the last grant of the line before. The left
 record therefore comes 154 cycles after the right one, 314 cycles after the
 request, which is close to the 320 cycles that the specification estimates
-(Display bridge specification, section Scale range). The first request
+(Display bridge specification, section Upgrade arithmetic). The first request
 after a pix_clk reset takes 33 cycles more on both eyes, because it waits
 for the focal reciprocals that the reset starts, which leaves 13 cycles to
 the 360-cycle bound. The reciprocals of a frame start finish long before the row 0
