@@ -133,7 +133,7 @@ done
   echo "$planted"
 } > "$out/cases/smoke.list"
 start=$(date +%s)
-JOBS=${CASE_JOBS:-3} CASE_TIMEOUT=$limit tb/top/run_cases.sh "$out/bridge/tb_bridge" "$out/cases/smoke.list" "$out/logs"
+JOBS=${CASE_JOBS:-4} CASE_TIMEOUT=$limit tb/top/run_cases.sh "$out/bridge/tb_bridge" "$out/cases/smoke.list" "$out/logs"
 status=$?
 echo "cases $(( $(date +%s) - start )) s"
 exit $status
