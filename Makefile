@@ -231,11 +231,13 @@ release:
 	$(MAKE) ci
 	$(MAKE) -j2 --output-sync=recurse release-checks release-layout
 
+# a full-size frame takes about 30 minutes of simulation while place and
+# route runs beside it, so the long cases get an hour each
 release-checks:
 	$(MAKE) unit-benches
 	$(MAKE) model
 	model/analysis.sh --jobs 4
-	$(MAKE) -C tb/top long_cases
+	CASE_TIMEOUT=3600 $(MAKE) -C tb/top long_cases
 	$(MAKE) coverage
 	$(MAKE) gate-smoke
 	$(MAKE) fourstate
