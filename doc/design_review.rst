@@ -222,7 +222,9 @@ and from building the chromatic upgrade.
      - minor
      - Bench cases for each, with the outcome from the interface manual.
      - receiver bench (tb_rx_search)
-     - RX_RESULT
+     - passes, and the bench found the
+       status phase fault that the
+       receiver now fixes
    * - The gate-level smoke judged no counter, because the netlist build
        binds no mailbox or count probes.
      - minor
@@ -231,17 +233,26 @@ and from building the chromatic upgrade.
        and gate_faults (each counter non-zero on one eye).
      - gate-level run of gate_smoke and gate_faults, with a planted
        expected value that must fail
-     - GATE_RESULT
+     - no result on the release commit
+       yet (known issue 14)
    * - CI took 21 minutes against its aim of twenty.
      - minor
      - Synthesis starts first, a core pool keeps the case and mutation
        simulations within the other cores, and planted faults are judged
        by their quickest case first. No case or planted fault was dropped.
      - CI on a clean clone
-     - CI_RESULT
+     - met: 12 min 37 s on a clean
+       clone of commit 4d19ea8
    * - The routing closure record said that pix_rst on a DCCA was not in
        the committed top level, while the release RTL has it.
      - minor
      - The record was corrected.
      - reading of the record against bridge_top.sv
      - corrected
+   * - The upgrade's netlist of the release commit leaves the committed
+       seed 1 (and seed 3) unrouted after the flow's two hours, while seed 1
+       of a netlist 26 LUT4 larger routed in 81 minutes.
+     - serious
+     - None yet. The cause in the router's reports has not been found.
+     - `make pnr-seeds` on the release commit
+     - missed (known issue)

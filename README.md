@@ -53,68 +53,84 @@ product and may be a link to a cache folder.
 
 ## Status
 
-This is release 1.0. The figures below come from the run records in runs/,
-each of which names its commit. The RTL of the release is that of commit
-1137729, and no later commit changes it. The CI figures come from a clean
-clone of commit 9abf84b.
+The RTL is that of release 2.0, the image with the lateral chromatic
+upgrade (commit 4d19ea8, which no later commit changes). Release 2.0 is not
+closed: `make release` on a clean checkout of that commit stopped after
+2 h 13 min, because the committed seed 1 and seed 3 did not finish routing
+within the flow's two-hour limit while seeds 2 and 4 met every clock, and
+because the long cases ran into the case runner's 15-minute default (run
+record Release 2.0, known issues 13 and 14). Release 1.0 (RTL of commit
+1137729) is the last closed image. It has the same pins, clocks, strip and
+floorplan and no chromatic correction, and with RED_SCALE and BLUE_SCALE at
+zero, their reset value, the upgrade gives its output bit for bit. The
+figures below come from the run records in runs/, each of which names its
+commit. The CI figures come from the CI stage of that release run, on a
+clean clone of commit 4d19ea8 with the machine otherwise idle.
 
 Met:
 
-- CI passes on a clean clone: lint, 110 model unit tests, the setup check,
-  26 testbench cases (two of them planted failures that must fail exactly
-  as planted), synthesis and packing, and 5 of 5 planted faults caught (3 in
-  the RTL, 1 in the constraints, 1 in the device settings), in 21 minutes.
+- CI passes on a clean clone: lint with the row program checked against
+  its schedule, 114 model unit tests, the setup check, 33 testbench cases
+  (two of them planted failures that must fail exactly as planted),
+  synthesis and packing, and 5 of 5 planted faults caught (3 in the RTL, 1
+  in the constraints, 1 in the device settings), in 12 min 37 s.
+- The upgrade matches the model bit for bit: the row setup's eight spare
+  values against chroma_row_setup in the warp bench (random and extreme
+  lens centers, scales of 0, +/-2561, -8192 and 8191, both eyes asking in
+  every phase, at most 314 cycles to an answer against 360), and the panel
+  output in seven CI cases (the largest scales at the coverage limits, lens
+  centers at the panel corners and field ends, chromatic and static offsets
+  together at their limits, scales and lens centers written mid-frame, a
+  reset of each domain alone with the upgrade on and a first access after
+  it, both eyes' row setup in the same cycle) and in full-size frames.
 - Place and route of the committed flow (analytical placer with the
   floorplan of flow/floorplan.py, router1, no allow-fail or
   allow-unconstrained option, every clock constrained at its fastest with
-  oscillator tolerance) routes on the committed seed 1 and on seeds 2, 3
-  and 4, and each meets every clock, setup and hold: pix_clk 96.80 MHz
-  against 71.29 MHz on seed 1, worst setup slack 3.667 ns and worst hold
-  slack 0.499 ns over the four seeds. The design uses 27,839 LUT4,
-  30,197 flops, 203 of 208 EBRs, 120 of 156 multipliers and all four PLLs.
-  Every clock crossing is within its bound in the routed delays, and the
-  bitstream packs (run record Routing closure of the full design).
-- The RTL matches the reference model bit for bit on short frames in every
-  CI case, on both eyes at the full pixel rate with drifting host clocks,
-  including rotation at the coverage limits, plane offsets at their limits
-  in every axis and sign, samples beyond the limits with the clamp counters
-  checked exactly, a link pulled at three panel phases, a late row, a CRC
-  error, a lost sync word, stopped rows and a stopped clock, a host clock
-  that returns late in its frame, the eye search with skewed pairs, a reset
-  of each domain alone, pose commits around the frame-start copy, the
-  bottom panel rows and corners, and one case for each counterexample of
-  the Murphi models. The leds, the release of spi_miso, the frame
-  registers and all ten counters are checked against expected values.
+  oscillator tolerance) on the same pins, constraint file, strip and
+  floorplan as release 1.0: seeds 2 and 4 route and meet every clock,
+  setup and hold (pix_clk 89.77 and 94.32 MHz against 71.29 MHz, worst
+  setup slack 2.888 ns, worst hold slack 0.463 ns), but the committed seed
+  does not (known issue 13). The design uses 29,525 LUT4, 31,918 flops, 203
+  of 208 EBRs, 120 of 156 multipliers and all four PLLs (release 1.0:
+  27,839 and 30,197). Every clock crossing of the routed seeds is within
+  its bound, and the bitstream packs from seed 4 (run records Release 2.0
+  and Routing closure of the full design).
+- No unit grows by more than a tenth against its release 1.0 out-of-context
+  size: row setup 3,657 LUT4 (8.1%, limit 3,721) and 3,103 flops (2.9%),
+  register bus 3,410 LUT4 (6.0%) and 4,441 flops (7.3%), no new EBR or
+  multiplier, and the receiver 14 LUT4 (0.3%) for the eye search status
+  fix. Every changed unit meets 96 MHz (93 MHz for the receiver) with
+  setup and hold (run record Out-of-context unit timing).
+- The model keeps every sample within 0.0201 pixel of double precision for
+  release 1.0 and 0.0587 for the upgrade at the reset lens center, and
+  within 0.0611 pixel at the corners of the lens center and scale range
+  (bar 1/16), with plane offsets at their limits, and finds no clamped
+  sample at the limits for LEAD 48 to 51 (run record Model accuracy and
+  strip residency).
 - Full-size frames: five frames per eye at the reset timing, every row
   exact, at 90.0 Hz with two pixels per clock on both eyes with drifting
-  host clocks, and 49 short frames per eye across the wrap of the row count
-  (run record Full-size frames in Verilator).
-- The model keeps every sample within 0.0201 pixel of double precision for
-  the release and 0.0587 for the upgrade (bar 1/16), with plane offsets at
-  their limits, and finds no clamped sample at the limits for LEAD 48 to 51
-  (run record Model accuracy and strip residency).
-- Every unit meets its out-of-context clock, 96 MHz on pix_clk and 93 MHz on
-  the receiver clock, hold included (tx_path in its crossing configuration,
-  because its direct configuration has no path between two of its own
-  flops), and the upgrade grows no unit by more than a tenth in LUTs, flops,
-  EBRs or multipliers (run record Out-of-context unit timing, specification
-  section Upgrade headroom).
-- The receivers find each pair's sampling point themselves, and the trained
-  taps survive a receive-domain reset (receiver bench, testbench cases
-  eye_search_sweep and clock_return_late).
-- Both Murphi models pass and their variants with one rule broken each fail
-  (run record Murphi models of the strip row protocol).
-- Line coverage of the RTL under the 26 CI cases is 97.7% (bar 90%), the
-  smoke case passes on the synthesized netlist with every row exact, and
-  the four-state run shows no unknown output after reset (run record
-  Four-state run, gate-level smoke and coverage).
+  host clocks, with the upgrade off (full_frame) and on (full_frame_chroma,
+  2 pixels at the corners on the left eye and a range corner on the right),
+  and 49 short frames per eye across the wrap of the row count (run
+  records Release 2.0 and Full-size frames in Verilator).
 - The cycle counts that the strip residency and the row protocol rely on,
-  measured on the routed netlist, meet the specification's figures: the
-  last strip read of a row 659 cycles after its snapshot against the
-  earliest overwrite at 748.4 cycles in the worst phase (specification 716),
-  n within the lock band at every row, and the Gray count and mailbox
-  crossings at 1.1 to 2.3 ns against bounds of 14 and 28 ns (run record
-  Strip residency against the routed design).
+  measured on the routed upgrade netlist with the largest scales and both
+  eyes asking the row setup in the same cycle, meet the specification's
+  figures: row setup request to record at most 347 cycles against 360, each
+  record before its row load, the last strip read 659 cycles after its
+  snapshot against the earliest overwrite at 748.4 cycles in the worst
+  phase (specification 716), and n within the lock band at every row (run
+  record Strip residency against the routed design).
+- The receivers find each pair's sampling point themselves, and the trained
+  taps survive a receive-domain reset. The receiver bench covers a reset,
+  an enable fall, an override, a request and stopped rows during a sweep
+  with the first access after each, and measures the full-size sweep at
+  1.445 ms against the stated 1.48 ms (specification, Receiver).
+- Both Murphi models pass and their variants with one rule broken each fail.
+- The four-state run passes on the release commit (no unknown output in
+  40 us after reset, and a planted unknown is rejected). Coverage and the
+  gate-level smoke have no result on release 2.0 yet (run record Release
+  2.0, known issue 14).
 - Every port has its pin and I/O standard (Pin and bank plan), and all four
   PLLs run their phase detectors at 10 MHz or more.
 
@@ -128,10 +144,12 @@ Met:
    a window is set half a bit from its one measured edge and its found bit
    stays clear, so EYE_STATUS reports phase 2 although the link runs
    (specification, Receiver). The rounding of the bit width in that
-   placement is not reliably exercised by the receiver bench, and the bench
-   does not cover a receiver reset, an enable fall or an override during a
-   sweep, a request during a sweep, rows that stop mid-sweep or the
-   full-size sweep time.
+   placement is not reliably exercised by the receiver bench. The bench
+   does not cover rows that return during a sweep with another line phase
+   (a host that restarts its timing without stopping its clock), in which
+   the sweep would test its remaining taps on pixel words, nor a PLL-unlock
+   reset during a sweep, and its sweep time is measured for one skew set,
+   not for the slowest line phase search (about 2.4 lines more).
 2. The right transmitter has no divider of its own. nextpnr 0.11's packer
    gives a second CLKDIVF on the bridged edge clock the same site as the
    first and stops, so one divider on the right edge makes pix_clk and the
@@ -145,47 +163,67 @@ Met:
    documentation. The behavioral models follow the same assumption, so
    simulation cannot catch an error in it. The IDDR71B model's setup and
    hold window of 100 ps either side of the sampling edge is assumed.
-4. The upgrade exists only in the model and in structural sketches of the
-   row setup. Its growth figures for the row setup (6.6% to 8.8% in LUTs)
-   and the register bus (derived, 5.7%) come from sketches whose arithmetic
-   was not simulated, and the worst sketch is 40 LUT4 under the tenth. Its
-   position error of 0.0587 pixel leaves 0.0038 pixel of the 1/16 bar,
-   because the lanes clip the 1.30-row vertical chromatic offset at the
-   corners to 1.25 rows, and the bar is shown only for a lens centre at the
-   principal point. Because the release drives the record's spare values
-   with zero, synthesis removes the lanes' offset accumulators from the full
-   netlist (about 440 LUT4 per lane out of context), so the upgrade's full
-   netlist will be larger than the release's by about 1,750 LUT4 although
-   no unit grows by more than a tenth against its out-of-context size.
-5. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
+4. The chromatic correction meets the 1/16 pixel bar only inside the lens
+   center and scale range (specification, Chromatic upgrade): for each
+   plane scale, 1.90 pixels at the farthest panel column and 1.25 pixels at
+   the farthest row. The strip allows 1.25 rows of vertical offset, so a
+   lens center more than 0.3 row above or below the principal point cannot
+   have the full 2 pixels at its farthest corner within the bar (20 rows
+   off allows 1.96 pixels, 50 rows off 1.89). Outside the range the lanes
+   saturate the offsets silently, the samples stay in the strip and miss
+   the bar by the excess, and no register enforces or reports the range.
+   Inside it the worst error is 0.0611 pixel, 0.0014 inside the bar, found
+   by measurement at the range's corners rather than by an analytic bound,
+   for the reset intrinsics, constant-rate trajectories and red and blue
+   scales of equal size and opposite sign. The row setup is 64 LUT4 under
+   its tenth, about the spread that register allocation alone gives.
+5. Upgrade test gaps: short frames show panel rows 0 to 23 only, so the
+   bottom corners with the upgrade on are covered by full_frame_chroma
+   alone; the testbench's worst-case pose ranking ignores the chromatic
+   offsets; a chromatic register write in the same pix_clk cycle as the
+   frame-start copy is tested in the register bus bench, not at the top
+   level; the 360-cycle answer bound of the row setup is measured in the
+   warp bench and seen at the top level only as the absence of schedule
+   misses.
+6. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
    drift in the row protocol model, no faults in the strip pipeline model),
    and the two-line black limit is checked by the testbench only.
-6. The interface timing budgets use assumed device and board figures,
+7. The interface timing budgets use assumed device and board figures,
    marked as such in the interface manual.
-7. The requirements mention three PLLs; the design uses four, because the
+8. The requirements mention three PLLs; the design uses four, because the
    panel clock needs a two-PLL cascade (specification, Clock domains and
    reset).
-8. The gate-level run cannot reset single domains, because synthesis turns
+9. The gate-level run cannot reset single domains, because synthesis turns
    the reset request nets into constants, and its netlist build binds no
-   mailbox or row count probes, which the testbench needs to judge the
-   watchdog, schedule and link-down counters. Its smoke case (gate_smoke)
-   is therefore nominal_drift without the final counter check.
-9. Short frames cannot reach the bottom panel rows, because output line v
+   mailbox or row count probes, so the testbench's counters step cannot
+   judge the eye-state counters there. The gate cases read every counter
+   over SPI against values fixed by their own faults: gate_smoke
+   (nominal_drift, all counters zero but FRAMES_SHOWN) and gate_faults (a
+   schedule miss, an alignment loss, stopped rows and a CRC error, with
+   every counter non-zero on one eye). The eye-state replay with its ranges
+   for racing faults, receiver falls from a PLL unlock, a reset or a sweep,
+   and the row watchdog at its reset value are judged on the RTL only.
+10. Short frames cannot reach the bottom panel rows, because output line v
     carries row v and PANEL_CY cannot move the panel. The bottom rows and
     corners are covered by the CI case bottom_rows, which runs one
-    full-geometry frame, and by full_frame.
-10. In clock_return_late the host frame has 1001 rows and the host clock
+    full-geometry frame, and by full_frame and full_frame_chroma.
+11. In clock_return_late the host frame has 1001 rows and the host clock
     returns at host line 999, so that row 1000, the last row before the
     next row 0, is the first whole row after the return. The receiver needs
     about 5 us after the clock returns to relock and reload its taps.
-11. Hold slack is nextpnr's own model, in which the clock networks have no
+12. Hold slack is nextpnr's own model, in which the clock networks have no
     skew. router2 does not converge on this design, so the flow routes with
     router1.
-12. `make release` was not run as one command from a clean checkout for this
-    release, because its parts take about four hours in sequence. Each part
-    was run on the release RTL, CI from a clean clone, the long cases from a
-    clone and the rest from the working tree, as the run records say.
-13. CI takes 21 minutes on a clean clone with the machine otherwise idle,
-    over its aim of twenty: the case stage (26 cases, six at a time, with
-    the testbench build) takes 21 minutes beside the mutation stage (9
-    minutes) and synthesis with packing (12 minutes).
+13. Release 2.0 does not meet the closure rule on its committed seed. In
+    the release run on commit 4d19ea8, seed 1 had 24,575 arcs left and seed
+    3 10,389 when the flow's two-hour limit stopped them, while seeds 2 and
+    4 routed in 2,183 and 4,826 s and met every clock, setup and hold. On
+    the netlist of commit 9ee2855, 26 LUT4 larger, seed 1 routed in 4,854 s
+    and met every clock. The placements differ little, and the cause in the
+    router's reports has not been found. The bitstream and runs/placement.png
+    come from seed 4. One attempt has been made.
+14. `make release` has not passed as one command on release 2.0. Besides
+    place and route, its long cases ran into the case runner's 15-minute
+    default beside place and route; the target now gives them an hour, and
+    they, coverage, the gate-level run and the four-state run were run by
+    hand on the same checkout afterwards (run record Release 2.0).

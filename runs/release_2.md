@@ -1,0 +1,117 @@
+# Release 2.0
+
+`make release` was run as one command on a clean clone of commit 4d19ea8,
+the RTL of release 2.0 (the chromatic upgrade and the eye search status
+fix), with an empty build folder and nothing else running on the machine:
+
+```
+git clone /work/main release && cd release && make release
+```
+
+It started at 06:51:47 UTC and stopped with exit status 2 after 7,967 s
+(2 h 13 min). Two parts failed: the long cases, which ran into the case
+runner's 15-minute default time limit, and place and route, in which the
+committed seed 1 and seed 3 did not finish routing within the flow's
+two-hour limit. Every other part that ran passed. The parts that make did
+not reach after the failures (the bitstream, the placement picture,
+coverage, the gate-level run and the four-state run) were then run by hand
+on the same checkout and its build folder, as the last section says.
+
+## Parts
+
+| Part | Result | Time |
+|---|---|---|
+| CI (`make ci`) | 6 of 6 stages pass: 114 model tests, 33 cases, 5 of 5 planted faults caught | 12 min 37 s |
+| unit benches | pass: receiver (with the new sweep cases), strip, panel and register bus, warp | 21 min for the receiver |
+| Murphi models | both pass, nine variants fail as intended | 6 min |
+| model analysis | release, upgrade and lens range met | 14 min |
+| long cases | count_wrap, full_frame and full_frame_chroma stopped by the 900 s limit | 15 min |
+| place and route, seeds 1 to 4 | seeds 2 and 4 route and meet every clock; seeds 1 and 3 stopped at 2 h | 2 h |
+
+The CI stage times on the idle machine were 745 s for synthesis and
+packing, 757 s for the cases, 393 s for the mutation check and 12 s for
+lint, the model tests and the setup check, all side by side.
+
+## Place and route
+
+Synthesis gave 29,525 LUT4 after packing on every seed (29,551 on commit
+9ee2855 before the status fix), 31,918 flops, 203 EBRs, 120 multipliers and
+4 PLLs.
+
+| Seed | Placed in | Routed in | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 345 s | stopped at 6,368 s, 24,575 arcs left | | | | | | | |
+| 2 | 471 s | 2,183 s | 89.77 MHz | 109.81 MHz | 100.43 MHz | 154.75 MHz | 157.33 MHz | 2.888 ns (pix_clk) | 0.596 ns |
+| 3 | 373 s | stopped at 6,427 s, 10,389 arcs left | | | | | | | |
+| 4 | 389 s | 4,826 s | 94.32 MHz | 110.80 MHz | 105.78 MHz | 161.58 MHz | 189.83 MHz | 3.426 ns (pix_clk) | 0.463 ns |
+
+```
+run                                      result   worst setup slack  worst hold slack
+build/flow/seed1/                        unreadable
+build/flow/seed2/                        PASS        2.888 ns        0.596 ns
+build/flow/seed3/                        unreadable
+build/flow/seed4/                        PASS        3.426 ns        0.463 ns
+```
+
+Every crossing of seeds 2 and 4 is within its bound (flow/check_crossings.py),
+for example on seed 4:
+
+```
+  rx_l_clk   -> pix_clk       1.76 ns  bound  14.0 ns  within
+  rx_r_clk   -> pix_clk       1.77 ns  bound  14.0 ns  within
+  spi_sck    -> pix_clk      10.35 ns  bound  28.0 ns  within
+```
+
+The critical pix_clk path of both routed seeds starts at the reset flop and
+its DCCA and ends at a write enable of the left eye's color registers (1.12
+ns of logic, 9.5 to 10.0 ns of routing), as in the pre-flight run (run
+record Routing closure of the full design, section The upgrade netlist).
+
+The committed seed does not meet the release's rule, so release 2.0 is not
+closed. On the netlist of commit 9ee2855, which differs only by the eye
+search status term and packs 26 LUT4 larger, seed 1 routed in 4,854 s and met every clock,
+and seed 3 was the one left unfinished. The placements of the four seeds
+differ little (placer wirelength 440,194 to 460,962, seed 1 the largest by
+4.7%), while router1's time ranges from 2,183 s to more than 6,400 s, so the
+spread lies in router1's rip-up on a design that leaves it little room,
+not in one placement. The cause in the router's reports was not found in
+this run. The release 1.0 flow routed every seed in 2,632 to 5,724 s with
+1,686 LUT4 fewer.
+
+| Figure | Release 1.0 (1137729), seeds 1 to 4 | Release 2.0 (4d19ea8), seeds 2 and 4 |
+|---|---|---|
+| LUT4 | 27,839 | 29,525 |
+| flops | 30,197 | 31,918 |
+| DP16KD, MULT18X18D, PLL | 203, 120, 4 | 203, 120, 4 |
+| pix_clk | 96.52 to 98.63 MHz | 89.77 and 94.32 MHz |
+| worst setup slack | 3.667 ns | 2.888 ns |
+| worst hold slack | 0.499 ns | 0.463 ns |
+| router time | 2,632 to 5,724 s | 2,183 and 4,826 s, two seeds over 6,300 s |
+
+## Long cases
+
+The three long cases ran beside place and route and the other simulations
+and were stopped by the case runner's default limit of 900 s. A full-size
+case took 470 s on an idle machine for release 1.0 and 1,656 s for
+full_frame_chroma on a loaded one. The release target now gives each long
+case an hour (commit 33ff113).
+
+## After the failures
+
+On the same checkout and build folder, after `make release` had stopped:
+
+- `ecppack` packed the bitstream from seed 4, the best routed seed
+  (2,398,279 bytes, not committed). runs/placement.png is the placement of
+  seed 4, drawn by `flow/placement_png.py --scale 2`, because the committed
+  seed has no routed placement.
+- `make fourstate` passes: no unknown output in 40 us after reset, and the
+  planted unknown on led[1] is rejected.
+- The three long cases, run again with an hour each, pass: count_wrap
+  (47.574 ms simulated, 1,664 s), full_frame (55.614 ms, 1,863 s) and
+  full_frame_chroma (55.633 ms, 1,846 s), every row exact.
+- `make coverage` and `make gate-smoke` were still running when the
+  machine was stopped, and their logs were lost with it, so neither has a
+  result from this checkout.
+
+Nothing above was run again as one command, so `make release` has not
+passed on release 2.0.
