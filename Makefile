@@ -22,7 +22,7 @@ OTHER_SEEDS := 2 3 4
 FLOORPLAN := flow/floorplan.py
 PNR_FLAGS := --placer heap --pre-place $(FLOORPLAN)
 
-.PHONY: all lint synth pack pnr pnr-seeds bit placement ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
+.PHONY: all lint synth pack pnr pnr-seeds floorplan-check bit placement ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
 
 all: lint synth pack
 
@@ -97,6 +97,12 @@ pnr-seeds: $(BUILD)/bridge_top.json
 		if [ -f $(BUILD)/seed$$seed/routed.json ]; then python3 flow/check_crossings.py $(BUILD)/seed$$seed/pnr.log || exit 1; \
 		else echo "seed $$seed: not routed, crossings not checked"; fi; \
 	done
+
+# every cell that the floorplan constrains, placed inside its region on the
+# committed seed; not a gate of pnr-seeds, because nextpnr leaves a few dozen
+# cells outside their regions on every placement tried (README, known issues)
+floorplan-check: $(BUILD)/seed$(SEED)/routed.json
+	python3 flow/check_regions.py $(FLOORPLAN) $<
 
 placement: $(BUILD)/seed$(SEED)/routed.json
 	python3 flow/placement_png.py --scale 2 $< runs/placement.png

@@ -233,8 +233,9 @@ and from building the chromatic upgrade.
        and gate_faults (each counter non-zero on one eye).
      - gate-level run of gate_smoke and gate_faults, with a planted
        expected value that must fail
-     - no result on the release commit
-       yet (known issue 14)
+     - passes on a clean clone of
+       commit 33ff113 (release RTL),
+       4 of 4 gate cases
    * - CI took 21 minutes against its aim of twenty.
      - minor
      - Synthesis starts first, a core pool keeps the case and mutation
@@ -253,6 +254,8 @@ and from building the chromatic upgrade.
        seed 1 (and seed 3) unrouted after the flow's two hours, while seed 1
        of a netlist 26 LUT4 larger routed in 81 minutes.
      - serious
-     - None yet. The cause in the router's reports has not been found.
+     - Cause located with router2's congestion maps (left eye region
+       where it overlaps the shared region); the static placer routes
+       seeds 2 to 4 but stalls on seed 1, so it was not adopted.
      - `make pnr-seeds` on the release commit
      - missed (known issue)

@@ -1020,6 +1020,12 @@ register file and pose buffers) goes with the eye. The register bus core
 and the row setup are held in columns 40 to 86 and rows 1 to 45, in the
 middle of the top edge near the SPI pins. The regions are set by
 flow/floorplan.py before placement, and the placer is free inside them.
+nextpnr does not keep every constrained cell inside its region: on each
+placement checked by flow/check_regions.py (``make floorplan-check``), 24 to
+33 of the 61,603 constrained cells, register bus decode logic and a few row
+record flops, sit outside it, by up to 15 columns or 14 rows among the
+cells that the check lists (run record Release
+2.0, section Routing of the committed seed).
 
 The EBRs lie in four rows (grid rows 22, 46, 70 and 82) and the multipliers
 in three (rows 10, 34 and 58), 52 sites to a row. Each strip bank of 3072

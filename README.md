@@ -46,7 +46,7 @@ mutation check. It prints one verdict per stage and `ci: N passed, N failed`.
 first, then the simulations beside place and route. Its parts are also
 targets of their own: `make model` (Murphi, needs rumur), `make pnr` and
 `make pnr-seeds` (place and route on the committed seed and three others),
-`make bit`, `make placement`, `make unit-benches`, `make fourstate`,
+`make bit`, `make placement`, `make floorplan-check`, `make unit-benches`, `make fourstate`,
 `make gate-smoke`, `make coverage`,
 `make -C tb/top long_cases` and `model/analysis.sh --jobs 4`. `build/` holds every
 product and may be a link to a cache folder.
@@ -128,9 +128,11 @@ Met:
   1.445 ms against the stated 1.48 ms (specification, Receiver).
 - Both Murphi models pass and their variants with one rule broken each fail.
 - The four-state run passes on the release commit (no unknown output in
-  40 us after reset, and a planted unknown is rejected). Coverage and the
-  gate-level smoke have no result on release 2.0 yet (run record Release
-  2.0, known issue 14).
+  40 us after reset, and a planted unknown is rejected). On a clean clone
+  of commit 33ff113 (the release RTL), line coverage is 97.8% against the
+  bar of 90%, and the gate-level run passes: netlist and RTL agree over
+  100,000 cycles, and gate_smoke, gate_faults, gate_measure_chroma and the
+  planted flipped_pixel give 4 passed, 0 failed (run record Release 2.0).
 - Every port has its pin and I/O standard (Pin and bank plan), and all four
   PLLs run their phase detectors at 10 MHz or more.
 
@@ -219,11 +221,27 @@ Met:
     3 10,389 when the flow's two-hour limit stopped them, while seeds 2 and
     4 routed in 2,183 and 4,826 s and met every clock, setup and hold. On
     the netlist of commit 9ee2855, 26 LUT4 larger, seed 1 routed in 4,854 s
-    and met every clock. The placements differ little, and the cause in the
-    router's reports has not been found. The bitstream and runs/placement.png
-    come from seed 4. One attempt has been made.
+    and met every clock. router2's congestion maps on seed 1 put the
+    overuse where the left eye's region overlaps the shared region, led by
+    the left strip, the left register file, the lanes and the register bus
+    decode; router1 on the same placement was still gaining (16,558 arcs
+    left at 3,932 s) when stopped. The static placer routes seeds 2 to 4
+    (749 to 2,910 s in the router, every clock met) but stalls in its
+    refinement on seed 1, so the flow keeps the analytical placer. Two
+    attempts have been made (the release run and the static placer);
+    seeds 1 and 3 were started again with three hours and had no result
+    when this was written. The bitstream and runs/placement.png come from
+    seed 4 (run record Release 2.0).
 14. `make release` has not passed as one command on release 2.0. Besides
     place and route, its long cases ran into the case runner's 15-minute
     default beside place and route; the target now gives them an hour, and
-    they, coverage, the gate-level run and the four-state run were run by
-    hand on the same checkout afterwards (run record Release 2.0).
+    they and the four-state run were run by hand on the same checkout
+    afterwards, and coverage and the gate-level run on a clean clone of
+    commit 33ff113 with the same RTL (run record Release 2.0).
+15. nextpnr leaves 24 to 33 of the 61,603 cells that the floorplan
+    constrains outside their regions, register bus decode LUTs and a few
+    row record and control flops, on the committed analytical placer and on
+    the static placer alike (`make floorplan-check`, which fails, run
+    record Release 2.0). The floorplan of the specification is therefore
+    kept for all but those cells, and the check is not a gate of
+    `make pnr-seeds`.

@@ -110,8 +110,65 @@ On the same checkout and build folder, after `make release` had stopped:
   (47.574 ms simulated, 1,664 s), full_frame (55.614 ms, 1,863 s) and
   full_frame_chroma (55.633 ms, 1,846 s), every row exact.
 - `make coverage` and `make gate-smoke` were still running when the
-  machine was stopped, and their logs were lost with it, so neither has a
-  result from this checkout.
+  machine was stopped, and their logs were lost with it. Both were run
+  again on a clean clone of commit 33ff113, whose RTL is that of 4d19ea8
+  and whose gate list adds gate_measure_chroma, side by side with the
+  place and route runs of the next section:
+  - coverage passes: line coverage 97.8% (1,531 of 1,565 lines, bar 90%),
+    in 20 min 27 s;
+  - the gate-level run passes: the netlist and the RTL agree over 100,000
+    cycles, and gate_smoke, gate_faults, gate_measure_chroma and the
+    planted flipped_pixel (which fails as planted) give 4 passed, 0 failed,
+    in 36 min 27 s (synthesis 226 s, netlist testbench build 1,401 s).
 
 Nothing above was run again as one command, so `make release` has not
 passed on release 2.0.
+
+## Routing of the committed seed
+
+These runs use the netlist of commit 33ff113 (RTL of 4d19ea8, 19,177 LUT4
+before packing), the committed constraints and floorplan, nextpnr-ecp5
+0.11.1, one nextpnr per run, up to seven runs at once beside the coverage
+and gate-level runs above.
+
+router2 with its congestion heatmaps, on the analytical placement of seed
+1, did not converge: the overused wires fell to 17,708 at iteration 8 and
+rose to 38,112 at iteration 22, when it was stopped. At iteration 15 the
+overuse lay in the left eye's region where it overlaps the shared region
+(most of it in grid columns 30 to 69 and rows 10 to 49), and by net it was led by the left
+strip (5,542 of 55,262 counts), the left eye's register file (3,953), the
+four lanes (2,524 to 3,231 each), the right strip and receiver, and the
+register bus decode (`core.regs.offset[0]`, `global_word`) and the row
+setup's grant and start nets.
+
+router1 on the same placement (the committed flow) fell steadily from
+131,764 arcs left at 42 s to 16,558 at 3,932 s, when it was stopped to
+free its core; its progress had slowed to about 1,000 arcs every 300 s.
+
+The static placer (`--placer static`, same floorplan) was run on seeds 1
+to 4 with router1:
+
+| Seed | Result | Router1 | pix_clk | rx_l_clk | rx_r_clk |
+|---|---|---|---|---|---|
+| 1 | stalled in the placer's annealing refinement (iteration 1) for more than 40 minutes, stopped | | | | |
+| 2 | routed, every clock met | 2,910 s | 85.79 MHz | 87.97 MHz | 99.32 MHz |
+| 3 | routed, every clock met | 749 s | 91.45 MHz | 83.52 MHz | 97.51 MHz |
+| 4 | routed, every clock met | 2,516 s | 85.40 MHz | 90.73 MHz | 95.71 MHz |
+
+Every crossing of seed 3 is within its bound (flow/check_crossings.py).
+The static placer routes faster on three seeds but not on the committed
+one, so the flow keeps the analytical placer.
+
+flow/check_regions.py reads the floorplan script against a placed design
+and lists every constrained cell outside its region. It fails on every
+placement checked, the committed analytical placer's included: 27 of
+61,603 cells on seed 2 (placement only) and 33, 24 and 25 on the static
+placements of seeds 2, 3 and 4. The cells are register bus decode LUTs and
+a few row record and control flops, up to 15 columns or 14 rows outside
+among those listed. The check is `make floorplan-check`, not a gate of
+`make pnr-seeds`.
+
+At the end of this record, seeds 1 and 3 of the committed flow were
+started again with a three-hour limit, to tell a routing time beyond the
+flow's two hours from a router that does not finish; they had no result
+when the record was written.
