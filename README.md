@@ -228,9 +228,12 @@ Met:
     left at 3,932 s) when stopped. The static placer routes seeds 2 to 4
     (749 to 2,910 s in the router, every clock met) but stalls in its
     refinement on seed 1, so the flow keeps the analytical placer. Two
-    attempts have been made (the release run and the static placer);
-    seeds 1 and 3 were started again with three hours and had no result
-    when this was written. The bitstream and runs/placement.png come from
+    attempts have been made (the release run and the static placer).
+    Started again with three hours and fewer runs beside it, seed 3 routed
+    in 4,496 s and met every clock (pix_clk 87.03 MHz; hold not summarized,
+    no SDF written), while seed 1 had 14,648 arcs left at 5,459 s and no
+    result when this was written: the two-hour limit on a loaded machine
+    is part of the cause. The bitstream and runs/placement.png come from
     seed 4 (run record Release 2.0).
 14. `make release` has not passed as one command on release 2.0. Besides
     place and route, its long cases ran into the case runner's 15-minute

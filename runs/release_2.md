@@ -168,7 +168,15 @@ a few row record and control flops, up to 15 columns or 14 rows outside
 among those listed. The check is `make floorplan-check`, not a gate of
 `make pnr-seeds`.
 
-At the end of this record, seeds 1 and 3 of the committed flow were
-started again with a three-hour limit, to tell a routing time beyond the
-flow's two hours from a router that does not finish; they had no result
-when the record was written.
+Seeds 1 and 3 of the committed flow were then started again with a
+three-hour limit, two nextpnr runs beside the last static runs, to tell a
+routing time beyond the flow's two hours from a router that does not
+finish. Seed 3, stopped at two hours with 10,389 arcs left in the release
+run, routed in 4,496 s (4,848 s in all) and met every clock: pix_clk 87.03
+MHz, rx_l_clk 105.70 MHz, rx_r_clk 100.08 MHz, osc_clk 163.56 MHz, spi_sck
+164.77 MHz, every crossing within its bound. This run wrote no SDF, so its
+hold slack was not summarized by flow/timing_summary.py. Seed 1 had 14,648
+arcs left at 5,459 s and was still running when this record was written.
+So at least part of the failure of the release run is router time on a
+loaded machine against the flow's two-hour limit, not a seed that cannot
+route.
