@@ -72,10 +72,11 @@ $(BUILD)/seed%/routed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) $(PNR
 $(BUILD)/seed%/routed.json.sha256: $(BUILD)/bridge_top.json $(LPF) $(FLOORPLAN) FORCE
 	$(stamp)
 
-# a seed that has not routed in two hours is stopped and reported unreadable
+# a seed that has not routed in three hours is stopped and reported unreadable;
+# the committed seed of release 2.0 needs 2 h 7 min (run record Release 2.0)
 $(BUILD)/seed%/routed.json: $(BUILD)/seed%/routed.json.sha256
 	rm -f $@ $(@D)/report.json $(@D)/bridge_top.config $(@D)/routed.sdf
-	timeout 2h nextpnr-ecp5 $(DEVICE) --json $(BUILD)/bridge_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $* \
+	timeout 3h nextpnr-ecp5 $(DEVICE) --json $(BUILD)/bridge_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $* \
 		--write $@ --textcfg $(@D)/bridge_top.config --report $(@D)/report.json --detailed-timing-report \
 		--sdf $(@D)/routed.sdf --log $(@D)/pnr.log > /dev/null 2>&1 || echo "nextpnr seed $* exited with $$?"
 

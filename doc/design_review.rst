@@ -256,6 +256,8 @@ and from building the chromatic upgrade.
      - serious
      - Cause located with router2's congestion maps (left eye region
        where it overlaps the shared region); the static placer routes
-       seeds 2 to 4 but stalls on seed 1, so it was not adopted.
+       seeds 2 to 4 but stalls on seed 1, so it was not adopted. With
+       three hours seed 1 routes in 7,231 s and meets every clock; the
+       flow's limit is now three hours.
      - `make pnr-seeds` on the release commit
      - missed (known issue)

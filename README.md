@@ -90,7 +90,8 @@ Met:
   floorplan as release 1.0: seeds 2 and 4 route and meet every clock,
   setup and hold (pix_clk 89.77 and 94.32 MHz against 71.29 MHz, worst
   setup slack 2.888 ns, worst hold slack 0.463 ns), but the committed seed
-  does not (known issue 13). The design uses 29,525 LUT4, 31,918 flops, 203
+  did not within the flow's two hours in that run; run again with three
+  hours, it routed in 7,231 s and met every clock (known issue 13). The design uses 29,525 LUT4, 31,918 flops, 203
   of 208 EBRs, 120 of 156 multipliers and all four PLLs (release 1.0:
   27,839 and 30,197). Every clock crossing of the routed seeds is within
   its bound, and the bitstream packs from seed 4 (run records Release 2.0
@@ -229,11 +230,12 @@ Met:
     (749 to 2,910 s in the router, every clock met) but stalls in its
     refinement on seed 1, so the flow keeps the analytical placer. Two
     attempts have been made (the release run and the static placer).
-    Started again with three hours and fewer runs beside it, seed 3 routed
-    in 4,496 s and met every clock (pix_clk 87.03 MHz; hold not summarized,
-    no SDF written), while seed 1 had 14,648 arcs left at 5,459 s and no
-    result when this was written: the two-hour limit on a loaded machine
-    is part of the cause. The bitstream and runs/placement.png come from
+    Started again with three hours and fewer runs beside them, seed 3
+    routed in 4,496 s and the committed seed 1 in 7,231 s, both meeting
+    every clock (pix_clk 87.03 and 93.43 MHz, every crossing within its
+    bound; hold not summarized, no SDF written). The cause was router time
+    against the two-hour limit on a loaded machine; the flow's limit is now
+    three hours, not yet run within `make release`. The bitstream and runs/placement.png come from
     seed 4 (run record Release 2.0).
 14. `make release` has not passed as one command on release 2.0. Besides
     place and route, its long cases ran into the case runner's 15-minute

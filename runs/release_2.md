@@ -175,8 +175,11 @@ finish. Seed 3, stopped at two hours with 10,389 arcs left in the release
 run, routed in 4,496 s (4,848 s in all) and met every clock: pix_clk 87.03
 MHz, rx_l_clk 105.70 MHz, rx_r_clk 100.08 MHz, osc_clk 163.56 MHz, spi_sck
 164.77 MHz, every crossing within its bound. This run wrote no SDF, so its
-hold slack was not summarized by flow/timing_summary.py. Seed 1 had 14,648
-arcs left at 5,459 s and was still running when this record was written.
-So at least part of the failure of the release run is router time on a
-loaded machine against the flow's two-hour limit, not a seed that cannot
-route.
+hold slack was not summarized by flow/timing_summary.py. Seed 1, the committed
+seed, routed in 7,231 s (7,636 s in all) and met every clock: pix_clk
+93.43 MHz, rx_l_clk 109.17 MHz, rx_r_clk 105.21 MHz, osc_clk 156.99 MHz,
+spi_sck 171.23 MHz, every crossing within its bound; its hold slack was not
+summarized either. The failure of the release run was therefore router
+time against the flow's two-hour limit on a loaded machine, not seeds that
+cannot route. The flow's limit is now three hours (Makefile), which has
+not yet been run as part of `make release`.
