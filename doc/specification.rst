@@ -1021,7 +1021,7 @@ and the row setup are held in columns 40 to 86 and rows 1 to 45, in the
 middle of the top edge near the SPI pins. The regions are set by
 flow/floorplan.py before placement, and the placer is free inside them.
 nextpnr does not keep every constrained cell inside its region: on each
-placement checked by flow/check_regions.py (``make floorplan-check``), 24 to
+placement checked by flow/check_regions.py (``make floorplan-check``), 15 to
 33 of the 61,603 constrained cells, register bus decode logic and a few row
 record flops, sit outside it, by up to 15 columns or 14 rows among the
 cells that the check lists (run record Release

@@ -243,7 +243,7 @@ Met:
     they and the four-state run were run by hand on the same checkout
     afterwards, and coverage and the gate-level run on a clean clone of
     commit 33ff113 with the same RTL (run record Release 2.0).
-15. nextpnr leaves 24 to 33 of the 61,603 cells that the floorplan
+15. nextpnr leaves 15 to 33 of the 61,603 cells that the floorplan
     constrains outside their regions, register bus decode LUTs and a few
     row record and control flops, on the committed analytical placer and on
     the static placer alike (`make floorplan-check`, which fails, run

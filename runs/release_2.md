@@ -163,7 +163,8 @@ flow/check_regions.py reads the floorplan script against a placed design
 and lists every constrained cell outside its region. It fails on every
 placement checked, the committed analytical placer's included: 27 of
 61,603 cells on seed 2 (placement only) and 33, 24 and 25 on the static
-placements of seeds 2, 3 and 4. The cells are register bus decode LUTs and
+placements of seeds 2, 3 and 4; the routed analytical placement of seed 3
+below leaves 15. The cells are register bus decode LUTs and
 a few row record and control flops, up to 15 columns or 14 rows outside
 among those listed. The check is `make floorplan-check`, not a gate of
 `make pnr-seeds`.
