@@ -233,17 +233,17 @@ and from building the chromatic upgrade.
        and gate_faults (each counter non-zero on one eye).
      - gate-level run of gate_smoke and gate_faults, with a planted
        expected value that must fail
-     - passes on a clean clone of
-       commit 33ff113 (release RTL),
-       4 of 4 gate cases
+     - passes in the release run on
+       commit 8bb0db4, 4 of 4 gate
+       cases
    * - CI took 21 minutes against its aim of twenty.
      - minor
      - Synthesis starts first, a core pool keeps the case and mutation
        simulations within the other cores, and planted faults are judged
        by their quickest case first. No case or planted fault was dropped.
      - CI on a clean clone
-     - met: 12 min 37 s on a clean
-       clone of commit 4d19ea8
+     - met: 6 min 31 s in the release
+       run on commit 8bb0db4
    * - The routing closure record said that pix_rst on a DCCA was not in
        the committed top level, while the release RTL has it.
      - minor
@@ -259,5 +259,8 @@ and from building the chromatic upgrade.
        seeds 2 to 4 but stalls on seed 1, so it was not adopted. With
        three hours seed 1 routes in 7,231 s and meets every clock; the
        flow's limit is now three hours.
-     - `make pnr-seeds` on the release commit
-     - missed (known issue)
+     - `make release` on a clean clone of commit 8bb0db4
+     - met: all four seeds route and
+       meet every clock, seed 1 in
+       6,700 s; its margin stays a
+       known issue

@@ -54,18 +54,15 @@ product and may be a link to a cache folder.
 ## Status
 
 The RTL is that of release 2.0, the image with the lateral chromatic
-upgrade (commit 4d19ea8, which no later commit changes). Release 2.0 is not
-closed: `make release` on a clean checkout of that commit stopped after
-2 h 13 min, because the committed seed 1 and seed 3 did not finish routing
-within the flow's two-hour limit while seeds 2 and 4 met every clock, and
-because the long cases ran into the case runner's 15-minute default (run
-record Release 2.0, known issues 13 and 14). Release 1.0 (RTL of commit
-1137729) is the last closed image. It has the same pins, clocks, strip and
-floorplan and no chromatic correction, and with RED_SCALE and BLUE_SCALE at
-zero, their reset value, the upgrade gives its output bit for bit. The
-figures below come from the run records in runs/, each of which names its
-commit. The CI figures come from the CI stage of that release run, on a
-clean clone of commit 4d19ea8 with the machine otherwise idle.
+upgrade (commit 4d19ea8, which no later commit changes). Release 2.0 is
+closed: `make release` passed as one command on a clean clone of commit
+8bb0db4 in 2 h 6 min, every part included (run record Release 2.0, section
+Second release run). The committed seed routes in 6,700 s, within the
+flow's three-hour limit but with little margin (known issue 13). Release
+1.0 (RTL of commit 1137729) has the same pins, clocks, strip and floorplan
+and no chromatic correction, and with RED_SCALE and BLUE_SCALE at zero,
+their reset value, the upgrade gives its output bit for bit. The figures
+below come from that release run unless an item names another record.
 
 Met:
 
@@ -73,7 +70,7 @@ Met:
   its schedule, 114 model unit tests, the setup check, 33 testbench cases
   (two of them planted failures that must fail exactly as planted),
   synthesis and packing, and 5 of 5 planted faults caught (3 in the RTL, 1
-  in the constraints, 1 in the device settings), in 12 min 37 s.
+  in the constraints, 1 in the device settings), in 6 min 31 s.
 - The upgrade matches the model bit for bit: the row setup's eight spare
   values against chroma_row_setup in the warp bench (random and extreme
   lens centers, scales of 0, +/-2561, -8192 and 8191, both eyes asking in
@@ -87,15 +84,13 @@ Met:
   floorplan of flow/floorplan.py, router1, no allow-fail or
   allow-unconstrained option, every clock constrained at its fastest with
   oscillator tolerance) on the same pins, constraint file, strip and
-  floorplan as release 1.0: seeds 2 and 4 route and meet every clock,
-  setup and hold (pix_clk 89.77 and 94.32 MHz against 71.29 MHz, worst
-  setup slack 2.888 ns, worst hold slack 0.463 ns), but the committed seed
-  did not within the flow's two hours in that run; run again with three
-  hours, it routed in 7,231 s and met every clock (known issue 13). The design uses 29,525 LUT4, 31,918 flops, 203
-  of 208 EBRs, 120 of 156 multipliers and all four PLLs (release 1.0:
-  27,839 and 30,197). Every clock crossing of the routed seeds is within
-  its bound, and the bitstream packs from seed 4 (run records Release 2.0
-  and Routing closure of the full design).
+  floorplan as release 1.0: all four seeds route and meet every clock,
+  setup and hold, the committed seed 1 included (pix_clk 87.03 to 94.32
+  MHz against 71.29 MHz, 93.43 MHz on seed 1; worst setup slack 2.538 ns,
+  worst hold slack 0.418 ns). Router1 takes 1,330 to 6,700 s. The design
+  uses 29,525 LUT4, 31,918 flops, 203 of 208 EBRs, 120 of 156 multipliers
+  and all four PLLs (release 1.0: 27,839 and 30,197). Every clock crossing
+  of every seed is within its bound, and the bitstream packs from seed 1.
 - No unit grows by more than a tenth against its release 1.0 out-of-context
   size: row setup 3,657 LUT4 (8.1%, limit 3,721) and 3,103 flops (2.9%),
   register bus 3,410 LUT4 (6.0%) and 4,441 flops (7.3%), no new EBR or
@@ -113,7 +108,8 @@ Met:
   host clocks, with the upgrade off (full_frame) and on (full_frame_chroma,
   2 pixels at the corners on the left eye and a range corner on the right),
   and 49 short frames per eye across the wrap of the row count (run
-  records Release 2.0 and Full-size frames in Verilator).
+  records Release 2.0 and Full-size frames in Verilator). The long cases
+  take 665 to 830 s each beside place and route.
 - The cycle counts that the strip residency and the row protocol rely on,
   measured on the routed upgrade netlist with the largest scales and both
   eyes asking the row setup in the same cycle, meet the specification's
@@ -128,12 +124,11 @@ Met:
   with the first access after each, and measures the full-size sweep at
   1.445 ms against the stated 1.48 ms (specification, Receiver).
 - Both Murphi models pass and their variants with one rule broken each fail.
-- The four-state run passes on the release commit (no unknown output in
-  40 us after reset, and a planted unknown is rejected). On a clean clone
-  of commit 33ff113 (the release RTL), line coverage is 97.8% against the
-  bar of 90%, and the gate-level run passes: netlist and RTL agree over
-  100,000 cycles, and gate_smoke, gate_faults, gate_measure_chroma and the
-  planted flipped_pixel give 4 passed, 0 failed (run record Release 2.0).
+- The four-state run passes (no unknown output in 40 us after reset, and a
+  planted unknown is rejected). Line coverage is 97.8% against the bar of
+  90%, and the gate-level run passes: netlist and RTL agree over 100,000
+  cycles, and gate_smoke, gate_faults, gate_measure_chroma and the planted
+  flipped_pixel give 4 passed, 0 failed.
 - Every port has its pin and I/O standard (Pin and bank plan), and all four
   PLLs run their phase detectors at 10 MHz or more.
 
@@ -217,36 +212,23 @@ Met:
 12. Hold slack is nextpnr's own model, in which the clock networks have no
     skew. router2 does not converge on this design, so the flow routes with
     router1.
-13. Release 2.0 does not meet the closure rule on its committed seed. In
-    the release run on commit 4d19ea8, seed 1 had 24,575 arcs left and seed
-    3 10,389 when the flow's two-hour limit stopped them, while seeds 2 and
-    4 routed in 2,183 and 4,826 s and met every clock, setup and hold. On
-    the netlist of commit 9ee2855, 26 LUT4 larger, seed 1 routed in 4,854 s
-    and met every clock. router2's congestion maps on seed 1 put the
-    overuse where the left eye's region overlaps the shared region, led by
-    the left strip, the left register file, the lanes and the register bus
-    decode; router1 on the same placement was still gaining (16,558 arcs
-    left at 3,932 s) when stopped. The static placer routes seeds 2 to 4
-    (749 to 2,910 s in the router, every clock met) but stalls in its
-    refinement on seed 1, so the flow keeps the analytical placer. Two
-    attempts have been made (the release run and the static placer).
-    Started again with three hours and fewer runs beside them, seed 3
-    routed in 4,496 s and the committed seed 1 in 7,231 s, both meeting
-    every clock (pix_clk 87.03 and 93.43 MHz, every crossing within its
-    bound; hold not summarized, no SDF written). The cause was router time
-    against the two-hour limit on a loaded machine; the flow's limit is now
-    three hours, not yet run within `make release`. The bitstream and runs/placement.png come from
-    seed 4 (run record Release 2.0).
-14. `make release` has not passed as one command on release 2.0. Besides
-    place and route, its long cases ran into the case runner's 15-minute
-    default beside place and route; the target now gives them an hour, and
-    they and the four-state run were run by hand on the same checkout
-    afterwards, and coverage and the gate-level run on a clean clone of
-    commit 33ff113 with the same RTL (run record Release 2.0).
-15. nextpnr leaves 15 to 33 of the 61,603 cells that the floorplan
+13. The committed seed has little routing margin. Router1 needs 6,700 s
+    on it in the release run (1,330 to 4,340 s on seeds 2 to 4), within
+    the flow's three-hour limit but above the two hours of release 1.0's
+    flow, where the first release run of release 2.0 stopped it. router2's
+    congestion maps and the routed wire use put the overuse where the left
+    eye's region overlaps the shared region: the row setup's own nets take
+    44% of the routing wires there (run record Release 2.0). router2 does not converge, and the static placer stalls on
+    seed 1, so the flow keeps the analytical placer and router1.
+14. nextpnr leaves 15 to 39 of the 61,603 cells that the floorplan
     constrains outside their regions, register bus decode LUTs and a few
     row record and control flops, on the committed analytical placer and on
     the static placer alike (`make floorplan-check`, which fails, run
-    record Release 2.0). The floorplan of the specification is therefore
+    record Release 2.0). The cause lies in the tool: the outside cells sit
+    alone among cells of other units in their slices, not packed with a
+    flop of another region, and nextpnr's annealing refinement, which both
+    placers run, checks the region of the cell it moves but not that of
+    the cell it displaces in a swap (placer1, try_swap_position, in the
+    nextpnr source read). The floorplan of the specification is therefore
     kept for all but those cells, and the check is not a gate of
     `make pnr-seeds`.

@@ -1,8 +1,13 @@
 # Release 2.0
 
-`make release` was run as one command on a clean clone of commit 4d19ea8,
-the RTL of release 2.0 (the chromatic upgrade and the eye search status
-fix), with an empty build folder and nothing else running on the machine:
+Release 2.0 is the RTL of commit 4d19ea8 (the chromatic upgrade and the
+eye search status fix). Its first `make release` stopped after 2 h 13 min
+(sections Parts to Routing of the committed seed). The second, on commit
+8bb0db4 with the flow's three-hour limit and an hour for each long case,
+passed as one command (section Second release run) and closes the release.
+
+The first run was made on a clean clone of commit 4d19ea8, with an empty
+build folder and nothing else running on the machine:
 
 ```
 git clone /work/main release && cd release && make release
@@ -15,7 +20,8 @@ committed seed 1 and seed 3 did not finish routing within the flow's
 two-hour limit. Every other part that ran passed. The parts that make did
 not reach after the failures (the bitstream, the placement picture,
 coverage, the gate-level run and the four-state run) were then run by hand
-on the same checkout and its build folder, as the last section says.
+on the same checkout and its build folder, as the section After the
+failures says.
 
 ## Parts
 
@@ -184,3 +190,102 @@ summarized either. The failure of the release run was therefore router
 time against the flow's two-hour limit on a loaded machine, not seeds that
 cannot route. The flow's limit is now three hours (Makefile), which has
 not yet been run as part of `make release`.
+
+## Second release run
+
+`make release` was run as one command on a clean clone of commit 8bb0db4
+(RTL of 4d19ea8, flow limit three hours, long cases an hour each), with an
+empty build folder, rumur 2025.02.02 installed from Debian's packages
+beforehand, and no other simulation or place and route on the machine:
+
+```
+git clone /work/main release3 && cd release3 && make release
+```
+
+It started at 18:10:44 UTC and ended at 20:16:40 with exit status 0 after
+7,556 s (2 h 6 min). Every part passed.
+
+| Part | Result | Ended | Time |
+|---|---|---|---|
+| CI (`make ci`) | 6 of 6 stages: 114 model tests, 33 cases, 5 of 5 planted faults caught | 18:17:15 | 6 min 31 s (synthesis and packing 347 s, cases 391 s, mutation 219 s, side by side) |
+| unit benches | pass: receiver (search, modes, full-size sweep 1.4445 ms against 1.48 ms, link, four-state, 9 planted faults caught), strip (5 planted faults fail as expected), panel and register bus (7 planted faults rejected), warp (314 cycles with the other eye asking, 350 in its own frame-start cycle, against 360) | 18:33:50 | 16 min 35 s (receiver 713 s) |
+| Murphi models | both pass (row_protocol 6,802,392 states in 90 s), nine variants fail as intended | 18:38:56 | 5 min |
+| model analysis | release 0.0201 px, upgrade 0.0587 px, lens range corners 0.0611 px at most, bar 0.0625; no clamp at the limits for LEAD 48 to 51 | 18:45:16 | 380 s |
+| long cases | count_wrap (47.574 ms simulated), full_frame (55.614 ms) and full_frame_chroma (55.633 ms) pass | 18:59:06 | 830 s |
+| coverage | 33 of 33 cases, line coverage 97.8% (1,531 of 1,565), bar 90% | 19:21:45 | 22 min 39 s |
+| gate-level run | netlist and RTL agree over 100,000 cycles; gate_smoke, gate_faults, gate_measure_chroma and the planted flipped_pixel 4 passed | 20:16:29 | 54 min 44 s (synthesis 258 s, netlist testbench build 2,430 s, cases 575 s) |
+| four-state run | no unknown output in 40 us after reset, planted unknown on led[1] rejected | 20:16:40 | 10 s |
+| place and route, seeds 1 to 4 | every seed routes and meets every clock, setup and hold; every crossing within its bound | 20:15:44 | 1 h 58 min |
+| bitstream | packs from the committed seed 1, 2,398,279 bytes (not committed) | 20:15:59 | |
+| placement picture | runs/placement.png, seed 1 | 20:16 | |
+
+The simulations ran beside place and route, as the target sets.
+
+| Seed | Placer (HeAP + SA) | Router1 | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 138 + 246 s | 6,700 s | 93.43 MHz | 109.17 MHz | 105.21 MHz | 156.99 MHz | 171.23 MHz | 3.325 ns | 0.418 ns |
+| 2 | 193 + 214 s | 1,330 s | 89.77 MHz | 109.81 MHz | 100.43 MHz | 154.75 MHz | 157.33 MHz | 2.888 ns | 0.596 ns |
+| 3 | 142 + 181 s | 4,340 s | 87.03 MHz | 105.70 MHz | 100.08 MHz | 163.56 MHz | 164.77 MHz | 2.538 ns | 0.596 ns |
+| 4 | 159 + 290 s | 2,934 s | 94.32 MHz | 110.80 MHz | 105.78 MHz | 161.58 MHz | 189.83 MHz | 3.426 ns | 0.463 ns |
+
+The constraints are pix_clk 71.286 MHz, rx_l_clk and rx_r_clk 69.720 MHz,
+osc_clk 25.002 MHz and spi_sck 25.000 MHz. The worst setup slack is on
+pix_clk on every seed. Slacks are flow/timing_summary.py's reading of each
+seed's report and routed SDF:
+
+```
+run                                      result   worst setup slack  worst hold slack
+build/flow/seed1/                        PASS        3.325 ns        0.418 ns
+build/flow/seed2/                        PASS        2.888 ns        0.596 ns
+build/flow/seed3/                        PASS        2.538 ns        0.596 ns
+build/flow/seed4/                        PASS        3.426 ns        0.463 ns
+```
+
+The crossings of the committed seed (flow/check_crossings.py), and those of
+seeds 2 to 4, are within their bounds:
+
+```
+  pix_clk    -> rx_l_clk      3.26 ns  bound  14.3 ns  within
+  pix_clk    -> rx_r_clk      2.16 ns  bound  14.3 ns  within
+  pix_clk    -> spi_sck       5.82 ns  bound  40.0 ns  within
+  rx_l_clk   -> pix_clk       1.59 ns  bound  14.0 ns  within
+  rx_r_clk   -> pix_clk       2.45 ns  bound  14.0 ns  within
+  spi_sck    -> pix_clk      10.27 ns  bound  28.0 ns  within
+check_crossings: every crossing within its bound
+```
+
+Seeds 2 and 4 give exactly the figures of the first run, so the placement
+and routing are repeatable for a seed, and only the run times change with
+the load. Router1's arcs left over time show where the time goes:
+
+| Seed | 600 s | 1,200 s | 2,400 s | 3,600 s | 4,800 s | 6,000 s | Routed at |
+|---|---|---|---|---|---|---|---|
+| 1 | 76,846 | 52,950 | 35,182 | 24,852 | 16,651 | 10,409 | 6,700 s |
+| 2 | 33,932 | 10,426 | | | | | 1,330 s |
+| 3 | 63,512 | 44,276 | 21,549 | 10,372 | | | 4,340 s |
+| 4 | 44,737 | 26,852 | 12,648 | | | | 2,934 s |
+
+The committed seed routes in 6,700 s, within the three-hour limit but above
+the former two hours, so the routing margin of the committed seed stays a
+known issue. `make floorplan-check` on the routed seeds finds 34, 27, 15
+and 39 constrained cells outside their regions on seeds 1 to 4.
+
+The routed design also shows where the router's time goes. flow/route_usage.py
+counts every routed net's wires inside a box, by the unit that drives the
+net, and fails on a design whose nets are not all routed (on the packed
+design it stops with 74,931 nets not routed). In the overlap of the left eye's and the shared regions (grid X40..66,
+Y1..45), the row setup's own nets take 70,258 of the 159,949 wires on the
+committed seed (43.9%) and 69,530 of 151,929 on seed 2 (45.8%), and 5,689
+of the 11,422 logic cells placed there on seed 2 are the row setup's. Its
+largest nets there are the grant of the parameter copy (663 sinks), the
+copy enable (664 sinks), the result write enables and the operand
+multiplexer selects:
+
+```
+driving unit                        wires  share   nets
+core.setup                          70258  43.9%   6585
+core.regs.eye[1]                    15724   9.8%   2090
+top                                 15531   9.7%    252
+core.regs.eye[0]                    14290   8.9%   1686
+core.regs                           12346   7.7%    483
+```
