@@ -8,8 +8,10 @@ the same way against the specification as built. Each row gives
 a failing case that the review showed, its severity, the fix, and the test
 or run that covers it, with its result on the commit that the README names.
 The rows after the frame-wrap rule come from checking the design itself,
-and the last ones from reading the first release against the requirements
-and from building the chromatic upgrade.
+then rows from reading the first release against the requirements and from
+building the chromatic upgrade. The last rows come from the review of the
+row setup's operand transport, made before its RTL was written from the
+requirements and the proposed change alone.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,48 @@ and from building the chromatic upgrade.
        meet every clock, seed 1 in
        6,700 s; its margin stays a
        known issue
+   * - Operand transport: the warp bench probes the reciprocals inside the
+       row setup and expects a frame start of an eye during its own row to
+       leave that row on the old frame, which the ports' live reads break.
+     - medium
+     - The bench probes the ports' reciprocals, puts an eye's own frame
+       start at least a line after its request, and keeps the other eye's
+       frame starts during a row. The row setup reports an own-eye frame
+       start during a row in simulation, and the rule is stated under Unit
+       interfaces and Operand transport.
+     - warp bench, and `make -C tb/unit/warp row-guard`, in which the
+       report must appear
+     - passes; the guard reports the
+       planted frame start
+   * - Operand transport: if the reciprocal start moved into the ports or
+       their busy flags were registered again, a grant one cycle after the
+       copy would read new focal lengths with old reciprocals.
+     - low
+     - The reciprocal start (reset to one) stays in the sequencer and goes
+       to both ports, and the busy flags reach the grant without a flop.
+     - warp bench, section of requests in their own frame-start cycle and
+       the reciprocal check after reset
+     - passes
+   * - Operand transport: the size estimate of plus or minus 100 LUT4 did
+       not show the row setup within its tenth, and the copy is 652 bits,
+       not 580.
+     - low
+     - Estimate corrected and the row setup run out of context.
+     - out-of-context row setup (run record Routing margin)
+     - see the record
+   * - Operand transport: line V_TOTAL - 2 carries a request and the frame
+       start only when V_ACTIVE >= V_TOTAL, not V_TOTAL - 1, and the
+       specification said the panel timing never issues such a request.
+     - low
+     - Both texts corrected.
+     - reading of eye_control.sv against the specification
+     - corrected
+   * - Operand transport: a floorplan rule for the ports after the
+       row setup's rule would never match, and the left eye's region holds
+       the whole congested overlap.
+     - low
+     - The port rules are in the eyes' branches, ahead of the row setup's.
+       Their placement and the overlap's wire use are measured on the next
+       routed run.
+     - `make floorplan-check` and flow/route_usage.py on the routed seeds
+     - see the record

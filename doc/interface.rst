@@ -111,6 +111,11 @@ Timing registers act at once and should be changed only while both eyes
 are disabled. A disabled eye is held down (black) and its receiver is held
 in hunt.
 
+H_TOTAL must be 360 or more, because the row setup answers each line's
+request within 360 cycles and reads the eye's frame parameters until it
+answers. With a shorter line a frame start can come during a row of its
+eye, and that row may combine the parameters of two frames.
+
 Eye registers, at 0x0100 for the left eye and 0x0200 for the right eye:
 
 ====== ================= ==== =========== =========================================

@@ -430,6 +430,48 @@ The row pose is the linear interpolation of the two poses at
 t = v * TS. The outputs X0, Y0, W0, DX, DY, DW, the row index v and the
 eye form a row-parameter record.
 
+Operand transport
+~~~~~~~~~~~~~~~~~
+
+The row setup runs one program for both eyes on a shared multiply-accumulate
+and takes each eye's parameters from that eye's active buffer through a
+frame operand port. Each eye has its own port, which is part of the row
+setup but placed in the eye's region beside its register file (Floorplan).
+A port holds the eye's two reciprocal units and two registered
+multiplexers over the active buffer. The first gives the operand word of
+the first multiplier input (FX, FY, PCX, PCY, the twelve pose words, the
+lens center and the two scales), the second that of the second input (TS,
+FX, FY, IFX and IFY), in the formats of the table above.
+
+The sequencer stages each micro-op from the program EBR in a fabric
+register and sends its register codes from there to both ports in every
+cycle, because the EBR's output is too slow to cross to an eye's region
+in the same cycle. Each port registers its words at the end of that cycle,
+and one cycle later, when the micro-op reaches the operand stage, the
+operand registers take the word of the port of the eye that the row
+belongs to. The staging register makes the pipeline one cycle longer than
+in the first release, so every record comes one cycle later: at most 315
+cycles after its request with the other eye asking, and 351 for a request
+in its own frame-start cycle (warp bench). Between the regions each eye has 14 code
+bits out, and two 36-bit words and one busy flag back, each a
+register-to-register path of one pix_clk cycle. The reciprocal start
+(reset to one, so the reciprocals also run after reset) stays in the
+sequencer, and a grant waits for the eye's frame start, the reciprocal
+start and the busy flag as before.
+
+The ports read the active buffer while the row runs, for 154 cycles from
+the grant, so the buffer must not be copied during a row of the same eye,
+or the row would combine two frames. The panel timing guarantees this. An
+eye's requests and its frame start come only in the first cycle of a line,
+and from different lines unless V_ACTIVE >= V_TOTAL. A request is answered
+within 360 cycles, so with H_TOTAL at 360 or more (720 in operation) the
+row has ended before the next line starts. When V_ACTIVE >= V_TOTAL puts a
+request in the frame-start cycle, the grant waits for the copy and the
+reciprocals, and the row uses the new frame throughout. The row setup
+reports in simulation any frame start of an eye while a row of that eye
+runs, and the warp bench shows the report once (``make -C tb/unit/warp
+row-guard``).
+
 Reprojection
 ------------
 
@@ -1016,7 +1058,8 @@ Each eye is held in its own half of the device, beside its links: the left
 eye (receiver on bank 7, strip, lanes, color stage and transmitter on bank 6)
 in columns 1 to 66 of the place and route grid, and the right eye (banks 2
 and 3) in columns 60 to 125. Each eye's part of the register bus (its
-register file and pose buffers) goes with the eye. The register bus core
+register file and pose buffers) and the row setup's frame operand port of
+the eye go with the eye. The register bus core
 and the row setup are held in columns 40 to 86 and rows 1 to 45, in the
 middle of the top edge near the SPI pins. The regions are set by
 flow/floorplan.py before placement, and the placer is free inside them.
@@ -1079,6 +1122,8 @@ Row setup request and result (pix_clk): ``req_valid``, ``req_eye``,
 values, registered into the eye's next-row buffer on ``result_valid``. The
 spare values are valid only in that cycle. Each request is answered within
 360 cycles even when both eyes ask at once.
+The eye's active buffer must not be copied while a row of that eye runs
+(Operand transport).
 
 Chromatic upgrade
 -----------------
@@ -1240,9 +1285,10 @@ schedule that keeps every read five steps behind its write
 steps with 2 idle steps (125 and 127), so a row takes 152 steps. Both eyes
 then take about 2 x (152 + 8) = 320 cycles, within the 360 cycles in which a
 request is answered and the 720-cycle line. The warp bench measures at most
-314 cycles from a request to its record with the other eye asking in any
-phase, and 350 cycles for a request in its own frame-start cycle, which the
-panel timing never issues. Steps 69 to 151 of the program are emitted by
+315 cycles from a request to its record with the other eye asking in any
+phase, and 351 cycles for a request in its own frame-start cycle, which the
+panel timing issues only when V_ACTIVE >= V_TOTAL (one cycle more than
+before the operand transport, Operand transport). Steps 69 to 151 of the program are emitted by
 ``model/upgrade_schedule.py --emit``, and ``make -C tb/unit/warp program``
 checks the package against the schedule and replays the allocation. At most 13 of these values are held at a
 time, while 18 of the release's named results (t, s, the four q, the four

@@ -3,11 +3,8 @@ module row_setup
 (
   input  logic                    clk,
   input  logic                    rst,
-  // the color matrix and source center belong to other units
-  // verilator lint_off UNUSEDSIGNAL
   input  bridge_pkg::eye_params_t params_left,
   input  bridge_pkg::eye_params_t params_right,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic                    frame_start_left,
   input  logic                    frame_start_right,
   input  logic                    req_valid_left,
@@ -20,10 +17,14 @@ module row_setup
   output bridge_pkg::row_record_t record_right
 );
 
-  // reciprocals, also run once after reset
+  // Frame operands of each eye, placed in the eye's own region. They read the
+  // eye's active buffer live, so the panel timing must not copy it during a
+  // row of that eye (checked below). The codes leave from a fabric register,
+  // because the program EBR's output is too slow to cross to the eye.
   logic recip_start_left, recip_start_right;
-  logic recip_busy_left_x, recip_busy_left_y, recip_busy_right_x, recip_busy_right_y;
-  logic [35:0] inverse_left_x, inverse_left_y, inverse_right_x, inverse_right_y;
+  logic recip_busy_left, recip_busy_right;
+  logic signed [35:0] word_a_left, word_b_left, word_a_right, word_b_right;
+  micro_op_t fetched, staged;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -35,21 +36,13 @@ module row_setup
     end
   end
 
-  focal_reciprocal recip_left_x (
-    .clk, .rst, .start(recip_start_left), .focal(params_left.focal_x),
-    .busy(recip_busy_left_x), .reciprocal(inverse_left_x)
+  frame_operands operands_left (
+    .clk, .rst, .params(params_left), .start(recip_start_left), .code_a(staged.a),
+    .code_b(staged.b), .busy(recip_busy_left), .word_a(word_a_left), .word_b(word_b_left)
   );
-  focal_reciprocal recip_left_y (
-    .clk, .rst, .start(recip_start_left), .focal(params_left.focal_y),
-    .busy(recip_busy_left_y), .reciprocal(inverse_left_y)
-  );
-  focal_reciprocal recip_right_x (
-    .clk, .rst, .start(recip_start_right), .focal(params_right.focal_x),
-    .busy(recip_busy_right_x), .reciprocal(inverse_right_x)
-  );
-  focal_reciprocal recip_right_y (
-    .clk, .rst, .start(recip_start_right), .focal(params_right.focal_y),
-    .busy(recip_busy_right_y), .reciprocal(inverse_right_y)
+  frame_operands operands_right (
+    .clk, .rst, .params(params_right), .start(recip_start_right), .code_a(staged.a),
+    .code_b(staged.b), .busy(recip_busy_right), .word_a(word_a_right), .word_b(word_b_right)
   );
 
   // pending requests
@@ -60,10 +53,8 @@ module row_setup
   logic running;
   logic last_right;
 
-  assign ready_left = pending_left && !frame_start_left && !recip_start_left
-                      && !recip_busy_left_x && !recip_busy_left_y;
-  assign ready_right = pending_right && !frame_start_right && !recip_start_right
-                       && !recip_busy_right_x && !recip_busy_right_y;
+  assign ready_left = pending_left && !frame_start_left && !recip_start_left && !recip_busy_left;
+  assign ready_right = pending_right && !frame_start_right && !recip_start_right && !recip_busy_right;
   assign grant_left = !running && ready_left && (!ready_right || last_right);
   assign grant_right = !running && ready_right && !grant_left;
 
@@ -100,41 +91,24 @@ module row_setup
       eye <= grant_right;
       last_right <= grant_right;
     end else if (running) begin
-      // one empty step at the end keeps the copy below stable until the last
-      // operands have been read
+      // one empty step at the end keeps the row and eye below stable until the
+      // last operands have been read
       step <= step + 8'd1;
       if (step == 8'(PROGRAM_LENGTH)) running <= 1'b0;
     end
   end
 
-  // The parameters of the granted eye are copied for the whole sequence, so a
-  // frame start during a row of that eye cannot mix two frames.
-  bridge_pkg::quat_t start_pose, end_pose, render_pose;
-  logic [23:0] focal_x, focal_y, panel_cx, panel_cy, row_time_step;
-  logic [35:0] inverse_x, inverse_y;
-  logic [23:0] lens_x, lens_y;
-  logic signed [13:0] red_scale, blue_scale;
   logic [10:0] row;
 
-  always_ff @(posedge clk) begin
-    if (grant_left || grant_right) begin
-      start_pose <= grant_right ? params_right.start_pose : params_left.start_pose;
-      end_pose <= grant_right ? params_right.end_pose : params_left.end_pose;
-      render_pose <= grant_right ? params_right.render_pose : params_left.render_pose;
-      focal_x <= grant_right ? params_right.focal_x : params_left.focal_x;
-      focal_y <= grant_right ? params_right.focal_y : params_left.focal_y;
-      panel_cx <= grant_right ? params_right.panel_cx : params_left.panel_cx;
-      panel_cy <= grant_right ? params_right.panel_cy : params_left.panel_cy;
-      row_time_step <= grant_right ? params_right.row_time_step : params_left.row_time_step;
-      inverse_x <= grant_right ? inverse_right_x : inverse_left_x;
-      inverse_y <= grant_right ? inverse_right_y : inverse_left_y;
-      lens_x <= grant_right ? params_right.lens_cx : params_left.lens_cx;
-      lens_y <= grant_right ? params_right.lens_cy : params_left.lens_cy;
-      red_scale <= grant_right ? params_right.red_scale : params_left.red_scale;
-      blue_scale <= grant_right ? params_right.blue_scale : params_left.blue_scale;
-      row <= grant_right ? pending_row_right : pending_row_left;
-    end
-  end
+  always_ff @(posedge clk)
+    if (grant_left || grant_right) row <= grant_right ? pending_row_right : pending_row_left;
+
+`ifndef SYNTHESIS
+  // a copy of the active buffer inside a row would mix two frames in it
+  always_ff @(posedge clk)
+    if (!rst && running && (eye ? frame_start_right : frame_start_left))
+      $error("%s frame start during a row of the same eye", eye ? "right" : "left");
+`endif
 
   // pipeline control
   typedef struct packed {
@@ -158,15 +132,16 @@ module row_setup
     logic [10:0] row;
   } write_t;
 
-  micro_op_t fetched, op;
-  logic fetched_eye, op_eye;
-  logic [10:0] fetched_row, op_row;
+  micro_op_t op;
+  logic fetched_eye, staged_eye, op_eye;
+  logic [10:0] fetched_row, staged_row, op_row;
   stage_t operand_stage, partial_stage, product_stage;
   write_t sum_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetched <= '0;
+      staged <= '0;
       op <= '0;
       operand_stage.valid <= 1'b0;
       partial_stage.valid <= 1'b0;
@@ -174,7 +149,8 @@ module row_setup
       sum_stage.valid <= 1'b0;
     end else begin
       fetched <= running ? row_program(step) : '0;
-      op <= fetched;
+      staged <= fetched;
+      op <= staged;
       operand_stage <= {op.valid, op.first, op.last, op.subtract, op.dest, op.shift, op.record,
                         op_eye, op_row};
       partial_stage <= operand_stage;
@@ -188,8 +164,10 @@ module row_setup
   always_ff @(posedge clk) begin
     fetched_eye <= eye;
     fetched_row <= row;
-    op_eye <= fetched_eye;
-    op_row <= fetched_row;
+    staged_eye <= fetched_eye;
+    staged_row <= fetched_row;
+    op_eye <= staged_eye;
+    op_row <= staged_row;
   end
 
   // named results
@@ -200,40 +178,21 @@ module row_setup
   endfunction
 
   // operands
-  function automatic logic signed [35:0] quat(logic signed [31:0] value);
-    return 36'(value);
-  endfunction
-
-  function automatic logic signed [35:0] unsigned_word(logic [23:0] value);
-    return {12'd0, value};
-  endfunction
-
   logic signed [35:0] operand_a, operand_b;
+  logic signed [35:0] frame_a, frame_b;
+
+  assign frame_a = op_eye ? word_a_right : word_a_left;
+  assign frame_b = op_eye ? word_b_right : word_b_left;
 
   always_ff @(posedge clk) begin
     case (op.a)
       REG_ROW:      operand_a <= {25'd0, op_row};
       REG_ONE:      operand_a <= 36'sd1;
-      REG_FOCAL_X:  operand_a <= unsigned_word(focal_x);
-      REG_FOCAL_Y:  operand_a <= unsigned_word(focal_y);
-      REG_CENTER_X: operand_a <= unsigned_word(panel_cx);
-      REG_CENTER_Y: operand_a <= unsigned_word(panel_cy);
-      REG_START_W:  operand_a <= quat(start_pose.w);
-      REG_START_X:  operand_a <= quat(start_pose.x);
-      REG_START_Y:  operand_a <= quat(start_pose.y);
-      REG_START_Z:  operand_a <= quat(start_pose.z);
-      REG_END_W:    operand_a <= quat(end_pose.w);
-      REG_END_X:    operand_a <= quat(end_pose.x);
-      REG_END_Y:    operand_a <= quat(end_pose.y);
-      REG_END_Z:    operand_a <= quat(end_pose.z);
-      REG_RENDER_W: operand_a <= quat(render_pose.w);
-      REG_RENDER_X: operand_a <= quat(render_pose.x);
-      REG_RENDER_Y: operand_a <= quat(render_pose.y);
-      REG_RENDER_Z: operand_a <= quat(render_pose.z);
-      REG_LENS_X:   operand_a <= unsigned_word(lens_x);
-      REG_LENS_Y:   operand_a <= unsigned_word(lens_y);
-      REG_RED_SCALE: operand_a <= 36'(red_scale);
-      REG_BLUE_SCALE: operand_a <= 36'(blue_scale);
+      REG_FOCAL_X, REG_FOCAL_Y, REG_CENTER_X, REG_CENTER_Y, REG_START_W, REG_START_X,
+      REG_START_Y, REG_START_Z, REG_END_W, REG_END_X, REG_END_Y, REG_END_Z, REG_RENDER_W,
+      REG_RENDER_X, REG_RENDER_Y, REG_RENDER_Z, REG_LENS_X, REG_LENS_Y, REG_RED_SCALE,
+      REG_BLUE_SCALE:
+                    operand_a <= frame_a;
       REG_U1:       operand_a <= 36'sd188 <<< 12;
       REG_U2:       operand_a <= 36'sd1092 <<< 12;
       REG_2P20:     operand_a <= 36'sd1 <<< 20;
@@ -267,11 +226,8 @@ module row_setup
       REG_KN:        operand_b <= 36'sd20266283;
       REG_KF:        operand_b <= 36'sd3489067;
       REG_KS:        operand_b <= 36'sd152034241;
-      REG_TIME_STEP: operand_b <= unsigned_word(row_time_step);
-      REG_FOCAL_X:   operand_b <= unsigned_word(focal_x);
-      REG_FOCAL_Y:   operand_b <= unsigned_word(focal_y);
-      REG_INVERSE_X: operand_b <= inverse_x;
-      REG_INVERSE_Y: operand_b <= inverse_y;
+      REG_TIME_STEP, REG_FOCAL_X, REG_FOCAL_Y, REG_INVERSE_X, REG_INVERSE_Y:
+                     operand_b <= frame_b;
       REG_T:         operand_b <= stored(REG_T);
       REG_S:         operand_b <= stored(REG_S);
       REG_QW:        operand_b <= stored(REG_QW);

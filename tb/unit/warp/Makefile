@@ -3,7 +3,7 @@ BUILD := $(ROOT)/build/warp
 export TMPDIR := /tmp
 
 PACKAGE := $(ROOT)/rtl/common/bridge_pkg.sv
-SETUP := $(ROOT)/rtl/warp/row_setup_pkg.sv $(ROOT)/rtl/warp/focal_reciprocal.sv \
+SETUP := $(ROOT)/rtl/warp/row_setup_pkg.sv $(ROOT)/rtl/warp/focal_reciprocal.sv $(ROOT)/rtl/warp/frame_operands.sv \
          $(ROOT)/rtl/warp/row_setup.sv
 LANE := $(ROOT)/rtl/warp/split_accumulator.sv $(ROOT)/rtl/warp/reproj_lane.sv
 BENCH := $(ROOT)/tb/unit/warp/warp_model_pkg.sv $(ROOT)/tb/unit/warp/tb_warp.sv
@@ -11,9 +11,9 @@ SEED ?= 1
 LINES ?= 400
 JOBS ?= 3
 
-.PHONY: all lint program bench four-state range synth timing clean
+.PHONY: all lint program bench row-guard four-state range synth timing clean
 
-all: lint program range bench four-state
+all: lint program range bench row-guard four-state
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(PACKAGE) $(SETUP) --top-module row_setup
@@ -37,6 +37,12 @@ bench:
 	  lint.vlt $(PACKAGE) $(SETUP) $(LANE) $(BENCH) reference_dpi.cpp $(ROOT)/model/bridge_model.cpp
 	$(BUILD)/bench/bench +lines=$(LINES) +verilator+seed+$(SEED) | tee $(BUILD)/bench.log
 	grep -q '^PASS' $(BUILD)/bench.log
+
+# a frame start inside a row of its own eye must be reported
+row-guard: bench
+	$(BUILD)/bench/bench +lines=0 +own_frame_start > $(BUILD)/row_guard.log 2>&1 || true
+	grep -q 'left frame start during a row of the same eye' $(BUILD)/row_guard.log
+	! grep -q '^PASS' $(BUILD)/row_guard.log
 
 four-state:
 	mkdir -p $(BUILD)

@@ -475,8 +475,8 @@ module tb_warp;
     eye_params_t params;
     logic [35:0] inverse_x, inverse_y;
     params = eye == 0 ? params_left : params_right;
-    inverse_x = eye == 0 ? setup.inverse_left_x : setup.inverse_right_x;
-    inverse_y = eye == 0 ? setup.inverse_left_y : setup.inverse_right_y;
+    inverse_x = eye == 0 ? setup.operands_left.inverse_x : setup.operands_right.inverse_x;
+    inverse_y = eye == 0 ? setup.operands_left.inverse_y : setup.operands_right.inverse_y;
     if (inverse_x != reciprocal(params.focal_x))
       fail($sformatf("IFX %h for FX %h", inverse_x, params.focal_x));
     if (inverse_y != reciprocal(params.focal_y))
@@ -790,18 +790,20 @@ module tb_warp;
     end
     worst_both = section_worst;
 
-    // frame starts during a row, of its own eye, the other eye or both
+    // Frame starts of the other eye during a row. The panel timing never
+    // copies an eye's parameters during a row of that eye, and the row setup
+    // reports it if asked to with +own_frame_start.
     for (int offset = 2; offset <= PROGRAM_LENGTH + 12; offset++) begin
       request(offset % 2, 11'($urandom));
       @(negedge clk);
       end_pulses(offset % 2);
       repeat (offset - 1) @(negedge clk);
-      case (offset % 3)
-        0: frame_start(2'b11, 0, 1'b0, 11'd0);
-        1: frame_start(2'b01, 0, 1'b0, 11'd0);
-        default: frame_start(2'b10, 0, 1'b0, 11'd0);
-      endcase
+      if (offset == 50 && $test$plusargs("own_frame_start"))
+        frame_start(offset % 2 == 0 ? 2'b01 : 2'b10, 0, 1'b0, 11'd0);
+      else frame_start(offset % 2 == 0 ? 2'b10 : 2'b01, 0, 1'b0, 11'd0);
       repeat (400) @(negedge clk);
+      frame_start(offset % 2 == 0 ? 2'b01 : 2'b10, 0, 1'b0, 11'd0);
+      repeat (40) @(negedge clk);
     end
 
     // a request in its own frame-start cycle, the other eye asking while the

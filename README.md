@@ -53,16 +53,26 @@ product and may be a link to a cache folder.
 
 ## Status
 
-The RTL is that of release 2.0, the image with the lateral chromatic
-upgrade (commit 4d19ea8, which no later commit changes). Release 2.0 is
-closed: `make release` passed as one command on a clean clone of commit
-8bb0db4 in 2 h 6 min, every part included (run record Release 2.0, section
-Second release run). The committed seed routes in 6,700 s, within the
-flow's three-hour limit but with little margin (known issue 13). Release
-1.0 (RTL of commit 1137729) has the same pins, clocks, strip and floorplan
-and no chromatic correction, and with RED_SCALE and BLUE_SCALE at zero,
-their reset value, the upgrade gives its output bit for bit. The figures
-below come from that release run unless an item names another record.
+The RTL on main is that of release 2.0 with one change toward release
+2.1: the row setup reads each eye's parameters through a frame operand
+port of that eye, placed in the eye's region, instead of copying 652 bits
+of the granted eye's parameters into the shared region (specification,
+Operand transport; run record Routing margin). With it the row setup packs
+to 3,253 LUT4 and 2,628 flip-flops out of context (release 1.0 3,383 and
+3,016, release 2.0 3,657 and 3,103) and meets 96 MHz with 3.763 ns of
+slack, the warp bench matches the model on every record, and the 33 CI
+cases pass. Release 2.1 is not closed (known issue 15).
+
+Release 2.0, the image with the lateral chromatic upgrade (RTL of commit
+4d19ea8), is closed: `make release` passed as one command on a clean
+clone of commit 8bb0db4 in 2 h 6 min, every part included (run record
+Release 2.0, section Second release run). Its committed seed routes in
+6,700 s, within the flow's three-hour limit but with little margin (known
+issue 13). Release 1.0 (RTL of commit 1137729) has the same pins, clocks,
+strip and floorplan and no chromatic correction, and with RED_SCALE and
+BLUE_SCALE at zero, their reset value, the upgrade gives its output bit
+for bit. The figures below come from the release 2.0 run unless an item
+names another record or commit.
 
 Met:
 
@@ -232,3 +242,8 @@ Met:
     nextpnr source read). The floorplan of the specification is therefore
     kept for all but those cells, and the check is not a gate of
     `make pnr-seeds`.
+15. Release 2.1 is not closed. The operand transport has passed the warp
+    bench and the CI cases, but `make release` has not been run on it, and
+    its place and route against the two-hour bar of every seed is being
+    measured (run record Routing margin). The test gaps of known issues 1
+    and 5 are still open.

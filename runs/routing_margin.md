@@ -1,0 +1,82 @@
+# Routing margin
+
+Release 2.0 uses 35% of the LUTs, yet router1 needs 1,330 to 6,700 s per
+seed on it, and the committed seed needs more than the two hours that
+release 1.0's flow allowed (run record Release 2.0). This record finds
+where the routing goes, changes the structure that uses it, and measures
+the result.
+
+## Where the wires go
+
+flow/route_usage.py counts the routing wires of every net inside a box of
+the grid and charges them to the unit that drives the net. On the routed
+release 2.0 seeds of the release run (commit 8bb0db4, RTL of 4d19ea8), the
+box is the overlap of the left eye's and the shared regions (X40..66,
+Y1..45), where router2's congestion maps put the overuse.
+
+| Seed | Wires in the box | Row setup's own nets | Register files of both eyes | Register bus core | Clocks and resets |
+|---|---|---|---|---|---|
+| 1 | 159,949 | 70,258 (43.9%) | 30,014 (18.8%) | 12,346 (7.7%) | 15,531 (9.7%) |
+| 2 | 151,929 | 69,530 (45.8%) | 20,653 (13.6%) | 9,127 (6.0%) | 15,370 (10.1%) |
+
+The row setup sits in the box (median cell at X50/Y12 on seed 2), and 5,689
+of the 11,422 logic cells placed there are its own. Its largest nets there
+are the grant of its parameter copy (`grant_right`, 663 sinks), the copy
+enable (664 sinks), the write enables of its result registers and the
+selects of its operand multiplexers. The copy took 652 bits of the granted
+eye's parameters (poses, focal lengths, principal point, time step,
+reciprocals, lens center and scales) in one cycle through a 2:1
+multiplexer per bit, and the program then read one operand word per input
+and step from it. Each eye's register file sent the row setup 324 to 452
+nets across the region boundary. The register bus decode
+(`core.regs.offset[0]`, 718 sinks, and `global_word`) takes 457 wires
+each, a tenth of what the copy's two control nets take.
+
+## Change
+
+Each eye's parameters now reach the row setup through a frame operand port
+(rtl/warp/frame_operands.sv, specification, Row setup, Operand transport).
+The port is part of the row setup unit but placed in its eye's region
+(flow/floorplan.py). It holds the eye's two reciprocal units and two
+registered operand multiplexers over the eye's active buffer. The
+sequencer sends the register codes of each micro-op from a fabric staging
+register to both ports, and the operand registers take the granted eye's
+words one cycle later. The grant copy and its multiplexer are gone, and
+each eye now has 14 code bits out and two 36-bit words and one busy flag
+back across the boundary. The change was reviewed before its RTL was
+written (Design review, operand transport rows).
+
+The first version sent the codes straight from the program EBR's output.
+Out of context it met 96 MHz by only 0.664 ns (102.54 MHz), on a path from
+the EBR output (4.26 ns clock to output) through a port's multiplexer, and
+in the full design that path would cross to the eye's region. The staging
+register fixes it and makes every record one cycle later (315 and 351
+cycles at most in the warp bench, against 314 and 350 before and 360
+allowed).
+
+## Unit size and timing
+
+The row setup was run out of context with the release commands (make ooc,
+96 MHz, analytical placer, seed 1), files rtl/common/bridge_pkg.sv,
+warp/row_setup_pkg, warp/focal_reciprocal, warp/frame_operands and
+warp/row_setup:
+
+| Row setup | LUT4 | FF | EBR | DSP | Achieved | Setup slack | Hold slack |
+|---|---|---|---|---|---|---|---|
+| release 1.0 (run record Out-of-context unit timing) | 3,383 | 3,016 | 1 | 4 | 145.16 MHz | 3.528 ns | 0.811 ns |
+| release 2.0 | 3,657 | 3,103 | 1 | 4 | 150.01 MHz | 3.750 ns | 0.630 ns |
+| operand ports, codes from the EBR | 3,237 | 2,587 | 1 | 4 | 102.54 MHz | 0.664 ns | 0.836 ns |
+| operand ports, staged codes | 3,253 | 2,628 | 1 | 4 | 150.29 MHz | 3.763 ns | 0.602 ns |
+
+The row setup is now 130 LUT4 and 388 flip-flops below its release 1.0
+size, so it has the room that release 2.0 had used up. No other unit
+changes.
+
+## Bit-exactness
+
+The warp bench compares every record with the model: 1,416 records, the
+spare values included, at most 315 cycles with the other eye asking in
+every phase and 351 in its own frame-start cycle. `make -C tb/unit/warp
+row-guard` plants a frame start of the left eye 50 cycles after a left request
+and the row setup reports it (`left frame start during a row of the same
+eye`).
