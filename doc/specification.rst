@@ -1063,6 +1063,10 @@ the eye go with the eye. The register bus core
 and the row setup are held in columns 40 to 86 and rows 1 to 45, in the
 middle of the top edge near the SPI pins. The regions are set by
 flow/floorplan.py before placement, and the placer is free inside them.
+The carry-in cells that the packer puts at the head of each carry chain
+have no instance name, so each takes the region of the first named cell
+down its chain. A free head on a chain held in a region left the
+analytical placer unable to legalize the chain on one seed.
 nextpnr does not keep every constrained cell inside its region: on each
 placement checked by flow/check_regions.py (``make floorplan-check``), 15 to
 33 of the 61,603 constrained cells, register bus decode logic and a few row

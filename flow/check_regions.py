@@ -9,7 +9,9 @@ cell-to-region rules are read from the committed script itself. Every cell
 that the script constrains must sit on a bel (NEXTPNR_BEL attribute,
 "X<x>/Y<y>/<bel>") inside its region's rectangle. A cell without a bel, a
 bel name that does not parse, a region that the script never made or a
-script that constrains no cell fails the check.
+script that constrains no cell fails the check. The stand-in has no nets,
+so the carry-chain heads that the script constrains by following their
+chains are not checked; every named cell is.
 """
 import json
 import re

@@ -327,14 +327,15 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       {"wrong_index", {8, 8}}, {"restart", {6, 6}},
       {"render", {3, 8}},    {"ignore", {2, 2}},       {"care", {2, 2}},        {"check", {1, 1}},
       {"clear_counters", {1, 1}}, {"counters", {1, 1}}, {"end", {1, 1}},        {"start", {4, 4}},
-      {"note", {2, 40}},     {"align", {3, 3}},        {"skew", {12, 12}},      {"sync_error", {6, 6}}};
+      {"note", {2, 40}},     {"align", {3, 3}},        {"skew", {12, 12}},      {"sync_error", {6, 6}},
+      {"write_at", {5, 5}}};
   auto form = forms.find(verb);
   if (form == forms.end() || size < form->second.first || size > form->second.second) return false;
 
   // the forms that name an eye
   static const char* eye_verbs[] = {"gamma",     "color",    "pose",      "commit",   "commit_at", "limit_pose",
                                     "link",      "clock",    "rows",      "crc_error", "late_row", "render", "start", "align",
-                                    "wrong_index", "restart", "skew", "sync_error"};
+                                    "wrong_index", "restart", "skew", "sync_error", "write_at"};
   for (const char* name : eye_verbs)
     if (verb == name && parse_eye(words[1]) < 0) return false;
   if (verb == "pose") {
@@ -363,6 +364,12 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
   if (verb == "write" || verb == "read") {
     uint32_t address = 0;
     if (!reg::lookup(words[1], address)) return false;
+  }
+  if (verb == "write_at") {
+    uint32_t address = 0;
+    double cycle = 0, value = 0;
+    if (!parse_number(words[2], cycle) || !reg::lookup(words[3], address) || !parse_number(words[4], value))
+      return false;
   }
   if (verb == "reset") {
     static const std::map<std::string, int> domains{
@@ -584,6 +591,16 @@ bool Harness::pix_reset_overlaps(Time early, Time late, bool& inside) const {
 void Harness::land_write(uint32_t address, uint32_t value, Time last_rise) {
   // the interface puts the write 2 to 4 pix_clk cycles after the last rising sck edge
   RegisterWrite write{address, value, last_rise + 2 * pix_period, last_rise + 4 * pix_period};
+
+  // A timed write is entered in the middle of the cycle that its case names,
+  // so the copy takes it or not without a second history. The strobe probe
+  // then has to confirm that cycle.
+  for (TimedWrite& timed : timed_writes_) {
+    if (timed.last_rise >= 0 || timed.address != address || timed.value != value) continue;
+    timed.last_rise = last_rise;
+    write.early = write.late = timed.strobe + Time((timed.cycle + 0.5) * double(pix_period));
+    break;
+  }
   bool inside = false;
   if (pix_reset_overlaps(write.early, write.late, inside)) {
     if (!inside) report_error(last_rise, "write to %s lands at a pix_clk reset edge", reg::name_of(address).c_str());
@@ -845,6 +862,9 @@ int Harness::command(Time now, int64_t& first, int64_t& second) {
       code = spi_step(words, now, done);
     } else if (verb == "commit_at") {
       code = commit_at_step(words, now, done, first);
+      if (code == command_wait) return code;
+    } else if (verb == "write_at") {
+      code = write_at_step(words, now, done, first);
       if (code == command_wait) return code;
     } else if (verb == "limit_pose") {
       code = limit_pose_step(words, now, done);
@@ -1271,6 +1291,91 @@ int Harness::commit_at_step(const std::vector<std::string>& words, Time now, boo
   return command_spi;
 }
 
+int Harness::write_at_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first) {
+  // write_at EYE CYCLE REGISTER VALUE: one word whose strobe falls in CYCLE of the frame start strobe
+  const int eye = parse_eye(words[1]);
+  double cycle = 0, value = 0;
+  uint32_t address = 0;
+  number_at(words, 2, cycle);
+  reg::lookup(words[3], address);
+  number_at(words, 4, value);
+  const uint32_t word = uint32_t(int64_t(value));
+  const PanelChecker& panel = *panels[eye];
+  done = false;
+
+  if (phase_ == 0) {
+    const Time vsync = panel.last_vsync_rise();
+    const Time lag = panel.vsync_to_frame_start();
+    if (vsync < 0 || lag <= 0) {
+      report_error(now, "write_at needs a vsync and a frame start seen before it");
+      done = true;
+      return -1;
+    }
+    pix_period = Time(std::llround(panel.word_period()));
+    const Time strobe = vsync + lag;
+
+    // Put the last sck edge one and a half cycles before the named cycle. The
+    // request passes two synchronizer flops and an edge detector, so the
+    // strobe then falls in that cycle with half a cycle to spare either way.
+    const Time rise = strobe + Time((cycle - 1.5) * double(pix_period));
+    const Time start = rise - 95 * spi_half_;
+    if (start <= now) {
+      report_error(now, "write_at is %.1f us too late to meet the frame start", double(now - start) / microsecond);
+      done = true;
+      return -1;
+    }
+    TimedWrite timed;
+    timed.eye = eye;
+    timed.address = address;
+    timed.value = word;
+    timed.cycle = int(cycle);
+    timed.strobe = strobe;
+    timed_writes_.push_back(timed);
+    report_note(now, "%s write timed for cycle %d of the %s frame start strobe predicted at %.3f us",
+                reg::name_of(address).c_str(), int(cycle), eye_name(eye), double(strobe) / microsecond);
+    phase_ = 1;
+    first = start - now;
+    return command_wait;
+  }
+  queue_transfer(false, address, {word}, 0);
+  done = true;
+  return command_spi;
+}
+
+// the strobe cycle of every timed write, from the register write probe
+void Harness::judge_timed_writes(Time now) {
+  for (const TimedWrite& timed : timed_writes_) {
+    const std::string name = reg::name_of(timed.address);
+    const PanelChecker& panel = *panels[timed.eye];
+    Time strobe = -1;
+    for (int count = 0; count < panel.frame_starts(); ++count)
+      if (std::llabs(panel.frame_start_time(count) - timed.strobe) <= pix_period / 2) strobe = panel.frame_start_time(count);
+    if (timed.last_rise < 0) {
+      report_error(now, "timed write to %s was never sent", name.c_str());
+      continue;
+    }
+    if (strobe < 0) {
+      report_error(now, "timed write to %s: no %s frame start where one was predicted", name.c_str(),
+                   eye_name(timed.eye));
+      continue;
+    }
+    if (timed.landed < 0) {
+      report_error(now, "timed write to %s: the register write probe never saw its strobe", name.c_str());
+      continue;
+    }
+    const int cycle = int(std::llround(double(timed.landed - strobe) / double(pix_period))) - 1;
+    const double before = double(strobe + pix_period - timed.last_rise) / double(pix_period);
+    report_note(now,
+                "timed write to %s: last sck edge %.1f pix_clk cycles before the copy edge, write strobe in cycle %d "
+                "of the %s frame start strobe, %s",
+                name.c_str(), before, cycle, eye_name(timed.eye),
+                timed.cycle <= 0 ? "to be taken by that copy" : "to be left for the next copy");
+    if (cycle != timed.cycle)
+      report_error(now, "timed write to %s reached pix_clk in cycle %d of the frame start strobe, the case needs %d",
+                   name.c_str(), cycle, timed.cycle);
+  }
+}
+
 int Harness::limit_pose_step(const std::vector<std::string>& words, Time now, bool& done) {
   // limit_pose EYE rank K scale S at start|end tag T
   const int eye = parse_eye(words[1]);
@@ -1305,9 +1410,17 @@ LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time
   const double span = step > 0 ? double(1 << 24) / step : 1024;
   const double first_row = at_end ? 1024 - span : 0;
 
+  // frame parameters, lens center and scales as the next copy will take them
+  bridge::ChromaOptions chroma;
+  bridge::EyeFrameParams params = params_at(eye, now, &chroma);
+  const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
+  const bridge::PlaneOffsets fixed = bridge::plane_offsets(params);
+
   struct Candidate {
     LimitPose pose;
     int margin = 0;
+    int low_offset = 0;
+    int high_offset = 0;
     std::string label;
   };
   std::vector<Candidate> list;
@@ -1321,21 +1434,25 @@ LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time
       Candidate candidate;
       candidate.pose.start = pose(first_row);
       candidate.pose.end = pose(first_row + span);
-
-      bridge::EyeFrameParams params = params_at(eye, now);
       params.start = candidate.pose.start;
       params.end = candidate.pose.end;
-      const bridge::Reciprocals reciprocals = bridge::frame_reciprocals(params.focal_x, params.focal_y);
-      const bridge::PlaneOffsets offsets = bridge::plane_offsets(params);
-      const int low_offset = std::min({0, offsets.red_y, offsets.blue_y});
-      const int high_offset = std::max({0, offsets.red_y, offsets.blue_y});
+
+      // Each plane's rows move by its vertical offset, which the lanes form
+      // per sample from the static offset and the chromatic accumulator.
       int margin = 1 << 20;
       for (int v = 0; v < v_active; ++v) {
-        const bridge::RowRecord record = bridge::row_setup(params, reciprocals, v);
+        const bridge::RowSetupDetail detail = bridge::row_setup_detail(params, reciprocals, v);
+        bridge::RowRecord record = detail.record;
+        record.spare = bridge::chroma_row_setup(detail, params, chroma).spare;
         const int n = v + lead_lines;
         for (int k = 0; k < 640; k = k == 637 ? 639 : k + 7)
           for (int lane = 0; lane < 2; ++lane) {
             const bridge::Position position = bridge::reproject(record, lane, k, params.source_cx, params.source_cy);
+            const bridge::PlaneOffsets offsets = bridge::lane_offsets(record, fixed, lane, k);
+            const int low_offset = std::min({0, offsets.red_y, offsets.blue_y});
+            const int high_offset = std::max({0, offsets.red_y, offsets.blue_y});
+            candidate.low_offset = std::min(candidate.low_offset, low_offset);
+            candidate.high_offset = std::max(candidate.high_offset, high_offset);
             const int low_row = (position.y6 + low_offset) >> 6;
             const int high_row = (position.y6 + high_offset) >> 6;
             margin = std::min({margin, low_row - (n - bridge::window_rows), (n - 2) - high_row});
@@ -1350,8 +1467,9 @@ LimitPose Harness::limit_pose(int eye, int rank, double scale, bool at_end, Time
   std::stable_sort(list.begin(), list.end(),
                    [](const Candidate& a, const Candidate& b) { return a.margin < b.margin; });
   const Candidate& chosen = list[std::min<size_t>(size_t(rank), list.size() - 1)];
-  report_note(now, "%s limit pose rank %d, %s, %s rows, window margin %d rows", eye_name(eye), rank,
-              chosen.label.c_str(), at_end ? "last" : "first", chosen.margin);
+  report_note(now, "%s limit pose rank %d, %s, %s rows, window margin %d rows, vertical plane offsets %d to %d/64",
+              eye_name(eye), rank, chosen.label.c_str(), at_end ? "last" : "first", chosen.margin,
+              chosen.low_offset, chosen.high_offset);
   return chosen.pose;
 }
 
@@ -1400,6 +1518,16 @@ void Harness::count_seen(int eye, Time now) {
     if (mailbox.count_after >= 0) continue;
     mailbox.count_after = int(std::llround(double(now - mailbox.when) / double(pix_period)));
     report_note(now, "%s count seen %d pix_clk cycles after the mailbox", eye_name(eye), mailbox.count_after);
+  }
+}
+
+// the probe runs on the pix_clk edge that ends the strobe cycle
+void Harness::register_written(Time now, uint32_t address, uint32_t value) {
+  for (TimedWrite& timed : timed_writes_) {
+    if (timed.last_rise < 0 || timed.landed >= 0 || timed.address != address || timed.value != value) continue;
+    if (now <= timed.last_rise) continue;
+    timed.landed = now;
+    break;
   }
 }
 
@@ -1560,6 +1688,8 @@ int Harness::finish(Time now) {
       report_error(now, "planted error at %s frame %d row %d column %d was never compared", eye_name(std::get<0>(key)),
                    std::get<1>(key), std::get<2>(key), std::get<3>(key));
 
+  judge_timed_writes(now);
+
   // timed commits against the interface window
   for (size_t index = 0; index < commits.size(); ++index) {
     const CommitRecord& commit = commits[index];
@@ -1712,6 +1842,10 @@ void tb_mailbox(int eye, long long now, int state, int faults, int toggle, int i
 }
 
 void tb_count(int eye, long long now) { tb::Harness::get().count_seen(eye, now); }
+
+void tb_register_write(int address, int data, long long now) {
+  tb::Harness::get().register_written(now, uint32_t(address), uint32_t(data));
+}
 
 void tb_pin(int pin, long long now, int value) { tb::Harness::get().pin(pin, now, value); }
 

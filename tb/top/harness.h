@@ -552,6 +552,7 @@ class Harness {
   void frame_start(int eye, Time now);
   void mailbox_taken(int eye, Time now, int state, int faults, int toggle, int idle);
   void count_seen(int eye, Time now);
+  void register_written(Time now, uint32_t address, uint32_t value);
   void pin(int pin, Time now, int value);
   int finish(Time now);
 
@@ -612,6 +613,8 @@ class Harness {
   int spi_step(const std::vector<std::string>& words, Time now, bool& done);
   int counters_step(Time now, bool& done, int64_t& first);
   int commit_at_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first);
+  int write_at_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first);
+  void judge_timed_writes(Time now);
   int limit_pose_step(const std::vector<std::string>& words, Time now, bool& done);
   LimitPose limit_pose(int eye, int rank, double scale, bool at_end, Time now);
   void check_read(const std::vector<std::string>& words, size_t at, uint32_t address, int count, Time now);
@@ -662,6 +665,18 @@ class Harness {
     Time predicted = -1;
   };
   Sweep pending_sweep_;
+
+  // writes timed into one pix_clk cycle around a frame start, and where the strobe probe saw them
+  struct TimedWrite {
+    int eye = 0;
+    uint32_t address = 0;
+    uint32_t value = 0;
+    int cycle = 0;
+    Time strobe = -1;  // predicted frame start strobe
+    Time last_rise = -1;
+    Time landed = -1;
+  };
+  std::vector<TimedWrite> timed_writes_;
   int wait_frame_ = -1;
   int next_branch_ = 0;
   int ambiguous_reported_ = 0;

@@ -4,6 +4,7 @@
 // and count probes are left out when it sets the probe paths
 `ifndef PROBE_LEFT
 `define PROBE_LEFT dut.core.eye_left.control
+`define PROBE_REGISTERS dut.core.regs
 `define PROBE_EVENTS
 `endif
 `ifndef PROBE_RIGHT
@@ -21,6 +22,7 @@ module tb_bridge;
   import "DPI-C" function void tb_mailbox(input int eye, input longint now, input int state, input int faults,
                                           input int toggle, input int idle);
   import "DPI-C" function void tb_count(input int eye, input longint now);
+  import "DPI-C" function void tb_register_write(input int address, input int data, input longint now);
   import "DPI-C" function void tb_pin(input int pin, input longint now, input int value);
   import "DPI-C" function int tb_finish(input longint now);
 
@@ -170,6 +172,12 @@ module tb_bridge;
                        !`PROBE_RIGHT.receiver_up}),
                  int'(`PROBE_RIGHT.mailbox_receive.synced), int'(`PROBE_RIGHT.idle_cycles));
     if (`PROBE_RIGHT.row_count != `PROBE_RIGHT.row_count_last) tb_count(1, $time);
+  end
+
+  // register write strobe, taken on the pix_clk edge that ends its cycle
+  always @(posedge `PROBE_REGISTERS.clk) begin
+    if (`PROBE_REGISTERS.write_strobe)
+      tb_register_write(int'(`PROBE_REGISTERS.request_address), int'(`PROBE_REGISTERS.request_data), $time);
   end
 `endif
 `endif

@@ -60,8 +60,9 @@ of the granted eye's parameters into the shared region (specification,
 Operand transport; run record Routing margin). With it the row setup packs
 to 3,253 LUT4 and 2,628 flip-flops out of context (release 1.0 3,383 and
 3,016, release 2.0 3,657 and 3,103) and meets 96 MHz with 3.763 ns of
-slack, the warp bench matches the model on every record, and the 33 CI
-cases pass. Release 2.1 is not closed (known issue 15).
+slack, the warp bench matches the model on every record, and the CI
+cases pass, with two new upgrade cases (known issue 5). Release 2.1 is not
+closed (known issue 15).
 
 Release 2.0, the image with the lateral chromatic upgrade (RTL of commit
 4d19ea8), is closed: `make release` passed as one command on a clean
@@ -185,14 +186,13 @@ Met:
    for the reset intrinsics, constant-rate trajectories and red and blue
    scales of equal size and opposite sign. The row setup is 64 LUT4 under
    its tenth, about the spread that register allocation alone gives.
-5. Upgrade test gaps: short frames show panel rows 0 to 23 only, so the
-   bottom corners with the upgrade on are covered by full_frame_chroma
-   alone; the testbench's worst-case pose ranking ignores the chromatic
-   offsets; a chromatic register write in the same pix_clk cycle as the
-   frame-start copy is tested in the register bus bench, not at the top
-   level; the 360-cycle answer bound of the row setup is measured in the
-   warp bench and seen at the top level only as the absence of schedule
-   misses.
+5. The 360-cycle answer bound of the row setup is measured in the warp
+   bench and seen at the top level only as the absence of schedule
+   misses. The other upgrade test gaps are closed on main by
+   chroma_bottom_corners (the bottom corners at the largest scales in a
+   full-geometry CI frame), chroma_copy_cycle (lens center and scale writes
+   whose strobe is probed in the copy cycle and one cycle after it) and a
+   worst-case pose ranking that counts the static and chromatic offsets.
 6. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
    drift in the row protocol model, no faults in the strip pipeline model),
    and the two-line black limit is checked by the testbench only.
@@ -245,5 +245,7 @@ Met:
 15. Release 2.1 is not closed. The operand transport has passed the warp
     bench and the CI cases, but `make release` has not been run on it, and
     its place and route against the two-hour bar of every seed is being
-    measured (run record Routing margin). The test gaps of known issues 1
-    and 5 are still open.
+    measured (run record Routing margin). The eye search test gaps of
+    known issue 1 are still open, and gate_measure_chroma, whose poses the
+    new ranking may change, has not been run on the gate-level netlist
+    since.

@@ -80,3 +80,26 @@ every phase and 351 in its own frame-start cycle. `make -C tb/unit/warp
 row-guard` plants a frame start of the left eye 50 cycles after a left request
 and the row setup reports it (`left frame start during a row of the same
 eye`).
+
+## Place and route
+
+The first run of the four seeds of the committed flow on this RTL (20:34
+UTC, beside the CI cases and two testbench runs) gave placer wirelengths
+of 422,621 (seed 1), 417,292 (seed 2) and 417,704 (seed 4), against
+460,962, 455,971 and 440,194 for release 2.0, and seed 1 had 60,347 arcs
+left after 337 s of routing, where release 2.0 had 76,846 after 600 s.
+Seed 3 stopped in the analytical placer:
+
+```
+ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_754$CCU2_COMB0' of type 'TRELLIS_COMB' after 10001 attempts, check constraints and utilisation.
+```
+
+The cell is the carry-in head that the packer adds to the 32-bit adder of
+the right register file's POSE_FRAME (`frame_count + 1`). The head has no
+instance name, so the floorplan left it free, while the 34 cells behind it
+were held in the right eye's region, and the legalizer found no place that
+suited both. Release 2.0 had the same 1,406 free heads and placed them by
+chance. flow/floorplan.py now gives each head the region of the first
+named cell down its chain (700 right, 692 left, 14 shared), and the four
+seeds were started again with it, the other seeds' runs being stopped so
+that all four use one flow.
