@@ -1582,3 +1582,11 @@ setup and 0.630 ns of hold slack, and stays 64 LUT4 under the tenth (limit
 3,721). Holding W0 in dw instead packed 63 LUT4 smaller but reached only
 138.27 MHz, so the register allocation alone moves the size by about the
 whole margin.
+
+The operand transport (Operand transport) removes the 652-bit copy of the
+granted eye's parameters with its multiplexer and adds the two frame
+operand ports with their registered multiplexers and the staging register.
+The row setup then packs to 3,253 LUT4 and 2,628 flip-flops out of
+context, 130 LUT4 (3.8%) and 388 flip-flops (12.9%) below its first
+release size, and meets 96 MHz with 3.763 ns of setup and 0.602 ns of hold
+slack (run record Routing margin).
