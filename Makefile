@@ -228,11 +228,14 @@ mutant-sim:
 # takes four cores, and make prints each side's output when that side ends.
 .PHONY: release release-checks release-layout unit-benches
 
+# every bench runs, and the target fails after them if any of them failed
 unit-benches:
-	tb/unit/rx/run.sh
-	tb/unit/strip/run.sh
-	tb/unit/panel/run.sh
-	$(MAKE) -C tb/unit/warp
+	status=0; \
+	tb/unit/rx/run.sh || status=1; \
+	tb/unit/strip/run.sh || status=1; \
+	tb/unit/panel/run.sh || status=1; \
+	$(MAKE) -C tb/unit/warp || status=1; \
+	exit $$status
 
 release:
 	$(MAKE) ci

@@ -311,3 +311,37 @@ requirements and the proposed change alone.
        routed run.
      - `make floorplan-check` and flow/route_usage.py on the routed seeds
      - see the record
+   * - The packer's carry-in head of each carry chain has no instance
+       name, so the floorplan left 1,406 heads free while their chains were
+       held in regions, and the analytical placer could not legalize one
+       such chain on seed 3 of the operand transport's netlist.
+     - serious
+     - Each head takes the region of the first named cell down its chain
+       (flow/floorplan.py).
+     - `make pnr-seeds` on the operand transport's netlist
+     - all four seeds place (run
+       record Routing margin)
+   * - The receiver bench did not cover rows that return during a sweep
+       with another line phase, a PLL-unlock reset during a sweep with an
+       access in the first cycle after it, the sweep time of the slowest
+       line phase search, or the bit-width rounding of the one-edge
+       placement at both outcomes.
+     - minor
+     - Receiver bench scenarios line_phase, unlock, slowest and rounding,
+       each with a planted fault that only it catches (search faults 2, 3
+       and 5; fault 4 is also caught by the release scenario).
+     - `tb/unit/rx/run.sh`
+     - passes but for rows that
+       return within HOST_ROWS lines
+       with another line phase, which
+       fail (known issue)
+   * - The upgrade's top-level cases did not show the bottom corners at the
+       largest scales in CI, did not time a chromatic write into the
+       frame-start copy cycle itself, and ranked worst-case poses without
+       the chromatic offsets.
+     - minor
+     - CI cases chroma_bottom_corners and chroma_copy_cycle (its write
+       strobes probed in the copy cycle and one after), and a ranking that
+       counts the static and chromatic offsets.
+     - CI cases, and three planted RTL faults that fail them
+     - passes

@@ -304,7 +304,11 @@ runs                             count advances twice and the phase stays 1
 sweep request while the          ignored, the sweep count does not advance
 override is set
 sweep request while the          dropped, the sweep count does not advance
-receiver is in reset
+receiver is in reset and its
+clock runs
+sweep request while the receive  taken in the first receiver cycle after the
+PLL is unlocked (clock stopped)  reset, because its synchronizer runs on the
+                                 stopped clock
 sweep request in the first       taken, and because the reset ended a sweep,
 receiver cycle after a reset     a second sweep follows the restarted one
 that ended a sweep
@@ -339,6 +343,12 @@ host rows stop during a sweep    the sweep waits at its tap. After HOST_ROWS
                                  lines without a row it starts again from the
                                  line phase search. In both cases it stays in
                                  phase 1 and completes once rows return
+host rows return within         the sweep keeps its old line timing and
+HOST_ROWS lines with another     tests its remaining taps on pixel words, so
+line phase                       pairs can be set off their eye centers and
+                                 EYE_STATUS can show phase 2. A new line phase
+                                 search is the intended outcome and is not
+                                 built
 receive PLL relock (cable        the kept taps are loaded, no sweep runs, and
 returns with the same skew)      the eye shows the next host frame
 ================================ ==============================================

@@ -216,8 +216,11 @@ started at host row 1000, which crosses the 12 blanking lines, took
 1.445 ms (143.0 lines), and a requested sweep inside a frame took
 1.323 ms (131.0 lines). In both the line phase search matched at the
 second setting of pair 7 (1,769 cycles), where the table allows all four
-(3,960 cycles, 2.4 lines more), and the placement took 33 cycles and the
-final load 259 cycles.
+(3,960 cycles, 2,191 or 3.1 lines more), and the placement took 33 cycles
+and the final load 259 to 260 cycles. A sweep that needs all four settings
+(pair 7 reading zeros at taps 0, 32 and 64) and starts at host row 988
+took 3,929 cycles in the line phase search and 1.4755 ms (146.1 lines) in
+all, within the 1.48 ms of the table.
 
 A sweep starts on any of these events, while rx_enable is high and the
 override is off:

@@ -6,7 +6,7 @@ out=$root/build/${1:-rx-bench}
 cores=${JOBS:-3}
 cd "$root"
 mkdir -p "$out"
-rm -f "$out"/*.result
+rm -f "$out"/*.result "$out"/search.built "$out"/search.broken
 
 common="rtl/common/bridge_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_receive.sv rtl/common/reset_sync.sv"
 warnings="-Wall -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-ZERODLY"
@@ -41,28 +41,45 @@ result() {
   echo "$2" > "$out/$1.result"
 }
 
-# $1 result name, $2 log, then the bench's arguments
+# $1 result name, then the bench's arguments
 run_search() {
-  local name=$1 log=$2
-  shift 2
+  local name=$1 log=$out/$1.run.log began=$SECONDS times
+  shift
   if timeout 900 "$out/search/Vtb_rx_search" "$@" > "$log" 2>&1 && grep -q '^PASS$' "$log"; then
-    result $name "ok $name: $(grep 'rows sent' "$log")$(grep 'sweep time' "$log" | sed 's/^ */\n  /')"
+    times=$(grep 'sweep time' "$log" | sed 's/^ */  /' || true)
+    result $name "ok $name, $((SECONDS - began)) s: $(grep 'rows sent' "$log")${times:+
+$times}"
   else
-    result $name "FAIL: $name bench, see $log
+    result $name "FAIL: $name bench after $((SECONDS - began)) s, see $log
 $(grep '^check .*: \(FAIL\|not run\)' "$log" || tail -n 5 "$log")"
   fi
 }
 
-# one build for the release scenario, the mode changes and the full-size sweep time
-job_search() {
-  build_search rtl/rx "$out/search" || {
-    for name in search search_modes search_timing; do result $name "FAIL: search bench build, see $out/search.log"; done
-    return
-  }
-  run_search search "$out/search.run.log"
-  run_search search_modes "$out/search_modes.run.log" +scenario=modes
-  run_search search_timing "$out/search_timing.run.log" +scenario=timing +frame_rows=1088 +blank_lines=12
+# one build serves every scenario
+job_search_build() {
+  if build_search rtl/rx "$out/search"; then touch "$out/search.built"; else touch "$out/search.broken"; fi
 }
+
+# $1 result name, then the bench's arguments
+job_scenario() {
+  while [ ! -f "$out/search.built" ] && [ ! -f "$out/search.broken" ]; do sleep 5; done
+  if [ -f "$out/search.broken" ]; then
+    result $1 "FAIL: search bench build, see $out/search.log"
+  else
+    run_search "$@"
+  fi
+}
+
+full_size="+frame_rows=1088 +blank_lines=12"
+scenarios=(
+  "search_modes +scenario=modes"
+  "search_line_phase +scenario=line_phase"
+  "search_unlock +scenario=unlock"
+  "search_timing +scenario=timing $full_size"
+  "search"
+  "search_slowest +scenario=slowest $full_size"
+  "search_rounding +scenario=rounding"
+)
 
 job_link() {
   build_link rtl/rx "$out/link" || { result link "FAIL: bench build, see $out/link.log"; return; }
@@ -122,20 +139,27 @@ job_link_fault() {
   fi
 }
 
-# faults in the eye search: the kept tap a quarter into the window, and a
-# pair without a window set half a bit from its edge on the side of the shorter run
+# faults in the eye search, each with the scenario that catches it: the kept
+# tap a quarter into the window, a pair without a window set half a bit from
+# its edge on the side of the shorter run, a reset that leaves a delay load
+# running, the mean period truncated or rounded up, and a line phase search
+# that watches each setting for 850 cycles
 search_faults=(
-  "rx_eye_search.sv|kept_tap <= best_start + ((best_width - 7'd1) >> 1);|kept_tap <= best_start + ((best_width - 7'd1) >> 2);"
-  "rx_eye_search.sv|) >= 8'd127;|) < 8'd127;"
+  "rx_eye_search.sv|kept_tap <= best_start + ((best_width - 7'd1) >> 1);|kept_tap <= best_start + ((best_width - 7'd1) >> 2);|"
+  "rx_eye_search.sv|) >= 8'd127;|) < 8'd127;|"
+  'rx_deskew.sv|^      state <= IDLE;$||+scenario=unlock'
+  "rx_eye_search.sv|quotient <= period_sum + 10'(period_count\[3:1\]);|quotient <= period_sum;|+scenario=rounding"
+  "rx_eye_search.sv|10'(period_count\[3:1\])|10'(period_count - 4'd1)|+scenario=rounding"
+  "rx_eye_search.sv|WATCH_CYCLES = 720;|WATCH_CYCLES = 850;|+scenario=slowest $full_size"
 )
 
 job_search_fault() {
-  local index=$1 file pattern replacement
-  IFS='|' read -r file pattern replacement <<< "${search_faults[$index]}"
+  local index=$1 file pattern replacement arguments
+  IFS='|' read -r file pattern replacement arguments <<< "${search_faults[$index]}"
   local name=search_fault_$index dir=$out/search_fault_$index
   plant "$file" "$pattern" "$replacement" "$dir.rtl" || { result $name "FAIL: search fault $index did not apply to $file"; return; }
   build_search "$dir.rtl" "$dir" || { result $name "FAIL: search fault $index does not build"; return; }
-  if timeout 600 "$dir/Vtb_rx_search" +stop_on_error > "$dir.run.log" 2>&1; then
+  if timeout 600 "$dir/Vtb_rx_search" +stop_on_error $arguments > "$dir.run.log" 2>&1; then
     result $name "FAIL: search fault $index in $file was not caught"
   else
     result $name "ok search fault $index: $(grep -m 1 '^error' "$dir.run.log")"
@@ -144,7 +168,10 @@ job_search_fault() {
 
 # longest jobs first, at most $cores at once
 start=$(date +%s)
-jobs_list=(job_search "job_search_fault 1" "job_search_fault 0" job_fourstate job_link "job_link_fault 4")
+jobs_list=(job_search_build "job_search_fault 1" "job_search_fault 0")
+for scenario in "${scenarios[@]}"; do jobs_list+=("job_scenario $scenario"); done
+for index in 2 3 4 5; do jobs_list+=("job_search_fault $index"); done
+jobs_list+=(job_fourstate job_link "job_link_fault 4")
 for index in 0 1 2 3 5 6; do jobs_list+=("job_link_fault $index"); done
 jobs_list+=(job_unknown)
 for job in "${jobs_list[@]}"; do
@@ -154,7 +181,9 @@ done
 wait
 
 failed=0
-for name in search search_modes search_timing link fourstate unknown link_fault_{0..6} search_fault_{0..1}; do
+names=()
+for scenario in "${scenarios[@]}"; do names+=("${scenario%% *}"); done
+for name in "${names[@]}" link fourstate unknown link_fault_{0..6} search_fault_{0..5}; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL: $name left no result"
     failed=1

@@ -50,6 +50,12 @@ module tb_rx_search;
     CHECK_FIRST_ROW,
     CHECK_PIX_STATUS,
     CHECK_SWEEP_TIME,
+    CHECK_UNLOCK_SWEEP,
+    CHECK_LOST_NEW_PHASE,
+    CHECK_RETURN_NEW_PHASE,
+    CHECK_SLOWEST_SEARCH,
+    CHECK_ROUND_UP,
+    CHECK_ROUND_DOWN,
     CHECK_COUNT
   } check_t;
 
@@ -60,11 +66,14 @@ module tb_rx_search;
                                       "request_after_reset", "no_transfer_in_reset", "enable_fall_during_sweep",
                                       "override_during_sweep", "request_clearing_override", "request_during_sweep",
                                       "rows_pause_in_sweep", "rows_lost_in_sweep", "first_row_after",
-                                      "pix_status_copy", "full_size_sweep_time"};
+                                      "pix_status_copy", "full_size_sweep_time", "pll_unlock_during_sweep",
+                                      "rows_lost_new_line_phase", "rows_return_new_line_phase",
+                                      "slowest_line_phase_search", "one_edge_rounding_up", "one_edge_rounding_down"};
   int    check_errors [CHECK_COUNT];
   int    check_runs [CHECK_COUNT];
 
-  // scenario of the run (+scenario=release, modes or timing), and the checks that it must run
+  // scenario of the run (+scenario=release, modes, timing, unlock, line_phase, slowest or
+  // rounding), and the checks that it must run
   string      scenario = "release";
   logic [CHECK_COUNT-1:0] scenario_checks;
 
@@ -455,10 +464,12 @@ module tb_rx_search;
 
   // host link
   // pause_lines adds blanking before the next frame, stop_lines idle lines
-  // before the next row of the current frame, and the first frame starts
-  // at line start_line.
+  // before the next row of the current frame, stop_words a short idle line
+  // after them that moves the line phase, and the first frame starts at
+  // line start_line.
   int   pause_lines = 0;
   int   stop_lines = 0;
+  int   stop_words = 0;
   int   start_line = 0;
   logic host_frame = 1'b0;
   int   frames_sent = 0;
@@ -477,11 +488,11 @@ module tb_rx_search;
     #(edge_time - $realtime);
   endtask
 
-  task automatic send_idle_line();
+  task automatic send_idle_line(input int words = LINE_WORDS);
     logic [55:0] word;
-    for (int offset = 0; offset < LINE_WORDS; offset++) begin
+    for (int offset = 0; offset < words; offset++) begin
       word = '0;
-      word[BIT_HS] = offset >= 690;
+      word[BIT_HS] = offset >= words - 14;
       send_word(word);
     end
   endtask
@@ -504,6 +515,10 @@ module tb_rx_search;
         while (stop_lines > 0 && line >= 0 && line < frame_rows) begin
           send_idle_line();
           stop_lines--;
+        end
+        if (stop_words > 0 && line >= 0 && line < frame_rows) begin
+          send_idle_line(stop_words);
+          stop_words = 0;
         end
         if (line >= 0 && line < frame_rows) begin
           quat = '0;
@@ -687,30 +702,32 @@ module tb_rx_search;
     end
   end
 
-  // the status that the rules of the sweep give for the tap results
-  task automatic expected_status(input logic [7:0][6:0] taps_before, output logic [7:0][6:0] taps,
-                                 output logic [7:0][6:0] widths, output logic [7:0] found, output int period);
+  // the status that the rules of the sweep give for tap results, with the
+  // sum and number of periods behind the bit width
+  task automatic expected_status(input int results [8][128], input logic [7:0][6:0] taps_before,
+                                 output logic [7:0][6:0] taps, output logic [7:0][6:0] widths, output logic [7:0] found,
+                                 output int period, output int sum, output int periods);
     int long_first [8][8];
     int long_last [8][8];
     int long_position [8][8];
     int long_count [8];
     int best [8];
     int first;
-    int sum = 0;
-    int periods = 0;
     int start;
     int width;
 
+    sum = 0;
+    periods = 0;
     for (int pair = 0; pair < 8; pair++) begin
       long_count[pair] = 0;
       best[pair] = -1;
       first = 0;
       for (int tap = 1; tap <= 128; tap++) begin
-        if (tap == 128 || tap_result[pair][tap] != tap_result[pair][first] || tap_result[pair][first] < 0) begin
-          if (tap_result[pair][first] >= 0 && tap - first >= 16 && long_count[pair] < 8) begin
+        if (tap == 128 || results[pair][tap] != results[pair][first] || results[pair][first] < 0) begin
+          if (results[pair][first] >= 0 && tap - first >= 16 && long_count[pair] < 8) begin
             long_first[pair][long_count[pair]] = first;
             long_last[pair][long_count[pair]] = tap - 1;
-            long_position[pair][long_count[pair]] = tap_result[pair][first];
+            long_position[pair][long_count[pair]] = results[pair][first];
             long_count[pair]++;
           end
           first = tap;
@@ -833,14 +850,14 @@ module tb_rx_search;
     check_runs[CHECK_PIX_STATUS]++;
   endtask
 
-  // completed delay loads, with the taps they left
+  // completed delay loads, with the taps they left, and not those that a reset cut short
   int          loads_done = 0;
   logic [55:0] load_taps [256];
   realtime     load_time [256];
   logic        busy_last = 1'b0;
 
   always @(negedge clk) begin
-    if (busy_last && !dut.deskew.busy) begin
+    if (busy_last && !dut.deskew.busy && !rst) begin
       for (int lane = 0; lane < 8; lane++) load_taps[loads_done % 256][7 * lane +: 7] = 7'(delay_taps[lane]);
       load_time[loads_done % 256] = $realtime;
       loads_done++;
@@ -906,6 +923,7 @@ module tb_rx_search;
   realtime taps_began = 0.0;
   realtime finish_began = 0.0;
   realtime sweep_ended = 0.0;
+  realtime fourth_watch = 0.0;
   int      acquire_entries = 0;
   int      state_last = 0;
   int      cycles = 0;
@@ -913,15 +931,26 @@ module tb_rx_search;
   int      taps_cycle = 0;
   int      finish_cycle = 0;
   int      ended_cycle = 0;
+  int      fourth_cycle = 0;
+  logic    fourth_seen = 1'b0;
 
   always @(negedge clk) begin
     int state_now;
     state_now = int'(dut.search.state);
     cycles++;
+
+    // first cycle of the watch at the fourth setting of pair 7
+    if (state_now == 1 && dut.search.acquire_index == 2'd3 && dut.search.settled && !fourth_seen) begin
+      fourth_seen = 1'b1;
+      fourth_watch = $realtime;
+      fourth_cycle = cycles;
+    end
+
     if (state_now != state_last) begin
       if (state_last == 0) begin
         sweep_began = $realtime;
         began_cycle = cycles;
+        fourth_seen = 1'b0;
       end
       if (state_now == 1) acquire_entries++;
       if (state_now == 2) begin
@@ -971,8 +1000,32 @@ module tb_rx_search;
   // pairs that the scenario expects to keep their taps
   logic [7:0] kept_pairs = '0;
 
-  // the status after a sweep, against the edges of the current skews
+  // The sweep check runs in a process of its own. Verilator copies a task
+  // into every place that calls it, and the scenarios call this one often
+  // enough to make the bench slow to compile.
+  logic            sweep_check_due = 1'b0;
+  check_t          sweep_check_kind;
+  check_t          sweep_check_edge;
+  logic [7:0][6:0] sweep_check_taps;
+
+  initial
+    forever begin
+      wait (sweep_check_due);
+      sweep_status_check(sweep_check_kind, sweep_check_edge, sweep_check_taps);
+      sweep_check_due = 1'b0;
+    end
+
   task automatic check_sweep(input check_t check, input check_t edge_check, input logic [7:0][6:0] taps_before);
+    sweep_check_kind = check;
+    sweep_check_edge = edge_check;
+    sweep_check_taps = taps_before;
+    sweep_check_due = 1'b1;
+    wait (!sweep_check_due);
+  endtask
+
+  // the status after a sweep, against the edges of the current skews
+  task automatic sweep_status_check(input check_t check, input check_t edge_check,
+                                    input logic [7:0][6:0] taps_before);
     logic [255:0] periods = bit_widths();
     real          center;
     real          maybe_center;
@@ -990,6 +1043,8 @@ module tb_rx_search;
     logic [7:0][6:0] expect_widths;
     logic [7:0]   expect_found;
     int           bit_width;
+    int           period_sum;
+    int           period_count;
     int           unobserved = 0;
     int           tap;
     int           width;
@@ -1091,8 +1146,10 @@ module tb_rx_search;
       for (int result_tap = 0; result_tap < 128; result_tap++)
         if (tap_result[pair][result_tap] == -2) unobserved++;
     if (unobserved != 0) fail(CHECK_EXACT, $sformatf("%0d tap results not observed", unobserved));
-    expected_status(taps_before, expect_taps, expect_widths, expect_found, bit_width);
-    $display("  bit width from the tap results %0d taps", bit_width);
+    expected_status(tap_result, taps_before, expect_taps, expect_widths, expect_found, bit_width, period_sum,
+                    period_count);
+    $display("  bit width from the tap results %0d taps, from %0d periods, %0d taps in all", bit_width, period_count,
+             period_sum);
     for (int pair = 0; pair < 8; pair++)
       if (search_status.taps[pair] != expect_taps[pair] || search_status.widths[pair] != expect_widths[pair] ||
           search_status.found[pair] != expect_found[pair]) begin
@@ -1139,6 +1196,50 @@ module tb_rx_search;
   always @(posedge clk)
     if (frozen_pair >= 0)
       skew[frozen_pair] = skew[8] + BIT_NS / 2.0 + BIT_NS * bits_now[frozen_pair] - TAP_NS * delay_taps[frozen_pair];
+
+  // Scripted pairs
+  // A scripted pair has its eye center on the sampling edge at every tap,
+  // as many bits late as its script gives for the tap, and reads zeros at
+  // a failing tap. Its tap results, and the periods and bit width that the
+  // sweep takes from them, are then exact.
+  localparam int FAILING = -1;
+
+  logic scripted = 1'b0;
+  int   script [8][128];
+
+  always @(posedge clk) begin
+    int late;
+    if (scripted)
+      for (int pair = 0; pair < 8; pair++) begin
+        late = script[pair][delay_taps[pair]];
+        dead[pair] = late == FAILING;
+        skew[pair] = skew[8] + BIT_NS / 2.0 + BIT_NS * (late == FAILING ? 0 : late) - TAP_NS * delay_taps[pair];
+      end
+  end
+
+  // runs of taps, each to its last tap with its lateness in bits or FAILING
+  task automatic script_pair(input int pair, input int last_0, input int late_0, input int last_1 = 127,
+                             input int late_1 = 0, input int last_2 = 127, input int late_2 = 0,
+                             input int last_3 = 127, input int late_3 = 0, input int last_4 = 127,
+                             input int late_4 = 0);
+    int lasts [5];
+    int lates [5];
+    int first = 0;
+    lasts = '{last_0, last_1, last_2, last_3, last_4};
+    lates = '{late_0, late_1, late_2, late_3, late_4};
+    for (int run = 0; run < 5; run++) begin
+      for (int tap = first; tap <= lasts[run]; tap++) script[pair][tap] = lates[run];
+      first = lasts[run] + 1;
+    end
+  endtask
+
+  // Pair 7 reads zeros at taps 0, 32 and 64 of the line phase search, as a
+  // pair near a bit edge at each of them can, so the search ends in its
+  // fourth setting.
+  logic silence_pair7 = 1'b0;
+
+  always @(posedge clk)
+    if (silence_pair7) dead[7] = int'(dut.search.state) == 1 && delay_taps[7] < 96;
 
   task automatic set_centers(input real centers [8], input int bits [8]);
     bits_now = bits;
@@ -1306,23 +1407,11 @@ module tb_rx_search;
     first_row_taken(check);
   endtask
 
-  task automatic run_modes();
-    logic [7:0][6:0] kept;
-    logic [7:0][6:0] kept_next;
-    logic [55:0]     deskew_first;
-    logic [55:0]     deskew_second;
-    real             centers [8];
-    int              bits [8];
-    int              sweeps;
-    int              loads;
-    int              acquires;
-    int              requests;
-    int              rows_before;
-    int              writes_before;
-    realtime         stopped;
-    realtime         deadline;
+  // every pair has a window that counts, so a completed sweep leaves phase 0
+  task automatic power_up_all_found();
+    real centers [8];
+    int  bits [8];
 
-    // every pair has a window that counts, so a completed sweep leaves phase 0
     skew[8] = 3.35;
     centers = '{63.5, 80.0, 46.5, 48.3, 70.7, 55.0, 57.7, 65.4};
     bits = '{1, 0, 0, 0, 1, 0, 1, 0};
@@ -1336,6 +1425,23 @@ module tb_rx_search;
     wait_sweeps(CHECK_POWER_UP, 1);
     check_sweep(CHECK_POWER_UP, CHECK_POWER_UP, {8{7'd41}});
     check_frames(CHECK_ROWS, 1, search_status.taps);
+  endtask
+
+  task automatic run_modes();
+    logic [7:0][6:0] kept;
+    logic [7:0][6:0] kept_next;
+    logic [55:0]     deskew_first;
+    logic [55:0]     deskew_second;
+    int              sweeps;
+    int              loads;
+    int              acquires;
+    int              requests;
+    int              rows_before;
+    int              writes_before;
+    realtime         stopped;
+    realtime         deadline;
+
+    power_up_all_found();
 
     // The reset comes in the pixels of a row at tap 40. The sweep starts
     // again from the line phase search, after a load of the kept taps, and
@@ -1532,7 +1638,8 @@ module tb_rx_search;
   // inside a frame on request.
   localparam real STATED_SWEEP_MS = 1.48;
 
-  task automatic measure_sweep(input string name);
+  // least_search, when given, is the fewest cycles that the line phase search must have taken
+  task automatic measure_sweep(input string name, input int least_search = 0);
     int      loads = loads_done;
     realtime load_end;
     real     total_ms;
@@ -1555,6 +1662,12 @@ module tb_rx_search;
     if (placement_cycles != 33) fail(CHECK_SWEEP_TIME, $sformatf("placement %0d cycles", placement_cycles));
     if (total_ms > STATED_SWEEP_MS) fail(CHECK_SWEEP_TIME, $sformatf("%s sweep took %0.4f ms", name, total_ms));
     check_runs[CHECK_SWEEP_TIME]++;
+    if (least_search > 0) begin
+      if (search_cycles < least_search)
+        fail(CHECK_SLOWEST_SEARCH, $sformatf("line phase search took %0d cycles, the slowest takes %0d or more",
+                                             search_cycles, least_search));
+      check_runs[CHECK_SLOWEST_SEARCH]++;
+    end
   endtask
 
   task automatic run_timing();
@@ -1583,6 +1696,300 @@ module tb_rx_search;
     request_sweep();
     wait_sweeps(CHECK_POWER_UP, 2);
     measure_sweep("inside a frame");
+  endtask
+
+  // The receive PLL loses lock while a tap of a sweep is being loaded, in
+  // the pixels of a row. The receiver clock stops with the reset, so the
+  // reset lasts two cycles once the PLL has relocked. A request made while
+  // the clock is stopped passes its synchronizer with the reset release
+  // and reaches the search in the first cycle after the reset.
+  task automatic run_unlock();
+    logic [7:0][6:0] kept;
+    logic [7:0][6:0] kept_next;
+    int              sweeps = 1;
+    int              loads;
+    int              acquires;
+    int              requests;
+    realtime         deadline;
+
+    power_up_all_found();
+
+    $display("receive PLL unlock during a tap load, request in the first cycle after the reset");
+    kept = search_status.taps;
+    request_sweep();
+    wait_tap(CHECK_UNLOCK_SWEEP, 40);
+    deadline = $realtime + 2.0 * LINE_NS;
+    while (!dut.deskew.busy && $realtime < deadline) #(WORD_NS / 2.0);
+    #(40.0 * WORD_NS);
+    if (!dut.deskew.busy || int'(dut.search.state) != 2)
+      fail(CHECK_UNLOCK_SWEEP, "no tap load under way when the clock stopped");
+    watch_phase(CHECK_UNLOCK_SWEEP, sweeps + 2);
+    acquires = acquire_entries;
+    loads = loads_done;
+    requests = arrivals;
+    pulled = 1'b1;
+
+    deadline = $realtime + 1000.0;
+    while (lock && $realtime < deadline) #(1.0);
+    if (lock || !rst) fail(CHECK_UNLOCK_SWEEP, "receive PLL still locked 1 us after its clock stopped");
+    #(1000.0);
+    read_status(CHECK_UNLOCK_SWEEP, "while unlocked", 2'd1, sweeps, kept);
+    request_sweep();
+    #(1000.0);
+    pulled = 1'b0;
+
+    deadline = $realtime + 5000.0;
+    while ((rst || !lock) && $realtime < deadline) #(1.0);
+    if (rst) fail(CHECK_UNLOCK_SWEEP, "receiver still in reset 5 us after its clock returned");
+    #(20.0 * WORD_NS);
+    if (arrivals != requests + 1 || arrival_reset != 3'b100)
+      fail(CHECK_UNLOCK_SWEEP, $sformatf("%0d requests reached the search, the last with reset %b, not %b",
+                                         arrivals - requests, arrival_reset, 3'b100));
+    next_load(CHECK_UNLOCK_SWEEP, "first load after the relock", loads, kept, 1.0);
+    read_status(CHECK_UNLOCK_SWEEP, "after the relock", 2'd1, sweeps, kept);
+
+    deadline = $realtime + 20.0 * LINE_NS;
+    while (int'(dut.search.state) != 2 && $realtime < deadline) #(100.0);
+    if (int'(dut.search.state) != 2 || acquire_entries != acquires + 1)
+      fail(CHECK_UNLOCK_SWEEP, $sformatf("%0d line phase searches before the taps after the relock, expected 1",
+                                         acquire_entries - acquires));
+    wait_sweeps(CHECK_UNLOCK_SWEEP, sweeps + 1);
+    sweep_follows = 1'b1;
+    check_sweep(CHECK_UNLOCK_SWEEP, CHECK_UNLOCK_SWEEP, kept);
+    sweep_follows = 1'b0;
+    kept_next = search_status.taps;
+    #(1000.0);
+    read_status(CHECK_UNLOCK_SWEEP, "between the two sweeps", 2'd1, sweeps + 1, kept_next);
+    wait_sweeps(CHECK_UNLOCK_SWEEP, sweeps + 2);
+    after_sweep(CHECK_UNLOCK_SWEEP, kept_next, sweeps + 2, 2'd0);
+    check_runs[CHECK_RESET_PORTS]++;
+  endtask
+
+  // Rows stop during a sweep and return half a line later, first after
+  // more than a host frame and then after two lines, as from a host that
+  // restarts its line timing without stopping its clock. Both sweeps must
+  // end as a sweep on the new line phase would, with phase 1 until then.
+  task automatic run_line_phase();
+    logic [7:0][6:0] kept;
+    int              sweeps = 1;
+    int              acquires;
+
+    power_up_all_found();
+
+    $display("rows stop for more than a host frame during a sweep and return half a line later");
+    kept = search_status.taps;
+    request_sweep();
+    wait_tap(CHECK_LOST_NEW_PHASE, 40);
+    acquires = acquire_entries;
+    watch_phase(CHECK_LOST_NEW_PHASE, sweeps + 1);
+    stop_words = LINE_WORDS / 2;
+    stop_lines = frame_rows + 8;
+    wait_sweeps(CHECK_LOST_NEW_PHASE, sweeps + 1, 220.0);
+    if (acquire_entries == acquires) fail(CHECK_LOST_NEW_PHASE, "no line phase search while rows were stopped");
+    after_sweep(CHECK_LOST_NEW_PHASE, kept, sweeps + 1, 2'd0);
+    sweeps++;
+
+    // The rows return within a host frame. The windows of the old line
+    // phase then fall on pixel words, so no line looks empty to the sweep.
+    $display("rows stop for two lines during a sweep and return half a line later");
+    kept = search_status.taps;
+    request_sweep();
+    wait_tap(CHECK_RETURN_NEW_PHASE, 40);
+    acquires = acquire_entries;
+    watch_phase(CHECK_RETURN_NEW_PHASE, sweeps + 1);
+    stop_words = LINE_WORDS / 2;
+    stop_lines = 2;
+    wait_sweeps(CHECK_RETURN_NEW_PHASE, sweeps + 1, 220.0);
+    $display("  %0d line phase searches after the rows stopped", acquire_entries - acquires);
+    after_sweep(CHECK_RETURN_NEW_PHASE, kept, sweeps + 1, 2'd0);
+  endtask
+
+  // The sweep across the vertical blanking with the line phase search at
+  // its slowest. A first search, which the enable then ends, gives the
+  // time from the enable to the watch at the fourth setting and the time
+  // of a sync word in it. The enable is then raised so that a sync word
+  // passes SLOWEST_MARGIN cycles before that watch, and the next one ends
+  // the search.
+  localparam int SLOWEST_MARGIN = 3;
+
+  task automatic run_slowest();
+    real     centers [8];
+    int      bits [8];
+    realtime enabled_at;
+    realtime enable_next;
+    int      fourth_offset;
+    int      match_row;
+    int      lines_ahead = 0;
+
+    ppm_base = 0.0;
+    ppm_swing = 0.0;
+    start_line = frame_rows - 100;
+    skew[8] = 3.35;
+    centers = '{41.0, 36.0, 43.5, 35.5, 36.5, 44.8, 39.3, 42.0};
+    bits = '{0, 1, 0, 1, 0, 0, 2, 0};
+    set_centers(centers, bits);
+    silence_pair7 = 1'b1;
+
+    #(3000.0);
+    reset_n = 1'b1;
+    #(8000.0);
+    @(negedge clk);
+    rx_enable = 1'b1;
+    enabled_at = $realtime;
+    $display("line phase search from host row %0d of %0d, ended by the enable", frame_rows - 100, frame_rows);
+    while (int'(dut.search.state) != 2 && $realtime < enabled_at + 12.0 * LINE_NS) #(100.0);
+    check_runs[CHECK_SLOWEST_SEARCH]++;
+    if (int'(dut.search.state) != 2 || !fourth_seen) begin
+      fail(CHECK_SLOWEST_SEARCH, "line phase search did not end in its fourth setting");
+      return;
+    end
+    fourth_offset = fourth_cycle - began_cycle;
+    match_row = row_index[row_at(taps_began)];
+    $display("  watch at the fourth setting from cycle %0d, sync word at its cycle %0d", fourth_offset,
+             taps_cycle - fourth_cycle);
+    rx_enable = 1'b0;
+
+    do begin
+      lines_ahead++;
+      enable_next = enabled_at + (taps_began - fourth_watch) + real'(lines_ahead - 1) * LINE_NS
+                    + SLOWEST_MARGIN * WORD_NS;
+    end while (enable_next < $realtime + 10000.0);
+    if (match_row + lines_ahead >= frame_rows) begin
+      fail(CHECK_SLOWEST_SEARCH, "the slowest search would end in the vertical blanking");
+      return;
+    end
+    #(enable_next - $realtime);
+    rx_enable = 1'b1;
+    $display("sweep with the slowest line phase search, ending at host row %0d", match_row + lines_ahead);
+    wait_sweeps(CHECK_SWEEP_TIME, 1);
+    check_sweep(CHECK_POWER_UP, CHECK_POWER_UP, {8{7'd41}});
+    measure_sweep("slowest line phase search", fourth_offset + LINE_WORDS - SLOWEST_MARGIN - 2);
+    read_status(CHECK_POWER_UP, "after the sweep", search_status.found == '1 ? 2'd0 : 2'd2, 1, search_status.taps);
+  endtask
+
+  // last tap of a scripted pair's run from tap 0, and first tap of its run to tap 127
+  function automatic int script_low_end(input int pair);
+    int tap = 0;
+    while (tap < 127 && script[pair][tap + 1] == script[pair][0]) tap++;
+    return tap;
+  endfunction
+
+  function automatic int script_high_start(input int pair);
+    int tap = 127;
+    while (tap > 0 && script[pair][tap - 1] == script[pair][127]) tap--;
+    return tap;
+  endfunction
+
+  // the status after a scripted sweep, with the placements from one edge that the script was written for
+  task automatic check_script(input check_t check, input logic [7:0][6:0] taps_before, input int bit_width,
+                              input int lower_pair, input int lower_tap, input int upper_pair, input int upper_tap);
+    int              results [8][128];
+    logic [7:0][6:0] expect_taps;
+    logic [7:0][6:0] expect_widths;
+    logic [7:0]      expect_found;
+    int              period;
+    int              period_sum;
+    int              period_count;
+    int              differ;
+
+    // tap results as the sweep saw them
+    for (int pair = 0; pair < 8; pair++) begin
+      differ = 0;
+      for (int tap = 0; tap < 128; tap++) begin
+        results[pair][tap] = script[pair][tap];
+        if (tap_result[pair][tap] == -2 || (tap_result[pair][tap] < 0) != (script[pair][tap] == FAILING))
+          differ++;
+        else if (tap > 0 && script[pair][tap] != FAILING && script[pair][tap - 1] != FAILING &&
+                 (tap_result[pair][tap] == tap_result[pair][tap - 1]) != (script[pair][tap] == script[pair][tap - 1]))
+          differ++;
+      end
+      if (differ != 0) begin
+        fail(check, $sformatf("pair %0d has %0d tap results that differ from its script", pair, differ));
+        print_results(pair);
+      end
+    end
+
+    expected_status(results, taps_before, expect_taps, expect_widths, expect_found, period, period_sum,
+                    period_count);
+    $display("  bit width from the script %0d taps, from %0d periods, %0d taps in all, mean %0.2f", period,
+             period_count, period_sum, real'(period_sum) / real'(period_count));
+    if (period != bit_width || int'(expect_taps[lower_pair]) != lower_tap || int'(expect_taps[upper_pair]) != upper_tap)
+      fail(check, $sformatf("script gives a bit width of %0d and taps %0d and %0d, not %0d, %0d and %0d", period,
+                            expect_taps[lower_pair], expect_taps[upper_pair], bit_width, lower_tap, upper_tap));
+
+    // a bit width one tap off either way moves one of the two placements
+    for (int off = -1; off <= 1; off += 2)
+      if (placed_tap(script_low_end(lower_pair), script_high_start(lower_pair), bit_width + off) == lower_tap &&
+          placed_tap(script_low_end(upper_pair), script_high_start(upper_pair), bit_width + off) == upper_tap)
+        fail(check, $sformatf("a bit width of %0d taps would give the same placements", bit_width + off));
+
+    for (int pair = 0; pair < 8; pair++) begin
+      $display("  pair %0d: kept tap %3d, width %3d, found %0d, expected %3d, %3d, %0d", pair, search_status.taps[pair],
+               search_status.widths[pair], search_status.found[pair], expect_taps[pair], expect_widths[pair],
+               expect_found[pair]);
+      if (search_status.taps[pair] != expect_taps[pair] || search_status.widths[pair] != expect_widths[pair] ||
+          search_status.found[pair] != expect_found[pair])
+        fail(check, $sformatf("pair %0d tap %0d width %0d found %0d, expected %0d, %0d, %0d with a bit width of %0d",
+                              pair, search_status.taps[pair], search_status.widths[pair], search_status.found[pair],
+                              expect_taps[pair], expect_widths[pair], expect_found[pair], bit_width));
+    end
+    if (search_status.phase != 2'd2) fail(check, $sformatf("phase %0d after the sweep", search_status.phase));
+    check_runs[check]++;
+    stop_if_failed();
+  endtask
+
+  task automatic after_script(input check_t check, input int sweeps);
+    expect_first_row($realtime);
+    #(1000.0);
+    read_status(check, "after the sweep", 2'd2, sweeps, search_status.taps);
+    check_frames(CHECK_ROWS, 1, search_status.taps);
+    first_row_taken(check);
+  endtask
+
+  // Bit width rounding in the placement from one edge. Pairs 0 and 1 give
+  // periods of 82 and 83 taps in the first sweep, a mean of 82.5 that is
+  // rounded up, and pairs 0, 1 and 4 give 82, 83 and 82 in the second, a
+  // mean of 82.33 that is rounded down. Pair 2 is placed below its edge and
+  // pair 3 above it. Pair 5 passes at one position at every tap and keeps
+  // its tap, and pairs 4, 6 and 7 are found without a period in the first.
+  task automatic run_rounding();
+    logic [7:0][6:0] kept;
+    realtime         deadline;
+
+    skew[8] = 3.35;
+    script_pair(0, 7, 0, 8, FAILING, 88, 1, 90, FAILING, 127, 2);
+    script_pair(1, 5, 0, 6, FAILING, 87, 1, 89, FAILING, 127, 2);
+    script_pair(2, 80, 0, 82, FAILING, 127, 1);
+    script_pair(3, 30, 0, 32, FAILING, 127, 1);
+    script_pair(4, 10, 0, 14, FAILING, 96, 1, 127, FAILING);
+    script_pair(5, 127, 0);
+    script_pair(6, 12, FAILING, 100, 1, 127, FAILING);
+    script_pair(7, 9, 0, 12, FAILING, 93, 1, 127, FAILING);
+    scripted = 1'b1;
+
+    #(3000.0);
+    reset_n = 1'b1;
+    #(2000.0);
+    rx_enable = 1'b1;
+    $display("power-up sweep, bit width rounded up");
+    wait_sweeps(CHECK_ROUND_UP, 1);
+    check_script(CHECK_ROUND_UP, {8{7'd41}}, 83, 2, 40, 3, 73);
+    after_script(CHECK_ROUND_UP, 1);
+
+    // the second script takes over once the aligner is held
+    $display("requested sweep, bit width rounded down");
+    kept = search_status.taps;
+    request_sweep();
+    deadline = $realtime + LINE_NS;
+    while (int'(dut.search.state) == 0 && $realtime < deadline) #(100.0);
+    script_pair(0, 3, 0, 4, FAILING, 84, 1, 86, FAILING, 127, 2);
+    script_pair(1, 9, 1, 10, FAILING, 91, 2, 93, FAILING, 127, 0);
+    script_pair(2, 78, 0, 80, FAILING, 127, 1);
+    script_pair(3, 28, 0, 30, FAILING, 127, 1);
+    script_pair(4, 19, 0, 21, FAILING, 101, 1, 127, FAILING);
+    wait_sweeps(CHECK_ROUND_DOWN, 2);
+    check_script(CHECK_ROUND_DOWN, kept, 82, 2, 38, 3, 70);
+    after_script(CHECK_ROUND_DOWN, 2);
   endtask
 
   initial begin
@@ -1615,6 +2022,12 @@ module tb_rx_search;
       scenario_checks[CHECK_RELOAD] = 1'b0;
       scenario_checks[CHECK_REQUEST] = 1'b0;
       scenario_checks[CHECK_SWEEP_TIME] = 1'b0;
+      scenario_checks[CHECK_UNLOCK_SWEEP] = 1'b0;
+      scenario_checks[CHECK_LOST_NEW_PHASE] = 1'b0;
+      scenario_checks[CHECK_RETURN_NEW_PHASE] = 1'b0;
+      scenario_checks[CHECK_SLOWEST_SEARCH] = 1'b0;
+      scenario_checks[CHECK_ROUND_UP] = 1'b0;
+      scenario_checks[CHECK_ROUND_DOWN] = 1'b0;
       run_modes();
     end else if (scenario == "timing") begin
       scenario_checks = '0;
@@ -1625,6 +2038,50 @@ module tb_rx_search;
       scenario_checks[CHECK_HELD] = 1'b1;
       scenario_checks[CHECK_PIX_STATUS] = 1'b1;
       run_timing();
+    end else if (scenario == "unlock") begin
+      scenario_checks = '0;
+      scenario_checks[CHECK_POWER_UP] = 1'b1;
+      scenario_checks[CHECK_ROWS] = 1'b1;
+      scenario_checks[CHECK_EXACT] = 1'b1;
+      scenario_checks[CHECK_STATUS] = 1'b1;
+      scenario_checks[CHECK_HELD] = 1'b1;
+      scenario_checks[CHECK_RESET_PORTS] = 1'b1;
+      scenario_checks[CHECK_FIRST_ROW] = 1'b1;
+      scenario_checks[CHECK_PIX_STATUS] = 1'b1;
+      scenario_checks[CHECK_UNLOCK_SWEEP] = 1'b1;
+      run_unlock();
+    end else if (scenario == "line_phase") begin
+      scenario_checks = '0;
+      scenario_checks[CHECK_POWER_UP] = 1'b1;
+      scenario_checks[CHECK_ROWS] = 1'b1;
+      scenario_checks[CHECK_EXACT] = 1'b1;
+      scenario_checks[CHECK_STATUS] = 1'b1;
+      scenario_checks[CHECK_HELD] = 1'b1;
+      scenario_checks[CHECK_FIRST_ROW] = 1'b1;
+      scenario_checks[CHECK_PIX_STATUS] = 1'b1;
+      scenario_checks[CHECK_LOST_NEW_PHASE] = 1'b1;
+      scenario_checks[CHECK_RETURN_NEW_PHASE] = 1'b1;
+      run_line_phase();
+    end else if (scenario == "slowest") begin
+      scenario_checks = '0;
+      scenario_checks[CHECK_POWER_UP] = 1'b1;
+      scenario_checks[CHECK_EXACT] = 1'b1;
+      scenario_checks[CHECK_STATUS] = 1'b1;
+      scenario_checks[CHECK_HELD] = 1'b1;
+      scenario_checks[CHECK_PIX_STATUS] = 1'b1;
+      scenario_checks[CHECK_SWEEP_TIME] = 1'b1;
+      scenario_checks[CHECK_SLOWEST_SEARCH] = 1'b1;
+      run_slowest();
+    end else if (scenario == "rounding") begin
+      scenario_checks = '0;
+      scenario_checks[CHECK_ROWS] = 1'b1;
+      scenario_checks[CHECK_STATUS] = 1'b1;
+      scenario_checks[CHECK_HELD] = 1'b1;
+      scenario_checks[CHECK_FIRST_ROW] = 1'b1;
+      scenario_checks[CHECK_PIX_STATUS] = 1'b1;
+      scenario_checks[CHECK_ROUND_UP] = 1'b1;
+      scenario_checks[CHECK_ROUND_DOWN] = 1'b1;
+      run_rounding();
     end else begin
       $display("unknown scenario %s", scenario);
       $fatal(1);

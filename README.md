@@ -153,13 +153,20 @@ Met:
    host, the nominal case, puts the centres near tap 41. A pair without such
    a window is set half a bit from its one measured edge and its found bit
    stays clear, so EYE_STATUS reports phase 2 although the link runs
-   (specification, Receiver). The rounding of the bit width in that
-   placement is not reliably exercised by the receiver bench. The bench
-   does not cover rows that return during a sweep with another line phase
-   (a host that restarts its timing without stopping its clock), in which
-   the sweep would test its remaining taps on pixel words, nor a PLL-unlock
-   reset during a sweep, and its sweep time is measured for one skew set,
-   not for the slowest line phase search (about 2.4 lines more).
+   (specification, Receiver). The receiver bench now covers rows lost
+   during a sweep that return with another line phase, a PLL-unlock reset
+   during a sweep with a request in the first cycle after it, the sweep
+   time with the slowest line phase search (1.4755 ms against 1.48 ms), and
+   the rounding of the bit width in the one-edge placement at both of its
+   outcomes. One case fails and is a miss: rows that return within
+   HOST_ROWS lines with another line phase (a host that restarts its line
+   timing without a pause). The sweep keeps its old line timing, tests its
+   remaining taps on pixel words and sets four pairs 17 to 25 taps from
+   their eye centers. EYE_STATUS shows phase 2 instead of 0, although the
+   link relocks because the taps stay inside the eye. The receiver bench
+   fails on this case (rows_return_new_line_phase), so `make unit-benches`
+   and `make release` fail until the receiver searches the line phase
+   again when rows return out of phase.
 2. The right transmitter has no divider of its own. nextpnr 0.11's packer
    gives a second CLKDIVF on the bridged edge clock the same site as the
    first and stops, so one divider on the right edge makes pix_clk and the
