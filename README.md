@@ -221,8 +221,9 @@ Met:
    and the row watchdog at its reset value are judged on the RTL only.
 10. Short frames cannot reach the bottom panel rows, because output line v
     carries row v and PANEL_CY cannot move the panel. The bottom rows and
-    corners are covered by the CI case bottom_rows, which runs one
-    full-geometry frame, and by full_frame and full_frame_chroma.
+    corners are covered by the CI cases bottom_rows and
+    chroma_bottom_corners, which run one full-geometry frame each, and by
+    full_frame and full_frame_chroma.
 11. In clock_return_late the host frame has 1001 rows and the host clock
     returns at host line 999, so that row 1000, the last row before the
     next row 0, is the first whole row after the return. The receiver needs
@@ -230,14 +231,18 @@ Met:
 12. Hold slack is nextpnr's own model, in which the clock networks have no
     skew. router2 does not converge on this design, so the flow routes with
     router1.
-13. The committed seed has little routing margin. Router1 needs 6,700 s
-    on it in the release run (1,330 to 4,340 s on seeds 2 to 4), within
-    the flow's three-hour limit but above the two hours of release 1.0's
-    flow, where the first release run of release 2.0 stopped it. router2's
-    congestion maps and the routed wire use put the overuse where the left
-    eye's region overlaps the shared region: the row setup's own nets take
-    44% of the routing wires there (run record Release 2.0). router2 does not converge, and the static placer stalls on
-    seed 1, so the flow keeps the analytical placer and router1.
+13. The routing margin misses its bar of every seed routed within two
+    hours. On release 2.0 router1 needs 6,700 s on the committed seed
+    (1,330 to 4,340 s on seeds 2 to 4), within the flow's three-hour limit,
+    and the row setup's own nets take 44% of the routing wires where the
+    left eye's region overlaps the shared region (run record Release 2.0).
+    The operand transport on main, the first attempt against the bar,
+    routes the committed seed in 1,497 s at 103.52 MHz and seeds 2 and 4 in
+    5,223 and 1,817 s, every clock, setup and hold met, but seed 3 did not
+    route within two hours (run record Routing margin). Its congestion has
+    not been located. router2 does not converge, and the static placer
+    stalls on seed 1 of release 2.0, so the flow keeps the analytical
+    placer and router1 with the three-hour limit.
 14. nextpnr leaves 15 to 39 of the 61,603 cells that the floorplan
     constrains outside their regions, register bus decode LUTs and a few
     row record and control flops, on the committed analytical placer and on
@@ -251,9 +256,12 @@ Met:
     kept for all but those cells, and the check is not a gate of
     `make pnr-seeds`.
 15. Release 2.1 is not closed. The operand transport has passed the warp
-    bench and the CI cases, but `make release` has not been run on it, and
-    its place and route against the two-hour bar of every seed is being
-    measured (run record Routing margin). The eye search test gaps of
-    known issue 1 are still open, and gate_measure_chroma, whose poses the
-    new ranking may change, has not been run on the gate-level netlist
-    since.
+    bench and the CI cases, and its place and route is recorded (known
+    issue 13), but `make release` has not been run on it, so the long
+    cases, coverage, the gate-level run (gate_measure_chroma, whose poses
+    the new pose ranking may change, included), the four-state run and the
+    residency figures of the routed design (row setup request to record
+    at most 347 of 360 cycles) are from release 2.0, although every record
+    now comes one cycle later. The receiver bench fails on one eye search
+    case (known issue 1), so `make release` cannot pass until the receiver
+    is fixed.

@@ -103,3 +103,88 @@ chance. flow/floorplan.py now gives each head the region of the first
 named cell down its chain (700 right, 692 left, 14 shared), and the four
 seeds were started again with it, the other seeds' runs being stopped so
 that all four use one flow.
+
+The second run (all four seeds with the carry-chain heads held, started at
+20:48 UTC, beside CI on a clean clone for its first 10 minutes and the
+receiver bench runs throughout) placed every seed. Every figure below is
+from flow/timing_summary.py and flow/check_crossings.py on the routed
+seeds; release 2.0's are from its second release run (run record Release
+2.0).
+
+| Seed | Placer wirelength, 2.0 | Placer wirelength, operand ports | Router1, 2.0 | Router1, operand ports | pix_clk, 2.0 | pix_clk, operand ports | Worst setup / hold slack, operand ports |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 460,962 | 419,522 | 6,700 s | 1,497 s | 93.43 MHz | 103.52 MHz | 4.368 / 0.596 ns |
+| 2 | 455,971 | 429,136 | 1,330 s | 5,223 s | 89.77 MHz | 99.72 MHz | 3.641 / 0.418 ns |
+| 3 | 441,575 | 468,321 | 4,340 s | SEED3_TIME | 87.03 MHz | SEED3_FREQ | SEED3_SLACK |
+| 4 | 440,194 | 407,619 | 2,934 s | 1,817 s | 94.32 MHz | 96.49 MHz | 3.664 / 0.499 ns |
+
+Router1's arcs left over time:
+
+| Seed | 600 s | 1,200 s | 2,400 s | 3,600 s | Routed at |
+|---|---|---|---|---|---|
+| 1, release 2.0 | 76,846 | 52,950 | 35,182 | 24,852 | 6,700 s |
+| 1, operand ports | 35,417 | 11,723 | | | 1,497 s |
+| 2, operand ports | 81,168 | 61,298 | 34,645 | 21,138 | 5,223 s |
+| 3, operand ports | 89,589 | 80,343 | 64,303 | 55,339 | SEED3_TIME |
+| 4, operand ports | 43,587 | 20,403 | | | 1,817 s |
+
+The netlist packs to 29,354 LUT4 and 31,443 flip-flops (release 2.0 29,525
+and 31,918), with the same 203 EBRs, 120 multipliers and 4 PLLs. Every
+crossing of the routed seeds is within its bound, for example on seed 1:
+
+```
+  pix_clk    -> rx_l_clk      2.35 ns  bound  14.3 ns  within
+  pix_clk    -> rx_r_clk      1.45 ns  bound  14.3 ns  within
+  pix_clk    -> spi_sck       5.32 ns  bound  40.0 ns  within
+  rx_l_clk   -> pix_clk       1.72 ns  bound  14.0 ns  within
+  rx_r_clk   -> pix_clk       1.84 ns  bound  14.0 ns  within
+  spi_sck    -> pix_clk      10.72 ns  bound  28.0 ns  within
+check_crossings: every crossing within its bound
+```
+
+On the committed seed the row setup's own nets now take 56,396 of the
+139,420 wires in the overlap (40.5%, against 70,258 of 159,949), and the
+register files of both eyes 4,218 (against 30,014), since the ports sit
+beside them:
+
+```
+driving unit                        wires  share   nets
+core.setup                          56396  40.5%   5083
+top                                 15736  11.3%    429
+core.eye_left.lane_1                10565   7.6%   1520
+core.regs                            9533   6.8%    688
+core.eye_right.lane_1                9086   6.5%   1849
+```
+
+runs/routing_margin.png is the placement of seed 1 (flow/placement_png.py
+--scale 2); the row setup's ports appear in its color inside the eyes'
+regions.
+
+## Result
+
+The committed seed now routes in 1,497 s, 4.5 times faster than on
+release 2.0, and meets pix_clk at 103.52 MHz, and seeds 1, 2 and 4 route
+within the two hours with every clock, setup and hold met. Seed 3 does
+not: SEED3_RESULT. Its placement is 10% to 15% longer in wire than those of
+the other seeds (468,321 against 407,619 to 429,136), and seed 2 also
+routes more slowly than on release 2.0, so the operand transport does not
+make every placement easier. Where seed 3's router spends its time was not
+measured, because the run wrote no routed design to read. On seed 2 the
+right eye's receiver takes 43,483 wires in the overlap of the right eye's
+and the shared regions (X60..86, Y1..45) and 11,488 in the left overlap,
+so the right receiver sits partly in the shared columns.
+
+The bar of the routing margin (every seed within two hours, inside
+`make release`) is therefore not met by this first attempt. The flow's
+limit stays at three hours. A second attempt has to start from seed 3's
+routed congestion (router2's maps, or a routed run with the three-hour
+limit read by flow/route_usage.py over the whole device).
+
+## Not run
+
+`make release` was not run on this RTL. The gate-level run, coverage, the
+four-state run, the long cases and the model analysis were not run on it
+either; the row setup's change is covered by the warp bench against the
+model and by the 35 CI cases, and the residency figures of the routed
+design (run record Strip residency against the routed design) were not
+measured again, although every record now comes one cycle later.
