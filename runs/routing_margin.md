@@ -115,7 +115,7 @@ seeds; release 2.0's are from its second release run (run record Release
 |---|---|---|---|---|---|---|---|
 | 1 (committed) | 460,962 | 419,522 | 6,700 s | 1,497 s | 93.43 MHz | 103.52 MHz | 4.368 / 0.596 ns |
 | 2 | 455,971 | 429,136 | 1,330 s | 5,223 s | 89.77 MHz | 99.72 MHz | 3.641 / 0.418 ns |
-| 3 | 441,575 | 468,321 | 4,340 s | SEED3_TIME | 87.03 MHz | SEED3_FREQ | SEED3_SLACK |
+| 3 | 441,575 | 468,321 | 4,340 s | not routed at 2 h, about 36,000 arcs left | 87.03 MHz | | |
 | 4 | 440,194 | 407,619 | 2,934 s | 1,817 s | 94.32 MHz | 96.49 MHz | 3.664 / 0.499 ns |
 
 Router1's arcs left over time:
@@ -125,7 +125,7 @@ Router1's arcs left over time:
 | 1, release 2.0 | 76,846 | 52,950 | 35,182 | 24,852 | 6,700 s |
 | 1, operand ports | 35,417 | 11,723 | | | 1,497 s |
 | 2, operand ports | 81,168 | 61,298 | 34,645 | 21,138 | 5,223 s |
-| 3, operand ports | 89,589 | 80,343 | 64,303 | 55,339 | SEED3_TIME |
+| 3, operand ports | 89,589 | 80,343 | 64,303 | 55,339 | not at 2 h |
 | 4, operand ports | 43,587 | 20,403 | | | 1,817 s |
 
 The netlist packs to 29,354 LUT4 and 31,443 flip-flops (release 2.0 29,525
@@ -165,7 +165,10 @@ regions.
 The committed seed now routes in 1,497 s, 4.5 times faster than on
 release 2.0, and meets pix_clk at 103.52 MHz, and seeds 1, 2 and 4 route
 within the two hours with every clock, setup and hold met. Seed 3 does
-not: SEED3_RESULT. Its placement is 10% to 15% longer in wire than those of
+not: when its run reached two hours (22:48 UTC, router at about 6,700 s)
+it had about 36,000 arcs left (37,183 at 6,650 s and 35,106 at 6,799 s),
+and it was still routing under the three-hour limit when this record was
+written. Its placement is 10% to 15% longer in wire than those of
 the other seeds (468,321 against 407,619 to 429,136), and seed 2 also
 routes more slowly than on release 2.0, so the operand transport does not
 make every placement easier. Where seed 3's router spends its time was not
