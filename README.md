@@ -61,8 +61,8 @@ Operand transport; run record Routing margin). With it the row setup packs
 to 3,253 LUT4 and 2,628 flip-flops out of context (release 1.0 3,383 and
 3,016, release 2.0 3,657 and 3,103) and meets 96 MHz with 3.763 ns of
 slack, and the warp bench matches the model on every record. CI passes on
-a clean clone of commit f79ac33 (35 cases, two of them new upgrade cases,
-known issue 5) in 8 min 46 s, run beside four place and route runs.
+a clean clone of commit fcb0e82 (35 cases, two of them new upgrade cases,
+known issue 5) in 6 min 37 s, run beside one place and route run.
 Release 2.1 is not closed (known issue 15).
 
 Release 2.0, the image with the lateral chromatic upgrade (RTL of commit
