@@ -331,10 +331,9 @@ requirements and the proposed change alone.
        each with a planted fault that only it catches (search faults 2, 3
        and 5; fault 4 is also caught by the release scenario).
      - `tb/unit/rx/run.sh`
-     - passes but for rows that
-       return within HOST_ROWS lines
-       with another line phase, which
-       fail (known issue)
+     - passes, rows that return
+       with another line phase
+       since the next row's fix
    * - The upgrade's top-level cases did not show the bottom corners at the
        largest scales in CI, did not time a chromatic write into the
        frame-start copy cycle itself, and ranked worst-case poses without
@@ -345,3 +344,13 @@ requirements and the proposed change alone.
        counts the static and chromatic offsets.
      - CI cases, and three planted RTL faults that fail them
      - passes
+  * - A sweep whose host rows return within HOST_ROWS lines with another
+      line phase kept its old line timing, tested its remaining taps on
+      pixel words and could end in phase 2.
+    - serious
+    - Each tested line looks for pair 7's phase pattern near the line
+      phase, and 50 tested lines in a row without it start the line phase
+      search again (specification, Eye search).
+    - receiver bench scenario line_phase, and search fault 6, a sweep that
+      keeps its line timing
+    - passes, fault caught

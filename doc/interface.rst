@@ -343,12 +343,11 @@ host rows stop during a sweep    the sweep waits at its tap. After HOST_ROWS
                                  lines without a row it starts again from the
                                  line phase search. In both cases it stays in
                                  phase 1 and completes once rows return
-host rows return within         the sweep keeps its old line timing and
-HOST_ROWS lines with another     tests its remaining taps on pixel words, so
-line phase                       pairs can be set off their eye centers and
-                                 EYE_STATUS can show phase 2. A new line phase
-                                 search is the intended outcome and is not
-                                 built
+host rows return within         the sweep starts again from the line phase
+HOST_ROWS lines with another     search after at most 50 tested lines, because
+line phase                       pair 7 no longer shows the sync word where
+                                 the line phase puts it. It stays in phase 1
+                                 and completes on the new line phase
 receive PLL relock (cable        the kept taps are loaded, no sweep runs, and
 returns with the same skew)      the eye shows the next host frame
 ================================ ==============================================

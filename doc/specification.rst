@@ -257,6 +257,19 @@ starts again from the line phase search, stays in phase 1 and completes
 once rows return. The first row accepted after a sweep, or after a load in
 override, is the first row 0 whose sync word follows the load.
 
+Every tested line also looks for pair 7's phase pattern in cycles 3 to 5
+of the line, within a word of cycle 4, on which the line phase search
+matched, because the sweep moves pair 7 by at most two bit slots. Pixel
+words never show the pattern, since DE is 1 and HDR 0 in them. After 50
+tested lines in a row without the pattern the sweep starts again from the
+line phase search, which covers rows that return within HOST_ROWS lines
+with another line phase. A tap of pair 7 that lies 25 taps or more from a
+bit edge samples the pattern cleanly, the premise of the line phase
+search, so in the right line phase at most 49 taps in a row can miss it.
+A sweep whose rows return out of phase takes up to 50 tested lines longer
+than the table before it starts again, and the restarted sweep then takes
+the table's time.
+
 Pairs without a window
 ~~~~~~~~~~~~~~~~~~~~~~
 

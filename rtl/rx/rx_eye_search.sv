@@ -25,6 +25,13 @@ module rx_eye_search (
   // win over a real eye.
   localparam logic [6:0] MIN_WIDTH = 7'd16;
 
+  // Tested lines in a row without pair 7's phase pattern near the line
+  // phase, after which the sweep searches the line phase again. A tap of
+  // pair 7 25 taps or more from a bit edge samples it cleanly (the premise
+  // of the line phase search), so in the line phase at most 49 taps in a row
+  // can miss it.
+  localparam logic [5:0] PHASE_MISS_LINES = 6'd50;
+
   // window of seven words per pair, then scanned one bit per clock
   localparam int WINDOW_BITS = 49;
   localparam logic [9:0] CAPTURE_LAST = 10'd6;
@@ -82,6 +89,9 @@ module rx_eye_search (
   logic        line_end;
   logic [11:0] missing_lines;
   logic        missing_frame;
+  logic        phase_seen;
+  logic [5:0]  phase_misses;
+  logic        phase_lost;
 
   logic [55:0] word;
   logic [13:0] pair7_history;
@@ -144,6 +154,8 @@ module rx_eye_search (
     steady = '0;
     line_clock = '0;
     missing_lines = '0;
+    phase_seen = 1'b0;
+    phase_misses = '0;
     word = '0;
     pair7_history = '0;
     capture_valid = 1'b0;
@@ -412,8 +424,22 @@ module rx_eye_search (
 
   // a host frame of lines without an aligned row, or without a row while sweeping
   assign missing_frame = state == IDLE && line_end && missing_lines + 12'd1 >= host_rows;
-  assign restart = state == SWEEP && line_end && !(capture_valid && row_present)
-                && missing_lines + 12'd1 >= host_rows;
+  assign restart = state == SWEEP && (phase_lost || (line_end && !(capture_valid && row_present)
+                && missing_lines + 12'd1 >= host_rows));
+
+  // Pair 7's phase pattern, seen within a word of the line phase: the match
+  // of the line phase search fell on line clock 4, and the sweep moves the
+  // pair by at most two bit slots. Rows that return with another line phase
+  // put pixel words there, on which pair 7 never shows the pattern.
+  always_ff @(posedge clk) begin
+    if (line_clock == '0) phase_seen <= 1'b0;
+    else if (line_clock >= 10'd3 && line_clock <= 10'd5 && phase_match) phase_seen <= 1'b1;
+
+    if (state != SWEEP || (advance && phase_seen)) phase_misses <= '0;
+    else if (advance) phase_misses <= phase_misses + 6'd1;
+  end
+
+  assign phase_lost = advance && !phase_seen && phase_misses == PHASE_MISS_LINES - 6'd1;
 
   // search state
   always_ff @(posedge clk) begin

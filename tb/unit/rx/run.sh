@@ -142,8 +142,9 @@ job_link_fault() {
 # faults in the eye search, each with the scenario that catches it: the kept
 # tap a quarter into the window, a pair without a window set half a bit from
 # its edge on the side of the shorter run, a reset that leaves a delay load
-# running, the mean period truncated or rounded up, and a line phase search
-# that watches each setting for 850 cycles
+# running, the mean period truncated or rounded up, a line phase search
+# that watches each setting for 850 cycles, and a sweep that keeps its line
+# timing when rows return with another line phase
 search_faults=(
   "rx_eye_search.sv|kept_tap <= best_start + ((best_width - 7'd1) >> 1);|kept_tap <= best_start + ((best_width - 7'd1) >> 2);|"
   "rx_eye_search.sv|) >= 8'd127;|) < 8'd127;|"
@@ -151,6 +152,7 @@ search_faults=(
   "rx_eye_search.sv|quotient <= period_sum + 10'(period_count\[3:1\]);|quotient <= period_sum;|+scenario=rounding"
   "rx_eye_search.sv|10'(period_count\[3:1\])|10'(period_count - 4'd1)|+scenario=rounding"
   "rx_eye_search.sv|WATCH_CYCLES = 720;|WATCH_CYCLES = 850;|+scenario=slowest $full_size"
+  "rx_eye_search.sv|assign phase_lost = advance|assign phase_lost = 1'b0 \&\& advance|+scenario=line_phase"
 )
 
 job_search_fault() {
@@ -170,7 +172,7 @@ job_search_fault() {
 start=$(date +%s)
 jobs_list=(job_search_build "job_search_fault 1" "job_search_fault 0")
 for scenario in "${scenarios[@]}"; do jobs_list+=("job_scenario $scenario"); done
-for index in 2 3 4 5; do jobs_list+=("job_search_fault $index"); done
+for index in 2 3 4 5 6; do jobs_list+=("job_search_fault $index"); done
 jobs_list+=(job_fourstate job_link "job_link_fault 4")
 for index in 0 1 2 3 5 6; do jobs_list+=("job_link_fault $index"); done
 jobs_list+=(job_unknown)
@@ -183,7 +185,7 @@ wait
 failed=0
 names=()
 for scenario in "${scenarios[@]}"; do names+=("${scenario%% *}"); done
-for name in "${names[@]}" link fourstate unknown link_fault_{0..6} search_fault_{0..5}; do
+for name in "${names[@]}" link fourstate unknown link_fault_{0..6} search_fault_{0..6}; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL: $name left no result"
     failed=1

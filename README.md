@@ -133,8 +133,13 @@ Met:
 - The receivers find each pair's sampling point themselves, and the trained
   taps survive a receive-domain reset. The receiver bench covers a reset,
   an enable fall, an override, a request and stopped rows during a sweep
-  with the first access after each, and measures the full-size sweep at
-  1.445 ms against the stated 1.48 ms (specification, Receiver).
+  with the first access after each, rows that return during a sweep with
+  another line phase (the sweep searches the line phase again), a
+  PLL-unlock reset during a sweep, the one-edge rounding at both outcomes,
+  and measures the full-size sweep at 1.445 ms and the sweep with the
+  slowest line phase search at 1.4755 ms against the stated 1.48 ms
+  (specification, Receiver). All 15 of its planted faults are caught (7 in
+  the link, 7 in the eye search and a missing initial value).
 - Both Murphi models pass and their variants with one rule broken each fail.
 - The four-state run passes (no unknown output in 40 us after reset, and a
   planted unknown is rejected). Line coverage is 97.8% against the bar of
@@ -153,20 +158,7 @@ Met:
    host, the nominal case, puts the centres near tap 41. A pair without such
    a window is set half a bit from its one measured edge and its found bit
    stays clear, so EYE_STATUS reports phase 2 although the link runs
-   (specification, Receiver). The receiver bench now covers rows lost
-   during a sweep that return with another line phase, a PLL-unlock reset
-   during a sweep with a request in the first cycle after it, the sweep
-   time with the slowest line phase search (1.4755 ms against 1.48 ms), and
-   the rounding of the bit width in the one-edge placement at both of its
-   outcomes. One case fails and is a miss: rows that return within
-   HOST_ROWS lines with another line phase (a host that restarts its line
-   timing without a pause). The sweep keeps its old line timing, tests its
-   remaining taps on pixel words and sets four pairs 17 to 25 taps from
-   their eye centers. EYE_STATUS shows phase 2 instead of 0, although the
-   link relocks because the taps stay inside the eye. The receiver bench
-   fails on this case (rows_return_new_line_phase), so `make unit-benches`
-   and `make release` fail until the receiver searches the line phase
-   again when rows return out of phase.
+   (specification, Receiver).
 2. The right transmitter has no divider of its own. nextpnr 0.11's packer
    gives a second CLKDIVF on the bridged edge clock the same site as the
    first and stops, so one divider on the right edge makes pix_clk and the
@@ -262,6 +254,4 @@ Met:
     the new pose ranking may change, included), the four-state run and the
     residency figures of the routed design (row setup request to record
     at most 347 of 360 cycles) are from release 2.0, although every record
-    now comes one cycle later. The receiver bench fails on one eye search
-    case (known issue 1), so `make release` cannot pass until the receiver
-    is fixed.
+    now comes one cycle later.
