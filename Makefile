@@ -22,7 +22,7 @@ OTHER_SEEDS := 2 3 4
 FLOORPLAN := flow/floorplan.py
 PNR_FLAGS := --placer heap --pre-place $(FLOORPLAN)
 
-.PHONY: all lint synth pack pnr pnr-seeds floorplan-check bit placement ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
+.PHONY: all lint synth pack pnr pnr-seeds floorplan-check bit placement congestion ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
 
 all: lint synth pack
 
@@ -107,6 +107,22 @@ floorplan-check: $(BUILD)/seed$(SEED)/routed.json
 
 placement: $(BUILD)/seed$(SEED)/routed.json
 	python3 flow/placement_png.py --scale 2 $< runs/placement.png
+
+# the placements of the four seeds without routing, the same as those of
+# pnr-seeds, and their wire demand by unit and region (RUDY)
+$(BUILD)/place%/placed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) $(PNR_FLAGS) seed $* place
+$(BUILD)/place%/placed.json.sha256: $(BUILD)/bridge_top.json $(LPF) $(FLOORPLAN) FORCE
+	$(stamp)
+
+$(BUILD)/place%/placed.json: $(BUILD)/place%/placed.json.sha256
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/bridge_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $* --no-route \
+		--write $@ --log $(@D)/pnr.log > /dev/null 2>&1 || { echo "nextpnr placement of seed $* exited with $$?"; exit 1; }
+
+PLACEMENTS := $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/place$(seed)/placed.json)
+
+congestion: $(BUILD)/bridge_top.json
+	$(MAKE) -j4 $(PLACEMENTS)
+	python3 flow/congestion_map.py $(FLOORPLAN) $(PLACEMENTS) | tee $(BUILD)/congestion.txt
 
 # bitstream, only from a run that meets timing
 $(BUILD)/bridge_top.bit.sha256: SETTINGS = ecppack seed $(SEED)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Routing wire use of a routed nextpnr design, by unit, inside a box.
 
-Usage: route_usage.py FLOORPLAN ROUTED.json [--box X0 Y0 X1 Y1] [--top N]
+Usage: route_usage.py FLOORPLAN ROUTED.json [--box X0 Y0 X1 Y1] [--top N] [--hot PERCENT]
 
 Without --box the box is the overlap of the left eye's and the shared
 regions of the floorplan script. Every routed net's wires (ROUTING
@@ -12,6 +12,12 @@ second table counts the nets that leave their driver's unit, by the pair
 of units, with their wires inside the box. A net without a driver, a wire
 name that does not parse, a net with sinks and no routed wire (pad nets
 aside) or a design without a routed wire fails.
+
+With --hot the box is replaced by the busiest tiles of the whole device:
+the given percentage of the tiles that carry routed wires, ranked by their
+count of wires. The tables then count the wires in those tiles, and a last
+table lists the nets with the most wires there, with their fanout and
+driver.
 """
 import argparse
 import collections
@@ -53,6 +59,7 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--box", type=int, nargs=4)
     parser.add_argument("--top", type=int, default=25)
+    parser.add_argument("--hot", type=float)
     args = parser.parse_args()
 
     if args.box:
@@ -65,11 +72,25 @@ def main():
         box = (max(left[0], shared[0]), max(left[1], shared[1]),
                min(left[2], shared[2]), min(left[3], shared[3]))
     x0, y0, x1, y1 = box
+    hot = None
 
     with open(args.design) as f:
         modules = json.load(f)["modules"]
     top = next(iter(modules.values()))
     cells, nets = top["cells"], top["netnames"]
+
+    if args.hot is not None:
+        tiles = collections.Counter()
+        for net in nets.values():
+            for wire in net.get("attributes", {}).get("ROUTING", "").split(";")[0::3]:
+                m = WIRE.match(wire)
+                if m:
+                    tiles[(int(m.group(1)), int(m.group(2)))] += 1
+        if not tiles:
+            sys.exit(f"FAIL: {args.design} has no routed wire")
+        ranked = sorted(tiles.values(), reverse=True)
+        threshold = ranked[max(0, int(len(ranked) * args.hot / 100.0) - 1)]
+        hot = {tile for tile, count in tiles.items() if count >= threshold}
 
     # driver and sinks of every bit
     driver, sinks = {}, collections.defaultdict(set)
@@ -122,7 +143,7 @@ def main():
                 break
             x, y = int(m.group(1)), int(m.group(2))
             placed += 1
-            if x0 <= x <= x1 and y0 <= y <= y1:
+            if (x, y) in hot if hot is not None else (x0 <= x <= x1 and y0 <= y <= y1):
                 inside += 1
         if placed == 0 and sinks[bits[0]] and not source.startswith("pad."):
             unrouted.append(name)
@@ -149,7 +170,11 @@ def main():
             print("  " + line)
         sys.exit(f"FAIL: the routing of {args.design} could not be read")
 
-    print(f"box X{x0}..{x1} Y{y0}..{y1}: {total_in_box} wires of {routed} routed nets")
+    if hot is not None:
+        print(f"busiest {args.hot:g}% of tiles ({len(hot)} tiles, {threshold} wires or more each): "
+              f"{total_in_box} wires of {routed} routed nets")
+    else:
+        print(f"box X{x0}..{x1} Y{y0}..{y1}: {total_in_box} wires of {routed} routed nets")
     print()
     print(f"{'driving unit':32s} {'wires':>8s} {'share':>6s} {'nets':>6s}")
     for unit, count in per_unit.most_common():
@@ -160,7 +185,7 @@ def main():
     for pair, count in sorted(per_pair.items(), key=lambda item: -item[1])[:args.top]:
         print(f"{pair[0]:28s} {pair[1]:28s} {per_pair_nets[pair]:6d} {count:12d}")
     print()
-    print(f"{'net':60s} {'unit':24s} {'sinks':>6s} {'wires in box':>12s}")
+    print(f"{'net':60s} {'driver unit':24s} {'sinks':>6s} {'wires in box':>12s}")
     for inside, name, unit, fanout in sorted(per_net, reverse=True)[:args.top]:
         print(f"{name[:60]:60s} {unit:24s} {fanout:6d} {inside:12d}")
 
