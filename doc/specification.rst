@@ -1051,7 +1051,8 @@ rx         pix      eye search status (130)          held at least 16 rx cycles 
                                                      copied on the synchronized
                                                      toggle
 spi_sck    pix      write and read requests with     toggle and mailbox held for at    28.0 ns
-                    address and data (48)            least 32 spi_sck periods
+                    address and data (32, and 39     least 32 spi_sck periods
+                    in each eye's copy)
 pix        spi_sck  read holding register (32)       loaded 3 to 5 pix_clk cycles      40.0 ns
                                                      after a request, shifted one
                                                      spi_sck period before the next
@@ -1081,7 +1082,20 @@ middle of the top edge near the SPI pins. The regions are set by
 flow/floorplan.py before placement, and the placer is free inside them.
 The carry-in cells that the packer puts at the head of each carry chain
 have no instance name, so each takes the region of the first named cell
-down its chain. A free head on a chain held in a region left the
+down its chain.
+
+The address decode and read multiplexers of an eye's register file reach
+several hundred LUT inputs from a few address bits, so each eye's register
+file keeps its own copy of every SPI request to that eye: the word offset,
+the data word and a flag that the request is the eye's. The copy is loaded
+at the same spi_sck edge as the request mailbox of the register bus core
+and crosses to pix_clk in the same way, so register timing is unchanged.
+It loads only for the eye's own requests, which keeps synthesis from
+merging it with the mailbox. The register bus core keeps the mailbox for
+the global registers, the gamma tables and the read source, with 16 data
+bits. The frame-start copy strobe of each eye's register file also starts
+the row setup's frame for that eye, so its clock enables are driven from
+inside the eye's region (run record Routing margin). A free head on a chain held in a region left the
 analytical placer unable to legalize the chain on one seed.
 nextpnr does not keep every constrained cell inside its region: on each
 placement checked by flow/check_regions.py (``make floorplan-check``), 15 to

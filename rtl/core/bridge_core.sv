@@ -52,6 +52,11 @@ module bridge_core (
   logic [9:0] gamma_index;
   logic [7:0] gamma_data;
 
+  // The register bus copies the frame parameters one cycle after the pulse,
+  // and its copy strobe starts the row setup's frame, so that one flop in
+  // the eye's region drives the copy's clock enables.
+  logic setup_start_left, setup_start_right;
+
   control_regs regs (
     .clk(pix_clk),
     .rst(pix_rst),
@@ -72,6 +77,8 @@ module bridge_core (
     .search_status_right,
     .frame_start_left,
     .frame_start_right,
+    .frame_copy_left(setup_start_left),
+    .frame_copy_right(setup_start_right),
     .render_pose_left,
     .render_pose_right,
     .params_left,
@@ -96,19 +103,6 @@ module bridge_core (
   logic [10:0] setup_row_left, setup_row_right;
   logic record_valid_left, record_valid_right;
   row_record_t record_left, record_right;
-
-  // the register bus copies the frame parameters one cycle after the pulse
-  logic setup_start_left, setup_start_right;
-
-  always_ff @(posedge pix_clk) begin
-    if (pix_rst) begin
-      setup_start_left <= 1'b0;
-      setup_start_right <= 1'b0;
-    end else begin
-      setup_start_left <= frame_start_left;
-      setup_start_right <= frame_start_right;
-    end
-  end
 
   row_setup setup (
     .clk(pix_clk),

@@ -20,6 +20,8 @@ module control_regs
   input  eye_search_status_t search_status_right,
   input  logic frame_start_left,
   input  logic frame_start_right,
+  output logic frame_copy_left,
+  output logic frame_copy_right,
   input  quat_t render_pose_left,
   input  quat_t render_pose_right,
   output eye_params_t params_left,
@@ -76,7 +78,7 @@ module control_regs
   logic request_toggle;
   logic request_write;
   logic [14:0] request_address;
-  logic [31:0] request_data;
+  logic [15:0] request_data;
 
   initial begin
     read_transfer = 1'b0;
@@ -139,38 +141,46 @@ module control_regs
     end
   end
 
+  // next request
+  // Each following word is read at the first bit of the word before,
+  // one edge after the holding register was loaded, so the load never
+  // meets a change of the holding register.
+  logic request_load;
+  logic request_next_write;
+  logic [14:0] request_next_address;
+
+  always_comb begin
+    request_load = 1'b0;
+    request_next_write = 1'b0;
+    request_next_address = address;
+    if (phase == ADDRESS && last_bit && read_transfer) begin
+      request_load = 1'b1;
+      request_next_address = {address[14:8], word_in[7:0]};
+    end
+    if (phase == DATA && read_transfer && bit_count == 5'd0) begin
+      request_load = 1'b1;
+      request_next_address = address + 15'd1;
+    end
+    if (phase == DATA && last_bit && !read_transfer) begin
+      request_load = 1'b1;
+      request_next_write = 1'b1;
+    end
+  end
+
   always_ff @(posedge spi_sck) begin
     if (phase == COMMAND && last_bit) begin
       read_transfer <= word_in[7];
       address[14:8] <= word_in[6:0];
     end
 
-    if (phase == ADDRESS && last_bit) begin
-      address[7:0] <= word_in[7:0];
-      if (read_transfer) begin
-        request_write <= 1'b0;
-        request_address <= {address[14:8], word_in[7:0]};
-        request_toggle <= !request_toggle;
-      end
-    end
+    if (phase == ADDRESS && last_bit) address[7:0] <= word_in[7:0];
+    if (phase == DATA && last_bit) address <= address + 15'd1;
 
-    // Each following word is read at the first bit of the word before,
-    // one edge after the holding register was loaded, so the load never
-    // meets a change of the holding register.
-    if (phase == DATA && read_transfer && bit_count == 5'd0) begin
-      request_write <= 1'b0;
-      request_address <= address + 15'd1;
+    if (request_load) begin
+      request_write <= request_next_write;
+      request_address <= request_next_address;
       request_toggle <= !request_toggle;
-    end
-
-    if (phase == DATA && last_bit) begin
-      address <= address + 15'd1;
-      if (!read_transfer) begin
-        request_write <= 1'b1;
-        request_address <= address;
-        request_data <= word_in;
-        request_toggle <= !request_toggle;
-      end
+      if (request_next_write) request_data <= word_in[15:0];
     end
   end
 
@@ -212,10 +222,8 @@ module control_regs
   logic global_space;
   logic [1:0] eye_space;
   logic [1:0] gamma_space;
-  logic [5:0] offset;
 
   assign global_space = request_address[14:5] == '0;
-  assign offset = request_address[5:0];
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -310,8 +318,34 @@ module control_regs
     logic [31:0] word;
     eye_params_t params;
 
-    assign write = write_strobe && eye_space[e];
-    assign commit = write && offset == 6'h08;
+    // The eye keeps its own copy of every request to it, loaded at the same
+    // spi_sck edge as the mailbox and placed with its registers, so the
+    // decode and read multiplexers do not fan out from the shared region.
+    // Loading only for the eye's own requests keeps synthesis from merging
+    // the copy with the mailbox.
+    logic request_here;
+    logic [5:0] request_offset;
+    logic [31:0] request_word;
+    logic next_here;
+
+    initial begin
+      request_here = 1'b0;
+      request_offset = '0;
+      request_word = '0;
+    end
+
+    assign next_here = request_next_address[14:8] == 7'(e + 1) && request_next_address[7:6] == 2'd0;
+
+    always_ff @(posedge spi_sck) begin
+      if (request_load) begin
+        request_here <= next_here;
+        if (next_here) request_offset <= request_next_address[5:0];
+        if (next_here && request_next_write) request_word <= word_in;
+      end
+    end
+
+    assign write = write_strobe && request_here;
+    assign commit = write && request_offset == 6'h08;
     assign render = render_words[e];
     assign counters = counter_words[e];
 
@@ -354,24 +388,24 @@ module control_regs
 
         // register writes
         if (write) begin
-          case (offset)
+          case (request_offset)
             6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07:
-              shadow[offset[2:0]] <= request_data;
+              shadow[request_offset[2:0]] <= request_word;
             6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16:
-              frame_values[offset[2:0]] <= request_data[23:0];
-            6'h17: lead <= request_data[11:0];
-            6'h18: deskew[3:0] <= {request_data[30:24], request_data[22:16],
-                                   request_data[14:8], request_data[6:0]};
-            6'h19: deskew[7:4] <= {request_data[30:24], request_data[22:16],
-                                   request_data[14:8], request_data[6:0]};
-            6'h1A, 6'h1B: plane[offset[0]] <= {request_data[24:16], request_data[8:0]};
-            6'h1C: use_deskew <= request_data[0];
+              frame_values[request_offset[2:0]] <= request_word[23:0];
+            6'h17: lead <= request_word[11:0];
+            6'h18: deskew[3:0] <= {request_word[30:24], request_word[22:16],
+                                   request_word[14:8], request_word[6:0]};
+            6'h19: deskew[7:4] <= {request_word[30:24], request_word[22:16],
+                                   request_word[14:8], request_word[6:0]};
+            6'h1A, 6'h1B: plane[request_offset[0]] <= {request_word[24:16], request_word[8:0]};
+            6'h1C: use_deskew <= request_word[0];
             6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
-              color[offset[3:0]] <= request_data[13:0];
-            6'h2B: lens_cx <= request_data[23:0];
-            6'h2C: lens_cy <= request_data[23:0];
-            6'h2D: red_scale <= request_data[13:0];
-            6'h2E: blue_scale <= request_data[13:0];
+              color[request_offset[3:0]] <= request_word[13:0];
+            6'h2B: lens_cx <= request_word[23:0];
+            6'h2C: lens_cy <= request_word[23:0];
+            6'h2D: red_scale <= request_word[13:0];
+            6'h2E: blue_scale <= request_word[13:0];
             default: ;
           endcase
         end
@@ -402,7 +436,7 @@ module control_regs
 
         if (commit) begin
           committed <= shadow;
-          committed_tag <= request_data[15:0];
+          committed_tag <= request_word[15:0];
           pending <= 1'b1;
         end
       end
@@ -414,7 +448,7 @@ module control_regs
     initial sweep_toggle = 1'b0;
 
     always_ff @(posedge clk) begin
-      if (write && offset == 6'h1C && request_data[1] && !request_data[0])
+      if (write && request_offset == 6'h1C && request_word[1] && !request_word[0])
         sweep_toggle <= !sweep_toggle;
     end
 
@@ -453,14 +487,14 @@ module control_regs
 
     // counter clears
     always_comb begin
-      for (int i = 0; i < 10; i++) clears[i] = write && offset == 6'(6'h30 + i);
+      for (int i = 0; i < 10; i++) clears[i] = write && request_offset == 6'(6'h30 + i);
     end
 
     // read selection
     always_comb begin
-      case (offset)
+      case (request_offset)
         6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07:
-          word = shadow[offset[2:0]];
+          word = shadow[request_offset[2:0]];
         6'h09: word = {15'd0, pending, taken_tag};
         6'h0A: word = pose_frame;
         6'h0B: word = frame_count;
@@ -469,7 +503,7 @@ module control_regs
         6'h0E: word = render[1];
         6'h0F: word = render[0];
         6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16:
-          word = {8'd0, frame_values[offset[2:0]]};
+          word = {8'd0, frame_values[request_offset[2:0]]};
         6'h17: word = {20'd0, lead};
         6'h18: word = {1'b0, deskew[3], 1'b0, deskew[2], 1'b0, deskew[1], 1'b0, deskew[0]};
         6'h19: word = {1'b0, deskew[7], 1'b0, deskew[6], 1'b0, deskew[5], 1'b0, deskew[4]};
@@ -480,7 +514,7 @@ module control_regs
         6'h1E: word = {1'b0, taps[3], 1'b0, taps[2], 1'b0, taps[1], 1'b0, taps[0]};
         6'h1F: word = {1'b0, taps[7], 1'b0, taps[6], 1'b0, taps[5], 1'b0, taps[4]};
         6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
-          word = {18'd0, color[offset[3:0]]};
+          word = {18'd0, color[request_offset[3:0]]};
         6'h29: word = {1'b0, widths[3], 1'b0, widths[2], 1'b0, widths[1], 1'b0, widths[0]};
         6'h2A: word = {1'b0, widths[7], 1'b0, widths[6], 1'b0, widths[5], 1'b0, widths[4]};
         6'h2B: word = {8'd0, lens_cx};
@@ -488,7 +522,7 @@ module control_regs
         6'h2D: word = {18'd0, red_scale};
         6'h2E: word = {18'd0, blue_scale};
         6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39:
-          word = counters[offset[3:0]];
+          word = counters[request_offset[3:0]];
         default: word = '0;
       endcase
     end
@@ -503,6 +537,8 @@ module control_regs
 
   end
 
+  assign frame_copy_left = eye[0].copy;
+  assign frame_copy_right = eye[1].copy;
   assign params_left = eye[0].params;
   assign params_right = eye[1].params;
   assign lead_left = eye[0].lead;

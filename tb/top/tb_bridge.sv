@@ -174,10 +174,14 @@ module tb_bridge;
     if (`PROBE_RIGHT.row_count != `PROBE_RIGHT.row_count_last) tb_count(1, $time);
   end
 
-  // register write strobe, taken on the pix_clk edge that ends its cycle
+  // register write strobe, taken on the pix_clk edge that ends its cycle,
+  // with the data word of the eye's own copy for a write to an eye
   always @(posedge `PROBE_REGISTERS.clk) begin
     if (`PROBE_REGISTERS.write_strobe)
-      tb_register_write(int'(`PROBE_REGISTERS.request_address), int'(`PROBE_REGISTERS.request_data), $time);
+      tb_register_write(int'(`PROBE_REGISTERS.request_address),
+                        `PROBE_REGISTERS.eye[0].request_here ? int'(`PROBE_REGISTERS.eye[0].request_word)
+                        : `PROBE_REGISTERS.eye[1].request_here ? int'(`PROBE_REGISTERS.eye[1].request_word)
+                        : int'(`PROBE_REGISTERS.request_data), $time);
   end
 `endif
 `endif

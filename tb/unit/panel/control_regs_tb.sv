@@ -37,6 +37,8 @@ module control_regs_tb;
   eye_search_status_t search_status_right = '0;
   logic frame_start_left;
   logic frame_start_right;
+  logic frame_copy_left;
+  logic frame_copy_right;
   quat_t render_pose_left = '{32'h11, 32'h12, 32'h13, 32'h14};
   quat_t render_pose_right = '{32'h21, 32'h22, 32'h23, 32'h24};
   eye_params_t params_left;
