@@ -1482,34 +1482,44 @@ RTL).
 ================================ ===== ===== === ===== ===================== ======================
 Unit                             LUT4  FF    EBR Mult. Added                 Growth
 ================================ ===== ===== === ===== ===================== ======================
-host link receiver, per eye      4,009 2,941 0   0     status phase term     4,023 LUT4 (0.3%),
+host link receiver, per eye      4,009 2,941 0   0     status phase term,    4,032 LUT4 (0.6%),
+                                                       line phase check      2,948 FF (0.2%),
                                                                              measured
 strip buffer and filter, per eye 3,157 4,214 96  18    nothing               none
-row setup, shared                3,383 3,016 1   4     lens parameters,      3,657 LUT4 (8.1%),
-                                                       operands, program     3,103 FF (2.9%),
-                                                                             measured
+row setup, shared                3,383 3,016 1   4     lens parameters,      3,253 LUT4 (-3.8%),
+                                                       operands, program,    2,628 FF (-12.9%),
+                                                       operand transport     measured
 reprojection lane                1,099 1,562 1   11    nothing               none
 color matrix and gamma, per eye  646   1,114 3   18    nothing               none
 panel control, per eye           1,288 795   0   0     nothing               none
 transmitter, right eye           112   130   0   0     nothing               none
-register bus                     3,218 4,137 0   0     four registers per    3,410 LUT4 (6.0%),
-                                                       eye                   4,441 FF (7.3%),
+register bus                     3,218 4,137 0   0     four registers per    3,371 LUT4 (4.8%),
+                                                       eye, request copies   4,503 FF (8.8%),
                                                                              measured
 ================================ ===== ===== === ===== ===================== ======================
 
 The left transmitter (tx_path without the crossing) is 51 flops and no LUT.
+The receiver's line phase check during a sweep (Eye search) adds a 6-bit
+count and a flag, and the register bus's request copies of each eye
+(Floorplan) add 39 flip-flops per eye while the mailbox drops 16 data
+bits. Both were run out of context with the release commands on the RTL
+of commit 82f4117 (run record Routing margin): the receiver reaches
+111.19 MHz against 93 MHz, and the register bus 170.27 MHz on clk and
+151.22 MHz on spi_sck against 96 MHz, with hold met.
 
 The strip buffers with their readers and filters, the reprojection lanes,
 the color stages, the panel control and the transmitters add nothing, and
 their RTL is that of the first release. The receiver adds nothing for the
-upgrade, but its eye search status changed with this release (a sweep that
-is due to start reads as running), which adds 14 LUT4. Every plane already has its own position, rows,
-columns, fractions and flags, and every lane already holds the four offset
-accumulators with their rounding, saturation and 21-bit adders. The lanes
-see the spare values at their ports in their out-of-context runs, so this
-logic is part of their release sizes. In the first release's full netlist
-the zero spare values let synthesis remove it, so the full design grows by
-it with the upgrade although no lane's out-of-context size changes.
+upgrade, but two fixes of its eye search came with this release, the status
+of a sweep that is due to start (it reads as running) and the line phase
+check during a sweep, which add 23 LUT4 and 7 flip-flops together. Every
+plane already has its own position, rows, columns, fractions and flags, and
+every lane already holds the four offset accumulators with their rounding,
+saturation and 21-bit adders. The lanes see the spare values at their ports
+in their out-of-context runs, so this logic is part of their release sizes.
+In the first release's full netlist the zero spare values let synthesis
+remove it, so the full design grows by it with the upgrade although no
+lane's out-of-context size changes.
 
 No unit adds an EBR or a multiplier. The row setup's one EBR holds its
 program, and the 152 micro-ops of the upgrade, 31 bits wide, still fit its
@@ -1534,7 +1544,7 @@ added at 16 bits for the scales packed to 3,422 LUT4 and 4,457 flip-flops,
 204 (6.3%) and 320 (7.7%) above the release, and met 96 MHz with 4.94 ns of
 slack. The 14-bit scales take 16 of those flip-flops away.
 
-The register bus of the upgrade packs to 3,410 LUT4 and 4,441 flip-flops,
+The register bus of the upgrade, before the request copies, packs to 3,410 LUT4 and 4,441 flip-flops,
 192 (6.0%) and 304 (7.3%) above the release, with no EBR or multiplier. It
 meets 96 MHz on clk with 5.460 ns of setup slack (201.73 MHz) and on spi_sck
 with 5.143 ns (189.61 MHz), and hold with 0.745 and 0.870 ns. The flip-flops
