@@ -108,13 +108,16 @@ the search starts again. link_up is high while locked.
 
 After a receiver reset, an error, a loss of alignment or while rx_enable is
 low, the receiver hunts. It accepts only a row with index 0 and ignores
-other rows without an error. After a completed row it expects the next
-index with the same frame bit, or index 0 with the other frame bit after
-row HOST_ROWS - 1. Any other index is a sequence error. An unexpected row 0
-is still reported but starts a frame, so an eye whose rows stopped relocks
-on the next frame. A row whose words come in the wrong order (the CRC word
-early or late, a data word missing) counts as a CRC error. Rows that are
-not accepted are not written to the strip.
+other rows without an error. After a completed row it expects the next index
+with the same frame bit, or index 0 with the other frame bit after row
+HOST_ROWS - 1. Any other index is a sequence error. An unexpected row 0 is
+still reported but starts a frame, so an eye whose rows stopped relocks on
+the next frame. A row whose words come in the wrong order (the CRC word
+early or late, a data word missing) counts as a CRC error. A row starts only
+at a sync word in the first header word after an idle word, so a sync word
+that directly follows a row's data or CRC word is not taken and that row is
+lost (a host that restarts its line timing at the word after a CRC word).
+Rows that are not accepted are not written to the strip.
 
 Input delays
 ~~~~~~~~~~~~
@@ -877,6 +880,8 @@ lost alignment                    at the next row's sync word, at most one line
                                   panel is blank too
 CRC error                         at the row's CRC word, plus 8 rx and 3 pix_clk
                                   cycles
+row cut short (words in the       at the first word after the cut, plus 8 rx and
+wrong order)                      3 pix_clk cycles
 row index out of sequence         at the row's index word, plus 8 rx and 3
                                   pix_clk cycles
 rows stopped, clock running       row watchdog, 1.25 lines after the last row

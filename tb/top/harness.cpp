@@ -324,7 +324,7 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       {"read", {4, 40}},     {"gamma", {5, 5}},        {"color", {11, 11}},     {"pose", {4, 20}},
       {"commit", {3, 3}},    {"commit_at", {4, 4}},    {"limit_pose", {9, 9}},  {"link", {3, 5}},
       {"clock", {3, 5}},     {"rows", {3, 3}},         {"crc_error", {6, 6}},   {"late_row", {8, 8}},
-      {"wrong_index", {8, 8}}, {"restart", {6, 6}},
+      {"wrong_index", {8, 8}}, {"restart", {6, 6}},      {"line_restart", {8, 8}},
       {"render", {3, 8}},    {"ignore", {2, 2}},       {"care", {2, 2}},        {"check", {1, 1}},
       {"clear_counters", {1, 1}}, {"counters", {1, 1}}, {"end", {1, 1}},        {"start", {4, 4}},
       {"note", {2, 40}},     {"align", {3, 3}},        {"skew", {12, 12}},      {"sync_error", {6, 6}},
@@ -335,7 +335,7 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
   // the forms that name an eye
   static const char* eye_verbs[] = {"gamma",     "color",    "pose",      "commit",   "commit_at", "limit_pose",
                                     "link",      "clock",    "rows",      "crc_error", "late_row", "render", "start", "align",
-                                    "wrong_index", "restart", "skew", "sync_error", "write_at"};
+                                    "wrong_index", "restart", "skew", "sync_error", "write_at", "line_restart"};
   for (const char* name : eye_verbs)
     if (verb == name && parse_eye(words[1]) < 0) return false;
   if (verb == "pose") {
@@ -364,6 +364,14 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
   if (verb == "write" || verb == "read") {
     uint32_t address = 0;
     if (!reg::lookup(words[1], address)) return false;
+  }
+  if (verb == "line_restart") {
+    // a restart after the sync word alone would make the next line's words the row's header
+    double frame = 0, row = 0, word = 0;
+    if (words[2] != "frame" || words[4] != "row" || words[6] != "word" || !parse_number(words[3], frame) ||
+        !parse_number(words[5], row) || !parse_number(words[7], word) || word < 2 || word >= host_line_words ||
+        word != std::floor(word))
+      return false;
   }
   if (verb == "write_at") {
     uint32_t address = 0;
@@ -931,6 +939,12 @@ int Harness::command(Time now, int64_t& first, int64_t& second) {
       number_at(words, 3, frame);
       number_at(words, 5, row);
       hosts[eye]->restart_after(int(frame), int(row));
+    } else if (verb == "line_restart") {
+      double frame = 0, row = 0, word = 0;
+      number_at(words, 3, frame);
+      number_at(words, 5, row);
+      number_at(words, 7, word);
+      hosts[eye]->restart_line(int(frame), int(row), int(word));
     } else if (verb == "render") {
       size_t at = 2;
       bridge::Quat quat;
@@ -1639,6 +1653,8 @@ void Harness::check_row_builder(int eye, uint64_t word, Time now) {
   const bool header = (word >> bridge::bit_hdr) & 1;
   const bool de = (word >> bit_de) & 1;
   if (word == bridge::sync_word()) {
+    if (check.active && !hosts[eye]->planted_cut(check.index))
+      report_error(now, "%s row %d ends without its CRC word", eye_name(eye), check.index);
     check = RowCheck();
     check.active = true;
     check.crc = 0xFFFFFFFFu;
@@ -1646,7 +1662,8 @@ void Harness::check_row_builder(int eye, uint64_t word, Time now) {
   }
   if (!check.active) return;
   if (!header && !de) {
-    report_error(now, "%s row %d ends without its CRC word", eye_name(eye), check.index);
+    if (!hosts[eye]->planted_cut(check.index))
+      report_error(now, "%s row %d ends without its CRC word", eye_name(eye), check.index);
     check.active = false;
     return;
   }

@@ -192,6 +192,8 @@ struct SentRow {
   bool corrupt = false;
   bool out_of_sequence = false;
   bool sync_broken = false;
+  bool cut = false;     // the host started its next line inside the row
+  bool unseen = false;  // the sync word did not follow an idle word
   int index = 0;
 };
 
@@ -265,11 +267,17 @@ class HostLink {
   void delay_row(int frame, int row, int lines) { late_rows_[{frame, row}] = lines; }
   void send_index(int frame, int row, int index) { sent_indexes_[{frame, row}] = index; }
   void restart_after(int frame, int row) { restarts_[{frame, row}] = true; }
+  void restart_line(int frame, int row, int word) { line_restarts_[{frame, row}] = word; }
   void hold_words(int words) { hold_words_ = words; }
   void keep_words() { keep_words_ = true; }
   bool planted_crc(int row) const {
     for (const auto& [key, flag] : crc_errors_)
       if (key.second == row) return true;
+    return false;
+  }
+  bool planted_cut(int row) const {
+    for (const auto& [key, word] : line_restarts_)
+      if (key.second == row && word < bridge::row_payload_words) return true;
     return false;
   }
 
@@ -317,6 +325,8 @@ class HostLink {
   int line_ = 0;
   int inserted_ = 0;
   int word_ = 0;
+  int line_words_ = host_line_words;
+  bool previous_idle_ = true;
   int line_row_ = -1;
   bool line_vsync_ = false;
   std::vector<uint64_t> row_words_;
@@ -346,6 +356,7 @@ class HostLink {
   std::map<std::pair<int, int>, int> late_rows_;
   std::map<std::pair<int, int>, int> sent_indexes_;
   std::map<std::pair<int, int>, bool> restarts_;
+  std::map<std::pair<int, int>, int> line_restarts_;
   std::map<int, HostFrame> frames_;
   std::deque<SentRow> sent_;
   std::vector<Disturbance> disturbances_;

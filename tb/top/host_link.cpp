@@ -148,6 +148,7 @@ void HostLink::begin_line(Time now) {
   line_out_of_sequence_ = false;
   line_sync_broken_ = false;
   line_start_ = now;
+  line_words_ = host_line_words;
 
   if (restart_pending_) {
     restart_pending_ = false;
@@ -215,6 +216,8 @@ void HostLink::begin_line(Time now) {
                              now + Time(bridge::row_payload_words * period)});
   }
   line_row_ = row;
+  auto line_restart = line_restarts_.find({frame_number_, row});
+  if (line_restart != line_restarts_.end()) line_words_ = line_restart->second;
 
   // rows seen by a sweep in progress
   if (sweep_open_ >= 0 && clock_ && data_) {
@@ -263,6 +266,7 @@ void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
       current_row_.corrupt = crc_errors_.count({frame_number_, line_row_}) != 0;
       current_row_.out_of_sequence = line_out_of_sequence_;
       current_row_.sync_broken = line_sync_broken_;
+      current_row_.unseen = !previous_idle_;
       current_row_.index = int(row_words_[1] & 0x7FF);
       row_open_ = true;
     }
@@ -275,8 +279,19 @@ void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
 
   mode = (clock_ ? clock_running : 0) | (clock_high_ ? clock_level : 0) | (data_ ? data_on : 0);
   if (keep_words_) recent_words_.push_back({now, data_ ? word : 0});
+  previous_idle_ = !(clock_ && data_) || !(((word >> bit_de) & 1) || ((word >> bridge::bit_hdr) & 1));
 
-  if (++word_ == host_line_words) {
+  // line timing restarted, the row in progress ends at this word
+  if (word_ + 1 == line_words_ && line_words_ < host_line_words) {
+    report_note(now, "%s host restarts its line timing at word %d of line %d", eye_name(eye_), line_words_, line_);
+    if (line_row_ >= 0 && word_ < count - 1 && row_open_) {
+      current_row_.cut = true;
+      current_row_.end = now + Time(period);
+      record_row(current_row_);
+    }
+  }
+
+  if (++word_ == line_words_) {
     word_ = 0;
     if (begun_) {
       ++line_;
@@ -296,6 +311,9 @@ void HostLink::receive_row(const SentRow& row) {
   ReceiverLedger& ledger = ledger_;
   const Harness& harness = Harness::get();
   const bool enabled = (harness.mirror.at(reg::control, row.start) >> eye_) & 1;
+
+  // a row starts only at a header word that follows an idle word
+  if (row.unseen) return;
   if (!enabled || sweep_open_ >= 0 || ledger.recovered == open_end) {
     ledger.hunting = true;
     return;
@@ -330,7 +348,7 @@ void HostLink::receive_row(const SentRow& row) {
       return;
     }
   }
-  if (row.corrupt) {
+  if (row.corrupt || row.cut) {
     ledger.add(row.end, reg::crc_errors, !ledger.unsure);
     ledger.hunting = true;
     return;
@@ -352,6 +370,8 @@ void HostLink::record_row(const SentRow& row) {
   while (sent_.size() > 2400) sent_.pop_front();
 
   if (row.corrupt) disturbances_.push_back({"CRC error", row.start, row.end, row.end});
+  if (row.cut) disturbances_.push_back({"row cut", row.end, row.end, row.end});
+  if (row.unseen) disturbances_.push_back({"row start missed", row.start, row.end, row.end});
   if (late_open_ >= 0) {
     disturbances_[late_open_].clear = row.end;
     late_open_ = -1;
@@ -360,7 +380,7 @@ void HostLink::record_row(const SentRow& row) {
   if (row.row == 0) {
     HostFrame& frame = frames_.at(row.frame);
     frame.row0_start = row.start;
-    frame.row0_end = row.corrupt || row.sync_broken ? -1 : row.end;
+    frame.row0_end = row.corrupt || row.sync_broken || row.cut || row.unseen ? -1 : row.end;
   }
 }
 
@@ -380,7 +400,7 @@ int HostLink::rows_complete(int frame, Time when) const {
   int count = 0;
   for (const SentRow& row : sent_) {
     if (row.frame != frame || row.end > when) continue;
-    if (row.row != count || row.corrupt || row.out_of_sequence || row.sync_broken) break;
+    if (row.row != count || row.corrupt || row.out_of_sequence || row.sync_broken || row.cut || row.unseen) break;
     ++count;
   }
   return count;
