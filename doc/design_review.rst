@@ -354,3 +354,32 @@ requirements and the proposed change alone.
     - receiver bench scenario line_phase, and search fault 6, a sweep that
       keeps its line timing
     - passes, fault caught
+  * - A host that restarts its line timing with another phase while the
+      link runs was neither stated nor tested: a cut row, the row after a
+      restart at the word after a CRC word, and the relock without host
+      help.
+    - minor
+    - Interface manual row for the event, and the specification's
+      fault table lists a row cut short. A row starts only at a sync word
+      after an idle word.
+    - testbench case line_restart (a cut inside a row on the left eye, a
+      restart after a row on the right), and a receiver that does not hunt
+      after a broken row, which only this case fails
+    - passes, fault caught
+  * - The receiver's line phase check adds logic to a unit of release 1.0.
+    - low
+    - Receiver run out of context with the release commands, growth
+      table of the specification.
+    - make ooc UNIT=rx_link (run record Routing margin)
+    - 4,032 LUT4 (0.6%), 2,948 FF (0.2%), 111.19 MHz
+  * - Seed 3 of the operand transport routes for more than two hours. Its
+      placement is longer in wire, and the busiest tiles of every routed
+      seed are led by the register bus decode, whose offset bits reach
+      about 700 LUT inputs in both eyes from the shared region.
+    - serious
+    - Each eye's register file keeps its own copy of every SPI request to
+      it, and its frame copy strobe starts the row setup's frame.
+    - flow/congestion_map.py and flow/route_usage.py --hot on the seeds,
+      CI, the panel bench, and the four seeds of the release run
+    - see the run record Routing margin
+

@@ -53,17 +53,21 @@ product and may be a link to a cache folder.
 
 ## Status
 
-The RTL on main is that of release 2.0 with one change toward release
-2.1: the row setup reads each eye's parameters through a frame operand
+The RTL on main is that of release 2.0 with three changes toward release
+2.1. The row setup reads each eye's parameters through a frame operand
 port of that eye, placed in the eye's region, instead of copying 652 bits
 of the granted eye's parameters into the shared region (specification,
-Operand transport; run record Routing margin). With it the row setup packs
-to 3,253 LUT4 and 2,628 flip-flops out of context (release 1.0 3,383 and
-3,016, release 2.0 3,657 and 3,103) and meets 96 MHz with 3.763 ns of
-slack, and the warp bench matches the model on every record. CI passes on
-a clean clone of commit fcb0e82 (35 cases, two of them new upgrade cases,
-known issue 5) in 6 min 37 s, run beside one place and route run.
-Release 2.1 is not closed (known issue 15).
+Operand transport). Each eye's register file keeps its own copy of every
+SPI request to it, so the register decode no longer fans out from the
+shared region (specification, Floorplan). The eye search starts its line
+phase search again when rows return during a sweep with another line
+phase (specification, Eye search). Out of context the row setup packs to
+3,253 LUT4 and 2,628 flip-flops, the register bus to 3,371 and 4,503 and
+the receiver to 4,032 and 2,948, each within a tenth of release 1.0 and
+meeting its clock (run record Routing margin). CI passes on a clean clone
+of commit 7590400 (36 cases, two of them new upgrade cases, known issue 5)
+in 8 min 15 s, run beside one place and route run. Release 2.1 is not
+closed (known issue 15).
 
 Release 2.0, the image with the lateral chromatic upgrade (RTL of commit
 4d19ea8), is closed: `make release` passed as one command on a clean
@@ -139,7 +143,12 @@ Met:
   and measures the full-size sweep at 1.445 ms and the sweep with the
   slowest line phase search at 1.4755 ms against the stated 1.48 ms
   (specification, Receiver). All 15 of its planted faults are caught (7 in
-  the link, 7 in the eye search and a missing initial value).
+  the link, 7 in the eye search and a missing initial value), on commit
+  ed36a59. A host that restarts its line timing with another phase while
+  the link runs is covered by the CI case line_restart (commit 7590400): a
+  row cut by the restart counts one CRC error, the eye is black within two
+  lines and shows the next host frame without a register access, and a
+  restart after a row loses nothing.
 - Both Murphi models pass and their variants with one rule broken each fail.
 - The four-state run passes (no unknown output in 40 us after reset, and a
   planted unknown is rejected). Line coverage is 97.8% against the bar of
@@ -255,3 +264,14 @@ Met:
     residency figures of the routed design (row setup request to record
     at most 347 of 360 cycles) are from release 2.0, although every record
     now comes one cycle later.
+16. A host that restarts its line timing right after a row's sync word,
+    so that the next line's sync word takes the place of the index word,
+    is reported as a sequence error (an index of 0x478 read from the sync
+    word) by reading of rx_link.sv, not as the CRC error that the
+    specification gives for a row whose words come in the wrong order.
+    Either error takes the eye down and sends the receiver to hunt, so the
+    panel and the relock are the same. The case was not simulated, because
+    the testbench's line_restart step starts at word 2. A restart at the
+    word after a CRC word loses the next row as well (a sequence error),
+    because a row starts only after an idle word; line_restart covers only
+    restarts inside a row and from the second idle word on.

@@ -191,3 +191,133 @@ either; the row setup's change is covered by the warp bench against the
 model and by the 35 CI cases, and the residency figures of the routed
 design (run record Strip residency against the routed design) were not
 measured again, although every record now comes one cycle later.
+
+## Seed 3 of the operand transport with the three-hour limit
+
+Seed 3 of commit fcb0e82's netlist (the operand transport) was run again
+with the committed flow and the three-hour limit, started at 23:15 UTC
+with flow/placement_dump.py as a `--pre-route` script, which writes the
+placed design to a file and changes nothing. Its placement is the first
+run's (placer wirelength 468,321), and router1 follows the first run's
+trajectory exactly (79,615 arcs left at iteration 162,000 in both), faster
+here (918 s against 1,279 s to that iteration) because fewer jobs shared
+the machine. The CI stages, two receiver bench runs, the top-level cases,
+a placement of each seed of a trial netlist (below) and two
+out-of-context runs ran beside it, so its router time is a loaded one.
+
+## Where seed 3's wire goes
+
+flow/congestion_map.py reads the placements (seed 3 from the dump, seeds 1,
+2 and 4 from their routed designs of the first run) and charges each net's
+half-perimeter (HPWL) to the unit of its driver:
+
+| Driving unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| left strip | 70,746 | 85,680 | 87,664 | 73,928 |
+| right strip | 68,095 | 79,766 | 78,783 | 66,173 |
+| row setup | 32,257 | 36,307 | 40,680 | 30,513 |
+| total | 418,671 | 428,343 | 467,499 | 406,813 |
+
+Of seed 3's 48,800 tiles more than seed 1, the two strips take 27,600 and
+the row setup 8,400, spread over every unit rather than in one net. The
+arrangement differs: on seeds 2 and 3, the slow ones, the right eye's
+receiver and strip fill the east half of the shared region (receiver 4,209
+and 4,642 logic cells in X40..86 Y1..45, strip 1,942 and 2,316), against
+1,904 and 502 on seed 1 and 2,729 and 1,149 on seed 4, and the right lanes
+leave it (1,876 and 368 cells against 3,917 and 3,763). On seed 3 they sit
+below it in the columns where the eyes' regions overlap (X60..66
+Y46..94), whose RUDY wire demand per tile is 86.3 on average against 33.9
+to 42.8 on the other seeds. Little ties the right receiver to the shared
+region: 203 nets join it to the register bus, against 6,923 cells of its
+own and 168 nets from its pins, so its place follows from where the
+placer's spreading leaves room.
+
+RUDY, which spreads a net's demand evenly over its box, puts the lanes'
+own nets first in the tiles of highest demand. The routed designs do not
+agree. flow/route_usage.py --hot 1 counts the routing wires of the busiest
+1% of tiles (about 100 tiles, 180 wires or more each) on the routed seeds
+1, 2 and 4 of the first run:
+
+| Driving unit | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|
+| right register file | 22.5% | 26.9% | 20.2% |
+| left register file | 16.1% | 13.6% | 25.0% |
+| register bus core | 11.3% | 9.4% | 12.1% |
+| row setup | 12.7% | 17.4% | 13.1% |
+| clocks, resets and constants | 9.6% | 9.2% | 9.9% |
+
+The register bus takes 50% to 57% of those wires, and its nets lead the
+list on every seed after the two global nets (seed 2):
+
+```
+net                                                          driver unit               sinks wires in box
+$glbnet$pix_clk                                              top                       24604          850
+pix_rst_global                                               top                        8007          776
+core.regs.offset[1]                                          core.regs                   684          162
+core.regs.offset[0]                                          core.regs                   718          159
+core.setup_start_right                                       core                        562          125
+core.regs.global_word_LUT4_Z_4_D[1]                          core.regs                   193          105
+$PACKER_GND_NET                                              top                         511          100
+core.regs.eye[1].commit                                      core.regs.eye[1]            274           89
+core.regs.eye[1].pending_LUT4_C_Z                            core.regs.eye[1]            304           81
+core.regs.eye[0].use_deskew_LUT4_C_D_LUT4_Z_D_LUT4_D_Z[0]    core.regs.eye[0]             80           77
+```
+
+`offset` is the word offset of the SPI request mailbox in the register bus
+core. Both eyes' write decodes and read multiplexers take it, so each of
+its low bits reaches about 700 LUT inputs across both eyes' register files
+from the shared region, and the data bits (`request_data`, about 80 sinks
+each) and the next address bit go the same way. `setup_start_right` is a
+flop of the core that synthesis merged with the right register file's
+frame copy strobe, which is the same logic, so the clock enables of the
+eye's 558 active-buffer flops are driven from outside the eye's region.
+With the row setup's grant copy gone (first attempt), this decode is the
+largest structure left in the busiest tiles, as the first record had
+measured it at a tenth of the copy.
+
+The placer and router settings stay as they are, since no report points
+at them.
+
+## Second attempt: the register request in each eye
+
+Each eye's register file now keeps its own copy of every SPI request to
+it (commit 82f4117, rtl/regs/control_regs.sv, specification, Floorplan):
+the word offset, the data word and a flag that the request is the eye's,
+39 flops in the spi_sck domain inside the eye's part of the register bus,
+so the floorplan places them in the eye's region. The copy is loaded at
+the same spi_sck edge as the mailbox and read by pix_clk in the same way,
+so no register timing changes. It loads only for the eye's own requests,
+which keeps synthesis from merging it with the mailbox, whose data word
+drops to the 16 bits that the global registers and the gamma tables use.
+The frame copy strobe of each register file is a new output of the
+register bus and starts the row setup's frame, in place of the core's
+flop. The decode now fans out from inside each eye to its own registers,
+and the shared region sends each eye about 40 spi_sck nets of low fanout.
+
+A trial kept before this change, the eight spare values of every record
+held in each eye's record register instead of read from the row setup's
+result registers (128 nets with pins in both eyes' next-row buffers), was
+only placed: `make congestion` on its netlist counted 88, 93, 139 and 157
+tiles over a RUDY demand of 150 on seeds 1 to 4, against 85, 141, 150 and
+76 before, with no gain in wire (416,970 to 436,640 HPWL). It was not
+kept.
+
+Out of context with the release commands, folder build/ooc-record/21, on
+the RTL of commit 82f4117 (the receiver with the line phase check of the
+same series):
+
+| Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | LUT growth | FF growth |
+|---|---|---|---|---|---|---|---|---|
+| control_regs | clk | 170.27 MHz | 4.544 ns | 0.748 ns | 3,371 | 4,503 | 4.8% | 8.8% |
+| control_regs | spi_sck | 151.22 MHz | 3.804 ns | 0.870 ns | | | | |
+| rx_link | clk, 93 MHz | 111.19 MHz | 1.759 ns | 0.748 ns | 4,032 | 2,948 | 0.6% | 0.2% |
+
+Growth is against release 1.0 (3,218 LUT4 and 4,137 FF for the register
+bus, 4,009 and 2,941 for the receiver). The register bus keeps 47 flops to
+its tenth (limit 4,550). The full netlist packs to 32,302 logic cells and
+31,519 flip-flops, 76 more flip-flops than the first attempt.
+
+CI passes on the working tree of commit 82f4117 (6 stages, 35 cases,
+5 of 5 mutants, 8 min 17 s beside seed 3), and so does the panel bench,
+whose register bus checks include its planted faults.
+
