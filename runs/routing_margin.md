@@ -205,6 +205,17 @@ the machine. The CI stages, two receiver bench runs, the top-level cases,
 a placement of each seed of a trial netlist (below) and two
 out-of-context runs ran beside it, so its router time is a loaded one.
 
+The run was stopped by the limit at 02:15:03 UTC (exit status 124), after
+10,401 s of routing with 15,775 arcs left, and wrote no routed design:
+
+| Router time | 600 s | 1,200 s | 2,400 s | 3,600 s | 4,800 s | 6,000 s | 7,200 s | 9,000 s | 10,401 s |
+|---|---|---|---|---|---|---|---|---|---|
+| Arcs left | 86,139 | 73,940 | 56,649 | 48,733 | 41,370 | 34,843 | 30,934 | 21,415 | 15,775 |
+
+Seed 3 of the first attempt therefore does not route within three hours
+either. Its congestion was read from its placement and from the routed
+designs of the other seeds, below.
+
 ## Where seed 3's wire goes
 
 flow/congestion_map.py reads the placements (seed 3 from the dump, seeds 1,
