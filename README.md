@@ -234,16 +234,19 @@ Met:
     router1.
 13. The routing margin misses its bar of every seed routed within two
     hours. On release 2.0 router1 needs 6,700 s on the committed seed
-    (1,330 to 4,340 s on seeds 2 to 4), within the flow's three-hour limit,
-    and the row setup's own nets take 44% of the routing wires where the
-    left eye's region overlaps the shared region (run record Release 2.0).
-    The operand transport on main, the first attempt against the bar,
-    routes the committed seed in 1,497 s at 103.52 MHz and seeds 2 and 4 in
-    5,223 and 1,817 s, every clock, setup and hold met, but seed 3 did not
-    route within two hours (run record Routing margin). Its congestion has
-    not been located. router2 does not converge, and the static placer
-    stalls on seed 1 of release 2.0, so the flow keeps the analytical
-    placer and router1 with the three-hour limit.
+    (1,330 to 4,340 s on seeds 2 to 4), within the flow's three-hour limit.
+    The first attempt, the operand transport, routes the committed seed in
+    1,497 s and seeds 2 and 4 in 5,223 and 1,817 s, but seed 3 still had
+    15,775 arcs left when the three-hour limit stopped it (run record
+    Routing margin). The second attempt, each eye's copy of the SPI
+    request, took the register bus core's decode out of the busiest tiles
+    and routes seeds 2 and 3 in 449 and 1,272 s inside the release run,
+    but the committed seed 1 had 43,278 arcs left after 4,800 s, so it
+    misses two hours. The busiest tiles are now led by the register files'
+    own wide copies and decode. router2 does not converge, and the static
+    placer stalls on seed 1 of release 2.0, so the flow keeps the
+    analytical placer and router1 with the three-hour limit. A third
+    attempt has not been made.
 14. nextpnr leaves 15 to 39 of the 61,603 cells that the floorplan
     constrains outside their regions, register bus decode LUTs and a few
     row record and control flops, on the committed analytical placer and on

@@ -332,3 +332,61 @@ CI passes on the working tree of commit 82f4117 (6 stages, 35 cases,
 5 of 5 mutants, 8 min 17 s beside seed 3), and so does the panel bench,
 whose register bus checks include its planted faults.
 
+## Place and route of the second attempt
+
+The four seeds of the second attempt ran inside `make release` on a clean
+clone of commit 0c050f1 (RTL of 82f4117 with the line_restart case), begun
+at 02:15:19 UTC once seed 3 above had stopped, with the release's
+simulations beside them and no other place and route on the machine
+(run record Release 2.1).
+
+| Seed | Placer wirelength, first attempt | Placer wirelength, second | Router1, first attempt | Router1, second | pix_clk, second | Worst setup / hold slack, second |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 419,522 | 429,812 | 1,497 s | see below | | |
+| 2 | 429,136 | 401,627 | 5,223 s | 449 s | 99.74 MHz | 4.002 / 0.499 ns |
+| 3 | 468,321 | 414,093 | not routed at 3 h | 1,272 s | 95.18 MHz | 3.522 / 0.463 ns |
+| 4 | 407,619 | 450,621 | 1,817 s | see below | | |
+
+Router1's arcs left over time on the second attempt:
+
+| Seed | 600 s | 1,200 s | 2,400 s | 3,600 s | 4,800 s |
+|---|---|---|---|---|---|
+| 1 | 79,193 | 69,042 | 55,666 | 46,177 | 43,278 |
+| 2 | routed at 449 s | | | | |
+| 3 | 41,067 | 2,853 | routed at 1,272 s | | |
+| 4 | 75,230 | 54,198 | 32,972 | 22,186 | 18,152 |
+
+Seeds 2 and 3 route in a quarter of their first-attempt time or less, seed
+3 from not routing in three hours to 21 minutes, and both meet every
+clock, setup and hold with every crossing within its bound. The committed
+seed 1 is slower than on the first attempt, with 43,278 arcs left after
+4,800 s, so it cannot route within two hours, and the bar is missed by
+the second attempt as well.
+
+On the routed seeds 2 and 3 the register bus core's share of the busiest
+1% of tiles drops to 6.2% and 2.4% (9.4% to 12.1% before), and the
+register files' own nets lead them (45.5% and 56.2%): the eye's copy of
+the offset (about 350 sinks), the frame copy strobe (562), and the pose
+commit and pending-copy enables (274 and 304), which reach the register
+file's flops in the eye's region (seed 3):
+
+```
+driving unit                        wires  share   nets
+core.regs.eye[1]                     6383  34.3%   1263
+core.regs.eye[0]                     4088  21.9%    836
+top                                  1761   9.4%     16
+core.setup                           1650   8.9%    576
+
+net                                                          driver unit               sinks wires in box
+core.setup_start_right                                       core.regs.eye[1]            562          147
+core.regs.eye[1].request_offset[1]                           core.regs.eye[1]            323          108
+core.regs.eye[1].request_offset[0]                           core.regs.eye[1]            352          108
+core.regs.eye[1].commit_LUT4_Z_C_LUT4_D_1_C[1]               core.regs.eye[1]            114          108
+core.regs.eye[1].pending_LUT4_C_Z                            core.regs.eye[1]            304          107
+core.regs.eye[1].commit                                      core.regs.eye[1]            274          100
+```
+
+A third attempt therefore starts from the register files' wide copies
+and decode: the 558-flop frame copy, the two 256-bit pose copies and the
+offset decode, each driven from one flop or LUT across the file.
+
