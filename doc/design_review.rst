@@ -382,4 +382,19 @@ requirements and the proposed change alone.
     - flow/congestion_map.py and flow/route_usage.py --hot on the seeds,
       CI, the panel bench, and the four seeds of the release run
     - see the run record Routing margin
+  * - The residency and row-protocol figures were those of release 2.0,
+      although every record now comes one cycle later.
+    - minor
+    - Measured again on the release 2.1 netlist, with the crossing delays
+      of its routed seeds 2 and 3.
+    - MEASURE=1 tb/gate/run.sh with gate_measure_chroma, and
+      flow/residency_check.py --routed (run record Strip residency against
+      the routed design)
+    - passes, 348 of 360 cycles
+  * - Release 2.1 had not been run as one command from a clean checkout.
+    - serious
+    - `make release` on a clean clone of commit 0c050f1.
+    - run record Release 2.0, section Release 2.1 run
+    - every check passes, place and route fails (committed seed not
+      routed in two hours)
 

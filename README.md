@@ -67,7 +67,12 @@ the receiver to 4,032 and 2,948, each within a tenth of release 1.0 and
 meeting its clock (run record Routing margin). CI passes on a clean clone
 of commit 7590400 (36 cases, two of them new upgrade cases, known issue 5)
 in 8 min 15 s, run beside one place and route run. Release 2.1 is not
-closed (known issue 15).
+closed: `make release` on a clean clone of commit 0c050f1 passed every
+check (CI, unit benches, Murphi models, model analysis, long cases,
+coverage 97.8%, the gate-level run and the four-state run), but the
+committed seed did not route within two hours and was stopped, so the
+run ended with an error (run record Release 2.0, section Release 2.1 run;
+known issues 13 and 15).
 
 Release 2.0, the image with the lateral chromatic upgrade (RTL of commit
 4d19ea8), is closed: `make release` passed as one command on a clean
@@ -241,8 +246,10 @@ Met:
     Routing margin). The second attempt, each eye's copy of the SPI
     request, took the register bus core's decode out of the busiest tiles
     and routes seeds 2 and 3 in 449 and 1,272 s inside the release run,
-    but the committed seed 1 had 43,278 arcs left after 4,800 s, so it
-    misses two hours. The busiest tiles are now led by the register files'
+    but the committed seed 1 and seed 4 had 36,786 and 11,707 arcs left
+    after 6,847 and 6,945 s when the run was stopped, so both miss two
+    hours, and the committed seed would also have missed the three-hour
+    limit at its rate. The busiest tiles are now led by the register files'
     own wide copies and decode. router2 does not converge, and the static
     placer stalls on seed 1 of release 2.0, so the flow keeps the
     analytical placer and router1 with the three-hour limit. A third
@@ -259,14 +266,20 @@ Met:
     nextpnr source read). The floorplan of the specification is therefore
     kept for all but those cells, and the check is not a gate of
     `make pnr-seeds`.
-15. Release 2.1 is not closed. The operand transport has passed the warp
-    bench and the CI cases, and its place and route is recorded (known
-    issue 13), but `make release` has not been run on it, so the long
-    cases, coverage, the gate-level run (gate_measure_chroma, whose poses
-    the new pose ranking may change, included), the four-state run and the
-    residency figures of the routed design (row setup request to record
-    at most 347 of 360 cycles) are from release 2.0, although every record
-    now comes one cycle later.
+15. Release 2.1 is not closed. Its `make release` (clean clone of commit
+    0c050f1, RTL of 82f4117) passed every check: CI with 36 cases,
+    the unit benches with every planted fault caught, both Murphi models,
+    the model analysis, the long cases, coverage 97.8%, the gate-level
+    run with gate_measure_chroma on the new pose ranking, and the
+    four-state run. The residency figures of its netlist meet the
+    specification with records one cycle later (row setup request to
+    record at most 348 of 360 cycles, run record Strip residency against
+    the routed design). Place and route failed the release: the committed
+    seed did not route within two hours (known issue 13), the run was
+    stopped by hand at 04:23 UTC with seeds 1 and 4 unrouted, and no
+    bitstream, floorplan check or placement picture was made from it.
+    Two routing attempts have missed the bar, and a third is still to be
+    made before the release can go on with the three-hour limit.
 16. A host that restarts its line timing right after a row's sync word,
     so that the next line's sync word takes the place of the index word,
     is reported as a sequence error (an index of 0x478 read from the sync

@@ -289,3 +289,66 @@ top                                 15531   9.7%    252
 core.regs.eye[0]                    14290   8.9%   1686
 core.regs                           12346   7.7%    483
 ```
+
+## Release 2.1 run
+
+`make release` was run as one command on a clean clone of commit 0c050f1
+(RTL of 82f4117: the operand transport, each eye's copy of the SPI request
+and the eye search's line phase check; flow limit three hours), with an
+empty build folder and rumur 2025.02.02 installed:
+
+```
+git clone /work/main rel21 && cd rel21 && make release
+```
+
+It started at 02:15:19 UTC, after the three-hour run of seed 3 of the
+first routing attempt had stopped (run record Routing margin), with no
+other job on the machine. Every check passed. Place and route did not:
+seeds 2 and 3 routed, and seeds 1 (the committed seed) and 4 were still
+routing with 36,786 and 11,707 arcs left after 6,847 and 6,945 s when the
+run was stopped by hand at 04:23:30, so `make release` ended with an
+error and release 2.1 is not closed. At the committed seed's rate over its
+last 2,000 s (about 3.3 arcs a second) it would not have routed within the
+three-hour limit either, which the flow requires of the committed seed.
+
+| Part | Result | Ended | Time |
+|---|---|---|---|
+| CI (`make ci`) | 6 of 6 stages: 114 model tests, 36 cases, 5 of 5 planted faults caught | 02:21:34 | 6 min 15 s (synthesis and packing 310 s, cases 374 s, mutation 195 s, side by side) |
+| unit benches | pass: receiver (7 scenarios, link, four-state, 15 planted faults caught, full-size sweep 1.4445 ms and slowest line phase search 1.4755 ms against 1.48 ms), strip (5 planted faults fail as expected), panel and register bus (7 planted faults rejected), warp (315 cycles with the other eye asking, 351 in its own frame-start cycle, against 360) | 02:33 | about 12 min |
+| Murphi models | both pass (row_protocol 6,802,392 states in 87 s), nine variants fail as intended | 02:37:45 | about 5 min |
+| model analysis | release 0.0201 px, upgrade 0.0587 px, lens range corners 0.0611 px at most, bar 0.0625; no clamp at the limits for LEAD 48 to 51 | 02:44 | about 6 min |
+| long cases | count_wrap (47.574 ms simulated), full_frame (55.614 ms) and full_frame_chroma (55.633 ms) pass | 02:57:23 | 800 s |
+| coverage | 34 coverage runs (the 36 cases less the two planted failures), line coverage 97.8%, bar 90% | 03:22 | about 25 min |
+| gate-level run | netlist and RTL agree over 100,000 cycles; gate_smoke, gate_faults, gate_measure_chroma (with the pose ranking that counts the static and chromatic offsets) and the planted flipped_pixel 4 passed | 04:08:09 | 46 min (synthesis 307 s, netlist testbench build 1,733 s) |
+| four-state run | no unknown output in 40 us after reset, planted unknown on led[1] rejected | 04:08:10 | 18 s |
+| place and route, seeds 1 to 4 | seeds 2 and 3 route and meet every clock, setup and hold with every crossing within its bound; seeds 1 and 4 not routed when stopped | stopped 04:23:30 | |
+| bitstream, placement picture | not run, because the committed seed did not route | | |
+
+The simulations ran beside place and route, as the target sets.
+
+| Seed | Placer wirelength | Router1 | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 429,812 | not routed, 36,786 arcs left at 6,847 s | | | | | | | |
+| 2 | 401,627 | 449 s | 99.74 MHz | 106.06 MHz | 100.18 MHz | 166.14 MHz | 127.76 MHz | 4.002 ns | 0.499 ns |
+| 3 | 414,093 | 1,272 s | 95.18 MHz | 108.27 MHz | 101.07 MHz | 141.66 MHz | 116.14 MHz | 3.522 ns | 0.463 ns |
+| 4 | 450,621 | not routed, 11,707 arcs left at 6,945 s | | | | | | | |
+
+Slacks and frequencies are flow/timing_summary.py's reading of each routed
+seed's report and SDF, hold included. Router1's arcs left over time:
+
+| Seed | 600 s | 1,200 s | 2,400 s | 3,600 s | 4,800 s | 6,000 s |
+|---|---|---|---|---|---|---|
+| 1 | 79,193 | 69,042 | 55,666 | 46,177 | 43,278 | 39,634 |
+| 2 | routed at 449 s | | | | | |
+| 3 | 41,067 | 2,853 | routed at 1,272 s | | | |
+| 4 | 75,230 | 54,198 | 32,972 | 22,186 | 18,152 | 14,832 |
+
+The netlist packs to 29,505 LUT4 and 31,519 flip-flops with 203 EBRs, 120
+multipliers and 4 PLLs, and is byte for byte the netlist on which the
+residency figures were measured (run record Strip residency against the
+routed design, section Release 2.1 netlist). Every crossing of seeds 2
+and 3 is within its bound (flow/check_crossings.py), for example on seed
+3 spi_sck to pix_clk 10.53 ns against 28.0 ns. No floorplan check was run,
+and no routed design of the committed seed exists, so runs/placement.png
+stays that of release 2.0's seed 1.
+

@@ -326,3 +326,56 @@ all on pix_clk, so their timing is covered by the clock's own setup slack.
   covers them.
 - Seeds 2 and 4 had also routed but were not checked here, and seed 3 was
   still routing. No bitstream was packed.
+
+## Release 2.1 netlist
+
+The figures were measured again on the netlist of the RTL of commit
+82f4117 (the operand transport, each eye's request copy and the line phase
+check), with the same command on the case gate_measure_chroma:
+
+```
+MEASURE=1 NETLIST=netlist_82f4117.json OUT=build/residency-21 CASE=gate_measure_chroma JOBS=2 tb/gate/run.sh
+```
+
+The netlist is byte for byte the one that the release 2.1 run synthesized
+and placed (SHA-256 beginning 1e4d10efc0c3). The netlist testbench took
+950 s to build, and the case passes with every row of both eyes exact, its
+poses now ranked with the static and chromatic offsets counted. The RTL
+side was not run again.
+
+```
+pass  left   row setup request to record, pix_clk                315 to 348 (row 1)        <= 360
+pass  left   same as above, both eyes asking at once             348 (143 requests)        <= 360
+pass  left   record to the row_load that takes it, pix_clk       371 to 404                >= 1
+pass  left   worst-phase first write into row n - 34, pix_clk    748.37                    >= 716 and > 659
+pass  left   worst-phase last EBR write to first read, rx        25.54                     >= 7
+pass  right  row setup request to record, pix_clk                161 to 194 (row 1)        <= 360
+pass  right  record to the row_load that takes it, pix_clk       525 to 558                >= 1
+PASS: every residency and row setup figure within the specification's
+```
+
+| Worst-case figure | Bound | Release 2.0 netlist | Release 2.1 netlist | Margin |
+|---|---|---|---|---|
+| request to record, both eyes at once | 360 | 347 (314 when locked) | 348 (315 when locked) | 12 (45) |
+| record before its row_load | 1 | 372 | 371 | 370 |
+| snapshot to first write into row n - 34, worst phase | 716 | 748.4 | 748.4 | 32.4 |
+| last EBR write to the first read of the row, worst phase | 7 rx | 25.5 rx | 25.5 rx | 18.5 rx |
+| snapshot to last strip read | about 660 | 659 | 659 | |
+
+Every record comes one cycle later than on release 2.0, as the operand
+transport's staging register makes it, and the strip figures are
+unchanged. The committed seed of the release 2.1 run did not route, so
+`flow/residency_check.py --routed` was run on the detailed reports of its
+routed seeds 2 and 3. Every crossing endpoint is within its bound on both,
+the worst being spi_sck to pix_clk at 10.03 and 10.39 ns against 28.0 ns
+and the receivers' count and mailbox paths at 0.91 to 1.71 ns against
+14.0 and 28.0 ns (seed 3):
+
+```
+  rx_l_clk  -> pix_clk   core.eye_left.control.count_sync.meta                        1.12 ns  bound 14.0  within  (M)
+  rx_l_clk  -> pix_clk   core.eye_left.control.render_pose                            1.34 ns  bound 28.0  within  (M)
+  rx_l_clk  -> pix_clk   core.eye_left.control.frame_c0                               1.16 ns  bound 28.0  within  (M)
+  spi_sck   -> pix_clk   (worst endpoint of the pair)                                10.39 ns  bound 28.0  within  (CE)
+PASS: every crossing endpoint within its bound
+```
+
