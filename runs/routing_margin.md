@@ -386,6 +386,14 @@ core.regs.eye[1].pending_LUT4_C_Z                            core.regs.eye[1]   
 core.regs.eye[1].commit                                      core.regs.eye[1]            274          100
 ```
 
+runs/routing_margin_2.png is the placement of seed 3 of the second attempt
+(flow/placement_png.py --scale 2 on its routed design from the release
+run), the committed seed having no routed design.
+
+The run was stopped at 04:23:30 UTC with seeds 1 and 4 at 36,786 and
+11,707 arcs after 6,847 and 6,945 s (39,634 and 14,832 at 6,000 s), so
+the second attempt routes two of the four seeds within two hours.
+
 A third attempt therefore starts from the register files' wide copies
 and decode: the 558-flop frame copy, the two 256-bit pose copies and the
 offset decode, each driven from one flop or LUT across the file.
