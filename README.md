@@ -65,8 +65,8 @@ phase (specification, Eye search). Out of context the row setup packs to
 3,253 LUT4 and 2,628 flip-flops, the register bus to 3,371 and 4,503 and
 the receiver to 4,032 and 2,948, each within a tenth of release 1.0 and
 meeting its clock (run record Routing margin). CI passes on a clean clone
-of commit 7590400 (36 cases, two of them new upgrade cases, known issue 5)
-in 8 min 15 s, run beside one place and route run. Release 2.1 is not
+of commit abddb98 (36 cases, two of them new upgrade cases, known issue 5)
+in 7 min 7 s on an otherwise idle machine. Release 2.1 is not
 closed: `make release` on a clean clone of commit 0c050f1 passed every
 check (CI, unit benches, Murphi models, model analysis, long cases,
 coverage 97.8%, the gate-level run and the four-state run), but the
