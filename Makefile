@@ -22,7 +22,7 @@ OTHER_SEEDS := 2 3 4
 FLOORPLAN := flow/floorplan.py
 PNR_FLAGS := --placer heap --pre-place $(FLOORPLAN)
 
-.PHONY: all lint synth pack pnr pnr-seeds floorplan-check bit placement congestion ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
+.PHONY: all lint synth pack cross-eye pnr pnr-seeds floorplan-check bit placement congestion ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
 
 all: lint synth pack
 
@@ -53,6 +53,13 @@ $(BUILD)/bridge_top.json: $(BUILD)/bridge_top.json.sha256
 
 synth: $(BUILD)/bridge_top.json
 	@grep -E '^ +[0-9]+ +(cells|[A-Z][A-Z0-9_]+)$$' $(BUILD)/utilization.txt
+
+# every net that holds cells of both eyes, each with its reason; the check
+# must first fail on a netlist with one merged per-eye flop
+cross-eye: $(BUILD)/bridge_top.json
+	@if python3 flow/cross_eye_nets.py flow/cross_eye_reasons.tsv tests/cases/cross_eye_merged.json > /dev/null; then \
+		echo "FAIL: cross_eye_nets.py passes a netlist with a merged per-eye flop"; exit 1; fi
+	python3 flow/cross_eye_nets.py flow/cross_eye_reasons.tsv $< | tee $(BUILD)/cross_eye.txt
 
 # packing
 $(BUILD)/packed.json.sha256: SETTINGS = $(NEXTPNR_VERSION) $(DEVICE) pack

@@ -398,3 +398,45 @@ requirements and the proposed change alone.
     - every check passes, place and route fails (committed seed not
       routed in two hours)
 
+  * - The hot-tile figures of the routing margin came from the seeds that
+      routed quickly, so they did not show where the slow seeds stall.
+    - serious
+    - The slow seeds' own placements measured with router2's heatmaps by
+      unit, net and floorplan part (flow/router_heatmap.py).
+    - router2 on seeds 1 to 4 of the release 2.1 netlist, 14 to 35
+      iterations (run record Routing margin, section Where the slow seeds
+      stall)
+    - located: the shared region where the row setup overlaps one eye's
+      register file; no slow-seed hot tile is among a fast seed's
+  * - The two eyes' frame operand ports shared their code decode, the
+      register files' offset copies reached every register of a file, and
+      synthesis merged per-eye flops of the two eyes (frame_start_line,
+      rows_minus_1 and rows_minus_2).
+    - serious
+    - A code register per port, an offset copy per group of 16 registers,
+      per-eye copies of the global registers that an eye derives values
+      from, and a CI check that every net with cells of both eyes has a
+      stated reason.
+    - make cross-eye (fails on tests/cases/cross_eye_merged.json and on the
+      release 2.1 netlist, passes on the third attempt), CI, unit benches
+    - passes, 336 shared nets, each with its reason
+  * - The third attempt changes five units of release 1.0.
+    - low
+    - Each run out of context with the release commands, growth table of
+      the specification.
+    - make ooc for rx_link, strip_eye, row_setup, eye_control and
+      control_regs (run record Routing margin, section Third attempt)
+    - every unit within a tenth and meeting its clock
+  * - A host that restarts its line timing right after a row's sync word
+      put the next sync word in the place of the index word, which read as
+      a sequence error while the specification gave a CRC error, and no
+      case restarted at the sync word or the index word.
+    - minor
+    - The receiver takes a sync word (bit 48 set) in the place of the I
+      word as a word out of order, a CRC error; the specification's
+      table of restart outcomes and the interface manual give the outcome
+      for every word of a row.
+    - testbench case line_restart_header (restarts at word 1 with a row
+      and with an idle word next, and at word 0), and an rx_link that
+      takes the sync word as an index word, which fails it
+    - passes, fault caught

@@ -351,15 +351,20 @@ line phase                       pair 7 no longer shows the sync word where
 receive PLL relock (cable        the kept taps are loaded, no sweep runs, and
 returns with the same skew)      the eye shows the next host frame
 host restarts its line timing    the link stays aligned, the kept taps stay
-with another phase while the     and no sweep runs. A row cut by the restart
-link runs                        counts as a CRC error, the eye is black
-                                 within two lines and shows the next host
-                                 frame from its row 0 with no register access.
-                                 A restart at the word after a CRC word loses
+with another phase while the     and no sweep runs. A row cut by the restart,
+link runs                        from right after its sync word to its last
+                                 data word, counts as a CRC error, the eye is
+                                 black within two lines and shows the next
+                                 host frame from its row 0 with no register
+                                 access. A restart at a row's first word
+                                 drops the row, and the next row counts as a
+                                 sequence error, with the same outcome. A
+                                 restart at the word after a CRC word loses
                                  the next row too (a sequence error), because
                                  a row starts only after an idle word. A
                                  restart from the second idle word on loses
                                  no row, and the eye keeps showing video
+                                 (Display bridge specification, Receiver)
 ================================ ==============================================
 
 Pose timing

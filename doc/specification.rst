@@ -113,10 +113,29 @@ with the same frame bit, or index 0 with the other frame bit after row
 HOST_ROWS - 1. Any other index is a sequence error. An unexpected row 0 is
 still reported but starts a frame, so an eye whose rows stopped relocks on
 the next frame. A row whose words come in the wrong order (the CRC word
-early or late, a data word missing) counts as a CRC error. A row starts only
-at a sync word in the first header word after an idle word, so a sync word
-that directly follows a row's data or CRC word is not taken and that row is
-lost (a host that restarts its line timing at the word after a CRC word).
+early or late, a data word missing, a sync word or an idle word in the place
+of the I word) counts as a CRC error; the sync word is told from an I word
+by its bit 48. A row starts only at a sync word in the first header word
+after an idle word, so a sync word that directly follows another row word is
+not taken and that row is lost. A host that restarts its line timing while
+the receiver takes its rows therefore gives these outcomes, each followed by
+a hunt for the next row 0 unless no row is lost:
+
+================================ ===============================================
+Restart at word W of a row       Outcome
+================================ ===============================================
+0 (the line is dropped)          the next row comes in its place: a sequence
+                                 error at that row's I word
+1 (right after the sync word)    the next line's first word takes the place of
+                                 the I word: a CRC error, and a row whose sync
+                                 word was taken so is lost with it
+2 to 677 (inside the row)        the row is cut: a CRC error at the first word
+                                 after the cut
+678 (right after the CRC word)   the next row follows the CRC word and is
+                                 lost: a sequence error at the row after it
+679 and later                    no row is lost, and no hunt
+================================ ===============================================
+
 Rows that are not accepted are not written to the strip.
 
 Input delays
@@ -463,9 +482,11 @@ lens center and the two scales), the second that of the second input (TS,
 FX, FY, IFX and IFY), in the formats of the table above.
 
 The sequencer stages each micro-op from the program EBR in a fabric
-register and sends its register codes from there to both ports in every
-cycle, because the EBR's output is too slow to cross to an eye's region
-in the same cycle. Each port registers its words at the end of that cycle,
+register, because the EBR's output is too slow to cross to an eye's region
+in the same cycle. Beside the staging register each port has its own code
+register, which takes the micro-op's register codes when the step belongs
+to the port's eye and REG_ROW (no frame operand) otherwise, so the two
+ports' multiplexers share no decode logic. Each port registers its words at the end of that cycle,
 and one cycle later, when the micro-op reaches the operand stage, the
 operand registers take the word of the port of the eye that the row
 belongs to. The staging register makes the pipeline one cycle longer than
@@ -1091,16 +1112,37 @@ down its chain.
 
 The address decode and read multiplexers of an eye's register file reach
 several hundred LUT inputs from a few address bits, so each eye's register
-file keeps its own copy of every SPI request to that eye: the word offset,
-the data word and a flag that the request is the eye's. The copy is loaded
-at the same spi_sck edge as the request mailbox of the register bus core
-and crosses to pix_clk in the same way, so register timing is unchanged.
-It loads only for the eye's own requests, which keeps synthesis from
-merging it with the mailbox. The register bus core keeps the mailbox for
+file keeps its own copy of every SPI request to that eye: the data word,
+and for each group of 16 registers (word offsets 0x00 to 0x0F, 0x10 to
+0x1F, 0x20 to 0x2F and 0x30 to 0x3F) the offset within the group and a flag
+that the request is for the group. Each group's copy drives only that
+group's write decode and read multiplexer, and the eye's read word is the
+word of the flagged group. The copies are loaded at the same spi_sck edge
+as the request mailbox of the register bus core and cross to pix_clk in
+the same way, so register timing is unchanged. Each loads only for
+requests to its own group, which keeps synthesis from merging the copies
+with each other or with the mailbox. The register bus core keeps the mailbox for
 the global registers, the gamma tables and the read source, with 16 data
 bits. The frame-start copy strobe of each eye's register file also starts
 the row setup's frame for that eye, so its clock enables are driven from
-inside the eye's region (run record Routing margin). A free head on a chain held in a region left the
+inside the eye's region (run record Routing margin).
+
+Per-eye logic stays per eye. Synthesis merges flops and logic of the two
+eyes when they compute the same thing from the same inputs, and such a
+merged cell drives both eyes across the device. Where an eye derives
+values from a global register (the panel control's line and frame limits
+from H_TOTAL and V_TOTAL, the strip's row limits from HOST_ROWS), it keeps
+its own copy of the register, one pix_clk cycle later, whose initial value
+differs by eye, so nothing after the copy can be merged. A global register
+takes effect in the eye one cycle later than before, which only matters
+in the cycle of a write. flow/cross_eye_nets.py (``make cross-eye``, a CI
+stage) lists every net of the synthesized netlist with cells of both eyes
+and fails on any net without a reason in flow/cross_eye_reasons.tsv; the
+reasons are the shared signals of this specification and the interface:
+the SPI request and its decode, the global registers, the gamma write
+bus, the spare values of the row record and the pix_clk clock and reset.
+
+A free head on a chain held in a region left the
 analytical placer unable to legalize the chain on one seed.
 nextpnr does not keep every constrained cell inside its region: on each
 placement checked by flow/check_regions.py (``make floorplan-check``), 15 to
@@ -1487,30 +1529,41 @@ RTL).
 ================================ ===== ===== === ===== ===================== ======================
 Unit                             LUT4  FF    EBR Mult. Added                 Growth
 ================================ ===== ===== === ===== ===================== ======================
-host link receiver, per eye      4,009 2,941 0   0     status phase term,    4,032 LUT4 (0.6%),
-                                                       line phase check      2,948 FF (0.2%),
+host link receiver, per eye      4,009 2,941 0   0     status phase term,    4,063 LUT4 (1.3%),
+                                                       line phase check,     2,948 FF (0.2%),
+                                                       sync word check       measured
+strip buffer and filter, per eye 3,157 4,214 96  18    copy of HOST_ROWS     3,154 LUT4 (-0.1%),
+                                                                             4,226 FF (0.3%),
                                                                              measured
-strip buffer and filter, per eye 3,157 4,214 96  18    nothing               none
-row setup, shared                3,383 3,016 1   4     lens parameters,      3,253 LUT4 (-3.8%),
-                                                       operands, program,    2,628 FF (-12.9%),
+row setup, shared                3,383 3,016 1   4     lens parameters,      3,283 LUT4 (-3.0%),
+                                                       operands, program,    2,652 FF (-12.1%),
                                                        operand transport     measured
 reprojection lane                1,099 1,562 1   11    nothing               none
 color matrix and gamma, per eye  646   1,114 3   18    nothing               none
-panel control, per eye           1,288 795   0   0     nothing               none
-transmitter, right eye           112   130   0   0     nothing               none
-register bus                     3,218 4,137 0   0     four registers per    3,371 LUT4 (4.8%),
-                                                       eye, request copies   4,503 FF (8.8%),
+panel control, per eye           1,288 795   0   0     copies of H_TOTAL     1,290 LUT4 (0.2%),
+                                                       and V_TOTAL           819 FF (3.0%),
                                                                              measured
+transmitter, right eye           112   130   0   0     nothing               none
+register bus                     3,218 4,137 0   0     four registers per    3,204 LUT4 (-0.4%),
+                                                       eye, request copies   4,529 FF (9.5%),
+                                                       per register group    measured
 ================================ ===== ===== === ===== ===================== ======================
 
 The left transmitter (tx_path without the crossing) is 51 flops and no LUT.
 The receiver's line phase check during a sweep (Eye search) adds a 6-bit
-count and a flag, and the register bus's request copies of each eye
-(Floorplan) add 39 flip-flops per eye while the mailbox drops 16 data
-bits. Both were run out of context with the release commands on the RTL
-of commit 82f4117 (run record Routing margin): the receiver reaches
-111.19 MHz against 93 MHz, and the register bus 170.27 MHz on clk and
-151.22 MHz on spi_sck against 96 MHz, with hold met.
+count and a flag, and its sync word check of the I word (Receiver) one
+term of a LUT. The register bus's request copies of each eye (Floorplan)
+add 52 flip-flops per eye while the mailbox drops 16 data bits. The row
+setup's code register per frame operand port (Operand transport), the
+panel control's copies of H_TOTAL and V_TOTAL and the strip's copy of
+HOST_ROWS keep the two eyes' logic apart (Floorplan). The five changed
+units were run out of context with the release commands on the RTL of the
+third routing attempt (run record Routing margin, section Third attempt):
+the receiver reaches 103.82 MHz against 93 MHz, the strip 140.35 MHz, the
+row setup 151.33 MHz, the panel control 168.83 MHz and the register bus
+190.04 MHz on clk and 159.87 MHz on spi_sck against 96 MHz, each with
+hold met. The register bus keeps 21 flip-flops to its tenth (limit
+4,550).
 
 The strip buffers with their readers and filters, the reprojection lanes,
 the color stages, the panel control and the transmitters add nothing, and
@@ -1634,4 +1687,7 @@ operand ports with their registered multiplexers and the staging register.
 The row setup then packs to 3,253 LUT4 and 2,628 flip-flops out of
 context, 130 LUT4 (3.8%) and 388 flip-flops (12.9%) below its first
 release size, and meets 96 MHz with 3.763 ns of setup and 0.602 ns of hold
-slack (run record Routing margin).
+slack (run record Routing margin). Each port's own code register (30
+LUT4 and 24 flip-flops for both) brings it to 3,283 LUT4 and 2,652 flip-flops, 3.0%
+and 12.1% below the first release, at 151.33 MHz with 3.809 ns of setup
+and 0.789 ns of hold slack (same record, section Third attempt).

@@ -31,7 +31,7 @@ for ((slot = 1; slot <= simulations; slot++)); do
 done
 
 # synthesis and packing are the longest chain, so they start first
-stage synth-pack make synth pack &
+stage synth-pack make synth pack cross-eye &
 
 stage lint make lint &
 stage model-tests make model-tests &

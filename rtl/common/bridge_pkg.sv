@@ -7,7 +7,8 @@ package bridge_pkg;
   localparam int BANK_WORDS = 3072;
   localparam int ROW_WORDS_PER_BANK = 168;
 
-  // host link word
+  // host link word; bit 48 is reserved and 1 only in the sync word
+  localparam int BIT_SYNC_ONLY = 48;
   localparam int BIT_DE = 49;
   localparam int BIT_HS = 50;
   localparam int BIT_VS = 51;

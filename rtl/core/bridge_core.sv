@@ -125,7 +125,7 @@ module bridge_core (
   logic vsync_left, vsync_right;
   logic video_left, video_right;
 
-  eye_datapath #(.CROSSING(1'b0)) eye_left (
+  eye_datapath #(.CROSSING(1'b0), .EYE(1'b0)) eye_left (
     .pix_clk,
     .pix_rst,
     .tx_clk(pix_clk),
@@ -164,7 +164,7 @@ module bridge_core (
     .tx_clock_bits(tx_l_clock_bits)
   );
 
-  eye_datapath #(.CROSSING(1'b1)) eye_right (
+  eye_datapath #(.CROSSING(1'b1), .EYE(1'b1)) eye_right (
     .pix_clk,
     .pix_rst,
     .tx_clk(tx_r_clk),

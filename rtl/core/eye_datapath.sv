@@ -1,5 +1,7 @@
 module eye_datapath #(
-  parameter bit CROSSING = 1'b0
+  parameter bit CROSSING = 1'b0,
+  // 0 left, 1 right
+  parameter bit EYE = 1'b0
 ) (
   input  logic                     pix_clk,
   input  logic                     pix_rst,
@@ -101,7 +103,7 @@ module eye_datapath #(
   logic strip_flag_0, strip_flag_1, image_flag_0, image_flag_1;
   logic [3:0] pixel_flags;
 
-  eye_control control (
+  eye_control #(.EYE(EYE)) control (
     .clk(pix_clk),
     .rst(pix_rst),
     .timing,
@@ -181,7 +183,7 @@ module eye_datapath #(
   logic pixel_valid;
   logic [23:0] rgb_0, rgb_1;
 
-  strip_eye strip (
+  strip_eye #(.EYE(EYE)) strip (
     .wr_clk(rx_clk),
     .wr_en,
     .wr_row_parity,

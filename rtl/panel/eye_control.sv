@@ -1,6 +1,9 @@
 module eye_control
   import bridge_pkg::*;
-(
+#(
+  // 0 left, 1 right
+  parameter bit EYE = 1'b0
+) (
   input  logic clk,
   input  logic rst,
   input  timing_regs_t timing,
@@ -142,17 +145,30 @@ module eye_control
     else if (idle_cycles != '1) idle_cycles <= idle_cycles + 16'd1;
   end
 
-  // derived timing limits
+  // derived timing limits, from the eye's own copy of the two totals. The
+  // copies follow the global registers in every cycle, so their initial
+  // values are never used; the values differ by eye only to keep synthesis
+  // from merging the two eyes' copies, and the subtractions after them, into
+  // one that would drive both eyes.
+  logic [11:0] h_total;
+  logic [11:0] v_total;
   logic [11:0] h_last;
   logic [11:0] v_last;
   logic [11:0] load_line;
   logic [11:0] frame_start_line;
 
+  initial begin
+    h_total = {12{EYE}};
+    v_total = {12{EYE}};
+  end
+
   always_ff @(posedge clk) begin
-    h_last <= timing.h_total - 12'd1;
-    v_last <= timing.v_total - 12'd1;
-    load_line <= timing.v_total - lead + 12'd1;
-    frame_start_line <= timing.v_total - 12'd2;
+    h_total <= timing.h_total;
+    v_total <= timing.v_total;
+    h_last <= h_total - 12'd1;
+    v_last <= v_total - 12'd1;
+    load_line <= v_total - lead + 12'd1;
+    frame_start_line <= v_total - 12'd2;
   end
 
   // line and clock counters
@@ -231,11 +247,11 @@ module eye_control
 
 `ifndef SYNTHESIS
   // the limits follow the line counter while LEAD and V_TOTAL hold still
-  logic [2:0][23:0] limit_inputs;
+  logic [3:0][23:0] limit_inputs;
 
   always_ff @(posedge clk) begin
-    limit_inputs <= {limit_inputs[1:0], lead, timing.v_total};
-    if (!rst && line_first && limit_inputs == {3{lead, timing.v_total}})
+    limit_inputs <= {limit_inputs[2:0], lead, timing.v_total};
+    if (!rst && line_first && limit_inputs == {4{lead, timing.v_total}})
       assert (needed_low == low_limit({2'b00, line_count} + {2'b00, lead})
               && needed_high == {2'b00, line_count} + {2'b00, lead} + 14'd1)
         else $error("schedule limits do not match line %0d", line_count);

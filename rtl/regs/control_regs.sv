@@ -309,7 +309,6 @@ module control_regs
     logic [23:0] active_lens_cy;
     logic [13:0] active_red_scale;
     logic [13:0] active_blue_scale;
-    logic write;
     logic commit;
     logic copy;
     logic [3:0][31:0] render;
@@ -321,31 +320,39 @@ module control_regs
     // The eye keeps its own copy of every request to it, loaded at the same
     // spi_sck edge as the mailbox and placed with its registers, so the
     // decode and read multiplexers do not fan out from the shared region.
-    // Loading only for the eye's own requests keeps synthesis from merging
-    // the copy with the mailbox.
-    logic request_here;
-    logic [5:0] request_offset;
+    // The offset is kept once for each group of 16 registers (offset bits
+    // 5:4), loaded only for requests to that group, so each copy drives only
+    // its group's decode and read multiplexer, and the different loads keep
+    // synthesis from merging the copies with each other or with the mailbox.
+    logic [3:0] group_here;
+    logic [3:0][3:0] group_offset;
     logic [31:0] request_word;
     logic next_here;
+    logic [3:0] next_group;
+    logic [3:0] group_write;
 
     initial begin
-      request_here = 1'b0;
-      request_offset = '0;
+      group_here = '0;
+      group_offset = '0;
       request_word = '0;
     end
 
     assign next_here = request_next_address[14:8] == 7'(e + 1) && request_next_address[7:6] == 2'd0;
 
+    always_comb
+      for (int g = 0; g < 4; g++) next_group[g] = next_here && request_next_address[5:4] == 2'(g);
+
     always_ff @(posedge spi_sck) begin
       if (request_load) begin
-        request_here <= next_here;
-        if (next_here) request_offset <= request_next_address[5:0];
+        group_here <= next_group;
+        for (int g = 0; g < 4; g++)
+          if (next_group[g]) group_offset[g] <= request_next_address[3:0];
         if (next_here && request_next_write) request_word <= word_in;
       end
     end
 
-    assign write = write_strobe && request_here;
-    assign commit = write && request_offset == 6'h08;
+    assign group_write = write_strobe ? group_here : '0;
+    assign commit = group_write[0] && group_offset[0] == 4'h8;
     assign render = render_words[e];
     assign counters = counter_words[e];
 
@@ -386,26 +393,36 @@ module control_regs
       end else begin
         copy <= frame_start[e];
 
-        // register writes
-        if (write) begin
-          case (request_offset)
-            6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07:
-              shadow[request_offset[2:0]] <= request_word;
-            6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16:
-              frame_values[request_offset[2:0]] <= request_word[23:0];
-            6'h17: lead <= request_word[11:0];
-            6'h18: deskew[3:0] <= {request_word[30:24], request_word[22:16],
-                                   request_word[14:8], request_word[6:0]};
-            6'h19: deskew[7:4] <= {request_word[30:24], request_word[22:16],
-                                   request_word[14:8], request_word[6:0]};
-            6'h1A, 6'h1B: plane[request_offset[0]] <= {request_word[24:16], request_word[8:0]};
-            6'h1C: use_deskew <= request_word[0];
-            6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
-              color[request_offset[3:0]] <= request_word[13:0];
-            6'h2B: lens_cx <= request_word[23:0];
-            6'h2C: lens_cy <= request_word[23:0];
-            6'h2D: red_scale <= request_word[13:0];
-            6'h2E: blue_scale <= request_word[13:0];
+        // register writes, offsets 0x00 to 0x0F, 0x10 to 0x1F and 0x20 to 0x2F
+        if (group_write[0]) begin
+          case (group_offset[0])
+            4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7:
+              shadow[group_offset[0][2:0]] <= request_word;
+            default: ;
+          endcase
+        end
+        if (group_write[1]) begin
+          case (group_offset[1])
+            4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6:
+              frame_values[group_offset[1][2:0]] <= request_word[23:0];
+            4'h7: lead <= request_word[11:0];
+            4'h8: deskew[3:0] <= {request_word[30:24], request_word[22:16],
+                                  request_word[14:8], request_word[6:0]};
+            4'h9: deskew[7:4] <= {request_word[30:24], request_word[22:16],
+                                  request_word[14:8], request_word[6:0]};
+            4'hA, 4'hB: plane[group_offset[1][0]] <= {request_word[24:16], request_word[8:0]};
+            4'hC: use_deskew <= request_word[0];
+            default: ;
+          endcase
+        end
+        if (group_write[2]) begin
+          case (group_offset[2])
+            4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8:
+              color[group_offset[2]] <= request_word[13:0];
+            4'hB: lens_cx <= request_word[23:0];
+            4'hC: lens_cy <= request_word[23:0];
+            4'hD: red_scale <= request_word[13:0];
+            4'hE: blue_scale <= request_word[13:0];
             default: ;
           endcase
         end
@@ -448,7 +465,7 @@ module control_regs
     initial sweep_toggle = 1'b0;
 
     always_ff @(posedge clk) begin
-      if (write && request_offset == 6'h1C && request_word[1] && !request_word[0])
+      if (group_write[1] && group_offset[1] == 4'hC && request_word[1] && !request_word[0])
         sweep_toggle <= !sweep_toggle;
     end
 
@@ -487,44 +504,63 @@ module control_regs
 
     // counter clears
     always_comb begin
-      for (int i = 0; i < 10; i++) clears[i] = write && request_offset == 6'(6'h30 + i);
+      for (int i = 0; i < 10; i++) clears[i] = group_write[3] && group_offset[3] == 4'(i);
     end
 
-    // read selection
+    // read selection, one multiplexer for each group of 16 registers, and
+    // the word of the group that the request is for
+    logic [3:0][31:0] group_word;
+
     always_comb begin
-      case (request_offset)
-        6'h00, 6'h01, 6'h02, 6'h03, 6'h04, 6'h05, 6'h06, 6'h07:
-          word = shadow[request_offset[2:0]];
-        6'h09: word = {15'd0, pending, taken_tag};
-        6'h0A: word = pose_frame;
-        6'h0B: word = frame_count;
-        6'h0C: word = render[3];
-        6'h0D: word = render[2];
-        6'h0E: word = render[1];
-        6'h0F: word = render[0];
-        6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16:
-          word = {8'd0, frame_values[request_offset[2:0]]};
-        6'h17: word = {20'd0, lead};
-        6'h18: word = {1'b0, deskew[3], 1'b0, deskew[2], 1'b0, deskew[1], 1'b0, deskew[0]};
-        6'h19: word = {1'b0, deskew[7], 1'b0, deskew[6], 1'b0, deskew[5], 1'b0, deskew[4]};
-        6'h1A: word = {7'd0, plane[0][17:9], 7'd0, plane[0][8:0]};
-        6'h1B: word = {7'd0, plane[1][17:9], 7'd0, plane[1][8:0]};
-        6'h1C: word = {31'd0, use_deskew};
-        6'h1D: word = {8'd0, found, sweeps, 6'd0, search_phase};
-        6'h1E: word = {1'b0, taps[3], 1'b0, taps[2], 1'b0, taps[1], 1'b0, taps[0]};
-        6'h1F: word = {1'b0, taps[7], 1'b0, taps[6], 1'b0, taps[5], 1'b0, taps[4]};
-        6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28:
-          word = {18'd0, color[request_offset[3:0]]};
-        6'h29: word = {1'b0, widths[3], 1'b0, widths[2], 1'b0, widths[1], 1'b0, widths[0]};
-        6'h2A: word = {1'b0, widths[7], 1'b0, widths[6], 1'b0, widths[5], 1'b0, widths[4]};
-        6'h2B: word = {8'd0, lens_cx};
-        6'h2C: word = {8'd0, lens_cy};
-        6'h2D: word = {18'd0, red_scale};
-        6'h2E: word = {18'd0, blue_scale};
-        6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39:
-          word = counters[request_offset[3:0]];
-        default: word = '0;
+      case (group_offset[0])
+        4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7:
+          group_word[0] = shadow[group_offset[0][2:0]];
+        4'h9: group_word[0] = {15'd0, pending, taken_tag};
+        4'hA: group_word[0] = pose_frame;
+        4'hB: group_word[0] = frame_count;
+        4'hC: group_word[0] = render[3];
+        4'hD: group_word[0] = render[2];
+        4'hE: group_word[0] = render[1];
+        4'hF: group_word[0] = render[0];
+        default: group_word[0] = '0;
       endcase
+
+      case (group_offset[1])
+        4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6:
+          group_word[1] = {8'd0, frame_values[group_offset[1][2:0]]};
+        4'h7: group_word[1] = {20'd0, lead};
+        4'h8: group_word[1] = {1'b0, deskew[3], 1'b0, deskew[2], 1'b0, deskew[1], 1'b0, deskew[0]};
+        4'h9: group_word[1] = {1'b0, deskew[7], 1'b0, deskew[6], 1'b0, deskew[5], 1'b0, deskew[4]};
+        4'hA: group_word[1] = {7'd0, plane[0][17:9], 7'd0, plane[0][8:0]};
+        4'hB: group_word[1] = {7'd0, plane[1][17:9], 7'd0, plane[1][8:0]};
+        4'hC: group_word[1] = {31'd0, use_deskew};
+        4'hD: group_word[1] = {8'd0, found, sweeps, 6'd0, search_phase};
+        4'hE: group_word[1] = {1'b0, taps[3], 1'b0, taps[2], 1'b0, taps[1], 1'b0, taps[0]};
+        4'hF: group_word[1] = {1'b0, taps[7], 1'b0, taps[6], 1'b0, taps[5], 1'b0, taps[4]};
+        default: group_word[1] = '0;
+      endcase
+
+      case (group_offset[2])
+        4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8:
+          group_word[2] = {18'd0, color[group_offset[2]]};
+        4'h9: group_word[2] = {1'b0, widths[3], 1'b0, widths[2], 1'b0, widths[1], 1'b0, widths[0]};
+        4'hA: group_word[2] = {1'b0, widths[7], 1'b0, widths[6], 1'b0, widths[5], 1'b0, widths[4]};
+        4'hB: group_word[2] = {8'd0, lens_cx};
+        4'hC: group_word[2] = {8'd0, lens_cy};
+        4'hD: group_word[2] = {18'd0, red_scale};
+        4'hE: group_word[2] = {18'd0, blue_scale};
+        default: group_word[2] = '0;
+      endcase
+
+      case (group_offset[3])
+        4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9:
+          group_word[3] = counters[group_offset[3]];
+        default: group_word[3] = '0;
+      endcase
+
+      word = '0;
+      for (int g = 0; g < 4; g++)
+        if (group_here[g]) word |= group_word[g];
     end
 
     assign eye_word[e] = word;

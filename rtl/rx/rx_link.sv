@@ -216,7 +216,9 @@ module rx_link
   assign at_crc = position == 10'(POSITION_CRC);
   assign header_word = word[BIT_HDR] && !word[BIT_DE];
   assign data_word = word[BIT_DE] && !word[BIT_HDR];
-  assign type_ok = at_data ? data_word : header_word;
+  // A sync word in the place of the I word (a host that restarts its line
+  // timing right after a sync word) is a word out of order like any other.
+  assign type_ok = at_data ? data_word : header_word && !(at_index && word[BIT_SYNC_ONLY]);
 
   assign index = word[10:0];
   assign frame = word[11];

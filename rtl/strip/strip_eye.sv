@@ -1,6 +1,9 @@
 module strip_eye
   import bridge_pkg::*;
-(
+#(
+  // 0 left, 1 right
+  parameter bit EYE = 1'b0
+) (
   input  logic               wr_clk,
   input  logic               wr_en,
   input  logic               wr_row_parity,
@@ -57,6 +60,13 @@ module strip_eye
   logic [11:0]        sample_n;
   logic signed [13:0] rows_minus_1;
   logic signed [13:0] rows_minus_2;
+  logic [11:0]        rows_copy;
+
+  // The eye's own copy of host_rows follows the global register in every
+  // cycle, so its initial value is never used; it differs by eye only to
+  // keep synthesis from merging the two eyes' copies, and the subtractions
+  // after them, into one that would drive both eyes.
+  initial rows_copy = {12{EYE}};
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
@@ -64,8 +74,9 @@ module strip_eye
       sample_1 <= positions_1;
       sample_n <= row_n;
     end
-    rows_minus_1 <= $signed({2'b00, host_rows}) - 14'sd1;
-    rows_minus_2 <= $signed({2'b00, host_rows}) - 14'sd2;
+    rows_copy <= host_rows;
+    rows_minus_1 <= $signed({2'b00, rows_copy}) - 14'sd1;
+    rows_minus_2 <= $signed({2'b00, rows_copy}) - 14'sd2;
   end
 
   // clamp results

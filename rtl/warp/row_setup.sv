@@ -20,11 +20,35 @@ module row_setup
   // Frame operands of each eye, placed in the eye's own region. They read the
   // eye's active buffer live, so the panel timing must not copy it during a
   // row of that eye (checked below). The codes leave from a fabric register,
-  // because the program EBR's output is too slow to cross to the eye.
+  // because the program EBR's output is too slow to cross to the eye. Each
+  // eye has its own code register, which holds the codes of that eye's steps
+  // and REG_ROW (no frame operand) otherwise, so the two eyes' operand
+  // multiplexers never share their decode.
   logic recip_start_left, recip_start_right;
   logic recip_busy_left, recip_busy_right;
   logic signed [35:0] word_a_left, word_b_left, word_a_right, word_b_right;
   micro_op_t fetched, staged;
+  logic fetched_eye;
+  register_t code_a_left, code_b_left, code_a_right, code_b_right;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      code_a_left <= REG_ROW;
+      code_b_left <= REG_ROW;
+      code_a_right <= REG_ROW;
+      code_b_right <= REG_ROW;
+    end else if (fetched_eye) begin
+      code_a_left <= REG_ROW;
+      code_b_left <= REG_ROW;
+      code_a_right <= fetched.a;
+      code_b_right <= fetched.b;
+    end else begin
+      code_a_left <= fetched.a;
+      code_b_left <= fetched.b;
+      code_a_right <= REG_ROW;
+      code_b_right <= REG_ROW;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -37,12 +61,12 @@ module row_setup
   end
 
   frame_operands operands_left (
-    .clk, .rst, .params(params_left), .start(recip_start_left), .code_a(staged.a),
-    .code_b(staged.b), .busy(recip_busy_left), .word_a(word_a_left), .word_b(word_b_left)
+    .clk, .rst, .params(params_left), .start(recip_start_left), .code_a(code_a_left),
+    .code_b(code_b_left), .busy(recip_busy_left), .word_a(word_a_left), .word_b(word_b_left)
   );
   frame_operands operands_right (
-    .clk, .rst, .params(params_right), .start(recip_start_right), .code_a(staged.a),
-    .code_b(staged.b), .busy(recip_busy_right), .word_a(word_a_right), .word_b(word_b_right)
+    .clk, .rst, .params(params_right), .start(recip_start_right), .code_a(code_a_right),
+    .code_b(code_b_right), .busy(recip_busy_right), .word_a(word_a_right), .word_b(word_b_right)
   );
 
   // pending requests
@@ -133,7 +157,7 @@ module row_setup
   } write_t;
 
   micro_op_t op;
-  logic fetched_eye, staged_eye, op_eye;
+  logic staged_eye, op_eye;
   logic [10:0] fetched_row, staged_row, op_row;
   stage_t operand_stage, partial_stage, product_stage;
   write_t sum_stage;

@@ -366,10 +366,10 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     if (!reg::lookup(words[1], address)) return false;
   }
   if (verb == "line_restart") {
-    // a restart after the sync word alone would make the next line's words the row's header
+    // word 0 drops the line, word 1 restarts right after its sync word
     double frame = 0, row = 0, word = 0;
     if (words[2] != "frame" || words[4] != "row" || words[6] != "word" || !parse_number(words[3], frame) ||
-        !parse_number(words[5], row) || !parse_number(words[7], word) || word < 2 || word >= host_line_words ||
+        !parse_number(words[5], row) || !parse_number(words[7], word) || word < 0 || word >= host_line_words ||
         word != std::floor(word))
       return false;
   }

@@ -193,6 +193,7 @@ struct SentRow {
   bool out_of_sequence = false;
   bool sync_broken = false;
   bool cut = false;     // the host started its next line inside the row
+  bool cut_at_index = false;  // ... right after its sync word, so no index word came
   bool unseen = false;  // the sync word did not follow an idle word
   int index = 0;
 };

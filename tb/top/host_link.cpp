@@ -196,6 +196,22 @@ void HostLink::begin_line(Time now) {
     return;
   }
 
+  auto dropped = line_restarts_.find({frame_number_, row});
+  if (dropped != line_restarts_.end() && dropped->second == 0) {
+    // a restart at word 0: the next line takes this line's place and its row
+    // is never sent, so the receiver sees the next row out of sequence
+    report_note(now, "%s host restarts its line timing at word 0 of line %d", eye_name(eye_), line_);
+    disturbances_.push_back({"line dropped", now, now, now});
+    if (++line_ - inserted_ >= lines_) {
+      line_ = 0;
+      inserted_ = 0;
+      ++frame_number_;
+      begin_frame();
+    }
+    begin_line(now);
+    return;
+  }
+
   const HostFrame& frame = frames_.at(frame_number_);
   int index = row;
   auto misplaced = sent_indexes_.find({frame_number_, row});
@@ -286,6 +302,7 @@ void HostLink::next_word(Time now, uint64_t& word, int& mode, double& period) {
     report_note(now, "%s host restarts its line timing at word %d of line %d", eye_name(eye_), line_words_, line_);
     if (line_row_ >= 0 && word_ < count - 1 && row_open_) {
       current_row_.cut = true;
+      current_row_.cut_at_index = word_ == 0;
       current_row_.end = now + Time(period);
       record_row(current_row_);
     }
@@ -337,6 +354,16 @@ void HostLink::receive_row(const SentRow& row) {
     return;
   }
   ledger.aligned = true;
+
+  // a row cut right after its sync word has the next line's first word, a
+  // sync word or an idle word, in the place of its index word, which breaks
+  // the row unless the receiver is hunting
+  if (row.cut_at_index) {
+    if (ledger.hunting) return;
+    ledger.add(row.end, reg::crc_errors, !ledger.unsure);
+    ledger.hunting = true;
+    return;
+  }
 
   const bool frame_bit = (row.frame & 1) != 0;
   const bool expected = row.index == ledger.expected_row && frame_bit == ledger.expected_frame_bit;

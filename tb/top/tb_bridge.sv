@@ -179,8 +179,8 @@ module tb_bridge;
   always @(posedge `PROBE_REGISTERS.clk) begin
     if (`PROBE_REGISTERS.write_strobe)
       tb_register_write(int'(`PROBE_REGISTERS.request_address),
-                        `PROBE_REGISTERS.eye[0].request_here ? int'(`PROBE_REGISTERS.eye[0].request_word)
-                        : `PROBE_REGISTERS.eye[1].request_here ? int'(`PROBE_REGISTERS.eye[1].request_word)
+                        `PROBE_REGISTERS.eye[0].group_here != 0 ? int'(`PROBE_REGISTERS.eye[0].request_word)
+                        : `PROBE_REGISTERS.eye[1].group_here != 0 ? int'(`PROBE_REGISTERS.eye[1].request_word)
                         : int'(`PROBE_REGISTERS.request_data), $time);
   end
 `endif

@@ -39,8 +39,9 @@ correction, up to 2 pixels at the corners). The design is SystemVerilog.
 
 which lints the RTL, runs the model's unit tests, checks the constraints and
 device settings against their generator and the specification, runs the CI
-testbench cases, synthesizes and packs the whole design, and runs the
-mutation check. It prints one verdict per stage and `ci: N passed, N failed`.
+testbench cases, synthesizes and packs the whole design, checks that every
+net with cells of both eyes is a shared signal with its reason
+(`make cross-eye`), and runs the mutation check. It prints one verdict per stage and `ci: N passed, N failed`.
 
 `make release` runs every full-size check of a release: the CI stages
 first, then the simulations beside place and route. Its parts are also
@@ -53,26 +54,30 @@ product and may be a link to a cache folder.
 
 ## Status
 
-The RTL on main is that of release 2.0 with three changes toward release
+The RTL on main is that of release 2.0 with these changes toward release
 2.1. The row setup reads each eye's parameters through a frame operand
 port of that eye, placed in the eye's region, instead of copying 652 bits
-of the granted eye's parameters into the shared region (specification,
-Operand transport). Each eye's register file keeps its own copy of every
-SPI request to it, so the register decode no longer fans out from the
-shared region (specification, Floorplan). The eye search starts its line
-phase search again when rows return during a sweep with another line
-phase (specification, Eye search). Out of context the row setup packs to
-3,253 LUT4 and 2,628 flip-flops, the register bus to 3,371 and 4,503 and
-the receiver to 4,032 and 2,948, each within a tenth of release 1.0 and
-meeting its clock (run record Routing margin). CI passes on a clean clone
-of commit abddb98 (36 cases, two of them new upgrade cases, known issue 5)
-in 7 min 7 s on an otherwise idle machine. Release 2.1 is not
-closed: `make release` on a clean clone of commit 0c050f1 passed every
-check (CI, unit benches, Murphi models, model analysis, long cases,
-coverage 97.8%, the gate-level run and the four-state run), but the
-committed seed did not route within two hours and was stopped, so the
-run ended with an error (run record Release 2.0, section Release 2.1 run;
-known issues 13 and 15).
+of the granted eye's parameters into the shared region, and each port has
+its own code register (specification, Operand transport). Each eye's
+register file keeps its own copy of every SPI request to it, with the
+offset kept once for each group of 16 registers, so the register decode
+and read multiplexers fan out neither from the shared region nor across a
+whole register file (specification, Floorplan). Per-eye logic that
+synthesis had merged across the eyes is kept apart, and a CI stage checks
+that every net with cells of both eyes is a shared signal with its reason
+(same section). The eye search starts its line phase search again when
+rows return during a sweep with another line phase (specification, Eye
+search), and the receiver counts a sync word in the place of a row's
+index word as a CRC error (specification, Receiver). Out of context the
+row setup packs to 3,283 LUT4 and 2,652 flip-flops, the register bus to
+3,204 and 4,529, the receiver to 4,063 and 2,948, the panel control to
+1,290 and 819 and the strip to 3,154 and 4,226, each within a tenth of
+release 1.0 and meeting its clock (run record Routing margin, section
+Third attempt). The slow seeds of the second attempt stall in the shared
+region, where the row setup overlaps one eye's register file (same
+record, section Where the slow seeds stall). Release 2.1 is not closed:
+the third routing attempt is measured on its four seeds by the release
+run of the commit that carries it (known issues 13 and 15).
 
 Release 2.0, the image with the lateral chromatic upgrade (RTL of commit
 4d19ea8), is closed: `make release` passed as one command on a clean
@@ -150,10 +155,12 @@ Met:
   (specification, Receiver). All 15 of its planted faults are caught (7 in
   the link, 7 in the eye search and a missing initial value), on commit
   ed36a59. A host that restarts its line timing with another phase while
-  the link runs is covered by the CI case line_restart (commit 7590400): a
-  row cut by the restart counts one CRC error, the eye is black within two
+  the link runs is covered by the CI cases line_restart (commit 7590400)
+  and line_restart_header: a row cut by the restart, right after its sync
+  word included, counts one CRC error, a restart at a row's first word
+  drops the row and counts one sequence error, the eye is black within two
   lines and shows the next host frame without a register access, and a
-  restart after a row loses nothing.
+  restart after a row loses nothing (specification, Receiver).
 - Both Murphi models pass and their variants with one rule broken each fail.
 - The four-state run passes (no unknown output in 40 us after reset, and a
   planted unknown is rejected). Line coverage is 97.8% against the bar of
@@ -252,8 +259,14 @@ Met:
     limit at its rate. The busiest tiles are now led by the register files'
     own wide copies and decode. router2 does not converge, and the static
     placer stalls on seed 1 of release 2.0, so the flow keeps the
-    analytical placer and router1 with the three-hour limit. A third
-    attempt has not been made.
+    analytical placer and router1 with the three-hour limit. On the
+    second attempt's placements router2's heatmaps put the slow seeds'
+    overuse in the shared region, where the row setup overlaps one eye's
+    register file, at three to five times the fast seeds' overuse (run
+    record Routing margin, section Where the slow seeds stall). The third
+    attempt (per-eye code registers of the operand ports, register offset
+    copies per group of 16 registers, no merged per-eye logic) is measured
+    by the release 2.1 run of its commit; its figures are not yet in.
 14. nextpnr leaves 15 to 39 of the 61,603 cells that the floorplan
     constrains outside their regions, register bus decode LUTs and a few
     row record and control flops, on the committed analytical placer and on
@@ -266,8 +279,8 @@ Met:
     nextpnr source read). The floorplan of the specification is therefore
     kept for all but those cells, and the check is not a gate of
     `make pnr-seeds`.
-15. Release 2.1 is not closed. Its `make release` (clean clone of commit
-    0c050f1, RTL of 82f4117) passed every check: CI with 36 cases,
+15. Release 2.1 is not closed. Its first `make release` (clean clone of
+    commit 0c050f1, RTL of 82f4117) passed every check: CI with 36 cases,
     the unit benches with every planted fault caught, both Murphi models,
     the model analysis, the long cases, coverage 97.8%, the gate-level
     run with gate_measure_chroma on the new pose ranking, and the
@@ -277,17 +290,5 @@ Met:
     the routed design). Place and route failed the release: the committed
     seed did not route within two hours (known issue 13), the run was
     stopped by hand at 04:23 UTC with seeds 1 and 4 unrouted, and no
-    bitstream, floorplan check or placement picture was made from it.
-    Two routing attempts have missed the bar, and a third is still to be
-    made before the release can go on with the three-hour limit.
-16. A host that restarts its line timing right after a row's sync word,
-    so that the next line's sync word takes the place of the index word,
-    is reported as a sequence error (an index of 0x478 read from the sync
-    word) by reading of rx_link.sv, not as the CRC error that the
-    specification gives for a row whose words come in the wrong order.
-    Either error takes the eye down and sends the receiver to hunt, so the
-    panel and the relock are the same. The case was not simulated, because
-    the testbench's line_restart step starts at word 2. A restart at the
-    word after a CRC word loses the next row as well (a sequence error),
-    because a row starts only after an idle word; line_restart covers only
-    restarts inside a row and from the second idle word on.
+    bitstream, floorplan check or placement picture was made from it. The
+    release is run again on the third attempt.

@@ -398,3 +398,157 @@ A third attempt therefore starts from the register files' wide copies
 and decode: the 558-flop frame copy, the two 256-bit pose copies and the
 offset decode, each driven from one flop or LUT across the file.
 
+
+## Where the slow seeds stall
+
+The hot-tile figures above come from the seeds that routed (2 and 3), so
+the slow seeds were measured from their own placements. nextpnr was run on
+the release 2.1 netlist (sha256 1e4d10efc0c3..., the netlist of the second
+attempt's place and route) with the flow's placer settings and seeds 1 to
+4, flow/placement_dump.py before routing, and router2 in place of router1
+with its heatmaps (`--router router2 --router2-heatmap`), which write after
+every iteration the overused wires by tile and by net. Each placement is
+byte-for-byte that of the release run: the placer ends on the same
+wirelength for every seed (429,812, 401,627, 414,093 and 450,621). The four
+ran side by side for about 12 minutes of routing with CI cases and a
+receiver bench beside them and were stopped by hand after 14 to 35
+iterations. flow/router_heatmap.py reads the heatmaps with the placement:
+overuse by floorplan part, by driving unit and by net, and how much the
+seeds' busiest tiles and nets agree.
+
+router2 separates the seeds as router1 does. Overused wires by iteration:
+
+| Seed | Router1, second attempt | 2 | 4 | 6 | 8 | 10 | 12 | 14 | Least |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 36,786 arcs left at 6,847 s | 35,159 | 18,932 | 14,201 | 13,069 | 13,303 | 13,969 | 15,263 | 12,892 (9) |
+| 2 | routed in 449 s | 31,733 | 13,910 | 7,670 | 5,187 | 3,898 | 3,477 | 3,024 | 2,915 (15) |
+| 3 | routed in 1,272 s | 32,900 | 15,531 | 9,619 | 7,070 | 5,397 | 5,045 | 4,811 | 4,786 (13) |
+| 4 | 11,707 arcs left at 6,945 s | 37,827 | 21,290 | 16,700 | 14,416 | 14,861 | 15,936 | 17,194 | 14,416 (8) |
+
+The slow seeds stop improving after 8 or 9 iterations at three to five
+times the overuse of the fast ones, and every seed diverges later, as
+router2 did on this design before (Makefile, PNR_FLAGS).
+
+After iteration 10 (excerpt of flow/router_heatmap.py):
+
+```
+overuse by floorplan part (sum over tiles; the regions overlap)
+                                 seed1         seed2         seed3         seed4
+left_eye                          7667          2827          3107          6399
+left_eye+right_eye+shared          3009           240          1247          4763
+left_eye+shared                  12357          2069          3200          6661
+right_eye                          550           896           805          1630
+right_eye+shared                  3135          1775          2341         10001
+
+overuse by driving unit (share of the seed's sum over nets)
+core.setup                          11006  39.1%     1489  18.9%     2312  21.1%     6022  19.4%
+core.regs.eye[0]                     5115  18.2%     1629  20.7%     1656  15.1%     2972   9.6%
+core.regs.eye[1]                     2777   9.9%      883  11.2%     1645  15.0%     5962  19.2%
+core.eye_right.receiver              1132   4.0%      808  10.3%     1029   9.4%     5043  16.2%
+
+busiest 1% tiles by region
+seed1: left_eye+shared 29
+seed2: left_eye 16, left_eye+shared 1, right_eye+shared 2
+seed3: left_eye 1, left_eye+right_eye+shared 7, left_eye+shared 4, right_eye+shared 13
+seed4: left_eye+right_eye+shared 9, right_eye+shared 28
+```
+
+The slow seeds' overuse lies elsewhere than the fast seeds' hot tiles: in
+the shared region, where the row setup overlaps one eye's register file.
+On seed 1 it is the left half of the shared region (12,357 of 26,991 in
+left_eye+shared, every one of the busiest tiles there), with the row setup
+at 39.1% and the left register file at 18.2%; the row setup sits lower on
+seed 1 (rows 28 to 54 for its middle 80% of cells) than on seed 2 (rows 4
+to 31), on top of the left register file (rows 20 to 60). On seed 4 it is
+the right half (10,001 in right_eye+shared, 28 of the 37 busiest tiles in
+columns 64 to 73 and rows 13 to 32), where the right receiver (columns 65
+to 97, centered at 79 against 95 on seed 2) and the right register file
+(centered at 69 against 80) share tiles with the row setup. No tile of a
+slow seed's busiest 1% is among a fast seed's. The nets are the same
+families on every seed: 32% to 44% of each seed's 50 most congested nets
+are among another seed's, led on all four by the register files' offset
+copies (request_offset[0] and [1], about 350 sinks each), the pose copy
+enable (334 sinks), the commit decode and the frame copy strobe (562), with
+the row setup's operand multiplexers (operand_a, operand_b, op_eye,
+product_stage) added on the slow seeds. Among the 15 most congested nets
+of seed 1 are four with 49 to 65 sinks that span both eyes (columns 31 to
+79): the decode of the row setup's register codes, which synthesis shared
+between the two eyes' frame operand ports because both ports took the same
+staged codes.
+
+The third attempt therefore takes out what ties these regions together or
+spreads across them: the ports' shared code decode, the offset copies that
+reach a whole register file, and the flops that synthesis merged across
+the eyes.
+
+## Third attempt
+
+Three changes, each aimed at one of the structures above, with function,
+pins, constraints, strip and floorplan regions unchanged:
+
+- Each frame operand port of the row setup has its own code register
+  beside the staging register. It takes the micro-op's register codes
+  when the step belongs to its eye and REG_ROW (no frame operand)
+  otherwise, so synthesis can no longer share the two ports' decode, and
+  the nets that spanned both eyes through the shared region are gone.
+- Each eye's register file keeps the request offset once for each group
+  of 16 registers (offsets 0x00 to 0x0F, 0x10 to 0x1F, 0x20 to 0x2F and
+  0x30 to 0x3F), with a flag that the request is for the group, each
+  loaded only for requests to its group. A copy drives only its group's
+  write decode and read multiplexer, and the eye's read word is the word
+  of the flagged group, so no offset bit reaches a whole register file.
+- The panel control keeps its own copies of H_TOTAL and V_TOTAL and the
+  strip its own copy of HOST_ROWS, with initial values that differ by
+  eye, and derives its limits from them, so synthesis no longer merges
+  the two eyes' frame_start_line, h_last, v_last, rows_minus_1 and
+  rows_minus_2 into flops and subtractors that drive both eyes. The
+  copies add a cycle between a write of these global registers and its
+  effect in the eyes. The panel control's simulation check of its
+  schedule limits waits one cycle longer for LEAD and V_TOTAL to settle.
+
+flow/cross_eye_nets.py lists every net of the synthesized netlist with
+cells of both eyes and fails on any net without a reason in
+flow/cross_eye_reasons.tsv (`make cross-eye`, now part of the CI stage
+synth-pack, which first requires the check to fail on
+tests/cases/cross_eye_merged.json, a netlist with one merged per-eye
+flop). On the release 2.1 netlist it fails with 94 nets without a reason
+(the merged frame_start_line, h_last, v_last, rows_minus_1 and
+rows_minus_2 among them), and on the third attempt it passes with 336
+nets, each shared by the specification or the interface:
+
+```
+    2  SPI clock and data input, one bus for both register files
+   41  SPI request of the register bus core, which each eye's register file copies for its own requests
+    1  SPI request decode and write strobe of the register bus core
+    2  SPI request address decode of the register bus core
+  140  global timing registers H_TOTAL to WATCHDOG_FRAME, one set for both eyes
+    2  global CONTROL register, one enable bit per eye
+   20  gamma table write bus, one for both eyes with a write enable per eye
+  128  spare values of the row record, taken straight from the shared row setup's result registers
+```
+
+The names of the cells are those that synthesis gives, so a LUT built
+from global signals alone may carry either eye's name (the CONTROL and
+request decode entries).
+
+Out of context with the release commands (make ooc, analytical placer,
+seed 1, 93 MHz for the receiver and 96 MHz for the others), folder
+build/ooc-record/a3, files as in the run record Out-of-context unit
+timing with warp/frame_operands added to the row setup, on the RTL of the
+third attempt (the receiver with its sync word check of the I word):
+
+| Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | LUT growth | FF growth |
+|---|---|---|---|---|---|---|---|---|
+| rx_link | clk, 93 MHz | 103.82 MHz | 1.121 ns | 0.596 ns | 4,063 | 2,948 | 1.3% | 0.2% |
+| strip_eye | clk | 140.35 MHz | 3.292 ns | 0.596 ns | 3,154 | 4,226 | -0.1% | 0.3% |
+| strip_eye | wr_clk | 234.08 MHz | 6.145 ns | 0.804 ns | | | | |
+| row_setup | clk | 151.33 MHz | 3.809 ns | 0.789 ns | 3,283 | 2,652 | -3.0% | -12.1% |
+| eye_control | clk | 168.83 MHz | 4.494 ns | 0.870 ns | 1,290 | 819 | 0.2% | 3.0% |
+| control_regs | clk | 190.04 MHz | 5.155 ns | 0.870 ns | 3,204 | 4,529 | -0.4% | 9.5% |
+| control_regs | spi_sck | 159.87 MHz | 4.162 ns | 0.870 ns | | | | |
+
+Growth is against release 1.0. The register bus drops 167 LUT4 against
+the second attempt, because each group's multiplexer selects on four
+offset bits, and gains 26 flops; it keeps 21 flops to its tenth (limit
+4,550). The full netlist synthesizes to 19,236 LUT4, 5,163 carry cells
+and 31,703 flip-flops (19,089, 5,139 and 31,519 on the second attempt).
