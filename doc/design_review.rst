@@ -419,7 +419,7 @@ requirements and the proposed change alone.
       stated reason.
     - make cross-eye (fails on tests/cases/cross_eye_merged.json and on the
       release 2.1 netlist, passes on the third attempt), CI, unit benches
-    - passes, 336 shared nets, each with its reason
+    - passes, 335 shared nets, each with its reason
   * - The third attempt changes five units of release 1.0.
     - low
     - Each run out of context with the release commands, growth table of
@@ -440,3 +440,30 @@ requirements and the proposed change alone.
       and with an idle word next, and at word 0), and an rx_link that
       takes the sync word as an index word, which fails it
     - passes, fault caught
+  * - The third attempt had to be measured on all four seeds with the
+      flow's three-hour limit and no other place and route beside it.
+    - serious
+    - The four seeds ran inside the release run of its commit, the
+      simulations beside them until 07:20 and nothing else after.
+    - make pnr-seeds within make release (run record Routing margin,
+      section Place and route of the third attempt)
+    - bar missed: seeds 1 and 3 route in 1,083 and 6,928 s, seeds 2 and 4
+      not in three hours; cause located in the row setup's operand
+      multiplexers in the shared region
+  * - The release netlist's residency and row-protocol figures and the
+      row setup's answer bound had to come from that netlist.
+    - minor
+    - Measured again on the netlist of the release run, with the crossing
+      delays of its routed seeds 1 and 3.
+    - MEASURE=1 tb/gate/run.sh with gate_measure_chroma, flow/residency_check.py
+      --routed, warp bench (run record Strip residency against the routed
+      design, section Release 2.1 netlist of the third attempt)
+    - passes, 348 of 360 cycles, answer bound 315 and 351 cycles
+  * - Release 2.1 had to pass `make release` from a clean checkout with the
+      committed seed and one other meeting every clock.
+    - serious
+    - `make release` on a clean clone of commit 9ae2456 with the committed
+      seed unchanged (seed 1).
+    - run record Release 2.0, section Release 2.1 second run
+    - passes in 3 h 7 min: every check, seeds 1 and 3 meet every clock,
+      bitstream and placement picture from seed 1

@@ -54,49 +54,44 @@ product and may be a link to a cache folder.
 
 ## Status
 
-The RTL on main is that of release 2.0 with these changes toward release
-2.1. The row setup reads each eye's parameters through a frame operand
-port of that eye, placed in the eye's region, instead of copying 652 bits
-of the granted eye's parameters into the shared region, and each port has
-its own code register (specification, Operand transport). Each eye's
-register file keeps its own copy of every SPI request to it, with the
-offset kept once for each group of 16 registers, so the register decode
-and read multiplexers fan out neither from the shared region nor across a
-whole register file (specification, Floorplan). Per-eye logic that
-synthesis had merged across the eyes is kept apart, and a CI stage checks
-that every net with cells of both eyes is a shared signal with its reason
-(same section). The eye search starts its line phase search again when
-rows return during a sweep with another line phase (specification, Eye
-search), and the receiver counts a sync word in the place of a row's
-index word as a CRC error (specification, Receiver). Out of context the
-row setup packs to 3,283 LUT4 and 2,652 flip-flops, the register bus to
-3,204 and 4,529, the receiver to 4,063 and 2,948, the panel control to
-1,290 and 819 and the strip to 3,154 and 4,226, each within a tenth of
-release 1.0 and meeting its clock (run record Routing margin, section
-Third attempt). The slow seeds of the second attempt stall in the shared
-region, where the row setup overlaps one eye's register file (same
-record, section Where the slow seeds stall). Release 2.1 is not closed:
-the third routing attempt is measured on its four seeds by the release
-run of the commit that carries it (known issues 13 and 15).
+Release 2.1 is closed at commit 9ae2456: `make release` passed as one
+command on a clean clone of it in 3 h 7 min, every part included, with the
+committed seed 1 and seed 3 routed and meeting every clock, setup and hold
+(run record Release 2.0, section Release 2.1 second run). It is release
+2.0's image (the lateral chromatic upgrade) with the same pins, I/O
+standards, clock constraints, strip depth and floorplan regions and these
+changes. The row setup reads each eye's parameters through a frame
+operand port of that eye, placed in the eye's region, with its own code
+register, instead of copying 652 bits of the granted eye's parameters into
+the shared region (specification, Operand transport). Each eye's register
+file keeps its own copy of every SPI request to it, with the offset kept
+once for each group of 16 registers (specification, Floorplan). Per-eye
+logic that synthesis had merged across the eyes is kept apart, and a CI
+stage checks that every net with cells of both eyes is a shared signal
+with its reason (same section). The eye search starts its line phase
+search again when rows return during a sweep with another line phase
+(specification, Eye search), and the receiver counts a sync word in the
+place of a row's index word as a CRC error (specification, Receiver).
+Release 2.1 misses one target of its own, the routing margin: seeds 2 and
+4 do not route within three hours (known issue 13). The figures below
+come from the release 2.1 run unless an item names another record or
+commit.
 
-Release 2.0, the image with the lateral chromatic upgrade (RTL of commit
-4d19ea8), is closed: `make release` passed as one command on a clean
-clone of commit 8bb0db4 in 2 h 6 min, every part included (run record
-Release 2.0, section Second release run). Its committed seed routes in
-6,700 s, within the flow's three-hour limit but with little margin (known
-issue 13). Release 1.0 (RTL of commit 1137729) has the same pins, clocks,
-strip and floorplan and no chromatic correction, and with RED_SCALE and
-BLUE_SCALE at zero, their reset value, the upgrade gives its output bit
-for bit. The figures below come from the release 2.0 run unless an item
-names another record or commit.
+Release 2.0 (RTL of commit 4d19ea8) is closed: `make release` passed on a
+clean clone of commit 8bb0db4 in 2 h 6 min (run record Release 2.0,
+section Second release run). Release 1.0 (RTL of commit 1137729) has the
+same pins, clocks, strip and floorplan and no chromatic correction, and
+with RED_SCALE and BLUE_SCALE at zero, their reset value, the upgrade
+gives its output bit for bit.
 
 Met:
 
 - CI passes on a clean clone: lint with the row program checked against
-  its schedule, 114 model unit tests, the setup check, 33 testbench cases
+  its schedule, 114 model unit tests, the setup check, 37 testbench cases
   (two of them planted failures that must fail exactly as planted),
-  synthesis and packing, and 5 of 5 planted faults caught (3 in the RTL, 1
-  in the constraints, 1 in the device settings), in 6 min 31 s.
+  synthesis, packing and the cross-eye check (335 shared nets, each with
+  its reason), and 5 of 5 planted faults caught (3 in the RTL, 1 in the
+  constraints, 1 in the device settings), in 7 min 11 s.
 - The upgrade matches the model bit for bit: the row setup's eight spare
   values against chroma_row_setup in the warp bench (random and extreme
   lens centers, scales of 0, +/-2561, -8192 and 8191, both eyes asking in
@@ -109,20 +104,22 @@ Met:
 - Place and route of the committed flow (analytical placer with the
   floorplan of flow/floorplan.py, router1, no allow-fail or
   allow-unconstrained option, every clock constrained at its fastest with
-  oscillator tolerance) on the same pins, constraint file, strip and
-  floorplan as release 1.0: all four seeds route and meet every clock,
-  setup and hold, the committed seed 1 included (pix_clk 87.03 to 94.32
-  MHz against 71.29 MHz, 93.43 MHz on seed 1; worst setup slack 2.538 ns,
-  worst hold slack 0.418 ns). Router1 takes 1,330 to 6,700 s. The design
-  uses 29,525 LUT4, 31,918 flops, 203 of 208 EBRs, 120 of 156 multipliers
-  and all four PLLs (release 1.0: 27,839 and 30,197). Every clock crossing
-  of every seed is within its bound, and the bitstream packs from seed 1.
+  oscillator tolerance, three-hour limit) on the same pins, constraint
+  file, strip and floorplan as release 1.0: the committed seed 1 routes in
+  1,083 s and seed 3 in 6,928 s, both meeting every clock, setup and hold
+  (pix_clk 90.80 and 90.85 MHz against 71.29 MHz, worst setup slack 3.015
+  ns, worst hold slack 0.463 ns). The design uses 29,668 LUT4, 31,703
+  flops, 203 of 208 EBRs, 120 of 156 multipliers and all four PLLs
+  (release 1.0: 27,839 and 30,197). Every clock crossing of both routed
+  seeds is within its bound, and the bitstream (2,398,279 bytes) packs
+  from seed 1; runs/placement.png is seed 1's placement.
 - No unit grows by more than a tenth against its release 1.0 out-of-context
-  size: row setup 3,657 LUT4 (8.1%, limit 3,721) and 3,103 flops (2.9%),
-  register bus 3,410 LUT4 (6.0%) and 4,441 flops (7.3%), no new EBR or
-  multiplier, and the receiver 14 LUT4 (0.3%) for the eye search status
-  fix. Every changed unit meets 96 MHz (93 MHz for the receiver) with
-  setup and hold (run record Out-of-context unit timing).
+  size: row setup 3,283 LUT4 (-3.0%) and 2,652 flops (-12.1%), register
+  bus 3,204 LUT4 (-0.4%) and 4,529 flops (9.5%, limit 4,550), receiver
+  4,063 LUT4 (1.3%) and 2,948 flops (0.2%), panel control 1,290 and 819
+  (0.2% and 3.0%), strip 3,154 and 4,226 (-0.1% and 0.3%), no new EBR or
+  multiplier. Every changed unit meets 96 MHz (93 MHz for the receiver)
+  with setup and hold (run record Routing margin, section Third attempt).
 - The model keeps every sample within 0.0201 pixel of double precision for
   release 1.0 and 0.0587 for the upgrade at the reset lens center, and
   within 0.0611 pixel at the corners of the lens center and scale range
@@ -134,8 +131,8 @@ Met:
   host clocks, with the upgrade off (full_frame) and on (full_frame_chroma,
   2 pixels at the corners on the left eye and a range corner on the right),
   and 49 short frames per eye across the wrap of the row count (run
-  records Release 2.0 and Full-size frames in Verilator). The long cases
-  take 665 to 830 s each beside place and route.
+  records Release 2.0 and Full-size frames in Verilator). In the release
+  2.1 run the long cases take 763 to 961 s each beside place and route.
 - The cycle counts that the strip residency and the row protocol rely on,
   measured on the routed upgrade netlist with the largest scales and both
   eyes asking the row setup in the same cycle, meet the specification's
@@ -153,8 +150,7 @@ Met:
   and measures the full-size sweep at 1.445 ms and the sweep with the
   slowest line phase search at 1.4755 ms against the stated 1.48 ms
   (specification, Receiver). All 15 of its planted faults are caught (7 in
-  the link, 7 in the eye search and a missing initial value), on commit
-  ed36a59. A host that restarts its line timing with another phase while
+  the link, 7 in the eye search and a missing initial value). A host that restarts its line timing with another phase while
   the link runs is covered by the CI cases line_restart (commit 7590400)
   and line_restart_header: a row cut by the restart, right after its sync
   word included, counts one CRC error, a restart at a row's first word
@@ -163,7 +159,7 @@ Met:
   restart after a row loses nothing (specification, Receiver).
 - Both Murphi models pass and their variants with one rule broken each fail.
 - The four-state run passes (no unknown output in 40 us after reset, and a
-  planted unknown is rejected). Line coverage is 97.8% against the bar of
+  planted unknown is rejected). Line coverage is 97.7% against the bar of
   90%, and the gate-level run passes: netlist and RTL agree over 100,000
   cycles, and gate_smoke, gate_faults, gate_measure_chroma and the planted
   flipped_pixel give 4 passed, 0 failed.
@@ -245,30 +241,30 @@ Met:
     skew. router2 does not converge on this design, so the flow routes with
     router1.
 13. The routing margin misses its bar of every seed routed within two
-    hours. On release 2.0 router1 needs 6,700 s on the committed seed
-    (1,330 to 4,340 s on seeds 2 to 4), within the flow's three-hour limit.
-    The first attempt, the operand transport, routes the committed seed in
-    1,497 s and seeds 2 and 4 in 5,223 and 1,817 s, but seed 3 still had
-    15,775 arcs left when the three-hour limit stopped it (run record
-    Routing margin). The second attempt, each eye's copy of the SPI
-    request, took the register bus core's decode out of the busiest tiles
-    and routes seeds 2 and 3 in 449 and 1,272 s inside the release run,
-    but the committed seed 1 and seed 4 had 36,786 and 11,707 arcs left
-    after 6,847 and 6,945 s when the run was stopped, so both miss two
-    hours, and the committed seed would also have missed the three-hour
-    limit at its rate. The busiest tiles are now led by the register files'
-    own wide copies and decode. router2 does not converge, and the static
-    placer stalls on seed 1 of release 2.0, so the flow keeps the
-    analytical placer and router1 with the three-hour limit. On the
-    second attempt's placements router2's heatmaps put the slow seeds'
-    overuse in the shared region, where the row setup overlaps one eye's
-    register file, at three to five times the fast seeds' overuse (run
-    record Routing margin, section Where the slow seeds stall). The third
-    attempt (per-eye code registers of the operand ports, register offset
-    copies per group of 16 registers, no merged per-eye logic) is measured
-    by the release 2.1 run of its commit; its figures are not yet in.
-14. nextpnr leaves 15 to 39 of the 61,603 cells that the floorplan
-    constrains outside their regions, register bus decode LUTs and a few
+    hours, after three attempts. Release 2.0 routed its four seeds in
+    1,330 to 6,700 s. The first attempt (operand transport) left seed 3
+    unrouted at the three-hour limit, the second (each eye's copy of the
+    SPI request) left seeds 1 and 4 unrouted at about 6,900 s, and the
+    third (a code register per operand port, offset copies per register
+    group, no merged per-eye logic) routes the committed seed 1 in 1,083 s
+    and seed 3 in 6,928 s but leaves seeds 2 and 4 with 30,411 and 46,267
+    arcs at the three-hour limit (run record Routing margin, section Place
+    and route of the third attempt). The best figure is the third
+    attempt's committed seed, the fastest of any release. The cause,
+    measured with router2's heatmaps on the slow seeds' own placements:
+    their overuse lies in the shared region, three to five times that of
+    the fast seeds; on the third attempt it is led by the row setup's
+    operand multiplexers and product stage (a third of the overuse), which
+    its floorplan region holds in the lower left of the shared region over
+    the left register file (same record, sections Where the slow seeds
+    stall and Where the third attempt's slow seeds stall). The floorplan
+    regions and the row setup's function stay as they are, so the flow
+    keeps the analytical placer and router1 with the three-hour limit,
+    which the committed seed meets. router2 does not converge on any seed,
+    and the static placer stalls on seed 1 of release 2.0.
+14. nextpnr leaves 15 to 39 of the constrained cells (61,603 on release
+    2.0, 61,629 on release 2.1, where seed 1 leaves 26) outside their
+    regions, register bus decode LUTs and a few
     row record and control flops, on the committed analytical placer and on
     the static placer alike (`make floorplan-check`, which fails, run
     record Release 2.0). The cause lies in the tool: the outside cells sit
@@ -278,17 +274,5 @@ Met:
     the cell it displaces in a swap (placer1, try_swap_position, in the
     nextpnr source read). The floorplan of the specification is therefore
     kept for all but those cells, and the check is not a gate of
-    `make pnr-seeds`.
-15. Release 2.1 is not closed. Its first `make release` (clean clone of
-    commit 0c050f1, RTL of 82f4117) passed every check: CI with 36 cases,
-    the unit benches with every planted fault caught, both Murphi models,
-    the model analysis, the long cases, coverage 97.8%, the gate-level
-    run with gate_measure_chroma on the new pose ranking, and the
-    four-state run. The residency figures of its netlist meet the
-    specification with records one cycle later (row setup request to
-    record at most 348 of 360 cycles, run record Strip residency against
-    the routed design). Place and route failed the release: the committed
-    seed did not route within two hours (known issue 13), the run was
-    stopped by hand at 04:23 UTC with seeds 1 and 4 unrouted, and no
-    bitstream, floorplan check or placement picture was made from it. The
-    release is run again on the third attempt.
+    `make pnr-seeds` or of the release (run record Release 2.0, section
+    Release 2.1 second run).

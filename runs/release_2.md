@@ -352,3 +352,70 @@ and 3 is within its bound (flow/check_crossings.py), for example on seed
 and no routed design of the committed seed exists, so runs/placement.png
 stays that of release 2.0's seed 1.
 
+
+## Release 2.1 second run
+
+`make release` was run as one command on a clean clone of commit 9ae2456
+(the third routing attempt, with the receiver's sync word check and the
+line_restart_header case; flow limit three hours), with an empty build
+folder and rumur 2025.02.02 installed:
+
+```
+git clone /work/main rel22 && cd rel22 && make release
+```
+
+It started at 05:15:30 UTC with no other job on the machine and ended at
+08:22:50 with exit status 0 after 187 min 20 s. Every part passed. The
+committed seed 1 and seed 3 routed and meet every clock, setup and hold;
+seeds 2 and 4 were stopped by the three-hour limit. While it ran, only
+the reading of its logs and reports (flow/timing_summary.py on the routed
+seeds, a count of router1's arcs) ran beside it.
+
+| Part | Result | Ended | Time |
+|---|---|---|---|
+| CI (`make ci`) | 6 of 6 stages: 114 model tests, 37 cases, synthesis, packing and the cross-eye check (335 shared nets, each with its reason), 5 of 5 planted faults caught | 05:22:41 | 7 min 11 s (synthesis and packing 360 s, cases 431 s, mutation 226 s, side by side) |
+| unit benches | pass: receiver (7 scenarios, link, four-state, 15 planted faults caught: 7 in the link, 7 in the eye search and a missing initial value; full-size sweep 1.4445 ms and slowest line phase search 1.4755 ms against 1.48 ms), strip (5 planted faults fail as expected), panel and register bus (7 planted faults rejected), warp (315 cycles with the other eye asking, 351 in its own frame-start cycle, against 360) | 05:35:59 | about 13 min |
+| Murphi models | both pass (row_protocol 6,802,392 states in 88 s, strip_pipeline 285,182 states), nine variants fail as intended | 05:40:43 | about 5 min |
+| model analysis | release 0.0201 px, upgrade 0.0587 px, lens range corners 0.0611 px at most, bar 0.0625; no clamp at the limits for LEAD 48 to 51 | about 05:48 | about 7 min |
+| long cases | count_wrap (47.574 ms simulated, 763 s), full_frame (55.614 ms, 943 s) and full_frame_chroma (55.633 ms, 961 s) pass | 06:04 | about 16 min |
+| coverage | 35 coverage runs (the 37 cases less the two planted failures), line coverage 97.7%, bar 90% | 06:32:24 | about 28 min (cases 1,611 s) |
+| gate-level run | netlist and RTL agree over 100,000 cycles; gate_smoke, gate_faults, gate_measure_chroma and the planted flipped_pixel 4 passed | 07:19:39 | 47 min (synthesis 360 s, netlist testbench build 1,842 s, cases 607 s) |
+| four-state run | no unknown output in 40 us after reset, planted unknown on led[1] rejected | 07:19:53 | 14 s |
+| place and route, seeds 1 to 4 | seeds 1 and 3 route and meet every clock, setup and hold, with every crossing within its bound; seeds 2 and 4 stopped by the three-hour limit (exit 124) | 08:22 | |
+| bitstream | ecppack from seed 1, 2,398,279 bytes | 08:22:48 | |
+| placement picture | runs/placement.png from seed 1 (127 x 96 tiles, 64,635 cells) | 08:22:50 | |
+
+The simulations ran beside place and route, as the target sets, and had
+ended by 07:20, so seed 3 routed its last minutes and seeds 2 and 4 their
+last hour with only place and route on the machine.
+
+| Seed | Placer wirelength | Router1 | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 446,668 | 1,083 s | 90.80 MHz | 97.62 MHz | 100.69 MHz | 153.73 MHz | 114.39 MHz | 3.015 ns | 0.499 ns |
+| 2 | 435,503 | not routed, 30,411 arcs left at 10,247 s | | | | | | | |
+| 3 | 461,443 | 6,928 s | 90.85 MHz | 105.98 MHz | 108.45 MHz | 151.01 MHz | 107.24 MHz | 3.021 ns | 0.463 ns |
+| 4 | 452,752 | not routed, 46,267 arcs left at 10,320 s | | | | | | | |
+
+Slacks and frequencies are flow/timing_summary.py's reading of each routed
+seed's report and SDF, hold included, against the constraints of every
+clock at its fastest (pix_clk 71.286 MHz). The netlist (sha256
+4754eb114d6e...) packs to 29,668 LUT4, 31,703 flip-flops, 203 EBRs, 120
+multipliers and 4 PLLs. Every crossing of seeds 1 and 3 is within its
+bound (flow/check_crossings.py: on seed 1 rx_l to pix_clk 1.43 ns, rx_r to
+pix_clk 1.33 ns, spi_sck to pix_clk 9.49 ns against 14.0, 14.0 and 28.0
+ns; on seed 3 2.15, 1.61 and 8.87 ns), and flow/residency_check.py
+--routed passes on both reports (run record Strip residency against the
+routed design, section Release 2.1 netlist of the third attempt).
+
+The floorplan check (`make floorplan-check` in the release clone after the
+run, on seed 1) finds 26 of the 61,629 constrained cells outside their
+regions: register bus core request decode LUTs up to 10 columns left of
+the shared region and two right-eye next-row buffer flops 3 columns left
+of the right eye's region. It fails, as on every placement before (README,
+known issue 14), and is not a gate of the release.
+
+The committed seed routes in 1,083 s, the fastest of any release, and
+release 2.1 is closed with it and seed 3. The bar of every seed within
+two hours is missed a third time: seed 3 needs 6,928 s, and seeds 2 and 4
+do not route in three hours (run record Routing margin, section Place and
+route of the third attempt).

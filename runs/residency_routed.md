@@ -379,3 +379,48 @@ and the receivers' count and mailbox paths at 0.91 to 1.71 ns against
 PASS: every crossing endpoint within its bound
 ```
 
+
+## Release 2.1 netlist of the third attempt
+
+The figures were measured again on the netlist that the release 2.1
+second run synthesized, placed and routed (commit 9ae2456, SHA-256
+beginning 4754eb114d6e), after that run had ended, with the same case:
+
+```
+MEASURE=1 NETLIST=rel22/build/flow/bridge_top.json OUT=build/residency-a3 CASE=gate_measure_chroma JOBS=3 tb/gate/run.sh
+```
+
+The netlist testbench took 694 s to build, and the case passes with every
+row of both eyes exact. The RTL side was not run again.
+
+```
+pass  left   row setup request to record, pix_clk                315 to 348 (row 1)        <= 360
+pass  left   same as above, both eyes asking at once             348 (143 requests)        <= 360
+pass  left   record to the row_load that takes it, pix_clk       371 to 404                >= 1
+pass  right  worst-phase first write into row n - 34, pix_clk    748.37                    >= 716 and > 659
+pass  right  worst-phase last EBR write to first read, rx        25.54                     >= 7
+pass  right  row setup request to record, pix_clk                161 to 194 (row 1)        <= 360
+PASS: every residency and row setup figure within the specification's
+```
+
+Every figure equals that of the second attempt's netlist (request to
+record 348 of 360 with both eyes asking, record 371 cycles before its
+row_load, first write into row n - 34 at 748.4 against 716, last EBR
+write to first read 25.5 rx cycles against 7), as the third attempt
+changes no cycle of the row setup, strip or panel timing. The warp bench
+of the same run gives the row setup's answer bound on the RTL: 315 cycles
+with the other eye asking in every phase and 351 for a request in its
+own frame-start cycle, against 360.
+
+`flow/residency_check.py --routed` passes on the detailed reports of the
+routed seeds 1 (committed) and 3. The worst endpoints are spi_sck to
+pix_clk at 11.01 and 10.85 ns against 28.0 ns, and the receivers' count,
+C0 and pose paths at 1.13 to 2.15 ns against 14.0 and 28.0 ns:
+
+```
+  rx_l_clk  -> pix_clk   core.eye_left.control.count_sync.meta                        1.14 ns  bound 14.0  within  (M)
+  rx_l_clk  -> pix_clk   core.eye_left.control.render_pose                            1.41 ns  bound 28.0  within  (M)
+  rx_r_clk  -> pix_clk   core.eye_right.control.frame_c0                              1.13 ns  bound 28.0  within  (M)
+  spi_sck   -> pix_clk   (worst endpoint of the pair)                                11.01 ns  bound 28.0  within  (CE)
+PASS: every crossing endpoint within its bound
+```

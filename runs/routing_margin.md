@@ -513,8 +513,9 @@ synth-pack, which first requires the check to fail on
 tests/cases/cross_eye_merged.json, a netlist with one merged per-eye
 flop). On the release 2.1 netlist it fails with 94 nets without a reason
 (the merged frame_start_line, h_last, v_last, rows_minus_1 and
-rows_minus_2 among them), and on the third attempt it passes with 336
-nets, each shared by the specification or the interface:
+rows_minus_2 among them), and on the third attempt (the netlist of its
+release run, sha256 4754eb114d6e...) it passes with 335 nets, each shared
+by the specification or the interface:
 
 ```
     2  SPI clock and data input, one bus for both register files
@@ -522,7 +523,7 @@ nets, each shared by the specification or the interface:
     1  SPI request decode and write strobe of the register bus core
     2  SPI request address decode of the register bus core
   140  global timing registers H_TOTAL to WATCHDOG_FRAME, one set for both eyes
-    2  global CONTROL register, one enable bit per eye
+    1  global CONTROL register, one enable bit per eye
    20  gamma table write bus, one for both eyes with a write enable per eye
   128  spare values of the row record, taken straight from the shared row setup's result registers
 ```
@@ -550,5 +551,93 @@ third attempt (the receiver with its sync word check of the I word):
 Growth is against release 1.0. The register bus drops 167 LUT4 against
 the second attempt, because each group's multiplexer selects on four
 offset bits, and gains 26 flops; it keeps 21 flops to its tenth (limit
-4,550). The full netlist synthesizes to 19,236 LUT4, 5,163 carry cells
-and 31,703 flip-flops (19,089, 5,139 and 31,519 on the second attempt).
+4,550). The full netlist of the release run synthesizes to 19,192 LUT4,
+5,169 carry cells and 31,703 flip-flops and packs to 32,481 logic cells
+(19,089, 5,139, 31,519 and 32,302 on the second attempt).
+
+## Place and route of the third attempt
+
+The four seeds of the third attempt ran inside `make release` on a clean
+clone of commit 9ae2456, begun at 05:15:30 UTC with no other job on the
+machine (run record Release 2.0, section Release 2.1 second run). Place
+and route started at 05:22:41 after CI, with the release's simulations
+beside it until 07:20 and nothing but place and route after that, with
+the flow's three-hour limit.
+
+| Seed | Placer wirelength, second attempt | third | Router1, second attempt | third | pix_clk, third | Worst setup / hold slack, third |
+|---|---|---|---|---|---|---|
+| 1 (committed) | 429,812 | 446,668 | not routed at 6,847 s | 1,083 s | 90.80 MHz | 3.015 / 0.499 ns |
+| 2 | 401,627 | 435,503 | 449 s | not routed at 3 h | | |
+| 3 | 414,093 | 461,443 | 1,272 s | 6,928 s | 90.85 MHz | 3.021 / 0.463 ns |
+| 4 | 450,621 | 452,752 | not routed at 6,945 s | not routed at 3 h | | |
+
+Router1's arcs left over time on the third attempt:
+
+| Seed | 600 s | 1,200 s | 2,400 s | 3,600 s | 4,800 s | 6,000 s | 7,200 s | 8,400 s | 9,600 s | stopped |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 36,386 | routed at 1,083 s | | | | | | | | |
+| 2 | 80,550 | 66,229 | 53,143 | 47,905 | 44,343 | 42,324 | 39,778 | 36,574 | 33,026 | 30,411 at 10,247 s |
+| 3 | 86,690 | 74,279 | 53,765 | 38,975 | 31,715 | 13,421 | routed at 6,928 s | | | |
+| 4 | 91,333 | 79,535 | 68,783 | 62,818 | 57,546 | 54,254 | 53,601 | 50,015 | 48,547 | 46,267 at 10,320 s |
+
+The committed seed now routes in 18 minutes, and seed 3 in 1 h 55 min,
+both meeting every clock with every crossing within its bound, so the
+release goes on with them. Seeds 2 and 4 do not route in three hours, and
+the bar of every seed within two hours is missed by the third attempt.
+Across release 2.0's second release run and the three attempts, 11 of 16
+seed runs routed within two hours; of the five that did not, the three
+that ran to the three-hour limit did not route within it, and the seeds
+that miss differ again from one netlist to the next. The placer's wirelength
+rose on every seed (by 2,131 to 47,350), so the attempt moved the
+congestion rather than removing it.
+
+## Where the third attempt's slow seeds stall
+
+The same router2 measurement was made on the third attempt's netlist
+after the release run had ended (seeds 1 to 4, the placements byte for
+byte those of the run: wirelength 446,668, 435,503, 461,443 and
+452,752), with the residency measurement beside it, stopped after 9 to
+21 iterations. Overused wires:
+
+| Seed | Router1 in the release run | 2 | 4 | 6 | 8 | 10 | Least |
+|---|---|---|---|---|---|---|---|
+| 1 (committed) | 1,083 s | 31,499 | 13,581 | 7,284 | 5,012 | 3,909 | 3,060 (15) |
+| 2 | not routed at 3 h | 37,741 | 22,585 | 18,207 | 17,815 | 19,094 | 17,815 (8) |
+| 3 | 6,928 s | 34,111 | 16,390 | 10,411 | 7,903 | 7,122 | 7,122 (10) |
+| 4 | not routed at 3 h | 38,616 | 22,898 | 18,872 | 18,018 | 19,015 | 18,018 (8) |
+
+After iteration 10:
+
+```
+overuse by floorplan part (sum over tiles; the regions overlap)
+                                 seed1         seed2         seed3         seed4
+left_eye                          2592          8681          3400          8837
+left_eye+right_eye+shared          292          6412          1704          4957
+left_eye+shared                   3773         13511          5278         12680
+right_eye+shared                   652          7576          1919          8963
+
+overuse by driving unit (share of the seed's sum over nets)
+core.setup                           3255  40.9%    13544  33.3%     4634  31.6%    13238  32.7%
+core.regs.eye[1]                      254   3.2%     5881  14.5%     1473  10.0%     5870  14.5%
+core.regs.eye[0]                      721   9.1%     3851   9.5%      694   4.7%     2832   7.0%
+core.eye_right.receiver               317   4.0%     3003   7.4%      990   6.8%     2528   6.2%
+
+seed2: busiest 1% tiles (36) by region: left_eye+right_eye+shared 1, left_eye+shared 33, right_eye+shared 2
+seed4: busiest 1% tiles (38) by region: left_eye+shared 34, right_eye+shared 4
+```
+
+The register files' share falls (the left file from 9.6% to 20.7% of a
+seed's overuse on the second attempt to 4.7% to 9.5%), and the row
+setup's own logic now leads on every seed, a third to two fifths of the
+overuse. On the slow seeds 2 and 4 the busiest tiles lie in the lower
+left of the shared region (columns 40 to 58, rows 26 to 45), where the
+row setup sits at rows 24 to 44 for its middle 80% of cells, on top of
+the left register file's upper rows; the nets there are the row setup's
+operand multiplexers (operand_a and operand_b, 36 or 37 sinks each, 51 to
+61 overused wires apiece) and its product stage, with the right register
+file's group offset copies, frame copy strobe and commit beside them in
+the right half. The slow seeds' congestion is therefore the row setup's
+datapath packed into the shared region, which its floorplan region holds
+together with the register bus core at the meeting of both eyes' regions.
+The shared region and its contents stay as they are (function,
+floorplan regions), so this is the cause that the bar is left with.
