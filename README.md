@@ -134,13 +134,15 @@ Met:
   records Release 2.0 and Full-size frames in Verilator). In the release
   2.1 run the long cases take 763 to 961 s each beside place and route.
 - The cycle counts that the strip residency and the row protocol rely on,
-  measured on the routed upgrade netlist with the largest scales and both
+  measured on the release 2.1 netlist with the largest scales and both
   eyes asking the row setup in the same cycle, meet the specification's
-  figures: row setup request to record at most 347 cycles against 360, each
+  figures: row setup request to record at most 348 cycles against 360, each
   record before its row load, the last strip read 659 cycles after its
   snapshot against the earliest overwrite at 748.4 cycles in the worst
-  phase (specification 716), and n within the lock band at every row (run
-  record Strip residency against the routed design).
+  phase (specification 716), and n within the lock band at every row, with
+  every routed crossing of seeds 1 and 3 within its bound (run record Strip
+  residency against the routed design, section Release 2.1 netlist of the
+  third attempt).
 - The receivers find each pair's sampling point themselves, and the trained
   taps survive a receive-domain reset. The receiver bench covers a reset,
   an enable fall, an override, a request and stopped rows during a sweep
