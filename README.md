@@ -91,7 +91,8 @@ Met:
   (two of them planted failures that must fail exactly as planted),
   synthesis, packing and the cross-eye check (335 shared nets, each with
   its reason), and 5 of 5 planted faults caught (3 in the RTL, 1 in the
-  constraints, 1 in the device settings), in 7 min 11 s.
+  constraints, 1 in the device settings), in 7 min 11 s inside the
+  release run, and in 6 min 23 s on a clean clone of commit 4bdb34c.
 - The upgrade matches the model bit for bit: the row setup's eight spare
   values against chroma_row_setup in the warp bench (random and extreme
   lens centers, scales of 0, +/-2561, -8192 and 8191, both eyes asking in
