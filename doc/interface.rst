@@ -94,6 +94,12 @@ Address Name              Acc  Reset      Contents
                                           (0 down, 1 armed, 2 up), 8 left receiver
                                           up, 9 right receiver up
 0x0002  CONTROL           RW   0x3        0 left enable, 1 right enable
+0x0003  VERSION           RO   0x02020001 31:24 release major, 23:16 release
+                                          minor, 15:0 capabilities (bit 0
+                                          lateral chromatic correction)
+0x0004  PARAM_STATUS      RO   0          global rule bits 1:0 (Field status)
+0x0005  SETUP_WORST       RC   0          8:0 longest row setup answer in
+                                          pix_clk cycles, 511 held on overflow
 0x0010  H_TOTAL           RW   720        clocks per panel line
 0x0011  H_ACTIVE          RW   640        active clocks per line
 0x0012  H_SYNC_START      RW   660
@@ -183,6 +189,10 @@ Offset Name              Acc  Reset       Contents
 0x37   LINK_DOWNS        RC   0           entries into the down state
 0x38   FRAMES_SHOWN      RC   0           frames whose row 0 started in up
 0x39   RECEIVER_DOWNS    RC   0           falls of receiver up
+0x3A   OFFSET_SATURATIONS RC  0           lane samples with a saturated red or
+                                          blue offset
+0x3B   PARAM_STATUS      R/C  0           live rule bits 5:0, 8 sticky, which a
+                                          write clears (Field status)
 ====== ================= ==== =========== =========================================
 
 COLOR_01 to COLOR_21 reset to 0. The gamma tables are write-only at
@@ -226,6 +236,85 @@ any of its three planes is clamped, and it is counted in the cycle in which
 its pixel leaves the bridge, only if that pixel is sent as video. Pixels
 sent black (an eye that is down or armed, or blanked after a fault) add
 nothing.
+
+Field status
+------------
+
+VERSION, PARAM_STATUS, OFFSET_SATURATIONS and SETUP_WORST tell a host which
+image it drives and whether it drives it inside the rules of the Display
+bridge specification (section Field status). They report and never refuse
+a write, because a host passes through illegal values while it changes
+several registers with both eyes disabled.
+
+VERSION holds the release number of the image and its capability bits. It
+comes from one constant of the RTL (``VERSION_WORD`` in bridge_pkg), which
+is set to the number of the release that the RTL is built for, so release
+2.2 reads 0x02020001: major 2, minor 2, chromatic correction present.
+Images before release 2.2 read zero at 0x0003, because unmapped addresses
+read zero.
+
+Rule bits, set while the rule is broken:
+
+========= ===== ====== ==========================================================
+Register  Bit   Rule   Set while
+========= ===== ====== ==========================================================
+global    0     G0     H_TOTAL < 360, so a row setup answer may exceed the line
+global    1     G1     V_SYNC_END <= V_SYNC_START, so no frame carries a vertical
+                       sync
+eye       0     E0     LEAD lies outside 48 to 51, the range of the strip
+                       residency
+eye       1     E1     V_ACTIVE + LEAD + 1 >= HOST_ROWS, so the next host frame's
+                       row 0 may overwrite rows that the last output rows read
+eye       2     E2     V_ACTIVE > V_TOTAL - LEAD + 1, so the relock line lies
+                       inside the active lines
+eye       3     E3     V_SYNC_START < V_TOTAL - LEAD + 1, so a frame shortened by
+                       a relock may carry no vertical sync
+eye       4, 5  G0, G1 the global bits, as the eye takes them
+eye       8            sticky: one of bits 5:0 was set in a cycle in which
+                       CONTROL enabled the eye, since the last write to the
+                       register or reset
+========= ===== ====== ==========================================================
+
+The live bits follow the registers as written. They change within 4 pix_clk
+cycles of the write strobe of the register that breaks or restores a rule,
+and a read samples them as it samples any register. The sticky bit is set
+in every pix_clk cycle in which the eye is enabled and one of its live bits
+is set, so an illegal value that a frame of an enabled eye ran on stays
+visible after a later write makes the values legal again. A write to the
+eye's PARAM_STATUS clears the sticky bit whatever its data, unless the bit
+is set again in the same cycle. The global PARAM_STATUS ignores writes.
+
+OFFSET_SATURATIONS counts lane samples, as STRIP_CLAMPS does. A sample adds
+one when the offset of red or of blue is saturated on either axis, and it
+is counted in the cycle in which its pixel leaves the bridge as video.
+An offset is saturated when the static offset written in PLANE_RED or
+PLANE_BLUE lies beyond -128 to +128 across or -80 to +80 down, or when the
+lane's sum of the static and chromatic offsets does (Display bridge
+specification, section Field status). With both scales at zero and the
+static offsets inside their limits the counter stays at zero.
+
+SETUP_WORST holds the longest time from a row setup request to the record
+that answers it, in pix_clk cycles, since the last write to it or reset.
+Each eye requests a row once per line, and the specification bounds the
+answer at 360 cycles while H_TOTAL is 360 or more. A value of 511 means 511
+or more.
+
+A host uses the new registers as follows:
+
+1. Read VERSION until the status byte has bit 7 clear. A non-zero value
+   gives the release, and the other new registers may be used. Zero with
+   bit 7 clear is an image before release 2.2, whose PARAM_STATUS,
+   OFFSET_SATURATIONS and SETUP_WORST addresses read zero and mean nothing.
+2. To tell whether an older image has the chromatic correction, disable
+   both eyes, write a non-zero value to left.RED_SCALE and read it back,
+   then restore it. An image without the correction reads zero there.
+3. After changing timing values, LEAD or HOST_ROWS with the eyes disabled,
+   read the global and both eyes' PARAM_STATUS and enable an eye only
+   while its bits 5:0 read zero. Write each eye's PARAM_STATUS to clear
+   its sticky bit after enabling it.
+4. In operation, read each eye's PARAM_STATUS, OFFSET_SATURATIONS and
+   SETUP_WORST from time to time. A set sticky bit means that the eye ran
+   on values outside the rules at some time since the last clear.
 
 Receiver eye search
 -------------------
@@ -399,7 +488,21 @@ shadow write after a commit      the committed pose is unchanged
 counter read and increment in    the read returns the value before the
 the same cycle                   increment
 counter clear and increment in   the counter becomes 0 and the increment is
-the same cycle                   lost
+the same cycle                   lost. This includes OFFSET_SATURATIONS
+SETUP_WORST write and a record   SETUP_WORST becomes 0 and the answer time of
+in the same cycle                that record is lost
+SETUP_WORST read and a record    the read returns the value before the record
+in the same cycle
+PARAM_STATUS write in a cycle    the sticky bit stays set
+in which a rule is broken on
+the enabled eye
+left and right row setup         the row setup answers one eye first and the
+requests in one cycle            other after it, and SETUP_WORST takes the
+                                 later answer, which includes the wait
+left and right saturated         each eye's OFFSET_SATURATIONS counts its own
+samples in one cycle             samples, up to two per cycle
+read of VERSION in the first     returns 0x02020001 with status bit 7 clear
+cycle after a pix_clk reset
 gamma write during active video  held and written at the next cycle in which
                                  the eye is outside its active pixels
 request while pix_clk is in      dropped, reads return zero, status bit 7 set

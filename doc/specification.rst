@@ -1507,7 +1507,8 @@ worst error in the range is 0.0611 pixel, 0.0014 pixel inside the bar. LEAD
 Outside the range the lanes still saturate each offset to +/-128 across and
 +/-80 down in 1/64 pixel. The rows read do not grow, so at the coverage limits
 no sample leaves the strip for LEAD 48 to 51, but the saturated samples miss
-the bar by the excess. Saturation is not counted. Samples beyond the strip,
+the bar by the excess. OFFSET_SATURATIONS counts the saturated samples
+(Field status). Samples beyond the strip,
 which occur beyond the coverage limits or outside LEAD 48 to 51, are clamped
 into the window. STRIP_CLAMPS adds one per lane sample sent as video when the
 row window clamp of any of its planes or lane 1's column window clamp fires.
@@ -1691,3 +1692,145 @@ slack (run record Routing margin). Each port's own code register (30
 LUT4 and 24 flip-flops for both) brings it to 3,283 LUT4 and 2,652 flip-flops, 3.0%
 and 12.1% below the first release, at 151.33 MHz with 3.809 ns of setup
 and 0.789 ns of hold slack (same record, section Third attempt).
+
+Field status
+------------
+
+Release 2.2 reports over SPI which image a host drives and whether the host
+drives it inside the rules below (Display bridge interface, Field status).
+It changes no datapath result, pin, clock, strip size or floorplan region.
+
+Value rules
+~~~~~~~~~~~
+
+Each rule protects a guarantee of this specification. The bridge never
+refuses a value that breaks one, and it runs on as the rule's last column
+says. A rule on a per-eye register (LEAD) is kept per eye, and a rule on
+global registers alone is kept in the register bus core.
+
+===== =============================== ===================================== =====================================
+Bit   Rule                            Guarantee and derivation              While broken
+===== =============================== ===================================== =====================================
+G0    H_TOTAL >= 360                  every row setup answer comes within   answers may come after the row's
+                                      360 cycles, and a frame start never   load, the next-row buffer then holds
+                                      meets a row of its eye (Row setup,    the previous row and the lanes
+                                      Operand transport)                    repeat it, and a frame start during
+                                                                            a row may mix two frames' values
+G1    V_SYNC_START < V_SYNC_END       every frame carries a vertical sync   no frame carries a vertical sync
+E0    48 <= LEAD <= 51                no sample leaves the strip at the     samples beyond the window clamp and
+                                      coverage limits with every allowed    count in STRIP_CLAMPS (Strip
+                                      offset (Strip residency, b + 2 <=     residency)
+                                      LEAD <= a + 33 with a = 18, b = 46)
+E1    V_ACTIVE + LEAD + 1 < HOST_ROWS the next host frame's row 0 does not  the last output rows may read rows
+                                      overwrite slot 0 while the last       already overwritten by the next host
+                                      output rows may still read rows near  frame, clamped or not
+                                      the end of the host frame (Eye state)
+E2    V_ACTIVE <= V_TOTAL - LEAD + 1  the relock line V_TOTAL - LEAD + 1    a relock jumps into the active lines,
+                                      lies in the vertical blanking, so     whose rows then fail the schedule
+                                      row 0 follows E by LEAD - 1 to LEAD   check, and the frame start at line
+                                      lines (Panel timing and frame lock)   V_TOTAL - 2 may fall in a row
+E3    V_SYNC_START >= V_TOTAL - LEAD  vertical sync starts in the last      a frame shortened by a relock may
+      + 1                             LEAD - 1 lines, so every frame        carry no vertical sync
+                                      shortened by a relock carries it
+===== =============================== ===================================== =====================================
+
+The register bus core computes G0 and G1 from the global registers. Each
+eye computes E0 to E3 from LEAD, its own copy of V_TOTAL and the global
+registers, and keeps its own copy of G0 and G1, one cycle later, whose
+initial value differs by eye (Floorplan). Each eye's PARAM_STATUS
+holds E0 to E3 in bits 0 to 3 and G0 and G1 in bits 4 and 5, and the
+global PARAM_STATUS holds G0 and G1 in bits 0 and 1. The relock line
+V_TOTAL - LEAD + 1 is formed with its sign, and the sum of E1 in 13 bits,
+so no value of the 12-bit fields wraps. With the reset values (LEAD 50,
+V_ACTIVE 1024, V_TOTAL 1100, V_SYNC_START 1080, V_SYNC_END 1084,
+HOST_ROWS 1088, H_TOTAL 720) every bit is clear: 1075 < 1088, 1024 <= 1051
+and 1080 >= 1051.
+
+The sticky bit (bit 8) of an eye is set in every pix_clk cycle in which
+CONTROL enables the eye and one of its bits 5:0 is set, and a write to the
+eye's PARAM_STATUS clears it unless it is set in the same cycle. A frame
+that an enabled eye runs between two host writes, the first breaking a rule
+and the second restoring it, therefore leaves the sticky bit set. A
+disabled eye's rules never set it, so reprogramming one eye's LEAD while
+the other runs leaves the running eye's sticky bit clear.
+
+With H_TOTAL below 360 the row setup still serves both eyes in turn and
+SETUP_WORST measures the answers as below, so it can exceed 360 and holds
+511 when an answer reaches it.
+
+Offset saturation count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A plane offset is saturated twice on its way to a sample (Reprojection and
+Chromatic upgrade). At the frame-start copy the register file limits each
+static offset to -128 to +128 across and -80 to +80 down, and in the lane
+the rounded sum of that value and the chromatic offset is limited again.
+A lane sample adds one to OFFSET_SATURATIONS when any of the four offsets
+(red and blue, across and down) is changed by either limit:
+
+.. code-block:: text
+
+   s  = static field of PLANE_RED or PLANE_BLUE, 9 bits two's complement
+   L  = 128 across, 80 down
+   s' = min(max(s, -L), L)                        at the copy
+   r  = (accumulator + s' * 2^14 + 2^13) >>> 14   in the lane
+   saturated = |s| > L or |r| > L
+
+The copy keeps one bit per eye, set when any static offset was limited, and
+the lane combines it with its own comparisons in the cycle in which it
+takes the offsets, so the bit and the offsets always come from the same
+frame. The flag travels with its sample through the strip and the color
+stage like the clamp flags and is counted under the same rules as
+STRIP_CLAMPS:
+
+* only a sample whose pixel leaves as video counts, so an eye that is down,
+  armed or blanked after a fault adds nothing;
+* the offsets, scales and lens center are frame parameters, so a frame
+  counts with the values taken at its frame-start copy, and a write in the
+  middle of a frame changes the count from the next frame on;
+* a pix_clk reset clears the counter and returns the active buffer to zero
+  offsets and scales, so the count stays zero until a copy takes new
+  values;
+* a write to the counter clears it, and an increment in the same cycle is
+  lost.
+
+A sample whose offset is exactly at a limit is not saturated, so static
+offsets of +/-128 and +/-80 with zero scales count nothing. The corners of
+Lens center and scale range limit the panel offset to 1.90 pixels across
+and 1.25 pixels down, so on rows that have not turned from the render pose
+they count nothing either. At the coverage limits the keystone stretches
+the vertical offset to up to 1.2979 rows there, and the samples of the
+top and bottom rows that go beyond 80/64 are counted, which the range
+allows (0.048 row at most). The model's function lane_offset_saturation is
+the bit-exact reference, and its result is bit 2 of the flags of
+RenderResult.
+
+Row setup answer time
+~~~~~~~~~~~~~~~~~~~~~
+
+The answer time of a record is the number of pix_clk cycles from the
+earliest request of its eye that no earlier record answered to the cycle of
+the record. A record answers that request and every later request of the
+eye up to the one whose row it carries, because a request that arrives
+while the eye's earlier request waits for its grant replaces that request's
+row. The row setup keeps for each eye the age of its pending request,
+started at 1 in the cycle after the request and kept when a later request
+replaces the row, and the age of its running row, taken from the pending
+age at the grant. At each record SETUP_WORST takes the running age if it is
+larger. Both ages and SETUP_WORST count to 511 and hold there.
+
+While G0 holds, each eye requests once per line and every answer comes
+within 360 cycles, so no request of an eye meets an earlier one and each
+answer time is simply the time from the request to its record. The warp
+bench measured at most 315 cycles with the other eye asking in any phase
+and 351 for a request in its own frame-start cycle, and the release 2.1
+netlist at most 348 (Strip residency against the routed design).
+
+Version
+~~~~~~~
+
+``VERSION_WORD`` in bridge_pkg is the one source of VERSION: the release
+major number in bits 31:24, the minor number in 23:16 and capability bits
+in 15:0, of which bit 0 marks the lateral chromatic correction. It is set
+to the number of the release that the RTL is built for, so an image built
+from the RTL of a closed release reports that release.

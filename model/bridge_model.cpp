@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 
 namespace bridge {
 
@@ -146,17 +147,26 @@ Position reproject(const RowRecord& record, int lane, int k, uint32_t source_cx,
   return divide(lane_accumulators(record, lane, k), source_cx, source_cy);
 }
 
-PlaneOffsets plane_offsets(uint32_t plane_red, uint32_t plane_blue) {
-  auto field = [](uint32_t word, int shift, int limit) {
-    const int64_t value = wrap((word >> shift) & 0x1FF, 9);
-    return static_cast<int>(clamp64(value, -limit, limit));
-  };
-  PlaneOffsets out;
-  out.red_x = field(plane_red, 0, offset_limit_x);
-  out.red_y = field(plane_red, 16, offset_limit_y);
-  out.blue_x = field(plane_blue, 0, offset_limit_x);
-  out.blue_y = field(plane_blue, 16, offset_limit_y);
+namespace {
+
+// red x, red y, blue x, blue y
+int axis_limit(int index) { return index & 1 ? offset_limit_y : offset_limit_x; }
+
+std::array<int64_t, 4> static_fields(uint32_t plane_red, uint32_t plane_blue) {
+  const std::array<uint32_t, 4> words{plane_red, plane_red >> 16, plane_blue, plane_blue >> 16};
+  std::array<int64_t, 4> out{};
+  for (int index = 0; index < 4; ++index) out[index] = wrap(words[index] & 0x1FF, 9);
   return out;
+}
+
+}  // namespace
+
+PlaneOffsets plane_offsets(uint32_t plane_red, uint32_t plane_blue) {
+  const std::array<int64_t, 4> fields = static_fields(plane_red, plane_blue);
+  std::array<int, 4> value{};
+  for (int index = 0; index < 4; ++index)
+    value[index] = static_cast<int>(clamp64(fields[index], -axis_limit(index), axis_limit(index)));
+  return {value[0], value[1], value[2], value[3]};
 }
 
 PlaneOffsets plane_offsets(const EyeFrameParams& params) { return plane_offsets(params.plane_red, params.plane_blue); }
@@ -243,16 +253,43 @@ std::array<int32_t, 4> offset_accumulators(const RowRecord& record, int lane, in
   return out;
 }
 
-PlaneOffsets lane_offsets(const RowRecord& record, const PlaneOffsets& fixed, int lane, int k) {
+namespace {
+
+// static offset plus the rounded accumulator, before the lanes' limit
+std::array<int64_t, 4> offset_sums(const RowRecord& record, const PlaneOffsets& fixed, int lane, int k) {
   const std::array<int32_t, 4> accumulators = offset_accumulators(record, lane, k);
   const std::array<int, 4> base{fixed.red_x, fixed.red_y, fixed.blue_x, fixed.blue_y};
+  std::array<int64_t, 4> out{};
+  for (int index = 0; index < 4; ++index) out[index] = base[index] + ((int64_t{accumulators[index]} + (1 << 13)) >> 14);
+  return out;
+}
+
+}  // namespace
+
+PlaneOffsets lane_offsets(const RowRecord& record, const PlaneOffsets& fixed, int lane, int k) {
+  const std::array<int64_t, 4> sums = offset_sums(record, fixed, lane, k);
   std::array<int, 4> sum{};
-  for (int index = 0; index < 4; ++index) {
-    const int limit = index & 1 ? offset_limit_y : offset_limit_x;
-    const int64_t rounded = (int64_t{accumulators[index]} + (1 << 13)) >> 14;
-    sum[index] = static_cast<int>(clamp64(base[index] + rounded, -limit, limit));
-  }
+  for (int index = 0; index < 4; ++index)
+    sum[index] = static_cast<int>(clamp64(sums[index], -axis_limit(index), axis_limit(index)));
   return {sum[0], sum[1], sum[2], sum[3]};
+}
+
+bool static_offset_saturation(uint32_t plane_red, uint32_t plane_blue) {
+  const std::array<int64_t, 4> fields = static_fields(plane_red, plane_blue);
+  bool saturated = false;
+  for (int index = 0; index < 4; ++index) saturated = saturated || std::abs(fields[index]) > axis_limit(index);
+  return saturated;
+}
+
+bool lane_offset_saturation(const RowRecord& record, uint32_t plane_red, uint32_t plane_blue, int lane, int k) {
+  const std::array<int64_t, 4> sums = offset_sums(record, plane_offsets(plane_red, plane_blue), lane, k);
+  bool saturated = static_offset_saturation(plane_red, plane_blue);
+  for (int index = 0; index < 4; ++index) saturated = saturated || std::abs(sums[index]) > axis_limit(index);
+  return saturated;
+}
+
+bool lane_offset_saturation(const RowRecord& record, const EyeFrameParams& params, int lane, int k) {
+  return lane_offset_saturation(record, params.plane_red, params.plane_blue, lane, k);
 }
 
 std::array<Position, 3> plane_positions(const Position& green, const PlaneOffsets& offsets) {
@@ -425,15 +462,18 @@ RenderResult render_row(const EyeFrameParams& params, const Reciprocals& recipro
     const PlaneSamples samples = edge_handle_planes(lane[0], lane[1], n, host_rows);
 
     for (int index = 0; index < 2; ++index) {
+      const bool saturated = lane_offset_saturation(record, params, index, k);
       std::array<int, 3> filtered{};
       for (int channel = 0; channel < 3; ++channel) {
         const LanePair& pair = samples.planes[channel];
         filtered[channel] = filter_channel(source, index ? pair.lane1 : pair.lane0, 16 - 8 * channel);
       }
       result.pixels[2 * k + index] = color_gamma(params, filtered[0], filtered[1], filtered[2]);
-      result.flags[2 * k + index] = (samples.strip_flag[index] ? flag_strip : 0) | (samples.image_flag[index] ? flag_image : 0);
+      result.flags[2 * k + index] = (samples.strip_flag[index] ? flag_strip : 0) |
+                                    (samples.image_flag[index] ? flag_image : 0) | (saturated ? flag_saturation : 0);
       result.strip_clamps += samples.strip_flag[index];
       result.image_clamps += samples.image_flag[index];
+      result.offset_saturations += saturated;
     }
   }
   return result;

@@ -179,6 +179,13 @@ std::array<int32_t, 4> offset_accumulators(const RowRecord& record, int lane, in
 // offsets used by a lane sample: static offset plus the rounded accumulator, saturated
 PlaneOffsets lane_offsets(const RowRecord& record, const PlaneOffsets& fixed, int lane, int k);
 
+// any static field beyond its limit, the eye's bit kept at the frame-start copy
+bool static_offset_saturation(uint32_t plane_red, uint32_t plane_blue);
+
+// a lane sample whose red or blue offset either limit changes, counted in OFFSET_SATURATIONS
+bool lane_offset_saturation(const RowRecord& record, uint32_t plane_red, uint32_t plane_blue, int lane, int k);
+bool lane_offset_saturation(const RowRecord& record, const EyeFrameParams& params, int lane, int k);
+
 // red, green and blue positions of a lane sample, 21 bits
 std::array<Position, 3> plane_positions(const Position& green, const PlaneOffsets& offsets);
 
@@ -244,13 +251,15 @@ class Strip : public PixelSource {
 
 struct RenderResult {
   std::vector<uint32_t> pixels;  // 0xRRGGBB, panel columns 0 to 2*active_cycles - 1
-  std::vector<uint8_t> flags;    // per panel column: bit 0 strip, bit 1 image
+  std::vector<uint8_t> flags;    // per panel column: bit 0 strip, bit 1 image, bit 2 offset saturation
   int64_t strip_clamps = 0;
   int64_t image_clamps = 0;
+  int64_t offset_saturations = 0;
 };
 
 constexpr uint8_t flag_strip = 1;
 constexpr uint8_t flag_image = 2;
+constexpr uint8_t flag_saturation = 4;
 
 RenderResult render_row(const EyeFrameParams& params, const Reciprocals& reciprocals,
                         const PixelSource& source, int v, int n, int host_rows,

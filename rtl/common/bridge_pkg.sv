@@ -1,5 +1,8 @@
 package bridge_pkg;
 
+  // VERSION register: release major, release minor, capabilities (bit 0 chromatic correction)
+  localparam logic [31:0] VERSION_WORD = {8'd2, 8'd2, 16'h0001};
+
   // strip geometry
   localparam int COLS = 1344;
   localparam int COL_WORDS = COLS / 4;

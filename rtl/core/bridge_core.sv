@@ -45,8 +45,14 @@ module bridge_core (
   quat_t render_pose_left, render_pose_right;
   logic [1:0] state_left, state_right;
   logic link_up_left, link_up_right;
-  logic [9:0][31:0] counters_left, counters_right;
-  logic [9:0] counter_clear_left, counter_clear_right;
+  logic [10:0][31:0] counters_left, counters_right;
+  logic [10:0] counter_clear_left, counter_clear_right;
+  logic [6:0] param_status_left, param_status_right;
+  logic [1:0] global_rules;
+  logic status_clear_left, status_clear_right;
+  logic static_saturated_left, static_saturated_right;
+  logic [8:0] setup_worst;
+  logic setup_worst_clear;
   logic gamma_we_left, gamma_we_right;
   logic [1:0] gamma_channel;
   logic [9:0] gamma_index;
@@ -91,6 +97,15 @@ module bridge_core (
     .counters_right,
     .counter_clear_left,
     .counter_clear_right,
+    .param_status_left,
+    .param_status_right,
+    .status_clear_left,
+    .status_clear_right,
+    .static_saturated_left,
+    .static_saturated_right,
+    .setup_worst,
+    .setup_worst_clear,
+    .global_rules,
     .gamma_we_left,
     .gamma_we_right,
     .gamma_channel,
@@ -118,7 +133,9 @@ module bridge_core (
     .record_valid_left,
     .record_valid_right,
     .record_left,
-    .record_right
+    .record_right,
+    .worst_clear(setup_worst_clear),
+    .setup_worst
   );
 
   // eyes
@@ -150,6 +167,10 @@ module bridge_core (
     .link_up(link_up_left),
     .counters(counters_left),
     .counter_clear(counter_clear_left),
+    .global_rules,
+    .status_clear(status_clear_left),
+    .param_status(param_status_left),
+    .static_saturated(static_saturated_left),
     .gamma_we(gamma_we_left),
     .gamma_channel,
     .gamma_index,
@@ -189,6 +210,10 @@ module bridge_core (
     .link_up(link_up_right),
     .counters(counters_right),
     .counter_clear(counter_clear_right),
+    .global_rules,
+    .status_clear(status_clear_right),
+    .param_status(param_status_right),
+    .static_saturated(static_saturated_right),
     .gamma_we(gamma_we_right),
     .gamma_channel,
     .gamma_index,

@@ -27,8 +27,12 @@ module eye_datapath #(
   output bridge_pkg::quat_t        render_pose,
   output logic [1:0]               state,
   output logic                     link_up,
-  output logic [9:0][31:0]         counters,
-  input  logic [9:0]               counter_clear,
+  output logic [10:0][31:0]        counters,
+  input  logic [10:0]              counter_clear,
+  input  logic [1:0]               global_rules,
+  input  logic                     status_clear,
+  output logic [6:0]               param_status,
+  input  logic                     static_saturated,
   input  logic                     gamma_we,
   input  logic [1:0]               gamma_channel,
   input  logic [9:0]               gamma_index,
@@ -101,7 +105,8 @@ module eye_datapath #(
   logic [11:0] row_n;
   logic flag_valid;
   logic strip_flag_0, strip_flag_1, image_flag_0, image_flag_1;
-  logic [3:0] pixel_flags;
+  logic saturation_flag_0, saturation_flag_1;
+  logic [5:0] pixel_flags;
 
   eye_control #(.EYE(EYE)) control (
     .clk(pix_clk),
@@ -136,8 +141,13 @@ module eye_datapath #(
     .strip_flag_1(pixel_flags[1]),
     .image_flag_0(pixel_flags[2]),
     .image_flag_1(pixel_flags[3]),
+    .saturation_flag_0(pixel_flags[4]),
+    .saturation_flag_1(pixel_flags[5]),
     .counter_clear,
     .counters,
+    .global_rules,
+    .status_clear,
+    .param_status,
     .receiver_up(link_up)
   );
 
@@ -152,6 +162,7 @@ module eye_datapath #(
   // reprojection
   logic sample_valid_0, sample_valid_1;
   plane_positions_t positions_0, positions_1;
+  logic saturated_0, saturated_1;
 
   reproj_lane #(.LANE(0)) lane_0 (
     .clk(pix_clk),
@@ -162,8 +173,10 @@ module eye_datapath #(
     .source_cx(params.source_cx),
     .source_cy(params.source_cy),
     .offsets(params.offsets),
+    .static_saturated,
     .sample_valid(sample_valid_0),
-    .positions(positions_0)
+    .positions(positions_0),
+    .offset_saturated(saturated_0)
   );
 
   reproj_lane #(.LANE(1)) lane_1 (
@@ -175,8 +188,10 @@ module eye_datapath #(
     .source_cx(params.source_cx),
     .source_cy(params.source_cy),
     .offsets(params.offsets),
+    .static_saturated,
     .sample_valid(sample_valid_1),
-    .positions(positions_1)
+    .positions(positions_1),
+    .offset_saturated(saturated_1)
   );
 
   // strip and filter
@@ -199,13 +214,17 @@ module eye_datapath #(
     .sample_valid(sample_valid_0),
     .positions_0,
     .positions_1,
+    .saturated_0,
+    .saturated_1,
     .pixel_valid,
     .rgb_0,
     .rgb_1,
     .strip_flag_0,
     .strip_flag_1,
     .image_flag_0,
-    .image_flag_1
+    .image_flag_1,
+    .saturation_flag_0,
+    .saturation_flag_1
   );
 
   // color and gamma
@@ -230,16 +249,17 @@ module eye_datapath #(
 
   // The clamp flags travel with their pixel through the color stage, so
   // a sample is counted exactly when its pixel leaves as video.
-  logic [COLOR_LATENCY:1][4:0] flag_line;
+  logic [COLOR_LATENCY:1][6:0] flag_line;
 
   always_ff @(posedge pix_clk) begin
     if (pix_rst) flag_line <= '0;
     else flag_line <= {flag_line[COLOR_LATENCY-1:1],
-                       {pixel_valid, image_flag_1, image_flag_0, strip_flag_1, strip_flag_0}};
+                       {pixel_valid, saturation_flag_1, saturation_flag_0, image_flag_1, image_flag_0,
+                        strip_flag_1, strip_flag_0}};
   end
 
-  assign flag_valid = flag_line[COLOR_LATENCY][4];
-  assign pixel_flags = flag_line[COLOR_LATENCY][3:0];
+  assign flag_valid = flag_line[COLOR_LATENCY][6];
+  assign pixel_flags = flag_line[COLOR_LATENCY][5:0];
 
   // syncs follow the pixels
   logic [PIPE_LATENCY:0] de_line, hs_line, vs_line;

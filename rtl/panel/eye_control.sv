@@ -37,8 +37,13 @@ module eye_control
   input  logic strip_flag_1,
   input  logic image_flag_0,
   input  logic image_flag_1,
-  input  logic [9:0] counter_clear,
-  output logic [9:0][31:0] counters
+  input  logic saturation_flag_0,
+  input  logic saturation_flag_1,
+  input  logic [10:0] counter_clear,
+  output logic [10:0][31:0] counters,
+  input  logic [1:0] global_rules,
+  input  logic status_clear,
+  output logic [6:0] param_status
 );
 
   // cycles from row_load to the first active cycle
@@ -58,6 +63,7 @@ module eye_control
   localparam int LINK_DOWNS = 7;
   localparam int FRAMES_SHOWN = 8;
   localparam int RECEIVER_DOWNS = 9;
+  localparam int OFFSET_SATURATIONS = 10;
 
   function automatic logic [11:0] gray_to_binary(input logic [11:0] gray);
     logic [11:0] binary;
@@ -155,6 +161,7 @@ module eye_control
   logic [11:0] h_last;
   logic [11:0] v_last;
   logic [11:0] load_line;
+  logic [13:0] relock_line;
   logic [11:0] frame_start_line;
 
   initial begin
@@ -167,9 +174,11 @@ module eye_control
     v_total <= timing.v_total;
     h_last <= h_total - 12'd1;
     v_last <= v_total - 12'd1;
-    load_line <= v_total - lead + 12'd1;
+    relock_line <= {2'b00, v_total} - {2'b00, lead} + 14'd1;
     frame_start_line <= v_total - 12'd2;
   end
+
+  assign load_line = relock_line[11:0];
 
   // line and clock counters
   logic [11:0] h_count;
@@ -348,21 +357,19 @@ module eye_control
   end
 
   // counters
-  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [1:0] step);
-    logic [32:0] sum;
-    sum = {1'b0, value} + {31'd0, step};
-    return sum[32] ? '1 : sum[31:0];
-  endfunction
 
   logic [1:0][1:0] clamp_step;
+  logic [1:0] saturation_step;
   logic [9:2] event_seen;
-  logic [9:0][31:0] counters_next;
+  logic [10:0][1:0] counter_step;
 
   always_comb begin
     clamp_step = '0;
+    saturation_step = '0;
     if (video && flag_valid) begin
       clamp_step[STRIP_CLAMPS] = 2'(strip_flag_0) + 2'(strip_flag_1);
       clamp_step[IMAGE_CLAMPS] = 2'(image_flag_0) + 2'(image_flag_1);
+      saturation_step = 2'(saturation_flag_0) + 2'(saturation_flag_1);
     end
     event_seen[CRC_ERRORS] = crc_event;
     event_seen[SEQUENCE_ERRORS] = sequence_event;
@@ -373,17 +380,49 @@ module eye_control
     event_seen[FRAMES_SHOWN] = first_row && next_state == UP;
     event_seen[RECEIVER_DOWNS] = receiver_up_last && !receiver_up;
 
-    // The events depend on the state and the faults and arrive late, so
-    // they select a finished sum instead of entering the carry chain.
-    for (int i = 0; i < 2; i++) counters_next[i] = saturating_add(counters[i], clamp_step[i]);
-    for (int i = 2; i < 10; i++) counters_next[i] = event_seen[i] ? saturating_add(counters[i], 2'd1) : counters[i];
+    counter_step[STRIP_CLAMPS] = clamp_step[STRIP_CLAMPS];
+    counter_step[IMAGE_CLAMPS] = clamp_step[IMAGE_CLAMPS];
+    for (int i = 2; i < 10; i++) counter_step[i] = {1'b0, event_seen[i]};
+    counter_step[OFFSET_SATURATIONS] = saturation_step;
   end
 
+  // Each counter stops at 2^32 - 1. Once bits 31:1 are all set, only bit 0
+  // can still change, so the upper bits need an enable and no multiplexer.
+  // The events depend on the state and the faults and arrive late, so they
+  // enable a finished sum instead of entering the carry chain.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 11; i++) begin
       if (rst || counter_clear[i]) counters[i] <= '0;
-      else counters[i] <= counters_next[i];
+      else if (&counters[i][31:1]) counters[i][0] <= counters[i][0] || counter_step[i] != '0;
+      else if (counter_step[i] != '0) counters[i] <= counters[i] + 32'(counter_step[i]);
     end
   end
+
+  // Value rules E0 to E3, from the eye's own copy of V_TOTAL. The relock
+  // line keeps its sign, so no 12-bit value wraps.
+  logic [3:0] rules;
+  logic [1:0] global_copy;
+  logic rules_sticky;
+
+  // the eye's copy of G0 and G1 differs by eye only in its initial value, as
+  // for the totals, so the two eyes' read words and sticky bits stay apart
+  initial global_copy = {2{EYE}};
+
+  always_ff @(posedge clk) begin
+    rules[0] <= lead[11:2] != 10'd12;
+    rules[1] <= {1'b0, timing.v_active} + {1'b0, lead} + 13'd1 >= {1'b0, timing.host_rows};
+    rules[2] <= relock_line[13] || {1'b0, timing.v_active} > relock_line[12:0];
+    rules[3] <= !relock_line[13] && {1'b0, timing.v_sync_start} < relock_line[12:0];
+    global_copy <= global_rules;
+  end
+
+  // a set wins over the clearing write, so no broken cycle goes unseen
+  always_ff @(posedge clk) begin
+    if (rst) rules_sticky <= 1'b0;
+    else if (enable && (rules != '0 || global_copy != '0)) rules_sticky <= 1'b1;
+    else if (status_clear) rules_sticky <= 1'b0;
+  end
+
+  assign param_status = {rules_sticky, global_copy, rules};
 
 endmodule

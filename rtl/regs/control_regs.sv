@@ -30,10 +30,19 @@ module control_regs
   input  logic [1:0] state_right,
   input  logic link_up_left,
   input  logic link_up_right,
-  input  logic [9:0][31:0] counters_left,
-  input  logic [9:0][31:0] counters_right,
-  output logic [9:0] counter_clear_left,
-  output logic [9:0] counter_clear_right,
+  input  logic [10:0][31:0] counters_left,
+  input  logic [10:0][31:0] counters_right,
+  output logic [10:0] counter_clear_left,
+  output logic [10:0] counter_clear_right,
+  input  logic [6:0] param_status_left,
+  input  logic [6:0] param_status_right,
+  output logic status_clear_left,
+  output logic status_clear_right,
+  output logic static_saturated_left,
+  output logic static_saturated_right,
+  input  logic [8:0] setup_worst,
+  output logic setup_worst_clear,
+  output logic [1:0] global_rules,
   output logic gamma_we_left,
   output logic gamma_we_right,
   output logic [1:0] gamma_channel,
@@ -273,7 +282,8 @@ module control_regs
   // eye registers, index 0 left and 1 right
   wire [1:0] frame_start = {frame_start_right, frame_start_left};
   wire [1:0][127:0] render_words = {render_pose_right, render_pose_left};
-  wire [1:0][319:0] counter_words = {counters_right, counters_left};
+  wire [1:0][351:0] counter_words = {counters_right, counters_left};
+  wire [1:0][6:0] status_words = {param_status_right, param_status_left};
   wire eye_search_status_t [1:0] search_status = {search_status_right, search_status_left};
   wire [1:0][31:0] eye_word;
   eye_search_control_t [1:0] search_control;
@@ -312,8 +322,11 @@ module control_regs
     logic commit;
     logic copy;
     logic [3:0][31:0] render;
-    logic [9:0][31:0] counters;
-    logic [9:0] clears;
+    logic [10:0][31:0] counters;
+    logic [10:0] clears;
+    logic status_clear;
+    logic [6:0] status;
+    logic active_static_saturated;
     logic [31:0] word;
     eye_params_t params;
 
@@ -355,6 +368,7 @@ module control_regs
     assign commit = group_write[0] && group_offset[0] == 4'h8;
     assign render = render_words[e];
     assign counters = counter_words[e];
+    assign status = status_words[e];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -389,6 +403,7 @@ module control_regs
         active_lens_cy <= LENS_CY_RESET;
         active_red_scale <= '0;
         active_blue_scale <= '0;
+        active_static_saturated <= 1'b0;
         copy <= 1'b0;
       end else begin
         copy <= frame_start[e];
@@ -442,6 +457,10 @@ module control_regs
           active_lens_cy <= lens_cy;
           active_red_scale <= red_scale;
           active_blue_scale <= blue_scale;
+          active_static_saturated <= saturate(plane[0][8:0], HORIZONTAL_LIMIT) != plane[0][8:0]
+                                     || saturate(plane[0][17:9], VERTICAL_LIMIT) != plane[0][17:9]
+                                     || saturate(plane[1][8:0], HORIZONTAL_LIMIT) != plane[1][8:0]
+                                     || saturate(plane[1][17:9], VERTICAL_LIMIT) != plane[1][17:9];
           if (pending) begin
             active_start <= {committed[0], committed[1], committed[2], committed[3]};
             active_end <= {committed[4], committed[5], committed[6], committed[7]};
@@ -504,8 +523,10 @@ module control_regs
 
     // counter clears
     always_comb begin
-      for (int i = 0; i < 10; i++) clears[i] = group_write[3] && group_offset[3] == 4'(i);
+      for (int i = 0; i < 11; i++) clears[i] = group_write[3] && group_offset[3] == 4'(i);
     end
+
+    assign status_clear = group_write[3] && group_offset[3] == 4'hB;
 
     // read selection, one multiplexer for each group of 16 registers, and
     // the word of the group that the request is for
@@ -553,8 +574,9 @@ module control_regs
       endcase
 
       case (group_offset[3])
-        4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9:
+        4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA:
           group_word[3] = counters[group_offset[3]];
+        4'hB: group_word[3] = {23'd0, status[6], 2'd0, status[5:0]};
         default: group_word[3] = '0;
       endcase
 
@@ -585,6 +607,10 @@ module control_regs
   assign search_control_right = search_control[1];
   assign counter_clear_left = eye[0].clears;
   assign counter_clear_right = eye[1].clears;
+  assign status_clear_left = eye[0].status_clear;
+  assign status_clear_right = eye[1].status_clear;
+  assign static_saturated_left = eye[0].active_static_saturated;
+  assign static_saturated_right = eye[1].active_static_saturated;
 
   // gamma writes
   always_ff @(posedge clk) begin
@@ -605,6 +631,11 @@ module control_regs
     end
   end
 
+  assign setup_worst_clear = write_strobe && global_space && request_address[4:0] == 5'h05;
+
+  // value rules G0 and G1, which both eyes' sticky bits take
+  assign global_rules = {timing.v_sync_end <= timing.v_sync_start, timing.h_total < 12'd360};
+
   // global read selection
   logic [31:0] global_word;
 
@@ -613,6 +644,9 @@ module control_regs
       5'h00: global_word = IDENTIFIER;
       5'h01: global_word = {22'd0, link_up_right, link_up_left, 4'd0, state_right, state_left};
       5'h02: global_word = {30'd0, control};
+      5'h03: global_word = VERSION_WORD;
+      5'h04: global_word = {30'd0, global_rules};
+      5'h05: global_word = {23'd0, setup_worst};
       5'h10: global_word = {20'd0, timing.h_total};
       5'h11: global_word = {20'd0, timing.h_active};
       5'h12: global_word = {20'd0, timing.h_sync_start};

@@ -19,13 +19,17 @@ module strip_eye
   input  logic               sample_valid,
   input  plane_positions_t   positions_0,
   input  plane_positions_t   positions_1,
+  input  logic               saturated_0,
+  input  logic               saturated_1,
   output logic               pixel_valid,
   output logic [23:0]        rgb_0,
   output logic [23:0]        rgb_1,
   output logic               strip_flag_0,
   output logic               strip_flag_1,
   output logic               image_flag_0,
-  output logic               image_flag_1
+  output logic               image_flag_1,
+  output logic               saturation_flag_0,
+  output logic               saturation_flag_1
 );
 
   localparam int STRIP_LATENCY = 15;
@@ -444,11 +448,22 @@ module strip_eye
     for (int stage = 5; stage < STRIP_LATENCY; stage++) flags[stage] <= flags[stage - 1];
   end
 
+  // offset saturation of each lane, from the sample register on
+  logic [STRIP_LATENCY-1:1][1:0] saturation;
+
+  always_ff @(posedge clk) begin
+    saturation[1] <= {saturated_1, saturated_0};
+    for (int stage = 2; stage < STRIP_LATENCY; stage++) saturation[stage] <= saturation[stage - 1];
+  end
+
   // side data has no reset, so the flags are gated by valid
   logic strip_0_out, strip_1_out;
   logic image_0_out, image_1_out;
+  logic saturation_0_out, saturation_1_out;
 
   always_ff @(posedge clk) begin
+    saturation_0_out <= valid[STRIP_LATENCY-1] && saturation[STRIP_LATENCY-1][0];
+    saturation_1_out <= valid[STRIP_LATENCY-1] && saturation[STRIP_LATENCY-1][1];
     strip_0_out <= valid[STRIP_LATENCY-1] && flags[STRIP_LATENCY-1].strip_0;
     strip_1_out <= valid[STRIP_LATENCY-1] && flags[STRIP_LATENCY-1].strip_1;
     image_0_out <= valid[STRIP_LATENCY-1] && flags[STRIP_LATENCY-1].image_0;
@@ -460,6 +475,8 @@ module strip_eye
   assign strip_flag_1 = strip_1_out;
   assign image_flag_0 = image_0_out;
   assign image_flag_1 = image_1_out;
+  assign saturation_flag_0 = saturation_0_out;
+  assign saturation_flag_1 = saturation_1_out;
   assign rgb_0 = {plane_filtered[0][0], plane_filtered[1][0], plane_filtered[2][0]};
   assign rgb_1 = {plane_filtered[0][1], plane_filtered[1][1], plane_filtered[2][1]};
 

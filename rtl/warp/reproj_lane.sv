@@ -15,8 +15,11 @@ module reproj_lane #(
   input  logic [23:0]             source_cy,
   // verilator lint_on UNUSEDSIGNAL
   input  bridge_pkg::plane_offsets_t offsets,
+  // a static offset was limited at the frame-start copy
+  input  logic                    static_saturated,
   output logic                    sample_valid,
-  output bridge_pkg::plane_positions_t positions
+  output bridge_pkg::plane_positions_t positions,
+  output logic                    offset_saturated
 );
 
   localparam int REPROJ_LATENCY = 12;
@@ -150,6 +153,7 @@ module reproj_lane #(
     // the rounding constant and the static offset share one adder
     logic signed [14:0] rounding, rounded;
     logic signed [8:0]  used;
+    logic               limited;
 
     assign rounding = 15'((29'(sum) + {15'(fixed), 14'h2000}) >> 14);
 
@@ -158,7 +162,18 @@ module reproj_lane #(
       if (rounded > LIMIT) used <= 9'(LIMIT);
       else if (rounded < -LIMIT) used <= 9'(-LIMIT);
       else used <= rounded[8:0];
+      limited <= rounded > LIMIT || rounded < -LIMIT;
     end
+  end
+
+  // the static flag is taken in the cycle in which the offsets are
+  logic static_rounded, static_used;
+
+  always_ff @(posedge clk) begin
+    static_rounded <= static_saturated;
+    static_used <= static_rounded;
+    offset_saturated <= static_used || plane_offset[0].limited || plane_offset[1].limited
+                        || plane_offset[2].limited || plane_offset[3].limited;
   end
 
   // W clamp to [2^37, 2^39 - 1], kept as Wc >>> 14

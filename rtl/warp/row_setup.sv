@@ -14,7 +14,9 @@ module row_setup
   output logic                    record_valid_left,
   output logic                    record_valid_right,
   output bridge_pkg::row_record_t record_left,
-  output bridge_pkg::row_record_t record_right
+  output bridge_pkg::row_record_t record_right,
+  input  logic                    worst_clear,
+  output logic [8:0]              setup_worst
 );
 
   // Frame operands of each eye, placed in the eye's own region. They read the
@@ -357,6 +359,42 @@ module row_setup
       if (finish && !sum_stage.eye) held_left <= record;
       if (finish && sum_stage.eye) held_right <= record;
     end
+  end
+
+  // Answer ages. A request that finds its eye's request still waiting for
+  // the grant replaces that row, so the pending age keeps running from the
+  // earlier request, which the later record then answers.
+  localparam logic [8:0] AGE_FULL = '1;
+
+  function automatic logic [8:0] older(input logic [8:0] age);
+    return age == AGE_FULL ? age : age + 9'd1;
+  endfunction
+
+  logic [8:0] pending_age_left, pending_age_right;
+  logic [8:0] running_age_left, running_age_right;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_age_left <= '0;
+      pending_age_right <= '0;
+      running_age_left <= '0;
+      running_age_right <= '0;
+    end else begin
+      if (req_valid_left && (!pending_left || grant_left)) pending_age_left <= 9'd1;
+      else pending_age_left <= older(pending_age_left);
+      if (req_valid_right && (!pending_right || grant_right)) pending_age_right <= 9'd1;
+      else pending_age_right <= older(pending_age_right);
+
+      running_age_left <= older(grant_left ? pending_age_left : running_age_left);
+      running_age_right <= older(grant_right ? pending_age_right : running_age_right);
+    end
+  end
+
+  // worst answer, cleared by its register write
+  always_ff @(posedge clk) begin
+    if (rst || worst_clear) setup_worst <= '0;
+    else if (record_valid_left && running_age_left > setup_worst) setup_worst <= running_age_left;
+    else if (record_valid_right && running_age_right > setup_worst) setup_worst <= running_age_right;
   end
 
   always_comb begin

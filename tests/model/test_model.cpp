@@ -458,6 +458,120 @@ void test_accumulators() {
         "plane positions at 21 bits");
 }
 
+// the limits at the copy and in the lane, one sample at a time
+void test_offset_saturation() {
+  const RowRecord still;
+  auto saturated = [](const RowRecord& record, uint32_t red, uint32_t blue) {
+    bool any = false;
+    for (int lane = 0; lane < 2; ++lane)
+      for (int k : {0, 639}) any = any || lane_offset_saturation(record, red, blue, lane, k);
+    return any;
+  };
+
+  // static fields alone, zero scales
+  bool exact = true;
+  for (int raw = 0; raw < 512; ++raw) {
+    const int value = raw >= 256 ? raw - 512 : raw;
+    for (int field = 0; field < 4; ++field) {
+      const int limit = field & 1 ? offset_limit_y : offset_limit_x;
+      const uint32_t word = uint32_t(raw) << (field & 1 ? 16 : 0);
+      const uint32_t red = field < 2 ? word : 0;
+      const uint32_t blue = field < 2 ? 0 : word;
+      const bool beyond = std::abs(value) > limit;
+      for (int lane = 0; lane < 2; ++lane)
+        for (int k : {0, 639}) exact = exact && lane_offset_saturation(still, red, blue, lane, k) == beyond;
+      exact = exact && static_offset_saturation(red, blue) == beyond;
+    }
+  }
+  check(exact, "a static field saturates exactly beyond +/-128 across and +/-80 down");
+
+  bool at_limit = false;
+  for (int sign : {1, -1})
+    at_limit = at_limit || saturated(still, plane_word(sign * 128, sign * 80), plane_word(-sign * 128, -sign * 80)) ||
+               saturated(still, plane_word(sign * 128, -sign * 80), plane_word(sign * 128, -sign * 80));
+  check(!at_limit, "static offsets of exactly +/-128 across and +/-80 down do not saturate");
+
+  bool beyond = true;
+  for (int sign : {1, -1}) {
+    beyond = beyond && saturated(still, plane_word(sign * 129, 0), 0) && saturated(still, plane_word(0, sign * 81), 0);
+    beyond = beyond && saturated(still, 0, plane_word(sign * 129, 0)) && saturated(still, 0, plane_word(0, sign * 81));
+  }
+  check(beyond, "static offsets of +/-129 across and +/-81 down saturate on both planes");
+
+  // saturated at the copy although the sum returns inside: 128 - 100
+  const RowRecord back = spare_record({-400, 0, 0, 0, 0, 0, 0, 0});
+  check(lane_offsets(back, plane_offsets(plane_word(200, 0), 0), 0, 0).red_x == 28 &&
+            saturated(back, plane_word(200, 0), 0),
+        "a static offset beyond its limit counts when the sum returns inside");
+
+  // sums beyond the limit, each part inside, rounding halves up
+  const RowRecord red_x = spare_record({114, 0, 0, 0, 0, 0, 0, 0});
+  const RowRecord blue_x = spare_record({0, 0, -115, 0, 0, 0, 0, 0});
+  const RowRecord red_y = spare_record({0, 44, 0, 0, 0, 0, 0, 0});
+  const RowRecord blue_y = spare_record({0, 0, 0, -44, 0, 0, 0, 0});
+  check(saturated(red_x, plane_word(100, 0), 0) && saturated(blue_x, 0, plane_word(-100, 0)) &&
+            saturated(red_y, plane_word(0, 70), 0) && saturated(blue_y, 0, plane_word(0, -70)),
+        "static and chromatic offsets inside their limits saturate in the sum");
+  check(!saturated(red_x, 0, 0) && !saturated(blue_x, 0, 0) && !saturated(red_y, 0, 0) && !saturated(blue_y, 0, 0) &&
+            !saturated(still, plane_word(100, 70), plane_word(-100, -70)),
+        "the same static and chromatic offsets alone do not saturate");
+
+  // a step that carries the sum past 80 down at cycle 328
+  const RowRecord ramp = spare_record({0, 0, 0, 0, 0, 0, 0, 1024});
+  const uint32_t down = plane_word(0, 60);
+  check(!lane_offset_saturation(ramp, 0, down, 0, 327) && lane_offset_saturation(ramp, 0, down, 0, 328) &&
+            !lane_offset_saturation(ramp, 0, down, 1, 327) && lane_offset_saturation(ramp, 0, down, 1, 328) &&
+            !lane_offset_saturation(ramp, 0, 0, 1, 639),
+        "the accumulated offset saturates from the cycle in which its sum passes the limit");
+
+  // sums at exactly the limits
+  const RowRecord edge = spare_record({112, 40, -113, -40, 0, 0, 0, 0});
+  const RowRecord wide = spare_record({511, -320, -512, 320, 0, 0, 0, 0});
+  check(!saturated(edge, plane_word(100, 70), plane_word(-100, -70)) && !saturated(wide, 0, 0) &&
+            !saturated(still, plane_word(5, -3), plane_word(-128, 80)),
+        "sums at or inside the limits do not saturate");
+
+  // a rotated frame with 1 pixel down at the edge rows and small static offsets
+  EyeFrameParams params = rotated_params();
+  params.plane_red = plane_word(10, -10);
+  params.plane_blue = plane_word(-10, 10);
+  const Reciprocals reciprocals = frame_reciprocals(params.focal_x, params.focal_y);
+  ChromaOptions chroma;
+  chroma.enabled = true;
+  chroma.red_scale = 2048;
+  chroma.blue_scale = -2048;
+  int count = 0;
+  for (int v : {0, 511, 1023}) {
+    const RowSetupDetail detail = row_setup_detail(params, reciprocals, v);
+    RowRecord record = detail.record;
+    record.spare = chroma_row_setup(detail, params, chroma).spare;
+    for (int k = 0; k < 640; ++k)
+      for (int lane = 0; lane < 2; ++lane) count += lane_offset_saturation(record, params, lane, k);
+  }
+  check(count == 0, "a rotated frame with offsets inside the limits does not saturate");
+
+  // bit 2 of the flags, with the clamp flags unchanged
+  const int rows = 88;
+  const SourceFrame frame = pattern_frame(rows);
+  const EyeFrameParams identity;
+  const Reciprocals reset = frame_reciprocals(identity.focal_x, identity.focal_y);
+  EyeFrameParams limited = identity, over = identity;
+  limited.plane_red = plane_word(128, 0);
+  over.plane_red = plane_word(129, 0);
+  const RenderResult inside = render_row(limited, reset, frame, 10, 40, rows);
+  const RenderResult outside = render_row(over, reset, frame, 10, 40, rows);
+  bool flags = inside.flags.size() == 1280 && outside.flags.size() == 1280;
+  for (int u = 0; u < 1280; ++u)
+    flags = flags && inside.flags[u] == flag_strip && outside.flags[u] == (flag_strip | flag_saturation);
+  check(flags && outside.pixels == inside.pixels && outside.strip_clamps == 1280 && outside.image_clamps == 0,
+        "a saturated offset sets bit 2 of every flag and nothing else");
+  check(inside.offset_saturations == 0 && outside.offset_saturations == 1280, "saturated lane samples counted once");
+  const RenderResult black = render_row(over, reset, frame, 10, 40, rows, 640, false);
+  bool none = black.offset_saturations == 0;
+  for (uint8_t flag : black.flags) none = none && flag == 0;
+  check(none, "a black row counts no saturation");
+}
+
 void test_chroma_row_setup() {
   EyeFrameParams params;
   const Reciprocals reciprocals = frame_reciprocals(params.focal_x, params.focal_y);
@@ -673,6 +787,62 @@ void test_lens_range() {
   check(low > 1.0 / 16, "a lens center outside the range at the reset scale misses 1/16 pixel");
 }
 
+// lens range corners at the largest scale
+const std::array<std::pair<uint32_t, uint32_t>, 4> largest_scale_corners{
+    {{0x1F55E2, 0x1FF666}, {0x309A1E, 0x1FF666}, {0x1F55E2, 0x1FF99A}, {0x309A1E, 0x1FF99A}}};
+
+void test_saturation_count() {
+  const int rows = 1088;
+  const SourceFrame frame = pattern_frame(rows);
+  const EyeFrameParams still;
+  const Reciprocals reciprocals = frame_reciprocals(still.focal_x, still.focal_y);
+
+  // rows that have not turned from the render pose, every pixel of every row
+  int64_t flagged = 0, counted = 0;
+  for (const auto& [x, y] : largest_scale_corners)
+    for (int sign : {1, -1}) {
+      ChromaOptions chroma;
+      chroma.enabled = true;
+      chroma.red_scale = sign * 2562;
+      chroma.blue_scale = -sign * 2562;
+      chroma.lens_cx = x;
+      chroma.lens_cy = y;
+      for (int v = 0; v < 1024; ++v) {
+        const RenderResult result = render_row(still, reciprocals, frame, v, v + 50, rows, 640, true, chroma);
+        for (uint8_t flag : result.flags) flagged += (flag & flag_saturation) != 0;
+        counted += result.offset_saturations;
+      }
+    }
+  check(flagged == 0 && counted == 0, "no saturation at the corners of the range without rotation");
+
+  // the same corner on the limit trajectories
+  const std::vector<EyeFrameParams> frames = limit_frames(1.0);
+  ChromaOptions chroma;
+  chroma.enabled = true;
+  chroma.red_scale = 2562;
+  chroma.blue_scale = -2562;
+  chroma.lens_cx = largest_scale_corners[0].first;
+  chroma.lens_cy = largest_scale_corners[0].second;
+  int64_t count = 0;
+  int top = -1, bottom = 1024;
+  for (const EyeFrameParams& params : frames)
+    for (int v = 0; v < 1024; ++v) {
+      const RowSetupDetail detail = row_setup_detail(params, reciprocals, v);
+      RowRecord record = detail.record;
+      record.spare = chroma_row_setup(detail, params, chroma).spare;
+      int row_count = 0;
+      for (int k = 0; k < 640; ++k)
+        for (int lane = 0; lane < 2; ++lane) row_count += lane_offset_saturation(record, params, lane, k);
+      count += row_count;
+      if (row_count > 0 && v < 512) top = std::max(top, v);
+      if (row_count > 0 && v >= 512) bottom = std::min(bottom, v);
+    }
+  std::printf("offset saturations at the limit trajectories, scale 2562, lens center (501.368, 511.400): %lld of %lld "
+              "lane samples, rows 0 to %d and %d to 1023\n",
+              static_cast<long long>(count), static_cast<long long>(frames.size()) * 1024 * 1280, top, bottom);
+  check(count > 0 && top < 32 && bottom > 991, "the limit trajectories saturate the vertical offset at the edge rows");
+}
+
 void test_deliberate_mismatch() {
   const SourceFrame frame = pattern_frame(88);
   const EyeFrameParams params;
@@ -700,9 +870,11 @@ int main() {
   test_zero_offsets();
   test_plane_offsets();
   test_accumulators();
+  test_offset_saturation();
   test_chroma_row_setup();
   test_spare_range();
   test_lens_range();
+  test_saturation_count();
   test_deliberate_mismatch();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
