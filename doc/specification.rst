@@ -1834,3 +1834,45 @@ major number in bits 31:24, the minor number in 23:16 and capability bits
 in 15:0, of which bit 0 marks the lateral chromatic correction. It is set
 to the number of the release that the RTL is built for, so an image built
 from the RTL of a closed release reports that release.
+
+Room
+~~~~
+
+Every unit must stay within a tenth of its release 1.0 out-of-context size
+(Growth), so the room left to release 2.2 is that limit less the unit's
+release 2.1 size. The register bus has almost no flip-flops left, so the
+new state goes to the units beside which it is used, and the register bus
+core gains only G0, G1 and read multiplexing. Sizes are LUT4 and
+flip-flops, out of context with the release commands:
+
+================================ ============= ============= ============= ========= =============
+Unit                             Release 1.0   Limit         Release 2.1   Room      Release 2.2
+================================ ============= ============= ============= ========= =============
+host link receiver, per eye      4,009 2,941   4,409 3,235   4,063 2,948   346 287   unchanged
+strip buffer and filter, per eye 3,157 4,214   3,472 4,635   3,154 4,226   318 409   3,164 4,256
+row setup, shared                3,383 3,016   3,721 3,317   3,283 2,652   438 665   3,460 2,697
+reprojection lane                1,099 1,562   1,208 1,718   1,099 1,562   109 156   1,101 1,569
+color matrix and gamma, per eye  646   1,114   710   1,225   646   1,114   64  111   unchanged
+panel control, per eye           1,288 795     1,416 874     1,290 819     126 55    1,203 860
+transmitter, right eye           112   130     123   143     112   130     11  13    unchanged
+register bus                     3,218 4,137   3,539 4,550   3,204 4,529   335 21    3,345 4,532
+================================ ============= ============= ============= ========= =============
+
+========================= ===========================================================
+Unit                      Release 2.2 adds
+========================= ===========================================================
+strip buffer and filter   the saturation flag of each lane, 14 stages to the pixel
+row setup                 two answer ages per eye and SETUP_WORST, 9 bits each
+reprojection lane         four limit comparisons, the static bit's delay and the flag
+panel control             OFFSET_SATURATIONS, E0 to E3, its copy of G0 and G1, the
+                          sticky bit and two bits of the relock line (41 flip-flops)
+register bus              VERSION, G0 and G1, the new reads and writes, the static
+                          saturation bit of each eye
+========================= ===========================================================
+
+The panel control's counters used a 32-bit multiplexer each to stop at
+2^32 - 1. They now stop by a clock enable on bits 31:1 once these are all
+set, while bit 0 can still rise, which gives the same values. A first
+version with the multiplexers and a carry chain for every rule packed to
+1,516 LUT4, over the limit of 1,416. The eleven counters of each eye count
+exactly as before. No unit adds an EBR or a multiplier.

@@ -173,3 +173,31 @@ setup by about 60 LUT4. The register bus's flops are exactly the derived
 count of the specification (Register bus growth), and its spi_sck figure
 dropped from 198.37 to 189.61 MHz on SPI-side paths that the upgrade does
 not touch.
+
+## Release 2.2 field status
+
+The five units that release 2.2 changes were run out of context with the
+release commands (make ooc, analytical placer, seed 1, 96 MHz) on the RTL
+of commit c1ba7b4, folder build/ooc-record/r22, with the files of the table
+above (the row setup with warp/frame_operands). Growth is against the
+release 1.0 sizes of the first table:
+
+| Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP | LUT growth | FF growth |
+|---|---|---|---|---|---|---|---|---|---|---|
+| row_setup | clk | 144.99 MHz | 3.520 ns | 0.831 ns | 3,460 | 2,697 | 1 | 4 | 2.3% | -10.6% |
+| eye_control | clk | 127.89 MHz | 2.597 ns | 0.870 ns | 1,203 | 860 | 0 | 0 | -6.6% | 8.2% |
+| control_regs | clk | 190.62 MHz | 5.171 ns | 0.870 ns | 3,345 | 4,532 | 0 | 0 | 3.9% | 9.5% |
+| control_regs | spi_sck | 148.79 MHz | 3.696 ns | 0.870 ns | | | | | | |
+| strip_eye | clk | 145.03 MHz | 3.522 ns | 0.602 ns | 3,164 | 4,256 | 96 | 18 | 0.2% | 1.0% |
+| strip_eye | wr_clk | 270.64 MHz | 6.722 ns | 0.418 ns | | | | | | |
+| reproj_lane | clk | 154.11 MHz | 3.928 ns | 0.870 ns | 1,101 | 1,569 | 1 | 11 | 0.2% | 0.4% |
+
+Every unit stays within a tenth in every resource and meets 96 MHz with
+setup and hold. The register bus keeps 18 flip-flops to its limit of 4,550.
+The first run of the panel control, with each counter's full-scale
+multiplexer and separate carry chains for the rules, packed to 1,516 LUT4
+and 857 flip-flops against its limit of 1,416 LUT4, so the counters were
+changed to stop by a clock enable and the rules to share the relock line
+that the frame lock already forms (specification, Field status, Room).
+The panel control's clock fell from 168.83 to 127.89 MHz, with 2.597 ns of
+slack left.
