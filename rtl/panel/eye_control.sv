@@ -390,12 +390,16 @@ module eye_control
   // can still change, so the upper bits need an enable and no multiplexer.
   // The events depend on the state and the faults and arrive late, so they
   // enable a finished sum instead of entering the carry chain.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 11; i++) begin
-      if (rst || counter_clear[i]) counters[i] <= '0;
-      else if (&counters[i][31:1]) counters[i][0] <= counters[i][0] || counter_step[i] != '0;
-      else if (counter_step[i] != '0) counters[i] <= counters[i] + 32'(counter_step[i]);
+  for (genvar i = 0; i < 11; i++) begin : counter
+    logic [31:0] count;
+
+    always_ff @(posedge clk) begin
+      if (rst || counter_clear[i]) count <= '0;
+      else if (&count[31:1]) count[0] <= count[0] || counter_step[i] != '0;
+      else if (counter_step[i] != '0) count <= count + 32'(counter_step[i]);
     end
+
+    assign counters[i] = count;
   end
 
   // Value rules E0 to E3, from the eye's own copy of V_TOTAL. The relock

@@ -185,7 +185,7 @@ release 1.0 sizes of the first table:
 | Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP | LUT growth | FF growth |
 |---|---|---|---|---|---|---|---|---|---|---|
 | row_setup | clk | 144.99 MHz | 3.520 ns | 0.831 ns | 3,460 | 2,697 | 1 | 4 | 2.3% | -10.6% |
-| eye_control | clk | 127.89 MHz | 2.597 ns | 0.870 ns | 1,203 | 860 | 0 | 0 | -6.6% | 8.2% |
+| eye_control | clk | 128.85 MHz | 2.656 ns | 0.870 ns | 1,191 | 860 | 0 | 0 | -7.5% | 8.2% |
 | control_regs | clk | 190.62 MHz | 5.171 ns | 0.870 ns | 3,345 | 4,532 | 0 | 0 | 3.9% | 9.5% |
 | control_regs | spi_sck | 148.79 MHz | 3.696 ns | 0.870 ns | | | | | | |
 | strip_eye | clk | 145.03 MHz | 3.522 ns | 0.602 ns | 3,164 | 4,256 | 96 | 18 | 0.2% | 1.0% |
@@ -199,5 +199,7 @@ multiplexer and separate carry chains for the rules, packed to 1,516 LUT4
 and 857 flip-flops against its limit of 1,416 LUT4, so the counters were
 changed to stop by a clock enable and the rules to share the relock line
 that the frame lock already forms (specification, Field status, Room).
-The panel control's clock fell from 168.83 to 127.89 MHz, with 2.597 ns of
-slack left.
+The panel control's clock fell from 168.83 to 128.85 MHz, with 2.656 ns of
+slack left. Its counters are one generate block each, because Icarus (the
+four-state run) does not elaborate a part-select of a counter indexed by a
+loop variable; the panel control was run again in that form.
