@@ -178,7 +178,8 @@ not touch.
 
 The five units that release 2.2 changes were run out of context with the
 release commands (make ooc, analytical placer, seed 1, 96 MHz) on the RTL
-of commit c1ba7b4, folder build/ooc-record/r22, with the files of the table
+of commit c1ba7b4 and the panel control of commit 0ff3c95, folder
+build/ooc-record/r22, with the files of the table
 above (the row setup with warp/frame_operands). Growth is against the
 release 1.0 sizes of the first table:
 
