@@ -501,8 +501,10 @@ requests in one cycle            other after it, and SETUP_WORST takes the
                                  later answer, which includes the wait
 left and right saturated         each eye's OFFSET_SATURATIONS counts its own
 samples in one cycle             samples, up to two per cycle
-read of VERSION in the first     returns 0x02020001 with status bit 7 clear
-cycle after a pix_clk reset
+read of VERSION in the first     returns 0x02020001. Its status byte still
+cycle after a pix_clk reset      has bit 7 set, because the status byte
+                                 leaves before the request reaches pix_clk,
+                                 and the next transfer's has it clear
 gamma write during active video  held and written at the next cycle in which
                                  the eye is outside its active pixels
 request while pix_clk is in      dropped, reads return zero, status bit 7 set

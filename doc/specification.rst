@@ -1815,9 +1815,13 @@ eye up to the one whose row it carries, because a request that arrives
 while the eye's earlier request waits for its grant replaces that request's
 row. The row setup keeps for each eye the age of its pending request,
 started at 1 in the cycle after the request and kept when a later request
-replaces the row, and the age of its running row, taken from the pending
-age at the grant. At each record SETUP_WORST takes the running age if it is
-larger. Both ages and SETUP_WORST count to 511 and hold there.
+replaces the row, the age of its running row, taken from the pending age
+at the grant, and the age of its finishing row, taken from the running age
+when the sequencer ends the row. The next grant of the same eye can come
+in the cycle after that, while the row's last steps are still in the
+pipeline, so the running age alone would be overwritten before the record.
+At each record SETUP_WORST takes the finishing age if it is larger. The
+ages and SETUP_WORST count to 511 and hold there.
 
 While G0 holds, each eye requests once per line and every answer comes
 within 360 cycles, so no request of an eye meets an earlier one and each

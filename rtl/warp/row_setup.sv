@@ -363,7 +363,9 @@ module row_setup
 
   // Answer ages. A request that finds its eye's request still waiting for
   // the grant replaces that row, so the pending age keeps running from the
-  // earlier request, which the later record then answers.
+  // earlier request, which the later record then answers. The next grant of
+  // the same eye can come while the row's last steps are still in the
+  // pipeline, so the age is handed on once more when the sequencer ends.
   localparam logic [8:0] AGE_FULL = '1;
 
   function automatic logic [8:0] older(input logic [8:0] age);
@@ -372,6 +374,10 @@ module row_setup
 
   logic [8:0] pending_age_left, pending_age_right;
   logic [8:0] running_age_left, running_age_right;
+  logic [8:0] finishing_age_left, finishing_age_right;
+  logic sequence_end;
+
+  assign sequence_end = running && step == 8'(PROGRAM_LENGTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -379,6 +385,8 @@ module row_setup
       pending_age_right <= '0;
       running_age_left <= '0;
       running_age_right <= '0;
+      finishing_age_left <= '0;
+      finishing_age_right <= '0;
     end else begin
       if (req_valid_left && (!pending_left || grant_left)) pending_age_left <= 9'd1;
       else pending_age_left <= older(pending_age_left);
@@ -387,14 +395,17 @@ module row_setup
 
       running_age_left <= older(grant_left ? pending_age_left : running_age_left);
       running_age_right <= older(grant_right ? pending_age_right : running_age_right);
+
+      finishing_age_left <= older(sequence_end && !eye ? running_age_left : finishing_age_left);
+      finishing_age_right <= older(sequence_end && eye ? running_age_right : finishing_age_right);
     end
   end
 
   // worst answer, cleared by its register write
   always_ff @(posedge clk) begin
     if (rst || worst_clear) setup_worst <= '0;
-    else if (record_valid_left && running_age_left > setup_worst) setup_worst <= running_age_left;
-    else if (record_valid_right && running_age_right > setup_worst) setup_worst <= running_age_right;
+    else if (record_valid_left && finishing_age_left > setup_worst) setup_worst <= finishing_age_left;
+    else if (record_valid_right && finishing_age_right > setup_worst) setup_worst <= finishing_age_right;
   end
 
   always_comb begin

@@ -47,10 +47,19 @@ module control_regs_tb;
   logic [1:0] state_right = 2'd0;
   logic link_up_left = 1'b0;
   logic link_up_right = 1'b1;
-  logic [9:0][31:0] counters_left;
-  logic [9:0][31:0] counters_right;
-  logic [9:0] counter_clear_left;
-  logic [9:0] counter_clear_right;
+  logic [10:0][31:0] counters_left;
+  logic [10:0][31:0] counters_right;
+  logic [10:0] counter_clear_left;
+  logic [10:0] counter_clear_right;
+  logic [6:0] param_status_left = 7'b1_010101;
+  logic [6:0] param_status_right = 7'b0_101010;
+  logic status_clear_left;
+  logic status_clear_right;
+  logic static_saturated_left;
+  logic static_saturated_right;
+  logic [8:0] setup_worst;
+  logic setup_worst_clear;
+  logic [1:0] global_rules;
   logic gamma_we_left;
   logic gamma_we_right;
   logic [1:0] gamma_channel;
@@ -65,11 +74,17 @@ module control_regs_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   always_comb begin
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 11; i++) begin
       counters_left[i] = i == 0 ? 32'(cycle) : 32'h0100_0000 + 32'(i);
       counters_right[i] = 32'h0200_0000 + 32'(i);
     end
   end
+
+  // SETUP_WORST as the row setup gives it, or the pix_clk cycle
+  logic [8:0] worst_value = '0;
+  logic worst_follows_cycle = 1'b0;
+
+  assign setup_worst = worst_follows_cycle ? 9'(cycle) : worst_value;
 
   // frame start, by hand or placed around a write to copy_address
   logic frame_start_manual = 1'b0;
@@ -216,7 +231,9 @@ module control_regs_tb;
     else if (reset_seen && (^({spi_miso_oe, timing, enable, lead_left, lead_right, deskew_left,
                                        deskew_right, search_control_left, search_control_right, params_left, params_right, counter_clear_left,
                                        counter_clear_right, gamma_we_left, gamma_we_right, gamma_channel,
-                                       gamma_index, gamma_data}) === 1'bx))
+                                       gamma_index, gamma_data, status_clear_left, status_clear_right,
+                                       static_saturated_left, static_saturated_right, setup_worst_clear,
+                                       global_rules}) === 1'bx))
       fail("unknown output after reset");
   end
 
@@ -385,9 +402,24 @@ module control_regs_tb;
       fail($sformatf("%s: active pose differs", what));
   endtask
 
+  // static offsets around a limit and at the ends of the 9-bit field
+  function automatic int static_value(input int index, input int limit);
+    case (index)
+      0: return 0;
+      1: return limit;
+      2: return limit + 1;
+      3: return -limit;
+      4: return -limit - 1;
+      5: return 255;
+      6: return -256;
+      7: return limit - 1;
+      default: return -limit + 1;
+    endcase
+  endfunction
+
   int gamma_strobes = 0;
   int clear_strobes = 0;
-  logic [9:0] clears_seen = '0;
+  logic [10:0] clears_seen = '0;
 
   always @(posedge clk) begin
     if (gamma_we_left || gamma_we_right) gamma_strobes++;
@@ -396,6 +428,84 @@ module control_regs_tb;
       clears_seen = counter_clear_left | counter_clear_right;
     end
   end
+
+  // every clear is the write strobe of its own address, in that cycle
+  int worst_clears = 0;
+  int status_clears = 0;
+  int saturation_clears = 0;
+
+  always @(posedge clk) begin
+    logic write;
+    logic [21:0] counter_expected;
+    logic [1:0] status_expected;
+    write = !rst && dut.write_strobe === 1'b1;
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < 11; i++)
+        counter_expected[11 * e + i] = write && dut.request_address == eye_base(e) + 15'h30 + 15'(i);
+      status_expected[e] = write && dut.request_address == eye_base(e) + 15'h3B;
+    end
+    if ({counter_clear_right, counter_clear_left} !== counter_expected)
+      fail($sformatf("counter clears %03x %03x, expected %03x %03x", counter_clear_left, counter_clear_right,
+                     counter_expected[10:0], counter_expected[21:11]));
+    if ({status_clear_right, status_clear_left} !== status_expected)
+      fail($sformatf("status clears %b%b, expected %b%b", status_clear_left, status_clear_right,
+                     status_expected[0], status_expected[1]));
+    if (setup_worst_clear !== (write && dut.request_address == 15'h0005))
+      fail($sformatf("SETUP_WORST clear %b in a cycle with write strobe %b to 0x%04x", setup_worst_clear,
+                     dut.write_strobe, dut.request_address));
+    if (setup_worst_clear) worst_clears++;
+    if (status_clear_left || status_clear_right) status_clears++;
+    if (counter_clear_left[10] || counter_clear_right[10]) saturation_clears++;
+  end
+
+  // the static saturation bits change only at their eye's frame-start copy
+  logic [1:0] static_before = '0;
+  logic [1:0] copy_before = '0;
+  logic reset_before = 1'b1;
+  int static_changes = 0;
+  int static_toggles = 0;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if ((e == 0 ? static_saturated_left : static_saturated_right) !== static_before[e]) begin
+        static_changes++;
+        if (!copy_before[e] && !reset_before)
+          fail($sformatf("%s static saturation changed outside the copy", side(e)));
+      end
+    end
+    static_before <= {static_saturated_right, static_saturated_left};
+    copy_before <= {frame_copy_right, frame_copy_left};
+    reset_before <= rst;
+  end
+
+  // global rule bits once the timing registers have held for three edges
+  logic [$bits(timing_regs_t)-1:0] timing_before = '0;
+  int timing_edges = 0;
+
+  always @(posedge clk) begin
+    if (timing !== timing_before) timing_edges <= 1;
+    else if (timing_edges < 1000) timing_edges <= timing_edges + 1;
+    timing_before <= timing;
+    if (!rst && timing_edges >= 3 && timing === timing_before
+        && global_rules !== {timing.v_sync_end <= timing.v_sync_start, timing.h_total < 12'd360})
+      fail($sformatf("global rules %02b with H_TOTAL %0d, V_SYNC_START %0d and V_SYNC_END %0d", global_rules,
+                     timing.h_total, timing.v_sync_start, timing.v_sync_end));
+  end
+
+  function automatic string side(input int eye);
+    if (eye == 0) return "left";
+    return "right";
+  endfunction
+
+  task automatic static_check(input int eye, input logic expected, input string what);
+    if ((eye == 0 ? static_saturated_left : static_saturated_right) !== expected)
+      fail($sformatf("%s: %s static saturation %b, expected %b", what, side(eye),
+                     eye == 0 ? static_saturated_left : static_saturated_right, expected));
+  endtask
+
+  function automatic logic [31:0] status_word(input logic [6:0] status);
+    return {23'd0, status[6], 2'd0, status[5:0]};
+  endfunction
 
 
   initial begin
@@ -441,9 +551,16 @@ module control_regs_tb;
     read_check(15'h0220, {32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0, 32'd0, 32'd0, 32'h400, 32'd0}, 10,
                "right color reset");
     read_check(15'h0230, {32'h0200_0000, 32'h0200_0001, 32'h0200_0002, 32'h0200_0003, 32'h0200_0004,
-                          32'h0200_0005, 32'h0200_0006, 32'h0200_0007, 32'h0200_0008, 32'h0200_0009}, 10,
-               "right counters");
-    read_check(15'h0003, {32'd0}, 1, "unmapped global");
+                          32'h0200_0005, 32'h0200_0006, 32'h0200_0007, 32'h0200_0008, 32'h0200_0009,
+                          32'h0200_000A, 32'h0000_002A}, 12, "right counters and rule status");
+    read_check(15'h013A, {32'h0100_000A, 32'h0000_0115}, 2, "left saturations and rule status");
+    if (VERSION_WORD !== 32'h0202_0001) fail($sformatf("VERSION_WORD 0x%08x", VERSION_WORD));
+    read_check(15'h0003, {32'h0202_0001, 32'd0, 32'd0}, 3, "version, rules and worst answer after reset");
+    if (global_rules !== 2'b00) fail("global rules set with the reset timing");
+    if (static_saturated_left !== 1'b0 || static_saturated_right !== 1'b0) fail("static saturation after reset");
+    read_check(15'h0006, {32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0}, 10,
+               "unmapped global");
+    read_check(15'h001B, {32'd0, 32'd0, 32'd0, 32'd0, 32'd0}, 5, "unmapped global above the timing");
     read_check(15'h0150, {32'd0, 32'd0}, 2, "unmapped eye");
     read_check(15'h3000, {32'd0}, 1, "unmapped high");
     read_check(15'h7FFF, {32'd0}, 1, "top address");
@@ -460,6 +577,32 @@ module control_regs_tb;
                           32'd60, 32'd348}, 11, "timing readback");
     read_check(15'h0002, {32'd2}, 1, "control readback");
     write_word(15'h0002, 32'h3);
+
+    // global rule bits at their boundaries, and a write that they ignore
+    read_check(15'h0004, {32'd1}, 1, "H_TOTAL 100");
+    write_word(15'h0010, 32'd359);
+    read_check(15'h0004, {32'd1}, 1, "H_TOTAL 359");
+    write_word(15'h0010, 32'd360);
+    read_check(15'h0004, {32'd0}, 1, "H_TOTAL 360");
+    write_word(15'h0017, 32'd34);
+    read_check(15'h0004, {32'd2}, 1, "V_SYNC_END at V_SYNC_START");
+    write_word(15'h0017, 32'd33);
+    read_check(15'h0004, {32'd2}, 1, "V_SYNC_END below V_SYNC_START");
+    write_word(15'h0017, 32'd35);
+    read_check(15'h0004, {32'd0}, 1, "V_SYNC_END above V_SYNC_START");
+    write_words(15'h0016, {32'd4095, 32'd4095}, 2);
+    write_word(15'h0010, 32'd0);
+    read_check(15'h0004, {32'd3}, 1, "both global rules broken");
+    write_word(15'h0004, 32'hFFFF_FFFC);
+    settle();
+    read_check(15'h0004, {32'd3}, 1, "PARAM_STATUS write");
+    read_check(15'h0010, {32'd0}, 1, "H_TOTAL after a PARAM_STATUS write");
+    write_word(15'h0010, 32'd100);
+    write_words(15'h0016, {32'd34, 32'd37}, 2);
+    settle();
+    read_check(15'h0010, {32'd100, 32'd80, 32'd84, 32'd88, 32'd40, 32'd24, 32'd34, 32'd37}, 8,
+               "timing restored");
+    if (global_rules !== 2'b01) fail("global rules after the timing is restored");
 
     // eye registers
     write_words(15'h0210, {32'hFF12_3456, 32'h00AB_CDEF, 32'd1, 32'd2, 32'd3, 32'd4, 32'd5,
@@ -529,19 +672,24 @@ module control_regs_tb;
     settle();
     read_check(15'h011A, {32'h019C_00C8, 32'h004F_017F}, 2, "plane offsets readback");
     if (params_left.offsets !== '0) fail("plane offsets acted before frame start");
+    static_check(0, 1'b0, "plane offsets before frame start");
     frame_start_pulse();
     if (params_left.offsets !== offsets_of(128, -80, -128, 79))
       fail($sformatf("plane offsets 0x%09x after the copy", params_left.offsets));
+    static_check(0, 1'b1, "plane offsets after the copy");
     write_words(15'h011A, {32'h01B0_0180, 32'h0050_0080}, 2);
     settle();
+    static_check(0, 1'b1, "plane offsets at the limits, before the copy");
     frame_start_pulse();
     if (params_left.offsets !== offsets_of(-128, -80, 128, 80))
       fail($sformatf("plane offsets 0x%09x at the limits", params_left.offsets));
+    static_check(0, 1'b0, "plane offsets at the limits");
     write_words(15'h011A, {32'h0100_00FF, 32'h01AF_0181}, 2);
     settle();
     frame_start_pulse();
     if (params_left.offsets !== offsets_of(128, -80, -127, -80))
       fail($sformatf("plane offsets 0x%09x at the extremes", params_left.offsets));
+    static_check(0, 1'b1, "plane offsets at the extremes");
     if (params_right.offsets !== '0) fail("left plane offsets reached the right eye");
 
     // a plane offset write in the copy cycle is taken, one a cycle later is not
@@ -562,6 +710,45 @@ module control_regs_tb;
       fail("plane offset write before the copy not taken");
     copy_offset = 99;
     copy_address = 15'h0108;
+
+    // static saturation of each field of each eye, at the copy only
+    static_changes = 0;
+    static_toggles = 0;
+    for (int e = 0; e < 2; e++) begin
+      for (int field = 0; field < 4; field++) begin
+        for (int index = 0; index < 9; index++) begin
+          int limit;
+          int value;
+          logic expected;
+          logic other;
+          logic [63:0] words;
+          limit = field % 2 == 0 ? 128 : 80;
+          value = static_value(index, limit);
+          expected = value > limit || value < -limit;
+          words = '0;
+          words[32 * (1 - field / 2) + 16 * (field % 2) +: 9] = 9'(value);
+          other = e == 0 ? static_saturated_right : static_saturated_left;
+          write_words(eye_base(e) + 15'h1A, words, 2);
+          settle();
+          read_check(eye_base(e) + 15'h1A, words, 2, "plane offsets readback");
+          if (expected != (e == 0 ? static_saturated_left : static_saturated_right)) static_toggles++;
+          eye_frame_start(e);
+          static_check(e, expected, $sformatf("field %0d at %0d", field, value));
+          static_check(1 - e, other, $sformatf("other eye, field %0d at %0d", field, value));
+          write_words(eye_base(e) + 15'h1A, {32'h0000_0100, 32'h0051_0000}, 2);
+          settle();
+          static_check(e, expected, "plane offsets written after the copy");
+        end
+      end
+      write_words(eye_base(e) + 15'h1A, {32'h0050_0080, 32'h01B0_0180}, 2);
+      if (e == 0 ? static_saturated_left : static_saturated_right) static_toggles++;
+      eye_frame_start(e);
+      static_check(e, 1'b0, "every field at its limit");
+      write_words(eye_base(e) + 15'h1A, {32'd0, 32'd0}, 2);
+      eye_frame_start(e);
+    end
+    if (static_changes != static_toggles)
+      fail($sformatf("static saturation changed %0d times, expected %0d", static_changes, static_toggles));
 
     // lens centers and scales: upper bits dropped, no effect before the
     // frame start, taken on the copy edge together with FOCAL_X
@@ -660,7 +847,55 @@ module control_regs_tb;
     clear_strobes = 0;
     write_word(15'h0135, 32'h0);
     settle();
-    if (clear_strobes != 1 || clears_seen != 10'b00_0010_0000) fail("counter clear strobe");
+    if (clear_strobes != 1 || clears_seen != 11'b000_0010_0000) fail("counter clear strobe");
+
+    // OFFSET_SATURATIONS and PARAM_STATUS of each eye
+    for (int e = 0; e < 2; e++) begin
+      logic [6:0] status;
+      status = 7'(32'h4D + 32'(e) * 32'h37);
+      if (e == 0) param_status_left = status;
+      else param_status_right = status;
+      read_check(eye_base(e) + 15'h3A, {32'(e + 1) << 24 | 32'hA, status_word(status)}, 2, "saturations and rule status");
+      status = ~status;
+      if (e == 0) param_status_left = status;
+      else param_status_right = status;
+      read_check(eye_base(e) + 15'h3B, {status_word(status)}, 1, "every rule status bit");
+      clear_strobes = 0;
+      status_clears = 0;
+      saturation_clears = 0;
+      write_word(eye_base(e) + 15'h3A, 32'hFFFF_FFFF);
+      settle();
+      if (clear_strobes != 1 || clears_seen != 11'b100_0000_0000 || saturation_clears != 1 || status_clears != 0)
+        fail("OFFSET_SATURATIONS clear strobe");
+      clear_strobes = 0;
+      write_word(eye_base(e) + 15'h3B, 32'h0);
+      settle();
+      if (status_clears != 1 || clear_strobes != 0 || saturation_clears != 1) fail("PARAM_STATUS clear strobe");
+      read_check(eye_base(e) + 15'h3A, {32'(e + 1) << 24 | 32'hA, status_word(status)}, 2,
+                 "saturations and rule status after their writes");
+      if (status_clears != 1 || clear_strobes != 0) fail("a read gave a clear strobe");
+    end
+
+    // SETUP_WORST in bits 8:0, sampled in its read cycle, cleared by a write alone
+    worst_value = 9'h1A5;
+    read_check(15'h0005, {32'h1A5}, 1, "SETUP_WORST");
+    worst_value = 9'h1FF;
+    read_check(15'h0003, {32'h0202_0001, 32'd1, 32'h1FF}, 3, "SETUP_WORST at full scale");
+    worst_follows_cycle = 1'b1;
+    read_sample_cycles = {};
+    spi_transfer(1'b1, 15'h0005, '0, 1);
+    if (read_value(0) != 32'(read_sample_cycles[0] % 512))
+      fail($sformatf("SETUP_WORST read %0d, the request cycle %0d", read_value(0), read_sample_cycles[0]));
+    worst_follows_cycle = 1'b0;
+    worst_clears = 0;
+    write_word(15'h0005, 32'h0);
+    settle();
+    if (worst_clears != 1) fail($sformatf("%0d SETUP_WORST clears for one write", worst_clears));
+    write_words(15'h0004, {32'd0, 32'hFFFF_FFFF, 32'd0}, 3);
+    settle();
+    if (worst_clears != 2) fail($sformatf("%0d SETUP_WORST clears after a burst over it", worst_clears));
+    read_check(15'h0005, {32'h1FF}, 1, "SETUP_WORST kept by the register file");
+    if (worst_clears != 2 || status_clears != 1) fail("a read of SETUP_WORST gave a clear strobe");
 
     // the first word is the counter value in the cycle of its read request
     read_sample_cycles = {};
@@ -802,6 +1037,17 @@ module control_regs_tb;
       eye_frame_start(e);
       chroma_check(e, {24'h27_F800, 24'hC0_FFEE, 14'd0, 14'd0}, "copy of a first-cycle write");
     end
+
+    // VERSION in the first cycle after a reset, and the status of the next read
+    @(negedge clk);
+    rst = 1'b1;
+    fork
+      read_check(15'h0003, {32'h0202_0001}, 1, "VERSION in the first cycle after a reset");
+      release_at_request();
+    join
+    $display("status byte 0x%02x of the read in the first cycle after a reset", status_byte);
+    read_check(15'h0003, {32'h0202_0001, 32'd0, 32'(worst_value)}, 3, "field status after a reset");
+    if (status_byte[7] !== 1'b0) fail($sformatf("status byte 0x%02x after a reset", status_byte));
 
     // long transfers at a slow clock
     sck_half = 500.0;

@@ -92,7 +92,11 @@ module eye_control_tb;
   logic strip_flag_1 = 1'b0;
   logic image_flag_0 = 1'b0;
   logic image_flag_1 = 1'b0;
-  logic [9:0] counter_clear = '0;
+  logic saturation_flag_0 = 1'b0;
+  logic saturation_flag_1 = 1'b0;
+  logic [10:0] counter_clear = '0;
+  logic [1:0] global_rules = '0;
+  logic status_clear = 1'b0;
 
   logic rx_enable;
   logic row_load;
@@ -109,7 +113,8 @@ module eye_control_tb;
   logic video;
   logic [1:0] state;
   logic receiver_up;
-  logic [9:0][31:0] counters;
+  logic [10:0][31:0] counters;
+  logic [6:0] param_status;
 
   eye_control dut (.*);
 
@@ -142,6 +147,7 @@ module eye_control_tb;
   int band_low = 99;
   int band_high = -99;
   logic settled = 1'b0;
+  logic watch = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -152,7 +158,7 @@ module eye_control_tb;
     end
     else if (frame_start) settled <= 1'b1;
 
-    if (!rst) begin
+    if (!rst && watch) begin
       if (row_load && active) fail("row_load during an active cycle");
       if (row_load_last && !active) fail("active does not follow row_load by one cycle");
       if (de !== active) fail("de differs from active");
@@ -202,8 +208,52 @@ module eye_control_tb;
   always @(posedge clk) begin
     if (rst) reset_seen <= 1'b1;
     else if (reset_seen && (^({rx_enable, row_load, row_index, row_n, active, de, hs, vs, setup_req,
-                                       setup_row, frame_start, render_pose, video, state, receiver_up, counters}) === 1'bx))
+                                       setup_row, frame_start, render_pose, video, state, receiver_up, counters,
+                                       param_status}) === 1'bx))
       fail("unknown output after reset");
+  end
+
+  // value rules E0 to E3 in whole numbers, so the relock line keeps its sign
+  function automatic logic [3:0] eye_rules(input timing_regs_t values, input logic [11:0] lead_value);
+    int relock;
+    relock = int'(values.v_total) - int'(lead_value) + 1;
+    eye_rules[0] = lead_value < 48 || lead_value > 51;
+    eye_rules[1] = int'(values.v_active) + int'(lead_value) + 1 >= int'(values.host_rows);
+    eye_rules[2] = int'(values.v_active) > relock;
+    eye_rules[3] = int'(values.v_sync_start) < relock;
+  endfunction
+
+  // Live bits once their inputs have held for four edges. The tasks below
+  // change some inputs on a clock edge, so the targeted checks hold the
+  // tighter bound of three edges.
+  logic [$bits(timing_regs_t) + 13:0] rule_inputs = '0;
+  int rule_edges = 0;
+  int live_checks = 0;
+
+  always @(posedge clk) begin
+    if ({timing, lead, global_rules} !== rule_inputs) rule_edges <= 1;
+    else if (rule_edges < 1000) rule_edges <= rule_edges + 1;
+    rule_inputs <= {timing, lead, global_rules};
+    if (reset_seen && rule_edges >= 4 && {timing, lead, global_rules} === rule_inputs) begin
+      live_checks++;
+      if (param_status[5:0] !== {global_rules, eye_rules(timing, lead)})
+        fail($sformatf("live rule bits %06b, expected %06b", param_status[5:0],
+                       {global_rules, eye_rules(timing, lead)}));
+    end
+  end
+
+  // sticky bit against its rule in every cycle
+  logic sticky = 1'b0;
+  int sticky_checks = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      sticky_checks++;
+      if (param_status[6] !== sticky) fail($sformatf("sticky bit %b, expected %b", param_status[6], sticky));
+    end
+    if (rst) sticky <= 1'b0;
+    else if (enable && param_status[5:0] != '0) sticky <= 1'b1;
+    else if (status_clear) sticky <= 1'b0;
   end
 
   // helpers
@@ -268,9 +318,62 @@ module eye_control_tb;
     repeat (count) wait_row0();
   endtask
 
+  // one setting of the rule inputs, changed between edges and read three edges later
+  int rule_settings = 0;
+  logic [5:0] rules_seen_set = '0;
+  logic [5:0] rules_seen_clear = '0;
+
+  task automatic rule_case(input timing_regs_t values, input logic [11:0] lead_value,
+                           input logic [1:0] global_value, input string what);
+    logic [5:0] expected;
+    @(negedge clk);
+    timing = values;
+    lead = lead_value;
+    global_rules = global_value;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    expected = {global_value, eye_rules(values, lead_value)};
+    rule_settings++;
+    rules_seen_set |= expected;
+    rules_seen_clear |= ~expected;
+    if (param_status[5:0] !== expected)
+      fail($sformatf("%s: rule bits %06b three cycles after the change, expected %06b", what,
+                     param_status[5:0], expected));
+  endtask
+
+  function automatic timing_regs_t legal_timing();
+    timing_regs_t values;
+    values = timing;
+    values.h_total = 12'd720;
+    values.h_active = 12'd640;
+    values.h_sync_start = 12'd660;
+    values.h_sync_end = 12'd680;
+    values.v_total = 12'd1100;
+    values.v_active = 12'd1024;
+    values.v_sync_start = 12'd1080;
+    values.v_sync_end = 12'd1084;
+    values.host_rows = 12'd1088;
+    return values;
+  endfunction
+
+  task automatic expect_sticky(input logic value, input string what);
+    if (param_status[6] !== value) fail($sformatf("%s: sticky bit %b, expected %b", what, param_status[6], value));
+  endtask
+
+  task automatic clear_sticky();
+    @(negedge clk);
+    status_clear = 1'b1;
+    @(negedge clk);
+    status_clear = 1'b0;
+  endtask
+
   int downs;
   int shown_before;
   realtime loss;
+  timing_regs_t legal;
+  timing_regs_t values;
+  logic [31:0] saturation_top [5] = '{32'hFFFF_FFFD, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                       32'hFFFF_FFFF};
 
   initial begin
     if (!$value$plusargs("bad=%s", bad)) bad = "";
@@ -384,7 +487,7 @@ module eye_control_tb;
     begin
       int expected;
       @(negedge clk);
-      counter_clear = 10'b11;
+      counter_clear = 11'b11;
       @(negedge clk);
       counter_clear = '0;
       expected = 0;
@@ -411,9 +514,9 @@ module eye_control_tb;
 
       // saturation, from a preset near the top
       @(negedge clk);
-      force dut.counters = {320'd0} | (320'hFFFF_FFFD << 32);
+      force dut.counter[1].count = 32'hFFFF_FFFD;
       @(negedge clk);
-      release dut.counters;
+      release dut.counter[1].count;
       flag_valid = 1'b1;
       image_flag_0 = 1'b1;
       image_flag_1 = 1'b1;
@@ -427,10 +530,89 @@ module eye_control_tb;
       counter_clear[1] = 1'b0;
     end
 
+    // offset saturations, both lanes of valid video samples
+    begin
+      int expected;
+      int dropped;
+      @(negedge clk);
+      counter_clear[10] = 1'b1;
+      @(negedge clk);
+      counter_clear[10] = 1'b0;
+      expect_counter(10, 0, "offset saturations cleared");
+      expected = 0;
+      dropped = 0;
+      for (int i = 0; i < 400; i++) begin
+        flag_valid = $urandom % 4 != 0;
+        saturation_flag_0 = $urandom % 2 == 0;
+        saturation_flag_1 = $urandom % 3 == 0;
+        strip_flag_0 = $urandom % 2 == 0;
+        if (video && flag_valid) expected += int'(saturation_flag_0) + int'(saturation_flag_1);
+        else dropped += int'(saturation_flag_0) + int'(saturation_flag_1);
+        @(negedge clk);
+      end
+      flag_valid = 1'b0;
+      @(negedge clk);
+      expect_counter(10, expected, "offset saturations");
+      if (dropped == 0 || expected == 0) fail("offset saturation flags not exercised");
+
+      // other clears leave it, its own clear wins over an increment
+      counter_clear = 11'h3FF;
+      @(negedge clk);
+      counter_clear = '0;
+      expect_counter(10, expected, "offset saturations after the other clears");
+      flag_valid = 1'b1;
+      saturation_flag_0 = 1'b1;
+      saturation_flag_1 = 1'b1;
+      counter_clear[10] = 1'b1;
+      @(negedge clk);
+      counter_clear[10] = 1'b0;
+      flag_valid = 1'b0;
+      @(negedge clk);
+      expect_counter(10, 0, "offset saturation clear with increment");
+
+      // steps of one and two up to the top, which holds
+      force dut.counter[10].count = 32'hFFFF_FFFC;
+      @(negedge clk);
+      release dut.counter[10].count;
+      flag_valid = 1'b1;
+      foreach (saturation_top[step]) begin
+        saturation_flag_0 = 1'b1;
+        saturation_flag_1 = step == 2 || step == 4;
+        @(negedge clk);
+        if (counters[10] != saturation_top[step])
+          fail($sformatf("offset saturations %08x after step %0d, expected %08x", counters[10], step,
+                         saturation_top[step]));
+      end
+      flag_valid = 1'b0;
+      saturation_flag_0 = 1'b0;
+      saturation_flag_1 = 1'b0;
+      counter_clear[10] = 1'b1;
+      @(negedge clk);
+      counter_clear[10] = 1'b0;
+    end
+
     // disable
     enable = 1'b0;
     wait_cycles(3);
     if (state !== DOWN || rx_enable) fail("disabled eye not down");
+
+    // a disabled eye counts no samples
+    @(negedge clk);
+    counter_clear = 11'h403;
+    @(negedge clk);
+    counter_clear = '0;
+    flag_valid = 1'b1;
+    strip_flag_0 = 1'b1;
+    saturation_flag_0 = 1'b1;
+    saturation_flag_1 = 1'b1;
+    wait_cycles(100);
+    @(negedge clk);
+    flag_valid = 1'b0;
+    strip_flag_0 = 1'b0;
+    saturation_flag_0 = 1'b0;
+    saturation_flag_1 = 1'b0;
+    expect_counter(0, 0, "strip clamps while disabled");
+    expect_counter(10, 0, "offset saturations while disabled");
     wait_cycles(V_TOTAL * H_TOTAL * 2);
     if (state !== DOWN) fail("disabled eye left down");
     enable = 1'b1;
@@ -451,6 +633,160 @@ module eye_control_tb;
     wait_state(UP, 3 * V_TOTAL * H_TOTAL, "lock after reset");
     expect_counter(2, 0, "after reset");
     run_frames(2);
+
+    // Value rules and the sticky bit. The short frames break E0, so the
+    // enabled eye has kept its sticky bit set since reset.
+    expect_sticky(1'b1, "after the short frames");
+    @(negedge clk);
+    watch = 1'b0;
+    legal = legal_timing();
+    rule_case(legal, 12'd50, 2'b00, "reset values");
+    wait_cycles(100);
+    @(negedge clk);
+    expect_sticky(1'b1, "held after the rules hold again");
+    clear_sticky();
+    expect_sticky(1'b0, "cleared by a write");
+
+    // boundaries, each rule alone, with the eye disabled
+    enable = 1'b0;
+    rule_case(legal, 12'd47, 2'b00, "LEAD 47");
+    rule_case(legal, 12'd48, 2'b00, "LEAD 48");
+    rule_case(legal, 12'd51, 2'b00, "LEAD 51");
+    rule_case(legal, 12'd52, 2'b00, "LEAD 52");
+    values = legal;
+    values.host_rows = 12'd1075;
+    rule_case(values, 12'd50, 2'b00, "V_ACTIVE + LEAD + 1 at HOST_ROWS");
+    values.host_rows = 12'd1076;
+    rule_case(values, 12'd50, 2'b00, "V_ACTIVE + LEAD + 1 below HOST_ROWS");
+    values = legal;
+    values.host_rows = 12'd1200;
+    values.v_active = 12'd1051;
+    rule_case(values, 12'd50, 2'b00, "V_ACTIVE at V_TOTAL - LEAD + 1");
+    values.v_active = 12'd1052;
+    rule_case(values, 12'd50, 2'b00, "V_ACTIVE above V_TOTAL - LEAD + 1");
+    values = legal;
+    values.v_total = 12'd1073;
+    rule_case(values, 12'd50, 2'b00, "V_TOTAL with the relock line at V_ACTIVE");
+    values.v_total = 12'd1072;
+    rule_case(values, 12'd50, 2'b00, "V_TOTAL with the relock line below V_ACTIVE");
+    values = legal;
+    values.v_sync_start = 12'd1051;
+    rule_case(values, 12'd50, 2'b00, "V_SYNC_START at V_TOTAL - LEAD + 1");
+    values.v_sync_start = 12'd1050;
+    rule_case(values, 12'd50, 2'b00, "V_SYNC_START below V_TOTAL - LEAD + 1");
+    rule_case(legal, 12'd50, 2'b01, "G0 as the eye takes it");
+    rule_case(legal, 12'd50, 2'b10, "G1 as the eye takes it");
+
+    // a relock line at zero and below zero, and the widest values
+    values = legal;
+    values.v_total = 12'd49;
+    values.v_active = 12'd0;
+    values.v_sync_start = 12'd0;
+    rule_case(values, 12'd50, 2'b00, "relock line at zero");
+    values.v_total = 12'd48;
+    rule_case(values, 12'd50, 2'b00, "relock line below zero");
+    values = legal;
+    rule_case(values, 12'd4095, 2'b00, "LEAD 4095");
+    rule_case(values, 12'd0, 2'b00, "LEAD 0");
+    values.v_active = 12'd4095;
+    values.host_rows = 12'd4095;
+    values.v_total = 12'd4095;
+    values.v_sync_start = 12'd4095;
+    rule_case(values, 12'd4095, 2'b11, "every field at its top");
+    if (rules_seen_set != '1 || rules_seen_clear != '1)
+      fail($sformatf("rule bits seen set %06b and clear %06b", rules_seen_set, rules_seen_clear));
+
+    // random settings around every boundary
+    for (int i = 0; i < 3000; i++) begin
+      logic [11:0] lead_value;
+      int relock;
+      values = legal;
+      lead_value = $urandom % 3 == 0 ? 12'($urandom) : 12'(46 + $urandom % 8);
+      values.v_total = 12'($urandom);
+      values.v_active = 12'($urandom);
+      values.host_rows = 12'($urandom);
+      values.v_sync_start = 12'($urandom);
+      relock = int'(values.v_total) - int'(lead_value) + 1;
+      case ($urandom % 4)
+        0: values.host_rows = 12'(int'(values.v_active) + int'(lead_value) + int'($urandom % 3));
+        1: values.v_active = 12'(relock - 1 + int'($urandom % 3));
+        2: values.v_sync_start = 12'(relock - 1 + int'($urandom % 3));
+        default: ;
+      endcase
+      rule_case(values, lead_value, 2'($urandom), $sformatf("random setting %0d", i));
+    end
+    @(negedge clk);
+    expect_sticky(1'b0, "rules broken on a disabled eye");
+
+    // each rule alone sets the bit of an enabled eye, which keeps it
+    for (int rule = 0; rule < 6; rule++) begin
+      logic [11:0] lead_value;
+      logic [1:0] global_value;
+      values = legal;
+      lead_value = 12'd50;
+      global_value = 2'b00;
+      case (rule)
+        0: lead_value = 12'd52;
+        1: values.host_rows = 12'd1075;
+        2: values.v_active = 12'd1052;
+        3: values.v_sync_start = 12'd1050;
+        default: global_value = 2'(rule - 3);
+      endcase
+      if (rule == 2) values.host_rows = 12'd1200;
+      rule_case(values, lead_value, global_value, $sformatf("rule %0d alone", rule));
+      @(negedge clk);
+      enable = 1'b1;
+      @(negedge clk);
+      enable = 1'b0;
+      expect_sticky(1'b1, $sformatf("one enabled cycle with rule %0d broken", rule));
+      rule_case(legal, 12'd50, 2'b00, "rules restored");
+      wait_cycles(20);
+      @(negedge clk);
+      expect_sticky(1'b1, $sformatf("rule %0d restored", rule));
+      clear_sticky();
+      expect_sticky(1'b0, $sformatf("cleared after rule %0d", rule));
+    end
+
+    // a clear in the last broken cycle loses to the set
+    enable = 1'b1;
+    rule_case(legal, 12'd47, 2'b00, "LEAD broken on an enabled eye");
+    clear_sticky();
+    expect_sticky(1'b1, "clear while the rule is broken");
+    @(negedge clk);
+    lead = 12'd50;
+    status_clear = 1'b1;
+    @(negedge clk);
+    status_clear = 1'b0;
+    if (param_status[0] !== 1'b0) fail("E0 still set one cycle after LEAD 50");
+    expect_sticky(1'b1, "clear in the last broken cycle");
+    clear_sticky();
+    expect_sticky(1'b0, "clear once the rule holds");
+    @(negedge clk);
+    global_rules = 2'b10;
+    for (int wait_count = 0; wait_count < 4 && param_status[5] !== 1'b1; wait_count++) @(negedge clk);
+    global_rules = 2'b00;
+    status_clear = 1'b1;
+    @(negedge clk);
+    status_clear = 1'b0;
+    expect_sticky(1'b1, "clear in the last cycle of G1 in the eye");
+    clear_sticky();
+    expect_sticky(1'b0, "clear after G1");
+
+    // reset clears it, even on an enabled eye whose rule is broken
+    rule_case(legal, 12'd47, 2'b00, "LEAD broken before a reset");
+    expect_sticky(1'b1, "before the reset");
+    @(negedge clk);
+    rst = 1'b1;
+    @(negedge clk);
+    expect_sticky(1'b0, "in reset with a rule broken");
+    lead = 12'd50;
+    wait_cycles(5);
+    @(negedge clk);
+    rst = 1'b0;
+    wait_cycles(20);
+    @(negedge clk);
+    expect_sticky(1'b0, "after the reset");
+    $display("%0d rule settings, %0d live and %0d sticky checks", rule_settings, live_checks, sticky_checks);
 
     $display("%0d rows checked, n - v - LEAD from %0d to %0d", band_checks, band_low, band_high);
     if (errors != 0) $fatal(1, "eye_control_tb FAILED with %0d errors", errors);

@@ -10,6 +10,7 @@ module four_state_tb;
   // inputs stay unknown through reset
   logic               wr_en;
   logic               sample_valid;
+  logic               saturated_0, saturated_1;
   logic [11:0]        row_n;
   bridge_pkg::plane_positions_t positions_0, positions_1;
   logic               gamma_we;
@@ -17,6 +18,7 @@ module four_state_tb;
   logic        pixel_valid;
   logic [23:0] rgb_0, rgb_1;
   logic        strip_flag_0, strip_flag_1, image_flag_0, image_flag_1;
+  logic        saturation_flag_0, saturation_flag_1;
   logic        out_valid;
   logic [23:0] out_0, out_1;
 
@@ -36,13 +38,17 @@ module four_state_tb;
     .sample_valid,
     .positions_0,
     .positions_1,
+    .saturated_0,
+    .saturated_1,
     .pixel_valid,
     .rgb_0,
     .rgb_1,
     .strip_flag_0,
     .strip_flag_1,
     .image_flag_0,
-    .image_flag_1
+    .image_flag_1,
+    .saturation_flag_0,
+    .saturation_flag_1
   );
 
   color_gamma_eye color (
@@ -72,7 +78,8 @@ module four_state_tb;
 
   always @(posedge clk) begin
     if (checking) begin
-      if (unknown(64'({pixel_valid, strip_flag_0, strip_flag_1, image_flag_0, image_flag_1, out_valid}))) begin
+      if (unknown(64'({pixel_valid, strip_flag_0, strip_flag_1, image_flag_0, image_flag_1, saturation_flag_0,
+                       saturation_flag_1, out_valid}))) begin
         errors++;
         $display("%t: unknown control output", $time);
       end
@@ -105,6 +112,8 @@ module four_state_tb;
                      21'(64 * i - 95), 21'(64 * 80 + i + 70)};
       positions_1 = {21'(64 * i + 140), 21'(64 * 80 + i - 70), 21'(64 * i + 40), 21'(64 * 80 + i),
                      21'(64 * i - 60), 21'(64 * 80 + i + 70)};
+      saturated_0 = i % 3 == 0;
+      saturated_1 = i % 2 == 0;
       @(posedge clk);
       #1;
     end

@@ -77,4 +77,8 @@ mutant flag_gate strip_eye.sv "s/strip_0_out <= valid\[STRIP_LATENCY-1\] && /str
 build_icarus "$work/flag_gate.rtl" "$work/flag_gate.vvp"
 expect FAIL flag_gate vvp -n "$work/flag_gate.vvp"
 
+mutant saturation_gate strip_eye.sv "s/saturation_1_out <= valid\[STRIP_LATENCY-1\] && /saturation_1_out <= /"
+build_icarus "$work/saturation_gate.rtl" "$work/saturation_gate.vvp"
+expect FAIL saturation_gate vvp -n "$work/saturation_gate.vvp"
+
 echo "all strip unit checks passed"

@@ -30,7 +30,7 @@ uint8_t source(int plane, int row, int column) {
 enum Bin {
   kColumnZero, kColumnLast, kRowLow, kRowHigh, kRowWindowTop, kRowWindowBottom, kLaneWordCross, kLaneClampLeft,
   kLaneClampRight, kLaneFractionClamp, kRowForcedZero, kSlotWrap, kPlaneRows, kPlaneWords, kPlaneStripAlone,
-  kPlaneImageAlone, kOffsetRight, kOffsetLeft, kOffsetDown, kOffsetUp, kBins
+  kPlaneImageAlone, kOffsetRight, kOffsetLeft, kOffsetDown, kOffsetUp, kSaturated0, kSaturated1, kSaturatedIdle, kBins
 };
 const char* const kBinNames[kBins] = {"column 0",           "column 1343",           "row at lo",
                                       "row at hi",          "row clamp to lo",       "row clamp to hi",
@@ -38,7 +38,8 @@ const char* const kBinNames[kBins] = {"column 0",           "column 1343",      
                                       "lane 1 fy clamp",    "row forced to 0",       "row pair across slot 35",
                                       "planes on own rows", "planes in own words",   "one plane strip flag",
                                       "one plane image flag", "offset +128 across",  "offset -128 across",
-                                      "offset +80 down",    "offset -80 down"};
+                                      "offset +80 down",    "offset -80 down",       "lane 0 saturated",
+                                      "lane 1 saturated",   "saturated while idle"};
 long bins[kBins];
 
 // index 0 red, 1 green, 2 blue
@@ -49,11 +50,12 @@ struct Position {
 struct Sample {
   int n, rows;
   Position lane0[3], lane1[3];
+  bool saturated0 = false, saturated1 = false;
 };
 
 struct Result {
   uint32_t rgb0, rgb1;
-  bool strip0, strip1, image0, image1;
+  bool strip0, strip1, image0, image1, saturated0, saturated1;
 };
 
 // one plane of one sample after edge handling
@@ -146,6 +148,12 @@ Result model(const Sample& s) {
     r.image1 = r.image1 || e.image1;
   }
 
+  // the offset saturation flags pass through with their sample
+  r.saturated0 = s.saturated0;
+  r.saturated1 = s.saturated1;
+  if (s.saturated0) bins[kSaturated0]++;
+  if (s.saturated1) bins[kSaturated1]++;
+
   // per-plane coverage
   if (planes[0].yi != planes[2].yi || planes[0].yi != planes[1].yi) bins[kPlaneRows]++;
   if ((planes[0].xi0 >> 2) != (planes[1].xi0 >> 2) || (planes[2].xi0 >> 2) != (planes[1].xi0 >> 2))
@@ -219,7 +227,12 @@ struct Bench {
   }
 
   void check_outputs() {
-    if (!dut->pixel_valid) return;
+    if (!dut->pixel_valid) {
+      if ((dut->saturation_flag_0 || dut->saturation_flag_1) && errors++ < 20)
+        std::printf("cycle %llu: saturation flags %d%d without pixel_valid\n", static_cast<unsigned long long>(cycle),
+                    dut->saturation_flag_0, dut->saturation_flag_1);
+      return;
+    }
     if (expected.empty()) {
       std::printf("cycle %llu: unexpected pixel_valid\n", static_cast<unsigned long long>(cycle));
       errors++;
@@ -230,12 +243,14 @@ struct Bench {
     checked++;
     bool good = due == cycle && dut->rgb_0 == want.rgb0 && dut->rgb_1 == want.rgb1 &&
                 dut->strip_flag_0 == want.strip0 && dut->strip_flag_1 == want.strip1 &&
-                dut->image_flag_0 == want.image0 && dut->image_flag_1 == want.image1;
+                dut->image_flag_0 == want.image0 && dut->image_flag_1 == want.image1 &&
+                dut->saturation_flag_0 == want.saturated0 && dut->saturation_flag_1 == want.saturated1;
     if (!good && errors++ < 20) {
-      std::printf("cycle %llu (due %llu): rgb %06x %06x flags %d%d%d%d, expected %06x %06x flags %d%d%d%d\n",
+      std::printf("cycle %llu (due %llu): rgb %06x %06x flags %d%d%d%d%d%d, expected %06x %06x flags %d%d%d%d%d%d\n",
                   static_cast<unsigned long long>(cycle), static_cast<unsigned long long>(due), dut->rgb_0,
-                  dut->rgb_1, dut->strip_flag_0, dut->strip_flag_1, dut->image_flag_0, dut->image_flag_1, want.rgb0,
-                  want.rgb1, want.strip0, want.strip1, want.image0, want.image1);
+                  dut->rgb_1, dut->strip_flag_0, dut->strip_flag_1, dut->image_flag_0, dut->image_flag_1,
+                  dut->saturation_flag_0, dut->saturation_flag_1, want.rgb0, want.rgb1, want.strip0, want.strip1,
+                  want.image0, want.image1, want.saturated0, want.saturated1);
     }
   }
 
@@ -255,6 +270,8 @@ struct Bench {
     dut->row_n = s.n;
     set_positions(dut->positions_0, s.lane0);
     set_positions(dut->positions_1, s.lane1);
+    dut->saturated_0 = s.saturated0;
+    dut->saturated_1 = s.saturated1;
     if (!dut->rst) expected.emplace_back(cycle + kLatency, model(s));
     tick();
   }
@@ -268,6 +285,9 @@ struct Bench {
                                    static_cast<int>(random() & 0x1FFFFF) - (1 << 20)};
     set_positions(dut->positions_0, noise);
     set_positions(dut->positions_1, noise);
+    dut->saturated_0 = random() & 1;
+    dut->saturated_1 = (random() & 2) != 0;
+    if (dut->saturated_0 || dut->saturated_1) bins[kSaturatedIdle]++;
     tick();
   }
 
@@ -338,6 +358,8 @@ std::vector<Sample> edge_samples(int n, int rows) {
         const Offsets& offsets = kEdgeOffsets[(k / 3) % 8];
         k++;
         Sample s;
+        s.saturated0 = k % 5 == 1 || k % 7 == 3;
+        s.saturated1 = k % 3 == 2;
         if (make_sample(s, n, rows, x, y, static_cast<long>(x) + dx, static_cast<long>(y) + dy, offsets))
           list.push_back(s);
       }
@@ -392,6 +414,8 @@ int main(int argc, char** argv) {
       int y1 = y0 + static_cast<int>(random() % 160) - 80;
       Sample s;
       make_sample(s, scenario.n, scenario.rows, x0, y0, x1, y1, random_offsets(random));
+      s.saturated0 = random() % 3 == 0;
+      s.saturated1 = random() % 4 == 0;
       if (random() % 8 == 0) {
         for (int plane = 0; plane < 3; plane += 2) {
           s.lane0[plane] = {static_cast<int>(random() % (1350 * 64)) - 200,
@@ -419,11 +443,14 @@ int main(int argc, char** argv) {
   bench.expected.clear();
   for (int i = 0; i < 3; i++) {
     make_sample(s, 100, 1088, 10 * 64, 70 * 64, 11 * 64, 70 * 64, apart);
+    s.saturated0 = s.saturated1 = true;
     bench.present(s);
   }
   dut->rst = 0;
   for (int i = 0; i < 6; i++) {
     make_sample(s, 100, 1088, 5 * 64 + 7 * i, 75 * 64 + 3 * i, 6 * 64, 75 * 64, apart);
+    s.saturated0 = i % 2 == 0;
+    s.saturated1 = i % 3 == 0;
     bench.present(s);
   }
   presented += 6;

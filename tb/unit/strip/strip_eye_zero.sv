@@ -43,13 +43,19 @@ module strip_eye_zero
     .sample_valid,
     .positions_0({green_0, green_0, green_0}),
     .positions_1({green_1, green_1, green_1}),
+    .saturated_0(1'b0),
+    .saturated_1(1'b0),
     .pixel_valid,
     .rgb_0,
     .rgb_1,
     .strip_flag_0,
     .strip_flag_1,
     .image_flag_0,
-    .image_flag_1
+    .image_flag_1,
+    // verilator lint_off PINCONNECTEMPTY
+    .saturation_flag_0(),
+    .saturation_flag_1()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
 endmodule

@@ -87,3 +87,10 @@ extern "C" void reference_planes(const int* spare, int lane, int k, int red_x, i
     positions[2 * plane + 1] = planes[plane].y6;
   }
 }
+
+extern "C" int reference_saturation(const int* spare, int plane_red, int plane_blue, int lane, int k) {
+  bridge::RowRecord record;
+  for (int index = 0; index < 8; ++index) record.spare[index] = spare[index];
+  return bridge::lane_offset_saturation(record, static_cast<uint32_t>(plane_red), static_cast<uint32_t>(plane_blue),
+                                        lane, k);
+}

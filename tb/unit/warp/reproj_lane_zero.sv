@@ -30,8 +30,12 @@ module reproj_lane_zero #(
     .source_cx,
     .source_cy,
     .offsets('0),
+    .static_saturated(1'b0),
     .sample_valid,
-    .positions
+    .positions,
+    // verilator lint_off PINCONNECTEMPTY
+    .offset_saturated()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
 endmodule

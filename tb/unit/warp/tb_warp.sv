@@ -22,11 +22,13 @@ module tb_warp;
   logic [10:0] req_row_left = '0, req_row_right = '0;
   logic record_valid_left, record_valid_right;
   row_record_t record_left, record_right;
+  logic worst_clear = 1'b0;
+  logic [8:0] setup_worst;
 
   row_setup setup (
     .clk, .rst, .params_left, .params_right, .frame_start_left, .frame_start_right,
     .req_valid_left, .req_valid_right, .req_row_left, .req_row_right,
-    .record_valid_left, .record_valid_right, .record_left, .record_right
+    .record_valid_left, .record_valid_right, .record_left, .record_right, .worst_clear, .setup_worst
   );
 
   logic row_load = 1'b0;
@@ -34,17 +36,21 @@ module tb_warp;
   row_record_t lane_record = '0;
   logic [23:0] source_cx = 24'h29F800, source_cy = 24'h21F800;
   plane_offsets_t offsets = '0;
+  logic static_saturated = 1'b0;
   logic sample_valid_0, sample_valid_1;
   plane_positions_t positions_0, positions_1;
+  logic offset_saturated_0, offset_saturated_1;
 
   reproj_lane #(.LANE(0)) lane_0 (
     .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy, .offsets,
-    .sample_valid(sample_valid_0), .positions(positions_0)
+    .static_saturated, .sample_valid(sample_valid_0), .positions(positions_0),
+    .offset_saturated(offset_saturated_0)
   );
 
   reproj_lane #(.LANE(1)) lane_1 (
     .clk, .rst, .row_load, .record(lane_record), .active, .source_cx, .source_cy, .offsets,
-    .sample_valid(sample_valid_1), .positions(positions_1)
+    .static_saturated, .sample_valid(sample_valid_1), .positions(positions_1),
+    .offset_saturated(offset_saturated_1)
   );
 
   function automatic void fail(string message);
@@ -72,6 +78,8 @@ module tb_warp;
     input int spare [8], input int lane, input int k,
     input int red_x, input int red_y, input int blue_x, input int blue_y,
     input int green_x6, input int green_y6, output int positions [6]);
+  import "DPI-C" function int reference_saturation(
+    input int spare [8], input int plane_red, input int plane_blue, input int lane, input int k);
 
   int reference_checks = 0;
   int model_overflows = 0;
@@ -354,56 +362,103 @@ module tb_warp;
                      record.y0, record.w0, record.dx, record.dy, record.dw, record.spare);
   endfunction
 
-  row_record_t expected_left, expected_right;
-  int asked;
-
   function automatic logic unknown(logic [255:0] value);
     return (^value) === 1'bx;
   endfunction
 
+  // Answer times as the specification defines them, from the earliest
+  // request that no earlier record answered. A record answers every request
+  // of its eye up to the one whose row it carries, which only happens when
+  // requests come faster than the rows.
+  logic replacing = 1'b0;
+  logic bound_checks = 1'b1;
+  int bench_worst = 0;
+  int stress_worst = 0;
+  int replaced = 0;
+  int clears_with_record = 0;
+  logic [17:0] worst_reported = 'x;
+
+  function automatic string side(int eye);
+    if (eye == 0) return "left";
+    return "right";
+  endfunction
+
+  function automatic int answer_request(int eye, row_record_t record);
+    int size, match, first;
+    logic found;
+    row_record_t expected;
+    size = eye == 0 ? expect_left.size() : expect_right.size();
+    if (size == 0) begin
+      fail($sformatf("%s record without a request", side(eye)));
+      return -1;
+    end
+    match = 0;
+    found = 1'b0;
+    for (int index = 0; index < size; index++) begin
+      expected = eye == 0 ? expect_left[index] : expect_right[index];
+      if (!found && expected.row == record.row) begin
+        match = index;
+        found = 1'b1;
+      end
+    end
+    if (match > 0 && !replacing)
+      fail($sformatf("%s record for row %0d skips %0d requests", side(eye), record.row, match));
+    first = eye == 0 ? asked_left[0] : asked_right[0];
+    replaced += match;
+    for (int index = 0; index <= match; index++) begin
+      if (eye == 0) begin
+        expected = expect_left.pop_front();
+        void'(asked_left.pop_front());
+      end else begin
+        expected = expect_right.pop_front();
+        void'(asked_right.pop_front());
+      end
+    end
+    if (record != expected)
+      fail($sformatf("%s record\n  got      %s\n  expected %s", side(eye), describe(record), describe(expected)));
+    return cycle - first;
+  endfunction
+
+  function automatic void note_answer(int latency, string eye);
+    if (bound_checks) begin
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > section_worst) section_worst = latency;
+      if (latency < best_latency) best_latency = latency;
+      if (latency > ANSWER_BOUND) fail($sformatf("%s answer took %0d", eye, latency));
+    end else if (latency > stress_worst) stress_worst = latency;
+    if (latency > bench_worst) bench_worst = latency;
+    answered++;
+  endfunction
+
   always @(posedge clk) begin
+    int latency;
     if (!rst && unknown(256'({record_valid_left, record_valid_right, sample_valid_0,
-                               sample_valid_1})))
-      fail("unknown valid output");
+                               sample_valid_1, setup_worst})))
+      fail("unknown valid output or SETUP_WORST");
     if ((record_valid_left && unknown(256'(record_left)))
         || (record_valid_right && unknown(256'(record_right)))
-        || (sample_valid_0 && unknown(256'(positions_0)))
-        || (sample_valid_1 && unknown(256'(positions_1))))
+        || (sample_valid_0 && unknown(256'({positions_0, offset_saturated_0})))
+        || (sample_valid_1 && unknown(256'({positions_1, offset_saturated_1}))))
       fail("unknown value in a valid output");
+    if (!rst && setup_worst !== 9'(bench_worst > 511 ? 511 : bench_worst)) begin
+      if ({setup_worst, 9'(bench_worst > 511 ? 511 : bench_worst)} !== worst_reported)
+        fail($sformatf("SETUP_WORST %0d, expected %0d", setup_worst, bench_worst > 511 ? 511 : bench_worst));
+      worst_reported = {setup_worst, 9'(bench_worst > 511 ? 511 : bench_worst)};
+    end else worst_reported = 'x;
     if (req_valid_left && req_valid_right) both_in_one_cycle++;
     if (record_valid_left) begin
-      if (expect_left.size() == 0) fail("left record without a request");
-      else begin
-        expected_left = expect_left.pop_front();
-        asked = asked_left.pop_front();
-        if (record_left != expected_left)
-          fail($sformatf("left record\n  got      %s\n  expected %s", describe(record_left),
-                         describe(expected_left)));
-        if (cycle - asked > worst_latency) worst_latency = cycle - asked;
-        if (cycle - asked > section_worst) section_worst = cycle - asked;
-        if (cycle - asked < best_latency) best_latency = cycle - asked;
-        if (cycle - asked > ANSWER_BOUND) fail($sformatf("left answer took %0d", cycle - asked));
-        answered++;
-      end
+      latency = answer_request(0, record_left);
+      if (latency >= 0) note_answer(latency, "left");
     end
     if (record_valid_right) begin
-      if (expect_right.size() == 0) fail("right record without a request");
-      else begin
-        expected_right = expect_right.pop_front();
-        asked = asked_right.pop_front();
-        if (record_right != expected_right)
-          fail($sformatf("right record\n  got      %s\n  expected %s", describe(record_right),
-                         describe(expected_right)));
-        if (cycle - asked > worst_latency) worst_latency = cycle - asked;
-        if (cycle - asked > section_worst) section_worst = cycle - asked;
-        if (cycle - asked < best_latency) best_latency = cycle - asked;
-        if (cycle - asked > ANSWER_BOUND) fail($sformatf("right answer took %0d", cycle - asked));
-        answered++;
-      end
+      latency = answer_request(1, record_right);
+      if (latency >= 0) note_answer(latency, "right");
     end
-    if (expect_left.size() > 0 && cycle - asked_left[0] > ANSWER_BOUND)
+    if (worst_clear && (record_valid_left || record_valid_right)) clears_with_record++;
+    if (rst || worst_clear) bench_worst = 0;
+    if (bound_checks && expect_left.size() > 0 && cycle - asked_left[0] > ANSWER_BOUND)
       fail("left request not answered");
-    if (expect_right.size() > 0 && cycle - asked_right[0] > ANSWER_BOUND)
+    if (bound_checks && expect_right.size() > 0 && cycle - asked_right[0] > ANSWER_BOUND)
       fail("right request not answered");
   end
 
@@ -524,9 +579,107 @@ module tb_warp;
   logic [HISTORY-1:0] active_history = '0;
   plane_positions_t expect_lane_0 [$], expect_lane_1 [$];
   plane_positions_t expected_0, expected_1;
+  logic expect_flag_0 [$], expect_flag_1 [$];
+  logic expected_flag;
   int samples = 0;
   int offset_samples = 0;
   int saturated [4];
+
+  // PLANE_RED and PLANE_BLUE as written, and what the copy makes of them
+  logic [31:0] plane_red = '0, plane_blue = '0;
+
+  function automatic int clamp_static(int value, int limit);
+    return value > limit ? limit : value < -limit ? -limit : value;
+  endfunction
+
+  function automatic void set_static(int red_x, int red_y, int blue_x, int blue_y);
+    plane_red = {7'd0, 9'(red_y), 7'd0, 9'(red_x)};
+    plane_blue = {7'd0, 9'(blue_y), 7'd0, 9'(blue_x)};
+    offsets.red_x = 9'(clamp_static(red_x, 128));
+    offsets.red_y = 9'(clamp_static(red_y, 80));
+    offsets.blue_x = 9'(clamp_static(blue_x, 128));
+    offsets.blue_y = 9'(clamp_static(blue_y, 80));
+    static_saturated = red_x != clamp_static(red_x, 128) || red_y != clamp_static(red_y, 80)
+                       || blue_x != clamp_static(blue_x, 128) || blue_y != clamp_static(blue_y, 80);
+  endfunction
+
+  // saturation flag of a sample, and how close its sums came to a limit
+  int flagged = 0;
+  int static_only = 0;
+  int at_limit = 0;
+  int one_beyond = 0;
+
+  function automatic logic expected_saturation(row_record_t record, int lane, int k);
+    logic limited;
+    wide_t sum, excess, closest;
+    limited = lane_limited(record, lane, k, offsets);
+    closest = -1000;
+    for (int index = 0; index < 4; index++) begin
+      sum = offset_sum(record, lane, k, offset_field(offsets, index), index);
+      excess = (sum < 0 ? -sum : sum) - offset_limit(index);
+      if (excess > closest) closest = excess;
+    end
+    if (closest == 0 && !static_saturated) at_limit++;
+    if (closest == 1) one_beyond++;
+    if (static_saturated && !limited) static_only++;
+`ifdef REFERENCE_MODEL
+    begin
+      int spare [8];
+      for (int index = 0; index < 8; index++) spare[index] = int'($signed(record.spare[index]));
+      if (reference_saturation(spare, int'(plane_red), int'(plane_blue), lane, k) != int'(static_saturated || limited))
+        fail($sformatf("own model and reference model differ in offset saturation, lane %0d cycle %0d", lane, k));
+      reference_checks++;
+    end
+`endif
+    return static_saturated || limited;
+  endfunction
+
+  // In pairing mode the offsets and the static bit change together inside a
+  // row with no chromatic ramp, and each sample's red and blue positions
+  // show which of the two pairs the lane took.
+  logic pairing = 1'b0;
+  plane_offsets_t pair_offsets [2];
+  logic pair_static [2];
+  int pair_last [2];
+  int pair_lag = 0;
+  int pair_samples = 0;
+  int pair_now = 0;
+  int expect_pair_0 [$], expect_pair_1 [$];
+  logic [63:0] pair_words [2];
+
+  function automatic void use_pair(int pair);
+    offsets = pair_offsets[pair];
+    static_saturated = pair_static[pair];
+    {plane_red, plane_blue} = pair_words[pair];
+    pair_now = pair;
+  endfunction
+
+  function automatic void check_pair(int lane, plane_positions_t positions, plane_positions_t expected,
+                                     logic flag, int pushed);
+    int taken;
+    plane_offsets_t candidate;
+    taken = -1;
+    for (int pair = 0; pair < 2; pair++) begin
+      candidate = pair_offsets[pair];
+      if (22'(positions[0].x) - 22'(positions[1].x) == 22'(candidate.red_x)
+          && 22'(positions[0].y) - 22'(positions[1].y) == 22'(candidate.red_y)
+          && 22'(positions[2].x) - 22'(positions[1].x) == 22'(candidate.blue_x)
+          && 22'(positions[2].y) - 22'(positions[1].y) == 22'(candidate.blue_y))
+        taken = pair;
+    end
+    if (positions[1] != expected[1] || taken < 0)
+      fail($sformatf("lane %0d got %s, green expected at %0d,%0d with one of the two offset pairs", lane,
+                     describe_positions(positions), expected[1].x, expected[1].y));
+    else begin
+      if (taken < pair_last[lane]) fail($sformatf("lane %0d went back to the first offset pair", lane));
+      pair_last[lane] = taken;
+      if (taken != pushed) pair_lag++;
+      if (flag !== pair_static[taken])
+        fail($sformatf("lane %0d saturation flag %b with offset pair %0d, whose static bit is %b", lane, flag,
+                       taken, pair_static[taken]));
+    end
+    pair_samples++;
+  endfunction
 
   function automatic string describe_positions(plane_positions_t positions);
     return $sformatf("red %0d,%0d green %0d,%0d blue %0d,%0d", positions[0].x, positions[0].y,
@@ -555,17 +708,31 @@ module tb_warp;
       fail("lane 1 sample_valid is not active delayed by REPROJ_LATENCY");
     if (sample_valid_0) begin
       expected_0 = expect_lane_0.pop_front();
-      if (positions_0 != expected_0)
-        fail($sformatf("lane 0 got %s, expected %s", describe_positions(positions_0),
-                       describe_positions(expected_0)));
+      expected_flag = expect_flag_0.pop_front();
+      if (pairing) check_pair(0, positions_0, expected_0, offset_saturated_0, expect_pair_0.pop_front());
+      else begin
+        if (positions_0 != expected_0)
+          fail($sformatf("lane 0 got %s, expected %s", describe_positions(positions_0),
+                         describe_positions(expected_0)));
+        if (offset_saturated_0 !== expected_flag)
+          fail($sformatf("lane 0 offset saturation %b, expected %b", offset_saturated_0, expected_flag));
+      end
+      if (offset_saturated_0) flagged++;
       count_offsets(positions_0);
       samples++;
     end
     if (sample_valid_1) begin
       expected_1 = expect_lane_1.pop_front();
-      if (positions_1 != expected_1)
-        fail($sformatf("lane 1 got %s, expected %s", describe_positions(positions_1),
-                       describe_positions(expected_1)));
+      expected_flag = expect_flag_1.pop_front();
+      if (pairing) check_pair(1, positions_1, expected_1, offset_saturated_1, expect_pair_1.pop_front());
+      else begin
+        if (positions_1 != expected_1)
+          fail($sformatf("lane 1 got %s, expected %s", describe_positions(positions_1),
+                         describe_positions(expected_1)));
+        if (offset_saturated_1 !== expected_flag)
+          fail($sformatf("lane 1 offset saturation %b, expected %b", offset_saturated_1, expected_flag));
+      end
+      if (offset_saturated_1) flagged++;
       count_offsets(positions_1);
       samples++;
     end
@@ -575,6 +742,12 @@ module tb_warp;
     active = 1'b1;
     expect_lane_0.push_back(expected_sample(record, 0, k));
     expect_lane_1.push_back(expected_sample(record, 1, k));
+    expect_flag_0.push_back(expected_saturation(record, 0, k));
+    expect_flag_1.push_back(expected_saturation(record, 1, k));
+    if (pairing) begin
+      expect_pair_0.push_back(pair_now);
+      expect_pair_1.push_back(pair_now);
+    end
   endtask
 
   function automatic row_record_t random_record();
@@ -614,13 +787,22 @@ module tb_warp;
     return spare;
   endfunction
 
-  // static offsets as the register bus gives them, saturated, limits included
-  function automatic logic signed [8:0] random_static(int limit);
-    case ($urandom % 5)
-      0: return 9'(limit);
-      1: return 9'(-limit);
-      2: return '0;
-      default: return 9'(int'($urandom % (2 * limit + 1)) - limit);
+  // static offsets as written, limits included, now and then beyond them
+  function automatic int random_static(int limit);
+    case ($urandom % 10)
+      0, 1: return limit;
+      2, 3: return -limit;
+      4, 5: return 0;
+      6: begin
+        case ($urandom % 4)
+          0: return limit + 1;
+          1: return -limit - 1;
+          2: return $urandom % 2 == 0 ? 255 : -256;
+          default: return $urandom % 2 == 0 ? limit + 1 + int'($urandom % (255 - limit))
+                                            : -limit - 1 - int'($urandom % (256 - limit));
+        endcase
+      end
+      default: return int'($urandom % (2 * limit + 1)) - limit;
     endcase
   endfunction
 
@@ -656,10 +838,7 @@ module tb_warp;
           previous_length = 0;
         end
         repeat (16) @(negedge clk);
-        offsets.red_x = random_static(128);
-        offsets.red_y = random_static(80);
-        offsets.blue_x = random_static(128);
-        offsets.blue_y = random_static(80);
+        set_static(random_static(128), random_static(80), random_static(128), random_static(80));
       end
 
       if (previous_length > 0 && $urandom % 3 != 0) begin
@@ -695,6 +874,137 @@ module tb_warp;
     repeat (40) @(negedge clk);
   endtask
 
+  // rows whose offsets and static bit change together at a random sample
+  task automatic run_pairs(int rows);
+    row_record_t record;
+    eye_params_t params;
+    int length, change, red_x;
+    pairing = 1'b1;
+    for (int index = 0; index < rows; index++) begin
+      params = random_params(0);
+      record = setup_row(params, reciprocal(params.focal_x), reciprocal(params.focal_y), 11'($urandom % 1100));
+      record.spare = '0;
+      pair_offsets[0] = offsets;
+      pair_static[0] = static_saturated;
+      pair_words[0] = {plane_red, plane_blue};
+      do red_x = int'($urandom % 257) - 128;
+      while (9'(red_x) == offsets.red_x);
+      set_static(red_x, pair_static[0] ? int'($urandom % 161) - 80 : 81 + int'($urandom % 175),
+                 int'($urandom % 257) - 128, int'($urandom % 161) - 80);
+      pair_offsets[1] = offsets;
+      pair_static[1] = static_saturated;
+      pair_words[1] = {plane_red, plane_blue};
+      use_pair(0);
+      pair_last = '{0, 0};
+      length = 24 + int'($urandom % 40);
+      change = 1 + int'($urandom % (length - 2));
+
+      row_load = 1'b1;
+      lane_record = record;
+      @(negedge clk);
+      row_load = 1'b0;
+      lane_record = '0;
+      for (int k = 0; k < length; k++) begin
+        if (k == change) use_pair(1);
+        pixel(record, k);
+        @(negedge clk);
+        active = 1'b0;
+      end
+      repeat (20) @(negedge clk);
+    end
+    pairing = 1'b0;
+  endtask
+
+  // A quarter of 1/64 pixel per sample carries one offset across its limit,
+  // through the limit itself and one beyond, on both sides.
+  task automatic run_ramps();
+    row_record_t record;
+    eye_params_t params;
+    logic [127:0] ramp;
+    int limit;
+    for (int index = 0; index < 8; index++) begin
+      limit = index % 2 == 0 ? 128 : 80;
+      params = random_params(0);
+      record = setup_row(params, reciprocal(params.focal_x), reciprocal(params.focal_y), 11'($urandom % 1100));
+      ramp = '0;
+      ramp[16 * (4 + index % 4) +: 16] = index < 4 ? 16'sd4096 : -16'sd4096;
+      record.spare = ramp;
+      repeat (16) @(negedge clk);
+      case (index % 4)
+        0: set_static(index < 4 ? limit - 8 : 8 - limit, 0, 0, 0);
+        1: set_static(0, index < 4 ? limit - 8 : 8 - limit, 0, 0);
+        2: set_static(0, 0, index < 4 ? limit - 8 : 8 - limit, 0);
+        default: set_static(0, 0, 0, index < 4 ? limit - 8 : 8 - limit);
+      endcase
+      row_load = 1'b1;
+      lane_record = record;
+      @(negedge clk);
+      row_load = 1'b0;
+      lane_record = '0;
+      for (int k = 0; k < 64; k++) begin
+        pixel(record, k);
+        @(negedge clk);
+        active = 1'b0;
+      end
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  // SETUP_WORST helpers
+  task automatic clear_worst();
+    worst_clear = 1'b1;
+    @(negedge clk);
+    worst_clear = 1'b0;
+  endtask
+
+  task automatic clear_on_record(int eye);
+    while (!(eye == 0 ? record_valid_left : record_valid_right)) @(negedge clk);
+    clear_worst();
+  endtask
+
+  function automatic int waiting(int eye);
+    return eye == 0 ? expect_left.size() : expect_right.size();
+  endfunction
+
+  task automatic frame_start_pulse(int eye);
+    if (eye == 0) frame_start_left = 1'b1;
+    else frame_start_right = 1'b1;
+  endtask
+
+  // frame starts that keep the parameters and hold the eye's request off
+  // its grant through the reciprocals
+  task automatic hold_off(int eye, int cycles);
+    for (int count = 1; count <= cycles; count++) begin
+      if (count % 16 == 0) frame_start_pulse(eye);
+      @(negedge clk);
+      end_pulses(eye);
+    end
+  endtask
+
+  task automatic drain();
+    while (waiting(0) + waiting(1) != 0) @(negedge clk);
+    repeat (20) @(negedge clk);
+  endtask
+
+  // one eye asking faster than its rows complete, with frame starts only
+  // while it has nothing outstanding
+  task automatic crowd(int eye, int count);
+    for (int index = 0; index < count; index++) begin
+      if (waiting(eye) == 0 && $urandom % 4 == 0) begin
+        frame_start_pulse(eye);
+        if ($urandom % 2 == 0) request(eye, 11'(index + 1024 * eye));
+        @(negedge clk);
+        end_pulses(eye);
+        hold_off(eye, int'($urandom % 64));
+      end else begin
+        request(eye, 11'(index + 1024 * eye));
+        @(negedge clk);
+        end_pulses(eye);
+      end
+      repeat ($urandom % 2 == 0 ? 4 + $urandom % 60 : 60 + $urandom % 300) @(negedge clk);
+    end
+  endtask
+
   // test sequence
   event start_random;
   int worst_both = 0;
@@ -720,6 +1030,21 @@ module tb_warp;
     @(start_random);
     run_lanes(lines);
     finished++;
+  end
+
+  event start_crowd;
+  int crowded = 0;
+
+  initial begin
+    @(start_crowd);
+    crowd(0, 60);
+    crowded++;
+  end
+
+  initial begin
+    @(start_crowd);
+    crowd(1, 60);
+    crowded++;
   end
 
   initial begin
@@ -823,6 +1148,73 @@ module tb_warp;
     wait (finished == 3);
     repeat (400) @(negedge clk);
 
+    // the static bit travels with the offsets that the lane takes
+    run_pairs(60);
+    run_ramps();
+
+    // SETUP_WORST cleared alone, then in the cycle of a record, whose answer is lost
+    clear_worst();
+    if (setup_worst !== 9'd0) fail("SETUP_WORST not cleared");
+    request(0, 11'd7);
+    @(negedge clk);
+    end_pulses(0);
+    clear_on_record(0);
+    if (clears_with_record != 1) fail("the clear missed the record");
+    if (setup_worst !== 9'd0) fail($sformatf("SETUP_WORST %0d after a clear in the record's cycle", setup_worst));
+    request(1, 11'd8);
+    @(negedge clk);
+    end_pulses(1);
+    drain();
+    if (setup_worst == 9'd0) fail("no answer measured after a clear");
+
+    // Requests held off their grant past full scale. The second request
+    // arrives while the first waits and takes over its row.
+    bound_checks = 1'b0;
+    replacing = 1'b1;
+    for (int eye = 0; eye < 2; eye++) begin
+      clear_worst();
+      request(eye, 11'(100 + eye));
+      frame_start_pulse(eye);
+      @(negedge clk);
+      end_pulses(eye);
+      hold_off(eye, 300);
+      request(eye, 11'(200 + eye));
+      @(negedge clk);
+      end_pulses(eye);
+      hold_off(eye, 300);
+      drain();
+      if (setup_worst !== 9'd511) fail($sformatf("SETUP_WORST %0d after a wait past full scale", setup_worst));
+      request(eye, 11'(300 + eye));
+      @(negedge clk);
+      end_pulses(eye);
+      drain();
+      if (setup_worst !== 9'd511) fail($sformatf("SETUP_WORST %0d, full scale not held", setup_worst));
+    end
+
+    // A request during its own eye's row, granted as that row's sequence
+    // ends and before its record. The right eye's row delays the first.
+    clear_worst();
+    request(1, 11'd400);
+    @(negedge clk);
+    end_pulses(1);
+    repeat (9) @(negedge clk);
+    request(0, 11'd401);
+    @(negedge clk);
+    end_pulses(0);
+    repeat (239) @(negedge clk);
+    request(0, 11'd402);
+    @(negedge clk);
+    end_pulses(0);
+    drain();
+
+    // both eyes asking faster than the rows complete
+    clear_worst();
+    -> start_crowd;
+    wait (crowded == 2);
+    drain();
+    bound_checks = 1'b1;
+    replacing = 1'b0;
+
     if (expect_left.size() + expect_right.size() != 0) fail("requests left unanswered");
     if (expect_lane_0.size() + expect_lane_1.size() != 0) fail("samples left over");
     $display("row records %0d, latency %0d to %0d cycles, both eyes in one cycle %0d times",
@@ -840,6 +1232,14 @@ module tb_warp;
     if (offset_samples == 0 || saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0
         || saturated[3] == 0)
       fail("offset limits not reached");
+    $display("offset saturation flags %0d, static alone %0d, sums at a limit %0d, one beyond %0d",
+             flagged, static_only, at_limit, one_beyond);
+    $display("offset pairs changed inside %0d samples, %0d of them taken after their push", pair_samples, pair_lag);
+    if (static_only == 0 || at_limit == 0 || one_beyond == 0 || pair_lag == 0)
+      fail("offset saturation cases not reached");
+    $display("SETUP_WORST %0d at the end; longest answer %0d under stress, %0d requests taken over",
+             setup_worst, stress_worst, replaced);
+    if (stress_worst <= 511 || replaced == 0) fail("SETUP_WORST stress cases not reached");
 `ifdef REFERENCE_MODEL
     $display("reference model comparisons %0d, spare values that left 16 bits in the model %0d",
              reference_checks, model_overflows);

@@ -185,19 +185,50 @@ package warp_model_pkg;
 
   // plane offset of cycle k: the static offset plus the row's ramp rounded to
   // 1/64 pixel, saturated, then added to green's position at 21 bits
-  function automatic wide_t plane_offset(bridge_pkg::row_record_t record, int lane, int k,
-                                         logic signed [8:0] fixed, int index, wide_t limit);
-    wide_t start, step, ramp, offset;
+  function automatic wide_t offset_sum(bridge_pkg::row_record_t record, int lane, int k,
+                                       logic signed [8:0] fixed, int index);
+    wide_t start, step, ramp;
     logic [127:0] spare;
     spare = record.spare;
     start = signed_value(64'($signed(spare[16 * index +: 16])));
     step = signed_value(64'($signed(spare[16 * (index + 4) +: 16])));
     ramp = (start <<< 12) + (lane == 0 ? 0 : step >>> 1) + wide_t'(k) * step;
     ramp = wide_t'($signed(ramp[27:0]));
-    offset = signed_value(64'(fixed)) + ((ramp + 8192) >>> 14);
+    return signed_value(64'(fixed)) + ((ramp + 8192) >>> 14);
+  endfunction
+
+  function automatic wide_t plane_offset(bridge_pkg::row_record_t record, int lane, int k,
+                                         logic signed [8:0] fixed, int index, wide_t limit);
+    wide_t offset;
+    offset = offset_sum(record, lane, k, fixed, index);
     if (offset > limit) offset = limit;
     if (offset < -limit) offset = -limit;
     return offset;
+  endfunction
+
+  // red x, red y, blue x, blue y
+  function automatic wide_t offset_limit(int index);
+    return index % 2 == 0 ? 128 : 80;
+  endfunction
+
+  function automatic logic signed [8:0] offset_field(bridge_pkg::plane_offsets_t offsets, int index);
+    case (index)
+      0: return offsets.red_x;
+      1: return offsets.red_y;
+      2: return offsets.blue_x;
+      default: return offsets.blue_y;
+    endcase
+  endfunction
+
+  // a sample whose lane sum of any offset lies beyond its limit
+  function automatic logic lane_limited(bridge_pkg::row_record_t record, int lane, int k,
+                                        bridge_pkg::plane_offsets_t offsets);
+    wide_t sum;
+    for (int index = 0; index < 4; index++) begin
+      sum = offset_sum(record, lane, k, offset_field(offsets, index), index);
+      if (sum > offset_limit(index) || sum < -offset_limit(index)) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic bridge_pkg::plane_positions_t plane_positions(
