@@ -1854,7 +1854,7 @@ Unit                             Release 1.0   Limit         Release 2.1   Room 
 ================================ ============= ============= ============= ========= =============
 host link receiver, per eye      4,009 2,941   4,409 3,235   4,063 2,948   346 287   unchanged
 strip buffer and filter, per eye 3,157 4,214   3,472 4,635   3,154 4,226   318 409   3,164 4,256
-row setup, shared                3,383 3,016   3,721 3,317   3,283 2,652   438 665   3,460 2,697
+row setup, shared                3,383 3,016   3,721 3,317   3,283 2,652   438 665   3,526 2,715
 reprojection lane                1,099 1,562   1,208 1,718   1,099 1,562   109 156   1,101 1,569
 color matrix and gamma, per eye  646   1,114   710   1,225   646   1,114   64  111   unchanged
 panel control, per eye           1,288 795     1,416 874     1,290 819     126 55    1,191 860
@@ -1866,7 +1866,7 @@ register bus                     3,218 4,137   3,539 4,550   3,204 4,529   335 2
 Unit                      Release 2.2 adds
 ========================= ===========================================================
 strip buffer and filter   the saturation flag of each lane, 14 stages to the pixel
-row setup                 two answer ages per eye and SETUP_WORST, 9 bits each
+row setup                 three answer ages per eye and SETUP_WORST, 9 bits each
 reprojection lane         four limit comparisons, the static bit's delay and the flag
 panel control             OFFSET_SATURATIONS, E0 to E3, its copy of G0 and G1, the
                           sticky bit and two bits of the relock line (41 flip-flops)
