@@ -233,7 +233,10 @@ values in the table.
 
 STRIP_CLAMPS and IMAGE_CLAMPS count lane samples. A sample adds one when
 any of its three planes is clamped, and it is counted in the cycle in which
-its pixel leaves the bridge, only if that pixel is sent as video. Pixels
+its pixel enters the transmitter, one cycle before the pixel leaves the
+bridge, only if that pixel is sent as video. For pixel cycle k of row v
+this is 2 + v lines and 34 + k pix_clk cycles after the eye's frame start
+(Pose timing). Every counter of samples counts in that cycle. Pixels
 sent black (an eye that is down or armed, or blanked after a fault) add
 nothing.
 
@@ -285,8 +288,8 @@ eye's PARAM_STATUS clears the sticky bit whatever its data, unless the bit
 is set again in the same cycle. The global PARAM_STATUS ignores writes.
 
 OFFSET_SATURATIONS counts lane samples, as STRIP_CLAMPS does. A sample adds
-one when the offset of red or of blue is saturated on either axis, and it
-is counted in the cycle in which its pixel leaves the bridge as video.
+one when the offset of red or of blue is saturated on either axis, only if
+its pixel is sent as video.
 An offset is saturated when the static offset written in PLANE_RED or
 PLANE_BLUE lies beyond -128 to +128 across or -80 to +80 down, or when the
 lane's sum of the static and chromatic offsets does (Display bridge

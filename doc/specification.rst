@@ -1748,7 +1748,10 @@ and 1080 >= 1051.
 
 The sticky bit (bit 8) of an eye is set in every pix_clk cycle in which
 CONTROL enables the eye and one of its bits 5:0 is set, and a write to the
-eye's PARAM_STATUS clears it unless it is set in the same cycle. A frame
+eye's PARAM_STATUS clears it unless it is set in the same cycle. The eye's
+copies and rule bits follow the registers three cycles late, and pix_clk
+can run for fewer cycles than that during a board reset, so the sticky bit
+ignores the rules in the first three cycles after a reset. A frame
 that an enabled eye runs between two host writes, the first breaking a rule
 and the second restoring it, therefore leaves the sticky bit set. A
 disabled eye's rules never set it, so reprogramming one eye's LEAD while

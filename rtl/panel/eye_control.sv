@@ -420,10 +420,23 @@ module eye_control
     global_copy <= global_rules;
   end
 
+  // The copies and the rules follow the registers three cycles late, and
+  // pix_clk may run for fewer cycles than that in a board reset, so the
+  // sticky bit ignores the rules until they have settled. The initial value
+  // differs by eye only to keep the two eyes' delays apart.
+  logic [2:0] settled;
+
+  initial settled = {3{EYE}};
+
+  always_ff @(posedge clk) begin
+    if (rst) settled <= '0;
+    else settled <= {settled[1:0], 1'b1};
+  end
+
   // a set wins over the clearing write, so no broken cycle goes unseen
   always_ff @(posedge clk) begin
     if (rst) rules_sticky <= 1'b0;
-    else if (enable && (rules != '0 || global_copy != '0)) rules_sticky <= 1'b1;
+    else if (enable && settled[2] && (rules != '0 || global_copy != '0)) rules_sticky <= 1'b1;
     else if (status_clear) rules_sticky <= 1'b0;
   end
 

@@ -101,6 +101,8 @@ void Emulator::next_word(Time now, uint64_t& word, int& mode, double& period) {
     for (int column = 2 * h_; column < 2 * h_ + 2 && column < int(flags_.size()); ++column) {
       harness.stub_count(eye_, 0, flags_[column] & bridge::flag_strip ? 1 : 0);
       harness.stub_count(eye_, 1, flags_[column] & bridge::flag_image ? 1 : 0);
+      harness.stub_count(eye_, int(reg::offset_saturations - reg::strip_clamps),
+                         flags_[column] & bridge::flag_saturation ? 1 : 0);
     }
   }
   harness.emulator_tamper(eye_, frame_, line_, h_, word);

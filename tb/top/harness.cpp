@@ -281,6 +281,20 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       plants.miso = true;
       return true;
     }
+    if (words[1] == "setup_worst" && size == 2) {
+      plants.setup_worst = true;
+      return true;
+    }
+    if (words[1] == "setup_bound" && size == 3 && parse_number(words[2], value) && value > 0) {
+      plants.setup_bound = int(value);
+      return true;
+    }
+    if (words[1] == "param_status" && size == 4) {
+      const int owner = words[2] == "global" ? -1 : parse_eye(words[2]);
+      if ((owner < 0 && words[2] != "global") || !parse_number(words[3], value) || value < 0 || value > 8) return false;
+      plants.param_status.insert({owner, int(value)});
+      return true;
+    }
     const int eye = size >= 3 ? parse_eye(words[2]) : -1;
     if (eye < 0) return false;
     if (words[1] == "counter" && size == 4) {
@@ -328,7 +342,7 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       {"render", {3, 8}},    {"ignore", {2, 2}},       {"care", {2, 2}},        {"check", {1, 1}},
       {"clear_counters", {1, 1}}, {"counters", {1, 1}}, {"end", {1, 1}},        {"start", {4, 4}},
       {"note", {2, 40}},     {"align", {3, 3}},        {"skew", {12, 12}},      {"sync_error", {6, 6}},
-      {"write_at", {5, 5}}};
+      {"write_at", {5, 5}},  {"write_at_record", {3, 3}}, {"read_at_release", {5, 40}}};
   auto form = forms.find(verb);
   if (form == forms.end() || size < form->second.first || size > form->second.second) return false;
 
@@ -378,6 +392,16 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     double cycle = 0, value = 0;
     if (!parse_number(words[2], cycle) || !reg::lookup(words[3], address) || !parse_number(words[4], value))
       return false;
+  }
+  if (verb == "read_at_release") {
+    uint32_t address = 0;
+    double cycle = 0;
+    if (!parse_number(words[1], cycle) || !reg::lookup(words[2], address) || words[3] != "expect") return false;
+  }
+  if (verb == "write_at_record") {
+    uint32_t address = 0;
+    double value = 0;
+    if (!reg::lookup(words[1], address) || !parse_number(words[2], value)) return false;
   }
   if (verb == "reset") {
     static const std::map<std::string, int> domains{
@@ -603,10 +627,12 @@ void Harness::land_write(uint32_t address, uint32_t value, Time last_rise) {
   // A timed write is entered in the middle of the cycle that its case names,
   // so the copy takes it or not without a second history. The strobe probe
   // then has to confirm that cycle.
+  const TimedWrite* timed_match = nullptr;
   for (TimedWrite& timed : timed_writes_) {
     if (timed.last_rise >= 0 || timed.address != address || timed.value != value) continue;
     timed.last_rise = last_rise;
     write.early = write.late = timed.strobe + Time((timed.cycle + 0.5) * double(pix_period));
+    timed_match = &timed;
     break;
   }
   bool inside = false;
@@ -625,6 +651,7 @@ void Harness::land_write(uint32_t address, uint32_t value, Time last_rise) {
     return;
   }
   if (address >= reg::h_total && address <= reg::watchdog_frame) timing_settle_ = std::max(timing_settle_, write.late);
+  if (address == reg::setup_worst) setup_writes_.push_back({write.early, write.late});
   if (address == reg::control) {
     for (int eye = 0; eye < eyes; ++eye) {
       const bool was = (before >> eye) & 1, now = (value >> eye) & 1;
@@ -681,6 +708,13 @@ void Harness::land_write(uint32_t address, uint32_t value, Time last_rise) {
     if (offset == reg::strip_clamps + 8) {
       panels[eye]->frames_shown_low = panels[eye]->frames_shown_high = 0;
     }
+    if (offset == reg::offset_saturations) {
+      panels[eye]->saturation_low = panels[eye]->saturation_high = 0;
+    }
+    if (timed_match && !timed_match->record &&
+        (offset == reg::strip_clamps || offset == reg::image_clamps || offset == reg::offset_saturations))
+      panels[eye]->clear_at(int(offset - reg::strip_clamps), timed_match->strobe, timed_match->cycle);
+    if (offset == reg::param_status) status_clears_[eye].push_back({write.early, write.late});
   }
 }
 
@@ -874,6 +908,12 @@ int Harness::command(Time now, int64_t& first, int64_t& second) {
     } else if (verb == "write_at") {
       code = write_at_step(words, now, done, first);
       if (code == command_wait) return code;
+    } else if (verb == "write_at_record") {
+      code = write_at_record_step(words, now, done, first);
+      if (code == command_wait) return code;
+    } else if (verb == "read_at_release") {
+      code = read_at_release_step(words, now, done, first);
+      if (code == command_wait) return code;
     } else if (verb == "limit_pose") {
       code = limit_pose_step(words, now, done);
     } else if (verb == "counters") {
@@ -998,13 +1038,18 @@ int Harness::reset_step(const std::vector<std::string>& words, Time now, int64_t
       panels[eye]->strip_low = panels[eye]->strip_high = 0;
       panels[eye]->image_low = panels[eye]->image_high = 0;
       panels[eye]->frames_shown_low = panels[eye]->frames_shown_high = 0;
+      panels[eye]->saturation_low = panels[eye]->saturation_high = 0;
       counter_cleared_[eye].fill(now);
+      setup_requests_[eye].clear();
+      status_clears_[eye].push_back({now, end + 4 * pix_period});
       // CONTROL comes out of reset enabled and EYE_CONTROL without the override
       hosts[eye]->cancel_sweep(now);
       hosts[eye]->sweep(end, true);
     }
     for (CommitRecord& commit : commits) commit.processed = true;
     timing_settle_ = std::max(timing_settle_, end + 8 * pix_period);
+    setup_clears_.push_back(now);
+    setup_writes_.push_back({now, end + 4 * pix_period});
   }
   if (domain == domain_rx_left || domain == domain_rx_right) hosts[domain - domain_rx_left]->receiver_reset(now, end);
   if (domain == domain_tx_right) panels[1]->dont_care(now, end + Time(2 * line_time()));
@@ -1123,14 +1168,16 @@ int Harness::spi_step(const std::vector<std::string>& words, Time now, bool& don
     return command_spi;
   }
 
-  // clear_counters: every counter of both eyes
+  // clear_counters: every counter and the sticky bit of both eyes, then SETUP_WORST
   if (phase_ < eyes) {
-    queue_transfer(false, reg::eye_base(phase_) + reg::strip_clamps, std::vector<uint32_t>(10, 0), 0);
+    queue_transfer(false, reg::eye_base(phase_) + reg::strip_clamps, std::vector<uint32_t>(counter_count + 1, 0), 0);
     ++phase_;
-    done = phase_ == eyes;
+    done = false;
     return command_spi;
   }
-  return -1;
+  queue_transfer(false, reg::setup_worst, {0}, 0);
+  done = true;
+  return command_spi;
 }
 
 void Harness::check_read(const std::vector<std::string>& words, size_t at, uint32_t address, int count, Time now) {
@@ -1166,7 +1213,12 @@ void Harness::check_read(const std::vector<std::string>& words, size_t at, uint3
         if (taps && pair == 0 && plants.taps[eye]) centre += int(distance) + 2;
         const int expected = taps ? centre : width;
         const int value = int((actual >> (8 * field)) & 0x7F);
-        good = good && expected >= 0 && std::abs(value - expected) <= int(distance);
+        // The expected window leaves out the taps inside the cells' random
+        // sampling window at each edge, and any of those may pass, so a
+        // measured width can exceed it by that many taps on both sides.
+        const int random_taps = taps ? 0 : 2 * int(std::ceil(sampling_window_ps / delay_step_ps));
+        good = good && expected >= 0 && value >= expected - int(distance) &&
+               value <= expected + random_taps + int(distance);
         char text[48];
         std::snprintf(text, sizeof text, " pair %d %d (%d)", pair, value, expected);
         fields += text;
@@ -1197,6 +1249,20 @@ void Harness::check_read(const std::vector<std::string>& words, size_t at, uint3
     } else if (form == "any") {
       report_note(now, "read %s = 0x%08X", reg::name_of(where).c_str(), actual);
       continue;
+    } else if (form == "nonzero") {
+      if (actual == 0) report_error(now, "read %s = 0, expected a non-zero value", reg::name_of(where).c_str());
+      else report_note(now, "read %s = 0x%08X, non-zero", reg::name_of(where).c_str(), actual);
+      continue;
+    } else if (form == "computed") {
+      // values that the testbench forms from the writes and the row setup probes
+      Time early = 0, late = 0;
+      read_window(word, early, late);
+      const bool eye_status = where >= 0x100 && where < 0x300 && (where & 0xFF) == reg::param_status;
+      if (where == reg::setup_worst) judge_setup_worst(actual, early, late, now);
+      else if (where == reg::global_param_status) judge_param_status(-1, actual, early, late, now);
+      else if (eye_status) judge_param_status(int(where >> 8) - 1, actual, early, late, now);
+      else report_error(now, "read %s cannot be judged as computed", reg::name_of(where).c_str());
+      continue;
     } else {
       double value = 0;
       if (!parse_number(form, value)) {
@@ -1213,10 +1279,25 @@ void Harness::check_read(const std::vector<std::string>& words, size_t at, uint3
 }
 
 int Harness::counters_step(Time now, bool& done, int64_t& first) {
-  // per eye: wait for its vertical blanking, read the counters, then the frame registers
+  // per eye: wait for its vertical blanking, read the counters and PARAM_STATUS, then the frame registers
   done = false;
   const int eye = phase_ / 4;
   if (eye >= eyes) {
+    // then the global rule bits and the worst answer
+    if (loopback) {
+      done = true;
+      return -1;
+    }
+    if (phase_ == 4 * eyes) {
+      queue_transfer(true, reg::global_param_status, {}, 2);
+      ++phase_;
+      return command_spi;
+    }
+    Time early = 0, late = 0;
+    read_window(0, early, late);
+    judge_param_status(-1, read_values_.size() > 0 ? read_values_[0] : 0xDEADBEEF, early, late, now);
+    read_window(1, early, late);
+    judge_setup_worst(read_values_.size() > 1 ? read_values_[1] : 0xDEADBEEF, early, late, now);
     done = true;
     return -1;
   }
@@ -1229,22 +1310,28 @@ int Harness::counters_step(Time now, bool& done, int64_t& first) {
       return command_wait;
     }
     wait_frame_ = -1;
-    queue_transfer(true, reg::eye_base(eye) + reg::strip_clamps, {}, counter_count);
+    queue_transfer(true, reg::eye_base(eye) + reg::strip_clamps, {}, counter_count + 1);
     ++phase_;
     return command_spi;
   }
   if (phase_ % 4 == 1) {
-    if (!loopback) judge_counters(eye, now);
-    else {
-      // the loopback target keeps only the clamp and frame counts
+    if (!loopback) {
+      judge_counters(eye, now);
+      Time early = 0, late = 0;
+      read_window(counter_count, early, late);
+      judge_param_status(eye, read_values_.size() > size_t(counter_count) ? read_values_[counter_count] : 0xDEADBEEF,
+                         early, late, now);
+    } else {
+      // the loopback target keeps only the clamp, saturation and frame counts
       const PanelChecker& panel = *panels[eye];
-      const int64_t values[3] = {read_values_.size() > 0 ? int64_t(read_values_[0]) : -1,
+      const int64_t values[4] = {read_values_.size() > 0 ? int64_t(read_values_[0]) : -1,
                                  read_values_.size() > 1 ? int64_t(read_values_[1]) : -1,
-                                 read_values_.size() > 8 ? int64_t(read_values_[8]) : -1};
-      const int64_t lows[3] = {panel.strip_low, panel.image_low, panel.frames_shown_low};
-      const int64_t highs[3] = {panel.strip_high, panel.image_high, panel.frames_shown_high};
-      static const char* names[3] = {"STRIP_CLAMPS", "IMAGE_CLAMPS", "FRAMES_SHOWN"};
-      for (int index = 0; index < 3; ++index)
+                                 read_values_.size() > 8 ? int64_t(read_values_[8]) : -1,
+                                 read_values_.size() > 10 ? int64_t(read_values_[10]) : -1};
+      const int64_t lows[4] = {panel.strip_low, panel.image_low, panel.frames_shown_low, panel.saturation_low};
+      const int64_t highs[4] = {panel.strip_high, panel.image_high, panel.frames_shown_high, panel.saturation_high};
+      static const char* names[4] = {"STRIP_CLAMPS", "IMAGE_CLAMPS", "FRAMES_SHOWN", "OFFSET_SATURATIONS"};
+      for (int index = 0; index < 4; ++index)
         if (values[index] < lows[index] || values[index] > highs[index])
           report_error(now, "%s %s = %lld, model %lld to %lld over the rows shown", eye_name(eye), names[index],
                        (long long)values[index], (long long)lows[index], (long long)highs[index]);
@@ -1262,7 +1349,6 @@ int Harness::counters_step(Time now, bool& done, int64_t& first) {
   }
   judge_frame_registers(eye, now);
   ++phase_;
-  if (phase_ / 4 >= eyes) done = true;
   return -1;
 }
 
@@ -1356,10 +1442,142 @@ int Harness::write_at_step(const std::vector<std::string>& words, Time now, bool
   return command_spi;
 }
 
+int Harness::write_at_record_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first) {
+  // write_at_record REGISTER VALUE: one word whose strobe falls in the cycle of a row setup record
+  uint32_t address = 0;
+  double value = 0;
+  reg::lookup(words[1], address);
+  number_at(words, 2, value);
+  const uint32_t word = uint32_t(int64_t(value));
+  done = false;
+
+  if (phase_ == 0) {
+    done = true;
+    if (!setup_probe_) {
+      report_error(now, "write_at_record needs the row setup probes");
+      return -1;
+    }
+
+    // Each eye's records of consecutive rows come one line apart while the
+    // answers stay the same. The eye with the longer answer is met, so that
+    // a lost record shows in SETUP_WORST.
+    int eye = -1;
+    const SetupRecord* last = nullptr;
+    Time line = 0;
+    for (int candidate = 0; candidate < eyes; ++candidate) {
+      const SetupRecord* newest = nullptr;
+      const SetupRecord* before = nullptr;
+      for (auto record = setup_records_.rbegin(); record != setup_records_.rend(); ++record) {
+        if (record->eye != candidate) continue;
+        if (!newest) newest = &*record;
+        else {
+          before = &*record;
+          break;
+        }
+      }
+      if (!newest || !before || before->row + 1 != newest->row || before->answer != newest->answer) continue;
+      if (!last || newest->answer > last->answer) {
+        eye = candidate;
+        last = newest;
+        line = newest->when - before->when;
+      }
+    }
+    if (!last) {
+      report_error(now, "write_at_record: no eye with steady row setup answers on consecutive rows");
+      return -1;
+    }
+    const int rows = int(mirror.current(reg::v_active));
+    Time record = -1;
+    int row = last->row;
+    for (int lines = 1; last->row + lines < rows; ++lines) {
+      const Time predicted = last->when + lines * line;
+      const Time start = predicted - pix_period - Time(1.5 * double(pix_period)) - 95 * spi_half_;
+      if (start > now && last->row + lines >= 2) {
+        record = predicted;
+        row = last->row + lines;
+        break;
+      }
+    }
+    if (record < 0) {
+      report_error(now, "write_at_record: no %s record of this frame left to meet", eye_name(eye));
+      return -1;
+    }
+
+    // the record's probe edge ends its cycle, and the strobe must fall in that cycle
+    TimedWrite timed;
+    timed.eye = eye;
+    timed.address = address;
+    timed.value = word;
+    timed.cycle = 0;
+    timed.strobe = record - pix_period;
+    timed.record = true;
+    timed_writes_.push_back(timed);
+    timed_record_ = record;
+    report_note(now, "%s write timed for the %s record of row %d predicted at %.3f us (%d cycles)",
+                reg::name_of(address).c_str(), eye_name(eye), row, double(record) / microsecond, last->answer);
+    done = false;
+    phase_ = 1;
+    first = timed.strobe - Time(1.5 * double(pix_period)) - 95 * spi_half_ - now;
+    return command_wait;
+  }
+  queue_transfer(false, address, {word}, 0);
+  done = true;
+  return command_spi;
+}
+
+int Harness::read_at_release_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first) {
+  // read_at_release CYCLE REGISTER expect E: one word, its request in cycle CYCLE after the last reset
+  double cycle = 0;
+  uint32_t address = 0;
+  number_at(words, 1, cycle);
+  reg::lookup(words[2], address);
+  done = false;
+
+  if (phase_ == 0) {
+    done = true;
+    if (last_edge_ < 0 || pix_resets_.empty() || pix_resets_.back().second < now) {
+      report_error(now, "read_at_release needs a pix_clk edge from the probes and a reset still running");
+      return -1;
+    }
+
+    // pix_rst leaves reset on the second edge after the release, which the
+    // panel reset pins show. The request lands in the cycle named as a
+    // write_at strobe does, 1.5 cycles after the last address edge.
+    const Time end = pix_resets_.back().second;
+    const Time after = last_edge_ + ((end - last_edge_) / pix_period + 1) * pix_period;
+    const Time release = after + pix_period;
+    const Time rise = release + Time((cycle - 1.5) * double(pix_period));
+    const Time start = rise - 31 * spi_half_;
+    if (start <= now) {
+      report_error(now, "read_at_release is %.1f us too late", double(now - start) / microsecond);
+      return -1;
+    }
+    release_edges_.push_back(release);
+    report_note(now, "read of %s timed for cycle %d after pix_clk leaves reset, predicted at %.3f us",
+                reg::name_of(address).c_str(), int(cycle), double(release) / microsecond);
+    done = false;
+    phase_ = 1;
+    first = start - now;
+    return command_wait;
+  }
+  if (phase_ == 1) {
+    queue_transfer(true, address, {}, 1);
+    phase_ = 2;
+    return command_spi;
+  }
+  check_read(words, 3, address, 1, now);
+  done = true;
+  return -1;
+}
+
 // the strobe cycle of every timed write, from the register write probe
 void Harness::judge_timed_writes(Time now) {
   for (const TimedWrite& timed : timed_writes_) {
     const std::string name = reg::name_of(timed.address);
+    if (timed.record) {
+      judge_record_write(timed, now);
+      continue;
+    }
     const PanelChecker& panel = *panels[timed.eye];
     Time strobe = -1;
     for (int count = 0; count < panel.frame_starts(); ++count)
@@ -1537,6 +1755,8 @@ void Harness::count_seen(int eye, Time now) {
 
 // the probe runs on the pix_clk edge that ends the strobe cycle
 void Harness::register_written(Time now, uint32_t address, uint32_t value) {
+  last_edge_ = now;
+  if (address == reg::setup_worst) setup_clears_.push_back(now);
   for (TimedWrite& timed : timed_writes_) {
     if (timed.last_rise < 0 || timed.landed >= 0 || timed.address != address || timed.value != value) continue;
     if (now <= timed.last_rise) continue;
@@ -1706,6 +1926,16 @@ int Harness::finish(Time now) {
                    std::get<1>(key), std::get<2>(key), std::get<3>(key));
 
   judge_timed_writes(now);
+  judge_setup(now);
+  for (Time release : release_edges_) {
+    bool seen = false;
+    for (const auto& [when, value] : panel_reset_changes_[0])
+      if (value && std::llabs(when - release) <= pix_period / 2) seen = true;
+    if (!seen)
+      report_error(release, "panel_l_reset_n did not rise at %.3f us, where a timed read expected pix_clk out of reset",
+                   double(release) / microsecond);
+  }
+  for (int eye = 0; eye < eyes; ++eye) panels[eye]->judge_timed_clears(now);
 
   // timed commits against the interface window
   for (size_t index = 0; index < commits.size(); ++index) {
@@ -1865,6 +2095,12 @@ void tb_register_write(int address, int data, long long now) {
 }
 
 void tb_pin(int pin, long long now, int value) { tb::Harness::get().pin(pin, now, value); }
+
+void tb_setup_probe() { tb::Harness::get().setup_probe_bound(); }
+
+void tb_setup_request(int eye, long long now, int row) { tb::Harness::get().setup_request(eye, now, row); }
+
+void tb_setup_record(int eye, long long now, int row) { tb::Harness::get().setup_record(eye, now, row); }
 
 int tb_finish(long long now) { return tb::Harness::get().finish(now); }
 

@@ -66,9 +66,12 @@ constexpr int sweep_extra_rows = 6;
 constexpr int delay_taps = 128;
 constexpr double delay_step_ps = 25.0;
 constexpr double sampling_window_ps = 100.0;  // IDDR71B model, either side of the edge
-constexpr int counter_count = 10;
+constexpr int counter_count = 11;
+constexpr int setup_bound = 360;  // row setup answer, pix_clk cycles
+constexpr int setup_full_scale = 511;
 
 const char* eye_name(int eye);
+const char* counter_name(int index);  // from STRIP_CLAMPS
 
 // reporting
 void report_error(Time now, const char* format, ...) __attribute__((format(printf, 2, 3)));
@@ -80,6 +83,9 @@ namespace reg {
 constexpr uint32_t id = 0x0000;
 constexpr uint32_t status = 0x0001;
 constexpr uint32_t control = 0x0002;
+constexpr uint32_t version = 0x0003;
+constexpr uint32_t global_param_status = 0x0004;
+constexpr uint32_t setup_worst = 0x0005;
 constexpr uint32_t h_total = 0x0010;
 constexpr uint32_t h_active = 0x0011;
 constexpr uint32_t h_sync_start = 0x0012;
@@ -133,7 +139,9 @@ constexpr uint32_t schedule_misses = 0x36;
 constexpr uint32_t link_downs = 0x37;
 constexpr uint32_t frames_shown = 0x38;
 constexpr uint32_t receiver_downs = 0x39;
-constexpr uint32_t counters_end = 0x3A;
+constexpr uint32_t offset_saturations = 0x3A;
+constexpr uint32_t counters_end = 0x3B;
+constexpr uint32_t param_status = 0x3B;
 
 
 constexpr uint32_t gamma(int eye, int channel, int index) {
@@ -166,6 +174,10 @@ class RegisterMirror {
   uint32_t current(uint32_t address) const;
   // value in force at a time, ambiguous when a write may land either side
   uint32_t at(uint32_t address, Time when, bool* ambiguous = nullptr) const;
+  // every value that may act at some time in [from, to], when a write acts up to delay after its window
+  std::set<uint32_t> between(uint32_t address, Time from, Time to, Time delay) const;
+  // window ends of the writes to an address that may act after a time
+  void write_edges(uint32_t address, Time from, Time delay, std::vector<Time>& edges) const;
   Time last_change(uint32_t address) const;
 
  private:
@@ -409,6 +421,7 @@ enum FrameMode { mode_black = 0, mode_maybe = 1, mode_video = 2 };
 struct PanelFrame {
   int index = -1;
   Time row0 = 0;
+  Time frame_start = -1;  // strobe of the copy that the frame runs on
   int mode = mode_black;
   int host_frame = -1;
   std::vector<FrameParams> candidates;
@@ -441,6 +454,10 @@ class PanelChecker {
   int frame_starts() const { return int(frame_starts_.size()); }
 
   int64_t strip_low = 0, strip_high = 0, image_low = 0, image_high = 0;
+  int64_t saturation_low = 0, saturation_high = 0;
+  // a counter clear timed into one cycle, which drops the samples of that frame counted up to that cycle
+  void clear_at(int counter, Time frame_start, int cycle);
+  void judge_timed_clears(Time now);
   int64_t frames_shown_low = 0, frames_shown_high = 0;
   int64_t video_frames = 0, maybe_frames = 0;
   int64_t rows_exact = 0, rows_black = 0, rows_mixed = 0, rows_skipped = 0, rows_failed = 0;
@@ -459,6 +476,14 @@ class PanelChecker {
   bool in_dont_care(Time when) const;
   void error(Time now, const char* text, long long value, long long expected);
   void timing_error(Time now, const char* text, long long value, long long expected);
+  bool cleared_after(int counter, int v, int cycle) const;
+
+  struct TimedClear {
+    Time frame_start = -1;
+    int cycle = 0;
+    int met = 0;  // samples counted in the cycle of the clear
+  };
+  std::array<TimedClear, counter_count> timed_clears_{};
 
   int eye_;
   double period_ = 1e12 / panel_clock_hz;
@@ -565,6 +590,9 @@ class Harness {
   void mailbox_taken(int eye, Time now, int state, int faults, int toggle, int idle);
   void count_seen(int eye, Time now);
   void register_written(Time now, uint32_t address, uint32_t value);
+  void setup_request(int eye, Time now, int row);
+  void setup_record(int eye, Time now, int row);
+  void setup_probe_bound() { setup_probe_ = true; }
   void pin(int pin, Time now, int value);
   int finish(Time now);
 
@@ -599,6 +627,9 @@ class Harness {
     bool miso = false;
     std::set<std::pair<int, uint32_t>> counters;
     std::array<bool, eyes> frame_count{}, pose_frame{}, taps{};
+    std::set<std::pair<int, int>> param_status;  // eye, or -1 for the global register, and the bit inverted
+    bool setup_worst = false;
+    int setup_bound = tb::setup_bound;
   };
   Plants plants;
 
@@ -626,6 +657,8 @@ class Harness {
   int counters_step(Time now, bool& done, int64_t& first);
   int commit_at_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first);
   int write_at_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first);
+  int write_at_record_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first);
+  int read_at_release_step(const std::vector<std::string>& words, Time now, bool& done, int64_t& first);
   void judge_timed_writes(Time now);
   int limit_pose_step(const std::vector<std::string>& words, Time now, bool& done);
   LimitPose limit_pose(int eye, int rank, double scale, bool at_end, Time now);
@@ -638,6 +671,14 @@ class Harness {
   void check_pins(Time now);
   void check_leds(Time now);
   void judge_counters(int eye, Time now);
+  void read_window(int word, Time& early, Time& late) const;
+  uint32_t rule_bits(const std::array<uint32_t, 8>& values) const;
+  std::set<uint32_t> live_rules(int eye, Time from, Time to) const;
+  std::set<uint32_t> expected_param_status(int eye, Time early, Time late) const;
+  bool judge_param_status(int eye, uint32_t value, Time early, Time late, Time now);
+  bool judge_setup_worst(uint32_t value, Time early, Time late, Time now);
+  int64_t setup_worst_at(Time sample, bool record_wins) const;
+  void judge_setup(Time now);
   void judge_frame_registers(int eye, Time now);
   void expected_faults(int eye, std::array<int64_t, counter_count>& low, std::array<int64_t, counter_count>& high,
                        bool& judged);
@@ -684,11 +725,42 @@ class Harness {
     uint32_t address = 0;
     uint32_t value = 0;
     int cycle = 0;
-    Time strobe = -1;  // predicted frame start strobe
+    Time strobe = -1;  // predicted frame start strobe, or the start of the record cycle
     Time last_rise = -1;
     Time landed = -1;
+    bool record = false;  // meets a row setup record instead of a frame start
   };
   std::vector<TimedWrite> timed_writes_;
+  void judge_record_write(const TimedWrite& timed, Time now);
+
+  // row setup requests and records from the probes, and the writes and resets that clear SETUP_WORST
+  struct SetupRequest {
+    Time when = 0;
+    int row = 0;
+  };
+  struct SetupRecord {
+    Time when = 0;
+    int eye = 0;
+    int row = 0;
+    int answer = 0;
+  };
+  struct SetupLedger {
+    int64_t records = 0;
+    int64_t judged = 0;
+    int64_t over = 0;
+    int64_t unmatched = 0;
+    SetupRecord longest, worst_over, first_unmatched;
+  };
+  bool setup_probe_ = false;
+  std::array<std::deque<SetupRequest>, eyes> setup_requests_;
+  std::vector<SetupRecord> setup_records_;
+  std::vector<Time> setup_clears_;  // strobe edges, from the register write probe, and pix_clk reset starts
+  std::vector<std::pair<Time, Time>> setup_writes_;  // SETUP_WORST writes, for the netlist build
+  std::array<SetupLedger, eyes> setup_ledger_{};
+  Time timed_record_ = -1;  // predicted edge of the record that a timed write meets
+  Time last_edge_ = -1;     // a pix_clk edge, from the probes that run on it
+  std::vector<Time> release_edges_;  // pix_clk edges at which timed reads expect the end of a reset
+  std::array<std::vector<std::pair<Time, Time>>, eyes> status_clears_;  // PARAM_STATUS writes and pix_clk resets
   int wait_frame_ = -1;
   int next_branch_ = 0;
   int ambiguous_reported_ = 0;
@@ -752,7 +824,7 @@ class Harness {
 
   std::map<uint32_t, uint32_t> stub_registers_;
   std::deque<RegisterWrite> stub_pending_;
-  std::array<std::array<int64_t, 10>, eyes> stub_counters{};
+  std::array<std::array<int64_t, counter_count>, eyes> stub_counters{};
   std::array<std::array<std::array<uint8_t, 1024>, 3>, eyes> stub_gamma;
   std::array<EmulatedPose, eyes> stub_pose_{};
   std::array<FrameParams, eyes> emulated_params_{};

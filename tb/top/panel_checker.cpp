@@ -9,6 +9,8 @@ namespace {
 
 enum PixelClass { exact = 0, either = 1, black = 2 };
 
+constexpr int saturation_counter = int(reg::offset_saturations - reg::strip_clamps);
+
 constexpr int report_limit = 12;
 
 }  // namespace
@@ -94,7 +96,8 @@ void PanelChecker::word(Time now, uint64_t word, int clock_slots, Time period, b
   const double nominal = 1e12 / panel_clock_hz;
   if (std::fabs(double(period) - nominal) > nominal * 2e-4) error(now, "panel clock period ps", period, Time(nominal));
 
-  if (now <= harness.timing_settled() || timing_[0] == 0) load_timing(now);
+  // one line past the last timing write, so that its settled value is loaded once
+  if (now <= harness.timing_settled() + Time(harness.line_time()) || timing_[0] == 0) load_timing(now);
   const int h_total = timing_[0], h_active = timing_[1], h_sync_start = timing_[2], h_sync_end = timing_[3];
   const int v_total = timing_[4], v_active = timing_[5], v_sync_start = timing_[6], v_sync_end = timing_[7];
 
@@ -197,6 +200,36 @@ void PanelChecker::row_load_count(Time now, int index, int n) {
   harness.render_expected(eye_, held_.candidates[0], *host, index, n, now, render);
   strip_high += render.strip_clamps;
   image_high += render.image_clamps;
+  saturation_high += render.offset_saturations;
+}
+
+void PanelChecker::clear_at(int counter, Time frame_start, int cycle) {
+  timed_clears_[counter] = {frame_start, cycle, 0};
+  report_note(frame_start, "%s %s cleared in cycle %d of the frame start strobe", eye_name(eye_),
+              counter_name(counter), cycle);
+}
+
+// a clear timed into a cycle must meet an increment there, or it shows nothing
+void PanelChecker::judge_timed_clears(Time now) {
+  for (int counter = 0; counter < counter_count; ++counter) {
+    const TimedClear& clear = timed_clears_[counter];
+    if (clear.frame_start < 0) continue;
+    if (clear.met == 0)
+      report_error(now, "%s %s clear in cycle %d of the frame start strobe met no increment", eye_name(eye_),
+                   counter_name(counter), clear.cycle);
+    else
+      report_note(now, "%s %s clear in cycle %d met an increment of %d, which is lost", eye_name(eye_),
+                  counter_name(counter), clear.cycle, clear.met);
+  }
+}
+
+// A pixel of row v enters the transmitter 2 + v lines and 34 cycles after
+// the frame start strobe, one cycle before it leaves the bridge, and its
+// sample is counted in that cycle, so a clear in it loses the increment.
+bool PanelChecker::cleared_after(int counter, int v, int cycle) const {
+  const TimedClear& clear = timed_clears_[counter];
+  if (clear.frame_start < 0 || std::llabs(clear.frame_start - frame_.frame_start) > Time(period_ / 2)) return true;
+  return (2 + v) * timing_[0] + 34 + cycle > clear.cycle;
 }
 
 void PanelChecker::frame_start(Time now) {
@@ -287,6 +320,7 @@ void PanelChecker::new_frame(Time now, int64_t index, int h_total, int v_total) 
     frame_.mode = mode_black;
     return;
   }
+  frame_.frame_start = frame_starts_[count];
   frame_.candidates = harness.frame_candidates[eye_][count];
   for (FrameParams& candidate : frame_.candidates) candidate.params.render = host->render;
   frame_.alive.assign(frame_.candidates.size(), true);
@@ -466,17 +500,33 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
       if (blank && black_start == cycles) black_start = cycle;
     }
     for (int column = 0; column < 2 * black_start; ++column) {
+      const int cycle = column / 2;
       const uint8_t flags = chosen.render.flags[column];
-      strip_high += flags & bridge::flag_strip ? 1 : 0;
-      image_high += flags & bridge::flag_image ? 1 : 0;
+      const bool strip = flags & bridge::flag_strip && cleared_after(0, v, cycle);
+      const bool image = flags & bridge::flag_image && cleared_after(1, v, cycle);
+      const bool saturated = flags & bridge::flag_saturation && cleared_after(saturation_counter, v, cycle);
+      if (column < 2 * video_end)
+        for (int counter : {0, 1, saturation_counter}) {
+          TimedClear& clear = timed_clears_[counter];
+          const uint8_t flag = counter == 0 ? bridge::flag_strip : counter == 1 ? bridge::flag_image
+                                                                                 : bridge::flag_saturation;
+          if (clear.frame_start >= 0 && std::llabs(clear.frame_start - frame_.frame_start) <= Time(period_ / 2) &&
+              (2 + v) * timing_[0] + 34 + cycle == clear.cycle && (flags & flag))
+            ++clear.met;
+        }
+      strip_high += strip;
+      image_high += image;
+      saturation_high += saturated;
       if (column < 2 * video_end) {
-        strip_low += flags & bridge::flag_strip ? 1 : 0;
-        image_low += flags & bridge::flag_image ? 1 : 0;
+        strip_low += strip;
+        image_low += image;
+        saturation_low += saturated;
       }
     }
   } else {
     strip_high += chosen.render.strip_clamps;
     image_high += chosen.render.image_clamps;
+    saturation_high += chosen.render.offset_saturations;
   }
   // the eye is up and its receiver too while a row goes out as video, the
   // state leading the pixels by the pipeline

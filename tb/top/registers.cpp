@@ -18,6 +18,9 @@ const Entry global_registers[] = {
     {"ID", id, 0x42524447, 0xFFFFFFFF},
     {"STATUS", status, 0, 0x0000030F},
     {"CONTROL", control, 3, 0x3},
+    {"VERSION", version, 0x02020001, 0xFFFFFFFF},
+    {"PARAM_STATUS", global_param_status, 0, 0x3},
+    {"SETUP_WORST", setup_worst, 0, 0x1FF},
     {"H_TOTAL", h_total, 720, 0xFFF},
     {"H_ACTIVE", h_active, 640, 0xFFF},
     {"H_SYNC_START", h_sync_start, 660, 0xFFF},
@@ -89,6 +92,8 @@ const Entry eye_registers[] = {
     {"LINK_DOWNS", 0x37, 0, 0xFFFFFFFF},
     {"FRAMES_SHOWN", 0x38, 0, 0xFFFFFFFF},
     {"RECEIVER_DOWNS", 0x39, 0, 0xFFFFFFFF},
+    {"OFFSET_SATURATIONS", 0x3A, 0, 0xFFFFFFFF},
+    {"PARAM_STATUS", 0x3B, 0, 0x13F},
 };
 
 const Entry* find(uint32_t address) {
@@ -169,6 +174,11 @@ RegisterMirror::RegisterMirror() = default;
 void RegisterMirror::write(const RegisterWrite& write) {
   if (reg::is_counter(write.address) || reg::is_gamma(write.address)) return;
   if (write.address >= 0x100 && (write.address & 0xFF) == reg::pose_commit) return;
+  // status registers keep no written value
+  if (write.address == reg::version || write.address == reg::global_param_status ||
+      write.address == reg::setup_worst)
+    return;
+  if (write.address >= 0x100 && write.address < 0x300 && (write.address & 0xFF) == reg::param_status) return;
   history_[write.address].push_back(write);
   values_[write.address] = write.value & reg::read_mask(write.address);
 }
@@ -204,6 +214,42 @@ uint32_t RegisterMirror::at(uint32_t address, Time when, bool* ambiguous) const 
   }
   if (ambiguous) *ambiguous = unsure;
   return value;
+}
+
+std::set<uint32_t> RegisterMirror::between(uint32_t address, Time from, Time to, Time delay) const {
+  Time reset = -1;
+  for (Time time : resets_)
+    if (time <= from && time > reset) reset = time;
+
+  uint32_t settled = reg::reset_value(address);
+  std::set<uint32_t> values;
+  for (Time time : resets_)
+    if (time > from && time <= to) values.insert(settled);
+  auto found = history_.find(address);
+  if (found != history_.end()) {
+    for (const RegisterWrite& write : found->second) {
+      if (write.early < reset) continue;
+      const uint32_t value = write.value & reg::read_mask(address);
+      if (write.late + delay <= from) {
+        settled = value;
+        values.clear();
+      } else if (write.early <= to) {
+        values.insert(value);
+      }
+    }
+  }
+  values.insert(settled);
+  return values;
+}
+
+void RegisterMirror::write_edges(uint32_t address, Time from, Time delay, std::vector<Time>& edges) const {
+  auto found = history_.find(address);
+  if (found == history_.end()) return;
+  for (const RegisterWrite& write : found->second) {
+    if (write.late + delay < from) continue;
+    edges.push_back(write.early);
+    edges.push_back(write.late + delay);
+  }
 }
 
 Time RegisterMirror::last_change(uint32_t address) const {

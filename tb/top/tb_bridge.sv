@@ -5,6 +5,7 @@
 `ifndef PROBE_LEFT
 `define PROBE_LEFT dut.core.eye_left.control
 `define PROBE_REGISTERS dut.core.regs
+`define PROBE_SETUP dut.core.setup
 `define PROBE_EVENTS
 `endif
 `ifndef PROBE_RIGHT
@@ -24,6 +25,9 @@ module tb_bridge;
   import "DPI-C" function void tb_count(input int eye, input longint now);
   import "DPI-C" function void tb_register_write(input int address, input int data, input longint now);
   import "DPI-C" function void tb_pin(input int pin, input longint now, input int value);
+  import "DPI-C" function void tb_setup_probe();
+  import "DPI-C" function void tb_setup_request(input int eye, input longint now, input int row);
+  import "DPI-C" function void tb_setup_record(input int eye, input longint now, input int row);
   import "DPI-C" function int tb_finish(input longint now);
 
   // command codes and pin numbers shared with harness.h
@@ -182,6 +186,18 @@ module tb_bridge;
                         `PROBE_REGISTERS.eye[0].group_here != 0 ? int'(`PROBE_REGISTERS.eye[0].request_word)
                         : `PROBE_REGISTERS.eye[1].group_here != 0 ? int'(`PROBE_REGISTERS.eye[1].request_word)
                         : int'(`PROBE_REGISTERS.request_data), $time);
+  end
+`endif
+
+`ifdef PROBE_SETUP
+  // row setup requests and records, taken on the pix_clk edge that ends the cycle
+  initial tb_setup_probe();
+
+  always @(posedge `PROBE_SETUP.clk) begin
+    if (`PROBE_SETUP.req_valid_left) tb_setup_request(0, $time, int'(`PROBE_SETUP.req_row_left));
+    if (`PROBE_SETUP.req_valid_right) tb_setup_request(1, $time, int'(`PROBE_SETUP.req_row_right));
+    if (`PROBE_SETUP.record_valid_left) tb_setup_record(0, $time, int'(`PROBE_SETUP.record_left.row));
+    if (`PROBE_SETUP.record_valid_right) tb_setup_record(1, $time, int'(`PROBE_SETUP.record_right.row));
   end
 `endif
 `endif

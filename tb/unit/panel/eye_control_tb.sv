@@ -242,8 +242,10 @@ module eye_control_tb;
     end
   end
 
-  // sticky bit against its rule in every cycle
+  // sticky bit against its rule in every cycle, the rules ignored for the
+  // three cycles after a reset in which they settle
   logic sticky = 1'b0;
+  logic [2:0] rules_settled = '0;
   int sticky_checks = 0;
 
   always @(posedge clk) begin
@@ -251,8 +253,9 @@ module eye_control_tb;
       sticky_checks++;
       if (param_status[6] !== sticky) fail($sformatf("sticky bit %b, expected %b", param_status[6], sticky));
     end
+    rules_settled <= rst ? 3'b000 : {rules_settled[1:0], 1'b1};
     if (rst) sticky <= 1'b0;
-    else if (enable && param_status[5:0] != '0) sticky <= 1'b1;
+    else if (enable && rules_settled[2] && param_status[5:0] != '0) sticky <= 1'b1;
     else if (status_clear) sticky <= 1'b0;
   end
 
