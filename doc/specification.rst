@@ -1860,7 +1860,7 @@ strip buffer and filter, per eye 3,157 4,214   3,472 4,635   3,154 4,226   318 4
 row setup, shared                3,383 3,016   3,721 3,317   3,283 2,652   438 665   3,526 2,715
 reprojection lane                1,099 1,562   1,208 1,718   1,099 1,562   109 156   1,101 1,569
 color matrix and gamma, per eye  646   1,114   710   1,225   646   1,114   64  111   unchanged
-panel control, per eye           1,288 795     1,416 874     1,290 819     126 55    1,191 860
+panel control, per eye           1,288 795     1,416 874     1,290 819     126 55    1,197 863
 transmitter, right eye           112   130     123   143     112   130     11  13    unchanged
 register bus                     3,218 4,137   3,539 4,550   3,204 4,529   335 21    3,345 4,532
 ================================ ============= ============= ============= ========= =============
@@ -1872,7 +1872,8 @@ strip buffer and filter   the saturation flag of each lane, 14 stages to the pix
 row setup                 three answer ages per eye and SETUP_WORST, 9 bits each
 reprojection lane         four limit comparisons, the static bit's delay and the flag
 panel control             OFFSET_SATURATIONS, E0 to E3, its copy of G0 and G1, the
-                          sticky bit and two bits of the relock line (41 flip-flops)
+                          sticky bit with its settling delay and two bits of the relock line
+                          (44 flip-flops)
 register bus              VERSION, G0 and G1, the new reads and writes, the static
                           saturation bit of each eye
 ========================= ===========================================================

@@ -178,8 +178,8 @@ not touch.
 
 The five units that release 2.2 changes were run out of context with the
 release commands (make ooc, analytical placer, seed 1, 96 MHz) on the RTL
-of commit c1ba7b4, the panel control of commit 0ff3c95 and the row setup
-of commit 6c3ccba, folder
+of commit c1ba7b4, the row setup of commit 6c3ccba and the panel
+control of commit fddecca, folder
 build/ooc-record/r22, with the files of the table
 above (the row setup with warp/frame_operands). Growth is against the
 release 1.0 sizes of the first table:
@@ -187,7 +187,7 @@ release 1.0 sizes of the first table:
 | Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP | LUT growth | FF growth |
 |---|---|---|---|---|---|---|---|---|---|---|
 | row_setup | clk | 153.94 MHz | 3.921 ns | 0.870 ns | 3,526 | 2,715 | 1 | 4 | 4.2% | -10.0% |
-| eye_control | clk | 128.85 MHz | 2.656 ns | 0.870 ns | 1,191 | 860 | 0 | 0 | -7.5% | 8.2% |
+| eye_control | clk | 128.37 MHz | 2.627 ns | 0.870 ns | 1,197 | 863 | 0 | 0 | -7.1% | 8.6% |
 | control_regs | clk | 190.62 MHz | 5.171 ns | 0.870 ns | 3,345 | 4,532 | 0 | 0 | 3.9% | 9.5% |
 | control_regs | spi_sck | 148.79 MHz | 3.696 ns | 0.870 ns | | | | | | |
 | strip_eye | clk | 145.03 MHz | 3.522 ns | 0.602 ns | 3,164 | 4,256 | 96 | 18 | 0.2% | 1.0% |
@@ -201,10 +201,12 @@ multiplexer and separate carry chains for the rules, packed to 1,516 LUT4
 and 857 flip-flops against its limit of 1,416 LUT4, so the counters were
 changed to stop by a clock enable and the rules to share the relock line
 that the frame lock already forms (specification, Field status, Room).
-The panel control's clock fell from 168.83 to 128.85 MHz, with 2.656 ns of
+The panel control's clock fell from 168.83 to 128.37 MHz, with 2.627 ns of
 slack left. Its counters are one generate block each, because Icarus (the
 four-state run) does not elaborate a part-select of a counter indexed by a
-loop variable; the panel control was run again in that form.
+loop variable, and a three-cycle delay keeps the sticky bit from taking
+the rules before they settle after a reset; the panel control was run
+again in that form.
 
 The row setup was first run with two answer ages per eye (3,460 LUT4,
 2,697 flip-flops, 144.99 MHz). The warp bench then showed that the next
