@@ -11,7 +11,10 @@ The rows after the frame-wrap rule come from checking the design itself,
 then rows from reading the first release against the requirements and from
 building the chromatic upgrade. The last rows come from the review of the
 row setup's operand transport, made before its RTL was written from the
-requirements and the proposed change alone.
+requirements and the proposed change alone, and then from building it.
+The last ten rows come from the review of the field status registers of
+release 2.2, made from the requirements and the plan alone, and from
+building them.
 
 .. list-table::
    :header-rows: 1
@@ -344,126 +347,223 @@ requirements and the proposed change alone.
        counts the static and chromatic offsets.
      - CI cases, and three planted RTL faults that fail them
      - passes
-  * - A sweep whose host rows return within HOST_ROWS lines with another
-      line phase kept its old line timing, tested its remaining taps on
-      pixel words and could end in phase 2.
-    - serious
-    - Each tested line looks for pair 7's phase pattern near the line
-      phase, and 50 tested lines in a row without it start the line phase
-      search again (specification, Eye search).
-    - receiver bench scenario line_phase, and search fault 6, a sweep that
-      keeps its line timing
-    - passes, fault caught
-  * - A host that restarts its line timing with another phase while the
-      link runs was neither stated nor tested: a cut row, the row after a
-      restart at the word after a CRC word, and the relock without host
-      help.
-    - minor
-    - Interface manual row for the event, and the specification's
-      fault table lists a row cut short. A row starts only at a sync word
-      after an idle word.
-    - testbench case line_restart (a cut inside a row on the left eye, a
-      restart after a row on the right), and a receiver that does not hunt
-      after a broken row, which only this case fails
-    - passes, fault caught
-  * - The receiver's line phase check adds logic to a unit of release 1.0.
-    - low
-    - Receiver run out of context with the release commands, growth
-      table of the specification.
-    - make ooc UNIT=rx_link (run record Routing margin)
-    - 4,032 LUT4 (0.6%), 2,948 FF (0.2%), 111.19 MHz
-  * - Seed 3 of the operand transport routes for more than two hours. Its
-      placement is longer in wire, and the busiest tiles of every routed
-      seed are led by the register bus decode, whose offset bits reach
-      about 700 LUT inputs in both eyes from the shared region.
-    - serious
-    - Each eye's register file keeps its own copy of every SPI request to
-      it, and its frame copy strobe starts the row setup's frame.
-    - flow/congestion_map.py and flow/route_usage.py --hot on the seeds,
-      CI, the panel bench, and the four seeds of the release run
-    - see the run record Routing margin
-  * - The residency and row-protocol figures were those of release 2.0,
-      although every record now comes one cycle later.
-    - minor
-    - Measured again on the release 2.1 netlist, with the crossing delays
-      of its routed seeds 2 and 3.
-    - MEASURE=1 tb/gate/run.sh with gate_measure_chroma, and
-      flow/residency_check.py --routed (run record Strip residency against
-      the routed design)
-    - passes, 348 of 360 cycles
-  * - Release 2.1 had not been run as one command from a clean checkout.
-    - serious
-    - `make release` on a clean clone of commit 0c050f1.
-    - run record Release 2.0, section Release 2.1 run
-    - every check passes, place and route fails (committed seed not
-      routed in two hours)
+   * - A sweep whose host rows return within HOST_ROWS lines with another
+       line phase kept its old line timing, tested its remaining taps on
+       pixel words and could end in phase 2.
+     - serious
+     - Each tested line looks for pair 7's phase pattern near the line
+       phase, and 50 tested lines in a row without it start the line phase
+       search again (specification, Eye search).
+     - receiver bench scenario line_phase, and search fault 6, a sweep that
+       keeps its line timing
+     - passes, fault caught
+   * - A host that restarts its line timing with another phase while the
+       link runs was neither stated nor tested: a cut row, the row after a
+       restart at the word after a CRC word, and the relock without host
+       help.
+     - minor
+     - Interface manual row for the event, and the specification's
+       fault table lists a row cut short. A row starts only at a sync word
+       after an idle word.
+     - testbench case line_restart (a cut inside a row on the left eye, a
+       restart after a row on the right), and a receiver that does not hunt
+       after a broken row, which only this case fails
+     - passes, fault caught
+   * - The receiver's line phase check adds logic to a unit of release 1.0.
+     - low
+     - Receiver run out of context with the release commands, growth
+       table of the specification.
+     - make ooc UNIT=rx_link (run record Routing margin)
+     - 4,032 LUT4 (0.6%), 2,948 FF (0.2%), 111.19 MHz
+   * - Seed 3 of the operand transport routes for more than two hours. Its
+       placement is longer in wire, and the busiest tiles of every routed
+       seed are led by the register bus decode, whose offset bits reach
+       about 700 LUT inputs in both eyes from the shared region.
+     - serious
+     - Each eye's register file keeps its own copy of every SPI request to
+       it, and its frame copy strobe starts the row setup's frame.
+     - flow/congestion_map.py and flow/route_usage.py --hot on the seeds,
+       CI, the panel bench, and the four seeds of the release run
+     - see the run record Routing margin
+   * - The residency and row-protocol figures were those of release 2.0,
+       although every record now comes one cycle later.
+     - minor
+     - Measured again on the release 2.1 netlist, with the crossing delays
+       of its routed seeds 2 and 3.
+     - MEASURE=1 tb/gate/run.sh with gate_measure_chroma, and
+       flow/residency_check.py --routed (run record Strip residency against
+       the routed design)
+     - passes, 348 of 360 cycles
+   * - Release 2.1 had not been run as one command from a clean checkout.
+     - serious
+     - `make release` on a clean clone of commit 0c050f1.
+     - run record Release 2.0, section Release 2.1 run
+     - every check passes, place and route fails (committed seed not
+       routed in two hours)
 
-  * - The hot-tile figures of the routing margin came from the seeds that
-      routed quickly, so they did not show where the slow seeds stall.
-    - serious
-    - The slow seeds' own placements measured with router2's heatmaps by
-      unit, net and floorplan part (flow/router_heatmap.py).
-    - router2 on seeds 1 to 4 of the release 2.1 netlist, 14 to 35
-      iterations (run record Routing margin, section Where the slow seeds
-      stall)
-    - located: the shared region where the row setup overlaps one eye's
-      register file; no slow-seed hot tile is among a fast seed's
-  * - The two eyes' frame operand ports shared their code decode, the
-      register files' offset copies reached every register of a file, and
-      synthesis merged per-eye flops of the two eyes (frame_start_line,
-      rows_minus_1 and rows_minus_2).
-    - serious
-    - A code register per port, an offset copy per group of 16 registers,
-      per-eye copies of the global registers that an eye derives values
-      from, and a CI check that every net with cells of both eyes has a
-      stated reason.
-    - make cross-eye (fails on tests/cases/cross_eye_merged.json and on the
-      release 2.1 netlist, passes on the third attempt), CI, unit benches
-    - passes, 335 shared nets, each with its reason
-  * - The third attempt changes five units of release 1.0.
-    - low
-    - Each run out of context with the release commands, growth table of
-      the specification.
-    - make ooc for rx_link, strip_eye, row_setup, eye_control and
-      control_regs (run record Routing margin, section Third attempt)
-    - every unit within a tenth and meeting its clock
-  * - A host that restarts its line timing right after a row's sync word
-      put the next sync word in the place of the index word, which read as
-      a sequence error while the specification gave a CRC error, and no
-      case restarted at the sync word or the index word.
-    - minor
-    - The receiver takes a sync word (bit 48 set) in the place of the I
-      word as a word out of order, a CRC error; the specification's
-      table of restart outcomes and the interface manual give the outcome
-      for every word of a row.
-    - testbench case line_restart_header (restarts at word 1 with a row
-      and with an idle word next, and at word 0), and an rx_link that
-      takes the sync word as an index word, which fails it
-    - passes, fault caught
-  * - The third attempt had to be measured on all four seeds with the
-      flow's three-hour limit and no other place and route beside it.
-    - serious
-    - The four seeds ran inside the release run of its commit, the
-      simulations beside them until 07:20 and nothing else after.
-    - make pnr-seeds within make release (run record Routing margin,
-      section Place and route of the third attempt)
-    - bar missed: seeds 1 and 3 route in 1,083 and 6,928 s, seeds 2 and 4
-      not in three hours; cause located in the row setup's operand
-      multiplexers in the shared region
-  * - The release netlist's residency and row-protocol figures and the
-      row setup's answer bound had to come from that netlist.
-    - minor
-    - Measured again on the netlist of the release run, with the crossing
-      delays of its routed seeds 1 and 3.
-    - MEASURE=1 tb/gate/run.sh with gate_measure_chroma, flow/residency_check.py
-      --routed, warp bench (run record Strip residency against the routed
-      design, section Release 2.1 netlist of the third attempt)
-    - passes, 348 of 360 cycles, answer bound 315 and 351 cycles
-  * - Release 2.1 had to pass `make release` from a clean checkout with the
-      committed seed and one other meeting every clock.
-    - serious
-    - `make release` on a clean clone of commit 9ae2456 with the committed
-      seed unchanged (seed 1).
-    - run record Release 2.0, section Release 2.1 second run
-    - passes in 3 h 7 min: every check, seeds 1 and 3 meet every clock,
-      bitstream and placement picture from seed 1
+   * - The hot-tile figures of the routing margin came from the seeds that
+       routed quickly, so they did not show where the slow seeds stall.
+     - serious
+     - The slow seeds' own placements measured with router2's heatmaps by
+       unit, net and floorplan part (flow/router_heatmap.py).
+     - router2 on seeds 1 to 4 of the release 2.1 netlist, 14 to 35
+       iterations (run record Routing margin, section Where the slow seeds
+       stall)
+     - located: the shared region where the row setup overlaps one eye's
+       register file; no slow-seed hot tile is among a fast seed's
+   * - The two eyes' frame operand ports shared their code decode, the
+       register files' offset copies reached every register of a file, and
+       synthesis merged per-eye flops of the two eyes (frame_start_line,
+       rows_minus_1 and rows_minus_2).
+     - serious
+     - A code register per port, an offset copy per group of 16 registers,
+       per-eye copies of the global registers that an eye derives values
+       from, and a CI check that every net with cells of both eyes has a
+       stated reason.
+     - make cross-eye (fails on tests/cases/cross_eye_merged.json and on the
+       release 2.1 netlist, passes on the third attempt), CI, unit benches
+     - passes, 335 shared nets, each with its reason
+   * - The third attempt changes five units of release 1.0.
+     - low
+     - Each run out of context with the release commands, growth table of
+       the specification.
+     - make ooc for rx_link, strip_eye, row_setup, eye_control and
+       control_regs (run record Routing margin, section Third attempt)
+     - every unit within a tenth and meeting its clock
+   * - A host that restarts its line timing right after a row's sync word
+       put the next sync word in the place of the index word, which read as
+       a sequence error while the specification gave a CRC error, and no
+       case restarted at the sync word or the index word.
+     - minor
+     - The receiver takes a sync word (bit 48 set) in the place of the I
+       word as a word out of order, a CRC error; the specification's
+       table of restart outcomes and the interface manual give the outcome
+       for every word of a row.
+     - testbench case line_restart_header (restarts at word 1 with a row
+       and with an idle word next, and at word 0), and an rx_link that
+       takes the sync word as an index word, which fails it
+     - passes, fault caught
+   * - The third attempt had to be measured on all four seeds with the
+       flow's three-hour limit and no other place and route beside it.
+     - serious
+     - The four seeds ran inside the release run of its commit, the
+       simulations beside them until 07:20 and nothing else after.
+     - make pnr-seeds within make release (run record Routing margin,
+       section Place and route of the third attempt)
+     - bar missed: seeds 1 and 3 route in 1,083 and 6,928 s, seeds 2 and 4
+       not in three hours; cause located in the row setup's operand
+       multiplexers in the shared region
+   * - The release netlist's residency and row-protocol figures and the
+       row setup's answer bound had to come from that netlist.
+     - minor
+     - Measured again on the netlist of the release run, with the crossing
+       delays of its routed seeds 1 and 3.
+     - MEASURE=1 tb/gate/run.sh with gate_measure_chroma, flow/residency_check.py
+       --routed, warp bench (run record Strip residency against the routed
+       design, section Release 2.1 netlist of the third attempt)
+     - passes, 348 of 360 cycles, answer bound 315 and 351 cycles
+   * - Release 2.1 had to pass `make release` from a clean checkout with the
+       committed seed and one other meeting every clock.
+     - serious
+     - `make release` on a clean clone of commit 9ae2456 with the committed
+       seed unchanged (seed 1).
+     - run record Release 2.0, section Release 2.1 second run
+     - passes in 3 h 7 min: every check, seeds 1 and 3 meet every clock,
+       bitstream and placement picture from seed 1
+   * - A live, global rule status loses the frame that broke a rule: LEAD
+       and the vertical sync position changed in two writes around a frame
+       start of a running eye read clear once the second write lands, and a
+       disabled eye reprogrammed hides the running eye's state.
+     - serious
+     - Rules on per-eye registers have per-eye bits, each eye has a sticky
+       bit set while it is enabled with a rule broken and cleared by a write,
+       and the live bits stay for a setup with both eyes disabled.
+     - testbench case param_status_rules (every rule at its boundary with the
+       eyes disabled, V_SYNC_START broken across a frame start of both
+       running eyes, a disabled eye reprogrammed while the other runs),
+       eye_control unit bench
+     - passes
+   * - The register bus had 21 flip-flops left to its tenth, too few for
+       registered rule bits, sticky bits and a pipelined read path.
+     - serious
+     - The specification tabulates each unit's room. The saturation count,
+       the rule bits and the sticky bits go to the panel control, the answer
+       ages to the row setup, and the register bus core keeps G0, G1 and the
+       read multiplexing.
+     - out-of-context runs of the five changed units (run record
+       Out-of-context unit timing, section Release 2.2 field status)
+     - passes: every unit within a tenth and at 96 MHz, the register bus
+       at 4,532 of 4,550 flip-flops
+   * - A read that clears SETUP_WORST loses its value when the host ends
+       the transfer during the dummy byte.
+     - minor
+     - The new counters follow the register map: a read does not clear and
+       a write does, and a clear in the cycle of an increment or record
+       wins, as the interface manual states.
+     - testbench case counter_clear_cycle (a clear of each eye's
+       OFFSET_SATURATIONS in the cycle of an increment, a clear of
+       SETUP_WORST in the cycle of a record), control_regs and warp unit
+       benches, and an eye_control that lets the clear lose, which fails it
+     - passes, fault caught
+   * - A 360-cycle check on every answer forbids the H_TOTAL below 360 case
+       that SETUP_WORST is for, and a probe-based check does not build on
+       the netlist.
+     - minor
+     - The testbench holds answers to 360 cycles only while H_TOTAL is 360
+       or more, and a case below 360 expects G0 and the specified
+       SETUP_WORST. The gate-level run reads SETUP_WORST over SPI.
+     - testbench cases short_line_setup (H_TOTAL 300, SETUP_WORST 467
+       against the testbench's own answers) and gate_smoke (SETUP_WORST
+       between 1 and 360), every CI case measuring its answers
+     - passes in CI; the gate-level run is part of the release run
+   * - Each eye's counters read from a multiplexer in the shared core would
+       bring their full width into the shared region.
+     - minor
+     - Each eye's OFFSET_SATURATIONS and PARAM_STATUS are read through the
+       eye's own register file in the eye's region.
+     - make cross-eye (349 shared nets, each with its reason) and the
+       release run's four seeds
+     - cross-eye passes; seeds in the release run record
+   * - A zero VERSION does not tell a release 2.1 image from release 1.0,
+       and a read in pix_clk reset also reads zero.
+     - minor
+     - The host uses the new registers only after a non-zero VERSION read
+       with the not-ready bit clear, and probes an older image for the
+       upgrade with a lens register written and read back.
+     - interface manual, section Field status, and testbench case
+       version_after_reset (reads in the last cycle of a pix_clk reset and
+       in the first cycle after it)
+     - passes
+   * - The first panel control with the new counter and rules packed to
+       1,516 LUT4 against its limit of 1,416.
+     - serious
+     - The counters stop at full scale by a clock enable instead of a
+       32-bit multiplexer each, and the rules share the relock line that
+       the frame lock forms.
+     - out-of-context run of the panel control, CI cases (every counter
+       judged against the testbench)
+     - passes: 1,197 LUT4
+   * - G0 and G1 read through both eyes' register words let synthesis build
+       one eye's read multiplexer under the other eye's cell names (83 nets
+       without a reason), which the floorplan would place in the wrong half.
+     - serious
+     - Each eye keeps its own copy of G0 and G1, whose initial value differs
+       by eye.
+     - make cross-eye
+     - passes
+   * - A row's answer age was overwritten when the same eye was granted its
+       next row before the record, so SETUP_WORST read 161 for an answer of
+       305 with requests faster than the rows.
+     - minor
+     - The age is handed to a third register per eye when the sequencer
+       ends the row.
+     - warp unit bench (SETUP_WORST against the bench's own answers,
+       requests faster than the rows, full scale held at 511)
+     - passes
+   * - After a board reset the sticky bits read set, because pix_clk ran
+       fewer cycles in reset than the rule copies need to settle.
+     - minor
+     - The sticky bit ignores the rules in the first three cycles after a
+       reset.
+     - testbench case version_after_reset, eye_control unit bench
+     - passes

@@ -124,76 +124,76 @@ eye, and that row may combine the parameters of two frames.
 
 Eye registers, at 0x0100 for the left eye and 0x0200 for the right eye:
 
-====== ================= ==== =========== =========================================
-Offset Name              Acc  Reset       Contents
-====== ================= ==== =========== =========================================
-0x00   POSE_START_W      RW   0x40000000  frame-start quaternion, s1.30, shadow
-0x01   POSE_START_X      RW   0
-0x02   POSE_START_Y      RW   0
-0x03   POSE_START_Z      RW   0
-0x04   POSE_END_W        RW   0x40000000  frame-end quaternion, s1.30, shadow
-0x05   POSE_END_X        RW   0
-0x06   POSE_END_Y        RW   0
-0x07   POSE_END_Z        RW   0
-0x08   POSE_COMMIT       WO               15:0 tag; commits the shadow
-0x09   POSE_STATUS       RO   0           15:0 tag of the pose last taken,
-                                          16 a committed pose is pending
-0x0A   POSE_FRAME        RO   0           frame number that took the last pose
-0x0B   FRAME_COUNT       RO   0           frame starts since reset
-0x0C   RENDER_W          RO   0           last render quaternion from the host
-0x0D   RENDER_X          RO   0
-0x0E   RENDER_Y          RO   0
-0x0F   RENDER_Z          RO   0
-0x10   FOCAL_X           RW   0x280000    u12.12, 640.0
-0x11   FOCAL_Y           RW   0x1D5296    u12.12, 469.16
-0x12   PANEL_CX          RW   0x27F800    u12.12, 639.5
-0x13   PANEL_CY          RW   0x1FF800    u12.12, 511.5
-0x14   SOURCE_CX         RW   0x29F800    u12.12, 671.5
-0x15   SOURCE_CY         RW   0x21F800    u12.12, 543.5
-0x16   ROW_TIME_STEP     RW   0x4000      u0.24, 1/1024
-0x17   LEAD              RW   50          lines
-0x18   DESKEW_LOW        RW   0x29292929  7-bit input delay taps, lane k in
-                                          bits 8k+6:8k, lanes 0 to 3
-0x19   DESKEW_HIGH       RW   0x29292929  lanes 4 to 7
-0x1A   PLANE_RED         RW   0           red against green, 1/64 pixel, two's
-                                          complement: 8:0 horizontal, 24:16
-                                          vertical
-0x1B   PLANE_BLUE        RW   0           blue against green, same layout
-0x1C   EYE_CONTROL       RW   0           0 override: DESKEW taps, no sweep,
-                                          1 write 1 to request a sweep (reads 0)
-0x1D   EYE_STATUS        RO   0           1:0 phase, 15:8 sweeps completed
-                                          (wrapping), 16 + k pair k found
-0x1E   TAPS_LOW          RO   0x29292929  kept taps, pair k in bits 8k+6:8k,
-                                          pairs 0 to 3
-0x1F   TAPS_HIGH         RO   0x29292929  pairs 4 to 7
-0x20   COLOR_00          RW   0x400       s3.10 in 13:0, row-major 3x3 matrix
+====== ================== ==== =========== =========================================
+Offset Name               Acc  Reset       Contents
+====== ================== ==== =========== =========================================
+0x00   POSE_START_W       RW   0x40000000  frame-start quaternion, s1.30, shadow
+0x01   POSE_START_X       RW   0
+0x02   POSE_START_Y       RW   0
+0x03   POSE_START_Z       RW   0
+0x04   POSE_END_W         RW   0x40000000  frame-end quaternion, s1.30, shadow
+0x05   POSE_END_X         RW   0
+0x06   POSE_END_Y         RW   0
+0x07   POSE_END_Z         RW   0
+0x08   POSE_COMMIT        WO               15:0 tag; commits the shadow
+0x09   POSE_STATUS        RO   0           15:0 tag of the pose last taken,
+                                           16 a committed pose is pending
+0x0A   POSE_FRAME         RO   0           frame number that took the last pose
+0x0B   FRAME_COUNT        RO   0           frame starts since reset
+0x0C   RENDER_W           RO   0           last render quaternion from the host
+0x0D   RENDER_X           RO   0
+0x0E   RENDER_Y           RO   0
+0x0F   RENDER_Z           RO   0
+0x10   FOCAL_X            RW   0x280000    u12.12, 640.0
+0x11   FOCAL_Y            RW   0x1D5296    u12.12, 469.16
+0x12   PANEL_CX           RW   0x27F800    u12.12, 639.5
+0x13   PANEL_CY           RW   0x1FF800    u12.12, 511.5
+0x14   SOURCE_CX          RW   0x29F800    u12.12, 671.5
+0x15   SOURCE_CY          RW   0x21F800    u12.12, 543.5
+0x16   ROW_TIME_STEP      RW   0x4000      u0.24, 1/1024
+0x17   LEAD               RW   50          lines
+0x18   DESKEW_LOW         RW   0x29292929  7-bit input delay taps, lane k in
+                                           bits 8k+6:8k, lanes 0 to 3
+0x19   DESKEW_HIGH        RW   0x29292929  lanes 4 to 7
+0x1A   PLANE_RED          RW   0           red against green, 1/64 pixel, two's
+                                           complement: 8:0 horizontal, 24:16
+                                           vertical
+0x1B   PLANE_BLUE         RW   0           blue against green, same layout
+0x1C   EYE_CONTROL        RW   0           0 override: DESKEW taps, no sweep,
+                                           1 write 1 to request a sweep (reads 0)
+0x1D   EYE_STATUS         RO   0           1:0 phase, 15:8 sweeps completed
+                                           (wrapping), 16 + k pair k found
+0x1E   TAPS_LOW           RO   0x29292929  kept taps, pair k in bits 8k+6:8k,
+                                           pairs 0 to 3
+0x1F   TAPS_HIGH          RO   0x29292929  pairs 4 to 7
+0x20   COLOR_00           RW   0x400       s3.10 in 13:0, row-major 3x3 matrix
 ...    ...
-0x28   COLOR_22          RW   0x400
-0x29   WIDTHS_LOW        RO   0           window width in taps, pair k in bits
-                                          8k+6:8k, pairs 0 to 3
-0x2A   WIDTHS_HIGH       RO   0           pairs 4 to 7
-0x2B   LENS_CX           RW   0x27F800    lens center on the panel, u12.12 in
-                                          23:0, 639.5
-0x2C   LENS_CY           RW   0x1FF800    u12.12 in 23:0, 511.5
-0x2D   RED_SCALE         RW   0           radial scale of red about the lens
-                                          center, two's complement in 13:0,
-                                          2^-20 per unit
-0x2E   BLUE_SCALE        RW   0           radial scale of blue, same format
-0x30   STRIP_CLAMPS      RC   0           counters: read, write clears
-0x31   IMAGE_CLAMPS      RC   0
-0x32   CRC_ERRORS        RC   0
-0x33   SEQUENCE_ERRORS   RC   0
-0x34   ALIGN_LOSSES      RC   0
-0x35   WATCHDOG_TRIPS    RC   0
-0x36   SCHEDULE_MISSES   RC   0
-0x37   LINK_DOWNS        RC   0           entries into the down state
-0x38   FRAMES_SHOWN      RC   0           frames whose row 0 started in up
-0x39   RECEIVER_DOWNS    RC   0           falls of receiver up
-0x3A   OFFSET_SATURATIONS RC  0           lane samples with a saturated red or
-                                          blue offset
-0x3B   PARAM_STATUS      R/C  0           live rule bits 5:0, 8 sticky, which a
-                                          write clears (Field status)
-====== ================= ==== =========== =========================================
+0x28   COLOR_22           RW   0x400
+0x29   WIDTHS_LOW         RO   0           window width in taps, pair k in bits
+                                           8k+6:8k, pairs 0 to 3
+0x2A   WIDTHS_HIGH        RO   0           pairs 4 to 7
+0x2B   LENS_CX            RW   0x27F800    lens center on the panel, u12.12 in
+                                           23:0, 639.5
+0x2C   LENS_CY            RW   0x1FF800    u12.12 in 23:0, 511.5
+0x2D   RED_SCALE          RW   0           radial scale of red about the lens
+                                           center, two's complement in 13:0,
+                                           2^-20 per unit
+0x2E   BLUE_SCALE         RW   0           radial scale of blue, same format
+0x30   STRIP_CLAMPS       RC   0           counters: read, write clears
+0x31   IMAGE_CLAMPS       RC   0
+0x32   CRC_ERRORS         RC   0
+0x33   SEQUENCE_ERRORS    RC   0
+0x34   ALIGN_LOSSES       RC   0
+0x35   WATCHDOG_TRIPS     RC   0
+0x36   SCHEDULE_MISSES    RC   0
+0x37   LINK_DOWNS         RC   0           entries into the down state
+0x38   FRAMES_SHOWN       RC   0           frames whose row 0 started in up
+0x39   RECEIVER_DOWNS     RC   0           falls of receiver up
+0x3A   OFFSET_SATURATIONS RC   0           lane samples with a saturated red or
+                                           blue offset
+0x3B   PARAM_STATUS       R/C  0           live rule bits 5:0, 8 sticky, which a
+                                           write clears (Field status)
+====== ================== ==== =========== =========================================
 
 COLOR_01 to COLOR_21 reset to 0. The gamma tables are write-only at
 0x1000 + 0x1000*eye + 0x400*channel + index (eye 0 left, 1 right; channel
@@ -435,7 +435,7 @@ host rows stop during a sweep    the sweep waits at its tap. After HOST_ROWS
                                  lines without a row it starts again from the
                                  line phase search. In both cases it stays in
                                  phase 1 and completes once rows return
-host rows return within         the sweep starts again from the line phase
+host rows return within          the sweep starts again from the line phase
 HOST_ROWS lines with another     search after at most 50 tested lines, because
 line phase                       pair 7 no longer shows the sync word where
                                  the line phase puts it. It stays in phase 1
