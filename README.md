@@ -54,6 +54,18 @@ product and may be a link to a cache folder.
 
 ## Status
 
+Release 2.2 adds field status over SPI to release 2.1's image: VERSION,
+PARAM_STATUS with a live bit for each value rule of the specification and
+a sticky bit per eye, OFFSET_SATURATIONS per eye and SETUP_WORST, the
+row setup's longest answer (Display bridge interface, Field status, and
+specification, Field status). It changes no datapath result, pin, I/O
+standard, clock constraint, strip size or floorplan region. Its RTL is
+that of commit 448ca09, whose CI stages pass, and its release run (`make
+release` on a clean clone of that commit) is recorded in run record
+Release 2.0, section Release 2.2 run. Until that record closes it,
+release 2.1 is the last closed release, and the figures below are release
+2.1's unless an item names release 2.2.
+
 Release 2.1 is closed at commit 9ae2456: `make release` passed as one
 command on a clean clone of it in 3 h 7 min, every part included, with the
 committed seed 1 and seed 3 routed and meeting every clock, setup and hold
@@ -87,12 +99,37 @@ gives its output bit for bit.
 Met:
 
 - CI passes on a clean clone: lint with the row program checked against
-  its schedule, 114 model unit tests, the setup check, 37 testbench cases
+  its schedule, 128 model unit tests, the setup check, 42 testbench cases
   (two of them planted failures that must fail exactly as planted),
-  synthesis, packing and the cross-eye check (335 shared nets, each with
+  synthesis, packing and the cross-eye check (349 shared nets, each with
   its reason), and 5 of 5 planted faults caught (3 in the RTL, 1 in the
   constraints, 1 in the device settings), in 7 min 11 s inside the
-  release run, and in 6 min 23 s on a clean clone of commit 4bdb34c.
+  release 2.1 run. The last CI run before the release 2.2 run, on a clean
+  clone of commit fddecca, passed every stage (42 cases, 5 of 5 planted
+  faults, 6 min 19 s) but the cross-eye check, which listed the inverted
+  reset at the head of the sticky bit's settling delay; commit 448ca09
+  gives that net its reason, and the check then passes on the same
+  netlist.
+- Field status (release 2.2, commit 448ca09): the CI cases
+  offset_saturations, counter_clear_cycle, param_status_rules,
+  short_line_setup and version_after_reset, and in every CI case the
+  counters step judges OFFSET_SATURATIONS against the model's count over
+  the pixels sent as video, PARAM_STATUS against the rules and the writes,
+  and SETUP_WORST against the testbench's own answer times, of which any
+  above 360 cycles fails the case while H_TOTAL is 360 or more.
+  planted_checks carries six planted expectations of the new checks, and
+  RTL faults planted in copies (a sticky bit that is not sticky, a rule
+  off by one, G1 held at zero, the saturation flag stuck at zero, a record
+  that wins over the SETUP_WORST clear, an answer age restarted by a
+  replacing request, a wrong VERSION, a clear that loses to an increment)
+  each fail a case. The unit benches check every rule at its boundary, the
+  sticky bit, the counters' full scale, SETUP_WORST's full scale of 511
+  and the lane's flag against the model (287,777 samples). The five
+  changed units stay within a tenth of release 1.0 and meet 96 MHz out of
+  context (run record Out-of-context unit timing, section Release 2.2
+  field status): row setup 3,526 LUT4 (4.2%), panel control 1,197 LUT4
+  (-7.1%) and 863 flops (8.6%), register bus 3,345 LUT4 (3.9%) and 4,532
+  flops (9.5%, limit 4,550), strip and lane within 1%.
 - The upgrade matches the model bit for bit: the row setup's eight spare
   values against chroma_row_setup in the warp bench (random and extreme
   lens centers, scales of 0, +/-2561, -8192 and 8191, both eyes asking in
@@ -199,20 +236,36 @@ Met:
    lens center more than 0.3 row above or below the principal point cannot
    have the full 2 pixels at its farthest corner within the bar (20 rows
    off allows 1.96 pixels, 50 rows off 1.89). Outside the range the lanes
-   saturate the offsets silently, the samples stay in the strip and miss
-   the bar by the excess, and no register enforces or reports the range.
-   Inside it the worst error is 0.0611 pixel, 0.0014 inside the bar, found
-   by measurement at the range's corners rather than by an analytic bound,
+   saturate the offsets, the samples stay in the strip and miss the bar by
+   the excess, and no register enforces the range. Release 2.2 reports it:
+   OFFSET_SATURATIONS counts every lane sample sent as video whose red or
+   blue offset was saturated, by a static offset beyond its limit or by
+   its sum with the chromatic offset, and the model predicts the count bit
+   for bit (CI case offset_saturations). The count is not zero inside the
+   range at the coverage limits, where the keystone stretches the corner
+   offset to 1.2979 rows: at S = 2562 and the corners of the range the
+   model counts about 160,000 of the 62.9 million lane samples of the 48
+   limit trajectories, in rows 0 to 15 and 1008 to 1023, which the range
+   allows. Without rotation the corners count zero. Inside the range the
+   worst error is 0.0611 pixel, 0.0014 inside the bar, found by
+   measurement at the range's corners rather than by an analytic bound,
    for the reset intrinsics, constant-rate trajectories and red and blue
-   scales of equal size and opposite sign. The row setup is 64 LUT4 under
-   its tenth, about the spread that register allocation alone gives.
-5. The 360-cycle answer bound of the row setup is measured in the warp
-   bench and seen at the top level only as the absence of schedule
-   misses. The other upgrade test gaps are closed on main by
-   chroma_bottom_corners (the bottom corners at the largest scales in a
-   full-geometry CI frame), chroma_copy_cycle (lens center and scale writes
-   whose strobe is probed in the copy cycle and one cycle after it) and a
-   worst-case pose ranking that counts the static and chromatic offsets.
+   scales of equal size and opposite sign.
+5. The 360-cycle answer bound of the row setup is a measurement, not a
+   proof: the warp bench measures at most 315 cycles (351 for a request in
+   its own frame-start cycle), and release 2.2 measures every answer at
+   the top level in every CI case and reads the largest over SPI as
+   SETUP_WORST, also in the gate-level run, where it is only held to 1 to
+   360 cycles because the netlist has no probes to measure with. Below
+   H_TOTAL 360 the CI case short_line_setup reaches 467 cycles, but no
+   top-level case reaches SETUP_WORST's full scale of 511, because a
+   longer wait lets a frame start meet a row of its eye, which the row
+   setup's simulation assertion stops; the hold at 511 is checked in the
+   warp bench only. Writing PARAM_STATUS while a rule is broken on a
+   running eye leaves the sticky bit set, but no SPI access can restore
+   the rule within a cycle of the write, so the top level cannot tell
+   whether the set won or the bit was set again in the next cycle; the
+   eye_control bench checks the cycle itself.
 6. The Murphi models are scaled down (a 4-slot strip, lines of 3 steps, no
    drift in the row protocol model, no faults in the strip pipeline model),
    and the two-line black limit is checked by the testbench only.
@@ -279,3 +332,15 @@ Met:
     kept for all but those cells, and the check is not a gate of
     `make pnr-seeds` or of the release (run record Release 2.0, section
     Release 2.1 second run).
+15. `make top-smoke`, the first bring-up bench of the top level
+    (tb/unit/top, unchanged since the top level was added), fails its
+    receive checks ("left receive lane 0 counts in slot order" and the
+    like) on release 2.1 and on release 2.2 alike. No CI or release target
+    runs it, and the top-level testbench (tb/top) covers the receive path.
+16. The interface manual counts the samples of STRIP_CLAMPS, IMAGE_CLAMPS
+    and OFFSET_SATURATIONS in the cycle in which a pixel enters the
+    transmitter, 34 cycles after the line start, one cycle before the
+    pixel leaves the bridge, which Pose timing gives as 35. The testbench
+    judged the clamp counters only in blanking until counter_clear_cycle
+    timed a clear against an increment, so the one-cycle difference was
+    found there and the manual and the testbench now state 34.
