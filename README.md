@@ -337,10 +337,3 @@ Met:
     receive checks ("left receive lane 0 counts in slot order" and the
     like) on release 2.1 and on release 2.2 alike. No CI or release target
     runs it, and the top-level testbench (tb/top) covers the receive path.
-16. The interface manual counts the samples of STRIP_CLAMPS, IMAGE_CLAMPS
-    and OFFSET_SATURATIONS in the cycle in which a pixel enters the
-    transmitter, 34 cycles after the line start, one cycle before the
-    pixel leaves the bridge, which Pose timing gives as 35. The testbench
-    judged the clamp counters only in blanking until counter_clear_cycle
-    timed a clear against an increment, so the one-cycle difference was
-    found there and the manual and the testbench now state 34.
