@@ -515,7 +515,7 @@ building them.
      - testbench cases short_line_setup (H_TOTAL 300, SETUP_WORST 467
        against the testbench's own answers) and gate_smoke (SETUP_WORST
        between 1 and 360), every CI case measuring its answers
-     - passes in CI; the gate-level run is part of the release run
+     - passes; gate_smoke reads 315 on the release 2.2 netlist
    * - Each eye's counters read from a multiplexer in the shared core would
        bring their full width into the shared region.
      - minor
@@ -523,7 +523,8 @@ building them.
        eye's own register file in the eye's region.
      - make cross-eye (349 shared nets, each with its reason) and the
        release run's four seeds
-     - cross-eye passes; seeds in the release run record
+     - cross-eye passes; seeds 1, 2 and 4 route and meet every clock, seed 3
+       not in three hours (run record Release 2.0, section Release 2.2 run)
    * - A zero VERSION does not tell a release 2.1 image from release 1.0,
        and a read in pix_clk reset also reads zero.
      - minor

@@ -54,17 +54,20 @@ product and may be a link to a cache folder.
 
 ## Status
 
-Release 2.2 adds field status over SPI to release 2.1's image: VERSION,
-PARAM_STATUS with a live bit for each value rule of the specification and
-a sticky bit per eye, OFFSET_SATURATIONS per eye and SETUP_WORST, the
-row setup's longest answer (Display bridge interface, Field status, and
-specification, Field status). It changes no datapath result, pin, I/O
-standard, clock constraint, strip size or floorplan region. Its RTL is
-that of commit 448ca09, whose CI stages pass, and its release run (`make
-release` on a clean clone of that commit) is recorded in run record
-Release 2.0, section Release 2.2 run. Until that record closes it,
-release 2.1 is the last closed release, and the figures below are release
-2.1's unless an item names release 2.2.
+Release 2.2 is closed at commit 448ca09: `make release` passed as one
+command on a clean clone of it in 3 h 6 min, every part included, with
+the committed seed 1 and seeds 2 and 4 routed and meeting every clock,
+setup and hold (run record Release 2.0, section Release 2.2 run). It adds
+field status over SPI to release 2.1's image: VERSION, PARAM_STATUS with
+a live bit for each value rule of the specification and a sticky bit per
+eye, OFFSET_SATURATIONS per eye and SETUP_WORST, the row setup's longest
+answer (Display bridge interface, Field status, and specification, Field
+status). It changes no datapath result, pin, I/O standard, clock
+constraint, strip size or floorplan region. Release 2.2 misses the
+routing margin as release 2.1 did: seed 2 needs 10,295 s and seed 3 does
+not route within three hours (known issue 13). The figures below come
+from the release 2.2 run where an item names release 2.2, and from the
+release 2.1 run otherwise.
 
 Release 2.1 is closed at commit 9ae2456: `make release` passed as one
 command on a clean clone of it in 3 h 7 min, every part included, with the
@@ -110,6 +113,18 @@ Met:
   reset at the head of the sticky bit's settling delay; commit 448ca09
   gives that net its reason, and the check then passes on the same
   netlist.
+- Release 2.2 run (commit 448ca09): CI 6 of 6 stages, unit benches,
+  Murphi models, model analysis, long cases, line coverage 97.9%, the
+  gate-level run (4 passed, SETUP_WORST 315 over SPI) and the four-state
+  run pass. Seeds 1, 2 and 4 route in 2,319, 10,295 and 2,323 s and meet
+  every clock (pix_clk 94.41, 100.27 and 92.46 MHz against 71.29 MHz,
+  worst setup slack 3.213 ns, worst hold slack 0.463 ns), with every
+  crossing within its bound. The netlist packs to 29,852 LUT4 and 31,969
+  flops, the bitstream (2,398,279 bytes) packs from seed 1, and
+  runs/placement.png is seed 1's placement. The residency and row setup
+  figures on its netlist are those of release 2.1, 348 of 360 cycles from
+  request to record (run record Strip residency against the routed
+  design, section Release 2.2 netlist).
 - Field status (release 2.2, commit 448ca09): the CI cases
   offset_saturations, counter_clear_cycle, param_status_rules,
   short_line_setup and version_after_reset, and in every CI case the
@@ -305,7 +320,11 @@ Met:
     group, no merged per-eye logic) routes the committed seed 1 in 1,083 s
     and seed 3 in 6,928 s but leaves seeds 2 and 4 with 30,411 and 46,267
     arcs at the three-hour limit (run record Routing margin, section Place
-    and route of the third attempt). The best figure is the third
+    and route of the third attempt). Release 2.2's netlist (field status)
+    routes seeds 1 and 4 in 2,319 and 2,323 s and seed 2 in 10,295 s, and
+    leaves seed 3 with 16,219 arcs at the limit (run record Release 2.0,
+    section Release 2.2 run); its slow seeds were not analysed with the
+    heatmaps. The best figure is the third
     attempt's committed seed, the fastest of any release. The cause,
     measured with router2's heatmaps on the slow seeds' own placements:
     their overuse lies in the shared region, three to five times that of

@@ -419,3 +419,71 @@ release 2.1 is closed with it and seed 3. The bar of every seed within
 two hours is missed a third time: seed 3 needs 6,928 s, and seeds 2 and 4
 do not route in three hours (run record Routing margin, section Place and
 route of the third attempt).
+
+## Release 2.2 run
+
+`make release` was run as one command on a clean clone of commit 448ca09
+(release 2.2, field status; flow limit three hours), with an empty build
+folder:
+
+```
+git clone /work/main rel23 && cd rel23 && make release
+```
+
+It started at 12:06:23 UTC with no other job on the machine and ended at
+15:12:50 with exit status 0 after 186 min 27 s. Every part passed. The committed seed 1 and seeds 2 and 4 routed and meet every clock, setup and hold; seed 3 was stopped by the three-hour limit. While the
+simulations ran, only the reading of logs and reports ran beside it.
+After they had ended at 13:51, the residency measurement below (two cores)
+and the readings of the routed seeds 1 and 4 (flow/timing_summary.py,
+flow/check_crossings.py, flow/residency_check.py --routed, make
+floorplan-check) ran beside seeds 2 and 3.
+
+| Part | Result | Ended | Time |
+|---|---|---|---|
+| CI (`make ci`) | 6 of 6 stages: 128 model tests, 42 cases, synthesis, packing and the cross-eye check (349 shared nets, each with its reason), 5 of 5 planted faults caught | 12:12 | about 6 min 30 s (synthesis and packing 289 s, cases 376 s, mutation 185 s, side by side) |
+| unit benches | pass: receiver (15 planted faults caught), strip (6 planted faults fail as expected, the new saturation_gate among them), panel and register bus (20 runs, 7 planted faults rejected), warp (315 cycles with the other eye asking, 351 in its own frame-start cycle, SETUP_WORST against the bench's answers, 786 cycles under stress with full scale held) | 12:24 | about 11 min |
+| Murphi models | both pass (row_protocol 6,802,392 states in 86 s, strip_pipeline 285,182 states), nine variants fail as intended | 12:29 | about 5 min |
+| model analysis | release 0.0201 px, upgrade 0.0587 px, lens range corners 0.0611 px at most, bar 0.0625; no clamp at the limits for LEAD 48 to 51 | about 12:37 | about 8 min |
+| long cases | count_wrap (47.579 ms simulated, 630 s), full_frame (55.629 ms, 783 s) and full_frame_chroma (55.650 ms, 787 s) pass | about 12:50 | about 13 min |
+| coverage | 40 coverage runs (the 42 cases less the two planted failures), line coverage 97.9%, bar 90% | 13:15 | about 25 min |
+| gate-level run | netlist and RTL agree over 100,000 cycles; gate_smoke (SETUP_WORST 315 over SPI, 1 to 360 expected), gate_faults, gate_measure_chroma and the planted flipped_pixel 4 passed | 13:51 | about 36 min |
+| four-state run | no unknown output in 40 us after reset, planted unknown on led[1] rejected | 13:51 | 10 s |
+| place and route, seeds 1 to 4 | seeds 1, 2 and 4 route and meet every clock, setup and hold, with every crossing within its bound; seed 3 stopped by the three-hour limit (exit 124) | 15:12 | |
+| bitstream | ecppack from seed 1, 2,398,279 bytes | | |
+| placement picture | runs/placement.png from seed 1 | | |
+
+| Seed | Placer wirelength | Router1 | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 456,660 | 2,319 s | 94.41 MHz | 104.34 MHz | 96.47 MHz | 152.93 MHz | 119.19 MHz | 3.436 ns | 0.463 ns |
+| 2 | 437,975 | 10,295 s | 100.27 MHz | 104.59 MHz | 102.82 MHz | 153.09 MHz | 120.39 MHz | 4.055 ns | 0.596 ns |
+| 3 | 434,186 | not routed, 16,219 arcs left at 10,379 s | | | | | | | |
+| 4 | 430,990 | 2,323 s | 92.46 MHz | 100.88 MHz | 99.51 MHz | 148.17 MHz | 112.65 MHz | 3.213 ns | 0.463 ns |
+
+Slacks and frequencies are flow/timing_summary.py's reading of each routed
+seed's report and SDF, hold included, against the constraints of every
+clock at its fastest (pix_clk 71.286 MHz). The netlist (sha256
+55ed4d25b6d3...) packs to 29,852 LUT4, 31,969 flip-flops, 203 EBRs, 120
+multipliers and 4 PLLs (release 2.1: 29,668 and 31,703). Every crossing
+of seeds 1, 2 and 4 is within its bound (flow/check_crossings.py: on seed 1
+rx_l to pix_clk 1.37 ns, rx_r to pix_clk 1.91 ns, spi_sck to pix_clk 9.03
+ns against 14.0, 14.0 and 28.0 ns; on seed 2 1.79, 1.96 and 9.06 ns; on
+seed 4 1.61, 1.74 and 8.98 ns), and
+flow/residency_check.py --routed passes on the reports of seeds 1 and 4 (run record Strip
+residency against the routed design, section Release 2.2 netlist).
+
+The floorplan check (`make floorplan-check` on seed 1) finds 25 of the
+62,079 constrained cells outside their regions, register bus core request
+decode LUTs up to 18 columns left of the shared region and right-eye
+cells. It fails, as on every placement before (README, known issue 14),
+and is not a gate of the release.
+
+Release 2.2 is closed with the committed seed and seeds 2 and 4. The
+committed seed needs 2,319 s, against 1,083 s on release 2.1, and seed 4
+routes in the same time, while seed 2 needs 10,295 s and seed 3 does not
+route in three hours, so the routing margin bar (every seed within two
+hours) stays missed (README, known issue 13). The field status adds 184
+LUT4 and 266 flip-flops to the netlist, most of them in the eyes' regions
+(the saturation flags and counters, the rules), and the shared region
+gains only the row setup's answer ages and the register bus core's G0,
+G1 and read inputs. The slow seeds were not analysed with router2's
+heatmaps for this release.

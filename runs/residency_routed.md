@@ -424,3 +424,36 @@ C0 and pose paths at 1.13 to 2.15 ns against 14.0 and 28.0 ns:
   spi_sck   -> pix_clk   (worst endpoint of the pair)                                11.01 ns  bound 28.0  within  (CE)
 PASS: every crossing endpoint within its bound
 ```
+
+## Release 2.2 netlist
+
+The figures were measured again on the netlist that the release 2.2 run
+synthesized, placed and routed (commit 448ca09, SHA-256 beginning
+55ed4d25b6d3), beside that run's seeds 2 and 3 after its simulations had
+ended, with the same case:
+
+```
+MEASURE=1 NETLIST=rel23/build/flow/bridge_top.json OUT=build/residency-r22 CASE=gate_measure_chroma JOBS=2 tb/gate/run.sh
+```
+
+The run took 16 min 47 s, and the case passes with every row of both eyes
+exact:
+
+```
+pass  left   row setup request to record, pix_clk                315 to 348 (row 1)        <= 360
+pass  left   same as above, both eyes asking at once             348 (143 requests)        <= 360
+pass  left   record to the row_load that takes it, pix_clk       371 to 404                >= 1
+pass  right  worst-phase first write into row n - 34, pix_clk    748.37                    >= 716 and > 659
+pass  right  worst-phase last EBR write to first read, rx        25.54                     >= 7
+pass  right  row setup request to record, pix_clk                161 to 194 (row 1)        <= 360
+PASS: every residency and row setup figure within the specification's
+```
+
+Every figure equals that of release 2.1, as release 2.2 changes no cycle
+of the row setup, strip or panel timing. The release run's gate-level run
+read SETUP_WORST over SPI in gate_smoke, 315 cycles against 360.
+`flow/residency_check.py
+--routed` passes on the detailed reports of the routed seeds 1 (committed)
+and 4, with spi_sck to pix_clk at 9.68 and 9.69 ns against 28.0 ns and
+the receivers' count, C0 and pose paths at 1.12 to 1.91 ns against 14.0
+and 28.0 ns.
