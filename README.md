@@ -111,8 +111,8 @@ Met:
   clone of commit fddecca, passed every stage (42 cases, 5 of 5 planted
   faults, 6 min 19 s) but the cross-eye check, which listed the inverted
   reset at the head of the sticky bit's settling delay; commit 448ca09
-  gives that net its reason, and the check then passes on the same
-  netlist.
+  gives that net its reason. CI passes in the release 2.2 run and on a
+  clean clone of commit 3a5345e (6 of 6 stages, 6 min 32 s).
 - Release 2.2 run (commit 448ca09): CI 6 of 6 stages, unit benches,
   Murphi models, model analysis, long cases, line coverage 97.9%, the
   gate-level run (4 passed, SETUP_WORST 315 over SPI) and the four-state
