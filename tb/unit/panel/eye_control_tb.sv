@@ -259,7 +259,7 @@ module eye_control_tb;
     else if (status_clear) sticky <= 1'b0;
   end
 
-  // helpers
+  // tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask

@@ -950,7 +950,7 @@ module tb_warp;
     repeat (20) @(negedge clk);
   endtask
 
-  // SETUP_WORST helpers
+  // SETUP_WORST tasks
   task automatic clear_worst();
     worst_clear = 1'b1;
     @(negedge clk);
