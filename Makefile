@@ -22,7 +22,7 @@ OTHER_SEEDS := 2 3 4
 FLOORPLAN := flow/floorplan.py
 PNR_FLAGS := --placer heap --pre-place $(FLOORPLAN)
 
-.PHONY: all lint synth pack cross-eye pnr pnr-seeds floorplan-check bit placement congestion ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
+.PHONY: all lint synth pack cross-eye pnr pnr-seeds floorplan-check bit placement congestion heatmap ooc pinplan pinplan-check model model-tests sim top-smoke clean FORCE
 
 all: lint synth pack
 
@@ -130,6 +130,29 @@ PLACEMENTS := $(foreach seed,$(SEED) $(OTHER_SEEDS),$(BUILD)/place$(seed)/placed
 congestion: $(BUILD)/bridge_top.json
 	$(MAKE) -j4 $(PLACEMENTS)
 	python3 flow/congestion_map.py $(FLOORPLAN) $(PLACEMENTS) | tee $(BUILD)/congestion.txt
+
+# router2's overused wires by tile and by net after every iteration, with
+# the placement, for reading where a slow seed stalls (flow/router_heatmap.py).
+# router2 does not close this design (PNR_FLAGS), so each seed stops at
+# HEAT_TIME, and the read needs iteration HEAT_ITERATION in every log.
+HEAT_NETLIST ?= $(BUILD)/bridge_top.json
+HEAT_DIR ?= $(BUILD)/heat
+HEAT_SEEDS ?= $(SEED) $(OTHER_SEEDS)
+HEAT_TIME ?= 40m
+HEAT_ITERATION ?= 10
+HEAT_RUNS := $(foreach seed,$(HEAT_SEEDS),$(HEAT_DIR)/seed$(seed)/pnr.log)
+
+$(HEAT_DIR)/seed%/pnr.log: $(HEAT_NETLIST) $(LPF) $(FLOORPLAN)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	PLACEMENT_DUMP=$(@D)/placement.json timeout $(HEAT_TIME) nextpnr-ecp5 $(DEVICE) --json $(HEAT_NETLIST) \
+		--lpf $(LPF) $(PNR_FLAGS) --seed $* --pre-route flow/placement_dump.py --router router2 \
+		--router2-heatmap $(@D)/heat --log $@.part > /dev/null 2>&1 || true
+	mv $@.part $@
+
+heatmap:
+	$(MAKE) -j4 $(HEAT_RUNS)
+	python3 flow/router_heatmap.py $(FLOORPLAN) $(HEAT_ITERATION) $(dir $(HEAT_RUNS)) | tee $(HEAT_DIR)/heatmap.txt
 
 # bitstream, only from a run that meets timing
 $(BUILD)/bridge_top.bit.sha256: SETTINGS = ecppack seed $(SEED)

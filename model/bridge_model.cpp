@@ -535,6 +535,47 @@ std::vector<uint64_t> host_row_words(const SourceFrame& frame, int row, bool fra
   return words;
 }
 
+uint32_t pattern_pixel(int pattern, uint32_t color, int lens_column, int lens_line, int x, int y) {
+  static constexpr std::array<uint32_t, 8> bars{0xFFFFFF, 0xFFFF00, 0x00FFFF, 0x00FF00,
+                                                0xFF00FF, 0xFF0000, 0x0000FF, 0x000000};
+  color &= 0xFFFFFF;
+  switch (pattern & 7) {
+    case 1:
+      return color;
+    case 2:
+      return x / 160 < 8 ? bars[x / 160] : 0;
+    case 3:
+      if (x == lens_column || y == lens_line) return color ^ 0xFFFFFF;
+      if (x % 64 == 0 || y % 64 == 0) return color;
+      return 0;
+    case 4: {
+      const uint32_t gray = static_cast<uint32_t>(std::min(x / 5, 255));
+      return (gray << 16) | (gray << 8) | gray;
+    }
+    default:
+      return 0;
+  }
+}
+
+int lens_pixel(uint32_t lens_u12_12) { return static_cast<int>(((lens_u12_12 & 0xFFFFFF) + 2048) >> 12); }
+
+uint32_t frame_signature(const std::vector<uint64_t>& words) { return crc32_words(words.data(), words.size()); }
+
+std::vector<uint64_t> pattern_frame_words(int pattern, uint32_t color, uint32_t lens_cx, uint32_t lens_cy,
+                                          int h_active_words, int v_active) {
+  const int lens_column = lens_pixel(lens_cx);
+  const int lens_line = lens_pixel(lens_cy);
+  std::vector<uint64_t> words;
+  words.reserve(size_t(h_active_words) * v_active);
+  for (int y = 0; y < v_active; ++y)
+    for (int k = 0; k < h_active_words; ++k) {
+      const uint64_t even = pattern_pixel(pattern, color, lens_column, lens_line, 2 * k, y);
+      const uint64_t odd = pattern_pixel(pattern, color, lens_column, lens_line, 2 * k + 1, y);
+      words.push_back(even | (odd << 24));
+    }
+  return words;
+}
+
 RowMismatch compare_row(const uint32_t* expected, const uint32_t* actual, int width) {
   RowMismatch out;
   for (int column = 0; column < width; ++column) {

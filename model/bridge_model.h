@@ -281,6 +281,23 @@ uint32_t crc32_words(const uint64_t* words, size_t count);
 std::vector<uint64_t> host_row_words(const SourceFrame& frame, int row, bool frame_bit,
                                      const Quat& render);
 
+// panel test unit, pixels as 0xRRGGBB
+constexpr uint32_t pattern_color_reset = 0xFFFFFF;
+
+// Pattern 0 is video, which the caller supplies from render_row (black while the eye
+// is not UP), so it gives 0 here like modes 5 to 7.
+uint32_t pattern_pixel(int pattern, uint32_t color, int lens_column, int lens_line, int x, int y);
+
+// lens center register (u12.12) to the nearest pixel, halves up, 0 to 4096
+int lens_pixel(uint32_t lens_u12_12);
+
+// CRC-32 over bits 47:0 of every active word in order, as the host link row check
+uint32_t frame_signature(const std::vector<uint64_t>& words);
+
+// active words of one pattern frame, column 2k in bits 23:0 and 2k + 1 in bits 47:24
+std::vector<uint64_t> pattern_frame_words(int pattern, uint32_t color, uint32_t lens_cx, uint32_t lens_cy,
+                                          int h_active_words, int v_active);
+
 // row comparison
 struct RowMismatch {
   int count = 0;

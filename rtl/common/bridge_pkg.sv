@@ -1,7 +1,8 @@
 package bridge_pkg;
 
-  // VERSION register: release major, release minor, capabilities (bit 0 chromatic correction)
-  localparam logic [31:0] VERSION_WORD = {8'd2, 8'd2, 16'h0001};
+  // VERSION register: release major, release minor, capabilities (bit 0
+  // chromatic correction, bit 1 panel test)
+  localparam logic [31:0] VERSION_WORD = {8'd2, 8'd3, 16'h0003};
 
   // strip geometry
   localparam int COLS = 1344;
@@ -103,5 +104,12 @@ package bridge_pkg;
     logic [7:0]      sweeps;
     logic            update_toggle;
   } eye_search_status_t;
+
+  // eye request copy for the panel test unit, register offsets 0x30 to 0x3F
+  typedef struct packed {
+    logic        write;
+    logic [3:0]  offset;
+    logic [23:0] data;
+  } test_request_t;
 
 endpackage

@@ -57,6 +57,8 @@ module bridge_core (
   logic [1:0] gamma_channel;
   logic [9:0] gamma_index;
   logic [7:0] gamma_data;
+  test_request_t test_request_left, test_request_right;
+  logic [31:0] test_word_left, test_word_right;
 
   // The register bus copies the frame parameters one cycle after the pulse,
   // and its copy strobe starts the row setup's frame, so that one flop in
@@ -110,7 +112,11 @@ module bridge_core (
     .gamma_we_right,
     .gamma_channel,
     .gamma_index,
-    .gamma_data
+    .gamma_data,
+    .test_request_left,
+    .test_request_right,
+    .test_word_left,
+    .test_word_right
   );
 
   // shared row setup
@@ -178,6 +184,8 @@ module bridge_core (
     .setup_req(setup_req_left),
     .setup_row(setup_row_left),
     .record_valid(record_valid_left),
+    .test_request(test_request_left),
+    .test_word(test_word_left),
     .record(record_left),
     .video(video_left),
     .vsync(vsync_left),
@@ -221,6 +229,8 @@ module bridge_core (
     .setup_req(setup_req_right),
     .setup_row(setup_row_right),
     .record_valid(record_valid_right),
+    .test_request(test_request_right),
+    .test_word(test_word_right),
     .record(record_right),
     .video(video_right),
     .vsync(vsync_right),

@@ -37,6 +37,8 @@ module eye_datapath #(
   input  logic [1:0]               gamma_channel,
   input  logic [9:0]               gamma_index,
   input  logic [7:0]               gamma_data,
+  input  bridge_pkg::test_request_t test_request,
+  output logic [31:0]              test_word,
   output logic                     setup_req,
   output logic [10:0]              setup_row,
   input  logic                     record_valid,
@@ -276,11 +278,35 @@ module eye_datapath #(
     end
   end
 
-  // black is applied at the output, so a fault blanks pixels already in flight
+  // Black and the test patterns are applied at the output, so a fault
+  // blanks pixels already in flight.
   logic [23:0] panel_0, panel_1;
+  // the transmitter's input word, of which the test unit signs the pixels
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [55:0] sent_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign panel_0 = video ? out_0 : 24'd0;
-  assign panel_1 = video ? out_1 : 24'd0;
+  panel_test test (
+    .clk(pix_clk),
+    .rst(pix_rst),
+    .enable,
+    .video,
+    .frame_start,
+    .v_active(timing.v_active),
+    .request(test_request),
+    .lens_cx_halves(params.lens_cx[23:11]),
+    .lens_cy_halves(params.lens_cy[23:11]),
+    .de(de_line[PIPE_LATENCY-1]),
+    .vs(vs_line[PIPE_LATENCY-1]),
+    .video_0(out_0),
+    .video_1(out_1),
+    .pixel_0(panel_0),
+    .pixel_1(panel_1),
+    .sent_pixels(sent_word[47:0]),
+    .sent_de(sent_word[BIT_DE]),
+    .read_word(test_word)
+  );
+
   assign vsync = vs_line[PIPE_LATENCY-1];
 
   tx_path #(.CROSSING(CROSSING)) transmitter (
@@ -291,6 +317,7 @@ module eye_datapath #(
     .vs(vs_line[PIPE_LATENCY-1]),
     .pixel_0(panel_0),
     .pixel_1(panel_1),
+    .input_word(sent_word),
     .tx_clk,
     .tx_rst,
     .tx_bits,

@@ -10,6 +10,7 @@ module tx_path
   input  logic vs,
   input  logic [23:0] pixel_0,
   input  logic [23:0] pixel_1,
+  output logic [55:0] input_word,
   input  logic tx_clk,
   input  logic tx_rst,
   output logic [55:0] tx_bits,
@@ -43,6 +44,8 @@ module tx_path
       else words[i] <= words[i - 1];
     end
   end
+
+  assign input_word = words[LATENCY];
 
   if (!CROSSING) begin : direct
 

@@ -47,7 +47,11 @@ module control_regs
   output logic gamma_we_right,
   output logic [1:0] gamma_channel,
   output logic [9:0] gamma_index,
-  output logic [7:0] gamma_data
+  output logic [7:0] gamma_data,
+  output test_request_t test_request_left,
+  output test_request_t test_request_right,
+  input  logic [31:0] test_word_left,
+  input  logic [31:0] test_word_right
 );
 
   localparam logic [31:0] IDENTIFIER = 32'h4252_4447;
@@ -285,6 +289,7 @@ module control_regs
   wire [1:0][351:0] counter_words = {counters_right, counters_left};
   wire [1:0][6:0] status_words = {param_status_right, param_status_left};
   wire eye_search_status_t [1:0] search_status = {search_status_right, search_status_left};
+  wire [1:0][31:0] test_words = {test_word_right, test_word_left};
   wire [1:0][31:0] eye_word;
   eye_search_control_t [1:0] search_control;
 
@@ -577,6 +582,7 @@ module control_regs
         4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA:
           group_word[3] = counters[group_offset[3]];
         4'hB: group_word[3] = {23'd0, status[6], 2'd0, status[5:0]};
+        4'hC, 4'hD, 4'hE: group_word[3] = test_words[e];
         default: group_word[3] = '0;
       endcase
 
@@ -610,6 +616,8 @@ module control_regs
   assign status_clear_left = eye[0].status_clear;
   assign status_clear_right = eye[1].status_clear;
   assign static_saturated_left = eye[0].active_static_saturated;
+  assign test_request_left = {eye[0].group_write[3], eye[0].group_offset[3], eye[0].request_word[23:0]};
+  assign test_request_right = {eye[1].group_write[3], eye[1].group_offset[3], eye[1].request_word[23:0]};
   assign static_saturated_right = eye[1].active_static_saturated;
 
   // gamma writes

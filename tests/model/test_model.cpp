@@ -843,6 +843,282 @@ void test_saturation_count() {
   check(count > 0 && top < 32 && bottom > 991, "the limit trajectories saturate the vertical offset at the edge rows");
 }
 
+// panel test patterns, written apart from the model
+uint32_t complement(uint32_t color) { return ~color & 0xFFFFFF; }
+
+uint32_t expected_pattern(int mode, uint32_t color, int cx, int cy, int x, int y) {
+  const uint32_t bar_colors[8] = {0xFFFFFF, 0xFFFF00, 0x00FFFF, 0x00FF00, 0xFF00FF, 0xFF0000, 0x0000FF, 0x000000};
+  if (mode == 1) return color;
+  if (mode == 2) {
+    for (int bar = 0; bar < 8; ++bar)
+      if (x >= 160 * bar && x < 160 * (bar + 1)) return bar_colors[bar];
+    return 0;
+  }
+  if (mode == 3) {
+    if (x == cx || y == cy) return complement(color);
+    return (x & 63) == 0 || (y & 63) == 0 ? color : 0;
+  }
+  if (mode == 4) {
+    const uint32_t gray = x >= 1275 ? 255 : uint32_t(x - x % 5) / 5;
+    return gray * 0x010101;
+  }
+  return 0;
+}
+
+// bytewise table-driven CRC-32, the six bytes of every word least significant first
+uint32_t table_crc(const std::vector<uint8_t>& bytes) {
+  static std::array<uint32_t, 256> table = [] {
+    std::array<uint32_t, 256> out{};
+    for (uint32_t n = 0; n < 256; ++n) {
+      uint32_t c = n;
+      for (int bit = 0; bit < 8; ++bit) c = c & 1 ? 0xEDB88320u ^ (c >> 1) : c >> 1;
+      out[n] = c;
+    }
+    return out;
+  }();
+  uint32_t c = 0xFFFFFFFFu;
+  for (uint8_t byte : bytes) c = table[(c ^ byte) & 0xFF] ^ (c >> 8);
+  return c ^ 0xFFFFFFFFu;
+}
+
+uint32_t table_crc_words(const std::vector<uint64_t>& words) {
+  std::vector<uint8_t> bytes;
+  bytes.reserve(words.size() * 6);
+  for (uint64_t word : words)
+    for (int b = 0; b < 6; ++b) bytes.push_back(static_cast<uint8_t>(word >> (8 * b)));
+  return table_crc(bytes);
+}
+
+// first mismatch of a whole frame against the expected pattern, -1 when none
+long frame_mismatch(const std::vector<uint64_t>& words, int mode, uint32_t color, int cx, int cy, int lines) {
+  if (words.size() != size_t(640) * lines) return 0;
+  for (size_t i = 0; i < words.size(); ++i) {
+    const int y = static_cast<int>(i / 640);
+    const int x = 2 * static_cast<int>(i % 640);
+    const uint64_t expected = expected_pattern(mode, color, cx, cy, x, y) |
+                              (uint64_t{expected_pattern(mode, color, cx, cy, x + 1, y)} << 24);
+    if (words[i] != expected) return static_cast<long>(i);
+  }
+  return -1;
+}
+
+uint32_t pixel_at(const std::vector<uint64_t>& words, int x, int y) {
+  return static_cast<uint32_t>(words[size_t(y) * 640 + x / 2] >> (x % 2 ? 24 : 0)) & 0xFFFFFF;
+}
+
+// lens center range corners at scales 2562, 2048 and 1281, with the pixels they round to
+const std::array<std::array<uint32_t, 4>, 12> lens_range_corners{{{0x1F55E2, 0x1FF666, 501, 511},
+                                                                  {0x309A1E, 0x1FF666, 778, 511},
+                                                                  {0x1F55E2, 0x1FF99A, 501, 512},
+                                                                  {0x309A1E, 0x1FF99A, 778, 512},
+                                                                  {0x132334, 0x17F000, 306, 383},
+                                                                  {0x3CCCCC, 0x17F000, 973, 383},
+                                                                  {0x132334, 0x280000, 306, 640},
+                                                                  {0x3CCCCC, 0x280000, 973, 640},
+                                                                  {0, 0, 0, 0},
+                                                                  {0x61343D, 0, 1555, 0},
+                                                                  {0, 0x3FF335, 0, 1023},
+                                                                  {0x61343D, 0x3FF335, 1555, 1023}}};
+
+void test_lens_pixel() {
+  check(lens_pixel(0x27F800) == 640 && lens_pixel(0x1FF800) == 512, "reset lens center rounds to 640, 512");
+  check(lens_pixel(0x27F7FF) == 639 && lens_pixel(0x1FF7FF) == 511, "just below half rounds down");
+  check(lens_pixel(0x000800) == 1 && lens_pixel(0x0007FF) == 0 && lens_pixel(0) == 0, "half of the first pixel");
+  check(lens_pixel(0x4FF800) == 1280 && lens_pixel(0x4FF7FF) == 1279, "half past the last column");
+  check(lens_pixel(0xFFFFFF) == 4096 && lens_pixel(0xFFF800) == 4096 && lens_pixel(0xFFF7FF) == 4095,
+        "top of the register range");
+
+  // corners of the lens center range
+  bool rounded = true;
+  for (const auto& corner : lens_range_corners)
+    rounded = rounded && lens_pixel(corner[0]) == int(corner[2]) && lens_pixel(corner[1]) == int(corner[3]);
+  check(rounded, "lens range corners round to the nearest pixel");
+}
+
+void test_pattern_pixels() {
+  const uint32_t color = 0x3C5A96;
+  bool video = true;
+  for (int x : {0, 640, 1279}) video = video && pattern_pixel(0, color, 640, 512, x, 0) == 0;
+  check(video, "mode 0 is left to the video path");
+  check(pattern_pixel(1, color, 640, 512, 0, 0) == color && pattern_pixel(1, color, 640, 512, 1279, 1023) == color &&
+            pattern_pixel(1, 0xAB000000u | color, 640, 512, 7, 9) == color,
+        "mode 1 solid color, bits above 23 dropped");
+
+  // bars of 160 columns
+  check(pattern_pixel(2, color, 640, 512, 0, 0) == 0xFFFFFF && pattern_pixel(2, color, 640, 512, 159, 3) == 0xFFFFFF,
+        "bar 0 white to column 159");
+  check(pattern_pixel(2, color, 640, 512, 160, 3) == 0xFFFF00 && pattern_pixel(2, color, 640, 512, 319, 3) == 0xFFFF00,
+        "bar 1 yellow from column 160");
+  check(pattern_pixel(2, color, 640, 512, 320, 0) == 0x00FFFF && pattern_pixel(2, color, 640, 512, 480, 0) == 0x00FF00 &&
+            pattern_pixel(2, color, 640, 512, 640, 0) == 0xFF00FF && pattern_pixel(2, color, 640, 512, 800, 0) == 0xFF0000,
+        "bars 2 to 5 cyan, green, magenta, red");
+  check(pattern_pixel(2, color, 640, 512, 1119, 0) == 0x0000FF && pattern_pixel(2, color, 640, 512, 1120, 0) == 0 &&
+            pattern_pixel(2, color, 640, 512, 1279, 0) == 0,
+        "bar 6 blue to column 1119, bar 7 black");
+  check(pattern_pixel(2, color, 640, 512, 1280, 0) == 0 && pattern_pixel(2, color, 640, 512, 2000, 0) == 0,
+        "columns past the bars are black");
+
+  // grid and cross
+  const uint32_t cross = complement(color);
+  check(pattern_pixel(3, color, 640, 512, 0, 5) == color && pattern_pixel(3, color, 640, 512, 64, 5) == color &&
+            pattern_pixel(3, color, 640, 512, 1216, 5) == color,
+        "grid columns 0, 64 and 1216");
+  check(pattern_pixel(3, color, 640, 512, 5, 0) == color && pattern_pixel(3, color, 640, 512, 5, 64) == color &&
+            pattern_pixel(3, color, 640, 512, 5, 960) == color,
+        "grid lines 0, 64 and 960");
+  check(pattern_pixel(3, color, 640, 512, 1, 1) == 0 && pattern_pixel(3, color, 640, 512, 63, 65) == 0 &&
+            pattern_pixel(3, color, 640, 512, 1279, 1023) == 0 && pattern_pixel(3, color, 640, 512, 65, 63) == 0,
+        "black between grid lines");
+  check(pattern_pixel(3, color, 640, 512, 640, 3) == cross && pattern_pixel(3, color, 640, 512, 3, 512) == cross &&
+            pattern_pixel(3, color, 640, 512, 640, 512) == cross && pattern_pixel(3, color, 640, 512, 640, 0) == cross &&
+            pattern_pixel(3, color, 640, 512, 0, 512) == cross,
+        "cross in the complement over the grid");
+  check(pattern_pixel(3, color, 641, 513, 641, 3) == cross && pattern_pixel(3, color, 641, 513, 640, 3) == color &&
+            pattern_pixel(3, color, 641, 513, 3, 513) == cross && pattern_pixel(3, color, 641, 513, 3, 512) == color,
+        "cross off the grid");
+  check(pattern_pixel(3, pattern_color_reset, 640, 512, 640, 3) == 0 &&
+            pattern_pixel(3, pattern_color_reset, 640, 512, 639, 3) == 0 &&
+            pattern_pixel(3, pattern_color_reset, 640, 512, 576, 3) == 0xFFFFFF,
+        "reset color shows the cross as a black grid line");
+
+  // ramp, five columns a step
+  check(pattern_pixel(4, color, 640, 512, 0, 0) == 0 && pattern_pixel(4, color, 640, 512, 4, 0) == 0 &&
+            pattern_pixel(4, color, 640, 512, 5, 0) == 0x010101,
+        "ramp starts at 0, steps at column 5");
+  check(pattern_pixel(4, color, 640, 512, 1274, 9) == 0xFEFEFE && pattern_pixel(4, color, 640, 512, 1275, 9) == 0xFFFFFF &&
+            pattern_pixel(4, color, 640, 512, 1279, 9) == 0xFFFFFF && pattern_pixel(4, color, 640, 512, 1400, 9) == 0xFFFFFF,
+        "ramp reaches 255 at column 1275 and holds");
+
+  bool black = true;
+  for (int mode : {5, 6, 7})
+    for (int x : {0, 640, 1279}) black = black && pattern_pixel(mode, color, x, 0, x, 0) == 0;
+  check(black, "modes 5 to 7 black");
+}
+
+void test_pattern_frames() {
+  const uint32_t color = 0x12C07E;
+  for (int lines : {1024, 24})
+    for (int mode = 1; mode <= 7; ++mode) {
+      const std::vector<uint64_t> words = pattern_frame_words(mode, color, 0x27F800, 0x1FF800, 640, lines);
+      check(frame_mismatch(words, mode, color, 640, 512, lines) == -1,
+            "mode " + std::to_string(mode) + " frame of 640 words x " + std::to_string(lines) + " lines");
+    }
+
+  // word packing at the bar and ramp edges
+  const std::vector<uint64_t> bars = pattern_frame_words(2, color, 0x27F800, 0x1FF800, 640, 24);
+  check(bars[79] == (0xFFFFFFull | (0xFFFFFFull << 24)) && bars[80] == (0xFFFF00ull | (0xFFFF00ull << 24)) &&
+            bars[23 * 640 + 559] == (0x0000FFull | (0x0000FFull << 24)) && bars[23 * 640 + 560] == 0,
+        "bar edges in words 79, 80, 559 and 560");
+  const std::vector<uint64_t> ramp = pattern_frame_words(4, color, 0x27F800, 0x1FF800, 640, 24);
+  check(ramp[2] == (0x010101ull << 24) && ramp[637] == (0xFEFEFEull | (0xFFFFFFull << 24)) &&
+            ramp[639] == (0xFFFFFFull | (0xFFFFFFull << 24)),
+        "ramp edges in words 2, 637 and 639");
+  const std::vector<uint64_t> video = pattern_frame_words(0, color, 0x27F800, 0x1FF800, 640, 24);
+  check(video.size() == 640 * 24 && std::all_of(video.begin(), video.end(), [](uint64_t word) { return word == 0; }),
+        "mode 0 frame left black for the caller");
+}
+
+void test_pattern_cross() {
+  const uint32_t color = 0x00FF00;
+  const uint32_t cross = 0xFF00FF;
+
+  // reset lens center: column 640 and line 512 both lie on grid lines
+  const std::vector<uint64_t> full = pattern_frame_words(3, color, 0x27F800, 0x1FF800, 640, 1024);
+  check(pixel_at(full, 640, 100) == cross && pixel_at(full, 100, 512) == cross && pixel_at(full, 640, 512) == cross &&
+            pixel_at(full, 576, 100) == color && pixel_at(full, 100, 448) == color,
+        "cross at the reset lens center");
+  const std::vector<uint64_t> white = pattern_frame_words(3, pattern_color_reset, 0x27F800, 0x1FF800, 640, 1024);
+  check(pixel_at(white, 640, 0) == 0 && pixel_at(white, 640, 1023) == 0 && pixel_at(white, 0, 512) == 0 &&
+            pixel_at(white, 1279, 512) == 0 && pixel_at(white, 704, 512) == 0 && pixel_at(white, 704, 0) == 0xFFFFFF,
+        "reset color cuts the grid at column 640 and line 512");
+  const std::vector<uint64_t> short_frame = pattern_frame_words(3, color, 0x27F800, 0x1FF800, 640, 24);
+  bool column_only = true;
+  for (int y = 0; y < 24; ++y)
+    for (int x = 0; x < 1280; ++x) column_only = column_only && (pixel_at(short_frame, x, y) == cross) == (x == 640);
+  check(column_only, "short frame shows only the cross column");
+
+  // corners of the lens center range, at full and short geometry
+  for (int lines : {1024, 24}) {
+    bool exact = true;
+    for (const auto& corner : lens_range_corners) {
+      const std::vector<uint64_t> words = pattern_frame_words(3, color, corner[0], corner[1], 640, lines);
+      exact = exact && frame_mismatch(words, 3, color, int(corner[2]), int(corner[3]), lines) == -1;
+    }
+    check(exact, "cross at the lens range corners, " + std::to_string(lines) + " lines");
+  }
+
+  // the cross lines themselves at two corners, counted over the whole frame
+  auto crossed = [&](const std::vector<uint64_t>& words, int lines, int& columns, int& rows) {
+    columns = rows = 0;
+    for (int x = 0; x < 1280; ++x) {
+      bool all = true;
+      for (int y = 0; y < lines; ++y) all = all && pixel_at(words, x, y) == cross;
+      columns += all;
+    }
+    for (int y = 0; y < lines; ++y) {
+      bool all = true;
+      for (int x = 0; x < 1280; ++x) all = all && pixel_at(words, x, y) == cross;
+      rows += all;
+    }
+  };
+  int columns = 0, rows = 0;
+  const std::vector<uint64_t> near = pattern_frame_words(3, color, 0x1F55E2, 0x1FF99A, 640, 1024);
+  crossed(near, 1024, columns, rows);
+  check(columns == 1 && rows == 1 && pixel_at(near, 501, 7) == cross && pixel_at(near, 7, 512) == cross,
+        "one cross column 501 and one cross line 512");
+  const std::vector<uint64_t> far = pattern_frame_words(3, color, 0x61343D, 0x3FF335, 640, 1024);
+  crossed(far, 1024, columns, rows);
+  check(columns == 0 && rows == 1 && pixel_at(far, 7, 1023) == cross, "column 1555 draws no cross column");
+  const std::vector<uint64_t> far_short = pattern_frame_words(3, color, 0x61343D, 0x3FF335, 640, 24);
+  crossed(far_short, 24, columns, rows);
+  check(columns == 0 && rows == 0 && pixel_at(far_short, 0, 0) == color, "short frame below line 1023 draws no cross");
+
+  // outside the panel on each axis, including the half that rounds past the last column
+  const std::vector<uint64_t> outside = pattern_frame_words(3, color, 0x4FF800, 0xFFFFFF, 640, 1024);
+  check(frame_mismatch(outside, 3, color, -1, -1, 1024) == -1, "centers at 1280 and 4096 draw no cross");
+  const std::vector<uint64_t> last = pattern_frame_words(3, color, 0x4FF7FF, 0x3FF7FF, 640, 1024);
+  check(pixel_at(last, 1279, 5) == cross && pixel_at(last, 5, 1023) == cross && pixel_at(last, 1278, 5) == 0,
+        "centers just below 1279.5 and 1023.5 cross the last column and line");
+}
+
+void test_frame_signature() {
+  const char* text = "123456789";
+  check(table_crc(std::vector<uint8_t>(text, text + 9)) == 0xCBF43926u &&
+            crc32_bytes(reinterpret_cast<const uint8_t*>(text), 9) == 0xCBF43926u,
+        "both crcs of 123456789");
+
+  // small black frame: 2 words x 2 lines, 24 zero bytes
+  const std::vector<uint64_t> black(4, 0);
+  check(frame_signature(black) == 0xA3C1CA20u && table_crc_words(black) == 0xA3C1CA20u, "signature of a black 2 x 2 frame");
+  check(frame_signature({}) == 0, "signature of no words");
+
+  // only bits 47:0 are signed
+  std::vector<uint64_t> marked = pattern_frame_words(2, 0, 0, 0, 640, 2);
+  const uint32_t plain = frame_signature(marked);
+  for (uint64_t& word : marked) word |= uint64_t{0xF} << 48;
+  check(frame_signature(marked) == plain, "bits above 47 do not change the signature");
+
+  // short frames of known content
+  check(frame_signature(pattern_frame_words(5, 0, 0, 0, 640, 24)) == 0x99357C80u, "signature of a black short frame");
+  check(frame_signature(pattern_frame_words(1, pattern_color_reset, 0, 0, 640, 24)) == 0xA243C131u,
+        "signature of a white short frame");
+  check(frame_signature(pattern_frame_words(2, 0, 0, 0, 640, 24)) == 0x3FFE8BE9u, "signature of the short bar frame");
+
+  // every mode against the table crc
+  for (int lines : {1024, 24}) {
+    bool equal = true;
+    for (int mode = 1; mode <= 7; ++mode) {
+      const std::vector<uint64_t> words = pattern_frame_words(mode, 0x5AA5C3, 0x1F55E2, 0x1FF99A, 640, lines);
+      equal = equal && frame_signature(words) == table_crc_words(words);
+    }
+    check(equal, "signature of every mode against the table crc, " + std::to_string(lines) + " lines");
+  }
+  std::mt19937_64 random(11);
+  std::vector<uint64_t> words(640 * 3);
+  for (auto& word : words) word = random() & ((uint64_t{1} << 48) - 1);
+  check(frame_signature(words) == table_crc_words(words), "signature of random words against the table crc");
+}
+
 void test_deliberate_mismatch() {
   const SourceFrame frame = pattern_frame(88);
   const EyeFrameParams params;
@@ -875,6 +1151,11 @@ int main() {
   test_spare_range();
   test_lens_range();
   test_saturation_count();
+  test_lens_pixel();
+  test_pattern_pixels();
+  test_pattern_frames();
+  test_pattern_cross();
+  test_frame_signature();
   test_deliberate_mismatch();
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
