@@ -91,16 +91,72 @@ def candidates(path):
         if kind == "rtl" and DECLARATION.match(code):
             continue
         for name, pattern, _, operator_kind in OPERATORS:
-            if operator_kind == kind and re.search(pattern, code):
+            if operator_kind == kind and first_match(name, pattern, code):
                 found.append((stripped, occurrence, name))
     return found
+
+
+# the condition of the first if on a line, parentheses balanced, so that a
+# statement after it on the same line stays outside the negation
+def condition_span(code):
+    match = re.search(r"\bif \(", code)
+    if not match:
+        return None
+    depth = 0
+    for index in range(match.end() - 1, len(code)):
+        if code[index] == "(":
+            depth += 1
+        elif code[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return match.start(), index + 1, code[match.end():index]
+    return None
+
+
+# a non-blocking assignment's <= is not a comparison, and turning it into one
+# does not build
+ASSIGNMENT_TARGET = re.compile(r"^\s*(end\s+)?(else\s+)?(begin\s+)?([\w']+(\s*,\s*[\w']+)*\s*:\s*)?"
+                               r"[\w.\[\]:']+\s*$")
+
+
+def is_assignment(code, start):
+    prefix = code[:start]
+    span = condition_span(prefix)
+    if span:
+        prefix = prefix[span[1]:]
+    return bool(ASSIGNMENT_TARGET.match(prefix))
+
+
+class Span:
+    def __init__(self, start, end, whole, inner):
+        self._start, self._end, self._whole, self._inner = start, end, whole, inner
+
+    def start(self):
+        return self._start
+
+    def end(self):
+        return self._end
+
+    def group(self, index):
+        return self._whole if index == 0 else self._inner
+
+
+def first_match(operator, pattern, code):
+    if operator == "negate_condition":
+        span = condition_span(code)
+        return Span(span[0], span[1], code[span[0]:span[1]], span[2]) if span else None
+    for match in re.finditer(pattern, code):
+        if operator == "le_to_lt" and is_assignment(code, match.start()):
+            continue
+        return match
+    return None
 
 
 def mutate_text(text, operator):
     _, pattern, replacement, _ = next(entry for entry in OPERATORS if entry[0] == operator)
     code = code_part(text)
     rest = text[len(code):]
-    match = re.search(pattern, code)
+    match = first_match(operator, pattern, code)
     if not match:
         return None
     if operator == "constant_plus_one":
