@@ -12,9 +12,11 @@ then rows from reading the first release against the requirements and from
 building the chromatic upgrade. The last rows come from the review of the
 row setup's operand transport, made before its RTL was written from the
 requirements and the proposed change alone, and then from building it.
-The last ten rows come from the review of the field status registers of
-release 2.2, made from the requirements and the plan alone, and from
-building them.
+The ten rows after them come from the review of the field status
+registers of release 2.2, made from the requirements and the plan alone,
+and from building them. The last six rows come from the review of the
+production test of release 2.3, made in the same way before its RTL was
+written, so their results are still open.
 
 .. list-table::
    :header-rows: 1
@@ -568,3 +570,69 @@ building them.
        reset.
      - testbench case version_after_reset, eye_control unit bench
      - passes
+   * - The panel timing and transmitter had 16 (left) and 24 (right)
+       flip-flops left to its tenth, while the panel test's state is about
+       200 flip-flops per eye.
+     - serious
+     - The pattern multiplexer drives the transmitter's existing input word
+       register. The panel test is a unit of its own with its flip-flops on
+       its own line of the room table, beside the panel timing and
+       transmitter with it added, and the routing margin is judged by the
+       slow seeds' heatmaps and the release run.
+     - out-of-context runs of every changed unit and of the panel test unit
+       (run record Out-of-context unit timing, section Release 2.3
+       production test), the room table (Display bridge specification,
+       section Production test) and the release run's four seeds
+     - not yet run
+   * - An enabled eye in mode 1 kept sending white after its link was
+       pulled at line 300, and the relock at line 400 cut a white frame to
+       401 active lines.
+     - serious
+     - A pattern is shown only on a disabled eye or an enabled eye in UP.
+       An enabled eye in DOWN or ARMED sends black, and a station without
+       a host clears the eye's CONTROL bit.
+     - testbench cases pattern_link_pull (black within two lines, relock on
+       black, pattern after it) and pattern_no_host
+     - not yet run
+   * - A tx_r_clk reset in line 10 of a right-eye frame drops about 142
+       words at the panel, while a signature formed in pix_clk signs them
+       all, and the gearing and ODDR71B bit order lie after it.
+     - minor
+     - FRAME_SIGNATURE is the CRC of the words as they enter the
+       transmitter's clock crossing, checked against the testbench's own
+       CRC there and against the model. A station keeps one LVDS capture
+       per headset.
+     - the signature check of every complete frame in every CI case, and
+       testbench case pattern_reset_tx
+     - not yet run
+   * - The panel timing's counters lead the pixels at the transmitter by 34
+       cycles, so a pattern formed from them put the first bar edge at
+       column 92 and the blanking's black in columns 1212 to 1279.
+     - minor
+     - The unit counts column and line again from the DE and VS that travel
+       with the pixels, and takes the signature's frame boundary from them.
+     - testbench cases pattern_modes and pattern_grid_corners, and the
+       full-geometry case full_frame_pattern in the long list, every mode
+       compared pixel for pixel with the model at short and full geometry
+     - not yet run
+   * - At the reset lens center (639.5, 511.5) the cross falls on grid
+       lines 640 and 512, so in the grid color a camera cannot find it, and
+       the rounding of a half pixel was not given.
+     - minor
+     - The cross is drawn in the complement of PATTERN_COLOR, and halves
+       round up.
+     - testbench case pattern_grid_corners, the model's unit tests of the
+       cross
+     - not yet run
+   * - Decoding and reading the new registers in the eye's register file,
+       where the eye's region overlaps the congested shared region, adds
+       about 140 nets per eye to the transmitter corner, more than the 87
+       that the operand transport left.
+     - minor
+     - The unit decodes its registers from the eye's own request copy and
+       returns one registered read word, so only that word and the lens
+       center's upper bits cross. The slow seeds' router2 heatmaps are read on the
+       release 2.3 netlist against release 2.2 before the release run.
+     - make cross-eye, the heatmap comparison (run record Routing margin,
+       section Release 2.3 netlist) and the release run's four seeds
+     - not yet run

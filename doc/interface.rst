@@ -94,9 +94,10 @@ Address Name              Acc  Reset      Contents
                                           (0 down, 1 armed, 2 up), 8 left receiver
                                           up, 9 right receiver up
 0x0002  CONTROL           RW   0x3        0 left enable, 1 right enable
-0x0003  VERSION           RO   0x02020001 31:24 release major, 23:16 release
+0x0003  VERSION           RO   0x02030003 31:24 release major, 23:16 release
                                           minor, 15:0 capabilities (bit 0
-                                          lateral chromatic correction)
+                                          lateral chromatic correction, bit 1
+                                          panel test)
 0x0004  PARAM_STATUS      RO   0          global rule bits 1:0 (Field status)
 0x0005  SETUP_WORST       RC   0          8:0 longest row setup answer in
                                           pix_clk cycles, 511 held on overflow
@@ -114,8 +115,9 @@ Address Name              Acc  Reset      Contents
 ======= ================= ==== ========== =========================================
 
 Timing registers act at once and should be changed only while both eyes
-are disabled. A disabled eye is held down (black) and its receiver is held
-in hunt.
+are disabled. A disabled eye is held down and its receiver is held in
+hunt. It sends black, or the test pattern that its PATTERN selects (Panel
+test).
 
 H_TOTAL must be 360 or more, because the row setup answers each line's
 request within 360 cycles and reads the eye's frame parameters until it
@@ -193,6 +195,12 @@ Offset Name               Acc  Reset       Contents
                                            blue offset
 0x3B   PARAM_STATUS       R/C  0           live rule bits 5:0, 8 sticky, which a
                                            write clears (Field status)
+0x3C   PATTERN            RW   0           2:0 source of the panel pixels
+                                           (Panel test)
+0x3D   PATTERN_COLOR      RW   0xFFFFFF    panel codes for modes 1 and 3: red
+                                           23:16, green 15:8, blue 7:0
+0x3E   FRAME_SIGNATURE    RO   0           CRC-32 of the last complete panel
+                                           frame
 ====== ================== ==== =========== =========================================
 
 COLOR_01 to COLOR_21 reset to 0. The gamma tables are write-only at
@@ -252,7 +260,8 @@ several registers with both eyes disabled.
 VERSION holds the release number of the image and its capability bits. It
 comes from one constant of the RTL (``VERSION_WORD`` in bridge_pkg), which
 is set to the number of the release that the RTL is built for, so release
-2.2 reads 0x02020001: major 2, minor 2, chromatic correction present.
+2.3 reads 0x02030003: major 2, minor 3, chromatic correction and panel test
+present. Release 2.2 reads 0x02020001.
 Images before release 2.2 read zero at 0x0003, because unmapped addresses
 read zero.
 
@@ -318,6 +327,167 @@ A host uses the new registers as follows:
 4. In operation, read each eye's PARAM_STATUS, OFFSET_SATURATIONS and
    SETUP_WORST from time to time. A set sticky bit means that the eye ran
    on values outside the rules at some time since the last clear.
+
+Panel test
+----------
+
+Each eye has a panel test unit, which replaces the pixels sent to the panel
+by a test pattern and signs every complete panel frame (Display bridge
+specification, section Production test). A test station uses it to check
+the panel, the cable and the optics without a host, and the datapath by
+comparing one register with the model. A host uses PATTERN, PATTERN_COLOR
+and FRAME_SIGNATURE only after VERSION reads with bit 1 set and the
+not-ready bit clear. Images before release 2.3 read zero at these offsets
+and ignore writes to them.
+
+PATTERN bits 2:0 select the source of the panel pixels, and the bits above
+read as zero. PATTERN_COLOR holds the color C of modes 1 and 3, and bits
+31:24 read as zero. The pixel of column x and active line y, as 24 bits of
+red, green and blue, is:
+
+==== ==========================================================================
+Mode Pixel
+==== ==========================================================================
+0    video, as in release 2.2, black while the eye is not UP
+1    C
+2    bar b = floor(x / 160): b = 0 to 7 give 0xFFFFFF, 0xFFFF00, 0x00FFFF,
+     0x00FF00, 0xFF00FF, 0xFF0000, 0x0000FF and 0x000000, and b >= 8 gives
+     0x000000
+3    C xor 0xFFFFFF where x = CX or y = CY (the cross), else C where
+     x mod 64 = 0 or y mod 64 = 0 (the grid), else 0x000000
+4    g:g:g with g = min(floor(x / 5), 255), a ramp from 0 to 255 across 1280
+     columns
+5-7  0x000000
+==== ==========================================================================
+
+CX = floor(LENS_CX / 4096 + 1/2) and CY = floor(LENS_CY / 4096 + 1/2) are
+the lens center rounded to the nearest pixel, halves up, from the values
+that the frame-start copy took for the chromatic correction. They range
+from 0 to 4096, and a center outside the panel draws no cross line on that
+axis. The reset lens center (639.5, 511.5) gives CX 640 and CY 512, both
+grid lines, so the cross shows there only by its complement color.
+
+x runs from 0 to 2 x H_ACTIVE - 1 (1279 at the reset timing) and y from 0
+to V_ACTIVE - 1. Both are counted from the DE and VS that travel with the
+pixels to the transmitter. Word k of an active line, the k-th word with DE
+set, carries columns 2k (bits 23:0) and 2k + 1 (bits 47:24). y is 0 for
+the first active line after a pix_clk reset, after any VS and after the
+end of line V_ACTIVE - 1, and counts the active lines from there. In a
+normal frame y is the panel line of the active line, at full size and at
+the short geometry of the testbench. The panel timing's own column and line
+lead the pixels by the datapath's 34 cycles, so they are not used.
+
+Modes 1 to 7 are shown while the eye's CONTROL bit is clear, or while the
+eye is enabled and UP. An enabled eye in DOWN or ARMED sends black in every
+mode, so the two-line black rule and the relock hold as in mode 0. The
+choice follows CONTROL and the eye state in every pix_clk cycle, as the
+black of mode 0 does. A disabled eye never relocks, so its panel timing
+runs free at V_TOTAL lines per frame.
+
+PATTERN and PATTERN_COLOR are copied for the frame one pix_clk cycle after
+the eye's frame start, in the cycle in which the frame parameters are
+copied. A write whose strobe reaches pix_clk in the frame-start cycle or
+before is taken by that frame, and a later one by the next, under the same
+cut-off as a pose commit (Pose timing). The copy lies in the vertical
+blanking, so every active pixel of a frame has one mode and one color. A
+read returns the values as written, not the frame's copy. A pix_clk reset
+returns PATTERN to 0 and PATTERN_COLOR to 0xFFFFFF, their copies included,
+so the frame that follows the reset is in mode 0.
+
+The pattern replaces only the pixels sent. STRIP_CLAMPS, IMAGE_CLAMPS and
+OFFSET_SATURATIONS count the lane samples of an eye in UP as in mode 0,
+although their pixels are replaced by the pattern, and FRAMES_SHOWN and the
+link counters do not depend on PATTERN.
+
+Frame signature
+~~~~~~~~~~~~~~~
+
+FRAME_SIGNATURE is the CRC of the host row (Display bridge specification,
+section Host row format) taken over a panel frame:
+
+=============== ==============================================================
+Item            Value
+=============== ==============================================================
+polynomial      0x04C11DB7, reflected 0xEDB88320
+initial value   0xFFFFFFFF
+final XOR       0xFFFFFFFF
+input           bits 47:0 of each word as six bytes, least significant byte
+                first, each byte bit 0 first
+words           every word with DE set, in order, as the transmitter's input
+                word register holds it, whatever its source (video, black or
+                pattern)
+frame           a complete frame, whose active lines 0 to V_ACTIVE - 1 all
+                arrived after a frame boundary: a pix_clk reset, a VS or the
+                end of line V_ACTIVE - 1 of the frame before
+=============== ==============================================================
+
+The transmitter's input word register is the last register before the
+right eye's clock crossing to tx_r_clk and the left eye's gearing. The
+register changes once per complete frame, a few cycles after the frame's
+last word, that of line V_ACTIVE - 1, enters the transmitter, which is 34
+pix_clk cycles after the panel timing ends the active part of that line
+(Where requests meet gives the cycle). A frame cut by a relock never
+reaches line V_ACTIVE - 1 and is not signed, so the register keeps the
+signature of the last complete frame. FRAME_SIGNATURE reads zero after a
+pix_clk reset until the first complete frame, and a reset of the
+transmitter's clock domain does not change it.
+
+FRAME_COUNT advances at the frame-start copy, at the start of panel line
+V_TOTAL - 2, and the frame that it counts sends its active lines from two
+lines later. That frame's signature arrives in its line V_ACTIVE - 1,
+about V_TOTAL - V_ACTIVE - 2 lines before the next frame start (74 lines,
+0.75 ms, at the reset timing). A read of FRAME_SIGNATURE between two reads
+of FRAME_COUNT that return B and A therefore returns the signature of one
+of the frames counted B - 1 to A, or of an older one if a frame in between
+was not complete. FRAME_COUNT cannot tell whether a read came before or
+after the change within a frame, so a station keeps its source constant
+over at least two frames and compares two reads that belong to different
+frames:
+
+1. Set the source, then read FRAME_COUNT (F). Every frame from F + 1 on
+   uses it.
+2. Once FRAME_COUNT reads F + 2 or more, read FRAME_SIGNATURE, then
+   FRAME_COUNT (A). The signature belongs to a frame from F + 1 to A.
+3. Once FRAME_COUNT reads A + 2 or more, read FRAME_SIGNATURE again. This
+   signature belongs to a later frame than the first.
+4. Both values must be equal, and equal to the model's.
+
+The signature is formed before the clock crossing, so it does not cover the
+crossing, the gearing or the ODDR71B bit order. A station keeps one capture
+of the LVDS output per headset for those.
+
+Test station procedures
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Panel test without a host:
+
+1. Read VERSION until the status byte has bit 7 clear, and check bit 1.
+2. Clear the eye's CONTROL bit.
+3. Write PATTERN and PATTERN_COLOR. The pattern shows from the next frame
+   start, within one frame (11.1 ms at the reset timing).
+
+Datapath check with a known host frame:
+
+1. Enable the eye with PATTERN 0. The host streams one fixed frame and
+   commits one fixed pair of poses, and sends the same render pose in every
+   row 0.
+2. Once STATUS shows the eye up, take the signature by the steps of Frame
+   signature, so the first read comes after two frames.
+3. Compare it with the model's frame_signature of the panel frame for that
+   host frame, those poses and the eye's register values.
+
+Lens center check:
+
+1. Clear the eye's CONTROL bit, or run it as for the datapath check.
+2. Write LENS_CX and LENS_CY with the headset's calibration, and write
+   PATTERN 3 with a PATTERN_COLOR whose complement stands out from the
+   color and from black, such as 0x00FF00 (a green grid with a magenta
+   cross). With the reset color 0xFFFFFF the cross is black and shows only
+   as gaps in the grid.
+3. A camera on the lens axis, at the eye position, finds the cross by its
+   complement color against the grid. Its offset from the axis, measured
+   against the grid lines 64 pixels apart, is the calibration's error in
+   panel pixels.
 
 Receiver eye search
 -------------------
@@ -504,7 +674,7 @@ requests in one cycle            other after it, and SETUP_WORST takes the
                                  later answer, which includes the wait
 left and right saturated         each eye's OFFSET_SATURATIONS counts its own
 samples in one cycle             samples, up to two per cycle
-read of VERSION in the first     returns 0x02020001. Its status byte still
+read of VERSION in the first     returns 0x02030003. Its status byte still
 cycle after a pix_clk reset      has bit 7 set, because the status byte
                                  leaves before the request reaches pix_clk,
                                  and the next transfer's has it clear
@@ -527,6 +697,36 @@ words of a burst read            words of one burst can show two. TAPS and
                                  WIDTHS read between two reads of EYE_STATUS
                                  with the same sweep count and phase 0 or 2
                                  belong to that sweep
+PATTERN or PATTERN_COLOR write   the frame takes the written value, as for a
+in the eye's frame-start cycle   frame parameter. A write one cycle later acts
+                                 from the following frame
+FRAME_SIGNATURE read as a frame  let t be the cycle in which the frame's last
+is signed                        word is in the transmitter's input word
+                                 register. The signature register changes at
+                                 the end of cycle t + 2 and the unit's read
+                                 word at the end of t + 3, so a read whose
+                                 strobe reaches pix_clk in cycle t + 4 or later
+                                 returns the new signature, and an earlier
+                                 read the value before it
+read of PATTERN, PATTERN_COLOR   returns 0, 0xFFFFFF and 0. The status byte
+or FRAME_SIGNATURE in the first  still has bit 7 set, as for VERSION
+cycle after a pix_clk reset
+tx_r_clk reset alone in the      FRAME_SIGNATURE signs the frame's words as
+middle of a right-eye frame      they were sent into the crossing. The panel
+                                 receives zero words from the reset until the
+                                 reader restarts four words behind (Display
+                                 bridge specification, Clock domains and
+                                 reset), so the frame that it shows differs
+                                 from the signed one
+CONTROL bit set or cleared in    the source changes at the pixel that enters
+the middle of a frame in modes   the transmitter as the new value reaches the
+1 to 7                           eye: a disabled eye that is enabled turns
+                                 black, an enabled eye in DOWN or ARMED that
+                                 is disabled shows the pattern, and an eye in
+                                 UP that is disabled keeps showing it. That
+                                 frame mixes the two sources, and if it is
+                                 complete its signature is that of the mixed
+                                 frame
 ================================ ==============================================
 
 Interface timing budgets

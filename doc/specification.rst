@@ -658,7 +658,8 @@ output channel i and the filtered input (r, g, b):
 
 GAMMA_i is the eye's table for channel i, 1024 entries of 8 bits. Its
 configuration contents are floor(index / 4). The panel pixel is
-(g_0, g_1, g_2), or (0, 0, 0) while the eye is black.
+(g_0, g_1, g_2), or (0, 0, 0) while the eye is black. A test pattern
+replaces it in PATTERN modes 1 to 7 (Production test).
 
 Strip buffer
 ------------
@@ -1076,9 +1077,11 @@ rx         pix      eye search status (130)          held at least 16 rx cycles 
                                                      each change of its toggle,
                                                      copied on the synchronized
                                                      toggle
-spi_sck    pix      write and read requests with     toggle and mailbox held for at    28.0 ns
-                    address and data (32, and 39     least 32 spi_sck periods
-                    in each eye's copy)
+spi_sck    pix      write and read requests with     toggle and mailbox held for at    14.0 ns
+                    address and data (32, and 39     least 32 spi_sck periods; the
+                    in each eye's copy)              panel test unit's read word
+                                                     samples the copy in every
+                                                     cycle
 pix        spi_sck  read holding register (32)       loaded 3 to 5 pix_clk cycles      40.0 ns
                                                      after a request, shifted one
                                                      spi_sck period before the next
@@ -1089,6 +1092,15 @@ pix        tx_r     right panel words (52)           dual-clock FIFO of 16 words
 osc, PLLs  every    resets                           asynchronous assert, two-flop     none
                                                      release (reset_sync)
 ========== ======== ================================ ================================= ===========
+
+The panel test unit registers its read word from the eye's request copy in
+every cycle, and the register file takes that word in the cycle of the read
+strobe. The strobe comes one cycle after the second flop of the request
+toggle's synchronizer takes the toggle, and the first flop takes it at the
+earliest one pix_clk period (14.03 ns) before that second flop. The copy
+changes at the same spi_sck edge as the toggle, so its routed delay to the
+read word must stay within one pix_clk period, and the bound of every
+spi_sck to pix_clk path is 14.0 ns from release 2.3 on (28.0 ns before).
 
 The status byte is sampled without a synchronizer. Each of its bits is a
 level that changes rarely, and a sample taken while one changes returns
@@ -1838,9 +1850,10 @@ Version
 
 ``VERSION_WORD`` in bridge_pkg is the one source of VERSION: the release
 major number in bits 31:24, the minor number in 23:16 and capability bits
-in 15:0, of which bit 0 marks the lateral chromatic correction. It is set
-to the number of the release that the RTL is built for, so an image built
-from the RTL of a closed release reports that release.
+in 15:0, of which bit 0 marks the lateral chromatic correction and bit 1
+the panel test of release 2.3. It is set to the number of the release that
+the RTL is built for, so an image built from the RTL of a closed release
+reports that release.
 
 Room
 ~~~~
@@ -1884,3 +1897,184 @@ set, while bit 0 can still rise, which gives the same values. A first
 version with the multiplexers and a carry chain for every rule packed to
 1,516 LUT4, over the limit of 1,416. The eleven counters of each eye count
 exactly as before. No unit adds an EBR or a multiplier.
+
+Production test
+---------------
+
+Release 2.3 adds a panel test unit to each eye. It replaces the pixels sent
+to the panel by a test pattern selected over SPI, and it signs every
+complete panel frame with a CRC that the model predicts bit for bit
+(Display bridge interface, Panel test). The receiver, eye search, frame
+lock, strip, lanes, row setup and counters run as in mode 0, and only the
+pixels sent are replaced. The release changes no video result, pin, I/O
+standard, clock constraint, strip size or floorplan region. The model's
+functions pattern_pixel, lens_pixel and frame_signature are the bit-exact
+reference of the pattern and the signature.
+
+Place in the datapath
+~~~~~~~~~~~~~~~~~~~~~
+
+The unit (panel_test, one instance in each eye_datapath) runs on pix_clk
+between the color stage and the transmitter. Its multiplexer drives the
+transmitter's existing input word register, so no register is added to the
+path, and the first pixel of row 0 leaves the bridge two lines and 35
+cycles after the frame start as before. The unit is placed in the eye's
+floorplan region beside the transmitter.
+
+The unit decodes PATTERN and PATTERN_COLOR itself from the eye's own copy
+of each SPI request to register group 0x30 to 0x3F (Floorplan), and holds
+both with their frame copies. It returns one registered read word, which
+the eye's register file selects for offsets 0x3C to 0x3E. Only that word
+and bits 23:11 of the active LENS_CX and LENS_CY (the lens center in half
+pixels) cross from the register file, whose region overlaps the shared
+region where the slow seeds stall (run record Routing margin).
+
+================ ===== ========================================================
+Port             Width Meaning
+================ ===== ========================================================
+clk, rst         1     pix_clk and its reset
+enable           1     the eye's CONTROL bit
+video            1     eye state UP, registered in the panel control
+frame_start      1     the eye's frame start
+v_active         12    V_ACTIVE
+request          29    the eye's request copy for group 0x30 (test_request_t):
+                       write strobe, offset within the group, bits 23:0 of
+                       the written word
+lens_cx_halves   13    bits 23:11 of the active LENS_CX
+lens_cy_halves   13    bits 23:11 of the active LENS_CY
+de, vs           1     DE and VS at the transmitter input
+video_0, video_1 24    even and odd pixel of the color stage
+pixel_0, pixel_1 24    even and odd pixel to the transmitter's input word
+                       register, combinational
+sent_pixels      48    bits 47:0 of the transmitter's input word register
+sent_de          1     its DE bit
+read_word        32    registered read word for offsets 0x3C to 0x3E
+================ ===== ========================================================
+
+The rounded lens center is (halves + 1) >> 1, which equals
+floor(v / 4096 + 1/2) for the u12.12 value v, from 0 to 4096.
+
+Column and line
+~~~~~~~~~~~~~~~
+
+The panel timing forms DE, HS and VS from its own counters, and they reach
+the transmitter through a delay line of 34 pix_clk cycles (reprojection 12,
+strip read 15, color stage 7) beside the pixels that the lanes compute for
+them. When a word enters the transmitter the panel timing's counters are 34
+cycles, or 68 columns, ahead of it. A pattern formed from them would give
+word k the pixel of word k + 34, so the first bar edge would fall at column
+160 - 68 = 92 and columns 1212 to 1279 would take the blanking's black.
+Delaying both counts with the syncs would take 34 stages of each, so the
+unit counts column and line again from the DE and VS at the transmitter
+input, and takes its frame boundaries from the same signals:
+
+.. code-block:: text
+
+   word  = 0 at the first word with DE set in a line, + 1 per word with DE set
+   x     = 2 * word (bits 23:0), 2 * word + 1 (bits 47:24)
+   y     = 0 after a pix_clk reset, a VS or the end of line V_ACTIVE - 1,
+           + 1 at the end of each active line before it
+
+The end of an active line is the fall of DE, and the events that set y to
+0 are the frame boundaries of the signature.
+
+Signature network
+~~~~~~~~~~~~~~~~~
+
+The CRC takes one 48-bit word per pix_clk cycle from the transmitter's input
+word register, bits 47:0 of every word with DE set. Here advance(s, w) is
+the CRC state after the 48 bits of w are shifted into state s, bit 0 first.
+The step is linear, advance(s, w) = advance(s, 0) xor advance(0, w), so the
+unit splits it as the receiver's row check does at 69.696 MHz. The word's
+term is formed and registered in one cycle and XORed into the state's own
+term in the next, so the state's feedback path does not carry the word's
+XOR tree:
+
+.. code-block:: text
+
+   data      <= advance(0, word)          word with DE set, else 0
+   state     <= advance(state, 0) ^ data  one cycle later
+   signature <= ~state                    after the frame's last word
+
+The state is set to 0xFFFFFFFF at every frame boundary. The cycle in which
+FRAME_SIGNATURE takes the new value, as a read sees it, is given in the
+Display bridge interface, section Where requests meet.
+
+Frame boundaries
+~~~~~~~~~~~~~~~~
+
+A frame is signed when the end of line V_ACTIVE - 1 is reached, counted
+from a frame boundary, so a frame whose active lines all arrived after the
+boundary is complete by construction. Stretching or shortening the vertical
+blanking to hold the lock does not touch the active lines. A relock ends a
+black frame at the next line boundary and jumps to line
+V_TOTAL - LEAD + 1, and VS lies in the lines after it (rule E3), so the cut
+frame meets a VS before its line V_ACTIVE - 1 and is not signed.
+FRAME_SIGNATURE then keeps the signature of the last complete frame.
+
+A pix_clk reset clears FRAME_SIGNATURE and the unit's counts, and the panel
+timing starts again from line 0, so the first frame after the reset is
+complete and signed. A reset of tx_r_clk alone does not reach the unit,
+which signs the words as they were sent into the crossing.
+
+While E3 is broken a frame cut by a relock can carry no VS. The line count
+then runs on into the next frame, whose pattern and signature use shifted
+lines until its own VS.
+
+Room
+~~~~
+
+The requirements bound the growth of each unit of their table by a tenth of
+its release 1.0 size (Growth), and every such unit must stay within that
+tenth in release 2.3. The panel test is a function that the requirements'
+table does not have, so it is a unit of its own, with no limit and its
+flip-flops counted on its own line. The last two lines give each eye's
+panel timing and transmitter with the panel test unit added, so that the
+growth of that corner is visible. Their release 1.0 sizes are the panel
+control's plus the transmitter's, of which the left one is 51 flip-flops
+and no LUT. Sizes are LUT4 and flip-flops, out of context with the release
+commands:
+
+=============================================== ============= ============= =============
+Unit                                            Release 1.0   Limit         Release 2.3
+=============================================== ============= ============= =============
+host link receiver, per eye                     4,009 2,941   4,409 3,235   4,063 2,948
+strip buffer and filter, per eye                3,157 4,214   3,472 4,635   3,164 4,256
+row setup, shared                               3,383 3,016   3,721 3,317   3,526 2,715
+reprojection lane                               1,099 1,562   1,208 1,718   1,101 1,569
+color matrix and gamma, per eye                 646   1,114   710   1,225   646   1,114
+panel timing and transmitter, left eye          1,288 846     1,416 930     1,197 914
+panel timing and transmitter, right eye         1,400 925     1,540 1,017   1,309 993
+register bus                                    3,218 4,137   3,539 4,550   3,388 4,533
+panel test, per eye                             none          none          921   260
+panel timing, transmitter and panel test, left  1,288 846     none          2,118 1,174
+panel timing, transmitter and panel test, right 1,400 925     none          2,230 1,253
+=============================================== ============= ============= =============
+
+Only the register bus and the new unit change in release 2.3. The register
+bus and the panel test unit were run with the RTL of commit 2054e9d, and the
+transmitter with it again (112 LUT4 and 130 flip-flops, as before). The other
+figures are those of the last run of unchanged RTL: release 2.2 for the row
+setup, the panel control, the strip and the lane, and release 2.1 for the
+receiver (run record Out-of-context unit timing, section Release 2.3
+production test). The panel timing and transmitter of each eye is the panel
+control plus the transmitter, of which the left one is 51 flip-flops and no
+LUT, and it is unchanged. Every unit of the requirements' table stays within
+its tenth, and the register bus keeps 17 flip-flops to its limit.
+
+The panel test unit has 260 flip-flops: PATTERN and PATTERN_COLOR with
+their frame copies (55 with the copy strobe), the CRC's data term and state
+and FRAME_SIGNATURE (96, with the absorb flag and two end flags 99), the
+column, line, bar and ramp counts with the last DE (48), the rounded lens center (26) and
+the read word (32). Its 921 LUT4 are three times the first estimate of
+about 300. The CRC's two XOR networks alone hold 669 data terms and 454
+state terms, about 390 LUT4 when each LUT4 adds three terms, and the
+pattern multiplexer with the cross and grid compares and the read word's
+multiplexer take most of the rest. It uses no EBR and no multiplier and
+meets 96 MHz out of context at 126.49 MHz. With the unit, each eye's panel
+corner has 921 LUT4 and 260 flip-flops more than its panel timing and
+transmitter, which the plan accepts because the panel test is a function
+of its own. The routing margin is judged on the release 2.3 netlist by the
+slow seeds' router2 heatmaps against those of release 2.2 and by the
+release run's four seeds, not by the unit sizes (run record Routing
+margin, section Release 2.3 netlist).

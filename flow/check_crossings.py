@@ -9,7 +9,7 @@ BOUNDS = {
     ("rx_r_clk", "pix_clk"): 14.0,
     ("pix_clk", "rx_l_clk"): 14.3,
     ("pix_clk", "rx_r_clk"): 14.3,
-    ("spi_sck", "pix_clk"): 28.0,
+    ("spi_sck", "pix_clk"): 14.0,
     ("pix_clk", "spi_sck"): 40.0,
 }
 
