@@ -213,3 +213,43 @@ The row setup was first run with two answer ages per eye (3,460 LUT4,
 grant of an eye can overwrite the running age before the record, and the
 third age that fixes it (specification, Field status, Row setup answer
 time) adds 66 LUT4 and 18 flip-flops.
+
+## Release 2.3 production test
+
+The new panel test unit and the two units that release 2.3 changes were
+run out of context with the release commands (make ooc, analytical placer,
+seed 1, 96 MHz) on the RTL of commit 2054e9d, folder build/ooc-record/r23:
+
+```
+make ooc OOC_DIR=build/ooc-record/r23 UNIT=panel_test FREQ=96 FILES="rtl/common/bridge_pkg.sv rtl/panel/panel_test.sv"
+```
+
+| Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP | LUT growth | FF growth |
+|---|---|---|---|---|---|---|---|---|---|---|
+| panel_test | clk | 126.49 MHz | 2.511 ns | 0.745 ns | 921 | 260 | 0 | 0 | new | new |
+| control_regs | clk | 186.99 MHz | 5.069 ns | 0.748 ns | 3,388 | 4,533 | 0 | 0 | 5.3% | 9.6% |
+| control_regs | spi_sck | 150.13 MHz | 3.756 ns | 0.870 ns | | | | | | |
+| tx_path, CROSSING=1 | pix_clk | 614.63 MHz | 8.790 ns | 0.986 ns | 112 | 130 | 0 | 0 | 0.0% | 0.0% |
+| tx_path, CROSSING=1 | tx_clk | 222.57 MHz | 5.924 ns | 0.871 ns | | | | | | |
+
+The transmitter only gains an output of its input word register, and its
+size is unchanged. In the default configuration it is again not timed
+(timing_summary.py: "no critical path reports after routing"), as in the
+first table. The register bus grows by 43 LUT4 (the read multiplexer of
+group 0x30 takes the unit's word) and keeps 17 flip-flops to its limit of
+4,550; the one flip-flop more than in release 2.2 comes from synthesis, as
+the RTL adds none. The panel control, row setup, strip, lane, color stage
+and receiver are unchanged since their last runs (release 2.2 and release
+2.1), so every unit of the requirements' table stays within its tenth
+(Display bridge specification, Production test, Room).
+
+The panel test unit packs to 921 LUT4 and 260 flip-flops against the
+plan's estimate of about 300 and 200. The CRC's two XOR networks hold 669
+data terms and 454 state terms (counted from the polynomial), about 390
+LUT4, and the pattern multiplexer, the cross and grid compares and the
+read multiplexer most of the rest. Its critical path is the CRC state's
+feedback, 7.91 ns from crc[1] back to crc through a chain of XOR LUTs that
+synthesis builds in series rather than as a balanced tree, with 2.511 ns of
+slack at 96 MHz. The pattern multiplexer ends at output ports in this run,
+so its path into the transmitter's word register is timed only in the full
+design.
