@@ -281,6 +281,7 @@ unit-benches:
 	tb/unit/strip/run.sh || status=1; \
 	tb/unit/panel/run.sh || status=1; \
 	$(MAKE) -C tb/unit/warp || status=1; \
+	$(MAKE) -C tb/unit/top || status=1; \
 	exit $$status
 
 release:

@@ -344,6 +344,10 @@ module eye_control
     if (!enable) next_state = DOWN;
   end
 
+  // rx_enable reaches the receiver, which can leave reset before pix_clk
+  // runs, so it starts at its reset value
+  initial rx_enable = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= DOWN;

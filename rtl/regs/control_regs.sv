@@ -248,6 +248,10 @@ module control_regs
   // global registers
   logic [1:0] control;
 
+  // HOST_ROWS reaches both receivers, which can leave reset before pix_clk
+  // runs, so it starts at its reset value
+  initial timing.host_rows = 12'd1088;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       control <= 2'b11;
@@ -353,6 +357,13 @@ module control_regs
       group_here = '0;
       group_offset = '0;
       request_word = '0;
+    end
+
+    // the override and its taps reach the receiver, which can leave reset
+    // before pix_clk runs, so they start at their reset values
+    initial begin
+      deskew = {8{7'd41}};
+      use_deskew = 1'b0;
     end
 
     assign next_here = request_next_address[14:8] == 7'(e + 1) && request_next_address[7:6] == 2'd0;

@@ -65,6 +65,10 @@ module control_regs_tb;
   logic [1:0] gamma_channel;
   logic [9:0] gamma_index;
   logic [7:0] gamma_data;
+  test_request_t test_request_left;
+  test_request_t test_request_right;
+  logic [31:0] test_word_left = '0;
+  logic [31:0] test_word_right = '0;
 
   control_regs dut (.*);
 
@@ -554,8 +558,8 @@ module control_regs_tb;
                           32'h0200_0005, 32'h0200_0006, 32'h0200_0007, 32'h0200_0008, 32'h0200_0009,
                           32'h0200_000A, 32'h0000_002A}, 12, "right counters and rule status");
     read_check(15'h013A, {32'h0100_000A, 32'h0000_0115}, 2, "left saturations and rule status");
-    if (VERSION_WORD !== 32'h0202_0001) fail($sformatf("VERSION_WORD 0x%08x", VERSION_WORD));
-    read_check(15'h0003, {32'h0202_0001, 32'd0, 32'd0}, 3, "version, rules and worst answer after reset");
+    if (VERSION_WORD !== 32'h0203_0003) fail($sformatf("VERSION_WORD 0x%08x", VERSION_WORD));
+    read_check(15'h0003, {32'h0203_0003, 32'd0, 32'd0}, 3, "version, rules and worst answer after reset");
     if (global_rules !== 2'b00) fail("global rules set with the reset timing");
     if (static_saturated_left !== 1'b0 || static_saturated_right !== 1'b0) fail("static saturation after reset");
     read_check(15'h0006, {32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0}, 10,
@@ -880,7 +884,7 @@ module control_regs_tb;
     worst_value = 9'h1A5;
     read_check(15'h0005, {32'h1A5}, 1, "SETUP_WORST");
     worst_value = 9'h1FF;
-    read_check(15'h0003, {32'h0202_0001, 32'd1, 32'h1FF}, 3, "SETUP_WORST at full scale");
+    read_check(15'h0003, {32'h0203_0003, 32'd1, 32'h1FF}, 3, "SETUP_WORST at full scale");
     worst_follows_cycle = 1'b1;
     read_sample_cycles = {};
     spi_transfer(1'b1, 15'h0005, '0, 1);
@@ -1042,11 +1046,11 @@ module control_regs_tb;
     @(negedge clk);
     rst = 1'b1;
     fork
-      read_check(15'h0003, {32'h0202_0001}, 1, "VERSION in the first cycle after a reset");
+      read_check(15'h0003, {32'h0203_0003}, 1, "VERSION in the first cycle after a reset");
       release_at_request();
     join
     $display("status byte 0x%02x of the read in the first cycle after a reset", status_byte);
-    read_check(15'h0003, {32'h0202_0001, 32'd0, 32'(worst_value)}, 3, "field status after a reset");
+    read_check(15'h0003, {32'h0203_0003, 32'd0, 32'(worst_value)}, 3, "field status after a reset");
     if (status_byte[7] !== 1'b0) fail($sformatf("status byte 0x%02x after a reset", status_byte));
 
     // long transfers at a slow clock

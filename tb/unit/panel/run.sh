@@ -15,17 +15,18 @@ declare -A sources=(
   [eye_control]="rtl/panel/eye_control.sv"
   [control_regs]="rtl/regs/control_regs.sv"
   [tx_path]="rtl/panel/tx_path.sv"
+  [panel_test]="rtl/panel/panel_test.sv"
 )
 failed=0
 
 # lint
-for unit in eye_control control_regs tx_path; do
+for unit in eye_control control_regs tx_path panel_test; do
   verilator --lint-only --quiet -Wall tb/unit/panel/lint.vlt $common ${sources[$unit]} --top-module $unit
 done
 verilator --lint-only --quiet -Wall tb/unit/panel/lint.vlt $common rtl/panel/tx_path.sv --top-module tx_path -GCROSSING=1
 
 # build, from scratch so that a failed build never leaves an old binary behind
-for unit in eye_control control_regs tx_path; do
+for unit in eye_control control_regs tx_path panel_test; do
   rm -rf "$out/$unit" "$out/$unit.vvp"
   verilator --binary --quiet --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 \
     --top-module ${unit}_tb -Mdir "$out/$unit" $common ${sources[$unit]} tb/unit/panel/${unit}_tb.sv \
@@ -66,11 +67,13 @@ expect_pass control_regs_sck_2mhz "$out/control_regs/Vcontrol_regs_tb" +sck_half
 for phase in 0.01 3.1 7.0 13.9; do
   expect_pass tx_path_phase_$phase "$out/tx_path/Vtx_path_tb" +phase=$phase
 done
+expect_pass panel_test "$out/panel_test/Vpanel_test_tb"
 
 # four-state runs, Icarus
 expect_pass eye_control_four_state vvp -n "$out/eye_control.vvp"
 expect_pass control_regs_four_state vvp -n "$out/control_regs.vvp"
 expect_pass tx_path_four_state vvp -n "$out/tx_path.vvp"
+expect_pass panel_test_four_state vvp -n "$out/panel_test.vvp"
 
 # bad inputs
 expect_fail eye_control_bad_lead "$out/eye_control/Veye_control_tb" +bad=lead
@@ -80,5 +83,10 @@ expect_fail control_regs_bad_mosi "$out/control_regs/Vcontrol_regs_tb" +bad=mosi
 expect_fail control_regs_bad_status "$out/control_regs/Vcontrol_regs_tb" +bad=status
 expect_fail control_regs_bad_copy "$out/control_regs/Vcontrol_regs_tb" +bad=copy
 expect_fail tx_path_bad_drift "$out/tx_path/Vtx_path_tb" +bad=drift
+for fault in bar ramp grid cross rounding outside solid black video gate copy read signature cut reset_signature \
+    reference line; do
+  expect_fail panel_test_bad_$fault "$out/panel_test/Vpanel_test_tb" +bad=$fault
+done
+expect_fail panel_test_bad_unknown vvp -n "$out/panel_test.vvp" +bad=unknown
 
 exit $failed

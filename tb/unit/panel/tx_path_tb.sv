@@ -35,6 +35,7 @@ module tx_path_tb;
   logic vs = 1'b0;
   logic [23:0] pixel_0 = '0;
   logic [23:0] pixel_1 = '0;
+  logic [55:0] input_word;
   logic [55:0] tx_bits;
   logic [6:0] tx_clock_bits;
   logic [55:0] direct_bits;

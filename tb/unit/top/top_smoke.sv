@@ -5,6 +5,7 @@ package top_smoke_pkg;
   localparam logic [6:0] CLOCK_WORD = 7'b1100011;
   localparam int LANE_STEP = 17;
   localparam int WORDS = 120;
+  localparam int KEPT_TAP = 41;
 
   function automatic logic [6:0] lane_word(input int word, input int lane);
     return 7'((word + LANE_STEP * lane) % 128);
@@ -28,7 +29,8 @@ module host_serializer #(
   real bit_time;
   logic [6:0] word_bits;
 
-  // data changes half a bit after the clock lane, as a centred source would send it
+  // data changes with the clock lane, as the nominal host sends it, so the
+  // receiver's kept taps of half a bit sample mid-bit
   /* verilator lint_off ZERODLY */
   /* verilator lint_off WAITCONST */
   initial begin
@@ -42,7 +44,6 @@ module host_serializer #(
           bit_time = start + (7.0 * word + slot) * UNIT;
           #(bit_time - $realtime);
           clock_p = CLOCK_WORD[slot];
-          #(bit_time + UNIT / 2.0 - $realtime);
           for (int lane = 0; lane < 8; lane++) begin
             word_bits = lane_word(word, lane);
             data_p[lane] = word_bits[slot];
@@ -243,6 +244,101 @@ module top_smoke;
     end
   endtask
 
+  // SPI controller, mode 0, 12.5 MHz
+  task automatic spi_byte(input logic [7:0] out_byte, output logic [7:0] in_byte);
+    for (int position = 7; position >= 0; position--) begin
+      spi_mosi = out_byte[position];
+      #40;
+      spi_sck = 1'b1;
+      in_byte[position] = spi_miso;
+      #40;
+      spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic register_write(input logic [14:0] address, input logic [31:0] data, input string name);
+    logic [7:0] status, unused;
+    spi_cs_n = 1'b0;
+    #40;
+    spi_byte({1'b0, address[14:8]}, status);
+    spi_byte(address[7:0], unused);
+    for (int part = 3; part >= 0; part--) spi_byte(data[8 * part +: 8], unused);
+    #40;
+    spi_cs_n = 1'b1;
+    #200;
+    check(status[7] === 1'b0, {name, " write finds pix_clk ready"});
+  endtask
+
+  task automatic register_read(input logic [14:0] address, input logic [31:0] expected, input string name);
+    logic [7:0] status, unused;
+    logic [31:0] data;
+    spi_cs_n = 1'b0;
+    #40;
+    spi_byte({1'b1, address[14:8]}, status);
+    spi_byte(address[7:0], unused);
+    spi_byte(8'h00, unused);
+
+    // Icarus crashes on a part-select as a task output, so each byte goes through unused
+    for (int part = 3; part >= 0; part--) begin
+      spi_byte(8'h00, unused);
+      data[8 * part +: 8] = unused;
+    end
+    #40;
+    spi_cs_n = 1'b1;
+    #200;
+    check(status[7] === 1'b0, {name, " read finds pix_clk ready"});
+    check(data === expected, $sformatf("%s reads 0x%08h, expected 0x%08h", name, data, expected));
+  endtask
+
+  // The counting lanes carry no host rows, so the eye search that CONTROL
+  // starts would never finish and would keep moving the delays. Both eyes
+  // are disabled, and the receivers then load their kept taps. A pix_clk
+  // reset enables them again.
+  task automatic disable_eyes();
+    register_read(15'h0002, 32'h3, "CONTROL");
+    register_write(15'h0002, 32'h0, "CONTROL");
+    register_read(15'h0002, 32'h0, "CONTROL");
+  endtask
+
+  // receiver input delays
+  logic [7:0] left_kept, right_kept;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : kept_taps
+    assign left_kept[lane] = dut.rx_l_lane[lane].delay.taps == KEPT_TAP;
+    assign right_kept[lane] = dut.rx_r_lane[lane].delay.taps == KEPT_TAP;
+  end
+
+  // The delays are reloaded after every receiver reset, and the receiver's
+  // taps_ready stays low from the reset until the reload has settled.
+  task automatic wait_kept_taps(input string side);
+    if (side == "left") begin
+      fork
+        wait (dut.core.eye_left.receiver.taps_ready === 1'b1 && left_kept == '1);
+        #20us;
+      join_any
+      check(dut.core.eye_left.receiver.taps_ready === 1'b1 && left_kept == '1,
+            $sformatf("left delays hold the kept tap %0d (pairs %b)", KEPT_TAP, left_kept));
+    end else begin
+      fork
+        wait (dut.core.eye_right.receiver.taps_ready === 1'b1 && right_kept == '1);
+        #20us;
+      join_any
+      check(dut.core.eye_right.receiver.taps_ready === 1'b1 && right_kept == '1,
+            $sformatf("right delays hold the kept tap %0d (pairs %b)", KEPT_TAP, right_kept));
+    end
+  endtask
+
+  // Unknown delay controls from a receiver out of reset. Icarus's $isunknown
+  // reports these nets as unknown when no bit is, so the parity is compared
+  // with x instead.
+  logic delay_control_unknown = 1'b0;
+
+  always @(posedge dut.rx_l_clk)
+    if (dut.rx_l_rst === 1'b0 && (^{dut.rx_l_delay_loadn, dut.rx_l_delay_move}) === 1'bx) delay_control_unknown = 1'b1;
+
+  always @(posedge dut.rx_r_clk)
+    if (dut.rx_r_rst === 1'b0 && (^{dut.rx_r_delay_loadn, dut.rx_r_delay_move}) === 1'bx) delay_control_unknown = 1'b1;
+
   task automatic check_frequency(input real measured, input real expected, input string name);
     real error_ppm;
     error_ppm = (measured - expected) / expected * 1.0e6;
@@ -379,6 +475,10 @@ module top_smoke;
     check_frequency(rx_r_edge_meter.mhz(), RIGHT_HOST_MHZ * 3.5, "rx_r_eclk");
     check_frequency(rx_r_meter.mhz(), RIGHT_HOST_MHZ, "rx_r_clk");
 
+    disable_eyes();
+    wait_kept_taps("left");
+    wait_kept_taps("right");
+
     check_receive("left");
     check_receive("right");
     wait (bench_lock);
@@ -389,6 +489,7 @@ module top_smoke;
     check_reset_request(1, "tx_r");
     check_reset_request(2, "rx_l");
     check_reset_request(3, "rx_r");
+    disable_eyes();
 
     host_left_enable = 1'b0;
     #200;
@@ -401,7 +502,9 @@ module top_smoke;
       #20us;
     join_any
     check(dut.rx_l_lock && !dut.rx_l_rst, "left receiver relocks and leaves reset");
+    wait_kept_taps("left");
     check_receive("left");
+    check(!delay_control_unknown, "no unknown delay control from a receiver out of reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "top smoke test failed");

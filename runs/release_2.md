@@ -10,7 +10,7 @@ The first run was made on a clean clone of commit 4d19ea8, with an empty
 build folder and nothing else running on the machine:
 
 ```
-git clone /work/main release && cd release && make release
+git clone <repository> release && cd release && make release
 ```
 
 It started at 06:51:47 UTC and stopped with exit status 2 after 7,967 s
@@ -199,7 +199,7 @@ empty build folder, rumur 2025.02.02 installed from Debian's packages
 beforehand, and no other simulation or place and route on the machine:
 
 ```
-git clone /work/main release3 && cd release3 && make release
+git clone <repository> release3 && cd release3 && make release
 ```
 
 It started at 18:10:44 UTC and ended at 20:16:40 with exit status 0 after
@@ -298,7 +298,7 @@ and the eye search's line phase check; flow limit three hours), with an
 empty build folder and rumur 2025.02.02 installed:
 
 ```
-git clone /work/main rel21 && cd rel21 && make release
+git clone <repository> rel21 && cd rel21 && make release
 ```
 
 It started at 02:15:19 UTC, after the three-hour run of seed 3 of the
@@ -361,7 +361,7 @@ line_restart_header case; flow limit three hours), with an empty build
 folder and rumur 2025.02.02 installed:
 
 ```
-git clone /work/main rel22 && cd rel22 && make release
+git clone <repository> rel22 && cd rel22 && make release
 ```
 
 It started at 05:15:30 UTC with no other job on the machine and ended at
@@ -427,7 +427,7 @@ route of the third attempt).
 folder:
 
 ```
-git clone /work/main rel23 && cd rel23 && make release
+git clone <repository> rel23 && cd rel23 && make release
 ```
 
 It started at 12:06:23 UTC with no other job on the machine and ended at
