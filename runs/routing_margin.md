@@ -641,3 +641,82 @@ datapath packed into the shared region, which its floorplan region holds
 together with the register bus core at the meeting of both eyes' regions.
 The shared region and its contents stay as they are (function,
 floorplan regions), so this is the cause that the bar is left with.
+
+## Release 2.3 netlist
+
+Release 2.3 adds a panel test unit to each eye, in the eye's region beside
+the transmitter, and routes the eye's request copy for register group 0x30
+and the lens center's upper bits to it from the register file. Before the
+release run, router2's heatmaps of the release 2.3 netlist were read
+against those of release 2.2, with the command
+
+```
+make heatmap HEAT_NETLIST=<netlist> HEAT_DIR=<folder> HEAT_SEEDS="<seeds>" HEAT_TIME=<limit>
+```
+
+which runs the flow's placer settings with flow/placement_dump.py before
+routing and router2 with `--router2-heatmap` in place of router1, and
+then flow/router_heatmap.py at iteration 10. Release 2.2's slowest two
+seeds in its release run, 2 (routed in 10,295 s) and 3 (not routed at
+three hours), were run on its netlist (sha256 55ed4d25b6d3...) for 40
+minutes; their placements are those of the release run (placer
+wirelength 437,975 and 434,186 in both). The release 2.3 netlist of
+commit 18b1959 (sha256 4eacf0994ef2...) was run on seeds 1 to 4 for 30
+minutes, and the netlist of commit 2054e9d, which lacks only four initial
+values, gave the same placements and the same figures. The six runs
+shared the machine with out-of-context runs, benches and testbench
+builds.
+
+Overused wires after each iteration:
+
+| Netlist, seed | 2 | 4 | 6 | 8 | 10 | 12 | 14 | 16 |
+|---|---|---|---|---|---|---|---|---|
+| 2.2, seed 2 | 37,547 | 21,726 | 16,809 | 15,687 | 15,975 | 17,335 | 19,932 | 22,896 |
+| 2.2, seed 3 | 35,800 | 19,479 | 14,502 | 13,010 | 13,240 | 14,443 | 15,862 | |
+| 2.3, seed 1 | 33,923 | 15,600 | 8,941 | 6,184 | 4,606 | 4,010 | 3,854 | 3,887 |
+| 2.3, seed 2 | 32,729 | 14,563 | 8,327 | 6,074 | 4,711 | 4,208 | 4,633 | 4,861 |
+| 2.3, seed 3 | 32,038 | 12,770 | 5,886 | 3,082 | 1,800 | 1,087 | 669 | 427 |
+| 2.3, seed 4 | 35,224 | 17,704 | 11,443 | 8,923 | 7,817 | 7,344 | 7,602 | 8,127 |
+
+After iteration 10 (excerpt of flow/router_heatmap.py, release 2.2 seeds
+2 and 3 first, then release 2.3 seeds 1 to 4):
+
+```
+overuse by floorplan part (sum over tiles; the regions overlap)
+                                 seed2         seed3         seed1         seed2         seed3         seed4
+left_eye+right_eye+shared         4652          3512          1053          1471           194          1598
+left_eye+shared                   9939          9935          1278          1773           684          2021
+right_eye+shared                  7222          4388          3939          4445           745          6274
+
+overuse by driving unit (sum over nets of the overused wires each holds; share of the seed's sum)
+core.setup                          11001  32.6%    10539  37.8%     3130  33.5%     3821  39.9%      680  18.8%     6709  41.8%
+core.regs.eye[1]                     5191  15.4%     3430  12.3%     1038  11.1%      759   7.9%      457  12.7%     1971  12.3%
+core.regs.eye[0]                     2206   6.5%     2178   7.8%      626   6.7%     1149  12.0%      323   8.9%      841   5.2%
+core.regs                            1682   5.0%     1268   4.5%      516   5.5%      706   7.4%      130   3.6%     1358   8.5%
+core.eye_left.test                      0   0.0%        0   0.0%       93   1.0%       65   0.7%       41   1.1%       67   0.4%
+core.eye_right.test                     0   0.0%        0   0.0%       53   0.6%       15   0.2%       35   1.0%       49   0.3%
+```
+
+By router2's overuse the slowest two seeds of release 2.3 are 4 and 2
+(7,817 and 4,711 wires at iteration 10, with seed 1 at 4,606). The
+overuse does not grow in the shared region or the register files: the
+left half of the shared region falls from 9,939 and 9,935 wires on release
+2.2's slow seeds to 684 to 2,021, its right half stays below release 2.2's
+seed 2 (745 to 6,274 against 4,388 and 7,222), and the register files
+together hold 780 to 2,812 overused wires against 5,608 and 7,397. The
+row setup leads on every seed as before, a fifth to two fifths of the
+overuse. The panel test units' own nets hold 0.7% to 2.1% of a seed's
+overuse. The request copies that the register files send to the units
+appear once or twice among each seed's 25 most congested nets, with 11 to
+30 overused wires apiece, led by the right eye's group offset bits, which
+now also select the test unit's read word (test_request_right bit 24, 164
+sinks, 30 wires on seed 4). Nothing was moved before the release run.
+
+router2 routes seed 3 of release 2.3 completely, in 111 iterations and
+212 s, with every clock met (pix_clk 72.06 MHz against 71.29 MHz), the
+first seed of any release that router2 finishes. Seeds 1, 2 and 4 stop
+improving after 14 to 20 iterations and then grow, as every seed did on
+release 2.2. router2's order of the seeds does not predict router1's
+either: release 2.2's seed 2, the one of its two that router1 routes, has
+the larger overuse here. The flow therefore keeps router1, and the
+release run's four seeds judge the routing margin.
