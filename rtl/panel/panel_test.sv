@@ -191,18 +191,18 @@ module panel_test
     end
   end
 
-  // read word, selected by the eye's request copy, which holds still for
-  // several cycles before a read strobe
+  // Read word, selected by the eye's request copy, which holds still for
+  // several cycles before a read strobe. It is loaded in reset too, so a
+  // read in the first cycle after a reset returns the reset values.
+  initial read_word = '0;
+
   always_ff @(posedge clk) begin
-    if (rst) read_word <= '0;
-    else begin
-      case (request.offset)
-        OFFSET_PATTERN: read_word <= {29'd0, pattern};
-        OFFSET_COLOR: read_word <= {8'd0, color};
-        OFFSET_SIGNATURE: read_word <= signature;
-        default: read_word <= '0;
-      endcase
-    end
+    case (request.offset)
+      OFFSET_PATTERN: read_word <= {29'd0, pattern};
+      OFFSET_COLOR: read_word <= {8'd0, color};
+      OFFSET_SIGNATURE: read_word <= signature;
+      default: read_word <= '0;
+    endcase
   end
 
 endmodule

@@ -5,7 +5,7 @@ VERILATOR ?= verilator
 JOBS ?= 4
 
 TB_SOURCES := $(HERE)/host_link_source.sv $(HERE)/panel_link_sink.sv $(HERE)/tb_bridge.sv
-CPP_SOURCES := $(addprefix $(HERE)/,harness.cpp checks.cpp host_link.cpp panel_checker.cpp registers.cpp emulator.cpp stub.cpp) \
+CPP_SOURCES := $(addprefix $(HERE)/,harness.cpp checks.cpp host_link.cpp panel_checker.cpp registers.cpp signature.cpp emulator.cpp stub.cpp) \
                $(ROOT)/model/bridge_model.cpp
 CPP_HEADERS := $(HERE)/harness.h $(ROOT)/model/bridge_model.h
 

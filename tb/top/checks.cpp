@@ -137,7 +137,7 @@ void Harness::expected_faults(int eye, std::array<int64_t, counter_count>& low,
   std::stable_sort(events.begin(), events.end(), [](const EyeEvent& a, const EyeEvent& b) { return a.when < b.when; });
 
   // without the mailbox and count probes only a case without faults is judged
-  const bool probes = !mailboxes_[eye].empty() || !count_history_[eye].empty();
+  const bool probes = event_probe_ || !mailboxes_[eye].empty() || !count_history_[eye].empty();
   bool faults = false;
   for (const EyeEvent& event : events)
     if (event.kind == event_fault) faults = true;

@@ -227,6 +227,13 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
     expect_video_[eye] = int(frames);
     return true;
   }
+  if (verb == "expect_pattern" && size == 3) {
+    const int eye = parse_eye(words[1]);
+    double frames = 0;
+    if (eye < 0 || !parse_number(words[2], frames)) return false;
+    expect_pattern_[eye] = int(frames);
+    return true;
+  }
   if (verb == "expect_shown" && size == 4 && words[2] == "host") {
     const int eye = parse_eye(words[1]);
     double frame = 0;
@@ -304,7 +311,9 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
       return true;
     }
     if (size != 3) return false;
-    if (words[1] == "frame_count") plants.frame_count[eye] = true;
+    if (words[1] == "signature") plants.signature[eye] = true;
+    else if (words[1] == "model_signature") plants.model_signature[eye] = true;
+    else if (words[1] == "frame_count") plants.frame_count[eye] = true;
     else if (words[1] == "pose_frame") plants.pose_frame[eye] = true;
     else if (words[1] == "taps") plants.taps[eye] = true;
     else return false;
@@ -561,9 +570,40 @@ void Harness::frame_start(int eye, Time strobe) {
     candidates.push_back(candidate);
   }
   frame_candidates[eye].push_back(candidates);
+
+  PatternCopy copy;
+  bool unsure = false;
+  copy.pattern = int(mirror.at(reg::eye_base(eye) + reg::pattern, now, &unsure));
+  bool color_unsure = false;
+  copy.color = mirror.at(reg::eye_base(eye) + reg::pattern_color, now, &color_unsure);
+  copy.lens_cx = chroma.lens_cx;
+  copy.lens_cy = chroma.lens_cy;
+  pattern_copies[eye].push_back(copy);
+  if ((unsure || color_unsure) && ambiguous_reported_++ < 4)
+    report_error(now, "%s PATTERN or PATTERN_COLOR written across a frame start, the case cannot tell which apply",
+                 eye_name(eye));
   if (branches[eye].size() > 1)
     report_note(now, "%s frame start %d: %zu pose candidates", eye_name(eye), count, branches[eye].size());
 
+}
+
+// The gate acts on the transmitter's input word, which the decoder sees
+// some cycles later, so a write within that reach of a pixel may have
+// met it either way.
+int Harness::enable_state(int eye, Time when) const {
+  const Time reach = 48 * pix_period;
+  bool on = false, off = false;
+  for (uint32_t value : mirror.between(reg::control, when - reach, when, 0)) {
+    if ((value >> eye) & 1) on = true;
+    else off = true;
+  }
+  return on && off ? -1 : on ? 1 : 0;
+}
+
+bool Harness::pix_reset_between(Time from, Time to) const {
+  for (const auto& [start, end] : pix_resets_)
+    if (end >= from && start <= to) return true;
+  return false;
 }
 
 void Harness::kill_branch(int eye, int id) {
@@ -1253,6 +1293,15 @@ void Harness::check_read(const std::vector<std::string>& words, size_t at, uint3
       if (actual == 0) report_error(now, "read %s = 0, expected a non-zero value", reg::name_of(where).c_str());
       else report_note(now, "read %s = 0x%08X, non-zero", reg::name_of(where).c_str(), actual);
       continue;
+    } else if (form == "model") {
+      Time early = 0, late = 0;
+      read_window(word, early, late);
+      const int eye = int(where >> 8) - 1;
+      if (where < 0x100 || where >= 0x300 || (where & 0xFF) != reg::frame_signature)
+        report_error(now, "read %s cannot be judged against the model", reg::name_of(where).c_str());
+      else
+        judge_signature_read(eye, actual, early, late, now);
+      continue;
     } else if (form == "computed") {
       // values that the testbench forms from the writes and the row setup probes
       Time early = 0, late = 0;
@@ -1936,6 +1985,7 @@ int Harness::finish(Time now) {
                    double(release) / microsecond);
   }
   for (int eye = 0; eye < eyes; ++eye) panels[eye]->judge_timed_clears(now);
+  judge_signatures(now);
 
   // timed commits against the interface window
   for (size_t index = 0; index < commits.size(); ++index) {
@@ -1978,6 +2028,11 @@ int Harness::finish(Time now) {
                 (long long)panel.rows_exact,
                 (long long)panel.rows_mixed, (long long)panel.rows_black, (long long)panel.rows_skipped,
                 (long long)panel.rows_failed, (long long)panel.words_decoded);
+    report_note(now, "%s panel: %lld rows compared with a pattern, %lld pattern frames predicted whole",
+                eye_name(eye), (long long)panel.rows_pattern, (long long)panel.pattern_frames);
+    if (panel.pattern_frames < expect_pattern_[eye])
+      report_error(now, "%s panel showed %lld pattern frames, the case needs %d", eye_name(eye),
+                   (long long)panel.pattern_frames, expect_pattern_[eye]);
     if (panel.video_frames < expect_video_[eye] || (expect_video_[eye] > 0 && panel.rows_exact == 0))
       report_error(now, "%s panel showed %lld video frames, the case needs %d", eye_name(eye),
                    (long long)panel.video_frames, expect_video_[eye]);
@@ -2098,9 +2153,17 @@ void tb_pin(int pin, long long now, int value) { tb::Harness::get().pin(pin, now
 
 void tb_setup_probe() { tb::Harness::get().setup_probe_bound(); }
 
+void tb_event_probe() { tb::Harness::get().event_probe_bound(); }
+
 void tb_setup_request(int eye, long long now, int row) { tb::Harness::get().setup_request(eye, now, row); }
 
 void tb_setup_record(int eye, long long now, int row) { tb::Harness::get().setup_record(eye, now, row); }
+
+void tb_signature_probe(int eye) { tb::Harness::get().signature_probe_bound(eye); }
+
+void tb_sent_word(int eye, long long now, long long word, int signature, int reset) {
+  tb::Harness::get().sent_word(eye, now, uint64_t(word), uint32_t(signature), reset != 0);
+}
 
 int tb_finish(long long now) { return tb::Harness::get().finish(now); }
 

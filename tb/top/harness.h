@@ -69,6 +69,9 @@ constexpr double sampling_window_ps = 100.0;  // IDDR71B model, either side of t
 constexpr int counter_count = 11;
 constexpr int setup_bound = 360;  // row setup answer, pix_clk cycles
 constexpr int setup_full_scale = 511;
+// pix_clk cycles from the last word of a frame in the transmitter's input
+// register to the first cycle in which FRAME_SIGNATURE holds its CRC
+constexpr int signature_latency = 3;
 
 const char* eye_name(int eye);
 const char* counter_name(int index);  // from STRIP_CLAMPS
@@ -142,6 +145,9 @@ constexpr uint32_t receiver_downs = 0x39;
 constexpr uint32_t offset_saturations = 0x3A;
 constexpr uint32_t counters_end = 0x3B;
 constexpr uint32_t param_status = 0x3B;
+constexpr uint32_t pattern = 0x3C;
+constexpr uint32_t pattern_color = 0x3D;
+constexpr uint32_t frame_signature = 0x3E;
 
 
 constexpr uint32_t gamma(int eye, int channel, int index) {
@@ -429,6 +435,74 @@ struct PanelFrame {
   bool black_seen = false;
   Time black_time = -1;
   Time transition_end = -1;
+
+  // the panel test copy that the frame runs on
+  int pattern = 0;
+  uint32_t pattern_color = 0xFFFFFF;
+  int lens_column = 0;
+  int lens_line = 0;
+  bool pattern_shown = false;
+
+  // the words that the model gives for the frame, while every row so far is predicted
+  std::vector<uint64_t> words;
+  int rows_predicted = 0;
+  bool predicted = true;
+};
+
+// the panel test registers as one frame start copy takes them
+struct PatternCopy {
+  int pattern = 0;
+  uint32_t color = 0xFFFFFF;
+  uint32_t lens_cx = 0x27F800;
+  uint32_t lens_cy = 0x1FF800;
+};
+
+// a complete panel frame as the decoder saw it, with the model's signature where it predicts every word
+struct ModelFrame {
+  int frame = -1;
+  Time end = 0;  // decoded end of the last active row
+  bool predicted = false;
+  uint32_t signature = 0;
+  int pattern = 0;
+  int mode = 0;
+};
+
+// a frame signed at the transmitter's input, from the word and signature probes
+struct SignedFrame {
+  Time first_word = 0;
+  Time last_word = 0;  // probe edge that ends the cycle of the frame's last word
+  Time due = 0;        // probe edge that ends the first cycle with the new register value
+  uint32_t crc = 0;
+  uint32_t latched = 0;
+  bool judged = false;
+  bool matched = false;  // to a model frame
+  bool predicted = false;
+};
+
+// the testbench's own signature of the words entering the transmitter of one eye
+struct SignatureProbe {
+  bool bound = false;
+  bool previous_de = false;
+  bool previous_reset = false;
+  int line = 0;
+  uint32_t crc = 0xFFFFFFFFu;
+  bool unsure = false;  // V_ACTIVE written since the frame boundary
+  Time last_de = -1;
+  Time first_de = -1;
+  uint32_t expected = 0;
+  bool expected_known = true;
+  int quiet_cycles = 0;  // cycles after a reset edge in which the register may still hold its old value
+  uint32_t register_value = 0;
+  bool reported = false;  // a mismatch of the expected value, reported once until it changes
+  std::deque<SignedFrame> pending;
+  std::vector<SignedFrame> frames;
+  int64_t words = 0;
+  int64_t checked = 0;
+  int64_t model_checked = 0;
+  int64_t open = 0;
+  int64_t failed = 0;
+  int64_t stray_changes = 0;
+  Time first_stray = -1;
 };
 
 // decoded panel stream of one eye and its checks
@@ -461,9 +535,11 @@ class PanelChecker {
   int64_t frames_shown_low = 0, frames_shown_high = 0;
   int64_t video_frames = 0, maybe_frames = 0;
   int64_t rows_exact = 0, rows_black = 0, rows_mixed = 0, rows_skipped = 0, rows_failed = 0;
+  int64_t rows_pattern = 0, pattern_frames = 0;
   int64_t words_decoded = 0;
   bool relax_lead = false;
   std::set<int> shown_hosts;  // host frames whose row 0 went out as video
+  std::vector<ModelFrame> model_frames;
 
  private:
   void load_timing(Time now);
@@ -477,6 +553,8 @@ class PanelChecker {
   void error(Time now, const char* text, long long value, long long expected);
   void timing_error(Time now, const char* text, long long value, long long expected);
   bool cleared_after(int counter, int v, int cycle) const;
+  void record_row(int v, const std::vector<uint8_t>& classes, const std::vector<uint32_t>* expected);
+  void finish_model_frame(Time now);
 
   struct TimedClear {
     Time frame_start = -1;
@@ -593,6 +671,9 @@ class Harness {
   void setup_request(int eye, Time now, int row);
   void setup_record(int eye, Time now, int row);
   void setup_probe_bound() { setup_probe_ = true; }
+  void event_probe_bound() { event_probe_ = true; }
+  void signature_probe_bound(int eye) { signatures_[eye].bound = true; }
+  void sent_word(int eye, Time now, uint64_t word, uint32_t signature, bool reset);
   void pin(int pin, Time now, int value);
   int finish(Time now);
 
@@ -604,6 +685,7 @@ class Harness {
   std::array<std::unique_ptr<Emulator>, eyes> emulators;
   std::array<std::vector<PoseBranch>, eyes> branches;
   std::array<std::vector<std::vector<FrameParams>>, eyes> frame_candidates;
+  std::array<std::vector<PatternCopy>, eyes> pattern_copies;
   std::array<std::array<std::array<uint8_t, 1024>, 3>, eyes> gamma;
   std::vector<CommitRecord> commits;
   std::map<std::tuple<int, int, int, int>, uint32_t> flips;  // eye, frame, row, column
@@ -620,6 +702,9 @@ class Harness {
   void expected_window(int eye, int pair, int& centre, int& width) const;
   void apply_flips(int eye, int frame, int row, std::vector<uint32_t>& pixels);
   void kill_branch(int eye, int id);
+  // CONTROL bit of an eye as the pixels decoded at a time met it: 0 or 1, or -1 when a write may be landing
+  int enable_state(int eye, Time when) const;
+  bool pix_reset_between(Time from, Time to) const;
 
   // planted errors in the checks, each of which must then fail once
   struct Plants {
@@ -630,6 +715,7 @@ class Harness {
     std::set<std::pair<int, int>> param_status;  // eye, or -1 for the global register, and the bit inverted
     bool setup_worst = false;
     int setup_bound = tb::setup_bound;
+    std::array<bool, eyes> signature{}, model_signature{};
   };
   Plants plants;
 
@@ -679,6 +765,10 @@ class Harness {
   bool judge_setup_worst(uint32_t value, Time early, Time late, Time now);
   int64_t setup_worst_at(Time sample, bool record_wins) const;
   void judge_setup(Time now);
+  void signature_due(int eye, Time now);
+  void judge_signatures(Time now);
+  bool judge_signature_read(int eye, uint32_t value, Time early, Time late, Time now);
+  bool disabled_pattern(int eye, const SignedFrame& frame, uint32_t& signature) const;
   void judge_frame_registers(int eye, Time now);
   void expected_faults(int eye, std::array<int64_t, counter_count>& low, std::array<int64_t, counter_count>& high,
                        bool& judged);
@@ -752,6 +842,7 @@ class Harness {
     SetupRecord longest, worst_over, first_unmatched;
   };
   bool setup_probe_ = false;
+  bool event_probe_ = false;  // the mailbox and count probes are bound, so an eye without either saw none
   std::array<std::deque<SetupRequest>, eyes> setup_requests_;
   std::vector<SetupRecord> setup_records_;
   std::vector<Time> setup_clears_;  // strobe edges, from the register write probe, and pix_clk reset starts
@@ -769,6 +860,9 @@ class Harness {
   std::array<int, eyes> open_disable_{-1, -1};
   std::array<int, eyes> expect_strip_{};
   std::array<int, eyes> expect_video_{1, 1};
+  std::array<int, eyes> expect_pattern_{};
+  std::array<SignatureProbe, eyes> signatures_;
+  std::array<bool, eyes> model_planted_{};
   std::array<std::vector<int>, eyes> expect_shown_;
 
   // mailboxes taken by the eye, from the probe, and the conditions a case requires of one

@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
 
 #include "harness.h"
 
@@ -7,7 +8,8 @@ namespace tb {
 
 namespace {
 
-enum PixelClass { exact = 0, either = 1, black = 2 };
+// loose: a pattern or black, in either order, while a CONTROL write may be landing
+enum PixelClass { exact = 0, either = 1, black = 2, loose = 3 };
 
 constexpr int saturation_counter = int(reg::offset_saturations - reg::strip_clamps);
 
@@ -170,6 +172,7 @@ void PanelChecker::word(Time now, uint64_t word, int clock_slots, Time period, b
         if (rows_since_vs_ == v_active) {
           last_active_end_ = now;
           last_active_frame_ = frame_.index;
+          finish_model_frame(now);
         }
       } else {
         ++rows_skipped;
@@ -302,19 +305,33 @@ void PanelChecker::new_frame(Time now, int64_t index, int h_total, int v_total) 
       error(now, "locked frame length in lines", lines, v_total);
   }
 
+  // the frame start copy that the frame runs on, of the panel test registers too
+  int count = -1;
+  for (int start = 0; start < int(frame_starts_.size()); ++start)
+    if (frame_starts_[start] <= now) count = start;
+  if (count >= 0 && count < int(harness.pattern_copies[eye_].size()) &&
+      !harness.pix_reset_between(frame_starts_[count], now)) {
+    const PatternCopy& copy = harness.pattern_copies[eye_][count];
+    frame_.pattern = copy.pattern;
+    frame_.pattern_color = copy.color;
+    frame_.lens_column = bridge::lens_pixel(copy.lens_cx);
+    frame_.lens_line = bridge::lens_pixel(copy.lens_cy);
+  }
+
   static const char* modes[] = {"black", "video or black", "video"};
+  char pattern[64] = "";
+  if (frame_.pattern)
+    std::snprintf(pattern, sizeof pattern, ", pattern %d color 0x%06X lens %d %d", frame_.pattern,
+                  frame_.pattern_color, frame_.lens_column, frame_.lens_line);
   if (frame_.host_frame >= 0)
-    report_note(now, "%s frame %d: %s, host frame %d, row 0 %.2f lines after host row 0", eye_name(eye_), frame_.index,
-                modes[frame_.mode], frame_.host_frame, double(now - host->row0_end) / line);
+    report_note(now, "%s frame %d: %s, host frame %d, row 0 %.2f lines after host row 0%s", eye_name(eye_),
+                frame_.index, modes[frame_.mode], frame_.host_frame, double(now - host->row0_end) / line, pattern);
   else
-    report_note(now, "%s frame %d: black, no host row 0 in the lock band", eye_name(eye_), frame_.index);
+    report_note(now, "%s frame %d: black, no host row 0 in the lock band%s", eye_name(eye_), frame_.index, pattern);
   if (frame_.mode == mode_black) return;
   if (frame_.mode == mode_video) ++video_frames;
   else ++maybe_frames;
 
-  int count = -1;
-  for (int start = 0; start < int(frame_starts_.size()); ++start)
-    if (frame_starts_[start] <= now) count = start;
   if (count < 0 || count >= int(harness.frame_candidates[eye_].size())) {
     error(now, "no frame start before row 0", count, 0);
     frame_.mode = mode_black;
@@ -353,15 +370,30 @@ int PanelChecker::classify(Time when, Time* transition) const {
 void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pixels) {
   Harness& harness = Harness::get();
   const int cycles = int(pixels.size() / 2);
-  const double line = harness.line_time();
+  const bool pattern = frame_.pattern != 0;
 
+  // Video classes, and in a pattern mode the CONTROL gate, which shows the
+  // pattern on a disabled eye and on an enabled one only while it is up.
   std::vector<uint8_t> classes(cycles);
-  bool compare = false, all_exact = true;
+  std::vector<uint8_t> enabled(cycles, 1);  // 0 disabled, 1 enabled, 2 a write may be landing
+  bool compare = false, all_exact = true, need_video = !pattern;
   Time transition = -1;
   for (int cycle = 0; cycle < cycles; ++cycle) {
-    classes[cycle] = uint8_t(classify(first + Time(cycle * period_), &transition));
-    compare = compare || classes[cycle] != black;
-    all_exact = all_exact && classes[cycle] == exact;
+    const Time when = first + Time(cycle * period_);
+    int cls = classify(when, &transition);
+    if (pattern) {
+      const int state = harness.enable_state(eye_, when);
+      enabled[cycle] = uint8_t(state < 0 ? 2 : state);
+      if (state == 0) {
+        cls = exact;
+      } else {
+        need_video = need_video || cls != black;
+        if (state < 0 && cls != exact) cls = loose;
+      }
+    }
+    classes[cycle] = uint8_t(cls);
+    compare = compare || cls != black;
+    all_exact = all_exact && cls == exact && enabled[cycle] == 1;
   }
   if (transition >= 0) frame_.transition_end = std::max(frame_.transition_end, transition);
 
@@ -376,14 +408,54 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
                     column, pixels[column]);
     }
     ++rows_black;
+    record_row(v, classes, nullptr);
     if (frame_.mode == mode_black)
       harness.led_expect(eye_, first, first + Time(cycles * period_), false, "black frame");
+    return;
+  }
+
+  // the pattern that the frame's copy selects
+  std::vector<uint32_t> pattern_pixels;
+  if (pattern) {
+    pattern_pixels.resize(pixels.size());
+    for (int column = 0; column < int(pixels.size()); ++column)
+      pattern_pixels[column] = bridge::pattern_pixel(frame_.pattern, frame_.pattern_color, frame_.lens_column,
+                                                     frame_.lens_line, column, v);
+  }
+
+  // a disabled eye shows the pattern whatever its link does
+  if (!need_video) {
+    std::vector<uint32_t> expected = pattern_pixels;
+    harness.apply_flips(eye_, frame_.index, v, expected);
+    int mismatches = 0, first_column = -1;
+    for (int column = 0; column < int(pixels.size()); ++column) {
+      const int cls = classes[column / 2];
+      const uint32_t actual = pixels[column];
+      const bool good = cls == black ? actual == 0 : cls == exact ? actual == expected[column]
+                                                                 : actual == expected[column] || actual == 0;
+      if (!good && mismatches++ == 0) first_column = column;
+    }
+    record_row(v, classes, &pattern_pixels);
+    ++rows_pattern;
+    if (mismatches) {
+      ++errors_;
+      ++rows_failed;
+      if (errors_ <= report_limit)
+        report_error(first, "%s pattern mismatch frame %d row %d column %d: 0x%06X, expected 0x%06X, %d of %d pixels "
+                     "wrong, pattern %d",
+                     eye_name(eye_), frame_.index, v, first_column, pixels[first_column], expected[first_column],
+                     mismatches, int(pixels.size()), frame_.pattern);
+    } else {
+      for (uint32_t value : pattern_pixels)
+        if (value) frame_.pattern_shown = true;
+    }
     return;
   }
 
   // n of the row, from the row start probe
   const RowProbe* probe = probe_for(v, first);
   if (!probe) {
+    frame_.predicted = false;
     error(first, "no row start probe for row", v, 0);
     return;
   }
@@ -392,6 +464,7 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
   const HostLink& hostlink = *harness.hosts[eye_];
   const HostFrame* host = hostlink.frame(frame_.host_frame);
   if (!host) {
+    frame_.predicted = false;
     error(first, "host frame no longer held", frame_.host_frame, 0);
     return;
   }
@@ -399,7 +472,8 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
   const int sent = hostlink.rows_complete(host->number, probe->when);
   if (all_exact && (n > sent || n < sent - 1)) error(first, "row n against rows sent", n, sent);
 
-  // compare against every pose candidate still alive
+  // compare against every pose candidate still alive, or against the
+  // pattern, which replaces the video of an up eye
   struct Outcome {
     int mismatches = 0;
     int column = -1;
@@ -408,6 +482,7 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
     bool video_all = false;
     Time black_time = -1;
     bridge::RenderResult render;
+    std::vector<uint32_t> target;
   };
   std::vector<Outcome> outcomes(frame_.candidates.size());
   int best = -1;
@@ -415,11 +490,13 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
     if (!frame_.alive[index]) continue;
     Outcome& outcome = outcomes[index];
     harness.render_expected(eye_, frame_.candidates[index], *host, v, n, first, outcome.render);
-    std::vector<uint32_t>& expected = outcome.render.pixels;
-    if (int(expected.size()) != int(pixels.size())) {
-      error(first, "model row width", int(expected.size()), int(pixels.size()));
+    if (int(outcome.render.pixels.size()) != int(pixels.size())) {
+      frame_.predicted = false;
+      error(first, "model row width", int(outcome.render.pixels.size()), int(pixels.size()));
       return;
     }
+    outcome.target = pattern ? pattern_pixels : outcome.render.pixels;
+    std::vector<uint32_t> expected = outcome.target;
     harness.apply_flips(eye_, frame_.index, v, expected);
     bool black_seen = frame_.black_seen;
     outcome.video_all = true;
@@ -430,6 +507,7 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
       bool good;
       if (cls == black) good = actual == 0;
       else if (cls == exact) good = actual == expected[column];
+      else if (cls == loose) good = actual == expected[column] || actual == 0;
       else if (black_seen) good = actual == 0;
       else {
         good = actual == expected[column] || actual == 0;
@@ -440,7 +518,7 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
       }
       if (!good && outcome.mismatches++ == 0) {
         outcome.column = column;
-        outcome.expected = expected[column];
+        outcome.expected = cls == black || (cls == either && black_seen) ? 0 : expected[column];
         outcome.actual = actual;
       }
     }
@@ -457,38 +535,58 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
         best = int(index);
         break;
       }
+    if (best < 0) {
+      frame_.predicted = false;
+      error(first, "no pose candidate left for row", v, 0);
+      return;
+    }
     const Outcome& outcome = outcomes[best];
     ++errors_;
     ++rows_failed;
     if (errors_ <= report_limit)
       report_error(first,
-                   "%s pixel mismatch frame %d row %d column %d: 0x%06X, expected 0x%06X, %d of %d pixels wrong, "
+                   "%s %s mismatch frame %d row %d column %d: 0x%06X, expected 0x%06X, %d of %d pixels wrong, "
                    "n %d, host frame %d, pose tag %u",
-                   eye_name(eye_), frame_.index, v, outcome.column, outcome.actual, outcome.expected,
-                   outcome.mismatches, int(pixels.size()), n, host->number, frame_.candidates[best].tag);
+                   eye_name(eye_), pattern ? "pattern" : "pixel", frame_.index, v, outcome.column, outcome.actual,
+                   outcome.expected, outcome.mismatches, int(pixels.size()), n, host->number,
+                   frame_.candidates[best].tag);
   }
 
   const Outcome& chosen = outcomes[best];
+  record_row(v, classes, &chosen.target);
+  if (pattern) {
+    ++rows_pattern;
+    if (chosen.mismatches == 0)
+      for (int column = 0; column < int(pixels.size()); ++column)
+        if (pixels[column] != 0 && classes[column / 2] != black) frame_.pattern_shown = true;
+  }
   if (chosen.black_seen && !frame_.black_seen) {
     frame_.black_seen = true;
     frame_.black_time = chosen.black_time;
     report_note(chosen.black_time, "%s panel black from frame %d row %d", eye_name(eye_), frame_.index, v);
   }
 
-  // a frame whose row 0 went out as video started in the up state
+  // A frame whose row 0 went out as video started in the up state. A
+  // pattern row tells an up eye from a down one only where the pattern is
+  // not black, so there only a row surely up counts for sure.
   if (v == 0 && chosen.mismatches == 0) {
-    if (chosen.video_all) {
+    bool eligible = !pattern;
+    for (int cycle = 0; cycle < cycles; ++cycle)
+      if (enabled[cycle] != 0 && classes[cycle] != black) eligible = true;
+    const bool shown = pattern ? all_exact : chosen.video_all;
+    if (shown) {
       ++frames_shown_low;
       shown_hosts.insert(host->number);
     }
-    if (chosen.video_all || !all_exact) ++frames_shown_high;
+    if (shown || (!all_exact && eligible)) ++frames_shown_high;
   }
 
-  // The clamp counters count the lane samples of the pixels sent as video.
-  // Video turns black at most once in a row, and a cycle whose expected
-  // pixels are both black could be either.
+  // The clamp counters count the lane samples of the pixels sent while the
+  // eye is up, as video or as the pattern that replaces it. Video turns
+  // black at most once in a row, and a cycle whose expected pixels are both
+  // black could be either. A disabled eye counts nothing.
   if (chosen.mismatches == 0) {
-    const std::vector<uint32_t>& expected = chosen.render.pixels;
+    const std::vector<uint32_t>& expected = chosen.target;
     int video_end = 0, black_start = cycles;
     for (int cycle = 0; cycle < cycles; ++cycle) {
       bool video = false, blank = classes[cycle] == black;
@@ -501,11 +599,13 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
     }
     for (int column = 0; column < 2 * black_start; ++column) {
       const int cycle = column / 2;
+      if (enabled[cycle] == 0) continue;
+      const bool sure = column < 2 * video_end && enabled[cycle] == 1;
       const uint8_t flags = chosen.render.flags[column];
       const bool strip = flags & bridge::flag_strip && cleared_after(0, v, cycle);
       const bool image = flags & bridge::flag_image && cleared_after(1, v, cycle);
       const bool saturated = flags & bridge::flag_saturation && cleared_after(saturation_counter, v, cycle);
-      if (column < 2 * video_end)
+      if (sure)
         for (int counter : {0, 1, saturation_counter}) {
           TimedClear& clear = timed_clears_[counter];
           const uint8_t flag = counter == 0 ? bridge::flag_strip : counter == 1 ? bridge::flag_image
@@ -517,7 +617,7 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
       strip_high += strip;
       image_high += image;
       saturation_high += saturated;
-      if (column < 2 * video_end) {
+      if (sure) {
         strip_low += strip;
         image_low += image;
         saturation_low += saturated;
@@ -530,7 +630,7 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
   }
   // the eye is up and its receiver too while a row goes out as video, the
   // state leading the pixels by the pipeline
-  if (all_exact && chosen.mismatches == 0 && chosen.video_all) {
+  if (all_exact && chosen.mismatches == 0 && (chosen.video_all || pattern)) {
     const Time end = first + Time((cycles - 100) * period_);
     harness.led_expect(eye_, first, end, true, "video row");
     harness.led_expect(2 + eye_, first, end, true, "video row");
@@ -538,6 +638,45 @@ void PanelChecker::check_row(int v, Time first, const std::vector<uint32_t>& pix
 
   if (all_exact && chosen.mismatches == 0) ++rows_exact;
   else if (chosen.mismatches == 0) ++rows_mixed;
+}
+
+// The words of a row as the model predicts them, black where the eye must
+// be black. A row with a cycle left open leaves the frame's signature open.
+void PanelChecker::record_row(int v, const std::vector<uint8_t>& classes, const std::vector<uint32_t>* expected) {
+  if (!frame_.predicted) return;
+  if (v != frame_.rows_predicted) {
+    frame_.predicted = false;
+    return;
+  }
+  for (int cycle = 0; cycle < int(classes.size()); ++cycle) {
+    uint64_t word = 0;
+    if (classes[cycle] == exact && expected)
+      word = uint64_t((*expected)[2 * cycle]) | (uint64_t((*expected)[2 * cycle + 1]) << 24);
+    else if (classes[cycle] != black) {
+      frame_.predicted = false;
+      frame_.words.clear();
+      return;
+    }
+    frame_.words.push_back(word);
+  }
+  ++frame_.rows_predicted;
+}
+
+// a frame whose rows 0 to V_ACTIVE - 1 were all decoded, for the signature checks
+void PanelChecker::finish_model_frame(Time now) {
+  if (frame_.index < 0) return;
+  ModelFrame model;
+  model.frame = frame_.index;
+  model.end = now;
+  model.pattern = frame_.pattern;
+  model.mode = frame_.mode;
+  model.predicted = frame_.predicted && frame_.rows_predicted == timing_[5];
+  if (model.predicted) model.signature = bridge::frame_signature(frame_.words);
+  if (model.predicted && frame_.pattern && frame_.pattern_shown) ++pattern_frames;
+  model_frames.push_back(model);
+  frame_.words.clear();
+  frame_.words.shrink_to_fit();
+  frame_.predicted = false;
 }
 
 }  // namespace tb

@@ -18,7 +18,7 @@ const Entry global_registers[] = {
     {"ID", id, 0x42524447, 0xFFFFFFFF},
     {"STATUS", status, 0, 0x0000030F},
     {"CONTROL", control, 3, 0x3},
-    {"VERSION", version, 0x02020001, 0xFFFFFFFF},
+    {"VERSION", version, 0x02030003, 0xFFFFFFFF},
     {"PARAM_STATUS", global_param_status, 0, 0x3},
     {"SETUP_WORST", setup_worst, 0, 0x1FF},
     {"H_TOTAL", h_total, 720, 0xFFF},
@@ -94,6 +94,9 @@ const Entry eye_registers[] = {
     {"RECEIVER_DOWNS", 0x39, 0, 0xFFFFFFFF},
     {"OFFSET_SATURATIONS", 0x3A, 0, 0xFFFFFFFF},
     {"PARAM_STATUS", 0x3B, 0, 0x13F},
+    {"PATTERN", 0x3C, 0, 0x7},
+    {"PATTERN_COLOR", 0x3D, 0xFFFFFF, 0xFFFFFF},
+    {"FRAME_SIGNATURE", 0x3E, 0, 0xFFFFFFFF},
 };
 
 const Entry* find(uint32_t address) {
@@ -178,7 +181,9 @@ void RegisterMirror::write(const RegisterWrite& write) {
   if (write.address == reg::version || write.address == reg::global_param_status ||
       write.address == reg::setup_worst)
     return;
-  if (write.address >= 0x100 && write.address < 0x300 && (write.address & 0xFF) == reg::param_status) return;
+  if (write.address >= 0x100 && write.address < 0x300 &&
+      ((write.address & 0xFF) == reg::param_status || (write.address & 0xFF) == reg::frame_signature))
+    return;
   history_[write.address].push_back(write);
   values_[write.address] = write.value & reg::read_mask(write.address);
 }

@@ -8,7 +8,7 @@ bool read_only(uint32_t address) {
   if (address == reg::id || address == reg::status) return true;
   if (address < 0x100 || address >= 0x300) return false;
   const uint32_t offset = address & 0xFF;
-  return offset >= reg::pose_status && offset <= reg::render + 3;
+  return (offset >= reg::pose_status && offset <= reg::render + 3) || offset == reg::frame_signature;
 }
 
 }  // namespace

@@ -1,12 +1,15 @@
 `timescale 1ps / 1ps
 
-// the netlist build binds only the row and frame probes, so the mailbox
-// and count probes are left out when it sets the probe paths
+// the netlist build binds only the row and frame probes, so the mailbox,
+// count, row setup and transmitter probes are left out when it sets the
+// probe paths
 `ifndef PROBE_LEFT
 `define PROBE_LEFT dut.core.eye_left.control
 `define PROBE_REGISTERS dut.core.regs
 `define PROBE_SETUP dut.core.setup
 `define PROBE_EVENTS
+`define PROBE_PANEL_LEFT dut.core.eye_left
+`define PROBE_PANEL_RIGHT dut.core.eye_right
 `endif
 `ifndef PROBE_RIGHT
 `define PROBE_RIGHT dut.core.eye_right.control
@@ -26,8 +29,12 @@ module tb_bridge;
   import "DPI-C" function void tb_register_write(input int address, input int data, input longint now);
   import "DPI-C" function void tb_pin(input int pin, input longint now, input int value);
   import "DPI-C" function void tb_setup_probe();
+  import "DPI-C" function void tb_event_probe();
   import "DPI-C" function void tb_setup_request(input int eye, input longint now, input int row);
   import "DPI-C" function void tb_setup_record(input int eye, input longint now, input int row);
+  import "DPI-C" function void tb_signature_probe(input int eye);
+  import "DPI-C" function void tb_sent_word(input int eye, input longint now, input longint word, input int signature,
+                                            input int reset);
   import "DPI-C" function int tb_finish(input longint now);
 
   // command codes and pin numbers shared with harness.h
@@ -160,6 +167,8 @@ module tb_bridge;
 
 `ifdef PROBE_EVENTS
   // mailbox and count probes, taken on the pix_clk edge that ends the cycle
+  initial tb_event_probe();
+
   always @(posedge `PROBE_LEFT.clk) begin
     if (`PROBE_LEFT.event_accept)
       tb_mailbox(0, $time, int'(`PROBE_LEFT.state),
@@ -199,6 +208,23 @@ module tb_bridge;
     if (`PROBE_SETUP.record_valid_left) tb_setup_record(0, $time, int'(`PROBE_SETUP.record_left.row));
     if (`PROBE_SETUP.record_valid_right) tb_setup_record(1, $time, int'(`PROBE_SETUP.record_right.row));
   end
+`endif
+
+`ifdef PROBE_PANEL_LEFT
+  // the transmitter's input word and FRAME_SIGNATURE of each eye, taken on
+  // the pix_clk edge that ends the cycle
+  initial begin
+    tb_signature_probe(0);
+    tb_signature_probe(1);
+  end
+
+  always @(posedge `PROBE_PANEL_LEFT.pix_clk)
+    tb_sent_word(0, $time, longint'(`PROBE_PANEL_LEFT.transmitter.words[1]), int'(`PROBE_PANEL_LEFT.test.signature),
+                 int'(`PROBE_PANEL_LEFT.pix_rst));
+
+  always @(posedge `PROBE_PANEL_RIGHT.pix_clk)
+    tb_sent_word(1, $time, longint'(`PROBE_PANEL_RIGHT.transmitter.words[1]), int'(`PROBE_PANEL_RIGHT.test.signature),
+                 int'(`PROBE_PANEL_RIGHT.pix_rst));
 `endif
 `endif
 
