@@ -2046,14 +2046,14 @@ color matrix and gamma, per eye                 646   1,114   710   1,225   646 
 panel timing and transmitter, left eye          1,288 846     1,416 930     1,197 914
 panel timing and transmitter, right eye         1,400 925     1,540 1,017   1,309 993
 register bus                                    3,218 4,137   3,539 4,550   3,388 4,533
-panel test, per eye                             none          none          921   260
-panel timing, transmitter and panel test, left  1,288 846     none          2,118 1,174
-panel timing, transmitter and panel test, right 1,400 925     none          2,230 1,253
+panel test, per eye                             none          none          927   260
+panel timing, transmitter and panel test, left  1,288 846     none          2,124 1,174
+panel timing, transmitter and panel test, right 1,400 925     none          2,236 1,253
 =============================================== ============= ============= =============
 
 Only the register bus and the new unit change in release 2.3. The register
-bus and the panel test unit were run with the RTL of commit 2054e9d, and the
-transmitter with it again (112 LUT4 and 130 flip-flops, as before). The other
+bus was run with the RTL of commit 2054e9d, the panel test unit with that of
+commit 66fefbb, and the transmitter with the first again (112 LUT4 and 130 flip-flops, as before). The other
 figures are those of the last run of unchanged RTL: release 2.2 for the row
 setup, the panel control, the strip and the lane, and release 2.1 for the
 receiver (run record Out-of-context unit timing, section Release 2.3
@@ -2066,13 +2066,13 @@ The panel test unit has 260 flip-flops: PATTERN and PATTERN_COLOR with
 their frame copies (55 with the copy strobe), the CRC's data term and state
 and FRAME_SIGNATURE (96, with the absorb flag and two end flags 99), the
 column, line, bar and ramp counts with the last DE (48), the rounded lens center (26) and
-the read word (32). Its 921 LUT4 are three times the first estimate of
+the read word (32). Its 927 LUT4 are three times the first estimate of
 about 300. The CRC's two XOR networks alone hold 669 data terms and 454
 state terms, about 390 LUT4 when each LUT4 adds three terms, and the
 pattern multiplexer with the cross and grid compares and the read word's
 multiplexer take most of the rest. It uses no EBR and no multiplier and
-meets 96 MHz out of context at 126.49 MHz. With the unit, each eye's panel
-corner has 921 LUT4 and 260 flip-flops more than its panel timing and
+meets 96 MHz out of context at 123.61 MHz. With the unit, each eye's panel
+corner has 927 LUT4 and 260 flip-flops more than its panel timing and
 transmitter, which the plan accepts because the panel test is a function
 of its own. The routing margin is judged on the release 2.3 netlist by the
 slow seeds' router2 heatmaps against those of release 2.2 and by the

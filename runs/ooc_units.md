@@ -227,6 +227,7 @@ make ooc OOC_DIR=build/ooc-record/r23 UNIT=panel_test FREQ=96 FILES="rtl/common/
 | Unit | Clock | Achieved | Setup slack | Hold slack | LUT4 | FF | EBR | DSP | LUT growth | FF growth |
 |---|---|---|---|---|---|---|---|---|---|---|
 | panel_test | clk | 126.49 MHz | 2.511 ns | 0.745 ns | 921 | 260 | 0 | 0 | new | new |
+| panel_test, commit 66fefbb | clk | 123.61 MHz | 2.327 ns | 0.745 ns | 927 | 260 | 0 | 0 | new | new |
 | control_regs | clk | 186.99 MHz | 5.069 ns | 0.748 ns | 3,388 | 4,533 | 0 | 0 | 5.3% | 9.6% |
 | control_regs | spi_sck | 150.13 MHz | 3.756 ns | 0.870 ns | | | | | | |
 | tx_path, CROSSING=1 | pix_clk | 614.63 MHz | 8.790 ns | 0.986 ns | 112 | 130 | 0 | 0 | 0.0% | 0.0% |
@@ -242,6 +243,12 @@ the RTL adds none. The panel control, row setup, strip, lane, color stage
 and receiver are unchanged since their last runs (release 2.2 and release
 2.1), so every unit of the requirements' table stays within its tenth
 (Display bridge specification, Production test, Room).
+
+The top-level case pattern_reset_pix then showed that the unit's read word,
+reset to zero, returned zero for PATTERN_COLOR in the first cycle after a
+pix_clk reset. The read word is now loaded in reset too, and the unit was
+run again on the RTL of commit 66fefbb, the release 2.3 RTL (folder
+build/ooc-record/r23b, second panel_test row): 927 LUT4, 123.61 MHz.
 
 The panel test unit packs to 921 LUT4 and 260 flip-flops against the
 plan's estimate of about 300 and 200. The CRC's two XOR networks hold 669
