@@ -508,6 +508,7 @@ bridge::EyeFrameParams Harness::params_at(int eye, Time when, bridge::ChromaOpti
 // the strobe is high in the copy cycle, and the copy takes effect on the edge that ends it
 void Harness::frame_start(int eye, Time strobe) {
   panels[eye]->frame_start(strobe);
+  signatures_[eye].frame_strobe = strobe;
   const int count = int(frame_candidates[eye].size());
   const Time now = strobe + pix_period;
 

@@ -503,6 +503,9 @@ struct SignatureProbe {
   int64_t failed = 0;
   int64_t stray_changes = 0;
   Time first_stray = -1;
+  Time frame_strobe = -1;  // last frame start strobe, until the frame's first word with DE set
+  int64_t latency_checked = 0;
+  int64_t latency_failed = 0;
 };
 
 // decoded panel stream of one eye and its checks

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cmath>
 
 #include "harness.h"
 
@@ -34,6 +35,7 @@ void Harness::sent_word(int eye, Time now, uint64_t word, uint32_t signature, bo
     probe.crc = 0xFFFFFFFFu;
     probe.unsure = false;
     probe.previous_de = false;
+    probe.frame_strobe = -1;
     probe.pending.clear();
     probe.quiet_cycles = 2;
     probe.previous_reset = true;
@@ -81,6 +83,23 @@ void Harness::sent_word(int eye, Time now, uint64_t word, uint32_t signature, bo
     probe.line = 0;
     probe.crc = 0xFFFFFFFFu;
     probe.unsure = false;
+  }
+  // Pose to pixel: the first word of row 0 is in the transmitter's input
+  // register, the last register before the pins, 2 x H_TOTAL + 35 cycles
+  // after the frame start strobe (Display bridge interface, Pose timing).
+  if (de && !probe.previous_de && probe.frame_strobe >= 0) {
+    bool ambiguous = false;
+    const int64_t expected = 2 * int64_t(mirror.at(reg::h_total, now, &ambiguous)) + 35;
+    const int64_t cycles = std::llround(double(now - pix_period - probe.frame_strobe) / double(pix_period));
+    if (!ambiguous) {
+      if (cycles == expected) {
+        ++probe.latency_checked;
+      } else if (probe.latency_failed++ < report_limit) {
+        report_error(now, "%s first word of a frame %lld cycles after its frame start, expected %lld",
+                     eye_name(eye), (long long)cycles, (long long)expected);
+      }
+    }
+    probe.frame_strobe = -1;
   }
   if (de) {
     if (!probe.previous_de && probe.line == 0) probe.first_de = now;
@@ -265,6 +284,12 @@ void Harness::judge_signatures(Time now) {
       if (model.end >= check_from_) complete = true;
     if (complete && probe.checked == 0)
       report_error(now, "%s signature: no frame signature checked in a case that decoded a whole frame",
+                   eye_name(eye));
+
+    report_note(now, "%s pose to pixel: %lld frames at 2 lines and 35 cycles, %lld not", eye_name(eye),
+                (long long)probe.latency_checked, (long long)probe.latency_failed);
+    if (complete && probe.latency_checked == 0)
+      report_error(now, "%s pose to pixel: no frame start measured in a case that decoded a whole frame",
                    eye_name(eye));
   }
 }
