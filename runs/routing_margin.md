@@ -665,7 +665,11 @@ commit 18b1959 (sha256 4eacf0994ef2...) was run on seeds 1 to 4 for 30
 minutes, and the netlist of commit 2054e9d, which lacks only four initial
 values, gave the same placements and the same figures. The six runs
 shared the machine with out-of-context runs, benches and testbench
-builds.
+builds. The release netlist (commit 66fefbb, sha256 18f741201b9f...)
+differs from both by the panel test unit's read word, which the top-level
+cases showed must load in reset too, so its placements differ from these
+(placer wirelength 408,085, 406,426, 409,144 and 425,056 for seeds 1 to
+4) and the heatmaps above read the netlist one change before it.
 
 Overused wires after each iteration:
 
