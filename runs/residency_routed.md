@@ -457,3 +457,34 @@ read SETUP_WORST over SPI in gate_smoke, 315 cycles against 360.
 and 4, with spi_sck to pix_clk at 9.68 and 9.69 ns against 28.0 ns and
 the receivers' count, C0 and pose paths at 1.12 to 1.91 ns against 14.0
 and 28.0 ns.
+
+## Release 2.3 netlist
+
+The figures were measured again on the netlist that the release 2.3 run
+synthesized, placed and routed (commit 66fefbb, SHA-256 beginning
+18f741201b9f), after its place and route had ended and beside its
+coverage and gate-level runs, with the same case:
+
+```
+MEASURE=1 NETLIST=rel24/build/flow/bridge_top.json OUT=build/residency-r23 CASE=gate_measure_chroma JOBS=2 tb/gate/run.sh
+```
+
+The run took 22 min 13 s (19:20:34 to 19:42:47 UTC), netlist and RTL
+agree over 100,000 cycles, and the case passes with every row of both eyes
+exact:
+
+```
+pass  left   row setup request to record, pix_clk                315 to 348 (row 1)        <= 360
+pass  left   same as above, both eyes asking at once             348 (143 requests)        <= 360
+pass  left   record to the row_load that takes it, pix_clk       371 to 404                >= 1
+pass  right  worst-phase first write into row n - 34, pix_clk    748.37                    >= 716 and > 659
+pass  right  worst-phase last EBR write to first read, rx        25.54                     >= 7
+pass  right  row setup request to record, pix_clk                161 to 194 (row 1)        <= 360
+PASS: every residency and row setup figure within the specification's
+```
+
+Every figure equals that of releases 2.1 and 2.2, as the panel test unit
+changes no cycle of the row setup, strip or panel timing. `flow/residency_check.py
+--routed` passes on the detailed reports of all four routed seeds, with
+spi_sck to pix_clk at 9.72 ns on seed 1 against the bound of 14.0 ns that
+release 2.3 sets (Display bridge specification, Clock crossings).
