@@ -16,7 +16,7 @@ The ten rows after them come from the review of the field status
 registers of release 2.2, made from the requirements and the plan alone,
 and from building them. The last six rows come from the review of the
 production test of release 2.3, made in the same way before its RTL was
-written, so their results are still open.
+written.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +583,10 @@ written, so their results are still open.
        (run record Out-of-context unit timing, section Release 2.3
        production test), the room table (Display bridge specification,
        section Production test) and the release run's four seeds
-     - not yet run
+     - passes: the panel test unit 927 LUT4 and 260 flip-flops at 123.61 MHz,
+       the register bus 3,388 LUT4 and 4,533 flip-flops, every unit of the
+       requirements' table within its tenth, and all four seeds of the
+       release 2.3 run routed in 585 to 1,228 s with every clock met
    * - An enabled eye in mode 1 kept sending white after its link was
        pulled at line 300, and the relock at line 400 cut a white frame to
        401 active lines.
@@ -593,7 +596,7 @@ written, so their results are still open.
        a host clears the eye's CONTROL bit.
      - testbench cases pattern_link_pull (black within two lines, relock on
        black, pattern after it) and pattern_no_host
-     - not yet run
+     - passes
    * - A tx_r_clk reset in line 10 of a right-eye frame drops about 142
        words at the panel, while a signature formed in pix_clk signs them
        all, and the gearing and ODDR71B bit order lie after it.
@@ -604,7 +607,7 @@ written, so their results are still open.
        per headset.
      - the signature check of every complete frame in every CI case, and
        testbench case pattern_reset_tx
-     - not yet run
+     - passes in every CI case, and pattern_reset_tx passes
    * - The panel timing's counters lead the pixels at the transmitter by 34
        cycles, so a pattern formed from them put the first bar edge at
        column 92 and the blanking's black in columns 1212 to 1279.
@@ -614,7 +617,7 @@ written, so their results are still open.
      - testbench cases pattern_modes and pattern_grid_corners, and the
        full-geometry case full_frame_pattern in the long list, every mode
        compared pixel for pixel with the model at short and full geometry
-     - not yet run
+     - passes, and full_frame_pattern passes in the release 2.3 run
    * - At the reset lens center (639.5, 511.5) the cross falls on grid
        lines 640 and 512, so in the grid color a camera cannot find it, and
        the rounding of a half pixel was not given.
@@ -623,7 +626,7 @@ written, so their results are still open.
        round up.
      - testbench case pattern_grid_corners, the model's unit tests of the
        cross
-     - not yet run
+     - passes
    * - Decoding and reading the new registers in the eye's register file,
        where the eye's region overlaps the congested shared region, adds
        about 140 nets per eye to the transmitter corner, more than the 87
@@ -635,4 +638,7 @@ written, so their results are still open.
        release 2.3 netlist against release 2.2 before the release run.
      - make cross-eye, the heatmap comparison (run record Routing margin,
        section Release 2.3 netlist) and the release run's four seeds
-     - not yet run
+     - passes: 339 shared nets, each with its reason; at iteration 10 the
+       slow seeds' overuse is lower than release 2.2's in the shared region
+       and the register files, and the release run's four seeds route in 585
+       to 1,228 s

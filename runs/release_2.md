@@ -487,3 +487,79 @@ LUT4 and 266 flip-flops to the netlist, most of them in the eyes' regions
 gains only the row setup's answer ages and the register bus core's G0,
 G1 and read inputs. The slow seeds were not analysed with router2's
 heatmaps for this release.
+
+## Release 2.3 run
+
+`make release` was run as one command on a clean clone of commit 66fefbb
+(release 2.3, production test; flow limit three hours), with an empty
+build folder:
+
+```
+git clone <repository> rel24 && cd rel24 && make release
+```
+
+It started at 18:26:32 UTC and ended at 20:32:02 with exit status 0 after
+125 min 30 s. Every part passed, and all four seeds routed and meet every
+clock, setup and hold. Beside it ran an out-of-context run of the panel
+test unit (one core, 18:27 to 18:30), a testbench build and three CI cases
+that tried the new pose-to-pixel check (two cores, about 18:40 to 18:50,
+during place and route), the readings of the routed seeds
+(flow/timing_summary.py, flow/check_crossings.py, flow/residency_check.py
+--routed, make floorplan-check) and, after place and route had ended, the
+residency measurement (two cores, 19:20 to 19:43), so the router times of
+the seeds are loaded ones.
+
+| Part | Result | Ended | Time |
+|---|---|---|---|
+| CI (`make ci`) | 6 of 6 stages: 187 model tests, 49 cases (two planted failures fail exactly as planted), synthesis, packing and the cross-eye check (339 shared nets, each with its reason), 7 of 7 planted faults caught (2 new rows in the panel test unit, caught by pattern_no_host and pattern_grid_corners) | 18:37 | 10 min 43 s (synthesis and packing 453 s, cases 642 s, mutation 533 s, side by side) |
+| unit benches | pass: receiver (15 planted faults caught, sweep 1.4445 ms, slowest line phase search 1.4755 ms against 1.48 ms), strip (6 planted faults fail as expected), panel and register bus with the new panel test bench (40 runs, 25 planted faults rejected), warp (315 cycles with the other eye asking, 351 in its own frame-start cycle), top-smoke (133 passed in Icarus and in Verilator) | 18:55 | about 18 min |
+| Murphi models | both pass (row_protocol 6,802,392 states in 96 s, strip_pipeline 285,182 states), nine variants fail as intended | 19:00 | about 5 min |
+| model analysis | release 0.0201 px, upgrade 0.0587 px, lens range corners 0.0611 px at most, bar 0.0625; no clamp at the limits for LEAD 48 to 51 | about 19:07 | about 7 min |
+| long cases | count_wrap (47.579 ms simulated, 733 s), full_frame (55.629 ms, 878 s), full_frame_chroma (55.650 ms, 898 s) and full_frame_pattern (33.341 ms, 213 s) pass | 19:23 | about 16 min |
+| coverage | 47 coverage runs (the 49 cases less the two planted failures), line coverage 98.0%, bar 90% | 20:00 | about 37 min |
+| gate-level run | netlist and RTL agree over 100,000 cycles; gate_smoke (SETUP_WORST 315 over SPI), gate_faults, gate_measure_chroma, gate_signature (FRAME_SIGNATURE of both eyes read over SPI as the model gives it) and the planted flipped_pixel 5 passed | 20:32 | about 32 min |
+| four-state run | no unknown output in 40 us after reset, planted unknown on led[1] rejected | 20:32 | 10 s |
+| place and route, seeds 1 to 4 | all four route and meet every clock, setup and hold, with every crossing within its bound | 19:07 | |
+| bitstream | ecppack from seed 1, 2,398,279 bytes | 19:07 | |
+| placement picture | runs/placement.png from seed 1 | | |
+
+| Seed | Placer wirelength | Router1 | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 408,085 | 585 s | 95.16 MHz | 105.97 MHz | 102.22 MHz | 228.21 MHz | 105.83 MHz | 3.519 ns | 0.600 ns |
+| 2 | 406,426 | 1,228 s | 91.52 MHz | 111.47 MHz | 98.19 MHz | 141.92 MHz | 107.86 MHz | 3.101 ns | 0.600 ns |
+| 3 | 409,144 | 774 s | 101.61 MHz | 106.16 MHz | 101.82 MHz | 162.81 MHz | 106.55 MHz | 4.186 ns | 0.463 ns |
+| 4 | 425,056 | 853 s | 92.24 MHz | 103.65 MHz | 103.54 MHz | 179.66 MHz | 108.39 MHz | 3.187 ns | 0.499 ns |
+
+Slacks and frequencies are flow/timing_summary.py's reading of each routed
+seed's report and SDF, hold included, against the constraints of every
+clock at its fastest (pix_clk 71.286 MHz). The netlist (sha256
+18f741201b9f...) packs to 31,797 LUT4, 32,488 flip-flops, 203 EBRs, 120
+multipliers and 4 PLLs (release 2.2: 29,852 and 31,969). Every crossing of
+the four seeds is within its bound (flow/check_crossings.py, spi_sck to
+pix_clk 8.72, 9.02, 8.47 and 8.34 ns against the bound of 14.0 ns that
+release 2.3 sets, rx_l and rx_r to pix_clk 1.41 to 1.87 ns against 14.0
+ns), and flow/residency_check.py --routed passes on the reports of all
+four (run record Strip residency against the routed design, section
+Release 2.3 netlist). Every residency and row setup figure equals that of
+release 2.2, and the top-level cases measure the pose-to-pixel time of
+every frame at two lines and 35 cycles, as before, in the testbench of
+commit 63d7fcc (three CI cases, run beside place and route); the CI and
+gate-level cases of the release, at commit 66fefbb, do not have that check
+yet, but counter_clear_cycle and chroma_copy_cycle, which time the
+counting and copy cycles against the same frame start, pass.
+
+The floorplan check (`make floorplan-check` on seed 1) finds 14 of the
+64,543 constrained cells outside their regions, register bus core LUTs
+among them. It fails, as on every placement before (README,
+known issue 14), and is not a gate of the release.
+
+Release 2.3 is closed with the committed seed and all three others. Every
+seed routes within 1,228 s, so the routing margin bar (every seed within
+two hours) is met for the first time since release 2.0. The cause was not
+isolated: the router2 heatmaps read before the run, on the netlist one
+change before the release netlist, already showed 14% to 59% of release
+2.2's slow seeds' overuse at iteration 10, with less in the left half of
+the shared region and in the register files (run record Routing margin, section Release 2.3
+netlist), and the release netlist's placements are new ones. The panel
+test adds 1,945 LUT4 and 519 flip-flops to the netlist, in the eyes'
+regions.

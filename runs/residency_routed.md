@@ -462,8 +462,8 @@ and 28.0 ns.
 
 The figures were measured again on the netlist that the release 2.3 run
 synthesized, placed and routed (commit 66fefbb, SHA-256 beginning
-18f741201b9f), after its place and route had ended and beside its
-coverage and gate-level runs, with the same case:
+18f741201b9f), after its place and route had ended and beside the end of
+its long cases and its coverage run, with the same case:
 
 ```
 MEASURE=1 NETLIST=rel24/build/flow/bridge_top.json OUT=build/residency-r23 CASE=gate_measure_chroma JOBS=2 tb/gate/run.sh
