@@ -1110,8 +1110,8 @@ Floorplan
 ---------
 
 Each eye is held in its own half of the device, beside its links: the left
-eye (receiver on bank 7, strip, lanes, color stage and transmitter on bank 6)
-in columns 1 to 66 of the place and route grid, and the right eye (banks 2
+eye (receiver on bank 7, strip, lanes, color stage, panel test unit and
+transmitter on bank 6) in columns 1 to 66 of the place and route grid, and the right eye (banks 2
 and 3) in columns 60 to 125. Each eye's part of the register bus (its
 register file and pose buffers) and the row setup's frame operand port of
 the eye go with the eye. The register bus core
@@ -1217,6 +1217,11 @@ spare values are valid only in that cycle. Each request is answered within
 360 cycles even when both eyes ask at once.
 The eye's active buffer must not be copied while a row of that eye runs
 (Operand transport).
+
+Register file to panel test unit (pix_clk): the eye's request copy for
+group 0x30 (``test_request_t``: write strobe, offset, bits 23:0 of the word)
+and bits 23:11 of the active LENS_CX and LENS_CY, and back the registered
+read word (32) for offsets 0x3C to 0x3E (Production test).
 
 Chromatic upgrade
 -----------------
