@@ -88,7 +88,7 @@ an item names another record or commit:
   and the cross-eye check (339 shared nets, each with its reason), and 7 of
   7 planted faults caught (5 in the RTL, 2 of them in the panel test unit,
   1 in the constraints, 1 in the device settings), in 10 min 43 s inside
-  the release run.
+  the release run and in 10 min 40 s on a clean clone of commit a3442c3.
 - Release run: unit benches (top-smoke included, 133 checks in Icarus and
   Verilator), Murphi models (both pass, nine variants with one rule broken
   fail), model analysis, long cases, line coverage 98.0% against the bar of
