@@ -743,9 +743,11 @@ device figures.
 
 Host link input, per data pair, at 487.87 Mb/s (bit time 2.050 ns). The eye
 search sets every pair on its own eye, so the static skew of a pair against
-the forwarded clock is trained out whatever its size. Whole bits of skew
-are taken by the word alignment. What is left in the bit is the sampling
-window, the jitter, the drift after the sweep and the placement error:
+the forwarded clock is trained out whatever its size. Whole bits of skew are
+taken by the word alignment, which accepts sync words of the eight pairs up
+to 15 bit slots (30.75 ns) apart as sampled at their taps. What is left in
+the bit is the sampling window, the jitter, the drift after the sweep and
+the placement error:
 
 ==================================================== ==============
 Item                                                 Budget

@@ -99,12 +99,15 @@ Receiver
 --------
 
 Each receiver aligns its eight data pairs in logic. For every pair it keeps
-the last three 7-bit words and finds the rotations (0 to 14 slots) under
+the last four 7-bit words and finds the rotations (0 to 21 slots) under
 which the pair shows the sync pattern 1111000. It locks on the first clock
-in which all eight pairs show it, each at its lowest matching rotation, so
-the pairs may differ by more than a bit of skew. While locked, the first
-HDR word after an idle word must be the sync word, or alignment is lost and
-the search starts again. link_up is high while locked.
+in which all eight pairs show it, each at its lowest matching rotation. In
+that clock the sync word of the last pair ends in the newest word, at a
+rotation of 15 to 21 slots by the word phase, so the sync words of the pairs
+may start up to 15 bit slots (two words and a slot) apart at every word
+phase. While locked, the first HDR word after an idle word must be the sync
+word, or alignment is lost and the search starts again. link_up is high
+while locked.
 
 After a receiver reset, an error, a loss of alignment or while rx_enable is
 low, the receiver hunts. It accepts only a row with index 0 and ignores
@@ -178,7 +181,7 @@ current tap and then loads the next one, up to tap 127. In each line every
 pair is read in a window of seven words (49 bits), placed so that the first
 bit of pair 7's sync word as seen in the phase search falls on one of
 bits 18 to 24 of the window. A sync word is therefore seen on any pair that
-is within 18 bit slots of pair 7, which covers the 14 slots that the
+is within 18 bit slots of pair 7, which covers the 15 slots that the
 aligner accepts and the 2 slots that the sweep moves a pair. Each window is
 read in wire order, and on each pair:
 

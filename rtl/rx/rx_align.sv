@@ -15,12 +15,15 @@ module rx_align
   localparam logic [6:0] SYNC_LANE = 7'b1111000;
   localparam logic [55:0] SYNC_WORD = {8{SYNC_LANE}};
 
-  // Rotations 0 to 14 over the last three words let each lane find the sync
-  // word in the clock in which the last lane completes it, whether a lane
-  // leads or lags the others.
-  localparam int ROTATIONS = 15;
+  // Rotations 0 to 21 over the last four words. In the clock in which the
+  // last lane completes its sync word, that word starts at rotation 15 to 21
+  // by the word phase, so a lane whose sync word starts up to 15 slots
+  // earlier is still in the window at every word phase.
+  localparam int WORDS = 4;
+  localparam int WINDOW = 7 * WORDS;
+  localparam int ROTATIONS = WINDOW - 6;
 
-  logic [4:0][55:0] history;
+  logic [WORDS+1:0][55:0] history;
   logic [7:0]       lane_found;
   logic             all_found;
   logic             all_found_last;
@@ -41,21 +44,21 @@ module rx_align
     align_lost_toggle = 1'b0;
   end
 
-  function automatic logic [3:0] lowest(input logic [ROTATIONS-1:0] found);
-    logic [3:0] lowest_index = '0;
+  function automatic logic [4:0] lowest(input logic [ROTATIONS-1:0] found);
+    logic [4:0] lowest_index = '0;
     for (int r = ROTATIONS - 1; r >= 0; r--)
-      if (found[r]) lowest_index = 4'(r);
+      if (found[r]) lowest_index = 5'(r);
     return lowest_index;
   endfunction
 
-  always_ff @(posedge clk) history <= {history[3:0], lane_bits};
+  always_ff @(posedge clk) history <= {history[WORDS:0], lane_bits};
 
   for (genvar lane = 0; lane < 8; lane++) begin : lanes
-    logic [20:0]          search_window;
-    logic [20:0]          select_window;
+    logic [WINDOW-1:0]    search_window;
+    logic [WINDOW-1:0]    select_window;
     logic [ROTATIONS-1:0] match;
-    logic [3:0]           lowest_match;
-    logic [3:0]           rotation;
+    logic [4:0]           lowest_match;
+    logic [4:0]           rotation;
 
     initial begin
       match = '0;
@@ -63,8 +66,12 @@ module rx_align
       rotation = '0;
     end
 
-    assign search_window = {history[0][7*lane +: 7], history[1][7*lane +: 7], history[2][7*lane +: 7]};
-    assign select_window = {history[2][7*lane +: 7], history[3][7*lane +: 7], history[4][7*lane +: 7]};
+    // newest word in the high bits, each word's first slot in its bit 0; the
+    // selected words are the searched ones two clocks later
+    for (genvar w = 0; w < WORDS; w++) begin : words
+      assign search_window[7*(WORDS-1-w) +: 7] = history[w][7*lane +: 7];
+      assign select_window[7*(WORDS-1-w) +: 7] = history[w+2][7*lane +: 7];
+    end
 
     // sync pattern search
     always_ff @(posedge clk) begin
