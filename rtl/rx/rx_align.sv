@@ -44,10 +44,13 @@ module rx_align
     align_lost_toggle = 1'b0;
   end
 
+  // a rotation is kept as its word (r / 7) and slot (r % 7), so the lane
+  // rotation is a word select and a shift of at most six slots, which takes
+  // fewer LUTs than one barrel shift over the whole window
   function automatic logic [4:0] lowest(input logic [ROTATIONS-1:0] found);
     logic [4:0] lowest_index = '0;
     for (int r = ROTATIONS - 1; r >= 0; r--)
-      if (found[r]) lowest_index = 5'(r);
+      if (found[r]) lowest_index = {2'(r / 7), 3'(r % 7)};
     return lowest_index;
   endfunction
 
@@ -59,6 +62,9 @@ module rx_align
     logic [ROTATIONS-1:0] match;
     logic [4:0]           lowest_match;
     logic [4:0]           rotation;
+    logic [1:0]           shift_word;
+    logic [2:0]           shift_slot;
+    logic [12:0]          word_pair;
 
     initial begin
       match = '0;
@@ -73,16 +79,27 @@ module rx_align
       assign select_window[7*(WORDS-1-w) +: 7] = history[w+2][7*lane +: 7];
     end
 
-    // sync pattern search
+    // sync pattern search. A word moves down by seven slots each clock, so
+    // only the rotations that reach into the newest word are compared, and
+    // the others take the matches of the previous clock seven rotations up.
     always_ff @(posedge clk) begin
-      for (int r = 0; r < ROTATIONS; r++) match[r] <= search_window[r +: 7] == SYNC_LANE;
+      for (int r = 0; r < ROTATIONS - 7; r++) match[r] <= match[r + 7];
+      for (int r = ROTATIONS - 7; r < ROTATIONS; r++) match[r] <= search_window[r +: 7] == SYNC_LANE;
       lowest_match <= lowest(match);
     end
 
     assign lane_found[lane] = match != '0;
 
     // lane rotation
-    assign aligned[7*lane +: 7] = 7'(select_window >> (locked ? rotation : lowest_match));
+    assign {shift_word, shift_slot} = locked ? rotation : lowest_match;
+
+    always_comb begin
+      word_pair = '0;
+      for (int w = 0; w < WORDS; w++)
+        if (shift_word == 2'(w)) word_pair = 13'({7'd0, select_window} >> (7 * w));
+    end
+
+    assign aligned[7*lane +: 7] = 7'(word_pair >> shift_slot);
 
     always_ff @(posedge clk)
       if (acquire) rotation <= lowest_match;
