@@ -34,8 +34,9 @@ tx_r_data_p[7:0]  out   LVDS25     right panel data
 panel_l_reset_n   out   LVCMOS33   left panel reset, low while pix_clk is in
                                    reset
 panel_r_reset_n   out   LVCMOS33   right panel reset
-led[3:0]          out   LVCMOS33   left up, right up, left receiver up,
-                                   right receiver up
+led[3:0]          out   LVCMOS33   led[0] left up, led[1] right up, led[2]
+                                   left receiver up, led[3] right receiver
+                                   up
 ================= ===== ========== ============================================
 
 SPI protocol
@@ -63,9 +64,10 @@ video.
 A write transfer writes each complete data word, the first to the given
 address and each following one to the next address. A word cut short by
 spi_cs_n rising is discarded. A read transfer returns the word at the
-address, then the following addresses, as long as spi_cs_n stays low.
-Raising spi_cs_n clears the target's bit counter and shift register at
-once, so every transfer starts clean.
+address, then the following addresses, as long as spi_cs_n stays low. The
+address of a burst wraps from 0x7FFF to 0x0000. Raising spi_cs_n clears
+the target's bit counter and shift register at once, so every transfer
+starts clean.
 
 The write of a word takes place in pix_clk between 2 and 4 pix_clk cycles
 after the rising spi_sck edge of its last bit. A read of a word samples the
@@ -81,8 +83,9 @@ dropped and never performed later.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Unused bits read as zero,
-unmapped addresses read as zero and ignore writes.
+Registers are 32 bits wide at word addresses. Unused bits, unmapped
+addresses, POSE_COMMIT and the gamma table addresses read as zero, and
+unmapped addresses ignore writes.
 
 Global registers:
 
@@ -101,23 +104,25 @@ Address Name              Acc  Reset      Contents
 0x0004  PARAM_STATUS      RO   0          global rule bits 1:0 (Field status)
 0x0005  SETUP_WORST       RC   0          8:0 longest row setup answer in
                                           pix_clk cycles, 511 held on overflow
-0x0010  H_TOTAL           RW   720        clocks per panel line
-0x0011  H_ACTIVE          RW   640        active clocks per line
-0x0012  H_SYNC_START      RW   660
-0x0013  H_SYNC_END        RW   680
-0x0014  V_TOTAL           RW   1100       nominal lines per panel frame
-0x0015  V_ACTIVE          RW   1024       active lines
-0x0016  V_SYNC_START      RW   1080
-0x0017  V_SYNC_END        RW   1084
-0x0018  HOST_ROWS         RW   1088       active rows per host frame
-0x0019  WATCHDOG_ROW      RW   900        pix_clk cycles
-0x001A  WATCHDOG_FRAME    RW   9540       pix_clk cycles
+0x0010  H_TOTAL           RW   720        11:0 clocks per panel line
+0x0011  H_ACTIVE          RW   640        11:0 active clocks per line
+0x0012  H_SYNC_START      RW   660        11:0
+0x0013  H_SYNC_END        RW   680        11:0
+0x0014  V_TOTAL           RW   1100       11:0 nominal lines per panel frame
+0x0015  V_ACTIVE          RW   1024       11:0 active lines
+0x0016  V_SYNC_START      RW   1080       11:0
+0x0017  V_SYNC_END        RW   1084       11:0
+0x0018  HOST_ROWS         RW   1088       11:0 active rows per host frame
+0x0019  WATCHDOG_ROW      RW   900        15:0 pix_clk cycles
+0x001A  WATCHDOG_FRAME    RW   9540       15:0 pix_clk cycles
 ======= ================= ==== ========== =========================================
 
 Timing registers act at once and should be changed only while both eyes
 are disabled. A disabled eye is held down and its receiver is held in
-hunt. It sends black, or the test pattern that its PATTERN selects (Panel
-test).
+hunt. The receiver keeps its alignment, so STATUS bit 8 or 9 and the eye's
+receiver led can show it up while the eye is disabled, and only its rows
+are refused. The eye sends black, or the test pattern that its PATTERN
+selects (Panel test).
 
 H_TOTAL must be 360 or more, because the row setup answers each line's
 request within 360 cycles and reads the eye's frame parameters until it
@@ -153,7 +158,7 @@ Offset Name               Acc  Reset       Contents
 0x14   SOURCE_CX          RW   0x29F800    u12.12, 671.5
 0x15   SOURCE_CY          RW   0x21F800    u12.12, 543.5
 0x16   ROW_TIME_STEP      RW   0x4000      u0.24, 1/1024
-0x17   LEAD               RW   50          lines
+0x17   LEAD               RW   50          11:0 lines
 0x18   DESKEW_LOW         RW   0x29292929  7-bit input delay taps, lane k in
                                            bits 8k+6:8k, lanes 0 to 3
 0x19   DESKEW_HIGH        RW   0x29292929  lanes 4 to 7
@@ -241,12 +246,16 @@ values in the table.
 
 STRIP_CLAMPS and IMAGE_CLAMPS count lane samples. A sample adds one when
 any of its three planes is clamped, and it is counted in the cycle in which
-its pixel enters the transmitter, one cycle before the pixel leaves the
-bridge, only if that pixel is sent as video. For pixel cycle k of row v
-this is 2 + v lines and 34 + k pix_clk cycles after the eye's frame start
-(Pose timing). Every counter of samples counts in that cycle. Pixels
-sent black (an eye that is down or armed, or blanked after a fault) add
-nothing.
+its pixel enters the transmitter, 1 pix_clk cycle (left eye) or 9 (right
+eye) before the pixel reaches the ODDR71B gearing cells, only if that pixel
+is sent as video. For pixel cycle k of row v this is 2 + v lines and 34 + k
+pix_clk cycles after the eye's frame start (Pose timing). Every counter of
+samples counts in that cycle. Pixels sent black (an eye that is down or
+armed, or blanked after a fault) add nothing.
+
+ALIGN_LOSSES and RECEIVER_DOWNS count the receiver's events whether or not
+CONTROL enables the eye. A disabled eye's receiver takes no rows, so it has
+no CRC or sequence errors.
 
 Field status
 ------------
@@ -307,9 +316,9 @@ static offsets inside their limits the counter stays at zero.
 
 SETUP_WORST holds the longest time from a row setup request to the record
 that answers it, in pix_clk cycles, since the last write to it or reset.
-Each eye requests a row once per line, and the specification bounds the
-answer at 360 cycles while H_TOTAL is 360 or more. A value of 511 means 511
-or more.
+Each eye requests a row at most once per line, one for each row that it
+shows, and the specification bounds the answer at 360 cycles while H_TOTAL
+is 360 or more. A value of 511 means 511 or more.
 
 A host uses the new registers as follows:
 
@@ -525,7 +534,7 @@ WIDTHS_HIGH      0x2A    in taps of its bounded window, the length of the
                          when it kept its tap
 DESKEW_LOW,      0x18,   override taps, used only while EYE_CONTROL bit 0
 DESKEW_HIGH      0x19    is set. A write then acts once the value has been
-                         stable for 16 receiver cycles, as before
+                         stable for 16 receiver cycles
 ================ ======= =================================================
 
 EYE_STATUS, TAPS and WIDTHS are copies of the receiver's status, taken a
@@ -576,6 +585,11 @@ receiver cycle after a reset     a second sweep follows the restarted one
 that ended a sweep
 CONTROL enable raised while the  the sweep starts when the reset ends
 receiver is in reset
+CONTROL enable raised, or a      RECEIVER_DOWNS counts one fall or none. The
+board reset ended, with host     receiver may align on the kept taps before
+rows arriving                    the sweep that the rise of rx_enable starts,
+                                 and the sweep holds the aligner. The order is
+                                 free
 CONTROL enable cleared during a  the sweep ends unfinished, the kept taps are
 sweep                            loaded, TAPS and the sweep count are
                                  unchanged and the phase returns to that of
@@ -646,8 +660,15 @@ or after it, is taken by the following frame. Between the two, either frame
 may take it, and POSE_STATUS and POSE_FRAME say which. The frame start comes
 V_TOTAL - 2 - V_SYNC_END lines after the fall of host_vsync (14 lines, about
 141 us, at the reset timing) while the eye is locked. From the frame start
-the first pixel of row 0 leaves the bridge two lines and 35 pix_clk cycles
-later, within the limit of three lines.
+the first pixel of row 0 reaches the ODDR71B gearing cells two lines and 35
+pix_clk cycles later in the left eye and two lines and 43 cycles later in
+the right eye, within the limit of three lines. The right eye's 8 further
+cycles are those of its clock crossing. The write pointer reaches the
+reader 4 cycles after the word stands in the transmitter's input word
+register (the slot write with the Gray register, two synchronizer flops and
+the conversion to binary), and the reader, which runs four words behind
+it, sends the word 4 cycles after that. tx_r_clk is the pix_clk net, so the
+figure is fixed, after a tx_r_clk reset too.
 
 Where requests meet
 -------------------

@@ -500,7 +500,7 @@ bits out, and two 36-bit words and one busy flag back, each a
 register-to-register path of one pix_clk cycle. The reciprocal start
 (reset to one, so the reciprocals also run after reset) stays in the
 sequencer, and a grant waits for the eye's frame start, the reciprocal
-start and the busy flag as before.
+start and the busy flag.
 
 The ports read the active buffer while the row runs, for 154 cycles from
 the grant, so the buffer must not be copied during a row of the same eye,
@@ -849,8 +849,8 @@ H_SYNC_START    660     HS asserted from this clock
 H_SYNC_END      680     HS deasserted from this clock
 V_TOTAL         1100    nominal lines per frame
 V_ACTIVE        1024    active lines, from line 0
-V_SYNC_START    1080    VS asserted from this line
-V_SYNC_END      1084    VS deasserted from this line
+V_SYNC_START    1080    VS asserted from h = 0 of this line
+V_SYNC_END      1084    VS deasserted from h = 0 of this line
 =============== ======= ===========================================
 
 Line v < V_ACTIVE carries output row v. The eye's frame start is the start
@@ -1043,7 +1043,17 @@ tx_r_clk     reset_n low, PLL_LR or PLL_LL   the right crossing's reader        
                                              words meanwhile
 spi_sck      no reset                        spi_cs_n high clears the bit       nothing else is kept on spi_sck
                                              counter and shift register
-osc_clk      reset_n low                     PLL_LR held in reset               none
+osc_clk      reset_n low                     the three edge clock start         the four PLLs and their lock.
+                                             sequences return to their first    No pin or register resets a
+                                             step: dividers and gearing cells   PLL (RST tied low)
+                                             held in reset, then, once the
+                                             lock of its PLLs is seen, the edge
+                                             clock stopped, the dividers and
+                                             gearing released and the edge
+                                             clock started (Pin and bank
+                                             plan). The pix_clk, tx_r_clk and
+                                             receiver resets last until their
+                                             sequence ends
 ============ =============================== ================================== ===============================
 
 No port accepts a transfer while the logic behind it is in reset. The SPI
@@ -1846,9 +1856,9 @@ pipeline, so the running age alone would be overwritten before the record.
 At each record SETUP_WORST takes the finishing age if it is larger. The
 ages and SETUP_WORST count to 511 and hold there.
 
-While G0 holds, each eye requests once per line and every answer comes
-within 360 cycles, so no request of an eye meets an earlier one and each
-answer time is simply the time from the request to its record. The warp
+While G0 holds, each eye requests at most once per line and every answer
+comes within 360 cycles, so no request of an eye meets an earlier one and
+each answer time is simply the time from the request to its record. The warp
 bench measured at most 315 cycles with the other eye asking in any phase
 and 351 for a request in its own frame-start cycle, and the release 2.1
 netlist at most 348 (Strip residency against the routed design).
@@ -1925,9 +1935,8 @@ Place in the datapath
 The unit (panel_test, one instance in each eye_datapath) runs on pix_clk
 between the color stage and the transmitter. Its multiplexer drives the
 transmitter's existing input word register, so no register is added to the
-path, and the first pixel of row 0 leaves the bridge two lines and 35
-cycles after the frame start as before. The unit is placed in the eye's
-floorplan region beside the transmitter.
+path. The unit is placed in the eye's floorplan region beside the
+transmitter.
 
 The unit decodes PATTERN and PATTERN_COLOR itself from the eye's own copy
 of each SPI request to register group 0x30 to 0x3F (Floorplan), and holds
@@ -2046,7 +2055,7 @@ commands:
 =============================================== ============= ============= =============
 Unit                                            Release 1.0   Limit         Release 2.3
 =============================================== ============= ============= =============
-host link receiver, per eye                     4,009 2,941   4,409 3,235   4,063 2,948
+host link receiver, per eye                     4,009 2,941   4,409 3,235   4,110 3,076
 strip buffer and filter, per eye                3,157 4,214   3,472 4,635   3,164 4,256
 row setup, shared                               3,383 3,016   3,721 3,317   3,526 2,715
 reprojection lane                               1,099 1,562   1,208 1,718   1,101 1,569
@@ -2059,13 +2068,14 @@ panel timing, transmitter and panel test, left  1,288 846     none          2,12
 panel timing, transmitter and panel test, right 1,400 925     none          2,236 1,253
 =============================================== ============= ============= =============
 
-Only the register bus and the new unit change in release 2.3. The register
-bus was run with the RTL of commit 2054e9d, the panel test unit with that of
-commit 66fefbb, and the transmitter with the first again (112 LUT4 and 130 flip-flops, as before). The other
-figures are those of the last run of unchanged RTL: release 2.2 for the row
-setup, the panel control, the strip and the lane, and release 2.1 for the
-receiver (run record Out-of-context unit timing, section Release 2.3
-production test). The panel timing and transmitter of each eye is the panel
+The register bus, the new unit and the receiver change in release 2.3. The
+register bus was run with the RTL of commit 2054e9d, the panel test unit
+with that of commit 66fefbb, the transmitter with the first again (112 LUT4
+and 130 flip-flops) and the receiver, whose aligner keeps four words, with
+that of commit 9f6c272. The other figures are those of the last run of
+unchanged RTL: release 2.2 for the row setup, the panel control, the strip
+and the lane (run record Out-of-context unit timing, sections Release 2.3
+production test and Receiver aligner of four words). The panel timing and transmitter of each eye is the panel
 control plus the transmitter, of which the left one is 51 flip-flops and no
 LUT, and it is unchanged. Every unit of the requirements' table stays within
 its tenth, and the register bus keeps 17 flip-flops to its limit.

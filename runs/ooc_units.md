@@ -260,3 +260,37 @@ synthesis builds in series rather than as a balanced tree, with 2.511 ns of
 slack at 96 MHz. The pattern multiplexer ends at output ports in this run,
 so its path into the transmitter's word register is timed only in the full
 design.
+
+## Receiver aligner of four words
+
+The receiver's aligner keeps four words per pair instead of three, so that
+sync words up to 15 bit slots apart align at every word phase (Display
+bridge specification, Receiver). The receiver was run out of context with
+the release commands (make ooc, analytical placer, seed 1, 93 MHz) twice:
+
+```
+make ooc OOC_DIR=build/ooc-record/r24b UNIT=rx_link FREQ=93 FILES="rtl/common/bridge_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_receive.sv rtl/rx/rx_align.sv rtl/rx/rx_deskew.sv rtl/rx/rx_eye_search.sv rtl/rx/rx_link.sv"
+```
+
+| Unit | RTL | Achieved | Setup slack | Hold slack | LUT4 | FF | LUT growth | FF growth |
+|---|---|---|---|---|---|---|---|---|
+| rx_link, release 1.0 | 1137729 | 100.60 MHz | 0.812 ns | 0.745 ns | 4,009 | 2,941 | | |
+| rx_link, release 2.1 | 4d19ea8 | 108.53 MHz | 1.539 ns | 0.596 ns | 4,023 | 2,941 | 0.3% | 0 |
+| rx_link, 22 comparators and one barrel shift | e2494d0 | 100.46 MHz | 0.798 ns | 0.602 ns | 4,498 | 3,076 | 12.2% | 4.6% |
+| rx_link, seven comparators, word select and slot shift | 9f6c272 | 103.75 MHz | 1.114 ns | 0.596 ns | 4,110 | 3,076 | 2.5% | 4.6% |
+
+The first form, 22 comparators per pair over the 28-bit window and one
+barrel shift of it, packed to 4,498 LUT4, above the receiver's limit of
+4,409 (a tenth over release 1.0). Synthesized alone, the aligner went from
+872 to 1,329 LUT4, most of it in the shifter, which yosys builds in five
+stages of 2:1 multiplexers over most of the window. Two changes of form
+bring it to 945 LUT4 with the same behaviour in every clock. A word moves
+down seven slots per clock and the matches start at zero, so only the
+seven rotations that reach into the newest word are compared and the
+others take the previous clock's matches seven rotations up. The rotation
+is kept as its word and slot, so the lane rotation is a 4:1 word select of
+13 bits and a shift of at most six slots. The receiver then packs to 4,110
+LUT4 and 3,076 flip-flops, within its limits of 4,409 and 3,235, and the
+128 flip-flops more are the two added history words (112) and the seven
+added matches and one rotation bit per pair. The receiver bench passed with
+both forms at every delay set and word phase.
