@@ -55,10 +55,13 @@ synth: $(BUILD)/bridge_top.json
 	@grep -E '^ +[0-9]+ +(cells|[A-Z][A-Z0-9_]+)$$' $(BUILD)/utilization.txt
 
 # every net that holds cells of both eyes, each with its reason; the check
-# must first fail on a netlist with one merged per-eye flop
+# must first fail on a netlist with one merged per-eye flop and on one with
+# an address decode whose cone takes an eye's flop
 cross-eye: $(BUILD)/bridge_top.json
 	@if python3 flow/cross_eye_nets.py flow/cross_eye_reasons.tsv tests/cases/cross_eye_merged.json > /dev/null; then \
 		echo "FAIL: cross_eye_nets.py passes a netlist with a merged per-eye flop"; exit 1; fi
+	@if python3 flow/cross_eye_nets.py flow/cross_eye_reasons.tsv tests/cases/cross_eye_cone.json > /dev/null; then \
+		echo "FAIL: cross_eye_nets.py passes a decode whose cone takes an eye's flop"; exit 1; fi
 	python3 flow/cross_eye_nets.py flow/cross_eye_reasons.tsv $< | tee $(BUILD)/cross_eye.txt
 
 # packing

@@ -14,7 +14,11 @@ include cells of both eyes. Nets of the clock networks are left out.
 REASONS is a tab-separated file of a regular expression and the reason
 that the net is shared, which names the section of the Display bridge
 specification that shares it. An expression matches the net name, or with
-the prefix driver: the name of the net's driving cell. Each net takes the
+the prefix driver: the name of the net's driving cell, or with the prefix
+cone: every cell at the end of the driving LUT's fan-in cone (the first
+cell that is not a LUT on each path back), so that logic built from
+shared registers alone matches whichever eye synthesis named it after.
+Each net takes the
 first expression that it matches. The report lists every reason with its count of nets and
 examples. A net that matches no expression is per-eye logic that synthesis
 merged across the eyes or a shared signal without a stated reason, and
@@ -27,6 +31,7 @@ import re
 import sys
 
 CLOCK_DRIVERS = {"DCCA", "DCSC", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "TRELLIS_ECLKBUF"}
+COMBINATIONAL = {"LUT4", "TRELLIS_COMB"}
 LEFT = ("core.eye_left.", "core.regs.eye[0].", "core.setup.operands_left.")
 RIGHT = ("core.eye_right.", "core.regs.eye[1].", "core.setup.operands_right.")
 
@@ -88,15 +93,32 @@ def read_reasons(path):
             fields = line.split("\t")
             if len(fields) != 2 or not fields[0] or not fields[1]:
                 sys.exit(f"FAIL: {path} line {number} is not a pattern and a reason separated by one tab")
-            on_driver = fields[0].startswith("driver:")
+            kind = next((k for k in ("driver", "cone") if fields[0].startswith(k + ":")), "net")
             try:
-                reasons.append((re.compile(fields[0][len("driver:"):] if on_driver else fields[0]), on_driver,
+                reasons.append((re.compile(fields[0][len(kind) + 1:] if kind != "net" else fields[0]), kind,
                                 fields[1]))
             except re.error as error:
                 sys.exit(f"FAIL: {path} line {number}: {error}")
     if not reasons:
         sys.exit(f"FAIL: {path} holds no reason")
     return reasons
+
+
+def cone_leaves(cell, inputs, types, limit=64):
+    """Cells at the end of the LUT4 fan-in cone of cell, or None past the limit."""
+    leaves, seen, stack = set(), set(), [cell]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if len(seen) > limit:
+            return None
+        if types.get(current) in COMBINATIONAL:
+            stack.extend(inputs.get(current, []))
+        else:
+            leaves.add(current)
+    return leaves
 
 
 def family(net):
@@ -115,6 +137,20 @@ def main():
         if not any(cell.startswith(prefixes) for cell in types):
             sys.exit(f"FAIL: {sys.argv[2]} has no cell of the {side} eye")
 
+    inputs = collections.defaultdict(list)
+    for driver, sinks in nets.values():
+        if driver:
+            for sink in sinks:
+                inputs[sink].append(driver)
+
+    def matches(pattern, kind, name, driver):
+        if kind == "net":
+            return pattern.search(name)
+        if kind == "driver":
+            return pattern.search(driver)
+        leaves = cone_leaves(driver, inputs, types) if types.get(driver) in COMBINATIONAL else None
+        return bool(leaves) and all(pattern.search(leaf) for leaf in leaves)
+
     matched = collections.defaultdict(list)
     unmatched = []
     for name, (driver, sinks) in sorted(nets.items()):
@@ -123,8 +159,8 @@ def main():
         eyes = {eye_of(cell) for cell in [driver] + list(sinks) if cell}
         if not {"left", "right"} <= eyes:
             continue
-        for pattern, on_driver, reason in reasons:
-            if pattern.search(driver if on_driver else name):
+        for pattern, kind, reason in reasons:
+            if matches(pattern, kind, name, driver):
                 matched[reason].append(name)
                 break
         else:

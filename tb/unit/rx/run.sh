@@ -6,7 +6,7 @@ out=$root/build/${1:-rx-bench}
 cores=${JOBS:-3}
 cd "$root"
 mkdir -p "$out"
-rm -f "$out"/*.result "$out"/search.built "$out"/search.broken
+rm -f "$out"/*.result "$out"/search.built "$out"/search.broken "$out"/link.built "$out"/link.broken
 
 common="rtl/common/bridge_pkg.sv rtl/common/sync_bits.sv rtl/common/toggle_receive.sv rtl/common/reset_sync.sv"
 warnings="-Wall -Wno-TIMESCALEMOD -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-ZERODLY"
@@ -81,8 +81,18 @@ scenarios=(
   "search_rounding +scenario=rounding"
 )
 
+# one build serves every delay set and phase
+job_link_build() {
+  if build_link rtl/rx "$out/link"; then touch "$out/link.built"; else touch "$out/link.broken"; fi
+}
+
+link_ready() {
+  while [ ! -f "$out/link.built" ] && [ ! -f "$out/link.broken" ]; do sleep 2; done
+  [ -f "$out/link.built" ]
+}
+
 job_link() {
-  build_link rtl/rx "$out/link" || { result link "FAIL: bench build, see $out/link.log"; return; }
+  link_ready || { result link "FAIL: bench build, see $out/link.log"; return; }
   local lines=""
   for delays in 0 1 2 3; do
     if ! "$out/link/Vtb_rx_link" +delays=$delays > "$out/link_$delays.log" 2>&1 || ! grep -q '^PASS$' "$out/link_$delays.log"; then
@@ -93,6 +103,27 @@ job_link() {
 ok delays $delays: $(grep 'rows completed' "$out/link_$delays.log")"
   done
   result link "${lines#?}"
+}
+
+# $1 delay set, run at every word phase, one line for each failing phase
+job_link_phases() {
+  local name=link_delays_$1 log lines="" failures=""
+  link_ready || { result $name "FAIL: bench build, see $out/link.log"; return; }
+  for phase in 0 1 2 3 4 5 6; do
+    log=$out/link_$1_$phase.log
+    if timeout 300 "$out/link/Vtb_rx_link" +delays=$1 +phase=$phase > "$log" 2>&1 && grep -q '^PASS$' "$log"; then
+      lines="$lines
+$(grep 'rows completed' "$log")"
+    else
+      failures="$failures
+FAIL: bench with delays $1 at phase $phase, see $log"
+    fi
+  done
+  if [ -n "$failures" ]; then
+    result $name "${failures#?}"
+  else
+    result $name "ok delays $1 at phases 0 to 6: $(sort -u <<< "${lines#?}" | paste -sd ';')"
+  fi
 }
 
 # four-state run, and a register left without an initial value
@@ -115,7 +146,10 @@ job_unknown() {
   fi
 }
 
-# faults in the alignment, parsing and delay loading, caught by the bench in Icarus
+# faults in the alignment, parsing and delay loading, caught by the bench in
+# Icarus with delay set 0 unless other arguments follow. A three-word aligner
+# still takes pair 7 two words late at word phase 0, so that fault runs at
+# phase 3.
 link_faults=(
   "rx_link.sv|if (column_word\[0\]) bank_address|if (!column_word[0]) bank_address"
   "rx_link.sv|32'hedb88320|32'hedb88321"
@@ -124,15 +158,16 @@ link_faults=(
   "rx_link.sv|assign complete = !abort \&\& check_ready|assign complete = check_ready"
   "rx_deskew.sv|(step_count\[7:1\] < taps_applied|(step_count[7:1] <= taps_applied"
   "rx_align.sv|assign lose = candidate \&\& word != SYNC_WORD|assign lose = candidate \&\& word[55:21] != SYNC_WORD[55:21]"
+  "rx_align.sv|localparam int WORDS = 4;|localparam int WORDS = 3;|+delays=4 +phase=3"
 )
 
 job_link_fault() {
-  local index=$1 file pattern replacement
-  IFS='|' read -r file pattern replacement <<< "${link_faults[$index]}"
+  local index=$1 file pattern replacement arguments
+  IFS='|' read -r file pattern replacement arguments <<< "${link_faults[$index]}"
   local name=link_fault_$index dir=$out/link_fault_$index
   plant "$file" "$pattern" "$replacement" "$dir.rtl" || { result $name "FAIL: fault $index did not apply to $file"; return; }
   build_icarus "$dir.rtl" "$dir.vvp" > "$dir.build.log" 2>&1 || { result $name "FAIL: fault $index does not build"; return; }
-  if timeout 600 vvp -n "$dir.vvp" +delays=0 +stop_on_error > "$dir.log" 2>&1; then
+  if timeout 600 vvp -n "$dir.vvp" ${arguments:-+delays=0} +stop_on_error > "$dir.log" 2>&1; then
     result $name "FAIL: fault $index in $file was not caught"
   else
     result $name "ok fault $index: $(grep -m 1 '^error' "$dir.log")"
@@ -170,11 +205,12 @@ job_search_fault() {
 
 # longest jobs first, at most $cores at once
 start=$(date +%s)
-jobs_list=(job_search_build "job_search_fault 1" "job_search_fault 0")
+jobs_list=(job_search_build job_link_build "job_search_fault 1" "job_search_fault 0")
 for scenario in "${scenarios[@]}"; do jobs_list+=("job_scenario $scenario"); done
 for index in 2 3 4 5 6; do jobs_list+=("job_search_fault $index"); done
 jobs_list+=(job_fourstate job_link "job_link_fault 4")
-for index in 0 1 2 3 5 6; do jobs_list+=("job_link_fault $index"); done
+for delays in 4 5 6 7 8; do jobs_list+=("job_link_phases $delays"); done
+for index in 0 1 2 3 5 6 7; do jobs_list+=("job_link_fault $index"); done
 jobs_list+=(job_unknown)
 for job in "${jobs_list[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge $cores ]; do wait -n || true; done
@@ -185,7 +221,7 @@ wait
 failed=0
 names=()
 for scenario in "${scenarios[@]}"; do names+=("${scenario%% *}"); done
-for name in "${names[@]}" link fourstate unknown link_fault_{0..6} search_fault_{0..6}; do
+for name in "${names[@]}" link link_delays_{4..8} fourstate unknown link_fault_{0..7} search_fault_{0..6}; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL: $name left no result"
     failed=1

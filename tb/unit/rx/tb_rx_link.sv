@@ -21,6 +21,11 @@ module tb_rx_link;
 
   localparam logic [55:0] SYNC_WORD = {8{7'b1111000}};
 
+  // slot offsets of pairs 7 (top digit) to 0 from the earliest sync word
+  localparam logic [31:0] SPREAD_LAST = 32'hfb47d290;
+  localparam logic [31:0] SPREAD_FIRST = 32'h0e38f1c6;
+  localparam logic [31:0] SPREAD_MIDDLE = 32'h780d2f5a;
+
   logic         clk = 1'b0;
   logic         rst = 1'b1;
   logic [55:0]  lane_bits = '0;
@@ -362,15 +367,15 @@ module tb_rx_link;
     blank_line(1'b1, taps, 40);
   endtask
 
-  // lanes delayed by their own number of slots
+  // lanes delayed by their own number of slots, 0 to 21, so a delay d puts
+  // the first slot of a word at slot d mod 7 of a receive word
   function automatic logic [55:0] lanes_at(input int cycle);
     logic [55:0] bits = '0;
-    logic [20:0] window;
+    logic [27:0] window;
     for (int lane = 0; lane < 8; lane++) begin
-      window = {cycle >= 0 && cycle < stream_length ? stream[cycle][7*lane +: 7] : 7'd0,
-                cycle >= 1 && cycle <= stream_length ? stream[cycle - 1][7*lane +: 7] : 7'd0,
-                cycle >= 2 && cycle <= stream_length + 1 ? stream[cycle - 2][7*lane +: 7] : 7'd0};
-      bits[7*lane +: 7] = window[14 - lane_delay[lane] +: 7];
+      for (int age = 0; age < 4; age++)
+        window[7*(3-age) +: 7] = cycle - age >= 0 && cycle - age < stream_length ? stream[cycle - age][7*lane +: 7] : 7'd0;
+      bits[7*lane +: 7] = window[21 - lane_delay[lane] +: 7];
     end
     return bits;
   endfunction
@@ -405,6 +410,7 @@ module tb_rx_link;
   int   loads = 0;
   int   last_activity = 0;
   int   delay_set;
+  int   phase;
 
   initial begin
     if (~crc_bytes(crc_bytes('1, 48'h3635_3433_3231, 6), 48'h0000_0039_3837, 3) != 32'hcbf43926) begin
@@ -414,16 +420,32 @@ module tb_rx_link;
 
     stop_on_error = $test$plusargs("stop_on_error");
 
-    // mixed, none, some lanes a word ahead, all more than a word late
+    // delay set and word phase
     if (!$value$plusargs("delays=%d", delay_set)) delay_set = 0;
+    if (!$value$plusargs("phase=%d", phase)) phase = 0;
+    if (phase < 0 || phase > 6) $fatal(1, "phase %0d is not a word phase", phase);
+
+    // mixed, none, some lanes a word ahead, all more than a word late
     for (int lane = 0; lane < 8; lane++) begin
       case (delay_set)
+        0: lane_delay[lane] = (lane * 3 + 2) % 7;
         1: lane_delay[lane] = 0;
         2: lane_delay[lane] = lane == 0 || lane == 7 ? 7 : lane;
         3: lane_delay[lane] = 8 + (lane * 5) % 6;
-        default: lane_delay[lane] = (lane * 3 + 2) % 7;
+
+        // from the phase: pair 7 two words late, pair 7 two words early, and
+        // the full 15 slots that the aligner takes at every phase, with pair 7
+        // last, first and in between
+        4: lane_delay[lane] = phase + (lane == 7 ? 14 : 0);
+        5: lane_delay[lane] = phase + (lane == 7 ? 0 : 14);
+        6: lane_delay[lane] = phase + int'(SPREAD_LAST[4*lane +: 4]);
+        7: lane_delay[lane] = phase + int'(SPREAD_FIRST[4*lane +: 4]);
+        8: lane_delay[lane] = phase + int'(SPREAD_MIDDLE[4*lane +: 4]);
+        default: $fatal(1, "no delay set %0d", delay_set);
       endcase
     end
+
+    // a word leaves the aligner after its last lane completes it
     skew = 0;
     for (int lane = 0; lane < 8; lane++)
       if ((6 + lane_delay[lane]) / 7 > skew) skew = (6 + lane_delay[lane]) / 7;
@@ -431,8 +453,10 @@ module tb_rx_link;
     build_stream();
     for (int i = 1; i < event_total; i++)
       if (event_cycle[i] < event_cycle[i - 1]) fail("events out of order", i);
-    $display("delay set %0d, %0d cycles, %0d writes, %0d events planned", delay_set, stream_length,
-             write_total, event_total);
+    $display("delay set %0d at phase %0d, lane delays %0d %0d %0d %0d %0d %0d %0d %0d", delay_set, phase,
+             lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3], lane_delay[4], lane_delay[5],
+             lane_delay[6], lane_delay[7]);
+    $display("%0d cycles, %0d writes, %0d events planned", stream_length, write_total, event_total);
 
     expected_count = 0;
     for (int i = 0; i < 4; i++) expected_parity[i] = 1'b0;
