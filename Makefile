@@ -247,6 +247,7 @@ ci:
 
 check-setup:
 	python3 flow/check_setup.py
+	python3 flow/check_setup_planted.py
 
 # flow/ci.sh sets CI_JOBS to the cores left beside synthesis, and its core pool
 # (SLOTS) keeps the case and mutation stages together within them. A case may

@@ -381,7 +381,7 @@ bool Harness::parse_line(const std::vector<std::string>& all_words, int line_num
         if (words[at] != "clock") return false;
         continue;
       }
-      if (!parse_number(words[at], value) || value < 0 || value > 8000) return false;
+      if (!parse_number(words[at], value) || value < 0 || value > 30000) return false;
     }
   }
   if (verb == "write" || verb == "read") {

@@ -59,10 +59,10 @@ module host_link_source #(
 
   // Each pair has its own transport delay, which can be longer than a bit.
   // The simulator keeps only one intra-assignment delay in flight, so every
-  // edge is carried by one of four processes in turn, which holds for delays
-  // up to four bits. Every delay is 1 ps longer than set, which keeps the
+  // edge is carried by one of sixteen processes in turn, which holds for delays
+  // up to fifteen bits. Every delay is 1 ps longer than set, which keeps the
   // skews and avoids a #0 that the loopback build does not schedule.
-  localparam int FLIGHTS = 4;
+  localparam int FLIGHTS = 16;
 
   for (genvar pair = 0; pair < 9; pair++) begin : pair_delay
     logic level;
