@@ -276,7 +276,7 @@ mutant-sim:
 # gate-level smoke test and the four-state run; each part stops the release
 # on a failure. After CI the simulations run beside place and route, which
 # takes four cores, and make prints each side's output when that side ends.
-.PHONY: release release-checks release-layout unit-benches
+.PHONY: release release-tools release-checks release-layout unit-benches
 
 # every bench runs, and the target fails after them if any of them failed
 unit-benches:
@@ -288,7 +288,19 @@ unit-benches:
 	$(MAKE) -C tb/unit/top || status=1; \
 	exit $$status
 
-release:
+# every tool of the release is looked for first, so that a missing one
+# stops it at once rather than after its first hour
+RELEASE_TOOLS := rumur g++ iverilog vvp verilator yosys nextpnr-ecp5 ecppack python3
+
+release-tools:
+	@missing=""; \
+	for tool in $(RELEASE_TOOLS); do \
+		command -v $$tool > /dev/null || missing="$$missing $$tool"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "release: not found:$$missing"; exit 1; fi; \
+	echo "release: every tool found"
+
+release: release-tools
 	$(MAKE) ci
 	$(MAKE) -j2 --output-sync=recurse release-checks release-layout
 
