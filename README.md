@@ -47,19 +47,30 @@ net with cells of both eyes is a shared signal with its reason
 first, then the simulations beside place and route. Its parts are also
 targets of their own: `make model` (Murphi, needs rumur), `make pnr` and
 `make pnr-seeds` (place and route on the committed seed and three others),
-`make bit`, `make placement`, `make floorplan-check`, `make unit-benches`, `make fourstate`,
+`make release-tools`, `make bit`, `make placement`, `make floorplan-check`, `make unit-benches`, `make fourstate`,
 `make gate-smoke`, `make coverage`,
 `make -C tb/top long_cases` and `model/analysis.sh --jobs 4`. `build/` holds every
 product and may be a link to a cache folder.
 
 ## Status
 
-Release 2.3 is closed at commit 66fefbb: `make release` passed as one
-command on a clean clone of it in 2 h 6 min, every part included, with
-all four seeds routed and meeting every clock, setup and hold (run record
-Release 2.0, section Release 2.3 run). The later commits change the
-documents, the run records and the testbench (a pose-to-pixel check of
-every frame), not the RTL, constraints or flow.
+Release 2.3 is signed off again at commit b101e59 with two repairs: the
+receiver's word aligner keeps four words per pair, so the sync words of
+the pairs may start up to 15 bit slots apart at every word phase
+(specification, Receiver), and the setup check holds every clock
+constraint to its exact four-decimal figure. The new netlist was placed
+and routed on all four seeds, which route and meet every clock, setup and
+hold. `make release` on a clean clone of b101e59 passed its CI, unit
+benches and layout parts and then stopped at `make model`, because rumur
+was not installed on the machine; the parts after it (Murphi models,
+model analysis, long cases, coverage, gate-level run, four-state run) were
+run by hand on the same checkout and build folder after rumur was
+installed, and pass (run record Release 2.0, section Release 2.3 repair
+run). `make release` now looks for every tool first. The later commits
+add tests (skew_two_words, the planted setup check, pair delays of up to
+15 bits in the testbench) and change the documents and run records, not
+the RTL, constraints or flow of the layout; CI passes on a clean clone of
+commit 50bc405.
 
 Release 2.3 adds a panel test unit to each eye: a test pattern selected
 over SPI (solid color, color bars, a grid with a cross through the lens
@@ -79,35 +90,44 @@ record, section Second release run), and release 1.0 (RTL of commit
 1137729), which with RED_SCALE and BLUE_SCALE at zero gives the same
 output bit for bit.
 
-Met, from the release 2.3 run on a clean clone of commit 66fefbb unless
-an item names another record or commit:
+Met, from the release run on a clean clone of commit b101e59 and the parts
+run after it on the same checkout, unless an item names another record or
+commit:
 
 - CI passes: lint with the row program checked against its schedule, 187
-  model unit tests, the setup check, 49 testbench cases (two of them
-  planted failures that must fail exactly as planted), synthesis, packing
-  and the cross-eye check (339 shared nets, each with its reason), and 7 of
-  7 planted faults caught (5 in the RTL, 2 of them in the panel test unit,
-  1 in the constraints, 1 in the device settings), in 10 min 43 s inside
-  the release run and in 10 min 40 s on a clean clone of commit a3442c3.
+  model unit tests, the setup check with its planted constraint files (the
+  board clocks at nominal, every clock at nominal, one clock one unit low
+  in the fourth decimal, a missing and a doubled constraint, each rejected
+  with the clocks named), 50 testbench cases (two of them planted failures
+  that must fail exactly as planted), synthesis, packing and the cross-eye
+  check (344 shared nets, each with its reason, and two planted netlists
+  rejected), and 7 of 7 planted faults caught (5 in the RTL, 1 in the
+  constraints, 1 in the device settings). It took 11 min 34 s inside the
+  release run (49 cases, before the later tests) and 23 min 56 s on a
+  clean clone of commit 50bc405 with CI_CORES=8 beside the release's
+  checks.
 - Release run: unit benches (top-smoke included, 133 checks in Icarus and
-  Verilator), Murphi models (both pass, nine variants with one rule broken
-  fail), model analysis, long cases, line coverage 98.0% against the bar of
-  90%, the gate-level run (netlist and RTL agree over 100,000 cycles;
-  gate_smoke with SETUP_WORST 315 over SPI, gate_faults,
-  gate_measure_chroma, gate_signature and the planted flipped_pixel give 5
-  passed) and the four-state run (no unknown output in 40 us after reset,
-  a planted unknown rejected) pass.
+  Verilator), and by hand after it stopped (known issue 19): Murphi models
+  (both pass, nine variants with one rule broken fail), model analysis,
+  long cases, line coverage 98.0% against the bar of 90%, the gate-level
+  run (netlist and RTL agree over 100,000 cycles; gate_smoke with
+  SETUP_WORST 315 over SPI, gate_faults, gate_measure_chroma,
+  gate_signature and the planted flipped_pixel give 5 passed) and the
+  four-state run (no unknown output in 40 us after reset, a planted
+  unknown rejected) pass.
 - Place and route of the committed flow (analytical placer with the
   floorplan of flow/floorplan.py, router1, no allow-fail or
   allow-unconstrained option, every clock constrained at its fastest with
   oscillator tolerance, three-hour limit) on the same pins, constraint
   file, strip and floorplan as release 1.0: seeds 1 (committed), 2, 3 and
-  4 route in 585, 1,228, 774 and 853 s and meet every clock (pix_clk
-  95.16, 91.52, 101.61 and 92.24 MHz against 71.29 MHz, worst setup slack
-  3.101 ns, worst hold slack 0.463 ns), so the routing margin bar (every
-  seed within two hours) is met. Every clock crossing of every seed is
-  within its bound. The design uses 31,797 LUT4, 32,488 flops, 203 of 208
-  EBRs, 120 of 156 multipliers and all four PLLs; the bitstream (2,398,279
+  4 route in 1,521, 1,202, 973 and 992 s (router1, beside the release's
+  checks and a CI run) and meet every clock (pix_clk 88.38, 96.29, 97.25
+  and 88.97 MHz against 71.29 MHz, worst setup slack 2.713 ns, worst hold
+  slack 0.418 ns), so the routing margin bar (every seed within two hours)
+  is met. Every clock crossing of every seed is within its bound
+  (spi_sck to pix_clk 8.20 to 9.61 ns against 14.0 ns). The design uses
+  32,037 LUT4, 32,744 flops, 203 of 208 EBRs, 120 of 156 multipliers and
+  all four PLLs; the bitstream (2,398,279
   bytes) packs from seed 1, and runs/placement.png is seed 1's placement.
 - Panel test: the CI cases pattern_modes, pattern_grid_corners,
   pattern_no_host, pattern_link_pull, pattern_write_timing,
@@ -129,11 +149,14 @@ an item names another record or commit:
   expectations with 18 planted faults rejected.
 - Every unit of the requirements' table stays within a tenth of its
   release 1.0 out-of-context size, and every changed unit and the new
-  panel test unit meet 96 MHz with setup and hold: panel test 927 LUT4 and
-  260 flops at 123.61 MHz, register bus 3,388 LUT4 (5.3%) and 4,533 flops
-  (9.6%, limit 4,550), transmitter unchanged (run record Out-of-context
-  unit timing, section Release 2.3 production test, and specification,
-  Production test, Room).
+  panel test unit meet their out-of-context clocks with setup and hold:
+  panel test 927 LUT4 and 260 flops at 123.61 MHz, register bus 3,388 LUT4
+  (5.3%) and 4,533 flops (9.6%, limit 4,550), transmitter unchanged, all
+  against 96 MHz, and the receiver with its four-word aligner 4,110 LUT4
+  (2.5%, limit 4,409) and 3,076 flops (4.6%) at 103.75 MHz against 93 MHz
+  (run record Out-of-context unit timing, sections Release 2.3 production
+  test and Receiver aligner of four words, and specification, Production
+  test, Room).
 - The upgrade matches the model bit for bit in the warp bench (at most
   315 cycles to an answer with the other eye asking, 351 in a request's
   own frame-start cycle) and in the chroma CI cases and full-size frames.
@@ -153,13 +176,21 @@ an item names another record or commit:
   each record before its row load, the earliest overwrite in the worst
   phase at 748.37 cycles against the specification's 716 and the last
   read at 659 (run record Strip residency against the routed design,
-  section Release 2.3 netlist). The pose-to-pixel time is two lines and
-  35 cycles in every frame of the top-level cases (testbench of commit
-  63d7fcc).
+  section Repaired release 2.3 netlist). The pose-to-pixel time at the
+  transmitter input is two lines and 35 cycles in every frame of the CI
+  cases.
 - The receivers find each pair's sampling point themselves: the receiver
   bench measures the full-size sweep at 1.4445 ms and the slowest line
   phase search at 1.4755 ms against the stated 1.48 ms, and catches all
-  15 of its planted faults.
+  16 of its planted faults.
+- The receivers align pairs whose sync words start up to 15 bit slots
+  apart at every word phase: the receiver bench passes one pair 14 slots
+  late, one pair 14 slots early and three 15-slot spreads at each of the
+  seven word phases (35 runs), which the three-word aligner (commit
+  f345d46) fails at 33, and the CI case skew_two_words shows video from
+  the first host frame after the enable on both eyes with
+  pair 7 two words late, at two word phases (run record Release 2.0,
+  section Release 2.3 repair run).
 - Every port has its pin and I/O standard (Pin and bank plan), and all
   four PLLs run their phase detectors at 10 MHz or more.
 
@@ -256,7 +287,8 @@ an item names another record or commit:
     flow routes with router1 (run record Routing margin, section Release
     2.3 netlist).
 13. The routing margin bar (every seed routed within two hours) is met by
-    release 2.3, whose four seeds route in 585 to 1,228 s, but it was missed
+    release 2.3, whose four seeds route in 585 to 1,228 s (973 to 1,521 s
+    on the repaired netlist, loaded), but it was missed
     by releases 2.1 and 2.2 after three attempts (release 2.2: seed 2 in
     10,295 s, seed 3 not routed at three hours), and the cause of the
     change is not isolated. router2's heatmaps of the release 2.3 netlist
@@ -268,9 +300,10 @@ an item names another record or commit:
     records Routing margin, sections Where the third attempt's slow seeds
     stall and Release 2.3 netlist, and Release 2.0, section Release 2.3
     run).
-14. nextpnr leaves 14 to 39 of the constrained cells (61,603 on release
+14. nextpnr leaves 11 to 39 of the constrained cells (61,603 on release
     2.0, 61,629 on release 2.1, where seed 1 leaves 26, 64,543 on release
-    2.3, where seed 1 leaves 14) outside their
+    2.3, where seed 1 leaves 14, 65,039 on the repaired release 2.3, where
+    seed 1 leaves 11) outside their
     regions, register bus decode LUTs and a few
     row record and control flops, on the committed analytical placer and on
     the static placer alike (`make floorplan-check`, which fails, run
@@ -299,3 +332,21 @@ an item names another record or commit:
     top-smoke, which `make unit-benches` now runs, checks the delay
     controls for unknowns, but internal nets of other units are not
     checked for unknowns by any run.
+17. VERSION reads 0x02030003 on the repaired image as on the release 2.3
+    image of commit 66fefbb, because the register holds a release number
+    and capability bits and the repairs change neither, so a host cannot
+    tell from it whether the receiver accepts 15 slots of skew at every
+    word phase or only 8.
+18. The loopback build of the testbench does not follow a forwarded host
+    clock that is delayed against its pairs: skew_two_words fails there
+    with 60 echo errors ("right host echo: no word sent near"), so the
+    skewed cases are not on tests/cases/loopback.list and the harness's
+    echo decoder is not checked with skew.
+19. The repaired release's `make release` did not run as one command: on
+    the clean clone of b101e59 it stopped at `make model` after CI, the
+    unit benches and the whole layout part had passed, because rumur was
+    not installed on the machine. The Murphi models, model analysis, long
+    cases, coverage, gate-level and four-state runs were then run by hand,
+    side by side, on the same checkout and build folder (run record
+    Release 2.0, section Release 2.3 repair run). `make release` now
+    stops at once when a tool is missing (`make release-tools`).

@@ -292,5 +292,6 @@ is kept as its word and slot, so the lane rotation is a 4:1 word select of
 13 bits and a shift of at most six slots. The receiver then packs to 4,110
 LUT4 and 3,076 flip-flops, within its limits of 4,409 and 3,235, and the
 128 flip-flops more are the two added history words (112) and the seven
-added matches and one rotation bit per pair. The receiver bench passed with
-both forms at every delay set and word phase.
+added matches and one rotation bit per pair. The receiver bench of commit
+b101e59, with its delay sets 4 to 8 at all seven word phases, passes with
+both forms.

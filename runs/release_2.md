@@ -563,3 +563,144 @@ the shared region and in the register files (run record Routing margin, section 
 netlist), and the release netlist's placements are new ones. The panel
 test adds 1,945 LUT4 and 519 flip-flops to the netlist, in the eyes'
 regions.
+
+## Release 2.3 repair run
+
+Release 2.3 was signed off again after two repairs, with the same pins,
+constraint file, strip and floorplan. The new netlist went through a full
+place and route on four seeds; no ECO or metal change was made, so the
+tree holds no ECO script.
+
+### Receiver aligner
+
+The aligner kept the last three words of each pair (rotations 0 to 14)
+and locked in the first clock in which all eight pairs showed the sync
+pattern. In that clock the last pair's sync word ends in the newest word,
+at rotation 8 to 14 by the word phase, so a pair whose sync word started
+more than that rotation earlier had already left the window. The
+specification's 14 slots held only at word phase 0, and 8 slots held at
+every phase. With one pair two words late the receiver never aligned,
+with STATUS bit 8 clear and no counter moving.
+
+The aligner now keeps four words (rotations 0 to 21). The last pair sits
+at rotation 15 to 21 in the lock clock, so the sync words may start up to
+15 slots apart at every word phase, and the eye search's window of 18
+slots either side of pair 7 still covers them with the 2 slots that the
+sweep moves a pair. A first form packed the receiver to 4,498 LUT4, above
+its limit of 4,409; the form of commit 9f6c272 packs to 4,110 LUT4 and
+3,076 flip-flops at 103.75 MHz out of context (run record Out-of-context
+unit timing, section Receiver aligner of four words).
+
+| Test | Three-word aligner (f345d46) | Four-word aligner (9f6c272) |
+|---|---|---|
+| receiver bench, sets 0 to 3 | pass | pass |
+| set 4, pair 7 14 slots late, phases 0 to 6 | phase 0 passes, 1 to 6 fail (link_up low at the end of line 1) | pass at every phase |
+| set 5, pair 7 14 slots early | phase 0 passes, 1 to 6 fail | pass at every phase |
+| sets 6 to 8, 15-slot spreads with pair 7 last, first and between | fail at every phase | pass at every phase |
+| planted WORDS = 3 in Icarus (+delays=4 +phase=3) | | caught at cycle 1406 |
+| skew_two_words (top level, both eyes, rotations 1 and 15 on the left, 2 and 16 on the right) | 6 errors, both panels black for 5 frames | pass, 5 video frames per eye, every row exact |
+
+### Setup check
+
+flow/check_setup.py accepted a FREQUENCY within 100 ppm of the
+specification's figure, twice the board tolerance that it guards, so a
+constraint file generated with the board tolerance at 0 (osc_clk 25.0000,
+cascade_clk 10.6165, tx_eclk 249.4864, pix_clk 71.2819
+MHz) passed. It now requires the four-decimal figure exactly, each clock
+constrained once. flow/check_setup_planted.py, run by `make check-setup`,
+reruns the generator's source with its tolerances replaced:
+
+| Planted constraint file | 100 ppm window | Exact figures |
+|---|---|---|
+| the committed file | accepted | accepted |
+| board clocks at nominal | missed, no clock named | rejected, the four board clocks named |
+| every clock at nominal | missed for the board clocks, the six host clocks named | rejected, all ten named |
+| pix_clk 71.2853 MHz | missed | rejected |
+| tx_eclk without a constraint | rejected | rejected |
+| rx_r_eclk constrained twice | not looked for | rejected |
+
+### First run
+
+`make release` on a clean clone of commit 9f6c272 started at 14:42:06 UTC
+and stopped at 14:56:39 with exit status 2 in its CI part. Five stages
+passed (49 cases, 7 of 7 planted faults); `make cross-eye` failed on 3
+nets without a reason: core.eye_left.control.link_sync.stable_LUT4_B_D[3]
+and two like it, each with sinks in both eyes. Their driving LUTs decode
+the global register address, and each one's fan-in cone ends in the five
+core.regs.request_address flops alone; synthesis had named them after the
+left eye's STATUS read LUT. flow/cross_eye_nets.py now takes reasons with
+the prefix cone:, which match a net when every cell at the end of its
+driving LUT's cone matches, and flow/cross_eye_reasons.tsv gives the
+request address decode such a reason. A planted netlist with an eye's
+flop in such a cone (tests/cases/cross_eye_cone.json) must fail, and does.
+
+### Release run
+
+`make release` was then run on a clean clone of commit b101e59 with an
+empty build folder:
+
+```
+git clone <repository> rel26 && cd rel26 && make release
+```
+
+It started at 15:03:12 UTC and stopped at 15:48:05 with exit status 2:
+CI, the unit benches and the whole layout part (four seeds, crossings,
+bitstream, placement picture) had passed, and `make model` failed with
+"rumur not found (Debian package rumur)", because the machine had been
+replaced and rumur was not installed. Make then let the layout part end and
+did not start the later checks. rumur was installed (apt-get install
+rumur), and the remaining parts of release-checks were run by hand on the
+same checkout and build folder, side by side from 15:57:36: `make model`,
+then `model/analysis.sh --jobs 4` and `make fourstate`, beside
+`CASE_TIMEOUT=3600 make -C tb/top long_cases`, `make coverage` and `make
+gate-smoke`. The residency measurement ran beside them from 16:06. CI on a
+clean clone of commit 50bc405 (CI_CORES=8) ran beside the layout part from
+15:19 to 15:43, so the router times are loaded ones. `make release` now
+looks for every tool first (`make release-tools`, commit 8a25368).
+
+| Part | Result | Ended | Time |
+|---|---|---|---|
+| CI (`make ci`) | 6 of 6 stages: 187 model tests, 49 cases, synthesis, packing and the cross-eye check (344 shared nets, each with its reason), 7 of 7 planted faults caught | 15:14:47 | 11 min 35 s (synthesis and packing 483 s, cases 694 s, mutation 586 s) |
+| unit benches | pass: receiver (16 planted faults caught, sets 4 to 8 at all seven phases, sweep 1.4445 ms, slowest line phase search 1.4755 ms), strip (6 planted faults fail as expected), panel and register bus (40 runs), warp (315 cycles with the other eye asking, 351 in its own frame-start cycle), top-smoke (133 passed in Icarus and in Verilator) | 15:34:12 | about 19 min |
+| place and route, seeds 1 to 4 | all four route and meet every clock, setup and hold, every crossing within its bound | 15:47:57 | |
+| bitstream | ecppack from seed 1, 2,398,279 bytes | 15:48:02 | |
+| placement picture | runs/placement.png from seed 1 | 15:48:04 | |
+| Murphi models (by hand) | both pass (row_protocol 6,802,392 states in 99 s, strip_pipeline 285,182 states), nine variants fail as intended | 16:02:43 | 5 min |
+| model analysis (by hand) | release 0.0201 px, upgrade 0.0587 px, lens range met, bar 0.0625 | 16:10:33 | 7 min 50 s |
+| four-state run (by hand) | no unknown output in 40 us after reset, planted unknown on led[1] rejected | 16:10:49 | 16 s |
+| long cases (by hand) | count_wrap (47.579 ms simulated, 765 s), full_frame (55.629 ms, 943 s), full_frame_chroma (55.650 ms, 940 s) and full_frame_pattern (33.341 ms, 239 s) pass | 16:14:21 | 16 min 45 s |
+| coverage (by hand) | the 49 cases of the CI list at b101e59 pass, line coverage 98.0% (rtl/rx/rx_align.sv 100%), bar 90% | 16:34:15 | 36 min 39 s |
+| gate-level run (by hand) | netlist and RTL agree over 100,000 cycles; gate_smoke (SETUP_WORST 315 over SPI), gate_faults, gate_measure_chroma, gate_signature and the planted flipped_pixel 5 passed | 16:28:10 | 30 min 34 s |
+
+| Seed | Placer wirelength | Router1 | pix_clk | rx_l_clk | rx_r_clk | osc_clk | spi_sck | Worst setup slack | Worst hold slack |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 456,750 | 1,521 s | 88.38 MHz | 99.13 MHz | 102.01 MHz | 165.76 MHz | 103.85 MHz | 2.713 ns | 0.499 ns |
+| 2 | 422,905 | 1,202 s | 96.29 MHz | 106.21 MHz | 107.84 MHz | 178.76 MHz | 115.53 MHz | 3.643 ns | 0.596 ns |
+| 3 | 426,933 | 973 s | 97.25 MHz | 97.47 MHz | 99.13 MHz | 167.79 MHz | 114.08 MHz | 3.745 ns | 0.596 ns |
+| 4 | 417,178 | 992 s | 88.97 MHz | 99.69 MHz | 102.55 MHz | 186.46 MHz | 110.84 MHz | 2.788 ns | 0.418 ns |
+
+The netlist (sha256 d247eea0dafa...) packs to 32,037 LUT4, 32,744
+flip-flops, 203 EBRs, 120 multipliers and 4 PLLs (release 2.3 at commit
+66fefbb: 31,797 and 32,488). The 256 flip-flops more are the two
+aligners' 128 each. The 240 LUT4 more exceed what the receiver gained out
+of context (47 against its release 2.1 size), the rest coming from the
+synthesis of the whole design. Every crossing of the four seeds is within its
+bound (spi_sck to pix_clk 9.61, 8.40, 8.49 and 8.20 ns against 14.0 ns).
+`flow/residency_check.py --routed` passes on the reports of all four
+seeds. The residency measurement (`MEASURE=1 NETLIST=build/flow/bridge_top.json
+OUT=build/residency-r9 CASE=gate_measure_chroma JOBS=2 tb/gate/run.sh`,
+16:06:00 to 16:30:03) passes with every figure as in release 2.3: row
+setup request to record at most 348 cycles against 360, the worst-phase
+first write into row n - 34 at 748.37 cycles against 716 (run record
+Strip residency against the routed design). The floorplan check (`make floorplan-check` on seed
+1) finds 11 of the 65,039 constrained cells outside their regions,
+register bus decode LUTs among them (README, known issue 14).
+
+Slacks and frequencies are flow/timing_summary.py's reading of each routed
+seed's report and SDF, hold included, against every clock at its fastest.
+All four seeds route within 1,521 s, so the routing margin bar is met
+again. The committed seed's pix_clk figure fell from 95.16 to 88.38 MHz
+and its wirelength rose from 408,085 to 456,750; the other seeds did not
+move the same way (seed 2 96.29 MHz against 91.52), so this is read as a
+new placement rather than a cost of the aligner, which sits on rx_l_clk
+and rx_r_clk.

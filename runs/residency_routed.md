@@ -488,3 +488,30 @@ changes no cycle of the row setup, strip or panel timing. `flow/residency_check.
 --routed` passes on the detailed reports of all four routed seeds, with
 spi_sck to pix_clk at 9.72 ns on seed 1 against the bound of 14.0 ns that
 release 2.3 sets (Display bridge specification, Clock crossings).
+
+## Repaired release 2.3 netlist
+
+The receiver's four-word aligner gives a new netlist (commit b101e59,
+SHA-256 beginning d247eea0dafa), measured with the same case beside the
+release's remaining checks:
+
+```
+MEASURE=1 NETLIST=build/flow/bridge_top.json OUT=build/residency-r9 CASE=gate_measure_chroma JOBS=2 tb/gate/run.sh
+```
+
+The run took 24 min 3 s (16:06:00 to 16:30:03 UTC), netlist and RTL agree
+over 100,000 cycles, and the case passes with every row of both eyes
+exact:
+
+```
+pass  left   row setup request to record, pix_clk                315 to 348 (row 1)        <= 360
+pass  left   record to the row_load that takes it, pix_clk       371 to 404                >= 1
+pass  right  worst-phase first write into row n - 34, pix_clk    748.37                    >= 716 and > 659
+pass  right  worst-phase last EBR write to first read, rx        25.54                     >= 7
+pass  right  row setup request to record, pix_clk                161 to 194 (row 1)        <= 360
+PASS: every residency and row setup figure within the specification's
+```
+
+Every figure equals that of release 2.3, as the aligner keeps its latency.
+`flow/residency_check.py --routed` passes on the reports of all four routed
+seeds, with spi_sck to pix_clk at 9.61 ns on seed 1 against 14.0 ns.
