@@ -59,8 +59,8 @@ receiver's word aligner keeps four words per pair, so the sync words of
 the pairs may start up to 15 bit slots apart at every word phase
 (specification, Receiver), and the setup check holds every clock
 constraint to its exact four-decimal figure. The new netlist was placed
-and routed on all four seeds, which route and meet every clock, setup and
-hold. `make release` on a clean clone of b101e59 passed its CI, unit
+and routed afresh on all four seeds, which route and meet every clock,
+setup and hold; no ECO was made, so the tree holds no ECO script. `make release` on a clean clone of b101e59 passed its CI, unit
 benches and layout parts and then stopped at `make model`, because rumur
 was not installed on the machine; the parts after it (Murphi models,
 model analysis, long cases, coverage, gate-level run, four-state run) were
@@ -70,7 +70,8 @@ run). `make release` now looks for every tool first. The later commits
 add tests (skew_two_words, the planted setup check, pair delays of up to
 15 bits in the testbench) and change the documents and run records, not
 the RTL, constraints or flow of the layout; CI passes on a clean clone of
-commit 50bc405.
+commit 55ff814 in 13 min 18 s (6 of 6 stages, 50 cases, 7 of 7 planted
+faults).
 
 Release 2.3 adds a panel test unit to each eye: a test pattern selected
 over SPI (solid color, color bars, a grid with a cross through the lens
@@ -82,13 +83,14 @@ test). VERSION reads 0x02030003. It changes no video result, pin, I/O
 standard, clock constraint, strip size or floorplan region.
 
 Earlier releases are described, with their figures, in their run records:
-release 2.2 (field status) closed at commit 448ca09 (run record Release
-2.0, section Release 2.2 run), release 2.1 at commit 9ae2456 (same record,
-section Release 2.1 second run), release 2.0 (the lateral chromatic
-upgrade, RTL of commit 4d19ea8) on a clean clone of commit 8bb0db4 (same
-record, section Second release run), and release 1.0 (RTL of commit
-1137729), which with RED_SCALE and BLUE_SCALE at zero gives the same
-output bit for bit.
+the first sign-off of release 2.3 at commit 66fefbb (run record Release
+2.0, section Release 2.3 run), release 2.2 (field status) closed at commit
+448ca09 (run record Release 2.0, section Release 2.2 run), release 2.1 at
+commit 9ae2456 (same record, section Release 2.1 second run), release 2.0
+(the lateral chromatic upgrade, RTL of commit 4d19ea8) on a clean clone of
+commit 8bb0db4 (same record, section Second release run), and release 1.0
+(RTL of commit 1137729), which with RED_SCALE and BLUE_SCALE at zero gives
+the same output bit for bit.
 
 Met, from the release run on a clean clone of commit b101e59 and the parts
 run after it on the same checkout, unless an item names another record or
@@ -103,9 +105,9 @@ commit:
   check (344 shared nets, each with its reason, and two planted netlists
   rejected), and 7 of 7 planted faults caught (5 in the RTL, 1 in the
   constraints, 1 in the device settings). It took 11 min 34 s inside the
-  release run (49 cases, before the later tests) and 23 min 56 s on a
-  clean clone of commit 50bc405 with CI_CORES=8 beside the release's
-  checks.
+  release run (49 cases, before the later tests), 23 min 56 s on a clean
+  clone of commit 50bc405 with CI_CORES=8 beside the release's checks,
+  and 13 min 18 s on a clean clone of commit 55ff814.
 - Release run: unit benches (top-smoke included, 133 checks in Icarus and
   Verilator), and by hand after it stopped (known issue 19): Murphi models
   (both pass, nine variants with one rule broken fail), model analysis,
